@@ -1,0 +1,108 @@
+BUILD ?= build
+SEED ?= 1
+JOBS ?= 8
+CXX ?= g++
+CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
+DEVICE = --85k --package CABGA554 --speed 7
+
+RTL_PACKAGE = rtl/acq_pkg.sv
+RTL_SOURCES = $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv rtl/*/*.sv)))
+SIM_SOURCES = $(filter-out rtl/ecp5/pll_core.sv,$(RTL_SOURCES))
+
+MODEL_SOURCES = $(wildcard model/src/*.cpp)
+MODEL_OBJECTS = $(patsubst model/src/%.cpp,$(BUILD)/model/%.o,$(MODEL_SOURCES))
+MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
+MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
+MODEL_TESTS = $(wildcard model/tests/*.cpp)
+
+.PHONY: all ci test lint model-test sim synth constraints pnr pack mutants model detect release clean
+.DELETE_ON_ERROR:
+
+all: ci
+
+ci: lint model-test constraints sim synth pack mutants
+
+test: ci
+
+# model library and tools
+
+$(BUILD)/model/%.o: model/src/%.cpp $(wildcard model/include/*.h model/include/*.hpp)
+	@mkdir -p $(dir $@)
+	$(CXX) $(CXXFLAGS) -fPIC -Imodel/include -c $< -o $@
+
+$(MODEL_LIBRARY): $(MODEL_OBJECTS)
+	rm -f $@
+	ar rcs $@ $^
+
+$(BUILD)/model/%: model/tools/%.cpp $(MODEL_LIBRARY)
+	$(CXX) $(CXXFLAGS) -Imodel/include $< $(MODEL_LIBRARY) -lpthread -o $@
+
+$(BUILD)/model/unit_tests: $(MODEL_TESTS) $(MODEL_LIBRARY)
+	$(CXX) $(CXXFLAGS) -Imodel/include -Imodel/tests $(MODEL_TESTS) $(MODEL_LIBRARY) -lpthread -o $@
+
+model-test: $(BUILD)/model/unit_tests $(BUILD)/model/selfcheck
+	$(BUILD)/model/unit_tests
+	$(BUILD)/model/selfcheck
+
+# lint
+
+lint:
+	@mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall -Wno-fatal --top-module acq_top -Mdir $(BUILD)/lint \
+	    -DSYNTHESIS $(RTL_SOURCES) 2> $(BUILD)/lint/verilator.txt; \
+	    status=$$?; cat $(BUILD)/lint/verilator.txt | head -50; exit $$status
+	python3 scripts/lint_report.py $(BUILD)/lint/verilator.txt
+
+# constraints
+
+constraints/acq.lpf: constraints/pins.csv constraints/clocks.csv scripts/gen_lpf.py
+	python3 scripts/gen_lpf.py $@
+
+constraints:
+	python3 scripts/gen_lpf.py $(BUILD)/acq_regenerated.lpf
+	diff -u constraints/acq.lpf $(BUILD)/acq_regenerated.lpf
+	python3 scripts/check_constraints.py --lpf constraints/acq.lpf
+
+# simulation
+
+sim:
+	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) run
+
+# synthesis, place and route, packing
+
+$(BUILD)/synth/acq.json: $(RTL_SOURCES) scripts/synth.tcl
+	@mkdir -p $(BUILD)/synth
+	RTL_SOURCES="$(RTL_SOURCES)" OUTPUT=$@ yosys -q -l $(BUILD)/synth/yosys.log -c scripts/synth.tcl
+	python3 scripts/check_constraints.py --lpf constraints/acq.lpf --netlist $@
+
+synth: $(BUILD)/synth/acq.json
+
+$(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
+	@mkdir -p $(dir $@)
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/acq.lpf --textcfg $@ \
+	    --seed $(SEED) --placer static --report $(dir $@)report.json \
+	    $(PNR_FLAGS) -l $(dir $@)nextpnr.log
+
+pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
+
+$(BUILD)/acq.bit: $(BUILD)/pnr/seed$(SEED)/acq.config
+	ecppack --compress $< $@
+
+pack: $(BUILD)/acq.bit
+
+# planted faults
+
+mutants:
+	python3 scripts/mutate.py run --table tests/mutants.csv --build $(BUILD)/mutants
+
+# release runs, outside CI
+
+model:
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
+
+detect: $(MODEL_TOOLS)
+	$(BUILD)/model/noise_stats
+	$(BUILD)/model/detect
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was worked through on concrete cases before design work (rates,
+buffer depths, clock crossings, resources and pins), and every fault that could
+be shown on such a case was fixed in the plan. R1 to R12 come from the first
+reading and R13 to R17 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one secondary-code phase for all delays, a signal whose code period
+       starts 614 samples before the predicted one meets the wrong secondary
+       chip in the window that reaches it, loses 8 to 11 dB and is missed.
+     - high
+     - The host gives the predicted delay and its secondary-code index. The
+       search is centred on the prediction with unreduced delays, and each lane
+       counts its own code periods.
+     - r1_boundary (partly written)
+   * - R2
+     - With one bin store, a quadrant's 2,560 magnitudes must leave between
+       the last segment's updates and the next block's first writes, so lanes
+       32 to 63 are overwritten before they are read.
+     - high
+     - The bin store is double-buffered and drained over the next block in
+       lockstep, each step feeding four different accumulators, 0.2 magnitudes
+       a clock in total.
+     - search_short (partly written)
+   * - R3
+     - An upset raises a noise cell above a weaker true peak in another pass,
+       the rerun of the noise pass disagrees and the true pass is never rerun,
+       so nothing is reported.
+     - high
+     - Passes above threshold are rerun in order of their ratio until one
+       confirms, up to 17 confirmation runs.
+     - model unit tests (not yet written)
+   * - R4
+     - The clock monitor's toggle divider was reset with the fe_clk domain, so
+       a front end started after the FPGA, or a host fe_clk reset longer than
+       2 us, held it in reset for good and every capture ended at once.
+     - high
+     - The divider is never reset, and a loss clears after 16 consecutive
+       toggles.
+     - fe_clock_loss, resets (not yet written)
+   * - R5
+     - A PLL lock loss in mid-capture reset only the read side of the capture
+       FIFO, after which later words went to SRAM word 0 with no status, and a
+       corr_clk reset left stale replay words that shifted every delay by seven
+       samples.
+     - high
+     - Each asynchronous FIFO is one reset unit, the capture or pass it serves
+       ends, a search needs capture-valid, and a lock loss aborts a capture.
+     - resets (not yet written)
+   * - R6
+     - A datapath upset delayed block 0 until the pass timed out, and the
+       corr_clk reset of the recovery erased the best candidate held in that
+       domain.
+     - high
+     - Candidates, confirmation state and search position live in the control
+       block, the result map keeps its contents through the reset, and the
+       sequencer computes the start of block 0.
+     - resets (not yet written)
+   * - R7
+     - A 1.9 us stop of fe_clk, shorter than the loss timeout, dropped 78 input
+       cycles and moved every later sample by 39, splitting the signal between
+       two cells with one code phase 39 samples wrong.
+     - high
+     - The monitor counts fe_clk cycles in every 10 us window and marks the
+       capture irregular when a count is off by more than 2.
+     - fe_clock_loss (not yet written)
+   * - R8
+     - An upset in a single-copy PPS synchronizer gave every copy of the
+       capture state machine the same false edge, so the capture started at a
+       wrong sample and confirmation agreed with it.
+     - high
+     - The PPS synchronizer and edge detect are triplicated, one per copy of
+       the capture state machine, and each reset synchronizer has three chains
+       voted two of three.
+     - single-upset campaign (not yet written)
+   * - R9
+     - With the SRAM clock forwarded in phase, the speed-grade-7 I/O delays use
+       4.73 ns of the 8.33 ns period and leave 0.10 ns for both board flights
+       with a 3.5 ns SRAM.
+     - medium
+     - The SRAM clock is forwarded inverted, read data are captured one cycle
+       later, and the budget assumes a 200 MHz-class part.
+     - SRAM I/O budget (not yet written), make pnr
+   * - R10
+     - A planted constraint bug (corr_clk constrained to 7.5 MHz, or two pins
+       of bank 6 swapped) passed lint, simulation, synthesis and packing.
+     - medium
+     - A CI check compares the constraint file's pins, I/O types and
+       frequencies with the pin, bank and clock tables.
+     - constraint check
+   * - R11
+     - Adding average losses in dB showed 0.8 dB of margin, while the detection
+       rate averaged over code phase and Doppler left 26 % of cases below 0.9
+       and a true margin of 0.21 dB.
+     - medium
+     - The budget is the probability of detection averaged over random cases,
+       measured by the model.
+     - make detect (not yet written)
+   * - R12
+     - Timed from the PPS edge, the capture and 338 passes left 1.4 ms of
+       overhead a pass against the 5.6 ms assumed.
+     - medium
+     - The 35 s limit applies to each satellite's search from its search
+       command to its interrupt, and the overhead is capped at 1 ms a pass.
+     - full-length Verilator run (not yet written)
+   * - R13
+     - A port A computer that fails before it starts the watchdog locks the
+       spare out for good, and after a failover a failed port B computer can
+       never hand control back.
+     - high
+     - The watchdog runs from reset with a 1000 ms default and cannot be
+       disabled, and every expiry passes ownership to the other port.
+     - watchdog (not yet written)
+   * - R14
+     - An accumulator upset in the rerun of a real satellite's pass makes the
+       two runs disagree, and the real detection is discarded.
+     - high
+     - A third run confirms with the rerun's values when it equals the rerun
+       and the rerun is above threshold, or with the original values when it
+       equals the original.
+     - model unit tests (not yet written)
+   * - R15
+     - An asynchronous reset asserted during a write releases the address,
+       data and write-enable registers at different times, tearing a write in
+       the result map (kept through resets) or in an SRAM.
+     - high
+     - Every domain's reset is asserted and released synchronously through
+       three voted synchronizer chains, and a started SRAM write finishes
+       before its controller resets.
+     - resets (not yet written)
+   * - R16
+     - Capture-valid was cleared by any reset touching the capture path, so a
+       front-end clock loss or a pass time-limit recovery after a complete
+       capture refused every later search of that capture.
+     - high
+     - Capture-valid is cleared when a capture starts and set when it
+       completes, and later fe_clk or sram_clk resets leave it set.
+     - resets, fe_clock_loss (not yet written)
+   * - R17
+     - With the windows starting at the low end of the range, a signal at the
+       lowest delays in an upper Doppler bin drifts down by up to 5.7 samples
+       by the pass midpoint into a guard lane and is never searched.
+     - high
+     - The windows are centred on the search range with 18 spare delays at
+       each end.
+     - model unit tests (not yet written)

@@ -1,0 +1,115 @@
+Verification
+============
+
+The design is checked against the C++ model, which computes every integer of
+:doc:`datapath` and every register of :doc:`interface`. The top-level
+testbench runs ``acq_top`` in Verilator with the model linked through DPI. It
+contains behavioural pipelined SRAMs with bit-flip injection, a front-end model
+with a drifting 40.92 MHz clock that can be stopped, a PLL stand-in with period
+drift and lock loss, and an SPI host for ports A and B.
+
+Each scenario is a separate run selected by a plusarg and checks itself against
+the model. It ends with a line of the form ``tb: 12 passed, 0 failed`` and
+exits non-zero on any failure. A run that crashes, times out, or ends without
+that line has failed.
+
+Continuous integration
+----------------------
+
+``make ci`` runs the checks below and aims at twenty minutes.
+
+==================  ===================  ====================================================  ================
+Check               Target               Fails when                                            Status
+==================  ===================  ====================================================  ================
+lint                ``make lint``        Verilator lint of the whole design reports a          partly written
+                                         warning not accepted by the lint report
+model unit tests    ``make model-test``  a stage of the model differs from a value worked      not yet written
+                                         out from the specification, or the fast pass
+                                         differs from the reference path
+constraint check    ``make               the constraint file differs from the one generated    exists
+                    constraints``        from the pin and clock tables, or a pin, bank, I/O
+                                         type or frequency disagrees with them
+testbench           ``make sim``         any scenario below fails                              not yet written
+synthesis           ``make synth``       yosys fails, or the netlist's ports disagree with     exists
+                                         the pin table
+place, route, pack  ``make pack``        nextpnr or ecppack fails on the committed seed        exists
+planted bugs        ``make mutants``     a bug planted in a copy of the design, the            partly written
+                                         constraints or the flow settings is not caught
+==================  ===================  ====================================================  ================
+
+The planted-bug table is committed before any run. At least three bugs are
+planted, one of them in the constraints or the flow settings, and each is drawn
+by a script from a fixed list of operators.
+
+Testbench scenarios
+-------------------
+
+Every scenario uses a shortened capture and search and compares its results
+with the model.
+
+==================  ==============================================================================  ================
+Scenario            Checks                                                                          Status
+==================  ==============================================================================  ================
+capture_short       Every SRAM word of a shortened capture with a strong satellite equals the       partly written
+                    model's capture word.
+search_short        With 2 blocks a pass, two windows and one or two hypotheses, every result map   partly written
+                    entry and every ``RESULT_*`` register equal the model.
+r1_boundary         A satellite arriving 614 samples before ``PRED_DELAY``, across the              partly written
+                    secondary-code boundary, is detected at the right delay.
+stalls              With sram_clk slowed so that the replay FIFOs run dry during a pass, the        not yet written
+                    results equal the model.
+ecc                 Single-bit flips in SRAM words leave the results unchanged and the corrected    not yet written
+                    counts equal the flips. A double flip is counted as uncorrectable, and the
+                    results equal the model given the same flip.
+spi_errors          Frames with a bad CRC, an unknown command or a wrong length change nothing      not yet written
+                    and set the status bits and ``SPI_ERRORS``. The other port's writes are
+                    dropped and its reads return the not-owner status.
+fe_clock_loss       A front-end clock stop over 2 us in mid-capture ends the capture with its       not yet written
+                    status and count. A clock started after reset works. A 1 us gap marks the
+                    capture irregular.
+resets              Each domain is reset alone during a capture and during a pass, followed by an   not yet written
+                    SPI access and a new command as soon as the reset ends. Capture-valid follows
+                    its rules, and a PLL lock loss in mid-capture aborts the capture.
+drift               With every clock swept by 100 ppm either way during a capture and a search,     not yet written
+                    the results equal the model.
+watchdog            Ownership passes from port A to port B when the watchdog expires, with          not yet written
+                    ``irq_b`` raised, and back to port A at the next expiry.
+==================  ==============================================================================  ================
+
+The watchdog scenario shortens the millisecond tick through a parameter of the
+control block, so that a timeout takes microseconds of simulated time.
+
+Release runs
+------------
+
+A release needs the runs below from a clean checkout, outside CI. Each run that
+decides something, failed ones too, is recorded in ``runs/`` with the tools'
+figures.
+
+==============================  ==================================================================  ================
+Run                             Passes when                                                         Status
+==============================  ==================================================================  ================
+full-length simulation          A full capture and full passes in Verilator show the replay rate    not yet written
+                                of 300 Msps and at most 1 ms of overhead a pass.
+place and route                 nextpnr meets every clock, setup and hold, on the committed seed    not yet run
+                                and on at least one of three others, all four reported, with no
+                                allow-fail or allow-unconstrained option.
+crossing check                  Every crossing in the routed design is listed in                    not yet written
+                                :doc:`clocks_resets`, synchronized and within its bound.
+triplication check              Each triplicated register has three copies in the netlist, placed   not yet written
+                                in separate regions.
+single-upset campaign           On a shortened capture and search, each protected register bit      not yet written
+                                and one bit of each protected RAM word, flipped once each at a
+                                random time, leave the results unchanged.
+detection campaign              The model detects at least 90 % of satellites at 22 dB-Hz, and      not yet written
+                                the bound on false alarms is at most 1e-3 per search
+                                (``make detect``).
+protocol models                 The Murphi models of the SRAM controller find no error, each        partly written
+                                within five minutes (``make model``).
+coverage                        The testbench covers at least 90 % of the RTL's lines.              not yet written
+netlist smoke test              search_short passes on the synthesized netlist.                     not yet written
+four-state run                  A short Icarus run shows no unknown control output after reset.     not yet written
+SRAM I/O budget                 Setup and hold margins of both SRAM interfaces are positive with    not yet written
+                                every assumed figure marked.
+bitstream                       ``ecppack`` packs the routed design.                                exists
+==============================  ==================================================================  ================

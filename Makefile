@@ -5,8 +5,8 @@ CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 DEVICE = --85k --package CABGA554 --speed 7
 
-RTL_PACKAGE = rtl/acq_pkg.sv
-RTL_SOURCES = $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv rtl/*/*.sv)))
+RTL_PACKAGES = rtl/acq_pkg.sv $(sort $(filter-out rtl/acq_pkg.sv,$(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv)))
+RTL_SOURCES = $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv rtl/*/*.sv)))
 SIM_SOURCES = $(filter-out rtl/ecp5/pll_core.sv,$(RTL_SOURCES))
 
 MODEL_SOURCES = $(wildcard model/src/*.cpp)
@@ -80,8 +80,8 @@ synth: $(BUILD)/synth/acq.json
 $(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
 	@mkdir -p $(dir $@)
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/acq.lpf --textcfg $@ \
-	    --seed $(SEED) --placer static --report $(dir $@)report.json \
-	    $(PNR_FLAGS) -l $(dir $@)nextpnr.log
+	    --seed $(SEED) --placer static --report $(dir $@)report.json --detailed-timing-report \
+	    --write $(dir $@)routed.json $(PNR_FLAGS) -l $(dir $@)nextpnr.log
 
 pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
 
@@ -100,9 +100,13 @@ mutants:
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
+DETECT_SEED ?= 4
+
 detect: $(MODEL_TOOLS)
-	$(BUILD)/model/noise_stats
-	$(BUILD)/model/detect
+	@mkdir -p $(BUILD)/detect
+	$(BUILD)/model/noise_stats --captures 16 --passes 12 --threads 12 --seed $(DETECT_SEED) \
+	    | tee $(BUILD)/detect/false_alarm.txt
+	$(BUILD)/model/detect --count 200 --threads 12 --seed $(DETECT_SEED) | tee $(BUILD)/detect/detect.txt
 
 clean:
 	rm -rf $(BUILD)/*

@@ -196,7 +196,10 @@ and the bin sum are
 The first segment writes the sum instead of adding. ``|X| <= 121632``, held in
 18-bit signed words, so a bin store entry is 36 bits. The magnitude is
 
-``M = min(X_I^2 + X_Q^2, 2^24 - 1)``
+``M = min((X_I^2 + X_Q^2) >> 4, 2^24 - 1)``
+
+The shift keeps the noise mean near 1,800 and moves saturation to about
+57 dB-Hz, so strong signals do not tie across neighbouring cells.
 
 Drift-following accumulation
 ----------------------------

@@ -115,8 +115,8 @@ Address          Name                      Access  Reset           Fields
 0x0012           ``NH_PATTERN``            RW      0               [19:0] secondary code, bit i is chip i
 0x0013           ``PRED_DELAY``            RW      0               [23:0] signed samples, ``d_p``
 0x0014           ``PRED_NH_INDEX``         RW      0               [4:0] secondary index ``n_p`` (0 to 19)
-0x0015           ``THRESHOLD``             RW      0x19C3          [15:0] detection ratio, unsigned Q4.12
-0x0016           ``REQUANT_THRESHOLD``     RW      72              [7:0] 2-bit magnitude threshold
+0x0015           ``THRESHOLD``             RW      0x1AB0          [15:0] detection ratio, unsigned Q4.12
+0x0016           ``REQUANT_THRESHOLD``     RW      95              [7:0] 2-bit magnitude threshold
 0x0018           ``CAPTURE_WORDS``         RW      0x400000        [22:0] words to capture and replay
 0x0019           ``BLOCKS_PER_PASS``       RW      142             [7:0] blocks in a pass, 1 to 255
 0x001A           ``WINDOW_FIRST``          RW      0               [6:0] first window searched

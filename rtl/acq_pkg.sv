@@ -36,6 +36,7 @@ package acq_pkg;
   localparam int TWIDDLE_WIDTH = 10;
   localparam int BIN_WIDTH = 18;
   localparam int MAGNITUDE_WIDTH = 24;
+  localparam int MAGNITUDE_SHIFT = 4;
   localparam int CELL_WIDTH = 32;
   localparam int FLOOR_WIDTH = 48;
 
@@ -54,8 +55,8 @@ package acq_pkg;
 
   // register reset values
   localparam logic [31:0] ENGINE_ID = 32'hB31A0001;
-  localparam logic [15:0] THRESHOLD_RESET = 16'h19C3;
-  localparam logic [7:0] REQUANT_THRESHOLD_RESET = 8'd72;
+  localparam logic [15:0] THRESHOLD_RESET = 16'h1AB0;
+  localparam logic [7:0] REQUANT_THRESHOLD_RESET = 8'd95;
   localparam logic [15:0] WATCHDOG_TIMEOUT_RESET = 16'd1000;
   localparam logic [31:0] WATCHDOG_KEY = 32'h5AFED06E;
 
@@ -77,8 +78,8 @@ package acq_pkg;
   typedef struct packed {
     logic valid;
     logic error;
-    logic [5:0] bin;
-    logic [7:0] cell;
+    logic [5:0] peak_bin;
+    logic [7:0] peak_cell;
     logic [FLOOR_WIDTH-1:0] floor;
     logic [CELL_WIDTH-1:0] peak;
   } pass_result_t;

@@ -2,8 +2,10 @@ yosys -import
 
 set sources [split [string trim $::env(RTL_SOURCES)]]
 set output $::env(OUTPUT)
+set share [exec yosys-config --datdir]
 
-read_slang -D SYNTHESIS --top acq_top {*}$sources
+read_verilog -lib $share/lattice/cells_sim_ecp5.v
+read_slang -D SYNTHESIS --top acq_top $share/lattice/cells_bb_ecp5.v {*}$sources
 hierarchy -top acq_top
 
 synth_ecp5 -nowidelut -top acq_top -json $output

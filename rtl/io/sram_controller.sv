@@ -1,0 +1,162 @@
+module sram_controller (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        write_request,
+  input  logic [20:0] write_address,
+  input  logic [35:0] write_data,
+  output logic        write_grant,
+  input  logic        read_request,
+  input  logic [20:0] read_address,
+  output logic        read_grant,
+  input  logic        read_cancel,
+  input  logic        scrub_request,
+  input  logic        scrub_write,
+  input  logic [20:0] scrub_address,
+  input  logic [35:0] scrub_data,
+  output logic        scrub_grant,
+  output logic        read_valid,
+  output logic        read_scrub,
+  output logic [35:0] read_data,
+  output logic        write_pending,
+  output logic        sram_clk,
+  output logic [20:0] sram_addr,
+  inout  wire  [35:0] sram_dq,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_adv_ld_n,
+  output logic        sram_oe_n,
+  output logic [3:0]  sram_bw_n
+);
+
+  // a write is issued at least three cycles after a read and a read at least
+  // two cycles after a write, so that the two drivers never share the bus
+  logic [1:0] since_read, since_write;
+  logic       can_write, can_read;
+
+  assign can_write = since_read >= 2'd2;
+  assign can_read = since_write >= 2'd1;
+
+  // arbitration in priority order
+  assign write_grant = write_request & can_write;
+  assign read_grant = read_request & can_read & ~write_request;
+  assign scrub_grant = scrub_request & (scrub_write ? can_write : can_read) & ~write_request & ~read_request;
+
+  logic issue_write_now, issue_read_now;
+
+  assign issue_write_now = write_grant | (scrub_grant & scrub_write);
+  assign issue_read_now = read_grant | (scrub_grant & ~scrub_write);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      since_read <= '0;
+      since_write <= '0;
+    end else begin
+      since_read <= issue_read_now ? 2'd0 : (since_read == 2'd3 ? 2'd3 : since_read + 1'b1);
+      since_write <= issue_write_now ? 2'd0 : (since_write == 2'd3 ? 2'd3 : since_write + 1'b1);
+    end
+
+  // issue register, with the control pin levels formed here so that each
+  // output cell is fed straight from a flip-flop
+  logic        issue_valid, issue_write, issue_scrub;
+  logic [20:0] issue_address;
+  logic [35:0] issue_data;
+  logic        issue_ce_n, issue_we_n;
+  logic [3:0]  issue_bw_n;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      issue_valid <= 1'b0;
+      issue_write <= 1'b0;
+      issue_scrub <= 1'b0;
+    end else begin
+      issue_valid <= issue_write_now | issue_read_now;
+      issue_write <= issue_write_now;
+      issue_scrub <= scrub_grant;
+    end
+
+  (* keep *) always_ff @(posedge clk)
+    if (rst) begin
+      issue_ce_n <= 1'b1;
+      issue_we_n <= 1'b1;
+      issue_bw_n <= '1;
+    end else begin
+      issue_ce_n <= ~(issue_write_now | issue_read_now);
+      issue_we_n <= ~issue_write_now;
+      issue_bw_n <= {4{~issue_write_now}};
+    end
+
+  // address and data follow the requests and matter only with a grant
+  always_ff @(posedge clk) begin
+    issue_address <= write_request ? write_address : (read_request ? read_address : scrub_address);
+    issue_data <= write_request ? write_data : scrub_data;
+  end
+
+  // output cells
+  io_out_reg #(.WIDTH(28)) control_out (
+    .clk,
+    .d({issue_address, issue_ce_n, issue_we_n, 1'b0, issue_bw_n}),
+    .pin({sram_addr, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_bw_n})
+  );
+
+  io_clock_out clock_out (.clk, .pin(sram_clk));
+
+  // write data, two cycles after the address
+  // these stages have no reset, so a write whose address has left the issue
+  // register always completes
+  logic        write_stage_1, write_stage_2, write_stage_3;
+  logic [35:0] data_stage_1, data_stage_2;
+  logic [35:0] release_stage_2;
+
+  always_ff @(posedge clk) begin
+    write_stage_1 <= issue_valid & issue_write;
+    write_stage_2 <= write_stage_1;
+    write_stage_3 <= write_stage_2;
+    data_stage_1 <= issue_data;
+    data_stage_2 <= data_stage_1;
+  end
+
+  // one enable flip-flop per data pin
+  for (genvar i = 0; i < 36; i++) begin : release_copy
+    (* keep *) always_ff @(posedge clk)
+      release_stage_2[i] <= ~write_stage_1;
+  end
+
+  assign write_pending = (issue_valid & issue_write) | write_stage_1 | write_stage_2 | write_stage_3;
+
+  // read data reach the input cells four cycles after the address leaves,
+  // one cycle later than an in-phase clock would allow
+  logic [5:1] read_stage;
+  logic [5:1] scrub_stage;
+  logic [35:0] dq_in;
+
+  always_ff @(posedge clk)
+    if (rst || read_cancel)
+      read_stage <= '0;
+    else
+      read_stage <= {read_stage[4:1], issue_valid & ~issue_write};
+
+  always_ff @(posedge clk)
+    scrub_stage <= {scrub_stage[4:1], issue_scrub};
+
+  io_bidir #(.WIDTH(36)) data_io (
+    .clk,
+    .out_data(data_stage_2),
+    .out_enable_n(release_stage_2),
+    .in_data(dq_in),
+    .pin(sram_dq)
+  );
+
+  io_out_reg #(.WIDTH(1)) output_enable_out (.clk, .d(~(read_stage[2] | read_stage[3])), .pin(sram_oe_n));
+
+  always_ff @(posedge clk) begin
+    read_data <= dq_in;
+    read_scrub <= scrub_stage[5];
+  end
+
+  always_ff @(posedge clk)
+    if (rst || read_cancel)
+      read_valid <= 1'b0;
+    else
+      read_valid <= read_stage[5];
+
+endmodule

@@ -1,0 +1,226 @@
+module corr_front (
+  input  logic clk,
+  input  logic rst,
+  input  logic [35:0] replay_a_data,
+  input  logic replay_a_empty,
+  output logic replay_a_read,
+  input  logic [35:0] replay_b_data,
+  input  logic replay_b_empty,
+  output logic replay_b_read,
+  input  logic code_load,
+  input  logic [12:0] g2_init,
+  output logic code_ready,
+  output logic [15:0] ecc_code_corrected,
+  output logic [15:0] ecc_code_uncorrectable,
+  input  logic pass_start,
+  input  acq_pkg::pass_params_t pass_params,
+  input  logic pass_abort,
+  output logic stream_done,
+  output logic front_error,
+  output logic advance,
+  output logic signed [4:0] wiped_i [4],
+  output logic signed [4:0] wiped_q [4],
+  output logic [acq_pkg::REPLICA_TAPS-1:0] replica,
+  output logic accumulate,
+  output logic segment_first,
+  output logic segment_last,
+  output logic [4:0] dump_segment,
+  output logic [7:0] dump_block
+);
+
+  // lead clocks fill the replica delay line before t = 0
+  localparam int LEAD_CLOCKS = (acq_pkg::REPLICA_TAPS - acq_pkg::SAMPLES_PER_CLOCK + 3) / acq_pkg::SAMPLES_PER_CLOCK;
+  // front_error waits until the last dump of the pass has left the lanes
+  localparam int ERROR_DELAY = 15;
+
+  typedef enum logic [2:0] {IDLE, SETUP, LEAD, RUN, FAILED, DONE} state_t;
+
+  state_t state;
+  logic [6:0] lead_count;
+  logic [3:0] error_count;
+  logic starting, sample_step, replica_step;
+  logic replica_ready, samples_ready, stream_finished, blocks_complete;
+  logic [15:0] samples;
+
+  assign starting = pass_start && (state == IDLE || state == DONE);
+  assign sample_step = state == RUN && samples_ready;
+  assign replica_step = state == LEAD || sample_step;
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_abort) begin
+      state <= IDLE;
+      front_error <= 1'b0;
+    end else begin
+      front_error <= 1'b0;
+      case (state)
+        SETUP:
+          if (replica_ready) begin
+            state <= LEAD;
+            lead_count <= 7'(LEAD_CLOCKS - 1);
+          end
+        LEAD: begin
+          lead_count <= lead_count - 1'b1;
+          if (lead_count == '0)
+            state <= RUN;
+        end
+        RUN:
+          if (stream_finished) begin
+            if (blocks_complete)
+              state <= DONE;
+            else
+              state <= FAILED;
+            error_count <= 4'(ERROR_DELAY);
+          end
+        FAILED: begin
+          error_count <= error_count - 1'b1;
+          if (error_count == '0) begin
+            state <= DONE;
+            front_error <= 1'b1;
+          end
+        end
+        default:
+          if (starting)
+            state <= SETUP;
+      endcase
+    end
+  end
+
+  assign stream_done = state == DONE;
+
+  // replay
+  replay_merge merge (
+    .clk,
+    .rst,
+    .start(starting),
+    .stop(pass_abort),
+    .capture_words(pass_params.capture_words),
+    .replay_a_data,
+    .replay_a_empty,
+    .replay_a_read,
+    .replay_b_data,
+    .replay_b_empty,
+    .replay_b_read,
+    .take(sample_step),
+    .samples,
+    .ready(samples_ready),
+    .finished(stream_finished)
+  );
+
+  // carrier
+  logic signed [4:0] carrier_i [4];
+  logic signed [4:0] carrier_q [4];
+
+  carrier_wipe wipe (
+    .clk,
+    .start(starting),
+    .carrier_word(pass_params.carrier_word),
+    .step(sample_step),
+    .samples,
+    .wiped_i(carrier_i),
+    .wiped_q(carrier_q)
+  );
+
+  // code RAM, written by the generator and read by the replica
+  logic generator_write;
+  logic [8:0] generator_address, replica_address;
+  logic [38:0] generator_word, code_word;
+  logic code_corrected, code_uncorrectable;
+
+  code_generator generator (
+    .clk,
+    .rst,
+    .load(code_load),
+    .g2_init,
+    .ready(code_ready),
+    .address(generator_address),
+    .write(generator_write),
+    .write_word(generator_word)
+  );
+
+  code_ram code_memory (
+    .clk,
+    .address(generator_write ? generator_address : replica_address),
+    .write(generator_write),
+    .write_word(generator_word),
+    .read_word(code_word)
+  );
+
+  replica_generator #(.LEAD_CLOCKS(LEAD_CLOCKS)) replica_source (
+    .clk,
+    .rst,
+    .start(starting),
+    .base(pass_params.base),
+    .code_rate(pass_params.code_rate),
+    .nh_index(pass_params.nh_index),
+    .nh_pattern(pass_params.nh_pattern),
+    .ready(replica_ready),
+    .step(replica_step),
+    .code_address(replica_address),
+    .code_word,
+    .code_corrected,
+    .code_uncorrectable,
+    .replica
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_code_corrected <= '0;
+      ecc_code_uncorrectable <= '0;
+    end else begin
+      if (code_corrected && ecc_code_corrected != '1)
+        ecc_code_corrected <= ecc_code_corrected + 1'b1;
+      if (code_uncorrectable && ecc_code_uncorrectable != '1)
+        ecc_code_uncorrectable <= ecc_code_uncorrectable + 1'b1;
+    end
+  end
+
+  // blocks and segments
+  logic timer_accumulate, timer_first, timer_last;
+
+  pass_timer timer (
+    .clk,
+    .rst,
+    .start(starting),
+    .block_start(pass_params.block_start),
+    .blocks(pass_params.blocks),
+    .step(sample_step),
+    .accumulate(timer_accumulate),
+    .segment_first(timer_first),
+    .segment_last(timer_last),
+    .complete(blocks_complete),
+    .dump_segment,
+    .dump_block
+  );
+
+  // samples and flags meet the replica two clocks after the step, and lead
+  // clocks reach the lanes without accumulation, which clears their sums
+  // before the first block
+  logic step_delayed, accumulate_delayed, first_delayed, last_delayed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_delayed <= 1'b0;
+      accumulate_delayed <= 1'b0;
+      first_delayed <= 1'b0;
+      last_delayed <= 1'b0;
+      advance <= 1'b0;
+      accumulate <= 1'b0;
+      segment_first <= 1'b0;
+      segment_last <= 1'b0;
+    end else begin
+      step_delayed <= replica_step;
+      accumulate_delayed <= sample_step && timer_accumulate;
+      first_delayed <= timer_first;
+      last_delayed <= timer_last;
+      advance <= step_delayed;
+      accumulate <= accumulate_delayed;
+      segment_first <= first_delayed;
+      segment_last <= last_delayed;
+    end
+    for (int i = 0; i < 4; i++) begin
+      wiped_i[i] <= carrier_i[i];
+      wiped_q[i] <= carrier_q[i];
+    end
+  end
+
+endmodule

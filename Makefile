@@ -48,10 +48,8 @@ model-test: $(BUILD)/model/unit_tests $(BUILD)/model/selfcheck
 
 lint:
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-fatal --top-module acq_top -Mdir $(BUILD)/lint \
-	    -DSYNTHESIS $(RTL_SOURCES) 2> $(BUILD)/lint/verilator.txt; \
-	    status=$$?; cat $(BUILD)/lint/verilator.txt | head -50; exit $$status
-	python3 scripts/lint_report.py $(BUILD)/lint/verilator.txt
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --timing --top-module acq_top \
+	    -Mdir $(BUILD)/lint $(SIM_SOURCES) tb/tb_pkg.sv tb/pll_core.sv
 
 # constraints
 
@@ -80,7 +78,7 @@ synth: $(BUILD)/synth/acq.json
 $(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
 	@mkdir -p $(dir $@)
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/acq.lpf --textcfg $@ \
-	    --seed $(SEED) --placer static --report $(dir $@)report.json --detailed-timing-report \
+	    --seed $(SEED) --placer heap --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json $(PNR_FLAGS) -l $(dir $@)nextpnr.log
 
 pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
@@ -110,3 +108,6 @@ detect: $(MODEL_TOOLS)
 
 clean:
 	rm -rf $(BUILD)/*
+
+print-%:
+	@echo $($*)

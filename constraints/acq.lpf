@@ -3,9 +3,9 @@
 # clocks
 FREQUENCY PORT "fe_clk" 40.92 MHZ;
 FREQUENCY PORT "osc_clk" 25 MHZ;
-FREQUENCY NET "clk_corr" 75 MHZ;
-FREQUENCY NET "clk_sram" 120 MHZ;
-FREQUENCY NET "clk_ctrl" 50 MHZ;
+FREQUENCY NET "corr_clk" 75 MHZ;
+FREQUENCY NET "sram_clk" 120 MHZ;
+FREQUENCY NET "ctrl_clk" 50 MHZ;
 
 # pins
 LOCATE COMP "fe_clk" SITE "A12";

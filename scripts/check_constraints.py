@@ -48,15 +48,19 @@ def parse_lpf(path):
     return locate, io_type, frequency
 
 
-def top_ports(path):
+def top_module(path):
     design = json.load(open(path))
     tops = [module for module in design["modules"].values()
             if module.get("attributes", {}).get("top") in (1, "1", "00000000000000000000000000000001")]
     if len(tops) != 1:
         fail(f"{path}: expected one top module, found {len(tops)}")
-        return set()
+        return {"ports": {}, "netnames": {}}
+    return tops[0]
+
+
+def top_ports(top):
     names = set()
-    for name, port in tops[0]["ports"].items():
+    for name, port in top["ports"].items():
         width = len(port["bits"])
         if width == 1 and not name.endswith("]"):
             names.add(name)
@@ -125,7 +129,11 @@ def main():
 
     # every top port has a pin
     if arguments.netlist:
-        ports = top_ports(arguments.netlist)
+        top = top_module(arguments.netlist)
+        ports = top_ports(top)
+        for clock in clocks:
+            if clock["kind"] == "net" and clock["name"] not in top["netnames"]:
+                fail(f"clock net {clock['name']} is not in the netlist")
         for port in sorted(ports - set(expected_locate)):
             fail(f"top port {port} has no pin")
         for port in sorted(set(expected_locate) - ports):

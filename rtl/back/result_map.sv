@@ -1,0 +1,147 @@
+module result_map (
+  input  logic clk,
+  input  logic rst,
+  input  logic write,
+  input  logic [8:0] write_entry,
+  input  logic [95:0] write_data,
+  input  logic read,
+  input  logic [8:0] read_entry,
+  input  logic [1:0] read_word,
+  output logic read_valid,
+  output logic [31:0] read_data,
+  output logic [15:0] corrected_count,
+  output logic [15:0] uncorrectable_count
+);
+  import acq_pkg::*;
+
+  localparam int DATA_BITS = 96;
+  localparam int CODE_BITS = 104;
+
+  // encode
+  logic [CODE_BITS-1:0] write_code;
+  logic [CODE_BITS-1:0] stored_code;
+  logic [8:0] stored_entry;
+  logic store;
+
+  secded_encode #(.DATA_BITS(DATA_BITS)) encoder (
+    .data(write_data),
+    .code(write_code)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store <= 1'b0;
+    end else begin
+      store <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_code <= write_code;
+    stored_entry <= write_entry;
+  end
+
+  // host read request, served in a clock without a store
+  logic pending;
+  logic [8:0] pending_entry;
+  logic [1:0] pending_word;
+  logic fetch;
+  logic [1:0] fetch_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+      fetch <= 1'b0;
+    end else begin
+      pending <= read || (pending && store);
+      fetch <= pending && !store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      pending_entry <= read_entry;
+      pending_word <= read_word;
+    end
+    if (pending && !store) begin
+      fetch_word <= pending_word;
+    end
+  end
+
+  // slices of at most 18 bits map to one block ram port each, which leaves the other port to the scrubber
+  localparam int SLICE_BITS = 18;
+  localparam int SLICES = (CODE_BITS + SLICE_BITS - 1) / SLICE_BITS;
+
+  logic [8:0] port_entry;
+  logic [CODE_BITS-1:0] port_code;
+
+  assign port_entry = store ? stored_entry : pending_entry;
+
+  for (genvar k = 0; k < SLICES; k++) begin : slice
+    localparam int LOW = SLICE_BITS * k;
+    localparam int WIDTH = CODE_BITS - LOW < SLICE_BITS ? CODE_BITS - LOW : SLICE_BITS;
+
+    single_port_ram #(.WIDTH(WIDTH), .DEPTH(MAP_ENTRIES)) entries (
+      .clk(clk),
+      .write(store),
+      .read(pending),
+      .address(port_entry),
+      .write_data(stored_code[LOW +: WIDTH]),
+      .read_data(port_code[LOW +: WIDTH])
+    );
+  end
+
+  // decode
+  logic decode;
+  logic [1:0] decode_word;
+  logic [CODE_BITS-1:0] decode_code;
+  logic [DATA_BITS-1:0] decoded;
+  logic corrected;
+  logic uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode <= 1'b0;
+    end else begin
+      decode <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decode_word <= fetch_word;
+    decode_code <= port_code;
+  end
+
+  secded_decode #(.DATA_BITS(DATA_BITS)) decoder (
+    .code(decode_code),
+    .data(decoded),
+    .corrected(corrected),
+    .uncorrectable(uncorrectable)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      corrected_count <= '0;
+      uncorrectable_count <= '0;
+    end else begin
+      read_valid <= decode;
+      if (decode && corrected && corrected_count != '1) begin
+        corrected_count <= corrected_count + 1'b1;
+      end
+      if (decode && uncorrectable && uncorrectable_count != '1) begin
+        uncorrectable_count <= uncorrectable_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (decode_word)
+      2'd0: read_data <= decoded[31:0];
+      2'd1: read_data <= decoded[63:32];
+      2'd2: read_data <= decoded[95:64];
+      default: read_data <= {30'd0, uncorrectable, corrected};
+    endcase
+  end
+
+endmodule

@@ -1,12 +1,12 @@
 SRAM controller arbitration
 ===========================
 
-Each external SRAM has its own controller in sram_clk (120 MHz), and the two controllers are identical. Capture word n is written to SRAM A when n is even and to SRAM B when n is odd, at address n >> 1, so each controller sees its own capture stream in address order. A controller issues one request a cycle to a pipelined no-turnaround SRAM of 2M x 36 words. The requests come from three sources: capture writes from the capture FIFO, replay reads toward the replay FIFO, and the scrub engine's read-modify-write. Every word is stored with its SECDED (36,29) check bits.
+Each external SRAM has its own controller in sram_clk (120 MHz), and the two controllers are identical. Capture word n is written to SRAM A when n is even and to SRAM B when n is odd, at address n >> 1, so each controller sees its own capture stream in address order. A controller issues at most one request a cycle to a pipelined no-turnaround SRAM of 2M x 36 words. The requests come from three sources: capture writes from the capture FIFO, replay reads toward the replay FIFO, and the scrub engine's read-modify-write. Every word is stored with its SECDED (36,29) check bits.
 
 Request pipeline
 ----------------
 
-A request granted in cycle c is loaded into the I/O output registers and passes through the stages below. The SRAM clock is forwarded inverted, so read data are captured in the I/O input registers one cycle after the SRAM drives them.
+A request granted in cycle c is registered in the issue register in the fabric, then in the I/O output cells, and passes through the stages below. The SRAM clock is forwarded inverted, so the SRAM samples its pins in the middle of each cycle. Read data leave the SRAM after its second edge following the address and are captured in the I/O input cells at the end of cycle c + 5.
 
 .. list-table::
    :header-rows: 1
@@ -16,28 +16,44 @@ A request granted in cycle c is loaded into the I/O output registers and passes 
      - Read
      - Write
    * - c
-     - issue
-     - arbiter grants the request
-     - arbiter grants the request
+     - arbiter
+     - request granted
+     - request granted
    * - c + 1
-     - I/O output register
-     - SRAM samples the address at the end of the cycle
-     - SRAM samples the address at the end of the cycle
+     - issue register
+     - address and control levels registered
+     - address, data and control levels registered
    * - c + 2
-     - SRAM pipeline
-     -
-     - address, data and enable held
+     - I/O output cells
+     - SRAM samples the address in mid-cycle
+     - SRAM samples the address in mid-cycle
    * - c + 3
      - SRAM pipeline
-     - SRAM drives the data
-     - write data driven, word written at the end of the cycle
-   * - c + 4
-     - I/O input register
-     - data captured
      -
+     - data in the second data stage, data pins enabled for the next cycle
+   * - c + 4
+     - SRAM pipeline
+     - SRAM drives the data after the mid-cycle edge
+     - data at the pins, word written at the mid-cycle edge
    * - c + 5
-     - decode
-     - SECDED decode, correction and single-error flag
+     - I/O input cells
+     - data captured at the end of the cycle
+     -
+   * - c + 6
+     - input register
+     - data from the input cells
+     -
+   * - c + 7
+     - controller output
+     - ``read_data`` with ``read_valid`` and ``read_scrub``
+     -
+   * - c + 8
+     - replay FIFO write
+     - replay word written into the FIFO at the end of the cycle, syndrome and parity formed
+     -
+   * - c + 9
+     - ECC check
+     - single-error and uncorrectable flags, counted at the end of the cycle
      -
 
 The pipeline model takes these latencies as parameters.
@@ -49,24 +65,30 @@ The pipeline model takes these latencies as parameters.
      - Cycles
      - Meaning
    * - ``OUTPUT_REGISTER``
-     - 1
-     - issue to the address at the pins
-   * - ``READ_LATENCY``
      - 2
-     - address sampled to read data at the pins
-   * - ``INPUT_REGISTER``
-     - 1
-     - read data at the pins to the input register
-   * - ``DECODE``
-     - 1
-     - input register to decoded data
+     - grant to the address at the pins (issue register and output cells)
    * - ``WRITE_DELAY``
      - 2
-     - address sampled to write data (late write)
+     - address sampled to write data sampled (late write)
+   * - ``READ_LATENCY``
+     - 3
+     - address at the pins to read data captured in the input cells
+   * - ``INPUT_REGISTER``
+     - 2
+     - input cells to the controller's read outputs
+   * - ``READ_TO_WRITE``
+     - 3
+     - fewest cycles from a read grant to a write grant
+   * - ``WRITE_TO_READ``
+     - 2
+     - fewest cycles from a write grant to a read grant
+   * - ``FETCH_CYCLES``
+     - 5
+     - fewest cycles between two capture FIFO reads
 
-A read therefore has its decoded data 5 cycles after issue, and a write reaches the array 3 cycles after issue. Both kinds complete in issue order. The SRAM's own forwarding of a pending late write to a read of the same address is not relied on. A read issued one or two cycles after a write to its address is taken to return the old word, and the model also counts a read sampled on the edge at which a write lands as seeing the old word. No read-after-write bypass is built, because no functional read can follow a capture write that closely (see Capture start and completion), and a replay read that follows a scrub write-back to the same address decodes to the same value either way.
+A write therefore lands 4 cycles after its grant, read data leave the controller 7 cycles after the grant, and a replay word is written into the replay FIFO at the end of cycle c + 8. Both kinds complete in grant order. The SRAM's own forwarding of a pending late write to a read of the same address is not relied on. A read granted 2 cycles after a write, the earliest that the gap allows, has its address sampled on the edge at which the write lands, and the model counts it as returning the old word, as it does for every read sampled before the landing. No read-after-write bypass is built, because no functional read can follow a capture write that closely (see Capture start and completion), and a replay read that follows a scrub write-back to the same address decodes to the same value either way.
 
-Replay words are checked at the decode stage, which counts their errors, and enter the replay FIFO with their check bits. They are corrected after the FIFO. The decoded result of a scrub read goes to the scrub engine.
+Replay words enter the replay FIFO with their check bits and are corrected after it. Their errors are counted from the syndrome formed alongside the FIFO write. A scrub read leaves the controller with ``read_scrub`` set, and the pipeline model takes the scrub engine to decode it in that cycle and to request its write-back from the next one.
 
 Arbitration
 -----------
@@ -81,58 +103,74 @@ One request is granted a cycle, in the priority order of the table. The scrub en
      - Raised when
    * - 1
      - capture write
-     - a capture is running and the capture FIFO holds a word
+     - the controller's capture slot holds a word
    * - 2
      - replay read
-     - a pass is running, addresses remain, and the replay FIFO has room for the read (see Replay credits)
+     - a pass is running, addresses remain, and the replay FIFO level of the cycle before was at most ``CREDIT_LEVEL`` (see Replay credits)
    * - 3
      - scrub write-back
      - the scrub entry holds a corrected word and its written-since flag is clear
    * - 3
      - scrub read
-     - the scrub entry is empty and no capture is running or completing
+     - the scrub entry is empty and no capture is running
 
-Capture writes and replay reads never compete, because the sequencer never runs a capture and a pass together. The priority order decides between a capture write and a pending scrub write-back, and between a replay read and the scrub. Capture words may arrive in bursts, and a burst wins every cycle until the capture FIFO is empty.
+The data pins are driven by the SRAM for a read and by the FPGA for a write, and the arbiter keeps the two drivers apart. A write is granted no earlier than 3 cycles after a read, and a read no earlier than 2 cycles after a write. A request held by one of these gaps is not passed over, so every request below it waits too. After an sram_clk reset both gaps start as if a read and a write had been granted in the last reset cycle, so the first read can be granted in the second cycle and the first write in the third cycle after the reset ends.
+
+Capture writes and replay reads never compete, because the sequencer never runs a capture and a pass together. The priority order decides between a capture write and a pending scrub write-back, and between a replay read and the scrub. The two controllers share one capture FIFO, from which a word is taken at most every 5 cycles, so each controller has at most one capture write every 10 cycles. The read-to-write gap never holds a capture write, because no read is granted while a capture is running and the first capture word reaches its slot 6 cycles after the capture begins.
 
 Replay credits
 --------------
 
-The controller issues a replay read only when the words in the replay FIFO, as seen by its write side, plus the replay reads in flight are fewer than the FIFO depth. The write side's count rises when a word is pushed and falls when the read pointer crossing from corr_clk shows a word taken, so a late pointer only holds reads back. These counters belong to the FIFO's write side and are cleared only with the FIFO's reset. The replay engine returning to idle at the end of its reads leaves them alone, because the last words of the pass may still wait in the FIFO.
+The replay engine's read request is a register. It is set for the next cycle while addresses remain and the write-side level of the replay FIFO is at most ``CREDIT_LEVEL``, which is 500 of the 512 words. A read is granted 9 cycles before its word is in the FIFO, and the request uses the level of the cycle before, so a level of 500 can still be followed by the 9 reads in flight and one more grant. The words in the FIFO plus the replay reads in flight therefore never exceed 510.
+
+The level is the FIFO's own write pointer less the read pointer crossing from corr_clk, so a late pointer only holds reads back, and it is cleared only with the FIFO's reset. The replay engine also counts its reads from grant to FIFO write, and it stays busy until that count returns to zero. The count is cleared by a cancel or a reset, never by the engine going idle, because the last words of the pass may still wait in the FIFO.
 
 Scrub read-modify-write
 -----------------------
 
-The scrub engine walks the addresses in order with one read-modify-write at a time. Its entry holds the address read, a written-since flag and the corrected word. The flag is cleared when the scrub read is issued and is set by every capture write issued to the same address while the entry is in use. When the read's decoded data show no error, the engine moves to the next address. When a single-bit error was corrected, the corrected word is requested as a normal write at the lowest priority.
+The scrub engine walks the addresses in order with one read-modify-write at a time. Its entry holds the address read, a written-since flag and the corrected word. The flag is cleared when the scrub read is granted and is set by every capture write granted to the same address while the entry is in use. When the read's decoded data show no error, the engine moves to the next address. When a single-bit error was corrected, the corrected word is requested as a normal write at the lowest priority.
 
-A set written-since flag drops the write-back, and the engine moves to the next address. This keeps a scrub write-back from overtaking a capture write. A capture write issued after the write-back has been granted lands after it in issue order, so the capture word stays in the array.
+A set written-since flag drops the write-back, and the engine moves to the next address. This keeps a scrub write-back from overtaking a capture write. A capture write granted after the write-back lands after it in grant order, so the capture word stays in the array.
+
+The scrub engine is not built yet, and the controllers' scrub ports are tied off. When it is built, the controller must also follow two rules that the pipeline model assumes. A cancel of the replay reads (see Pass abort and replay FIFO reset) must leave scrub reads in flight alone, because a scrub entry waits for its data and is otherwise never emptied. A word returned with ``read_scrub`` set must not be written into the replay FIFO or counted as a replay read in flight.
 
 Capture start and completion
 ----------------------------
 
-No scrub read is issued while a capture is running or completing. A capture may start while a scrub read-modify-write is in flight, and that entry carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
+A capture or pass command is registered when it arrives and held until it can start. A capture begins in the cycle after its command if the replay engine is idle, and otherwise as soon as the engine stops. A pass begins once no capture is running or held and both replay FIFOs are out of reset. A capture command during a pass, or a pass command during a capture, is an error that the sequencer never causes.
 
-A capture is complete when its last write has landed in the array, 3 cycles after that write's issue. Only then does the controller report the capture done to the sequencer, which sets capture-valid, and only then is scrubbing resumed. Counting the capture complete at the last issue lets a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
+The capture engine reads a word from the capture FIFO at most every 5 cycles and places it in the slot of its controller 4 cycles after the read. Words ahead of the first word whose first-word flag is set are left from an earlier capture and are dropped. Every word from the flagged one on is written.
 
-The controller takes a capture or pass command only while it has no capture running and its replay engine is idle. It holds a command while the replay engine waits for its last reads. A capture command during a pass, or a pass command during a capture, is an error that the sequencer never causes.
+No scrub read is issued while a capture is running. A capture may start while a scrub read-modify-write is in flight, and that entry carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
+
+A capture is complete when every word has been granted and the write stages of both controllers have been empty for a cycle. For a last write granted in cycle c, which lands in c + 4, the capture is complete at the end of c + 6, and only then does the sequencer set capture-valid. Scrub reads are granted again from c + 7 and sample the array from c + 9. Counting the capture complete at its last grant would let a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
 
 Pass abort and replay FIFO reset
 --------------------------------
 
-A pass is ended early by resetting the replay FIFO, which is one reset unit with its corr_clk side. When the controller sees the FIFO reset, it stops the replay engine, clears the credit counters and marks every replay read in flight as dead. Dead reads still complete in the SRAM pipeline and are discarded after decode, so no word of the aborted pass can reach the FIFO after its reset ends. The FIFO's write side accepts nothing while it is in reset.
+A pass is ended early by resetting the replay FIFO, which is one reset unit with its corr_clk side. The write side sees a reset of the corr_clk side a few sram_clk cycles later. In the first cycle in which the write side of either replay FIFO is in reset, the replay engine stops and withdraws its request. In the next cycle a cancel clears every replay read in flight, the one granted in the first cycle included, and the count of reads in flight. The FIFO accepts no word while it is in reset, and the cancel also masks the word in the FIFO write register, so no word of the aborted pass can reach the FIFO after its reset ends.
 
-After a pass abort the sequencer sends no command to the controller until the replay FIFO reset has ended, which needs the controller to have seen it. The abort and a following command then reach the controller in order. A capture may start as soon as that reset has ended, with dead replay reads and a scrub read-modify-write still in flight.
+A capture command that arrives while the replay engine still runs is held until the engine stops. A capture may therefore begin while the FIFO reset is still running, with cancelled replay reads and a scrub read-modify-write in flight. A pass command waits until both FIFO resets have ended, and after a pass abort the sequencer sends none until then.
+
+A pass command that is already held when the reset reaches the write side is not cleared by it. That pass starts when the reset ends and fills the FIFO with words of a pass that the corr_clk side no longer runs (see Counterexamples). The held pass command must be cleared while the write side of either replay FIFO is in reset, and the controller does not yet do this. The sequencer ends a pass on its time limit or a host abort by resetting sram_clk and corr_clk together, which clears the held command, but a reset of corr_clk alone does not, and the stray words then stay in the FIFO until the pass time limit resets both domains.
 
 sram_clk reset
 --------------
 
-A reset of the sram_clk domain discards every read in flight. A write that has been issued keeps its address, data and enable in the I/O registers and completes in the array. The controller leaves reset only after that write has landed, and it accepts no request or command before then. The reset aborts a capture in progress, which clears capture-valid, and it resets the replay FIFO with its corr_clk side, which aborts the pass. The scrub entry is emptied, so no write-back is issued after the reset.
+A reset of the sram_clk domain discards every read in flight, because the read stages, the read outputs and the replay FIFO write register are reset. A request granted in a reset cycle is dropped. A write granted before the reset keeps its address, data and enable in the output cells and write stages, which have no reset, and lands 4 cycles after its grant as usual.
 
-Apart from the held write completing, the array keeps its contents through the reset, so a complete capture stays valid. The models let a pass follow a reset that arrived outside a capture and check its data.
+The controller takes requests and commands again from the first cycle after the reset, subject to the gaps above, and does not wait for the held write. Every write lands a fixed 4 cycles after its grant, so a write held through the reset lands before any write granted after it, and a read granted after the reset samples the array after the held write has landed. The reset aborts a capture in progress, which clears capture-valid, and it resets the replay FIFO with its corr_clk side, which aborts the pass. The scrub entry is emptied, so no write-back is requested after the reset, although one already granted lands.
+
+Apart from the held write, the array keeps its contents through the reset, so a complete capture stays valid. The models let a pass follow a reset that arrived outside a capture and check its data.
 
 Model checking
 --------------
 
-The arbitration is checked with two Murphi models. ``make model`` runs both through ``model/murphi/run.sh``, which generates each verifier with rumur, compiles it and fails on any error, deadlock, unreached cover point or run longer than 5 minutes. ``sram_messages.m`` models the sequencer, the controller's engines, the arbiter, the SRAM as an in-order queue of requests, the replay FIFO and its credit return, and the corr_clk reader, each acting at its own pace. A command, status or data message that arrives in a state that does not expect it is an explicit error. ``sram_pipeline.m`` steps the controller one sram_clk cycle at a time through the stages above, with the scrub entry and the credit counters, and chooses the capture FIFO's output, the corr_clk reader and the scrub pacing afresh each cycle.
+The arbitration is checked with two Murphi models. ``make model`` runs both through ``model/murphi/run.sh``, which generates each verifier with rumur, compiles it and fails on any error, deadlock, unreached cover point or run longer than 5 minutes.
+
+``sram_messages.m`` models the sequencer, the controller's engines, the arbiter, the SRAM as an in-order queue of requests, the replay FIFO and its credit return, and the corr_clk reader, each acting at its own pace. A command, status or data message that arrives in a state that does not expect it is an explicit error. It takes the credit as the FIFO count plus the reads in flight, which the level rule above bounds, and it keeps the controller in reset until the held write has been performed, which orders its queue as the fixed write latency does. Its sequencer waits for the end of a replay FIFO reset before a capture command as well.
+
+``sram_pipeline.m`` steps the controller and its engines one sram_clk cycle at a time through the stages above, register by register: the gap counters, the issue, output, write and read stages, the capture engine with its fetch counter, first-word flag and slots, the held commands, the replay engine's request, cancel and count of reads in flight, and the replay FIFO level. It adds the scrub entry, which is not built yet, at the controller's scrub port. It chooses the capture FIFO's output (stale words ahead of the first-word flag included), the corr_clk reader, the scrub pacing and the cycle in which a corr_clk reset reaches the FIFO's write side afresh each cycle.
 
 Both models check the same properties:
 
@@ -144,19 +182,21 @@ Both models check the same properties:
    * - data
      - every replay word equals the last capture word written to its address, after correction
    * - order
-     - replay words leave the FIFO in address order, with none lost or repeated
+     - replay words pass through the FIFO in address order, with none lost or repeated
    * - capture
      - while capture-valid is set, every array word holds the capture stream
    * - scrub
      - a scrub write-back lands only on the word that it read
    * - flow
-     - the replay FIFO never overflows and the credit counters stay in range
+     - the replay FIFO never overflows, and the credit keeps the words in it plus the reads in flight in range (within ``CREDIT_LEVEL`` + 10 in the pipeline model)
    * - deadlock
      - from every reachable state the controller can return to idle (rumur liveness), and no state is without a successor
 
-Named cover points (for example a capture starting with a scrub read-modify-write in flight, a dropped write-back, a full replay FIFO, a dead replay read discarded and a reset holding a started write) must each be reached, so a run that never reaches one of these cases fails.
+Named cover points (for example a capture starting as replay reads are cancelled, a dropped write-back, the replay FIFO at its credit bound, a stale capture word dropped, a request held by each gap and a write held through a reset landing after it) must each be reached, so a run that never reaches one of these cases fails. The pipeline model never reaches a capture write held by the read-to-write gap, and has no cover point for it.
 
-The sizes are the smallest at which the requests collide. There are 3 addresses, the fewest at which three replay reads can be outstanding against a FIFO of depth 2. Capture data are tags of 3 capture generations times 3 addresses, so a stale or misplaced word differs from the expected one. A run may include one sram_clk reset and one pass abort at any point, and any number of single-bit upsets in the array while no other word is corrupt. The message model allows at most 3 SRAM requests in flight.
+The sizes are the smallest at which the requests collide. Each controller has 3 addresses. The message model's FIFO has a depth of 2, so that three replay reads can be outstanding against it, and at most 3 SRAM requests are in flight. The pipeline model keeps the RTL's credit margin of 12 words below the depth, so its FIFO has a depth of 12 and a ``CREDIT_LEVEL`` of 0. A pass there reads 11 words on the modelled controller, word n from address n mod 3, one more than the credit lets into the FIFO at once, and a capture has 5 words, 3 of them on the modelled controller including the last. Capture data are tags of 3 capture generations times 3 addresses, so a stale or misplaced word differs from the expected one. A run may include one sram_clk reset and one replay FIFO reset at any point, and any number of single-bit upsets in the array while no other word is corrupt.
+
+Against the controller as written, ``sram_pipeline`` stops at the held pass command of the Counterexamples, and ``make model`` fails. Its figures below are from a copy in which a held pass command is cleared while the replay FIFO's write side is in reset, the one change that the controller needs.
 
 .. list-table::
    :header-rows: 1
@@ -168,29 +208,32 @@ The sizes are the smallest at which the requests collide. There are 3 addresses,
    * - ``sram_messages``
      - 411,033
      - 1,619,784
-     - 7 s
+     - 8 s
    * - ``sram_pipeline``
-     - 223,503
-     - 2,136,999
-     - 13 s
+     - 662,484
+     - 2,042,529
+     - 54 s
 
-The check times are for two threads and include the liveness proof. Generating and compiling each model takes about 7 s more. Both models also pass with two resets and two aborts in a run (and 4 requests in flight in the message model), and the pipeline model also passes with 4 addresses. Those runs take 34 s to 65 s and are not part of ``make model``.
+The check times are for two threads and include the liveness proof. Generating and compiling each model takes about 8 s more. With the same change, the pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (2,243,067 states, 178 s) and with 4 addresses (1,134,519 states, 119 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``.
 
 The models leave out the following:
 
-- the second controller and the merge of the two replay FIFOs in corr_clk
+- the second controller, which the pipeline model reduces to taking each of its capture words in the cycle after the word is placed, and the merge of the two replay FIFOs in corr_clk
 - double-bit errors, and upsets in registers, in the pipeline and in FIFO contents
-- capture FIFO overflow, front-end clock loss and the capture word rate (any pattern of capture words is allowed, including one every cycle)
+- the data bus itself, so the gaps are checked only as stalls of the arbiter and a shorter gap is not detected
+- the stop command, which the sequencer sends to end a capture early and before the domain resets of a pass abort
+- the ECC check and error counters of replay words
+- capture FIFO overflow, front-end clock loss and the capture word rate (a word may be offered at every FIFO read)
 - the clock-crossing delays (the pipeline model returns a credit one cycle after the word is taken and sees commands at once, while the message model allows any delay)
-- the scrub pacing (a scrub read may be requested in any cycle) and the real replay FIFO depth
+- the scrub pacing (a scrub read may be requested in any cycle), the scrub engine's decode latency, and the real replay FIFO depth and pass length
 - the triplicated copies of the control logic, which are modelled as one
 
-Each model was also run once with a fault placed in a copy. With the written-since flag never set, both models report a scrub write-back overwriting newer capture data. With the credit check leaving out the reads in flight, both report a replay FIFO overflow. With the credit return removed from the message model, the liveness check reports a pass that can never finish.
+Each model was also run with faults placed in copies. In the message model, the written-since flag never set gives a scrub write-back overwriting newer capture data, the credit check leaving out the reads in flight gives a replay FIFO overflow, and the credit return removed leaves every pass unfinished, so its cover point is never reached. In the pipeline model, the written-since flag never set gives the same scrub error. A cancel that misses the read granted in the first cycle of a replay FIFO reset lets that read reach the FIFO write register after the count of reads in flight was cleared, which underflows the count. A capture that takes words without the first-word flag, or completes without waiting for its write stages, breaks the capture check. A credit level one word higher breaks the credit bound. A read-to-write gap of 2 cycles passes, because the data bus is not modelled.
 
 Counterexamples
 ---------------
 
-The counterexamples below were found while the models were built, and each decided a rule stated above.
+The counterexamples below were found while the models were built, and each decided a rule stated above. The first four were found with the planned pipeline, in which a write landed 3 cycles and decoded read data arrived 5 cycles after the grant, and the last two with the controller as written.
 
 .. list-table::
    :header-rows: 1
@@ -200,16 +243,22 @@ The counterexamples below were found while the models were built, and each decid
      - Decision
    * - pipeline
      - A pass issues replay reads of addresses 0 and 1 and is aborted while both are in flight. The FIFO reset clears the count of reads in flight, and the read of address 0 then reaches decode, so the count underflows. Had the FIFO reset ended first, the stale word would have entered the next pass.
-     - replay reads in flight are marked dead on a FIFO reset and discarded after decode
+     - replay reads in flight are cancelled together with their count, the read granted in the cycle of the abort included
    * - pipeline
      - The credit counters were cleared when the replay engine went idle after its last read returned, with two words still in the FIFO. The corr_clk side then took a word, and the returned credit took the count below zero.
-     - credit counters belong to the FIFO's write side and are cleared only with the FIFO
+     - the credit is the FIFO's own level and is cleared only with the FIFO
    * - pipeline
      - The capture was counted complete at its last issue. Capture writes to addresses 0, 1 and 2 were issued in cycles c to c + 2, and a scrub read issued in c + 3 sampled the array at the end of c + 4. The write to address 1 lands on that edge and the write to address 2 one edge later, so a scrub read of either returned the old word. An upset in the old word made the scrub write the corrected old word back over the capture word.
      - a capture is complete only when its last write has landed, and scrubbing resumes and capture-valid is set only then
    * - messages
      - A pass is aborted and the sequencer at once sends a capture command, which reaches the controller before the FIFO reset does, while its replay engine is still reading.
-     - the sequencer sends no command after an abort until the replay FIFO reset has ended
+     - the controller holds a capture command while its replay engine runs, and the sequencer sends no pass command after an abort until the replay FIFO reset has ended
+   * - pipeline
+     - A pass command reaches the controller in the cycle in which the write side of the replay FIFO first shows a reset of the corr_clk side. The command is held, cannot start during the reset, and starts in the cycle after the reset ends. Its first word is written into the FIFO at the end of the tenth cycle after the reset ends, while the corr_clk side runs no pass.
+     - a held pass command is cleared while the write side of either replay FIFO is in reset (not yet in the controller)
+   * - pipeline
+     - A scrub read is granted while a pass runs, and the pass is aborted before the read returns. A cancel that clears every read in flight, as the controller's does, removes the scrub read, so its entry waits for data that never come and the controller never returns to idle.
+     - a cancel clears only the replay reads (for the scrub engine's build)
 
 Directed tests
 --------------
@@ -223,23 +272,29 @@ Each counterexample, and each fault case above, is a directed test for the top-l
      - Stimulus
      - Expected outcome
    * - ``sram_replay_abort_in_flight``
-     - Abort a pass (pass time limit or host abort) within 4 cycles of a replay read issue, so that two replay reads are in flight, and start the next pass as soon as the replay FIFO reset ends.
+     - Abort a pass (pass time limit, host abort or a corr_clk reset alone) while replay reads are granted every cycle, so that a read is granted in the first cycle in which the write side of the replay FIFO is in reset, and start the next pass as soon as the replay FIFO reset ends.
      - No word of the aborted pass enters the FIFO. The next pass delivers every word from address 0 in order, and the FIFO never overflows.
    * - ``sram_replay_credit_pass_end``
-     - Stall the corr_clk side of the replay FIFO so that the last two words of a pass are still in the FIFO after the last replay read has returned, then release it and start the next pass.
-     - One credit returns for each word taken. The next pass fills the FIFO to its depth and never overflows it.
+     - Stall the corr_clk side of the replay FIFO so that the last two words of a pass are still in the FIFO after the replay engine has gone idle, then release it and start the next pass.
+     - The write-side level falls by one for each word taken. The next pass fills the FIFO to 510 words and never overflows it.
    * - ``sram_scrub_after_capture_end``
-     - Plant a single-bit error in the old word at the last capture address, write the last three capture words in consecutive cycles, and arrange for the scrub address to be the last capture address when the capture ends.
-     - The first scrub read is issued no earlier than the cycle after the last capture write lands (3 cycles after its issue). The array holds the capture, and a replay returns it.
+     - Plant a single-bit error in the old word at the last capture address, write the last capture words at the full capture FIFO rate, and arrange for the scrub address to be the last capture address when the capture ends.
+     - The first scrub read is granted no earlier than cycle c + 7 for a last capture write granted in cycle c. The array holds the capture, and a replay returns it.
    * - ``sram_capture_after_pass_abort``
-     - Abort a pass and send the capture command in the next ctrl_clk cycle.
-     - The controller takes the capture command only after the replay FIFO reset has ended, and no replay read is issued after the first capture write. The capture completes with every word in place.
+     - Abort a pass by a corr_clk reset alone and send the capture command in the next ctrl_clk cycle.
+     - The capture begins no earlier than the cycle after the write side of the replay FIFO shows the reset, and no replay read is granted after it begins. The capture completes with every word in place.
    * - ``sram_scrub_vs_capture_start``
-     - Plant a single-bit error in word a and start a capture while the scrub read of a is in flight, so that the capture write to a is issued between the scrub read and its write-back.
+     - Plant a single-bit error in word a and start a capture while the scrub read of a is in flight, so that the capture write to a is granted between the scrub read and its write-back.
      - The scrub write-back to a is dropped. Address a holds the capture word, and a replay returns it.
    * - ``sram_replay_credit_limit``
      - Run a pass with the corr_clk side taking no words for longer than the read latency, then resume.
-     - Words in the FIFO plus replay reads in flight never exceed the FIFO depth. The pass completes in address order.
+     - Words in the FIFO plus replay reads in flight never exceed 510. The pass completes in address order.
    * - ``sram_reset_held_write``
-     - Assert the sram_clk reset in each of the 3 cycles that a capture write and a scrub write-back spend between issue and landing, and send a capture command in the first cycle after the reset ends.
-     - The held write lands with its own address and data, no read in flight returns data, and the aborted capture leaves capture-valid cleared. The new capture's first write is issued as soon as the controller accepts the command.
+     - Assert the sram_clk reset in each of the 4 cycles that a capture write and a scrub write-back spend between grant and landing, and send a capture command in the first cycle after the reset ends.
+     - The held write lands with its own address and data 4 cycles after its grant, no read in flight returns data, and the aborted capture leaves capture-valid cleared. The new capture's first write is granted as soon as its first word reaches the slot.
+   * - ``sram_pass_command_in_fifo_reset``
+     - Reset the corr_clk domain alone so that the write side of the replay FIFO enters reset in the cycle in which a pass command reaches the SRAM controllers, and let the reset end.
+     - The pass command is dropped. No replay read is granted, and the replay FIFO stays empty after its reset ends.
+   * - ``sram_scrub_read_cancel``
+     - Abort a pass by a corr_clk reset alone while a scrub read is in flight.
+     - The scrub read returns its data to the scrub engine and not to the replay FIFO, and the engine goes on to the next address or requests its write-back.

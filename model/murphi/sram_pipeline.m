@@ -1,29 +1,44 @@
 const
   ADDRESSES: 3;
   EPOCHS: 3;
-  FIFO_DEPTH: 2;
 
-  -- latencies in sram_clk cycles, counted from the issue cycle
-  OUTPUT_REGISTER: 1;
-  READ_LATENCY: 2;
-  INPUT_REGISTER: 1;
-  DECODE: 1;
+  -- the last capture word goes to this controller, the others alternate with the second one
+  CAPTURE_WORDS: 2 * ADDRESSES - 1;
+
+  -- a pass reads word n from address n mod ADDRESSES, one word more than the
+  -- credit lets into the FIFO at once
+  FIFO_DEPTH: 12;
+  CREDIT_LEVEL: FIFO_DEPTH - 12;
+  PASS_WORDS: CREDIT_LEVEL + 11;
+
+  -- latencies in sram_clk cycles
+  OUTPUT_REGISTER: 2;
   WRITE_DELAY: 2;
+  READ_LATENCY: 3;
+  INPUT_REGISTER: 2;
+  READ_TO_WRITE: 3;
+  WRITE_TO_READ: 2;
+  FETCH_CYCLES: 5;
+  FETCH_TAKE: 3;
 
   SAMPLE_STAGE: OUTPUT_REGISTER;
   LAND_STAGE: OUTPUT_REGISTER + WRITE_DELAY;
-  DELIVER_STAGE: OUTPUT_REGISTER + READ_LATENCY + INPUT_REGISTER + DECODE;
+  RETURN_STAGE: OUTPUT_REGISTER + READ_LATENCY + INPUT_REGISTER;
+  PUSH_STAGE: RETURN_STAGE + 1;
 
 type
   address_t: 0..ADDRESSES - 1;
-  count_t: 0..ADDRESSES;
   epoch_t: 0..EPOCHS - 1;
   value_t: 0..EPOCHS * ADDRESSES - 1;
-  stage_t: 1..DELIVER_STAGE;
-  depth_t: 0..FIFO_DEPTH;
-  flight_t: 0..DELIVER_STAGE;
+  word_count_t: 0..CAPTURE_WORDS;
+  index_t: 0..PASS_WORDS - 1;
+  pass_count_t: 0..PASS_WORDS;
+  stage_t: 1..PUSH_STAGE;
+  level_t: 0..FIFO_DEPTH;
+  flight_t: 0..PUSH_STAGE;
+  fetch_t: 0..FETCH_CYCLES - 1;
   source_t: enum { from_capture, from_replay, from_scrub };
-  grant_t: enum { grant_none, grant_capture, grant_replay, grant_scrub_write, grant_scrub_read };
+  capture_word_t: enum { no_word, fresh_word, stale_word };
 
   word_t: record
     value: value_t;
@@ -35,45 +50,59 @@ type
     write: boolean;
     source: source_t;
     address: address_t;
+    index: index_t;
     data: word_t;
-    live: boolean;
-  end;
-
-  fifo_entry_t: record
-    address: address_t;
-    data: word_t;
+    through_reset: boolean;
   end;
 
 var
   sram: array [address_t] of word_t;
+  expected: array [address_t] of value_t;
+  epoch: epoch_t;
+
   pipe: array [stage_t] of operation_t;
-  in_reset: boolean;
+  since_read: 0..READ_TO_WRITE - 1;
+  since_write: 0..WRITE_TO_READ - 1;
+
+  -- each reset lasts at least one sram_clk cycle, and the write side of the
+  -- replay FIFO sees a reset of its corr_clk side later
+  reset: enum { reset_off, reset_asserted, reset_held };
   resets_left: 0..1;
+  fifo_reset: enum { fifo_running, fifo_reset_crossing, fifo_reset_asserted, fifo_reset_held };
+  aborts_left: 0..1;
 
   capture: record
-    state: enum { capture_idle, capture_writing, capture_draining };
-    next: count_t;
+    held: boolean;
+    capturing: boolean;
+    first_seen: boolean;
+    next_word: word_count_t;
+    written: word_count_t;
+    words_left: boolean;
+    fetch: fetch_t;
+    fetched_stale: boolean;
+    slot_valid: boolean;
+    slot_address: address_t;
+    slot_data: word_t;
+    other_slot: boolean;
+    at_limit: boolean;
+    drained: boolean;
   end;
-  epoch: epoch_t;
-  capture_valid: boolean;
-  expected: array [address_t] of value_t;
 
   replay: record
-    state: enum { replay_idle, replay_reading, replay_draining };
-    next: count_t;
+    held: boolean;
+    replaying: boolean;
+    next: pass_count_t;
     in_flight: flight_t;
-    used_seen: depth_t;
-    returning: depth_t;
+    request: boolean;
+    cancel: boolean;
   end;
 
-  fifo: array [0..FIFO_DEPTH - 1] of fifo_entry_t;
-  fifo_count: depth_t;
-  fifo_reset: boolean;
-  aborts_left: 0..1;
+  fifo_count: level_t;
+  unseen_pops: 0..1;
 
   pass: record
     active: boolean;
-    next: count_t;
+    next: pass_count_t;
   end;
 
   scrub: record
@@ -83,6 +112,10 @@ var
     data: word_t;
   end;
   scrub_next: address_t;
+
+  command: enum { no_command, capture_command, pass_command };
+  sequencer_capturing: boolean;
+  capture_valid: boolean;
 
 function tag(e: epoch_t; a: address_t): value_t;
 begin
@@ -107,42 +140,65 @@ begin
   scrub_next := (scrub_next + 1) % ADDRESSES;
 end;
 
-procedure clear_fifo();
+procedure clear_capture();
 begin
-  undefine fifo;
-  fifo_count := 0;
+  undefine capture;
+  capture.held := false;
+  capture.capturing := false;
+  capture.fetch := 0;
+  capture.slot_valid := false;
+  capture.other_slot := false;
 end;
 
-procedure stop_replay();
+procedure end_capture();
 begin
-  replay.state := replay_idle;
-  undefine replay.next;
+  undefine capture.first_seen;
+  undefine capture.next_word;
+  undefine capture.written;
+  undefine capture.words_left;
+  undefine capture.fetched_stale;
+  undefine capture.slot_address;
+  undefine capture.slot_data;
+  undefine capture.at_limit;
+  undefine capture.drained;
+  capture.capturing := false;
+  capture.fetch := 0;
+  capture.slot_valid := false;
+  capture.other_slot := false;
 end;
 
--- the credit count belongs to the replay FIFO's write side and is cleared only
--- with the FIFO, because words of a finished pass may still wait in it
 procedure clear_replay();
 begin
-  stop_replay();
+  undefine replay;
+  replay.held := false;
+  replay.replaying := false;
   replay.in_flight := 0;
-  replay.used_seen := 0;
-  replay.returning := 0;
+  replay.request := false;
+  replay.cancel := false;
 end;
 
-function capture_writes_in_flight(): boolean;
+procedure clear_pass();
 begin
-  for s: stage_t do
-    if pipe[s].valid & pipe[s].write & pipe[s].source = from_capture then
+  fifo_count := 0;
+  unseen_pops := 0;
+  undefine pass;
+  pass.active := false;
+end;
+
+function writes_pending(): boolean;
+begin
+  for s := 1 to LAND_STAGE do
+    if pipe[s].valid & pipe[s].write then
       return true;
     end;
   end;
   return false;
 end;
 
-function writes_in_flight(): boolean;
+function replay_reads_in_flight(): boolean;
 begin
   for s: stage_t do
-    if pipe[s].valid & pipe[s].write then
+    if pipe[s].valid & !pipe[s].write & pipe[s].source = from_replay then
       return true;
     end;
   end;
@@ -159,81 +215,18 @@ begin
   return true;
 end;
 
-function replay_request(): boolean;
+function fetch_possible(): boolean;
 begin
-  return replay.state = replay_reading & !fifo_reset
-       & replay.used_seen + replay.in_flight < FIFO_DEPTH;
-end;
-
-function arbitrate(word_ready: boolean; scrub_tick: boolean): grant_t;
-var
-  capture_request: boolean;
-  scrub_write_request: boolean;
-  scrub_read_request: boolean;
-begin
-  if in_reset then
-    return grant_none;
+  if reset != reset_off | !capture.capturing then
+    return false;
   end;
-
-  capture_request := capture.state = capture_writing & word_ready;
-  scrub_write_request := scrub.state = scrub_writing & !scrub.written_since;
-  scrub_read_request := scrub.state = scrub_idle & capture.state = capture_idle & scrub_tick;
-
-  cover "capture write and scrub write-back in one cycle" capture_request & scrub_write_request;
-  cover "replay read and scrub request in one cycle"
-    replay_request() & (scrub_write_request | scrub_read_request);
-  cover "replay read held for credit"
-    replay.state = replay_reading & !fifo_reset & !replay_request();
-
-  if capture_request then
-    return grant_capture;
-  elsif replay_request() then
-    return grant_replay;
-  elsif scrub_write_request then
-    return grant_scrub_write;
-  elsif scrub_read_request then
-    return grant_scrub_read;
+  if capture.fetch != 0 | !capture.words_left then
+    return false;
   end;
-  return grant_none;
-end;
-
-procedure deliver(op: operation_t);
-begin
-  switch op.source
-  case from_replay:
-    if replay.in_flight = 0 then
-      error "replay data with no replay read in flight";
-    end;
-    replay.in_flight := replay.in_flight - 1;
-
-    -- write side of the replay FIFO accepts nothing while the FIFO is in reset
-    if !fifo_reset then
-      if fifo_count = FIFO_DEPTH then
-        error "replay FIFO overflow";
-      end;
-      fifo[fifo_count].address := op.address;
-      fifo[fifo_count].data := op.data;
-      fifo_count := fifo_count + 1;
-      replay.used_seen := replay.used_seen + 1;
-      cover "replay FIFO full" fifo_count = FIFO_DEPTH;
-      cover "corrected word to the replay FIFO" op.data.corrupt;
-    end;
-
-  case from_scrub:
-    if scrub.state != scrub_reading | scrub.address != op.address then
-      error "scrub read data in an unexpected state";
-    end;
-    if op.data.corrupt then
-      scrub.state := scrub_writing;
-      scrub.data.value := op.data.value;
-      scrub.data.corrupt := false;
-    else
-      next_scrub();
-    end;
-
-  else
-    error "read data for a capture write";
+  if capture.next_word % 2 = 0 then
+    return !capture.slot_valid;
   end;
+  return !capture.other_slot;
 end;
 
 procedure land(op: operation_t);
@@ -242,144 +235,388 @@ begin
     assert sram[op.address].value = op.data.value "scrub write-back overwrites newer capture data";
     cover "scrub write-back lands" true;
   end;
+  cover "write held through the reset lands after the reset" op.through_reset & reset = reset_off;
   sram[op.address] := op.data;
 end;
 
-procedure pop(corr_pop: boolean);
+procedure scrub_data(op: operation_t);
 begin
-  if pass.active & fifo_count > 0 & corr_pop then
-    assert capture_valid "replay word without a valid capture";
-    assert fifo[0].address = pass.next "replay word out of address order";
-    assert fifo[0].data.value = expected[fifo[0].address] "replay word differs from the capture";
+  if scrub.state != scrub_reading | scrub.address != op.address then
+    error "scrub read data in an unexpected state";
+  end;
+  if op.data.corrupt then
+    scrub.state := scrub_writing;
+    scrub.data.value := op.data.value;
+    scrub.data.corrupt := false;
+  else
+    next_scrub();
+  end;
+end;
 
-    for i: 0..FIFO_DEPTH - 2 do
-      fifo[i] := fifo[i + 1];
-    end;
-    undefine fifo[FIFO_DEPTH - 1];
-    fifo_count := fifo_count - 1;
-    replay.returning := replay.returning + 1;
-
-    pass.next := pass.next + 1;
-    if pass.next = ADDRESSES then
-      cover "pass complete" true;
-      undefine pass;
-      pass.active := false;
-    end;
+procedure push(op: operation_t; level: level_t);
+begin
+  if replay.in_flight = 0 then
+    error "replay data with no replay read in flight";
+  end;
+  if level = FIFO_DEPTH then
+    error "replay FIFO overflow";
   end;
 
-  if !pass.active & fifo_count > 0 then
+  -- words written before the write side sees the reset are discarded with it
+  if fifo_reset = fifo_reset_crossing then
+    return;
+  end;
+  if !pass.active then
     error "replay word with no pass running";
   end;
+  assert capture_valid "replay word without a valid capture";
+  assert op.index = pass.next + fifo_count "replay word out of address order";
+  assert op.data.value = expected[op.address] "replay word differs from the capture";
 end;
 
-procedure issue(grant: grant_t; var op: operation_t);
-begin
-  op.valid := true;
-  op.live := true;
-  switch grant
-  case grant_capture:
-    op.write := true;
-    op.source := from_capture;
-    op.address := capture.next;
-    op.data.value := tag(epoch, capture.next);
-    op.data.corrupt := false;
-    expected[capture.next] := op.data.value;
-
-    -- written since the scrub read, so its write-back is dropped
-    if scrub.state != scrub_idle & scrub.address = capture.next then
-      scrub.written_since := true;
-    end;
-
-    capture.next := capture.next + 1;
-    if capture.next = ADDRESSES then
-      capture.state := capture_draining;
-      undefine capture.next;
-    end;
-
-  case grant_replay:
-    op.write := false;
-    op.source := from_replay;
-    op.address := replay.next;
-    replay.in_flight := replay.in_flight + 1;
-    replay.next := replay.next + 1;
-    if replay.next = ADDRESSES then
-      replay.state := replay_draining;
-      undefine replay.next;
-    end;
-
-  case grant_scrub_write:
-    op.write := true;
-    op.source := from_scrub;
-    op.address := scrub.address;
-    op.data := scrub.data;
-    next_scrub();
-
-  case grant_scrub_read:
-    op.write := false;
-    op.source := from_scrub;
-    op.address := scrub_next;
-    scrub.state := scrub_reading;
-    scrub.address := scrub_next;
-    scrub.written_since := false;
-
-  else
-    clear_operation(op);
-  end;
-end;
-
-procedure clock(word_ready: boolean; corr_pop: boolean; scrub_tick: boolean);
+procedure clock(word: capture_word_t; corr_pop: boolean; scrub_tick: boolean);
 var
-  grant: grant_t;
-  op: operation_t;
-begin
-  grant := arbitrate(word_ready, scrub_tick);
+  in_reset: boolean;
+  fifo_in_reset: boolean;
+  capture_start: boolean;
+  replay_start: boolean;
 
-  -- decoded read data
-  alias last: pipe[DELIVER_STAGE] do
-    if last.valid & !last.write then
-      if last.live then
-        deliver(last);
-      else
-        cover "dead replay read discarded" true;
+  write_request: boolean;
+  read_request: boolean;
+  scrub_request: boolean;
+  scrub_write: boolean;
+  can_write: boolean;
+  can_read: boolean;
+  write_grant: boolean;
+  read_grant: boolean;
+  scrub_grant: boolean;
+  issued: operation_t;
+
+  capturing: boolean;
+  capture_held: boolean;
+  capture_begin: boolean;
+  completing: boolean;
+  capture_read: boolean;
+  take: boolean;
+  target_here: boolean;
+  pending: boolean;
+
+  starting: boolean;
+  abort: boolean;
+  more: boolean;
+  replaying_next: boolean;
+  next_read: pass_count_t;
+  credit: boolean;
+  pushing: boolean;
+  level: level_t;
+  dropping: boolean;
+  cancel: boolean;
+begin
+  in_reset := reset != reset_off;
+  fifo_in_reset := fifo_reset = fifo_reset_asserted | fifo_reset = fifo_reset_held;
+  capture_start := command = capture_command;
+  replay_start := command = pass_command;
+  command := no_command;
+  cancel := replay.cancel;
+  level := fifo_count + unseen_pops;
+  capturing := capture.capturing;
+  capture_held := capture.held;
+  pending := writes_pending();
+
+  -- requests
+  write_request := capture.slot_valid;
+  read_request := replay.request;
+  scrub_write := scrub.state = scrub_writing;
+  scrub_request := (scrub_write & !scrub.written_since)
+                 | (scrub.state = scrub_idle & !capture.capturing & scrub_tick);
+
+  -- arbitration, dropped in a reset cycle
+  can_write := since_read >= READ_TO_WRITE - 1;
+  can_read := since_write >= WRITE_TO_READ - 1;
+  write_grant := !in_reset & write_request & can_write;
+  read_grant := !in_reset & read_request & can_read & !write_request;
+  scrub_grant := !in_reset & scrub_request & (scrub_write ? can_write : can_read)
+               & !write_request & !read_request;
+
+  if !in_reset then
+    cover "request granted with a write held through the reset in flight"
+      (write_grant | read_grant | scrub_grant)
+      & exists s: stage_t do pipe[s].valid & pipe[s].write & pipe[s].through_reset end;
+    cover "replay read held by the write-to-read gap" read_request & !can_read;
+    cover "scrub write-back held by the read-to-write gap"
+      scrub_request & scrub_write & !can_write & !write_request & !read_request;
+    cover "capture write and scrub write-back in one cycle"
+      write_request & scrub_write & !scrub.written_since;
+    cover "replay read and scrub request in one cycle" read_request & scrub_request;
+  end;
+
+  clear_operation(issued);
+  if write_grant then
+    issued.valid := true;
+    issued.write := true;
+    issued.source := from_capture;
+    issued.address := capture.slot_address;
+    issued.data := capture.slot_data;
+    issued.through_reset := false;
+  elsif read_grant then
+    issued.valid := true;
+    issued.write := false;
+    issued.source := from_replay;
+    issued.address := replay.next % ADDRESSES;
+    issued.index := replay.next;
+  elsif scrub_grant then
+    issued.valid := true;
+    issued.write := scrub_write;
+    issued.source := from_scrub;
+    issued.through_reset := false;
+    if scrub_write then
+      issued.address := scrub.address;
+      issued.data := scrub.data;
+    else
+      issued.address := scrub_next;
+    end;
+  end;
+
+  -- a read is sampled before a write landing on the same edge, so it returns the old word
+  alias op: pipe[SAMPLE_STAGE] do
+    if op.valid & !op.write then
+      op.data := sram[op.address];
+      if op.source = from_replay then
+        cover "replay read of a corrupt word" op.data.corrupt;
+        op.data.corrupt := false;
       end;
     end;
-  end;
-
-  -- the array is read before a write landing on the same edge, so a read issued
-  -- one or two cycles after a write to its address returns the old word
-  if pipe[SAMPLE_STAGE].valid & !pipe[SAMPLE_STAGE].write then
-    pipe[SAMPLE_STAGE].data := sram[pipe[SAMPLE_STAGE].address];
   end;
   if pipe[LAND_STAGE].valid & pipe[LAND_STAGE].write then
     land(pipe[LAND_STAGE]);
     clear_operation(pipe[LAND_STAGE]);
   end;
 
-  -- corr_clk side and credit return
-  replay.used_seen := replay.used_seen - replay.returning;
-  replay.returning := 0;
-  pop(corr_pop);
-
-  if scrub.state = scrub_writing & scrub.written_since then
-    cover "scrub write-back dropped" true;
-    next_scrub();
+  -- scrub read data
+  dropping := scrub.state = scrub_writing & scrub.written_since;
+  alias op: pipe[RETURN_STAGE] do
+    if op.valid & !op.write & op.source = from_scrub then
+      if !in_reset then
+        scrub_data(op);
+      end;
+      clear_operation(op);
+    end;
   end;
 
-  for s := DELIVER_STAGE to 2 by -1 do
+  -- replay FIFO, the corr_clk side taking only words written at earlier edges
+  pushing := pipe[PUSH_STAGE].valid;
+  if pushing & !cancel & !fifo_in_reset then
+    push(pipe[PUSH_STAGE], level);
+  end;
+  unseen_pops := 0;
+  if pass.active & fifo_count > 0 & corr_pop then
+    fifo_count := fifo_count - 1;
+    unseen_pops := 1;
+    pass.next := pass.next + 1;
+    if pass.next = PASS_WORDS then
+      cover "pass complete" true;
+      undefine pass;
+      pass.active := false;
+    end;
+  end;
+  if pushing & !cancel & !fifo_in_reset then
+    fifo_count := fifo_count + 1;
+    cover "replay FIFO at the credit bound" fifo_count + unseen_pops = CREDIT_LEVEL + 10;
+  end;
+  clear_operation(pipe[PUSH_STAGE]);
+
+  -- capture engine
+  capture_begin := capture.held & !replay.replaying;
+  cover "capture command held while the replay engine is busy" capture.held & replay.replaying;
+  completing := false;
+  if in_reset then
+    clear_capture();
+  elsif capture_begin then
+    cover "capture starts with a scrub read-modify-write in flight" scrub.state != scrub_idle;
+    cover "capture starts as replay reads are cancelled" replay_reads_in_flight();
+    undefine capture;
+    capture.held := false;
+    capture.capturing := true;
+    capture.first_seen := false;
+    capture.next_word := 0;
+    capture.written := 0;
+    capture.words_left := false;
+    capture.fetch := 0;
+    capture.slot_valid := false;
+    capture.other_slot := false;
+    capture.at_limit := false;
+    capture.drained := !pending;
+    epoch := (epoch + 1) % EPOCHS;
+  elsif capturing then
+    completing := capture.at_limit & capture.drained;
+    if completing then
+      assert sequencer_capturing "capture complete with no capture commanded";
+      cover "capture complete" true;
+      end_capture();
+      sequencer_capturing := false;
+      capture_valid := true;
+    else
+      target_here := capture.next_word % 2 = 0;
+      capture_read := fetch_possible() & word != no_word;
+      take := capture.fetch = FETCH_TAKE & (capture.first_seen | !capture.fetched_stale);
+      cover "stale capture word dropped" capture.fetch = FETCH_TAKE & !take;
+
+      -- the second controller takes its word in the cycle after it is placed
+      capture.at_limit := capture.written = CAPTURE_WORDS;
+      capture.written := capture.written + (write_grant ? 1 : 0) + (capture.other_slot ? 1 : 0);
+      capture.other_slot := false;
+      capture.drained := !capture.slot_valid & !capture.other_slot & !pending;
+      capture.words_left := capture.next_word != CAPTURE_WORDS;
+
+      if write_grant then
+        capture.slot_valid := false;
+        undefine capture.slot_address;
+        undefine capture.slot_data;
+      end;
+
+      if take then
+        if target_here then
+          capture.slot_valid := true;
+          capture.slot_address := capture.next_word / 2;
+          capture.slot_data.value := tag(capture.fetched_stale ? (epoch + EPOCHS - 1) % EPOCHS : epoch,
+                                         capture.next_word / 2);
+          capture.slot_data.corrupt := false;
+        else
+          capture.other_slot := true;
+        end;
+        capture.first_seen := true;
+        capture.next_word := capture.next_word + 1;
+      end;
+
+      if capture.fetch = 0 then
+        if capture_read then
+          capture.fetch := 1;
+          capture.fetched_stale := word = stale_word;
+        end;
+      elsif capture.fetch = FETCH_CYCLES - 1 then
+        capture.fetch := 0;
+        undefine capture.fetched_stale;
+      else
+        capture.fetch := capture.fetch + 1;
+      end;
+    end;
+  end;
+  if !in_reset then
+    capture.held := !capture_begin & (capture_held | capture_start);
+  end;
+
+  -- capture write issue
+  if write_grant then
+    expected[issued.address] := tag(epoch, issued.address);
+    if scrub.state != scrub_idle & scrub.address = issued.address then
+      scrub.written_since := true;
+    end;
+  end;
+
+  -- replay engine
+  if in_reset then
+    clear_replay();
+  else
+    starting := replay.held & !replay.replaying & !capturing & !capture_held & !fifo_in_reset;
+    abort := replay.replaying & fifo_in_reset;
+    more := replay.replaying & replay.next < PASS_WORDS;
+    credit := level <= CREDIT_LEVEL;
+
+    replaying_next := replay.replaying;
+    if replay.replaying & !more & replay.in_flight = 0 then
+      replaying_next := false;
+    end;
+    if abort then
+      replaying_next := false;
+    end;
+    if starting then
+      replaying_next := true;
+    end;
+
+    if starting then
+      next_read := 0;
+    elsif replaying_next then
+      next_read := replay.next + (read_grant ? 1 : 0);
+    end;
+
+    if cancel then
+      cover "replay reads cancelled in flight" replay_reads_in_flight();
+      replay.in_flight := 0;
+    else
+      replay.in_flight := replay.in_flight + (read_grant ? 1 : 0) - (pushing ? 1 : 0);
+    end;
+    cover "replay read held for credit" replaying_next & next_read < PASS_WORDS & !credit & !abort;
+    cover "pass command held through a replay FIFO reset" replay.held & fifo_in_reset;
+
+    replay.request := replaying_next & !abort & credit;
+    if replaying_next then
+      replay.request := replay.request & next_read < PASS_WORDS;
+      replay.next := next_read;
+    else
+      undefine replay.next;
+    end;
+    replay.replaying := replaying_next;
+    replay.cancel := abort;
+    replay.held := !starting & !fifo_in_reset & (replay.held | replay_start);
+  end;
+
+  -- scrub engine
+  if in_reset then
+    clear_scrub();
+  else
+    if dropping then
+      cover "scrub write-back dropped" true;
+      next_scrub();
+    end;
+    if scrub_grant then
+      if scrub_write then
+        next_scrub();
+      else
+        scrub.state := scrub_reading;
+        scrub.address := scrub_next;
+        scrub.written_since := false;
+      end;
+    end;
+  end;
+
+  -- a reset clears the reads, while a started write keeps its address, data and enable
+  -- a cancel clears only the replay reads, so that a scrub read always returns
+  for s: stage_t do
+    if pipe[s].valid & !pipe[s].write then
+      if in_reset | (cancel & pipe[s].source = from_replay) then
+        clear_operation(pipe[s]);
+      end;
+    elsif pipe[s].valid & reset = reset_asserted then
+      pipe[s].through_reset := true;
+    end;
+  end;
+
+  for s := PUSH_STAGE to 2 by -1 do
     pipe[s] := pipe[s - 1];
   end;
-  issue(grant, op);
-  pipe[1] := op;
+  pipe[1] := issued;
 
-  if replay.state = replay_draining & replay.in_flight = 0 then
-    stop_replay();
+  if in_reset then
+    since_read := 0;
+    since_write := 0;
+  else
+    if read_grant | (scrub_grant & !scrub_write) then
+      since_read := 0;
+    elsif since_read < READ_TO_WRITE - 1 then
+      since_read := since_read + 1;
+    end;
+    if write_grant | (scrub_grant & scrub_write) then
+      since_write := 0;
+    elsif since_write < WRITE_TO_READ - 1 then
+      since_write := since_write + 1;
+    end;
   end;
 
-  -- a capture is complete when its last write has landed
-  if capture.state = capture_draining & !capture_writes_in_flight() then
-    capture.state := capture_idle;
-    capture_valid := true;
-    cover "capture complete" true;
+  if reset = reset_asserted then
+    reset := reset_held;
+  end;
+  if fifo_reset = fifo_reset_asserted then
+    fifo_reset := fifo_reset_held;
   end;
 end;
 
@@ -390,122 +627,109 @@ begin
     sram[a].corrupt := false;
     expected[a] := tag(EPOCHS - 1, a);
   end;
+  epoch := EPOCHS - 1;
+
   for s: stage_t do
     clear_operation(pipe[s]);
   end;
-  in_reset := false;
+  since_read := READ_TO_WRITE - 1;
+  since_write := WRITE_TO_READ - 1;
+
+  reset := reset_off;
   resets_left := 1;
-
-  undefine capture;
-  capture.state := capture_idle;
-  epoch := EPOCHS - 1;
-  capture_valid := true;
-
-  clear_replay();
-  clear_fifo();
-  fifo_reset := false;
+  fifo_reset := fifo_running;
   aborts_left := 1;
-  undefine pass;
-  pass.active := false;
 
+  clear_capture();
+  clear_replay();
+  clear_pass();
   clear_scrub();
   scrub_next := 0;
+
+  command := no_command;
+  sequencer_capturing := false;
+  capture_valid := true;
 end;
 
-ruleset word_ready: boolean; corr_pop: boolean; scrub_tick: boolean do
+ruleset word: capture_word_t; corr_pop: boolean; scrub_tick: boolean do
   rule "sram_clk cycle"
-    true
+    (word = no_word | (fetch_possible() & (word = fresh_word | !capture.first_seen)))
+    & (!corr_pop | (pass.active & fifo_count > 0))
+    & (!scrub_tick | (reset = reset_off & scrub.state = scrub_idle & !capture.capturing))
   ==>
   begin
-    clock(word_ready, corr_pop, scrub_tick);
+    clock(word, corr_pop, scrub_tick);
   end;
 end;
 
-rule "start capture"
-  !in_reset & capture.state = capture_idle & replay.state = replay_idle & !pass.active
+rule "send capture command"
+  reset = reset_off & command = no_command & !sequencer_capturing & !pass.active
 ==>
 begin
-  cover "capture starts with a scrub read-modify-write in flight" scrub.state != scrub_idle;
-  cover "capture starts with dead replay reads in flight"
-    exists s: stage_t do pipe[s].valid & !pipe[s].write & pipe[s].source = from_replay end;
-
-  capture.state := capture_writing;
-  capture.next := 0;
-  epoch := (epoch + 1) % EPOCHS;
+  command := capture_command;
+  sequencer_capturing := true;
   capture_valid := false;
 end;
 
-rule "start pass"
-  !in_reset & !fifo_reset & capture_valid & capture.state = capture_idle
-  & replay.state = replay_idle & !pass.active
+rule "send pass command"
+  reset = reset_off & command = no_command & capture_valid & !sequencer_capturing
+  & !pass.active & fifo_reset = fifo_running
 ==>
 begin
-  replay.state := replay_reading;
-  replay.next := 0;
+  command := pass_command;
   pass.active := true;
   pass.next := 0;
 end;
 
-rule "abort pass"
-  aborts_left > 0 & (pass.active | replay.state != replay_idle)
+rule "replay FIFO reset"
+  aborts_left > 0 & fifo_reset = fifo_running
+  & (pass.active | replay.replaying | replay.held | command = pass_command)
 ==>
 begin
   aborts_left := aborts_left - 1;
-
-  -- replay reads still in flight are marked dead and discarded after decode
-  for s: stage_t do
-    if pipe[s].valid & !pipe[s].write & pipe[s].source = from_replay then
-      pipe[s].live := false;
-    end;
-  end;
-
-  fifo_reset := true;
-  clear_fifo();
+  fifo_reset := fifo_reset_crossing;
   undefine pass;
   pass.active := false;
-  clear_replay();
 end;
 
-rule "release replay FIFO reset"
-  fifo_reset & !in_reset
+rule "write side sees the replay FIFO reset"
+  fifo_reset = fifo_reset_crossing
 ==>
 begin
-  fifo_reset := false;
+  fifo_reset := fifo_reset_asserted;
+  clear_pass();
+end;
+
+rule "replay FIFO reset ends"
+  fifo_reset = fifo_reset_held & reset = reset_off
+==>
+begin
+  fifo_reset := fifo_running;
 end;
 
 rule "sram_clk reset"
-  resets_left > 0 & !in_reset
+  resets_left > 0 & reset = reset_off
 ==>
 begin
-  cover "reset holds a started write" writes_in_flight();
+  cover "reset holds a started write" writes_pending();
   resets_left := resets_left - 1;
-  in_reset := true;
+  reset := reset_asserted;
 
-  -- a started write holds its address, data and enable and completes, reads are discarded
-  for s: stage_t do
-    if pipe[s].valid & !pipe[s].write then
-      clear_operation(pipe[s]);
-    end;
-  end;
-
-  if capture.state != capture_idle then
-    undefine capture;
-    capture.state := capture_idle;
+  -- a command not yet taken is lost, and a capture in progress is aborted
+  if sequencer_capturing then
+    sequencer_capturing := false;
     capture_valid := false;
   end;
-  clear_replay();
-  fifo_reset := true;
-  clear_fifo();
-  undefine pass;
-  pass.active := false;
-  clear_scrub();
+  command := no_command;
+  fifo_reset := fifo_reset_asserted;
+  clear_pass();
 end;
 
-rule "end sram_clk reset"
-  in_reset & !writes_in_flight()
+rule "sram_clk reset ends"
+  reset = reset_held
 ==>
 begin
-  in_reset := false;
+  reset := reset_off;
 end;
 
 ruleset a: address_t do
@@ -517,9 +741,14 @@ ruleset a: address_t do
   end;
 end;
 
+invariant "replay FIFO and reads in flight within the credit bound"
+  fifo_count + unseen_pops + replay.in_flight <= CREDIT_LEVEL + 10;
+
 invariant "array holds the complete capture"
   capture_valid -> forall a: address_t do sram[a].value = expected[a] end;
 
 liveness "controller returns to idle"
-  capture.state = capture_idle & replay.state = replay_idle & !pass.active
-  & scrub.state = scrub_idle & !in_reset & !fifo_reset & pipe_empty();
+  reset = reset_off & fifo_reset = fifo_running & command = no_command
+  & !sequencer_capturing & !pass.active & !capture.held & !capture.capturing
+  & !replay.held & !replay.replaying & !replay.request & !replay.cancel
+  & scrub.state = scrub_idle & pipe_empty();

@@ -83,7 +83,8 @@ module sram_subsystem (
     .clk, .rst, .d(!stop && !capture_begin && (capture_held || capture_start)), .q(capture_held)
   );
   voted_register #(.WIDTH(1)) replay_held_register (
-    .clk, .rst, .d(!stop && !starting && (replay_held || replay_start)), .q(replay_held)
+    .clk, .rst, .d(!stop && !starting && !replay_a_in_reset && !replay_b_in_reset && (replay_held || replay_start)),
+    .q(replay_held)
   );
 
   assign capture_begin = capture_held && !replaying;

@@ -15,7 +15,7 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint model-test sim synth constraints pnr pack mutants model detect release clean
+.PHONY: all ci test lint model-test sim coverage synth constraints pnr pack mutants model detect release clean
 .DELETE_ON_ERROR:
 
 all: ci
@@ -63,8 +63,35 @@ constraints:
 
 # simulation
 
-sim:
-	$(MAKE) -f tb/tb.mk BUILD=$(BUILD) run
+TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
+SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog
+VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
+    --top-module tb_top -CFLAGS -O2
+
+$(BUILD)/tb/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/tb $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
+	    $(abspath $(MODEL_LIBRARY))
+
+$(BUILD)/tb-coverage/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
+	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/tb-coverage $(SIM_SOURCES) $(TB_SOURCES) \
+	    tb/tb_dpi.cpp $(abspath $(MODEL_LIBRARY))
+
+sim-%: $(BUILD)/tb/Vtb_top tests/cases/%.cfg
+	@mkdir -p $(BUILD)/sim
+	@$< +scenario=$* +verilator+rand+reset+2 +verilator+seed+1 > $(BUILD)/sim/$*.txt 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/sim/$*.txt | sed 's/^/$*: /'; \
+	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/sim/$*.txt; exit 1; fi
+
+sim: $(addprefix sim-,$(SCENARIOS))
+
+coverage-%: $(BUILD)/tb-coverage/Vtb_top tests/cases/%.cfg
+	@mkdir -p $(BUILD)/coverage
+	@$< +scenario=$* +verilator+rand+reset+2 +verilator+seed+1 \
+	    +verilator+coverage+file+$(BUILD)/coverage/$*.dat > $(BUILD)/coverage/$*.txt 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/coverage/$*.txt | sed 's/^/$*: /'; exit $$status
+
+coverage: $(addprefix coverage-,$(SCENARIOS))
+	python3 scripts/coverage_report.py --minimum 90 $(BUILD)/coverage/*.dat
 
 # synthesis, place and route, packing
 

@@ -33,7 +33,8 @@ module clock_reset (
   logic fe_board_rst, sram_board_rst, corr_board_rst;
   logic fe_request_rst, sram_request_rst, corr_request_rst;
 
-  reset_sync ctrl_board_reset (.clk(ctrl_clk), .reset_in(board_reset), .rst(ctrl_rst));
+  // control keeps its state through a lock loss so the host can read why the capture ended
+  reset_sync ctrl_board_reset (.clk(ctrl_clk), .reset_in(~reset_n), .rst(ctrl_rst));
 
   reset_sync sram_board_reset (.clk(sram_clk), .reset_in(board_reset), .rst(sram_board_rst));
   reset_sync sram_request_reset (.clk(sram_clk), .reset_in(sram_request), .rst(sram_request_rst));

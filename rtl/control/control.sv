@@ -1,0 +1,1325 @@
+module control
+  import acq_pkg::*;
+  import control_pkg::*;
+#(
+  parameter int WATCHDOG_TICK = 50000,
+  parameter int PASS_TIME_LIMIT = 5500000,
+  parameter int RESET_HOLD = 32,
+  parameter int SETTLE_TIME = 4096,
+  parameter int READ_TIMEOUT = 255
+) (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic spi_a_sck,
+  input  logic spi_a_cs_n,
+  input  logic spi_a_mosi,
+  output logic spi_a_miso,
+  input  logic spi_b_sck,
+  input  logic spi_b_cs_n,
+  input  logic spi_b_mosi,
+  output logic spi_b_miso,
+  output logic irq_a,
+  output logic irq_b,
+
+  input  logic pll_locked,
+  input  logic fe_clock_lost,
+  input  logic fe_clock_irregular,
+  input  logic fe_in_reset,
+  input  logic sram_in_reset,
+  input  logic corr_in_reset,
+  output logic [2:0] domain_reset,
+
+  output logic fe_command_send,
+  output fe_command_t fe_command,
+  input  logic fe_command_busy,
+  input  logic fe_command_dropped,
+
+  output logic sram_command_send,
+  output sram_command_t sram_command,
+  input  logic sram_command_busy,
+  input  logic sram_command_dropped,
+  input  logic sram_status_valid,
+  input  sram_status_t sram_status,
+
+  output logic corr_command_send,
+  output corr_command_t corr_command,
+  input  logic corr_command_busy,
+  input  logic corr_command_dropped,
+  input  logic corr_status_valid,
+  input  corr_status_t corr_status,
+  input  logic pass_report_valid,
+  input  pass_report_t pass_report,
+
+  output logic map_request_send,
+  output map_request_t map_request,
+  input  logic map_request_busy,
+  input  logic map_request_dropped,
+  input  logic map_response_valid,
+  input  map_response_t map_response
+);
+
+  // every candidate that fails takes two runs, so no more than this many are ever tried
+  localparam int CANDIDATES = (CONFIRM_RUNS + 1) / 2;
+  localparam int TICK_BITS = $clog2(WATCHDOG_TICK + 1);
+  localparam int TIMER_BITS = $clog2(PASS_TIME_LIMIT + SETTLE_TIME + 1);
+  localparam logic [8:0] CONFIRM_ENTRY = 9'(WINDOWS * HYPOTHESES);
+  localparam logic [22:0] CAPTURE_LIMIT = 23'h400000;
+  localparam logic [24:0] PERIOD_OFFSET = 25'(CODE_SAMPLES * 512);
+
+  typedef struct packed {
+    logic [1:0] hypothesis;
+    logic [6:0] window;
+    logic [31:0] peak;
+    logic [47:0] floor;
+    logic [7:0] peak_cell;
+    logic [5:0] bin;
+  } candidate_t;
+
+  typedef enum logic [5:0] {
+    IDLE,
+    CAPTURE_SRAM_SEND,
+    CAPTURE_SRAM,
+    CAPTURE_ARM_SEND,
+    CAPTURE_ARM,
+    CAPTURE_RUN,
+    CAPTURE_STOP,
+    CAPTURE_SETTLE,
+    CAPTURE_END,
+    SEARCH_NEXT,
+    ATTEMPT_START,
+    ATTEMPT_DOMAINS,
+    CODE_SEND,
+    CODE_WAIT,
+    PARAM_CARRIER,
+    PARAM_RATE,
+    PARAM_DIVIDE,
+    PARAM_START,
+    PARAM_MIDPOINT,
+    PARAM_DELAY,
+    PARAM_REPORT,
+    PASS_SEND,
+    REPLAY_SEND,
+    PASS_WAIT,
+    PASS_FAIL,
+    RECOVER,
+    THRESHOLD_FLOOR,
+    THRESHOLD_PEAK,
+    PASS_DISPATCH,
+    COMPARE_FIRST,
+    COMPARE_SECOND,
+    INSERT_FREE,
+    INSERT_SCAN,
+    INSERT_SCAN_DECIDE,
+    INSERT_SEEK,
+    INSERT_DECIDE,
+    CONFIRM_SELECT,
+    CONFIRM_SELECT_DECIDE,
+    CONFIRM_SEEK,
+    CONFIRM_CHECK,
+    REPORT_FINISH,
+    ABORT_CORR,
+    ABORT_SRAM,
+    ABORT_RESET
+  } state_t;
+
+  typedef enum logic [1:0] {RUN_SEARCH, RUN_RERUN, RUN_THIRD} run_mode_t;
+
+  function automatic logic [15:0] saturate_add(input logic [15:0] total, input logic [15:0] increment);
+    logic [16:0] sum;
+    sum = {1'b0, total} + {1'b0, increment};
+    saturate_add = sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  function automatic logic [7:0] saturate_increment(input logic [7:0] count);
+    saturate_increment = (count == 8'hFF) ? count : count + 8'd1;
+  endfunction
+
+  // a domain's echo resets to tag 0, which is never sent
+  function automatic logic [1:0] next_tag(input logic [1:0] tag);
+    next_tag = (tag == 2'd3) ? 2'd1 : tag + 2'd1;
+  endfunction
+
+  function automatic logic [8:0] pass_index(input logic [1:0] hypothesis, input logic [6:0] window);
+    pass_index = {hypothesis, 6'd0} + 9'({hypothesis, 4'd0}) + 9'({hypothesis, 2'd0}) + 9'(window);
+  endfunction
+
+  function automatic logic [3:0] modulo_ten(input logic [5:0] value);
+    if (value >= 6'd40)
+      modulo_ten = 4'(value - 6'd40);
+    else if (value >= 6'd30)
+      modulo_ten = 4'(value - 6'd30);
+    else if (value >= 6'd20)
+      modulo_ten = 4'(value - 6'd20);
+    else if (value >= 6'd10)
+      modulo_ten = 4'(value - 6'd10);
+    else
+      modulo_ten = 4'(value);
+  endfunction
+
+  // host ports
+  logic owner;
+  logic checked_a, good_a, write_a, done_a, crc_error_a, length_error_a;
+  logic checked_b, good_b, write_b, done_b, crc_error_b, length_error_b;
+  logic [15:0] address_a, address_b;
+  logic [31:0] data_a, data_b;
+  logic status_load_a, status_load_b;
+  logic unmapped_a, unmapped_b;
+  logic data_load_a, data_load_b;
+  logic [31:0] read_data;
+
+  spi_slave port_a (
+    .clk(clk), .rst(rst),
+    .sck(spi_a_sck), .cs_n(spi_a_cs_n), .mosi(spi_a_mosi), .miso(spi_a_miso),
+    .frame_checked(checked_a), .frame_good(good_a), .frame_write(write_a),
+    .frame_address(address_a), .frame_data(data_a), .frame_done(done_a),
+    .crc_error(crc_error_a), .length_error(length_error_a),
+    .status_load(status_load_a), .owner(!owner), .dropped(owner), .unmapped(unmapped_a),
+    .data_load(data_load_a), .data_value(read_data));
+
+  spi_slave port_b (
+    .clk(clk), .rst(rst),
+    .sck(spi_b_sck), .cs_n(spi_b_cs_n), .mosi(spi_b_mosi), .miso(spi_b_miso),
+    .frame_checked(checked_b), .frame_good(good_b), .frame_write(write_b),
+    .frame_address(address_b), .frame_data(data_b), .frame_done(done_b),
+    .crc_error(crc_error_b), .length_error(length_error_b),
+    .status_load(status_load_b), .owner(owner), .dropped(!owner), .unmapped(unmapped_b),
+    .data_load(data_load_b), .data_value(read_data));
+
+  // configuration registers
+  logic [2:0] domain_reset_host;
+  logic [3:0] irq_status, irq_enable;
+  logic [15:0] watchdog_timeout;
+  logic [12:0] g2_init;
+  logic signed [15:0] doppler;
+  logic [19:0] nh_pattern;
+  logic signed [23:0] pred_delay;
+  logic [4:0] pred_nh_index;
+  logic [15:0] threshold;
+  logic [7:0] requant_threshold;
+  logic [22:0] capture_words;
+  logic [7:0] blocks_per_pass;
+  logic [6:0] window_first, window_count;
+  logic [3:0] hypothesis_mask;
+
+  // result registers
+  logic result_valid, result_detected, result_upset, result_time_limit;
+  logic [7:0] result_tried;
+  logic [31:0] result_delay, result_frequency, result_peak;
+  logic [47:0] result_floor;
+  logic [7:0] result_cell;
+  logic [5:0] result_bin;
+  logic [1:0] result_hypothesis;
+  logic [6:0] result_window;
+  logic [8:0] result_pass;
+  logic [8:0] passes_done, pass_errors;
+  logic search_done;
+
+  // capture registers
+  logic capture_valid;
+  logic [1:0] capture_state;
+  logic capture_complete, capture_lost, capture_reset, capture_irregular;
+  logic [22:0] capture_count;
+
+  // counters
+  logic [15:0] ecc_total [8];
+  logic [7:0] crc_errors_a, length_errors_a, crc_errors_b, length_errors_b;
+
+  // sequencer
+  state_t state, compare_return;
+  run_mode_t run_mode;
+  logic capturing, searching;
+  logic abort_request;
+  logic code_loaded;
+  logic attempt;
+  logic capture_aborted;
+  logic [TIMER_BITS-1:0] timer;
+  logic [5:0] hold_count;
+  logic [2:0] reset_request;
+  logic [1:0] sram_tag, corr_tag;
+  logic [1:0] sram_operation, corr_operation;
+
+  logic [2:0] search_hypothesis;
+  logic [6:0] search_window, windows_left;
+  logic [1:0] pass_hypothesis;
+  logic [6:0] pass_window;
+  logic [8:0] pass_entry;
+  logic [4:0] confirm_runs;
+  logic reporting;
+  logic rerun_above;
+  logic [8:0] rerun_entry;
+
+  logic [31:0] carrier_word, code_rate;
+  logic [24:0] block_start;
+  logic [24:0] remainder, divisor;
+  logic [3:0] quotient_ten, divide_count;
+
+  pass_outcome_t result;
+  pass_outcome_t rerun;
+  candidate_t candidates [CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_valid, candidate_tried;
+  candidate_t pick;
+  logic pick_valid;
+  logic compare_with_pick;
+  logic [4:0] scan_count;
+  logic [4:0] candidate_count;
+
+  // multiplier
+  logic signed [81:0] product, multiplicand;
+  logic [31:0] multiplier;
+  logic subtract;
+  logic engine_idle;
+
+  assign engine_idle = multiplier == '0;
+
+  // link senders
+  logic fe_start, fe_pending, fe_delivered, fe_lost;
+  logic sram_start, sram_pending, sram_delivered, sram_lost;
+  logic corr_start, corr_pending, corr_delivered, corr_lost;
+  logic map_start, map_pending, map_lost;
+
+  link_sender fe_link (
+    .clk(clk), .rst(rst), .start(fe_start), .send(fe_command_send),
+    .busy(fe_command_busy), .dropped(fe_command_dropped),
+    .pending(fe_pending), .delivered(fe_delivered), .lost(fe_lost));
+
+  link_sender sram_link (
+    .clk(clk), .rst(rst), .start(sram_start), .send(sram_command_send),
+    .busy(sram_command_busy), .dropped(sram_command_dropped),
+    .pending(sram_pending), .delivered(sram_delivered), .lost(sram_lost));
+
+  link_sender corr_link (
+    .clk(clk), .rst(rst), .start(corr_start), .send(corr_command_send),
+    .busy(corr_command_busy), .dropped(corr_command_dropped),
+    .pending(corr_pending), .delivered(corr_delivered), .lost(corr_lost));
+
+  link_sender map_link (
+    .clk(clk), .rst(rst), .start(map_start), .send(map_request_send),
+    .busy(map_request_busy), .dropped(map_request_dropped),
+    .pending(map_pending), .delivered(), .lost(map_lost));
+
+  // pass parameters
+  logic signed [16:0] centre_frequency;
+  logic signed [24:0] window_base;
+  logic [3:0] start_periods;
+  logic signed [26:0] midpoint_offset;
+  logic signed [6:0] bin_offset;
+  logic [5:0] bin_magnitude;
+
+  always_comb begin
+    case (pass_hypothesis)
+      2'd0: centre_frequency = 17'(doppler) - 17'sd1500;
+      2'd1: centre_frequency = 17'(doppler) - 17'sd500;
+      2'd2: centre_frequency = 17'(doppler) + 17'sd500;
+      default: centre_frequency = 17'(doppler) + 17'sd1500;
+    endcase
+  end
+
+  assign window_base = 25'(pred_delay) - 25'(WINDOW_OFFSET) + 25'({pass_window, 8'd0}) - 25'({pass_window, 4'd0})
+                       + 25'({pass_window, 2'd0});
+
+  // B plus 512 periods is positive and under 1024 periods, so ten restoring steps divide it,
+  // and the 512 periods add 2 modulo 10
+  assign start_periods = modulo_ten(6'(quotient_ten) + 6'd38 - 6'(pred_nh_index));
+  assign midpoint_offset = 27'(product) - 27'(window_base) - 27'(result_cell);
+  assign bin_offset = 7'({result_bin, 1'b0}) - 7'sd39;
+  assign bin_magnitude = bin_offset[6] ? 6'(-bin_offset) : 6'(bin_offset);
+
+  // link payloads
+  assign fe_command.requant_threshold = requant_threshold;
+  assign fe_command.words = capture_words;
+
+  assign sram_command.tag = sram_tag;
+  assign sram_command.operation = sram_operation;
+  assign sram_command.words = capture_words;
+
+  assign corr_command.tag = corr_tag;
+  assign corr_command.operation = corr_operation;
+  assign corr_command.g2_init = g2_init;
+  assign corr_command.pass_params.map_entry = pass_entry;
+  assign corr_command.pass_params.hypothesis = pass_hypothesis;
+  assign corr_command.pass_params.window = pass_window;
+  assign corr_command.pass_params.base = window_base;
+  assign corr_command.pass_params.carrier_word = carrier_word;
+  assign corr_command.pass_params.code_rate = code_rate;
+  assign corr_command.pass_params.nh_index = pred_nh_index;
+  assign corr_command.pass_params.nh_pattern = nh_pattern;
+  assign corr_command.pass_params.block_start = block_start;
+  assign corr_command.pass_params.blocks = blocks_per_pass;
+  assign corr_command.pass_params.capture_words = capture_words;
+
+  // comparisons
+  candidate_t head, new_candidate;
+  logic head_valid, head_tried;
+  logic [8:0] head_index, pick_index, head_entry;
+  logic result_same_head, result_same_rerun;
+  logic product_zero, product_negative;
+
+  assign head = candidates[0];
+  assign head_valid = candidate_valid[0];
+  assign head_tried = candidate_tried[0];
+  assign new_candidate = {pass_hypothesis, pass_window, result.peak, result.floor, result.peak_cell, result.bin};
+  assign head_index = {head.hypothesis, head.window};
+  assign pick_index = {pick.hypothesis, pick.window};
+  assign head_entry = pass_index(head.hypothesis, head.window);
+  assign product_zero = product == '0;
+  assign product_negative = product[81];
+  assign result_same_head = result.peak_cell == head.peak_cell && result.bin == head.bin && result.peak == head.peak;
+  assign result_same_rerun = result.peak_cell == rerun.peak_cell && result.bin == rerun.bin
+                             && result.peak == rerun.peak;
+
+  // register map
+  logic [15:0] read_address;
+  logic [31:0] read_value;
+  logic read_mapped, read_map_range;
+
+  assign read_address = owner ? address_b : address_a;
+  assign read_map_range = read_address[15:11] == 5'b00010;
+
+  always_comb begin
+    read_mapped = 1'b1;
+    read_value = '0;
+    case (read_address)
+      16'h0000: read_value = ENGINE_ID;
+      16'h0001: read_value = {23'd0, owner, pll_locked, capture_irregular, fe_clock_lost,
+                              result_detected, search_done, searching, capturing, capture_valid};
+      16'h0002: read_value = '0;
+      16'h0003: read_value = {29'd0, domain_reset_host};
+      16'h0004: read_value = {28'd0, irq_status};
+      16'h0005: read_value = {28'd0, irq_enable};
+      16'h0008: read_value = '0;
+      16'h0009: read_value = {16'd0, watchdog_timeout};
+      16'h0010: read_value = {19'd0, g2_init};
+      16'h0011: read_value = {16'd0, doppler};
+      16'h0012: read_value = {12'd0, nh_pattern};
+      16'h0013: read_value = {8'd0, pred_delay};
+      16'h0014: read_value = {27'd0, pred_nh_index};
+      16'h0015: read_value = {16'd0, threshold};
+      16'h0016: read_value = {24'd0, requant_threshold};
+      16'h0018: read_value = {9'd0, capture_words};
+      16'h0019: read_value = {24'd0, blocks_per_pass};
+      16'h001A: read_value = {25'd0, window_first};
+      16'h001B: read_value = {25'd0, window_count};
+      16'h001C: read_value = {28'd0, hypothesis_mask};
+      16'h0020: read_value = {16'd0, result_tried, 4'd0, result_time_limit, result_upset,
+                              result_detected, result_valid};
+      16'h0021: read_value = result_delay;
+      16'h0022: read_value = result_frequency;
+      16'h0023: read_value = result_peak;
+      16'h0024: read_value = result_floor[31:0];
+      16'h0025: read_value = {16'd0, result_floor[47:32]};
+      16'h0026: read_value = {7'd0, result_window, result_hypothesis, 2'd0, result_bin, result_cell};
+      16'h0027: read_value = {23'd0, result_pass};
+      16'h0028: read_value = {7'd0, pass_errors, 7'd0, passes_done};
+      16'h0030: read_value = {26'd0, capture_irregular, capture_reset, capture_lost,
+                              capture_complete, capture_state};
+      16'h0031: read_value = {9'd0, capture_count};
+      16'h0040: read_value = {ecc_total[1], ecc_total[0]};
+      16'h0041: read_value = {ecc_total[3], ecc_total[2]};
+      16'h0042: read_value = {ecc_total[5], ecc_total[4]};
+      16'h0043: read_value = {ecc_total[7], ecc_total[6]};
+      16'h0044: read_value = {length_errors_b, crc_errors_b, length_errors_a, crc_errors_a};
+      default: read_mapped = 1'b0;
+    endcase
+  end
+
+  // host access decode
+  logic owner_checked, owner_read, map_read_start, map_refused;
+  logic owner_done;
+  logic write_frame;
+  logic [15:0] write_address;
+  logic [31:0] write_data;
+  logic map_waiting;
+  logic map_tag;
+  logic map_port;
+  logic [7:0] map_timer;
+
+  assign owner_checked = owner ? checked_b && good_b : checked_a && good_a;
+  assign owner_read = owner_checked && !(owner ? write_b : write_a);
+  assign map_refused = map_waiting || map_pending || corr_in_reset;
+  assign map_read_start = owner_read && read_map_range && !map_refused;
+  assign status_load_a = checked_a;
+  assign status_load_b = checked_b;
+  assign unmapped_a = !owner && owner_read && (read_map_range ? map_refused : !read_mapped);
+  assign unmapped_b = owner && owner_read && (read_map_range ? map_refused : !read_mapped);
+
+  assign owner_done = owner ? done_b : done_a;
+  assign write_frame = owner_done && (owner ? write_b : write_a);
+  assign write_address = owner ? address_b : address_a;
+  assign write_data = owner ? data_b : data_a;
+
+  // host writes
+  logic command_capture, command_search, command_abort;
+  logic watchdog_restart;
+  logic configuration_open;
+
+  assign configuration_open = !capturing && !searching;
+  assign command_capture = write_frame && write_address == 16'h0002 && write_data[0];
+  assign command_search = write_frame && write_address == 16'h0002 && write_data[1];
+  assign command_abort = write_frame && write_address == 16'h0002 && write_data[2];
+  assign watchdog_restart = write_frame && write_address == 16'h0008 && write_data == WATCHDOG_KEY;
+
+  // events raised by the sequencer
+  logic event_search_done, event_capture_done, event_failover, event_error;
+
+  // watchdog
+  logic [TICK_BITS-1:0] tick_count;
+  logic [15:0] watchdog_elapsed;
+  logic watchdog_tick, watchdog_expired;
+
+  assign watchdog_tick = tick_count == TICK_BITS'(WATCHDOG_TICK - 1);
+  assign watchdog_expired = watchdog_tick && 17'(watchdog_elapsed) + 17'd1 >= 17'(watchdog_timeout);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick_count <= '0;
+      watchdog_elapsed <= '0;
+      owner <= 1'b0;
+      event_failover <= 1'b0;
+    end else begin
+      event_failover <= watchdog_expired;
+      if (watchdog_restart) begin
+        tick_count <= '0;
+        watchdog_elapsed <= '0;
+      end else if (watchdog_tick) begin
+        tick_count <= '0;
+        if (watchdog_expired) begin
+          watchdog_elapsed <= '0;
+          owner <= !owner;
+        end else begin
+          watchdog_elapsed <= watchdog_elapsed + 16'd1;
+        end
+      end else begin
+        tick_count <= tick_count + TICK_BITS'(1);
+      end
+    end
+  end
+
+  // register writes, interrupts, counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      domain_reset_host <= '0;
+      irq_status <= '0;
+      irq_enable <= 4'h7;
+      watchdog_timeout <= WATCHDOG_TIMEOUT_RESET;
+      g2_init <= '0;
+      doppler <= '0;
+      nh_pattern <= '0;
+      pred_delay <= '0;
+      pred_nh_index <= '0;
+      threshold <= THRESHOLD_RESET;
+      requant_threshold <= REQUANT_THRESHOLD_RESET;
+      capture_words <= CAPTURE_LIMIT;
+      blocks_per_pass <= 8'd142;
+      window_first <= '0;
+      window_count <= 7'(WINDOWS);
+      hypothesis_mask <= 4'hF;
+      crc_errors_a <= '0;
+      length_errors_a <= '0;
+      crc_errors_b <= '0;
+      length_errors_b <= '0;
+      for (int i = 0; i < 8; i++)
+        ecc_total[i] <= '0;
+      irq_a <= 1'b0;
+      irq_b <= 1'b0;
+      domain_reset <= '0;
+    end else begin
+      if (write_frame) begin
+        case (write_address)
+          16'h0003: domain_reset_host <= write_data[2:0];
+          16'h0005: irq_enable <= write_data[3:0];
+          16'h0009: if (write_data[15:0] != 16'd0) watchdog_timeout <= write_data[15:0];
+          default: ;
+        endcase
+        if (configuration_open) begin
+          case (write_address)
+            16'h0010: g2_init <= write_data[12:0];
+            16'h0011: doppler <= write_data[15:0];
+            16'h0012: nh_pattern <= write_data[19:0];
+            16'h0013: pred_delay <= write_data[23:0];
+            16'h0014: pred_nh_index <= write_data[4:0];
+            16'h0015: threshold <= write_data[15:0];
+            16'h0016: requant_threshold <= write_data[7:0];
+            16'h0018: capture_words <= write_data[22:0];
+            16'h0019: blocks_per_pass <= write_data[7:0];
+            16'h001A: window_first <= write_data[6:0];
+            16'h001B: window_count <= write_data[6:0];
+            16'h001C: hypothesis_mask <= write_data[3:0];
+            default: ;
+          endcase
+        end
+      end
+
+      // an event in the same cycle as a host clear stays set
+      irq_status <= (irq_status & ~((write_frame && write_address == 16'h0004) ? write_data[3:0] : 4'h0))
+                    | {event_error, event_failover, event_capture_done, event_search_done};
+
+      irq_a <= !owner && (irq_status & irq_enable) != 4'h0;
+      irq_b <= owner && (irq_status & irq_enable) != 4'h0;
+      domain_reset <= domain_reset_host | reset_request;
+
+      if (crc_error_a) crc_errors_a <= saturate_increment(crc_errors_a);
+      if (length_error_a) length_errors_a <= saturate_increment(length_errors_a);
+      if (crc_error_b) crc_errors_b <= saturate_increment(crc_errors_b);
+      if (length_error_b) length_errors_b <= saturate_increment(length_errors_b);
+
+      if (sram_status_valid) begin
+        ecc_total[0] <= saturate_add(ecc_total[0], sram_status.ecc_a_corrected);
+        ecc_total[1] <= saturate_add(ecc_total[1], sram_status.ecc_a_uncorrectable);
+        ecc_total[2] <= saturate_add(ecc_total[2], sram_status.ecc_b_corrected);
+        ecc_total[3] <= saturate_add(ecc_total[3], sram_status.ecc_b_uncorrectable);
+      end
+      if (corr_status_valid) begin
+        ecc_total[4] <= saturate_add(ecc_total[4], corr_status.ecc_code_corrected);
+        ecc_total[5] <= saturate_add(ecc_total[5], corr_status.ecc_code_uncorrectable);
+        ecc_total[6] <= saturate_add(ecc_total[6], corr_status.ecc_map_corrected);
+        ecc_total[7] <= saturate_add(ecc_total[7], corr_status.ecc_map_uncorrectable);
+      end
+    end
+  end
+
+  // register reads and the result map read
+  always_ff @(posedge clk) begin
+    data_load_a <= 1'b0;
+    data_load_b <= 1'b0;
+    map_start <= 1'b0;
+
+    if (rst) begin
+      map_waiting <= 1'b0;
+      map_tag <= 1'b0;
+      map_port <= 1'b0;
+      map_timer <= '0;
+      map_request <= '0;
+      read_data <= '0;
+    end else begin
+      if (owner_read && !read_map_range) begin
+        read_data <= read_value;
+        data_load_a <= !owner;
+        data_load_b <= owner;
+      end
+
+      if (map_read_start) begin
+        map_waiting <= 1'b1;
+        map_tag <= !map_tag;
+        map_port <= owner;
+        map_timer <= 8'(READ_TIMEOUT);
+        map_request.tag <= !map_tag;
+        map_request.entry <= read_address[10:2];
+        map_request.word <= read_address[1:0];
+        map_start <= 1'b1;
+      end else if (map_waiting) begin
+        map_timer <= map_timer - 8'd1;
+        if (map_response_valid && map_response.tag == map_tag) begin
+          map_waiting <= 1'b0;
+          read_data <= map_response.data;
+          data_load_a <= !map_port;
+          data_load_b <= map_port;
+        end else if (map_lost || map_timer == 8'd0) begin
+          map_waiting <= 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic rotate_candidates();
+    for (int i = 0; i < CANDIDATES - 1; i++)
+      candidates[i] <= candidates[i + 1];
+    candidates[CANDIDATES - 1] <= candidates[0];
+    candidate_valid <= {candidate_valid[0], candidate_valid[CANDIDATES-1:1]};
+    candidate_tried <= {candidate_tried[0], candidate_tried[CANDIDATES-1:1]};
+  endtask
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    fe_start <= 1'b0;
+    sram_start <= 1'b0;
+    corr_start <= 1'b0;
+    event_search_done <= 1'b0;
+    event_capture_done <= 1'b0;
+    event_error <= 1'b0;
+
+    if (!engine_idle) begin
+      if (multiplier[0])
+        product <= subtract ? product - multiplicand : product + multiplicand;
+      multiplicand <= multiplicand <<< 1;
+      multiplier <= multiplier >> 1;
+    end
+
+    if (divide_count != 4'd0) begin
+      if (remainder >= divisor) begin
+        remainder <= remainder - divisor;
+        quotient_ten <= modulo_ten({1'b0, quotient_ten, 1'b1});
+      end else begin
+        quotient_ten <= modulo_ten({1'b0, quotient_ten, 1'b0});
+      end
+      divisor <= divisor >> 1;
+      divide_count <= divide_count - 4'd1;
+    end
+
+    if (timer != '0)
+      timer <= timer - TIMER_BITS'(1);
+
+    if (hold_count != 6'd0)
+      hold_count <= hold_count - 6'd1;
+    else
+      reset_request <= 3'b000;
+
+    if (corr_in_reset)
+      code_loaded <= 1'b0;
+
+    if (capturing && fe_clock_irregular)
+      capture_irregular <= 1'b1;
+
+    if (command_abort && (capturing || searching))
+      abort_request <= 1'b1;
+
+    // refused commands
+    if ((command_capture || command_search) && state != IDLE)
+      event_error <= 1'b1;
+
+    if (rst) begin
+      state <= IDLE;
+      compare_return <= IDLE;
+      run_mode <= RUN_SEARCH;
+      capturing <= 1'b0;
+      searching <= 1'b0;
+      abort_request <= 1'b0;
+      code_loaded <= 1'b0;
+      attempt <= 1'b0;
+      capture_aborted <= 1'b0;
+      timer <= '0;
+      hold_count <= '0;
+      reset_request <= '0;
+      sram_tag <= '0;
+      corr_tag <= '0;
+      sram_operation <= SRAM_CAPTURE;
+      corr_operation <= CORR_CODE_LOAD;
+      multiplier <= '0;
+      divide_count <= '0;
+      capture_valid <= 1'b0;
+      capture_state <= 2'd0;
+      capture_complete <= 1'b0;
+      capture_lost <= 1'b0;
+      capture_reset <= 1'b0;
+      capture_irregular <= 1'b0;
+      capture_count <= '0;
+      result_valid <= 1'b0;
+      result_detected <= 1'b0;
+      result_upset <= 1'b0;
+      result_time_limit <= 1'b0;
+      result_tried <= '0;
+      result_delay <= '0;
+      result_frequency <= '0;
+      result_peak <= '0;
+      result_floor <= '0;
+      result_cell <= '0;
+      result_bin <= '0;
+      result_hypothesis <= '0;
+      result_window <= '0;
+      result_pass <= '0;
+      passes_done <= '0;
+      pass_errors <= '0;
+      search_done <= 1'b0;
+      reporting <= 1'b0;
+      candidate_count <= '0;
+      candidate_valid <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          abort_request <= 1'b0;
+          if (command_capture || command_search) begin
+            if (command_capture && !command_search && capture_words != '0
+                && capture_words <= CAPTURE_LIMIT) begin
+              capturing <= 1'b1;
+              capture_valid <= 1'b0;
+              capture_state <= 2'd1;
+              capture_complete <= 1'b0;
+              capture_lost <= 1'b0;
+              capture_reset <= 1'b0;
+              capture_irregular <= 1'b0;
+              capture_count <= '0;
+              capture_aborted <= 1'b0;
+              timer <= TIMER_BITS'(SETTLE_TIME);
+              state <= CAPTURE_SRAM_SEND;
+            end else if (command_search && !command_capture && capture_valid
+                         && blocks_per_pass != 8'd0) begin
+              searching <= 1'b1;
+              search_done <= 1'b0;
+              result_valid <= 1'b0;
+              result_detected <= 1'b0;
+              result_upset <= 1'b0;
+              result_time_limit <= 1'b0;
+              result_tried <= '0;
+              result_delay <= '0;
+              result_frequency <= '0;
+              result_peak <= '0;
+              result_floor <= '0;
+              result_cell <= '0;
+              result_bin <= '0;
+              result_hypothesis <= '0;
+              result_window <= '0;
+              result_pass <= '0;
+              passes_done <= '0;
+              pass_errors <= '0;
+              code_loaded <= 1'b0;
+              candidate_count <= '0;
+              candidate_valid <= '0;
+              confirm_runs <= '0;
+              search_hypothesis <= '0;
+              search_window <= window_first;
+              windows_left <= window_count;
+              state <= SEARCH_NEXT;
+            end else begin
+              event_error <= 1'b1;
+            end
+          end
+        end
+
+        // capture
+        // a link left busy by a dead clock is waited for, never restarted
+        CAPTURE_SRAM_SEND:
+          if (timer == '0) begin
+            capture_reset <= 1'b1;
+            state <= CAPTURE_STOP;
+          end else if (!sram_pending) begin
+            sram_operation <= SRAM_CAPTURE;
+            sram_tag <= next_tag(sram_tag);
+            sram_start <= 1'b1;
+            state <= CAPTURE_SRAM;
+          end
+
+        CAPTURE_SRAM:
+          if (sram_delivered) begin
+            timer <= TIMER_BITS'(SETTLE_TIME);
+            state <= CAPTURE_ARM_SEND;
+          end else if (sram_lost || timer == '0) begin
+            capture_reset <= 1'b1;
+            state <= CAPTURE_STOP;
+          end
+
+        CAPTURE_ARM_SEND:
+          if (fe_clock_lost || timer == '0) begin
+            capture_lost <= fe_clock_lost;
+            capture_reset <= !fe_clock_lost;
+            state <= CAPTURE_STOP;
+          end else if (!fe_pending) begin
+            fe_start <= 1'b1;
+            state <= CAPTURE_ARM;
+          end
+
+        CAPTURE_ARM:
+          if (fe_delivered) begin
+            state <= CAPTURE_RUN;
+          end else if (fe_lost || fe_clock_lost || timer == '0) begin
+            capture_lost <= fe_clock_lost;
+            capture_reset <= !fe_clock_lost;
+            state <= CAPTURE_STOP;
+          end
+
+        CAPTURE_RUN:
+          if (abort_request) begin
+            capture_aborted <= 1'b1;
+            state <= CAPTURE_STOP;
+          end else if (fe_clock_lost) begin
+            capture_lost <= 1'b1;
+            state <= CAPTURE_STOP;
+          end else if (fe_in_reset || sram_in_reset || !pll_locked) begin
+            capture_reset <= 1'b1;
+            state <= CAPTURE_STOP;
+          end else if (sram_status_valid && sram_status.tag == sram_tag) begin
+            capture_count <= sram_status.capture_count;
+            if (sram_status.capture_count != '0)
+              capture_state <= 2'd2;
+            if (sram_status.capture_complete) begin
+              capture_complete <= sram_status.capture_count == capture_words;
+              state <= CAPTURE_END;
+            end
+          end
+
+        // the front end is reset so that capture_unit and the capture fifo start clean
+        CAPTURE_STOP: begin
+          reset_request[0] <= 1'b1;
+          hold_count <= 6'(RESET_HOLD);
+          timer <= TIMER_BITS'(SETTLE_TIME);
+          if (!sram_in_reset && !sram_pending) begin
+            sram_operation <= SRAM_STOP;
+            sram_tag <= next_tag(sram_tag);
+            sram_start <= 1'b1;
+          end
+          state <= CAPTURE_SETTLE;
+        end
+
+        CAPTURE_SETTLE:
+          if (sram_status_valid && sram_status.tag == sram_tag && !sram_pending && !sram_start) begin
+            capture_count <= sram_status.capture_count;
+            state <= CAPTURE_END;
+          end else if (timer == '0 || sram_lost) begin
+            state <= CAPTURE_END;
+          end
+
+        CAPTURE_END:
+          if (hold_count == 6'd0) begin
+            capturing <= 1'b0;
+            capture_state <= 2'd3;
+            capture_valid <= capture_complete;
+            event_capture_done <= !capture_aborted;
+            event_error <= !capture_aborted && !capture_complete;
+            state <= IDLE;
+          end
+
+        // search passes in order
+        SEARCH_NEXT:
+          if (abort_request) begin
+            state <= ABORT_RESET;
+          end else if (search_hypothesis[2]) begin
+            scan_count <= '0;
+            pick_valid <= 1'b0;
+            state <= CONFIRM_SELECT;
+          end else if (!hypothesis_mask[search_hypothesis[1:0]] || windows_left == 7'd0
+                       || search_window >= 7'(WINDOWS)) begin
+            search_hypothesis <= search_hypothesis + 3'd1;
+            search_window <= window_first;
+            windows_left <= window_count;
+          end else begin
+            pass_hypothesis <= search_hypothesis[1:0];
+            pass_window <= search_window;
+            pass_entry <= pass_index(search_hypothesis[1:0], search_window);
+            search_window <= search_window + 7'd1;
+            windows_left <= windows_left - 7'd1;
+            run_mode <= RUN_SEARCH;
+            attempt <= 1'b0;
+            state <= ATTEMPT_START;
+          end
+
+        // one pass, repeated once after a time limit
+        ATTEMPT_START: begin
+          timer <= TIMER_BITS'(PASS_TIME_LIMIT);
+          state <= ATTEMPT_DOMAINS;
+        end
+
+        ATTEMPT_DOMAINS:
+          if (abort_request) begin
+            state <= ABORT_RESET;
+          end else if (timer == '0) begin
+            state <= PASS_FAIL;
+          end else if (!sram_in_reset && !corr_in_reset && hold_count == 6'd0 && !corr_pending
+                       && !sram_pending) begin
+            if (code_loaded) begin
+              state <= PARAM_CARRIER;
+            end else begin
+              corr_operation <= CORR_CODE_LOAD;
+              corr_tag <= next_tag(corr_tag);
+              corr_start <= 1'b1;
+              state <= CODE_SEND;
+            end
+          end
+
+        CODE_SEND:
+          if (corr_lost) begin
+            state <= PASS_FAIL;
+          end else if (corr_delivered) begin
+            state <= CODE_WAIT;
+          end
+
+        CODE_WAIT:
+          if (abort_request) begin
+            state <= ABORT_RESET;
+          end else if (timer == '0) begin
+            state <= PASS_FAIL;
+          end else if (corr_status_valid && corr_status.tag == corr_tag && corr_status.code_ready) begin
+            code_loaded <= 1'b1;
+            state <= PARAM_CARRIER;
+          end
+
+        PARAM_CARRIER: begin
+          product <= 82'sd32768;
+          multiplicand <= 82'(centre_frequency);
+          multiplier <= 32'd13757330;
+          subtract <= 1'b0;
+          remainder <= 25'(window_base) + PERIOD_OFFSET;
+          divisor <= PERIOD_OFFSET;
+          quotient_ten <= '0;
+          divide_count <= 4'd10;
+          state <= PARAM_RATE;
+        end
+
+        PARAM_RATE:
+          if (engine_idle) begin
+            carrier_word <= product[47:16];
+            product <= 82'sd8388608;
+            multiplicand <= 82'(centre_frequency);
+            multiplier <= 32'd28402230;
+            state <= PARAM_DIVIDE;
+          end
+
+        // with r = B mod 20460, S0 is 4 ceil(r / 4) plus whole periods
+        PARAM_DIVIDE:
+          if (engine_idle && divide_count == 4'd0) begin
+            code_rate <= {~product[55], product[54:24]};
+            product <= 82'({remainder[24:2] + 23'(remainder[1:0] != 2'd0), 2'b00});
+            multiplicand <= 82'sd20460;
+            multiplier <= 32'(start_periods);
+            state <= PARAM_START;
+          end
+
+        PARAM_START:
+          if (engine_idle) begin
+            block_start <= product[24:0];
+            if (reporting) begin
+              multiplicand <= 82'sd102300;
+              multiplier <= 32'(blocks_per_pass);
+              state <= PARAM_MIDPOINT;
+            end else begin
+              corr_operation <= CORR_PASS_START;
+              corr_tag <= next_tag(corr_tag);
+              corr_start <= 1'b1;
+              state <= PASS_SEND;
+            end
+          end
+
+        PARAM_MIDPOINT:
+          if (engine_idle) begin
+            multiplicand <= 82'(midpoint_offset);
+            product <= '0;
+            multiplier <= 32'd10835;
+            state <= PARAM_DELAY;
+          end
+
+        PARAM_DELAY:
+          if (engine_idle) begin
+            multiplicand <= product;
+            product <= 82'sd549755813888;
+            multiplier <= 32'(bin_magnitude);
+            subtract <= bin_offset[6];
+            state <= PARAM_REPORT;
+          end
+
+        PARAM_REPORT:
+          if (engine_idle) begin
+            result_delay <= 32'(window_base) + 32'(result_cell) + 32'(product[81:40]);
+            result_frequency <= (32'(centre_frequency) <<< 1) + (32'(bin_offset) <<< 4) + (32'(bin_offset) <<< 3)
+                                + 32'(bin_offset);
+            state <= REPORT_FINISH;
+          end
+
+        PASS_SEND:
+          if (corr_lost) begin
+            state <= PASS_FAIL;
+          end else if (corr_delivered) begin
+            sram_operation <= SRAM_REPLAY;
+            sram_tag <= next_tag(sram_tag);
+            sram_start <= 1'b1;
+            state <= REPLAY_SEND;
+          end
+
+        REPLAY_SEND:
+          if (sram_lost) begin
+            state <= PASS_FAIL;
+          end else if (sram_delivered) begin
+            state <= PASS_WAIT;
+          end
+
+        PASS_WAIT:
+          if (abort_request) begin
+            state <= ABORT_CORR;
+          end else if (pass_report_valid && pass_report.tag == corr_tag && pass_report.entry == pass_entry) begin
+            result <= pass_report.result;
+            passes_done <= passes_done + 9'd1;
+            if (pass_report.result.error || !pass_report.result.valid) begin
+              pass_errors <= pass_errors + 9'd1;
+              event_error <= 1'b1;
+            end
+            state <= THRESHOLD_FLOOR;
+          end else if (timer == '0) begin
+            state <= PASS_FAIL;
+          end
+
+        // reset the replay and correlator domains, which also empties the replay fifos
+        PASS_FAIL: begin
+          result_time_limit <= 1'b1;
+          reset_request[2:1] <= 2'b11;
+          hold_count <= 6'(RESET_HOLD);
+          code_loaded <= 1'b0;
+          state <= RECOVER;
+        end
+
+        RECOVER:
+          if (hold_count == 6'd0) begin
+            if (!attempt) begin
+              attempt <= 1'b1;
+              state <= ATTEMPT_START;
+            end else begin
+              result <= '0;
+              result.valid <= 1'b1;
+              result.error <= 1'b1;
+              passes_done <= passes_done + 9'd1;
+              pass_errors <= pass_errors + 9'd1;
+              event_error <= 1'b1;
+              state <= THRESHOLD_FLOOR;
+            end
+          end
+
+        // above threshold when peak * 9760 * 4096 > THRESHOLD * floor
+        THRESHOLD_FLOOR: begin
+          product <= '0;
+          multiplicand <= 82'(result.floor);
+          multiplier <= 32'(threshold);
+          subtract <= 1'b0;
+          state <= THRESHOLD_PEAK;
+        end
+
+        THRESHOLD_PEAK:
+          if (engine_idle) begin
+            multiplicand <= 82'({result.peak, 12'd0});
+            multiplier <= 32'd9760;
+            subtract <= 1'b1;
+            state <= PASS_DISPATCH;
+          end
+
+        PASS_DISPATCH:
+          if (engine_idle) begin
+            case (run_mode)
+              RUN_SEARCH:
+                if (product_negative && !result.error) begin
+                  scan_count <= '0;
+                  if (candidate_count < 5'(CANDIDATES))
+                    state <= INSERT_FREE;
+                  else
+                    state <= INSERT_SCAN;
+                end else begin
+                  state <= SEARCH_NEXT;
+                end
+              RUN_RERUN:
+                if (result_same_head) begin
+                  result_peak <= head.peak;
+                  result_floor <= head.floor;
+                  result_cell <= head.peak_cell;
+                  result_bin <= head.bin;
+                  result_pass <= head_entry;
+                  result_detected <= 1'b1;
+                  reporting <= 1'b1;
+                  state <= PARAM_CARRIER;
+                end else begin
+                  rerun <= result;
+                  rerun_above <= product_negative && !result.error;
+                  rerun_entry <= pass_entry;
+                  if (confirm_runs == 5'(CONFIRM_RUNS)) begin
+                    result_time_limit <= 1'b1;
+                    state <= REPORT_FINISH;
+                  end else begin
+                    run_mode <= RUN_THIRD;
+                    pass_entry <= CONFIRM_ENTRY + 9'(confirm_runs);
+                    confirm_runs <= confirm_runs + 5'd1;
+                    attempt <= 1'b0;
+                    state <= ATTEMPT_START;
+                  end
+                end
+              default:
+                state <= CONFIRM_CHECK;
+            endcase
+          end
+
+        // third run: agreement with the rerun needs the rerun above threshold
+        CONFIRM_CHECK:
+          if (result_same_rerun && rerun_above) begin
+            result_peak <= rerun.peak;
+            result_floor <= rerun.floor;
+            result_cell <= rerun.peak_cell;
+            result_bin <= rerun.bin;
+            result_pass <= rerun_entry;
+            result_detected <= 1'b1;
+            reporting <= 1'b1;
+            state <= PARAM_CARRIER;
+          end else if (result_same_head) begin
+            result_peak <= head.peak;
+            result_floor <= head.floor;
+            result_cell <= head.peak_cell;
+            result_bin <= head.bin;
+            result_pass <= head_entry;
+            result_detected <= 1'b1;
+            reporting <= 1'b1;
+            state <= PARAM_CARRIER;
+          end else begin
+            result_upset <= 1'b1;
+            scan_count <= '0;
+            pick_valid <= 1'b0;
+            state <= CONFIRM_SELECT;
+          end
+
+        // head ratio against pick or result: product = head.peak * x.floor - x.peak * head.floor
+        COMPARE_FIRST:
+          if (engine_idle) begin
+            multiplicand <= 82'(head.floor);
+            multiplier <= compare_with_pick ? pick.peak : result.peak;
+            subtract <= 1'b1;
+            state <= COMPARE_SECOND;
+          end
+
+        COMPARE_SECOND:
+          if (engine_idle)
+            state <= compare_return;
+
+        // candidate list: a ring of CANDIDATES entries turned through its head
+        INSERT_FREE:
+          if (!head_valid) begin
+            candidates[0] <= new_candidate;
+            candidate_valid[0] <= 1'b1;
+            candidate_tried[0] <= 1'b0;
+            candidate_count <= candidate_count + 5'd1;
+            state <= SEARCH_NEXT;
+          end else begin
+            rotate_candidates();
+          end
+
+        INSERT_SCAN:
+          if (scan_count == 5'(CANDIDATES)) begin
+            state <= INSERT_SEEK;
+          end else if (scan_count == '0) begin
+            pick <= head;
+            scan_count <= scan_count + 5'd1;
+            rotate_candidates();
+          end else begin
+            product <= '0;
+            multiplicand <= 82'(pick.floor);
+            multiplier <= head.peak;
+            subtract <= 1'b0;
+            compare_with_pick <= 1'b1;
+            compare_return <= INSERT_SCAN_DECIDE;
+            state <= COMPARE_FIRST;
+          end
+
+        INSERT_SCAN_DECIDE: begin
+          if (product_negative || (product_zero && head_index > pick_index))
+            pick <= head;
+          scan_count <= scan_count + 5'd1;
+          rotate_candidates();
+          state <= INSERT_SCAN;
+        end
+
+        INSERT_SEEK:
+          if (head_valid && head_index == pick_index) begin
+            product <= '0;
+            multiplicand <= 82'(result.floor);
+            multiplier <= head.peak;
+            subtract <= 1'b0;
+            compare_with_pick <= 1'b0;
+            compare_return <= INSERT_DECIDE;
+            state <= COMPARE_FIRST;
+          end else begin
+            rotate_candidates();
+          end
+
+        // the new pass has the highest index, so it must be strictly better
+        INSERT_DECIDE: begin
+          if (product_negative) begin
+            candidates[0] <= new_candidate;
+            candidate_valid[0] <= 1'b1;
+            candidate_tried[0] <= 1'b0;
+          end
+          state <= SEARCH_NEXT;
+        end
+
+        // confirmation: best untried candidate, ties to the lower pass index
+        CONFIRM_SELECT:
+          if (abort_request) begin
+            state <= ABORT_RESET;
+          end else if (scan_count == 5'(CANDIDATES)) begin
+            if (!pick_valid || confirm_runs == 5'(CONFIRM_RUNS)) begin
+              // a candidate left untried at the run limit also sets the time limit bit
+              if (pick_valid)
+                result_time_limit <= 1'b1;
+              state <= REPORT_FINISH;
+            end else begin
+              state <= CONFIRM_SEEK;
+            end
+          end else if (!head_valid || head_tried || !pick_valid) begin
+            if (head_valid && !head_tried) begin
+              pick <= head;
+              pick_valid <= 1'b1;
+            end
+            scan_count <= scan_count + 5'd1;
+            rotate_candidates();
+          end else begin
+            product <= '0;
+            multiplicand <= 82'(pick.floor);
+            multiplier <= head.peak;
+            subtract <= 1'b0;
+            compare_with_pick <= 1'b1;
+            compare_return <= CONFIRM_SELECT_DECIDE;
+            state <= COMPARE_FIRST;
+          end
+
+        CONFIRM_SELECT_DECIDE: begin
+          if ((!product_negative && !product_zero) || (product_zero && head_index < pick_index))
+            pick <= head;
+          scan_count <= scan_count + 5'd1;
+          rotate_candidates();
+          state <= CONFIRM_SELECT;
+        end
+
+        // stale entries of earlier searches keep their index, so match valid entries only
+        CONFIRM_SEEK:
+          if (head_valid && !head_tried && head_index == pick_index) begin
+            candidate_tried[0] <= 1'b1;
+            result_tried <= result_tried + 8'd1;
+            pass_hypothesis <= head.hypothesis;
+            pass_window <= head.window;
+            pass_entry <= CONFIRM_ENTRY + 9'(confirm_runs);
+            confirm_runs <= confirm_runs + 5'd1;
+            run_mode <= RUN_RERUN;
+            attempt <= 1'b0;
+            state <= ATTEMPT_START;
+          end else begin
+            rotate_candidates();
+          end
+
+        REPORT_FINISH: begin
+          if (result_detected) begin
+            result_hypothesis <= pass_hypothesis;
+            result_window <= pass_window;
+          end
+          result_valid <= 1'b1;
+          search_done <= 1'b1;
+          searching <= 1'b0;
+          event_search_done <= 1'b1;
+          reporting <= 1'b0;
+          state <= IDLE;
+        end
+
+        // abort: stop the pass, then reset both domains so that the replay fifos are empty
+        ABORT_CORR:
+          if (!corr_pending) begin
+            if (!corr_in_reset) begin
+              corr_operation <= CORR_PASS_ABORT;
+              corr_tag <= next_tag(corr_tag);
+              corr_start <= 1'b1;
+            end
+            state <= ABORT_SRAM;
+          end
+
+        ABORT_SRAM:
+          if (!corr_pending && !corr_start && !sram_pending) begin
+            if (!sram_in_reset) begin
+              sram_operation <= SRAM_STOP;
+              sram_tag <= next_tag(sram_tag);
+              sram_start <= 1'b1;
+            end
+            state <= ABORT_RESET;
+          end
+
+        ABORT_RESET:
+          if (!sram_pending && !sram_start) begin
+            reset_request[2:1] <= 2'b11;
+            hold_count <= 6'(RESET_HOLD);
+            code_loaded <= 1'b0;
+            searching <= 1'b0;
+            state <= IDLE;
+          end
+
+        default:
+          state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

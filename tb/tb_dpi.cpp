@@ -1,0 +1,51 @@
+#include <cstdio>
+#include <cstdlib>
+
+#include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+namespace {
+int passed = 0;
+int failed = 0;
+int quiet_failures = 0;
+}
+
+// checks are counted here so that each call site stays one call
+extern "C" void tb_check(int condition, const char* what)
+{
+    if (condition) {
+        ++passed;
+        std::printf("tb: pass %s\n", what);
+    } else {
+        ++failed;
+        std::printf("tb: FAIL %s\n", what);
+    }
+}
+
+// a failure that adds no pass, printed for the first twenty only
+extern "C" void tb_require(int condition, const char* what)
+{
+    if (condition)
+        return;
+    ++failed;
+    if (++quiet_failures <= 20)
+        std::printf("tb: FAIL %s\n", what);
+}
+
+// leaving here instead of through $finish keeps the result line last and sets the exit status
+extern "C" void tb_finish(void)
+{
+    if (passed == 0 && failed == 0) {
+        std::printf("tb: FAIL no check ran\n");
+        ++failed;
+    }
+    std::printf("tb: %d passed, %d failed\n", passed, failed);
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write();
+#endif
+    std::fflush(stdout);
+    std::fflush(stderr);
+    std::_Exit(failed == 0 ? 0 : 1);
+}

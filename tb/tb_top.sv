@@ -1,0 +1,1544 @@
+`timescale 1ns / 1fs
+
+module tb_top #(
+  parameter int WATCHDOG_TICK = 5000,
+  parameter int PASS_TIME_LIMIT = 150000
+);
+
+  import tb_pkg::*;
+
+  localparam real MICROSECOND = 1000.0;
+  localparam real MILLISECOND = 1000000.0;
+  localparam logic [31:0] ENGINE_ID = 32'hB31A0001;
+
+  // board
+  logic        osc_clk = 0;
+  logic        reset_n = 0;
+  wire         fe_clk;
+  wire  [2:0]  fe_i;
+  wire  [2:0]  fe_q;
+  wire         pps;
+  wire         sram_a_clk;
+  wire  [20:0] sram_a_addr;
+  wire  [35:0] sram_a_dq;
+  wire         sram_a_ce_n;
+  wire         sram_a_we_n;
+  wire         sram_a_adv_ld_n;
+  wire         sram_a_oe_n;
+  wire  [3:0]  sram_a_bw_n;
+  wire         sram_b_clk;
+  wire  [20:0] sram_b_addr;
+  wire  [35:0] sram_b_dq;
+  wire         sram_b_ce_n;
+  wire         sram_b_we_n;
+  wire         sram_b_adv_ld_n;
+  wire         sram_b_oe_n;
+  wire  [3:0]  sram_b_bw_n;
+  wire         spi_a_sck;
+  wire         spi_a_cs_n;
+  wire         spi_a_mosi;
+  wire         spi_a_miso;
+  wire         spi_b_sck;
+  wire         spi_b_cs_n;
+  wire         spi_b_mosi;
+  wire         spi_b_miso;
+  wire         irq_a;
+  wire         irq_b;
+
+  always #20.0 osc_clk = ~osc_clk;
+
+  acq_top #(
+    .WATCHDOG_TICK  (WATCHDOG_TICK),
+    .PASS_TIME_LIMIT(PASS_TIME_LIMIT)
+  ) dut (
+    .fe_clk         (fe_clk),
+    .fe_i           (fe_i),
+    .fe_q           (fe_q),
+    .pps            (pps),
+    .osc_clk        (osc_clk),
+    .sram_a_clk     (sram_a_clk),
+    .sram_a_addr    (sram_a_addr),
+    .sram_a_dq      (sram_a_dq),
+    .sram_a_ce_n    (sram_a_ce_n),
+    .sram_a_we_n    (sram_a_we_n),
+    .sram_a_adv_ld_n(sram_a_adv_ld_n),
+    .sram_a_oe_n    (sram_a_oe_n),
+    .sram_a_bw_n    (sram_a_bw_n),
+    .sram_b_clk     (sram_b_clk),
+    .sram_b_addr    (sram_b_addr),
+    .sram_b_dq      (sram_b_dq),
+    .sram_b_ce_n    (sram_b_ce_n),
+    .sram_b_we_n    (sram_b_we_n),
+    .sram_b_adv_ld_n(sram_b_adv_ld_n),
+    .sram_b_oe_n    (sram_b_oe_n),
+    .sram_b_bw_n    (sram_b_bw_n),
+    .spi_a_sck      (spi_a_sck),
+    .spi_a_cs_n     (spi_a_cs_n),
+    .spi_a_mosi     (spi_a_mosi),
+    .spi_a_miso     (spi_a_miso),
+    .spi_b_sck      (spi_b_sck),
+    .spi_b_cs_n     (spi_b_cs_n),
+    .spi_b_mosi     (spi_b_mosi),
+    .spi_b_miso     (spi_b_miso),
+    .irq_a          (irq_a),
+    .irq_b          (irq_b),
+    .reset_n        (reset_n)
+  );
+
+  front_end_model front_end (
+    .fe_clk(fe_clk),
+    .fe_i  (fe_i),
+    .fe_q  (fe_q),
+    .pps   (pps)
+  );
+
+  sram_model sram_a (
+    .clk     (sram_a_clk),
+    .addr    (sram_a_addr),
+    .dq      (sram_a_dq),
+    .ce_n    (sram_a_ce_n),
+    .we_n    (sram_a_we_n),
+    .adv_ld_n(sram_a_adv_ld_n),
+    .oe_n    (sram_a_oe_n),
+    .bw_n    (sram_a_bw_n)
+  );
+
+  sram_model sram_b (
+    .clk     (sram_b_clk),
+    .addr    (sram_b_addr),
+    .dq      (sram_b_dq),
+    .ce_n    (sram_b_ce_n),
+    .we_n    (sram_b_we_n),
+    .adv_ld_n(sram_b_adv_ld_n),
+    .oe_n    (sram_b_oe_n),
+    .bw_n    (sram_b_bw_n)
+  );
+
+  spi_host host_a (
+    .sck (spi_a_sck),
+    .cs_n(spi_a_cs_n),
+    .mosi(spi_a_mosi),
+    .miso(spi_a_miso)
+  );
+
+  spi_host host_b (
+    .sck (spi_b_sck),
+    .cs_n(spi_b_cs_n),
+    .mosi(spi_b_mosi),
+    .miso(spi_b_miso)
+  );
+
+  // check bookkeeping
+
+  function automatic void check(bit condition, string what);
+    tb_check(int'(condition), what);
+  endfunction
+
+  function automatic void check_value(string what, longint got, longint expected);
+    tb_check(int'(got == expected), $sformatf("%s (0x%0h, expected 0x%0h)", what, got, expected));
+  endfunction
+
+  // a failure that adds no pass, for per-frame checks
+  function automatic void require(bit condition, string what);
+    tb_require(int'(condition), what);
+  endfunction
+
+  function automatic void note(string what);
+    $display("tb: [%0.3f us] %s", $realtime / MICROSECOND, what);
+  endfunction
+
+  task automatic finish_run();
+    tb_finish();
+  endtask
+
+  // configuration
+
+  string scenario = "";
+  real setting [string];
+  string synth_keys [$];
+  real synth_values [$];
+  int register_addresses [$];
+  int unsigned register_values [$];
+
+  function automatic int register_address(string name);
+    case (name)
+      "IRQ_ENABLE": return IRQ_ENABLE;
+      "WATCHDOG_TIMEOUT": return WATCHDOG_TIMEOUT;
+      "G2_INIT": return G2_INIT;
+      "DOPPLER": return DOPPLER;
+      "NH_PATTERN": return NH_PATTERN;
+      "PRED_DELAY": return PRED_DELAY;
+      "PRED_NH_INDEX": return PRED_NH_INDEX;
+      "THRESHOLD": return THRESHOLD;
+      "REQUANT_THRESHOLD": return REQUANT_THRESHOLD;
+      "CAPTURE_WORDS": return CAPTURE_WORDS;
+      "BLOCKS_PER_PASS": return BLOCKS_PER_PASS;
+      "WINDOW_FIRST": return WINDOW_FIRST;
+      "WINDOW_COUNT": return WINDOW_COUNT;
+      "HYPOTHESIS_MASK": return HYPOTHESIS_MASK;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic void set_defaults();
+    setting["seed"] = 1;
+    setting["time_limit_ms"] = 100;
+    setting["pre_samples"] = 4096;
+    setting["pps_lead_edges"] = 2048;
+    setting["truth_delay"] = 0;
+    setting["truth_tolerance"] = -1;
+    setting["short_capture_words"] = 3000;
+    setting["flips_a"] = 0;
+    setting["flips_b"] = 0;
+    setting["double_flips"] = 0;
+    setting["stall_stretch"] = 8;
+    setting["stall_start_us"] = 300;
+    setting["late_start_us"] = 20;
+    setting["loss_after_words"] = 1000;
+    setting["loss_us"] = 40;
+    setting["gap_after_words"] = 1500;
+    setting["gap_us"] = 1;
+    setting["reset_us"] = 5;
+    setting["reset_after_words"] = 1000;
+    setting["pll_loss_us"] = 30;
+    setting["pass_reset_us"] = 600;
+    setting["drift_ppm"] = 100;
+    setting["drift_period_us"] = 700;
+    setting["watchdog_timeout"] = 10;
+  endfunction
+
+  function automatic bit parse_number(string text, output real value);
+    bit digits;
+    value = 0.0;
+    if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X")) begin
+      for (int index = 2; index < text.len(); index++) begin
+        byte character;
+        character = text[index];
+        if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+              (character >= "A" && character <= "F")))
+          return 0;
+      end
+      value = real'(text.substr(2, text.len() - 1).atohex());
+      return 1;
+    end
+    digits = 0;
+    for (int index = 0; index < text.len(); index++) begin
+      byte character;
+      character = text[index];
+      if (character >= "0" && character <= "9")
+        digits = 1;
+      else if (!(character == "-" || character == "+" || character == "." || character == "e" ||
+                 character == "E"))
+        return 0;
+    end
+    if (!digits)
+      return 0;
+    value = text.atoreal();
+    return 1;
+  endfunction
+
+  function automatic bit apply_setting(string key, string text, string origin);
+    real value;
+    if (!parse_number(text, value)) begin
+      require(0, $sformatf("%s: value '%s' of %s is not a number", origin, text, key));
+      return 0;
+    end
+    if (key.len() > 6 && key.substr(0, 5) == "synth.") begin
+      synth_keys.push_back(key.substr(6, key.len() - 1));
+      synth_values.push_back(value);
+      return 1;
+    end
+    if (key.len() > 4 && key.substr(0, 3) == "reg.") begin
+      int address;
+      address = register_address(key.substr(4, key.len() - 1));
+      if (address < 0) begin
+        require(0, $sformatf("%s: no writable register %s", origin, key));
+        return 0;
+      end
+      register_addresses.push_back(address);
+      register_values.push_back(int'(longint'(value)));
+      return 1;
+    end
+    if (!setting.exists(key)) begin
+      require(0, $sformatf("%s: unknown setting %s", origin, key));
+      return 0;
+    end
+    setting[key] = value;
+    return 1;
+  endfunction
+
+  // whitespace-separated words before any comment
+  function automatic void split_line(string line, ref string tokens [$]);
+    string word;
+    word = "";
+    for (int index = 0; index <= line.len(); index++) begin
+      byte character;
+      character = index < line.len() ? line[index] : " ";
+      if (character == "#")
+        character = " ";
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (word != "")
+          tokens.push_back(word);
+        word = "";
+        if (index < line.len() && line[index] == "#")
+          break;
+      end else
+        word = {word, string'(character)};
+    end
+  endfunction
+
+  function automatic bit read_configuration(string path);
+    int file;
+    int line_number;
+    bit ok;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      require(0, $sformatf("cannot open %s", path));
+      return 0;
+    end
+    ok = 1;
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      string tokens [$];
+      line_number++;
+      split_line(line, tokens);
+      if (tokens.size() == 0)
+        continue;
+      if (tokens.size() != 2) begin
+        require(0, $sformatf("%s:%0d: expected a key and a value", path, line_number));
+        ok = 0;
+        continue;
+      end
+      if (!apply_setting(tokens[0], tokens[1], $sformatf("%s:%0d", path, line_number)))
+        ok = 0;
+    end
+    $fclose(file);
+    return ok;
+  endfunction
+
+  // +set=key=value,key=value
+  function automatic bit read_overrides();
+    string list;
+    bit ok;
+    int start;
+    ok = 1;
+    if (!$value$plusargs("set=%s", list))
+      return 1;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        string item;
+        int equals;
+        item = list.substr(start, index - 1);
+        equals = -1;
+        for (int position = 0; position < item.len(); position++)
+          if (item[position] == "=" && equals < 0)
+            equals = position;
+        if (equals <= 0 || equals == item.len() - 1) begin
+          require(0, $sformatf("+set item '%s' is not key=value", item));
+          ok = 0;
+        end else if (!apply_setting(item.substr(0, equals - 1), item.substr(equals + 1, item.len() - 1),
+                                    "+set"))
+          ok = 0;
+        start = index + 1;
+      end
+    end
+    return ok;
+  endfunction
+
+  function automatic int integer_setting(string key);
+    return int'(longint'(setting[key]));
+  endfunction
+
+  function automatic bit synth_value(string key, output real value);
+    value = 0.0;
+    for (int index = synth_keys.size() - 1; index >= 0; index--)
+      if (synth_keys[index] == key) begin
+        value = synth_values[index];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic int unsigned configured_register(int address, int unsigned reset_value);
+    for (int index = register_addresses.size() - 1; index >= 0; index--)
+      if (register_addresses[index] == address)
+        return register_values[index];
+    return reset_value;
+  endfunction
+
+  // deterministic random numbers
+  int unsigned random_state = 1;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // register access
+
+  int owner_port = 0;
+  logic [7:0] frame_status;
+  logic [31:0] frame_data;
+  bit frame_ok;
+
+  task automatic frame_read(int port, int address);
+    if (port == 0) begin
+      host_a.read(address);
+      frame_status = host_a.last_status;
+      frame_data = host_a.last_data;
+      frame_ok = host_a.last_miso_ok;
+    end else begin
+      host_b.read(address);
+      frame_status = host_b.last_status;
+      frame_data = host_b.last_data;
+      frame_ok = host_b.last_miso_ok;
+    end
+  endtask
+
+  task automatic frame_write(int port, int address, logic [31:0] data);
+    if (port == 0) begin
+      host_a.write(address, data);
+      frame_status = host_a.last_status;
+      frame_data = host_a.last_data;
+      frame_ok = host_a.last_miso_ok;
+    end else begin
+      host_b.write(address, data);
+      frame_status = host_b.last_status;
+      frame_data = host_b.last_data;
+      frame_ok = host_b.last_miso_ok;
+    end
+  endtask
+
+  // one process performs every register frame of the owner, so the callers stay small
+  int          bus_address;
+  logic [31:0] bus_data;
+  bit          bus_write = 0;
+  bit          bus_pending = 0;
+
+  initial begin
+    forever begin
+      wait (bus_pending);
+      if (bus_write)
+        frame_write(owner_port, bus_address, bus_data);
+      else
+        frame_read(owner_port, bus_address);
+      require(frame_ok && !frame_status[SPI_CRC_ERROR] && frame_status[SPI_OWNER] &&
+              !frame_status[SPI_NOT_OWNER],
+              $sformatf("frame %0d to 0x%04h: response crc good %0d, status 0x%02h", bus_write,
+                        bus_address, frame_ok, frame_status));
+      bus_pending = 0;
+    end
+  end
+
+  task automatic reg_read(int address, output logic [31:0] data);
+    bus_address = address;
+    bus_write = 0;
+    bus_pending = 1;
+    wait (!bus_pending);
+    data = frame_data;
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] data);
+    bus_address = address;
+    bus_data = data;
+    bus_write = 1;
+    bus_pending = 1;
+    wait (!bus_pending);
+  endtask
+
+  // configuration registers go to the engine and the model alike
+  task automatic set_register(int address, logic [31:0] data);
+    reg_write(address, data);
+    acq_model_write_reg(address, data);
+  endtask
+
+  task automatic wait_us(real microseconds);
+    #(microseconds * MICROSECOND);
+  endtask
+
+  // polls until (register & mask) == value, in one process like the frames
+  int          poll_address;
+  logic [31:0] poll_mask;
+  logic [31:0] poll_value;
+  logic [31:0] poll_other_value;
+  real         poll_timeout_us;
+  real         poll_interval_us;
+  bit          poll_pending = 0;
+  bit          poll_reached;
+  logic [31:0] poll_data;
+
+  initial begin
+    forever begin
+      realtime deadline;
+      wait (poll_pending);
+      deadline = $realtime + poll_timeout_us * MICROSECOND;
+      poll_reached = 0;
+      forever begin
+        reg_read(poll_address, poll_data);
+        if ((poll_data & poll_mask) == poll_value || (poll_data & poll_mask) == poll_other_value) begin
+          poll_reached = 1;
+          break;
+        end
+        if ($realtime > deadline)
+          break;
+        wait_us(poll_interval_us);
+      end
+      poll_pending = 0;
+    end
+  end
+
+  task automatic wait_register(int address, logic [31:0] mask, logic [31:0] value, real timeout_us,
+                               real interval_us, output bit reached, output logic [31:0] data,
+                               input logic [31:0] other_value = 32'hFFFFFFFF);
+    poll_address = address;
+    poll_mask = mask;
+    poll_value = value;
+    poll_other_value = other_value;
+    poll_timeout_us = timeout_us;
+    poll_interval_us = interval_us;
+    poll_pending = 1;
+    wait (!poll_pending);
+    reached = poll_reached;
+    data = poll_data;
+  endtask
+
+  longint capture_pps_edge;
+  real search_elapsed_us;
+  int last_confirmations = 0;
+
+  // sram_clk runs slow from a while after the search starts until it ends
+  bit stall_requested = 0;
+
+  initial begin
+    forever begin
+      wait (stall_requested);
+      wait_us(setting["stall_start_us"]);
+      sram_stretch = setting["stall_stretch"];
+      note($sformatf("sram_clk divided by %0.1f", sram_stretch));
+      wait (!stall_requested);
+      sram_stretch = 1.0;
+      note("sram_clk restored");
+    end
+  end
+
+  // triangular sweeps of every clock
+  bit drift_running = 0;
+  real drift_peak = 0.0;
+
+  function automatic real triangle(real phase);
+    real fraction;
+    fraction = phase - $floor(phase);
+    return fraction < 0.5 ? 4.0 * fraction - 1.0 : 3.0 - 4.0 * fraction;
+  endfunction
+
+  initial begin
+    wait (drift_running);
+    forever begin
+      real amplitude;
+      real cycles;
+      amplitude = setting["drift_ppm"];
+      cycles = $realtime / (setting["drift_period_us"] * MICROSECOND);
+      corr_ppm = amplitude * triangle(cycles);
+      sram_ppm = amplitude * triangle(1.3 * cycles + 0.25);
+      ctrl_ppm = amplitude * triangle(0.77 * cycles + 0.5);
+      fe_ppm = amplitude * triangle(1.13 * cycles + 0.75);
+      if (corr_ppm > drift_peak)
+        drift_peak = corr_ppm;
+      wait_us(1);
+    end
+  end
+
+  // scenario steps live in a class so that Verilator keeps them as separate functions
+  class bench;
+
+    // bring-up
+
+    task automatic power_up(bit quick_watchdog);
+      logic [31:0] data;
+      bit reached;
+      reset_n = 0;
+      wait_us(1);
+      reset_n = 1;
+      wait_us(4);
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        host_a.read(ID);
+        if (host_a.last_miso_ok && host_a.last_data == ENGINE_ID)
+          break;
+        wait_us(5);
+      end
+      reg_read(ID, data);
+      check_value("ID after reset", data, ENGINE_ID);
+      wait_register(STATUS, 32'h80, 32'h80, 50, 5, reached, data);
+      check(reached, "PLL locked after reset");
+      if (!quick_watchdog)
+        reg_write(WATCHDOG_TIMEOUT, 32'hFFFF);
+    endtask
+
+    task automatic configure();
+      acq_model_reset();
+      acq_model_write_reg(WATCHDOG_TIMEOUT, 32'hFFFF);
+      for (int index = 0; index < register_addresses.size(); index++)
+        set_register(register_addresses[index], register_values[index]);
+    endtask
+
+    task automatic build_signal();
+      int status;
+      longint words;
+      longint first;
+      words = longint'(configured_register(CAPTURE_WORDS, 32'h400000));
+      acq_synth_reset();
+      for (int index = 0; index < synth_keys.size(); index++) begin
+        status = acq_synth_set(synth_keys[index], synth_values[index]);
+        require(status == 0, $sformatf("synthesizer accepts %s", synth_keys[index]));
+      end
+      first = -longint'(setting["pre_samples"]);
+      status = acq_synth_build(first, 14 * words + 64 - first);
+      check(status == 0, $sformatf("synthesizer builds samples %0d to %0d", first, 14 * words + 63));
+      front_end.built_first = first;
+      front_end.built_count = 14 * words + 64 - first;
+      status = acq_model_capture();
+      check(status == 0, "model capture");
+    endtask
+
+    // capture
+
+    task automatic start_capture();
+      logic [31:0] data;
+      bit reached;
+      sram_a.clear_counts();
+      sram_b.clear_counts();
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_CAPTURE);
+      wait_register(CAPTURE_STATUS, 32'h3, 32'h1, 100, 5, reached, data);
+      require(reached, $sformatf("capture armed (CAPTURE_STATUS 0x%0h)", data));
+      front_end.schedule_pps(longint'(setting["pps_lead_edges"]));
+      capture_pps_edge = front_end.pps_edge;
+    endtask
+
+    // waits until the capture is idle or done
+    task automatic wait_capture_end(int words, output logic [31:0] capture_status);
+      bit reached;
+      real timeout_us;
+      timeout_us = (real'(words) * 14.0 + setting["pps_lead_edges"]) / 40.92 + 200.0;
+      wait_register(CAPTURE_STATUS, 32'h3, 32'h0, timeout_us, 50, reached, capture_status, 32'h3);
+      require(reached, $sformatf("capture ends within %0.0f us", timeout_us));
+    endtask
+
+    function automatic logic [35:0] stored_word(int word);
+      return word[0] ? sram_b.memory[word >> 1] : sram_a.memory[word >> 1];
+    endfunction
+
+    function automatic int compare_capture(int first_word, int words);
+      int mismatches;
+      mismatches = 0;
+      for (int word = first_word; word < first_word + words; word++) begin
+        logic [35:0] expected;
+        expected = 36'(acq_model_capture_word(word));
+        if (stored_word(word) != expected) begin
+          mismatches++;
+          if (mismatches <= 5)
+            $display("tb: word %0d is 0x%09h, expected 0x%09h", word, stored_word(word), expected);
+        end
+      end
+      return mismatches;
+    endfunction
+
+    // a complete capture of the configured length, with its checks
+    task automatic full_capture(string label, bit compare_words);
+      logic [31:0] capture_status;
+      logic [31:0] data;
+      int words;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      start_capture();
+      wait_capture_end(words, capture_status);
+      check(capture_status[2] && capture_status[1:0] == 3 && capture_status[5:3] == 0,
+            $sformatf("%s: CAPTURE_STATUS complete (0x%0h)", label, capture_status));
+      reg_read(CAPTURE_COUNT, data);
+      check_value($sformatf("%s: CAPTURE_COUNT", label), data, words);
+      reg_read(STATUS, data);
+      check(data[STATUS_CAPTURE_VALID] && !data[STATUS_CAPTURING],
+            $sformatf("%s: STATUS capture valid (0x%0h)", label, data));
+      reg_read(IRQ_STATUS, data);
+      check(data[1] && irq_a, $sformatf("%s: capture done interrupt (IRQ_STATUS 0x%0h, irq_a %0d)",
+                                        label, data, irq_a));
+      reg_write(IRQ_STATUS, 32'hF);
+      if (compare_words)
+        check_value($sformatf("%s: stored words differing from the model", label),
+                    compare_capture(0, words), 0);
+    endtask
+
+    // search
+
+    function automatic int search_passes();
+      int unsigned mask;
+      int passes;
+      mask = configured_register(HYPOTHESIS_MASK, 32'hF);
+      passes = 0;
+      for (int hypothesis = 0; hypothesis < 4; hypothesis++)
+        if (mask[hypothesis])
+          passes += int'(configured_register(WINDOW_COUNT, 84));
+      return passes;
+    endfunction
+
+    task automatic run_search(string label, output bit finished);
+      logic [31:0] data;
+      real pass_us;
+      real timeout_us;
+      realtime started;
+      pass_us = real'(configured_register(CAPTURE_WORDS, 32'h400000)) * 7.0 / 4.0 / 75.0;
+      timeout_us = real'(search_passes() + 4) * (3.0 * pass_us + 1500.0) + 200.0;
+      reg_write(IRQ_STATUS, 32'hF);
+      started = $realtime;
+      reg_write(COMMAND, COMMAND_SEARCH);
+      wait_register(STATUS, 32'h8, 32'h8, timeout_us, 100, finished, data);
+      search_elapsed_us = ($realtime - started) / MICROSECOND;
+      check(finished && !data[STATUS_SEARCHING],
+            $sformatf("%s: search done (STATUS 0x%0h, %0.0f us)", label, data, search_elapsed_us));
+    endtask
+
+    // compares every result of the last search with the model's own search
+    task automatic compare_search(string label, logic [31:0] status_extra = 0);
+      int status;
+      int mismatches;
+      int confirmations;
+      int unsigned mask;
+      int first_window;
+      int window_count;
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] status_word;
+
+      status = acq_model_search();
+      check(status >= 0, $sformatf("%s: model search returns %0d", label, status));
+
+      for (int address = RESULT_STATUS; address <= SEARCH_PROGRESS; address++) begin
+        reg_read(address, data);
+        expected = acq_model_read_reg(address);
+        if (address == RESULT_STATUS)
+          expected |= status_extra;
+        check_value($sformatf("%s: register 0x%04h", label, address), data, expected);
+      end
+
+      // pass entries
+      mismatches = 0;
+      mask = configured_register(HYPOTHESIS_MASK, 32'hF);
+      first_window = int'(configured_register(WINDOW_FIRST, 0));
+      window_count = int'(configured_register(WINDOW_COUNT, 84));
+      for (int hypothesis = 0; hypothesis < 4; hypothesis++) begin
+        if (!mask[hypothesis])
+          continue;
+        for (int window = first_window; window < first_window + window_count; window++) begin
+          int differing;
+          compare_entry(84 * hypothesis + window, differing);
+          mismatches += differing;
+        end
+      end
+      check_value($sformatf("%s: search map words differing from the model", label), mismatches, 0);
+
+      // confirmation entries, as many as the model made
+      mismatches = 0;
+      confirmations = 0;
+      for (int entry = 336; entry < 512; entry++) begin
+        int differing;
+        expected = acq_model_read_reg(RESULT_MAP + 4 * entry + 2);
+        if (!expected[31])
+          break;
+        confirmations++;
+        compare_entry(entry, differing);
+        mismatches += differing;
+      end
+      last_confirmations = confirmations;
+      check_value($sformatf("%s: confirmation map words differing from the model (%0d runs)", label,
+                            confirmations), mismatches, 0);
+
+      for (int address = ECC_SRAM_A; address <= ECC_CODE_RAM; address++) begin
+        reg_read(address, data);
+        check_value($sformatf("%s: ECC register 0x%04h", label, address), data,
+                    acq_model_read_reg(address));
+      end
+
+      reg_read(RESULT_STATUS, status_word);
+      reg_read(STATUS, data);
+      check(data[STATUS_SEARCH_DONE] && data[STATUS_DETECTED] == status_word[1],
+            $sformatf("%s: STATUS done and detected bits (0x%0h)", label, data));
+      reg_read(IRQ_STATUS, data);
+      check(data[0] && irq_a == (owner_port == 0),
+            $sformatf("%s: search done interrupt (IRQ_STATUS 0x%0h)", label, data));
+      reg_write(IRQ_STATUS, 32'hF);
+    endtask
+
+    function automatic int unsigned model_entry_word(int entry, int word);
+      return acq_model_read_reg(RESULT_MAP + 4 * entry + word);
+    endfunction
+
+    // returns the number of differing words of one map entry
+    task automatic compare_entry(int entry, output int mismatches);
+      logic [31:0] data;
+      logic [31:0] expected;
+      mismatches = 0;
+      for (int word = 0; word < 4; word++) begin
+        reg_read(RESULT_MAP + 4 * entry + word, data);
+        expected = model_entry_word(entry, word);
+        if (data != expected) begin
+          mismatches++;
+          $display("tb: map entry %0d word %0d is 0x%08h, expected 0x%08h", entry, word, data, expected);
+        end
+      end
+    endtask
+
+    // the reported cell must sit on the synthesized satellite
+    task automatic check_truth(string label);
+      real delay;
+      real doppler;
+      logic [31:0] data;
+      if (setting["truth_tolerance"] < 0)
+        return;
+      reg_read(RESULT_STATUS, data);
+      check(data[0] && data[1], $sformatf("%s: satellite detected (RESULT_STATUS 0x%0h)", label, data));
+      reg_read(RESULT_DELAY, data);
+      delay = setting["truth_delay"];
+      check(real'($signed(data)) >= delay - setting["truth_tolerance"] &&
+            real'($signed(data)) <= delay + setting["truth_tolerance"],
+            $sformatf("%s: RESULT_DELAY %0d at the satellite's delay %0.2f", label, $signed(data), delay));
+      if (synth_value("doppler_hz", doppler)) begin
+        reg_read(RESULT_FREQUENCY, data);
+        check(real'($signed(data)) >= 2.0 * doppler - 50.0 && real'($signed(data)) <= 2.0 * doppler + 50.0,
+              $sformatf("%s: RESULT_FREQUENCY %0d within a bin of %0.1f Hz", label, $signed(data),
+                        doppler));
+      end
+    endtask
+
+    // scenarios
+
+    task automatic scenario_capture_short();
+      int words;
+      power_up(0);
+      configure();
+      build_signal();
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      full_capture("capture", 1);
+      check_value("SRAM A words written", sram_a.write_count, (words + 1) / 2);
+      check_value("SRAM B words written", sram_b.write_count, words / 2);
+      check_value("SRAM A highest address", sram_a.highest_written, (words + 1) / 2 - 1);
+      check_value("SRAM B highest address", sram_b.highest_written, words / 2 - 1);
+      check_value("SRAM burst cycles", sram_a.burst_count + sram_b.burst_count, 0);
+    endtask
+
+    task automatic scenario_search(string label);
+      bit finished;
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("capture", 1);
+      run_search(label, finished);
+      if (finished) begin
+        compare_search(label);
+        check_truth(label);
+      end
+    endtask
+
+    // the same search without and with a slow sram_clk
+    task automatic scenario_stalls();
+      bit finished;
+      real unstalled_us;
+      real pass_us;
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("capture", 0);
+      run_search("unstalled", finished);
+      if (!finished)
+        return;
+      compare_search("unstalled");
+      unstalled_us = search_elapsed_us;
+      stall_requested = 1;
+      run_search("stalls", finished);
+      stall_requested = 0;
+      if (!finished)
+        return;
+      compare_search("stalls");
+      check_truth("stalls");
+      pass_us = real'(configured_register(CAPTURE_WORDS, 32'h400000)) * 7.0 / 4.0 / 75.0;
+      check(search_elapsed_us > unstalled_us + 0.2 * pass_us * real'(search_passes() + last_confirmations),
+            $sformatf("replay stalled: search took %0.0f us against %0.0f us unstalled", search_elapsed_us,
+                      unstalled_us));
+    endtask
+
+    // picks a word of one SRAM not picked before, away from word 0
+    int picked_words [int];
+
+    function automatic int pick_word(int side);
+      int words;
+      int word;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      do begin
+        int addresses;
+        addresses = side == 0 ? (words + 1) / 2 : words / 2;
+        word = 2 * int'(next_random() % 32'(addresses - 1) + 1) + side;
+      end while (picked_words.exists(word));
+      picked_words[word] = 1;
+      return word;
+    endfunction
+
+    function automatic void flip_word(int word, logic [35:0] mask);
+      if (word[0])
+        sram_b.flip(word >> 1, mask);
+      else
+        sram_a.flip(word >> 1, mask);
+      acq_model_flip_bits(word, longint'(mask));
+      note($sformatf("word %0d flipped by 0x%09h", word, mask));
+    endfunction
+
+    task automatic scenario_ecc();
+      bit finished;
+      int passes;
+      int flips [2];
+      int doubles [2];
+      logic [31:0] earlier [2];
+      logic [31:0] data;
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("capture", 1);
+
+      // single flips, corrected on every replay
+      flips[0] = integer_setting("flips_a");
+      flips[1] = integer_setting("flips_b");
+      for (int side = 0; side < 2; side++)
+        for (int flip = 0; flip < flips[side]; flip++)
+          flip_word(pick_word(side), 36'd1 << (next_random() % 36));
+      run_search("single flips", finished);
+      if (!finished)
+        return;
+      compare_search("single flips");
+      passes = search_passes() + last_confirmations;
+      for (int side = 0; side < 2; side++) begin
+        reg_read(ECC_SRAM_A + side, earlier[side]);
+        check_value($sformatf("ECC_SRAM_%s after %0d passes", side == 0 ? "A" : "B", passes),
+                    earlier[side], flips[side] * passes);
+      end
+
+      // double flips on sample bits, used as read
+      doubles[0] = 0;
+      doubles[1] = 0;
+      for (int flip = 0; flip < integer_setting("double_flips"); flip++) begin
+        int word;
+        int first_bit;
+        int second_bit;
+        word = pick_word(flip % 2);
+        doubles[flip % 2]++;
+        first_bit = int'(next_random() % 35);
+        do
+          second_bit = int'(next_random() % 35);
+        while (second_bit == first_bit);
+        flip_word(word, (36'd1 << first_bit) | (36'd1 << second_bit));
+      end
+      run_search("double flips", finished);
+      if (!finished)
+        return;
+      compare_search("double flips");
+      passes = search_passes() + last_confirmations;
+      for (int side = 0; side < 2; side++) begin
+        reg_read(ECC_SRAM_A + side, data);
+        check_value($sformatf("ECC_SRAM_%s corrected after double flips", side == 0 ? "A" : "B"),
+                    data[15:0] - earlier[side][15:0], flips[side] * passes);
+        check_value($sformatf("ECC_SRAM_%s uncorrectable after double flips", side == 0 ? "A" : "B"),
+                    data[31:16] - earlier[side][31:16], doubles[side] * passes);
+      end
+    endtask
+
+    // reads a register through one port without the owner checks
+    task automatic port_read(int port, int address, output logic [7:0] status, output logic [31:0] data,
+                             output bit response_ok);
+      frame_read(port, address);
+      status = frame_status;
+      data = frame_data;
+      response_ok = frame_ok;
+    endtask
+
+    task automatic expect_register(string what, int address, logic [31:0] expected);
+      logic [31:0] data;
+      reg_read(address, data);
+      check_value(what, data, expected);
+    endtask
+
+    task automatic scenario_spi_errors();
+      logic [7:0] status;
+      logic [31:0] data;
+      bit response_ok;
+      int reset_addresses [$];
+      logic [31:0] reset_values [$];
+      power_up(0);
+      acq_model_reset();
+      acq_model_write_reg(WATCHDOG_TIMEOUT, 32'hFFFF);
+
+      // reset values from the register table, and the model's own
+      reset_addresses = '{ID, DOMAIN_RESET, IRQ_STATUS, IRQ_ENABLE, WATCHDOG_TIMEOUT, G2_INIT, DOPPLER,
+                          NH_PATTERN, PRED_DELAY, PRED_NH_INDEX, THRESHOLD, REQUANT_THRESHOLD,
+                          CAPTURE_WORDS, BLOCKS_PER_PASS, WINDOW_FIRST, WINDOW_COUNT, HYPOTHESIS_MASK,
+                          RESULT_STATUS, RESULT_DELAY, RESULT_FREQUENCY, RESULT_PEAK, RESULT_FLOOR_LOW,
+                          RESULT_FLOOR_HIGH, RESULT_CELL, RESULT_PASS, SEARCH_PROGRESS, CAPTURE_STATUS,
+                          CAPTURE_COUNT, ECC_SRAM_A, ECC_SRAM_B, ECC_CODE_RAM, ECC_RESULT_MAP, SPI_ERRORS};
+      reset_values = '{32'hB31A0001, 0, 0, 32'h7, 32'hFFFF, 0, 0, 0, 0, 0, 32'h1AB0,
+                       32'd95, 32'h400000, 142, 0, 84, 32'hF, 0, 0, 0, 0, 0,
+                       0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      for (int index = 0; index < reset_addresses.size(); index++) begin
+        reg_read(reset_addresses[index], data);
+        check(data == reset_values[index] && data == acq_model_read_reg(reset_addresses[index]),
+              $sformatf("reset value of 0x%04h (0x%0h, table 0x%0h, model 0x%0h)", reset_addresses[index],
+                        data, reset_values[index], acq_model_read_reg(reset_addresses[index])));
+      end
+
+      // good frames
+      reg_write(THRESHOLD, 32'h1234);
+      check(frame_status == 8'h02, $sformatf("write status byte 0x%02h", frame_status));
+      expect_register("THRESHOLD written", THRESHOLD, 32'h1234);
+      check(frame_status == 8'h02, $sformatf("read status byte 0x%02h", frame_status));
+
+      // crc and command errors
+      host_a.write_bad_crc(THRESHOLD, 32'h5555);
+      check(host_a.last_miso_ok && host_a.last_status[SPI_CRC_ERROR] && host_a.last_data == 0,
+            $sformatf("bad crc write reported (status 0x%02h)", host_a.last_status));
+      host_a.read_bad_crc(ID);
+      check(host_a.last_miso_ok && host_a.last_status[SPI_CRC_ERROR] && host_a.last_data == 0,
+            $sformatf("bad crc read reported with data 0 (status 0x%02h, data 0x%0h)", host_a.last_status,
+                      host_a.last_data));
+      host_a.bad_command(8'h00, THRESHOLD, 32'h6666);
+      check(host_a.last_miso_ok && host_a.last_status[SPI_CRC_ERROR],
+            $sformatf("command 0x00 reported (status 0x%02h)", host_a.last_status));
+      host_a.bad_command(8'h77, THRESHOLD, 32'h7777);
+      check(host_a.last_miso_ok && host_a.last_status[SPI_CRC_ERROR],
+            $sformatf("command 0x77 reported (status 0x%02h)", host_a.last_status));
+      expect_register("THRESHOLD unchanged by bad frames", THRESHOLD, 32'h1234);
+      expect_register("port A crc errors counted", SPI_ERRORS, 32'h00000004);
+
+      // frames of other lengths
+      host_a.write_length(THRESHOLD, 32'h4321, 7);
+      host_a.write_length(THRESHOLD, 32'h4321, 13);
+      host_a.write_length(THRESHOLD, 32'h4321, 15);
+      host_a.write_length(THRESHOLD, 32'h4321, 14, 3);
+      host_a.write_length(THRESHOLD, 32'h4321, 1);
+      expect_register("THRESHOLD unchanged by frames of 7, 13, 15, 14.4 and 1 bytes", THRESHOLD, 32'h1234);
+      expect_register("port A frame errors counted", SPI_ERRORS, 32'h00000504);
+
+      // unmapped, read-only and reserved
+      port_read(0, 16'h0006, status, data, response_ok);
+      check(response_ok && status == 8'h0A && data == 0,
+            $sformatf("unmapped 0x0006 reads 0 with status 0x0a (0x%02h, 0x%0h)", status, data));
+      port_read(0, 16'h1800, status, data, response_ok);
+      check(response_ok && status == 8'h0A && data == 0,
+            $sformatf("unmapped 0x1800 reads 0 with status 0x0a (0x%02h, 0x%0h)", status, data));
+      port_read(0, 16'hFFFF, status, data, response_ok);
+      check(response_ok && status == 8'h0A && data == 0,
+            $sformatf("unmapped 0xffff reads 0 with status 0x0a (0x%02h, 0x%0h)", status, data));
+      reg_write(ID, 32'h0);
+      expect_register("ID ignores writes", ID, 32'hB31A0001);
+      reg_write(G2_INIT, 32'hFFFFFFFF);
+      expect_register("G2_INIT reserved bits read 0", G2_INIT, 32'h1FFF);
+      reg_write(THRESHOLD, 32'hFFFFFFFF);
+      expect_register("THRESHOLD reserved bits read 0", THRESHOLD, 32'hFFFF);
+      reg_write(THRESHOLD, 32'h1234);
+
+      // port b is not the owner
+      host_b.write(THRESHOLD, 32'h7777);
+      check(host_b.last_miso_ok && host_b.last_status == 8'h04,
+            $sformatf("port B write dropped with status 0x04 (0x%02h)", host_b.last_status));
+      host_b.read(ID);
+      check(host_b.last_miso_ok && host_b.last_status == 8'h04 && host_b.last_data == 0,
+            $sformatf("port B read gives not-owner status and 0 (0x%02h, 0x%0h)", host_b.last_status,
+                      host_b.last_data));
+      expect_register("THRESHOLD unchanged by port B", THRESHOLD, 32'h1234);
+      host_b.write_bad_crc(THRESHOLD, 32'h7777);
+      check(host_b.last_miso_ok && host_b.last_status[SPI_CRC_ERROR] && !host_b.last_status[SPI_OWNER],
+            $sformatf("port B bad crc reported (0x%02h)", host_b.last_status));
+      host_b.write_length(THRESHOLD, 32'h7777, 12);
+      expect_register("port B errors counted", SPI_ERRORS, 32'h01010504);
+
+      // both ports at once
+      host_b.build(8'h57, THRESHOLD, 32'h1357);
+      host_b.request_bytes = 14;
+      host_b.request_extra_bits = 0;
+      host_b.request_pending = 1;
+      reg_write(THRESHOLD, 32'h2468);
+      wait (!host_b.request_pending);
+      host_b.decode();
+      check(host_b.last_miso_ok && host_b.last_status == 8'h04,
+            $sformatf("port B frame beside port A dropped (0x%02h)", host_b.last_status));
+      expect_register("port A write beside port B", THRESHOLD, 32'h2468);
+
+      // counters saturate and survive the other domains' resets
+      for (int frame = 0; frame < 300; frame++)
+        host_b.write_length(THRESHOLD, 32'h7777, 1);
+      expect_register("port B frame errors saturate", SPI_ERRORS, 32'hFF010504);
+      reg_write(DOMAIN_RESET, 32'h7);
+      wait_us(setting["reset_us"]);
+      reg_write(DOMAIN_RESET, 32'h0);
+      expect_register("SPI_ERRORS kept through domain resets", SPI_ERRORS, 32'hFF010504);
+      expect_register("THRESHOLD kept through domain resets", THRESHOLD, 32'h2468);
+    endtask
+
+    task automatic wait_words(int words);
+      wait (front_end.edge_count >= capture_pps_edge + 14 * longint'(words));
+    endtask
+
+    task automatic read_status(output logic [31:0] data);
+      reg_read(STATUS, data);
+    endtask
+
+    task automatic scenario_fe_clock_loss();
+      logic [31:0] data;
+      logic [31:0] capture_status;
+      logic [31:0] count;
+      longint edges;
+      int words;
+      int bound;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      fe_running = 0;
+      power_up(0);
+      configure();
+      build_signal();
+
+      // late start
+      wait_us(setting["late_start_us"]);
+      read_status(data);
+      check(data[STATUS_FE_LOST], $sformatf("clock lost while absent after reset (STATUS 0x%0h)", data));
+      fe_running = 1;
+      wait_us(20);
+      read_status(data);
+      check(!data[STATUS_FE_LOST], $sformatf("loss clears once the clock runs (STATUS 0x%0h)", data));
+      full_capture("late start", 1);
+
+      // loss in mid-capture
+      start_capture();
+      wait_words(integer_setting("loss_after_words"));
+      edges = front_end.edge_count - capture_pps_edge;
+      fe_running = 0;
+      note($sformatf("front-end clock stopped %0d edges after pps", edges));
+      wait_us(10);
+      read_status(data);
+      check(data[STATUS_FE_LOST], $sformatf("clock lost while stopped (STATUS 0x%0h)", data));
+      wait_capture_end(words, capture_status);
+      check(capture_status[3] && !capture_status[2] && capture_status[1:0] != 1 && capture_status[1:0] != 2,
+            $sformatf("capture ended by clock loss (CAPTURE_STATUS 0x%0h)", capture_status));
+      reg_read(CAPTURE_COUNT, count);
+      bound = int'(edges / 14);
+      check(int'(count) > 0 && int'(count) <= bound + 1 && int'(count) >= bound - 64,
+            $sformatf("CAPTURE_COUNT %0d near the %0d words before the loss", count, bound));
+      check_value("words written before the loss differing from the model", compare_capture(0, int'(count)),
+                  0);
+      read_status(data);
+      check(!data[STATUS_CAPTURE_VALID], $sformatf("capture not valid after loss (STATUS 0x%0h)", data));
+      reg_read(IRQ_STATUS, data);
+      check(irq_a && (data[1] || data[3]), $sformatf("loss raises an interrupt (IRQ_STATUS 0x%0h)", data));
+      reg_write(IRQ_STATUS, 32'hF);
+      wait_us(setting["loss_us"] - 10);
+      fe_running = 1;
+      wait_us(20);
+      read_status(data);
+      check(!data[STATUS_FE_LOST], $sformatf("loss clears after the clock returns (STATUS 0x%0h)", data));
+      full_capture("after loss", 1);
+
+      // short gap
+      start_capture();
+      wait_words(integer_setting("gap_after_words"));
+      fe_running = 0;
+      wait_us(setting["gap_us"]);
+      fe_running = 1;
+      note($sformatf("front-end clock stopped for %0.2f us", setting["gap_us"]));
+      wait_capture_end(words, capture_status);
+      check(capture_status[2] && capture_status[5] && !capture_status[3] && !capture_status[4],
+            $sformatf("capture complete and irregular after a gap (CAPTURE_STATUS 0x%0h)", capture_status));
+      read_status(data);
+      check(data[STATUS_FE_IRREGULAR] && !data[STATUS_FE_LOST],
+            $sformatf("STATUS irregular, not lost (0x%0h)", data));
+      check_value("words around the gap differing from the model", compare_capture(0, words), 0);
+      reg_write(IRQ_STATUS, 32'hF);
+      full_capture("after gap", 0);
+      read_status(data);
+      check(!data[STATUS_FE_IRREGULAR], $sformatf("irregular flag cleared by a clean capture (0x%0h)", data));
+    endtask
+
+    // a capture cut by a reset
+    task automatic reset_during_capture(string label, logic [31:0] reset_bits, output logic [31:0] capture_status);
+      logic [31:0] data;
+      int words;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      start_capture();
+      wait_words(integer_setting("reset_after_words"));
+      reg_write(DOMAIN_RESET, reset_bits);
+      wait_us(setting["reset_us"]);
+      reg_write(DOMAIN_RESET, 0);
+      read_status(data);
+      note($sformatf("%s: first access after the reset gives STATUS 0x%0h", label, data));
+      wait_capture_end(words, capture_status);
+    endtask
+
+    task automatic aborted_capture(string label, logic [31:0] reset_bits);
+      logic [31:0] capture_status;
+      logic [31:0] data;
+      reset_during_capture(label, reset_bits, capture_status);
+      check(capture_status[4] && !capture_status[2],
+            $sformatf("%s: capture ended by the reset (CAPTURE_STATUS 0x%0h)", label, capture_status));
+      reg_read(CAPTURE_COUNT, data);
+      check(data < configured_register(CAPTURE_WORDS, 32'h400000),
+            $sformatf("%s: CAPTURE_COUNT %0d short", label, data));
+      read_status(data);
+      check(!data[STATUS_CAPTURE_VALID], $sformatf("%s: capture not valid (STATUS 0x%0h)", label, data));
+    endtask
+
+    task automatic idle_reset(string label, logic [31:0] reset_bits);
+      logic [31:0] data;
+      reg_write(DOMAIN_RESET, reset_bits);
+      wait_us(setting["reset_us"]);
+      reg_write(DOMAIN_RESET, 0);
+      read_status(data);
+      check(data[STATUS_CAPTURE_VALID], $sformatf("%s: capture stays valid (STATUS 0x%0h)", label, data));
+    endtask
+
+    // a frame that straddles the end of the board reset changes nothing or completes
+    task automatic reset_straddle(real offset_ns);
+      logic [31:0] data;
+      reg_write(THRESHOLD, 32'h1111);
+      reset_n = 0;
+      wait_us(1);
+      host_a.build(8'h57, THRESHOLD, 32'h2222);
+      host_a.request_bytes = 14;
+      host_a.request_extra_bits = 0;
+      if (offset_ns < 0) begin
+        host_a.request_pending = 1;
+        #(-offset_ns);
+        reset_n = 1;
+      end else begin
+        reset_n = 1;
+        #(offset_ns);
+        host_a.request_pending = 1;
+      end
+      wait (!host_a.request_pending);
+      reg_read(ID, data);
+      check_value($sformatf("first frame after board reset (frame start %0.0f ns)", offset_ns), data, ENGINE_ID);
+      reg_read(THRESHOLD, data);
+      check(data == 32'h2222 || data == 32'h1AB0,
+            $sformatf("frame across the reset release at %0.0f ns leaves THRESHOLD 0x%0h", offset_ns, data));
+      reg_write(WATCHDOG_TIMEOUT, 32'hFFFF);
+    endtask
+
+    // a pass stopped by a reset runs again after its time limit, so the search still ends as the model's
+    task automatic pass_reset(string label, logic [31:0] reset_bits, bit expect_time_limit);
+      bit finished;
+      logic [31:0] data;
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_SEARCH);
+      wait_us(setting["pass_reset_us"]);
+      reg_write(DOMAIN_RESET, reset_bits);
+      wait_us(setting["reset_us"]);
+      reg_write(DOMAIN_RESET, 0);
+      read_status(data);
+      note($sformatf("%s: first access after the reset gives STATUS 0x%0h", label, data));
+      wait_register(STATUS, 32'h8, 32'h8, 4.0 * pass_limit_us(), 100, finished, data);
+      check(finished, $sformatf("%s: search ends (STATUS 0x%0h)", label, data));
+      if (finished)
+        compare_search(label, expect_time_limit ? 32'h8 : 32'h0);
+    endtask
+
+    function automatic real pass_limit_us();
+      return real'(PASS_TIME_LIMIT) * 0.02;
+    endfunction
+
+    // a pass whose repeat is held in reset too is recorded as an error
+    task automatic pass_error();
+      bit finished;
+      logic [31:0] data;
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_SEARCH);
+      wait_us(setting["pass_reset_us"]);
+      reg_write(DOMAIN_RESET, 32'h4);
+      wait_us(2.5 * pass_limit_us());
+      reg_write(DOMAIN_RESET, 0);
+      wait_register(STATUS, 32'h8, 32'h8, 4.0 * pass_limit_us(), 100, finished, data);
+      check(finished, $sformatf("held corr_clk reset: search ends (STATUS 0x%0h)", data));
+      reg_read(SEARCH_PROGRESS, data);
+      check(data[24:16] == 1, $sformatf("held corr_clk reset: one pass error (SEARCH_PROGRESS 0x%0h)", data));
+      reg_read(RESULT_STATUS, data);
+      check(data[0] && !data[1] && data[3],
+            $sformatf("held corr_clk reset: valid, not detected, time limit (RESULT_STATUS 0x%0h)", data));
+    endtask
+
+    // an abort stops the search, and the next one runs as the model's
+    task automatic search_abort();
+      bit finished;
+      bit reached;
+      logic [31:0] data;
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_SEARCH);
+      wait_us(setting["pass_reset_us"]);
+      reg_write(COMMAND, COMMAND_ABORT);
+      wait_register(STATUS, 32'h4, 32'h0, 2000, 50, reached, data);
+      check(reached, $sformatf("abort stops the search (STATUS 0x%0h)", data));
+      run_search("search after abort", finished);
+      if (finished)
+        compare_search("search after abort");
+    endtask
+
+    task automatic scenario_resets();
+      logic [31:0] data;
+      logic [31:0] capture_status;
+      int long_words;
+      int short_words;
+      power_up(0);
+      for (int offset = -1; offset <= 1; offset++)
+        reset_straddle(100.0 * offset);
+      configure();
+      build_signal();
+      long_words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      short_words = integer_setting("short_capture_words");
+      set_register(CAPTURE_WORDS, short_words);
+      register_addresses.push_back(CAPTURE_WORDS);
+      register_values.push_back(short_words);
+
+      // fe_clk reset in mid-capture, then a search that must be refused
+      aborted_capture("fe_clk reset", 1);
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_SEARCH);
+      wait_us(20);
+      reg_read(IRQ_STATUS, data);
+      check(data[3], $sformatf("search without a valid capture is refused (IRQ_STATUS 0x%0h)", data));
+      read_status(data);
+      check(!data[STATUS_SEARCHING], $sformatf("no search runs (STATUS 0x%0h)", data));
+      full_capture("capture after fe_clk reset", 1);
+
+      // a capture command meeting a held fe_clk reset ends at once
+      reg_write(DOMAIN_RESET, 32'h1);
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_CAPTURE);
+      wait_us(20);
+      reg_read(CAPTURE_STATUS, capture_status);
+      check(capture_status[4] && capture_status[1:0] != 1 && capture_status[1:0] != 2,
+            $sformatf("capture command during an fe_clk reset ends with bit 4 (CAPTURE_STATUS 0x%0h)",
+                      capture_status));
+      reg_read(CAPTURE_COUNT, data);
+      check_value("capture command during an fe_clk reset writes nothing", data, 0);
+      reg_write(DOMAIN_RESET, 32'h0);
+      full_capture("capture after the held fe_clk reset", 1);
+
+      // sram_clk reset in mid-capture
+      aborted_capture("sram_clk reset", 2);
+      full_capture("capture after sram_clk reset", 1);
+
+      // corr_clk is not on the capture path
+      reset_during_capture("corr_clk reset", 4, capture_status);
+      check(capture_status[2] && capture_status[1:0] == 3 && capture_status[5:3] == 0,
+            $sformatf("corr_clk reset leaves the capture complete (CAPTURE_STATUS 0x%0h)", capture_status));
+      check_value("words differing after a corr_clk reset", compare_capture(0, short_words), 0);
+
+      // resets with a valid capture and nothing running
+      idle_reset("idle fe_clk reset", 1);
+      idle_reset("idle sram_clk reset", 2);
+      idle_reset("idle corr_clk reset", 4);
+
+      // pll lock loss in mid-capture
+      start_capture();
+      wait_words(integer_setting("reset_after_words"));
+      pll_unlock = 1;
+      wait_us(setting["pll_loss_us"] / 2);
+      read_status(data);
+      check(!data[STATUS_PLL_LOCKED], $sformatf("STATUS shows the lock loss (0x%0h)", data));
+      wait_us(setting["pll_loss_us"] / 2);
+      pll_unlock = 0;
+      wait_us(5);
+      wait_capture_end(short_words, capture_status);
+      check(capture_status[4] && !capture_status[2],
+            $sformatf("lock loss ends the capture (CAPTURE_STATUS 0x%0h)", capture_status));
+      read_status(data);
+      check(!data[STATUS_CAPTURE_VALID] && data[STATUS_PLL_LOCKED],
+            $sformatf("capture not valid, PLL locked again (STATUS 0x%0h)", data));
+      reg_read(CAPTURE_WORDS, data);
+      check_value("control registers kept through the lock loss", data, short_words);
+      if (data != short_words) begin
+        reg_write(WATCHDOG_TIMEOUT, 32'hFFFF);
+        for (int index = 0; index < register_addresses.size(); index++)
+          reg_write(register_addresses[index], register_values[index]);
+      end
+      full_capture("capture after lock loss", 1);
+
+      // resets during a pass
+      set_register(CAPTURE_WORDS, long_words);
+      register_addresses.push_back(CAPTURE_WORDS);
+      register_values.push_back(long_words);
+      full_capture("long capture", 1);
+      pass_reset("fe_clk reset in a pass", 1, 0);
+      pass_reset("corr_clk reset in a pass", 4, 1);
+      pass_reset("sram_clk reset in a pass", 2, 1);
+      search_abort();
+      pass_error();
+
+      // a board reset clears capture-valid
+      reset_n = 0;
+      wait_us(1);
+      reset_n = 1;
+      wait_us(4);
+      read_status(data);
+      check(!data[STATUS_CAPTURE_VALID], $sformatf("board reset clears capture valid (STATUS 0x%0h)", data));
+    endtask
+
+    task automatic scenario_drift();
+      drift_running = 1;
+      scenario_search("drift");
+      check(drift_peak > 0.9 * setting["drift_ppm"],
+            $sformatf("clocks swept to %0.1f ppm", drift_peak));
+    endtask
+
+    // waits for an interrupt pin; returns the time taken in microseconds or -1
+    task automatic wait_irq(int port, real timeout_us, output real elapsed_us);
+      realtime started;
+      started = $realtime;
+      elapsed_us = -1.0;
+      while ($realtime - started < timeout_us * MICROSECOND) begin
+        if ((port == 0 && irq_a) || (port == 1 && irq_b)) begin
+          elapsed_us = ($realtime - started) / MICROSECOND;
+          break;
+        end
+        #(100.0);
+      end
+    endtask
+
+    task automatic feed(int rounds, real interval_us);
+      for (int round = 0; round < rounds; round++) begin
+        reg_write(WATCHDOG_KEY, WATCHDOG_KEY_VALUE);
+        wait_us(interval_us);
+      end
+    endtask
+
+    task automatic scenario_watchdog();
+      logic [31:0] data;
+      logic [7:0] status;
+      bit response_ok;
+      real timeout_us;
+      real tick_us;
+      real elapsed_us;
+      real frame_us;
+      int timeout;
+      power_up(1);
+      expect_register("WATCHDOG_TIMEOUT reset value", WATCHDOG_TIMEOUT, 1000);
+      timeout = integer_setting("watchdog_timeout");
+      reg_write(WATCHDOG_TIMEOUT, timeout);
+      reg_write(WATCHDOG_TIMEOUT, 0);
+      expect_register("WATCHDOG_TIMEOUT ignores 0", WATCHDOG_TIMEOUT, timeout);
+      tick_us = real'(WATCHDOG_TICK) * 0.02;
+      timeout_us = real'(timeout) * tick_us;
+      frame_us = 14.0 * 8.0 * 2.0 * host_a.half_sck / MICROSECOND;
+
+      // a fed watchdog keeps port A
+      feed(6, timeout_us / 3.0);
+      read_status(data);
+      check(!data[STATUS_OWNER_B] && !irq_a && !irq_b,
+            $sformatf("fed watchdog keeps port A (STATUS 0x%0h, irq %0d %0d)", data, irq_a, irq_b));
+
+      // a wrong key does not restart it
+      reg_write(WATCHDOG_KEY, WATCHDOG_KEY_VALUE);
+      reg_write(WATCHDOG_KEY, 32'h12345678);
+      wait_irq(1, 3.0 * timeout_us, elapsed_us);
+      elapsed_us += frame_us;
+      check(elapsed_us > timeout_us - tick_us - frame_us && elapsed_us < timeout_us + tick_us + frame_us,
+            $sformatf("failover to B %0.1f us after the last key, timeout %0.1f us", elapsed_us, timeout_us));
+      check(!irq_a, "irq_a low after failover");
+      owner_port = 1;
+      read_status(data);
+      check(data[STATUS_OWNER_B], $sformatf("STATUS shows port B as owner (0x%0h)", data));
+      reg_read(IRQ_STATUS, data);
+      check(data[2], $sformatf("IRQ_STATUS failover set (0x%0h)", data));
+      port_read(0, ID, status, data, response_ok);
+      check(response_ok && status == 8'h04 && data == 0,
+            $sformatf("port A now gets the not-owner status (0x%02h, 0x%0h)", status, data));
+      frame_write(0, THRESHOLD, 32'h3333);
+      check(frame_ok && frame_status == 8'h04, $sformatf("port A write dropped (0x%02h)", frame_status));
+      expect_register("THRESHOLD unchanged by port A", THRESHOLD, 32'h1AB0);
+      reg_write(THRESHOLD, 32'h4444);
+      expect_register("port B writes take effect", THRESHOLD, 32'h4444);
+      reg_write(IRQ_STATUS, 32'h4);
+      wait_us(1);
+      check(!irq_b, "irq_b falls when failover is cleared");
+
+      // port B keeps ownership while it feeds, then loses it the same way
+      feed(6, timeout_us / 3.0);
+      read_status(data);
+      check(data[STATUS_OWNER_B], $sformatf("fed watchdog keeps port B (STATUS 0x%0h)", data));
+      reg_write(WATCHDOG_KEY, WATCHDOG_KEY_VALUE);
+      wait_irq(0, 3.0 * timeout_us, elapsed_us);
+      elapsed_us += frame_us;
+      check(elapsed_us > timeout_us - tick_us - frame_us && elapsed_us < timeout_us + tick_us + frame_us,
+            $sformatf("failover back to A %0.1f us after the last key", elapsed_us));
+      check(!irq_b, "irq_b low after failover back");
+      owner_port = 0;
+      read_status(data);
+      check(!data[STATUS_OWNER_B], $sformatf("STATUS shows port A as owner (0x%0h)", data));
+      port_read(1, ID, status, data, response_ok);
+      check(response_ok && status == 8'h04 && data == 0,
+            $sformatf("port B gets the not-owner status again (0x%02h, 0x%0h)", status, data));
+
+      // the pin follows IRQ_STATUS and IRQ_ENABLE
+      reg_write(IRQ_ENABLE, 32'h3);
+      wait_us(1);
+      check(!irq_a, "irq_a low with failover masked");
+      reg_write(IRQ_ENABLE, 32'h7);
+      wait_us(1);
+      check(irq_a, "irq_a high with failover enabled again");
+      reg_write(IRQ_STATUS, 32'h4);
+      wait_us(1);
+      check(!irq_a, "irq_a falls when failover is cleared");
+    endtask
+
+  endclass
+
+  // a hang is a failure
+  bit configured = 0;
+
+  initial begin
+    wait (configured);
+    #(setting["time_limit_ms"] * MILLISECOND);
+    require(0, $sformatf("time limit of %0.1f ms reached", setting["time_limit_ms"]));
+    finish_run();
+  end
+
+  initial begin
+    string path;
+    bit ok;
+    bench runner;
+    set_defaults();
+    ok = 1;
+    if (!$value$plusargs("scenario=%s", scenario)) begin
+      require(0, "no +scenario given");
+      ok = 0;
+    end
+    if (!$value$plusargs("cfg=%s", path))
+      path = {"tests/cases/", scenario, ".cfg"};
+    if (ok && !read_configuration(path))
+      ok = 0;
+    if (ok && !read_overrides())
+      ok = 0;
+    if (!ok)
+      finish_run();
+    random_state = 32'(integer_setting("seed")) | 1;
+    note($sformatf("scenario %s from %s", scenario, path));
+    configured = 1;
+    runner = new;
+    case (scenario)
+      "capture_short": runner.scenario_capture_short();
+      "search_short": runner.scenario_search("search");
+      "r1_boundary": runner.scenario_search("r1 search");
+      "stalls": runner.scenario_stalls();
+      "ecc": runner.scenario_ecc();
+      "spi_errors": runner.scenario_spi_errors();
+      "fe_clock_loss": runner.scenario_fe_clock_loss();
+      "resets": runner.scenario_resets();
+      "drift": runner.scenario_drift();
+      "watchdog": runner.scenario_watchdog();
+      default: require(0, $sformatf("unknown scenario %s", scenario));
+    endcase
+    finish_run();
+  end
+
+endmodule

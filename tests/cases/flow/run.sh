@@ -1,0 +1,46 @@
+#!/bin/sh
+mkdir -p "${1:?build folder}" || exit 1
+build=$(cd "$1" && pwd)
+cd "$(dirname "$0")/../../.." || exit 1
+cases=tests/cases/flow
+failures=0
+
+# expect an exit status of 0 (pass) or, for fail, a non-zero status and the reason in the output
+check() {
+    expected=$1 reason=$2
+    shift 2
+    "$@" > "$build/output.txt" 2>&1
+    status=$?
+    if [ "$expected" = pass ] && [ $status -eq 0 ]; then
+        echo "ok   $*"
+    elif [ "$expected" = fail ] && [ $status -ne 0 ] && grep -q -- "$reason" "$build/output.txt"; then
+        echo "ok   $* ($reason)"
+    else
+        echo "FAIL $* (exit $status, expected $expected $reason)"
+        cat "$build/output.txt"
+        failures=$((failures + 1))
+    fi
+}
+
+check pass "" python3 scripts/check_crossings.py $cases/crossing_routed.json $cases/crossing_report.json
+check fail "over bound" python3 scripts/check_crossings.py $cases/crossing_routed.json $cases/crossing_slow_report.json
+check fail "unclassified destination" python3 scripts/check_crossings.py $cases/crossing_unmarked_routed.json $cases/crossing_report.json
+check fail "logic between" python3 scripts/check_crossings.py $cases/crossing_voted_routed.json $cases/crossing_report.json
+check fail "detailed_net_timings" python3 scripts/check_crossings.py $cases/crossing_routed.json $cases/summary_no_detail/report.json
+
+check pass "" python3 scripts/check_placement.py $cases/placement_routed.json control_copy0 control_copy1 control_copy2
+check fail "overlap" python3 scripts/check_placement.py $cases/placement_overlap_routed.json control_copy0 control_copy1 control_copy2
+check fail "has no cells" python3 scripts/check_placement.py $cases/placement_routed.json control_copy0 control_copy1 control_copy3
+
+check pass "" python3 scripts/placement_picture.py $cases/placement_routed.json "$build/placement.png"
+check pass "" python3 -c "import struct, sys; data = open(sys.argv[1], 'rb').read(24); \
+sys.exit(data[1:4] != b'PNG' or struct.unpack('>I', data[16:20])[0] > 800)" "$build/placement.png"
+check fail "no placed cells" python3 scripts/placement_picture.py $cases/crossing_routed.json "$build/unplaced.png"
+
+check pass "" python3 scripts/pnr_summary.py $cases/summary_pass
+check fail "osc_clk: FAIL" python3 scripts/pnr_summary.py $cases/summary_slow
+check fail "2 hold violations" python3 scripts/pnr_summary.py $cases/summary_hold
+check fail "detailed_net_timings" python3 scripts/pnr_summary.py $cases/summary_no_detail
+
+echo "$failures failures"
+[ $failures -eq 0 ]

@@ -69,12 +69,15 @@ VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet
     --top-module tb_top -CFLAGS -O2
 
 $(BUILD)/tb/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
+	@mkdir -p $(BUILD)/tb
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/tb $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
-	    $(abspath $(MODEL_LIBRARY))
+	    $(abspath $(MODEL_LIBRARY)) > $(BUILD)/tb/build.txt 2>&1 || (tail -40 $(BUILD)/tb/build.txt; exit 1)
 
 $(BUILD)/tb-coverage/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
+	@mkdir -p $(BUILD)/tb-coverage
 	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(BUILD)/tb-coverage $(SIM_SOURCES) $(TB_SOURCES) \
-	    tb/tb_dpi.cpp $(abspath $(MODEL_LIBRARY))
+	    tb/tb_dpi.cpp $(abspath $(MODEL_LIBRARY)) > $(BUILD)/tb-coverage/build.txt 2>&1 \
+	    || (tail -40 $(BUILD)/tb-coverage/build.txt; exit 1)
 
 sim-%: $(BUILD)/tb/Vtb_top tests/cases/%.cfg
 	@mkdir -p $(BUILD)/sim

@@ -86,7 +86,7 @@ def read_table(path):
 def write_table(path, rows, header):
     with open(path, "w", newline="") as handle:
         handle.write(header)
-        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
 

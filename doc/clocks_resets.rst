@@ -21,48 +21,74 @@ The PLL runs its VCO at 600 MHz from the 25 MHz oscillator and divides it by
 Clock crossings
 ---------------
 
-Every crossing uses one of the generic modules ``async_fifo`` (Gray pointers),
-``cdc_handshake`` (four-phase, payload held stable while requested),
-``sync_bit`` or ``reset_sync``. A script reads the routed design, lists every
-path between two domains and checks it against the bound below. The bound is
-the period of the faster clock for Gray pointers, two destination periods for a
-held payload and one destination period for a synchronized bit.
+Every crossing uses one of the generic modules
+``async_fifo`` (Gray pointers), ``cdc_handshake`` (four-phase, payload held
+stable while requested), ``sync_bit`` or ``reset_sync``. Commands, status and
+reports between the control block and the other domains are wrappers of
+``cdc_handshake``: ``command_port`` adds the tag echo, ``snapshot_link`` sends
+status snapshots and ``event_link`` sends one-off reports.
 
-===================  ===================  ==========================================  ======================  ========
-From                 To                   Signals                                     Method                  Bound
-===================  ===================  ==========================================  ======================  ========
-fe_clk               sram_clk             capture words                               ``async_fifo`` 512x36   8.33 ns
-sram_clk             corr_clk             replay words of SRAM A and of SRAM B        two ``async_fifo``      8.33 ns
-                                                                                      512x36
-ctrl_clk             fe_clk               capture arm, word count, requantization     ``cdc_handshake``       48.9 ns
-                                          threshold
-ctrl_clk             sram_clk             capture start, replay start, stop, word     ``cdc_handshake``       16.7 ns
-                                          count
-ctrl_clk             corr_clk             code load, pass start and parameters,       ``cdc_handshake``       26.7 ns
-                                          abort, result map read
-fe_clk               ctrl_clk             capture state and word count                ``cdc_handshake``       40.0 ns
-sram_clk             ctrl_clk             capture count and completion, replay        ``cdc_handshake``       40.0 ns
-                                          state, ECC counters
-corr_clk             ctrl_clk             code ready, pass result, result map read    ``cdc_handshake``       40.0 ns
-                                          data, ECC counters
-fe_clk               ctrl_clk             ``fe_toggle`` (fe_clk divided by 8)         ``sync_bit``            20.0 ns
-ctrl_clk             fe, sram, corr_clk   domain reset requests                       ``reset_sync``          one
-                                                                                                              period
-PLL lock             sram_clk, corr_clk,  lock                                        ``reset_sync``,         one
-                     ctrl_clk                                                         ``sync_bit``            period
-``reset_n`` pin      every domain         board reset                                 ``reset_sync``          one
-                                                                                                              period
-``pps`` pin          fe_clk               PPS                                         three ``sync_bit``      I/O cell
-                                                                                      chains
-SPI pins             ctrl_clk             ``sck``, ``cs_n``, ``mosi``                 ``sync_bit``, SCK       I/O cell
-                                                                                      oversampled
-===================  ===================  ==========================================  ======================  ========
+====================  ===================  ==============================================  ==========================  ========================
+From                  To                   Signals                                         Method                      Bound
+====================  ===================  ==============================================  ==========================  ========================
+fe_clk                sram_clk             capture words                                   ``async_fifo`` 512 x 36     8.33 ns pointers,
+                                                                                                                       16.7 ns data
+sram_clk              corr_clk             replay words of SRAM A and of SRAM B            two ``async_fifo``          8.33 ns pointers,
+                                                                                           512 x 36                    26.7 ns data
+ctrl_clk              fe_clk               capture arm with word count and                 ``cdc_handshake``,          48.9 ns
+                                           requantization threshold (31 bits)              held
+ctrl_clk              sram_clk             tag, capture, replay or stop, word count        ``command_port``            16.7 ns
+                                           (27 bits)
+sram_clk              ctrl_clk             status snapshot: tag echo, capture count and    ``snapshot_link``           40.0 ns
+                                           completion, ECC increments (90 bits)
+ctrl_clk              corr_clk             tag, code load, pass start or pass abort,       ``command_port``, pass      26.7 ns
+                                           G2 start state, pass parameters (205 bits)      parameters held during
+                                                                                           the pass
+corr_clk              ctrl_clk             status snapshot: tag echo, code ready, ECC      ``snapshot_link``           40.0 ns
+                                           increments (67 bits)
+corr_clk              ctrl_clk             pass report: tag, map entry, result (107 bits)  ``event_link``              40.0 ns
+ctrl_clk              corr_clk             result map request: tag, entry, word (12 bits)  ``cdc_handshake``           26.7 ns
+corr_clk              ctrl_clk             result map response: tag, data (33 bits)        ``event_link``              40.0 ns
+fe_clk                ctrl_clk             ``fe_phase``, Gray count of fe_clk cycles       three synchronized          20.0 ns
+                                                                                           copies, voted
+PLL lock              ctrl_clk             ``pll_locked``                                  ``sync_bit``                no launching clock
+ctrl_clk              fe_clk, sram_clk,    domain reset requests                           one register each, then     24.4, 8.33, 13.3 ns
+                      corr_clk                                                             ``reset_sync``
+fe_clk, sram_clk,     ctrl_clk             in-reset levels                                 one register each, then     20.0 ns
+corr_clk                                                                                   ``sync_bit``
+``reset_n``           every domain         board reset                                     ``reset_sync``              no launching clock
+PLL lock              sram_clk, corr_clk   lock loss                                       ``reset_sync``              no launching clock
+SPI pins              ctrl_clk             ``sck``, ``cs_n``, ``mosi``                     two-stage ``sync_bit``      no launching clock
+``pps`` pin           fe_clk               PPS                                             three ``sync_bit``          no launching clock
+                                                                                           chains, voted
+====================  ===================  ==============================================  ==========================  ========================
 
-Each ``async_fifo`` also passes its in-reset state between its two sides
-through its own synchronizers. Status from the fe_clk, sram_clk and corr_clk
-domains crosses as snapshots, the source sending its current status vector
-whenever its handshake is free. SCK is at most 5 MHz, so ctrl_clk samples each
-SCK phase at least five times.
+Each ``cdc_handshake`` synchronizes its request and acknowledge with
+``sync_bit``, and each ``async_fifo`` passes its in-reset state between its two
+sides the same way. SCK is at most 5 MHz, so ctrl_clk samples each SCK phase at
+least five times.
+
+Every receiving register carries a ``cdc`` attribute (``gray``, ``held`` or
+``sync``), which ``scripts/check_crossings.py`` reads in the routed design to
+list every path between two clocks and bound its delay. A Gray pointer is
+bounded by the period of the faster of its two clocks, held data by two
+periods of the destination clock, and the input of a single-bit synchronizer
+by one destination period. A path into a register without the attribute, or a
+Gray or synchronizer input fed by more than one register, fails the check.
+nextpnr-ecp5 treats the four clocks as unrelated, because the PLL outputs have
+no common driver in its analysis. It therefore times none of these paths, and
+the script is their only bound.
+
+Every command to the sram_clk and corr_clk domains carries a 2-bit tag, which
+counts 1, 2, 3 and repeats. The receiving domain echoes the tag of the last
+command in its status snapshot 4 of its clock cycles after the command arrives,
+and the echo is 0 after a reset. The control block takes a snapshot as the
+answer to a command only when it carries that command's tag, so status from
+before the command is never mistaken for its answer. Snapshots are sent again
+whenever their handshake is free. Counters travel in them as increments since
+the previous snapshot, so the totals kept in the control block survive a reset
+of the counting domain. The pass report carries the tag and the map entry of
+its pass, and both must match.
 
 Triplicated signals cross as three separately synchronized copies and are voted
 in the receiving domain. A voter output can glitch and must not reach a
@@ -72,14 +98,74 @@ SRAM I/O budget
 ---------------
 
 Each SRAM is a pipelined no-turnaround part of 2M x 36. Its clock is forwarded
-inverted through an ``ODDRX1F`` output, so the SRAM samples address and
-controls on the falling edge of sram_clk. Address, controls and write data
-leave from output registers in the I/O cells, and read data enter input
-registers in the I/O cells one sram_clk cycle later than an in-phase design
-would capture them. The budget assumes a 200 MHz-class part, and each figure
-taken from it is marked as assumed.
+inverted through an ``ODDRX1F`` (``D0`` = 0, ``D1`` = 1), so the SRAM samples
+address and controls half a period after sram_clk launches them. Address,
+controls and write data leave from output registers in the I/O cells. Read
+data enter the input registers in the I/O cells 4 sram_clk cycles after their
+address edge, one cycle later than an in-phase design would capture them.
 
-The table of this budget is not yet written.
+Device figures are from the speed-grade-7 Trellis timing database of the
+installed tools. Board and SRAM figures are assumed, for a 200 MHz-class
+pipelined part.
+
+========================================  ================  ===========
+Figure                                    Value (ns)        Source
+========================================  ================  ===========
+sram_clk period ``T``                     8.333             120 MHz
+``ODDRX1F`` clock to output               0.861 to 0.865    device
+output register clock to output           1.109             device
+tristate register clock to output         0.898             device
+LVCMOS33 output buffer                    1.903 to 2.433    device
+LVCMOS33 output enable buffer             2.158 to 2.783    device
+LVCMOS33 input buffer                     0.956 to 1.055    device
+input register setup and hold             0.378 and 0.285   device
+clock skew between I/O cells              0.20              assumed
+board flight, each way                    0.3 to 0.8        assumed
+clock to address length mismatch          0.20              assumed
+SRAM clock to output ``tCO``, output      3.0 and 1.5       assumed
+hold ``tOH``
+SRAM setup ``tS`` and hold ``tH``         1.4 and 0.4       assumed
+SRAM clock or output enable to high       3.0               assumed
+impedance ``tCHZ``, ``tOEHZ``
+========================================  ================  ===========
+
+Clock and address take the same flight apart from the length mismatch. The
+address setup margin is ``T/2`` plus the shortest clock path (``ODDRX1F`` and
+output buffer) less the longest address path (output register and output
+buffer), the mismatch, the skew and ``tS``. The hold margin is ``T/2`` plus the
+shortest address path less the longest clock path, the mismatch, the skew and
+``tH``. Write data are driven two cycles after their address, and their setup
+is set by the output enable path (tristate register and enable buffer), which
+is longer than the data path.
+
+Read data leave the SRAM ``tCO`` after its second clock edge following the
+address and are captured ``1.5 T`` after the forwarded edge that launches them
+leaves the ``ODDRX1F``. The setup margin is ``1.5 T`` less the longest clock
+path with its flight, ``tCO``, the flight back, the input buffer, the input
+register setup and the skew. The hold margin is the shortest clock path with
+its flight, ``tOH``, the flight back and the input buffer, less ``T/2``, the
+input register hold and the skew.
+
+==================================  ==============  =============
+Path                                Setup (ns)      Hold (ns)
+==================================  ==============  =============
+address and controls at the SRAM    1.59            3.08
+write data at the SRAM              1.45            3.08
+read data at the input register     2.97            1.17
+==================================  ==============  =============
+
+With an in-phase forwarded clock the address hold margin would be -1.20 ns,
+and read data would have -1.09 ns of setup and -3.00 ns of hold margin.
+
+The arbiter keeps 3 cycles from a read grant to a write grant and 2 cycles from
+a write grant to a read grant (:doc:`sram_protocol`). With the figures above
+these leave 4.05 ns and 7.66 ns between one driver releasing the data pins and
+the other driving them.
+
+The testbench's SRAM model applies these board delays: the SRAM clock pin
+changes 3.3 ns after the falling edge of sram_clk, address and data pins change
+3.5 ns after its rising edge, and read data are valid 4.9 ns after the SRAM
+clock edge and held until 2.8 ns after the next one.
 
 Resets
 ------
@@ -99,36 +185,41 @@ A synchronous reset needs its clock. A domain whose clock has stopped enters
 reset at the first edges of the returning clock, and nothing in it moves
 before then.
 
-================  ===================================================================
+================  ==========================================================================
 Domain            Reset sources
-================  ===================================================================
-fe_clk            ``reset_n``, ``DOMAIN_RESET`` bit 0, front-end clock loss
-sram_clk          ``reset_n``, ``DOMAIN_RESET`` bit 1, PLL lock loss, pass time limit
-corr_clk          ``reset_n``, ``DOMAIN_RESET`` bit 2, PLL lock loss, pass time limit
+================  ==========================================================================
+fe_clk            ``reset_n``, ``DOMAIN_RESET`` bit 0, front-end clock loss, the end of a
+                  capture that did not complete
+sram_clk          ``reset_n``, ``DOMAIN_RESET`` bit 1, PLL lock loss, a failed pass, a search
+                  abort
+corr_clk          ``reset_n``, ``DOMAIN_RESET`` bit 2, PLL lock loss, a failed pass, a search
+                  abort
 ctrl_clk          ``reset_n``
-================  ===================================================================
+================  ==========================================================================
 
 A reset of one domain alone has the following effect.
 
-================  ==============================  ===============================  ===========================================
-Domain            Lost                            Kept                             Effect on a capture or pass in progress
-================  ==============================  ===============================  ===========================================
-fe_clk            capture state, decimator and    the ``fe_toggle`` divider,       the capture ends, ``CAPTURE_STATUS``
-                  packer pipelines, PPS           capture-valid, SRAM contents     bit 3 (clock loss) or bit 4 (reset)
-                  synchronizers, capture FIFO
-sram_clk          controller state, capture and   SRAM contents, capture-valid     a capture ends with ``CAPTURE_STATUS``
-                  replay FIFO contents                                             bit 4, a pass stops and its time limit
-                                                                                   expires
-corr_clk          replay FIFO contents, every     result map contents,             the pass stops and its time limit expires
-                  correlator and accumulator      capture-valid
-                  state, code loaded
-ctrl_clk          every register, ownership,      SRAM contents                    only with ``reset_n``, which resets every
-                  capture-valid, counters                                          domain
-================  ==============================  ===============================  ===========================================
+==========  =========================================================  ========================================
+Domain      Effect                                                     Capture or pass in progress
+==========  =========================================================  ========================================
+fe_clk      ``capture_unit`` returns to idle with its word count 0.    The capture does not complete and ends
+            The half-band filter and ``fe_phase`` keep running. The    with ``CAPTURE_STATUS`` bit 3 (clock
+            capture FIFO is reset on both sides. A command pending     loss) or bit 4 (reset).
+            into the domain is answered as not taken.
+sram_clk    Reads in flight are discarded, and a write granted         A capture ends with ``CAPTURE_STATUS``
+            before the reset completes. The capture and replay         bit 4. A pass stops and its time limit
+            engines go idle. The capture FIFO and both replay FIFOs    expires.
+            are reset on both sides. SRAM contents, capture-valid
+            and the ECC totals are kept.
+corr_clk    The replay FIFOs are reset and the replay is aborted.      The pass stops and its time limit
+            The code counts as not loaded and is loaded again before   expires.
+            the next pass. The result map keeps its contents.
+ctrl_clk    Reset by ``reset_n`` only, which resets every domain.      Every register is lost, SRAM contents
+                                                                       are kept.
+==========  =========================================================  ========================================
 
-The ECC and SPI error counters seen by the host are kept in the control block
-and are cleared only by a reset of the control domain. ``CAPTURE_COUNT`` gives
-the words written to the SRAMs when a capture ends early.
+``CAPTURE_COUNT`` gives the words written to the SRAMs when a capture ends
+early.
 
 An SRAM write that has started finishes before its controller is reset. The
 late-write data of a cycle already issued is driven on the SRAM's second
@@ -149,16 +240,17 @@ SPI ports                      Nothing is accepted. A frame is taken only from a
 ``async_fifo`` read side       ``rd_in_reset`` is set and the FIFO reads as empty.
 ``cdc_handshake``              A pending request is withdrawn and ``src_dropped`` pulses. Nothing is
                                delivered twice.
-result map read                The read returns 0.
+result map read                The read returns 0 with status bit 3 set.
 SRAM pins                      A started write finishes, then ``ce_n`` stays high.
 =============================  ============================================================================
 
 A capture command whose handshake is dropped because the fe_clk or sram_clk
 domain is in reset ends the capture at once with ``CAPTURE_STATUS`` bit 4 (bit
 3 when the front-end clock is lost) and a count of 0. A pass start or code load
-dropped because the corr_clk domain is in reset lets the pass time limit
-expire. A command sent after its domain has left reset is accepted, and one
-whose request meets the reset is dropped as above.
+dropped because the corr_clk domain is in reset fails the pass at once, and the
+pass is recovered as after an expired time limit (:doc:`pass_structure`). A
+command sent after its domain has left reset is accepted, and one whose request
+meets the reset is dropped as above.
 
 Asynchronous FIFOs
 ------------------
@@ -188,28 +280,39 @@ Loss of PLL lock holds the sram_clk and corr_clk domains in reset until lock
 returns. A capture in progress ends with ``CAPTURE_STATUS`` bit 4, and a pass
 in progress stops and its time limit expires. ``STATUS`` bit 7 shows the lock.
 
-The control domain is reset by ``reset_n`` only, so that it records the
-aborted capture and keeps ownership and the search position through a lock
-loss. Its own clock comes from the same PLL and can run off frequency while the
-PLL is unlocked, so the watchdog and the pass time limit are only as accurate
-as that clock during a lock loss.
+The control domain is reset by ``reset_n`` only, so ``STATUS`` and
+``CAPTURE_STATUS`` bit 4 stay readable, and ownership and the search position
+are kept through a lock loss.
+
+ctrl_clk comes from the same PLL and can run off frequency while the PLL is
+unlocked. This is a known weakness. During a lock loss the watchdog, the pass
+time limit and the windows of the front-end clock monitor are only as accurate
+as ctrl_clk.
 
 Front-end clock loss
 --------------------
 
-The monitor in ctrl_clk watches ``fe_toggle``, fe_clk divided by 8. The divider
-is never reset, so the monitor sees the clock return whatever state the fe_clk
-domain is in. When no toggle arrives for 2 us (100 ctrl_clk cycles) the
-front-end clock is declared lost and the fe_clk domain is held in reset. The
-loss clears after 16 consecutive toggles. ``STATUS`` bit 5 shows the loss.
+``capture_unit`` keeps a 4-bit Gray-coded count of fe_clk cycles
+(``fe_phase``), which is never reset. The monitor in ctrl_clk takes three
+synchronized copies of it and votes them. When the count does not change for
+2 us (100 ctrl_clk cycles), the front-end clock is declared lost and the
+fe_clk domain is held in reset. The loss clears after 128 fe_clk cycles
+counted with no pause of 5 ctrl_clk cycles between changes of the count, which
+equals 16 toggles of fe_clk divided by 8. After a control reset the clock
+counts as lost until it has been seen in this way. ``STATUS`` bit 5 shows the
+loss.
 
 A capture in progress ends at the declaration with ``CAPTURE_STATUS`` bit 3 and
-the number of words written. The sram_clk side ends it, so nothing waits on
-fe_clk. A front end that starts after the FPGA is a loss until its toggles arrive. A
-host fe_clk reset does not stop the divider and is not a loss.
+the number of words written. The control block ends it with a stop command to
+the sram_clk side, so nothing waits on fe_clk. A front end that starts after
+the FPGA is a loss until its clock has been seen. A host fe_clk reset does not
+stop the count and is not a loss.
 
-The monitor also counts fe_clk cycles in every 10 us window (500 ctrl_clk
-cycles), in which 409.2 are expected. A window counting fewer than 408 or more
-than 411 cycles marks the capture as irregular (``CAPTURE_STATUS`` bit 5 and
-``STATUS`` bit 6). This catches gaps too short to be declared a loss, which
-would otherwise shift every later sample of the capture.
+The monitor also sums the steps of the count over each 10 us window (500
+ctrl_clk cycles), in which 409.2 fe_clk cycles are expected. A window is
+regular when it counts 408 to 411 cycles. A second set of windows runs half a
+window later, so a gap shorter than 5 us lies wholly inside one window. A
+window in which the clock was lost is not judged. An irregular window during a
+capture marks the capture irregular (``CAPTURE_STATUS`` bit 5 and ``STATUS``
+bit 6). This catches gaps too short to be declared a loss, which would
+otherwise shift every later sample of the capture.

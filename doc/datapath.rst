@@ -211,9 +211,9 @@ the pass midpoint to the centre of block ``k``, in samples:
 ``D_b(k) = (-(2k - K + 1)(2b - 39) * 1057 + 2^19) >>> 20``
 
 with ``K = BLOCKS_PER_PASS``. A cell whose source lane ``c + D_b(k)`` lies
-outside 0 to 255 receives nothing in that block. Block 0 writes the magnitude
-instead of adding. Cells are 32-bit unsigned and cannot overflow
-(``255 * (2^24 - 1) < 2^32``). For ``K = 142``, ``|D_b(k)| <= 6``, so cells 6
+outside 0 to 255 receives nothing in that block. Every cell is 0 at the start
+of a pass, and every block adds to it. Cells are 32-bit unsigned and cannot
+overflow (``255 * (2^24 - 1) < 2^32``). For ``K = 142``, ``|D_b(k)| <= 6``, so cells 6
 to 249 receive every block and are the complete cells. The RTL and the model
 compare and report complete cells only.
 
@@ -252,8 +252,10 @@ pass index     ``84 h + w``, the result map entry
 The window base centres the 84 windows of 244 complete cells on the search
 range ``PRED_DELAY - 10230`` to ``PRED_DELAY + 10229``, so 18 spare delays lie
 at each end. ``S0`` places block 0 at the nominal start of a lane-0 code period
-with secondary index 0 or 10, ignoring the code stretch (at most one sample
-this early in the capture).
+with secondary index 0 or 10, ignoring the code stretch. ``p0`` may be
+negative, so ``S0`` is at most 204,600 for every prediction and window. With a
+negative ``p0`` and a large ``|f_h|`` the code-stretch error of ``S0`` can
+reach about 3 samples.
 
 Reported code phase
 -------------------

@@ -4,7 +4,8 @@ Design review
 The plan was worked through on concrete cases before design work (rates,
 buffer depths, clock crossings, resources and pins), and every fault that could
 be shown on such a case was fixed in the plan. R1 to R12 come from the first
-reading and R13 to R17 from a second reading of the plan.
+reading and R13 to R17 from a second reading of the plan. R18 records a later
+change to the confirmation rule with its failing case.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ reading and R13 to R17 from a second reading of the plan.
      - The host gives the predicted delay and its secondary-code index. The
        search is centred on the prediction with unreduced delays, and each lane
        counts its own code periods.
-     - r1_boundary (partly written)
+     - r1_boundary, model unit test code_phase_secondary_boundary
    * - R2
      - With one bin store, a quadrant's 2,560 magnitudes must leave between
        the last segment's updates and the next block's first writes, so lanes
@@ -32,7 +33,7 @@ reading and R13 to R17 from a second reading of the plan.
      - The bin store is double-buffered and drained over the next block in
        lockstep, each step feeding four different accumulators, 0.2 magnitudes
        a clock in total.
-     - search_short (partly written)
+     - search_short
    * - R3
      - An upset raises a noise cell above a weaker true peak in another pass,
        the rerun of the noise pass disagrees and the true pass is never rerun,
@@ -40,15 +41,18 @@ reading and R13 to R17 from a second reading of the plan.
      - high
      - Passes above threshold are rerun in order of their ratio until one
        confirms, up to 17 confirmation runs.
-     - model unit tests (not yet written)
+     - model unit tests (search_ranks_candidates_by_ratio,
+       search_ranks_noise_candidates); disagreeing reruns at the top level not
+       yet written
    * - R4
      - The clock monitor's toggle divider was reset with the fe_clk domain, so
        a front end started after the FPGA, or a host fe_clk reset longer than
        2 us, held it in reset for good and every capture ended at once.
      - high
-     - The divider is never reset, and a loss clears after 16 consecutive
-       toggles.
-     - fe_clock_loss, resets (not yet written)
+     - The monitor's count of fe_clk cycles is never reset, and a loss
+       clears once the clock has been seen running again
+       (:doc:`clocks_resets`).
+     - fe_clock_loss, resets
    * - R5
      - A PLL lock loss in mid-capture reset only the read side of the capture
        FIFO, after which later words went to SRAM word 0 with no status, and a
@@ -57,7 +61,7 @@ reading and R13 to R17 from a second reading of the plan.
      - high
      - Each asynchronous FIFO is one reset unit, the capture or pass it serves
        ends, a search needs capture-valid, and a lock loss aborts a capture.
-     - resets (not yet written)
+     - resets
    * - R6
      - A datapath upset delayed block 0 until the pass timed out, and the
        corr_clk reset of the recovery erased the best candidate held in that
@@ -66,7 +70,7 @@ reading and R13 to R17 from a second reading of the plan.
      - Candidates, confirmation state and search position live in the control
        block, the result map keeps its contents through the reset, and the
        sequencer computes the start of block 0.
-     - resets (not yet written)
+     - resets
    * - R7
      - A 1.9 us stop of fe_clk, shorter than the loss timeout, dropped 78 input
        cycles and moved every later sample by 39, splitting the signal between
@@ -74,7 +78,7 @@ reading and R13 to R17 from a second reading of the plan.
      - high
      - The monitor counts fe_clk cycles in every 10 us window and marks the
        capture irregular when a count is off by more than 2.
-     - fe_clock_loss (not yet written)
+     - fe_clock_loss
    * - R8
      - An upset in a single-copy PPS synchronizer gave every copy of the
        capture state machine the same false edge, so the capture started at a
@@ -83,7 +87,7 @@ reading and R13 to R17 from a second reading of the plan.
      - The PPS synchronizer and edge detect are triplicated, one per copy of
        the capture state machine, and each reset synchronizer has three chains
        voted two of three.
-     - single-upset campaign (not yet written)
+     - upset campaign not yet written
    * - R9
      - With the SRAM clock forwarded in phase, the speed-grade-7 I/O delays use
        4.73 ns of the 8.33 ns period and leave 0.10 ns for both board flights
@@ -91,14 +95,15 @@ reading and R13 to R17 from a second reading of the plan.
      - medium
      - The SRAM clock is forwarded inverted, read data are captured one cycle
        later, and the budget assumes a 200 MHz-class part.
-     - SRAM I/O budget (not yet written), make pnr
+     - I/O budget in :doc:`clocks_resets`, ``make pnr``
    * - R10
      - A planted constraint bug (corr_clk constrained to 7.5 MHz, or two pins
        of bank 6 swapped) passed lint, simulation, synthesis and packing.
      - medium
      - A CI check compares the constraint file's pins, I/O types and
        frequencies with the pin, bank and clock tables.
-     - constraint check
+     - constraint check (``make constraints``, seen to fail on a changed
+       frequency and a swapped pin)
    * - R11
      - Adding average losses in dB showed 0.8 dB of margin, while the detection
        rate averaged over code phase and Doppler left 26 % of cases below 0.9
@@ -106,14 +111,14 @@ reading and R13 to R17 from a second reading of the plan.
      - medium
      - The budget is the probability of detection averaged over random cases,
        measured by the model.
-     - make detect (not yet written)
+     - ``make detect`` (runs detect-4 and false-alarm-4)
    * - R12
      - Timed from the PPS edge, the capture and 338 passes left 1.4 ms of
        overhead a pass against the 5.6 ms assumed.
      - medium
      - The 35 s limit applies to each satellite's search from its search
        command to its interrupt, and the overhead is capped at 1 ms a pass.
-     - full-length Verilator run (not yet written)
+     - not yet measured (full-length run not yet written)
    * - R13
      - A port A computer that fails before it starts the watchdog locks the
        spare out for good, and after a failover a failed port B computer can
@@ -121,7 +126,7 @@ reading and R13 to R17 from a second reading of the plan.
      - high
      - The watchdog runs from reset with a 1000 ms default and cannot be
        disabled, and every expiry passes ownership to the other port.
-     - watchdog (not yet written)
+     - watchdog, the default timeout not yet written
    * - R14
      - An accumulator upset in the rerun of a real satellite's pass makes the
        two runs disagree, and the real detection is discarded.
@@ -129,7 +134,7 @@ reading and R13 to R17 from a second reading of the plan.
      - A third run confirms with the rerun's values when it equals the rerun
        and the rerun is above threshold, or with the original values when it
        equals the original.
-     - model unit tests (not yet written)
+     - disagreeing reruns at the top level not yet written
    * - R15
      - An asynchronous reset asserted during a write releases the address,
        data and write-enable registers at different times, tearing a write in
@@ -138,7 +143,7 @@ reading and R13 to R17 from a second reading of the plan.
      - Every domain's reset is asserted and released synchronously through
        three voted synchronizer chains, and a started SRAM write finishes
        before its controller resets.
-     - resets (not yet written)
+     - resets, the directed held-write test not yet written
    * - R16
      - Capture-valid was cleared by any reset touching the capture path, so a
        front-end clock loss or a pass time-limit recovery after a complete
@@ -146,7 +151,7 @@ reading and R13 to R17 from a second reading of the plan.
      - high
      - Capture-valid is cleared when a capture starts and set when it
        completes, and later fe_clk or sram_clk resets leave it set.
-     - resets, fe_clock_loss (not yet written)
+     - resets, fe_clock_loss
    * - R17
      - With the windows starting at the low end of the range, a signal at the
        lowest delays in an upper Doppler bin drifts down by up to 5.7 samples
@@ -154,4 +159,13 @@ reading and R13 to R17 from a second reading of the plan.
      - high
      - The windows are centred on the search range with 18 spare delays at
        each end.
-     - model unit tests (not yet written)
+     - model unit tests (code_phase_lowest_delay_upper_bin,
+       code_phase_highest_delay_lower_bin)
+   * - R18
+     - An upset halves the floor register of a noise pass, so its ratio passes
+       the threshold. The rerun repeats its cell, bin and peak and confirms it.
+     - high
+     - The equality of two runs includes the floor.
+     - model unit tests (search_ranks_candidates_by_ratio checks the floor of
+       entry 336), the upset campaign not yet written. Open in the control
+       block and the model, whose equality does not yet compare the floor.

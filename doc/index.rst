@@ -14,6 +14,7 @@ PPS sample, the Doppler bin, the peak and the noise floor over SPI.
    datapath
    interface
    clocks_resets
+   sram_protocol
    protection
    verification
    design_review

@@ -39,8 +39,8 @@ SPI frame
 
 Each port is an SPI mode 0 slave (data changes on the falling SCK edge and is
 sampled on the rising edge, MSB first) with SCK at most 5 MHz. A frame is
-exactly 14 bytes with ``cs_n`` low throughout. A frame of any other length
-changes nothing and sets the port's frame error flag.
+exactly 14 bytes with ``cs_n`` low throughout. MISO is driven low while
+``cs_n`` is high.
 
 ======  ======================  =================================
 Byte    MOSI                    MISO
@@ -58,22 +58,29 @@ Byte    MOSI                    MISO
 The command is 0x57 for a write and 0x52 for a read. The CRC is CRC-8 with
 polynomial 0x07, initial value 0xFF, no reflection and no final XOR. A frame
 whose CRC is wrong, or whose command is neither value, changes nothing, returns
-status with the CRC error bit set and read data 0, and sets the port's CRC
-error count. A write takes effect when byte 7 has been checked. A read is
-performed when byte 7 has been checked and its data is returned in bytes 9 to
-12 of the same frame.
+status bit 0 set and read data 0, and is counted in the port's CRC errors. A
+frame of any other length changes nothing and is counted in the port's frame
+errors.
 
-The status byte is:
+A read is performed when byte 7 has been checked, and its data are returned in
+bytes 9 to 12 of the same frame. A write takes effect at the end of a good
+14-byte frame (the rising edge of ``cs_n``), and only if the port still owns the
+engine then.
 
-=====  ===================================================
+The status byte is set when byte 7 has been checked:
+
+=====  ====================================================================
 Bit    Meaning
-=====  ===================================================
+=====  ====================================================================
 0      CRC or command error in this frame
 1      this port owns the engine
-2      the frame was dropped because this port is not owner
-3      read address not mapped (data 0)
+2      this port does not own the engine, and the frame is dropped
+3      read not served (data 0), because the address is not mapped or a
+       result map read could not start
 7:4    0
-=====  ===================================================
+=====  ====================================================================
+
+Bits 1 and 2 follow ownership on every frame, whatever its command and CRC.
 
 Port ownership
 --------------
@@ -85,11 +92,10 @@ nothing, and its status has bit 1 clear and bit 2 set, with read data 0.
 The watchdog runs from reset. The owner must write the key 0x5AFED06E to
 ``WATCHDOG_KEY`` at least once every ``WATCHDOG_TIMEOUT`` milliseconds. When
 the watchdog expires, ownership passes to the other port, ``FAILOVER`` is set
-in ``IRQ_STATUS``, the new owner's interrupt pin is raised, and the watchdog
-restarts. Ownership passes back the same way, so a computer that is working
-gains control within one timeout whichever port it uses and whatever state
-the other port is in. The timeout cannot be disabled, and a write of 0 to
-``WATCHDOG_TIMEOUT`` is ignored.
+in ``IRQ_STATUS``, and the watchdog restarts. Ownership passes back the same
+way, so a computer that is working gains control within one timeout whichever
+port it uses and whatever state the other port is in. The timeout cannot be
+disabled, and a write of 0 to ``WATCHDOG_TIMEOUT`` is ignored.
 
 Registers
 ---------
@@ -101,14 +107,14 @@ Unmapped addresses read 0 with status bit 3 set.
 Address          Name                      Access  Reset           Fields
 ===============  ========================  ======  ==============  ==========================================
 0x0000           ``ID``                    RO      0xB31A0001      engine identifier
-0x0001           ``STATUS``                RO      --              see below
-0x0002           ``COMMAND``               WO      --              [0] capture, [1] search, [2] abort
+0x0001           ``STATUS``                RO                      see below
+0x0002           ``COMMAND``               WO                      [0] capture, [1] search, [2] abort
 0x0003           ``DOMAIN_RESET``          RW      0               [0] fe_clk, [1] sram_clk, [2] corr_clk,
                                                                    each held in reset while 1
 0x0004           ``IRQ_STATUS``            RW1C    0               [0] search done, [1] capture done,
                                                                    [2] failover, [3] error
 0x0005           ``IRQ_ENABLE``            RW      0x7             same bits
-0x0008           ``WATCHDOG_KEY``          WO      --              write 0x5AFED06E to restart the watchdog
+0x0008           ``WATCHDOG_KEY``          WO                      write 0x5AFED06E to restart the watchdog
 0x0009           ``WATCHDOG_TIMEOUT``      RW      1000            [15:0] milliseconds, 0 ignored
 0x0010           ``G2_INIT``               RW      0               [12:0] G2 start state, bit 12 is stage 1
 0x0011           ``DOPPLER``               RW      0               [15:0] signed Hz, predicted Doppler
@@ -117,13 +123,15 @@ Address          Name                      Access  Reset           Fields
 0x0014           ``PRED_NH_INDEX``         RW      0               [4:0] secondary index ``n_p`` (0 to 19)
 0x0015           ``THRESHOLD``             RW      0x1AB0          [15:0] detection ratio, unsigned Q4.12
 0x0016           ``REQUANT_THRESHOLD``     RW      95              [7:0] 2-bit magnitude threshold
-0x0018           ``CAPTURE_WORDS``         RW      0x400000        [22:0] words to capture and replay
+0x0018           ``CAPTURE_WORDS``         RW      0x400000        [22:0] words to capture and replay,
+                                                                   1 to 0x400000
 0x0019           ``BLOCKS_PER_PASS``       RW      142             [7:0] blocks in a pass, 1 to 255
 0x001A           ``WINDOW_FIRST``          RW      0               [6:0] first window searched
 0x001B           ``WINDOW_COUNT``          RW      84              [6:0] windows searched
 0x001C           ``HYPOTHESIS_MASK``       RW      0xF             [3:0] hypotheses searched
 0x0020           ``RESULT_STATUS``         RO      0               [0] valid, [1] detected, [2] upset seen,
-                                                                   [3] time limit, [15:8] candidates tried
+                                                                   [3] time or run limit, [15:8] candidates
+                                                                   tried
 0x0021           ``RESULT_DELAY``          RO      0               signed samples, reported code phase
 0x0022           ``RESULT_FREQUENCY``      RO      0               signed, units of 0.5 Hz
 0x0023           ``RESULT_PEAK``           RO      0               peak of the reported cell
@@ -132,7 +140,7 @@ Address          Name                      Access  Reset           Fields
 0x0026           ``RESULT_CELL``           RO      0               [7:0] cell, [13:8] bin,
                                                                    [17:16] hypothesis, [24:18] window,
                                                                    [31:25] 0
-0x0027           ``RESULT_PASS``           RO      0               [8:0] pass index of the report
+0x0027           ``RESULT_PASS``           RO      0               [8:0] map entry of the reported values
 0x0028           ``SEARCH_PROGRESS``       RO      0               [8:0] passes done, [24:16] pass errors
 0x0030           ``CAPTURE_STATUS``        RO      0               see below
 0x0031           ``CAPTURE_COUNT``         RO      0               [22:0] words written to SRAM
@@ -142,7 +150,7 @@ Address          Name                      Access  Reset           Fields
 0x0043           ``ECC_RESULT_MAP``        RO      0               the same for the result map
 0x0044           ``SPI_ERRORS``            RO      0               [7:0] port A CRC, [15:8] port A frame,
                                                                    [23:16] port B CRC, [31:24] port B frame
-0x1000 + 4e + k  ``RESULT_MAP``            RO      --              entry ``e`` (0 to 511), word ``k``
+0x1000 + 4e + k  ``RESULT_MAP``            RO                      entry ``e`` (0 to 511), word ``k``
 ===============  ========================  ======  ==============  ==========================================
 
 Counters saturate at their all-ones value and are cleared by a reset of the
@@ -169,12 +177,55 @@ Bit    Meaning
 =====  ===========================================
 Bit    Meaning
 =====  ===========================================
-1:0    0 idle, 1 armed for PPS, 2 writing, 3 done
+1:0    0 idle, 1 armed, 2 writing, 3 done
 2      complete
 3      ended by front-end clock loss
 4      ended by a reset or PLL lock loss
 5      irregular front-end clock seen
 =====  ===========================================
+
+Commands
+--------
+
+A write to ``COMMAND`` with bit 0 set starts a capture, and one with bit 1 set
+starts a search of the current capture (:doc:`pass_structure`). A command is
+refused, with nothing changed but the error bit of ``IRQ_STATUS``, in these
+cases:
+
+* capture and search in one write,
+* a capture or search command while a capture or search runs,
+* a search while capture-valid is clear,
+* a capture with ``CAPTURE_WORDS`` of 0 or above 0x400000,
+* a search with ``BLOCKS_PER_PASS`` of 0.
+
+Writes to the configuration registers (0x0010 to 0x001C) are ignored while a
+capture or search runs. ``DOMAIN_RESET``, ``IRQ_ENABLE`` and
+``WATCHDOG_TIMEOUT`` can be written at any time.
+
+A capture clears capture-valid, ``CAPTURE_STATUS`` and ``CAPTURE_COUNT``.
+``CAPTURE_STATUS[1:0]`` reads armed until the first word reaches the SRAMs and
+done once the capture has ended. The end of a capture raises the capture done
+interrupt, and a capture that did not complete raises the error interrupt as
+well.
+
+A search clears the result registers, ``SEARCH_PROGRESS`` and ``STATUS`` bits 3
+and 4. Its end sets ``RESULT_STATUS`` bit 0 and raises the search done
+interrupt. Each pass error raises the error interrupt. ``RESULT_STATUS`` bit 3
+is set when a pass time limit expired, when a command was dropped by a domain
+in reset, or when confirmation stopped at its run limit with a candidate left.
+
+An abort (bit 2) does nothing while neither a capture nor a search runs.
+During a capture it resets the fe_clk domain and stops the SRAM side, and
+``CAPTURE_STATUS`` then reads done with no cause bit. During a search it sends
+a pass abort and a stop if a pass is running, and then resets the sram_clk and
+corr_clk domains, which empties the replay FIFOs. ``RESULT_STATUS`` bit 0 stays
+clear. An abort raises no interrupt.
+
+The owner's interrupt pin is high while a bit of ``IRQ_STATUS`` is set whose
+``IRQ_ENABLE`` bit is set, and the other port's pin is low.
+
+Result map
+----------
 
 Result map entries have four words:
 
@@ -190,3 +241,57 @@ Word  Content
 
 Entry ``84 h + w`` holds the pass of hypothesis ``h`` and window ``w``.
 Entries 336 to 511 hold confirmation runs in the order they were made.
+
+A read of ``RESULT_MAP`` fetches one word through the corr_clk domain. When the
+read cannot start, because the corr_clk domain is in reset or an earlier map
+read is still in progress, it returns 0 with status bit 3 set. A read whose
+data have not arrived by the last rising SCK edge of byte 8 returns 0 with
+status bit 3 clear.
+
+A search clears all 512 entries at its start, as the model does. The RTL does
+not yet do so (see Known issues).
+
+Concurrent requests
+-------------------
+
+==========================================  ==============================================================
+Requests that meet                          Outcome
+==========================================  ==============================================================
+an event and a host clear of the same       The bit stays set.
+``IRQ_STATUS`` bit in one cycle
+a watchdog restart and its expiry in one    The restart wins, and ownership stays.
+cycle
+capture and search bits in one write        The command is refused.
+capture or search bit together with the     While nothing runs the command is taken and the abort does
+abort bit                                   nothing. While a capture or search runs the command is refused
+                                            and the abort acts.
+a capture command during a search, or a     The command is refused.
+search command during a capture
+``DOMAIN_RESET`` during a capture           Bit 0 or 1 ends the capture with ``CAPTURE_STATUS`` bit 4. Bit
+                                            2 does not touch a capture.
+``DOMAIN_RESET`` during a search            Bit 1 or 2 fails the pass in progress, which is recovered by
+                                            the pass time limit. Bit 0 does not touch a search.
+an abort and the end of a capture or        An abort that arrives once the SRAM side has reported the
+search                                      capture complete, or once a candidate is confirmed, is
+                                            ignored, and the capture or search ends normally.
+a host map read and a pass writing its      The read is deferred by one clock, so it returns the old or the
+entry                                       new entry whole, never a mix.
+a watchdog expiry during the owner's        Ownership passes. A write in that frame is dropped, because
+frame                                       ownership is checked at the end of the frame.
+a configuration write during a capture or   The write is ignored.
+search
+frames on both ports at once                Only the owner's frame acts.
+a scrub write-back and a functional write   The write-back is dropped (:doc:`sram_protocol`). Scrubbing is
+to the same word                            not yet built.
+an ECC count and a control reset            The reset wins.
+==========================================  ==============================================================
+
+Known issues
+------------
+
+The RTL does not clear the result map at the start of a search, and a pass
+that fails twice leaves its entry as it was. An entry left from an earlier
+search can therefore read valid.
+
+When a watchdog restart and its expiry fall in one cycle, the RTL keeps
+ownership as specified but still sets ``FAILOVER`` in ``IRQ_STATUS``.

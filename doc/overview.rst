@@ -92,8 +92,7 @@ The requirements list four replica generators with 48 block RAMs of banked
 staging. This design has one replica generator feeding a 259-bit register delay
 line, and every lane takes its chips from a tap of that line. The line needs no
 RAM, and each lane's offset is exact by construction because it is a register
-tap rather than a computed address. Unit sizes follow this design and are
-neither padded nor cut to match the requirements' resource table.
+tap rather than a computed address.
 
 The requirements quote 320 passes for one satellite, which is 20,460 / 256
 rounded up for four hypotheses and leaves no room for the code drift. This
@@ -122,6 +121,50 @@ The design uses 152 of the 259 user pins. Pin numbers are taken from the
 Trellis database for this package and kept in ``constraints/pins.csv``, from
 which the constraint file is generated.
 
+Resources
+---------
+
+Synthesis of the whole design (yosys ``synth_ecp5 -nowidelut``) gives the
+cells below. The control block is a single copy in these figures, because its
+triplication is not yet built.
+
+===================  ========
+Cell                 Count
+===================  ========
+LUT4                 24,125
+CCU2C (two LUT4)     8,730
+flip-flops           38,230
+DP16KD               75
+MULT18X18D           24
+TRELLIS_DPR16X4      15
+===================  ========
+
+This is about 41.6k LUT4 equivalents against the 54,700 LUTs estimated in the
+requirements, 75 block RAMs against 126, and 24 multipliers against 88. The
+requirements' unit table lists estimates, and the design neither pads nor cuts
+its units toward them.
+
+Each unit placed and routed alone by nextpnr-ecp5 for speed grade 7 gives the
+figures below.
+
+===================  ===================================  ===============  ==========
+Unit                 Cells                                Fmax (MHz)       Clock (MHz)
+===================  ===================================  ===============  ==========
+``lane_quadrant``    6,446 LUT4 with carry, 5,886 FF      125.4            75
+``corr_front``       2,159 LUT4, 2 DP16KD                 127.9            75
+``corr_back``        4,871 LUT4, 944 CCU2C, 70 DP16KD,    108.4 (heap      75
+                     24 MULT18X18D                        placer)
+``block_transform``                                       134.6            75
+``nc_accumulator``                                        149.1            75
+``control``          4,067 LUT4, 408 CCU2C                86.8             50
+``sram_subsystem``   784 LUT4                             155.1 (best of   120
+                                                          four seeds)
+``capture_unit``                                          137.9            40.92
+===================  ===================================  ===============  ==========
+
+``sram_subsystem`` falls short of its 160 MHz out-of-context target. This is a
+known issue.
+
 Detection budget
 ----------------
 
@@ -131,13 +174,51 @@ square-law detector with 142 blocks and 3,279,360 cells a search
 1.61 times the noise mean, and 90 % detection of one cell needs -1.1 dB per
 block. The 3.1 dB in between must cover band-limiting, 2-bit quantization,
 carrier wipe-off, the half-sample delay grid, bin scalloping, segment length and
-drift rounding.
+drift rounding. The threshold of 1.61 assumes exponential cells and is not a
+bound, so the image uses the bounded threshold below instead.
 
 These losses vary with code phase and Doppler, so the budget is the
 probability of detection averaged over random cases (code phase, Doppler,
 carrier phase, secondary-code and data alignment) rather than a sum of average
 losses in dB, which hides the cases that fail. The model measures it at full
-size (``make detect``). The false-alarm bound comes from the model's noise-only
-cell statistics, with a union bound over every cell of a search and the
-confirmation runs. The threshold and the measured detection distribution are
-not yet recorded.
+size with ``make detect``, which runs both campaigns below.
+
+The false-alarm bound is a union bound over the 336 x 9,760 complete cells of a
+search. The bound for each cell is a Chernoff bound on the sum of 142 blocks,
+using the empirical moment-generating function of the normalized block
+magnitudes of noise-only captures raised by three standard errors, and the
+worst observed spread of block means to cover the floor estimate.
+
+=================================  ==============================================
+Run                                Result
+=================================  ==============================================
+``runs/false-alarm-4.md``          8.5e-4 a search at ``THRESHOLD`` 0x1AB0
+                                   (1.668). The smallest threshold meeting 1e-3
+                                   is 0x1AA5.
+``runs/detect-4.md``, all 200      95.0 % detected, Clopper-Pearson 95 % interval
+satellites at 22 dB-Hz             91.0 to 97.6 %
+truth 0.3 to 0.5 sample from a     88 % detected
+lane
+truth 0.3 to 0.4 bin from a bin    87.5 % detected
+centre
+=================================  ==============================================
+
+Both runs are at full size with the reset values of ``THRESHOLD`` and
+``REQUANT_THRESHOLD``. Against the ideal ratio of 2.585 between the true cell and the floor mean, the
+true cell lost 2.43 dB of signal on average. Truth between lanes or between
+bins falls below 90 % on its own, and only the average over random cases is
+specified.
+
+Three choices of the datapath were measured on their own:
+
+==================================================  ==========
+Choice                                              Loss (dB)
+==================================================  ==========
+2-bit requantization at the reset                   0.47
+``REQUANT_THRESHOLD``, 0.997 of the decimated
+noise deviation at a front-end noise of 1.7
+quantizer steps
+8-phase local oscillator against a 16-phase one     0.19
+twiddle width, rounding and magnitude limit         0.0004
+together
+==================================================  ==========

@@ -5,13 +5,15 @@ A search command starts the search of one satellite over the current capture.
 The sequencer loads the satellite's code into the code RAM and then runs one
 pass for each hypothesis ``h`` set in ``HYPOTHESIS_MASK``, in ascending order,
 and within it for each window ``w`` from ``WINDOW_FIRST`` for ``WINDOW_COUNT``
-windows. Pass ``84 h + w`` writes its result to the result map entry of the
-same number. The confirmation runs follow, and then the report. The integers of
+windows, skipping windows past 83. Pass ``84 h + w`` writes its result to the
+result map entry of the same number. The confirmation runs follow, and then the
+report. The integers of
 every step are defined in :doc:`datapath`, and the registers in
 :doc:`interface`.
 
 A search command is refused, with the error bit in ``IRQ_STATUS``, while
-capture-valid is clear (:doc:`clocks_resets`).
+capture-valid is clear (:doc:`clocks_resets`). The other refused commands are
+listed in :doc:`interface`.
 
 Search range and windows
 ------------------------
@@ -38,9 +40,10 @@ periods from the window base, and its secondary-code chip is taken from
 the secondary code aligned to its own code periods, including lanes on the far
 side of a period boundary from the prediction.
 
-With a full capture and 142 blocks every window fits in the capture when
-``PRED_DELAY`` is at most 112,787. A pass whose last block would run past the
-end of the capture is recorded with its error bit set, valid set, and peak and
+Block 0 starts no later than one block into the capture for every prediction
+and window (:doc:`datapath`), so with a full capture and 142 blocks every
+window fits in the capture. A pass whose last block would run past the end of a
+shortened capture is recorded with its error bit set, valid set, and peak and
 floor 0.
 
 Hypotheses
@@ -59,9 +62,10 @@ Blocks and segments
 A pass has ``BLOCKS_PER_PASS`` blocks of 10 ms, 142 for a full capture. The
 sequencer computes the start of block 0 before the pass from the prediction and
 the window base. Block 0 starts at a lane-0 code period whose secondary-code
-index is 0 or 10, and D1 data bits change only at index 0, so a block never
-contains a data bit edge for lane 0. For other lanes an edge falls at most 255
-samples inside a block. No datapath state decides where a block starts.
+index is 0 or 10, and D1 data bits change only at index 0, so for lane 0 a
+data bit edge lies no further inside a block than the code-stretch error of
+``S0``. For other lanes an edge falls at most 255 samples further inside. No
+datapath state decides where a block starts.
 
 A block has 32 segments of 1,598 or 1,599 clocks. At each segment end every
 lane's I and Q sums move to a shadow register and the lane sums restart. Each
@@ -99,7 +103,8 @@ magnitude of lane ``c + D_b(k)``, where ``D_b(k)`` is the drift of bin ``b``
 from the pass midpoint to the centre of block ``k``. For 142 blocks the drift
 is at most 6 samples either way, so cells 6 to 249 receive every block. These
 are the complete cells, and the six lanes at each end are guard lanes that only
-feed them. The first block of a pass writes a cell instead of adding to it.
+feed them. The accumulators are cleared at the start of each pass, which takes
+512 clocks, and every block adds to them.
 
 Peak, floor and threshold
 -------------------------
@@ -113,13 +118,17 @@ decides whether the pass is above threshold, comparing the peak with
 Confirmation
 ------------
 
-The candidates are the passes above threshold, at most 17 of them, ranked by
-their ratio of peak to floor in descending order. Ratios are compared exactly
-by cross-multiplication, and equal ratios go to the lower pass index.
+The candidates are the passes above threshold, ranked by their ratio of peak
+to floor in descending order. Ratios are compared exactly by
+cross-multiplication, and equal ratios go to the lower pass index. The control
+block keeps the 9 best, because each candidate that fails uses two runs and no
+more than 9 can be tried within the 17 confirmation runs.
 
 Each candidate in turn is run again with its hypothesis and window, and each
 confirmation run is written to the next free map entry from 336 up. Two runs
-are equal when they give the same cell, bin and peak.
+are equal when they give the same cell, bin, peak and floor. The floor is
+compared because an upset that lowers the floor of a noise pass raises its
+ratio above threshold while a clean rerun repeats its cell, bin and peak.
 
 =======================  ==================================  =====================================
 Rerun                    Third run                           Outcome
@@ -149,18 +158,35 @@ cell, bin, hypothesis and window.
 
 When no candidate is confirmed, ``RESULT_STATUS`` shows valid with detected
 clear and the other result registers read 0. In both cases ``RESULT_STATUS``
-gives the number of candidates tried and sets the upset bit when any rerun
-differed from its original. The search done interrupt is then raised.
+gives the number of candidates tried and sets the upset bit when a candidate
+was rejected as upset. The search done interrupt is then raised.
 
 Pass time limit
 ---------------
 
 Every pass, confirmation runs included, has a time limit of 110 ms from its
-start. On expiry the sequencer sets the time-limit bit of ``RESULT_STATUS``,
-resets the sram_clk and corr_clk domains, loads the code again and repeats the
-pass once. If the repeat also expires, the pass is counted in
-``SEARCH_PROGRESS`` as a pass error and the search goes on with the next pass.
+start, code load included. On expiry the sequencer sets the time-limit bit of
+``RESULT_STATUS``, resets the sram_clk and corr_clk domains, loads the code
+again and repeats the pass once. If the repeat also expires, the pass is
+counted in ``SEARCH_PROGRESS`` as a pass error and the search goes on with the
+next pass. A pass whose command is dropped by a domain in reset fails at once
+and is treated in the same way.
 
 The candidates, the confirmation state and the search position are held in the
 control block, and the result map keeps its contents through the corr_clk
 reset, so the recovery loses nothing but the pass it repeats.
+
+Known issues
+------------
+
+The equality of two runs does not yet compare the floor, either in the control
+block or in the model, so the floor upset described under Confirmation is still
+confirmed and reported (R18 in :doc:`design_review`).
+
+The chip edges of ``K(t)`` fall on sample instants at ``f_h = 0`` and move by
+one sample with the sign of ``f_h``. The correlation peak therefore lies about
+0.43 sample below or above the lane delay, depending on the sign of the
+hypothesis. Every report is still within one sample (the detection campaign's
+delay error is 0.41 sample rms), but half of the one-sample margin is used at
+low SNR. A start phase offset by half a chip would remove the dependence on the
+sign and is not adopted.

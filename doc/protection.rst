@@ -29,7 +29,9 @@ accumulator cells         256 x 10 x 32    none       none                      
 ========================  ===============  =========  ===========================  ==================================  ==================
 
 A word found uncorrectable is used as read and counted. The counters count
-one check per word read, so a replayed SRAM word is counted once per pass.
+every decoded read. A replayed SRAM word is counted once per pass, and a host
+that reads the four words of a result map entry with one flipped bit counts
+four corrections.
 
 Scrubbing
 ---------
@@ -46,10 +48,13 @@ write-back when the word has been written since the scrub read it. The SRAM
 controller's arbitration of capture writes, replay reads and scrub
 read-modify-writes is model-checked (``make model``).
 
+Scrubbing is not yet built for any memory. The SRAM controllers' scrub ports
+are tied off, and the code RAM and the result map have no scrub engine.
+
 Triplication
 ------------
 
-The control block is built as three copies with voted feedback, so a flipped
+The control block has three copies with voted feedback, so a flipped
 copy is corrected on the next clock. The copies are separate instances kept as
 separate hierarchy through synthesis, because synthesis otherwise merges
 identical logic with identical inputs. They are placed in three separate
@@ -71,6 +76,12 @@ unit's area. These are:
 
 A netlist check counts the copies of each triplicated register and reads the
 placed location of each copy.
+
+As built, triplication covers the state, counters and configuration of
+``capture_unit`` with its PPS synchronizers, the capture and replay engines of
+``sram_subsystem``, the front-end clock monitor and the reset synchronizers.
+The control block, the capture FIFO pointers and the sequencing registers of
+the corr_clk domain are single copies.
 
 Datapath upsets
 ---------------
@@ -114,9 +125,10 @@ peak makes the rerun differ, and the rerun is not above threshold, so the
 candidate is marked upset and the next one is tried. A real signal in another
 pass is therefore still found.
 
-Three cases are not covered. An upset that lowers the true peak of a pass
-below threshold removes that pass from the candidates, and the search reports
-no detection. An upset that lowers the floor of a noise pass raises its ratio
-while the rerun repeats its cell, bin and peak, so such a pass is confirmed and
-reported. Samples changed ahead of the SECDED encoder stay in the capture and
+An upset that lowers the floor of a noise pass is rejected the same way,
+because the floor is part of the equality of two runs (:doc:`pass_structure`).
+
+Two cases are not covered. An upset that lowers the true peak of a pass below
+threshold removes that pass from the candidates, and the search reports no
+detection. Samples changed ahead of the SECDED encoder stay in the capture and
 are not removed by a rerun, although their effect is negligible.

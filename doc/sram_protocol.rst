@@ -152,7 +152,7 @@ A pass is ended early by resetting the replay FIFO, which is one reset unit with
 
 A capture command that arrives while the replay engine still runs is held until the engine stops. A capture may therefore begin while the FIFO reset is still running, with cancelled replay reads and a scrub read-modify-write in flight. A pass command waits until both FIFO resets have ended, and after a pass abort the sequencer sends none until then.
 
-A pass command that is already held when the reset reaches the write side is not cleared by it. That pass starts when the reset ends and fills the FIFO with words of a pass that the corr_clk side no longer runs (see Counterexamples). The held pass command must be cleared while the write side of either replay FIFO is in reset, and the controller does not yet do this. The sequencer ends a pass on its time limit or a host abort by resetting sram_clk and corr_clk together, which clears the held command, but a reset of corr_clk alone does not, and the stray words then stay in the FIFO until the pass time limit resets both domains.
+A pass command that is already held when the reset reaches the write side is cleared while the write side of either replay FIFO is in reset. Otherwise that pass would start when the reset ends and fill the FIFO with words of a pass that the corr_clk side no longer runs (see Counterexamples).
 
 sram_clk reset
 --------------
@@ -196,7 +196,7 @@ Named cover points (for example a capture starting as replay reads are cancelled
 
 The sizes are the smallest at which the requests collide. Each controller has 3 addresses. The message model's FIFO has a depth of 2, so that three replay reads can be outstanding against it, and at most 3 SRAM requests are in flight. The pipeline model keeps the RTL's credit margin of 12 words below the depth, so its FIFO has a depth of 12 and a ``CREDIT_LEVEL`` of 0. A pass there reads 11 words on the modelled controller, word n from address n mod 3, one more than the credit lets into the FIFO at once, and a capture has 5 words, 3 of them on the modelled controller including the last. Capture data are tags of 3 capture generations times 3 addresses, so a stale or misplaced word differs from the expected one. A run may include one sram_clk reset and one replay FIFO reset at any point, and any number of single-bit upsets in the array while no other word is corrupt.
 
-Against the controller as written, ``sram_pipeline`` stops at the held pass command of the Counterexamples, and ``make model`` fails. Its figures below are from a copy in which a held pass command is cleared while the replay FIFO's write side is in reset, the one change that the controller needs.
+Both models pass against the controller as it is in the RTL, with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ Against the controller as written, ``sram_pipeline`` stops at the held pass comm
      - 2,042,529
      - 54 s
 
-The check times are for two threads and include the liveness proof. Generating and compiling each model takes about 8 s more. With the same change, the pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (2,243,067 states, 178 s) and with 4 addresses (1,134,519 states, 119 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``.
+The check times are for two threads and include the liveness proof. Generating and compiling each model takes about 8 s more. The pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (2,243,067 states, 178 s) and with 4 addresses (1,134,519 states, 119 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``.
 
 The models leave out the following:
 
@@ -233,7 +233,7 @@ Each model was also run with faults placed in copies. In the message model, the 
 Counterexamples
 ---------------
 
-The counterexamples below were found while the models were built, and each decided a rule stated above. The first four were found with the planned pipeline, in which a write landed 3 cycles and decoded read data arrived 5 cycles after the grant, and the last two with the controller as written.
+The counterexamples below were found while the models were built, and each decided a rule stated above. The first four were found with the planned pipeline, in which a write landed 3 cycles and decoded read data arrived 5 cycles after the grant, and the last two with the pipeline of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ The counterexamples below were found while the models were built, and each decid
      - the controller holds a capture command while its replay engine runs, and the sequencer sends no pass command after an abort until the replay FIFO reset has ended
    * - pipeline
      - A pass command reaches the controller in the cycle in which the write side of the replay FIFO first shows a reset of the corr_clk side. The command is held, cannot start during the reset, and starts in the cycle after the reset ends. Its first word is written into the FIFO at the end of the tenth cycle after the reset ends, while the corr_clk side runs no pass.
-     - a held pass command is cleared while the write side of either replay FIFO is in reset (not yet in the controller)
+     - a held pass command is cleared while the write side of either replay FIFO is in reset
    * - pipeline
      - A scrub read is granted while a pass runs, and the pass is aborted before the read returns. A cancel that clears every read in flight, as the controller's does, removes the scrub read, so its entry waits for data that never come and the controller never returns to idle.
      - a cancel clears only the replay reads (for the scrub engine's build)
@@ -263,7 +263,7 @@ The counterexamples below were found while the models were built, and each decid
 Directed tests
 --------------
 
-Each counterexample, and each fault case above, is a directed test for the top-level testbench.
+Each counterexample, and each fault case above, becomes a directed test of the top-level testbench. None of them is written yet.
 
 .. list-table::
    :header-rows: 1

@@ -32,9 +32,9 @@ int64_t sign_extend(uint32_t value, int bits)
     return static_cast<int64_t>((value ^ sign)) - static_cast<int64_t>(sign);
 }
 
-bool same_cell(const MapEntry& a, const MapEntry& b)
+bool same_run(const MapEntry& a, const MapEntry& b)
 {
-    return a.cell == b.cell && a.bin == b.bin && a.peak == b.peak;
+    return a.cell == b.cell && a.bin == b.bin && a.peak == b.peak && a.floor == b.floor;
 }
 
 int default_threads()
@@ -375,7 +375,7 @@ int Engine::search()
         ++tried;
         const MapEntry& original = map_[candidate.entry];
         int second = rerun(candidate);
-        if (same_cell(map_[second], original)) {
+        if (same_run(map_[second], original)) {
             confirmed = &original;
             confirmed_entry = candidate.entry;
             confirmed_job = candidate;
@@ -387,14 +387,14 @@ int Engine::search()
         }
         int third = rerun(candidate);
         const MapEntry& second_entry = map_[second];
-        if (same_cell(map_[third], second_entry) &&
+        if (same_run(map_[third], second_entry) &&
             above_threshold(second_entry.peak, second_entry.floor, threshold_)) {
             confirmed = &second_entry;
             confirmed_entry = second;
             confirmed_job = candidate;
             break;
         }
-        if (same_cell(map_[third], original)) {
+        if (same_run(map_[third], original)) {
             confirmed = &original;
             confirmed_entry = candidate.entry;
             confirmed_job = candidate;

@@ -364,9 +364,10 @@ module control
   assign head_entry = pass_index(head.hypothesis, head.window);
   assign product_zero = product == '0;
   assign product_negative = product[81];
-  assign result_same_head = result.peak_cell == head.peak_cell && result.bin == head.bin && result.peak == head.peak;
+  assign result_same_head = result.peak_cell == head.peak_cell && result.bin == head.bin && result.peak == head.peak
+                            && result.floor == head.floor;
   assign result_same_rerun = result.peak_cell == rerun.peak_cell && result.bin == rerun.bin
-                             && result.peak == rerun.peak;
+                             && result.peak == rerun.peak && result.floor == rerun.floor;
 
   // register map
   logic [15:0] read_address;

@@ -15,7 +15,7 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint model-test sim coverage synth constraints pnr pack mutants model detect release clean
+.PHONY: all ci test lint model-test sim coverage synth constraints pnr picture flow-test pack mutants model detect release clean
 .DELETE_ON_ERROR:
 
 all: ci
@@ -112,6 +112,15 @@ $(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
 	    --write $(dir $@)routed.json $(PNR_FLAGS) -l $(dir $@)nextpnr.log
 
 pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
+	python3 scripts/pnr_summary.py $(BUILD)/pnr/seed$(SEED) | tee $(BUILD)/pnr/seed$(SEED)/summary.md
+	python3 scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/report.json \
+	    > $(BUILD)/pnr/seed$(SEED)/crossings.txt; status=$$?; tail -5 $(BUILD)/pnr/seed$(SEED)/crossings.txt; exit $$status
+
+picture: $(BUILD)/pnr/seed$(SEED)/acq.config
+	python3 scripts/placement_picture.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+
+flow-test:
+	sh tests/cases/flow/run.sh $(BUILD)/flow-test
 
 $(BUILD)/acq.bit: $(BUILD)/pnr/seed$(SEED)/acq.config
 	ecppack --compress $< $@
@@ -135,6 +144,13 @@ detect: $(MODEL_TOOLS)
 	$(BUILD)/model/noise_stats --captures 16 --passes 12 --threads 12 --seed $(DETECT_SEED) \
 	    | tee $(BUILD)/detect/false_alarm.txt
 	$(BUILD)/model/detect --count 200 --threads 12 --seed $(DETECT_SEED) | tee $(BUILD)/detect/detect.txt
+
+SEEDS ?= 1 2 3 4
+
+pnr-seed-%: synth
+	$(MAKE) --no-print-directory pnr SEED=$*
+
+release: model-test model detect coverage flow-test $(addprefix pnr-seed-,$(SEEDS))
 
 clean:
 	rm -rf $(BUILD)/*

@@ -48,8 +48,8 @@ model-test: $(BUILD)/model/unit_tests $(BUILD)/model/selfcheck
 
 lint:
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD --timing --top-module acq_top \
-	    -Mdir $(BUILD)/lint $(SIM_SOURCES) tb/tb_pkg.sv tb/pll_core.sv
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-WAITCONST --timing --top-module acq_top \
+	    -Mdir $(BUILD)/lint scripts/lint.vlt $(SIM_SOURCES) tb/tb_pkg.sv tb/pll_core.sv
 
 # constraints
 

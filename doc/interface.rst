@@ -292,6 +292,3 @@ Known issues
 The RTL does not clear the result map at the start of a search, and a pass
 that fails twice leaves its entry as it was. An entry left from an earlier
 search can therefore read valid.
-
-When a watchdog restart and its expiry fall in one cycle, the RTL keeps
-ownership as specified but still sets ``FAILOVER`` in ``IRQ_STATUS``.

@@ -478,7 +478,7 @@ module control
       owner <= 1'b0;
       event_failover <= 1'b0;
     end else begin
-      event_failover <= watchdog_expired;
+      event_failover <= watchdog_expired && !watchdog_restart;
       if (watchdog_restart) begin
         tick_count <= '0;
         watchdog_elapsed <= '0;

@@ -17,6 +17,8 @@ coverage: rtl/ lines 2305/2480 92.9 % (minimum 90 %)
 | rtl/back/block_transform.sv | 115 of 115 | 100 % |
 | all of rtl/ | 2,305 of 2,480 | 92.9 % |
 
-The release threshold of 90 % is met. The control block's misses are mostly confirmation branches
-(third runs, upset candidates, the 17-run limit), which no scenario reaches because a clean rerun
-always repeats its pass; a top-level test with disagreeing reruns is not yet written.
+The release threshold of 90 % is met. The lines the control block misses (read from
+`verilator_coverage --annotate`) are the confirmation branches (third runs, upset candidates, the
+17-run limit), which no scenario reaches because a clean rerun always repeats its pass, the host
+abort during a capture or a pass, and the capture and pass time-outs. A top-level test with
+disagreeing reruns and an abort test are not yet written.

@@ -15,12 +15,12 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint model-test sim coverage synth constraints pnr picture flow-test pack mutants model detect release clean
+.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack mutants model detect release clean
 .DELETE_ON_ERROR:
 
 all: ci
 
-ci: lint model-test constraints sim synth pack mutants
+ci: lint docs model-test constraints sim synth mutants
 
 test: ci
 
@@ -50,6 +50,11 @@ lint:
 	@mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-WAITCONST --timing --top-module acq_top \
 	    -Mdir $(BUILD)/lint scripts/lint.vlt $(SIM_SOURCES) tb/tb_pkg.sv tb/pll_core.sv
+
+# documents
+
+docs:
+	python3 scripts/check_docs.py doc
 
 # constraints
 

@@ -32,10 +32,15 @@ constraint check    ``make               the constraint file differs from the on
 testbench           ``make sim``         any scenario below fails                              exists
 synthesis           ``make synth``       yosys fails, or the netlist's ports disagree with     exists
                                          the pin table
-place, route, pack  ``make pack``        nextpnr or ecppack fails on the committed seed        exists
+place, route, pack  ``make pack``        nextpnr or ecppack fails on the committed seed        not in CI yet
 planted bugs        ``make mutants``     a bug planted in a copy of the design, the            exists
                                          constraints or the flow settings is not caught
 ==================  ===================  ====================================================  ================
+
+Place and route is not part of ``make ci`` while the whole design does not
+route (``runs/pnr-1.md``). The specification chapters are parsed by
+``scripts/check_docs.py`` in CI, which fails on any docutils message and on a
+missing ``:doc:`` target.
 
 The planted bugs are listed in ``tests/mutants.csv``, which
 ``scripts/mutate.py`` draws from a fixed list of operators. The table is

@@ -64,12 +64,12 @@ module lane_quadrant #(
 
   // a lane sum restarts from zero after the segment's last clock, so the
   // first clock of the next segment needs no write path of its own
-  logic [WIDTH-1:0] snapshot_i [LANES];
-  logic [WIDTH-1:0] snapshot_q [LANES];
-  logic loaded;
+  logic [WIDTH-1:0] chain_i [LANES];
+  logic [WIDTH-1:0] chain_q [LANES];
+  logic loaded, fill;
 
   for (genvar group = 0; group < GROUPS; group++) begin : lane_group
-    logic add, clear, load, sum_add, sum_clear, sum_load;
+    logic add, clear, load, sum_add, sum_clear, sum_load, sum_fill, shift;
     logic [1:0][5:0] group_sum_i, group_difference_i, group_sum_q, group_difference_q;
     logic [GROUP_LANES+2:0] group_replica;
     logic [GROUP_LANES+1:0] group_change;
@@ -83,6 +83,8 @@ module lane_quadrant #(
         sum_add <= 1'b0;
         sum_clear <= 1'b1;
         sum_load <= 1'b0;
+        sum_fill <= 1'b0;
+        shift <= 1'b0;
       end else begin
         add <= input_advance && input_accumulate;
         clear <= input_advance && (!input_accumulate || input_last);
@@ -90,6 +92,10 @@ module lane_quadrant #(
         sum_add <= add;
         sum_clear <= clear;
         sum_load <= load;
+        sum_fill <= sum_load;
+
+        // a shift in the two clocks of a load is dropped, so the head shows lane 0 at dump_valid
+        shift <= shadow_shift && !sum_load && !sum_fill;
       end
       group_sum_i <= sum_i;
       group_difference_i <= difference_i;
@@ -117,6 +123,7 @@ module lane_quadrant #(
 
     for (genvar member = 0; member < GROUP_LANES; member++) begin : lane
       localparam int INDEX = GROUP_LANES * group + member;
+      localparam int NEXT = INDEX + 1 < LANES ? INDEX + 1 : INDEX;
 
       // samples 0 and 1 give +-(w0 + w1) or +-(w0 - w1), and 2 and 3 likewise,
       // with the negation split into a complement and a carry in
@@ -159,8 +166,11 @@ module lane_quadrant #(
           lane_q <= total[2 * SUM_FIELD * member + SUM_FIELD + 1 +: WIDTH];
         end
         if (sum_load) begin
-          snapshot_i[INDEX] <= total[2 * SUM_FIELD * member + 1 +: WIDTH];
-          snapshot_q[INDEX] <= total[2 * SUM_FIELD * member + SUM_FIELD + 1 +: WIDTH];
+          chain_i[INDEX] <= total[2 * SUM_FIELD * member + 1 +: WIDTH];
+          chain_q[INDEX] <= total[2 * SUM_FIELD * member + SUM_FIELD + 1 +: WIDTH];
+        end else if (shift) begin
+          chain_i[INDEX] <= NEXT > INDEX ? chain_i[NEXT] : '0;
+          chain_q[INDEX] <= NEXT > INDEX ? chain_q[NEXT] : '0;
         end
       end
     end
@@ -168,39 +178,20 @@ module lane_quadrant #(
 
   assign loaded = lane_group[0].sum_load;
 
-  // readout through a one-hot ring
-  logic [LANES-1:0] select;
-  logic fill;
-  logic [WIDTH-1:0] selected_i, selected_q;
-
-  always_comb begin
-    selected_i = '0;
-    selected_q = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      selected_i |= snapshot_i[lane] & {WIDTH{select[lane]}};
-      selected_q |= snapshot_q[lane] & {WIDTH{select[lane]}};
-    end
-  end
-
+  // dump strobe
   always_ff @(posedge clk) begin
     if (rst) begin
-      select <= '0;
       fill <= 1'b0;
       dump_valid <= 1'b0;
-      shadow_i <= '0;
-      shadow_q <= '0;
     end else begin
       fill <= loaded;
       dump_valid <= fill;
-      if (loaded)
-        select <= LANES'(1);
-      else if (fill || shadow_shift)
-        select <= select << 1;
-      if (fill || shadow_shift) begin
-        shadow_i <= selected_i;
-        shadow_q <= selected_q;
-      end
     end
   end
+
+  // each group registers shadow_shift and shifts a clock late, which keeps the
+  // far signal off the shadow registers, so until then the head is the second lane
+  assign shadow_i = lane_group[0].shift ? chain_i[1] : chain_i[0];
+  assign shadow_q = lane_group[0].shift ? chain_q[1] : chain_q[0];
 
 endmodule

@@ -135,7 +135,7 @@ def draw(arguments):
 
 
 def run_one(row, build, timeout):
-    workspace = os.path.join(build, row["id"])
+    workspace = os.path.abspath(os.path.join(build, row["id"]))
     shutil.rmtree(workspace, ignore_errors=True)
     os.makedirs(workspace)
     tracked = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], capture_output=True,

@@ -51,13 +51,15 @@ Release runs are outside CI:
 
 ## Status
 
-Figures name the run record in `runs/` or the commit they come from.
+Figures name the run record in `runs/` or the commit they come from. The CI dry
+run is `.ci/run` on a fresh clone of commit ab78a42 with an empty `HOME` and
+`CI=true`: it passed in 10 min 43 s on this machine.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | ten testbench scenarios, 450 checks, 0 failed (CI_RUN) |
+| RTL bit-exact with the model | met on short runs | ten testbench scenarios, 450 checks, 0 failed (CI dry run of commit ab78a42) |
 | code phase exact to one sample, both sides of the prior (R1) | met on short runs | `r1_boundary` scenario; model unit tests `code_phase_*` |
 | every single upset in protected state masked | open | triplication of the control block, scrubbing and the upset campaign are not built |
 | 35 s a satellite | open | 336 passes and 17 confirmation runs fit by arithmetic (`doc/overview.rst`); no full-length run yet |
@@ -65,7 +67,7 @@ Figures name the run record in `runs/` or the commit they come from.
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 662,484 states, both pass (commit 1ba8438) |
 | 90 % line coverage | met | 92.9 % of RTL lines (`runs/coverage-1.md`, commit d221ab8) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
-| CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI_RUN) |
+| CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run of commit ab78a42) |
 | CI packs the whole design | open | not in `make ci` while the design does not route; `make pack` runs it |
 | 280 lanes | not started | |
 

@@ -5,8 +5,9 @@ with the readout as a shift chain (commit 648a637), nextpnr-ecp5 0.11.1, `--85k 
 --speed 7 --placer heap --router router2 --threads 6 --parallel-refine --timing-allow-fail`, seed 1.
 
 The one-hot readout of each quadrant gathered 64 snapshots of 34 bits into one OR tree spread over
-the quadrant. The router2 heatmaps put the overused wires over the lane quadrants, so the readout
-became a chain that moves each snapshot to its neighbour, with the same interface to the transform.
+the quadrant. router2's congestion-by-net heatmap of the one-hot run at iteration 4 counts 68,712 of
+88,180 overuse entries on lane-quadrant nets (10,794 in the transforms and accumulators, 4,397 in
+the control block), so the readout became a chain that moves each snapshot to its neighbour, with the same interface to the transform.
 All ten testbench scenarios pass with it.
 
 | Readout | Placed wire length | Overused wires, router2 iteration 4 | Best later |

@@ -20,7 +20,7 @@ MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
 all: ci
 
-ci: lint docs model-test constraints sim synth mutants
+ci: lint docs model-test constraints flow-test sim synth mutants
 
 test: ci
 

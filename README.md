@@ -18,7 +18,8 @@ manual in `doc/` (start at `doc/index.rst`).
 | `rtl/` | the design, `acq_top` at the top |
 | `model/` | the model, signal synthesizer, campaign tools, unit tests, Murphi models |
 | `tb/` | the top-level testbench (Verilator, model through DPI) |
-| `tests/cases/` | testbench scenario settings, flow-script test inputs, `mutants.csv` |
+| `tests/cases/` | testbench scenario settings and hand-written inputs in nextpnr's formats for the report scripts |
+| `tests/mutants.csv` | the planted faults |
 | `constraints/` | pin, bank and clock tables and the LPF generated from them |
 | `scripts/` | flow and check scripts |
 | `runs/` | records of the runs that decided something |
@@ -33,7 +34,8 @@ make ci
 `.ci/run` installs what is missing and runs this command. It runs Verilator
 lint, a parse of the specification, the model's unit tests and self-check, the constraint check, the ten
 testbench scenarios, synthesis of the whole design with a check of its ports
-against the pin table, and the planted-fault check. Place and route and packing
+against the pin table, the tests of the place-and-route report scripts, and the
+planted-fault check. Place and route and packing
 (`make pack`) are not in it yet, because the whole design does not route (see
 Known issues). It needs yosys with
 `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, g++ and Python 3.

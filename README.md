@@ -32,13 +32,13 @@ make ci
 ```
 
 `.ci/run` installs what is missing and runs this command. It runs Verilator
-lint, a parse of the specification, the model's unit tests and self-check, the constraint check, the ten
+lint, a parse of the specification, the model's unit tests and self-check, the
+constraint check, the tests of the place-and-route report scripts, the ten
 testbench scenarios, synthesis of the whole design with a check of its ports
-against the pin table, the tests of the place-and-route report scripts, and the
-planted-fault check. Place and route and packing
+against the pin table, and the planted-fault check. Place and route and packing
 (`make pack`) are not in it yet, because the whole design does not route (see
-Known issues). It needs yosys with
-`read_slang`, nextpnr-ecp5, ecppack, Verilator 5, g++ and Python 3.
+Known issues). It needs yosys with `read_slang`, nextpnr-ecp5, ecppack,
+Verilator 5, g++ and Python 3.
 
 Release runs are outside CI:
 

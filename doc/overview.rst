@@ -150,7 +150,7 @@ figures below.
 ===================  ===================================  ===============  ==========
 Unit                 Cells                                Fmax (MHz)       Clock (MHz)
 ===================  ===================================  ===============  ==========
-``lane_quadrant``    6,446 LUT4 with carry, 5,886 FF      125.4            75
+``lane_quadrant``    7,169 LUT4 with carry, 5,795 FF      126.9            75
 ``corr_front``       2,159 LUT4, 2 DP16KD                 127.9            75
 ``corr_back``        4,871 LUT4, 944 CCU2C, 70 DP16KD,    108.4 (heap      75
                      24 MULT18X18D                        placer)

@@ -110,7 +110,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     is reset.
 11. `sram_subsystem` reaches 155.1 MHz out of context at best (four seeds), short of the 160 MHz
     target for a 120 MHz clock.
-12. The lanes cost about 101 LUT4s each and the control block about 4.9k LUT4 equivalents a copy,
+12. The lanes cost about 112 LUT4s each (the shift-chain readout added about 11) and the control block about 4.9k LUT4 equivalents a copy,
     against the requirements' estimates of 90 and 1.6k. The estimates are not targets; the design is
     neither padded nor cut toward them.
 13. The official per-satellite G2 start states are not in the reference documents, so the model's

@@ -54,14 +54,15 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit ab78a42 with an empty `HOME` and
-`CI=true`: it passed in 10 min 43 s on this machine.
+run is `.ci/run` on a fresh clone of commit c9ef254 with an empty `HOME` and
+`CI=true`: it passed in 10 min 33 s on this machine. Later commits change
+documents only.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | ten testbench scenarios, 450 checks, 0 failed (CI dry run of commit ab78a42) |
+| RTL bit-exact with the model | met on short runs | ten testbench scenarios, 450 checks, 0 failed (CI dry run of commit c9ef254) |
 | code phase exact to one sample, both sides of the prior (R1) | met on short runs | `r1_boundary` scenario; model unit tests `code_phase_*` |
 | every single upset in protected state masked | open | triplication of the control block, scrubbing and the upset campaign are not built |
 | 35 s a satellite | open | 336 passes and 17 confirmation runs fit by arithmetic (`doc/overview.rst`); no full-length run yet |

@@ -70,7 +70,7 @@ documents only.
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 662,484 states, both pass (commit 1ba8438) |
 | 90 % line coverage | met | 92.9 % of RTL lines (`runs/coverage-1.md`, commit d221ab8) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
-| CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run of commit ab78a42) |
+| CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run of commit c9ef254) |
 | CI packs the whole design | open | not in `make ci` while the design does not route; `make pack` runs it |
 | 280 lanes | not started | |
 

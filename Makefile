@@ -113,7 +113,7 @@ synth: $(BUILD)/synth/acq.json
 $(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
 	@mkdir -p $(dir $@)
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/acq.lpf --textcfg $@ \
-	    --seed $(SEED) --placer heap --report $(dir $@)report.json --detailed-timing-report \
+	    --seed $(SEED) --placer heap --router router2 --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json $(PNR_FLAGS) -l $(dir $@)nextpnr.log
 
 pnr: $(BUILD)/pnr/seed$(SEED)/acq.config

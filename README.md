@@ -66,7 +66,7 @@ documents only.
 | code phase exact to one sample, both sides of the prior (R1) | met on short runs | `r1_boundary` scenario; model unit tests `code_phase_*` |
 | every single upset in protected state masked | open | triplication of the control block, scrubbing and the upset campaign are not built |
 | 35 s a satellite | open | 336 passes and 17 confirmation runs fit by arithmetic (`doc/overview.rst`); no full-length run yet |
-| 75, 120, 50 and 40.92 MHz met on the full device | open | the whole design does not route yet (`runs/pnr-1.md`, `runs/pnr-2.md`); estimates after placement: corr_clk 65.8 to 69.3 MHz, sram_clk 51.6 to 58.6 MHz, ctrl_clk 74.6 MHz, fe_clk 133.6 MHz |
+| 75, 120, 50 and 40.92 MHz met on the full device | open | two reloaded placements routed (`runs/pnr-3.md`): corr_clk 73.6 and 74.8 MHz, sram_clk 67.3 and 65.4 MHz (both fail), ctrl_clk 63.1 and 66.5 MHz, fe_clk 107.7 and 100.4 MHz |
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 662,484 states, both pass (commit 1ba8438) |
 | 90 % line coverage | met | 92.9 % of RTL lines (`runs/coverage-1.md`, commit d221ab8) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
@@ -78,13 +78,12 @@ documents only.
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. The whole design does not route. With the lanes read out through a shift chain, router2 brings
-   the overuse from 16,000 wires to between 7 and 72 but leaves those for hundreds of iterations
-   (`runs/pnr-2.md`); before that change both routers stalled near 30,000 and the static placer never
-   resolved its block RAM overlap (`runs/pnr-1.md`). No routed clock frequency, hold result, crossing
-   bound or placement check of the whole design exists yet, and `make ci` does not pack for the
-   device, although the specification's CI list asks for it. The estimates after placement put
-   sram_clk at about half of its 120 MHz, and its limiting paths have not been analysed.
+1. The whole design routes only from a reloaded placement: two placements routed completely with
+   router2, but runs straight through still stall on a hotspot in the control block
+   (`runs/pnr-1.md` to `runs/pnr-3.md`). corr_clk misses 75 MHz (best 74.8 MHz) and sram_clk misses
+   120 MHz (best 67.3 MHz) on unregistered reset votes and long cross-chip paths. Hold, the routed
+   crossing check, the placement picture and four seeds were not run, and `make ci` does not pack for
+   the device, although the specification's CI list asks for it.
 2. Control logic is not triplicated. Only the PPS and reset synchronizers, the SRAM controllers'
    sequencing registers and the front-end phase synchronizers have three voted copies. The control
    block is one copy, so the single-upset requirement is not met, and no placement region exists for

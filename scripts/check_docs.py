@@ -5,7 +5,6 @@ import sys
 from pathlib import Path
 
 import docutils.core
-import docutils.utils
 from docutils import nodes
 from docutils.parsers.rst import Directive, directives, roles
 

@@ -16,11 +16,21 @@ module command_port #(
 );
 
   logic [ECHO_DELAY-1:0] delivered;
+  logic arrived;
 
   cdc_handshake #(.WIDTH(WIDTH)) link (
     .src_clk(src_clk), .src_rst(src_rst), .src_send(src_send), .src_data(src_data),
     .src_busy(src_busy), .src_dropped(src_dropped),
-    .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(dst_valid), .dst_data(dst_data));
+    .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(arrived), .dst_data(dst_data));
+
+  // the command is registered before it fans out into the unit, so the reset
+  // vote and the handshake stay off the unit's paths. The data are held until
+  // the next request, many cycles later.
+  always_ff @(posedge dst_clk)
+    if (dst_rst)
+      dst_valid <= 1'b0;
+    else
+      dst_valid <= arrived;
 
   // the tag in the top bits is echoed only after the unit has had time to respond,
   // so a snapshot carrying it never shows the state from before the command

@@ -20,7 +20,7 @@ SRAM capture              2 x 2M x 36      (36, 29)   in ``capture_unit``, befor
                                                       the capture FIFO             replay read (counted), corrected    ``ECC_SRAM_B``
                                                                                    in ``corr_front``
 capture and replay FIFOs  512 x 36 each    (36, 29)   the word keeps its own code  as the SRAM capture                 none
-code RAM                  320 x 39         (39, 32)   at code load                 on each read in ``corr_front``      ``ECC_CODE_RAM``
+code RAM                  320 x 39         (39, 32)   at code load                 on each replica and scrub read      ``ECC_CODE_RAM``
 result map                512 x 104        (104, 96)  at the end of each pass      on each host read, flags in word 3  ``ECC_RESULT_MAP``
 transform bin store       2 x 64 x 40      none       none                         none, confined to one block         none
                           x 36 a quadrant
@@ -48,8 +48,94 @@ write-back when the word has been written since the scrub read it. The SRAM
 controller's arbitration of capture writes, replay reads and scrub
 read-modify-writes is model-checked (``make model``).
 
-Scrubbing is not yet built for any memory. The SRAM controllers' scrub ports
-are tied off, and the code RAM and the result map have no scrub engine.
+The code RAM is scrubbed by ``ram_scrubber``. The SRAMs and the result map are
+not yet scrubbed, and the SRAM controllers' scrub ports are tied off.
+
+On-chip scrub engine
+~~~~~~~~~~~~~~~~~~~~
+
+``ram_scrubber`` owns the second port of a true dual-port block RAM, in the
+clock of the functional port. It walks words 0 to ``WORDS - 1`` in order, one
+word every ``INTERVAL`` clocks, and wraps. Each scrub read is decoded, and when
+the decoder corrected a bit the decoded data are encoded afresh and written
+back. With a read latency of one clock the write-back comes three clocks after
+the read. A new read starts only while ``enable`` is asserted, and a read that
+has started always finishes.
+
+The engine keeps a written-since flag for the word in hand. It is cleared by
+the scrub read and set by every functional write to the same word after it.
+
+=========================================  ==========================================================
+Event on the functional port               Outcome
+=========================================  ==========================================================
+write to the word in the scrub read clock  The scrub read waits until a clock without that write.
+write to the word after the scrub read,    The write-back is dropped. The scrub decode is counted.
+up to and including the write-back clock
+read of the word in the write-back clock   The write-back is dropped. The scrub decode is counted.
+=========================================  ==========================================================
+
+The read is held back and the write-back dropped in these clocks because a
+block RAM port that reads a word while the other port writes it returns
+undefined data. The two ports therefore never write one word in the same
+clock, and a read never meets a write of its word on the other port. A word
+decoded as uncorrectable is counted and left as it is. A dropped or
+uncorrectable word is read again on the next walk.
+
+==============================  =========  ======================================================
+Port                            Direction  Meaning
+==============================  =========  ======================================================
+``clk``, ``rst``                in         the functional port's clock and synchronous reset
+``enable``                      in         new scrub reads may start
+``functional_address``          in         address of the functional port
+``functional_read``             in         the functional port reads in this clock
+``functional_write``            in         the functional port writes in this clock
+``scrub_address``               out        address of the scrub port
+``scrub_read``                  out        read enable of the scrub port
+``scrub_read_word``             in         the word read, ``READ_LATENCY`` clocks after ``scrub_read``
+``scrub_write``                 out        write enable of the scrub port
+``scrub_write_word``            out        the corrected word
+``corrected``                   out        one-clock pulse, a scrub read had one flipped bit
+``uncorrectable``               out        one-clock pulse, a scrub read was uncorrectable
+==============================  =========  ======================================================
+
+The parameters are ``DATA_BITS``, ``WORDS``, ``ADDRESS_BITS``, ``INTERVAL``
+(at least ``READ_LATENCY + 4``) and ``READ_LATENCY``. A reset returns the walk
+to word 0.
+
+An upset in the engine writes a wrong word only when it meets a correction in
+progress, so it takes a second upset. The write-back is enabled only in the
+clock after a decode that corrected a bit, and its word is always encoded from
+data decoded afresh.
+
+Code RAM
+~~~~~~~~
+
+The code RAM is a 512 x 39 true dual-port block RAM, which is mapped to three
+DP16KD of 1,024 x 18 because one DP16KD port is at most 18 bits wide. Words 0 to
+319 hold the code and are scrubbed.
+
+One word is read every 256 corr_clk clocks, so a walk takes 81,920 clocks
+(1.09 ms at 75 MHz) and the RAM is walked about 900 times a second. A flipped
+bit is therefore removed within about a hundredth of a pass, and only a second
+upset in the same word within that time escapes the scrub. The scrub port is
+busy in at most two clocks of 256, and the interval is a power of two, so the
+slot timer is a plain counter.
+
+Scrubbing runs while ``code_ready`` is set, from the end of a code load to the
+next load or corr_clk reset. Before the first load the RAM holds no code. The
+generator writes only while ``code_ready`` is clear, so no scrub
+read-modify-write is in progress when it writes. A corr_clk reset returns the
+walk to word 0.
+
+Scrub reads are decoded reads, so their corrections and uncorrectable words are
+counted in ``ECC_CODE_RAM`` together with the replica's reads. Both can count in
+one clock. An uncorrectable word is counted on every walk and saturates its
+counter within about 72 s.
+
+The replica's port reads on every clock, so the word at its address is never
+written back. During a pass the port moves on about every 16 clocks. Between
+passes it rests on one word, which is corrected on each replica read but
+written back only after the next pass has moved the port.
 
 Triplication
 ------------

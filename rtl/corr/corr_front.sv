@@ -32,6 +32,8 @@ module corr_front (
   localparam int LEAD_CLOCKS = (acq_pkg::REPLICA_TAPS - acq_pkg::SAMPLES_PER_CLOCK + 3) / acq_pkg::SAMPLES_PER_CLOCK;
   // front_error waits until the last dump of the pass has left the lanes
   localparam int ERROR_DELAY = 15;
+  // one word every 256 clocks walks the code RAM in 1.09 ms
+  localparam int SCRUB_INTERVAL = 256;
 
   typedef enum logic [2:0] {IDLE, SETUP, LEAD, RUN, FAILED, DONE} state_t;
 
@@ -122,9 +124,10 @@ module corr_front (
 
   // code RAM, written by the generator and read by the replica
   logic generator_write;
-  logic [8:0] generator_address, replica_address;
-  logic [38:0] generator_word, code_word;
+  logic [8:0] generator_address, replica_address, code_address, scrub_address;
+  logic [38:0] generator_word, code_word, scrub_write_word, scrub_read_word;
   logic code_corrected, code_uncorrectable;
+  logic scrub_read, scrub_write, scrub_corrected, scrub_uncorrectable;
 
   code_generator generator (
     .clk,
@@ -137,12 +140,42 @@ module corr_front (
     .write_word(generator_word)
   );
 
+  assign code_address = generator_write ? generator_address : replica_address;
+
   code_ram code_memory (
     .clk,
-    .address(generator_write ? generator_address : replica_address),
+    .address(code_address),
     .write(generator_write),
     .write_word(generator_word),
-    .read_word(code_word)
+    .read_word(code_word),
+    .scrub_address,
+    .scrub_read,
+    .scrub_write,
+    .scrub_write_word,
+    .scrub_read_word
+  );
+
+  // scrubbing runs while a loaded code is in use, and the replica port reads on
+  // every clock, so its address always counts as a functional read
+  ram_scrubber #(
+    .DATA_BITS(32),
+    .WORDS(acq_pkg::CODE_WORDS),
+    .ADDRESS_BITS(9),
+    .INTERVAL(SCRUB_INTERVAL)
+  ) code_scrubber (
+    .clk,
+    .rst,
+    .enable(code_ready),
+    .functional_address(code_address),
+    .functional_read(1'b1),
+    .functional_write(generator_write),
+    .scrub_address,
+    .scrub_read,
+    .scrub_read_word,
+    .scrub_write,
+    .scrub_write_word,
+    .corrected(scrub_corrected),
+    .uncorrectable(scrub_uncorrectable)
   );
 
   replica_generator #(.LEAD_CLOCKS(LEAD_CLOCKS)) replica_source (
@@ -162,15 +195,20 @@ module corr_front (
     .replica
   );
 
+  // replica and scrub decodes, saturating
+  function automatic logic [15:0] count_up(logic [15:0] count, logic [1:0] events);
+    logic [16:0] sum;
+    sum = 17'(count) + 17'(events[0]) + 17'(events[1]);
+    return sum[16] ? '1 : sum[15:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ecc_code_corrected <= '0;
       ecc_code_uncorrectable <= '0;
     end else begin
-      if (code_corrected && ecc_code_corrected != '1)
-        ecc_code_corrected <= ecc_code_corrected + 1'b1;
-      if (code_uncorrectable && ecc_code_uncorrectable != '1)
-        ecc_code_uncorrectable <= ecc_code_uncorrectable + 1'b1;
+      ecc_code_corrected <= count_up(ecc_code_corrected, {code_corrected, scrub_corrected});
+      ecc_code_uncorrectable <= count_up(ecc_code_uncorrectable, {code_uncorrectable, scrub_uncorrectable});
     end
   end
 

@@ -1,0 +1,128 @@
+module ram_scrubber #(
+  parameter int DATA_BITS = 32,
+  parameter int WORDS = 320,
+  parameter int ADDRESS_BITS = $clog2(WORDS),
+  parameter int INTERVAL = 256,
+  parameter int READ_LATENCY = 1,
+  localparam int CHECK_BITS = (DATA_BITS <= 4) ? 3 : (DATA_BITS <= 11) ? 4 : (DATA_BITS <= 26) ? 5
+                            : (DATA_BITS <= 57) ? 6 : (DATA_BITS <= 120) ? 7 : 8,
+  localparam int CODE_BITS = DATA_BITS + CHECK_BITS + 1
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic enable,
+  input  logic [ADDRESS_BITS-1:0] functional_address,
+  input  logic functional_read,
+  input  logic functional_write,
+  output logic [ADDRESS_BITS-1:0] scrub_address,
+  output logic scrub_read,
+  input  logic [CODE_BITS-1:0] scrub_read_word,
+  output logic scrub_write,
+  output logic [CODE_BITS-1:0] scrub_write_word,
+  output logic corrected,
+  output logic uncorrectable
+);
+
+  localparam int TIMER_BITS = INTERVAL > 1 ? $clog2(INTERVAL) : 1;
+  localparam int WAIT_BITS = READ_LATENCY > 1 ? $clog2(READ_LATENCY) : 1;
+
+  if (INTERVAL < READ_LATENCY + 4) begin : interval_check
+    $error("ram_scrubber: INTERVAL must leave room for one read, decode and write-back");
+  end
+
+  typedef enum logic [2:0] {IDLE, READ, FETCH, DECODE, WRITE} state_t;
+
+  state_t state;
+  logic [TIMER_BITS-1:0] timer;
+  logic [WAIT_BITS-1:0] wait_count;
+  logic [ADDRESS_BITS-1:0] address;
+  logic [CODE_BITS-1:0] raw;
+  logic [DATA_BITS-1:0] decoded, data;
+  logic decode_corrected, decode_uncorrectable;
+  logic written_since, same_word, same_word_written;
+
+  assign same_word = functional_address == address;
+  assign same_word_written = functional_write && same_word;
+
+  // read slot, one word every INTERVAL clocks
+  always_ff @(posedge clk) begin
+    if (rst)
+      timer <= TIMER_BITS'(INTERVAL - 1);
+    else
+      timer <= timer == '0 ? TIMER_BITS'(INTERVAL - 1) : timer - 1'b1;
+  end
+
+  // a read is held back while the functional port writes the same word, because
+  // the other port's read data are undefined in that cycle
+  assign scrub_address = address;
+  assign scrub_read = state == READ && !same_word_written;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      address <= '0;
+      corrected <= 1'b0;
+      uncorrectable <= 1'b0;
+    end else begin
+      corrected <= 1'b0;
+      uncorrectable <= 1'b0;
+      case (state)
+        IDLE:
+          if (timer == '0 && enable)
+            state <= READ;
+        READ:
+          if (scrub_read) begin
+            state <= FETCH;
+            wait_count <= WAIT_BITS'(READ_LATENCY - 1);
+          end
+        FETCH:
+          if (wait_count == '0)
+            state <= DECODE;
+          else
+            wait_count <= wait_count - 1'b1;
+        DECODE: begin
+          state <= WRITE;
+          corrected <= decode_corrected;
+          uncorrectable <= decode_uncorrectable;
+        end
+        default: begin
+          state <= IDLE;
+          address <= address == ADDRESS_BITS'(WORDS - 1) ? '0 : address + 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // functional writes after the read
+  always_ff @(posedge clk) begin
+    if (scrub_read)
+      written_since <= 1'b0;
+    else if (same_word_written)
+      written_since <= 1'b1;
+  end
+
+  // decode and write back
+  always_ff @(posedge clk) begin
+    if (state == FETCH && wait_count == '0)
+      raw <= scrub_read_word;
+    data <= decoded;
+  end
+
+  secded_decode #(.DATA_BITS(DATA_BITS)) word_decode (
+    .code(raw),
+    .data(decoded),
+    .corrected(decode_corrected),
+    .uncorrectable(decode_uncorrectable)
+  );
+
+  secded_encode #(.DATA_BITS(DATA_BITS)) word_encode (
+    .data,
+    .code(scrub_write_word)
+  );
+
+  // the write-back also gives way to a functional read of the word, whose data
+  // would be undefined while the other port writes it
+  assign scrub_write = state == WRITE && corrected && !written_since
+                       && !(same_word && (functional_write || functional_read));
+
+endmodule

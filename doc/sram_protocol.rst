@@ -53,7 +53,7 @@ A request granted in cycle c is registered in the issue register in the fabric, 
      -
    * - c + 9
      - ECC check
-     - single-error and uncorrectable flags, counted at the end of the cycle
+     - single-error and uncorrectable flags, counted in the shared logic one cycle later
      -
 
 The pipeline model takes these latencies as parameters.
@@ -90,6 +90,67 @@ A write therefore lands 4 cycles after its grant, read data leave the controller
 
 Replay words enter the replay FIFO with their check bits and are corrected after it. Their errors are counted from the syndrome formed alongside the FIFO write. A scrub read leaves the controller with ``read_scrub`` set, and the pipeline model takes the scrub engine to decode it in that cycle and to request its write-back from the next one.
 
+Sides and shared logic
+----------------------
+
+SRAM A's pins are on the left edge of the device and SRAM B's on the right, with the FIFOs and the command and reset logic between them. Each side (``sram_side``) therefore holds everything that runs at the rate of its own pins: the controller with its arbiter and I/O stages, the capture slot, the replay read engine (address, read count, request and reads in flight) and the ECC check of returned words. The shared logic in ``sram_subsystem`` holds the held commands, the capture engine's fetch from the capture FIFO, the counts of words taken and written, the end of a capture and of a pass, the replay FIFO write registers, the credit comparisons and the ECC counters.
+
+Every signal between a side and the shared logic leaves a flip-flop and reaches a flip-flop through at most one LUT level, so a route across the device is never in series with more than one LUT. The registers at both ends of each crossing are listed below. When a voted register's output crosses, its vote is the one LUT level, and the registers stay triplicated on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Logic between
+   * - pass start
+     - ``start_issue`` of the side (voted)
+     - ``start_seen`` and four ``start_part`` registers (voted)
+     - vote
+   * - halt
+     - ``halt_issue`` (voted)
+     - ``halt_seen`` (voted)
+     - vote
+   * - credit, last read of the pass
+     - ``credit``, ``last`` of the side (voted)
+     - ``credit_seen``, ``last_seen`` (voted)
+     - vote
+   * - slot load, address and word
+     - ``slot_load``, ``load_address``, ``fetched``
+     - ``slot_valid``, ``slot_address``, ``slot_data``
+     - one LUT into ``slot_valid``, none into the others
+   * - capture running
+     - ``slot_enable``
+     - ``slot_valid``
+     - the same LUT
+   * - write granted
+     - ``granted``
+     - ``granted_seen``, ``granted_high`` (voted)
+     - none
+   * - write stages busy
+     - ``busy``
+     - ``drained``
+     - one LUT
+   * - every read returned
+     - ``done`` (voted)
+     - ``done_seen`` (voted)
+     - vote
+   * - replay word and valid
+     - ``read_data``, ``read_valid``
+     - ``replay_data``, ``replay_write``
+     - one LUT with the vote of ``masking``
+   * - ECC flags
+     - ``corrected``, ``uncorrectable``
+     - ``corrected_seen``, ``uncorrectable_seen``
+     - none
+
+The registers that receive a vote from the other part have no reset of their own, because they follow reset registers of the sending part. The domain reset itself reaches the flip-flops of both sides from the domain's reset vote. The copies of a voted register carry ``keep``, so synthesis folds the reset into their data logic (up to three LUT levels in the sides) instead of the flip-flops' reset input.
+
+A side grants a replay read at most every other cycle. Its address and read count step in the cycle after each grant, to values formed in the cycle before, and the counts of words taken and written in the shared logic step the same way, since words are taken 5 cycles apart. Each half of a counter has its own registered copy of the controls that step or clear it, so that no vote drives a whole counter. The read count runs from the pass length less one down to -1, and the counts of words still to take and still to write run down the same way, so a sign bit ends each of them without a wide comparison.
+
+The registers on the crossings change the cycle relations below, which the pipeline model follows. A pass that starts at cycle t sets the side's first request for t + 3. A halt at cycle h reaches the sides at h + 2. A capture word is placed in its slot 5 cycles after its capture FIFO read, and the shared logic counts the slot free again 3 cycles after the write is granted. The capture still completes at the end of c + 6 for a last write granted in cycle c, because the registered busy flag of each side leaves out the last write stage. The capture count reaches the status two cycles after the counts of words written.
+
 Arbitration
 -----------
 
@@ -106,7 +167,7 @@ One request is granted a cycle, in the priority order of the table. The scrub en
      - the controller's capture slot holds a word
    * - 2
      - replay read
-     - a pass is running, addresses remain, and the replay FIFO level of the cycle before was at most ``CREDIT_LEVEL`` (see Replay credits)
+     - a pass is running, addresses remain, no halt has reached the side, no replay read was requested in the cycle before, and the replay FIFO level three cycles before was at most ``CREDIT_LEVEL`` (see Replay credits)
    * - 3
      - scrub write-back
      - the scrub entry holds a corrected word and its written-since flag is clear
@@ -121,9 +182,9 @@ Capture writes and replay reads never compete, because the sequencer never runs 
 Replay credits
 --------------
 
-The replay engine's read request is a register. It is set for the next cycle while addresses remain and the write-side level of the replay FIFO is at most ``CREDIT_LEVEL``, which is 500 of the 512 words. A read is granted 9 cycles before its word is in the FIFO, and the request uses the level of the cycle before, so a level of 500 can still be followed by the 9 reads in flight and one more grant. The words in the FIFO plus the replay reads in flight therefore never exceed 510.
+Each side's read request is a register. It is set for the next cycle while addresses remain, no halt has arrived, the side's credit flag is set and the request is clear in the present cycle, so a side requests at most every other cycle. Its 60 million reads a second are well above the 21.4 million that the replay needs. The shared logic compares the write-side level of the side's replay FIFO with ``CREDIT_LEVEL``, which is 504 of the 512 words, and registers the result, and the side registers it again. A request therefore follows the level of three cycles before. A read is granted 9 cycles before its word is in the FIFO, so the 12 cycles from a level to the last grant that it allows hold at most 6 grants, and a level of 504 can be followed by 6 more words. The words in the FIFO plus the replay reads in flight therefore never exceed 510.
 
-The level is the FIFO's own write pointer less the read pointer crossing from corr_clk, so a late pointer only holds reads back, and it is cleared only with the FIFO's reset. The replay engine also counts its reads from grant to FIFO write, and it stays busy until that count returns to zero. The count is cleared by a cancel or a reset, never by the engine going idle, because the last words of the pass may still wait in the FIFO.
+The level is the FIFO's own write pointer less the read pointer crossing from corr_clk, so a late pointer only holds reads back, and it is cleared only with the FIFO's reset. Each side counts its replay reads from the cycle after the grant to its read outputs and reports, through a register, when it has no address left and no read in flight. The shared logic ends the pass when both reports are set, and ignores them for the three cycles after a start, before which they can still describe the previous pass. For a last read granted in cycle c the word is in the FIFO at the end of c + 8, and the replay engine goes idle at the end of c + 10. A halt clears the count of reads in flight together with the reads. A pass that ends early is ended by its stop or FIFO reset, never by the reports.
 
 Scrub read-modify-write
 -----------------------
@@ -139,16 +200,18 @@ Capture start and completion
 
 A capture or pass command is registered when it arrives and held until it can start. A capture begins in the cycle after its command if the replay engine is idle, and otherwise as soon as the engine stops. A pass begins once no capture is running or held and both replay FIFOs are out of reset. A capture command during a pass, or a pass command during a capture, is an error that the sequencer never causes.
 
-The capture engine reads a word from the capture FIFO at most every 5 cycles and places it in the slot of its controller 4 cycles after the read. Words ahead of the first word whose first-word flag is set are left from an earlier capture and are dropped. Every word from the flagged one on is written.
+The capture engine reads a word from the capture FIFO at most every 5 cycles and places it in the slot of its controller 5 cycles after the read, through the load register in the shared logic. It reads the next word for a side only when the shared logic's busy flag for that slot is clear, which happens 3 cycles after the slot's write is granted. Words alternate between the sides, so in normal operation the flag is clear 5 cycles before it is needed. Words ahead of the first word whose first-word flag is set are left from an earlier capture and are dropped. Every word from the flagged one on is written.
 
-No scrub read is issued while a capture is running. A capture may start while a scrub read-modify-write is in flight, and that entry carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
+The scrub engine sees a capture through its side's slot enable, which follows the shared capture state by one cycle. No scrub read is issued from the second cycle of a capture on. A scrub read granted in the first cycle, or any scrub read-modify-write in flight when the capture starts, carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
 
-A capture is complete when every word has been granted and the write stages of both controllers have been empty for a cycle. For a last write granted in cycle c, which lands in c + 4, the capture is complete at the end of c + 6, and only then does the sequencer set capture-valid. Scrub reads are granted again from c + 7 and sample the array from c + 9. Counting the capture complete at its last grant would let a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
+A capture is complete when every word has been granted and the write stages of both controllers have been empty for a cycle. For a last write granted in cycle c, which lands in c + 4, the capture is complete at the end of c + 6, and only then does the sequencer set capture-valid. Scrub reads are granted again from c + 8 and sample the array from c + 10. Counting the capture complete at its last grant would let a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
 
 Pass abort and replay FIFO reset
 --------------------------------
 
-A pass is ended early by resetting the replay FIFO, which is one reset unit with its corr_clk side. The write side sees a reset of the corr_clk side a few sram_clk cycles later. In the first cycle in which the write side of either replay FIFO is in reset, the replay engine stops and withdraws its request. In the next cycle a cancel clears every replay read in flight, the one granted in the first cycle included, and the count of reads in flight. The FIFO accepts no word while it is in reset, and the cancel also masks the word in the FIFO write register, so no word of the aborted pass can reach the FIFO after its reset ends.
+A pass is ended early by resetting the replay FIFO, which is one reset unit with its corr_clk side. The write side sees a reset of the corr_clk side a few sram_clk cycles later and stays in reset for at least 2 sram_clk cycles, because the in-reset state crosses both ways through synchronizers. In every cycle in which the write side of either replay FIFO is in reset, or a stop arrives, the shared logic halts the pass. Its halt register reaches each side one cycle later and the side's halt register one cycle after that.
+
+For a halt in cycle h, each side in cycle h + 2 withholds its read grant, withdraws its request and clears its read stages and its read outputs, so every replay read granted up to h + 1 is cancelled. The words that left the sides in h + 1 and h + 2 are masked at the FIFO write registers. The word that left in cycle h is written in h + 1, while the FIFO is still in reset, and is dropped there. No word of the aborted pass can therefore reach the FIFO after its reset ends. After a stop that word does enter the FIFO, and the domain resets that follow the stop in a pass abort remove it.
 
 A capture command that arrives while the replay engine still runs is held until the engine stops. A capture may therefore begin while the FIFO reset is still running, with cancelled replay reads and a scrub read-modify-write in flight. A pass command waits until both FIFO resets have ended, and after a pass abort the sequencer sends none until then.
 
@@ -170,7 +233,7 @@ The arbitration is checked with two Murphi models. ``make model`` runs both thro
 
 ``sram_messages.m`` models the sequencer, the controller's engines, the arbiter, the SRAM as an in-order queue of requests, the replay FIFO and its credit return, and the corr_clk reader, each acting at its own pace. A command, status or data message that arrives in a state that does not expect it is an explicit error. It takes the credit as the FIFO count plus the reads in flight, which the level rule above bounds, and it keeps the controller in reset until the held write has been performed, which orders its queue as the fixed write latency does. Its sequencer waits for the end of a replay FIFO reset before a capture command as well.
 
-``sram_pipeline.m`` steps the controller and its engines one sram_clk cycle at a time through the stages above, register by register: the gap counters, the issue, output, write and read stages, the capture engine with its fetch counter, first-word flag and slots, the held commands, the replay engine's request, cancel and count of reads in flight, and the replay FIFO level. It adds the scrub entry, which is not built yet, at the controller's scrub port. It chooses the capture FIFO's output (stale words ahead of the first-word flag included), the corr_clk reader, the scrub pacing and the cycle in which a corr_clk reset reaches the FIFO's write side afresh each cycle.
+``sram_pipeline.m`` steps the controller and its engines one sram_clk cycle at a time through the stages above, register by register: the gap counters, the issue, output, write and read stages, the capture engine with its fetch counter, first-word flag, load register, slot and the slot's busy, granted and enable flags, the held commands, the replay engine's shared start, halt, mask, credit and end-of-pass registers, the side's copies of them with its request, registered grant and report of every read returned, and the replay FIFO level. It adds the scrub entry, which is not built yet, at the controller's scrub port. It chooses the capture FIFO's output (stale words ahead of the first-word flag included), the corr_clk reader, the scrub pacing and the cycle in which a corr_clk reset reaches the FIFO's write side afresh each cycle.
 
 Both models check the same properties:
 
@@ -188,13 +251,13 @@ Both models check the same properties:
    * - scrub
      - a scrub write-back lands only on the word that it read
    * - flow
-     - the replay FIFO never overflows, and the credit keeps the words in it plus the reads in flight in range (within ``CREDIT_LEVEL`` + 10 in the pipeline model)
+     - the replay FIFO never overflows, and the credit keeps the words in it plus the reads in flight in range (within ``CREDIT_LEVEL`` + 6 in the pipeline model)
    * - deadlock
      - from every reachable state the controller can return to idle (rumur liveness), and no state is without a successor
 
 Named cover points (for example a capture starting as replay reads are cancelled, a dropped write-back, the replay FIFO at its credit bound, a stale capture word dropped, a request held by each gap and a write held through a reset landing after it) must each be reached, so a run that never reaches one of these cases fails. The pipeline model never reaches a capture write held by the read-to-write gap, and has no cover point for it.
 
-The sizes are the smallest at which the requests collide. Each controller has 3 addresses. The message model's FIFO has a depth of 2, so that three replay reads can be outstanding against it, and at most 3 SRAM requests are in flight. The pipeline model keeps the RTL's credit margin of 12 words below the depth, so its FIFO has a depth of 12 and a ``CREDIT_LEVEL`` of 0. A pass there reads 11 words on the modelled controller, word n from address n mod 3, one more than the credit lets into the FIFO at once, and a capture has 5 words, 3 of them on the modelled controller including the last. Capture data are tags of 3 capture generations times 3 addresses, so a stale or misplaced word differs from the expected one. A run may include one sram_clk reset and one replay FIFO reset at any point, and any number of single-bit upsets in the array while no other word is corrupt.
+The sizes are the smallest at which the requests collide. Each controller has 3 addresses. The message model's FIFO has a depth of 2, so that three replay reads can be outstanding against it, and at most 3 SRAM requests are in flight. The pipeline model keeps the RTL's credit margin of 8 words below the depth, so its FIFO has a depth of 8 and a ``CREDIT_LEVEL`` of 0. A pass there reads 7 words on the modelled controller, word n from address n mod 3, one more than the credit lets into the FIFO at once, and a capture has 5 words, 3 of them on the modelled controller including the last. Capture data are tags of 3 capture generations times 3 addresses, so a stale or misplaced word differs from the expected one. A run may include one sram_clk reset and one replay FIFO reset at any point, and any number of single-bit upsets in the array while no other word is corrupt. The write side of the replay FIFO stays in reset for at least 2 cycles.
 
 Both models pass against the controller as it is in the RTL, with the figures below.
 
@@ -208,17 +271,17 @@ Both models pass against the controller as it is in the RTL, with the figures be
    * - ``sram_messages``
      - 411,033
      - 1,619,784
-     - 8 s
+     - 7 s
    * - ``sram_pipeline``
-     - 662,484
-     - 2,042,529
-     - 54 s
+     - 1,297,432
+     - 3,504,599
+     - 124 s
 
-The check times are for two threads and include the liveness proof. Generating and compiling each model takes about 8 s more. The pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (2,243,067 states, 178 s) and with 4 addresses (1,134,519 states, 119 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``.
+The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 8 s more. The pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``.
 
 The models leave out the following:
 
-- the second controller, which the pipeline model reduces to taking each of its capture words in the cycle after the word is placed, and the merge of the two replay FIFOs in corr_clk
+- the second controller, which the pipeline model reduces to granting each of its capture words in the cycle in which the word reaches its slot (its grant reaches the shared logic two cycles later and its write stages are not modelled), and the merge of the two replay FIFOs in corr_clk
 - double-bit errors, and upsets in registers, in the pipeline and in FIFO contents
 - the data bus itself, so the gaps are checked only as stalls of the arbiter and a shorter gap is not detected
 - the stop command, which the sequencer sends to end a capture early and before the domain resets of a pass abort
@@ -228,12 +291,12 @@ The models leave out the following:
 - the scrub pacing (a scrub read may be requested in any cycle), the scrub engine's decode latency, and the real replay FIFO depth and pass length
 - the triplicated copies of the control logic, which are modelled as one
 
-Each model was also run with faults placed in copies. In the message model, the written-since flag never set gives a scrub write-back overwriting newer capture data, the credit check leaving out the reads in flight gives a replay FIFO overflow, and the credit return removed leaves every pass unfinished, so its cover point is never reached. In the pipeline model, the written-since flag never set gives the same scrub error. A cancel that misses the read granted in the first cycle of a replay FIFO reset lets that read reach the FIFO write register after the count of reads in flight was cleared, which underflows the count. A capture that takes words without the first-word flag, or completes without waiting for its write stages, breaks the capture check. A credit level one word higher breaks the credit bound. A read-to-write gap of 2 cycles passes, because the data bus is not modelled.
+Each model was also run with faults placed in copies. In the message model, the written-since flag never set gives a scrub write-back overwriting newer capture data, the credit check leaving out the reads in flight gives a replay FIFO overflow, and the credit return removed leaves every pass unfinished, so its cover point is never reached. In the pipeline model, the written-since flag never set gives the same scrub error. A capture that takes words without the first-word flag breaks the capture check. A mask at the FIFO write registers that is never set lets a word of an aborted pass reach the FIFO after its reset, with no pass running. A credit level one word higher, or a side that may request in consecutive cycles, breaks the credit bound. Four faults pass, and the reason is given for each. A capture that completes without waiting for the write stages passes, because the grant reaches the word count 3 cycles after it is given, when the modelled write has already landed, and the second controller's write stages are not modelled. A cancel that does not withhold the read grant of its own cycle passes, because a FIFO reset lasts at least 2 cycles and so does the halt, and the one-cycle halt of a stop is not modelled. A pass end that does not ignore the side's report for three cycles after a start passes, because the sequencer never overlaps a pass with another command. A read-to-write gap of 2 cycles passes, because the data bus is not modelled.
 
 Counterexamples
 ---------------
 
-The counterexamples below were found while the models were built, and each decided a rule stated above. The first four were found with the planned pipeline, in which a write landed 3 cycles and decoded read data arrived 5 cycles after the grant, and the last two with the pipeline of the RTL.
+The counterexamples below were found while the models were built, and each decided a rule stated above. The first four were found with the planned pipeline, in which a write landed 3 cycles and decoded read data arrived 5 cycles after the grant, the next two with the pipeline of the RTL, and the last with the split into sides.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +322,9 @@ The counterexamples below were found while the models were built, and each decid
    * - pipeline
      - A scrub read is granted while a pass runs, and the pass is aborted before the read returns. A cancel that clears every read in flight, as the controller's does, removes the scrub read, so its entry waits for data that never come and the controller never returns to idle.
      - a cancel clears only the replay reads (for the scrub engine's build)
+   * - pipeline
+     - With the halt reaching the sides two cycles late, the write side of the replay FIFO shows a corr_clk reset for a single cycle. The word that left its side in that cycle is written into the FIFO in the next one, after the reset has ended, while the corr_clk side runs no pass.
+     - the write side stays in reset for at least 2 cycles, which the in-reset handshake of ``async_fifo`` guarantees, and the model lets a reset end no earlier
 
 Directed tests
 --------------

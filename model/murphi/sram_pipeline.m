@@ -7,9 +7,9 @@ const
 
   -- a pass reads word n from address n mod ADDRESSES, one word more than the
   -- credit lets into the FIFO at once
-  FIFO_DEPTH: 12;
-  CREDIT_LEVEL: FIFO_DEPTH - 12;
-  PASS_WORDS: CREDIT_LEVEL + 11;
+  FIFO_DEPTH: 8;
+  CREDIT_LEVEL: FIFO_DEPTH - 8;
+  PASS_WORDS: CREDIT_LEVEL + 7;
 
   -- latencies in sram_clk cycles
   OUTPUT_REGISTER: 2;
@@ -20,6 +20,11 @@ const
   WRITE_TO_READ: 2;
   FETCH_CYCLES: 5;
   FETCH_TAKE: 3;
+
+  -- the second controller's word: load register, slot (granted at once),
+  -- grant register, grant register in the shared logic
+  OTHER_LOAD: 1;
+  OTHER_GRANTED: 4;
 
   SAMPLE_STAGE: OUTPUT_REGISTER;
   LAND_STAGE: OUTPUT_REGISTER + WRITE_DELAY;
@@ -35,7 +40,7 @@ type
   pass_count_t: 0..PASS_WORDS;
   stage_t: 1..PUSH_STAGE;
   level_t: 0..FIFO_DEPTH;
-  flight_t: 0..PUSH_STAGE;
+  other_t: 0..OTHER_GRANTED;
   fetch_t: 0..FETCH_CYCLES - 1;
   source_t: enum { from_capture, from_replay, from_scrub };
   capture_word_t: enum { no_word, fresh_word, stale_word };
@@ -65,10 +70,10 @@ var
   since_write: 0..WRITE_TO_READ - 1;
 
   -- each reset lasts at least one sram_clk cycle, and the write side of the
-  -- replay FIFO sees a reset of its corr_clk side later
+  -- replay FIFO sees a reset of its corr_clk side later and for at least two
   reset: enum { reset_off, reset_asserted, reset_held };
   resets_left: 0..1;
-  fifo_reset: enum { fifo_running, fifo_reset_crossing, fifo_reset_asserted, fifo_reset_held };
+  fifo_reset: enum { fifo_running, fifo_reset_crossing, fifo_reset_asserted, fifo_reset_second, fifo_reset_held };
   aborts_left: 0..1;
 
   capture: record
@@ -80,21 +85,38 @@ var
     words_left: boolean;
     fetch: fetch_t;
     fetched_stale: boolean;
-    slot_valid: boolean;
+    enable: boolean;
+    slot: enum { slot_empty, slot_loading, slot_full };
     slot_address: address_t;
     slot_data: word_t;
-    other_slot: boolean;
+    slot_busy: boolean;
+    granted: boolean;
+    granted_seen: boolean;
+    busy: boolean;
+    other: other_t;
     at_limit: boolean;
     drained: boolean;
   end;
 
+  -- shared logic and the modelled side
   replay: record
     held: boolean;
     replaying: boolean;
+    done_seen: boolean;
+    settle_1: boolean;
+    settle_2: boolean;
+    start_issue: boolean;
+    halt_issue: boolean;
+    masking: boolean;
+    credit_issue: boolean;
+    start_seen: boolean;
+    halt_seen: boolean;
+    credit_seen: boolean;
+    more: boolean;
     next: pass_count_t;
-    in_flight: flight_t;
+    issued: boolean;
     request: boolean;
-    cancel: boolean;
+    done: boolean;
   end;
 
   fifo_count: level_t;
@@ -140,14 +162,26 @@ begin
   scrub_next := (scrub_next + 1) % ADDRESSES;
 end;
 
+procedure clear_slots();
+begin
+  capture.slot := slot_empty;
+  undefine capture.slot_address;
+  undefine capture.slot_data;
+  capture.slot_busy := false;
+  capture.granted := false;
+  capture.granted_seen := false;
+  capture.other := 0;
+end;
+
 procedure clear_capture();
 begin
   undefine capture;
   capture.held := false;
   capture.capturing := false;
   capture.fetch := 0;
-  capture.slot_valid := false;
-  capture.other_slot := false;
+  capture.enable := false;
+  capture.busy := false;
+  clear_slots();
 end;
 
 procedure end_capture();
@@ -163,8 +197,6 @@ begin
   undefine capture.drained;
   capture.capturing := false;
   capture.fetch := 0;
-  capture.slot_valid := false;
-  capture.other_slot := false;
 end;
 
 procedure clear_replay();
@@ -172,9 +204,20 @@ begin
   undefine replay;
   replay.held := false;
   replay.replaying := false;
-  replay.in_flight := 0;
+  replay.done_seen := false;
+  replay.settle_1 := false;
+  replay.settle_2 := false;
+  replay.start_issue := false;
+  replay.halt_issue := false;
+  replay.masking := false;
+  replay.credit_issue := false;
+  replay.start_seen := false;
+  replay.halt_seen := false;
+  replay.credit_seen := false;
+  replay.more := false;
+  replay.issued := false;
   replay.request := false;
-  replay.cancel := false;
+  replay.done := false;
 end;
 
 procedure clear_pass();
@@ -185,9 +228,9 @@ begin
   pass.active := false;
 end;
 
-function writes_pending(): boolean;
+function writes_before(last: stage_t): boolean;
 begin
-  for s := 1 to LAND_STAGE do
+  for s := 1 to last do
     if pipe[s].valid & pipe[s].write then
       return true;
     end;
@@ -195,14 +238,27 @@ begin
   return false;
 end;
 
-function replay_reads_in_flight(): boolean;
+function writes_pending(): boolean;
 begin
-  for s: stage_t do
+  return writes_before(LAND_STAGE);
+end;
+
+function replay_reads_in(first: stage_t; last: stage_t): 0..PUSH_STAGE;
+var
+  count: 0..PUSH_STAGE;
+begin
+  count := 0;
+  for s := first to last do
     if pipe[s].valid & !pipe[s].write & pipe[s].source = from_replay then
-      return true;
+      count := count + 1;
     end;
   end;
-  return false;
+  return count;
+end;
+
+function replay_reads(): 0..PUSH_STAGE;
+begin
+  return replay_reads_in(1, PUSH_STAGE);
 end;
 
 function pipe_empty(): boolean;
@@ -224,9 +280,9 @@ begin
     return false;
   end;
   if capture.next_word % 2 = 0 then
-    return !capture.slot_valid;
+    return !capture.slot_busy;
   end;
-  return !capture.other_slot;
+  return capture.other = 0 | capture.other = OTHER_LOAD;
 end;
 
 procedure land(op: operation_t);
@@ -255,9 +311,6 @@ end;
 
 procedure push(op: operation_t; level: level_t);
 begin
-  if replay.in_flight = 0 then
-    error "replay data with no replay read in flight";
-  end;
   if level = FIFO_DEPTH then
     error "replay FIFO overflow";
   end;
@@ -299,42 +352,52 @@ var
   capture_read: boolean;
   take: boolean;
   target_here: boolean;
-  pending: boolean;
+  busy: boolean;
+  busy_seen: boolean;
+  loading: boolean;
+  granted_seen: boolean;
+  other: other_t;
 
   starting: boolean;
-  abort: boolean;
-  more: boolean;
+  halt: boolean;
   replaying_next: boolean;
+  more_next: boolean;
   next_read: pass_count_t;
-  credit: boolean;
   pushing: boolean;
   level: level_t;
   dropping: boolean;
   cancel: boolean;
+  masking: boolean;
 begin
   in_reset := reset != reset_off;
-  fifo_in_reset := fifo_reset = fifo_reset_asserted | fifo_reset = fifo_reset_held;
+  fifo_in_reset := fifo_reset = fifo_reset_asserted | fifo_reset = fifo_reset_second
+                 | fifo_reset = fifo_reset_held;
   capture_start := command = capture_command;
   replay_start := command = pass_command;
   command := no_command;
-  cancel := replay.cancel;
+  cancel := replay.halt_seen;
+  masking := replay.masking;
   level := fifo_count + unseen_pops;
   capturing := capture.capturing;
   capture_held := capture.held;
-  pending := writes_pending();
+  busy := capture.slot = slot_full | writes_before(LAND_STAGE - 1);
+  busy_seen := capture.busy;
+  loading := capture.slot = slot_loading;
+  granted_seen := capture.granted_seen;
+  other := capture.other;
 
-  -- requests
-  write_request := capture.slot_valid;
+  -- requests, the scrub engine seeing the capture through the slot enable
+  write_request := capture.slot = slot_full;
   read_request := replay.request;
   scrub_write := scrub.state = scrub_writing;
   scrub_request := (scrub_write & !scrub.written_since)
-                 | (scrub.state = scrub_idle & !capture.capturing & scrub_tick);
+                 | (scrub.state = scrub_idle & !capture.enable & scrub_tick);
 
-  -- arbitration, dropped in a reset cycle
+  -- arbitration, dropped in a reset cycle, and a cancel withholds the replay read
   can_write := since_read >= READ_TO_WRITE - 1;
   can_read := since_write >= WRITE_TO_READ - 1;
   write_grant := !in_reset & write_request & can_write;
-  read_grant := !in_reset & read_request & can_read & !write_request;
+  read_grant := !in_reset & read_request & can_read & !write_request & !cancel;
   scrub_grant := !in_reset & scrub_request & (scrub_write ? can_write : can_read)
                & !write_request & !read_request;
 
@@ -348,6 +411,7 @@ begin
     cover "capture write and scrub write-back in one cycle"
       write_request & scrub_write & !scrub.written_since;
     cover "replay read and scrub request in one cycle" read_request & scrub_request;
+    cover "replay read withheld by a cancel" read_request & can_read & !write_request & cancel;
   end;
 
   clear_operation(issued);
@@ -403,9 +467,9 @@ begin
     end;
   end;
 
-  -- replay FIFO, the corr_clk side taking only words written at earlier edges
+  -- replay FIFO write register, the corr_clk side taking only words written at earlier edges
   pushing := pipe[PUSH_STAGE].valid;
-  if pushing & !cancel & !fifo_in_reset then
+  if pushing & !fifo_in_reset then
     push(pipe[PUSH_STAGE], level);
   end;
   unseen_pops := 0;
@@ -419,9 +483,9 @@ begin
       pass.active := false;
     end;
   end;
-  if pushing & !cancel & !fifo_in_reset then
+  if pushing & !fifo_in_reset then
     fifo_count := fifo_count + 1;
-    cover "replay FIFO at the credit bound" fifo_count + unseen_pops = CREDIT_LEVEL + 10;
+    cover "replay FIFO at the credit bound" fifo_count + unseen_pops = CREDIT_LEVEL + 6;
   end;
   clear_operation(pipe[PUSH_STAGE]);
 
@@ -431,77 +495,85 @@ begin
   completing := false;
   if in_reset then
     clear_capture();
-  elsif capture_begin then
-    cover "capture starts with a scrub read-modify-write in flight" scrub.state != scrub_idle;
-    cover "capture starts as replay reads are cancelled" replay_reads_in_flight();
-    undefine capture;
-    capture.held := false;
-    capture.capturing := true;
-    capture.first_seen := false;
-    capture.next_word := 0;
-    capture.written := 0;
-    capture.words_left := false;
-    capture.fetch := 0;
-    capture.slot_valid := false;
-    capture.other_slot := false;
-    capture.at_limit := false;
-    capture.drained := !pending;
-    epoch := (epoch + 1) % EPOCHS;
-  elsif capturing then
-    completing := capture.at_limit & capture.drained;
-    if completing then
-      assert sequencer_capturing "capture complete with no capture commanded";
-      cover "capture complete" true;
-      end_capture();
-      sequencer_capturing := false;
-      capture_valid := true;
-    else
-      target_here := capture.next_word % 2 = 0;
-      capture_read := fetch_possible() & word != no_word;
-      take := capture.fetch = FETCH_TAKE & (capture.first_seen | !capture.fetched_stale);
-      cover "stale capture word dropped" capture.fetch = FETCH_TAKE & !take;
+  else
+    -- side slot and its grant, the second controller taking its word as it arrives
+    if !capture.enable | (write_grant & !loading) then
+      capture.slot := slot_empty;
+      undefine capture.slot_address;
+      undefine capture.slot_data;
+    elsif loading then
+      capture.slot := slot_full;
+    end;
+    capture.busy := busy;
+    capture.slot_busy := capture.enable & (loading | (capture.slot_busy & !granted_seen));
+    capture.granted_seen := capture.granted;
+    capture.granted := write_grant;
+    if other = OTHER_GRANTED then
+      capture.other := 0;
+    elsif other != 0 then
+      capture.other := other + 1;
+    end;
+    capture.enable := capturing;
 
-      -- the second controller takes its word in the cycle after it is placed
-      capture.at_limit := capture.written = CAPTURE_WORDS;
-      capture.written := capture.written + (write_grant ? 1 : 0) + (capture.other_slot ? 1 : 0);
-      capture.other_slot := false;
-      capture.drained := !capture.slot_valid & !capture.other_slot & !pending;
-      capture.words_left := capture.next_word != CAPTURE_WORDS;
-
-      if write_grant then
-        capture.slot_valid := false;
-        undefine capture.slot_address;
-        undefine capture.slot_data;
-      end;
-
-      if take then
-        if target_here then
-          capture.slot_valid := true;
-          capture.slot_address := capture.next_word / 2;
-          capture.slot_data.value := tag(capture.fetched_stale ? (epoch + EPOCHS - 1) % EPOCHS : epoch,
-                                         capture.next_word / 2);
-          capture.slot_data.corrupt := false;
-        else
-          capture.other_slot := true;
-        end;
-        capture.first_seen := true;
-        capture.next_word := capture.next_word + 1;
-      end;
-
-      if capture.fetch = 0 then
-        if capture_read then
-          capture.fetch := 1;
-          capture.fetched_stale := word = stale_word;
-        end;
-      elsif capture.fetch = FETCH_CYCLES - 1 then
-        capture.fetch := 0;
-        undefine capture.fetched_stale;
+    if capture_begin then
+      cover "capture starts with a scrub read-modify-write in flight" scrub.state != scrub_idle;
+      cover "capture starts as replay reads are cancelled" replay_reads() > 0;
+      capture.capturing := true;
+      capture.first_seen := false;
+      capture.next_word := 0;
+      capture.written := 0;
+      capture.words_left := false;
+      capture.fetch := 0;
+      undefine capture.fetched_stale;
+      capture.at_limit := false;
+      capture.drained := !busy_seen & other = 0;
+      epoch := (epoch + 1) % EPOCHS;
+    elsif capturing then
+      completing := capture.at_limit & capture.drained;
+      if completing then
+        assert sequencer_capturing "capture complete with no capture commanded";
+        cover "capture complete" true;
+        end_capture();
+        sequencer_capturing := false;
+        capture_valid := true;
       else
-        capture.fetch := capture.fetch + 1;
+        target_here := capture.next_word % 2 = 0;
+        capture_read := fetch_possible() & word != no_word;
+        take := capture.fetch = FETCH_TAKE & (capture.first_seen | !capture.fetched_stale);
+        cover "stale capture word dropped" capture.fetch = FETCH_TAKE & !take;
+
+        capture.at_limit := capture.written = CAPTURE_WORDS;
+        capture.written := capture.written + (granted_seen ? 1 : 0) + (other = OTHER_GRANTED ? 1 : 0);
+        capture.drained := !busy_seen & other = 0;
+        capture.words_left := capture.next_word != CAPTURE_WORDS;
+
+        if take then
+          if target_here then
+            capture.slot := slot_loading;
+            capture.slot_address := capture.next_word / 2;
+            capture.slot_data.value := tag(capture.fetched_stale ? (epoch + EPOCHS - 1) % EPOCHS : epoch,
+                                           capture.next_word / 2);
+            capture.slot_data.corrupt := false;
+          else
+            capture.other := OTHER_LOAD;
+          end;
+          capture.first_seen := true;
+          capture.next_word := capture.next_word + 1;
+        end;
+
+        if capture.fetch = 0 then
+          if capture_read then
+            capture.fetch := 1;
+            capture.fetched_stale := word = stale_word;
+          end;
+        elsif capture.fetch = FETCH_CYCLES - 1 then
+          capture.fetch := 0;
+          undefine capture.fetched_stale;
+        else
+          capture.fetch := capture.fetch + 1;
+        end;
       end;
     end;
-  end;
-  if !in_reset then
     capture.held := !capture_begin & (capture_held | capture_start);
   end;
 
@@ -513,51 +585,69 @@ begin
     end;
   end;
 
-  -- replay engine
+  -- replay engine, shared part
   if in_reset then
     clear_replay();
   else
     starting := replay.held & !replay.replaying & !capturing & !capture_held & !fifo_in_reset;
-    abort := replay.replaying & fifo_in_reset;
-    more := replay.replaying & replay.next < PASS_WORDS;
-    credit := level <= CREDIT_LEVEL;
+    halt := fifo_in_reset;
 
     replaying_next := replay.replaying;
-    if replay.replaying & !more & replay.in_flight = 0 then
+    if replay.replaying & replay.done_seen & !replay.start_issue & !replay.settle_1 & !replay.settle_2 then
       replaying_next := false;
     end;
-    if abort then
+    if halt then
       replaying_next := false;
     end;
     if starting then
       replaying_next := true;
     end;
 
-    if starting then
-      next_read := 0;
-    elsif replaying_next then
-      next_read := replay.next + (read_grant ? 1 : 0);
-    end;
+    -- the side reports every read returned, and the report is ignored for
+    -- three cycles after a start
+    replay.done_seen := replay.done;
+    replay.settle_2 := replay.settle_1;
+    replay.settle_1 := replay.start_issue;
+    replay.done := !replay.start_seen & !replay.more & replay_reads_in(2, RETURN_STAGE) = 0;
 
-    if cancel then
-      cover "replay reads cancelled in flight" replay_reads_in_flight();
-      replay.in_flight := 0;
-    else
-      replay.in_flight := replay.in_flight + (read_grant ? 1 : 0) - (pushing ? 1 : 0);
-    end;
-    cover "replay read held for credit" replaying_next & next_read < PASS_WORDS & !credit & !abort;
     cover "pass command held through a replay FIFO reset" replay.held & fifo_in_reset;
+    replay.held := !starting & !fifo_in_reset & (replay.held | replay_start);
+    replay.replaying := replaying_next;
 
-    replay.request := replaying_next & !abort & credit;
-    if replaying_next then
-      replay.request := replay.request & next_read < PASS_WORDS;
+    -- modelled side, seeing the shared registers one cycle later, with its
+    -- address and count stepping on the registered grant
+    more_next := replay.more;
+    if replay.start_seen then
+      next_read := 0;
+      more_next := true;
+    elsif replay.more then
+      next_read := replay.next + (replay.issued ? 1 : 0);
+      more_next := next_read < PASS_WORDS;
+    end;
+    if replay.halt_seen then
+      more_next := false;
+    end;
+    if cancel then
+      cover "replay reads cancelled in flight" replay_reads() > 0;
+    end;
+    cover "replay read held for credit" more_next & !replay.credit_seen & !replay.halt_seen;
+
+    replay.request := more_next & replay.credit_seen & !replay.halt_seen & !replay.request;
+    replay.issued := read_grant;
+    if more_next then
       replay.next := next_read;
     else
       undefine replay.next;
     end;
-    replay.replaying := replaying_next;
-    replay.cancel := abort;
-    replay.held := !starting & !fifo_in_reset & (replay.held | replay_start);
+    replay.more := more_next;
+    replay.start_seen := replay.start_issue;
+    replay.halt_seen := replay.halt_issue;
+    replay.credit_seen := replay.credit_issue;
+
+    replay.start_issue := starting;
+    replay.masking := halt | replay.halt_issue;
+    replay.halt_issue := halt;
+    replay.credit_issue := level <= CREDIT_LEVEL;
   end;
 
   -- scrub engine
@@ -580,10 +670,12 @@ begin
   end;
 
   -- a reset clears the reads, while a started write keeps its address, data and enable
-  -- a cancel clears only the replay reads, so that a scrub read always returns
+  -- a cancel clears the replay reads up to the input register and the mask the one
+  -- leaving it, so that a scrub read always returns
   for s: stage_t do
     if pipe[s].valid & !pipe[s].write then
-      if in_reset | (cancel & pipe[s].source = from_replay) then
+      if in_reset
+         | (pipe[s].source = from_replay & ((cancel & s < RETURN_STAGE) | (masking & s = RETURN_STAGE))) then
         clear_operation(pipe[s]);
       end;
     elsif pipe[s].valid & reset = reset_asserted then
@@ -615,8 +707,10 @@ begin
   if reset = reset_asserted then
     reset := reset_held;
   end;
-  if fifo_reset = fifo_reset_asserted then
+  if fifo_reset = fifo_reset_second then
     fifo_reset := fifo_reset_held;
+  elsif fifo_reset = fifo_reset_asserted then
+    fifo_reset := fifo_reset_second;
   end;
 end;
 
@@ -655,7 +749,7 @@ ruleset word: capture_word_t; corr_pop: boolean; scrub_tick: boolean do
   rule "sram_clk cycle"
     (word = no_word | (fetch_possible() & (word = fresh_word | !capture.first_seen)))
     & (!corr_pop | (pass.active & fifo_count > 0))
-    & (!scrub_tick | (reset = reset_off & scrub.state = scrub_idle & !capture.capturing))
+    & (!scrub_tick | (reset = reset_off & scrub.state = scrub_idle & !capture.enable))
   ==>
   begin
     clock(word, corr_pop, scrub_tick);
@@ -742,7 +836,7 @@ ruleset a: address_t do
 end;
 
 invariant "replay FIFO and reads in flight within the credit bound"
-  fifo_count + unseen_pops + replay.in_flight <= CREDIT_LEVEL + 10;
+  fifo_count + unseen_pops + replay_reads() <= CREDIT_LEVEL + 6;
 
 invariant "array holds the complete capture"
   capture_valid -> forall a: address_t do sram[a].value = expected[a] end;
@@ -750,5 +844,6 @@ invariant "array holds the complete capture"
 liveness "controller returns to idle"
   reset = reset_off & fifo_reset = fifo_running & command = no_command
   & !sequencer_capturing & !pass.active & !capture.held & !capture.capturing
-  & !replay.held & !replay.replaying & !replay.request & !replay.cancel
-  & scrub.state = scrub_idle & pipe_empty();
+  & !replay.held & !replay.replaying & !replay.start_issue & !replay.start_seen
+  & !replay.halt_issue & !replay.halt_seen & !replay.more & !replay.issued & !replay.request
+  & !capture.enable & scrub.state = scrub_idle & pipe_empty();

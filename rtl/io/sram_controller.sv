@@ -5,6 +5,7 @@ module sram_controller (
   input  logic [20:0] write_address,
   input  logic [35:0] write_data,
   output logic        write_grant,
+  output logic        can_write,
   input  logic        read_request,
   input  logic [20:0] read_address,
   output logic        read_grant,
@@ -30,15 +31,14 @@ module sram_controller (
 
   // a write is issued at least three cycles after a read and a read at least
   // two cycles after a write, so that the two drivers never share the bus
-  logic [1:0] since_read, since_write;
-  logic       can_write, can_read;
+  logic [1:0] since_read;
+  logic       can_read;
 
   assign can_write = since_read >= 2'd2;
-  assign can_read = since_write >= 2'd1;
 
-  // arbitration in priority order
+  // arbitration in priority order, a cancel withholding the replay read of its cycle
   assign write_grant = write_request & can_write;
-  assign read_grant = read_request & can_read & ~write_request;
+  assign read_grant = read_request & can_read & ~write_request & ~read_cancel;
   assign scrub_grant = scrub_request & (scrub_write ? can_write : can_read) & ~write_request & ~read_request;
 
   logic issue_write_now, issue_read_now;
@@ -49,10 +49,10 @@ module sram_controller (
   always_ff @(posedge clk)
     if (rst) begin
       since_read <= '0;
-      since_write <= '0;
+      can_read <= 1'b0;
     end else begin
       since_read <= issue_read_now ? 2'd0 : (since_read == 2'd3 ? 2'd3 : since_read + 1'b1);
-      since_write <= issue_write_now ? 2'd0 : (since_write == 2'd3 ? 2'd3 : since_write + 1'b1);
+      can_read <= !issue_write_now;
     end
 
   // issue register, with the control pin levels formed here so that each
@@ -103,14 +103,13 @@ module sram_controller (
   // write data, two cycles after the address
   // these stages have no reset, so a write whose address has left the issue
   // register always completes
-  logic        write_stage_1, write_stage_2, write_stage_3;
+  logic        write_stage_1, write_stage_2;
   logic [35:0] data_stage_1, data_stage_2;
   logic [35:0] release_stage_2;
 
   always_ff @(posedge clk) begin
     write_stage_1 <= issue_valid & issue_write;
     write_stage_2 <= write_stage_1;
-    write_stage_3 <= write_stage_2;
     data_stage_1 <= issue_data;
     data_stage_2 <= data_stage_1;
   end
@@ -121,7 +120,8 @@ module sram_controller (
       release_stage_2[i] <= ~write_stage_1;
   end
 
-  assign write_pending = (issue_valid & issue_write) | write_stage_1 | write_stage_2 | write_stage_3;
+  // one cycle short of the landing, for a register that follows
+  assign write_pending = (issue_valid & issue_write) | write_stage_1 | write_stage_2;
 
   // read data reach the input cells four cycles after the address leaves,
   // one cycle later than an in-phase clock would allow

@@ -44,47 +44,82 @@ module sram_subsystem (
 );
 
   localparam int FIFO_DEPTH = 512;
-  localparam int CREDIT_LEVEL = FIFO_DEPTH - 12;
+  localparam int CREDIT_LEVEL = FIFO_DEPTH - 8;
 
-  // controller ports, index 0 for sram a (even words)
-  logic        write_request [2];
-  logic [20:0] write_address [2];
-  logic [35:0] write_data [2];
-  logic        write_grant [2];
-  logic        read_request [2];
-  logic [20:0] read_address [2];
-  logic        read_grant [2];
-  logic        read_cancel;
+  // side ports, index 0 for sram a (even words)
+  logic        slot_load [2];
+  logic        granted [2];
+  logic        busy [2];
+  logic        credit [2];
+  logic [22:0] last [2];
+  logic        done [2];
   logic        read_valid [2];
   logic [35:0] read_data [2];
-  logic        write_pending [2];
+  logic        corrected [2];
+  logic        uncorrectable [2];
+  logic        start_issue [2], start_local, halt_issue;
+  logic        slot_enable;
+  logic [20:0] load_address;
 
   // capture state, triplicated
+  logic        capture_begin;
   logic        capturing, capturing_next;
   logic        first_seen, first_seen_next;
   logic [22:0] next_word, next_word_next;
-  logic [22:0] written, written_next;
+  logic [22:0] unwritten [2], unwritten_next [2], unwritten_step [2];
+  logic        granted_seen [2], granted_high [2];
   logic        complete_next;
   logic [2:0]  fetch, fetch_next;
 
   voted_register #(.WIDTH(1)) capturing_register (.clk, .rst, .d(capturing_next), .q(capturing));
   voted_register #(.WIDTH(1)) first_seen_register (.clk, .rst, .d(first_seen_next), .q(first_seen));
   voted_register #(.WIDTH(23)) next_word_register (.clk, .rst, .d(next_word_next), .q(next_word));
-  voted_register #(.WIDTH(23)) written_register (.clk, .rst, .d(written_next), .q(written));
   voted_register #(.WIDTH(1)) complete_register (.clk, .rst, .d(complete_next), .q(capture_complete));
   voted_register #(.WIDTH(3)) fetch_register (.clk, .rst, .d(fetch_next), .q(fetch));
 
+  // the counters step to values formed a cycle earlier, which holds because
+  // words are taken five cycles apart, and each half of a counter has its own
+  // registered controls so that no vote drives a whole counter
+  logic [22:0] next_word_step, untaken, untaken_next, untaken_step, untaken_first;
+  logic [3:0]  taking;
+  logic        take_now;
+  logic [1:0]  clear_word, clear_written;
+  logic        load_limit;
+
+  voted_register #(.WIDTH(23)) next_word_step_register (
+    .clk, .rst(1'b0), .d(next_word + 1'b1), .q(next_word_step)
+  );
+
+  // words still to take and, for each side, to write, counting down to -1 so
+  // that a sign bit ends each without a wide comparison
+  voted_register #(.WIDTH(23), .RESET_VALUE('1)) untaken_register (.clk, .rst, .d(untaken_next), .q(untaken));
+  voted_register #(.WIDTH(23)) untaken_step_register (.clk, .rst(1'b0), .d(untaken - 1'b1), .q(untaken_step));
+
+  assign untaken_first = capture_words - 1'b1;
+
+  for (genvar part = 0; part < 4; part++) begin : take
+    voted_register #(.WIDTH(1)) taking_register (.clk, .rst, .d(take_now), .q(taking[part]));
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : clear
+    voted_register #(.WIDTH(1)) clear_word_register (.clk, .rst, .d(capture_start), .q(clear_word[half]));
+  end
+
+  voted_register #(.WIDTH(1)) load_limit_register (.clk, .rst, .d(capture_start), .q(load_limit));
+
   // commands are registered first and wait while the other engine is busy
-  logic capture_begin, capture_held, replay_held;
+  logic capture_held, replay_held;
+  logic fifo_reset;
   logic starting;
   logic replaying;
+
+  assign fifo_reset = replay_a_in_reset | replay_b_in_reset;
 
   voted_register #(.WIDTH(1)) capture_held_register (
     .clk, .rst, .d(!stop && !capture_begin && (capture_held || capture_start)), .q(capture_held)
   );
   voted_register #(.WIDTH(1)) replay_held_register (
-    .clk, .rst, .d(!stop && !starting && !replay_a_in_reset && !replay_b_in_reset && (replay_held || replay_start)),
-    .q(replay_held)
+    .clk, .rst, .d(!stop && !starting && !fifo_reset && (replay_held || replay_start)), .q(replay_held)
   );
 
   assign capture_begin = capture_held && !replaying;
@@ -92,10 +127,34 @@ module sram_subsystem (
   logic [22:0] capture_limit;
 
   voted_register #(.WIDTH(23)) capture_limit_register (
-    .clk, .rst, .d(capture_begin ? capture_words : capture_limit), .q(capture_limit)
+    .clk, .rst, .d(load_limit ? capture_words : capture_limit), .q(capture_limit)
   );
 
-  assign capture_count = written;
+  for (genvar side = 0; side < 2; side++) begin : count
+    voted_register #(.WIDTH(1)) clear_written_register (.clk, .rst, .d(capture_start), .q(clear_written[side]));
+    voted_register #(.WIDTH(23), .RESET_VALUE('1)) unwritten_register (
+      .clk, .rst, .d(unwritten_next[side]), .q(unwritten[side])
+    );
+    voted_register #(.WIDTH(23)) unwritten_step_register (
+      .clk, .rst(1'b0), .d(unwritten[side] - 1'b1), .q(unwritten_step[side])
+    );
+
+    always_comb begin
+      unwritten_next[side][11:0] = granted_seen[side] ? unwritten_step[side][11:0] : unwritten[side][11:0];
+      unwritten_next[side][22:12] = granted_high[side] ? unwritten_step[side][22:12] : unwritten[side][22:12];
+      if (clear_written[side])
+        unwritten_next[side] = 23'((capture_words + 23'(side == 0)) >> 1) - 1'b1;
+    end
+  end
+
+  // status only, two cycles late and from one cycle's counts
+  logic [22:0] count_partial, unwritten_held;
+
+  always_ff @(posedge clk) begin
+    count_partial <= capture_limit - 23'd2 - unwritten[0];
+    unwritten_held <= unwritten[1];
+    capture_count <= count_partial - unwritten_held;
+  end
 
   // capture fifo reads, one word every five cycles
   // words ahead of the first-word flag are left from an earlier capture and
@@ -103,75 +162,95 @@ module sram_subsystem (
   logic words_left;
 
   always_ff @(posedge clk)
-    words_left <= next_word != capture_limit && !capture_begin;
+    words_left <= !untaken[22] && !capture_begin;
 
-  logic        slot_valid [2];
-  logic [20:0] slot_address [2];
-  logic [35:0] slot_data [2];
+  logic        slot_busy [2];
   logic [35:0] fetched;
-  logic [28:0] fetched_bits;
-  logic        fetch_flag;
+  logic [5:0]  fetch_syndrome;
+  logic        fetch_parity, fetch_flag;
   logic        target;
 
   assign target = next_word[0];
-  assign capture_read = capturing && fetch == 3'd0 && !capture_empty && !slot_valid[target] && words_left;
+  assign capture_read = capturing && fetch == 3'd0 && !capture_empty && !slot_busy[target] && words_left;
+
+  // the fifo output holds its word until the next read, so these copies need
+  // no enable
+  // the first-word flag (data bit 28, code position 35) is corrected over two
+  // cycles, and the take of fetch cycle 3 is decided in cycle 2
+  always_ff @(posedge clk) begin
+    logic [5:0] sum;
+    sum = '0;
+    for (int p = 1; p < 36; p++)
+      if (capture_data[p])
+        sum ^= 6'(p);
+    fetched <= capture_data;
+    fetch_syndrome <= sum;
+    fetch_parity <= ^capture_data;
+  end
+
+  assign fetch_flag = fetched[35] ^ (fetch_parity && fetch_syndrome == 6'd35);
+  assign take_now = fetch == 3'd2 && !stop && !capture_begin && (first_seen || fetch_flag);
+
+  logic take_fetched, take_high;
+
+  assign take_fetched = taking[0];
+  assign take_high = taking[1];
+
+  // the word reaches its side's slot through one register here, and the slot
+  // counts as busy until that side's registered grant returns
+  always_ff @(posedge clk)
+    if (take_fetched)
+      load_address <= next_word[21:1];
 
   always_ff @(posedge clk)
-    if (fetch == 3'd1)
-      fetched <= capture_data;
-
-  secded_decode #(.DATA_BITS(29)) fetch_check (.code(fetched), .data(fetched_bits), .corrected(), .uncorrectable());
-
-  always_ff @(posedge clk)
-    fetch_flag <= fetched_bits[28];
-
-  logic take_fetched;
-
-  assign take_fetched = fetch == 3'd3 && (first_seen || fetch_flag);
+    if (rst)
+      slot_enable <= 1'b0;
+    else
+      slot_enable <= capturing;
 
   for (genvar side = 0; side < 2; side++) begin : slot
-    always_ff @(posedge clk)
-      if (rst || !capturing)
-        slot_valid[side] <= 1'b0;
-      else if (take_fetched && target == side)
-        slot_valid[side] <= 1'b1;
-      else if (write_grant[side])
-        slot_valid[side] <= 1'b0;
+    voted_register #(.WIDTH(1)) granted_register (.clk, .rst, .d(granted[side]), .q(granted_seen[side]));
+    voted_register #(.WIDTH(1)) granted_high_register (.clk, .rst, .d(granted[side]), .q(granted_high[side]));
 
     always_ff @(posedge clk)
-      if (take_fetched && target == side) begin
-        slot_data[side] <= fetched;
-        slot_address[side] <= next_word[21:1];
+      if (rst) begin
+        slot_load[side] <= 1'b0;
+        slot_busy[side] <= 1'b0;
+      end else begin
+        slot_load[side] <= take_fetched && target == side;
+        slot_busy[side] <= slot_enable && (slot_load[side] || (slot_busy[side] && !granted_seen[side]));
       end
-
-    assign write_request[side] = slot_valid[side];
-    assign write_address[side] = slot_address[side];
-    assign write_data[side] = slot_data[side];
   end
 
   // end of capture
   logic at_limit, drained;
 
   always_ff @(posedge clk) begin
-    at_limit <= written == capture_limit && !capture_begin;
-    drained <= !slot_valid[0] && !slot_valid[1] && !write_pending[0] && !write_pending[1];
+    at_limit <= unwritten[0][22] && unwritten[1][22] && !capture_begin;
+    drained <= !busy[0] && !busy[1];
   end
 
-  // word count
-  logic [22:0] written_plus_one, written_plus_two;
+  // word index, cleared in the cycle after the command, before the capture
+  // can take a word
+  always_comb begin
+    next_word_next[11:0] = take_fetched ? next_word_step[11:0] : next_word[11:0];
+    next_word_next[22:12] = take_high ? next_word_step[22:12] : next_word[22:12];
+    if (clear_word[0])
+      next_word_next[11:0] = '0;
+    if (clear_word[1])
+      next_word_next[22:12] = '0;
 
-  assign written_plus_one = written + 1'b1;
-  assign written_plus_two = written + 23'd2;
+    untaken_next[11:0] = taking[2] ? untaken_step[11:0] : untaken[11:0];
+    untaken_next[22:12] = taking[3] ? untaken_step[22:12] : untaken[22:12];
+    if (clear_word[0])
+      untaken_next[11:0] = untaken_first[11:0];
+    if (clear_word[1])
+      untaken_next[22:12] = untaken_first[22:12];
+  end
 
   always_comb begin
     capturing_next = capturing;
     first_seen_next = first_seen;
-    next_word_next = next_word;
-    case ({write_grant[1], write_grant[0]})
-      2'b00: written_next = written;
-      2'b11: written_next = written_plus_two;
-      default: written_next = written_plus_one;
-    endcase
     complete_next = capture_complete;
     fetch_next = fetch;
 
@@ -181,10 +260,8 @@ module sram_subsystem (
       default: fetch_next = fetch + 1'b1;
     endcase
 
-    if (take_fetched) begin
+    if (take_fetched)
       first_seen_next = 1'b1;
-      next_word_next = next_word + 1'b1;
-    end
 
     // complete once the write stages are empty
     if (capturing && at_limit && drained) begin
@@ -203,8 +280,6 @@ module sram_subsystem (
     if (capture_begin) begin
       capturing_next = 1'b1;
       first_seen_next = 1'b0;
-      next_word_next = '0;
-      written_next = '0;
       complete_next = 1'b0;
       fetch_next = 3'd0;
     end
@@ -212,166 +287,125 @@ module sram_subsystem (
 
   // replay state, triplicated
   logic        replaying_next;
-  logic        abort;
+  logic        halt, masking;
+  logic [1:0]  settling;
+  logic        done_seen [2];
   logic        replay_write [2];
   logic [35:0] replay_data [2];
-  logic        reads_done [2];
 
   voted_register #(.WIDTH(1)) replaying_register (.clk, .rst, .d(replaying_next), .q(replaying));
 
   assign replay_busy = replaying;
-  assign starting = replay_held && !replaying && !capturing && !capture_held
-                    && !replay_a_in_reset && !replay_b_in_reset;
-  assign abort = replaying & (replay_a_in_reset | replay_b_in_reset);
+  assign starting = replay_held && !replaying && !capturing && !capture_held && !fifo_reset && !stop;
 
-  // a stop or fifo reset cancels the reads in flight a cycle later, together
-  // with a read granted in that cycle
-  always_ff @(posedge clk)
-    if (rst)
-      read_cancel <= 1'b0;
-    else
-      read_cancel <= stop | abort;
+  // a stop or fifo reset reaches both sides two cycles later, and each side
+  // then cancels every read granted before and withholds the read of that cycle
+  assign halt = stop | fifo_reset;
+
+  // the start is registered once for each side and once for the logic here
+  voted_register #(.WIDTH(1)) start_local_register (.clk, .rst, .d(starting), .q(start_local));
+  voted_register #(.WIDTH(1)) halt_register (.clk, .rst, .d(halt), .q(halt_issue));
+  voted_register #(.WIDTH(1)) mask_register (.clk, .rst, .d(halt | halt_issue), .q(masking));
 
   for (genvar side = 0; side < 2; side++) begin : replay
-    logic [21:0] address, address_next;
-    logic [21:0] remaining, remaining_next;
-    logic        more, more_next;
-    logic [3:0]  in_flight, in_flight_next;
-    logic        credit_next;
+    // a read is granted nine cycles before its word reaches the fifo,
+    // requested three cycles after the level that allowed it and at most every
+    // other cycle, so at most six words follow a level of CREDIT_LEVEL
+    voted_register #(.WIDTH(1)) credit_register (
+      .clk, .rst, .d((side == 0 ? replay_a_level : replay_b_level) <= 10'(CREDIT_LEVEL)), .q(credit[side])
+    );
+    // the command's word count is held until the next command, which comes
+    // too late to reach a side's copy at the start, or is a stop
+    voted_register #(.WIDTH(23)) last_register (
+      .clk, .rst, .d(23'((replay_words + 23'(side == 0)) >> 1) - 1'b1), .q(last[side])
+    );
+    voted_register #(.WIDTH(1)) done_register (.clk, .rst, .d(done[side]), .q(done_seen[side]));
+    voted_register #(.WIDTH(1)) start_register (.clk, .rst, .d(starting), .q(start_issue[side]));
 
-    voted_register #(.WIDTH(22)) address_register (.clk, .rst, .d(address_next), .q(address));
-    voted_register #(.WIDTH(22)) remaining_register (.clk, .rst, .d(remaining_next), .q(remaining));
-    voted_register #(.WIDTH(1)) more_register (.clk, .rst, .d(more_next), .q(more));
-    voted_register #(.WIDTH(4)) in_flight_register (.clk, .rst, .d(in_flight_next), .q(in_flight));
-
-    // the request is a register, its next value formed for both outcomes of
-    // this cycle's grant
-    logic request_next;
-
-    voted_register #(.WIDTH(1)) request_register (.clk, .rst, .d(request_next), .q(read_request[side]));
-
-    assign request_next = replaying_next && more_next && credit_next && !stop && !abort;
-    assign read_address[side] = address[20:0];
-    assign reads_done[side] = !more && in_flight == '0;
-
-    // a read is granted nine cycles before its word reaches the fifo, so at
-    // most nine are in flight, and with a level one cycle old the fifo never
-    // holds more than CREDIT_LEVEL + 10 words
-    assign credit_next = (side == 0 ? replay_a_level : replay_b_level) <= 10'(CREDIT_LEVEL);
-
-    logic [21:0] address_step, remaining_step;
-    logic [3:0]  in_flight_up, in_flight_down;
-
-    assign address_step = address + 1'b1;
-    assign remaining_step = remaining - 1'b1;
-    assign in_flight_up = replay_write[side] ? in_flight : in_flight + 1'b1;
-    assign in_flight_down = replay_write[side] ? in_flight - 1'b1 : in_flight;
-
-    always_comb begin
-      address_next = read_grant[side] ? address_step : address;
-      remaining_next = read_grant[side] ? remaining_step : remaining;
-      more_next = read_grant[side] ? remaining[21:1] != '0 : remaining != '0;
-      in_flight_next = read_grant[side] ? in_flight_up : in_flight_down;
-      if (read_cancel)
-        in_flight_next = '0;
-      if (starting) begin
-        address_next = '0;
-        remaining_next = 22'((replay_words + 23'(side == 0)) >> 1);
-        more_next = (side == 0) ? replay_words != '0 : replay_words[22:1] != '0;
-      end
-    end
-
-    // ecc check for the counters, the word itself goes on with its check bits
-    logic [5:0] syndrome;
-    logic       parity, checked;
-    logic       corrected_seen, uncorrectable_seen;
-
-    always_ff @(posedge clk) begin
-      logic [5:0] sum;
-      sum = '0;
-      for (int p = 1; p < 36; p++)
-        if (read_data[side][p])
-          sum ^= 6'(p);
-      syndrome <= sum;
-      parity <= ^read_data[side];
-    end
-
+    // words leave the sides from their input registers into the fifo write register here
     always_ff @(posedge clk)
-      if (rst || read_cancel) begin
+      if (rst)
         replay_write[side] <= 1'b0;
-        checked <= 1'b0;
-        corrected_seen <= 1'b0;
-        uncorrectable_seen <= 1'b0;
-      end else begin
-        replay_write[side] <= read_valid[side];
-        checked <= read_valid[side];
-        corrected_seen <= checked & parity & (syndrome < 6'd36);
-        uncorrectable_seen <= checked & (parity ? syndrome >= 6'd36 : syndrome != '0);
-      end
+      else
+        replay_write[side] <= read_valid[side] & ~masking;
 
     always_ff @(posedge clk)
       replay_data[side] <= read_data[side];
-
-    logic [15:0] corrected_count, uncorrectable_count;
-
-    always_ff @(posedge clk)
-      if (counter_rst) begin
-        corrected_count <= '0;
-        uncorrectable_count <= '0;
-      end else begin
-        if (corrected_seen && corrected_count != '1)
-          corrected_count <= corrected_count + 1'b1;
-        if (uncorrectable_seen && uncorrectable_count != '1)
-          uncorrectable_count <= uncorrectable_count + 1'b1;
-      end
-
-    if (side == 0) begin : counters_a
-      assign ecc_a_corrected = corrected_count;
-      assign ecc_a_uncorrectable = uncorrectable_count;
-    end else begin : counters_b
-      assign ecc_b_corrected = corrected_count;
-      assign ecc_b_uncorrectable = uncorrectable_count;
-    end
   end
 
-  assign replay_a_write = replay_write[0] & ~stop & ~read_cancel;
+  assign replay_a_write = replay_write[0];
   assign replay_a_data = replay_data[0];
-  assign replay_b_write = replay_write[1] & ~stop & ~read_cancel;
+  assign replay_b_write = replay_write[1];
   assign replay_b_data = replay_data[1];
+
+  // the pass ends when both sides report every read returned, and their
+  // reports are ignored until they can follow this start
+  voted_register #(.WIDTH(2)) settling_register (
+    .clk, .rst, .d({settling[0], start_local}), .q(settling)
+  );
 
   always_comb begin
     replaying_next = replaying;
-    if (replaying && reads_done[0] && reads_done[1])
+    if (replaying && done_seen[0] && done_seen[1] && !start_local && settling == '0)
       replaying_next = 1'b0;
-    if (stop || abort)
+    if (halt)
       replaying_next = 1'b0;
     if (starting)
       replaying_next = 1'b1;
   end
 
-  // controllers, scrub ports tied off
-  sram_controller controller_a (
+  // ecc counters
+  logic corrected_seen [2], uncorrectable_seen [2];
+  logic [15:0] corrected_count [2], uncorrectable_count [2];
+
+  for (genvar side = 0; side < 2; side++) begin : counters
+    always_ff @(posedge clk) begin
+      corrected_seen[side] <= corrected[side];
+      uncorrectable_seen[side] <= uncorrectable[side];
+    end
+
+    // the carry out of each increment holds the count at its maximum
+    logic [16:0] corrected_step, uncorrectable_step;
+
+    assign corrected_step = {1'b0, corrected_count[side]} + 1'b1;
+    assign uncorrectable_step = {1'b0, uncorrectable_count[side]} + 1'b1;
+
+    always_ff @(posedge clk)
+      if (counter_rst) begin
+        corrected_count[side] <= '0;
+        uncorrectable_count[side] <= '0;
+      end else begin
+        if (corrected_seen[side] && !corrected_step[16])
+          corrected_count[side] <= corrected_step[15:0];
+        if (uncorrectable_seen[side] && !uncorrectable_step[16])
+          uncorrectable_count[side] <= uncorrectable_step[15:0];
+      end
+  end
+
+  assign ecc_a_corrected = corrected_count[0];
+  assign ecc_a_uncorrectable = uncorrectable_count[0];
+  assign ecc_b_corrected = corrected_count[1];
+  assign ecc_b_uncorrectable = uncorrectable_count[1];
+
+  // sides, each placed beside its own pins
+  sram_side side_a (
     .clk, .rst,
-    .write_request(write_request[0]), .write_address(write_address[0]), .write_data(write_data[0]),
-    .write_grant(write_grant[0]),
-    .read_request(read_request[0]), .read_address(read_address[0]), .read_grant(read_grant[0]),
-    .read_cancel,
-    .scrub_request(1'b0), .scrub_write(1'b0), .scrub_address('0), .scrub_data('0), .scrub_grant(),
-    .read_valid(read_valid[0]), .read_scrub(), .read_data(read_data[0]),
-    .write_pending(write_pending[0]),
+    .slot_enable, .slot_load(slot_load[0]), .load_address, .load_data(fetched),
+    .granted(granted[0]), .busy(busy[0]),
+    .start(start_issue[0]), .halt(halt_issue), .credit(credit[0]), .last(last[0]), .done(done[0]),
+    .read_valid(read_valid[0]), .read_data(read_data[0]),
+    .corrected(corrected[0]), .uncorrectable(uncorrectable[0]),
     .sram_clk(sram_a_clk), .sram_addr(sram_a_addr), .sram_dq(sram_a_dq), .sram_ce_n(sram_a_ce_n),
     .sram_we_n(sram_a_we_n), .sram_adv_ld_n(sram_a_adv_ld_n), .sram_oe_n(sram_a_oe_n), .sram_bw_n(sram_a_bw_n)
   );
 
-  sram_controller controller_b (
+  sram_side side_b (
     .clk, .rst,
-    .write_request(write_request[1]), .write_address(write_address[1]), .write_data(write_data[1]),
-    .write_grant(write_grant[1]),
-    .read_request(read_request[1]), .read_address(read_address[1]), .read_grant(read_grant[1]),
-    .read_cancel,
-    .scrub_request(1'b0), .scrub_write(1'b0), .scrub_address('0), .scrub_data('0), .scrub_grant(),
-    .read_valid(read_valid[1]), .read_scrub(), .read_data(read_data[1]),
-    .write_pending(write_pending[1]),
+    .slot_enable, .slot_load(slot_load[1]), .load_address, .load_data(fetched),
+    .granted(granted[1]), .busy(busy[1]),
+    .start(start_issue[1]), .halt(halt_issue), .credit(credit[1]), .last(last[1]), .done(done[1]),
+    .read_valid(read_valid[1]), .read_data(read_data[1]),
+    .corrected(corrected[1]), .uncorrectable(uncorrectable[1]),
     .sram_clk(sram_b_clk), .sram_addr(sram_b_addr), .sram_dq(sram_b_dq), .sram_ce_n(sram_b_ce_n),
     .sram_we_n(sram_b_we_n), .sram_adv_ld_n(sram_b_adv_ld_n), .sram_oe_n(sram_b_oe_n), .sram_bw_n(sram_b_bw_n)
   );

@@ -70,7 +70,7 @@ var
   since_write: 0..WRITE_TO_READ - 1;
 
   -- each reset lasts at least one sram_clk cycle, and the write side of the
-  -- replay FIFO sees a reset of its corr_clk side later and for at least two
+  -- replay FIFO sees a reset of its corr_clk side later, for at least two cycles
   reset: enum { reset_off, reset_asserted, reset_held };
   resets_left: 0..1;
   fifo_reset: enum { fifo_running, fifo_reset_crossing, fifo_reset_asserted, fifo_reset_second, fifo_reset_held };

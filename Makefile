@@ -15,7 +15,7 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack mutants model detect release clean
+.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack mutants model detect watchdog-default release clean
 .DELETE_ON_ERROR:
 
 all: ci
@@ -69,7 +69,8 @@ constraints:
 # simulation
 
 TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
-SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog
+SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog \
+    capture_abort confirm_upset reset_release
 VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
     --top-module tb_top -CFLAGS -O2
 
@@ -91,6 +92,19 @@ sim-%: $(BUILD)/tb/Vtb_top tests/cases/%.cfg
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/sim/$*.txt; exit 1; fi
 
 sim: $(addprefix sim-,$(SCENARIOS))
+
+# the default watchdog timeout at the real millisecond tick, about an hour, outside CI
+$(BUILD)/tb-watchdog/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
+	@mkdir -p $(BUILD)/tb-watchdog
+	verilator $(VERILATOR_FLAGS) -GWATCHDOG_TICK=50000 -Mdir $(BUILD)/tb-watchdog $(SIM_SOURCES) $(TB_SOURCES) \
+	    tb/tb_dpi.cpp $(abspath $(MODEL_LIBRARY)) > $(BUILD)/tb-watchdog/build.txt 2>&1 \
+	    || (tail -40 $(BUILD)/tb-watchdog/build.txt; exit 1)
+
+watchdog-default: $(BUILD)/tb-watchdog/Vtb_top tests/cases/watchdog_default.cfg
+	@mkdir -p $(BUILD)/sim
+	@$< +scenario=watchdog_default +verilator+rand+reset+2 +verilator+seed+1 > $(BUILD)/sim/watchdog_default.txt 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/sim/watchdog_default.txt | sed 's/^/watchdog_default: /'; \
+	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/sim/watchdog_default.txt; exit 1; fi
 
 coverage-%: $(BUILD)/tb-coverage/Vtb_top tests/cases/%.cfg
 	@mkdir -p $(BUILD)/coverage
@@ -155,7 +169,7 @@ SEEDS ?= 1 2 3 4
 pnr-seed-%: synth
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-release: model-test model detect coverage flow-test $(addprefix pnr-seed-,$(SEEDS))
+release: model-test model detect coverage flow-test watchdog-default $(addprefix pnr-seed-,$(SEEDS))
 
 clean:
 	rm -rf $(BUILD)/*

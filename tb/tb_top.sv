@@ -205,6 +205,15 @@ module tb_top #(
     setting["drift_ppm"] = 100;
     setting["drift_period_us"] = 700;
     setting["watchdog_timeout"] = 10;
+    setting["abort_after_words"] = 1000;
+    setting["high_threshold"] = 32'hC000;
+    setting["fe_scan_first_us"] = 19.7;
+    setting["fe_scan_last_us"] = 19.9;
+    setting["sram_scan_first_us"] = 20.72;
+    setting["sram_scan_last_us"] = 20.78;
+    setting["map_scan_first_us"] = 10.74;
+    setting["map_scan_last_us"] = 10.84;
+    setting["map_entry"] = 168;
   endfunction
 
   function automatic bit parse_number(string text, output real value);
@@ -507,6 +516,7 @@ module tb_top #(
   endtask
 
   longint capture_pps_edge;
+  realtime reset_released;
   real search_elapsed_us;
   int last_confirmations = 0;
 
@@ -552,6 +562,51 @@ module tb_top #(
     end
   end
 
+  // requests at the ports behind each domain reset
+  port_probe ctrl_probe (.clk(dut.ctrl_clk), .rst(dut.resets.ctrl_rst), .request(!spi_a_cs_n));
+
+  port_probe fe_probe (
+    .clk    (dut.fe_clk),
+    .rst    (dut.resets.fe_rst),
+    .request(dut.core.fe_command_link.request_dst[2] && !dut.core.fe_command_link.acknowledge)
+  );
+
+  port_probe sram_probe (
+    .clk    (dut.sram_clk),
+    .rst    (dut.resets.sram_rst),
+    .request(dut.core.sram_command_link.link.request_dst[2] && !dut.core.sram_command_link.link.acknowledge)
+  );
+
+  port_probe map_probe (.clk(dut.ctrl_clk), .rst(dut.core.domain_in_reset[2]), .request(dut.core.map_request_send));
+
+  // upsets planted in the pass result of chosen map entries, in the clock before the entry is written
+  int upset_peak_add [int];
+  int upset_floor_shift [int];
+  int upsets_applied = 0;
+
+  always @(negedge dut.core.correlator.back.clk) begin
+    int entry;
+    entry = int'(dut.core.correlator.back.pass_entry);
+    if (int'(dut.core.correlator.back.state) == 3 &&
+        (upset_peak_add.exists(entry) || upset_floor_shift.exists(entry))) begin
+      if (upset_peak_add.exists(entry))
+        dut.core.correlator.back.pass_result.peak = dut.core.correlator.back.pass_result.peak +
+                                                   32'(upset_peak_add[entry]);
+      if (upset_floor_shift.exists(entry))
+        dut.core.correlator.back.pass_result.floor = dut.core.correlator.back.pass_result.floor >>
+                                                    upset_floor_shift[entry];
+      upsets_applied++;
+      note($sformatf("upset planted in the result of map entry %0d", entry));
+    end
+  end
+
+  typedef struct {
+    longint unsigned peak;
+    longint unsigned floor;
+    int peak_cell;
+    int peak_bin;
+  } run_values_t;
+
   // scenario steps live in a class so that Verilator keeps them as separate functions
   class bench;
 
@@ -563,6 +618,7 @@ module tb_top #(
       reset_n = 0;
       wait_us(1);
       reset_n = 1;
+      reset_released = $realtime;
       wait_us(4);
       for (int attempt = 0; attempt < 20; attempt++) begin
         host_a.read(ID);
@@ -606,13 +662,13 @@ module tb_top #(
 
     // capture
 
-    task automatic start_capture();
+    task automatic start_capture(logic [31:0] command = COMMAND_CAPTURE);
       logic [31:0] data;
       bit reached;
       sram_a.clear_counts();
       sram_b.clear_counts();
       reg_write(IRQ_STATUS, 32'hF);
-      reg_write(COMMAND, COMMAND_CAPTURE);
+      reg_write(COMMAND, command);
       wait_register(CAPTURE_STATUS, 32'h3, 32'h1, 100, 5, reached, data);
       require(reached, $sformatf("capture armed (CAPTURE_STATUS 0x%0h)", data));
       front_end.schedule_pps(longint'(setting["pps_lead_edges"]));
@@ -648,12 +704,12 @@ module tb_top #(
     endfunction
 
     // a complete capture of the configured length, with its checks
-    task automatic full_capture(string label, bit compare_words);
+    task automatic full_capture(string label, bit compare_words, logic [31:0] command = COMMAND_CAPTURE);
       logic [31:0] capture_status;
       logic [31:0] data;
       int words;
       words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
-      start_capture();
+      start_capture(command);
       wait_capture_end(words, capture_status);
       check(capture_status[2] && capture_status[1:0] == 3 && capture_status[5:3] == 0,
             $sformatf("%s: CAPTURE_STATUS complete (0x%0h)", label, capture_status));
@@ -1491,6 +1547,675 @@ module tb_top #(
       check(!irq_a, "irq_a falls when failover is cleared");
     endtask
 
+    // host abort of a capture, then a capture and search as the model's
+    task automatic scenario_capture_abort();
+      logic [31:0] data;
+      logic [31:0] capture_status;
+      logic [31:0] count;
+      bit reached;
+      bit finished;
+      int words;
+      power_up(0);
+      configure();
+      build_signal();
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+
+      // nothing runs, so the abort does nothing
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_ABORT);
+      wait_us(20);
+      expect_register("idle abort: IRQ_STATUS", IRQ_STATUS, 0);
+      expect_register("idle abort: CAPTURE_STATUS", CAPTURE_STATUS, 0);
+      read_status(data);
+      check(data[3:0] == 0, $sformatf("idle abort: nothing runs (STATUS 0x%0h)", data));
+
+      // abort while armed, before the pps edge
+      reg_write(COMMAND, COMMAND_CAPTURE);
+      wait_register(CAPTURE_STATUS, 32'h3, 32'h1, 100, 5, reached, data);
+      check(reached, $sformatf("capture armed (CAPTURE_STATUS 0x%0h)", data));
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_ABORT);
+      wait_register(CAPTURE_STATUS, 32'h3, 32'h3, 100, 5, reached, capture_status);
+      check(reached && capture_status == 32'h3,
+            $sformatf("armed abort: CAPTURE_STATUS done with no cause bit (0x%0h)", capture_status));
+      expect_register("armed abort: CAPTURE_COUNT", CAPTURE_COUNT, 0);
+      reg_read(IRQ_STATUS, data);
+      check(data == 0 && !irq_a, $sformatf("armed abort: no interrupt (IRQ_STATUS 0x%0h, irq_a %0d)", data, irq_a));
+
+      // abort in mid-capture
+      start_capture();
+      wait_words(integer_setting("abort_after_words"));
+      reg_write(COMMAND, COMMAND_ABORT);
+      wait_capture_end(words, capture_status);
+      check(capture_status == 32'h3,
+            $sformatf("capture abort: CAPTURE_STATUS done with no cause bit (0x%0h)", capture_status));
+      reg_read(CAPTURE_COUNT, count);
+      check(count > 0 && count < words, $sformatf("capture abort: CAPTURE_COUNT %0d short of %0d", count, words));
+      check_value("capture abort: words written differing from the model", compare_capture(0, int'(count)), 0);
+      read_status(data);
+      check(!data[STATUS_CAPTURE_VALID] && !data[STATUS_CAPTURING],
+            $sformatf("capture abort: capture not valid, not running (STATUS 0x%0h)", data));
+      reg_read(IRQ_STATUS, data);
+      check(data == 0 && !irq_a, $sformatf("capture abort: no interrupt (IRQ_STATUS 0x%0h, irq_a %0d)", data, irq_a));
+
+      // capture and abort in one write during a capture: the command is refused and the abort acts
+      start_capture();
+      wait_words(integer_setting("abort_after_words"));
+      reg_write(COMMAND, COMMAND_CAPTURE | COMMAND_ABORT);
+      wait_capture_end(words, capture_status);
+      check(capture_status == 32'h3,
+            $sformatf("capture with abort during a capture: done with no cause bit (0x%0h)", capture_status));
+      reg_read(CAPTURE_COUNT, count);
+      check(count > 0 && count < words,
+            $sformatf("capture with abort during a capture: CAPTURE_COUNT %0d short", count));
+      reg_read(IRQ_STATUS, data);
+      check(data == 32'h8, $sformatf("capture with abort during a capture: error only (IRQ_STATUS 0x%0h)", data));
+      reg_write(IRQ_STATUS, 32'hF);
+
+      // capture and abort in one write while idle: the capture is taken and the abort does nothing
+      start_capture(COMMAND_CAPTURE | COMMAND_ABORT);
+      wait_capture_end(words, capture_status);
+      check(capture_status == 32'h7,
+            $sformatf("capture with abort while idle: CAPTURE_STATUS complete (0x%0h)", capture_status));
+      expect_register("capture with abort while idle: CAPTURE_COUNT", CAPTURE_COUNT, words);
+      reg_read(IRQ_STATUS, data);
+      check(data == 32'h2, $sformatf("capture with abort while idle: capture done only (IRQ_STATUS 0x%0h)", data));
+      reg_write(IRQ_STATUS, 32'hF);
+      check_value("capture with abort while idle: stored words differing from the model",
+                  compare_capture(0, words), 0);
+
+      // an abort after the capture completed is ignored
+      reg_write(COMMAND, COMMAND_ABORT);
+      wait_us(20);
+      read_status(data);
+      check(data[STATUS_CAPTURE_VALID] && !data[STATUS_CAPTURING],
+            $sformatf("abort after completion: capture stays valid (STATUS 0x%0h)", data));
+      expect_register("abort after completion: CAPTURE_STATUS", CAPTURE_STATUS, 32'h7);
+      expect_register("abort after completion: IRQ_STATUS", IRQ_STATUS, 0);
+
+      run_search("search after aborts", finished);
+      if (finished) begin
+        compare_search("search after aborts");
+        check_truth("search after aborts");
+      end
+    endtask
+
+    // confirmation with planted upsets
+
+    int search_entries [$];
+    run_values_t model_runs [int];
+    logic [31:0] model_delays [int];
+    logic [31:0] model_frequencies [int];
+
+    function automatic run_values_t model_run(int entry);
+      run_values_t values;
+      logic [31:0] word_2;
+      word_2 = model_entry_word(entry, 2);
+      values.peak = longint'(model_entry_word(entry, 0));
+      values.floor = {16'h0, word_2[15:0], model_entry_word(entry, 1)};
+      values.peak_cell = int'(word_2[23:16]);
+      values.peak_bin = int'(word_2[29:24]);
+      return values;
+    endfunction
+
+    function automatic run_values_t planted(run_values_t values, int entry);
+      run_values_t result;
+      result = values;
+      if (upset_peak_add.exists(entry))
+        result.peak = longint'(32'(result.peak + longint'(upset_peak_add[entry])));
+      if (upset_floor_shift.exists(entry))
+        result.floor = result.floor >> upset_floor_shift[entry];
+      return result;
+    endfunction
+
+    function automatic bit above_threshold(run_values_t values, int unsigned threshold);
+      logic [95:0] left;
+      logic [95:0] right;
+      left = 96'(values.peak) * 96'(9760 * 4096);
+      right = 96'(threshold) * 96'(values.floor);
+      return left > right;
+    endfunction
+
+    function automatic bit ranks_before(run_values_t first, int first_entry, run_values_t second,
+                                        int second_entry);
+      logic [95:0] left;
+      logic [95:0] right;
+      left = 96'(first.peak) * 96'(second.floor);
+      right = 96'(second.peak) * 96'(first.floor);
+      return left > right || (left == right && first_entry < second_entry);
+    endfunction
+
+    function automatic bit same_run(run_values_t first, run_values_t second);
+      return first.peak == second.peak && first.floor == second.floor && first.peak_cell == second.peak_cell &&
+             first.peak_bin == second.peak_bin;
+    endfunction
+
+    // the outcome of one search worked through the confirmation table
+    run_values_t expected_runs [int];
+    int expected_candidates [$];
+    int expected_order [$];
+    int expected_tried;
+    bit expected_upset;
+    int expected_entry;
+    int expected_pass;
+    int expected_confirmations;
+
+    function automatic void work_out_confirmation(int unsigned threshold);
+      expected_runs.delete();
+      expected_candidates.delete();
+      expected_order.delete();
+      expected_tried = 0;
+      expected_upset = 0;
+      expected_entry = -1;
+      expected_pass = -1;
+
+      // candidates above threshold in descending ratio, ties to the lower entry
+      foreach (search_entries[index]) begin
+        int entry;
+        int position;
+        entry = search_entries[index];
+        expected_runs[entry] = planted(model_runs[entry], entry);
+        if (!above_threshold(expected_runs[entry], threshold))
+          continue;
+        position = expected_candidates.size();
+        while (position > 0 && ranks_before(expected_runs[entry], entry, expected_runs[expected_candidates[position - 1]],
+                                            expected_candidates[position - 1]))
+          position--;
+        expected_candidates.insert(position, entry);
+      end
+
+      // counted in a class member, because Verilator 5.046 loses a local's updates made in this loop
+      expected_confirmations = 0;
+      for (int index = 0; index < expected_candidates.size() && expected_entry < 0; index++) begin
+        int candidate;
+        int rerun_entry;
+        run_values_t original;
+        run_values_t rerun;
+        run_values_t third;
+        candidate = expected_candidates[index];
+        original = expected_runs[candidate];
+        expected_tried++;
+        expected_order.push_back(candidate);
+        rerun_entry = 336 + expected_confirmations;
+        rerun = planted(model_runs[candidate], rerun_entry);
+        expected_runs[rerun_entry] = rerun;
+        expected_confirmations++;
+        if (same_run(rerun, original)) begin
+          expected_entry = candidate;
+        end else begin
+          third = planted(model_runs[candidate], rerun_entry + 1);
+          expected_runs[rerun_entry + 1] = third;
+          expected_confirmations++;
+          if (same_run(third, rerun) && above_threshold(rerun, threshold))
+            expected_entry = rerun_entry;
+          else if (same_run(third, original))
+            expected_entry = candidate;
+          else
+            expected_upset = 1;
+        end
+        if (expected_entry >= 0)
+          expected_pass = candidate;
+      end
+    endfunction
+
+    function automatic void clear_upsets();
+      upset_peak_add.delete();
+      upset_floor_shift.delete();
+    endfunction
+
+    function automatic int planned_upsets();
+      int entries [int];
+      foreach (upset_peak_add[entry])
+        entries[entry] = 1;
+      foreach (upset_floor_shift[entry])
+        entries[entry] = 1;
+      return entries.size();
+    endfunction
+
+    task automatic compare_run(string label, int entry, run_values_t values, output int mismatches);
+      logic [31:0] expected [4];
+      logic [31:0] data;
+      expected[0] = 32'(values.peak);
+      expected[1] = values.floor[31:0];
+      expected[2] = {1'b1, 1'b0, 6'(values.peak_bin), 8'(values.peak_cell), values.floor[47:32]};
+      expected[3] = 0;
+      mismatches = 0;
+      for (int word = 0; word < 4; word++) begin
+        reg_read(RESULT_MAP + 4 * entry + word, data);
+        if (data != expected[word]) begin
+          mismatches++;
+          $display("tb: %s: map entry %0d word %0d is 0x%08h, expected 0x%08h", label, entry, word, data,
+                   expected[word]);
+        end
+      end
+    endtask
+
+    function automatic string entry_list(int entries [$]);
+      string text;
+      text = "";
+      foreach (entries[index])
+        text = {text, index == 0 ? "" : " ", $sformatf("%0d", entries[index])};
+      return text;
+    endfunction
+
+    // one search with the planted upsets, checked against the worked-out outcome
+    task automatic confirmation_case(string label, int unsigned threshold);
+      bit finished;
+      int mismatches;
+      int passes;
+      logic [31:0] data;
+      logic [31:0] expected;
+      run_values_t values;
+      work_out_confirmation(threshold);
+      note($sformatf("%s: candidates %s, tried %s in %0d runs, reported entry %0d", label,
+                     entry_list(expected_candidates), entry_list(expected_order), expected_confirmations,
+                     expected_entry));
+      reg_write(THRESHOLD, threshold);
+      upsets_applied = 0;
+      run_search(label, finished);
+      if (!finished)
+        return;
+      check_value($sformatf("%s: upsets planted", label), upsets_applied, planned_upsets());
+
+      // report
+      expected = {16'h0, 8'(expected_tried), 5'h0, expected_upset, expected_entry >= 0, 1'b1};
+      expect_register($sformatf("%s: RESULT_STATUS", label), RESULT_STATUS, expected);
+      if (expected_entry >= 0) begin
+        values = expected_runs[expected_entry];
+        expect_register($sformatf("%s: RESULT_PASS", label), RESULT_PASS, expected_entry);
+        expect_register($sformatf("%s: RESULT_PEAK", label), RESULT_PEAK, 32'(values.peak));
+        expect_register($sformatf("%s: RESULT_FLOOR_LOW", label), RESULT_FLOOR_LOW, values.floor[31:0]);
+        expect_register($sformatf("%s: RESULT_FLOOR_HIGH", label), RESULT_FLOOR_HIGH, values.floor[47:32]);
+        expect_register($sformatf("%s: RESULT_CELL", label), RESULT_CELL,
+                        {7'h0, 7'(expected_pass % 84), 2'(expected_pass / 84), 2'h0, 6'(values.peak_bin),
+                         8'(values.peak_cell)});
+        expect_register($sformatf("%s: RESULT_DELAY", label), RESULT_DELAY, model_delays[expected_pass]);
+        expect_register($sformatf("%s: RESULT_FREQUENCY", label), RESULT_FREQUENCY,
+                        model_frequencies[expected_pass]);
+      end else begin
+        for (int address = RESULT_DELAY; address <= RESULT_PASS; address++)
+          expect_register($sformatf("%s: register 0x%04h with nothing confirmed", label, address), address, 0);
+      end
+      passes = search_entries.size();
+      expect_register($sformatf("%s: SEARCH_PROGRESS", label), SEARCH_PROGRESS, passes + expected_confirmations);
+
+      // map entries of the passes and of the confirmation runs, in the order of the candidates
+      mismatches = 0;
+      foreach (search_entries[index]) begin
+        int differing;
+        compare_run(label, search_entries[index], expected_runs[search_entries[index]], differing);
+        mismatches += differing;
+      end
+      check_value($sformatf("%s: pass map words differing", label), mismatches, 0);
+      mismatches = 0;
+      for (int entry = 336; entry < 336 + expected_confirmations; entry++) begin
+        int differing;
+        compare_run(label, entry, expected_runs[entry], differing);
+        mismatches += differing;
+      end
+      check_value($sformatf("%s: map words of %0d confirmation runs of passes %s differing", label,
+                            expected_confirmations, entry_list(expected_order)), mismatches, 0);
+
+      reg_read(STATUS, data);
+      check(data[STATUS_SEARCH_DONE] && data[STATUS_DETECTED] == (expected_entry >= 0),
+            $sformatf("%s: STATUS done and detected bits (0x%0h)", label, data));
+      reg_read(IRQ_STATUS, data);
+      check(data == 32'h1 && irq_a, $sformatf("%s: search done interrupt only (IRQ_STATUS 0x%0h)", label, data));
+      reg_write(IRQ_STATUS, 32'hF);
+      clear_upsets();
+    endtask
+
+    // capture, the model's undisturbed passes, and the report the model gives for each pass alone
+    task automatic prepare_confirmation();
+      int unsigned mask;
+      int first_window;
+      int window_count;
+      int status;
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("capture", 1);
+      status = acq_model_search();
+      check(status >= 0, $sformatf("model search returns %0d", status));
+      mask = configured_register(HYPOTHESIS_MASK, 32'hF);
+      first_window = int'(configured_register(WINDOW_FIRST, 0));
+      window_count = int'(configured_register(WINDOW_COUNT, 84));
+      search_entries.delete();
+      for (int hypothesis = 0; hypothesis < 4; hypothesis++)
+        if (mask[hypothesis])
+          for (int window = first_window; window < first_window + window_count; window++)
+            search_entries.push_back(84 * hypothesis + window);
+      foreach (search_entries[index])
+        model_runs[search_entries[index]] = model_run(search_entries[index]);
+      foreach (search_entries[index]) begin
+        int entry;
+        entry = search_entries[index];
+        acq_model_write_reg(HYPOTHESIS_MASK, 1 << (entry / 84));
+        acq_model_write_reg(WINDOW_FIRST, entry % 84);
+        acq_model_write_reg(WINDOW_COUNT, 1);
+        acq_model_write_reg(THRESHOLD, 0);
+        status = acq_model_search();
+        require(status >= 0 && acq_model_read_reg(RESULT_PASS) == entry,
+                $sformatf("model search of entry %0d alone", entry));
+        model_delays[entry] = acq_model_read_reg(RESULT_DELAY);
+        model_frequencies[entry] = acq_model_read_reg(RESULT_FREQUENCY);
+      end
+    endtask
+
+    task automatic scenario_confirm_upset();
+      int unsigned threshold;
+      int unsigned high_threshold;
+      int best;
+      int second;
+      prepare_confirmation();
+      threshold = configured_register(THRESHOLD, 32'h1AB0);
+      high_threshold = 32'(integer_setting("high_threshold"));
+      clear_upsets();
+      work_out_confirmation(threshold);
+      require(expected_candidates.size() >= 3, "at least three passes above threshold");
+      best = expected_candidates[0];
+      second = expected_candidates[1];
+      work_out_confirmation(high_threshold);
+      require(expected_candidates.size() == 1 && expected_candidates[0] == best,
+              $sformatf("only entry %0d above the high threshold", best));
+
+      // the original is upset, and the third run agrees with the rerun
+      upset_peak_add[best] = 4096;
+      confirmation_case("upset original", threshold);
+      require(expected_entry == 336, "upset original: worked out as confirmed with the rerun's values");
+      check_truth("upset original");
+
+      // the rerun is upset, and the third run agrees with the original
+      upset_peak_add[336] = 4096;
+      confirmation_case("upset rerun", threshold);
+      require(expected_entry == best, "upset rerun: worked out as confirmed with the original values");
+      check_truth("upset rerun");
+
+      // a noise pass lifted above the true one, whose clean reruns agree below threshold
+      upset_peak_add[second] = int'(model_runs[best].peak);
+      confirmation_case("upset noise pass", high_threshold);
+      require(expected_order.size() == 2 && expected_order[0] == second && expected_upset && expected_entry == best,
+              "upset noise pass: worked out as rejected, then the true pass confirmed");
+
+      // both confirmation runs of the first two candidates upset differently
+      upset_peak_add[336] = 4096;
+      upset_peak_add[337] = 8192;
+      upset_peak_add[338] = 4096;
+      upset_peak_add[339] = 8192;
+      confirmation_case("upset confirmation runs", threshold);
+      require(expected_order.size() == 3 && expected_upset && expected_entry == expected_order[2],
+              "upset confirmation runs: worked out as two rejected, the third candidate confirmed");
+
+      // a floor upset alone lifts a noise pass, and its clean rerun differs only in the floor
+      upset_floor_shift[second] = 5;
+      confirmation_case("upset noise floor", high_threshold);
+      require(expected_order.size() == 2 && expected_order[0] == second && expected_upset && expected_entry == best,
+              "upset noise floor: worked out as rejected, then the true pass confirmed");
+    endtask
+
+
+    // accesses in the first clock after each domain's reset ends
+    localparam longint NO_REQUEST = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // a frame whose cs_n falls in the first ctrl_clk cycle after the board reset, or one cycle earlier
+    int ctrl_release_edges = -1;
+
+    task automatic ctrl_release_trial(int cycles_early);
+      logic [31:0] data;
+      logic [31:0] value;
+      int edges;
+      value = 32'h2000 + cycles_early;
+      reset_n = 0;
+      wait_us(1);
+      host_a.build(8'h57, THRESHOLD, value);
+      host_a.request_bytes = 14;
+      host_a.request_extra_bits = 0;
+      @(posedge dut.ctrl_clk);
+      #2;
+      reset_n = 1;
+      ctrl_probe.clear();
+      if (cycles_early == 0) begin
+        edges = 0;
+        while (dut.resets.ctrl_rst) begin
+          @(posedge dut.ctrl_clk);
+          edges++;
+          #1;
+        end
+        ctrl_release_edges = edges;
+      end else begin
+        repeat (ctrl_release_edges - cycles_early) @(posedge dut.ctrl_clk);
+        #1;
+      end
+      host_a.request_pending = 1;
+      wait (!host_a.request_pending);
+      host_a.decode();
+      check_value($sformatf("board reset: cs_n falls %0d ctrl_clk cycles after the reset ends", -cycles_early),
+                  ctrl_probe.offset(), -cycles_early);
+      if (cycles_early == 0)
+        check(host_a.last_miso_ok && host_a.last_status == 8'h02,
+              $sformatf("board reset: frame in the first cycle answered (status 0x%02h)", host_a.last_status));
+      reg_read(THRESHOLD, data);
+      if (cycles_early == 0)
+        check_value("board reset: write in the first cycle takes effect", data, value);
+      else
+        check(data == value || data == 32'h1AB0,
+              $sformatf("board reset: frame from the last reset cycle acts whole or not at all (THRESHOLD 0x%0h)",
+                        data));
+      reg_write(WATCHDOG_TIMEOUT, 32'hFFFF);
+    endtask
+
+    // a capture command aimed at the end of an fe_clk or sram_clk reset
+    task automatic capture_release_trial(string label, bit fe_side, real delay_us, output longint offset);
+      logic [31:0] capture_status;
+      bit reached;
+      bit met_reset;
+      int words;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      sram_a.clear_counts();
+      sram_b.clear_counts();
+      reg_write(IRQ_STATUS, 32'hF);
+
+      // the fe_clk reset ends 128 fe_clk cycles after the clock returns, the sram_clk reset just after the lock
+      if (fe_side) begin
+        fe_running = 0;
+        wait_us(3);
+      end else begin
+        pll_unlock = 1;
+        wait_us(1);
+      end
+      fe_probe.clear();
+      sram_probe.clear();
+      fork
+        begin
+          wait_us(delay_us);
+          if (fe_side)
+            fe_running = 1;
+          else
+            pll_unlock = 0;
+        end
+      join_none
+      reg_write(COMMAND, COMMAND_CAPTURE);
+      wait_us(delay_us + 10.0 - 22.6);
+      offset = fe_side ? fe_probe.offset() : sram_probe.offset();
+      met_reset = fe_side ? fe_probe.met_reset : sram_probe.met_reset;
+      note($sformatf("%s: capture request %0s cycles after the reset ends", label,
+                     offset == NO_REQUEST ? "none" : $sformatf("%0d", offset)));
+
+      // taken, or ended at once with nothing written
+      reg_read(CAPTURE_STATUS, capture_status);
+      if (!met_reset && offset >= 0 && offset < NO_REQUEST) begin
+        check(capture_status[1:0] == 1, $sformatf("%s: request after the reset is taken (CAPTURE_STATUS 0x%0h)",
+                                                  label, capture_status));
+        front_end.schedule_pps(longint'(setting["pps_lead_edges"]));
+        capture_pps_edge = front_end.pps_edge;
+        wait_capture_end(words, capture_status);
+        check(capture_status == 32'h7, $sformatf("%s: capture complete (CAPTURE_STATUS 0x%0h)", label,
+                                                 capture_status));
+        expect_register($sformatf("%s: CAPTURE_COUNT", label), CAPTURE_COUNT, words);
+        check_value($sformatf("%s: stored words differing from the model", label), compare_capture(0, words), 0);
+      end else begin
+        wait_register(CAPTURE_STATUS, 32'h3, 32'h3, 100, 5, reached, capture_status);
+        check(reached && !capture_status[2] && (capture_status[3] || capture_status[4]),
+              $sformatf("%s: capture ends at once (CAPTURE_STATUS 0x%0h)", label, capture_status));
+        expect_register($sformatf("%s: CAPTURE_COUNT", label), CAPTURE_COUNT, 0);
+        wait_us(50);
+        check_value($sformatf("%s: SRAM words written", label), sram_a.write_count + sram_b.write_count, 0);
+      end
+      reg_write(IRQ_STATUS, 32'hF);
+    endtask
+
+    // a result map read aimed at the first ctrl_clk cycle that sees the corr_clk domain out of reset
+    task automatic map_release_trial(string label, int entry, real delay_us, output longint offset);
+      logic [7:0] status;
+      logic [31:0] data;
+      bit response_ok;
+      pll_unlock = 1;
+      wait_us(1);
+      map_probe.clear();
+      fork
+        begin
+          wait_us(delay_us);
+          pll_unlock = 0;
+        end
+      join_none
+      port_read(0, RESULT_MAP + 4 * entry, status, data, response_ok);
+      offset = map_probe.offset();
+      note($sformatf("%s: map read %0s cycles after the reset is seen to end", label,
+                     offset == NO_REQUEST ? "none" : $sformatf("%0d", offset)));
+      if (offset >= 0 && offset < NO_REQUEST)
+        check(response_ok && status == 8'h02 && data == model_entry_word(entry, 0),
+              $sformatf("%s: read served with the kept entry (status 0x%02h, 0x%0h, expected 0x%0h)", label, status,
+                        data, model_entry_word(entry, 0)));
+      else
+        check(response_ok && status == 8'h0A && data == 0,
+              $sformatf("%s: read refused while in reset (status 0x%02h, 0x%0h)", label, status, data));
+      wait_us(5);
+    endtask
+
+    // steps the moment the clock or lock returns across the request, until the wanted offsets are seen
+    int offsets_seen [longint];
+    real boundary_ns;
+
+    task automatic release_scan(string label, int kind, real first_us, real last_us, real step_ns,
+                                longint wanted [$]);
+      longint offset;
+      int found;
+      real last_request_us;
+      offsets_seen.delete();
+      boundary_ns = -1.0;
+      last_request_us = -1.0;
+      for (real delay_us = first_us; delay_us <= last_us + 1.0e-6; delay_us += step_ns / MICROSECOND) begin
+        string trial;
+        trial = $sformatf("%s at %0.4f us", label, delay_us);
+        case (kind)
+          0: capture_release_trial(trial, 1, delay_us, offset);
+          1: capture_release_trial(trial, 0, delay_us, offset);
+          default: map_release_trial(trial, integer_setting("map_entry"), delay_us, offset);
+        endcase
+        offsets_seen[offset] = 1;
+        if (offset != NO_REQUEST)
+          last_request_us = delay_us;
+        else if (last_request_us >= 0.0 && boundary_ns < 0.0)
+          boundary_ns = (delay_us - last_request_us) * MICROSECOND;
+        found = 0;
+        foreach (wanted[index])
+          if (offsets_seen.exists(wanted[index]))
+            found++;
+        if (found == wanted.size() && (wanted.size() > 0 || boundary_ns >= 0.0))
+          break;
+      end
+    endtask
+
+    function automatic string offsets_text();
+      string text;
+      text = "";
+      foreach (offsets_seen[offset])
+        text = {text, text == "" ? "" : " ", offset == NO_REQUEST ? "none" : $sformatf("%0d", offset)};
+      return text;
+    endfunction
+
+    task automatic scenario_reset_release();
+      bit finished;
+      bit reached;
+      int long_words;
+      int short_words;
+      power_up(0);
+      ctrl_release_trial(0);
+      ctrl_release_trial(1);
+      configure();
+      build_signal();
+      long_words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      short_words = integer_setting("short_capture_words");
+      set_register(CAPTURE_WORDS, short_words);
+      register_addresses.push_back(CAPTURE_WORDS);
+      register_values.push_back(short_words);
+
+      // fe_clk reset by the clock loss; the control block sends no arm before it sees the loss clear
+      release_scan("fe_clk loss", 0, setting["fe_scan_first_us"], setting["fe_scan_last_us"], 1000.0 / 40.92 / 2.0,
+                   '{});
+      check(boundary_ns > 0.0 && boundary_ns < 1000.0 / 40.92,
+            $sformatf("fe_clk loss: the last arm sent and the first one ended at once lie %0.1f ns apart (seen %s)",
+                      boundary_ns, offsets_text()));
+
+      // sram_clk reset by the lock loss
+      release_scan("lock loss", 1, setting["sram_scan_first_us"], setting["sram_scan_last_us"], 1000.0 / 120.0 / 4.0,
+                   '{0, -1});
+      check(offsets_seen.exists(0), $sformatf("lock loss: a capture request in the first sram_clk cycle after the reset (seen %s)",
+                                              offsets_text()));
+      check(offsets_seen.exists(-1), $sformatf("lock loss: a capture request in the last sram_clk cycle of the reset (seen %s)",
+                                               offsets_text()));
+
+      // the result map behind the corr_clk reset, read as soon as the control block sees the reset end
+      set_register(CAPTURE_WORDS, long_words);
+      register_addresses.push_back(CAPTURE_WORDS);
+      register_values.push_back(long_words);
+      full_capture("long capture", 0);
+      run_search("search", finished);
+      if (!finished)
+        return;
+      compare_search("search");
+      release_scan("lock loss map read", 2, setting["map_scan_first_us"], setting["map_scan_last_us"], 5.0, '{});
+      check(boundary_ns > 0.0 && boundary_ns < 20.0,
+            $sformatf("lock loss: the last map read served and the first one refused lie %0.1f ns apart (seen %s)",
+                      boundary_ns, offsets_text()));
+    endtask
+
+    // the default timeout with the real millisecond tick, counted from the board reset
+    task automatic scenario_watchdog_default();
+      logic [31:0] data;
+      logic [7:0] status;
+      bit response_ok;
+      real tick_us;
+      real timeout_us;
+      real elapsed_us;
+      check_value("WATCHDOG_TICK of this build", WATCHDOG_TICK, 50000);
+      power_up(1);
+      expect_register("WATCHDOG_TIMEOUT reset value", WATCHDOG_TIMEOUT, 1000);
+      read_status(data);
+      check(!data[STATUS_OWNER_B] && !irq_b, $sformatf("port A owns the engine after reset (STATUS 0x%0h)", data));
+      tick_us = real'(WATCHDOG_TICK) * 0.02;
+      timeout_us = 1000.0 * tick_us;
+
+      // no key is written, so the watchdog expires once from the reset
+      for (int step = 1; step <= 11 && !irq_b; step++) begin
+        wait_irq(1, 100.0 * tick_us, elapsed_us);
+        note($sformatf("%0.0f ms after reset, irq_b %0d", ($realtime - reset_released) / MILLISECOND, irq_b));
+      end
+      elapsed_us = ($realtime - reset_released) / MICROSECOND;
+      check(irq_b && elapsed_us > timeout_us - tick_us && elapsed_us < timeout_us + tick_us,
+            $sformatf("irq_b raised %0.1f us after reset, default timeout %0.1f us", elapsed_us, timeout_us));
+      check(!irq_a, "irq_a low after the default timeout");
+      owner_port = 1;
+      read_status(data);
+      check(data[STATUS_OWNER_B], $sformatf("STATUS shows port B as owner (0x%0h)", data));
+      reg_read(IRQ_STATUS, data);
+      check(data[2], $sformatf("IRQ_STATUS failover set (0x%0h)", data));
+      port_read(0, ID, status, data, response_ok);
+      check(response_ok && status == 8'h04 && data == 0,
+            $sformatf("port A gets the not-owner status (0x%02h, 0x%0h)", status, data));
+      expect_register("port B reads the timeout", WATCHDOG_TIMEOUT, 1000);
+    endtask
+
   endclass
 
   // a hang is a failure
@@ -1536,9 +2261,56 @@ module tb_top #(
       "resets": runner.scenario_resets();
       "drift": runner.scenario_drift();
       "watchdog": runner.scenario_watchdog();
+      "watchdog_default": runner.scenario_watchdog_default();
+      "capture_abort": runner.scenario_capture_abort();
+      "reset_release": runner.scenario_reset_release();
+      "confirm_upset": runner.scenario_confirm_upset();
       default: require(0, $sformatf("unknown scenario %s", scenario));
     endcase
     finish_run();
   end
+
+endmodule
+
+// counts the clocks between the end of a domain's reset and a request presented at one of its ports
+module port_probe (
+  input logic clk,
+  input logic rst,
+  input logic request
+);
+
+  longint cycle = 0;
+  longint release_cycle = -1;
+  longint request_cycle = -1;
+  bit     met_reset = 0;
+  bit     rst_before = 1;
+  bit     request_before = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_before && !rst)
+      release_cycle = cycle;
+    if (request && !request_before) begin
+      if (request_cycle < 0)
+        request_cycle = cycle;
+      if (rst)
+        met_reset = 1;
+    end
+    rst_before = rst;
+    request_before = request;
+  end
+
+  function automatic void clear();
+    release_cycle = -1;
+    request_cycle = -1;
+    met_reset = 0;
+  endfunction
+
+  // 0 is the first clock out of reset, -1 the last clock in it
+  function automatic longint offset();
+    if (release_cycle < 0 || request_cycle < 0)
+      return 64'h7FFF_FFFF_FFFF_FFFF;
+    return request_cycle - release_cycle;
+  endfunction
 
 endmodule

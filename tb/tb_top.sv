@@ -579,7 +579,8 @@ module tb_top #(
 
   port_probe map_probe (.clk(dut.ctrl_clk), .rst(dut.core.domain_in_reset[2]), .request(dut.core.map_request_send));
 
-  // upsets planted in the pass result of chosen map entries, in the clock before the entry is written
+  // upsets planted in the pass result of chosen map entries while corr_back is in STORE (3), the clock
+  // before the entry is written and reported
   int upset_peak_add [int];
   int upset_floor_shift [int];
   int upsets_applied = 0;
@@ -704,12 +705,12 @@ module tb_top #(
     endfunction
 
     // a complete capture of the configured length, with its checks
-    task automatic full_capture(string label, bit compare_words, logic [31:0] command = COMMAND_CAPTURE);
+    task automatic full_capture(string label, bit compare_words);
       logic [31:0] capture_status;
       logic [31:0] data;
       int words;
       words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
-      start_capture(command);
+      start_capture();
       wait_capture_end(words, capture_status);
       check(capture_status[2] && capture_status[1:0] == 3 && capture_status[5:3] == 0,
             $sformatf("%s: CAPTURE_STATUS complete (0x%0h)", label, capture_status));
@@ -1951,6 +1952,13 @@ module tb_top #(
       confirmation_case("upset noise floor", high_threshold);
       require(expected_order.size() == 2 && expected_order[0] == second && expected_upset && expected_entry == best,
               "upset noise floor: worked out as rejected, then the true pass confirmed");
+
+      // the only candidate upset in both confirmation runs, so nothing is confirmed
+      upset_peak_add[336] = 4096;
+      upset_peak_add[337] = 8192;
+      confirmation_case("upset sole candidate", high_threshold);
+      require(expected_order.size() == 1 && expected_upset && expected_entry < 0,
+              "upset sole candidate: worked out as rejected with no candidate left");
     endtask
 
 
@@ -2193,7 +2201,8 @@ module tb_top #(
       expect_register("WATCHDOG_TIMEOUT reset value", WATCHDOG_TIMEOUT, 1000);
       read_status(data);
       check(!data[STATUS_OWNER_B] && !irq_b, $sformatf("port A owns the engine after reset (STATUS 0x%0h)", data));
-      tick_us = real'(WATCHDOG_TICK) * 0.02;
+      // timed in real milliseconds, so that a build with a shortened tick fails here
+      tick_us = 1000.0;
       timeout_us = 1000.0 * tick_us;
 
       // no key is written, so the watchdog expires once from the reset

@@ -106,7 +106,7 @@ module acq_core
   cdc_handshake #(.WIDTH($bits(fe_command_t))) fe_command_link (
     .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_send(fe_command_send), .src_data(fe_command),
     .src_busy(fe_command_busy), .src_dropped(fe_command_dropped),
-    .dst_clk(fe_clk), .dst_rst(fe_rst), .dst_valid(arm), .dst_data(fe_received));
+    .dst_clk(fe_clk), .dst_rst(fe_rst | capture_in_reset), .dst_valid(arm), .dst_data(fe_received));
 
   capture_unit capture (
     .clk(fe_clk), .rst(fe_rst),

@@ -42,8 +42,7 @@ change to the confirmation rule with its failing case.
      - Passes above threshold are rerun in order of their ratio until one
        confirms, up to 17 confirmation runs.
      - model unit tests (search_ranks_candidates_by_ratio,
-       search_ranks_noise_candidates); disagreeing reruns at the top level not
-       yet written
+       search_ranks_noise_candidates), confirm_upset
    * - R4
      - The clock monitor's toggle divider was reset with the fe_clk domain, so
        a front end started after the FPGA, or a host fe_clk reset longer than
@@ -126,7 +125,7 @@ change to the confirmation rule with its failing case.
      - high
      - The watchdog runs from reset with a 1000 ms default and cannot be
        disabled, and every expiry passes ownership to the other port.
-     - watchdog, the default timeout not yet written
+     - watchdog, watchdog_default (``make watchdog-default``, outside CI)
    * - R14
      - An accumulator upset in the rerun of a real satellite's pass makes the
        two runs disagree, and the real detection is discarded.
@@ -134,7 +133,7 @@ change to the confirmation rule with its failing case.
      - A third run confirms with the rerun's values when it equals the rerun
        and the rerun is above threshold, or with the original values when it
        equals the original.
-     - disagreeing reruns at the top level not yet written
+     - confirm_upset
    * - R15
      - An asynchronous reset asserted during a write releases the address,
        data and write-enable registers at different times, tearing a write in
@@ -167,5 +166,5 @@ change to the confirmation rule with its failing case.
      - high
      - The equality of two runs includes the floor.
      - model unit tests (search_ranks_candidates_by_ratio checks the floor of
-       entry 336), the upset campaign not yet written. Open in the control
-       block and the model, whose equality does not yet compare the floor.
+       entry 336), confirm_upset (a floor-only upset); the upset campaign is
+       not yet written

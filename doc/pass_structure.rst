@@ -179,10 +179,6 @@ reset, so the recovery loses nothing but the pass it repeats.
 Known issues
 ------------
 
-The equality of two runs does not yet compare the floor, either in the control
-block or in the model, so the floor upset described under Confirmation is still
-confirmed and reported (R18 in :doc:`design_review`).
-
 The chip edges of ``K(t)`` fall on sample instants at ``f_h = 0`` and move by
 one sample with the sign of ``f_h``. The correlation peak therefore lies about
 0.43 sample below or above the lane delay, depending on the sign of the

@@ -96,26 +96,31 @@ module control
     PARAM_DIVIDE,
     PARAM_START,
     PARAM_MIDPOINT,
+    PARAM_OFFSET,
     PARAM_DELAY,
-    PARAM_REPORT,
     PASS_SEND,
     REPLAY_SEND,
     PASS_WAIT,
     PASS_FAIL,
     RECOVER,
+    THRESHOLD_LOAD,
     THRESHOLD_FLOOR,
     THRESHOLD_PEAK,
     PASS_DISPATCH,
     COMPARE_FIRST,
     COMPARE_SECOND,
-    INSERT_FREE,
+    COMPARE_WAIT,
     INSERT_SCAN,
+    INSERT_READ,
+    INSERT_EXAMINE,
     INSERT_SCAN_DECIDE,
-    INSERT_SEEK,
+    INSERT_WORST,
     INSERT_DECIDE,
     CONFIRM_SELECT,
+    CONFIRM_READ,
+    CONFIRM_EXAMINE,
     CONFIRM_SELECT_DECIDE,
-    CONFIRM_SEEK,
+    CONFIRM_START,
     CONFIRM_CHECK,
     REPORT_FINISH,
     ABORT_CORR,
@@ -256,21 +261,33 @@ module control
 
   pass_outcome_t result;
   pass_outcome_t rerun;
-  candidate_t candidates [CANDIDATES];
-  logic [CANDIDATES-1:0] candidate_valid, candidate_tried;
-  candidate_t pick;
-  logic pick_valid;
-  logic compare_with_pick;
-  logic [4:0] scan_count;
-  logic [4:0] candidate_count;
 
-  // multiplier
+  // candidate store, filled from entry 0 and read through one registered port
+  candidate_t candidates [CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_tried;
+  logic [3:0] candidate_count;
+  logic [3:0] slot_index;
+  candidate_t slot;
+
+  always_ff @(posedge clk)
+    slot <= candidates[slot_index];
+
+  // pick is the running best or worst of a scan, and otherwise the pass just ended
+  candidate_t pick;
+  logic [3:0] pick_slot;
+  logic pick_valid;
+  logic [3:0] scan_index;
+
+  // shift-add multiplier, product = preset +/- operand * factor
+  logic signed [48:0] operand;
+  logic [31:0] factor;
+  logic launch;
   logic signed [81:0] product, multiplicand;
   logic [31:0] multiplier;
   logic subtract;
   logic engine_idle;
 
-  assign engine_idle = multiplier == '0;
+  assign engine_idle = multiplier == '0 && !launch;
 
   // link senders
   logic fe_start, fe_pending, fe_delivered, fe_lost;
@@ -302,7 +319,7 @@ module control
   logic signed [16:0] centre_frequency;
   logic signed [24:0] window_base;
   logic [3:0] start_periods;
-  logic signed [26:0] midpoint_offset;
+  logic signed [27:0] start_offset;
   logic signed [6:0] bin_offset;
   logic [5:0] bin_magnitude;
 
@@ -321,7 +338,7 @@ module control
   // B plus 512 periods is positive and under 1024 periods, so ten restoring steps divide it,
   // and the 512 periods add 2 modulo 10
   assign start_periods = modulo_ten(6'(quotient_ten) + 6'd38 - 6'(pred_nh_index));
-  assign midpoint_offset = 27'(product) - 27'(window_base) - 27'(result_cell);
+  assign start_offset = 28'(product[24:0]) - 28'(window_base) - 28'(result_cell);
   assign bin_offset = 7'({result_bin, 1'b0}) - 7'sd39;
   assign bin_magnitude = bin_offset[6] ? 6'(-bin_offset) : 6'(bin_offset);
 
@@ -349,78 +366,109 @@ module control
   assign corr_command.pass_params.capture_words = capture_words;
 
   // comparisons
-  candidate_t head, new_candidate;
-  logic head_valid, head_tried;
-  logic [8:0] head_index, pick_index, head_entry;
-  logic result_same_head, result_same_rerun;
+  candidate_t new_candidate;
+  logic [8:0] slot_order, pick_order, slot_entry;
+  logic result_same_slot, result_same_rerun;
   logic product_zero, product_negative;
 
-  assign head = candidates[0];
-  assign head_valid = candidate_valid[0];
-  assign head_tried = candidate_tried[0];
   assign new_candidate = {pass_hypothesis, pass_window, result.peak, result.floor, result.peak_cell, result.bin};
-  assign head_index = {head.hypothesis, head.window};
-  assign pick_index = {pick.hypothesis, pick.window};
-  assign head_entry = pass_index(head.hypothesis, head.window);
+  assign slot_order = {slot.hypothesis, slot.window};
+  assign pick_order = {pick.hypothesis, pick.window};
+  assign slot_entry = pass_index(slot.hypothesis, slot.window);
   assign product_zero = product == '0;
   assign product_negative = product[81];
-  assign result_same_head = result.peak_cell == head.peak_cell && result.bin == head.bin && result.peak == head.peak
-                            && result.floor == head.floor;
+  assign result_same_slot = result.peak_cell == slot.peak_cell && result.bin == slot.bin && result.peak == slot.peak
+                            && result.floor == slot.floor;
   assign result_same_rerun = result.peak_cell == rerun.peak_cell && result.bin == rerun.bin
                              && result.peak == rerun.peak && result.floor == rerun.floor;
 
   // register map
+  function automatic logic register_mapped(input logic [15:0] address);
+    case (address)
+      16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0005, 16'h0008, 16'h0009,
+      16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015, 16'h0016,
+      16'h0018, 16'h0019, 16'h001A, 16'h001B, 16'h001C,
+      16'h0020, 16'h0021, 16'h0022, 16'h0023, 16'h0024, 16'h0025, 16'h0026, 16'h0027, 16'h0028,
+      16'h0030, 16'h0031,
+      16'h0040, 16'h0041, 16'h0042, 16'h0043, 16'h0044:
+        register_mapped = 1'b1;
+      default:
+        register_mapped = 1'b0;
+    endcase
+  endfunction
+
   logic [15:0] read_address;
-  logic [31:0] read_value;
   logic read_mapped, read_map_range;
 
   assign read_address = owner ? address_b : address_a;
   assign read_map_range = read_address[15:11] == 5'b00010;
+  assign read_mapped = register_mapped(read_address);
+
+  // read tree, first level: one word of each group of sixteen addresses
+  localparam int READ_GROUPS = 5;
+
+  logic [15:0] read_select;
+  logic [31:0] group_value [READ_GROUPS];
 
   always_comb begin
-    read_mapped = 1'b1;
-    read_value = '0;
-    case (read_address)
-      16'h0000: read_value = ENGINE_ID;
-      16'h0001: read_value = {23'd0, owner, pll_locked, capture_irregular, fe_clock_lost,
+    for (int g = 0; g < READ_GROUPS; g++)
+      group_value[g] = '0;
+
+    case (read_select[3:0])
+      4'h0: group_value[0] = ENGINE_ID;
+      4'h1: group_value[0] = {23'd0, owner, pll_locked, capture_irregular, fe_clock_lost,
                               result_detected, search_done, searching, capturing, capture_valid};
-      16'h0002: read_value = '0;
-      16'h0003: read_value = {29'd0, domain_reset_host};
-      16'h0004: read_value = {28'd0, irq_status};
-      16'h0005: read_value = {28'd0, irq_enable};
-      16'h0008: read_value = '0;
-      16'h0009: read_value = {16'd0, watchdog_timeout};
-      16'h0010: read_value = {19'd0, g2_init};
-      16'h0011: read_value = {16'd0, doppler};
-      16'h0012: read_value = {12'd0, nh_pattern};
-      16'h0013: read_value = {8'd0, pred_delay};
-      16'h0014: read_value = {27'd0, pred_nh_index};
-      16'h0015: read_value = {16'd0, threshold};
-      16'h0016: read_value = {24'd0, requant_threshold};
-      16'h0018: read_value = {9'd0, capture_words};
-      16'h0019: read_value = {24'd0, blocks_per_pass};
-      16'h001A: read_value = {25'd0, window_first};
-      16'h001B: read_value = {25'd0, window_count};
-      16'h001C: read_value = {28'd0, hypothesis_mask};
-      16'h0020: read_value = {16'd0, result_tried, 4'd0, result_time_limit, result_upset,
+      4'h3: group_value[0] = {29'd0, domain_reset_host};
+      4'h4: group_value[0] = {28'd0, irq_status};
+      4'h5: group_value[0] = {28'd0, irq_enable};
+      4'h9: group_value[0] = {16'd0, watchdog_timeout};
+      default: ;
+    endcase
+
+    case (read_select[3:0])
+      4'h0: group_value[1] = {19'd0, g2_init};
+      4'h1: group_value[1] = {16'd0, doppler};
+      4'h2: group_value[1] = {12'd0, nh_pattern};
+      4'h3: group_value[1] = {8'd0, pred_delay};
+      4'h4: group_value[1] = {27'd0, pred_nh_index};
+      4'h5: group_value[1] = {16'd0, threshold};
+      4'h6: group_value[1] = {24'd0, requant_threshold};
+      4'h8: group_value[1] = {9'd0, capture_words};
+      4'h9: group_value[1] = {24'd0, blocks_per_pass};
+      4'hA: group_value[1] = {25'd0, window_first};
+      4'hB: group_value[1] = {25'd0, window_count};
+      4'hC: group_value[1] = {28'd0, hypothesis_mask};
+      default: ;
+    endcase
+
+    case (read_select[3:0])
+      4'h0: group_value[2] = {16'd0, result_tried, 4'd0, result_time_limit, result_upset,
                               result_detected, result_valid};
-      16'h0021: read_value = result_delay;
-      16'h0022: read_value = result_frequency;
-      16'h0023: read_value = result_peak;
-      16'h0024: read_value = result_floor[31:0];
-      16'h0025: read_value = {16'd0, result_floor[47:32]};
-      16'h0026: read_value = {7'd0, result_window, result_hypothesis, 2'd0, result_bin, result_cell};
-      16'h0027: read_value = {23'd0, result_pass};
-      16'h0028: read_value = {7'd0, pass_errors, 7'd0, passes_done};
-      16'h0030: read_value = {26'd0, capture_irregular, capture_reset, capture_lost,
+      4'h1: group_value[2] = result_delay;
+      4'h2: group_value[2] = result_frequency;
+      4'h3: group_value[2] = result_peak;
+      4'h4: group_value[2] = result_floor[31:0];
+      4'h5: group_value[2] = {16'd0, result_floor[47:32]};
+      4'h6: group_value[2] = {7'd0, result_window, result_hypothesis, 2'd0, result_bin, result_cell};
+      4'h7: group_value[2] = {23'd0, result_pass};
+      4'h8: group_value[2] = {7'd0, pass_errors, 7'd0, passes_done};
+      default: ;
+    endcase
+
+    case (read_select[3:0])
+      4'h0: group_value[3] = {26'd0, capture_irregular, capture_reset, capture_lost,
                               capture_complete, capture_state};
-      16'h0031: read_value = {9'd0, capture_count};
-      16'h0040: read_value = {ecc_total[1], ecc_total[0]};
-      16'h0041: read_value = {ecc_total[3], ecc_total[2]};
-      16'h0042: read_value = {ecc_total[5], ecc_total[4]};
-      16'h0043: read_value = {ecc_total[7], ecc_total[6]};
-      16'h0044: read_value = {length_errors_b, crc_errors_b, length_errors_a, crc_errors_a};
-      default: read_mapped = 1'b0;
+      4'h1: group_value[3] = {9'd0, capture_count};
+      default: ;
+    endcase
+
+    case (read_select[3:0])
+      4'h0: group_value[4] = {ecc_total[1], ecc_total[0]};
+      4'h1: group_value[4] = {ecc_total[3], ecc_total[2]};
+      4'h2: group_value[4] = {ecc_total[5], ecc_total[4]};
+      4'h3: group_value[4] = {ecc_total[7], ecc_total[6]};
+      4'h4: group_value[4] = {length_errors_b, crc_errors_b, length_errors_a, crc_errors_a};
+      default: ;
     endcase
   end
 
@@ -579,13 +627,34 @@ module control
     end
   end
 
-  // register reads and the result map read
+  // register reads through two registered levels, well inside the 80 clocks before the reply leaves
+  logic read_request, read_group_request;
+  logic read_port, read_group_port;
+  logic read_select_mapped, read_group_mapped;
+  logic [2:0] read_group_select;
+  logic [31:0] read_group [READ_GROUPS];
+
+  always_ff @(posedge clk) begin
+    read_select <= read_address;
+    read_select_mapped <= read_mapped;
+    read_port <= owner;
+
+    for (int g = 0; g < READ_GROUPS; g++)
+      read_group[g] <= group_value[g];
+    read_group_select <= read_select[6:4];
+    read_group_mapped <= read_select_mapped;
+    read_group_port <= read_port;
+  end
+
+  // the result map read
   always_ff @(posedge clk) begin
     data_load_a <= 1'b0;
     data_load_b <= 1'b0;
     map_start <= 1'b0;
 
     if (rst) begin
+      read_request <= 1'b0;
+      read_group_request <= 1'b0;
       map_waiting <= 1'b0;
       map_tag <= 1'b0;
       map_port <= 1'b0;
@@ -593,10 +662,12 @@ module control
       map_request <= '0;
       read_data <= '0;
     end else begin
-      if (owner_read && !read_map_range) begin
-        read_data <= read_value;
-        data_load_a <= !owner;
-        data_load_b <= owner;
+      read_request <= owner_read && !read_map_range;
+      read_group_request <= read_request;
+      if (read_group_request) begin
+        read_data <= read_group_mapped && read_group_select < 3'(READ_GROUPS) ? read_group[read_group_select] : '0;
+        data_load_a <= !read_group_port;
+        data_load_b <= read_group_port;
       end
 
       if (map_read_start) begin
@@ -622,14 +693,6 @@ module control
     end
   end
 
-  task automatic rotate_candidates();
-    for (int i = 0; i < CANDIDATES - 1; i++)
-      candidates[i] <= candidates[i + 1];
-    candidates[CANDIDATES - 1] <= candidates[0];
-    candidate_valid <= {candidate_valid[0], candidate_valid[CANDIDATES-1:1]};
-    candidate_tried <= {candidate_tried[0], candidate_tried[CANDIDATES-1:1]};
-  endtask
-
   // sequencer
   always_ff @(posedge clk) begin
     fe_start <= 1'b0;
@@ -639,7 +702,12 @@ module control
     event_capture_done <= 1'b0;
     event_error <= 1'b0;
 
-    if (!engine_idle) begin
+    // the operands are registered a clock before the engine takes them
+    launch <= 1'b0;
+    if (launch) begin
+      multiplicand <= 82'(operand);
+      multiplier <= factor;
+    end else if (multiplier != '0) begin
       if (multiplier[0])
         product <= subtract ? product - multiplicand : product + multiplicand;
       multiplicand <= multiplicand <<< 1;
@@ -695,6 +763,7 @@ module control
       corr_tag <= '0;
       sram_operation <= SRAM_CAPTURE;
       corr_operation <= CORR_CODE_LOAD;
+      launch <= 1'b0;
       multiplier <= '0;
       divide_count <= '0;
       capture_valid <= 1'b0;
@@ -723,7 +792,7 @@ module control
       search_done <= 1'b0;
       reporting <= 1'b0;
       candidate_count <= '0;
-      candidate_valid <= '0;
+      slot_index <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -764,7 +833,6 @@ module control
               pass_errors <= '0;
               code_loaded <= 1'b0;
               candidate_count <= '0;
-              candidate_valid <= '0;
               confirm_runs <= '0;
               search_hypothesis <= '0;
               search_window <= window_first;
@@ -873,7 +941,7 @@ module control
           if (abort_request) begin
             state <= ABORT_RESET;
           end else if (search_hypothesis[2]) begin
-            scan_count <= '0;
+            scan_index <= '0;
             pick_valid <= 1'b0;
             state <= CONFIRM_SELECT;
           end else if (!hypothesis_mask[search_hypothesis[1:0]] || windows_left == 7'd0
@@ -934,9 +1002,10 @@ module control
 
         PARAM_CARRIER: begin
           product <= 82'sd32768;
-          multiplicand <= 82'(centre_frequency);
-          multiplier <= 32'd13757330;
+          operand <= 49'(centre_frequency);
+          factor <= 32'd13757330;
           subtract <= 1'b0;
+          launch <= 1'b1;
           remainder <= 25'(window_base) + PERIOD_OFFSET;
           divisor <= PERIOD_OFFSET;
           quotient_ten <= '0;
@@ -948,8 +1017,8 @@ module control
           if (engine_idle) begin
             carrier_word <= product[47:16];
             product <= 82'sd8388608;
-            multiplicand <= 82'(centre_frequency);
-            multiplier <= 32'd28402230;
+            factor <= 32'd28402230;
+            launch <= 1'b1;
             state <= PARAM_DIVIDE;
           end
 
@@ -958,17 +1027,21 @@ module control
           if (engine_idle && divide_count == 4'd0) begin
             code_rate <= {~product[55], product[54:24]};
             product <= 82'({remainder[24:2] + 23'(remainder[1:0] != 2'd0), 2'b00});
-            multiplicand <= 82'sd20460;
-            multiplier <= 32'(start_periods);
+            operand <= 49'sd20460;
+            factor <= 32'(start_periods);
+            launch <= 1'b1;
             state <= PARAM_START;
           end
 
+        // the report takes t_mid - B - c as S0 - B - c + 102300 K
         PARAM_START:
           if (engine_idle) begin
             block_start <= product[24:0];
             if (reporting) begin
-              multiplicand <= 82'sd102300;
-              multiplier <= 32'(blocks_per_pass);
+              product <= 82'(start_offset);
+              operand <= 49'sd102300;
+              factor <= 32'(blocks_per_pass);
+              launch <= 1'b1;
               state <= PARAM_MIDPOINT;
             end else begin
               corr_operation <= CORR_PASS_START;
@@ -980,22 +1053,24 @@ module control
 
         PARAM_MIDPOINT:
           if (engine_idle) begin
-            multiplicand <= 82'(midpoint_offset);
+            operand <= 49'(signed'(product[41:0]));
+            factor <= 32'd10835;
             product <= '0;
-            multiplier <= 32'd10835;
+            launch <= 1'b1;
+            state <= PARAM_OFFSET;
+          end
+
+        PARAM_OFFSET:
+          if (engine_idle) begin
+            operand <= 49'(signed'(product[41:0]));
+            factor <= 32'(bin_magnitude);
+            product <= 82'sd549755813888;
+            subtract <= bin_offset[6];
+            launch <= 1'b1;
             state <= PARAM_DELAY;
           end
 
         PARAM_DELAY:
-          if (engine_idle) begin
-            multiplicand <= product;
-            product <= 82'sd549755813888;
-            multiplier <= 32'(bin_magnitude);
-            subtract <= bin_offset[6];
-            state <= PARAM_REPORT;
-          end
-
-        PARAM_REPORT:
           if (engine_idle) begin
             result_delay <= 32'(window_base) + 32'(result_cell) + 32'(product[81:40]);
             result_frequency <= (32'(centre_frequency) <<< 1) + (32'(bin_offset) <<< 4) + (32'(bin_offset) <<< 3)
@@ -1030,7 +1105,7 @@ module control
               pass_errors <= pass_errors + 9'd1;
               event_error <= 1'b1;
             end
-            state <= THRESHOLD_FLOOR;
+            state <= THRESHOLD_LOAD;
           end else if (timer == '0) begin
             state <= PASS_FAIL;
           end
@@ -1056,24 +1131,31 @@ module control
               passes_done <= passes_done + 9'd1;
               pass_errors <= pass_errors + 9'd1;
               event_error <= 1'b1;
-              state <= THRESHOLD_FLOOR;
+              state <= THRESHOLD_LOAD;
             end
           end
 
         // above threshold when peak * 9760 * 4096 > THRESHOLD * floor
+        THRESHOLD_LOAD: begin
+          pick <= new_candidate;
+          state <= THRESHOLD_FLOOR;
+        end
+
         THRESHOLD_FLOOR: begin
           product <= '0;
-          multiplicand <= 82'(result.floor);
-          multiplier <= 32'(threshold);
+          operand <= 49'(pick.floor);
+          factor <= 32'(threshold);
           subtract <= 1'b0;
+          launch <= 1'b1;
           state <= THRESHOLD_PEAK;
         end
 
         THRESHOLD_PEAK:
           if (engine_idle) begin
-            multiplicand <= 82'({result.peak, 12'd0});
-            multiplier <= 32'd9760;
+            operand <= 49'sd39976960;
+            factor <= pick.peak;
             subtract <= 1'b1;
+            launch <= 1'b1;
             state <= PASS_DISPATCH;
           end
 
@@ -1082,21 +1164,26 @@ module control
             case (run_mode)
               RUN_SEARCH:
                 if (product_negative && !result.error) begin
-                  scan_count <= '0;
-                  if (candidate_count < 5'(CANDIDATES))
-                    state <= INSERT_FREE;
-                  else
+                  if (candidate_count < 4'(CANDIDATES)) begin
+                    candidates[candidate_count] <= pick;
+                    candidate_tried[candidate_count] <= 1'b0;
+                    candidate_count <= candidate_count + 4'd1;
+                    state <= SEARCH_NEXT;
+                  end else begin
+                    scan_index <= '0;
+                    pick_valid <= 1'b0;
                     state <= INSERT_SCAN;
+                  end
                 end else begin
                   state <= SEARCH_NEXT;
                 end
               RUN_RERUN:
-                if (result_same_head) begin
-                  result_peak <= head.peak;
-                  result_floor <= head.floor;
-                  result_cell <= head.peak_cell;
-                  result_bin <= head.bin;
-                  result_pass <= head_entry;
+                if (result_same_slot) begin
+                  result_peak <= slot.peak;
+                  result_floor <= slot.floor;
+                  result_cell <= slot.peak_cell;
+                  result_bin <= slot.bin;
+                  result_pass <= slot_entry;
                   result_detected <= 1'b1;
                   reporting <= 1'b1;
                   state <= PARAM_CARRIER;
@@ -1131,91 +1218,91 @@ module control
             result_detected <= 1'b1;
             reporting <= 1'b1;
             state <= PARAM_CARRIER;
-          end else if (result_same_head) begin
-            result_peak <= head.peak;
-            result_floor <= head.floor;
-            result_cell <= head.peak_cell;
-            result_bin <= head.bin;
-            result_pass <= head_entry;
+          end else if (result_same_slot) begin
+            result_peak <= slot.peak;
+            result_floor <= slot.floor;
+            result_cell <= slot.peak_cell;
+            result_bin <= slot.bin;
+            result_pass <= slot_entry;
             result_detected <= 1'b1;
             reporting <= 1'b1;
             state <= PARAM_CARRIER;
           end else begin
             result_upset <= 1'b1;
-            scan_count <= '0;
+            scan_index <= '0;
             pick_valid <= 1'b0;
             state <= CONFIRM_SELECT;
           end
 
-        // head ratio against pick or result: product = head.peak * x.floor - x.peak * head.floor
-        COMPARE_FIRST:
-          if (engine_idle) begin
-            multiplicand <= 82'(head.floor);
-            multiplier <= compare_with_pick ? pick.peak : result.peak;
-            subtract <= 1'b1;
-            state <= COMPARE_SECOND;
-          end
+        // slot against pick: product = slot.peak * pick.floor - pick.peak * slot.floor
+        COMPARE_FIRST: begin
+          product <= '0;
+          operand <= 49'(pick.floor);
+          factor <= slot.peak;
+          subtract <= 1'b0;
+          launch <= 1'b1;
+          state <= COMPARE_SECOND;
+        end
 
         COMPARE_SECOND:
+          if (engine_idle) begin
+            operand <= 49'(slot.floor);
+            factor <= pick.peak;
+            subtract <= 1'b1;
+            launch <= 1'b1;
+            state <= COMPARE_WAIT;
+          end
+
+        COMPARE_WAIT:
           if (engine_idle)
             state <= compare_return;
 
-        // candidate list: a ring of CANDIDATES entries turned through its head
-        INSERT_FREE:
-          if (!head_valid) begin
-            candidates[0] <= new_candidate;
-            candidate_valid[0] <= 1'b1;
-            candidate_tried[0] <= 1'b0;
-            candidate_count <= candidate_count + 5'd1;
-            state <= SEARCH_NEXT;
+        // a full list: find the worst candidate, ties to the higher pass index
+        INSERT_SCAN:
+          if (scan_index == 4'(CANDIDATES)) begin
+            slot_index <= pick_slot;
+            pick <= new_candidate;
+            state <= INSERT_WORST;
           end else begin
-            rotate_candidates();
+            slot_index <= scan_index;
+            state <= INSERT_READ;
           end
 
-        INSERT_SCAN:
-          if (scan_count == 5'(CANDIDATES)) begin
-            state <= INSERT_SEEK;
-          end else if (scan_count == '0) begin
-            pick <= head;
-            scan_count <= scan_count + 5'd1;
-            rotate_candidates();
+        INSERT_READ:
+          state <= INSERT_EXAMINE;
+
+        INSERT_EXAMINE:
+          if (!pick_valid) begin
+            pick <= slot;
+            pick_slot <= scan_index;
+            pick_valid <= 1'b1;
+            scan_index <= scan_index + 4'd1;
+            state <= INSERT_SCAN;
           end else begin
-            product <= '0;
-            multiplicand <= 82'(pick.floor);
-            multiplier <= head.peak;
-            subtract <= 1'b0;
-            compare_with_pick <= 1'b1;
             compare_return <= INSERT_SCAN_DECIDE;
             state <= COMPARE_FIRST;
           end
 
         INSERT_SCAN_DECIDE: begin
-          if (product_negative || (product_zero && head_index > pick_index))
-            pick <= head;
-          scan_count <= scan_count + 5'd1;
-          rotate_candidates();
+          if (product_negative || (product_zero && slot_order > pick_order)) begin
+            pick <= slot;
+            pick_slot <= scan_index;
+          end
+          scan_index <= scan_index + 4'd1;
           state <= INSERT_SCAN;
         end
 
-        INSERT_SEEK:
-          if (head_valid && head_index == pick_index) begin
-            product <= '0;
-            multiplicand <= 82'(result.floor);
-            multiplier <= head.peak;
-            subtract <= 1'b0;
-            compare_with_pick <= 1'b0;
-            compare_return <= INSERT_DECIDE;
-            state <= COMPARE_FIRST;
-          end else begin
-            rotate_candidates();
-          end
+        // the worst candidate is in slot and the new pass in pick
+        INSERT_WORST: begin
+          compare_return <= INSERT_DECIDE;
+          state <= COMPARE_FIRST;
+        end
 
         // the new pass has the highest index, so it must be strictly better
         INSERT_DECIDE: begin
           if (product_negative) begin
-            candidates[0] <= new_candidate;
-            candidate_valid[0] <= 1'b1;
-            candidate_tried[0] <= 1'b0;
+            candidates[pick_slot] <= pick;
+            candidate_tried[pick_slot] <= 1'b0;
           end
           state <= SEARCH_NEXT;
         end
@@ -1224,55 +1311,59 @@ module control
         CONFIRM_SELECT:
           if (abort_request) begin
             state <= ABORT_RESET;
-          end else if (scan_count == 5'(CANDIDATES)) begin
+          end else if (scan_index == candidate_count) begin
             if (!pick_valid || confirm_runs == 5'(CONFIRM_RUNS)) begin
               // a candidate left untried at the run limit also sets the time limit bit
               if (pick_valid)
                 result_time_limit <= 1'b1;
               state <= REPORT_FINISH;
             end else begin
-              state <= CONFIRM_SEEK;
+              slot_index <= pick_slot;
+              state <= CONFIRM_START;
             end
-          end else if (!head_valid || head_tried || !pick_valid) begin
-            if (head_valid && !head_tried) begin
-              pick <= head;
+          end else begin
+            slot_index <= scan_index;
+            state <= CONFIRM_READ;
+          end
+
+        CONFIRM_READ:
+          state <= CONFIRM_EXAMINE;
+
+        CONFIRM_EXAMINE:
+          if (candidate_tried[scan_index] || !pick_valid) begin
+            if (!candidate_tried[scan_index]) begin
+              pick <= slot;
+              pick_slot <= scan_index;
               pick_valid <= 1'b1;
             end
-            scan_count <= scan_count + 5'd1;
-            rotate_candidates();
+            scan_index <= scan_index + 4'd1;
+            state <= CONFIRM_SELECT;
           end else begin
-            product <= '0;
-            multiplicand <= 82'(pick.floor);
-            multiplier <= head.peak;
-            subtract <= 1'b0;
-            compare_with_pick <= 1'b1;
             compare_return <= CONFIRM_SELECT_DECIDE;
             state <= COMPARE_FIRST;
           end
 
         CONFIRM_SELECT_DECIDE: begin
-          if ((!product_negative && !product_zero) || (product_zero && head_index < pick_index))
-            pick <= head;
-          scan_count <= scan_count + 5'd1;
-          rotate_candidates();
+          if ((!product_negative && !product_zero) || (product_zero && slot_order < pick_order)) begin
+            pick <= slot;
+            pick_slot <= scan_index;
+          end
+          scan_index <= scan_index + 4'd1;
           state <= CONFIRM_SELECT;
         end
 
-        // stale entries of earlier searches keep their index, so match valid entries only
-        CONFIRM_SEEK:
-          if (head_valid && !head_tried && head_index == pick_index) begin
-            candidate_tried[0] <= 1'b1;
-            result_tried <= result_tried + 8'd1;
-            pass_hypothesis <= head.hypothesis;
-            pass_window <= head.window;
-            pass_entry <= CONFIRM_ENTRY + 9'(confirm_runs);
-            confirm_runs <= confirm_runs + 5'd1;
-            run_mode <= RUN_RERUN;
-            attempt <= 1'b0;
-            state <= ATTEMPT_START;
-          end else begin
-            rotate_candidates();
-          end
+        // slot keeps the candidate through its runs, for the comparisons and the report
+        CONFIRM_START: begin
+          candidate_tried[pick_slot] <= 1'b1;
+          result_tried <= result_tried + 8'd1;
+          pass_hypothesis <= pick.hypothesis;
+          pass_window <= pick.window;
+          pass_entry <= CONFIRM_ENTRY + 9'(confirm_runs);
+          confirm_runs <= confirm_runs + 5'd1;
+          run_mode <= RUN_RERUN;
+          attempt <= 1'b0;
+          state <= ATTEMPT_START;
+        end
 
         REPORT_FINISH: begin
           if (result_detected) begin

@@ -248,8 +248,15 @@ read is still in progress, it returns 0 with status bit 3 set. A read whose
 data have not arrived by the last rising SCK edge of byte 8 returns 0 with
 status bit 3 clear.
 
-A search clears all 512 entries at its start, as the model does. The RTL does
-not yet do so (see Known issues).
+A search command clears all 512 entries before its first pass, so every entry
+reads 0 (valid clear) until its pass writes it, and the entry of a pass that
+fails twice stays clear. The clear takes 512 corr_clk cycles (6.8 us) and runs
+alongside the longer code load that precedes the first pass. Until that code
+load has finished, a read of ``RESULT_MAP`` returns 0 with status bit 3 clear
+and does not reach the map, and a corr_clk reset makes the search clear the map
+again. A search aborted in that time leaves map reads at 0 until a later search
+has cleared the map. At any other time the entries keep their contents through a
+corr_clk reset.
 
 Concurrent requests
 -------------------
@@ -276,6 +283,8 @@ search                                      capture complete, or once a candidat
                                             ignored, and the capture or search ends normally.
 a host map read and a pass writing its      The read is deferred by one clock, so it returns the old or the
 entry                                       new entry whole, never a mix.
+a host map read and the map clear of a      The read returns 0, the value of a cleared entry.
+search
 a watchdog expiry during the owner's        Ownership passes. A write in that frame is dropped, because
 frame                                       ownership is checked at the end of the frame.
 a configuration write during a capture or   The write is ignored.
@@ -289,6 +298,6 @@ an ECC count and a control reset            The reset wins.
 Known issues
 ------------
 
-The RTL does not clear the result map at the start of a search, and a pass
-that fails twice leaves its entry as it was. An entry left from an earlier
-search can therefore read valid.
+The correlator side does not yet pass the clear command to the result map, so
+the map keeps the entries of an earlier search, and an entry that the search
+does not write can read valid.

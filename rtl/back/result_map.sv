@@ -1,6 +1,7 @@
 module result_map (
   input  logic clk,
   input  logic rst,
+  input  logic clear = 1'b0,
   input  logic write,
   input  logic [8:0] write_entry,
   input  logic [95:0] write_data,
@@ -41,7 +42,29 @@ module result_map (
     stored_entry <= write_entry;
   end
 
-  // host read request, served in a clock without a store
+  // clear sweep; the code word of all-zero data is itself all zeros, so a cleared entry decodes clean
+  logic clearing;
+  logic [8:0] clear_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing <= 1'b0;
+    end else if (clear) begin
+      clearing <= 1'b1;
+    end else if (clearing && !store && clear_entry == 9'(MAP_ENTRIES - 1)) begin
+      clearing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      clear_entry <= '0;
+    else if (clearing && !store)
+      clear_entry <= clear_entry + 9'd1;
+  end
+
+  // host read request, served in a clock without a store or clear write
+  logic busy;
   logic pending;
   logic [8:0] pending_entry;
   logic [1:0] pending_word;
@@ -53,8 +76,8 @@ module result_map (
       pending <= 1'b0;
       fetch <= 1'b0;
     end else begin
-      pending <= read || (pending && store);
-      fetch <= pending && !store;
+      pending <= read || (pending && busy);
+      fetch <= pending && !busy;
     end
   end
 
@@ -63,7 +86,7 @@ module result_map (
       pending_entry <= read_entry;
       pending_word <= read_word;
     end
-    if (pending && !store) begin
+    if (pending && !busy) begin
       fetch_word <= pending_word;
     end
   end
@@ -74,8 +97,11 @@ module result_map (
 
   logic [8:0] port_entry;
   logic [CODE_BITS-1:0] port_code;
+  logic [CODE_BITS-1:0] port_write_code;
 
-  assign port_entry = store ? stored_entry : pending_entry;
+  assign busy = store || clearing;
+  assign port_entry = store ? stored_entry : clearing ? clear_entry : pending_entry;
+  assign port_write_code = store ? stored_code : '0;
 
   for (genvar k = 0; k < SLICES; k++) begin : slice
     localparam int LOW = SLICE_BITS * k;
@@ -83,10 +109,10 @@ module result_map (
 
     single_port_ram #(.WIDTH(WIDTH), .DEPTH(MAP_ENTRIES)) entries (
       .clk(clk),
-      .write(store),
+      .write(busy),
       .read(pending),
       .address(port_entry),
-      .write_data(stored_code[LOW +: WIDTH]),
+      .write_data(port_write_code[LOW +: WIDTH]),
       .read_data(port_code[LOW +: WIDTH])
     );
   end

@@ -89,6 +89,7 @@ module control
     SEARCH_NEXT,
     ATTEMPT_START,
     ATTEMPT_DOMAINS,
+    CLEAR_SEND,
     CODE_SEND,
     CODE_WAIT,
     PARAM_CARRIER,
@@ -244,6 +245,7 @@ module control
   logic [1:0] sram_tag, corr_tag;
   logic [1:0] sram_operation, corr_operation;
 
+  logic map_clear_owed;
   logic [2:0] search_hypothesis;
   logic [6:0] search_window, windows_left;
   logic [1:0] pass_hypothesis;
@@ -485,8 +487,9 @@ module control
 
   assign owner_checked = owner ? checked_b && good_b : checked_a && good_a;
   assign owner_read = owner_checked && !(owner ? write_b : write_a);
-  assign map_refused = map_waiting || map_pending || corr_in_reset;
-  assign map_read_start = owner_read && read_map_range && !map_refused;
+  // until the search's map clear is known done, map reads are answered here with the cleared value
+  assign map_refused = !map_clear_owed && (map_waiting || map_pending || corr_in_reset);
+  assign map_read_start = owner_read && read_map_range && !map_refused && !map_clear_owed;
   assign status_load_a = checked_a;
   assign status_load_b = checked_b;
   assign unmapped_a = !owner && owner_read && (read_map_range ? map_refused : !read_mapped);
@@ -662,7 +665,7 @@ module control
       map_request <= '0;
       read_data <= '0;
     end else begin
-      read_request <= owner_read && !read_map_range;
+      read_request <= owner_read && (!read_map_range || map_clear_owed);
       read_group_request <= read_request;
       if (read_group_request) begin
         read_data <= read_group_mapped && read_group_select < 3'(READ_GROUPS) ? read_group[read_group_select] : '0;
@@ -791,6 +794,7 @@ module control
       pass_errors <= '0;
       search_done <= 1'b0;
       reporting <= 1'b0;
+      map_clear_owed <= 1'b0;
       candidate_count <= '0;
       slot_index <= '0;
     end else begin
@@ -832,6 +836,7 @@ module control
               passes_done <= '0;
               pass_errors <= '0;
               code_loaded <= 1'b0;
+              map_clear_owed <= 1'b1;
               candidate_count <= '0;
               confirm_runs <= '0;
               search_hypothesis <= '0;
@@ -975,12 +980,28 @@ module control
                        && !sram_pending) begin
             if (code_loaded) begin
               state <= PARAM_CARRIER;
+            end else if (map_clear_owed) begin
+              corr_operation <= CORR_MAP_CLEAR;
+              corr_tag <= next_tag(corr_tag);
+              corr_start <= 1'b1;
+              state <= CLEAR_SEND;
             end else begin
               corr_operation <= CORR_CODE_LOAD;
               corr_tag <= next_tag(corr_tag);
               corr_start <= 1'b1;
               state <= CODE_SEND;
             end
+          end
+
+        // the code load takes far longer than the map clear, so its end also marks the clear done
+        CLEAR_SEND:
+          if (corr_lost) begin
+            state <= PASS_FAIL;
+          end else if (corr_delivered) begin
+            corr_operation <= CORR_CODE_LOAD;
+            corr_tag <= next_tag(corr_tag);
+            corr_start <= 1'b1;
+            state <= CODE_SEND;
           end
 
         CODE_SEND:
@@ -997,6 +1018,7 @@ module control
             state <= PASS_FAIL;
           end else if (corr_status_valid && corr_status.tag == corr_tag && corr_status.code_ready) begin
             code_loaded <= 1'b1;
+            map_clear_owed <= 1'b0;
             state <= PARAM_CARRIER;
           end
 

@@ -9,6 +9,7 @@ package control_pkg;
   localparam logic [1:0] CORR_CODE_LOAD = 2'd0;
   localparam logic [1:0] CORR_PASS_START = 2'd1;
   localparam logic [1:0] CORR_PASS_ABORT = 2'd2;
+  localparam logic [1:0] CORR_MAP_CLEAR = 2'd3;
 
   // control to front end
   typedef struct packed {

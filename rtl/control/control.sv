@@ -370,6 +370,7 @@ module control
   // comparisons
   candidate_t new_candidate;
   logic [8:0] slot_order, pick_order, slot_entry;
+  logic same_slot, same_rerun;
   logic result_same_slot, result_same_rerun;
   logic product_zero, product_negative;
 
@@ -379,10 +380,16 @@ module control
   assign slot_entry = pass_index(slot.hypothesis, slot.window);
   assign product_zero = product == '0;
   assign product_negative = product[81];
-  assign result_same_slot = result.peak_cell == slot.peak_cell && result.bin == slot.bin && result.peak == slot.peak
-                            && result.floor == slot.floor;
-  assign result_same_rerun = result.peak_cell == rerun.peak_cell && result.bin == rerun.bin
-                             && result.peak == rerun.peak && result.floor == rerun.floor;
+  assign same_slot = result.peak_cell == slot.peak_cell && result.bin == slot.bin && result.peak == slot.peak
+                     && result.floor == slot.floor;
+  assign same_rerun = result.peak_cell == rerun.peak_cell && result.bin == rerun.bin && result.peak == rerun.peak
+                      && result.floor == rerun.floor;
+
+  // registered, since result, slot and rerun are steady for many clocks before every use
+  always_ff @(posedge clk) begin
+    result_same_slot <= same_slot;
+    result_same_rerun <= same_rerun;
+  end
 
   // register map
   function automatic logic register_mapped(input logic [15:0] address);

@@ -334,8 +334,10 @@ module control
     endcase
   end
 
-  assign window_base = 25'(pred_delay) - 25'(WINDOW_OFFSET) + 25'({pass_window, 8'd0}) - 25'({pass_window, 4'd0})
-                       + 25'({pass_window, 2'd0});
+  // registered, since pass_window is set at least two clocks before any use
+  always_ff @(posedge clk)
+    window_base <= 25'(pred_delay) - 25'(WINDOW_OFFSET) + 25'({pass_window, 8'd0}) - 25'({pass_window, 4'd0})
+                   + 25'({pass_window, 2'd0});
 
   // B plus 512 periods is positive and under 1024 periods, so ten restoring steps divide it,
   // and the 512 periods add 2 modulo 10

@@ -296,10 +296,3 @@ a code RAM scrub write-back and a replica   The write-back is dropped, and the w
 read of the same word                       later walk.
 an ECC count and a control reset            The reset wins.
 ==========================================  ==============================================================
-
-Known issues
-------------
-
-The correlator side does not yet pass the clear command to the result map, so
-the map keeps the entries of an earlier search, and an entry that the search
-does not write can read valid.

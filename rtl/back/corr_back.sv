@@ -12,6 +12,7 @@ module corr_back (
   input  logic signed [16:0] shadow_q [4],
   input  logic front_error,
   input  logic pass_abort,
+  input  logic map_clear,
   output logic pass_done,
   output acq_pkg::pass_result_t pass_result,
   input  logic map_read,
@@ -351,6 +352,7 @@ module corr_back (
   result_map results (
     .clk(clk),
     .rst(rst),
+    .clear(map_clear),
     .write(map_write),
     .write_entry(pass_entry),
     .write_data({map_word_2, map_word_1, map_word_0}),

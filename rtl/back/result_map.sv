@@ -1,7 +1,7 @@
 module result_map (
   input  logic clk,
   input  logic rst,
-  input  logic clear = 1'b0,
+  input  logic clear,
   input  logic write,
   input  logic [8:0] write_entry,
   input  logic [95:0] write_data,

@@ -222,6 +222,7 @@ module acq_core
     .pass_start(corr_command_valid && corr_received.operation == CORR_PASS_START),
     .pass_params(corr_received.pass_params),
     .pass_abort(corr_command_valid && corr_received.operation == CORR_PASS_ABORT),
+    .map_clear(corr_command_valid && corr_received.operation == CORR_MAP_CLEAR),
     .pass_done(pass_done), .pass_result(pass_result), .pass_entry(pass_entry),
     .map_read(map_read), .map_entry(map_received.entry), .map_word(map_received.word),
     .map_read_valid(map_read_valid), .map_read_data(map_read_data),

@@ -137,6 +137,50 @@ pack: $(BUILD)/acq.bit
 mutants:
 	python3 scripts/mutate.py run --table tests/mutants.csv --build $(BUILD)/mutants
 
+# four-state run and netlist smoke test, outside CI
+
+.PHONY: fourstate netlist-sim
+
+FOURSTATE_SOURCES = tb/fourstate/tb_pkg.sv $(SIM_SOURCES) tb/pll_core.sv tb/sram_model.sv tb/fourstate/tb_fourstate.sv
+FOURSTATE_CHECK_START_FS = 11000000000
+
+$(BUILD)/fourstate/tb_fourstate.vvp: $(FOURSTATE_SOURCES)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -s tb_fourstate -o $@ $(FOURSTATE_SOURCES) > $(BUILD)/fourstate/compile.txt 2>&1 \
+	    || (grep -v 'sorry: constant selects' $(BUILD)/fourstate/compile.txt | tail -40; exit 1)
+
+# an assertion of the design counts from the check start, since before it some enables are still unknown
+fourstate: $(BUILD)/fourstate/tb_fourstate.vvp
+	@vvp -n $< > $(BUILD)/fourstate/run.txt 2>&1; status=$$?; \
+	    grep '^fourstate:' $(BUILD)/fourstate/run.txt | tail -4; \
+	    awk -v start=$(FOURSTATE_CHECK_START_FS) '/^ERROR:/ { error = $$0 } \
+	        /^ *Time: / && error != "" { if ($$2 + 0 >= start) { print error; late++ } error = "" } \
+	        END { exit late > 0 }' $(BUILD)/fourstate/run.txt || status=1; \
+	    grep -q '^fourstate: passed' $(BUILD)/fourstate/run.txt || status=1; \
+	    exit $$status
+
+NETLIST_SCENARIO ?= capture_short
+YOSYS_LATTICE = $(shell yosys-config --datdir)/lattice
+NETLIST_SOURCES = tb/tb_pkg.sv tb/netlist/ehxplll.sv $(BUILD)/netlist/acq_netlist.v \
+    tb/netlist/acq_top.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
+
+$(BUILD)/netlist/acq_netlist.v: $(BUILD)/synth/acq.json
+	@mkdir -p $(dir $@)
+	yosys -q -p 'read_json $<; rename acq_top acq_netlist; write_verilog -noattr $@'
+
+# the stand-ins in ecp5_cells.sv come first, so they replace the library's black boxes
+$(BUILD)/netlist/obj/Vtb_top: tb/netlist/ecp5_cells.sv $(NETLIST_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
+	verilator $(VERILATOR_FLAGS) -Wno-MODDUP -Wno-MULTIDRIVEN -Wno-SPECIFYIGN +incdir+$(YOSYS_LATTICE) \
+	    -Mdir $(BUILD)/netlist/obj tb/netlist/ecp5_cells.sv $(YOSYS_LATTICE)/cells_sim_ecp5.v \
+	    $(NETLIST_SOURCES) tb/tb_dpi.cpp $(abspath $(MODEL_LIBRARY)) > $(BUILD)/netlist/build.txt 2>&1 \
+	    || (tail -40 $(BUILD)/netlist/build.txt; exit 1)
+
+netlist-sim: $(BUILD)/netlist/obj/Vtb_top tests/cases/$(NETLIST_SCENARIO).cfg
+	@$< +scenario=$(NETLIST_SCENARIO) +verilator+rand+reset+2 +verilator+seed+1 \
+	    > $(BUILD)/netlist/$(NETLIST_SCENARIO).txt 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/netlist/$(NETLIST_SCENARIO).txt | sed 's/^/netlist $(NETLIST_SCENARIO): /'; \
+	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/netlist/$(NETLIST_SCENARIO).txt; exit 1; fi
+
 # release runs, outside CI
 
 model:

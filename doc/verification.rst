@@ -119,8 +119,10 @@ protocol models                 The Murphi models of the SRAM controller find no
                                 within five minutes (``make model``).
 coverage                        The testbench covers at least 90 % of the RTL's lines               exists, passes
                                 (``make coverage``).
-netlist smoke test              search_short passes on the synthesized netlist.                     not yet written
-four-state run                  A short Icarus run shows no unknown control output after reset.     not yet written
+netlist smoke test              capture_short passes on the synthesized netlist                     see below
+                                (``make netlist-sim``).
+four-state run                  A short Icarus run shows no unknown control output from 10 us       exists, passes
+                                after ``reset_n`` is released (``make fourstate``).
 SRAM I/O budget                 Setup and hold margins of both SRAM interfaces are positive with    exists, passes
                                 every assumed figure marked (:doc:`clocks_resets`).
 bitstream                       ``ecppack`` packs the routed design.                                exists
@@ -129,3 +131,52 @@ bitstream                       ``ecppack`` packs the routed design.            
 In one coverage run the ten scenarios covered 94.5 % of the RTL's line points
 (3,404 of 3,601). The state counts and check times of the Murphi models are
 given in :doc:`sram_protocol`.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make fourstate`` simulates ``acq_top`` in Icarus Verilog with the PLL
+stand-in and the SRAM models of the testbench, a 40.92 MHz front-end clock with
+pseudo-random samples and a register-level SPI host at 5 MHz. Every clock runs
+at its nominal rate. ``reset_n`` is held low for the first 1 us and the PLL
+locks at 2 us. Port A then reads ``ID``, port B reads ``ID`` and gets the
+not-owner status, and port A writes ``CAPTURE_WORDS`` of 200, starts a capture,
+waits for it to end after a PPS pulse, checks ``CAPTURE_COUNT`` and ``irq_a``,
+starts a search and aborts it after 60 us. The run ends at 500 us.
+
+From 11 us, 10 us after ``reset_n`` is released, every change of the outputs
+below is checked for X and Z 1 fs after it happens, so that an output whose
+enable and data change on one edge is seen settled:
+
+* ``irq_a``, ``irq_b``, ``spi_a_miso`` and ``spi_b_miso``,
+* for each SRAM, the clock, ``addr``, ``ce_n``, ``we_n``, ``adv_ld_n``,
+  ``oe_n`` and ``bw_n``,
+* for each SRAM, the drive enable of every data pin's output cell, and the
+  data pins while that enable is set.
+
+The run fails on any unknown value, on a register frame whose status, data or
+CRC differs from the expected one, on an assertion of the design that fires
+after 11 us, and when the register sequence has not finished or the pass line
+is missing. Some RAM enables are unknown until the first clock edge in reset,
+so assertions before the check start are printed and not counted.
+
+Icarus 13 takes a wildcard-imported package parameter that is first named in a
+port connection for an implicit one-bit net, which floats. The SRAM capture
+command in ``acq_core`` then reads as X and stays X in the voted command
+register. The bench's package therefore sets ``default_nettype none``, under
+which Icarus resolves the import.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-sim`` writes the netlist of ``make synth`` as Verilog, runs it
+in place of the RTL in the Verilator testbench and passes when the scenario
+``NETLIST_SCENARIO`` (capture_short unless given) passes. The cells are
+simulated with ``cells_sim_ecp5.v`` of the installed yosys. That library has no
+behaviour for DP16KD, MULT18X18D, ODDRX1F and EHXPLLL, so
+``tb/netlist/ecp5_cells.sv`` and ``tb/netlist/ehxplll.sv`` model them for the
+modes that the netlist uses and stop with an error on any other mode. The PLL
+stand-in derives its output periods from the netlist's divider settings and
+follows the testbench's clock drift, stretch and lock controls. The netlist
+keeps the default ``WATCHDOG_TICK`` and ``PASS_TIME_LIMIT``, whatever values the
+testbench asks for.

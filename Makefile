@@ -142,20 +142,22 @@ mutants:
 .PHONY: fourstate netlist-sim
 
 FOURSTATE_SOURCES = tb/fourstate/tb_pkg.sv $(SIM_SOURCES) tb/pll_core.sv tb/sram_model.sv tb/fourstate/tb_fourstate.sv
-FOURSTATE_CHECK_START_FS = 11000000000
 
 $(BUILD)/fourstate/tb_fourstate.vvp: $(FOURSTATE_SOURCES)
 	@mkdir -p $(dir $@)
 	iverilog -g2012 -s tb_fourstate -o $@ $(FOURSTATE_SOURCES) > $(BUILD)/fourstate/compile.txt 2>&1 \
 	    || (grep -v 'sorry: constant selects' $(BUILD)/fourstate/compile.txt | tail -40; exit 1)
 
-# an assertion of the design counts from the check start, since before it some enables are still unknown
+# an assertion of the design counts from the bench's check start, since before it some enables are
+# still unknown, and Icarus gives its time in femtoseconds, the bench's precision
 fourstate: $(BUILD)/fourstate/tb_fourstate.vvp
 	@vvp -n $< > $(BUILD)/fourstate/run.txt 2>&1; status=$$?; \
 	    grep '^fourstate:' $(BUILD)/fourstate/run.txt | tail -4; \
-	    awk -v start=$(FOURSTATE_CHECK_START_FS) '/^ERROR:/ { error = $$0 } \
-	        /^ *Time: / && error != "" { if ($$2 + 0 >= start) { print error; late++ } error = "" } \
-	        END { exit late > 0 }' $(BUILD)/fourstate/run.txt || status=1; \
+	    awk '/^ERROR:/ { error = $$0 } \
+	        /^ *Time: / && error != "" { count++; times[count] = $$2; errors[count] = error; error = "" } \
+	        /^fourstate: outputs checked from/ { start = $$5 * 1000000000 } \
+	        END { for (i = 1; i <= count; i++) if (times[i] >= start) { print errors[i]; late++ } \
+	              exit start == 0 || late > 0 }' $(BUILD)/fourstate/run.txt || status=1; \
 	    grep -q '^fourstate: passed' $(BUILD)/fourstate/run.txt || status=1; \
 	    exit $$status
 

@@ -1,14 +1,13 @@
 `timescale 1ns / 1fs
 
-module tb_fourstate #(
-  parameter real CHECK_START_US = 11.0,
-  parameter real RUN_US = 500.0
-);
+module tb_fourstate;
 
   import tb_pkg::*;
 
   localparam real MICROSECOND = 1000.0;
   localparam real RESET_RELEASE_US = 1.0;
+  localparam real CHECK_START_US = 11.0;
+  localparam real RUN_US = 500.0;
   localparam int CAPTURE_LENGTH = 200;
   localparam logic [31:0] ENGINE_ID = 32'hB31A0001;
 
@@ -128,7 +127,7 @@ module tb_fourstate #(
       return 0;
     last_unknown = $realtime;
     if (checking && unknown_count < 20)
-      $display("fourstate: [%0.3f us] %s is %b", $realtime / MICROSECOND, name, value);
+      $display("fourstate: [%0.3f us] %s is %0b", $realtime / MICROSECOND, name, value);
     return 1;
   endfunction
 

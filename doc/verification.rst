@@ -177,6 +177,14 @@ behaviour for DP16KD, MULT18X18D, ODDRX1F and EHXPLLL, so
 ``tb/netlist/ecp5_cells.sv`` and ``tb/netlist/ehxplll.sv`` model them for the
 modes that the netlist uses and stop with an error on any other mode. The PLL
 stand-in derives its output periods from the netlist's divider settings and
-follows the testbench's clock drift, stretch and lock controls. The netlist
-keeps the default ``WATCHDOG_TICK`` and ``PASS_TIME_LIMIT``, whatever values the
-testbench asks for.
+follows the testbench's clock drift, stretch and lock controls. The library's
+I/O buffer compares its T input with Z, which Verilator cannot build, so a
+plain TRELLIS_IO is given as well. The netlist keeps the default
+``WATCHDOG_TICK`` and ``PASS_TIME_LIMIT``, whatever values the testbench asks
+for, so only scenarios that do not depend on them apply.
+
+With four build jobs, synthesis takes about 6 minutes, the Verilator build of
+the netlist 27 minutes and the capture_short run 7 minutes for about 2.5 ms of
+simulated time. A search_short run simulates about ten times as long.
+Both are too slow for continuous integration, so the smoke test is a release
+run. The four-state run takes under 4 minutes for 500 us.

@@ -119,7 +119,7 @@ protocol models                 The Murphi models of the SRAM controller find no
                                 within five minutes (``make model``).
 coverage                        The testbench covers at least 90 % of the RTL's lines               exists, passes
                                 (``make coverage``).
-netlist smoke test              capture_short passes on the synthesized netlist                     see below
+netlist smoke test              capture_short passes on the synthesized netlist                     exists, passes
                                 (``make netlist-sim``).
 four-state run                  A short Icarus run shows no unknown control output from 10 us       exists, passes
                                 after ``reset_n`` is released (``make fourstate``).

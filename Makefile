@@ -161,7 +161,7 @@ fourstate: $(BUILD)/fourstate/tb_fourstate.vvp
 	    grep -q '^fourstate: passed' $(BUILD)/fourstate/run.txt || status=1; \
 	    exit $$status
 
-NETLIST_SCENARIO ?= capture_short
+NETLIST_SCENARIO ?= search_short
 YOSYS_LATTICE = $(shell yosys-config --datdir)/lattice
 NETLIST_SOURCES = tb/tb_pkg.sv tb/netlist/ehxplll.sv $(BUILD)/netlist/acq_netlist.v \
     tb/netlist/acq_top.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv

@@ -119,7 +119,7 @@ protocol models                 The Murphi models of the SRAM controller find no
                                 within five minutes (``make model``).
 coverage                        The testbench covers at least 90 % of the RTL's lines               exists, passes
                                 (``make coverage``).
-netlist smoke test              capture_short passes on the synthesized netlist                     exists, passes
+netlist smoke test              search_short passes on the synthesized netlist                      exists, passes
                                 (``make netlist-sim``).
 four-state run                  A short Icarus run shows no unknown control output from 10 us       exists, passes
                                 after ``reset_n`` is released (``make fourstate``).
@@ -171,7 +171,7 @@ Netlist smoke test
 
 ``make netlist-sim`` writes the netlist of ``make synth`` as Verilog, runs it
 in place of the RTL in the Verilator testbench and passes when the scenario
-``NETLIST_SCENARIO`` (capture_short unless given) passes. The cells are
+``NETLIST_SCENARIO`` (search_short unless given) passes. The cells are
 simulated with ``cells_sim_ecp5.v`` of the installed yosys. That library has no
 behaviour for DP16KD, MULT18X18D, ODDRX1F and EHXPLLL, so
 ``tb/netlist/ecp5_cells.sv`` and ``tb/netlist/ehxplll.sv`` model them for the
@@ -183,8 +183,7 @@ plain TRELLIS_IO is given as well. The netlist keeps the default
 ``WATCHDOG_TICK`` and ``PASS_TIME_LIMIT``, whatever values the testbench asks
 for, so only scenarios that do not depend on them apply.
 
-With four build jobs, synthesis takes about 6 minutes, the Verilator build of
-the netlist 27 minutes and the capture_short run 7 minutes for about 2.5 ms of
-simulated time. A search_short run simulates about ten times as long.
-Both are too slow for continuous integration, so the smoke test is a release
-run. The four-state run takes under 4 minutes for 500 us.
+With four build jobs, synthesis takes about 6 minutes and the Verilator build
+of the netlist 27 minutes. On the netlist, search_short passes all 30 checks in
+68 minutes and capture_short passes its 14 checks in 7 minutes, so the smoke
+test is a release run and capture_short is the quick choice. The four-state run takes under 4 minutes for 500 us.

@@ -20,7 +20,7 @@ MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
 all: ci
 
-ci: lint docs model-test constraints flow-test sim synth mutants
+ci: lint docs model-test constraints flow-test sim fourstate synth mutants
 
 test: ci
 
@@ -215,7 +215,7 @@ SEEDS ?= 1 2 3 4
 pnr-seed-%: synth
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-release: model-test model detect coverage flow-test watchdog-default $(addprefix pnr-seed-,$(SEEDS))
+release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim $(addprefix pnr-seed-,$(SEEDS))
 
 clean:
 	rm -rf $(BUILD)/*

@@ -131,16 +131,17 @@ triplication is not yet built.
 ===================  ========
 Cell                 Count
 ===================  ========
-LUT4                 24,125
-CCU2C (two LUT4)     8,730
-flip-flops           38,230
-DP16KD               75
+LUT4                 26,967
+CCU2C (two LUT4)     8,832
+flip-flops           38,544
+DP16KD               76
 MULT18X18D           24
-TRELLIS_DPR16X4      15
+TRELLIS_DPR16X4      41
 ===================  ========
 
-This is about 41.6k LUT4 equivalents against the 54,700 LUTs estimated in the
-requirements, 75 block RAMs against 126, and 24 multipliers against 88. The
+This is about 44.6k LUT4 equivalents against the 54,700 LUTs estimated in the
+requirements, 76 block RAMs against 126, and 24 multipliers against 88
+(synthesis of commit e136f2f). The
 requirements' unit table lists estimates, and the design neither pads nor cuts
 its units toward them.
 
@@ -156,14 +157,18 @@ Unit                 Cells                                Fmax (MHz)       Clock
                      24 MULT18X18D                        placer)
 ``block_transform``                                       134.6            75
 ``nc_accumulator``                                        149.1            75
-``control``          4,067 LUT4, 408 CCU2C                86.8             50
-``sram_subsystem``   784 LUT4                             155.1 (best of   120
-                                                          four seeds)
+``control``          3,410 LUT4, 400 CCU2C, 26            68.9 and 79.4    50
+                     TRELLIS_DPR16X4                      (two seeds)
+``sram_subsystem``   1,363 LUT4, 232 CCU2C                166.0 to 182.8   120
+                                                          (four seeds,
+                                                          no I/O cells)
 ``capture_unit``                                          137.9            40.92
 ===================  ===================================  ===============  ==========
 
-``sram_subsystem`` falls short of its 160 MHz out-of-context target. This is a
-known issue.
+The control and SRAM figures are recorded in ``runs/ooc-1.md``. The SRAM
+subsystem's run replaces its I/O cells by fabric registers, because the
+out-of-context flow does not take them, so only the whole-design route shows
+the distance to the pins.
 
 Detection budget
 ----------------

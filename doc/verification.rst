@@ -80,11 +80,20 @@ drift               With every clock swept by 100 ppm either way during a captur
                     the results equal the model.
 watchdog            Ownership passes from port A to port B when the watchdog expires, with          exists
                     ``irq_b`` raised, and back to port A at the next expiry.
+capture_abort       A host abort while idle, armed, in mid-capture and after completion, and a      exists
+                    capture command with the abort bit, each give the capture status of
+                    :doc:`interface`. A capture and search after them equal the model.
+confirm_upset       Upsets written into the pass result before its map write give each outcome of   exists
+                    the confirmation table of :doc:`pass_structure`: the rerun's values confirmed,
+                    the original's confirmed, a lifted noise pass rejected (R3), two candidates
+                    upset so the third confirms, a floor-only upset (R18) and no confirmation.
+reset_release       An access in the first cycle after each reset that the testbench times itself   exists
+                    (board reset, front-end clock loss, PLL lock loss) is taken whole or refused
+                    with a status, never lost.
+watchdog_default    Ownership passes to port B with ``irq_b`` after the default timeout of 1000 ms  exists, outside CI
+                    with no key written (``make watchdog-default``, about an hour).                 (``release``)
 SRAM directed       The directed tests of :doc:`sram_protocol`.                                     not yet written
 tests
-disagreeing         Reruns that differ from their original at the top level, with each outcome of   not yet written
-reruns              the confirmation table of :doc:`pass_structure`.
-watchdog default    Ownership passes after the default timeout of 1000 ms.                          not yet written
 ==================  ==============================================================================  ================
 
 The watchdog scenario shortens the millisecond tick through a parameter of the

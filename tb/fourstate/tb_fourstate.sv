@@ -110,8 +110,8 @@ module tb_fourstate;
   );
 
   // the data pins are checked only where the output cell drives them
-  wire [35:0] drive_a = dut.core.sram.controller_a.data_io.drive;
-  wire [35:0] drive_b = dut.core.sram.controller_b.data_io.drive;
+  wire [35:0] drive_a = dut.core.sram.side_a.controller.data_io.drive;
+  wire [35:0] drive_b = dut.core.sram.side_b.controller.data_io.drive;
   wire [35:0] driven_a = sram_a_dq & drive_a;
   wire [35:0] driven_b = sram_b_dq & drive_b;
 

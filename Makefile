@@ -186,7 +186,7 @@ $(BUILD)/netlist/acq_netlist.v: $(BUILD)/synth/acq.json
 
 # the stand-ins in ecp5_cells.sv come first, so they replace the library's black boxes
 $(BUILD)/netlist/obj/Vtb_top: tb/netlist/ecp5_cells.sv $(NETLIST_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
-	verilator $(VERILATOR_FLAGS) -Wno-MODDUP -Wno-MULTIDRIVEN -Wno-SPECIFYIGN +incdir+$(YOSYS_LATTICE) \
+	verilator $(VERILATOR_FLAGS) +define+NETLIST_SIM -Wno-MODDUP -Wno-MULTIDRIVEN -Wno-SPECIFYIGN +incdir+$(YOSYS_LATTICE) \
 	    -Mdir $(BUILD)/netlist/obj tb/netlist/ecp5_cells.sv $(YOSYS_LATTICE)/cells_sim_ecp5.v \
 	    $(NETLIST_SOURCES) tb/tb_dpi.cpp $(abspath $(MODEL_LIBRARY)) > $(BUILD)/netlist/build.txt 2>&1 \
 	    || (tail -40 $(BUILD)/netlist/build.txt; exit 1)

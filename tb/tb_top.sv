@@ -562,6 +562,8 @@ module tb_top #(
     end
   end
 
+  // the netlist has no hierarchy to probe, so these runs need the RTL
+`ifndef NETLIST_SIM
   // requests at the ports behind each domain reset
   port_probe ctrl_probe (.clk(dut.ctrl_clk), .rst(dut.resets.ctrl_rst), .request(!spi_a_cs_n));
 
@@ -578,6 +580,7 @@ module tb_top #(
   );
 
   port_probe map_probe (.clk(dut.ctrl_clk), .rst(dut.core.domain_in_reset[2]), .request(dut.core.map_request_send));
+`endif
 
   // upsets planted in the pass result of chosen map entries while corr_back is in STORE (3), the clock
   // before the entry is written and reported
@@ -585,6 +588,7 @@ module tb_top #(
   int upset_floor_shift [int];
   int upsets_applied = 0;
 
+`ifndef NETLIST_SIM
   always @(negedge dut.core.correlator.back.clk) begin
     int entry;
     entry = int'(dut.core.correlator.back.pass_entry);
@@ -600,6 +604,7 @@ module tb_top #(
       note($sformatf("upset planted in the result of map entry %0d", entry));
     end
   end
+`endif
 
   typedef struct {
     longint unsigned peak;
@@ -1962,6 +1967,7 @@ module tb_top #(
     endtask
 
 
+`ifndef NETLIST_SIM
     // accesses in the first clock after each domain's reset ends
     localparam longint NO_REQUEST = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -2187,6 +2193,7 @@ module tb_top #(
             $sformatf("lock loss: the last map read served and the first one refused lie %0.1f ns apart (seen %s)",
                       boundary_ns, offsets_text()));
     endtask
+`endif
 
     // the default timeout with the real millisecond tick, counted from the board reset
     task automatic scenario_watchdog_default();
@@ -2272,8 +2279,10 @@ module tb_top #(
       "watchdog": runner.scenario_watchdog();
       "watchdog_default": runner.scenario_watchdog_default();
       "capture_abort": runner.scenario_capture_abort();
+`ifndef NETLIST_SIM
       "reset_release": runner.scenario_reset_release();
       "confirm_upset": runner.scenario_confirm_upset();
+`endif
       default: require(0, $sformatf("unknown scenario %s", scenario));
     endcase
     finish_run();

@@ -214,6 +214,16 @@ module tb_top #(
     setting["map_scan_first_us"] = 10.74;
     setting["map_scan_last_us"] = 10.84;
     setting["map_entry"] = 168;
+    setting["scrub_walks"] = 3.5;
+    setting["stall_after_us"] = 100;
+    setting["stall_us"] = 30;
+    setting["abort_trials"] = 8;
+    setting["abort_into_pass_us"] = 3;
+    setting["abort_step_ns"] = 4.2;
+    setting["command_trials"] = 16;
+    setting["capture_abort_into_pass_us"] = 0.5;
+    setting["held_trials"] = 10;
+    setting["held_after_words"] = 100;
   endfunction
 
   function automatic bit parse_number(string text, output real value);
@@ -608,6 +618,114 @@ module tb_top #(
     int peak_bin;
   } run_values_t;
 
+  // replay fifos and their srams
+  replay_probe #(.SIDE(0)) probe_a (
+    .clk         (dut.sram_clk),
+    .domain_reset(dut.resets.sram_rst),
+    .pin_clk     (sram_a_clk),
+    .ce_n        (sram_a_ce_n),
+    .we_n        (sram_a_we_n),
+    .adv_ld_n    (sram_a_adv_ld_n),
+    .addr        (sram_a_addr),
+    .write       (dut.core.replay_a_fifo.wr_en),
+    .full        (dut.core.replay_a_fifo.wr_full),
+    .in_reset    (dut.core.replay_a_fifo.wr_in_reset),
+    .level       (dut.core.replay_a_fifo.wr_level),
+    .data        (dut.core.replay_a_fifo.wr_data),
+    .command     (dut.core.sram_command_valid && dut.core.sram_received.operation == 2'd1),
+    .slot        (dut.core.sram.side_a.slot_valid),
+    .read_clk    (dut.corr_clk),
+    .read        (dut.core.replay_a_fifo.rd_en),
+    .empty       (dut.core.replay_a_fifo.rd_empty)
+  );
+
+  replay_probe #(.SIDE(1)) probe_b (
+    .clk         (dut.sram_clk),
+    .domain_reset(dut.resets.sram_rst),
+    .pin_clk     (sram_b_clk),
+    .ce_n        (sram_b_ce_n),
+    .we_n        (sram_b_we_n),
+    .adv_ld_n    (sram_b_adv_ld_n),
+    .addr        (sram_b_addr),
+    .write       (dut.core.replay_b_fifo.wr_en),
+    .full        (dut.core.replay_b_fifo.wr_full),
+    .in_reset    (dut.core.replay_b_fifo.wr_in_reset),
+    .level       (dut.core.replay_b_fifo.wr_level),
+    .data        (dut.core.replay_b_fifo.wr_data),
+    .command     (dut.core.sram_command_valid && dut.core.sram_received.operation == 2'd1),
+    .slot        (dut.core.sram.side_b.slot_valid),
+    .read_clk    (dut.corr_clk),
+    .read        (dut.core.replay_b_fifo.rd_en),
+    .empty       (dut.core.replay_b_fifo.rd_empty)
+  );
+
+  // the corr_clk side takes no words while both fifos read as empty to it
+  bit stall_reader = 0;
+
+  always @(stall_reader)
+    if (stall_reader) begin
+      force dut.core.replay_a_empty = 1'b1;
+      force dut.core.replay_b_empty = 1'b1;
+    end else begin
+      release dut.core.replay_a_empty;
+      release dut.core.replay_b_empty;
+    end
+
+  // code RAM words under watch, with the reads and write-backs of the scrub port while a word is upset
+  localparam int CODE_RAM_WORDS = 320;
+
+  int          upset_address [2] = '{-1, -1};
+  logic [38:0] upset_word [2];
+  int          upset_reads [2] = '{0, 0};
+  int          upset_write_backs [2] = '{0, 0};
+  longint      upset_read_cycle [2] = '{-1, -1};
+  longint      walk_interval_min [2];
+  longint      walk_interval_max [2];
+  longint      corr_cycle = 0;
+
+  function automatic logic [38:0] code_word(int address);
+    return dut.core.correlator.front.code_memory.memory[address];
+  endfunction
+
+  function automatic void set_code_word(int address, logic [38:0] value);
+    dut.core.correlator.front.code_memory.memory[address] = value;
+  endfunction
+
+  always @(posedge dut.corr_clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (upset_address[index] < 0)
+        continue;
+      if (dut.core.correlator.front.code_memory.scrub_read &&
+          int'(dut.core.correlator.front.code_memory.scrub_address) == upset_address[index] &&
+          code_word(upset_address[index]) == upset_word[index]) begin
+        if (upset_read_cycle[index] >= 0) begin
+          longint interval;
+          interval = corr_cycle - upset_read_cycle[index];
+          if (interval < walk_interval_min[index])
+            walk_interval_min[index] = interval;
+          if (interval > walk_interval_max[index])
+            walk_interval_max[index] = interval;
+        end
+        upset_read_cycle[index] = corr_cycle;
+        upset_reads[index]++;
+      end
+      if (dut.core.correlator.front.code_memory.scrub_write &&
+          int'(dut.core.correlator.front.code_memory.scrub_address) == upset_address[index])
+        upset_write_backs[index]++;
+    end
+    corr_cycle++;
+  end
+
+  function automatic void watch_code_word(int index, int address, logic [38:0] word);
+    upset_address[index] = address;
+    upset_word[index] = word;
+    upset_reads[index] = 0;
+    upset_write_backs[index] = 0;
+    upset_read_cycle[index] = -1;
+    walk_interval_min[index] = 64'h7FFF_FFFF_FFFF_FFFF;
+    walk_interval_max[index] = 0;
+  endfunction
+
   // scenario steps live in a class so that Verilator keeps them as separate functions
   class bench;
 
@@ -757,6 +875,9 @@ module tb_top #(
             $sformatf("%s: search done (STATUS 0x%0h, %0.0f us)", label, data, search_elapsed_us));
     endtask
 
+    // counts the model cannot know of, such as upsets planted in the code RAM
+    logic [31:0] ecc_offset [int];
+
     // compares every result of the last search with the model's own search
     task automatic compare_search(string label, logic [31:0] status_extra = 0);
       int status;
@@ -815,7 +936,7 @@ module tb_top #(
       for (int address = ECC_SRAM_A; address <= ECC_CODE_RAM; address++) begin
         reg_read(address, data);
         check_value($sformatf("%s: ECC register 0x%04h", label, address), data,
-                    acq_model_read_reg(address));
+                    acq_model_read_reg(address) + (ecc_offset.exists(address) ? ecc_offset[address] : 0));
       end
 
       reg_read(RESULT_STATUS, status_word);
@@ -2013,6 +2134,8 @@ module tb_top #(
     endtask
 
     // a capture command aimed at the end of an fe_clk or sram_clk reset
+    bit slot_check = 0;
+
     task automatic capture_release_trial(string label, bit fe_side, real delay_us, output longint offset);
       logic [31:0] capture_status;
       bit reached;
@@ -2021,6 +2144,10 @@ module tb_top #(
       words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
       sram_a.clear_counts();
       sram_b.clear_counts();
+      if (slot_check) begin
+        clear_probes();
+        scramble_capture(words);
+      end
       reg_write(IRQ_STATUS, 32'hF);
 
       // the fe_clk reset ends 128 fe_clk cycles after the clock returns, the sram_clk reset just after the lock
@@ -2061,6 +2188,10 @@ module tb_top #(
                                                  capture_status));
         expect_register($sformatf("%s: CAPTURE_COUNT", label), CAPTURE_COUNT, words);
         check_value($sformatf("%s: stored words differing from the model", label), compare_capture(0, words), 0);
+        if (slot_check)
+          check(probe_a.first_slot_cycle >= 0 && probe_a.first_write_cycle == probe_a.first_slot_cycle,
+                $sformatf("%s: first write granted in the cycle its word reaches the slot (grant %0d, slot %0d)", label,
+                          probe_a.first_write_cycle, probe_a.first_slot_cycle));
       end else begin
         wait_register(CAPTURE_STATUS, 32'h3, 32'h3, 100, 5, reached, capture_status);
         check(reached && !capture_status[2] && (capture_status[3] || capture_status[4]),
@@ -2225,6 +2356,481 @@ module tb_top #(
       expect_register("port B reads the timeout", WATCHDOG_TIMEOUT, 1000);
     endtask
 
+
+    // code RAM scrubbing
+
+    task automatic scenario_scrub_code();
+      bit finished;
+      int resting;
+      int single_address;
+      int double_address;
+      int single_bit;
+      int first_bit;
+      int second_bit;
+      longint walk_clocks;
+      logic [38:0] single_original;
+      logic [38:0] double_original;
+      logic [38:0] double_mask;
+      logic [31:0] earlier;
+      logic [31:0] data;
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("capture", 0);
+      run_search("first search", finished);
+      if (!finished)
+        return;
+      compare_search("first search");
+      check(dut.core.code_ready, "code ready after the first search");
+      reg_read(ECC_CODE_RAM, earlier);
+
+      // two words away from the one resting under the replica's port
+      resting = int'(dut.core.correlator.front.code_memory.address);
+      do
+        single_address = int'(next_random() % CODE_RAM_WORDS);
+      while (single_address == resting);
+      do
+        double_address = int'(next_random() % CODE_RAM_WORDS);
+      while (double_address == resting || double_address == single_address);
+      single_bit = int'(next_random() % 39);
+      first_bit = int'(next_random() % 39);
+      do
+        second_bit = int'(next_random() % 39);
+      while (second_bit == first_bit);
+      double_mask = (39'd1 << first_bit) | (39'd1 << second_bit);
+
+      // flipped between clocks, while the scrub port is on neither word
+      do
+        @(negedge dut.corr_clk);
+      while (int'(dut.core.correlator.front.code_memory.scrub_address) == single_address ||
+             int'(dut.core.correlator.front.code_memory.scrub_address) == double_address);
+      single_original = code_word(single_address);
+      double_original = code_word(double_address);
+      set_code_word(single_address, single_original ^ (39'd1 << single_bit));
+      set_code_word(double_address, double_original ^ double_mask);
+      watch_code_word(0, single_address, single_original ^ (39'd1 << single_bit));
+      watch_code_word(1, double_address, double_original ^ double_mask);
+      note($sformatf("code RAM word %0d flipped at bit %0d, word %0d at bits %0d and %0d (replica port on word %0d)",
+                     single_address, single_bit, double_address, first_bit, second_bit, resting));
+
+      // a walk reads each of the 320 words once, one every 256 clocks
+      walk_clocks = 256 * CODE_RAM_WORDS;
+      wait_us(setting["scrub_walks"] * real'(walk_clocks) / 75.0);
+      check_value("single flip: word corrected in the code RAM", code_word(single_address), single_original);
+      check_value("single flip: scrub reads of the upset word", upset_reads[0], 1);
+      check_value("single flip: scrub write-backs", upset_write_backs[0], 1);
+      check_value("double flip: word left as it is", code_word(double_address), double_original ^ double_mask);
+      check_value("double flip: scrub write-backs", upset_write_backs[1], 0);
+      check(upset_reads[1] >= int'($floor(setting["scrub_walks"])) && upset_reads[1] <= int'($ceil(setting["scrub_walks"])),
+            $sformatf("double flip: read once a walk (%0d reads in %0.1f walks)", upset_reads[1], setting["scrub_walks"]));
+      check(walk_interval_min[1] == walk_clocks && walk_interval_max[1] == walk_clocks,
+            $sformatf("double flip: read every %0d clocks (%0d to %0d)", walk_clocks, walk_interval_min[1],
+                      walk_interval_max[1]));
+
+      // the counter read half a walk away from the next read of the upset word
+      wait (corr_cycle >= upset_read_cycle[1] + walk_clocks / 2);
+      reg_read(ECC_CODE_RAM, data);
+      check_value("ECC_CODE_RAM corrected: the single flip counted once", data[15:0] - earlier[15:0], 1);
+      check_value("ECC_CODE_RAM uncorrectable: the double flip counted on each scrub read", data[31:16] - earlier[31:16],
+                  upset_reads[1]);
+
+      // the next search loads the code afresh
+      run_search("second search", finished);
+      if (!finished)
+        return;
+      ecc_offset[ECC_CODE_RAM] = {16'(upset_reads[1]), 16'(upset_reads[0])};
+      compare_search("second search");
+      check_truth("second search");
+      check_value("double flip: word rewritten by the code load", code_word(double_address), double_original);
+    endtask
+
+    // sram arbitration
+
+    real frame_us = -1.0;
+    real pass_delay_us = -1.0;
+    real command_delay_us = -1.0;
+    real reset_latency_us = -1.0;
+
+    function automatic int side_words(int side);
+      int words;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      return side == 0 ? (words + 1) / 2 : words / 2;
+    endfunction
+
+    function automatic void clear_probes();
+      probe_a.clear();
+      probe_b.clear();
+      probe_a.expected_pass_words = side_words(0);
+      probe_b.expected_pass_words = side_words(1);
+    endfunction
+
+    // words left from an earlier capture of the same signal would hide a lost write
+    function automatic void scramble_capture(int words);
+      for (int word = 0; word < words; word++)
+        if (word[0])
+          sram_b.memory[word >> 1] = ~36'(acq_model_capture_word(word));
+        else
+          sram_a.memory[word >> 1] = ~36'(acq_model_capture_word(word));
+    endfunction
+
+    function automatic int fifo_level(int side);
+      return side == 0 ? int'(dut.core.replay_a_fifo.wr_level) : int'(dut.core.replay_b_fifo.wr_level);
+    endfunction
+
+    task automatic probe_checks(string label);
+      check_value($sformatf("%s: words entering a replay fifo with no pass running", label),
+                  probe_a.stale_words + probe_b.stale_words, 0);
+      check_value($sformatf("%s: replay words out of address order or differing from the capture", label),
+                  probe_a.order_errors + probe_b.order_errors, 0);
+      check_value($sformatf("%s: replay fifo overflows", label), probe_a.overflows + probe_b.overflows, 0);
+      check(probe_a.max_total <= 510 && probe_b.max_total <= 510,
+            $sformatf("%s: words in the fifo plus reads in flight at most 510 (A %0d, B %0d)", label, probe_a.max_total,
+                      probe_b.max_total));
+    endtask
+
+    task automatic wait_search_end(string label, output bit finished);
+      logic [31:0] data;
+      real pass_us;
+      real timeout_us;
+      pass_us = real'(configured_register(CAPTURE_WORDS, 32'h400000)) * 7.0 / 4.0 / 75.0;
+      timeout_us = real'(search_passes() + 4) * (3.0 * pass_us + 1500.0) + 4.0 * pass_limit_us();
+      wait_register(STATUS, 32'h8, 32'h8, timeout_us, 100, finished, data);
+      check(finished && !data[STATUS_SEARCHING], $sformatf("%s: search done (STATUS 0x%0h)", label, data));
+    endtask
+
+    task automatic abort_search();
+      logic [31:0] data;
+      bit reached;
+      reg_write(COMMAND, COMMAND_ABORT);
+      wait_register(STATUS, 32'h4, 32'h0, 2000, 20, reached, data);
+      require(reached, $sformatf("abort ends the search (STATUS 0x%0h)", data));
+      wait_us(5);
+    endtask
+
+    task automatic stall_check(string label);
+      probe_a.max_level = 0;
+      probe_b.max_level = 0;
+      wait_us(setting["stall_after_us"]);
+      stall_reader = 1;
+      wait_us(setting["stall_us"]);
+      check(probe_a.max_level == 510 && probe_b.max_level == 510,
+            $sformatf("%s: with the reader stalled both replay fifos fill to 510 words (A %0d, B %0d)", label,
+                      probe_a.max_level, probe_b.max_level));
+      stall_reader = 0;
+    endtask
+
+    // credit at the end of a pass and at its limit
+    task automatic credit_part();
+      bit finished;
+      realtime started;
+      realtime sent;
+      int left [2];
+      clear_probes();
+      reg_write(IRQ_STATUS, 32'hF);
+      started = $realtime;
+      reg_write(COMMAND, COMMAND_SEARCH);
+      sent = $realtime;
+      frame_us = (sent - started) / MICROSECOND;
+      wait (probe_a.pass_starts > 0);
+      pass_delay_us = (probe_a.pass_start_time - sent) / MICROSECOND;
+      command_delay_us = (probe_a.command_time - sent) / MICROSECOND;
+      note($sformatf("pass command at the SRAM %0.3f us and first replay read %0.3f us after the search command",
+                     command_delay_us, pass_delay_us));
+      stall_check("credit limit");
+
+      // the last read returns with words still in the fifos
+      wait (probe_a.pass_reads >= side_words(0) && probe_b.pass_reads >= side_words(1));
+      repeat (12) @(posedge dut.sram_clk);
+      left[0] = fifo_level(0);
+      left[1] = fifo_level(1);
+      check(left[0] >= 2 && left[1] >= 2,
+            $sformatf("credit at pass end: words left in the fifos after the last read returned (A %0d, B %0d)", left[0],
+                      left[1]));
+      probe_a.drain_watch = 1;
+      probe_b.drain_watch = 1;
+      for (int step = 0; step < 400 && (fifo_level(0) != 0 || fifo_level(1) != 0); step++)
+        wait_us(0.5);
+      wait_us(1);
+      probe_a.drain_watch = 0;
+      probe_b.drain_watch = 0;
+      check(fifo_level(0) == 0 && fifo_level(1) == 0 && probe_a.drain_rises + probe_b.drain_rises == 0 &&
+            probe_a.drain_jumps + probe_b.drain_jumps == 0,
+            $sformatf("credit at pass end: the level falls by one a word to 0 (A %0d, B %0d, rises %0d, jumps %0d)",
+                      fifo_level(0), fifo_level(1), probe_a.drain_rises + probe_b.drain_rises,
+                      probe_a.drain_jumps + probe_b.drain_jumps));
+      check(probe_a.pops == longint'(probe_a.fifo_writes) && probe_b.pops == longint'(probe_b.fifo_writes),
+            $sformatf("credit at pass end: words taken equal words written (A %0d of %0d, B %0d of %0d)", probe_a.pops,
+                      probe_a.fifo_writes, probe_b.pops, probe_b.fifo_writes));
+
+      // the confirmation pass follows
+      wait (probe_a.pass_starts > 1);
+      stall_check("next pass");
+      wait_search_end("credit", finished);
+      if (!finished)
+        return;
+      compare_search("credit");
+      check_truth("credit");
+      probe_a.close_pass();
+      probe_b.close_pass();
+      check(probe_a.complete_passes == 2 && probe_b.complete_passes == 2,
+            $sformatf("credit: both passes delivered every word (A %0d, B %0d)", probe_a.complete_passes,
+                      probe_b.complete_passes));
+      probe_checks("credit");
+    endtask
+
+    // a corr_clk reset alone, aimed at the replay fifo fill so that a read is granted in its first cycle
+    task automatic abort_in_flight_part();
+      bit finished;
+      bit hit;
+      real offset_ns;
+      string label;
+      label = "abort in flight";
+      hit = 0;
+      offset_ns = 0.0;
+      for (int trial = 0; trial < integer_setting("abort_trials") && !hit; trial++) begin
+        realtime sent;
+        clear_probes();
+        reg_write(IRQ_STATUS, 32'hF);
+        reg_write(COMMAND, COMMAND_SEARCH);
+        sent = $realtime;
+        #((pass_delay_us + setting["abort_into_pass_us"] - frame_us) * MICROSECOND + offset_ns);
+        reg_write(DOMAIN_RESET, 32'h4);
+        sent = $realtime;
+        wait_us(setting["reset_us"]);
+        reg_write(DOMAIN_RESET, 32'h0);
+        reset_latency_us = (probe_a.reset_first_time - sent) / MICROSECOND;
+        hit = (probe_a.grant_at_reset_start && probe_a.grants_before_reset >= 7) ||
+              (probe_b.grant_at_reset_start && probe_b.grants_before_reset >= 7);
+        note($sformatf("%s trial %0d: fifo reset %0.3f us after the frame, grant in its first cycle A %0d B %0d, grants in the 16 cycles before A %0d B %0d",
+                       label, trial, reset_latency_us, probe_a.grant_at_reset_start, probe_b.grant_at_reset_start,
+                       probe_a.grants_before_reset, probe_b.grants_before_reset));
+        if (!hit) begin
+          abort_search();
+          offset_ns += setting["abort_step_ns"];
+        end
+      end
+      check(hit, $sformatf("%s: a replay read granted in the first cycle of the replay fifo reset", label));
+      if (!hit)
+        return;
+
+      // the sequencer repeats the pass after its time limit
+      wait_search_end(label, finished);
+      if (!finished)
+        return;
+      compare_search(label, 32'h8);
+      probe_a.close_pass();
+      probe_b.close_pass();
+      check(probe_a.complete_passes == 2 && probe_b.complete_passes == 2,
+            $sformatf("%s: the repeated pass and the confirmation delivered every word (A %0d, B %0d)", label,
+                      probe_a.complete_passes, probe_b.complete_passes));
+      probe_checks(label);
+    endtask
+
+    // a corr_clk reset alone whose fifo reset meets the pass command at the SRAM controllers
+    task automatic command_in_reset_part();
+      bit finished;
+      bit hit;
+      real offset_ns;
+      longint lead;
+      string label;
+      label = "pass command in fifo reset";
+      hit = 0;
+      offset_ns = 0.0;
+      for (int trial = 0; trial < integer_setting("command_trials") && !hit; trial++) begin
+        clear_probes();
+        reg_write(IRQ_STATUS, 32'hF);
+        reg_write(COMMAND, COMMAND_SEARCH);
+        #((command_delay_us - reset_latency_us - frame_us) * MICROSECOND + offset_ns);
+        reg_write(DOMAIN_RESET, 32'h4);
+        wait_us(setting["reset_us"]);
+        reg_write(DOMAIN_RESET, 32'h0);
+        lead = probe_a.command_cycle < 0 ? 64'h7FFF_FFFF_FFFF_FFFF : probe_a.reset_first_cycle - probe_a.command_cycle;
+        note($sformatf("%s trial %0d: fifo reset %0s cycles after the pass command", label, trial,
+                       probe_a.command_cycle < 0 ? "none" : $sformatf("%0d", lead)));
+        hit = probe_a.command_cycle >= 0 && lead == 0 && probe_b.reset_first_cycle == probe_a.reset_first_cycle;
+        if (!hit) begin
+          abort_search();
+          if (probe_a.command_cycle < 0)
+            offset_ns += 100.0;
+          else if (lead > 2 || lead < -2)
+            offset_ns -= 1000.0 / 120.0 * real'(lead);
+          else
+            offset_ns -= 0.5 * 1000.0 / 120.0 * real'(lead) + 1.0;
+        end
+      end
+      check(hit, $sformatf("%s: the replay fifo reset begins in the cycle of the pass command", label));
+      if (!hit)
+        return;
+
+      // the command is dropped, well before the pass time limit
+      wait_us(50);
+      check_value($sformatf("%s: replay reads at the pins", label), probe_a.reads_at_pins + probe_b.reads_at_pins, 0);
+      check_value($sformatf("%s: words written into the replay fifos", label), probe_a.fifo_writes + probe_b.fifo_writes, 0);
+      check(fifo_level(0) == 0 && fifo_level(1) == 0 && !dut.core.replay_a_fifo.wr_in_reset &&
+            !dut.core.replay_b_fifo.wr_in_reset,
+            $sformatf("%s: both fifos empty after their reset (levels %0d, %0d)", label, fifo_level(0), fifo_level(1)));
+
+      wait_search_end(label, finished);
+      if (!finished)
+        return;
+      compare_search(label, 32'h8);
+      probe_checks(label);
+    endtask
+
+    // a host abort with reads in flight, and a capture as soon as the host can send one
+    task automatic capture_after_abort_part();
+      logic [31:0] capture_status;
+      logic [31:0] data;
+      bit reached;
+      int words;
+      string label;
+      label = "capture after pass abort";
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      clear_probes();
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_SEARCH);
+      #((pass_delay_us + setting["capture_abort_into_pass_us"] - frame_us) * MICROSECOND);
+      reg_write(COMMAND, COMMAND_ABORT);
+      sram_a.clear_counts();
+      sram_b.clear_counts();
+      scramble_capture(words);
+      reg_write(COMMAND, COMMAND_CAPTURE);
+      probe_a.watch();
+      probe_b.watch();
+      check(probe_a.pass_starts == 1 && probe_a.complete_passes == 0 && probe_b.complete_passes == 0 &&
+            probe_a.reset_first_cycle >= 0,
+            $sformatf("%s: the abort cut the pass (%0d of %0d words)", label, probe_a.pass_words, side_words(0)));
+      wait_register(CAPTURE_STATUS, 32'h3, 32'h1, 100, 5, reached, data);
+      require(reached, $sformatf("%s: capture armed (CAPTURE_STATUS 0x%0h)", label, data));
+      front_end.schedule_pps(longint'(setting["pps_lead_edges"]));
+      capture_pps_edge = front_end.pps_edge;
+      wait_capture_end(words, capture_status);
+      check(capture_status == 32'h7, $sformatf("%s: capture complete (CAPTURE_STATUS 0x%0h)", label, capture_status));
+      expect_register($sformatf("%s: CAPTURE_COUNT", label), CAPTURE_COUNT, words);
+      check_value($sformatf("%s: stored words differing from the model", label), compare_capture(0, words), 0);
+      check(probe_a.first_write_cycle > probe_a.reset_first_cycle && probe_b.first_write_cycle > probe_b.reset_first_cycle,
+            $sformatf("%s: the capture begins after the replay fifo reset", label));
+      check_value($sformatf("%s: replay reads granted after the capture command", label),
+                  probe_a.reads_since_watch + probe_b.reads_since_watch, 0);
+      check_value($sformatf("%s: words entering a replay fifo with no pass running", label),
+                  probe_a.stale_words + probe_b.stale_words, 0);
+      reg_write(IRQ_STATUS, 32'hF);
+    endtask
+
+    // the last capture write before an sram_clk reset, which lands all the same
+    task automatic held_write_part();
+      bit seen [5];
+      int correction;
+      int seen_count;
+      string label;
+      label = "held write";
+      correction = 0;
+      seen = '{default: 0};
+      seen_count = 0;
+      for (int trial = 0; trial < integer_setting("held_trials") && seen_count < 4; trial++) begin
+        logic [31:0] capture_status;
+        logic [31:0] data;
+        int target;
+        int writes;
+        int last_side;
+        int last_address;
+        int late_writes;
+        longint last_grant;
+        longint reset_cycle;
+        longint k;
+        target = 1;
+        while (seen[target])
+          target++;
+        clear_probes();
+        scramble_capture(int'(configured_register(CAPTURE_WORDS, 32'h400000)));
+        start_capture();
+        wait_words(integer_setting("held_after_words"));
+
+        // the sram_clk reset follows the lock loss by four clocks, aimed at the next grant on the other side
+        writes = probe_a.writes_at_pins + probe_b.writes_at_pins;
+        wait (probe_a.writes_at_pins + probe_b.writes_at_pins > writes);
+        repeat (35 + target + correction) @(posedge dut.sram_clk);
+        #1;
+        pll_unlock = 1;
+        wait_capture_end(int'(configured_register(CAPTURE_WORDS, 32'h400000)), capture_status);
+
+        reset_cycle = probe_a.domain_reset_cycle;
+        last_grant = -1;
+        late_writes = 0;
+        for (int side = 0; side < 2; side++)
+          for (int index = 0; index < (side == 0 ? probe_a.pin_writes.size() : probe_b.pin_writes.size()); index++) begin
+            longint granted;
+            int address;
+            granted = side == 0 ? probe_a.pin_writes[index].cycle : probe_b.pin_writes[index].cycle;
+            address = side == 0 ? probe_a.pin_writes[index].address : probe_b.pin_writes[index].address;
+            if (granted >= reset_cycle)
+              late_writes++;
+            else if (granted > last_grant) begin
+              last_grant = granted;
+              last_side = side;
+              last_address = address;
+            end
+          end
+        k = reset_cycle - last_grant;
+        note($sformatf("%s trial %0d: sram_clk reset %0d cycles after the grant of word %0d", label, trial, k,
+                       2 * last_address + last_side));
+        check(last_grant >= 0 && reset_cycle > last_grant, $sformatf("%s trial %0d: a write granted before the reset", label, trial));
+        if (last_grant >= 0) begin
+          check_value($sformatf("%s: word %0d at its address after a reset %0d cycles after its grant", label,
+                                2 * last_address + last_side, k),
+                      stored_word(2 * last_address + last_side), 36'(acq_model_capture_word(2 * last_address + last_side)));
+          check_value($sformatf("%s: words up to the held one differing from the model", label),
+                      compare_capture(0, 2 * last_address + last_side + 1), 0);
+        end
+        check_value($sformatf("%s: writes at the pins granted in or after the first reset cycle", label), late_writes, 0);
+        check_value($sformatf("%s: replay words returned", label), probe_a.fifo_writes + probe_b.fifo_writes, 0);
+        check(capture_status[4] && !capture_status[2],
+              $sformatf("%s: capture ended by the reset (CAPTURE_STATUS 0x%0h)", label, capture_status));
+        read_status(data);
+        check(!data[STATUS_CAPTURE_VALID], $sformatf("%s: capture-valid cleared (STATUS 0x%0h)", label, data));
+        pll_unlock = 0;
+        wait_us(10);
+        reg_write(IRQ_STATUS, 32'hF);
+
+        if (k >= 1 && k <= 4 && !seen[k]) begin
+          seen[k] = 1;
+          seen_count++;
+        end
+        if (k > 0 && k < 40)
+          correction += target - int'(k);
+      end
+      check(seen_count == 4, $sformatf("%s: a reset in each of the 4 cycles from grant to landing (%0d%0d%0d%0d)", label,
+                                       seen[1], seen[2], seen[3], seen[4]));
+    endtask
+
+    task automatic scenario_sram_directed();
+      int long_words;
+      int short_words;
+      power_up(0);
+      configure();
+      build_signal();
+      long_words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      full_capture("long capture", 1);
+      credit_part();
+      abort_in_flight_part();
+      command_in_reset_part();
+
+      // short captures from here on
+      short_words = integer_setting("short_capture_words");
+      set_register(CAPTURE_WORDS, short_words);
+      register_addresses.push_back(CAPTURE_WORDS);
+      register_values.push_back(short_words);
+      capture_after_abort_part();
+      held_write_part();
+
+      // a capture command in the first sram_clk cycle after the reset
+      slot_check = 1;
+      release_scan("lock loss", 1, setting["sram_scan_first_us"], setting["sram_scan_last_us"], 1000.0 / 120.0 / 4.0,
+                   '{0});
+      check(offsets_seen.exists(0), $sformatf("lock loss: a capture request in the first sram_clk cycle after the reset (seen %s)",
+                                              offsets_text()));
+    endtask
+
   endclass
 
   // a hang is a failure
@@ -2274,6 +2880,8 @@ module tb_top #(
       "capture_abort": runner.scenario_capture_abort();
       "reset_release": runner.scenario_reset_release();
       "confirm_upset": runner.scenario_confirm_upset();
+      "scrub_code": runner.scenario_scrub_code();
+      "sram_directed": runner.scenario_sram_directed();
       default: require(0, $sformatf("unknown scenario %s", scenario));
     endcase
     finish_run();
@@ -2320,6 +2928,266 @@ module port_probe (
     if (release_cycle < 0 || request_cycle < 0)
       return 64'h7FFF_FFFF_FFFF_FFFF;
     return request_cycle - release_cycle;
+  endfunction
+
+endmodule
+
+// one replay fifo with the pins of its sram: order of the words written, the credit bound, and the
+// grant cycles, taken as the cycle of the address at the pins less the two output stages
+module replay_probe #(
+  parameter int SIDE = 0
+) (
+  input logic        clk,
+  input logic        domain_reset,
+  input logic        pin_clk,
+  input logic        ce_n,
+  input logic        we_n,
+  input logic        adv_ld_n,
+  input logic [20:0] addr,
+  input logic        write,
+  input logic        full,
+  input logic        in_reset,
+  input logic [9:0]  level,
+  input logic [35:0] data,
+  input logic        command,
+  input logic        slot,
+  input logic        read_clk,
+  input logic        read,
+  input logic        empty
+);
+
+  import tb_pkg::*;
+
+  localparam int HISTORY = 64;
+
+  typedef struct {
+    longint cycle;
+    int     address;
+  } pin_write_t;
+
+  longint cycle = 0;
+  int     level_history [HISTORY];
+  bit     grant_history [HISTORY];
+  bit     in_reset_before = 0;
+  bit     domain_reset_before = 0;
+  int     level_before = 0;
+
+  // totals, cleared only by clear()
+  int     overflows = 0;
+  int     bound_violations = 0;
+  int     stale_words = 0;
+  int     order_errors = 0;
+  int     max_level = 0;
+  int     max_total = 0;
+  int     fifo_writes = 0;
+  int     reads_at_pins = 0;
+  int     writes_at_pins = 0;
+  int     pass_starts = 0;
+  int     complete_passes = 0;
+  int     expected_pass_words = -1;
+  longint pops = 0;
+
+  // the pass in progress
+  bit     pass_active = 0;
+  int     pass_words = 0;
+  int     pass_reads = 0;
+  realtime pass_start_time = 0;
+
+  // fifo and domain resets
+  longint reset_first_cycle = -1;
+  realtime reset_first_time = 0;
+  longint reset_end_cycle = -1;
+  longint domain_reset_cycle = -1;
+  bit     grant_at_reset_start = 0;
+  int     grants_before_reset = 0;
+
+  // commands and marks set by the scenario
+  longint command_cycle = -1;
+  realtime command_time = 0;
+  longint watch_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  int     reads_since_watch = 0;
+  int     writes_since_watch = 0;
+  int     fifo_writes_since_watch = 0;
+  longint first_write_cycle = -1;
+  longint first_slot_cycle = -1;
+  pin_write_t pin_writes [$];
+
+  // level steps while the fifo drains
+  bit     drain_watch = 0;
+  int     drain_rises = 0;
+  int     drain_jumps = 0;
+
+  function automatic int slot_of(longint at);
+    return int'(at % HISTORY);
+  endfunction
+
+  always @(posedge clk) begin
+    level_history[slot_of(cycle)] = int'(level);
+    grant_history[slot_of(cycle)] = 0;
+
+    if (domain_reset && !domain_reset_before)
+      domain_reset_cycle = cycle;
+    domain_reset_before = domain_reset;
+
+    if (in_reset && !in_reset_before) begin
+      reset_first_cycle = cycle;
+      reset_first_time = $realtime;
+      grant_at_reset_start = 0;
+      if (pass_active && pass_words == expected_pass_words)
+        complete_passes++;
+      pass_active = 0;
+    end
+    if (!in_reset && in_reset_before)
+      reset_end_cycle = cycle;
+    in_reset_before = in_reset;
+
+    if (command) begin
+      command_cycle = cycle;
+      command_time = $realtime;
+    end
+
+    if (slot && first_slot_cycle < 0)
+      first_slot_cycle = cycle;
+
+    if (write && full && !in_reset)
+      overflows++;
+    if (write && !full) begin
+      fifo_writes++;
+      if (cycle >= watch_from)
+        fifo_writes_since_watch++;
+      if (!pass_active) begin
+        stale_words++;
+        if (stale_words <= 5)
+          $display("tb: [%0.3f us] sram %s: word 0x%09h enters the replay fifo with no pass running",
+                   $realtime / 1000.0, SIDE == 0 ? "A" : "B", data);
+      end else begin
+        logic [35:0] expected;
+        expected = 36'(acq_model_capture_word(2 * pass_words + SIDE));
+        if (data != expected) begin
+          order_errors++;
+          if (order_errors <= 5)
+            $display("tb: [%0.3f us] sram %s: replay word %0d is 0x%09h, expected 0x%09h", $realtime / 1000.0,
+                     SIDE == 0 ? "A" : "B", pass_words, data, expected);
+        end
+        pass_words++;
+      end
+    end
+
+    if (!in_reset && int'(level) > max_level)
+      max_level = int'(level);
+    if (drain_watch) begin
+      if (int'(level) > level_before)
+        drain_rises++;
+      if (int'(level) < level_before - 1)
+        drain_jumps++;
+    end
+    level_before = int'(level);
+
+    cycle++;
+  end
+
+  // the sram samples its pins in mid-cycle
+  always @(posedge pin_clk) begin
+    if (!ce_n && !adv_ld_n && cycle >= 2) begin
+      longint granted;
+      granted = cycle - 2;
+      if (we_n) begin
+        reads_at_pins++;
+        pass_reads++;
+        grant_history[slot_of(granted)] = 1;
+        if (granted >= watch_from)
+          reads_since_watch++;
+        if (granted == reset_first_cycle)
+          grant_at_reset_start = 1;
+        if (addr == 0) begin
+          if (pass_active && pass_words == expected_pass_words)
+            complete_passes++;
+          pass_active = 1;
+          pass_words = 0;
+          pass_reads = 1;
+          pass_starts++;
+          pass_start_time = $realtime;
+        end
+      end else begin
+        pin_write_t entry;
+        writes_at_pins++;
+        if (granted >= watch_from)
+          writes_since_watch++;
+        if (first_write_cycle < 0)
+          first_write_cycle = granted;
+        entry.cycle = granted;
+        entry.address = int'(addr);
+        pin_writes.push_back(entry);
+      end
+    end
+
+    // words in the fifo plus reads in flight, for the cycle whose grant has just reached the pins
+    if (cycle >= HISTORY) begin
+      longint at;
+      int total;
+      at = cycle - 2;
+      total = level_history[slot_of(at)];
+      for (longint back = 0; back <= 8; back++)
+        total += int'(grant_history[slot_of(at - back)]);
+      if (total > max_total)
+        max_total = total;
+      if (total > 510) begin
+        bound_violations++;
+        if (bound_violations <= 5)
+          $display("tb: [%0.3f us] sram %s: %0d words in the fifo and in flight", $realtime / 1000.0,
+                   SIDE == 0 ? "A" : "B", total);
+      end
+      if (at == reset_first_cycle) begin
+        grants_before_reset = 0;
+        for (longint back = 1; back <= 16; back++)
+          grants_before_reset += int'(grant_history[slot_of(at - back)]);
+      end
+    end
+  end
+
+  always @(posedge read_clk)
+    if (read && !empty)
+      pops++;
+
+  function automatic void clear();
+    overflows = 0;
+    bound_violations = 0;
+    stale_words = 0;
+    order_errors = 0;
+    max_level = 0;
+    max_total = 0;
+    fifo_writes = 0;
+    reads_at_pins = 0;
+    writes_at_pins = 0;
+    pass_starts = 0;
+    complete_passes = 0;
+    pops = 0;
+    reset_first_cycle = -1;
+    reset_end_cycle = -1;
+    domain_reset_cycle = -1;
+    command_cycle = -1;
+    grant_at_reset_start = 0;
+    watch_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    reads_since_watch = 0;
+    writes_since_watch = 0;
+    fifo_writes_since_watch = 0;
+    first_write_cycle = -1;
+    first_slot_cycle = -1;
+    pin_writes.delete();
+  endfunction
+
+  function automatic void watch();
+    watch_from = cycle;
+    reads_since_watch = 0;
+    writes_since_watch = 0;
+    fifo_writes_since_watch = 0;
+  endfunction
+
+  // counts a pass that ended normally
+  function automatic void close_pass();
+    if (pass_active && pass_words == expected_pass_words)
+      complete_passes++;
+    pass_active = 0;
   endfunction
 
 endmodule

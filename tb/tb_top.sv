@@ -2932,8 +2932,8 @@ module port_probe (
 
 endmodule
 
-// one replay fifo with the pins of its sram: order of the words written, the credit bound, and the
-// grant cycles, taken as the cycle of the address at the pins less the two output stages
+// a replay fifo and the pins of its sram; a grant is dated two cycles before its address reaches the
+// pins, the issue register and the output cells lying between
 module replay_probe #(
   parameter int SIDE = 0
 ) (
@@ -2972,7 +2972,7 @@ module replay_probe #(
   bit     domain_reset_before = 0;
   int     level_before = 0;
 
-  // totals, cleared only by clear()
+  // totals since the last clear
   int     overflows = 0;
   int     bound_violations = 0;
   int     stale_words = 0;

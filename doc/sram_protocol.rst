@@ -329,7 +329,7 @@ The counterexamples below were found while the models were built, and each decid
 Directed tests
 --------------
 
-Each counterexample, and each fault case above, becomes a directed test of the top-level testbench. None of them is written yet.
+Each counterexample, and each fault case above, becomes a directed test of the top-level testbench. The scenario ``sram_directed`` runs the rows that need no SRAM scrubbing. The scrub rows and the scrub write-back half of ``sram_reset_held_write`` wait for the scrub engine. The capture after a pass abort is run after a host abort, because the control block refuses a capture while a search runs and one SPI frame takes 22 us, and the held write is reset by a PLL lock loss, which resets corr_clk as well, because a host reset cannot be timed to a few cycles.
 
 .. list-table::
    :header-rows: 1

@@ -92,8 +92,13 @@ reset_release       An access in the first cycle after each reset that the testb
                     with a status, never lost.
 watchdog_default    Ownership passes to port B with ``irq_b`` after the default timeout of 1000 ms  exists, outside CI
                     with no key written (``make watchdog-default``, about an hour).                 (``release``)
-SRAM directed       The directed tests of :doc:`sram_protocol`.                                     not yet written
-tests
+sram_directed       The directed tests of :doc:`sram_protocol` that need no SRAM scrubbing: replay  exists, partly
+                    credit at the limit and at the end of a pass, a pass abort with reads in
+                    flight, a pass command meeting a replay FIFO reset, a capture after a host
+                    abort and a capture write held across a lock-loss reset.
+scrub_code          A single flip in a code RAM word is corrected by the scrubber and counted       exists
+                    once, a double flip is counted on every walk and left, and a search after
+                    them equals the model.
 ==================  ==============================================================================  ================
 
 The watchdog scenario shortens the millisecond tick through a parameter of the

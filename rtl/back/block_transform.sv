@@ -24,7 +24,6 @@ module block_transform (
   localparam logic [4:0] LAST_PAIR = 5'(PAIRS - 1);
   localparam logic [5:0] LAST_LANE = 6'(QUADRANT_LANES - 1);
   localparam logic [5:0] FIRST_HIGH_BIN = 6'(PAIRS);
-  localparam int GROUPS = PAIRS / 4;
   localparam int PRODUCT_BITS = SEGMENT_WIDTH + TWIDDLE_WIDTH;
   localparam int SQUARE_BITS = 2 * BIN_WIDTH;
   localparam int SCALED_BITS = SQUARE_BITS + 1 - MAGNITUDE_SHIFT;
@@ -196,9 +195,8 @@ module block_transform (
   // the transform reads two clocks after its schedule, so a drain read granted while busy is low never meets it
   address_t read_address;
   logic read_enable;
-  logic [2:0] read_group_d, read_group_e;
-  logic [4*BIN_WIDTH-1:0] read_data [GROUPS];
-  logic [4*BIN_WIDTH-1:0] group_data [GROUPS];
+  logic [4*BIN_WIDTH-1:0] read_word;
+  logic [4*BIN_WIDTH-1:0] stored_word;
   logic [2*BIN_WIDTH-1:0] stored_low, stored_high;
   logic signed [BIN_WIDTH-1:0] sum_low_i, sum_low_q, sum_high_i, sum_high_q;
   logic [4*BIN_WIDTH-1:0] write_sums;
@@ -206,33 +204,28 @@ module block_transform (
   assign read_address = valid_c ? address_c : drain_address;
   assign read_enable = valid_c || drain_pending;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : store_group
-    bank_ram #(.WIDTH(4 * BIN_WIDTH), .DEPTH(512)) bank (
+  // the store is one deep memory cut into 4-bit slices, one block ram each, so
+  // every slice sees only its own bits and no group select gathers the banks
+  localparam int SLICE_BITS = 4;
+  localparam int SLICES = 4 * BIN_WIDTH / SLICE_BITS;
+
+  for (genvar k = 0; k < SLICES; k++) begin : store_slice
+    bank_ram #(.WIDTH(SLICE_BITS), .DEPTH(1 << $bits(address_t))) bank (
       .clk(clk),
-      .write(valid_f && address_f.group == 3'(g)),
-      .write_address(address_f.offset),
-      .write_data(write_sums),
-      .read(read_enable && read_address.group == 3'(g)),
-      .read_address(read_address.offset),
-      .read_data(read_data[g])
+      .write(valid_f),
+      .write_address(address_f),
+      .write_data(write_sums[SLICE_BITS * k +: SLICE_BITS]),
+      .read(read_enable),
+      .read_address(read_address),
+      .read_data(read_word[SLICE_BITS * k +: SLICE_BITS])
     );
   end
 
-  // block ram outputs are registered before the group select
-  always_ff @(posedge clk) begin
-    read_group_d <= read_address.group;
-    read_group_e <= read_group_d;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_data[g] <= read_data[g];
-    end
-  end
+  // block ram outputs are registered before use
+  always_ff @(posedge clk)
+    stored_word <= read_word;
 
-  always_comb begin
-    {stored_high, stored_low} = group_data[0];
-    for (int g = 1; g < GROUPS; g++) begin
-      if (read_group_e == 3'(g)) {stored_high, stored_low} = group_data[g];
-    end
-  end
+  assign {stored_high, stored_low} = stored_word;
 
   // accumulate or start the bin sums
   function automatic bin_t bin_sum(input logic start_sum, input logic [BIN_WIDTH-1:0] stored, input logic signed [ROUNDED_BITS-1:0] product);

@@ -15,12 +15,12 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack mutants model detect watchdog-default release clean
+.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack pack-ci mutants model detect watchdog-default release clean
 .DELETE_ON_ERROR:
 
 all: ci
 
-ci: lint docs model-test constraints flow-test sim fourstate synth mutants
+ci: lint docs model-test constraints flow-test sim fourstate synth pack-ci mutants
 
 test: ci
 
@@ -124,16 +124,20 @@ $(BUILD)/synth/acq.json: $(RTL_SOURCES) scripts/synth.tcl
 
 synth: $(BUILD)/synth/acq.json
 
+PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+PNR_TIMEOUT ?= 5400
+
 $(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
 	@mkdir -p $(dir $@)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/acq.lpf --textcfg $@ \
-	    --seed $(SEED) --placer heap --router router2 --report $(dir $@)report.json --detailed-timing-report \
-	    --write $(dir $@)routed.json $(PNR_FLAGS) -l $(dir $@)nextpnr.log
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/acq.lpf --textcfg $@ \
+	    --seed $(SEED) --placer heap --threads 3 --parallel-refine --router router2 \
+	    --report $(dir $@)report.json --detailed-timing-report \
+	    --write $(dir $@)routed.json $(PNR_FLAGS) -l $(dir $@)nextpnr.log > /dev/null
 
 pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
-	python3 scripts/pnr_summary.py $(BUILD)/pnr/seed$(SEED) | tee $(BUILD)/pnr/seed$(SEED)/summary.md
-	python3 scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/report.json \
-	    > $(BUILD)/pnr/seed$(SEED)/crossings.txt; status=$$?; tail -5 $(BUILD)/pnr/seed$(SEED)/crossings.txt; exit $$status
+	@python3 scripts/pnr_summary.py $(PNR_DIR) > $(PNR_DIR)/summary.md; summary=$$?; cat $(PNR_DIR)/summary.md; \
+	    python3 scripts/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt; \
+	    crossings=$$?; tail -5 $(PNR_DIR)/crossings.txt; test $$summary -eq 0 && test $$crossings -eq 0
 
 picture: $(BUILD)/pnr/seed$(SEED)/acq.config
 	python3 scripts/placement_picture.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
@@ -145,6 +149,10 @@ $(BUILD)/acq.bit: $(BUILD)/pnr/seed$(SEED)/acq.config
 	ecppack --compress $< $@
 
 pack: $(BUILD)/acq.bit
+
+# CI packs the routed design and leaves the clock check to make pnr at a release
+pack-ci:
+	$(MAKE) --no-print-directory pack PNR_FLAGS=--timing-allow-fail
 
 # planted faults
 

@@ -20,6 +20,13 @@ def clock_label(name):
     return name.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
 
 
+def parameter_value(cell, key):
+    value = str(cell.get("parameters", {}).get(key, ""))
+    if value and set(value) <= {"0", "1"}:
+        return int(value, 2)
+    return int(value) if value.isdigit() else None
+
+
 def event_clock(event):
     edge, _, clock = event.partition(" ")
     if edge not in ("posedge", "negedge") or not clock:
@@ -69,7 +76,9 @@ class Netlist:
     def source_clock(self, name, port):
         kind = self.cells[name]["type"]
         if kind == "DP16KD":
-            clock_ports = ["CLK" + port[2]] if port[:3] in ("DOA", "DOB") else []
+            # in the 36-bit mode port A writes and port B reads, so both data outputs follow CLKB
+            wide = any(parameter_value(self.cells[name], key) == 36 for key in ("DATA_WIDTH_A", "DATA_WIDTH_B"))
+            clock_ports = (["CLKB"] if wide else ["CLK" + port[2]]) if port[:3] in ("DOA", "DOB") else []
         else:
             clock_ports = CLOCK_PORTS.get(kind, [])
         return {net for net in (self.port_net(name, other) for other in clock_ports) if net}

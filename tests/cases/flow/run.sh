@@ -27,6 +27,8 @@ check fail "over bound" python3 scripts/check_crossings.py $cases/crossing_route
 check fail "unclassified destination" python3 scripts/check_crossings.py $cases/crossing_unmarked_routed.json $cases/crossing_report.json
 check fail "logic between" python3 scripts/check_crossings.py $cases/crossing_voted_routed.json $cases/crossing_report.json
 check fail "detailed_net_timings" python3 scripts/check_crossings.py $cases/crossing_routed.json $cases/summary_no_detail/report.json
+check pass "" python3 scripts/check_crossings.py $cases/crossing_wide_ram_routed.json $cases/crossing_ram_report.json
+check fail "unclassified destination" python3 scripts/check_crossings.py $cases/crossing_narrow_ram_routed.json $cases/crossing_ram_report.json
 
 check pass "" python3 scripts/check_placement.py $cases/placement_routed.json control_copy0 control_copy1 control_copy2
 check fail "overlap" python3 scripts/check_placement.py $cases/placement_overlap_routed.json control_copy0 control_copy1 control_copy2

@@ -151,7 +151,7 @@ $(BUILD)/acq.bit: $(BUILD)/pnr/seed$(SEED)/acq.config
 pack: $(BUILD)/acq.bit
 
 # CI packs the routed design and leaves the clock check to make pnr at a release
-pack-ci:
+pack-ci: synth
 	$(MAKE) --no-print-directory pack PNR_FLAGS=--timing-allow-fail
 
 # planted faults

@@ -1,5 +1,5 @@
 BUILD ?= build
-SEED ?= 1
+SEED ?= 3
 JOBS ?= 8
 CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
@@ -140,7 +140,7 @@ pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
 	    crossings=$$?; tail -5 $(PNR_DIR)/crossings.txt; test $$summary -eq 0 && test $$crossings -eq 0
 
 picture: $(BUILD)/pnr/seed$(SEED)/acq.config
-	python3 scripts/placement_picture.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+	python3 scripts/placement_picture.py --depth 3 $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
 
 flow-test:
 	sh tests/cases/flow/run.sh $(BUILD)/flow-test

@@ -82,9 +82,12 @@ class Canvas:
             handle.write(chunk(b"IEND", b""))
 
 
-def unit_of(name, cell):
+def unit_of(name, cell, depth):
     if "." in name:
-        return re.sub(r"\[\d+\]$", "", name.split(".", 1)[0])
+        path = name.split(".")[:-1][:depth]
+        if depth == 1:
+            path = [re.sub(r"\[\d+\]$", "", path[0])]
+        return ".".join(path)
     return "io" if cell["type"] == "TRELLIS_IO" else "top"
 
 
@@ -102,6 +105,7 @@ def main():
     parser = argparse.ArgumentParser(description="draw the placement of a routed design, coloured by top-level unit")
     parser.add_argument("routed_json")
     parser.add_argument("png")
+    parser.add_argument("--depth", type=int, default=1, help="hierarchy levels that name a unit")
     arguments = parser.parse_args()
 
     try:
@@ -115,7 +119,7 @@ def main():
     for name, cell in module.get("cells", {}).items():
         match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if match:
-            unit = unit_of(name, cell)
+            unit = unit_of(name, cell, arguments.depth)
             tiles[(int(match.group(1)), int(match.group(2)))][unit] += 1
             sizes[unit] += 1
     if not tiles:

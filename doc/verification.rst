@@ -32,13 +32,18 @@ constraint check    ``make               the constraint file differs from the on
 testbench           ``make sim``         any scenario below fails                              exists
 synthesis           ``make synth``       yosys fails, or the netlist's ports disagree with     exists
                                          the pin table
-place, route, pack  ``make pack``        nextpnr or ecppack fails on the committed seed        not in CI yet
+four-state run      ``make fourstate``   an output of :doc:`interface` is unknown after        exists
+                                         reset (Release runs)
+place, route, pack  ``make pack-ci``     nextpnr does not route the committed seed within 90   exists
+                                         minutes, or ecppack fails
 planted bugs        ``make mutants``     a bug planted in a copy of the design, the            exists
                                          constraints or the flow settings is not caught
 ==================  ===================  ====================================================  ================
 
-Place and route is not part of ``make ci`` while the whole design does not
-route (``runs/pnr-1.md``). The specification chapters are parsed by
+CI routes the committed seed with ``--timing-allow-fail`` and packs it,
+because the clock targets are a release check that is not yet met
+(``runs/pnr-6.md``). ``make pnr`` checks the clocks without that option. The
+specification chapters are parsed by
 ``scripts/check_docs.py`` in CI, which fails on any docutils message and on a
 missing ``:doc:`` target.
 
@@ -116,13 +121,14 @@ Run                             Passes when                                     
 ==============================  ==================================================================  ===================
 full-length simulation          A full capture and full passes in Verilator show the replay rate    not yet written
                                 of 300 Msps and at most 1 ms of overhead a pass.
-place and route                 nextpnr meets every clock, setup and hold, on the committed seed    not yet run on four
-                                and on at least one of three others, all four reported, with no     seeds
-                                allow-fail or allow-unconstrained option.
-crossing check                  ``scripts/check_crossings.py`` finds every crossing of the routed   script exists, no
-                                design marked and within its bound (:doc:`clocks_resets`).          make target
+place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at
+                                and on at least one of three others, all four reported, with no     97 MHz (seeds 1 to
+                                allow-fail or allow-unconstrained option (``make pnr``).            3, runs/pnr-6.md)
+crossing check                  ``scripts/check_crossings.py`` finds every crossing of the routed   passes on seeds 1
+                                design marked and within its bound (:doc:`clocks_resets`), run by   and 3
+                                ``make pnr``.                                                       (runs/pnr-6.md)
 triplication check              ``scripts/check_placement.py`` finds three copies of each           script exists, no
-                                triplicated register in the netlist, placed in separate regions.    make target
+                                triplicated register in the netlist, placed in separate regions.    copies built
 single-upset campaign           On a shortened capture and search, each protected register bit      not yet written
                                 and one bit of each protected RAM word, flipped once each at a
                                 random time, leave the results unchanged.
@@ -133,10 +139,11 @@ protocol models                 The Murphi models of the SRAM controller find no
                                 within five minutes (``make model``).
 coverage                        The testbench covers at least 90 % of the RTL's lines               exists, passes
                                 (``make coverage``).
-netlist smoke test              search_short passes on the synthesized netlist                      exists, passes
-                                (``make netlist-sim``).
-four-state run                  A short Icarus run shows no unknown control output from 10 us       exists, passes
-                                after ``reset_n`` is released (``make fourstate``).
+netlist smoke test              search_short passes on the synthesized netlist                      passes on the
+                                (``make netlist-sim``).                                             netlist of commit
+                                                                                                    e136f2f
+four-state run                  A short Icarus run shows no unknown control output from 10 us       exists, passes, also
+                                after ``reset_n`` is released (``make fourstate``).                 in CI
 SRAM I/O budget                 Setup and hold margins of both SRAM interfaces are positive with    exists, passes
                                 every assumed figure marked (:doc:`clocks_resets`).
 bitstream                       ``ecppack`` packs the routed design.                                exists

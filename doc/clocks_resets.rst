@@ -77,7 +77,8 @@ by one destination period. A path into a register without the attribute, or a
 Gray or synchronizer input fed by more than one register, fails the check.
 nextpnr-ecp5 treats the four clocks as unrelated, because the PLL outputs have
 no common driver in its analysis. It therefore times none of these paths, and
-the script is their only bound.
+the script is their only bound. On the routes of seeds 1 and 3 it lists 677
+crossings, all marked and within their bounds (``runs/pnr-6.md``).
 
 Every command to the sram_clk and corr_clk domains carries a 2-bit tag, which
 counts 1, 2, 3 and repeats. The receiving domain echoes the tag of the last
@@ -172,8 +173,11 @@ Resets
 
 Each domain has one reset, asserted and released synchronously in that domain
 by ``reset_sync``. It runs three synchronizer chains and votes them two of
-three, and it powers up in reset. Every flip-flop of a domain therefore enters
-and leaves reset on the same clock edge.
+three, and it powers up in reset. In the fe_clk, sram_clk and corr_clk domains
+the synchronized reset is then registered in three copies (``reset_copies``),
+which are voted once more, so that the domain's reset net leaves flip-flops
+through one LUT and still no single flip-flop can reset the domain. Every
+flip-flop of a domain enters and leaves reset on the same clock edge.
 
 The reset is asserted synchronously, not asynchronously, because an
 asynchronous assertion lands at any point of a clock period. Registers that

@@ -149,8 +149,8 @@ SRAM I/O budget                 Setup and hold margins of both SRAM interfaces a
 bitstream                       ``ecppack`` packs the routed design.                                exists
 ==============================  ==================================================================  ===================
 
-In one coverage run the ten scenarios covered 94.5 % of the RTL's line points
-(3,404 of 3,601). The state counts and check times of the Murphi models are
+In the last coverage run the fifteen scenarios covered 95.2 % of the RTL's
+lines (2,524 of 2,651, ``runs/coverage-2.md``). The state counts and check times of the Murphi models are
 given in :doc:`sram_protocol`.
 
 Four-state run

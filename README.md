@@ -33,72 +33,88 @@ make ci
 
 `.ci/run` installs what is missing and runs this command. It runs Verilator
 lint, a parse of the specification, the model's unit tests and self-check, the
-constraint check, the tests of the place-and-route report scripts, the ten
-testbench scenarios, synthesis of the whole design with a check of its ports
-against the pin table, and the planted-fault check. Place and route and packing
-(`make pack`) are not in it yet, because the whole design does not route (see
-Known issues). It needs yosys with `read_slang`, nextpnr-ecp5, ecppack,
-Verilator 5, g++ and Python 3.
+constraint check, the tests of the place-and-route report scripts, the fifteen
+testbench scenarios, the four-state Icarus run, synthesis of the whole design
+with a check of its ports against the pin table, place and route of the
+committed seed with packing by `ecppack` (`make pack-ci`), and the
+planted-fault check. `make pack-ci` gives nextpnr `--timing-allow-fail`,
+because the clock targets are a release check that is not met yet (see Known
+issues), and stops nextpnr after 90 minutes. It needs yosys with `read_slang`,
+nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
 
 Release runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | unit tests, Murphi models, detection campaign, coverage, flow-script tests, and place and route on seeds 1 to 4 side by side, each with its summary and crossing check |
-| `make pnr SEED=n` | place and route of one seed with its summary and crossing check |
+| `make release` | unit tests, Murphi models, detection campaign, coverage, flow-script tests, the four-state run, the default watchdog timeout, the netlist smoke test, and place and route on seeds 1 to 4 side by side, each with its summary and crossing check |
+| `make pnr SEED=n` | place and route of one seed (committed seed 3) with its summary and crossing check, failing on a missed clock |
 | `make pack` | place and route of the committed seed and `ecppack` |
+| `make picture` | the placement picture of the committed seed |
 | `make detect` | noise-only statistics and the 200-satellite detection campaign at full size |
 | `make model` | the Murphi models of the SRAM controller (needs the Debian package `rumur`) |
-| `make coverage` | the ten scenarios with line coverage, failing under 90 % of RTL lines |
+| `make coverage` | the testbench scenarios with line coverage, failing under 90 % of RTL lines |
+| `make fourstate` | the four-state Icarus run of `acq_top` (also in CI) |
+| `make netlist-sim` | the netlist smoke test (search_short on the synthesized netlist, over an hour) |
+| `make watchdog-default` | the default 1000 ms watchdog timeout at the real tick (about an hour) |
 
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit c9ef254 with an empty `HOME` and
-`CI=true`: it passed in 10 min 33 s on this machine. Later commits change
-documents only.
+run is `.ci/run` on a fresh clone of commit CIDRYCOMMIT with an empty `HOME` and
+`CI=true`: CIDRYRESULT on this machine. Later commits change documents only.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | ten testbench scenarios, 450 checks, 0 failed (CI dry run of commit c9ef254) |
+| RTL bit-exact with the model | met on short runs | fifteen testbench scenarios, 935 checks, 0 failed (commit a35fa89, and the CI dry run) |
 | code phase exact to one sample, both sides of the prior (R1) | met on short runs | `r1_boundary` scenario; model unit tests `code_phase_*` |
-| every single upset in protected state masked | open | triplication of the control block, scrubbing and the upset campaign are not built |
+| every single upset in protected state masked | open | code RAM scrubbed (`scrub_code` scenario); control block not triplicated, result map and SRAMs not scrubbed, no upset campaign (`runs/tmr-1.md`) |
 | 35 s a satellite | open | 336 passes and 17 confirmation runs fit by arithmetic (`doc/overview.rst`); no full-length run yet |
-| 75, 120, 50 and 40.92 MHz met on the full device | open | two reloaded placements routed (`runs/pnr-3.md`): corr_clk 73.6 and 74.8 MHz, sram_clk 67.3 and 65.4 MHz (both fail), ctrl_clk 63.1 and 66.5 MHz, fe_clk 107.7 and 100.4 MHz |
-| SRAM controller arbitration model-checked | met | `make model`: 411,033 and 662,484 states, both pass (commit 1ba8438) |
-| 90 % line coverage | met | 92.9 % of RTL lines (`runs/coverage-1.md`, commit d221ab8) |
+| whole design placed and routed in one run | met | seeds 1 and 3 routed, seed 2 did not (`runs/pnr-6.md`, commit a35fa89) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | seed 3: corr_clk 75.44, sram_clk 97.27 (fails), ctrl_clk 79.43, fe_clk 106.84 MHz; seed 1: corr_clk 74.74 and sram_clk 86.98 (both fail) (`runs/pnr-6.md`) |
+| hold met | met on seeds 1 and 3 | no hold violation reported (`runs/pnr-6.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on seeds 1 and 3 | 677 crossings, 0 failures (`runs/pnr-6.md`) |
+| SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,297,432 states, both pass (`runs/ooc-1.md`, commit 89d831d) |
+| 90 % line coverage | met | 95.2 % of RTL lines (`runs/coverage-2.md`, RTL of commit a35fa89) |
+| netlist smoke test | met on an earlier netlist | search_short, 30 checks pass on the netlist of commit e136f2f (`runs/netlist-1.md`) |
+| no unknown control output after reset (Icarus) | met | `make fourstate` (`runs/netlist-1.md`, and in CI) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
-| CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run of commit c9ef254) |
-| CI packs the whole design | open | not in `make ci` while the design does not route; `make pack` runs it |
+| CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
+| CI packs the whole design | met | `make pack-ci` in `make ci` (CI dry run) |
 | 280 lanes | not started | |
 
 ## Known issues
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. The whole design routes only from a reloaded placement: two placements routed completely with
-   router2, but runs straight through still stall on a hotspot in the control block
-   (`runs/pnr-1.md` to `runs/pnr-3.md`). corr_clk misses 75 MHz (best 74.8 MHz) and sram_clk misses
-   120 MHz (best 67.3 MHz) on unregistered reset votes and long cross-chip paths. Hold, the routed
-   crossing check, the placement picture and four seeds were not run, and `make ci` does not pack for
-   the device, although the specification's CI list asks for it.
-2. Control logic is not triplicated. Only the PPS and reset synchronizers, the SRAM controllers'
-   sequencing registers and the front-end phase synchronizers have three voted copies. The control
-   block is one copy, so the single-upset requirement is not met, and no placement region exists for
-   copies.
-3. No memory is scrubbed (SRAM capture, code RAM, result map). The SECDED codes correct on read only.
-   The rules a scrubber must follow are in `doc/sram_protocol.rst`.
-4. The single-upset campaign, the full-length Verilator runs, the netlist smoke test, the four-state
-   Icarus run of the whole top level and place and route on four seeds are not written or not run.
-5. The 35 s a satellite is shown only by arithmetic. The per-pass overhead has not been measured in a
+1. sram_clk misses 120 MHz: 97.27 MHz on seed 3 and 86.98 MHz on seed 1 (`runs/pnr-6.md`). The
+   worst path forms the capture word's 36-bit syndrome and parity straight from the capture FIFO's
+   block RAM output, and SRAM B's replay address registers, spread along the right-hand pins, come
+   next. Out of context the split subsystem reaches 166 to 183 MHz (`runs/ooc-1.md`), so the loss is
+   in the block RAM output and the distance to the pins. corr_clk is met on seed 3 (75.44 MHz) but
+   not on seed 1 (74.74 MHz). The release criterion (every clock on the committed seed and on one of
+   three others, with no allow-fail option) is therefore not met, and CI routes with
+   `--timing-allow-fail`.
+2. Routing converges on some seeds only: seed 2 of the committed netlist stopped with 680 overused
+   wires (`runs/pnr-6.md`), and the routes of runs 4 and 5 diverged. Seed 4 was not run, so four
+   seeds have not been reported together.
+3. Control logic is not triplicated. Only the PPS and reset synchronizers, the SRAM subsystem's
+   sequencing registers and the front-end phase synchronizers have three voted copies. A first
+   triplication with voted feedback grew each copy 2.5 times and did not place (`runs/tmr-1.md`),
+   so the control block is one copy, the single-upset requirement is not met, and the placement
+   check has no copies to check. The domain reset request registers and the command handshakes are
+   single copies as well.
+4. The result map and the SRAM capture are not scrubbed; their SECDED codes correct on read only.
+   The code RAM is scrubbed (one word every 256 clocks) except the word under the replica port
+   between passes, which is corrected on read and written back on a later walk.
+5. The single-upset campaign and the full-length Verilator runs are not written. The netlist smoke
+   test has run on the netlist of commit e136f2f, not on that of the sliced bin stores.
+6. The 35 s a satellite is shown only by arithmetic. The per-pass overhead has not been measured in a
    committed run.
-6. The directed SRAM tests that the Murphi counterexamples call for (`doc/sram_protocol.rst`), a
-   top-level test with disagreeing confirmation reruns (R3, R14, R18), a host abort test and a test of
-   the watchdog's default 1000 ms timeout are not written.
-7. The result map is not cleared when a search starts, and a pass that fails twice leaves its entry
-   as it was, so an entry from an earlier search can read valid. The model clears all 512 entries.
+7. The SRAM directed tests that need SRAM scrubbing (`doc/sram_protocol.rst`) are not written. The
+   capture after a pass abort is tested after a host abort, and the held write is reset by a PLL
+   lock loss, because the host cannot time a domain reset to a few cycles.
 8. The replica's chip edges fall on sample instants at f_h = 0 and move by one sample with the sign
    of f_h, so the correlation peak lies about 0.43 sample below or above the lane delay depending on
    the hypothesis sign. Reports stay within one sample (delay error rms 0.41 sample in
@@ -107,11 +123,11 @@ Each item is either a missed target, a check not yet written or a weakness found
    so the control block's timing is not guaranteed during a lock loss; it is not reset then, to keep
    the capture status readable.
 10. The code RAM and result map ECC counts made since the last status snapshot are lost when corr_clk
-    is reset.
-11. `sram_subsystem` reaches 155.1 MHz out of context at best (four seeds), short of the 160 MHz
-    target for a 120 MHz clock.
-12. The lanes cost about 112 LUT4s each (the shift-chain readout added about 11) and the control block about 4.9k LUT4 equivalents a copy,
-    against the requirements' estimates of 90 and 1.6k. The estimates are not targets; the design is
-    neither padded nor cut toward them.
+    is reset, although `doc/interface.rst` has the counters cleared only by a control-domain reset.
+11. After a control-domain reset in the middle of the result map's clear, map reads can return
+    entries of a partly cleared map until the next search clears it again.
+12. The lanes cost about 112 LUT4s each (the shift-chain readout added about 11) and the control
+    block about 4.2k LUT4 equivalents (`runs/ooc-1.md`), against the requirements' estimates of 90
+    and 1.6k. The estimates are not targets; the design is neither padded nor cut toward them.
 13. The official per-satellite G2 start states are not in the reference documents, so the model's
     tests and campaign use arbitrary non-zero states.

@@ -17,6 +17,6 @@ coverage: rtl/ lines 2524/2651 95.2 % (minimum 90 %)
 | rtl/io/sram_side.sv | 59 of 59 | 100 % |
 | all of rtl/ | 2,524 of 2,651 | 95.2 % |
 
-Against run 1 (92.9 %), the control block rose from 84.9 to 91.6 %, because confirm_upset reaches
-third runs and upset candidates and capture_abort reaches the host abort during a capture. The
-annotated lines were not read for this run.
+Against run 1 (92.9 %), the control block rose from 84.9 to 91.6 % with the five new scenarios.
+The annotated lines were not read for this run, so which of the lines listed in run 1 are now
+reached has not been checked.

@@ -142,7 +142,7 @@ change to the confirmation rule with its failing case.
      - Every domain's reset is asserted and released synchronously through
        three voted synchronizer chains, and a started SRAM write finishes
        before its controller resets.
-     - resets, the directed held-write test not yet written
+     - resets, sram_directed (a capture write held across a lock-loss reset)
    * - R16
      - Capture-valid was cleared by any reset touching the capture path, so a
        front-end clock loss or a pass time-limit recovery after a complete

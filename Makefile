@@ -20,7 +20,7 @@ MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
 all: ci
 
-ci: lint docs model-test constraints flow-test sim fourstate synth pack-ci mutants
+ci: lint docs model-test constraints flow-test sim fourstate synth mutants
 
 test: ci
 

@@ -35,12 +35,16 @@ make ci
 lint, a parse of the specification, the model's unit tests and self-check, the
 constraint check, the tests of the place-and-route report scripts, the fifteen
 testbench scenarios, the four-state Icarus run, synthesis of the whole design
-with a check of its ports against the pin table, place and route of the
-committed seed with packing by `ecppack` (`make pack-ci`), and the
-planted-fault check. `make pack-ci` gives nextpnr `--timing-allow-fail`,
-because the clock targets are a release check that is not met yet (see Known
-issues), and stops nextpnr after 90 minutes. It needs yosys with `read_slang`,
-nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
+with a check of its ports against the pin table, and the planted-fault check.
+It needs yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus
+Verilog, g++ and Python 3.
+
+Place and route with packing (`make pack-ci`: the committed seed with
+`--timing-allow-fail`, stopped after 90 minutes, then `ecppack`) is not in
+`make ci`, although the specification's CI list asks for it. nextpnr's
+parallel refinement does not give the same placement twice from the same
+netlist and seed, and routing converged on only some placements (see Known
+issues), so a CI run could fail on a placement that does not route.
 
 Release runs are outside CI:
 
@@ -81,7 +85,7 @@ run is `.ci/run` on a fresh clone of commit CIDRYCOMMIT with an empty `HOME` and
 | no unknown control output after reset (Icarus) | met | `make fourstate` (`runs/netlist-1.md`, and in CI) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
-| CI packs the whole design | met | `make pack-ci` in `make ci` (CI dry run) |
+| CI packs the whole design | open | `make pack-ci` exists but is not in `make ci`, because routing does not converge on every placement (known issue 2) |
 | 280 lanes | not started | |
 
 ## Known issues
@@ -96,9 +100,11 @@ Each item is either a missed target, a check not yet written or a weakness found
    not on seed 1 (74.74 MHz). The release criterion (every clock on the committed seed and on one of
    three others, with no allow-fail option) is therefore not met, and CI routes with
    `--timing-allow-fail`.
-2. Routing converges on some seeds only: seed 2 of the committed netlist stopped with 680 overused
-   wires (`runs/pnr-6.md`), and the routes of runs 4 and 5 diverged. Seed 4 was not run, so four
-   seeds have not been reported together.
+2. Routing converges on some placements only: seed 2 of the committed netlist stopped with 680
+   overused wires, most of them on the lanes' accumulator nets (`runs/pnr-6.md`), and the routes of
+   runs 4 and 5 diverged. nextpnr's parallel refinement does not repeat its placement from the same
+   netlist and seed (`runs/pnr-6.md`), so a routed seed is not reproducible, and `make ci` does not
+   pack for the device. Seed 4 was not run, so four seeds have not been reported together.
 3. Control logic is not triplicated. Only the PPS and reset synchronizers, the SRAM subsystem's
    sequencing registers and the front-end phase synchronizers have three voted copies. A first
    triplication with voted feedback grew each copy 2.5 times and did not place (`runs/tmr-1.md`),

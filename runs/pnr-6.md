@@ -56,3 +56,11 @@ The picture is `make picture` of seed 3, one pixel block per tile coloured by th
 cells there: the four lane quadrants on the right, the transforms, accumulators, peak search and
 result map (back end) on the left, the control block between them and the SRAM sides at their
 pins.
+
+## Repeatability
+
+The same netlist (identical file, md5 834d43c3) placed again with seed 3 and the same options in the
+CI dry run of commit 1dca6e0 ended its refinement at iteration 38 with wire length 370,263 and
+timing cost 945, where the run above ended at iteration 41 with 370,305 and 1,252. The parallel
+refinement therefore does not repeat its placement, so whether a seed routes is not reproducible,
+and `make pack-ci` was taken out of `make ci`.

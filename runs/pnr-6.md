@@ -29,6 +29,8 @@ Use after packing (seed 3): 45,187 TRELLIS_COMB (54.0 %), 37,088 TRELLIS_FF (44.
 LUTs, 126 block RAMs and 88 multipliers this is 83 % of the LUTs, 86 % of the block RAMs and 27 % of
 the multipliers; the control block is still a single copy.
 
+`ecppack --compress` packed the routed seed 3 into a bitstream of 1,254,973 bytes in 3 s.
+
 nextpnr reports no hold violation on either route. The crossing check lists 677 crossings on each
 route, all marked and within their bounds, after a fix: in the 36-bit mode of DP16KD both data
 outputs follow CLKB, the read clock, and the check had taken the FIFOs' read data as launched by

@@ -85,7 +85,7 @@ run is `.ci/run` on a fresh clone of commit CIDRYCOMMIT with an empty `HOME` and
 | no unknown control output after reset (Icarus) | met | `make fourstate` (`runs/netlist-1.md`, and in CI) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
-| CI packs the whole design | open | `make pack-ci` exists but is not in `make ci`, because routing does not converge on every placement (known issue 2) |
+| whole design packs for the device | met outside CI | `ecppack` of seed 3 (`runs/pnr-6.md`); `make pack-ci` is not in `make ci`, because routing does not converge on every placement (known issue 2) |
 | 280 lanes | not started | |
 
 ## Known issues

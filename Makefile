@@ -20,7 +20,7 @@ MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
 all: ci
 
-ci: lint docs model-test constraints flow-test sim fourstate synth mutants
+ci: lint docs model-test constraints flow-test sim fourstate synth pack-ci mutants
 
 test: ci
 
@@ -150,9 +150,14 @@ $(BUILD)/acq.bit: $(BUILD)/pnr/seed$(SEED)/acq.config
 
 pack: $(BUILD)/acq.bit
 
-# CI packs the routed design and leaves the clock check to make pnr at a release
+# CI packs the routed design and leaves the clock check to make pnr at a release. The parallel
+# refinement does not repeat its placement, so a committed seed that does not route within the time
+# limit is followed by seed 1, which routed too.
+CI_PNR_TIMEOUT ?= 2100
+
 pack-ci: synth
-	$(MAKE) --no-print-directory pack PNR_FLAGS=--timing-allow-fail
+	$(MAKE) --no-print-directory pack PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT) \
+	    || $(MAKE) --no-print-directory pack SEED=1 PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
 
 # planted faults
 

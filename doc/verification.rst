@@ -34,18 +34,19 @@ synthesis           ``make synth``       yosys fails, or the netlist's ports dis
                                          the pin table
 four-state run      ``make fourstate``   an output of :doc:`interface` is unknown after        exists
                                          reset (Release runs)
-place, route, pack  ``make pack-ci``     nextpnr does not route the committed seed within 90   not in CI
-                                         minutes, or ecppack fails
+place, route, pack  ``make pack-ci``     neither the committed seed nor seed 1 routes within   exists
+                                         35 minutes, or ecppack fails
 planted bugs        ``make mutants``     a bug planted in a copy of the design, the            exists
                                          constraints or the flow settings is not caught
 ==================  ===================  ====================================================  ================
 
 ``make pack-ci`` routes the committed seed with ``--timing-allow-fail`` and
 packs it, because the clock targets are a release check that is not yet met
-(``runs/pnr-6.md``). It is not part of ``make ci``, because nextpnr's parallel
-refinement does not repeat its placement from the same netlist and seed, and
-not every placement routes. ``make pnr`` checks the clocks without that
-option. The specification chapters are parsed by
+(``runs/pnr-6.md``). nextpnr's parallel refinement does not repeat its
+placement from the same netlist and seed, and not every placement routes, so
+seed 1 is placed and routed when the committed seed has not routed within 35
+minutes. ``make pnr`` checks the clocks without ``--timing-allow-fail``. The
+specification chapters are parsed by
 ``scripts/check_docs.py`` in CI, which fails on any docutils message and on a
 missing ``:doc:`` target.
 

@@ -35,16 +35,17 @@ make ci
 lint, a parse of the specification, the model's unit tests and self-check, the
 constraint check, the tests of the place-and-route report scripts, the fifteen
 testbench scenarios, the four-state Icarus run, synthesis of the whole design
-with a check of its ports against the pin table, and the planted-fault check.
-It needs yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus
-Verilog, g++ and Python 3.
+with a check of its ports against the pin table, place and route with packing
+by `ecppack` (`make pack-ci`), and the planted-fault check. It needs yosys with
+`read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, g++ and
+Python 3.
 
-Place and route with packing (`make pack-ci`: the committed seed with
-`--timing-allow-fail`, stopped after 90 minutes, then `ecppack`) is not in
-`make ci`, although the specification's CI list asks for it. nextpnr's
-parallel refinement does not give the same placement twice from the same
-netlist and seed, and routing converged on only some placements (see Known
-issues), so a CI run could fail on a placement that does not route.
+`make pack-ci` routes the committed seed 3 with `--timing-allow-fail`, because
+the clock targets are a release check that is not met yet (see Known issues).
+nextpnr's parallel refinement does not repeat its placement from the same
+netlist and seed, and not every placement routes, so when seed 3 has not routed
+within 35 minutes seed 1 is placed and routed instead. The check fails when
+neither routes in its time or `ecppack` fails.
 
 Release runs are outside CI:
 
@@ -85,7 +86,7 @@ run is `.ci/run` on a fresh clone of commit CIDRYCOMMIT with an empty `HOME` and
 | no unknown control output after reset (Icarus) | met | `make fourstate` (`runs/netlist-1.md`, and in CI) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
-| whole design packs for the device | met outside CI | `ecppack` of seed 3 (`runs/pnr-6.md`); `make pack-ci` is not in `make ci`, because routing does not converge on every placement (known issue 2) |
+| CI packs the whole design | met | `make pack-ci` in `make ci`, seed 3 routed at iteration 64 in the CI dry run (`runs/pnr-6.md`) |
 | 280 lanes | not started | |
 
 ## Known issues
@@ -103,8 +104,9 @@ Each item is either a missed target, a check not yet written or a weakness found
 2. Routing converges on some placements only: seed 2 of the committed netlist stopped with 680
    overused wires, most of them on the lanes' accumulator nets (`runs/pnr-6.md`), and the routes of
    runs 4 and 5 diverged. nextpnr's parallel refinement does not repeat its placement from the same
-   netlist and seed (`runs/pnr-6.md`), so a routed seed is not reproducible, and `make ci` does not
-   pack for the device. Seed 4 was not run, so four seeds have not been reported together.
+   netlist and seed (`runs/pnr-6.md`), so a routed seed is not reproducible; `make pack-ci` falls
+   back to seed 1 when seed 3 does not route in 35 minutes, and fails when neither does. Seed 4 was
+   not run, so four seeds have not been reported together.
 3. Control logic is not triplicated. Only the PPS and reset synchronizers, the SRAM subsystem's
    sequencing registers and the front-end phase synchronizers have three voted copies. A first
    triplication with voted feedback grew each copy 2.5 times and did not place (`runs/tmr-1.md`),

@@ -64,5 +64,18 @@ pins.
 The same netlist (identical file, md5 834d43c3) placed again with seed 3 and the same options in the
 CI dry run of commit 1dca6e0 ended its refinement at iteration 38 with wire length 370,263 and
 timing cost 945, where the run above ended at iteration 41 with 370,305 and 1,252. The parallel
-refinement therefore does not repeat its placement, so whether a seed routes is not reproducible,
-and `make pack-ci` was taken out of `make ci`.
+refinement therefore does not repeat its placement, so whether a seed routes is not reproducible.
+That placement routed at iteration 64 and packed; the whole dry run, packing included, passed in
+22 min 13 s:
+
+```
+Info:     iter=64 wires=894379 overused=0 overuse=0 archfail=0
+Info: Max frequency for clock             '$glbnet$corr_clk': 79.67 MHz (PASS at 75.00 MHz)
+Info: Max frequency for clock             '$glbnet$ctrl_clk': 80.28 MHz (PASS at 50.00 MHz)
+Warning: Max frequency for clock             '$glbnet$sram_clk': 101.25 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock '$glbnet$fe_clk$TRELLIS_IO_IN': 110.72 MHz (PASS at 40.92 MHz)
+```
+
+So three of four placements routed. `make pack-ci` stays in `make ci` and places seed 1 when seed 3
+has not routed within 35 minutes; with a 20 s limit both attempts were seen to stop and the target
+to fail.

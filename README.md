@@ -65,8 +65,9 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit CIDRYCOMMIT with an empty `HOME` and
-`CI=true`: CIDRYRESULT on this machine. Later commits change documents only.
+run is `.ci/run` on a fresh clone of commit 366645f with an empty `HOME` and
+`CI=true`: it passed in 19 min 51 s on this machine, seed 3 routing at
+iteration 63 and packing. Later commits change documents only.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -76,7 +77,7 @@ run is `.ci/run` on a fresh clone of commit CIDRYCOMMIT with an empty `HOME` and
 | code phase exact to one sample, both sides of the prior (R1) | met on short runs | `r1_boundary` scenario; model unit tests `code_phase_*` |
 | every single upset in protected state masked | open | code RAM scrubbed (`scrub_code` scenario); control block not triplicated, result map and SRAMs not scrubbed, no upset campaign (`runs/tmr-1.md`) |
 | 35 s a satellite | open | 336 passes and 17 confirmation runs fit by arithmetic (`doc/overview.rst`); no full-length run yet |
-| whole design placed and routed in one run | met | seeds 1 and 3 routed, seed 2 did not (`runs/pnr-6.md`, commit a35fa89) |
+| whole design placed and routed in one run | met | seeds 1 and 3 routed, seed 2 did not, and seed 3 routed again in both CI dry runs (`runs/pnr-6.md`, netlist of commit a35fa89) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | seed 3: corr_clk 75.44, sram_clk 97.27 (fails), ctrl_clk 79.43, fe_clk 106.84 MHz; seed 1: corr_clk 74.74 and sram_clk 86.98 (both fail) (`runs/pnr-6.md`) |
 | hold met | met on seeds 1 and 3 | no hold violation reported (`runs/pnr-6.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on seeds 1 and 3 | 677 crossings, 0 failures (`runs/pnr-6.md`) |
@@ -86,7 +87,7 @@ run is `.ci/run` on a fresh clone of commit CIDRYCOMMIT with an empty `HOME` and
 | no unknown control output after reset (Icarus) | met | `make fourstate` (`runs/netlist-1.md`, and in CI) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
-| CI packs the whole design | met | `make pack-ci` in `make ci`, seed 3 routed at iteration 64 in the CI dry run (`runs/pnr-6.md`) |
+| CI packs the whole design | met | `make pack-ci` in `make ci`; seed 3 routed and packed in the CI dry runs of commits 1dca6e0 and 366645f (`runs/pnr-6.md`) |
 | 280 lanes | not started | |
 
 ## Known issues

@@ -76,6 +76,10 @@ Warning: Max frequency for clock             '$glbnet$sram_clk': 101.25 MHz (FAI
 Info: Max frequency for clock '$glbnet$fe_clk$TRELLIS_IO_IN': 110.72 MHz (PASS at 40.92 MHz)
 ```
 
-So three of four placements routed. `make pack-ci` stays in `make ci` and places seed 1 when seed 3
+The CI dry run of commit 366645f (19 min 51 s in all) placed seed 3 a third time; it routed at
+iteration 63 and packed, with corr_clk 76.83 MHz, ctrl_clk 79.03 MHz, fe_clk 105.49 MHz and sram_clk
+72.48 MHz, so sram_clk moves by tens of megahertz between placements of one seed.
+
+So four of five placements routed. `make pack-ci` stays in `make ci` and places seed 1 when seed 3
 has not routed within 35 minutes; with a 20 s limit both attempts were seen to stop and the target
 to fail.

@@ -95,7 +95,7 @@ iteration 63 and packing. Later commits change documents only.
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
 1. sram_clk misses 120 MHz: 97.27 MHz on seed 3 and 86.98 MHz on seed 1, and 101.25 and 72.48 MHz
-   on the placements of seed 3 in the two CI dry runs (`runs/pnr-6.md`). The
+   on the placements of seed 3 in the two CI dry runs (`runs/pnr-6.md`). On seeds 1 and 3 the
    worst path forms the capture word's 36-bit syndrome and parity straight from the capture FIFO's
    block RAM output, and SRAM B's replay address registers, spread along the right-hand pins, come
    next. Out of context the split subsystem reaches 166 to 183 MHz (`runs/ooc-1.md`), so the loss is

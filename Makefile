@@ -164,7 +164,7 @@ pack-ci: synth
 mutants:
 	python3 scripts/mutate.py run --table tests/mutants.csv --build $(BUILD)/mutants
 
-# four-state run and netlist smoke test, outside CI
+# four-state run, also in CI, and netlist smoke test, outside it
 
 .PHONY: fourstate netlist-sim
 

@@ -84,4 +84,10 @@ package acq_pkg;
     logic [CELL_WIDTH-1:0] peak;
   } pass_result_t;
 
+  // hamming check bits of a secded code, the overall parity bit not counted
+  function automatic int secded_check_bits(int data_bits);
+    return (data_bits <= 4) ? 3 : (data_bits <= 11) ? 4 : (data_bits <= 26) ? 5
+         : (data_bits <= 57) ? 6 : (data_bits <= 120) ? 7 : 8;
+  endfunction
+
 endpackage

@@ -4,8 +4,7 @@ module ram_scrubber #(
   parameter int ADDRESS_BITS = $clog2(WORDS),
   parameter int INTERVAL = 256,
   parameter int READ_LATENCY = 1,
-  localparam int CHECK_BITS = (DATA_BITS <= 4) ? 3 : (DATA_BITS <= 11) ? 4 : (DATA_BITS <= 26) ? 5
-                            : (DATA_BITS <= 57) ? 6 : (DATA_BITS <= 120) ? 7 : 8,
+  localparam int CHECK_BITS = acq_pkg::secded_check_bits(DATA_BITS),
   localparam int CODE_BITS = DATA_BITS + CHECK_BITS + 1
 ) (
   input  logic clk,

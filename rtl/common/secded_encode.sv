@@ -1,7 +1,6 @@
 module secded_encode #(
   parameter int DATA_BITS = 29,
-  localparam int CHECK_BITS = (DATA_BITS <= 4) ? 3 : (DATA_BITS <= 11) ? 4 : (DATA_BITS <= 26) ? 5
-                            : (DATA_BITS <= 57) ? 6 : (DATA_BITS <= 120) ? 7 : 8,
+  localparam int CHECK_BITS = acq_pkg::secded_check_bits(DATA_BITS),
   localparam int CODE_BITS = DATA_BITS + CHECK_BITS + 1
 ) (
   input  logic [DATA_BITS-1:0] data,

@@ -65,19 +65,20 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 366645f with an empty `HOME` and
-`CI=true`: it passed in 19 min 51 s on this machine, seed 3 routing at
-iteration 63 and packing. Later commits change documents only.
+run is `.ci/run` on a fresh clone of commit 77b56fd with an empty `HOME` and
+`CI=true`: it passed in 25 min 25 s on this machine, seed 3
+routing at iteration 45 and packing. Later commits change documents and add
+the generator of three flow-test inputs.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
 | RTL bit-exact with the model | met on short runs | fifteen testbench scenarios, 935 checks, 0 failed (commit a35fa89, and the CI dry run) |
-| code phase exact to one sample, both sides of the prior (R1) | met on short runs | `r1_boundary` scenario; model unit tests `code_phase_*` |
+| code phase exact to one sample, both sides of the prior (R1) | met on short runs | `r1_boundary` scenario; model unit tests `code_phase_*` (CI dry run) |
 | every single upset in protected state masked | open | code RAM scrubbed (`scrub_code` scenario); control block not triplicated, result map and SRAMs not scrubbed, no upset campaign (`runs/tmr-1.md`) |
 | 35 s a satellite | open | 336 passes and 17 confirmation runs fit by arithmetic (`doc/overview.rst`); no full-length run yet |
-| whole design placed and routed in one run | met | seeds 1 and 3 routed, seed 2 did not, and seed 3 routed again in both CI dry runs (`runs/pnr-6.md`, netlist of commit a35fa89) |
+| whole design placed and routed in one run | met | seeds 1 and 3 routed, seed 2 did not, and seed 3 routed again in three CI dry runs (`runs/pnr-6.md`) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | seed 3: corr_clk 75.44, sram_clk 97.27 (fails), ctrl_clk 79.43, fe_clk 106.84 MHz; seed 1: corr_clk 74.74 and sram_clk 86.98 (both fail) (`runs/pnr-6.md`) |
 | hold met | met on seeds 1 and 3 | no hold violation reported (`runs/pnr-6.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on seeds 1 and 3 | 677 crossings, 0 failures (`runs/pnr-6.md`) |
@@ -85,17 +86,17 @@ iteration 63 and packing. Later commits change documents only.
 | 90 % line coverage | met | 95.2 % of RTL lines (`runs/coverage-2.md`, RTL of commit a35fa89) |
 | netlist smoke test | met on an earlier netlist | search_short, 30 checks pass on the netlist of commit e136f2f (`runs/netlist-1.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (`runs/netlist-1.md`, and in CI) |
-| every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist |
+| every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
-| CI packs the whole design | met | `make pack-ci` in `make ci`; seed 3 routed and packed in the CI dry runs of commits 1dca6e0 and 366645f (`runs/pnr-6.md`) |
+| CI packs the whole design | met | `make pack-ci` in `make ci`; seed 3 routed and packed in the CI dry runs of commits 1dca6e0, 366645f and 77b56fd (`runs/pnr-6.md`) |
 | 280 lanes | not started | |
 
 ## Known issues
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk misses 120 MHz: 97.27 MHz on seed 3 and 86.98 MHz on seed 1, and 101.25 and 72.48 MHz
-   on the placements of seed 3 in the two CI dry runs (`runs/pnr-6.md`). On seeds 1 and 3 the
+1. sram_clk misses 120 MHz: 97.27 MHz on seed 3 and 86.98 MHz on seed 1, and 101.25, 72.48 and 99.92 MHz
+   on the placements of seed 3 in the three CI dry runs (`runs/pnr-6.md`). On seeds 1 and 3 the
    worst path forms the capture word's 36-bit syndrome and parity straight from the capture FIFO's
    block RAM output, and SRAM B's replay address registers, spread along the right-hand pins, come
    next. Out of context the split subsystem reaches 166 to 183 MHz (`runs/ooc-1.md`), so the loss is

@@ -80,6 +80,10 @@ The CI dry run of commit 366645f (19 min 51 s in all) placed seed 3 a third time
 iteration 63 and packed, with corr_clk 76.83 MHz, ctrl_clk 79.03 MHz, fe_clk 105.49 MHz and sram_clk
 72.48 MHz, so sram_clk moves by tens of megahertz between placements of one seed.
 
-So four of five placements routed. `make pack-ci` stays in `make ci` and places seed 1 when seed 3
+The CI dry run of commit 77b56fd (25 min 25 s, on a netlist with the same cell counts) placed seed 3
+a fourth time; it routed at iteration 45 and packed, with corr_clk 75.91 MHz, ctrl_clk 76.63 MHz,
+fe_clk 110.83 MHz and sram_clk 99.92 MHz.
+
+So five of six placements routed. `make pack-ci` stays in `make ci` and places seed 1 when seed 3
 has not routed within 35 minutes; with a 20 s limit both attempts were seen to stop and the target
 to fail.

@@ -217,7 +217,8 @@ sram_clk    Reads in flight are discarded, and a write granted         A capture
             and the ECC totals are kept.
 corr_clk    The replay FIFOs are reset and the replay is aborted.      The pass stops and its time limit
             The code counts as not loaded and is loaded again before   expires.
-            the next pass. The result map keeps its contents.
+            the next pass. The result map keeps its contents, and a
+            map clear in progress finishes after the reset.
 ctrl_clk    Reset by ``reset_n`` only, which resets every domain.      Every register is lost, SRAM contents
                                                                        are kept.
 ==========  =========================================================  ========================================

@@ -258,6 +258,15 @@ again. A search aborted in that time leaves map reads at 0 until a later search
 has cleared the map. At any other time the entries keep their contents through a
 corr_clk reset.
 
+A clear that has reached the corr_clk domain always finishes. A reset of that
+domain holds it, and it continues from the entry it had reached when the reset
+ends. While it runs, a map read returns 0. This is needed after ``reset_n``,
+which resets the control block as well, so that the search and its record of the
+clear are lost and nothing would order the clear again. After a ``reset_n``
+during a search, map reads therefore return the earlier search's entries when
+the reset came before the clear command reached the corr_clk domain, and 0 for
+every entry otherwise.
+
 Concurrent requests
 -------------------
 
@@ -290,8 +299,12 @@ frame                                       ownership is checked at the end of t
 a configuration write during a capture or   The write is ignored.
 search
 frames on both ports at once                Only the owner's frame acts.
-a scrub write-back and a functional write   The write-back is dropped (:doc:`protection`). Only the code
-to the same word                            RAM is scrubbed so far.
+a scrub write-back and a functional write   The write-back is dropped (:doc:`protection`). The SRAMs are
+to the same word                            not scrubbed so far.
+a result map scrub write-back and a host    The write-back is dropped, the read returns the corrected
+map read of the same entry                  entry, and the entry is written back on a later walk.
+``reset_n`` and the map clear of a search   The clear finishes after the reset, and map reads return 0
+                                            until it has (see Result map).
 a code RAM scrub write-back and a replica   The write-back is dropped, and the word is written back on a
 read of the same word                       later walk.
 an ECC count and a control reset            The reset wins.

@@ -21,7 +21,8 @@ SRAM capture              2 x 2M x 36      (36, 29)   in ``capture_unit``, befor
                                                                                    in ``corr_front``
 capture and replay FIFOs  512 x 36 each    (36, 29)   the word keeps its own code  as the SRAM capture                 none
 code RAM                  320 x 39         (39, 32)   at code load                 on each replica and scrub read      ``ECC_CODE_RAM``
-result map                512 x 104        (104, 96)  at the end of each pass      on each host read, flags in word 3  ``ECC_RESULT_MAP``
+result map                512 x 104        (104, 96)  at the end of each pass      on each host and scrub read, host   ``ECC_RESULT_MAP``
+                                                                                   flags in word 3
 transform bin store       2 x 64 x 40      none       none                         none, confined to one block         none
                           x 36 a quadrant
 accumulator cells         256 x 10 x 32    none       none                         none, confined to one pass          none
@@ -48,7 +49,7 @@ write-back when the word has been written since the scrub read it. The SRAM
 controller's arbitration of capture writes, replay reads and scrub
 read-modify-writes is model-checked (``make model``).
 
-The code RAM is scrubbed by ``ram_scrubber``. The SRAMs and the result map are
+The code RAM and the result map are scrubbed by ``ram_scrubber``. The SRAMs are
 not yet scrubbed, and the SRAM controllers' scrub ports are tied off.
 
 On-chip scrub engine
@@ -136,6 +137,68 @@ The replica's port reads on every clock, so the word at its address is never
 written back. During a pass the port moves on about every 16 clocks. Between
 passes it rests on one word, which is corrected on each replica read but
 written back only after the next pass has moved the port.
+
+Result map
+~~~~~~~~~~
+
+The result map is a 512 x 104 true dual-port block RAM, mapped to six DP16KD
+of 1,024 x 18. The functional port takes the pass writes, the clear and the
+host reads, and ``ram_scrubber`` owns the second port. All 512 entries are
+scrubbed, the confirmation entries included.
+
+One entry is read every 256 corr_clk clocks, so a walk takes 131,072 clocks
+(1.75 ms at 75 MHz) and the map is walked about 570 times a second. The scrub
+port is busy in at most two clocks of 256. The block RAMs come up from
+configuration holding all-zero words, which are the code words of cleared
+entries, so scrubbing runs whenever the corr_clk domain is out of reset. A
+corr_clk reset returns the walk to entry 0 and abandons a read-modify-write in
+progress before its write-back.
+
+=========================================  ==========================================================
+Event on the functional port               Outcome
+=========================================  ==========================================================
+pass write or clear write of the entry in  The scrub read waits until a clock without that write.
+the scrub read clock
+pass write or clear write of the entry     The write-back is dropped and the entry keeps the written
+after the scrub read, up to and including  word. The scrub decode is counted.
+the write-back clock
+host read of the entry in the write-back   The write-back is dropped, and the entry is written back
+clock                                      on the next walk. The read returns the corrected data, and
+                                           the scrub and host decodes are both counted.
+host read of the entry in any other clock  The read and the scrub do not interact.
+host read while the clear runs             The read returns the cleared entry without reaching the
+                                           block RAM, so it never meets the scrub port.
+=========================================  ==========================================================
+
+Scrub and host decodes are counted in ``ECC_RESULT_MAP``, and both can count
+in one clock. An uncorrectable entry is counted on every walk and saturates its
+counter within about 115 s.
+
+The clear sweep writes one entry a clock and pauses in a clock with a pass
+write. Its state is not reset with the corr_clk domain. A reset holds the sweep,
+which resumes from the entry it had reached when the reset ends, so the map is
+never left partly cleared. This matters after ``reset_n``, which also resets the
+control block that ordered the clear and which would not order it again.
+
+Other on-chip memories
+~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ===============================  ============================================
+Memory                          Holds                            Protection
+==============================  ===============================  ============================================
+code RAM                        code                             SECDED, scrubbed
+result map                      results                          SECDED, scrubbed
+capture and replay FIFOs        capture words in transit         SECDED of the word, decoded after the FIFO,
+                                                                 not scrubbed
+replay merge buffer (LUT RAM)   decoded samples in transit       none, datapath
+transform bin stores            bins of one block                none, datapath
+accumulator cells               cells of one pass                none, datapath
+drift tables (LUT RAM)          bin drifts, loaded every block   none, datapath
+twiddle table                   constants, built in LUTs         configuration memory
+control block candidate store   candidate ranking (LUT RAM)      part of the control block, see Triplication
+==============================  ===============================  ============================================
+
+No configuration register is held in a RAM.
 
 Triplication
 ------------

@@ -107,6 +107,13 @@ sram_directed       The directed tests of :doc:`sram_protocol` that need no SRAM
 scrub_code          A single flip in a code RAM word is corrected by the scrubber and counted       exists
                     once, a double flip is counted on every walk and left, and a search after
                     them equals the model.
+scrub_map           A single flip in a stored result map entry is written back within one walk,     exists
+                    read once by the scrubber while upset and counted once in
+                    ``ECC_RESULT_MAP``, and the entry then reads as the model's.
+map_clear_reset     A ``reset_n`` while a search's map clear is short of an entry written by the    exists
+                    previous search leaves that entry and every other reading 0 after the reset,
+                    with every block RAM word cleared, and a capture and search after it equal
+                    the model.
 ==================  ==============================================================================  ================
 
 The watchdog scenario shortens the millisecond tick through a parameter of the

@@ -215,6 +215,7 @@ module tb_top #(
     setting["map_scan_last_us"] = 10.84;
     setting["map_entry"] = 168;
     setting["scrub_walks"] = 3.5;
+    setting["clear_cut_entry"] = 100;
     setting["stall_after_us"] = 100;
     setting["stall_us"] = 30;
     setting["abort_trials"] = 8;
@@ -731,6 +732,32 @@ module tb_top #(
     walk_interval_min[index] = 64'h7FFF_FFFF_FFFF_FFFF;
     walk_interval_max[index] = 0;
   endfunction
+
+  // one result map entry under watch, with its scrub reads while upset and its write-backs
+  int                   map_upset_entry = -1;
+  logic [103:0]         map_upset_word;
+  int                   map_upset_reads = 0;
+  int                   map_upset_write_backs = 0;
+
+  function automatic logic [103:0] map_word(int entry);
+    return dut.core.correlator.back.results.memory[entry];
+  endfunction
+
+  function automatic void set_map_word(int entry, logic [103:0] value);
+    dut.core.correlator.back.results.memory[entry] = value;
+  endfunction
+
+  always @(posedge dut.corr_clk) begin
+    if (map_upset_entry >= 0) begin
+      if (dut.core.correlator.back.results.scrub_read &&
+          int'(dut.core.correlator.back.results.scrub_address) == map_upset_entry &&
+          map_word(map_upset_entry) == map_upset_word)
+        map_upset_reads++;
+      if (dut.core.correlator.back.results.scrub_write &&
+          int'(dut.core.correlator.back.results.scrub_address) == map_upset_entry)
+        map_upset_write_backs++;
+    end
+  end
 `endif
 
   // scenario steps live in a class so that Verilator keeps them as separate functions
@@ -2454,6 +2481,124 @@ module tb_top #(
       check_value("double flip: word rewritten by the code load", code_word(double_address), double_original);
     endtask
 
+    // result map scrubbing and the clear across a board reset
+
+    task automatic scenario_scrub_map();
+      bit finished;
+      int entry;
+      int flipped_bit;
+      int mismatches;
+      longint walk_clocks;
+      logic [103:0] original;
+      logic [31:0] earlier;
+      logic [31:0] data;
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("capture", 0);
+      run_search("search", finished);
+      if (!finished)
+        return;
+      compare_search("search");
+      reg_read(ECC_RESULT_MAP, earlier);
+
+      // flipped between clocks, while the scrub port is elsewhere
+      entry = integer_setting("map_entry");
+      flipped_bit = int'(next_random() % 104);
+      do
+        @(negedge dut.corr_clk);
+      while (int'(dut.core.correlator.back.results.scrub_address) == entry);
+      original = map_word(entry);
+      check(original != '0, $sformatf("map entry %0d written by the search", entry));
+      set_map_word(entry, original ^ (104'd1 << flipped_bit));
+      map_upset_word = original ^ (104'd1 << flipped_bit);
+      map_upset_reads = 0;
+      map_upset_write_backs = 0;
+      map_upset_entry = entry;
+      note($sformatf("result map entry %0d flipped at bit %0d (scrub port on entry %0d)", entry, flipped_bit,
+                     int'(dut.core.correlator.back.results.scrub_address)));
+
+      // a walk reads each of the 512 entries once, one every 256 clocks
+      walk_clocks = 256 * 512;
+      wait_us(setting["scrub_walks"] * real'(walk_clocks) / 75.0);
+      check(map_word(entry) == original, $sformatf("map entry corrected in the RAM (0x%026h, expected 0x%026h)",
+                                                   map_word(entry), original));
+      check_value("scrub reads of the upset entry", map_upset_reads, 1);
+      check_value("scrub write-backs of the entry", map_upset_write_backs, 1);
+      reg_read(ECC_RESULT_MAP, data);
+      check_value("ECC_RESULT_MAP corrected: the flip counted once", data[15:0] - earlier[15:0], 1);
+      check_value("ECC_RESULT_MAP uncorrectable", data[31:16] - earlier[31:16], 0);
+
+      // a host read finds the entry clean
+      compare_entry(entry, mismatches);
+      check_value("map words differing from the model after the scrub", mismatches, 0);
+      map_upset_entry = -1;
+    endtask
+
+    task automatic scenario_map_clear_reset();
+      bit finished;
+      bit reached;
+      int entry;
+      int cut_entry;
+      int dirty;
+      int mismatches;
+      logic [7:0] status;
+      logic [31:0] data;
+      bit response_ok;
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("first capture", 0);
+      run_search("first search", finished);
+      if (!finished)
+        return;
+      compare_search("first search");
+      entry = integer_setting("map_entry");
+      check(map_word(entry) != 0, $sformatf("map entry %0d written by the first search", entry));
+
+      // the board reset lands while the second search's clear is short of the entry
+      cut_entry = integer_setting("clear_cut_entry");
+      reg_write(IRQ_STATUS, 32'hF);
+      reg_write(COMMAND, COMMAND_SEARCH);
+      for (int clocks = 0; clocks < 75000; clocks++) begin
+        @(posedge dut.corr_clk);
+        if (dut.core.correlator.back.results.clearing &&
+            int'(dut.core.correlator.back.results.clear_entry) >= cut_entry)
+          break;
+      end
+      require(dut.core.correlator.back.results.clearing, "second search starts the map clear");
+      note($sformatf("board reset with the map cleared up to entry %0d",
+                     int'(dut.core.correlator.back.results.clear_entry)));
+      power_up(0);
+
+      // reads after the reset see a whole cleared map
+      for (int word = 0; word < 4; word++) begin
+        port_read(0, RESULT_MAP + 4 * entry + word, status, data, response_ok);
+        check(response_ok && status == 8'h02 && data == 0,
+              $sformatf("entry %0d word %0d after the reset reads 0 (status 0x%02h, 0x%0h)", entry, word, status,
+                        data));
+      end
+      port_read(0, RESULT_MAP + 2, status, data, response_ok);
+      check(response_ok && status == 8'h02 && data == 0,
+            $sformatf("entry 0 word 2 after the reset reads 0 (status 0x%02h, 0x%0h)", status, data));
+      dirty = 0;
+      for (int index = 0; index < 512; index++)
+        if (map_word(index) != 0)
+          dirty++;
+      check_value("map entries left uncleared in the RAM", dirty, 0);
+      check(!dut.core.correlator.back.results.clearing, "map clear finished after the reset");
+
+      // a new capture and search fill the map as before
+      configure();
+      build_signal();
+      full_capture("second capture", 0);
+      run_search("search after the reset", finished);
+      if (!finished)
+        return;
+      compare_search("search after the reset");
+      check_truth("search after the reset");
+    endtask
+
     // sram arbitration
 
     real frame_us = -1.0;
@@ -2893,6 +3038,8 @@ module tb_top #(
       "reset_release": runner.scenario_reset_release();
       "confirm_upset": runner.scenario_confirm_upset();
       "scrub_code": runner.scenario_scrub_code();
+      "scrub_map": runner.scenario_scrub_map();
+      "map_clear_reset": runner.scenario_map_clear_reset();
       "sram_directed": runner.scenario_sram_directed();
 `endif
       default: require(0, $sformatf("unknown scenario %s", scenario));

@@ -1,4 +1,6 @@
-module result_map (
+module result_map #(
+  parameter int SCRUB_INTERVAL = 256
+) (
   input  logic clk,
   input  logic rst,
   input  logic clear,
@@ -42,42 +44,48 @@ module result_map (
     stored_entry <= write_entry;
   end
 
-  // clear sweep; the code word of all-zero data is itself all zeros, so a cleared entry decodes clean
-  logic clearing;
+  // clear sweep
+  // all-zero data encode to an all-zero word, so a cleared entry decodes clean. The sweep is not reset
+  // and resumes when a reset ends, because a board reset also resets the control block that ordered it.
+  // verilator lint_off PROCASSINIT
+  logic clearing = 1'b0;
+  // verilator lint_on PROCASSINIT
   logic [8:0] clear_entry;
+  logic clear_write;
+
+  assign clear_write = clearing && !store && !rst;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      clearing <= 1'b0;
-    end else if (clear) begin
+    if (clear && !rst) begin
       clearing <= 1'b1;
-    end else if (clearing && !store && clear_entry == 9'(MAP_ENTRIES - 1)) begin
-      clearing <= 1'b0;
+      clear_entry <= '0;
+    end else if (clear_write) begin
+      clear_entry <= clear_entry + 9'd1;
+      if (clear_entry == 9'(MAP_ENTRIES - 1)) begin
+        clearing <= 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear)
-      clear_entry <= '0;
-    else if (clearing && !store)
-      clear_entry <= clear_entry + 9'd1;
-  end
-
-  // host read request, served in a clock without a store or clear write
-  logic busy;
+  // host read request, served in a clock without a store
+  // while a clear runs the read returns the cleared entry without reaching the memory
+  logic serve;
   logic pending;
   logic [8:0] pending_entry;
   logic [1:0] pending_word;
   logic fetch;
+  logic fetch_blank;
   logic [1:0] fetch_word;
+
+  assign serve = pending && !store;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
       fetch <= 1'b0;
     end else begin
-      pending <= read || (pending && busy);
-      fetch <= pending && !busy;
+      pending <= read || (pending && store);
+      fetch <= serve;
     end
   end
 
@@ -86,36 +94,75 @@ module result_map (
       pending_entry <= read_entry;
       pending_word <= read_word;
     end
-    if (pending && !busy) begin
+    if (serve) begin
       fetch_word <= pending_word;
+      fetch_blank <= clearing;
     end
   end
 
-  // slices of at most 18 bits map to one block ram port each, which leaves the other port to the scrubber
-  localparam int SLICE_BITS = 18;
-  localparam int SLICES = (CODE_BITS + SLICE_BITS - 1) / SLICE_BITS;
-
+  // functional port
+  logic port_write;
+  logic port_read;
   logic [8:0] port_entry;
-  logic [CODE_BITS-1:0] port_code;
   logic [CODE_BITS-1:0] port_write_code;
+  logic [CODE_BITS-1:0] port_code;
 
-  assign busy = store || clearing;
+  assign port_write = store || clear_write;
+  assign port_read = serve && !clearing;
   assign port_entry = store ? stored_entry : clearing ? clear_entry : pending_entry;
   assign port_write_code = store ? stored_code : '0;
 
-  for (genvar k = 0; k < SLICES; k++) begin : slice
-    localparam int LOW = SLICE_BITS * k;
-    localparam int WIDTH = CODE_BITS - LOW < SLICE_BITS ? CODE_BITS - LOW : SLICE_BITS;
+  // the scrubber keeps the two ports off one word whenever either writes, so no collision logic is built
+  (* ram_style = "block", no_rw_check *) logic [CODE_BITS-1:0] memory [MAP_ENTRIES];
 
-    single_port_ram #(.WIDTH(WIDTH), .DEPTH(MAP_ENTRIES)) entries (
-      .clk(clk),
-      .write(busy),
-      .read(pending),
-      .address(port_entry),
-      .write_data(port_write_code[LOW +: WIDTH]),
-      .read_data(port_code[LOW +: WIDTH])
-    );
+  // the block RAMs come up cleared from configuration, so the scrubber finds valid words from the start
+  initial
+    for (int entry = 0; entry < MAP_ENTRIES; entry++)
+      memory[entry] = '0;
+
+  always_ff @(posedge clk) begin
+    if (port_write)
+      memory[port_entry] <= port_write_code;
+    if (port_read)
+      port_code <= memory[port_entry];
   end
+
+  // scrub port
+  logic [8:0] scrub_address;
+  logic scrub_read;
+  logic scrub_write;
+  logic [CODE_BITS-1:0] scrub_read_word;
+  logic [CODE_BITS-1:0] scrub_write_word;
+  logic scrub_corrected;
+  logic scrub_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (scrub_write)
+      memory[scrub_address] <= scrub_write_word;
+    if (scrub_read)
+      scrub_read_word <= memory[scrub_address];
+  end
+
+  ram_scrubber #(
+    .DATA_BITS(DATA_BITS),
+    .WORDS(MAP_ENTRIES),
+    .ADDRESS_BITS(9),
+    .INTERVAL(SCRUB_INTERVAL)
+  ) scrubber (
+    .clk,
+    .rst,
+    .enable(1'b1),
+    .functional_address(port_entry),
+    .functional_read(port_read),
+    .functional_write(port_write),
+    .scrub_address,
+    .scrub_read,
+    .scrub_read_word,
+    .scrub_write,
+    .scrub_write_word,
+    .corrected(scrub_corrected),
+    .uncorrectable(scrub_uncorrectable)
+  );
 
   // decode
   logic decode;
@@ -135,7 +182,7 @@ module result_map (
 
   always_ff @(posedge clk) begin
     decode_word <= fetch_word;
-    decode_code <= port_code;
+    decode_code <= fetch_blank ? '0 : port_code;
   end
 
   secded_decode #(.DATA_BITS(DATA_BITS)) decoder (
@@ -145,6 +192,13 @@ module result_map (
     .uncorrectable(uncorrectable)
   );
 
+  // host and scrub decodes, saturating
+  function automatic logic [15:0] count_up(logic [15:0] count, logic [1:0] events);
+    logic [16:0] sum;
+    sum = 17'(count) + 17'(events[0]) + 17'(events[1]);
+    return sum[16] ? '1 : sum[15:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
@@ -152,12 +206,8 @@ module result_map (
       uncorrectable_count <= '0;
     end else begin
       read_valid <= decode;
-      if (decode && corrected && corrected_count != '1) begin
-        corrected_count <= corrected_count + 1'b1;
-      end
-      if (decode && uncorrectable && uncorrectable_count != '1) begin
-        uncorrectable_count <= uncorrectable_count + 1'b1;
-      end
+      corrected_count <= count_up(corrected_count, {decode && corrected, scrub_corrected});
+      uncorrectable_count <= count_up(uncorrectable_count, {decode && uncorrectable, scrub_uncorrectable});
     end
   end
 
@@ -169,5 +219,13 @@ module result_map (
       default: read_data <= {30'd0, uncorrectable, corrected};
     endcase
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    assert (!(scrub_write && port_entry == scrub_address && (port_write || port_read)))
+      else $error("scrub write-back on the functional word");
+    assert (!(scrub_read && port_write && port_entry == scrub_address)) else $error("scrub read of a word being written");
+  end
+`endif
 
 endmodule

@@ -260,12 +260,12 @@ corr_clk reset.
 
 A clear that has reached the corr_clk domain always finishes. A reset of that
 domain holds it, and it continues from the entry it had reached when the reset
-ends. While it runs, a map read returns 0. This is needed after ``reset_n``,
+ends. While it runs, a map read returns 0. This matters after ``reset_n``,
 which resets the control block as well, so that the search and its record of the
 clear are lost and nothing would order the clear again. After a ``reset_n``
-during a search, map reads therefore return the earlier search's entries when
-the reset came before the clear command reached the corr_clk domain, and 0 for
-every entry otherwise.
+between a search command and the end of its code load, map reads therefore
+return the earlier search's entries if the clear command had not yet reached the
+corr_clk domain, and 0 for every entry if it had.
 
 Concurrent requests
 -------------------

@@ -83,7 +83,7 @@ The pipeline model takes these latencies as parameters.
      - 2
      - fewest cycles from a write grant to a read grant
    * - ``FETCH_CYCLES``
-     - 5
+     - 6
      - fewest cycles between two capture FIFO reads
 
 A write therefore lands 4 cycles after its grant, read data leave the controller 7 cycles after the grant, and a replay word is written into the replay FIFO at the end of cycle c + 8. Both kinds complete in grant order. The SRAM's own forwarding of a pending late write to a read of the same address is not relied on. A read granted 2 cycles after a write, the earliest that the gap allows, has its address sampled on the edge at which the write lands, and the model counts it as returning the old word, as it does for every read sampled before the landing. No read-after-write bypass is built, because no functional read can follow a capture write that closely (see Capture start and completion), and a replay read that follows a scrub write-back to the same address decodes to the same value either way.
@@ -145,11 +145,13 @@ Every signal between a side and the shared logic leaves a flip-flop and reaches 
      - ``corrected_seen``, ``uncorrectable_seen``
      - none
 
+Each side's issue register takes its address and data from the capture slot, the replay read engine or the scrub engine. The select signals do not come from the voted request registers. Each group of pins (address bits 0 to 6, 7 to 13 and 14 to 20, and each byte lane of 9 data pins) has its own registered copy of them, loaded from the same next value as the voted registers, and the replay read address reaches the issue register from a plain copy of the voted address loaded the same way. The first write-data stage has one copy per byte lane, which drives the output enables of that lane's pins. The voted registers therefore stay together in the side, and only the plain copies are drawn towards the pins. A copy that is upset is loaded again in the next cycle, so at most one request can take a wrong address or data from it.
+
 The registers that receive a vote from the other part have no reset of their own, because they follow reset registers of the sending part. The domain reset itself reaches the flip-flops of both sides from the domain's reset vote. The copies of a voted register carry ``keep``, so synthesis folds the reset into their data logic (up to three LUT levels in the sides) instead of the flip-flops' reset input.
 
-A side grants a replay read at most every other cycle. Its address and read count step in the cycle after each grant, to values formed in the cycle before, and the counts of words taken and written in the shared logic step the same way, since words are taken 5 cycles apart. Each half of a counter has its own registered copy of the controls that step or clear it, so that no vote drives a whole counter. The read count runs from the pass length less one down to -1, and the counts of words still to take and still to write run down the same way, so a sign bit ends each of them without a wide comparison.
+A side grants a replay read at most every other cycle. Its address and read count step in the cycle after each grant, to values formed in the cycle before, and the counts of words taken and written in the shared logic step the same way, since words are taken 6 cycles apart. Each half of a counter has its own registered copy of the controls that step or clear it, so that no vote drives a whole counter. The read count runs from the pass length less one down to -1, and the counts of words still to take and still to write run down the same way, so a sign bit ends each of them without a wide comparison.
 
-The registers on the crossings change the cycle relations below, which the pipeline model follows. A pass that starts at cycle t sets the side's first request for t + 3. A halt at cycle h reaches the sides at h + 2. A capture word is placed in its slot 5 cycles after its capture FIFO read, and the shared logic counts the slot free again 3 cycles after the write is granted. The capture still completes at the end of c + 6 for a last write granted in cycle c, because the registered busy flag of each side leaves out the last write stage. The capture count reaches the status two cycles after the counts of words written.
+The registers on the crossings change the cycle relations below, which the pipeline model follows. A pass that starts at cycle t sets the side's first request for t + 3. A halt at cycle h reaches the sides at h + 2. A capture word is placed in its slot 6 cycles after its capture FIFO read, and the shared logic counts the slot free again 3 cycles after the write is granted. The capture still completes at the end of c + 6 for a last write granted in cycle c, because the registered busy flag of each side leaves out the last write stage. The capture count reaches the status two cycles after the counts of words written.
 
 Arbitration
 -----------
@@ -177,7 +179,7 @@ One request is granted a cycle, in the priority order of the table. The scrub en
 
 The data pins are driven by the SRAM for a read and by the FPGA for a write, and the arbiter keeps the two drivers apart. A write is granted no earlier than 3 cycles after a read, and a read no earlier than 2 cycles after a write. A request held by one of these gaps is not passed over, so every request below it waits too. After an sram_clk reset both gaps start as if a read and a write had been granted in the last reset cycle, so the first read can be granted in the second cycle and the first write in the third cycle after the reset ends.
 
-Capture writes and replay reads never compete, because the sequencer never runs a capture and a pass together. The priority order decides between a capture write and a pending scrub write-back, and between a replay read and the scrub. The two controllers share one capture FIFO, from which a word is taken at most every 5 cycles, so each controller has at most one capture write every 10 cycles. The read-to-write gap never holds a capture write, because no read is granted while a capture is running and the first capture word reaches its slot 6 cycles after the capture begins.
+Capture writes and replay reads never compete, because the sequencer never runs a capture and a pass together. The priority order decides between a capture write and a pending scrub write-back, and between a replay read and the scrub. The two controllers share one capture FIFO, from which a word is taken at most every 6 cycles, so each controller has at most one capture write every 12 cycles. The read-to-write gap never holds a capture write, because no replay read is granted while a capture is running, and the first capture word reaches its slot 7 cycles after the capture begins, later than any scrub read granted in its first cycle allows.
 
 Replay credits
 --------------
@@ -200,7 +202,7 @@ Capture start and completion
 
 A capture or pass command is registered when it arrives and held until it can start. A capture begins in the cycle after its command if the replay engine is idle, and otherwise as soon as the engine stops. A pass begins once no capture is running or held and both replay FIFOs are out of reset. A capture command during a pass, or a pass command during a capture, is an error that the sequencer never causes.
 
-The capture engine reads a word from the capture FIFO at most every 5 cycles and places it in the slot of its controller 5 cycles after the read, through the load register in the shared logic. It reads the next word for a side only when the shared logic's busy flag for that slot is clear, which happens 3 cycles after the slot's write is granted. Words alternate between the sides, so in normal operation the flag is clear 5 cycles before it is needed. Words ahead of the first word whose first-word flag is set are left from an earlier capture and are dropped. Every word from the flagged one on is written.
+The capture engine reads a word from the capture FIFO at most every 6 cycles and places it in the slot of its controller 6 cycles after the read, through the load register in the shared logic. The block RAM's clock-to-output time of about 5 ns leaves no room for logic behind the FIFO, so the word is registered as it leaves the FIFO, and the correction of its first-word flag is formed from that register and registered in the next cycle. The take of the word is decided from it in the third cycle after the read. The engine reads the next word for a side only when the shared logic's busy flag for that slot is clear, which happens 3 cycles after the slot's write is granted. Words alternate between the sides, so in normal operation the flag is clear 3 cycles before it is needed. Words ahead of the first word whose first-word flag is set are left from an earlier capture and are dropped. Every word from the flagged one on is written.
 
 The scrub engine sees a capture through its side's slot enable, which follows the shared capture state by one cycle. No scrub read is issued from the second cycle of a capture on. A scrub read granted in the first cycle, or any scrub read-modify-write in flight when the capture starts, carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
 
@@ -273,9 +275,9 @@ Both models pass against the controller as it is in the RTL, with the figures be
      - 1,619,784
      - 7 s
    * - ``sram_pipeline``
-     - 1,297,432
-     - 3,504,599
-     - 124 s
+     - 1,315,516
+     - 3,538,844
+     - 168 s
 
 The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 8 s more. The pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``.
 

@@ -18,8 +18,8 @@ const
   INPUT_REGISTER: 2;
   READ_TO_WRITE: 3;
   WRITE_TO_READ: 2;
-  FETCH_CYCLES: 5;
-  FETCH_TAKE: 3;
+  FETCH_CYCLES: 6;
+  FETCH_TAKE: 4;
 
   -- the second controller's word: load register, slot (granted at once),
   -- grant register, grant register in the shared logic

@@ -10,6 +10,8 @@ module sram_controller (
   input  logic [20:0] read_address,
   output logic        read_grant,
   input  logic        read_cancel,
+  input  logic [6:0]  write_select,
+  input  logic [2:0]  read_select,
   input  logic        scrub_request,
   input  logic        scrub_write,
   input  logic [20:0] scrub_address,
@@ -55,13 +57,7 @@ module sram_controller (
       can_read <= !issue_write_now;
     end
 
-  // issue register, with the control pin levels formed here so that each
-  // output cell is fed straight from a flip-flop
-  logic        issue_valid, issue_write, issue_scrub;
-  logic [20:0] issue_address;
-  logic [35:0] issue_data;
-  logic        issue_ce_n, issue_we_n;
-  logic [3:0]  issue_bw_n;
+  logic issue_valid, issue_write, issue_scrub;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -71,8 +67,15 @@ module sram_controller (
     end else begin
       issue_valid <= issue_write_now | issue_read_now;
       issue_write <= issue_write_now;
-      issue_scrub <= scrub_grant;
+      issue_scrub <= scrub_grant & ~scrub_write;
     end
+
+  // control pin levels, each output cell fed straight from its own flip-flop
+  // a write needs both the write enable and the byte writes, which are
+  // registered separately, so that no single flip-flop can turn a read or an
+  // idle cycle into a write
+  logic       issue_ce_n, issue_we_n;
+  logic [3:0] issue_bw_n;
 
   (* keep *) always_ff @(posedge clk)
     if (rst) begin
@@ -86,9 +89,17 @@ module sram_controller (
     end
 
   // address and data follow the requests and matter only with a grant
+  // each group of pins has its own copy of the selects, so that no select
+  // spans the whole row of pins
+  logic [20:0] issue_address;
+  logic [35:0] issue_data;
+
   always_ff @(posedge clk) begin
-    issue_address <= write_request ? write_address : (read_request ? read_address : scrub_address);
-    issue_data <= write_request ? write_data : scrub_data;
+    for (int i = 0; i < 21; i++)
+      issue_address[i] <= write_select[i / 7] ? write_address[i] :
+                          (read_select[i / 7] ? read_address[i] : scrub_address[i]);
+    for (int i = 0; i < 36; i++)
+      issue_data[i] <= write_select[3 + i / 9] ? write_data[i] : scrub_data[i];
   end
 
   // output cells
@@ -103,13 +114,17 @@ module sram_controller (
   // write data, two cycles after the address
   // these stages have no reset, so a write whose address has left the issue
   // register always completes
-  logic        write_stage_1, write_stage_2;
+  // the first stage has one copy for each byte lane of pins
+  logic [3:0]  write_stage_1;
+  logic        write_stage_2;
   logic [35:0] data_stage_1, data_stage_2;
   logic [35:0] release_stage_2;
 
+  (* keep *) always_ff @(posedge clk)
+    write_stage_1 <= {4{issue_valid & issue_write}};
+
   always_ff @(posedge clk) begin
-    write_stage_1 <= issue_valid & issue_write;
-    write_stage_2 <= write_stage_1;
+    write_stage_2 <= write_stage_1[0];
     data_stage_1 <= issue_data;
     data_stage_2 <= data_stage_1;
   end
@@ -117,14 +132,16 @@ module sram_controller (
   // one enable flip-flop per data pin
   for (genvar i = 0; i < 36; i++) begin : release_copy
     (* keep *) always_ff @(posedge clk)
-      release_stage_2[i] <= ~write_stage_1;
+      release_stage_2[i] <= ~write_stage_1[i / 9];
   end
 
   // one cycle short of the landing, for a register that follows
-  assign write_pending = (issue_valid & issue_write) | write_stage_1 | write_stage_2;
+  assign write_pending = (issue_valid & issue_write) | write_stage_1[0] | write_stage_2;
 
   // read data reach the input cells four cycles after the address leaves,
   // one cycle later than an in-phase clock would allow
+  // a cancel clears only the replay reads, because a scrub entry waits for
+  // its data and is never emptied otherwise
   logic [5:1] read_stage;
   logic [5:1] scrub_stage;
   logic [35:0] dq_in;
@@ -133,10 +150,13 @@ module sram_controller (
     if (rst || read_cancel)
       read_stage <= '0;
     else
-      read_stage <= {read_stage[4:1], issue_valid & ~issue_write};
+      read_stage <= {read_stage[4:1], issue_valid & ~issue_write & ~issue_scrub};
 
   always_ff @(posedge clk)
-    scrub_stage <= {scrub_stage[4:1], issue_scrub};
+    if (rst)
+      scrub_stage <= '0;
+    else
+      scrub_stage <= {scrub_stage[4:1], issue_scrub};
 
   io_bidir #(.WIDTH(36)) data_io (
     .clk,
@@ -146,17 +166,20 @@ module sram_controller (
     .pin(sram_dq)
   );
 
-  io_out_reg #(.WIDTH(1)) output_enable_out (.clk, .d(~(read_stage[2] | read_stage[3])), .pin(sram_oe_n));
-
-  always_ff @(posedge clk) begin
-    read_data <= dq_in;
-    read_scrub <= scrub_stage[5];
-  end
+  io_out_reg #(.WIDTH(1)) output_enable_out (
+    .clk, .d(~(read_stage[2] | read_stage[3] | scrub_stage[2] | scrub_stage[3])), .pin(sram_oe_n)
+  );
 
   always_ff @(posedge clk)
-    if (rst || read_cancel)
+    read_data <= dq_in;
+
+  always_ff @(posedge clk)
+    if (rst) begin
       read_valid <= 1'b0;
-    else
-      read_valid <= read_stage[5];
+      read_scrub <= 1'b0;
+    end else begin
+      read_valid <= read_stage[5] & ~read_cancel;
+      read_scrub <= scrub_stage[5];
+    end
 
 endmodule

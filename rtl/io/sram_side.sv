@@ -46,11 +46,15 @@ module sram_side (
   logic [20:0] slot_address;
   logic [35:0] slot_data;
 
+  logic        slot_valid_next;
+
+  assign slot_valid_next = slot_enable & (slot_load | (slot_valid & ~can_write));
+
   always_ff @(posedge clk)
     if (rst)
       slot_valid <= 1'b0;
     else
-      slot_valid <= slot_enable & (slot_load | (slot_valid & ~can_write));
+      slot_valid <= slot_valid_next;
 
   always_ff @(posedge clk)
     if (slot_load) begin
@@ -91,8 +95,6 @@ module sram_side (
   voted_register #(.WIDTH(21)) address_step_register (.clk, .rst(1'b0), .d(address + 1'b1), .q(address_step));
   voted_register #(.WIDTH(23)) count_step_register (.clk, .rst(1'b0), .d(count - 1'b1), .q(count_step));
 
-  assign read_address = address;
-
   // the start and the grant are registered again for each half of the address
   // and of the count, which keeps the load on each vote small
   for (genvar part = 0; part < 4; part++) begin : select
@@ -125,6 +127,27 @@ module sram_side (
 
   // a request is never raised in the cycle after a request, granted or not
   assign request_next = more_next & credit_seen & ~halt_seen & ~read_request;
+
+  // copies of the requests and of the address for the controller's issue
+  // multiplexers, one for each group of pins, so that the voted registers stay
+  // together and only plain copies are drawn towards the pins
+  // a copy that is upset is written again on the next clock
+  logic [6:0]  write_select;
+  logic [2:0]  read_select;
+
+  (* keep *) always_ff @(posedge clk)
+    if (rst) begin
+      write_select <= '0;
+      read_select <= '0;
+    end else begin
+      write_select <= {7{slot_valid_next}};
+      read_select <= {3{request_next}};
+    end
+
+  for (genvar i = 0; i < 21; i++) begin : address_copy
+    (* keep *) always_ff @(posedge clk)
+      read_address[i] <= address_next[i];
+  end
 
   // reads from the cycle after the grant to the read outputs, which the shared
   // logic takes into the fifo write register in the next cycle
@@ -174,6 +197,7 @@ module sram_side (
     .can_write,
     .read_request, .read_address, .read_grant,
     .read_cancel(halt_seen),
+    .write_select, .read_select,
     .scrub_request(1'b0), .scrub_write(1'b0), .scrub_address('0), .scrub_data('0), .scrub_grant(),
     .read_valid, .read_scrub(), .read_data,
     .write_pending,

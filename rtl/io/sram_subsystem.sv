@@ -78,7 +78,7 @@ module sram_subsystem (
   voted_register #(.WIDTH(3)) fetch_register (.clk, .rst, .d(fetch_next), .q(fetch));
 
   // the counters step to values formed a cycle earlier, which holds because
-  // words are taken five cycles apart, and each half of a counter has its own
+  // words are taken six cycles apart, and each half of a counter has its own
   // registered controls so that no vote drives a whole counter
   logic [22:0] next_word_step, untaken, untaken_next, untaken_step, untaken_first;
   logic [3:0]  taking;
@@ -156,7 +156,7 @@ module sram_subsystem (
     capture_count <= count_partial - unwritten_held;
   end
 
-  // capture fifo reads, one word every five cycles
+  // capture fifo reads, one word every six cycles
   // words ahead of the first-word flag are left from an earlier capture and
   // are dropped
   logic words_left;
@@ -166,8 +166,7 @@ module sram_subsystem (
 
   logic        slot_busy [2];
   logic [35:0] fetched;
-  logic [5:0]  fetch_syndrome;
-  logic        fetch_parity, fetch_flag;
+  logic        fetch_flag;
   logic        target;
 
   assign target = next_word[0];
@@ -175,21 +174,27 @@ module sram_subsystem (
 
   // the fifo output holds its word until the next read, so these copies need
   // no enable
-  // the first-word flag (data bit 28, code position 35) is corrected over two
-  // cycles, and the take of fetch cycle 3 is decided in cycle 2
-  always_ff @(posedge clk) begin
-    logic [5:0] sum;
-    sum = '0;
-    for (int p = 1; p < 36; p++)
-      if (capture_data[p])
-        sum ^= 6'(p);
+  // the block ram's clock to output leaves no time for logic, so the word is
+  // registered as it leaves the fifo and its code is formed a cycle later
+  // the first-word flag (data bit 28, code position 35) is corrected in the
+  // next cycle, and the take of fetch cycle 4 is decided in cycle 3
+  logic flag_bit, flag_flipped;
+
+  always_ff @(posedge clk)
     fetched <= capture_data;
-    fetch_syndrome <= sum;
-    fetch_parity <= ^capture_data;
+
+  always_ff @(posedge clk) begin
+    logic [5:0] syndrome;
+    syndrome = '0;
+    for (int p = 1; p < 36; p++)
+      if (fetched[p])
+        syndrome ^= 6'(p);
+    flag_flipped <= ^fetched && syndrome == 6'd35;
+    flag_bit <= fetched[35];
   end
 
-  assign fetch_flag = fetched[35] ^ (fetch_parity && fetch_syndrome == 6'd35);
-  assign take_now = fetch == 3'd2 && !stop && !capture_begin && (first_seen || fetch_flag);
+  assign fetch_flag = flag_bit ^ flag_flipped;
+  assign take_now = fetch == 3'd3 && !stop && !capture_begin && (first_seen || fetch_flag);
 
   logic take_fetched, take_high;
 
@@ -256,7 +261,7 @@ module sram_subsystem (
 
     case (fetch)
       3'd0: if (capture_read) fetch_next = 3'd1;
-      3'd4: fetch_next = 3'd0;
+      3'd5: fetch_next = 3'd0;
       default: fetch_next = fetch + 1'b1;
     endcase
 

@@ -290,8 +290,8 @@ frame                                       ownership is checked at the end of t
 a configuration write during a capture or   The write is ignored.
 search
 frames on both ports at once                Only the owner's frame acts.
-a scrub write-back and a functional write   The write-back is dropped (:doc:`protection`). Only the code
-to the same word                            RAM is scrubbed so far.
+a scrub write-back and a functional write   The write-back is dropped (:doc:`protection`). The code RAM
+to the same word                            and the SRAMs are scrubbed, the result map not yet.
 a code RAM scrub write-back and a replica   The write-back is dropped, and the word is written back on a
 read of the same word                       later walk.
 an ECC count and a control reset            The reset wins.

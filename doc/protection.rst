@@ -17,8 +17,10 @@ The code construction and the decoder outcomes are defined in
 Memory                    Size             Code       Encoded                      Checked and corrected               Counter
 ========================  ===============  =========  ===========================  ==================================  ==================
 SRAM capture              2 x 2M x 36      (36, 29)   in ``capture_unit``, before  by the SRAM controller on each      ``ECC_SRAM_A``,
-                                                      the capture FIFO             replay read (counted), corrected    ``ECC_SRAM_B``
-                                                                                   in ``corr_front``
+                                                      the capture FIFO             replay and scrub read (counted),    ``ECC_SRAM_B``
+                                                                                   replay words corrected in
+                                                                                   ``corr_front``, scrub words
+                                                                                   written back
 capture and replay FIFOs  512 x 36 each    (36, 29)   the word keeps its own code  as the SRAM capture                 none
 code RAM                  320 x 39         (39, 32)   at code load                 on each replica and scrub read      ``ECC_CODE_RAM``
 result map                512 x 104        (104, 96)  at the end of each pass      on each host read, flags in word 3  ``ECC_RESULT_MAP``
@@ -29,7 +31,8 @@ accumulator cells         256 x 10 x 32    none       none                      
 ========================  ===============  =========  ===========================  ==================================  ==================
 
 A word found uncorrectable is used as read and counted. The counters count
-every decoded read. A replayed SRAM word is counted once per pass, and a host
+every decoded read. A replayed SRAM word is counted once per pass and once on
+each scrub walk until the scrub has corrected it, and a host
 that reads the four words of a result map entry with one flipped bit counts
 four corrections.
 
@@ -48,8 +51,8 @@ write-back when the word has been written since the scrub read it. The SRAM
 controller's arbitration of capture writes, replay reads and scrub
 read-modify-writes is model-checked (``make model``).
 
-The code RAM is scrubbed by ``ram_scrubber``. The SRAMs and the result map are
-not yet scrubbed, and the SRAM controllers' scrub ports are tied off.
+The code RAM is scrubbed by ``ram_scrubber`` and each SRAM by the scrub engine
+of its side (:doc:`sram_protocol`). The result map is not yet scrubbed.
 
 On-chip scrub engine
 ~~~~~~~~~~~~~~~~~~~~
@@ -136,6 +139,51 @@ The replica's port reads on every clock, so the word at its address is never
 written back. During a pass the port moves on about every 16 clocks. Between
 passes it rests on one word, which is corrected on each replica read but
 written back only after the next pass has moved the port.
+
+SRAM pins
+~~~~~~~~~
+
+The address, control and write-data registers in the I/O cells of the SRAM
+pins, and the fabric registers of each controller's issue and write stages,
+are single copies in the class ``io_register``. Voted fabric copies driving
+the pads would put a vote and a fabric route between the last register and
+each pad, which the address setup margin of 1.59 ns in the SRAM I/O budget
+(:doc:`clocks_resets`) cannot take, so these registers are not protected and
+the effect of one upset is bounded instead.
+
+A write needs two enables that are registered apart, the write enable
+(``sram_we_n``) and the byte writes (``sram_bw_n``), and the byte writes are
+held inactive outside writes. The requests behind them (the capture slot and
+the scrub entry) are voted. An upset in one enable register therefore never
+turns a read or an idle cycle into a write, and it can at most drop one write.
+
+=====================================  ==================================================
+Register upset                         Effect
+=====================================  ==================================================
+address, during a capture write        one word lands at a wrong address and its own
+                                       address keeps an older word, so at most 2 words
+                                       (14 samples) of the capture are wrong for every
+                                       later pass
+address, during a replay read          one replay word of one pass is wrong
+address, during a scrub write-back     one word is overwritten by another valid codeword
+                                       (7 samples)
+``sram_ce_n``, ``sram_we_n`` or one    one write or read is dropped, so one word keeps an
+``sram_bw_n`` bit                      older value, or one replay word of one pass is
+                                       wrong
+write data or one output enable        one bit of one word is wrong and is corrected by
+                                       SECDED
+issue or write-stage valid flags       one write is dropped or the data pins are driven
+                                       during one read, so at most one word is wrong
+=====================================  ==================================================
+
+A scrub read whose data were changed by one of these upsets decodes as
+uncorrectable and is left alone, or decodes as one flipped bit and is written
+back, so at most one word of the capture is changed. Fourteen samples are
+5 x 10^-7 of the capture and move each lane's segment sums far less than the
+noise. The copies of the request selects and of the replay and scrub
+addresses that feed the issue register are loaded from the voted state on
+every clock, so an upset in one of them has the effect of an address upset
+for one cycle.
 
 Triplication
 ------------

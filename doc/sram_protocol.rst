@@ -179,7 +179,7 @@ One request is granted a cycle, in the priority order of the table. The scrub en
 
 The data pins are driven by the SRAM for a read and by the FPGA for a write, and the arbiter keeps the two drivers apart. A write is granted no earlier than 3 cycles after a read, and a read no earlier than 2 cycles after a write. A request held by one of these gaps is not passed over, so every request below it waits too. After an sram_clk reset both gaps start as if a read and a write had been granted in the last reset cycle, so the first read can be granted in the second cycle and the first write in the third cycle after the reset ends.
 
-Capture writes and replay reads never compete, because the sequencer never runs a capture and a pass together. The priority order decides between a capture write and a pending scrub write-back, and between a replay read and the scrub. The two controllers share one capture FIFO, from which a word is taken at most every 6 cycles, so each controller has at most one capture write every 12 cycles. The read-to-write gap never holds a capture write, because no replay read is granted while a capture is running, and the first capture word reaches its slot 7 cycles after the capture begins, later than any scrub read granted in its first cycle allows.
+Capture writes and replay reads never compete, because the sequencer never runs a capture and a pass together. The priority order decides between a capture write and a pending scrub write-back, and between a replay read and the scrub. The two controllers share one capture FIFO, from which a word is taken at most every 6 cycles, so each controller has at most one capture write every 12 cycles. The read-to-write gap never holds a capture write, because no replay read is granted while a capture is running, and the first capture word reaches its slot 7 cycles after the capture begins, later than the read-to-write gap of any scrub read granted in its first two cycles.
 
 Replay credits
 --------------
@@ -191,11 +191,51 @@ The level is the FIFO's own write pointer less the read pointer crossing from co
 Scrub read-modify-write
 -----------------------
 
-The scrub engine walks the addresses in order with one read-modify-write at a time. Its entry holds the address read, a written-since flag and the corrected word. The flag is cleared when the scrub read is granted and is set by every capture write granted to the same address while the entry is in use. When the read's decoded data show no error, the engine moves to the next address. When a single-bit error was corrected, the corrected word is requested as a normal write at the lowest priority.
+Each side has its own scrub engine, which walks the words of its SRAM that hold the capture, in address order, with one read-modify-write at a time. SRAM A is walked over words 0 to ceil(N / 2) - 1 and SRAM B over words 0 to floor(N / 2) - 1 for a capture of N words, so both walk the capture in its own word order side by side. After the last word the walk returns to word 0. Words beyond the capture are never read, because they may hold data that are not codewords.
 
-A set written-since flag drops the write-back, and the engine moves to the next address. This keeps a scrub write-back from overtaking a capture write. A capture write granted after the write-back lands after it in grant order, so the capture word stays in the array.
+.. list-table::
+   :header-rows: 1
 
-The scrub engine is not built yet, and the controllers' scrub ports are tied off. When it is built, the controller must also follow two rules that the pipeline model assumes. A cancel of the replay reads (see Pass abort and replay FIFO reset) must leave scrub reads in flight alone, because a scrub entry waits for its data and is otherwise never emptied. A word returned with ``read_scrub`` set must not be written into the replay FIFO or counted as a replay read in flight.
+   * - Item
+     - Value
+   * - scrub read rate
+     - one read every ``SCRUB_INTERVAL`` = 64 cycles on each side (1.875 M reads/s), while no capture runs
+   * - scrub write-back
+     - after a scrub read whose word had exactly one flipped bit (odd parity and a syndrome that names a position)
+   * - walk of a full capture
+     - 2,097,152 words x 64 cycles / 120 MHz = 1.118 s on each side, both sides at once, so the whole capture of 4,194,304 words is walked in 1.118 s
+   * - share of SRAM cycles
+     - 1.6 % for scrub reads, against 17.9 % for replay reads
+
+A read is due every 64 cycles from a free-running counter. A due read is requested as soon as the entry is empty and is granted within a few cycles, because replay reads come at most every other cycle and the gaps last at most 3 cycles, so a read-modify-write has finished long before the next read is due and the walk keeps its rate during a pass. A due read waits while a capture runs.
+
+The entry in use is the walk address, a written-since flag and the corrected word. The read's data leave the controller 7 cycles after its grant with ``read_scrub`` set, and the side's ECC check forms their syndrome and parity in the next cycle. With no flipped bit, or with an uncorrectable word, the engine moves to the next address. With one flipped bit, the word with that bit inverted is registered, and its write-back is requested from the next cycle as a write at the lowest priority.
+
+The written-since flag is cleared when the scrub read is granted. Each capture write granted to the walk address is registered in the cycle after its grant, and that register sets the flag. The write-back request is withheld while either is set, so it is never granted in the cycle in which a capture write to its word becomes known. A set flag drops the write-back, and the engine moves to the next address. A scrub write-back therefore never overtakes a capture write, and a capture write granted after the write-back lands after it in grant order, so the capture word stays in the array. A dropped word is read again on the next walk.
+
+The range of the walk is set when a capture completes and when a pass starts, from the capture's or the pass's word count. A completed capture also returns the walk to word 0, once the entry in use has finished. A pass start keeps the walk position, so the walk is not restarted by the 336 passes of a search. The engine does not scrub until a capture has completed or a pass has started since the last sram_clk reset, and a side whose range holds no word does not scrub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on the scrub
+   * - capture command
+     - No scrub read is granted from the third cycle of the capture on. A read-modify-write in flight carries on, and a capture write to its word drops its write-back. The walk position is kept.
+   * - capture complete
+     - The range becomes the new capture and the walk starts again at word 0. Scrub reads are granted again from c + 10 for a last capture write granted in cycle c.
+   * - capture that does not complete (stop, front-end clock loss, fe_clk reset)
+     - The range and the walk position are kept, and scrubbing resumes when the capture ends. The walked words then hold either the old or the new capture, and every one of them is a codeword.
+   * - pass start
+     - The range becomes the pass's word count and the walk position is kept.
+   * - replay reads, pass end, pass abort, stop during a pass
+     - Scrub reads and write-backs take the cycles that replay reads leave. A cancel of the replay reads leaves scrub reads in flight alone, and a scrub word never enters the replay FIFO or the count of replay reads in flight.
+   * - corr_clk reset or replay FIFO reset
+     - None, apart from the pass abort above.
+   * - sram_clk reset
+     - The entry is emptied and the walk returns to word 0 with no range, so scrubbing stops until the next capture completes or pass starts. A write-back granted before the reset lands.
+
+Every scrub read is a decoded read and is counted in ``ECC_SRAM_A`` or ``ECC_SRAM_B`` as a replay read is: a word with one flipped bit adds one to bits [15:0], whether or not its write-back is dropped, and an uncorrectable word adds one to bits [31:16] and is left as it is. A single flipped bit in a capture word is therefore counted once on each pass that reads it before the scrub reaches it, once by the scrub, and not again. An uncorrectable word is counted once a walk, and at 1.118 s a walk saturates the 16-bit count in about 20 hours.
 
 Capture start and completion
 ----------------------------
@@ -204,9 +244,9 @@ A capture or pass command is registered when it arrives and held until it can st
 
 The capture engine reads a word from the capture FIFO at most every 6 cycles and places it in the slot of its controller 6 cycles after the read, through the load register in the shared logic. The block RAM's clock-to-output time of about 5 ns leaves no room for logic behind the FIFO, so the word is registered as it leaves the FIFO, and the correction of its first-word flag is formed from that register and registered in the next cycle. The take of the word is decided from it in the third cycle after the read. The engine reads the next word for a side only when the shared logic's busy flag for that slot is clear, which happens 3 cycles after the slot's write is granted. Words alternate between the sides, so in normal operation the flag is clear 3 cycles before it is needed. Words ahead of the first word whose first-word flag is set are left from an earlier capture and are dropped. Every word from the flagged one on is written.
 
-The scrub engine sees a capture through its side's slot enable, which follows the shared capture state by one cycle. No scrub read is issued from the second cycle of a capture on. A scrub read granted in the first cycle, or any scrub read-modify-write in flight when the capture starts, carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
+The scrub engine sees a capture through its own registered copy of its side's slot enable, which follows the shared capture state by two cycles. No scrub read is issued from the third cycle of a capture on. A scrub read granted in the first two cycles, or any scrub read-modify-write in flight when the capture starts, carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
 
-A capture is complete when every word has been granted and the write stages of both controllers have been empty for a cycle. For a last write granted in cycle c, which lands in c + 4, the capture is complete at the end of c + 6, and only then does the sequencer set capture-valid. Scrub reads are granted again from c + 8 and sample the array from c + 10. Counting the capture complete at its last grant would let a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
+A capture is complete when every word has been granted and the write stages of both controllers have been empty for a cycle. For a last write granted in cycle c, which lands in c + 4, the capture is complete at the end of c + 6, and only then does the sequencer set capture-valid. Scrub reads are granted again from c + 10 and sample the array from c + 12. Counting the capture complete at its last grant would let a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
 
 Pass abort and replay FIFO reset
 --------------------------------
@@ -235,7 +275,7 @@ The arbitration is checked with two Murphi models. ``make model`` runs both thro
 
 ``sram_messages.m`` models the sequencer, the controller's engines, the arbiter, the SRAM as an in-order queue of requests, the replay FIFO and its credit return, and the corr_clk reader, each acting at its own pace. A command, status or data message that arrives in a state that does not expect it is an explicit error. It takes the credit as the FIFO count plus the reads in flight, which the level rule above bounds, and it keeps the controller in reset until the held write has been performed, which orders its queue as the fixed write latency does. Its sequencer waits for the end of a replay FIFO reset before a capture command as well.
 
-``sram_pipeline.m`` steps the controller and its engines one sram_clk cycle at a time through the stages above, register by register: the gap counters, the issue, output, write and read stages, the capture engine with its fetch counter, first-word flag, load register, slot and the slot's busy, granted and enable flags, the held commands, the replay engine's shared start, halt, mask, credit and end-of-pass registers, the side's copies of them with its request, registered grant and report of every read returned, and the replay FIFO level. It adds the scrub entry, which is not built yet, at the controller's scrub port. It chooses the capture FIFO's output (stale words ahead of the first-word flag included), the corr_clk reader, the scrub pacing and the cycle in which a corr_clk reset reaches the FIFO's write side afresh each cycle.
+``sram_pipeline.m`` steps the controller and its engines one sram_clk cycle at a time through the stages above, register by register: the gap counters, the issue, output, write and read stages, the capture engine with its fetch counter, first-word flag, load register, slot and the slot's busy, granted and enable flags, the held commands, the replay engine's shared start, halt, mask, credit and end-of-pass registers, the side's copies of them with its request, registered grant and report of every read returned, and the replay FIFO level. It adds the scrub entry at the controller's scrub port, with its registered copy of the slot enable and the register that holds a capture write to the entry's word for one cycle. It chooses the capture FIFO's output (stale words ahead of the first-word flag included), the corr_clk reader, the scrub pacing and the cycle in which a corr_clk reset reaches the FIFO's write side afresh each cycle.
 
 Both models check the same properties:
 
@@ -275,11 +315,11 @@ Both models pass against the controller as it is in the RTL, with the figures be
      - 1,619,784
      - 7 s
    * - ``sram_pipeline``
-     - 1,315,516
-     - 3,538,844
-     - 168 s
+     - 1,411,903
+     - 3,825,941
+     - 240 s
 
-The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 8 s more. The pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``.
+The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 8 s more. The pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``, and the pipeline model's were made before the six-cycle capture fetch, the scrub entry's copy of the slot enable and its capture-write register were added.
 
 The models leave out the following:
 
@@ -290,7 +330,7 @@ The models leave out the following:
 - the ECC check and error counters of replay words
 - capture FIFO overflow, front-end clock loss and the capture word rate (a word may be offered at every FIFO read)
 - the clock-crossing delays (the pipeline model returns a credit one cycle after the word is taken and sees commands at once, while the message model allows any delay)
-- the scrub pacing (a scrub read may be requested in any cycle), the scrub engine's decode latency, and the real replay FIFO depth and pass length
+- the scrub pacing (a scrub read may be requested in any cycle), the scrub engine's decode cycle after ``read_scrub``, the walk range and its restart after a capture, and the real replay FIFO depth and pass length
 - the triplicated copies of the control logic, which are modelled as one
 
 Each model was also run with faults placed in copies. In the message model, the written-since flag never set gives a scrub write-back overwriting newer capture data, the credit check leaving out the reads in flight gives a replay FIFO overflow, and the credit return removed leaves every pass unfinished, so its cover point is never reached. In the pipeline model, the written-since flag never set gives the same scrub error. A capture that takes words without the first-word flag breaks the capture check. A mask at the FIFO write registers that is never set lets a word of an aborted pass reach the FIFO after its reset, with no pass running. A credit level one word higher, or a side that may request in consecutive cycles, breaks the credit bound. Four faults pass, and the reason is given for each. A capture that completes without waiting for the write stages passes, because the grant reaches the word count 3 cycles after it is given, when the modelled write has already landed, and the second controller's write stages are not modelled. A cancel that does not withhold the read grant of its own cycle passes, because a FIFO reset lasts at least 2 cycles and so does the halt, and the one-cycle halt of a stop is not modelled. A pass end that does not ignore the side's report for three cycles after a start passes, because the sequencer never overlaps a pass with another command. A read-to-write gap of 2 cycles passes, because the data bus is not modelled.
@@ -331,7 +371,7 @@ The counterexamples below were found while the models were built, and each decid
 Directed tests
 --------------
 
-Each counterexample, and each fault case above, becomes a directed test of the top-level testbench. The scenario ``sram_directed`` runs the rows that need no SRAM scrubbing. The scrub rows and the scrub write-back half of ``sram_reset_held_write`` wait for the scrub engine. The capture after a pass abort is run after a host abort, because the control block refuses a capture while a search runs and one SPI frame takes 22 us, and the held write is reset by a PLL lock loss, which resets corr_clk as well, because a host reset cannot be timed to a few cycles.
+Each counterexample, and each fault case above, becomes a directed test of the top-level testbench. The scenario ``sram_directed`` runs the rows that need no SRAM scrubbing. The scrub rows and the scrub write-back half of ``sram_reset_held_write`` are not run yet. The capture after a pass abort is run after a host abort, because the control block refuses a capture while a search runs and one SPI frame takes 22 us, and the held write is reset by a PLL lock loss, which resets corr_clk as well, because a host reset cannot be timed to a few cycles.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +387,7 @@ Each counterexample, and each fault case above, becomes a directed test of the t
      - The write-side level falls by one for each word taken. The next pass fills the FIFO to 510 words and never overflows it.
    * - ``sram_scrub_after_capture_end``
      - Plant a single-bit error in the old word at the last capture address, write the last capture words at the full capture FIFO rate, and arrange for the scrub address to be the last capture address when the capture ends.
-     - The first scrub read is granted no earlier than cycle c + 7 for a last capture write granted in cycle c. The array holds the capture, and a replay returns it.
+     - The first scrub read is granted no earlier than cycle c + 10 for a last capture write granted in cycle c, and it reads word 0. The array holds the capture, and a replay returns it.
    * - ``sram_capture_after_pass_abort``
      - Abort a pass by a corr_clk reset alone and send the capture command in the next ctrl_clk cycle.
      - The capture begins no earlier than the cycle after the write side of the replay FIFO shows the reset, and no replay read is granted after it begins. The capture completes with every word in place.

@@ -86,6 +86,7 @@ var
     fetch: fetch_t;
     fetched_stale: boolean;
     enable: boolean;
+    enable_seen: boolean;
     slot: enum { slot_empty, slot_loading, slot_full };
     slot_address: address_t;
     slot_data: word_t;
@@ -131,6 +132,7 @@ var
     state: enum { scrub_idle, scrub_reading, scrub_writing };
     address: address_t;
     written_since: boolean;
+    hit: boolean;
     data: word_t;
   end;
   scrub_next: address_t;
@@ -180,6 +182,7 @@ begin
   capture.capturing := false;
   capture.fetch := 0;
   capture.enable := false;
+  capture.enable_seen := false;
   capture.busy := false;
   clear_slots();
 end;
@@ -368,6 +371,8 @@ var
   dropping: boolean;
   cancel: boolean;
   masking: boolean;
+  hit_now: boolean;
+  new_hit: boolean;
 begin
   in_reset := reset != reset_off;
   fifo_in_reset := fifo_reset = fifo_reset_asserted | fifo_reset = fifo_reset_second
@@ -386,12 +391,15 @@ begin
   granted_seen := capture.granted_seen;
   other := capture.other;
 
-  -- requests, the scrub engine seeing the capture through the slot enable
+  -- requests, the scrub engine seeing the capture through its copy of the
+  -- slot enable and a capture write to its word a cycle after the grant
   write_request := capture.slot = slot_full;
   read_request := replay.request;
+  hit_now := scrub.state != scrub_idle & scrub.hit;
+  new_hit := false;
   scrub_write := scrub.state = scrub_writing;
-  scrub_request := (scrub_write & !scrub.written_since)
-                 | (scrub.state = scrub_idle & !capture.enable & scrub_tick);
+  scrub_request := (scrub_write & !scrub.written_since & !hit_now)
+                 | (scrub.state = scrub_idle & !capture.enable_seen & scrub_tick);
 
   -- arbitration, dropped in a reset cycle, and a cancel withholds the replay read
   can_write := since_read >= READ_TO_WRITE - 1;
@@ -409,7 +417,7 @@ begin
     cover "scrub write-back held by the read-to-write gap"
       scrub_request & scrub_write & !can_write & !write_request & !read_request;
     cover "capture write and scrub write-back in one cycle"
-      write_request & scrub_write & !scrub.written_since;
+      write_request & scrub_write & !scrub.written_since & !hit_now;
     cover "replay read and scrub request in one cycle" read_request & scrub_request;
     cover "replay read withheld by a cancel" read_request & can_read & !write_request & cancel;
   end;
@@ -457,7 +465,7 @@ begin
   end;
 
   -- scrub read data
-  dropping := scrub.state = scrub_writing & scrub.written_since;
+  dropping := scrub.state = scrub_writing & (scrub.written_since | hit_now);
   alias op: pipe[RETURN_STAGE] do
     if op.valid & !op.write & op.source = from_scrub then
       if !in_reset then
@@ -513,6 +521,7 @@ begin
     elsif other != 0 then
       capture.other := other + 1;
     end;
+    capture.enable_seen := capture.enable;
     capture.enable := capturing;
 
     if capture_begin then
@@ -581,7 +590,7 @@ begin
   if write_grant then
     expected[issued.address] := tag(epoch, issued.address);
     if scrub.state != scrub_idle & scrub.address = issued.address then
-      scrub.written_since := true;
+      new_hit := true;
     end;
   end;
 
@@ -665,7 +674,11 @@ begin
         scrub.state := scrub_reading;
         scrub.address := scrub_next;
         scrub.written_since := false;
+        scrub.hit := false;
       end;
+    elsif scrub.state != scrub_idle then
+      scrub.written_since := scrub.written_since | hit_now;
+      scrub.hit := new_hit;
     end;
   end;
 
@@ -749,7 +762,7 @@ ruleset word: capture_word_t; corr_pop: boolean; scrub_tick: boolean do
   rule "sram_clk cycle"
     (word = no_word | (fetch_possible() & (word = fresh_word | !capture.first_seen)))
     & (!corr_pop | (pass.active & fifo_count > 0))
-    & (!scrub_tick | (reset = reset_off & scrub.state = scrub_idle & !capture.enable))
+    & (!scrub_tick | (reset = reset_off & scrub.state = scrub_idle & !capture.enable_seen))
   ==>
   begin
     clock(word, corr_pop, scrub_tick);
@@ -846,4 +859,4 @@ liveness "controller returns to idle"
   & !sequencer_capturing & !pass.active & !capture.held & !capture.capturing
   & !replay.held & !replay.replaying & !replay.start_issue & !replay.start_seen
   & !replay.halt_issue & !replay.halt_seen & !replay.more & !replay.issued & !replay.request
-  & !capture.enable & scrub.state = scrub_idle & pipe_empty();
+  & !capture.enable & !capture.enable_seen & scrub.state = scrub_idle & pipe_empty();

@@ -12,6 +12,9 @@ module sram_side (
   input  logic        credit,
   input  logic [22:0] last,
   output logic        done,
+  input  logic        scrub_arm,
+  input  logic        scrub_restart,
+  input  logic [22:0] scrub_last,
   output logic        read_valid,
   output logic [35:0] read_data,
   output logic        corrected,
@@ -50,11 +53,7 @@ module sram_side (
 
   assign slot_valid_next = slot_enable & (slot_load | (slot_valid & ~can_write));
 
-  always_ff @(posedge clk)
-    if (rst)
-      slot_valid <= 1'b0;
-    else
-      slot_valid <= slot_valid_next;
+  voted_register #(.WIDTH(1)) slot_valid_register (.clk, .rst, .d(slot_valid_next), .q(slot_valid));
 
   always_ff @(posedge clk)
     if (slot_load) begin
@@ -165,9 +164,11 @@ module sram_side (
     .clk, .rst, .d(!start_seen && !more && in_flight == '0), .q(done)
   );
 
-  // ecc check for the counters, the word itself goes on with its check bits
+  // ecc check of replay and scrub reads, counted alike
+  // a replay word goes on with its check bits, a scrub word is corrected here
   logic [5:0] syndrome;
-  logic       parity, checked;
+  logic       parity, replay_checked, scrub_checked, checked, single;
+  logic       read_scrub;
 
   always_ff @(posedge clk) begin
     logic [5:0] sum;
@@ -179,18 +180,118 @@ module sram_side (
     parity <= ^read_data;
   end
 
+  assign checked = (replay_checked & ~halt_seen) | scrub_checked;
+  assign single = parity & (syndrome < 6'd36);
+
   always_ff @(posedge clk)
-    if (rst || halt_seen) begin
-      checked <= 1'b0;
+    if (rst) begin
+      replay_checked <= 1'b0;
+      scrub_checked <= 1'b0;
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
-      checked <= read_valid;
-      corrected <= checked & parity & (syndrome < 6'd36);
+      replay_checked <= read_valid & ~halt_seen;
+      scrub_checked <= read_scrub;
+      corrected <= checked & single;
       uncorrectable <= checked & (parity ? syndrome >= 6'd36 : syndrome != '0);
     end
 
-  // controller, scrub port tied off
+  // background scrub
+  // the walk covers the words of the last complete capture or of the last
+  // pass, one read every SCRUB_INTERVAL cycles while no capture runs, and the
+  // entry in use is the walk address itself
+  localparam int SCRUB_INTERVAL = 64;
+  localparam logic [1:0] SCRUB_IDLE = 2'd0;
+  localparam logic [1:0] SCRUB_READING = 2'd1;
+  localparam logic [1:0] SCRUB_WRITING = 2'd2;
+
+  logic        arm_seen, restart_seen, capture_seen;
+  logic [22:0] scrub_last_seen;
+
+  voted_register #(.WIDTH(1)) arm_register (.clk, .rst(1'b0), .d(scrub_arm), .q(arm_seen));
+  voted_register #(.WIDTH(1)) restart_register (.clk, .rst(1'b0), .d(scrub_restart), .q(restart_seen));
+  voted_register #(.WIDTH(23)) scrub_last_register (.clk, .rst(1'b0), .d(scrub_last), .q(scrub_last_seen));
+  voted_register #(.WIDTH(1)) capture_register (.clk, .rst(1'b0), .d(slot_enable), .q(capture_seen));
+
+  logic [1:0]  scrub_state, scrub_state_next;
+  logic [20:0] walk, walk_next, walk_step;
+  logic [$clog2(SCRUB_INTERVAL)-1:0] pace;
+  logic        scrub_active, restart_pending, restart_pending_next, due, due_next;
+  logic        written_since, written_next, hit, at_end, advance;
+  logic        scrub_request, scrub_write, scrub_grant;
+
+  voted_register #(.WIDTH(2)) scrub_state_register (.clk, .rst, .d(scrub_state_next), .q(scrub_state));
+  voted_register #(.WIDTH(21)) walk_register (.clk, .rst, .d(walk_next), .q(walk));
+  voted_register #(.WIDTH(21)) walk_step_register (.clk, .rst(1'b0), .d(walk + 1'b1), .q(walk_step));
+  voted_register #(.WIDTH($clog2(SCRUB_INTERVAL))) pace_register (.clk, .rst, .d(pace + 1'b1), .q(pace));
+  voted_register #(.WIDTH(1)) due_register (.clk, .rst, .d(due_next), .q(due));
+  voted_register #(.WIDTH(1)) active_register (
+    .clk, .rst, .d(arm_seen ? !scrub_last_seen[22] : scrub_active), .q(scrub_active)
+  );
+  voted_register #(.WIDTH(1)) restart_pending_register (
+    .clk, .rst, .d(restart_pending_next), .q(restart_pending)
+  );
+  voted_register #(.WIDTH(1)) at_end_register (
+    .clk, .rst(1'b0), .d(walk >= scrub_last_seen[20:0]), .q(at_end)
+  );
+
+  // a capture write to the entry's word is seen a cycle after its grant, and
+  // the write-back waits for that cycle too, so it can never pass the write
+  voted_register #(.WIDTH(1)) hit_register (
+    .clk, .rst, .d(write_grant && slot_address == walk), .q(hit)
+  );
+  voted_register #(.WIDTH(1)) written_register (.clk, .rst, .d(written_next), .q(written_since));
+
+  assign scrub_write = scrub_state == SCRUB_WRITING;
+  assign scrub_request = scrub_write ? !written_since && !hit
+                                     : scrub_state == SCRUB_IDLE && due && scrub_active && !capture_seen &&
+                                       !restart_pending;
+
+  always_comb begin
+    scrub_state_next = scrub_state;
+    advance = 1'b0;
+    case (scrub_state)
+      SCRUB_IDLE:
+        if (scrub_grant)
+          scrub_state_next = SCRUB_READING;
+      SCRUB_READING:
+        if (scrub_checked) begin
+          scrub_state_next = single ? SCRUB_WRITING : SCRUB_IDLE;
+          advance = !single;
+        end
+      default:
+        if (written_since || hit || scrub_grant) begin
+          scrub_state_next = SCRUB_IDLE;
+          advance = 1'b1;
+        end
+    endcase
+
+    walk_next = walk;
+    if (advance || (scrub_state == SCRUB_IDLE && restart_pending))
+      walk_next = (restart_pending || at_end) ? '0 : walk_step;
+
+    restart_pending_next = restart_seen || (restart_pending && !advance && scrub_state != SCRUB_IDLE);
+    written_next = (scrub_state == SCRUB_IDLE ? 1'b0 : written_since) | hit;
+    due_next = (due || pace == '1) && !(scrub_state == SCRUB_IDLE && scrub_grant);
+  end
+
+  // the corrected word, written back only after a single flipped bit
+  logic [35:0] scrub_word, scrub_data;
+  logic [20:0] scrub_address;
+
+  always_ff @(posedge clk)
+    scrub_word <= read_data;
+
+  always_ff @(posedge clk)
+    if (scrub_checked)
+      for (int i = 0; i < 36; i++)
+        scrub_data[i] <= scrub_word[i] ^ (syndrome == 6'(i));
+
+  for (genvar i = 0; i < 21; i++) begin : scrub_address_copy
+    (* keep *) always_ff @(posedge clk)
+      scrub_address[i] <= walk_next[i];
+  end
+
   sram_controller controller (
     .clk, .rst,
     .write_request(slot_valid), .write_address(slot_address), .write_data(slot_data), .write_grant,
@@ -198,8 +299,8 @@ module sram_side (
     .read_request, .read_address, .read_grant,
     .read_cancel(halt_seen),
     .write_select, .read_select,
-    .scrub_request(1'b0), .scrub_write(1'b0), .scrub_address('0), .scrub_data('0), .scrub_grant(),
-    .read_valid, .read_scrub(), .read_data,
+    .scrub_request, .scrub_write, .scrub_address, .scrub_data, .scrub_grant,
+    .read_valid, .read_scrub, .read_data,
     .write_pending,
     .sram_clk, .sram_addr, .sram_dq, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_bw_n
   );

@@ -58,6 +58,8 @@ module sram_subsystem (
   logic        corrected [2];
   logic        uncorrectable [2];
   logic        start_issue [2], start_local, halt_issue;
+  logic        scrub_arm, scrub_restart;
+  logic [22:0] scrub_last [2];
   logic        slot_enable;
   logic [20:0] load_address;
 
@@ -228,7 +230,9 @@ module sram_subsystem (
   end
 
   // end of capture
-  logic at_limit, drained;
+  logic at_limit, drained, completing;
+
+  assign completing = capturing && at_limit && drained;
 
   always_ff @(posedge clk) begin
     at_limit <= unwritten[0][22] && unwritten[1][22] && !capture_begin;
@@ -269,7 +273,7 @@ module sram_subsystem (
       first_seen_next = 1'b1;
 
     // complete once the write stages are empty
-    if (capturing && at_limit && drained) begin
+    if (completing) begin
       capturing_next = 1'b0;
       complete_next = 1'b1;
     end
@@ -359,6 +363,22 @@ module sram_subsystem (
       replaying_next = 1'b1;
   end
 
+  // scrub range, the words of the capture just completed or of the pass just
+  // started, and a walk from word 0 after a capture
+  voted_register #(.WIDTH(1)) scrub_arm_register (.clk, .rst, .d(completing | starting), .q(scrub_arm));
+  voted_register #(.WIDTH(1)) scrub_restart_register (.clk, .rst, .d(completing), .q(scrub_restart));
+
+  for (genvar side = 0; side < 2; side++) begin : scrub_range
+    logic [22:0] capture_last;
+
+    voted_register #(.WIDTH(23)) capture_last_register (
+      .clk, .rst(1'b0), .d(23'((capture_limit + 23'(side == 0)) >> 1) - 1'b1), .q(capture_last)
+    );
+    voted_register #(.WIDTH(23), .RESET_VALUE('1)) scrub_last_register (
+      .clk, .rst, .d(completing ? capture_last : (starting ? last[side] : scrub_last[side])), .q(scrub_last[side])
+    );
+  end
+
   // ecc counters
   logic corrected_seen [2], uncorrectable_seen [2];
   logic [15:0] corrected_count [2], uncorrectable_count [2];
@@ -398,6 +418,7 @@ module sram_subsystem (
     .slot_enable, .slot_load(slot_load[0]), .load_address, .load_data(fetched),
     .granted(granted[0]), .busy(busy[0]),
     .start(start_issue[0]), .halt(halt_issue), .credit(credit[0]), .last(last[0]), .done(done[0]),
+    .scrub_arm, .scrub_restart, .scrub_last(scrub_last[0]),
     .read_valid(read_valid[0]), .read_data(read_data[0]),
     .corrected(corrected[0]), .uncorrectable(uncorrectable[0]),
     .sram_clk(sram_a_clk), .sram_addr(sram_a_addr), .sram_dq(sram_a_dq), .sram_ce_n(sram_a_ce_n),
@@ -409,6 +430,7 @@ module sram_subsystem (
     .slot_enable, .slot_load(slot_load[1]), .load_address, .load_data(fetched),
     .granted(granted[1]), .busy(busy[1]),
     .start(start_issue[1]), .halt(halt_issue), .credit(credit[1]), .last(last[1]), .done(done[1]),
+    .scrub_arm, .scrub_restart, .scrub_last(scrub_last[1]),
     .read_valid(read_valid[1]), .read_data(read_data[1]),
     .corrected(corrected[1]), .uncorrectable(uncorrectable[1]),
     .sram_clk(sram_b_clk), .sram_addr(sram_b_addr), .sram_dq(sram_b_dq), .sram_ce_n(sram_b_ce_n),

@@ -120,8 +120,10 @@ module sram_controller (
   logic [35:0] data_stage_1, data_stage_2;
   logic [35:0] release_stage_2;
 
-  (* keep *) always_ff @(posedge clk)
-    write_stage_1 <= {4{issue_valid & issue_write}};
+  for (genvar lane = 0; lane < 4; lane++) begin : write_copy
+    (* keep *) always_ff @(posedge clk)
+      write_stage_1[lane] <= issue_valid & issue_write;
+  end
 
   always_ff @(posedge clk) begin
     write_stage_2 <= write_stage_1[0];

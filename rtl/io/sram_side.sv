@@ -134,14 +134,16 @@ module sram_side (
   logic [6:0]  write_select;
   logic [2:0]  read_select;
 
-  (* keep *) always_ff @(posedge clk)
-    if (rst) begin
-      write_select <= '0;
-      read_select <= '0;
-    end else begin
-      write_select <= {7{slot_valid_next}};
-      read_select <= {3{request_next}};
-    end
+  // one block per copy, because keep on a vector does not stop the copies merging
+  for (genvar i = 0; i < 7; i++) begin : write_copy
+    (* keep *) always_ff @(posedge clk)
+      write_select[i] <= !rst && slot_valid_next;
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : read_copy
+    (* keep *) always_ff @(posedge clk)
+      read_select[i] <= !rst && request_next;
+  end
 
   for (genvar i = 0; i < 21; i++) begin : address_copy
     (* keep *) always_ff @(posedge clk)

@@ -45,3 +45,8 @@ sram_side, seed 1, 4.69 ns
 The subsystem's worst path is the replay request of SRAM B, five LUT levels from the read count's
 sign through the votes of start, credit and halt. It meets 160 MHz on both seeds and is the next
 one to shorten. No whole-device route was run with these changes.
+
+In the netlists of these runs synthesis had merged the select copies and the write-stage copies
+back into one flip-flop each, because their `keep` was given on a vector. Each copy now has its own
+block, and a synthesis of `sram_side` alone shows 7 write-select, 3 read-select and 4 first-stage
+copies. The out-of-context runs were not repeated after that change.

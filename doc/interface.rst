@@ -299,8 +299,8 @@ frame                                       ownership is checked at the end of t
 a configuration write during a capture or   The write is ignored.
 search
 frames on both ports at once                Only the owner's frame acts.
-a scrub write-back and a functional write   The write-back is dropped (:doc:`protection`). The SRAMs are
-to the same word                            not scrubbed so far.
+a scrub write-back and a functional write   The write-back is dropped (:doc:`protection`). The code RAM,
+to the same word                            the result map and the SRAMs are scrubbed.
 a result map scrub write-back and a host    The write-back is dropped, the read returns the corrected
 map read of the same entry                  entry, and the entry is written back on a later walk.
 ``reset_n`` and the map clear of a search   The clear finishes after the reset, and map reads return 0

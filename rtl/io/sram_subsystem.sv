@@ -58,6 +58,8 @@ module sram_subsystem (
   logic        corrected [2];
   logic        uncorrectable [2];
   logic        start_issue [2], start_local, halt_issue;
+  logic        scrub_arm, scrub_restart;
+  logic [22:0] scrub_last [2];
   logic        slot_enable;
   logic [20:0] load_address;
 
@@ -78,7 +80,7 @@ module sram_subsystem (
   voted_register #(.WIDTH(3)) fetch_register (.clk, .rst, .d(fetch_next), .q(fetch));
 
   // the counters step to values formed a cycle earlier, which holds because
-  // words are taken five cycles apart, and each half of a counter has its own
+  // words are taken six cycles apart, and each half of a counter has its own
   // registered controls so that no vote drives a whole counter
   logic [22:0] next_word_step, untaken, untaken_next, untaken_step, untaken_first;
   logic [3:0]  taking;
@@ -156,7 +158,7 @@ module sram_subsystem (
     capture_count <= count_partial - unwritten_held;
   end
 
-  // capture fifo reads, one word every five cycles
+  // capture fifo reads, one word every six cycles
   // words ahead of the first-word flag are left from an earlier capture and
   // are dropped
   logic words_left;
@@ -166,8 +168,7 @@ module sram_subsystem (
 
   logic        slot_busy [2];
   logic [35:0] fetched;
-  logic [5:0]  fetch_syndrome;
-  logic        fetch_parity, fetch_flag;
+  logic        fetch_flag;
   logic        target;
 
   assign target = next_word[0];
@@ -175,21 +176,27 @@ module sram_subsystem (
 
   // the fifo output holds its word until the next read, so these copies need
   // no enable
-  // the first-word flag (data bit 28, code position 35) is corrected over two
-  // cycles, and the take of fetch cycle 3 is decided in cycle 2
-  always_ff @(posedge clk) begin
-    logic [5:0] sum;
-    sum = '0;
-    for (int p = 1; p < 36; p++)
-      if (capture_data[p])
-        sum ^= 6'(p);
+  // the block ram's clock to output leaves no time for logic, so the word is
+  // registered as it leaves the fifo and its code is formed a cycle later
+  // the first-word flag (data bit 28, code position 35) is corrected in the
+  // next cycle, and the take of fetch cycle 4 is decided in cycle 3
+  logic flag_bit, flag_flipped;
+
+  always_ff @(posedge clk)
     fetched <= capture_data;
-    fetch_syndrome <= sum;
-    fetch_parity <= ^capture_data;
+
+  always_ff @(posedge clk) begin
+    logic [5:0] syndrome;
+    syndrome = '0;
+    for (int p = 1; p < 36; p++)
+      if (fetched[p])
+        syndrome ^= 6'(p);
+    flag_flipped <= ^fetched && syndrome == 6'd35;
+    flag_bit <= fetched[35];
   end
 
-  assign fetch_flag = fetched[35] ^ (fetch_parity && fetch_syndrome == 6'd35);
-  assign take_now = fetch == 3'd2 && !stop && !capture_begin && (first_seen || fetch_flag);
+  assign fetch_flag = flag_bit ^ flag_flipped;
+  assign take_now = fetch == 3'd3 && !stop && !capture_begin && (first_seen || fetch_flag);
 
   logic take_fetched, take_high;
 
@@ -223,7 +230,9 @@ module sram_subsystem (
   end
 
   // end of capture
-  logic at_limit, drained;
+  logic at_limit, drained, completing;
+
+  assign completing = capturing && at_limit && drained;
 
   always_ff @(posedge clk) begin
     at_limit <= unwritten[0][22] && unwritten[1][22] && !capture_begin;
@@ -256,7 +265,7 @@ module sram_subsystem (
 
     case (fetch)
       3'd0: if (capture_read) fetch_next = 3'd1;
-      3'd4: fetch_next = 3'd0;
+      3'd5: fetch_next = 3'd0;
       default: fetch_next = fetch + 1'b1;
     endcase
 
@@ -264,7 +273,7 @@ module sram_subsystem (
       first_seen_next = 1'b1;
 
     // complete once the write stages are empty
-    if (capturing && at_limit && drained) begin
+    if (completing) begin
       capturing_next = 1'b0;
       complete_next = 1'b1;
     end
@@ -354,6 +363,22 @@ module sram_subsystem (
       replaying_next = 1'b1;
   end
 
+  // scrub range, the words of the capture just completed or of the pass just
+  // started, and a walk from word 0 after a capture
+  voted_register #(.WIDTH(1)) scrub_arm_register (.clk, .rst, .d(completing | starting), .q(scrub_arm));
+  voted_register #(.WIDTH(1)) scrub_restart_register (.clk, .rst, .d(completing), .q(scrub_restart));
+
+  for (genvar side = 0; side < 2; side++) begin : scrub_range
+    logic [22:0] capture_last;
+
+    voted_register #(.WIDTH(23)) capture_last_register (
+      .clk, .rst(1'b0), .d(23'((capture_limit + 23'(side == 0)) >> 1) - 1'b1), .q(capture_last)
+    );
+    voted_register #(.WIDTH(23), .RESET_VALUE('1)) scrub_last_register (
+      .clk, .rst, .d(completing ? capture_last : (starting ? last[side] : scrub_last[side])), .q(scrub_last[side])
+    );
+  end
+
   // ecc counters
   logic corrected_seen [2], uncorrectable_seen [2];
   logic [15:0] corrected_count [2], uncorrectable_count [2];
@@ -393,6 +418,7 @@ module sram_subsystem (
     .slot_enable, .slot_load(slot_load[0]), .load_address, .load_data(fetched),
     .granted(granted[0]), .busy(busy[0]),
     .start(start_issue[0]), .halt(halt_issue), .credit(credit[0]), .last(last[0]), .done(done[0]),
+    .scrub_arm, .scrub_restart, .scrub_last(scrub_last[0]),
     .read_valid(read_valid[0]), .read_data(read_data[0]),
     .corrected(corrected[0]), .uncorrectable(uncorrectable[0]),
     .sram_clk(sram_a_clk), .sram_addr(sram_a_addr), .sram_dq(sram_a_dq), .sram_ce_n(sram_a_ce_n),
@@ -404,6 +430,7 @@ module sram_subsystem (
     .slot_enable, .slot_load(slot_load[1]), .load_address, .load_data(fetched),
     .granted(granted[1]), .busy(busy[1]),
     .start(start_issue[1]), .halt(halt_issue), .credit(credit[1]), .last(last[1]), .done(done[1]),
+    .scrub_arm, .scrub_restart, .scrub_last(scrub_last[1]),
     .read_valid(read_valid[1]), .read_data(read_data[1]),
     .corrected(corrected[1]), .uncorrectable(uncorrectable[1]),
     .sram_clk(sram_b_clk), .sram_addr(sram_b_addr), .sram_dq(sram_b_dq), .sram_ce_n(sram_b_ce_n),

@@ -65,8 +65,13 @@ SPI pins              ctrl_clk             ``sck``, ``cs_n``, ``mosi``          
 
 Each ``cdc_handshake`` synchronizes its request and acknowledge with
 ``sync_bit``, and each ``async_fifo`` passes its in-reset state between its two
-sides the same way. SCK is at most 5 MHz, so ctrl_clk samples each SCK phase at
-least five times.
+sides the same way. The capture FIFO and both replay FIFOs keep three copies of
+each pointer and of the reset handshake in each domain (``COPIES`` = 3), and
+every copy crosses through its own synchronizer. The receiving side votes the
+synchronized Gray copies bit by bit. Two copies that resolved a count apart
+differ in one bit, so the vote is always one of them, even when the third copy
+is upset. SCK is at most 5 MHz, so ctrl_clk samples each SCK phase at least
+five times.
 
 Every receiving register carries a ``cdc`` attribute (``gray``, ``held`` or
 ``sync``), which ``scripts/check_crossings.py`` reads in the routed design to
@@ -265,7 +270,8 @@ The write side accepts nothing meanwhile. A capture whose capture FIFO is reset
 ends, and a pass whose replay FIFO is reset stops until its time limit
 expires. A reset of one side therefore never leaves the other side with
 a pointer that was never a Gray value or with stale words from before the
-reset.
+reset. The handshake that holds both sides is kept in three copies like the
+pointers, so an upset in it does not reset the FIFO.
 
 Capture valid
 -------------

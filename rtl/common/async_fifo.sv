@@ -1,6 +1,7 @@
 module async_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter int COPIES = 1
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -19,6 +20,18 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
+  // a single copy votes with itself
+  localparam int SECOND = COPIES > 1 ? 1 : 0;
+  localparam int THIRD = COPIES > 2 ? 2 : 0;
+
+  function automatic logic [DEPTH_LOG2:0] vote(input logic [COPIES-1:0][DEPTH_LOG2:0] copies);
+    return (copies[0] & copies[SECOND]) | (copies[SECOND] & copies[THIRD]) | (copies[0] & copies[THIRD]);
+  endfunction
+
+  function automatic logic vote_bit(input logic [COPIES-1:0] copies);
+    return (copies[0] & copies[SECOND]) | (copies[SECOND] & copies[THIRD]) | (copies[0] & copies[THIRD]);
+  endfunction
+
   function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -33,102 +46,135 @@ module async_fifo #(
 
   logic [WIDTH-1:0] memory [DEPTH];
 
+  // copies of the pointers and of the reset handshake, each crossing through its own synchronizer
+  logic [COPIES-1:0][DEPTH_LOG2:0] wr_pointer_copies, wr_gray_copies, rd_pointer_wr_copies, rd_gray_wr_copies;
+  logic [COPIES-1:0][DEPTH_LOG2:0] rd_pointer_copies, rd_gray_copies, wr_pointer_rd_copies, wr_gray_rd_copies;
+  logic [COPIES-1:0] wr_request_copies, wr_request_acknowledge_copies, wr_request_rd_copies;
+  logic [COPIES-1:0] wr_request_acknowledge_wr_copies;
+  logic [COPIES-1:0] rd_request_copies, rd_request_acknowledge_copies, rd_request_wr_copies;
+  logic [COPIES-1:0] rd_request_acknowledge_rd_copies;
+
   // reset unit, holding both sides until both handshakes are idle again
   logic wr_request, wr_request_rd, wr_request_acknowledge, wr_request_acknowledge_wr;
   logic rd_request, rd_request_wr, rd_request_acknowledge, rd_request_acknowledge_rd;
+  logic wr_request_next, rd_request_next, wr_request_acknowledge_next, rd_request_acknowledge_next;
 
-  sync_bit wr_request_sync (.clk(rd_clk), .d(wr_request), .q(wr_request_rd));
-  sync_bit wr_acknowledge_sync (.clk(wr_clk), .d(wr_request_acknowledge), .q(wr_request_acknowledge_wr));
-  sync_bit rd_request_sync (.clk(wr_clk), .d(rd_request), .q(rd_request_wr));
-  sync_bit rd_acknowledge_sync (.clk(rd_clk), .d(rd_request_acknowledge), .q(rd_request_acknowledge_rd));
+  assign wr_request = vote_bit(wr_request_copies);
+  assign wr_request_rd = vote_bit(wr_request_rd_copies);
+  assign wr_request_acknowledge = vote_bit(wr_request_acknowledge_copies);
+  assign wr_request_acknowledge_wr = vote_bit(wr_request_acknowledge_wr_copies);
+  assign rd_request = vote_bit(rd_request_copies);
+  assign rd_request_wr = vote_bit(rd_request_wr_copies);
+  assign rd_request_acknowledge = vote_bit(rd_request_acknowledge_copies);
+  assign rd_request_acknowledge_rd = vote_bit(rd_request_acknowledge_rd_copies);
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_rst && !wr_request_acknowledge_wr)
-      wr_request <= 1'b1;
-    else if (!wr_rst && wr_request_acknowledge_wr)
-      wr_request <= 1'b0;
-
-    if (wr_rst)
-      rd_request_acknowledge <= 1'b0;
-    else
-      rd_request_acknowledge <= rd_request_wr;
-  end
-
-  always_ff @(posedge rd_clk) begin
-    if (rd_rst && !rd_request_acknowledge_rd)
-      rd_request <= 1'b1;
-    else if (!rd_rst && rd_request_acknowledge_rd)
-      rd_request <= 1'b0;
-
-    if (rd_rst)
-      wr_request_acknowledge <= 1'b0;
-    else
-      wr_request_acknowledge <= wr_request_rd;
-  end
+  assign wr_request_next = (wr_rst && !wr_request_acknowledge_wr) ? 1'b1
+                         : (!wr_rst && wr_request_acknowledge_wr) ? 1'b0 : wr_request;
+  assign rd_request_acknowledge_next = !wr_rst && rd_request_wr;
+  assign rd_request_next = (rd_rst && !rd_request_acknowledge_rd) ? 1'b1
+                         : (!rd_rst && rd_request_acknowledge_rd) ? 1'b0 : rd_request;
+  assign wr_request_acknowledge_next = !rd_rst && wr_request_rd;
 
   assign wr_in_reset = wr_rst | wr_request | wr_request_acknowledge_wr | rd_request_wr | rd_request_acknowledge;
   assign rd_in_reset = rd_rst | rd_request | rd_request_acknowledge_rd | wr_request_rd | wr_request_acknowledge;
 
   // write side
-  logic [DEPTH_LOG2:0] wr_pointer, wr_gray, rd_gray_wr, rd_pointer_wr;
-  logic [DEPTH_LOG2:0] rd_gray_wr_meta;
+  logic [DEPTH_LOG2:0] wr_pointer, wr_pointer_next, rd_pointer_wr, rd_pointer_wr_next;
+  logic wr_push;
+
+  assign wr_pointer = vote(wr_pointer_copies);
+  assign rd_pointer_wr = vote(rd_pointer_wr_copies);
 
   assign wr_level = wr_pointer - rd_pointer_wr;
   assign wr_full = wr_in_reset | wr_level[DEPTH_LOG2];
+  assign wr_push = wr_en && !wr_full;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_in_reset) begin
-      wr_pointer <= '0;
-      wr_gray <= '0;
-      rd_pointer_wr <= '0;
-    end else begin
-      if (wr_en && !wr_full) begin
-        wr_pointer <= wr_pointer + 1'b1;
-        wr_gray <= to_gray(wr_pointer + 1'b1);
-      end
-      rd_pointer_wr <= from_gray(rd_gray_wr);
-    end
-  end
+  assign wr_pointer_next = wr_in_reset ? '0 : wr_pointer + wr_push;
+  // the copies are voted as Gray values, since copies that resolved a count apart differ in one
+  // bit and their vote is then one of them
+  assign rd_pointer_wr_next = wr_in_reset ? '0 : from_gray(vote(rd_gray_wr_copies));
 
   always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full)
+    if (wr_push)
       memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
 
   // read side
-  logic [DEPTH_LOG2:0] rd_pointer, rd_gray, wr_gray_rd, wr_pointer_rd;
-  logic [DEPTH_LOG2:0] wr_gray_rd_meta;
+  logic [DEPTH_LOG2:0] rd_pointer, rd_pointer_next, wr_pointer_rd, wr_pointer_rd_next;
+  logic rd_pop;
+
+  assign rd_pointer = vote(rd_pointer_copies);
+  assign wr_pointer_rd = vote(wr_pointer_rd_copies);
 
   assign rd_empty = rd_in_reset | (rd_pointer == wr_pointer_rd);
+  assign rd_pop = rd_en && !rd_empty;
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_in_reset) begin
-      rd_pointer <= '0;
-      rd_gray <= '0;
-      wr_pointer_rd <= '0;
-    end else begin
-      if (rd_en && !rd_empty) begin
-        rd_pointer <= rd_pointer + 1'b1;
-        rd_gray <= to_gray(rd_pointer + 1'b1);
-      end
-      wr_pointer_rd <= from_gray(wr_gray_rd);
-    end
-  end
+  assign rd_pointer_next = rd_in_reset ? '0 : rd_pointer + rd_pop;
+  assign wr_pointer_rd_next = rd_in_reset ? '0 : from_gray(vote(wr_gray_rd_copies));
 
   (* cdc = "held" *) always_ff @(posedge rd_clk)
-    if (rd_en && !rd_empty)
+    if (rd_pop)
       rd_data <= memory[rd_pointer[DEPTH_LOG2-1:0]];
 
-  // pointer synchronizers
-  (* cdc = "gray" *) always_ff @(posedge wr_clk)
-    rd_gray_wr_meta <= rd_gray;
+  // every copy loads from the vote on every clock, so a flipped copy is repaired on the next one,
+  // and keep stops synthesis from merging the copies
+  for (genvar copy = 0; copy < COPIES; copy++) begin : write_copy
+    logic [DEPTH_LOG2:0] pointer, gray, read_pointer, read_gray_meta, read_gray;
+    logic request, read_request_acknowledge;
 
-  always_ff @(posedge wr_clk)
-    rd_gray_wr <= rd_gray_wr_meta;
+    (* keep *) always_ff @(posedge wr_clk) begin
+      pointer <= wr_pointer_next;
+      gray <= to_gray(wr_pointer_next);
+      read_pointer <= rd_pointer_wr_next;
+      request <= wr_request_next;
+      read_request_acknowledge <= rd_request_acknowledge_next;
+    end
 
-  (* cdc = "gray" *) always_ff @(posedge rd_clk)
-    wr_gray_rd_meta <= wr_gray;
+    (* keep, cdc = "gray" *) always_ff @(posedge wr_clk)
+      read_gray_meta <= rd_gray_copies[copy];
 
-  always_ff @(posedge rd_clk)
-    wr_gray_rd <= wr_gray_rd_meta;
+    (* keep *) always_ff @(posedge wr_clk)
+      read_gray <= read_gray_meta;
+
+    sync_bit read_request_sync (.clk(wr_clk), .d(rd_request_copies[copy]), .q(rd_request_wr_copies[copy]));
+    sync_bit write_acknowledge_sync (
+      .clk(wr_clk), .d(wr_request_acknowledge_copies[copy]), .q(wr_request_acknowledge_wr_copies[copy]));
+
+    assign wr_pointer_copies[copy] = pointer;
+    assign wr_gray_copies[copy] = gray;
+    assign rd_pointer_wr_copies[copy] = read_pointer;
+    assign rd_gray_wr_copies[copy] = read_gray;
+    assign wr_request_copies[copy] = request;
+    assign rd_request_acknowledge_copies[copy] = read_request_acknowledge;
+  end
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy
+    logic [DEPTH_LOG2:0] pointer, gray, write_pointer, write_gray_meta, write_gray;
+    logic request, write_request_acknowledge;
+
+    (* keep *) always_ff @(posedge rd_clk) begin
+      pointer <= rd_pointer_next;
+      gray <= to_gray(rd_pointer_next);
+      write_pointer <= wr_pointer_rd_next;
+      request <= rd_request_next;
+      write_request_acknowledge <= wr_request_acknowledge_next;
+    end
+
+    (* keep, cdc = "gray" *) always_ff @(posedge rd_clk)
+      write_gray_meta <= wr_gray_copies[copy];
+
+    (* keep *) always_ff @(posedge rd_clk)
+      write_gray <= write_gray_meta;
+
+    sync_bit write_request_sync (.clk(rd_clk), .d(wr_request_copies[copy]), .q(wr_request_rd_copies[copy]));
+    sync_bit read_acknowledge_sync (
+      .clk(rd_clk), .d(rd_request_acknowledge_copies[copy]), .q(rd_request_acknowledge_rd_copies[copy]));
+
+    assign rd_pointer_copies[copy] = pointer;
+    assign rd_gray_copies[copy] = gray;
+    assign wr_pointer_rd_copies[copy] = write_pointer;
+    assign wr_gray_rd_copies[copy] = write_gray;
+    assign rd_request_copies[copy] = request;
+    assign wr_request_acknowledge_copies[copy] = write_request_acknowledge;
+  end
 
 endmodule

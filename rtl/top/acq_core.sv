@@ -120,7 +120,7 @@ module acq_core
   logic [35:0] capture_read_data;
   logic capture_read, capture_empty;
 
-  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9)) capture_fifo (
+  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) capture_fifo (
     .wr_clk(fe_clk), .wr_rst(fe_rst), .wr_en(capture_write), .wr_data(capture_write_data),
     .wr_full(capture_full), .wr_level(), .wr_in_reset(capture_in_reset),
     .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_en(capture_read), .rd_data(capture_read_data),
@@ -177,13 +177,13 @@ module acq_core
   logic [35:0] replay_a_read_data, replay_b_read_data;
   logic replay_a_read, replay_b_read, replay_a_empty, replay_b_empty;
 
-  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9)) replay_a_fifo (
+  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) replay_a_fifo (
     .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(replay_a_write), .wr_data(replay_a_write_data),
     .wr_full(), .wr_level(replay_a_level), .wr_in_reset(replay_a_write_reset),
     .rd_clk(corr_clk), .rd_rst(corr_rst), .rd_en(replay_a_read), .rd_data(replay_a_read_data),
     .rd_empty(replay_a_empty), .rd_in_reset());
 
-  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9)) replay_b_fifo (
+  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) replay_b_fifo (
     .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(replay_b_write), .wr_data(replay_b_write_data),
     .wr_full(), .wr_level(replay_b_level), .wr_in_reset(replay_b_write_reset),
     .rd_clk(corr_clk), .rd_rst(corr_rst), .rd_en(replay_b_read), .rd_data(replay_b_read_data),

@@ -49,8 +49,8 @@ corr_clk              ctrl_clk             status snapshot: tag echo, code ready
 corr_clk              ctrl_clk             pass report: tag, map entry, result (107 bits)  ``event_link``              40.0 ns
 ctrl_clk              corr_clk             result map request: tag, entry, word (12 bits)  ``cdc_handshake``           26.7 ns
 corr_clk              ctrl_clk             result map response: tag, data (33 bits)        ``event_link``              40.0 ns
-fe_clk                ctrl_clk             ``fe_phase``, Gray count of fe_clk cycles       three synchronized          20.0 ns
-                                                                                           copies, voted
+fe_clk                ctrl_clk             ``fe_phase``, Gray count of fe_clk cycles,      each copy through its own   20.0 ns
+                                           three copies                                    synchronizer, voted
 PLL lock              ctrl_clk             ``pll_locked``                                  ``sync_bit``                no launching clock
 ctrl_clk              fe_clk, sram_clk,    domain reset requests                           one register each, then     24.4, 8.33, 13.3 ns
                       corr_clk                                                             ``reset_sync``
@@ -303,10 +303,10 @@ Front-end clock loss
 --------------------
 
 ``capture_unit`` keeps a 4-bit Gray-coded count of fe_clk cycles
-(``fe_phase``), which is never reset. The monitor in ctrl_clk takes three
-synchronized copies of it and votes them. When the count does not change for
-2 us (100 ctrl_clk cycles), the front-end clock is declared lost and the
-fe_clk domain is held in reset. The loss clears after 128 fe_clk cycles
+(``fe_phase``) in three copies, which are never reset and load from their vote.
+The monitor in ctrl_clk synchronizes each copy on its own and votes them. When
+the count does not change for 2 us (100 ctrl_clk cycles), the front-end clock
+is declared lost and the fe_clk domain is held in reset. The loss clears after 128 fe_clk cycles
 counted with no pause of 5 ctrl_clk cycles between changes of the count, which
 equals 16 toggles of fe_clk divided by 8. After a control reset the clock
 counts as lost until it has been seen in this way. ``STATUS`` bit 5 shows the

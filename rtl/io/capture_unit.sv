@@ -14,7 +14,7 @@ module capture_unit (
   output logic [1:0]  state,
   output logic [22:0] words_written,
   output logic        overflow,
-  output logic [3:0]  fe_phase
+  output logic [2:0][3:0] fe_phase
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -22,33 +22,42 @@ module capture_unit (
   localparam logic [1:0] WRITING = 2'd2;
   localparam logic [1:0] DONE = 2'd3;
 
-  // gray-coded cycle count for the clock monitor, never reset
-  // verilator lint_off PROCASSINIT
-  logic [3:0] phase_count = '0;
-  logic [3:0] phase_gray = '0;
-  // verilator lint_on PROCASSINIT
+  // gray-coded cycle count for the clock monitor, three copies that cross separately, never reset
+  logic [2:0][3:0] phase_counts;
+  logic [3:0] phase_count_next;
 
-  always_ff @(posedge clk) begin
-    phase_count <= phase_count + 1'b1;
-    phase_gray <= (phase_count + 1'b1) ^ ((phase_count + 1'b1) >> 1);
+  assign phase_count_next = ((phase_counts[0] & phase_counts[1]) | (phase_counts[1] & phase_counts[2])
+                           | (phase_counts[0] & phase_counts[2])) + 1'b1;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : phase_copy
+    // verilator lint_off PROCASSINIT
+    logic [3:0] cycles = '0;
+    logic [3:0] gray = '0;
+    // verilator lint_on PROCASSINIT
+
+    (* keep *) always_ff @(posedge clk) begin
+      cycles <= phase_count_next;
+      gray <= phase_count_next ^ (phase_count_next >> 1);
+    end
+
+    assign phase_counts[copy] = cycles;
+    assign fe_phase[copy] = gray;
   end
 
-  assign fe_phase = phase_gray;
-
-  // pps synchronizers and edge detectors, voted
-  logic [2:0] pps_sync, pps_last, pps_edge;
-  logic pps_rise;
+  // pps synchronizers, voted ahead of one edge detect, so that copies resolving the edge a
+  // clock apart still give a single event
+  logic [2:0] pps_sync;
+  logic pps_level, pps_last, pps_rise;
 
   for (genvar copy = 0; copy < 3; copy++) begin : pps_copy
     sync_bit pps_synchronizer (.clk, .d(pps_pin), .q(pps_sync[copy]));
-
-    (* keep *) always_ff @(posedge clk)
-      pps_last[copy] <= pps_sync[copy];
-
-    assign pps_edge[copy] = pps_sync[copy] & ~pps_last[copy];
   end
 
-  assign pps_rise = (pps_edge[0] & pps_edge[1]) | (pps_edge[1] & pps_edge[2]) | (pps_edge[0] & pps_edge[2]);
+  assign pps_level = (pps_sync[0] & pps_sync[1]) | (pps_sync[1] & pps_sync[2]) | (pps_sync[0] & pps_sync[2]);
+
+  voted_register #(.WIDTH(1)) pps_last_register (.clk, .rst(1'b0), .d(pps_level), .q(pps_last));
+
+  assign pps_rise = pps_level & ~pps_last;
 
   // input levels, newest first
   logic [6:0][3:0] taps_i, taps_q;

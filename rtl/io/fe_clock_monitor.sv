@@ -8,26 +8,29 @@ module fe_clock_monitor #(
 ) (
   input  logic       clk,
   input  logic       rst,
-  input  logic [3:0] fe_phase,
+  input  logic [2:0][3:0] fe_phase,
   output logic       fe_lost,
   output logic       irregular
 );
 
-  // three synchronized copies, voted bit by bit
-  logic [3:0] phase_copy [3];
+  // each copy of the count through its own synchronizer, voted bit by bit
+  logic [2:0][3:0] phase_copies;
   logic [3:0] phase_gray, phase;
 
-  for (genvar copy = 0; copy < 3; copy++) begin : phase_sync
-    logic [3:0] phase_meta;
+  for (genvar copy = 0; copy < 3; copy++) begin : phase_copy
+    logic [3:0] meta, synchronized;
 
     (* keep, cdc = "gray" *) always_ff @(posedge clk)
-      phase_meta <= fe_phase;
+      meta <= fe_phase[copy];
 
     (* keep *) always_ff @(posedge clk)
-      phase_copy[copy] <= phase_meta;
+      synchronized <= meta;
+
+    assign phase_copies[copy] = synchronized;
   end
 
-  assign phase_gray = (phase_copy[0] & phase_copy[1]) | (phase_copy[1] & phase_copy[2]) | (phase_copy[0] & phase_copy[2]);
+  assign phase_gray = (phase_copies[0] & phase_copies[1]) | (phase_copies[1] & phase_copies[2])
+                    | (phase_copies[0] & phase_copies[2]);
 
   assign phase = {phase_gray[3], ^phase_gray[3:2], ^phase_gray[3:1], ^phase_gray};
 

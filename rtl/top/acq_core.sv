@@ -55,7 +55,7 @@ module acq_core
   // control
   logic pll_locked_sync;
   logic fe_clock_irregular;
-  logic [3:0] fe_phase;
+  logic [2:0][3:0] fe_phase;
 
   logic fe_command_send, fe_command_busy, fe_command_dropped;
   fe_command_t fe_command;

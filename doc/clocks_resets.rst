@@ -52,10 +52,12 @@ corr_clk              ctrl_clk             result map response: tag, data (33 bi
 fe_clk                ctrl_clk             ``fe_phase``, Gray count of fe_clk cycles,      each copy through its own   20.0 ns
                                            three copies                                    synchronizer, voted
 PLL lock              ctrl_clk             ``pll_locked``                                  ``sync_bit``                no launching clock
-ctrl_clk              fe_clk, sram_clk,    domain reset requests                           one register each, then     24.4, 8.33, 13.3 ns
-                      corr_clk                                                             ``reset_sync``
-fe_clk, sram_clk,     ctrl_clk             in-reset levels                                 one register each, then     20.0 ns
-corr_clk                                                                                   ``sync_bit``
+ctrl_clk              fe_clk, sram_clk,    domain reset requests, three copies             one register per copy,      24.4, 8.33, 13.3 ns
+                      corr_clk                                                             each into its own chain of
+                                                                                           ``reset_sync``
+fe_clk, sram_clk,     ctrl_clk             in-reset levels, three copies                   one register per copy,      20.0 ns
+corr_clk                                                                                   each through its own
+                                                                                           ``sync_bit``, voted
 ``reset_n``           every domain         board reset                                     ``reset_sync``              no launching clock
 PLL lock              sram_clk, corr_clk   lock loss                                       ``reset_sync``              no launching clock
 SPI pins              ctrl_clk             ``sck``, ``cs_n``, ``mosi``                     two-stage ``sync_bit``      no launching clock
@@ -183,6 +185,12 @@ the synchronized reset is then registered in three copies (``reset_copies``),
 which are voted once more, so that the domain's reset net leaves flip-flops
 through one LUT and still no single flip-flop can reset the domain. Every
 flip-flop of a domain enters and leaves reset on the same clock edge.
+
+A host or front-end clock loss request reaches its domain in three copies
+(``domain_reset_copies``). Each copy is registered in ctrl_clk and drives its
+own chain of the domain's request ``reset_sync``, so an upset anywhere on the
+request path resets no domain. Until the control block delivers three copies
+of its own, all three are driven from its single request.
 
 The reset is asserted synchronously, not asynchronously, because an
 asynchronous assertion lands at any point of a clock period. Registers that

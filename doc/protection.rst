@@ -151,23 +151,32 @@ way, and its three copies are placed in three adjacent regions of their own
 unit's area. These are:
 
 * the capture state machine and its word counter,
-* the PPS synchronizer and edge detect, one per copy of the capture state
-  machine,
-* the capture FIFO pointers, since a slip there would shift the rest of the
-  capture,
+* the PPS synchronizers, voted ahead of one edge detect whose event goes to
+  every copy of the capture state machine,
+* the pointers and reset handshake of the capture FIFO and of both replay
+  FIFOs,
 * the SRAM controller and replay state machines and their address and word
   counters,
 * the configuration registers held in each domain,
-* the reset synchronizers, three chains per domain voted two of three.
+* the reset synchronizers, three chains per domain voted two of three, and
+  the domain reset requests, one copy into each chain.
+
+A slipped capture FIFO pointer would shift the rest of the capture. The replay
+FIFO pointers are triplicated as well rather than counted as datapath, because
+a slip there is not confined to one pass. They are reset with their domains
+only, not between passes. A write pointer that jumps makes the reader take
+words that were never written and leaves as many written words in the FIFO,
+so every later pass reads the capture shifted by that many words, and a
+confirmation rerun agrees with the shifted pass.
 
 A netlist check counts the copies of each triplicated register and reads the
 placed location of each copy.
 
 As built, triplication covers the state, counters and configuration of
 ``capture_unit`` with its PPS synchronizers, the capture and replay engines of
-``sram_subsystem``, the front-end clock monitor and the reset synchronizers.
-The control block, the capture FIFO pointers and the sequencing registers of
-the corr_clk domain are single copies.
+``sram_subsystem``, the front-end clock monitor with the fe_clk cycle count it
+watches, the FIFO pointers, the reset requests and the reset synchronizers. The control block and the sequencing
+registers of the corr_clk domain are single copies.
 
 Datapath upsets
 ---------------

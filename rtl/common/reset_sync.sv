@@ -1,6 +1,6 @@
 module reset_sync (
   input  logic clk,
-  input  logic reset_in,
+  input  logic [2:0] reset_in,
   output logic rst
 );
 
@@ -14,13 +14,13 @@ module reset_sync (
   // verilator lint_on PROCASSINIT
 
   (* keep, cdc = "sync" *) always_ff @(posedge clk)
-    chain_a <= {chain_a[STAGES-2:0], reset_in};
+    chain_a <= {chain_a[STAGES-2:0], reset_in[0]};
 
   (* keep, cdc = "sync" *) always_ff @(posedge clk)
-    chain_b <= {chain_b[STAGES-2:0], reset_in};
+    chain_b <= {chain_b[STAGES-2:0], reset_in[1]};
 
   (* keep, cdc = "sync" *) always_ff @(posedge clk)
-    chain_c <= {chain_c[STAGES-2:0], reset_in};
+    chain_c <= {chain_c[STAGES-2:0], reset_in[2]};
 
   // unregistered vote, so that no single flip-flop can reset the domain
   assign rst = (chain_a[STAGES-1] & chain_b[STAGES-1])

@@ -16,7 +16,7 @@ module acq_core
   input  logic ctrl_rst,
   input  logic pll_locked,
   input  logic [2:0] domain_in_reset,
-  output logic [2:0] domain_reset,
+  output logic [2:0][2:0] domain_reset_copies,
   output logic fe_clock_lost,
 
   input  logic [2:0] fe_i,
@@ -56,6 +56,7 @@ module acq_core
   logic pll_locked_sync;
   logic fe_clock_irregular;
   logic [2:0][3:0] fe_phase;
+  logic [2:0] domain_reset;
 
   logic fe_command_send, fe_command_busy, fe_command_dropped;
   fe_command_t fe_command;
@@ -69,6 +70,9 @@ module acq_core
   logic map_request_send, map_request_busy, map_request_dropped, map_response_valid;
   map_request_t map_request;
   map_response_t map_response;
+
+  // one request drives all three copies until the control block delivers its own
+  assign domain_reset_copies = {3{domain_reset}};
 
   sync_bit pll_lock_sync (.clk(ctrl_clk), .d(pll_locked), .q(pll_locked_sync));
 

@@ -41,7 +41,8 @@ module acq_top #(
   // clocks and resets
   logic corr_clk, sram_clk, ctrl_clk, pll_locked;
   logic fe_rst, sram_rst, corr_rst, ctrl_rst, sram_counter_rst;
-  logic [2:0] domain_reset, domain_in_reset;
+  logic [2:0][2:0] domain_reset_copies;
+  logic [2:0] domain_in_reset;
   logic fe_clock_lost;
 
   pll_core pll (.clk_in(osc_clk), .clk_corr(corr_clk), .clk_sram(sram_clk), .clk_ctrl(ctrl_clk), .locked(pll_locked));
@@ -49,7 +50,7 @@ module acq_top #(
   clock_reset resets (
     .reset_n(reset_n), .pll_locked(pll_locked),
     .fe_clk(fe_clk), .sram_clk(sram_clk), .corr_clk(corr_clk), .ctrl_clk(ctrl_clk),
-    .domain_reset(domain_reset), .fe_clock_lost(fe_clock_lost),
+    .domain_reset_copies(domain_reset_copies), .fe_clock_lost(fe_clock_lost),
     .fe_rst(fe_rst), .sram_rst(sram_rst), .corr_rst(corr_rst), .ctrl_rst(ctrl_rst),
     .sram_counter_rst(sram_counter_rst), .corr_counter_rst(),
     .domain_in_reset(domain_in_reset));
@@ -65,7 +66,7 @@ module acq_top #(
     .sram_clk(sram_clk), .sram_rst(sram_rst), .sram_counter_rst(sram_counter_rst),
     .corr_clk(corr_clk), .corr_rst(corr_rst),
     .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst),
-    .pll_locked(pll_locked), .domain_in_reset(domain_in_reset), .domain_reset(domain_reset),
+    .pll_locked(pll_locked), .domain_in_reset(domain_in_reset), .domain_reset_copies(domain_reset_copies),
     .fe_clock_lost(fe_clock_lost),
     .fe_i(fe_i_registered), .fe_q(fe_q_registered), .pps(pps),
     .sram_a_clk(sram_a_clk), .sram_a_addr(sram_a_addr), .sram_a_dq(sram_a_dq), .sram_a_ce_n(sram_a_ce_n),

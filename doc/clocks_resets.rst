@@ -95,8 +95,12 @@ answer to a command only when it carries that command's tag, so status from
 before the command is never mistaken for its answer. Snapshots are sent again
 whenever their handshake is free. Counters travel in them as increments since
 the previous snapshot, so the totals kept in the control block survive a reset
-of the counting domain. The pass report carries the tag and the map entry of
-its pass, and both must match.
+of the counting domain. The counters and the record of what has been sent are
+cleared only by the domain's board reset (``sram_counter_rst``,
+``corr_counter_rst``), which follows ``reset_n`` and PLL lock loss, so a count
+made shortly before a host or pass-recovery reset of its domain is sent after
+it. The pass report carries the tag and the map entry of its pass, and both
+must match.
 
 Triplicated signals cross as three separately synchronized copies and are voted
 in the receiving domain. A voter output can glitch and must not reach a

@@ -107,6 +107,9 @@ sram_directed       The directed tests of :doc:`sram_protocol` that need no SRAM
 scrub_code          A single flip in a code RAM word is corrected by the scrubber and counted       exists
                     once, a double flip is counted on every walk and left, and a search after
                     them equals the model.
+corr_counter_reset  A code RAM correction counted while the corr_clk status snapshots are held      exists
+                    back is still in ``ECC_CODE_RAM`` after a ``DOMAIN_RESET`` of corr_clk, and a
+                    search after it equals the model.
 ==================  ==============================================================================  ================
 
 The watchdog scenario shortens the millisecond tick through a parameter of the

@@ -2454,6 +2454,70 @@ module tb_top #(
       check_value("double flip: word rewritten by the code load", code_word(double_address), double_original);
     endtask
 
+    // code RAM corrections counted but not yet sent when corr_clk is reset
+    task automatic scenario_corr_counter_reset();
+      bit finished;
+      int resting;
+      int address;
+      int flipped_bit;
+      logic [38:0] original;
+      logic [15:0] counted;
+      logic [31:0] earlier;
+      logic [31:0] data;
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("capture", 0);
+      run_search("first search", finished);
+      if (!finished)
+        return;
+      compare_search("first search");
+      check(dut.core.code_ready, "code ready after the first search");
+      reg_read(ECC_CODE_RAM, earlier);
+
+      // snapshots are held back, so the count is certain to be pending when the reset comes
+      force dut.core.corr_status_link.busy = 1'b1;
+      resting = int'(dut.core.correlator.front.code_memory.address);
+      do
+        address = int'(next_random() % CODE_RAM_WORDS);
+      while (address == resting);
+      flipped_bit = int'(next_random() % 39);
+      do
+        @(negedge dut.corr_clk);
+      while (int'(dut.core.correlator.front.code_memory.scrub_address) == address);
+      counted = dut.core.ecc_code_corrected;
+      original = code_word(address);
+      set_code_word(address, original ^ (39'd1 << flipped_bit));
+      watch_code_word(0, address, original ^ (39'd1 << flipped_bit));
+      note($sformatf("code RAM word %0d flipped at bit %0d", address, flipped_bit));
+      wait_us(1.2 * real'(256 * CODE_RAM_WORDS) / 75.0);
+      check_value("scrub reads of the upset word", upset_reads[0], 1);
+      check_value("correction counted in corr_clk", dut.core.ecc_code_corrected - counted, 1);
+      reg_read(ECC_CODE_RAM, data);
+      check_value("correction not yet in ECC_CODE_RAM", data[15:0] - earlier[15:0], 0);
+
+      reg_write(DOMAIN_RESET, 32'h4);
+      wait_us(2);
+      check(dut.core.corr_rst, "corr_clk in reset");
+      reg_write(DOMAIN_RESET, 32'h0);
+      wait_us(2);
+      check(!dut.core.corr_rst && !dut.core.code_ready, "corr_clk out of reset with the code unloaded");
+      release dut.core.corr_status_link.busy;
+      wait_us(5);
+      reg_read(ECC_CODE_RAM, data);
+      check_value("ECC_CODE_RAM corrected: the pending correction kept through the reset",
+                  data[15:0] - earlier[15:0], 1);
+      check_value("ECC_CODE_RAM uncorrectable", data[31:16] - earlier[31:16], 0);
+
+      // the next search loads the code again and counts on from the kept total
+      run_search("second search", finished);
+      if (!finished)
+        return;
+      ecc_offset[ECC_CODE_RAM] = 32'd1;
+      compare_search("second search");
+      check_truth("second search");
+    endtask
+
     // sram arbitration
 
     real frame_us = -1.0;
@@ -2893,6 +2957,7 @@ module tb_top #(
       "reset_release": runner.scenario_reset_release();
       "confirm_upset": runner.scenario_confirm_upset();
       "scrub_code": runner.scenario_scrub_code();
+      "corr_counter_reset": runner.scenario_corr_counter_reset();
       "sram_directed": runner.scenario_sram_directed();
 `endif
       default: require(0, $sformatf("unknown scenario %s", scenario));

@@ -1,6 +1,7 @@
 module corr_back (
   input  logic clk,
   input  logic rst,
+  input  logic counter_rst,
   input  logic pass_start,
   input  logic [7:0] blocks,
   input  logic [8:0] map_entry,
@@ -352,6 +353,7 @@ module corr_back (
   result_map results (
     .clk(clk),
     .rst(rst),
+    .counter_rst(counter_rst),
     .clear(map_clear),
     .write(map_write),
     .write_entry(pass_entry),

@@ -1,6 +1,7 @@
 module result_map (
   input  logic clk,
   input  logic rst,
+  input  logic counter_rst,
   input  logic clear,
   input  logic write,
   input  logic [8:0] write_entry,
@@ -146,12 +147,15 @@ module result_map (
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       read_valid <= 1'b0;
+    else
+      read_valid <= decode;
+
+    if (counter_rst) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
-    end else begin
-      read_valid <= decode;
+    end else if (!rst) begin
       if (decode && corrected && corrected_count != '1) begin
         corrected_count <= corrected_count + 1'b1;
       end

@@ -1,6 +1,7 @@
 module corr_core (
   input  logic clk,
   input  logic rst,
+  input  logic counter_rst,
   input  logic [35:0] replay_a_data,
   input  logic replay_a_empty,
   output logic replay_a_read,
@@ -42,6 +43,7 @@ module corr_core (
   corr_front front (
     .clk,
     .rst,
+    .counter_rst,
     .replay_a_data,
     .replay_a_empty,
     .replay_a_read,
@@ -98,6 +100,7 @@ module corr_core (
   corr_back back (
     .clk,
     .rst,
+    .counter_rst,
     .pass_start,
     .blocks(pass_params.blocks),
     .map_entry(pass_params.map_entry),

@@ -1,6 +1,7 @@
 module corr_front (
   input  logic clk,
   input  logic rst,
+  input  logic counter_rst,
   input  logic [35:0] replay_a_data,
   input  logic replay_a_empty,
   output logic replay_a_read,
@@ -203,10 +204,10 @@ module corr_front (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (counter_rst) begin
       ecc_code_corrected <= '0;
       ecc_code_uncorrectable <= '0;
-    end else begin
+    end else if (!rst) begin
       ecc_code_corrected <= count_up(ecc_code_corrected, {code_corrected, scrub_corrected});
       ecc_code_uncorrectable <= count_up(ecc_code_uncorrectable, {code_uncorrectable, scrub_uncorrectable});
     end

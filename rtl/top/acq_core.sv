@@ -12,6 +12,7 @@ module acq_core
   input  logic sram_counter_rst,
   input  logic corr_clk,
   input  logic corr_rst,
+  input  logic corr_counter_rst,
   input  logic ctrl_clk,
   input  logic ctrl_rst,
   input  logic pll_locked,
@@ -218,7 +219,7 @@ module acq_core
     .dst_clk(corr_clk), .dst_rst(corr_rst), .dst_valid(map_read), .dst_data(map_received));
 
   corr_core correlator (
-    .clk(corr_clk), .rst(corr_rst),
+    .clk(corr_clk), .rst(corr_rst), .counter_rst(corr_counter_rst),
     .replay_a_data(replay_a_read_data), .replay_a_empty(replay_a_empty), .replay_a_read(replay_a_read),
     .replay_b_data(replay_b_read_data), .replay_b_empty(replay_b_empty), .replay_b_read(replay_b_read),
     .code_load(corr_command_valid && corr_received.operation == CORR_CODE_LOAD),
@@ -233,8 +234,9 @@ module acq_core
     .ecc_code_corrected(ecc_code_corrected), .ecc_code_uncorrectable(ecc_code_uncorrectable),
     .ecc_map_corrected(ecc_map_corrected), .ecc_map_uncorrectable(ecc_map_uncorrectable));
 
+  // the corr counters survive a reset of their own domain like the sram ones
   snapshot_link #(.LEVEL_BITS(3), .COUNTERS(4)) corr_status_link (
-    .src_clk(corr_clk), .src_rst(corr_rst), .counter_rst(corr_rst),
+    .src_clk(corr_clk), .src_rst(corr_rst), .counter_rst(corr_counter_rst),
     .levels({corr_echo, code_ready}),
     .totals({ecc_code_corrected, ecc_code_uncorrectable, ecc_map_corrected, ecc_map_uncorrectable}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(corr_status_valid), .dst_data(corr_status));

@@ -49,13 +49,15 @@ corr_clk              ctrl_clk             status snapshot: tag echo, code ready
 corr_clk              ctrl_clk             pass report: tag, map entry, result (107 bits)  ``event_link``              40.0 ns
 ctrl_clk              corr_clk             result map request: tag, entry, word (12 bits)  ``cdc_handshake``           26.7 ns
 corr_clk              ctrl_clk             result map response: tag, data (33 bits)        ``event_link``              40.0 ns
-fe_clk                ctrl_clk             ``fe_phase``, Gray count of fe_clk cycles       three synchronized          20.0 ns
-                                                                                           copies, voted
+fe_clk                ctrl_clk             ``fe_phase``, Gray count of fe_clk cycles,      each copy through its own   20.0 ns
+                                           three copies                                    synchronizer, voted
 PLL lock              ctrl_clk             ``pll_locked``                                  ``sync_bit``                no launching clock
-ctrl_clk              fe_clk, sram_clk,    domain reset requests                           one register each, then     24.4, 8.33, 13.3 ns
-                      corr_clk                                                             ``reset_sync``
-fe_clk, sram_clk,     ctrl_clk             in-reset levels                                 one register each, then     20.0 ns
-corr_clk                                                                                   ``sync_bit``
+ctrl_clk              fe_clk, sram_clk,    domain reset requests, three copies             one register per copy,      24.4, 8.33, 13.3 ns
+                      corr_clk                                                             each into its own chain of
+                                                                                           ``reset_sync``
+fe_clk, sram_clk,     ctrl_clk             in-reset levels, three copies                   one register per copy,      20.0 ns
+corr_clk                                                                                   each through its own
+                                                                                           ``sync_bit``, voted
 ``reset_n``           every domain         board reset                                     ``reset_sync``              no launching clock
 PLL lock              sram_clk, corr_clk   lock loss                                       ``reset_sync``              no launching clock
 SPI pins              ctrl_clk             ``sck``, ``cs_n``, ``mosi``                     two-stage ``sync_bit``      no launching clock
@@ -65,8 +67,13 @@ SPI pins              ctrl_clk             ``sck``, ``cs_n``, ``mosi``          
 
 Each ``cdc_handshake`` synchronizes its request and acknowledge with
 ``sync_bit``, and each ``async_fifo`` passes its in-reset state between its two
-sides the same way. SCK is at most 5 MHz, so ctrl_clk samples each SCK phase at
-least five times.
+sides the same way. The capture FIFO and both replay FIFOs keep three copies of
+each pointer and of the reset handshake in each domain (``COPIES`` = 3), and
+every copy crosses through its own synchronizer. The receiving side votes the
+synchronized Gray copies bit by bit. Two copies that resolved a count apart
+differ in one bit, so the vote is always one of them, even when the third copy
+is upset. SCK is at most 5 MHz, so ctrl_clk samples each SCK phase at least
+five times.
 
 Every receiving register carries a ``cdc`` attribute (``gray``, ``held`` or
 ``sync``), which ``scripts/check_crossings.py`` reads in the routed design to
@@ -88,8 +95,12 @@ answer to a command only when it carries that command's tag, so status from
 before the command is never mistaken for its answer. Snapshots are sent again
 whenever their handshake is free. Counters travel in them as increments since
 the previous snapshot, so the totals kept in the control block survive a reset
-of the counting domain. The pass report carries the tag and the map entry of
-its pass, and both must match.
+of the counting domain. The counters and the record of what has been sent are
+cleared only by the domain's board reset (``sram_counter_rst``,
+``corr_counter_rst``), which follows ``reset_n`` and PLL lock loss, so a count
+made shortly before a host or pass-recovery reset of its domain is sent after
+it. The pass report carries the tag and the map entry of its pass, and both
+must match.
 
 Triplicated signals cross as three separately synchronized copies and are voted
 in the receiving domain. A voter output can glitch and must not reach a
@@ -179,6 +190,12 @@ which are voted once more, so that the domain's reset net leaves flip-flops
 through one LUT and still no single flip-flop can reset the domain. Every
 flip-flop of a domain enters and leaves reset on the same clock edge.
 
+A host or front-end clock loss request reaches its domain in three copies
+(``domain_reset_copies``). Each copy is registered in ctrl_clk and drives its
+own chain of the domain's request ``reset_sync``, so an upset anywhere on the
+request path resets no domain. Until the control block delivers three copies
+of its own, all three are driven from its single request.
+
 The reset is asserted synchronously, not asynchronously, because an
 asynchronous assertion lands at any point of a clock period. Registers that
 drive RAM address, data and write enable would then leave their values at
@@ -266,7 +283,8 @@ The write side accepts nothing meanwhile. A capture whose capture FIFO is reset
 ends, and a pass whose replay FIFO is reset stops until its time limit
 expires. A reset of one side therefore never leaves the other side with
 a pointer that was never a Gray value or with stale words from before the
-reset.
+reset. The handshake that holds both sides is kept in three copies like the
+pointers, so an upset in it does not reset the FIFO.
 
 Capture valid
 -------------
@@ -298,10 +316,10 @@ Front-end clock loss
 --------------------
 
 ``capture_unit`` keeps a 4-bit Gray-coded count of fe_clk cycles
-(``fe_phase``), which is never reset. The monitor in ctrl_clk takes three
-synchronized copies of it and votes them. When the count does not change for
-2 us (100 ctrl_clk cycles), the front-end clock is declared lost and the
-fe_clk domain is held in reset. The loss clears after 128 fe_clk cycles
+(``fe_phase``) in three copies, which are never reset and load from their vote.
+The monitor in ctrl_clk synchronizes each copy on its own and votes them. When
+the count does not change for 2 us (100 ctrl_clk cycles), the front-end clock
+is declared lost and the fe_clk domain is held in reset. The loss clears after 128 fe_clk cycles
 counted with no pause of 5 ctrl_clk cycles between changes of the count, which
 equals 16 toggles of fe_clk divided by 8. After a control reset the clock
 counts as lost until it has been seen in this way. ``STATUS`` bit 5 shows the

@@ -114,6 +114,9 @@ map_clear_reset     A ``reset_n`` while a search's map clear is short of an entr
                     previous search leaves that entry and every other reading 0 after the reset,
                     with every block RAM word cleared, and a capture and search after it equal
                     the model.
+corr_counter_reset  A code RAM correction counted while the corr_clk status snapshots are held      exists
+                    back is still in ``ECC_CODE_RAM`` after a ``DOMAIN_RESET`` of corr_clk, and a
+                    search after it equals the model.
 ==================  ==============================================================================  ================
 
 The watchdog scenario shortens the millisecond tick through a parameter of the

@@ -3,6 +3,7 @@ module result_map #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic counter_rst,
   input  logic clear,
   input  logic write,
   input  logic [8:0] write_entry,
@@ -200,12 +201,15 @@ module result_map #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       read_valid <= 1'b0;
+    else
+      read_valid <= decode;
+
+    if (counter_rst) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
-    end else begin
-      read_valid <= decode;
+    end else if (!rst) begin
       corrected_count <= count_up(corrected_count, {decode && corrected, scrub_corrected});
       uncorrectable_count <= count_up(uncorrectable_count, {decode && uncorrectable, scrub_uncorrectable});
     end

@@ -12,11 +12,12 @@ module acq_core
   input  logic sram_counter_rst,
   input  logic corr_clk,
   input  logic corr_rst,
+  input  logic corr_counter_rst,
   input  logic ctrl_clk,
   input  logic ctrl_rst,
   input  logic pll_locked,
   input  logic [2:0] domain_in_reset,
-  output logic [2:0] domain_reset,
+  output logic [2:0][2:0] domain_reset_copies,
   output logic fe_clock_lost,
 
   input  logic [2:0] fe_i,
@@ -55,7 +56,8 @@ module acq_core
   // control
   logic pll_locked_sync;
   logic fe_clock_irregular;
-  logic [3:0] fe_phase;
+  logic [2:0][3:0] fe_phase;
+  logic [2:0] domain_reset;
 
   logic fe_command_send, fe_command_busy, fe_command_dropped;
   fe_command_t fe_command;
@@ -69,6 +71,9 @@ module acq_core
   logic map_request_send, map_request_busy, map_request_dropped, map_response_valid;
   map_request_t map_request;
   map_response_t map_response;
+
+  // one request drives all three copies until the control block delivers its own
+  assign domain_reset_copies = {3{domain_reset}};
 
   sync_bit pll_lock_sync (.clk(ctrl_clk), .d(pll_locked), .q(pll_locked_sync));
 
@@ -120,7 +125,7 @@ module acq_core
   logic [35:0] capture_read_data;
   logic capture_read, capture_empty;
 
-  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9)) capture_fifo (
+  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) capture_fifo (
     .wr_clk(fe_clk), .wr_rst(fe_rst), .wr_en(capture_write), .wr_data(capture_write_data),
     .wr_full(capture_full), .wr_level(), .wr_in_reset(capture_in_reset),
     .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_en(capture_read), .rd_data(capture_read_data),
@@ -177,13 +182,13 @@ module acq_core
   logic [35:0] replay_a_read_data, replay_b_read_data;
   logic replay_a_read, replay_b_read, replay_a_empty, replay_b_empty;
 
-  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9)) replay_a_fifo (
+  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) replay_a_fifo (
     .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(replay_a_write), .wr_data(replay_a_write_data),
     .wr_full(), .wr_level(replay_a_level), .wr_in_reset(replay_a_write_reset),
     .rd_clk(corr_clk), .rd_rst(corr_rst), .rd_en(replay_a_read), .rd_data(replay_a_read_data),
     .rd_empty(replay_a_empty), .rd_in_reset());
 
-  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9)) replay_b_fifo (
+  async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) replay_b_fifo (
     .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(replay_b_write), .wr_data(replay_b_write_data),
     .wr_full(), .wr_level(replay_b_level), .wr_in_reset(replay_b_write_reset),
     .rd_clk(corr_clk), .rd_rst(corr_rst), .rd_en(replay_b_read), .rd_data(replay_b_read_data),
@@ -214,7 +219,7 @@ module acq_core
     .dst_clk(corr_clk), .dst_rst(corr_rst), .dst_valid(map_read), .dst_data(map_received));
 
   corr_core correlator (
-    .clk(corr_clk), .rst(corr_rst),
+    .clk(corr_clk), .rst(corr_rst), .counter_rst(corr_counter_rst),
     .replay_a_data(replay_a_read_data), .replay_a_empty(replay_a_empty), .replay_a_read(replay_a_read),
     .replay_b_data(replay_b_read_data), .replay_b_empty(replay_b_empty), .replay_b_read(replay_b_read),
     .code_load(corr_command_valid && corr_received.operation == CORR_CODE_LOAD),
@@ -229,8 +234,9 @@ module acq_core
     .ecc_code_corrected(ecc_code_corrected), .ecc_code_uncorrectable(ecc_code_uncorrectable),
     .ecc_map_corrected(ecc_map_corrected), .ecc_map_uncorrectable(ecc_map_uncorrectable));
 
+  // the corr counters survive a reset of their own domain like the sram ones
   snapshot_link #(.LEVEL_BITS(3), .COUNTERS(4)) corr_status_link (
-    .src_clk(corr_clk), .src_rst(corr_rst), .counter_rst(corr_rst),
+    .src_clk(corr_clk), .src_rst(corr_rst), .counter_rst(corr_counter_rst),
     .levels({corr_echo, code_ready}),
     .totals({ecc_code_corrected, ecc_code_uncorrectable, ecc_map_corrected, ecc_map_uncorrectable}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(corr_status_valid), .dst_data(corr_status));

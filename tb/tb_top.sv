@@ -640,6 +640,9 @@ module tb_top #(
     .data        (dut.core.replay_a_fifo.wr_data),
     .command     (dut.core.sram_command_valid && dut.core.sram_received.operation == 2'd1),
     .slot        (dut.core.sram.side_a.slot_valid),
+    .issue_read  (dut.core.sram.side_a.controller.issue_valid && !dut.core.sram.side_a.controller.issue_write),
+    .issue_scrub (dut.core.sram.side_a.controller.issue_scrub),
+    .issue_address(dut.core.sram.side_a.controller.issue_address),
     .read_clk    (dut.corr_clk),
     .read        (dut.core.replay_a_fifo.rd_en),
     .empty       (dut.core.replay_a_fifo.rd_empty)
@@ -660,6 +663,9 @@ module tb_top #(
     .data        (dut.core.replay_b_fifo.wr_data),
     .command     (dut.core.sram_command_valid && dut.core.sram_received.operation == 2'd1),
     .slot        (dut.core.sram.side_b.slot_valid),
+    .issue_read  (dut.core.sram.side_b.controller.issue_valid && !dut.core.sram.side_b.controller.issue_write),
+    .issue_scrub (dut.core.sram.side_b.controller.issue_scrub),
+    .issue_address(dut.core.sram.side_b.controller.issue_address),
     .read_clk    (dut.corr_clk),
     .read        (dut.core.replay_b_fifo.rd_en),
     .empty       (dut.core.replay_b_fifo.rd_empty)
@@ -2493,6 +2499,9 @@ module tb_top #(
       check_value($sformatf("%s: replay words out of address order or differing from the capture", label),
                   probe_a.order_errors + probe_b.order_errors, 0);
       check_value($sformatf("%s: replay fifo overflows", label), probe_a.overflows + probe_b.overflows, 0);
+      check_value($sformatf("%s: reads at the pins that left no read in the issue register (%0d scrub reads)", label,
+                            probe_a.scrub_reads + probe_b.scrub_reads),
+                  probe_a.unmatched_reads + probe_b.unmatched_reads, 0);
       check(probe_a.max_total <= 510 && probe_b.max_total <= 510,
             $sformatf("%s: words in the fifo plus reads in flight at most 510 (A %0d, B %0d)", label, probe_a.max_total,
                       probe_b.max_total));
@@ -2946,7 +2955,8 @@ module port_probe (
 endmodule
 
 // a replay fifo and the pins of its sram; a grant is dated two cycles before its address reaches the
-// pins, the issue register and the output cells lying between
+// pins, the issue register and the output cells lying between, and a read that left the issue register
+// with its scrub flag is kept out of the replay counts
 module replay_probe #(
   parameter int SIDE = 0
 ) (
@@ -2964,6 +2974,9 @@ module replay_probe #(
   input logic [35:0] data,
   input logic        command,
   input logic        slot,
+  input logic        issue_read,
+  input logic        issue_scrub,
+  input logic [20:0] issue_address,
   input logic        read_clk,
   input logic        read,
   input logic        empty
@@ -2981,6 +2994,9 @@ module replay_probe #(
   longint cycle = 0;
   int     level_history [HISTORY];
   bit     grant_history [HISTORY];
+  bit     issued_read [HISTORY];
+  bit     issued_scrub [HISTORY];
+  int     issued_address [HISTORY];
   bit     in_reset_before = 0;
   bit     domain_reset_before = 0;
   int     level_before = 0;
@@ -2994,6 +3010,8 @@ module replay_probe #(
   int     max_total = 0;
   int     fifo_writes = 0;
   int     reads_at_pins = 0;
+  int     scrub_reads = 0;
+  int     unmatched_reads = 0;
   int     writes_at_pins = 0;
   int     pass_starts = 0;
   int     complete_passes = 0;
@@ -3037,6 +3055,13 @@ module replay_probe #(
   always @(posedge clk) begin
     level_history[slot_of(cycle)] = int'(level);
     grant_history[slot_of(cycle)] = 0;
+
+    // the issue register holds the grant of the cycle before
+    if (cycle >= 1) begin
+      issued_read[slot_of(cycle - 1)] = issue_read;
+      issued_scrub[slot_of(cycle - 1)] = issue_scrub;
+      issued_address[slot_of(cycle - 1)] = int'(issue_address);
+    end
 
     if (domain_reset && !domain_reset_before)
       domain_reset_cycle = cycle;
@@ -3104,7 +3129,11 @@ module replay_probe #(
     if (!ce_n && !adv_ld_n && cycle >= 2) begin
       longint granted;
       granted = cycle - 2;
-      if (we_n) begin
+      if (we_n && (!issued_read[slot_of(granted)] || issued_address[slot_of(granted)] != int'(addr)))
+        unmatched_reads++;
+      if (we_n && issued_scrub[slot_of(granted)]) begin
+        scrub_reads++;
+      end else if (we_n) begin
         reads_at_pins++;
         pass_reads++;
         grant_history[slot_of(granted)] = 1;
@@ -3171,6 +3200,8 @@ module replay_probe #(
     max_total = 0;
     fifo_writes = 0;
     reads_at_pins = 0;
+    scrub_reads = 0;
+    unmatched_reads = 0;
     writes_at_pins = 0;
     pass_starts = 0;
     complete_passes = 0;

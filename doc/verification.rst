@@ -72,8 +72,10 @@ r1_boundary         A satellite arriving 614 samples before ``PRED_DELAY``, acro
                     secondary-code boundary, is detected at the right delay.
 stalls              With sram_clk slowed so that the replay FIFOs run dry during a pass, the        exists
                     results equal the model.
-ecc                 Single-bit flips in SRAM words leave the results unchanged and the corrected    exists
-                    counts equal the flips. A double flip is counted as uncorrectable, and the
+ecc                 Single-bit flips in SRAM words leave the results unchanged. Each is counted     exists
+                    on every pass that reads it before the scrub, once by the scrub and not again,
+                    and the scrub restores the word in the SRAM. A double flip is counted as
+                    uncorrectable on every replay and scrub read and left in place, and the
                     results equal the model given the same flip.
 spi_errors          Frames with a bad CRC, an unknown command or a wrong length change nothing      exists
                     and set the status bits and ``SPI_ERRORS``. The other port's writes are

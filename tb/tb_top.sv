@@ -671,6 +671,26 @@ module tb_top #(
     .empty       (dut.core.replay_b_fifo.rd_empty)
   );
 
+  decode_probe #(.SIDE(0)) decode_a (
+    .clk          (dut.sram_clk),
+    .issue_read   (dut.core.sram.side_a.controller.issue_valid && !dut.core.sram.side_a.controller.issue_write),
+    .issue_scrub  (dut.core.sram.side_a.controller.issue_scrub),
+    .issue_address(dut.core.sram.side_a.controller.issue_address),
+    .read_valid   (dut.core.sram.side_a.controller.read_valid),
+    .read_scrub   (dut.core.sram.side_a.controller.read_scrub),
+    .read_data    (dut.core.sram.side_a.controller.read_data)
+  );
+
+  decode_probe #(.SIDE(1)) decode_b (
+    .clk          (dut.sram_clk),
+    .issue_read   (dut.core.sram.side_b.controller.issue_valid && !dut.core.sram.side_b.controller.issue_write),
+    .issue_scrub  (dut.core.sram.side_b.controller.issue_scrub),
+    .issue_address(dut.core.sram.side_b.controller.issue_address),
+    .read_valid   (dut.core.sram.side_b.controller.read_valid),
+    .read_scrub   (dut.core.sram.side_b.controller.read_scrub),
+    .read_data    (dut.core.sram.side_b.controller.read_data)
+  );
+
   // the corr_clk side takes no words while both fifos read as empty to it
   bit stall_reader = 0;
 
@@ -891,6 +911,9 @@ module tb_top #(
     // counts the model cannot know of, such as upsets planted in the code RAM
     logic [31:0] ecc_offset [int];
 
+    // counts that a scenario compares itself, such as those of the scrubbed SRAM words
+    bit ecc_checked_apart [int];
+
     // compares every result of the last search with the model's own search
     task automatic compare_search(string label, logic [31:0] status_extra = 0);
       int status;
@@ -947,6 +970,8 @@ module tb_top #(
                             confirmations), mismatches, 0);
 
       for (int address = ECC_SRAM_A; address <= ECC_CODE_RAM; address++) begin
+        if (ecc_checked_apart.exists(address))
+          continue;
         reg_read(address, data);
         check_value($sformatf("%s: ECC register 0x%04h", label, address), data,
                     acq_model_read_reg(address) + (ecc_offset.exists(address) ? ecc_offset[address] : 0));
@@ -1075,53 +1100,161 @@ module tb_top #(
       return word;
     endfunction
 
+`ifndef NETLIST_SIM
     function automatic void flip_word(int word, logic [35:0] mask);
-      if (word[0])
+      if (word[0]) begin
         sram_b.flip(word >> 1, mask);
-      else
+        decode_b.plant(word, mask);
+      end else begin
         sram_a.flip(word >> 1, mask);
+        decode_a.plant(word, mask);
+      end
       acq_model_flip_bits(word, longint'(mask));
       note($sformatf("word %0d flipped by 0x%09h", word, mask));
     endfunction
 
+    function automatic logic [31:0] decoded_counts(int side);
+      return side == 0 ? decode_a.counts() : decode_b.counts();
+    endfunction
+
+    // a decoded read can reach the counters while a frame runs, so the frame is repeated until none did
+    task automatic read_sram_ecc(int side, output logic [31:0] data, output logic [31:0] observed, output bit steady);
+      steady = 0;
+      for (int attempt = 0; attempt < 4 && !steady; attempt++) begin
+        logic [31:0] previous;
+        previous = decoded_counts(side);
+        reg_read(ECC_SRAM_A + side, data);
+        observed = decoded_counts(side);
+        steady = observed == previous;
+      end
+    endtask
+
+    // every decoded read of a word with one flipped bit adds one to [15:0], with two to [31:16]
+    task automatic sram_ecc_check(string label);
+      logic [31:0] data;
+      logic [31:0] observed;
+      bit steady;
+      for (int side = 0; side < 2; side++) begin
+        read_sram_ecc(side, data, observed, steady);
+        check(steady && data == observed,
+              $sformatf("%s: ECC register 0x%04h (0x%0h, decoded reads 0x%0h, steady over a frame %0d)", label,
+                        ECC_SRAM_A + side, data, observed, steady));
+      end
+    endtask
+
+    function automatic real walk_us(int side);
+      return real'(side_words(side)) * 64.0 / 120.0;
+    endfunction
+
+    // waits until the scrub has read each word, finding it flipped when only one bit is
+    task automatic wait_scrub(int words [2][$], realtime planted, output bit reached);
+      realtime deadline;
+      deadline = planted + (1.02 * (walk_us(0) > walk_us(1) ? walk_us(0) : walk_us(1)) + 20.0) * MICROSECOND;
+      forever begin
+        reached = 1;
+        foreach (words[0][index])
+          if ($countones(decode_a.flip_mask[words[0][index]]) == 1 ? decode_a.scrub_finds[words[0][index]] == 0
+                                                                   : decode_a.scrub_reads[words[0][index]] == 0)
+            reached = 0;
+        foreach (words[1][index])
+          if ($countones(decode_b.flip_mask[words[1][index]]) == 1 ? decode_b.scrub_finds[words[1][index]] == 0
+                                                                   : decode_b.scrub_reads[words[1][index]] == 0)
+            reached = 0;
+        if (reached || $realtime > deadline)
+          break;
+        wait_us(10);
+      end
+      wait_us(1);
+    endtask
+
     task automatic scenario_ecc();
       bit finished;
+      bit reached;
+      bit steady;
       int passes;
-      int flips [2];
-      int doubles [2];
+      int words [2][$];
       logic [31:0] earlier [2];
       logic [31:0] data;
+      logic [31:0] observed;
+      realtime planted;
       power_up(0);
       configure();
       build_signal();
       full_capture("capture", 1);
+      decode_a.clear();
+      decode_b.clear();
+      decode_a.enabled = 1;
+      decode_b.enabled = 1;
+      ecc_checked_apart[ECC_SRAM_A] = 1;
+      ecc_checked_apart[ECC_SRAM_B] = 1;
 
-      // single flips, corrected on every replay
-      flips[0] = integer_setting("flips_a");
-      flips[1] = integer_setting("flips_b");
+      // single flips, corrected on each pass until the scrub writes them back
+      planted = $realtime;
       for (int side = 0; side < 2; side++)
-        for (int flip = 0; flip < flips[side]; flip++)
-          flip_word(pick_word(side), 36'd1 << (next_random() % 36));
+        for (int flip = 0; flip < integer_setting(side == 0 ? "flips_a" : "flips_b"); flip++) begin
+          words[side].push_back(pick_word(side));
+          flip_word(words[side][flip], 36'd1 << (next_random() % 36));
+        end
       run_search("single flips", finished);
       if (!finished)
         return;
       compare_search("single flips");
+      sram_ecc_check("single flips");
       passes = search_passes() + last_confirmations;
+      wait_scrub(words, planted, reached);
+      check(reached, $sformatf("single flips: the scrub finds every flipped word within a walk of %0.0f us", walk_us(0)));
+
+      // once on each pass before the scrub, once by the scrub, and not again
       for (int side = 0; side < 2; side++) begin
-        reg_read(ECC_SRAM_A + side, earlier[side]);
-        check_value($sformatf("ECC_SRAM_%s after %0d passes", side == 0 ? "A" : "B", passes),
-                    earlier[side], flips[side] * passes);
+        int expected;
+        int misread;
+        int unscrubbed;
+        int again;
+        int differing;
+        string name;
+        expected = 0;
+        misread = 0;
+        unscrubbed = 0;
+        again = 0;
+        differing = 0;
+        name = side == 0 ? "A" : "B";
+        foreach (words[side][index]) begin
+          int word;
+          word = words[side][index];
+          if (side == 0) begin
+            expected += decode_a.replay_before_scrub[word] + decode_a.scrub_finds[word];
+            misread += int'(decode_a.replay_reads[word] != passes);
+            unscrubbed += int'(decode_a.scrub_finds[word] != 1);
+            again += decode_a.flipped_after_scrub[word];
+            differing += int'(stored_word(word) != (36'(acq_model_capture_word(word)) ^ decode_a.flip_mask[word]));
+          end else begin
+            expected += decode_b.replay_before_scrub[word] + decode_b.scrub_finds[word];
+            misread += int'(decode_b.replay_reads[word] != passes);
+            unscrubbed += int'(decode_b.scrub_finds[word] != 1);
+            again += decode_b.flipped_after_scrub[word];
+            differing += int'(stored_word(word) != (36'(acq_model_capture_word(word)) ^ decode_b.flip_mask[word]));
+          end
+        end
+        check_value($sformatf("SRAM %s: flipped words not replayed once on each of %0d passes", name, passes), misread, 0);
+        check_value($sformatf("SRAM %s: flipped words not found by exactly one scrub read", name), unscrubbed, 0);
+        check_value($sformatf("SRAM %s: decoded reads of a flipped word after its scrub read", name), again, 0);
+        check_value($sformatf("SRAM %s: flipped words differing from the capture after the scrub", name), differing, 0);
+        read_sram_ecc(side, earlier[side], observed, steady);
+        check(steady, $sformatf("ECC_SRAM_%s steady over a frame", name));
+        check_value($sformatf("ECC_SRAM_%s after %0d passes and the scrub of %0d words", name, passes,
+                              words[side].size()), earlier[side], expected);
       end
 
-      // double flips on sample bits, used as read
-      doubles[0] = 0;
-      doubles[1] = 0;
+      // double flips on sample bits, used as read and counted on every decoded read
+      words[0].delete();
+      words[1].delete();
+      planted = $realtime;
       for (int flip = 0; flip < integer_setting("double_flips"); flip++) begin
         int word;
         int first_bit;
         int second_bit;
         word = pick_word(flip % 2);
-        doubles[flip % 2]++;
+        words[flip % 2].push_back(word);
         first_bit = int'(next_random() % 35);
         do
           second_bit = int'(next_random() % 35);
@@ -1132,15 +1265,57 @@ module tb_top #(
       if (!finished)
         return;
       compare_search("double flips");
+      sram_ecc_check("double flips");
       passes = search_passes() + last_confirmations;
+      wait_scrub(words, planted, reached);
+      check(reached, $sformatf("double flips: the scrub reads every flipped word within a walk of %0.0f us", walk_us(0)));
       for (int side = 0; side < 2; side++) begin
-        reg_read(ECC_SRAM_A + side, data);
-        check_value($sformatf("ECC_SRAM_%s corrected after double flips", side == 0 ? "A" : "B"),
-                    data[15:0] - earlier[side][15:0], flips[side] * passes);
-        check_value($sformatf("ECC_SRAM_%s uncorrectable after double flips", side == 0 ? "A" : "B"),
-                    data[31:16] - earlier[side][31:16], doubles[side] * passes);
+        int expected;
+        int scrub_reads;
+        int misread;
+        int changed;
+        string name;
+        expected = 0;
+        scrub_reads = 0;
+        misread = 0;
+        changed = 0;
+        name = side == 0 ? "A" : "B";
+        foreach (words[side][index]) begin
+          int word;
+          word = words[side][index];
+          if (side == 0) begin
+            expected += decode_a.flipped_reads[word];
+            scrub_reads += decode_a.scrub_reads[word];
+            misread += int'(decode_a.replay_reads[word] != passes ||
+                            decode_a.flipped_reads[word] != decode_a.replay_reads[word] + decode_a.scrub_reads[word]);
+          end else begin
+            expected += decode_b.flipped_reads[word];
+            scrub_reads += decode_b.scrub_reads[word];
+            misread += int'(decode_b.replay_reads[word] != passes ||
+                            decode_b.flipped_reads[word] != decode_b.replay_reads[word] + decode_b.scrub_reads[word]);
+          end
+          changed += int'(stored_word(word) != 36'(acq_model_capture_word(word)));
+        end
+        check_value($sformatf("SRAM %s: double-flipped words not read as flipped once on each of %0d passes and by the scrub",
+                              name, passes), misread, 0);
+        check_value($sformatf("SRAM %s: double-flipped words changed in the array", name), changed, 0);
+        read_sram_ecc(side, data, observed, steady);
+        check(steady, $sformatf("ECC_SRAM_%s steady over a frame after double flips", name));
+        check_value($sformatf("ECC_SRAM_%s corrected after double flips", name), data[15:0] - earlier[side][15:0], 0);
+        check_value($sformatf("ECC_SRAM_%s uncorrectable after double flips (%0d passes, %0d scrub reads)", name, passes,
+                              scrub_reads), data[31:16] - earlier[side][31:16], expected);
       end
+      check_value("decoded reads not seven cycles after a read of their kind left the arbiter",
+                  decode_a.unmatched + decode_b.unmatched, 0);
+      check_value("decoded reads returning neither the stored word nor its flipped bits restored",
+                  decode_a.wrong_words + decode_b.wrong_words, 0);
+      ecc_checked_apart.delete();
     endtask
+`else
+    task automatic scenario_ecc();
+      require(0, "ecc follows the decoded reads at the SRAM controllers, which the netlist does not keep");
+    endtask
+`endif
 
     // reads a register through one port without the owner checks
     task automatic port_read(int port, int address, output logic [7:0] status, output logic [31:0] data,
@@ -3232,6 +3407,137 @@ module replay_probe #(
     if (pass_active && pass_words == expected_pass_words)
       complete_passes++;
     pass_active = 0;
+  endfunction
+
+endmodule
+
+// decoded reads at the read outputs of one SRAM controller, seven cycles after their grant, against the
+// words whose bits the testbench flipped
+module decode_probe #(
+  parameter int SIDE = 0
+) (
+  input logic        clk,
+  input logic        issue_read,
+  input logic        issue_scrub,
+  input logic [20:0] issue_address,
+  input logic        read_valid,
+  input logic        read_scrub,
+  input logic [35:0] read_data
+);
+
+  import tb_pkg::*;
+
+  localparam int HISTORY = 16;
+
+  longint cycle = 0;
+  bit     issued_read [HISTORY];
+  bit     issued_scrub [HISTORY];
+  int     issued_address [HISTORY];
+  bit     enabled = 0;
+
+  // flipped words and their reads, by capture word
+  logic [35:0] flip_mask [int];
+  int     replay_reads [int];
+  int     scrub_reads [int];
+  int     flipped_reads [int];
+  int     replay_before_scrub [int];
+  int     scrub_finds [int];
+  int     flipped_after_scrub [int];
+
+  // reads that the ECC counters take, and reads that fit no word
+  int     single_reads = 0;
+  int     double_reads = 0;
+  int     unmatched = 0;
+  int     wrong_words = 0;
+
+  function automatic int slot_of(longint at);
+    return int'(at % HISTORY);
+  endfunction
+
+  function automatic void decode(int address, bit scrub);
+    int word;
+    logic [35:0] stored;
+    word = 2 * address + SIDE;
+    stored = 36'(acq_model_capture_word(word));
+    if (!flip_mask.exists(word)) begin
+      if (read_data != stored) begin
+        wrong_words++;
+        if (wrong_words <= 5)
+          $display("tb: [%0.3f us] sram %s: %s read of word %0d returns 0x%09h, stored 0x%09h", $realtime / 1000.0,
+                   SIDE == 0 ? "A" : "B", scrub ? "scrub" : "replay", word, read_data, stored);
+      end
+      return;
+    end
+
+    // the model keeps the flipped word
+    if (scrub)
+      scrub_reads[word]++;
+    else
+      replay_reads[word]++;
+    if (read_data == stored) begin
+      flipped_reads[word]++;
+      if ($countones(flip_mask[word]) != 1)
+        double_reads++;
+      else begin
+        single_reads++;
+        if (scrub_finds[word] > 0)
+          flipped_after_scrub[word]++;
+        else if (scrub)
+          scrub_finds[word]++;
+        else
+          replay_before_scrub[word]++;
+      end
+    end else if (read_data != (stored ^ flip_mask[word])) begin
+      wrong_words++;
+      if (wrong_words <= 5)
+        $display("tb: [%0.3f us] sram %s: %s read of flipped word %0d returns 0x%09h, stored 0x%09h",
+                 $realtime / 1000.0, SIDE == 0 ? "A" : "B", scrub ? "scrub" : "replay", word, read_data, stored);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    // the issue register holds the grant of the cycle before
+    if (cycle >= 1) begin
+      issued_read[slot_of(cycle - 1)] = issue_read;
+      issued_scrub[slot_of(cycle - 1)] = issue_scrub;
+      issued_address[slot_of(cycle - 1)] = int'(issue_address);
+    end
+    if (enabled && (read_valid || read_scrub)) begin
+      if (cycle < 7 || !issued_read[slot_of(cycle - 7)] || issued_scrub[slot_of(cycle - 7)] != read_scrub ||
+          (read_valid && read_scrub))
+        unmatched++;
+      else
+        decode(issued_address[slot_of(cycle - 7)], read_scrub);
+    end
+    cycle++;
+  end
+
+  function automatic void plant(int word, logic [35:0] mask);
+    flip_mask[word] = mask;
+    replay_reads[word] = 0;
+    scrub_reads[word] = 0;
+    flipped_reads[word] = 0;
+    replay_before_scrub[word] = 0;
+    scrub_finds[word] = 0;
+    flipped_after_scrub[word] = 0;
+  endfunction
+
+  function automatic logic [31:0] counts();
+    return {16'(double_reads), 16'(single_reads)};
+  endfunction
+
+  function automatic void clear();
+    flip_mask.delete();
+    replay_reads.delete();
+    scrub_reads.delete();
+    flipped_reads.delete();
+    replay_before_scrub.delete();
+    scrub_finds.delete();
+    flipped_after_scrub.delete();
+    single_reads = 0;
+    double_reads = 0;
+    unmatched = 0;
+    wrong_words = 0;
   endfunction
 
 endmodule

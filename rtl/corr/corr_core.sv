@@ -123,25 +123,43 @@ module corr_core (
 
   // a pass is done once its result is recorded and its whole capture has
   // been read, so that the replay FIFOs are empty for the next pass
-  logic recorded;
+  typedef struct packed {
+    logic recorded;
+    logic done;
+    logic [8:0] entry;
+  } completion_t;
 
-  always_ff @(posedge clk) begin
-    if (rst || pass_abort) begin
-      recorded <= 1'b0;
-      pass_done <= 1'b0;
-    end else begin
-      pass_done <= recorded && stream_done;
-      if (pass_start)
-        recorded <= 1'b0;
-      else if (back_done)
-        recorded <= 1'b1;
-      else if (stream_done)
-        recorded <= 1'b0;
-    end
+  completion_t completion, completion_next;
+
+  always_comb begin
+    completion_next = completion;
+    completion_next.done = completion.recorded && stream_done;
     if (pass_start)
-      pass_entry <= pass_params.map_entry;
+      completion_next.entry = pass_params.map_entry;
+    if (pass_start)
+      completion_next.recorded = 1'b0;
+    else if (back_done)
+      completion_next.recorded = 1'b1;
+    else if (stream_done)
+      completion_next.recorded = 1'b0;
+    if (pass_abort) begin
+      completion_next.recorded = 1'b0;
+      completion_next.done = 1'b0;
+    end
+  end
+
+  voted_register #(.WIDTH($bits(completion_t))) pass_completion (
+    .clk,
+    .rst,
+    .d(completion_next),
+    .q(completion)
+  );
+
+  assign pass_done = completion.done;
+  assign pass_entry = completion.entry;
+
+  always_ff @(posedge clk)
     if (back_done)
       pass_result <= back_result;
-  end
 
 endmodule

@@ -37,57 +37,102 @@ module corr_front (
 
   typedef enum logic [2:0] {IDLE, SETUP, LEAD, RUN, FAILED, DONE} state_t;
 
-  state_t state;
-  logic [6:0] lead_count;
-  logic [3:0] error_count;
+  typedef struct packed {
+    state_t state;
+    logic [6:0] lead_count;
+    logic [3:0] error_count;
+    logic error;
+  } sequence_t;
+
+  sequence_t current, following;
   logic starting, sample_step, replica_step;
-  logic replica_ready, samples_ready, stream_finished, blocks_complete;
+  logic replica_ready, samples_ready, samples_ready_next, stream_finished, blocks_complete;
   logic [15:0] samples;
 
-  assign starting = pass_start && (state == IDLE || state == DONE);
-  assign sample_step = state == RUN && samples_ready;
-  assign replica_step = state == LEAD || sample_step;
+  assign starting = pass_start && (current.state == IDLE || current.state == DONE);
 
-  always_ff @(posedge clk) begin
-    if (rst || pass_abort) begin
-      state <= IDLE;
-      front_error <= 1'b0;
+  // pass sequence, triplicated
+  always_comb begin
+    following = current;
+    following.error = 1'b0;
+    if (pass_abort) begin
+      following = '0;
     end else begin
-      front_error <= 1'b0;
-      case (state)
+      case (current.state)
         SETUP:
           if (replica_ready) begin
-            state <= LEAD;
-            lead_count <= 7'(LEAD_CLOCKS - 1);
+            following.state = LEAD;
+            following.lead_count = 7'(LEAD_CLOCKS - 1);
           end
         LEAD: begin
-          lead_count <= lead_count - 1'b1;
-          if (lead_count == '0)
-            state <= RUN;
+          following.lead_count = current.lead_count - 1'b1;
+          if (current.lead_count == '0)
+            following.state = RUN;
         end
         RUN:
           if (stream_finished) begin
             if (blocks_complete)
-              state <= DONE;
+              following.state = DONE;
             else
-              state <= FAILED;
-            error_count <= 4'(ERROR_DELAY);
+              following.state = FAILED;
+            following.error_count = 4'(ERROR_DELAY);
           end
         FAILED: begin
-          error_count <= error_count - 1'b1;
-          if (error_count == '0) begin
-            state <= DONE;
-            front_error <= 1'b1;
+          following.error_count = current.error_count - 1'b1;
+          if (current.error_count == '0) begin
+            following.state = DONE;
+            following.error = 1'b1;
           end
         end
         default:
           if (starting)
-            state <= SETUP;
+            following.state = SETUP;
       endcase
     end
   end
 
-  assign stream_done = state == DONE;
+  voted_register #(.WIDTH($bits(sequence_t))) sequencer (
+    .clk,
+    .rst,
+    .d(following),
+    .q(current)
+  );
+
+  assign stream_done = current.state == DONE;
+  assign front_error = current.error;
+
+  // the steps of the next clock are formed ahead and registered once per
+  // consumer, because a step decoded in its own clock fans out too far
+  logic step_next, replica_step_next;
+  logic merge_step, carrier_step, timer_step, generator_step;
+
+  assign step_next = following.state == RUN && samples_ready_next;
+  assign replica_step_next = following.state == LEAD || step_next;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_step <= 1'b0;
+      carrier_step <= 1'b0;
+      timer_step <= 1'b0;
+      sample_step <= 1'b0;
+      generator_step <= 1'b0;
+      replica_step <= 1'b0;
+    end else begin
+      merge_step <= step_next;
+      carrier_step <= step_next;
+      timer_step <= step_next;
+      sample_step <= step_next;
+      generator_step <= replica_step_next;
+      replica_step <= replica_step_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (merge_step == (current.state == RUN && samples_ready)
+              && generator_step == (current.state == LEAD || merge_step)) else $error("step formed ahead differs");
+`endif
 
   // replay
   replay_merge merge (
@@ -102,9 +147,10 @@ module corr_front (
     .replay_b_data,
     .replay_b_empty,
     .replay_b_read,
-    .take(sample_step),
+    .take(merge_step),
     .samples,
     .ready(samples_ready),
+    .ready_next(samples_ready_next),
     .finished(stream_finished)
   );
 
@@ -116,7 +162,7 @@ module corr_front (
     .clk,
     .start(starting),
     .carrier_word(pass_params.carrier_word),
-    .step(sample_step),
+    .step(carrier_step),
     .samples,
     .wiped_i(carrier_i),
     .wiped_q(carrier_q)
@@ -187,7 +233,7 @@ module corr_front (
     .nh_index(pass_params.nh_index),
     .nh_pattern(pass_params.nh_pattern),
     .ready(replica_ready),
-    .step(replica_step),
+    .step(generator_step),
     .code_address(replica_address),
     .code_word,
     .code_corrected,
@@ -221,7 +267,7 @@ module corr_front (
     .start(starting),
     .block_start(pass_params.block_start),
     .blocks(pass_params.blocks),
-    .step(sample_step),
+    .step(timer_step),
     .accumulate(timer_accumulate),
     .segment_first(timer_first),
     .segment_last(timer_last),

@@ -13,23 +13,31 @@ module replay_merge (
   input  logic take,
   output logic [15:0] samples,
   output logic ready,
+  output logic ready_next,
   output logic finished
 );
 
   localparam int BUFFER_WORDS = 4;
   localparam int HELD_SAMPLES = 11;
 
-  logic active;
-  logic [22:0] words, words_issued;
-  logic [2:0] reserved;
-  logic issue, from_b;
+  // pass bookkeeping, triplicated, with the read enables of the next clock
+  // formed ahead, so that one FIFO's empty flag never reaches the other's read
+  typedef struct packed {
+    logic active;
+    logic from_b;
+    logic read_a;
+    logic read_b;
+    logic [22:0] words_left;
+    logic [2:0] reserved;
+  } bookkeeping_t;
+
+  bookkeeping_t book, book_next;
+  logic issue, pop;
 
   // word w comes from SRAM A when w is even
-  assign from_b = words_issued[0];
-  assign issue = active && words_issued != words && reserved != 3'(BUFFER_WORDS)
-              && !(from_b ? replay_b_empty : replay_a_empty);
-  assign replay_a_read = issue && !from_b;
-  assign replay_b_read = issue && from_b;
+  assign replay_a_read = book.read_a && !replay_a_empty;
+  assign replay_b_read = book.read_b && !replay_b_empty;
+  assign issue = replay_a_read || replay_b_read;
 
   // read data, raw register, decode
   logic fetched, fetched_b, raw_valid;
@@ -45,7 +53,7 @@ module replay_merge (
       fetched <= issue;
       raw_valid <= fetched;
     end
-    fetched_b <= from_b;
+    fetched_b <= book.from_b;
     raw <= fetched_b ? replay_b_data : replay_a_data;
   end
 
@@ -61,7 +69,6 @@ module replay_merge (
   logic [27:0] buffer [BUFFER_WORDS];
   logic [1:0] write_pointer, read_pointer;
   logic [2:0] buffered;
-  logic pop;
 
   always_ff @(posedge clk) begin
     if (rst || start || stop) begin
@@ -97,35 +104,50 @@ module replay_merge (
           joined[4 * first_slot +: 28] = head_word;
   end
 
+  logic [3:0] held_next;
+
+  assign held_next = rst || start || stop ? 4'd0 : kept + (pop ? 4'd7 : 4'd0);
+
   always_ff @(posedge clk) begin
-    if (rst || start || stop)
-      held_count <= '0;
-    else
-      held_count <= kept + (pop ? 4'd7 : 4'd0);
+    held_count <= held_next;
     held <= joined;
   end
 
   assign samples = held[15:0];
   assign ready = held_count >= 4'd4;
+  assign ready_next = held_next >= 4'd4;
 
   // pass bookkeeping
-  always_ff @(posedge clk) begin
-    if (rst || stop) begin
-      active <= 1'b0;
-      words_issued <= '0;
-      reserved <= '0;
+  always_comb begin
+    logic [2:0] reserved_next;
+    logic more;
+
+    book_next = book;
+    reserved_next = book.reserved + 3'(issue) - 3'(pop);
+    more = issue ? book.words_left != 23'd1 : book.words_left != '0;
+    if (stop) begin
+      book_next = '0;
     end else if (start) begin
-      active <= 1'b1;
-      words <= capture_words;
-      words_issued <= '0;
-      reserved <= '0;
+      book_next = '0;
+      book_next.active = 1'b1;
+      book_next.words_left = capture_words;
+      book_next.read_a = capture_words != '0;
     end else begin
-      if (issue)
-        words_issued <= words_issued + 1'b1;
-      reserved <= reserved + 3'(issue) - 3'(pop);
+      book_next.words_left = book.words_left - 23'(issue);
+      book_next.from_b = book.from_b ^ issue;
+      book_next.reserved = reserved_next;
+      book_next.read_a = book.active && more && reserved_next != 3'(BUFFER_WORDS) && !book_next.from_b;
+      book_next.read_b = book.active && more && reserved_next != 3'(BUFFER_WORDS) && book_next.from_b;
     end
   end
 
-  assign finished = active && words_issued == words && reserved == '0 && !ready;
+  voted_register #(.WIDTH($bits(bookkeeping_t))) bookkeeping (
+    .clk,
+    .rst,
+    .d(book_next),
+    .q(book)
+  );
+
+  assign finished = book.active && book.words_left == '0 && book.reserved == '0 && !ready;
 
 endmodule

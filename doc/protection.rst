@@ -169,6 +169,70 @@ As built, triplication covers the state, counters and configuration of
 The control block, the capture FIFO pointers and the sequencing registers of
 the corr_clk domain are single copies.
 
+corr_clk sequencing
+-------------------
+
+The corr_clk registers are divided by what one upset in them can reach. A
+register whose upset can reach another pass, the result map or the code of the
+satellite is sequencing and is triplicated with ``voted_register``. Every load
+of such a register is computed from the voted value, so a flipped copy agrees
+with the vote again on its next clock. A register whose upset stays within the
+current pass belongs to the datapath and is a single copy, because every pass
+starts it afresh and confirmation reruns the pass.
+
+======================  ===========================  ============  ====  ===========================================
+Unit                    Registers                    Class         Bits  Reason
+======================  ===========================  ============  ====  ===========================================
+``corr_front``          pass sequence: state, lead   triplicated   15    decides whether a pass start or abort is
+                        and error counts, error                          taken and whether a pass ends in error
+                        strobe (``sequencer``)
+``replay_merge``        bookkeeping: active, words   triplicated   30    a wrong word count leaves words in a replay
+                        left, next FIFO, read                            FIFO, which shifts every later pass
+                        enables, words reserved
+                        (``bookkeeping``)
+``code_generator``      load sequence: state, chip   triplicated   85    a wrong generator state or chip count
+                        count, G1, G2, word shift                        spoils the code of every later pass
+                        register, write address
+                        (``load_sequence``)
+``corr_core``           pass completion: recorded,   triplicated   11    a wrong entry overwrites another pass's
+                        done strobe, map entry                           result
+                        (``pass_completion``)
+``code_generator``      encoded word                 single        39    a flip is one bit of a code RAM word,
+                                                                         corrected by SECDED and the scrub
+``corr_front``          code RAM scrub engine        single              writes a wrong word only when it meets a
+                                                                         correction in progress
+``corr_front``          code RAM ECC counters        single        32    changes a reported count only
+``corr_front``          step registers, lane flags,  datapath            confined to the pass
+                        wiped samples
+``replay_merge``        read pipeline, word buffer,  datapath            confined to the pass, a start clears them
+                        gearbox
+``carrier_wipe``        phases and stride            datapath            confined to the pass, loaded at each start
+``replica_generator``   start phase, code NCO,       datapath            confined to the pass, loaded at each start
+                        fetch, delay line
+``pass_timer``          block and segment timing     datapath            confined to the pass, the time limit ends a
+                                                                         stopped pass
+``lane_quadrant``       lanes and shadow chain       datapath            confined to the pass
+``corr_core``           pass result                  datapath            confined to the pass
+``corr_back``           pass state, cancel, map      triplicated         a stray store writes another pass's entry
+                        entry
+``corr_back``           drain sequencer, crossbar,   datapath            confined to the pass
+                        block count
+``result_map``          clear sweep, store, host     triplicated         a stray clear or read response reaches
+                        read request                                     results or the control block
+``result_map``          ECC counters                 single              changes a reported count only
+transforms,             bin stores, cells, scan      datapath            confined to the pass
+accumulators, peak
+search
+======================  ===========================  ============  ====  ===========================================
+
+The corr_clk side of the command port belongs to the command link and is
+classed with it under Triplication. As built, the ``corr_back`` and
+``result_map`` groups marked triplicated are still single copies.
+
+The copies are named ``copy_a``, ``copy_b`` and ``copy_c`` inside each
+``voted_register``, for example
+``core.correlator.front.merge.bookkeeping.copy_a``.
+
 Datapath upsets
 ---------------
 

@@ -42,6 +42,7 @@ module corr_front (
     logic [6:0] lead_count;
     logic [3:0] error_count;
     logic error;
+    logic start;
   } sequence_t;
 
   sequence_t current, following;
@@ -49,12 +50,15 @@ module corr_front (
   logic replica_ready, samples_ready, samples_ready_next, stream_finished, blocks_complete;
   logic [15:0] samples;
 
-  assign starting = pass_start && (current.state == IDLE || current.state == DONE);
+  // a taken pass start is registered before it fans out to the units, which
+  // starts the pass a clock after the command
+  assign starting = current.start;
 
   // pass sequence, triplicated
   always_comb begin
     following = current;
     following.error = 1'b0;
+    following.start = pass_start && (current.state == IDLE || current.state == DONE) && !current.start;
     if (pass_abort) begin
       following = '0;
     end else begin
@@ -101,10 +105,13 @@ module corr_front (
   assign stream_done = current.state == DONE;
   assign front_error = current.error;
 
-  // the steps of the next clock are formed ahead and registered once per
-  // consumer, because a step decoded in its own clock fans out too far
+  // the steps and starts of the next clock are formed ahead and registered
+  // once per consumer, because a step decoded in its own clock fans out too
+  // far. Only the replay merge takes the voted start, since a stray start
+  // there would leave words in the FIFOs.
   logic step_next, replica_step_next;
   logic merge_step, carrier_step, timer_step, generator_step;
+  logic carrier_start, timer_start, generator_start;
 
   assign step_next = following.state == RUN && samples_ready_next;
   assign replica_step_next = following.state == LEAD || step_next;
@@ -117,6 +124,9 @@ module corr_front (
       sample_step <= 1'b0;
       generator_step <= 1'b0;
       replica_step <= 1'b0;
+      carrier_start <= 1'b0;
+      timer_start <= 1'b0;
+      generator_start <= 1'b0;
     end else begin
       merge_step <= step_next;
       carrier_step <= step_next;
@@ -124,6 +134,9 @@ module corr_front (
       sample_step <= step_next;
       generator_step <= replica_step_next;
       replica_step <= replica_step_next;
+      carrier_start <= following.start;
+      timer_start <= following.start;
+      generator_start <= following.start;
     end
   end
 
@@ -131,7 +144,8 @@ module corr_front (
   always_ff @(posedge clk)
     if (!rst)
       assert (merge_step == (current.state == RUN && samples_ready)
-              && generator_step == (current.state == LEAD || merge_step)) else $error("step formed ahead differs");
+              && generator_step == (current.state == LEAD || merge_step)
+              && {carrier_start, timer_start, generator_start} == {3{starting}}) else $error("step formed ahead differs");
 `endif
 
   // replay
@@ -160,7 +174,7 @@ module corr_front (
 
   carrier_wipe wipe (
     .clk,
-    .start(starting),
+    .start(carrier_start),
     .carrier_word(pass_params.carrier_word),
     .step(carrier_step),
     .samples,
@@ -227,7 +241,7 @@ module corr_front (
   replica_generator #(.LEAD_CLOCKS(LEAD_CLOCKS)) replica_source (
     .clk,
     .rst,
-    .start(starting),
+    .start(generator_start),
     .base(pass_params.base),
     .code_rate(pass_params.code_rate),
     .nh_index(pass_params.nh_index),
@@ -264,7 +278,7 @@ module corr_front (
   pass_timer timer (
     .clk,
     .rst,
-    .start(starting),
+    .start(timer_start),
     .block_start(pass_params.block_start),
     .blocks(pass_params.blocks),
     .step(timer_step),

@@ -120,9 +120,13 @@ module replay_merge (
   // pass bookkeeping
   always_comb begin
     logic [2:0] reserved_next;
+    logic [22:0] words_fewer;
     logic more;
 
+    // issue selects between counts formed without it, because it comes late
+    // from the FIFO empty flags
     book_next = book;
+    words_fewer = book.words_left - 1'b1;
     reserved_next = book.reserved + 3'(issue) - 3'(pop);
     more = issue ? book.words_left != 23'd1 : book.words_left != '0;
     if (stop) begin
@@ -133,7 +137,7 @@ module replay_merge (
       book_next.words_left = capture_words;
       book_next.read_a = capture_words != '0;
     end else begin
-      book_next.words_left = book.words_left - 23'(issue);
+      book_next.words_left = issue ? words_fewer : book.words_left;
       book_next.from_b = book.from_b ^ issue;
       book_next.reserved = reserved_next;
       book_next.read_a = book.active && more && reserved_next != 3'(BUFFER_WORDS) && !book_next.from_b;

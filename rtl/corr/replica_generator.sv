@@ -64,6 +64,10 @@ module replica_generator #(
   logic [4:0] fetch_index;
   logic [19:0] pattern;
 
+  if (LAST_WORD_CHIPS != 22) begin : length_check
+    $error("replica_generator: the end of word test assumes a last word of 22 chips");
+  end
+
   // chips of the four samples sit at pointer + 0, d1, d2, d3
   logic [5:0] current_length, advanced;
   logic [2:0] window;
@@ -78,12 +82,15 @@ module replica_generator #(
       window[j] = position < current_length ? current_word[position[4:0]] : next_word[{4'd0, beyond[0]}];
     end
     advanced = 6'(pointer) + 6'(chip_step[4]);
-    shift_word = state == READY && step && advanced >= current_length;
+    // the end of word test is spelt out for 32 and 22 chips, which keeps it
+    // off a second carry chain
+    shift_word = state == READY && step
+                 && (advanced[5] || (current_last && advanced[4] && (advanced[3] || (advanced[2] && advanced[1]))));
   end
 
-  // a word lasts at least seven clocks and a fetch takes three, so the next
+  // a word lasts at least seven clocks and a fetch takes four, so the next
   // word is in place before the window reaches it
-  logic request, advance_word;
+  logic request, fetch, advance_word;
   logic [1:0] requested;
   logic [1:0] fetched_last, fetched_sign;
   logic [38:0] raw;
@@ -95,10 +102,13 @@ module replica_generator #(
   assign code_address = fetch_word;
 
   always_ff @(posedge clk) begin
-    if (rst || start)
+    if (rst || start) begin
+      fetch <= 1'b0;
       requested <= '0;
-    else
-      requested <= {requested[0], request};
+    end else begin
+      fetch <= request;
+      requested <= {requested[0], fetch};
+    end
     fetched_last <= {fetched_last[0], fetch_word == 9'(LAST_WORD)};
     fetched_sign <= {fetched_sign[0], pattern[fetch_index]};
     raw <= code_word;
@@ -223,7 +233,7 @@ module replica_generator #(
       current_last <= next_last;
     end
 
-    if (request) begin
+    if (fetch) begin
       if (fetch_word == 9'(LAST_WORD)) begin
         fetch_word <= '0;
         fetch_index <= fetch_index == 5'(NH_PERIOD - 1) ? '0 : fetch_index + 1'b1;

@@ -178,14 +178,17 @@ satellite is sequencing and is triplicated with ``voted_register``. Every load
 of such a register is computed from the voted value, so a flipped copy agrees
 with the vote again on its next clock. A register whose upset stays within the
 current pass belongs to the datapath and is a single copy, because every pass
-starts it afresh and confirmation reruns the pass.
+starts it afresh and confirmation reruns the pass. The same holds for the two
+registers whose upset can only leave one bit in a code RAM word, which SECDED
+corrects.
 
 ======================  ===========================  ============  ====  ===========================================
 Unit                    Registers                    Class         Bits  Reason
 ======================  ===========================  ============  ====  ===========================================
-``corr_front``          pass sequence: state, lead   triplicated   15    decides whether a pass start or abort is
-                        and error counts, error                          taken and whether a pass ends in error
-                        strobe (``sequencer``)
+``corr_front``          pass sequence: state, lead   triplicated   16    decides whether a pass start or abort is
+                        and error counts, start                          taken and whether a pass ends in error
+                        and error strobes
+                        (``sequencer``)
 ``replay_merge``        bookkeeping: active, words   triplicated   30    a wrong word count leaves words in a replay
                         left, next FIFO, read                            FIFO, which shifts every later pass
                         enables, words reserved
@@ -197,13 +200,15 @@ Unit                    Registers                    Class         Bits  Reason
 ``corr_core``           pass completion: recorded,   triplicated   11    a wrong entry overwrites another pass's
                         done strobe, map entry                           result
                         (``pass_completion``)
-``code_generator``      encoded word                 single        39    a flip is one bit of a code RAM word,
+``corr_front``          code RAM ECC counters        triplicated   32    the counts are kept across passes
+``code_generator``      encoded word                 datapath      39    a flip is one bit of a code RAM word,
                                                                          corrected by SECDED and the scrub
-``corr_front``          code RAM scrub engine        single              writes a wrong word only when it meets a
+``corr_front``          code RAM scrub engine        datapath            writes a wrong word only when it meets a
                                                                          correction in progress
-``corr_front``          code RAM ECC counters        single        32    changes a reported count only
-``corr_front``          step registers, lane flags,  datapath            confined to the pass
-                        wiped samples
+``corr_front``          step copies, start copies    datapath            confined to the pass
+                        of the carrier, replica and
+                        timer, lane flags, wiped
+                        samples
 ``replay_merge``        read pipeline, word buffer,  datapath            confined to the pass, a start clears them
                         gearbox
 ``carrier_wipe``        phases and stride            datapath            confined to the pass, loaded at each start
@@ -219,15 +224,16 @@ Unit                    Registers                    Class         Bits  Reason
                         block count
 ``result_map``          clear sweep, store, host     triplicated         a stray clear or read response reaches
                         read request                                     results or the control block
-``result_map``          ECC counters                 single              changes a reported count only
+``result_map``          ECC counters                 triplicated         the counts are kept across passes
 transforms,             bin stores, cells, scan      datapath            confined to the pass
 accumulators, peak
 search
 ======================  ===========================  ============  ====  ===========================================
 
 The corr_clk side of the command port belongs to the command link and is
-classed with it under Triplication. As built, the ``corr_back`` and
-``result_map`` groups marked triplicated are still single copies.
+classed with it under Triplication. As built, the code RAM ECC counters and
+the ``corr_back`` and ``result_map`` groups marked triplicated are still
+single copies.
 
 The copies are named ``copy_a``, ``copy_b`` and ``copy_c`` inside each
 ``voted_register``, for example

@@ -17,7 +17,7 @@ module lane_quadrant #(
 );
 
   localparam int LANES = acq_pkg::QUADRANT_LANES;
-  localparam int GROUPS = 4;
+  localparam int GROUPS = 8;
   localparam int GROUP_LANES = LANES / GROUPS;
   localparam int WIDTH = acq_pkg::SEGMENT_WIDTH;
   localparam int CLOCK_FIELD = 8;

@@ -15,7 +15,7 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack pack-ci mutants model detect watchdog-default release clean
+.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr ooc picture flow-test pack pack-ci mutants model detect watchdog-default release clean
 .DELETE_ON_ERROR:
 
 all: ci
@@ -141,6 +141,30 @@ pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
 
 picture: $(BUILD)/pnr/seed$(SEED)/acq.config
 	python3 scripts/placement_picture.py --depth 3 $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+
+# one module placed and routed alone, its I/O cells replaced by the fabric stand-ins of scripts/ooc
+TOP ?= control
+FREQ ?= 100
+OOC_THREADS ?= 2
+OOC_TIMEOUT ?= 3600
+OOC_SOURCES = $(filter-out $(wildcard rtl/ecp5/io_*.sv),$(RTL_SOURCES)) $(wildcard scripts/ooc/*.sv)
+OOC_DIR = $(BUILD)/ooc/$(TOP)
+
+$(OOC_DIR)/netlist.json: $(OOC_SOURCES) scripts/ooc/synth.tcl
+	@mkdir -p $(dir $@)
+	OOC_SOURCES="$(OOC_SOURCES)" TOP=$(TOP) OUTPUT=$@ yosys -q -l $(OOC_DIR)/yosys.log -c scripts/ooc/synth.tcl
+
+# timing may fail so that the figures are printed, and the target then fails on the FAIL line
+ooc: $(OOC_DIR)/netlist.json
+	timeout $(OOC_TIMEOUT) nextpnr-ecp5 $(DEVICE) --out-of-context --json $< --freq $(FREQ) --seed $(SEED) \
+	    --placer heap --threads $(OOC_THREADS) --router router2 --timing-allow-fail \
+	    --report $(OOC_DIR)/report$(SEED).json -l $(OOC_DIR)/nextpnr$(SEED).log > /dev/null 2>&1 \
+	    || (tail -20 $(OOC_DIR)/nextpnr$(SEED).log; exit 1)
+	@awk '/Routing complete/ { routed = 1 } \
+	    routed && /Critical path report for clock/ { show = 1 } \
+	    routed && /Max frequency for clock/ { print; show = 0; found = 1; if (/FAIL/) failed = 1 } \
+	    show { print } \
+	    END { exit !found || failed }' $(OOC_DIR)/nextpnr$(SEED).log
 
 flow-test:
 	sh tests/cases/flow/run.sh $(BUILD)/flow-test

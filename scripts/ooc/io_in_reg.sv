@@ -1,0 +1,12 @@
+module io_in_reg #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] pin,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk)
+    q <= pin;
+
+endmodule

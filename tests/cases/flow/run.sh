@@ -34,6 +34,23 @@ check pass "" python3 scripts/check_placement.py $cases/placement_routed.json co
 check fail "overlap" python3 scripts/check_placement.py $cases/placement_overlap_routed.json control_copy0 control_copy1 control_copy2
 check fail "has no cells" python3 scripts/check_placement.py $cases/placement_routed.json control_copy0 control_copy1 control_copy3
 
+triplication="python3 scripts/check_triplication.py"
+check pass "" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json $cases/triplication_regions.csv
+check fail "copies merged" $triplication $cases/triplication_merged_netlist.json $cases/triplication_placed.json \
+    $cases/triplication_regions.csv
+check fail "outside the region" $triplication $cases/triplication_netlist.json $cases/triplication_stray_placed.json \
+    $cases/triplication_regions.csv
+check fail "overlap" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json \
+    $cases/triplication_overlap_regions.csv
+check fail "covered by 0 regions" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json \
+    $cases/triplication_no_regions.csv
+check fail "cannot read the netlist" $triplication $cases/absent.json $cases/triplication_placed.json \
+    $cases/triplication_regions.csv
+check fail "cannot read the placed design" $triplication $cases/triplication_netlist.json $cases/absent.json \
+    $cases/triplication_regions.csv
+check fail "cannot read the regions" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json \
+    $cases/absent.csv
+
 check pass "" python3 scripts/placement_picture.py $cases/placement_routed.json "$build/placement.png"
 check pass "" python3 -c "import struct, sys; data = open(sys.argv[1], 'rb').read(24); \
 sys.exit(data[1:4] != b'PNG' or struct.unpack('>I', data[16:20])[0] > 800)" "$build/placement.png"

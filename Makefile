@@ -15,7 +15,7 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr ooc picture flow-test pack pack-ci mutants model detect watchdog-default release clean
+.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr pnr-release ooc picture flow-test pack pack-ci mutants model detect watchdog-default release clean
 .DELETE_ON_ERROR:
 
 all: ci
@@ -126,18 +126,34 @@ synth: $(BUILD)/synth/acq.json
 
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 PNR_TIMEOUT ?= 5400
+PNR_THREADS ?= 3
+PLACER ?= static
+REGIONS ?= constraints/regions.csv
+FLOORPLAN ?=
 
-$(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
+# the placer keeps its placement from one netlist and seed, and keeps the cells of each region inside it
+$(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floorplan.py \
+    $(wildcard $(REGIONS)) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/acq.lpf --textcfg $@ \
-	    --seed $(SEED) --placer heap --threads 3 --parallel-refine --router router2 \
-	    --report $(dir $@)report.json --detailed-timing-report \
-	    --write $(dir $@)routed.json $(PNR_FLAGS) -l $(dir $@)nextpnr.log > /dev/null
+	@rm -f $(dir $@)routed.json $(dir $@)report.json
+	FLOORPLAN="$(wildcard $(REGIONS)) $(FLOORPLAN)" timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< \
+	    --lpf constraints/acq.lpf --textcfg $@ --seed $(SEED) --placer $(PLACER) --threads $(PNR_THREADS) \
+	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py --router router2 \
+	    --report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json $(PNR_FLAGS) \
+	    -l $(dir $@)nextpnr.log > /dev/null
 
-pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
-	@python3 scripts/pnr_summary.py $(PNR_DIR) > $(PNR_DIR)/summary.md; summary=$$?; cat $(PNR_DIR)/summary.md; \
-	    python3 scripts/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt; \
-	    crossings=$$?; tail -5 $(PNR_DIR)/crossings.txt; test $$summary -eq 0 && test $$crossings -eq 0
+# every check runs after a failed route too, and leaves its exit status for the release table
+pnr: synth
+	@mkdir -p $(PNR_DIR); rm -f $(PNR_DIR)/*.status
+	@$(MAKE) --no-print-directory $(PNR_DIR)/acq.config; echo $$? > $(PNR_DIR)/nextpnr.status
+	@python3 scripts/pnr_summary.py $(PNR_DIR) > $(PNR_DIR)/summary.md 2>&1; echo $$? > $(PNR_DIR)/summary.status; \
+	    cat $(PNR_DIR)/summary.md
+	@python3 scripts/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt 2>&1; \
+	    echo $$? > $(PNR_DIR)/crossings.status; tail -5 $(PNR_DIR)/crossings.txt
+	@python3 scripts/check_triplication.py $(BUILD)/synth/acq.json $(PNR_DIR)/routed.json $(REGIONS) \
+	    > $(PNR_DIR)/triplication.txt 2>&1; echo $$? > $(PNR_DIR)/triplication.status; \
+	    grep -E '^(Triplicated|FAIL|error)' $(PNR_DIR)/triplication.txt
+	@cat $(PNR_DIR)/*.status | awk '{ failed += $$1 != 0 } END { exit failed > 0 }'
 
 picture: $(BUILD)/pnr/seed$(SEED)/acq.config
 	python3 scripts/placement_picture.py --depth 3 $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
@@ -174,9 +190,8 @@ $(BUILD)/acq.bit: $(BUILD)/pnr/seed$(SEED)/acq.config
 
 pack: $(BUILD)/acq.bit
 
-# CI packs the routed design and leaves the clock check to make pnr at a release. The parallel
-# refinement does not repeat its placement, so a committed seed that does not route within the time
-# limit is followed by seed 1, which routed too.
+# CI packs the routed design and leaves the clock check to make pnr at a release. A committed seed
+# that does not route within the time limit is followed by seed 1.
 CI_PNR_TIMEOUT ?= 2100
 
 pack-ci: synth
@@ -248,11 +263,19 @@ detect: $(MODEL_TOOLS)
 	$(BUILD)/model/detect --count 200 --threads 12 --seed $(DETECT_SEED) | tee $(BUILD)/detect/detect.txt
 
 SEEDS ?= 1 2 3 4
+RELEASE_JOBS ?= 4
 
 pnr-seed-%: synth
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim $(addprefix pnr-seed-,$(SEEDS))
+# the committed seed and the others side by side, one table for all, the committed seed in its first row
+pnr-release: synth constraints/acq.lpf
+	@mkdir -p $(BUILD)/pnr
+	-@$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix pnr-seed-,$(SEEDS)) > $(BUILD)/pnr/release.log 2>&1
+	@python3 scripts/pnr_summary.py --release $(addprefix $(BUILD)/pnr/seed,$(SEED) $(filter-out $(SEED),$(SEEDS))) \
+	    > $(BUILD)/pnr/release.md; status=$$?; cat $(BUILD)/pnr/release.md; exit $$status
+
+release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim pnr-release
 
 clean:
 	rm -rf $(BUILD)/*

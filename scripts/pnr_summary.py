@@ -134,10 +134,84 @@ def worst_paths(report, netlist):
         print()
 
 
+def check_status(routed_dir, name):
+    try:
+        with open(os.path.join(routed_dir, name + ".status")) as handle:
+            return int(handle.read().split()[0])
+    except (OSError, ValueError, IndexError):
+        return None
+
+
+def release(routed_dirs):
+    # the committed seed comes first, and at least one other seed must pass with it
+    rows, clocks_seen = [], []
+    for routed_dir in routed_dirs:
+        row = {"dir": routed_dir, "fmax": {}}
+        try:
+            report = json.load(open(os.path.join(routed_dir, "report.json")))
+            for clock, figures in report["fmax"].items():
+                label = clock_label(clock)
+                row["fmax"][label] = figures
+                if label not in clocks_seen:
+                    clocks_seen.append(label)
+        except (OSError, ValueError, KeyError):
+            pass
+        try:
+            row["log"] = read_log(os.path.join(routed_dir, "nextpnr.log"))
+        except OSError:
+            row["log"] = None
+        row["checks"] = {name: check_status(routed_dir, name)
+                         for name in ("nextpnr", "summary", "crossings", "triplication")}
+        rows.append(row)
+
+    def verdict(status):
+        return "not run" if status is None else "pass" if status == 0 else "FAIL"
+
+    clocks_seen.sort()
+    header = ["Placement", "Routed"] + [f"{clock} (MHz)" for clock in clocks_seen] + \
+        ["Hold", "Crossings", "Triplication", "Result"]
+    print("| " + " | ".join(header) + " |")
+    print("|" + "---|" * len(header))
+    passed = []
+    for row in rows:
+        log = row["log"]
+        routed = "yes" if log and log["routed"] else "no"
+        cells = []
+        for clock in clocks_seen:
+            figures = row["fmax"].get(clock)
+            if figures is None:
+                cells.append("-")
+            else:
+                mark = "" if figures["achieved"] > figures["constraint"] else " FAIL"
+                cells.append(f"{figures['achieved']:.2f} of {figures['constraint']:.2f}{mark}")
+        if not log or not log["routed"] or not log["finished"]:
+            hold = "unknown"
+        else:
+            hold = f"{log['hold_violations']} violations" if log["hold_violations"] else "met"
+        checks = row["checks"]
+        result = all(status == 0 for status in checks.values()) and routed == "yes"
+        passed.append(result)
+        fields = [row["dir"], routed] + cells + [hold, verdict(checks["crossings"]), verdict(checks["triplication"]),
+                                                 "pass" if result else "FAIL"]
+        print("| " + " | ".join(fields) + " |")
+    print()
+    committed, others = passed[0], sum(passed[1:])
+    print(f"The committed placement {'passes' if committed else 'FAILS'}, "
+          f"{others} of {len(passed) - 1} other placements pass.")
+    sys.exit(0 if committed and others >= 1 else 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="summarize a nextpnr-ecp5 run from its report and log")
-    parser.add_argument("routed_dir")
+    parser.add_argument("routed_dir", nargs="+")
+    parser.add_argument("--release", action="store_true",
+                        help="one table of several runs, the committed seed first, from their status files")
     arguments = parser.parse_args()
+    if arguments.release:
+        release(arguments.routed_dir)
+    if len(arguments.routed_dir) != 1:
+        sys.exit("error: give one run folder, or --release and several")
+    arguments.routed_dir = arguments.routed_dir[0]
 
     report_path = os.path.join(arguments.routed_dir, "report.json")
     try:

@@ -61,5 +61,11 @@ check fail "osc_clk: FAIL" python3 scripts/pnr_summary.py $cases/summary_slow
 check fail "2 hold violations" python3 scripts/pnr_summary.py $cases/summary_hold
 check fail "detailed_net_timings" python3 scripts/pnr_summary.py $cases/summary_no_detail
 
+summary="python3 scripts/pnr_summary.py --release"
+check pass "" $summary $cases/summary_pass $cases/summary_slow $cases/summary_pass
+check fail "0 of 1 other placements pass" $summary $cases/summary_pass $cases/summary_slow
+check fail "committed placement FAILS" $summary $cases/summary_slow $cases/summary_pass
+check fail "not run" $summary $cases/summary_pass $cases/summary_hold
+
 echo "$failures failures"
 [ $failures -eq 0 ]

@@ -1,0 +1,93 @@
+import csv
+import os
+
+def entries(mapping):
+    # the maps of this nextpnr give an iterator without __iter__, so it is stepped by hand
+    iterator = mapping.__iter__()
+    while True:
+        try:
+            entry = next(iterator)
+        except StopIteration:
+            return
+        yield str(entry.first), entry.second
+
+
+rows = []
+for path in os.environ.get("FLOORPLAN", "").split():
+    with open(path, newline="") as handle:
+        rows += [(path, row) for row in csv.DictReader(handle)]
+
+# regions
+boxes = {}
+for path, row in rows:
+    name = row["name"]
+    boxes[name] = tuple(int(row[field]) for field in ("x0", "y0", "x1", "y1"))
+    if not row["prefix"] or boxes[name][0] > boxes[name][2] or boxes[name][1] > boxes[name][3]:
+        raise ValueError(f"{path}: region {name} needs a prefix and x0 <= x1, y0 <= y1")
+
+# cells of each region, the longest prefix first
+owner = {}
+cells = dict(entries(ctx.cells))
+for name, cell in cells.items():
+    matches = [(len(row["prefix"]), row["name"]) for _, row in rows if name.startswith(row["prefix"])]
+    if matches:
+        owner[name] = max(matches)[1]
+
+placed = any(cell.bel for name, cell in cells.items() if name in owner)
+if not placed:
+    for name, box in boxes.items():
+        ctx.createRectangularRegion(name, *box)
+    counts = {}
+    for name, region in owner.items():
+        ctx.constrainCellToRegion(name, region)
+        counts[region] = counts.get(region, 0) + 1
+    for path, row in rows:
+        x0, y0, x1, y1 = boxes[row["name"]]
+        print(f"Info: floorplan region {row['name']} ({x0}, {y0}) to ({x1}, {y1}) from {path}: "
+              f"{counts.get(row['name'], 0)} cells")
+    empty = [row["name"] for _, row in rows if not counts.get(row["name"])]
+    if empty:
+        raise ValueError(f"floorplan regions without cells: {', '.join(empty)}")
+
+# The refinement swaps a free cell into a region and moves the region's cell out, as the swap checks
+# the region of the moving cell only. Before routing, such a cell is bound to the nearest free legal
+# bel of its region.
+else:
+    def inside(box, location):
+        return box[0] <= location.x <= box[2] and box[1] <= location.y <= box[3]
+
+    strays = [name for name in sorted(owner) if not inside(boxes[owner[name]], ctx.getBelLocation(cells[name].bel))]
+    free = {}
+    if strays:
+        for bel in ctx.getBels():
+            location = ctx.getBelLocation(bel)
+            for region, box in boxes.items():
+                if inside(box, location):
+                    free.setdefault((region, str(ctx.getBelType(bel))), []).append((location.x, location.y, bel))
+
+    failed = []
+    for name in strays:
+        cell = cells[name]
+        old = cell.bel
+        start = ctx.getBelLocation(old)
+        mode = str(cell.params["MODE"]) if "MODE" in cell.params else "LOGIC"
+        weak = type(cell.belStrength).STRENGTH_WEAK
+        if cell.belStrength != weak or mode != "LOGIC":
+            failed.append(name)
+            continue
+        ctx.unbindBel(old)
+        candidates = sorted(free.get((owner[name], str(cell.type)), []),
+                            key=lambda place: (abs(place[0] - start.x) + abs(place[1] - start.y), place[2]))
+        for _, _, bel in candidates:
+            if not ctx.checkBelAvail(bel):
+                continue
+            ctx.bindBel(bel, cell, weak)
+            if ctx.isBelLocationValid(bel, False):
+                break
+            ctx.unbindBel(bel)
+        else:
+            ctx.bindBel(old, cell, weak)
+            failed.append(name)
+    print(f"Info: floorplan moved {len(strays) - len(failed)} cells back into their regions")
+    if failed:
+        raise ValueError(f"{len(failed)} cells outside their regions could not be moved, such as {failed[0]}")

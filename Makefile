@@ -140,7 +140,7 @@ $(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
 	    --lpf constraints/acq.lpf --textcfg $@ --seed $(SEED) --placer $(PLACER) --threads $(PNR_THREADS) \
 	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py --router router2 \
 	    --report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json $(PNR_FLAGS) \
-	    -l $(dir $@)nextpnr.log > /dev/null
+	    -l $(dir $@)nextpnr.log > $(dir $@)stdout.txt
 
 # every check runs after a failed route too, and leaves its exit status for the release table
 pnr: synth

@@ -1,14 +1,18 @@
 import csv
 import os
 
-def entries(mapping):
-    # the maps of this nextpnr give an iterator without __iter__, so it is stepped by hand
-    iterator = mapping.__iter__()
+def members(container):
+    # the containers of this nextpnr give an iterator without __iter__, so it is stepped by hand
+    iterator = container.__iter__()
     while True:
         try:
-            entry = next(iterator)
+            yield next(iterator)
         except StopIteration:
             return
+
+
+def entries(mapping):
+    for entry in members(mapping):
         yield str(entry.first), entry.second
 
 
@@ -32,6 +36,36 @@ for name, cell in cells.items():
     matches = [(len(row["prefix"]), row["name"]) for _, row in rows if name.startswith(row["prefix"])]
     if matches:
         owner[name] = max(matches)[1]
+
+# The packer starts a carry chain with a cell of its own name, and a chain is placed as one piece,
+# so every cell of a chain follows the region of the chain's cells.
+chain = {}
+for name, cell in cells.items():
+    ports = dict(entries(cell.ports))
+    if "FCO" in ports and ports["FCO"].net is not None:
+        for user in members(ports["FCO"].net.users):
+            if str(user.port) == "FCI":
+                chain.setdefault(name, []).append(str(user.cell.name))
+                chain.setdefault(str(user.cell.name), []).append(name)
+seen = set()
+for start in sorted(chain):
+    if start in seen:
+        continue
+    group, pending = [], [start]
+    seen.add(start)
+    while pending:
+        name = pending.pop()
+        group.append(name)
+        for neighbour in chain[name]:
+            if neighbour not in seen:
+                seen.add(neighbour)
+                pending.append(neighbour)
+    regions = sorted({owner[name] for name in group if name in owner})
+    if len(regions) > 1:
+        raise ValueError(f"carry chain of {sorted(group)[0]} spans regions {', '.join(regions)}")
+    if regions:
+        for name in group:
+            owner[name] = regions[0]
 
 placed = any(cell.bel for name, cell in cells.items() if name in owner)
 if not placed:

@@ -124,20 +124,21 @@ $(BUILD)/synth/acq.json: $(RTL_SOURCES) scripts/synth.tcl
 
 synth: $(BUILD)/synth/acq.json
 
-PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+PNR_ROOT ?= $(BUILD)/pnr
+PNR_DIR = $(PNR_ROOT)/seed$(SEED)
 PNR_TIMEOUT ?= 5400
 PNR_THREADS ?= 3
-PLACER ?= static
+PLACEMENT ?= --placer static
 REGIONS ?= constraints/regions.csv
 FLOORPLAN ?=
 
 # the placer keeps its placement from one netlist and seed, and keeps the cells of each region inside it
-$(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floorplan.py \
+$(PNR_DIR)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floorplan.py \
     $(wildcard $(REGIONS)) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
 	@rm -f $(dir $@)routed.json $(dir $@)report.json
 	FLOORPLAN="$(wildcard $(REGIONS)) $(FLOORPLAN)" timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< \
-	    --lpf constraints/acq.lpf --textcfg $@ --seed $(SEED) --placer $(PLACER) --threads $(PNR_THREADS) \
+	    --lpf constraints/acq.lpf --textcfg $@ --seed $(SEED) $(PLACEMENT) --threads $(PNR_THREADS) \
 	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py --router router2 \
 	    --report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json $(PNR_FLAGS) \
 	    -l $(dir $@)nextpnr.log > $(dir $@)stdout.txt
@@ -155,8 +156,8 @@ pnr: synth
 	    grep -E '^(Triplicated|FAIL|error)' $(PNR_DIR)/triplication.txt
 	@cat $(PNR_DIR)/*.status | awk '{ failed += $$1 != 0 } END { exit failed > 0 }'
 
-picture: $(BUILD)/pnr/seed$(SEED)/acq.config
-	python3 scripts/placement_picture.py --depth 3 $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+picture: $(PNR_DIR)/acq.config
+	python3 scripts/placement_picture.py --depth 3 $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 
 # one module placed and routed alone, its I/O cells replaced by the fabric stand-ins of scripts/ooc
 TOP ?= control
@@ -185,18 +186,20 @@ ooc: $(OOC_DIR)/netlist.json
 flow-test:
 	sh tests/cases/flow/run.sh $(BUILD)/flow-test
 
-$(BUILD)/acq.bit: $(BUILD)/pnr/seed$(SEED)/acq.config
+$(PNR_ROOT)/acq.bit: $(PNR_DIR)/acq.config
 	ecppack --compress $< $@
 
-pack: $(BUILD)/acq.bit
+pack: $(PNR_ROOT)/acq.bit
 
-# CI packs the routed design and leaves the clock check to make pnr at a release. A committed seed
-# that does not route within the time limit is followed by seed 1.
+# CI packs the routed design and leaves the clock check to make pnr at a release. Its placement is
+# refined in parallel, which does not repeat itself but fits the CI time, so a committed seed that
+# does not route within the time limit is followed by seed 1.
 CI_PNR_TIMEOUT ?= 2100
+CI_PLACEMENT = PLACEMENT="--placer heap --parallel-refine" PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail \
+    PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
 
 pack-ci: synth
-	$(MAKE) --no-print-directory pack PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT) \
-	    || $(MAKE) --no-print-directory pack SEED=1 PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
+	$(MAKE) --no-print-directory pack $(CI_PLACEMENT) || $(MAKE) --no-print-directory pack SEED=1 $(CI_PLACEMENT)
 
 # planted faults
 
@@ -270,10 +273,10 @@ pnr-seed-%: synth
 
 # the committed seed and the others side by side, one table for all, the committed seed in its first row
 pnr-release: synth constraints/acq.lpf
-	@mkdir -p $(BUILD)/pnr
-	-@$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix pnr-seed-,$(SEEDS)) > $(BUILD)/pnr/release.log 2>&1
-	@python3 scripts/pnr_summary.py --release $(addprefix $(BUILD)/pnr/seed,$(SEED) $(filter-out $(SEED),$(SEEDS))) \
-	    > $(BUILD)/pnr/release.md; status=$$?; cat $(BUILD)/pnr/release.md; exit $$status
+	@mkdir -p $(PNR_ROOT)
+	-@$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix pnr-seed-,$(SEEDS)) > $(PNR_ROOT)/release.log 2>&1
+	@python3 scripts/pnr_summary.py --release $(addprefix $(PNR_ROOT)/seed,$(SEED) $(filter-out $(SEED),$(SEEDS))) \
+	    > $(PNR_ROOT)/release.md; status=$$?; cat $(PNR_ROOT)/release.md; exit $$status
 
 release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim pnr-release
 

@@ -42,10 +42,12 @@ planted bugs        ``make mutants``     a bug planted in a copy of the design, 
 
 ``make pack-ci`` routes the committed seed with ``--timing-allow-fail`` and
 packs it, because the clock targets are a release check that is not yet met
-(``runs/pnr-6.md``). nextpnr's parallel refinement does not repeat its
-placement from the same netlist and seed, and not every placement routes, so
-seed 1 is placed and routed when the committed seed has not routed within 35
-minutes. ``make pnr`` checks the clocks without ``--timing-allow-fail``. The
+(``runs/pnr-6.md``). It places with nextpnr's parallel refinement, which fits
+the CI time but does not repeat its placement from the same netlist and seed,
+so seed 1 is placed and routed when the committed seed has not routed within
+35 minutes. ``make pnr`` and ``make pnr-release`` place with the static
+placer, which repeats its placement (``runs/pnr-7.md``), and check the clocks
+without ``--timing-allow-fail``. The
 specification chapters are parsed by
 ``scripts/check_docs.py`` in CI, which fails on any docutils message and on a
 missing ``:doc:`` target.
@@ -126,12 +128,14 @@ full-length simulation          A full capture and full passes in Verilator show
                                 of 300 Msps and at most 1 ms of overhead a pass.
 place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at
                                 and on at least one of three others, all four reported, with no     97 MHz (seeds 1 to
-                                allow-fail or allow-unconstrained option (``make pnr``).            3, runs/pnr-6.md)
+                                allow-fail or allow-unconstrained option (``make pnr-release``).    3, runs/pnr-6.md)
 crossing check                  ``scripts/check_crossings.py`` finds every crossing of the routed   passes on seeds 1
                                 design marked and within its bound (:doc:`clocks_resets`), run by   and 3
                                 ``make pnr``.                                                       (runs/pnr-6.md)
-triplication check              ``scripts/check_placement.py`` finds three copies of each           script exists, no
-                                triplicated register in the netlist, placed in separate regions.    copies built
+triplication check              ``scripts/check_triplication.py`` finds the three copies of each    script exists, no
+                                triplicated register by name, none merged in the netlist, and       copies built
+                                each copy of a triplicated instance placed inside its own region
+                                of ``constraints/regions.csv``, run by ``make pnr``.
 single-upset campaign           On a shortened capture and search, each protected register bit      not yet written
                                 and one bit of each protected RAM word, flipped once each at a
                                 random time, leave the results unchanged.

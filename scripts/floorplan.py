@@ -1,6 +1,9 @@
 import csv
 import os
 
+MOVABLE = {"TRELLIS_FF", "TRELLIS_COMB"}
+
+
 def members(container):
     # the containers of this nextpnr give an iterator without __iter__, so it is stepped by hand
     iterator = container.__iter__()
@@ -67,8 +70,11 @@ for start in sorted(chain):
         for name in group:
             owner[name] = regions[0]
 
-placed = any(cell.bel for name, cell in cells.items() if name in owner)
-if not placed:
+def inside(box, location):
+    return box[0] <= location.x <= box[2] and box[1] <= location.y <= box[3]
+
+
+def constrain():
     for name, box in boxes.items():
         ctx.createRectangularRegion(name, *box)
     counts = {}
@@ -83,13 +89,11 @@ if not placed:
     if empty:
         raise ValueError(f"floorplan regions without cells: {', '.join(empty)}")
 
+
 # The refinement swaps a free cell into a region and moves the region's cell out, as the swap checks
 # the region of the moving cell only. Before routing, such a cell is bound to the nearest free legal
-# bel of its region.
-else:
-    def inside(box, location):
-        return box[0] <= location.x <= box[2] and box[1] <= location.y <= box[3]
-
+# bel of its region. A cell that is part of a larger piece (carry chain, distributed RAM) is not moved.
+def repair():
     strays = [name for name in sorted(owner) if not inside(boxes[owner[name]], ctx.getBelLocation(cells[name].bel))]
     free = {}
     if strays:
@@ -106,7 +110,7 @@ else:
         start = ctx.getBelLocation(old)
         mode = str(cell.params["MODE"]) if "MODE" in cell.params else "LOGIC"
         weak = type(cell.belStrength).STRENGTH_WEAK
-        if cell.belStrength != weak or mode != "LOGIC":
+        if cell.belStrength != weak or str(cell.type) not in MOVABLE or mode != "LOGIC":
             failed.append(name)
             continue
         ctx.unbindBel(old)
@@ -125,3 +129,9 @@ else:
     print(f"Info: floorplan moved {len(strays) - len(failed)} cells back into their regions")
     if failed:
         raise ValueError(f"{len(failed)} cells outside their regions could not be moved, such as {failed[0]}")
+
+
+if any(cells[name].bel for name in owner):
+    repair()
+else:
+    constrain()

@@ -127,11 +127,11 @@ Run                             Passes when                                     
 full-length simulation          A full capture and full passes in Verilator show the replay rate    not yet written
                                 of 300 Msps and at most 1 ms of overhead a pass.
 place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at
-                                and on at least one of three others, all four reported, with no     97 MHz (seeds 1 to
-                                allow-fail or allow-unconstrained option (``make pnr-release``).    3, runs/pnr-6.md)
+                                and on at least one of three others, all four reported, with no     97 to 108 MHz
+                                allow-fail or allow-unconstrained option (``make pnr-release``).    (runs/pnr-7.md)
 crossing check                  ``scripts/check_crossings.py`` finds every crossing of the routed   passes on seeds 1
-                                design marked and within its bound (:doc:`clocks_resets`), run by   and 3
-                                ``make pnr``.                                                       (runs/pnr-6.md)
+                                design marked and within its bound (:doc:`clocks_resets`), run by   to 4
+                                ``make pnr``.                                                       (runs/pnr-7.md)
 triplication check              ``scripts/check_triplication.py`` finds the three copies of each    script exists, no
                                 triplicated register by name, none merged in the netlist, and       copies built
                                 each copy of a triplicated instance placed inside its own region

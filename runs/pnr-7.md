@@ -64,4 +64,49 @@ free cell's old bel, and checks only the moving cell's region. Three remedies we
 The second is kept. A carry chain is placed as one piece from its first cell, which the packer
 names itself (`$nextpnr_CCU2C_484$CCU2_COMB0`). With regions on the four lane quadrants heap
 stopped with "Unable to find legal placement" for that cell, so the whole chain now follows the
-region of its cells, and a chain spanning two regions is an error.
+region of its cells, and a chain spanning two regions is an error. That alone did not let heap
+place the lane regions (below).
+
+## Release runs
+
+`make pnr-release SEEDS="1 2 3 4" RELEASE_JOBS=4 PNR_THREADS=1` placed the four seeds side by side
+with `--placer static` and no allow-fail option. No `constraints/regions.csv` exists yet, so the
+runs were given one region (x 10 to 45, y 40 to 66, prefix `core.controller.`) through `REGIONS=`,
+which holds the present single control block where run 6 had placed it.
+
+| Seed | Routed at iteration | Run time | corr_clk (75) | ctrl_clk (50) | fe_clk (40.92) | sram_clk (120) | Hold | Crossings | Triplication |
+|---|---|---|---|---|---|---|---|---|---|
+| 3 (committed) | 95 | 67 min | 79.99 | 69.78 | 109.22 | 107.93, fails | met | pass | pass |
+| 1 | 105 | 70 min | 77.58 | 73.16 | 104.03 | 102.45, fails | met | pass | pass |
+| 2 | 72 | 63 min | 72.98, fails | 70.87 | 106.30 | 101.33, fails | met | pass | pass |
+| 4 | 59 | 64 min | 73.74, fails | 68.17 | 111.43 | 97.27, fails | met | pass | pass |
+
+```
+The committed placement FAILS, 0 of 3 other placements pass.
+make: *** [Makefile:278: pnr-release] Error 1
+```
+
+All four seeds routed, seed 2 included, which did not route in run 6. No placement meets
+sram_clk, so the release check fails, as it did in run 6. Every run reports 677 crossings within
+their bounds and no hold violation. The control region held all 6,407 of its cells after routing,
+with 0, 2, 1 and 0 cells moved back into it before routing (seeds 1 to 4). The triplication check
+found the 115 local triplicated registers (2,073 flip-flops in all copies) with no copy merged.
+
+## Floorplan of the lanes and the back end
+
+`constraints/floorplan.csv` is an option for `make pnr FLOORPLAN=constraints/floorplan.csv`. It puts
+the four lane quadrants in four bands of 23 rows on the right (x 65 to 124), an accumulator beside
+each band (x 47 to 64, holding 8 block RAM sites a band for 5 used), and the four transforms in
+strips of the left half (x 2 to 46), each strip holding 20 block RAM and 15 multiplier sites for
+19 and 6 used. Only the lane regions were tried, on seed 2, the seed that did not route in run 6.
+
+| Lane regions | Placer | Outcome |
+|---|---|---|
+| x 65 to 124 | heap, parallel refinement | stopped in legalisation at `$nextpnr_CCU2C_484$CCU2_COMB0`, the first cell of a lane carry chain, which had no region |
+| x 65 to 124, chains following their cells | heap, parallel refinement | stopped in legalisation at `$nextpnr_CCU2C_686$CCU2_COMB0`, whose chain of 10 cells (`lanes[0]` sum_i) was all in its region |
+| x 52 to 124, chains following their cells | heap, parallel refinement | the same stop, so the fill of the regions (56 % of the LUTs) is not the cause |
+| x 52 to 124, chains following their cells | static | legalised once (wire length 300,691), then still in its strict legalisation after 25 min, stopped |
+
+Heap cannot yet place a carry chain inside a region of this design, and static takes too long, so
+the floorplan stays an option and is not used by `make pnr`. The transform and accumulator regions
+were not run.

@@ -15,7 +15,7 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack pack-ci mutants model detect watchdog-default release clean
+.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr pnr-release ooc picture flow-test pack pack-ci mutants model detect watchdog-default release clean
 .DELETE_ON_ERROR:
 
 all: ci
@@ -125,40 +125,82 @@ $(BUILD)/synth/acq.json: $(RTL_SOURCES) scripts/synth.tcl
 
 synth: $(BUILD)/synth/acq.json
 
-PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+PNR_ROOT ?= $(BUILD)/pnr
+PNR_DIR = $(PNR_ROOT)/seed$(SEED)
 PNR_TIMEOUT ?= 5400
+PNR_THREADS ?= 3
+PLACEMENT ?= --placer static
+REGIONS ?= constraints/regions.csv
+FLOORPLAN ?=
 
-$(BUILD)/pnr/seed$(SEED)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf
+# the placer keeps its placement from one netlist and seed, and keeps the cells of each region inside it
+$(PNR_DIR)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floorplan.py \
+    $(wildcard $(REGIONS)) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< --lpf constraints/acq.lpf --textcfg $@ \
-	    --seed $(SEED) --placer heap --threads 3 --parallel-refine --router router2 \
-	    --report $(dir $@)report.json --detailed-timing-report \
-	    --write $(dir $@)routed.json $(PNR_FLAGS) -l $(dir $@)nextpnr.log > /dev/null
+	@rm -f $(dir $@)routed.json $(dir $@)report.json
+	FLOORPLAN="$(wildcard $(REGIONS)) $(FLOORPLAN)" timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< \
+	    --lpf constraints/acq.lpf --textcfg $@ --seed $(SEED) $(PLACEMENT) --threads $(PNR_THREADS) \
+	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py --router router2 \
+	    --report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json $(PNR_FLAGS) \
+	    -l $(dir $@)nextpnr.log > $(dir $@)stdout.txt
 
-pnr: $(BUILD)/pnr/seed$(SEED)/acq.config
-	@python3 scripts/pnr_summary.py $(PNR_DIR) > $(PNR_DIR)/summary.md; summary=$$?; cat $(PNR_DIR)/summary.md; \
-	    python3 scripts/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt; \
-	    crossings=$$?; tail -5 $(PNR_DIR)/crossings.txt; test $$summary -eq 0 && test $$crossings -eq 0
+# every check runs after a failed route too, and leaves its exit status for the release table
+pnr: synth
+	@mkdir -p $(PNR_DIR); rm -f $(PNR_DIR)/*.status
+	@$(MAKE) --no-print-directory $(PNR_DIR)/acq.config; echo $$? > $(PNR_DIR)/nextpnr.status
+	@python3 scripts/pnr_summary.py $(PNR_DIR) > $(PNR_DIR)/summary.md 2>&1; echo $$? > $(PNR_DIR)/summary.status; \
+	    cat $(PNR_DIR)/summary.md
+	@python3 scripts/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json > $(PNR_DIR)/crossings.txt 2>&1; \
+	    echo $$? > $(PNR_DIR)/crossings.status; tail -5 $(PNR_DIR)/crossings.txt
+	@python3 scripts/check_triplication.py $(BUILD)/synth/acq.json $(PNR_DIR)/routed.json $(REGIONS) \
+	    > $(PNR_DIR)/triplication.txt 2>&1; echo $$? > $(PNR_DIR)/triplication.status; \
+	    grep -E '^(Triplicated|FAIL|error)' $(PNR_DIR)/triplication.txt
+	@cat $(PNR_DIR)/*.status | awk '{ failed += $$1 != 0 } END { exit failed > 0 }'
 
-picture: $(BUILD)/pnr/seed$(SEED)/acq.config
-	python3 scripts/placement_picture.py --depth 3 $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+picture: $(PNR_DIR)/acq.config
+	python3 scripts/placement_picture.py --depth 3 $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+
+# one module placed and routed alone, its I/O cells replaced by the fabric stand-ins of scripts/ooc
+TOP ?= control
+FREQ ?= 100
+OOC_THREADS ?= 2
+OOC_TIMEOUT ?= 3600
+OOC_SOURCES = $(filter-out $(wildcard rtl/ecp5/io_*.sv),$(RTL_SOURCES)) $(wildcard scripts/ooc/*.sv)
+OOC_DIR = $(BUILD)/ooc/$(TOP)
+
+$(OOC_DIR)/netlist.json: $(OOC_SOURCES) scripts/ooc/synth.tcl
+	@mkdir -p $(dir $@)
+	OOC_SOURCES="$(OOC_SOURCES)" TOP=$(TOP) OUTPUT=$@ yosys -q -l $(OOC_DIR)/yosys.log -c scripts/ooc/synth.tcl
+
+# timing may fail so that the figures are printed, and the target then fails on the FAIL line
+ooc: $(OOC_DIR)/netlist.json
+	timeout $(OOC_TIMEOUT) nextpnr-ecp5 $(DEVICE) --out-of-context --json $< --freq $(FREQ) --seed $(SEED) \
+	    --placer heap --threads $(OOC_THREADS) --router router2 --timing-allow-fail \
+	    --report $(OOC_DIR)/report$(SEED).json -l $(OOC_DIR)/nextpnr$(SEED).log > /dev/null 2>&1 \
+	    || (tail -20 $(OOC_DIR)/nextpnr$(SEED).log; exit 1)
+	@awk '/Routing complete/ { routed = 1 } \
+	    routed && /Critical path report for clock/ { show = 1 } \
+	    routed && /Max frequency for clock/ { print; show = 0; found = 1; if (/FAIL/) failed = 1 } \
+	    show { print } \
+	    END { exit !found || failed }' $(OOC_DIR)/nextpnr$(SEED).log
 
 flow-test:
 	sh tests/cases/flow/run.sh $(BUILD)/flow-test
 
-$(BUILD)/acq.bit: $(BUILD)/pnr/seed$(SEED)/acq.config
+$(PNR_ROOT)/acq.bit: $(PNR_DIR)/acq.config
 	ecppack --compress $< $@
 
-pack: $(BUILD)/acq.bit
+pack: $(PNR_ROOT)/acq.bit
 
-# CI packs the routed design and leaves the clock check to make pnr at a release. The parallel
-# refinement does not repeat its placement, so a committed seed that does not route within the time
-# limit is followed by seed 1, which routed too.
+# CI packs the routed design and leaves the clock check to make pnr at a release. Its placement is
+# refined in parallel, which does not repeat itself but fits the CI time, so a committed seed that
+# does not route within the time limit is followed by seed 1.
 CI_PNR_TIMEOUT ?= 2100
+CI_PLACEMENT = PLACEMENT="--placer heap --parallel-refine" PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail \
+    PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
 
 pack-ci: synth
-	$(MAKE) --no-print-directory pack PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT) \
-	    || $(MAKE) --no-print-directory pack SEED=1 PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
+	$(MAKE) --no-print-directory pack $(CI_PLACEMENT) || $(MAKE) --no-print-directory pack SEED=1 $(CI_PLACEMENT)
 
 # planted faults
 
@@ -225,11 +267,19 @@ detect: $(MODEL_TOOLS)
 	$(BUILD)/model/detect --count 200 --threads 12 --seed $(DETECT_SEED) | tee $(BUILD)/detect/detect.txt
 
 SEEDS ?= 1 2 3 4
+RELEASE_JOBS ?= 4
 
 pnr-seed-%: synth
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim $(addprefix pnr-seed-,$(SEEDS))
+# the committed seed and the others side by side, one table for all, the committed seed in its first row
+pnr-release: synth constraints/acq.lpf
+	@mkdir -p $(PNR_ROOT)
+	-@$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix pnr-seed-,$(SEEDS)) > $(PNR_ROOT)/release.log 2>&1
+	@python3 scripts/pnr_summary.py --release $(addprefix $(PNR_ROOT)/seed,$(SEED) $(filter-out $(SEED),$(SEEDS))) \
+	    > $(PNR_ROOT)/release.md; status=$$?; cat $(PNR_ROOT)/release.md; exit $$status
+
+release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim pnr-release
 
 clean:
 	rm -rf $(BUILD)/*

@@ -16,11 +16,12 @@ MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/too
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
 .PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack pack-ci mutants model detect watchdog-default release clean
+.PHONY: seu-classes seu seu-sample
 .DELETE_ON_ERROR:
 
 all: ci
 
-ci: lint docs model-test constraints flow-test sim fourstate synth pack-ci mutants
+ci: lint docs model-test constraints flow-test sim fourstate synth seu-classes seu-sample pack-ci mutants
 
 test: ci
 
@@ -123,6 +124,11 @@ $(BUILD)/synth/acq.json: $(RTL_SOURCES) scripts/synth.tcl
 	python3 scripts/check_constraints.py --lpf constraints/acq.lpf --netlist $@
 
 synth: $(BUILD)/synth/acq.json
+
+# every flip-flop of the synthesized netlist has exactly one protection class
+seu-classes: $(BUILD)/synth/acq.json
+	sh tests/cases/seu/run.sh $(BUILD)/seu-cases
+	python3 scripts/seu_flops.py $(BUILD)/synth/acq.json --classes doc/protection_classes.csv
 
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 PNR_TIMEOUT ?= 5400

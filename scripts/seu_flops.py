@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+"""Flip-flops and memories of a yosys netlist, classified by doc/protection_classes.csv."""
+
+import argparse
+import collections
+import csv
+import functools
+import json
+import re
+import sys
+
+CLASSES = ("triplicated", "secded_ram", "datapath", "io_register")
+RAM_CLASSES = ("secded_ram",)
+
+FLOP_CELLS = {
+    "TRELLIS_FF", "OFS1P3BX", "OFS1P3DX", "OFS1P3IX", "OFS1P3JX", "IFS1P3BX", "IFS1P3DX", "IFS1P3IX",
+    "IFS1P3JX", "$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre",
+    "$aldff", "$aldffe", "$ff",
+}
+LUT_RAM_CELLS = {"TRELLIS_DPR16X4"}
+BLOCK_RAM_CELLS = {"DP16KD", "PDPW16KD"}
+
+
+class NetlistError(Exception):
+    pass
+
+
+def read_classes(path):
+    rules = []
+    with open(path, newline="") as handle:
+        for number, row in enumerate(csv.DictReader(handle), start=2):
+            pattern = (row.get("pattern") or "").strip()
+            kind = (row.get("class") or "").strip()
+            if not pattern or kind not in CLASSES:
+                raise NetlistError(f"{path}:{number}: need a pattern and one of {', '.join(CLASSES)}")
+            rules.append((pattern, kind, number, pattern_regex(pattern)))
+    if not rules:
+        raise NetlistError(f"{path}: no patterns")
+    return rules
+
+
+def base_name(name):
+    """Hierarchical name with the trailing index of a memory word removed."""
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def pattern_regex(pattern):
+    """A * stays within one name component and ** crosses components."""
+    text = ""
+    index = 0
+    while index < len(pattern):
+        character = pattern[index]
+        if pattern.startswith("**", index):
+            text += ".*"
+            index += 2
+            continue
+        if character == "*":
+            text += "[^.]*"
+        elif character == "?":
+            text += "[^.]"
+        elif character == "[":
+            end = pattern.find("]", index + 1)
+            if end < 0:
+                raise NetlistError(f"unclosed [ in {pattern}")
+            body = pattern[index + 1:end]
+            text += "[^" + re.escape(body[1:]) + "]" if body.startswith("!") else "[" + re.escape(body) + "]"
+            index = end + 1
+            continue
+        else:
+            text += re.escape(character)
+        index += 1
+    return re.compile(text + r"\Z")
+
+
+def classify(name, rules):
+    """Returns the matching (pattern, class, line) rules of one hierarchical name."""
+    return [rule for rule in rules if rule[3].match(name)]
+
+
+# assignment targets of the always_ff block that a cell's src attribute points at
+
+_source_cache = {}
+
+
+def _lines(path):
+    if path not in _source_cache:
+        try:
+            with open(path) as handle:
+                _source_cache[path] = handle.read().splitlines()
+        except OSError:
+            _source_cache[path] = None
+    return _source_cache[path]
+
+
+@functools.lru_cache(maxsize=None)
+def assigned_names(src):
+    if not src:
+        return None
+    location = src.split("|")[0]
+    match = re.match(r"(.+?):(\d+)(?:\.\d+)?", location)
+    if not match:
+        return None
+    lines = _lines(match.group(1))
+    if lines is None:
+        return None
+    first = int(match.group(2)) - 1
+    block = []
+    depth = 0
+    for index in range(first, len(lines)):
+        text = re.sub(r"//.*", "", lines[index])
+        if index > first and depth == 0 and not text.strip():
+            break
+        block.append(text)
+        depth += len(re.findall(r"\bbegin\b", text)) - len(re.findall(r"\bend\b", text))
+        if index > first and depth <= 0 and re.search(r"\bend\b", text):
+            break
+    names = set(re.findall(r"(\w+)\s*(?:\[[^\]]*\]\s*)*(?:\.\w+\s*)*<=", "\n".join(block)))
+    return names or None
+
+
+def leaf(name):
+    return re.sub(r"(\[\d+\])+$", "", name.split(".")[-1])
+
+
+def depth(name):
+    return len(re.sub(r"\[[^\]]*\]", "", name).split("."))
+
+
+def choose_alias(aliases, src):
+    """The alias that is the register itself: named in its always_ff block, deepest first."""
+    assigned = assigned_names(src)
+    named = [alias for alias in aliases if assigned and leaf(alias[0]) in assigned]
+    if named:
+        return max(named, key=lambda alias: (depth(alias[0]), alias[0])), True
+    return max(aliases, key=lambda alias: (depth(alias[0]), alias[0])), False
+
+
+def module_flops(module, prefix):
+    """Flip-flop bits and memories of one module, named from prefix."""
+    aliases = collections.defaultdict(list)
+    for name, net in module["netnames"].items():
+        if net.get("hide_name") or name.startswith("$"):
+            continue
+        upto = net.get("upto", 0)
+        width = len(net["bits"])
+        for position, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                index = net.get("offset", 0) + (width - 1 - position if upto else position)
+                aliases[bit].append((name, index, position, width))
+
+    flops = []
+    memories = []
+    for cell_name, cell in module["cells"].items():
+        kind = cell["type"]
+        src = cell.get("attributes", {}).get("src", "")
+        if kind in FLOP_CELLS:
+            output = cell["connections"].get("Q", [])
+            for bit in output:
+                if not isinstance(bit, int):
+                    continue
+                if not aliases.get(bit):
+                    flops.append({"name": prefix + cell_name, "index": 0, "position": 0, "width": 1,
+                                  "exact": False, "cell": kind})
+                    continue
+                (name, index, position, width), exact = choose_alias(aliases[bit], src)
+                flops.append({"name": prefix + name, "index": index, "position": position, "width": width,
+                              "exact": exact, "cell": kind})
+        elif kind == "$mem_v2":
+            parameters = cell["parameters"]
+            if int(parameters["WR_PORTS"], 2) == 0:
+                continue
+            memid = parameters["MEMID"].lstrip("\\")
+            memories.append({"name": prefix + memid if not memid.startswith(prefix) else memid,
+                             "words": int(parameters["SIZE"], 2), "width": int(parameters["WIDTH"], 2),
+                             "offset": int(parameters["OFFSET"], 2), "cell": kind})
+        elif kind in LUT_RAM_CELLS or kind in BLOCK_RAM_CELLS:
+            memories.append({"name": prefix + cell_name, "words": 0, "width": 0, "offset": 0, "cell": kind})
+    return flops, memories
+
+
+def design_flops(netlist, top):
+    """Every flip-flop bit and memory below top, walking instances of non-primitive modules."""
+    modules = netlist["modules"]
+    if top not in modules:
+        raise NetlistError(f"no module {top} in the netlist")
+    flops = []
+    memories = []
+    pending = [(top, "")]
+    while pending:
+        module_name, prefix = pending.pop()
+        module = modules[module_name]
+        module_flop_list, module_memories = module_flops(module, prefix)
+        flops += module_flop_list
+        memories += module_memories
+        for cell_name, cell in module["cells"].items():
+            kind = cell["type"]
+            if kind in modules and not modules[kind].get("attributes", {}).get("blackbox"):
+                pending.append((kind, prefix + cell_name + "."))
+    return flops, memories
+
+
+def check(flops, memories, rules):
+    """Class of every flip-flop and memory; a name with no rule or two is an error."""
+    errors = {}
+    counts = collections.Counter()
+    classified = []
+    for item in flops + memories:
+        name = item["name"]
+        matches = classify(name, rules)
+        if len(matches) != 1:
+            found = ", ".join(f"line {rule[2]} {rule[0]}" for rule in matches) or "no pattern"
+            errors.setdefault(f"{name}: {found}", 0)
+            errors[f"{name}: {found}"] += 1
+            continue
+        item["class"] = matches[0][1]
+        if "index" in item:
+            counts[(item["class"], "flip-flops")] += 1
+        elif item["words"]:
+            counts[(item["class"], "memory bits")] += item["words"] * item["width"]
+        else:
+            counts[(item["class"], "RAM cells")] += 1
+        classified.append(item)
+    return classified, counts, errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="yosys JSON netlist")
+    parser.add_argument("--classes", default="doc/protection_classes.csv")
+    parser.add_argument("--top", default="acq_top")
+    parser.add_argument("--list", help="write every classified flip-flop bit and memory to this file")
+    arguments = parser.parse_args()
+
+    try:
+        rules = read_classes(arguments.classes)
+        with open(arguments.netlist) as handle:
+            netlist = json.load(handle)
+        flops, memories = design_flops(netlist, arguments.top)
+    except (OSError, ValueError, KeyError, NetlistError) as error:
+        print(f"seu_flops: {error}", file=sys.stderr)
+        return 2
+    if not flops:
+        print("seu_flops: no flip-flops in the netlist", file=sys.stderr)
+        return 2
+
+    classified, counts, errors = check(flops, memories, rules)
+    for number, (error, bits) in enumerate(sorted(errors.items())):
+        if number == 40:
+            print(f"unclassified: {len(errors) - 40} more names")
+            break
+        print(f"unclassified: {error} ({bits} bits)")
+
+    if arguments.list:
+        with open(arguments.list, "w") as handle:
+            for item in classified:
+                if "index" in item:
+                    handle.write(f"flop {item['class']} {item['name']} {item['index']}\n")
+                else:
+                    handle.write(f"memory {item['class']} {item['name']} {item['words']} {item['width']}\n")
+
+    for (kind, unit), count in sorted(counts.items()):
+        print(f"{kind:12s} {count:8d} {unit}")
+    print(f"{len(flops)} flip-flops, {len(memories)} memories, {sum(errors.values())} bits without exactly one class")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -70,12 +70,13 @@ constraints:
 # simulation
 
 TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
+TB_INCLUDES = $(wildcard tb/seu/*.svh)
 SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog \
     capture_abort confirm_upset reset_release sram_directed scrub_code
 VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
-    --top-module tb_top -CFLAGS -O2
+    --top-module tb_top -CFLAGS -O2 +incdir+tb
 
-$(BUILD)/tb/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
+$(BUILD)/tb/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) $(TB_INCLUDES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
 	@mkdir -p $(BUILD)/tb
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/tb $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
 	    $(abspath $(MODEL_LIBRARY)) > $(BUILD)/tb/build.txt 2>&1 || (tail -40 $(BUILD)/tb/build.txt; exit 1)
@@ -93,6 +94,51 @@ sim-%: $(BUILD)/tb/Vtb_top tests/cases/%.cfg
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/sim/$*.txt; exit 1; fi
 
 sim: $(addprefix sim-,$(SCENARIOS))
+
+# single-upset campaign: the testbench flips registers through VPI, named from a netlist that keeps them,
+# and only those are opened to VPI, because an open variable is no longer optimized. The datapath sample
+# opens every variable and has a build of its own. The symbol table that VPI needs is one large
+# constructor, which g++ takes over a quarter of an hour to compile at -O2, so the code that runs once
+# is compiled at -O0.
+SEU_FLAGS = $(subst -CFLAGS -O2,-MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O2,\
+    $(VERILATOR_FLAGS)) --vpi +define+SEU_CAMPAIGN
+SEU_SOURCES = $(SIM_SOURCES) $(TB_SOURCES) $(TB_INCLUDES) tb/tb_dpi.cpp tb/seu/seu_vpi.cpp $(MODEL_LIBRARY)
+
+define seu_build
+	@mkdir -p $(dir $@)
+	verilator $(SEU_FLAGS) -Mdir $(dir $@) $(filter %.vlt,$^) $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
+	    tb/seu/seu_vpi.cpp $(abspath $(MODEL_LIBRARY)) > $(dir $@)build.txt 2>&1 || (tail -40 $(dir $@)build.txt; exit 1)
+endef
+
+$(BUILD)/tb-seu/Vtb_top: $(SEU_SOURCES) $(BUILD)/seu/public.vlt
+	$(seu_build)
+
+$(BUILD)/tb-seu-datapath/Vtb_top: $(SEU_SOURCES) $(BUILD)/seu/public-datapath.vlt
+	$(seu_build)
+
+$(BUILD)/seu/flops.json: $(SIM_SOURCES) tb/seu/pll_blackbox.sv
+	@mkdir -p $(dir $@)
+	yosys -q -l $(BUILD)/seu/flops.log -p 'read_slang -U SYNTHESIS --top acq_top tb/seu/pll_blackbox.sv $(SIM_SOURCES); \
+	    hierarchy -top acq_top; proc; opt_clean; memory -nomap; write_json $@'
+
+$(BUILD)/seu/targets.txt $(BUILD)/seu/public.vlt $(BUILD)/seu/public-datapath.vlt &: $(BUILD)/seu/flops.json \
+    doc/protection_classes.csv scripts/seu_flops.py
+	python3 scripts/seu_flops.py $< --classes doc/protection_classes.csv --targets $(BUILD)/seu/targets.txt \
+	    --public $(BUILD)/seu/public.vlt --public-classes triplicated,io_register,secded_ram
+	python3 scripts/seu_flops.py $< --classes doc/protection_classes.csv --public $(BUILD)/seu/public-datapath.vlt
+
+# the full campaign outside CI and a sample of it in CI, each failing on any mismatch, crash or time-out
+SEU_JOBS ?= 12
+SEU_SEED ?=
+SEU_OPTIONS = --simulator $(BUILD)/tb-seu/Vtb_top --targets $(BUILD)/seu/targets.txt $(if $(SEU_SEED),--seed $(SEU_SEED))
+
+seu: $(BUILD)/tb-seu/Vtb_top $(BUILD)/tb-seu-datapath/Vtb_top $(BUILD)/seu/targets.txt
+	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/full --jobs $(SEU_JOBS) --datapath 24 \
+	    --datapath-simulator $(BUILD)/tb-seu-datapath/Vtb_top
+
+seu-sample: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
+	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/sample --jobs 2 --sample 36 \
+	    --flips-per-run 18 --timeout 1200
 
 # the default watchdog timeout at the real millisecond tick, about an hour, outside CI
 $(BUILD)/tb-watchdog/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)

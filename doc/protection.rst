@@ -199,6 +199,12 @@ accumulator cells                   raise one cell to a false peak (bit 29 makes
 peak search                         report a wrong peak, cell or bin for the pass          confirmation reruns it
 pass parameters in corr_clk         run the wrong window or hypothesis for one pass        the control block keeps its own copy and
                                                                                            confirmation reruns it
+SRAM word path and check bits       flip one bit of a word between the SRAM pins and the   the word is decoded again in ``corr_front``
+                                    replay FIFO, or of its syndrome and parity
+result map code registers           flip one bit of an encoded entry being written or      corrected by the decoder on every read
+                                    read
+code RAM scrub engine               write a wrong word back only when it meets a           needs a second upset
+                                    correction in progress
 ==================================  =====================================================  =================================================
 
 Confirmation covers these cases for the following reasons. An upset changes one
@@ -218,3 +224,71 @@ Two cases are not covered. An upset that lowers the true peak of a pass below
 threshold removes that pass from the candidates, and the search reports no
 detection. Samples changed ahead of the SECDED encoder stay in the capture and
 are not removed by a rerun, although their effect is negligible.
+
+Single-upset campaign
+~~~~~~~~~~~~~~~~~~~~~
+
+The campaign flips every protected register bit once and one bit of every
+protected RAM word once, each at a random time, in a capture and search of
+the size of the search_short scenario (58,520 words, two blocks a pass, two
+windows under two hypotheses, a detected satellite and its confirmation). The
+flips are made in the Verilator testbench through VPI.
+
+The register list is taken from a netlist that yosys writes from the RTL after
+``proc``, so every flip-flop keeps its RTL name. ``doc/protection_classes.csv``
+gives each flip-flop and memory exactly one class by hierarchical pattern, in
+which ``*`` stays within one name component and ``**`` crosses components.
+``scripts/seu_flops.py`` fails when a flip-flop or memory matches no pattern or
+two, and ``make seu-classes`` runs it on the synthesized netlist in CI.
+
+======================  ===================================================================
+Class                   Flipped as
+======================  ===================================================================
+``triplicated``         a register bit, with the other two copies found by name
+``io_register``         a register bit, like a triplicated one
+``secded_ram``          one bit of every word, decodes of the flipped word counted
+``datapath``            a sample of register and RAM bits, one a run
+======================  ===================================================================
+
+The copies of a triplicated register are the names that are equal once
+``copy_a``, ``copy_b`` and ``copy_c``, ``chain_a`` to ``chain_c``, or the index of a
+``NAME_copy[0]`` to ``NAME_copy[2]`` scope is replaced. A register classed
+triplicated without two such copies is reported as a failed flip.
+
+The SRAM words of the capture are flipped in the behavioural SRAM model, and
+the FIFO words, code RAM words and result map entries in the block RAM arrays.
+A flip is applied between clocks of the memory's read port. The testbench
+counts every decode of a word that differs from what was written (an SRAM read
+that differs from the model's capture word, a replica or scrub read of a
+flipped code RAM word before it is rewritten, a read of a flipped result map
+entry before it is rewritten). A flipped FIFO word reaches the SRAM or the
+replay decoder with its flip, so it is counted there or not at all.
+
+The campaign starts with a golden run without flips, whose register results, map
+words, status, interrupt and ECC counters are kept. A run passes when all of
+the following hold:
+
+* every check of the testbench passes, which compares the search with the C++
+  model, and the run ends with its pass line before its time limit,
+* the results equal those of the golden run, and each ECC counter equals the
+  golden count plus the decodes of flipped words counted in the testbench,
+* after each register flip the three copies agree again within 256 clocks of
+  the register's clock, watched clock by clock,
+* the next flip of a run comes only after the previous one is corrected, and
+  the run lasts at least one bound after its last flip.
+
+Register flips are spaced one bound and 1 us apart, so several share one run.
+The first flip of a run waits for the release of its domain's reset, the
+second for the PPS edge, and a quarter of the others for the next load of the
+flipped register or the next edge of a command or map handshake. A flip whose
+event does not come within 200 us is made then.
+
+The count of register bits the campaign flips is taken from the same list as
+the netlist count of the triplicated and I/O-register classes, and the
+campaign fails when a name of the list is not found in the simulation, so
+that no bit is left out. A datapath flip that changes the final report, rather
+than one pass's map entry, is a case that confirmation does not cover.
+
+``make seu`` runs the whole campaign in up to 12 parallel simulations
+(``SEU_JOBS``), and ``make seu-sample`` runs 36 register flips and 360 RAM word
+flips drawn at random, with the seed printed (``SEU_SEED`` repeats a draw).

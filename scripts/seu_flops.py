@@ -135,7 +135,18 @@ def choose_alias(aliases, src):
     return max(aliases, key=lambda alias: (depth(alias[0]), alias[0])), False
 
 
-def module_flops(module, prefix):
+CLOCKS = ("fe_clk", "sram_clk", "corr_clk", "ctrl_clk")
+
+
+def clock_of(names, default):
+    for name in names:
+        for clock in CLOCKS:
+            if name == clock or name.endswith("." + clock):
+                return clock
+    return default
+
+
+def module_flops(module, prefix, default_clock):
     """Flip-flop bits and memories of one module, named from prefix."""
     aliases = collections.defaultdict(list)
     for name, net in module["netnames"].items():
@@ -153,6 +164,11 @@ def module_flops(module, prefix):
     for cell_name, cell in module["cells"].items():
         kind = cell["type"]
         src = cell.get("attributes", {}).get("src", "")
+        connections = cell["connections"]
+        clock_bits = connections.get("CLK") or connections.get("SCLK") or connections.get("WR_CLK") or []
+        clock = default_clock
+        if clock_bits and isinstance(clock_bits[0], int):
+            clock = clock_of([alias[0] for alias in aliases.get(clock_bits[0], [])], default_clock)
         if kind in FLOP_CELLS:
             output = cell["connections"].get("Q", [])
             for bit in output:
@@ -160,11 +176,11 @@ def module_flops(module, prefix):
                     continue
                 if not aliases.get(bit):
                     flops.append({"name": prefix + cell_name, "index": 0, "position": 0, "width": 1,
-                                  "exact": False, "cell": kind})
+                                  "exact": False, "cell": kind, "clock": clock})
                     continue
                 (name, index, position, width), exact = choose_alias(aliases[bit], src)
                 flops.append({"name": prefix + name, "index": index, "position": position, "width": width,
-                              "exact": exact, "cell": kind})
+                              "exact": exact, "cell": kind, "clock": clock})
         elif kind == "$mem_v2":
             parameters = cell["parameters"]
             if int(parameters["WR_PORTS"], 2) == 0:
@@ -172,10 +188,11 @@ def module_flops(module, prefix):
             memid = parameters["MEMID"].lstrip("\\")
             memories.append({"name": prefix + memid if not memid.startswith(prefix) else memid,
                              "words": int(parameters["SIZE"], 2), "width": int(parameters["WIDTH"], 2),
-                             "offset": int(parameters["OFFSET"], 2), "cell": kind})
+                             "offset": int(parameters["OFFSET"], 2), "cell": kind, "clock": clock})
         elif kind in LUT_RAM_CELLS or kind in BLOCK_RAM_CELLS:
-            memories.append({"name": prefix + cell_name, "words": 0, "width": 0, "offset": 0, "cell": kind})
-    return flops, memories
+            memories.append({"name": prefix + cell_name, "words": 0, "width": 0, "offset": 0, "cell": kind,
+                             "clock": clock})
+    return flops, memories, aliases
 
 
 def design_flops(netlist, top):
@@ -185,17 +202,21 @@ def design_flops(netlist, top):
         raise NetlistError(f"no module {top} in the netlist")
     flops = []
     memories = []
-    pending = [(top, "")]
+    pending = [(top, "", None)]
     while pending:
-        module_name, prefix = pending.pop()
+        module_name, prefix, default_clock = pending.pop()
         module = modules[module_name]
-        module_flop_list, module_memories = module_flops(module, prefix)
+        module_flop_list, module_memories, aliases = module_flops(module, prefix, default_clock)
         flops += module_flop_list
         memories += module_memories
         for cell_name, cell in module["cells"].items():
             kind = cell["type"]
             if kind in modules and not modules[kind].get("attributes", {}).get("blackbox"):
-                pending.append((kind, prefix + cell_name + "."))
+                clock_bits = cell["connections"].get("clk", [])
+                clock = default_clock
+                if clock_bits and isinstance(clock_bits[0], int):
+                    clock = clock_of([alias[0] for alias in aliases.get(clock_bits[0], [])], default_clock)
+                pending.append((kind, prefix + cell_name + ".", clock))
     return flops, memories
 
 
@@ -223,12 +244,61 @@ def check(flops, memories, rules):
     return classified, counts, errors
 
 
+COPY_PATTERNS = (
+    re.compile(r"(^|\.)copy_([abc])(?=\.|\[|$)"),
+    re.compile(r"(^|\.)chain_([abc])(?=\.|\[|$)"),
+    re.compile(r"(_copy)\[([012])\]"),
+)
+
+
+def copy_key(name):
+    """The name with its copy letter or index replaced, or None for a name of no copy."""
+    for pattern in COPY_PATTERNS:
+        match = pattern.search(name)
+        if match:
+            return name[:match.start(2)] + "?" + name[match.end(2):]
+    return None
+
+
+def write_targets(path, classified):
+    """Every register bit and memory for the testbench, with the other copies of a triplicated one."""
+    groups = collections.defaultdict(list)
+    for item in classified:
+        key = copy_key(item["name"])
+        if key:
+            groups[(key, item.get("position", -1))].append(item)
+    with open(path, "w") as handle:
+        for item in classified:
+            key = copy_key(item["name"])
+            others = [other for other in groups.get((key, item.get("position", -1)), []) if other is not item]
+            copies = " ".join(f"{other['name']}" for other in others)
+            if "index" in item:
+                handle.write(f"flop {item['class']} {item['clock'] or '-'} {item['name']} {item['position']} "
+                             f"{len(others)} {copies}\n")
+            elif item["words"]:
+                handle.write(f"memory {item['class']} {item['clock'] or '-'} {item['name']} {item['words']} "
+                             f"{item['width']} {len(others)} {copies}\n")
+
+
+def write_public(path, classified, classes):
+    """Verilator configuration that opens only the variables of the given classes to VPI."""
+    names = sorted({re.sub(r"\[\d+\]", "", item["name"].split(".")[-1]) for item in classified
+                    if item["class"] in classes})
+    with open(path, "w") as handle:
+        handle.write("`verilator_config\n")
+        for name in names:
+            handle.write(f'public_flat_rw -module "*" -var "{name}"\n')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="yosys JSON netlist")
     parser.add_argument("--classes", default="doc/protection_classes.csv")
     parser.add_argument("--top", default="acq_top")
     parser.add_argument("--list", help="write every classified flip-flop bit and memory to this file")
+    parser.add_argument("--targets", help="write the testbench's list of registers and memories to this file")
+    parser.add_argument("--public", help="write a Verilator configuration opening these registers to VPI")
+    parser.add_argument("--public-classes", default=",".join(CLASSES), help="classes opened by --public")
     arguments = parser.parse_args()
 
     try:
@@ -257,6 +327,11 @@ def main():
                     handle.write(f"flop {item['class']} {item['name']} {item['index']}\n")
                 else:
                     handle.write(f"memory {item['class']} {item['name']} {item['words']} {item['width']}\n")
+
+    if arguments.targets:
+        write_targets(arguments.targets, classified)
+    if arguments.public:
+        write_public(arguments.public, classified, arguments.public_classes.split(","))
 
     for (kind, unit), count in sorted(counts.items()):
         print(f"{kind:12s} {count:8d} {unit}")

@@ -733,6 +733,13 @@ module tb_top #(
   endfunction
 `endif
 
+`ifndef NETLIST_SIM
+`include "seu/upset_monitors.svh"
+`endif
+`ifdef SEU_CAMPAIGN
+`include "seu/seu_monitors.svh"
+`endif
+
   // scenario steps live in a class so that Verilator keeps them as separate functions
   class bench;
 
@@ -2842,6 +2849,13 @@ module tb_top #(
     endtask
 `endif
 
+`ifndef NETLIST_SIM
+`include "seu/upset_scenarios.svh"
+`endif
+`ifdef SEU_CAMPAIGN
+`include "seu/seu_scenario.svh"
+`endif
+
   endclass
 
   // a hang is a failure
@@ -2894,6 +2908,11 @@ module tb_top #(
       "confirm_upset": runner.scenario_confirm_upset();
       "scrub_code": runner.scenario_scrub_code();
       "sram_directed": runner.scenario_sram_directed();
+      "rerun_upset": runner.scenario_rerun_upset();
+      "sync_skew": runner.scenario_sync_skew();
+`endif
+`ifdef SEU_CAMPAIGN
+      "seu": runner.scenario_seu();
 `endif
       default: require(0, $sformatf("unknown scenario %s", scenario));
     endcase

@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+"""Single-upset campaign over a shortened capture and search in the Verilator testbench."""
+
+import argparse
+import collections
+import concurrent.futures
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+CLOCK_MHZ = {"fe_clk": 40.92, "sram_clk": 120.0, "corr_clk": 75.0, "ctrl_clk": 50.0}
+PROTECTED = ("triplicated", "io_register")
+BENCH_MEMORIES = ("core.capture_fifo.memory", "core.replay_a_fifo.memory", "core.replay_b_fifo.memory",
+                  "core.correlator.front.code_memory.memory")
+MAP_SLICE = re.compile(r"core\.correlator\.back\.results\.slice\[(\d+)\]\.entries\.words$")
+EVENTS = ("load", "handshake")
+
+
+class CampaignError(Exception):
+    pass
+
+
+def read_targets(path):
+    registers = []
+    datapath = []
+    memories = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                if fields[0] == "flop":
+                    kind, clock, name, position, copies = fields[1], fields[2], fields[3], int(fields[4]), int(fields[5])
+                    entry = (clock, name, position, fields[6:6 + copies])
+                    if len(entry[3]) != copies:
+                        raise ValueError
+                elif fields[0] == "memory":
+                    kind, clock, name = fields[1], fields[2], fields[3]
+                    words, width, copies = int(fields[4]), int(fields[5]), int(fields[6])
+                    entry = (clock, name, words, width, fields[7:7 + copies])
+                else:
+                    raise ValueError
+            except (ValueError, IndexError):
+                raise CampaignError(f"{path}:{number}: unparsed line") from None
+            if fields[0] == "memory":
+                if kind == "secded_ram":
+                    memories.append(entry)
+                elif kind in PROTECTED:
+                    clock, name, words, width, copies = entry
+                    registers += [(clock, name, bit, copies) for bit in range(words * width)]
+                else:
+                    datapath += [(entry[0], name, bit, []) for bit in range(words * width)]
+            elif kind in PROTECTED:
+                registers.append(entry)
+            else:
+                datapath.append(entry)
+    return registers, datapath, memories
+
+
+def ram_words(memories, capture_words, rng):
+    """One flip for every protected RAM word: (memory, word, bit, width)."""
+    words = []
+    slices = {}
+    for clock, name, count, width, _ in memories:
+        match = MAP_SLICE.match(name)
+        if match:
+            slices[int(match.group(1))] = (name, count, width)
+        elif name in BENCH_MEMORIES:
+            words += [(name, word, rng.randrange(width), width) for word in range(count)]
+        else:
+            raise CampaignError(f"protected memory {name} has no flip in the testbench")
+    if slices:
+        if sorted(slices) != list(range(len(slices))):
+            raise CampaignError("result map slices are not numbered from 0")
+        entries = slices[0][1]
+        widths = [slices[index][2] for index in range(len(slices))]
+        for entry in range(entries):
+            bit = rng.randrange(sum(widths))
+            for index, width in enumerate(widths):
+                if bit < width:
+                    words.append((slices[index][0], entry, bit, width))
+                    break
+                bit -= width
+    for side, name in ((0, "sram_a"), (1, "sram_b")):
+        for word in range((capture_words + 1 - side) // 2):
+            words.append((name, word, rng.randrange(36), 36))
+    return words
+
+
+def capture_words(config):
+    with open(config) as handle:
+        for line in handle:
+            fields = line.split("#")[0].split()
+            if len(fields) == 2 and fields[0] == "reg.CAPTURE_WORDS":
+                return int(fields[1], 0)
+    raise CampaignError(f"{config} sets no reg.CAPTURE_WORDS")
+
+
+def bound_ns(clock, bound):
+    return bound * 1000.0 / CLOCK_MHZ.get(clock, 40.92)
+
+
+def schedule(flips, first_ns, last_ns, bound, rng, pps_ns):
+    """Times in order, each flip at least one bound and a microsecond after the one before."""
+    times = sorted(rng.uniform(first_ns, last_ns) for _ in flips)
+    lines = []
+    at = 0.0
+    for index, (flip, drawn) in enumerate(zip(flips, times)):
+        kind, clock, name, bit, copies = flip
+        event = "time"
+        if kind == "register" and index == 0:
+            event, drawn = "reset", 0.0
+        elif kind == "register" and index == 1 and pps_ns is not None:
+            event, drawn = "pps", pps_ns - 2000.0
+        elif kind == "register" and rng.random() < 0.25:
+            event = rng.choice(EVENTS)
+        at = max(at, drawn)
+        lines.append(f"{kind} {at:.1f} {event} {clock} {name} {bit} {len(copies)} {' '.join(copies)}".rstrip())
+        at += bound_ns(clock, bound) + 1000.0
+    return lines
+
+
+def run_one(arguments, label, plan_lines, simulator=None):
+    folder = os.path.join(arguments.build, "runs")
+    os.makedirs(folder, exist_ok=True)
+    plan = os.path.join(folder, f"{label}.plan")
+    results = os.path.join(folder, f"{label}.results")
+    log = os.path.join(folder, f"{label}.txt")
+    with open(plan, "w") as handle:
+        handle.write("\n".join(plan_lines) + ("\n" if plan_lines else ""))
+    if os.path.exists(results):
+        os.remove(results)
+    command = [simulator or arguments.simulator, "+scenario=seu", f"+cfg={arguments.config}", f"+seu_plan={plan}",
+               f"+seu_results={results}", f"+seu_bound={arguments.bound}", "+verilator+rand+reset+2",
+               "+verilator+seed+1"]
+    started = time.time()
+    try:
+        with open(log, "w") as output:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = "time-out"
+    except OSError as error:
+        status = f"cannot run ({error})"
+    return label, status, log, results, time.time() - started
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError:
+        return None
+
+
+def outcome(status, log, results, golden):
+    """Failures of one run, and whether its results equal the golden run's apart from the counters."""
+    text = read_text(log) or ""
+    reasons = []
+    if status != 0:
+        reasons.append(f"exit {status}")
+    summary = re.findall(r"^tb: (\d+) passed, (\d+) failed", text, re.M)
+    if not summary:
+        reasons.append("no pass line")
+    elif summary[-1][1] != "0":
+        reasons.append(f"{summary[-1][1]} checks failed")
+    result_text = read_text(results)
+    if result_text is None:
+        reasons.append("no results")
+        same = False
+    else:
+        same = strip_counters(result_text) == strip_counters(golden)
+        if not same:
+            reasons.append("results differ from the golden run")
+    return reasons, same, text
+
+
+def strip_counters(text):
+    return [line for line in (text or "").splitlines() if not line.startswith(("ecc ", "decodes "))]
+
+
+def hierarchy(name, depth=3):
+    return ".".join(re.sub(r"\[\d+\]", "", name).split(".")[:depth])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--targets", required=True)
+    parser.add_argument("--config", default="tests/cases/seu/campaign.cfg")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--seed", type=int)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=float, default=1800)
+    parser.add_argument("--bound", type=int, default=256)
+    parser.add_argument("--flips-per-run", type=int, default=400)
+    parser.add_argument("--sample", type=int, help="flip only this many registers and ten times as many RAM words")
+    parser.add_argument("--datapath", type=int, default=0, help="datapath bits flipped, one a run")
+    parser.add_argument("--datapath-simulator", help="testbench with every variable open to VPI")
+    arguments = parser.parse_args()
+
+    seed = arguments.seed if arguments.seed is not None else random.SystemRandom().randrange(1 << 31)
+    print(f"seu: seed {seed}", flush=True)
+    rng = random.Random(seed)
+    try:
+        registers, datapath, memories = read_targets(arguments.targets)
+        words = ram_words(memories, capture_words(arguments.config), rng)
+    except (OSError, CampaignError) as error:
+        print(f"seu: {error}", file=sys.stderr)
+        return 2
+    if not registers or not words:
+        print("seu: no protected registers or RAM words", file=sys.stderr)
+        return 2
+    os.makedirs(arguments.build, exist_ok=True)
+    print(f"seu: {len(registers)} protected register bits, {len(words)} protected RAM words, "
+          f"{len(datapath)} datapath bits", flush=True)
+
+    # golden run, which also gives the time line
+    label, status, log, results, seconds = run_one(arguments, "golden", [])
+    golden = read_text(results)
+    reasons, _, text = outcome(status, log, results, golden or "")
+    print(f"seu: golden run {'passed' if not reasons else 'failed: ' + ', '.join(reasons)} in {seconds:.0f} s",
+          flush=True)
+    end = re.findall(r"^tb: \[([\d.]+) us\] seu: \d+ register flips agreed", text, re.M)
+    pps = re.findall(r"^seu: pps edge at ([\d.]+) us", text, re.M)
+    if reasons or not end:
+        return 1
+    last_ns = float(end[-1]) * 1000.0 - 30000.0
+    pps_ns = float(pps[0]) * 1000.0 if pps else None
+
+    chosen = registers if arguments.sample is None else rng.sample(registers, min(arguments.sample, len(registers)))
+    chosen_words = words if arguments.sample is None else rng.sample(words, min(10 * arguments.sample, len(words)))
+    if arguments.sample is None and len(chosen) != len(registers):
+        print("seu: register count differs from the netlist", file=sys.stderr)
+        return 1
+    rng.shuffle(chosen)
+    runs = max(1, -(-len(chosen) // arguments.flips_per_run))
+    plans = []
+    for index in range(runs):
+        part = chosen[index::runs]
+        lines = schedule([("register",) + flip for flip in part], 1000.0, last_ns, arguments.bound, rng, pps_ns)
+        for memory, word, bit, width in chosen_words[index::runs]:
+            lines.append(f"ram {rng.uniform(1000.0, last_ns):.1f} {memory} {word} {bit} {width}")
+        plans.append((f"flips{index:03d}", lines, part))
+    for index, flip in enumerate(rng.sample(datapath, min(arguments.datapath, len(datapath)))):
+        clock, name, bit, _ = flip
+        at = rng.uniform(pps_ns or 1000.0, last_ns)
+        plans.append((f"datapath{index:03d}", [f"datapath {at:.1f} time {clock} {name} {bit} 0"], [flip]))
+    if arguments.datapath and not arguments.datapath_simulator:
+        print("seu: datapath flips need --datapath-simulator", file=sys.stderr)
+        return 2
+
+    failures = collections.Counter()
+    flip_failures = collections.Counter()
+    flips_agreed = 0
+    datapath_changed = collections.Counter()
+    failed_runs = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {pool.submit(run_one, arguments, label, lines,
+                               arguments.datapath_simulator if label.startswith("datapath") else None): (label, part)
+                   for label, lines, part in plans}
+        for future in concurrent.futures.as_completed(futures):
+            label, part = futures[future]
+            _, status, log, results, seconds = future.result()
+            reasons, same, text = outcome(status, log, results, golden)
+            if label.startswith("datapath"):
+                clock, name, bit, _ = part[0]
+                effect = "no change" if same and not reasons else "changed"
+                report_changed = same is False and any(
+                    line.startswith("register 0x002") for line in
+                    set(strip_counters(read_text(results))) ^ set(strip_counters(golden)))
+                if report_changed:
+                    effect = "changed the report"
+                elif reasons and status != 0:
+                    effect = f"run failed ({', '.join(reasons)})"
+                datapath_changed[effect] += 1
+                print(f"seu: {label} {name} bit {bit}: {effect}", flush=True)
+                continue
+            agreed = len(re.findall(r"^seu: flip \S+ bit \d+ \(\w+\) agreed", text, re.M))
+            flips_agreed += agreed
+            for name, detail in re.findall(r"^seu: flip (\S+) bit \d+ \(\w+\) (has \d+ copies|copies still .*)$",
+                                           text, re.M):
+                flip_failures[(hierarchy(name), detail.split(" after")[0])] += 1
+            if agreed + sum(1 for _ in re.finditer(r"^seu: flip ", text, re.M)) == 0 and part:
+                reasons.append("no flip reported")
+            if reasons:
+                failed_runs.append(label)
+                for flip in part:
+                    failures[hierarchy(flip[1])] += 1
+            print(f"seu: {label} {'passed' if not reasons else 'failed: ' + ', '.join(reasons)} "
+                  f"({len(part)} register flips, {agreed} agreed, {seconds:.0f} s)", flush=True)
+
+    print(f"seu: seed {seed}, {len(plans)} runs, {len(failed_runs)} failed, {len(chosen)} register flips, "
+          f"{flips_agreed} agreed again within {arguments.bound} clocks, {len(chosen_words)} RAM words flipped")
+    for (name, detail), count in sorted(flip_failures.items()):
+        print(f"seu: {count:6d} flips in {name} {detail}")
+    for name, count in sorted(failures.items()):
+        print(f"seu: {count:6d} register flips in failed runs under {name}")
+    for effect, count in sorted(datapath_changed.items()):
+        print(f"seu: {count:6d} datapath flips {effect}")
+    return 1 if failed_runs or flip_failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,300 @@
+    // single-upset campaign run: the flips of one plan over a search_short-like capture and search
+
+    typedef struct {
+      realtime at;
+      string   kind;
+      string   event_name;
+      string   clock;
+      string   name;
+      int      bit_index;
+      int      id;
+      int      copy_ids [$];
+    } register_flip_t;
+
+    register_flip_t register_flips [$];
+    bit seu_flips_done = 0;
+    int seu_failed_flips = 0;
+    int seu_agreed_flips = 0;
+    int seu_unresolved = 0;
+
+    task automatic clock_negedge(string clock);
+      case (clock)
+        "fe_clk": @(negedge dut.fe_clk);
+        "sram_clk": @(negedge dut.sram_clk);
+        "corr_clk": @(negedge dut.corr_clk);
+        default: @(negedge dut.ctrl_clk);
+      endcase
+    endtask
+
+    task automatic domain_release(string clock);
+      case (clock)
+        "fe_clk": @(negedge dut.resets.fe_rst);
+        "sram_clk": @(negedge dut.resets.sram_rst);
+        "corr_clk": @(negedge dut.resets.corr_rst);
+        default: @(negedge dut.resets.ctrl_rst);
+      endcase
+    endtask
+
+    function automatic int open_target(string name, int bit_index);
+      int id;
+      id = seu_open(name);
+      if (id < 0 || bit_index >= seu_bits(id)) begin
+        require(0, $sformatf("seu: %s bit %0d not found in the simulation", name, bit_index));
+        seu_unresolved++;
+        return -1;
+      end
+      return id;
+    endfunction
+
+    // plan lines: register|datapath <ns> <event> <clock> <name> <bit> <copies> <copy>..., ram <ns> <memory> <word> <bit> <width>
+    function automatic bit read_plan(string path);
+      int file;
+      string line;
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        require(0, $sformatf("seu: cannot open plan %s", path));
+        return 0;
+      end
+      while ($fgets(line, file) > 0) begin
+        string tokens [$];
+        real at_ns;
+        split_line(line, tokens);
+        if (tokens.size() == 0)
+          continue;
+        if (!parse_number(tokens[1], at_ns)) begin
+          require(0, $sformatf("seu: unparsed plan line '%s'", line));
+          continue;
+        end
+        if ((tokens[0] == "register" || tokens[0] == "datapath") && tokens.size() >= 7) begin
+          register_flip_t flip;
+          int copies;
+          flip.at = at_ns;
+          flip.kind = tokens[0];
+          flip.event_name = tokens[2];
+          flip.clock = tokens[3];
+          flip.name = tokens[4];
+          flip.bit_index = tokens[5].atoi();
+          copies = tokens[6].atoi();
+          if (tokens.size() != 7 + copies) begin
+            require(0, $sformatf("seu: unparsed plan line '%s'", line));
+            continue;
+          end
+          flip.id = open_target(flip.name, flip.bit_index);
+          for (int copy = 0; copy < copies; copy++) begin
+            int id;
+            id = open_target(tokens[7 + copy], flip.bit_index);
+            if (id >= 0)
+              flip.copy_ids.push_back(id);
+          end
+          if (flip.id >= 0)
+            register_flips.push_back(flip);
+        end else if (tokens[0] == "ram" && tokens.size() == 6) begin
+          ram_flip_t flip;
+          string memory;
+          flip.at = at_ns;
+          memory = tokens[2];
+          flip.word = tokens[3].atoi();
+          flip.bit_index = tokens[4].atoi();
+          flip.width = tokens[5].atoi();
+          flip.id = -1;
+          if (memory == "sram_a" || memory == "sram_b") begin
+            sram_flips[memory == "sram_b"].push_back(flip);
+            continue;
+          end
+          flip.id = open_target(memory, flip.word * flip.width + flip.bit_index);
+          if (flip.id < 0)
+            continue;
+          if (memory == "core.correlator.front.code_memory.memory") begin
+            code_memory_id = flip.id;
+            corr_flips.push_back(flip);
+          end else if (memory.len() > 27 && memory.substr(0, 26) == "core.correlator.back.results")
+            corr_flips.push_back(flip);
+          else
+            other_flips.push_back(flip);
+        end else
+          require(0, $sformatf("seu: unparsed plan line '%s'", line));
+      end
+      $fclose(file);
+      register_flips.sort(flip) with (flip.at);
+      sram_flips[0].sort(flip) with (flip.at);
+      sram_flips[1].sort(flip) with (flip.at);
+      corr_flips.sort(flip) with (flip.at);
+      other_flips.sort(flip) with (flip.at);
+      note($sformatf("seu: %0d register flips, %0d sram, %0d corr_clk and %0d fifo word flips planned",
+                     register_flips.size(), sram_flips[0].size() + sram_flips[1].size(), corr_flips.size(),
+                     other_flips.size()));
+      return 1;
+    endfunction
+
+    function automatic bit copies_agree(register_flip_t flip);
+      int value;
+      value = seu_read(flip.id, flip.bit_index);
+      foreach (flip.copy_ids[index])
+        if (seu_read(flip.copy_ids[index], flip.bit_index) != value)
+          return 0;
+      return 1;
+    endfunction
+
+    // a flip waits for its event after its time, and a triplicated one is watched for one bound
+    task automatic flip_registers();
+      int bound;
+      if (!$value$plusargs("seu_bound=%d", bound))
+        bound = 256;
+      foreach (register_flips[index]) begin
+        register_flip_t flip;
+        bit agreed;
+        bit agreed_before;
+        int clocks;
+        flip = register_flips[index];
+        if ($realtime < flip.at)
+          #(flip.at - $realtime);
+        case (flip.event_name)
+          "pps": fork @(posedge pps); wait_us(200); join_any
+          "reset": fork domain_release(flip.clock); wait_us(200); join_any
+          "handshake": fork @(handshake_edge); wait_us(200); join_any
+          "load": begin
+            int initial_value;
+            initial_value = seu_read(flip.id, flip.bit_index);
+            for (int clock = 0; clock < 100000 && seu_read(flip.id, flip.bit_index) == initial_value; clock++)
+              clock_negedge(flip.clock);
+          end
+          default: ;
+        endcase
+        disable fork;
+        clock_negedge(flip.clock);
+        agreed_before = copies_agree(flip);
+        void'(seu_flip(flip.id, flip.bit_index));
+        if (flip.kind == "datapath") begin
+          note($sformatf("seu: datapath flip %s bit %0d (%s)", flip.name, flip.bit_index, flip.event_name));
+          continue;
+        end
+        agreed = 0;
+        for (clocks = 1; clocks <= bound && flip.copy_ids.size() == 2; clocks++) begin
+          clock_negedge(flip.clock);
+          if (copies_agree(flip)) begin
+            agreed = 1;
+            break;
+          end
+        end
+        if (agreed) begin
+          seu_agreed_flips++;
+          $display("seu: flip %s bit %0d (%s) agreed after %0d clocks", flip.name, flip.bit_index,
+                   flip.event_name, clocks);
+        end else begin
+          seu_failed_flips++;
+          $display("seu: flip %s bit %0d (%s) %s", flip.name, flip.bit_index, flip.event_name,
+                   flip.copy_ids.size() != 2 ? $sformatf("has %0d copies", flip.copy_ids.size() + 1) :
+                   $sformatf("copies still disagree after %0d clocks", bound));
+        end
+        require(agreed_before, $sformatf("seu: copies of %s bit %0d disagreed before the flip", flip.name,
+                                         flip.bit_index));
+      end
+      check_value("seu: register flips whose copies did not agree again within the bound", seu_failed_flips, 0);
+      seu_flips_done = 1;
+    endtask
+
+    // every result of the search against the model, with the decodes of flipped words added to its counters
+    task automatic seu_compare(string label, int file);
+      int status;
+      int mismatches;
+      int unsigned mask;
+      int first_window;
+      int window_count;
+      int entries [$];
+      logic [31:0] data;
+      logic [31:0] expected;
+      int corrections [4];
+
+      status = acq_model_search();
+      check(status >= 0, $sformatf("%s: model search returns %0d", label, status));
+      for (int address = RESULT_STATUS; address <= SEARCH_PROGRESS; address++) begin
+        reg_read(address, data);
+        check_value($sformatf("%s: register 0x%04h", label, address), data, acq_model_read_reg(address));
+        $fdisplay(file, "register 0x%04h 0x%08h", address, data);
+      end
+
+      mask = configured_register(HYPOTHESIS_MASK, 32'hF);
+      first_window = int'(configured_register(WINDOW_FIRST, 0));
+      window_count = int'(configured_register(WINDOW_COUNT, 84));
+      for (int hypothesis = 0; hypothesis < 4; hypothesis++)
+        if (mask[hypothesis])
+          for (int window = first_window; window < first_window + window_count; window++)
+            entries.push_back(84 * hypothesis + window);
+      for (int entry = 336; entry < 512; entry++) begin
+        expected = acq_model_read_reg(RESULT_MAP + 4 * entry + 2);
+        if (!expected[31])
+          break;
+        entries.push_back(entry);
+      end
+      mismatches = 0;
+      foreach (entries[index])
+        for (int word = 0; word < 4; word++) begin
+          reg_read(RESULT_MAP + 4 * entries[index] + word, data);
+          expected = acq_model_read_reg(RESULT_MAP + 4 * entries[index] + word);
+          $fdisplay(file, "entry %0d word %0d 0x%08h", entries[index], word, data);
+          if (word < 3 && data != expected) begin
+            mismatches++;
+            $display("tb: map entry %0d word %0d is 0x%08h, expected 0x%08h", entries[index], word, data, expected);
+          end
+        end
+      check_value($sformatf("%s: map words differing from the model (%0d entries)", label, entries.size()),
+                  mismatches, 0);
+
+      // the counters reach ctrl_clk through a snapshot link
+      wait_us(20);
+      corrections = '{sram_corrections[0], sram_corrections[1], code_corrections, map_corrections};
+      $fdisplay(file, "decodes of flipped words %0d %0d %0d %0d", corrections[0], corrections[1],
+                corrections[2], corrections[3]);
+      for (int address = ECC_SRAM_A; address <= ECC_RESULT_MAP; address++) begin
+        reg_read(address, data);
+        expected = acq_model_read_reg(address);
+        if (address == ECC_RESULT_MAP)
+          expected = 0;
+        expected[15:0] += 16'(corrections[address - ECC_SRAM_A]);
+        $fdisplay(file, "ecc 0x%04h 0x%08h", address, data);
+        check_value($sformatf("%s: ECC register 0x%04h, %0d decodes of flipped words", label, address,
+                              corrections[address - ECC_SRAM_A]), data, expected);
+      end
+
+      reg_read(STATUS, data);
+      $fdisplay(file, "status 0x%08h", data);
+      check(data[STATUS_SEARCH_DONE] && data[STATUS_DETECTED] == acq_model_read_reg(RESULT_STATUS) >> 1 & 1,
+            $sformatf("%s: STATUS done and detected bits (0x%0h)", label, data));
+      reg_read(IRQ_STATUS, data);
+      $fdisplay(file, "irq 0x%08h %0d %0d", data, irq_a, irq_b);
+      check(data[0] && irq_a && !irq_b, $sformatf("%s: search done interrupt (IRQ_STATUS 0x%0h)", label, data));
+    endtask
+
+    task automatic scenario_seu();
+      string plan;
+      string results;
+      int file;
+      bit finished;
+      if (!$value$plusargs("seu_plan=%s", plan) || !$value$plusargs("seu_results=%s", results)) begin
+        require(0, "seu: +seu_plan and +seu_results are needed");
+        return;
+      end
+      seu_capture_words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      if (!read_plan(plan))
+        return;
+      check_value("seu: plan names missing from the simulation", seu_unresolved, 0);
+      file = $fopen(results, "w");
+      require(file != 0, $sformatf("seu: cannot write %s", results));
+
+      fork
+        flip_registers();
+      join_none
+      power_up(0);
+      configure();
+      build_signal();
+      full_capture("capture", 0);
+      run_search("seu", finished);
+      if (!finished)
+        return;
+      wait (seu_flips_done);
+      note($sformatf("seu: %0d register flips agreed, %0d did not, %0d RAM words flipped", seu_agreed_flips,
+                     seu_failed_flips, ram_flips_applied));
+      seu_compare("seu", file);
+      check_truth("seu");
+      $fclose(file);
+    endtask

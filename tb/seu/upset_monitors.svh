@@ -1,0 +1,77 @@
+  // an accumulator cell flipped once in the pass written to one map entry, when its cells are complete
+  int accumulator_flip_entry = -1;
+  int accumulator_flip_word = 200;
+  int accumulator_flip_bit = 29;
+  bit accumulator_flipped = 0;
+
+  always @(negedge dut.core.correlator.back.clk)
+    if (accumulator_flip_entry >= 0 && !accumulator_flipped && dut.core.correlator.back.scan_start &&
+        int'(dut.core.correlator.back.pass_entry) == accumulator_flip_entry) begin
+      dut.core.correlator.back.unit[0].accumulator.cell_group[0].bank.words[accumulator_flip_word][accumulator_flip_bit] ^= 1'b1;
+      accumulator_flipped = 1;
+      note($sformatf("accumulator cell word %0d flipped at bit %0d in the pass of map entry %0d",
+                     accumulator_flip_word, accumulator_flip_bit, accumulator_flip_entry));
+    end
+
+  // synchronizer skew: one random copy of a synchronizer takes an edge a clock late, by putting its first
+  // stage back for one clock after it took the edge; +sync_skew_copies=2 delays two copies, which the
+  // checks of the scenario must catch
+  bit sync_skew = 0;
+  int sync_skew_copies = 1;
+  int pps_skews = 0;
+  int reset_skews = 0;
+
+  initial
+    void'($value$plusargs("sync_skew_copies=%d", sync_skew_copies));
+
+  task automatic delay_pps_copy(int copy);
+    case (copy)
+      0: begin
+        wait (dut.core.capture.pps_copy[0].pps_synchronizer.chain[0]);
+        @(negedge dut.fe_clk) dut.core.capture.pps_copy[0].pps_synchronizer.chain[0] = 1'b0;
+      end
+      1: begin
+        wait (dut.core.capture.pps_copy[1].pps_synchronizer.chain[0]);
+        @(negedge dut.fe_clk) dut.core.capture.pps_copy[1].pps_synchronizer.chain[0] = 1'b0;
+      end
+      default: begin
+        wait (dut.core.capture.pps_copy[2].pps_synchronizer.chain[0]);
+        @(negedge dut.fe_clk) dut.core.capture.pps_copy[2].pps_synchronizer.chain[0] = 1'b0;
+      end
+    endcase
+  endtask
+
+  always @(posedge pps)
+    if (sync_skew) begin
+      int first;
+      first = int'(next_random() % 3);
+      fork
+        delay_pps_copy(first);
+        if (sync_skew_copies > 1)
+          delay_pps_copy((first + 1) % 3);
+      join
+      pps_skews++;
+      note($sformatf("pps synchronizer copy %0d delayed by one clock%s", first,
+                     sync_skew_copies > 1 ? $sformatf(", and copy %0d", (first + 1) % 3) : ""));
+    end
+
+  // the board reset synchronizers of every domain, at each release
+  `define SKEW_RESET(scope, clock) \
+    always @(negedge scope.reset_in) \
+      if (sync_skew) begin \
+        int copy; \
+        copy = int'(next_random() % 3); \
+        case (copy) \
+          0: begin wait (!scope.chain_a[0]); @(negedge clock) scope.chain_a[0] = 1'b1; end \
+          1: begin wait (!scope.chain_b[0]); @(negedge clock) scope.chain_b[0] = 1'b1; end \
+          default: begin wait (!scope.chain_c[0]); @(negedge clock) scope.chain_c[0] = 1'b1; end \
+        endcase \
+        reset_skews++; \
+        note($sformatf("reset synchronizer copy %0d of %s delayed by one clock", copy, `"scope`")); \
+      end
+
+  `SKEW_RESET(dut.resets.ctrl_board_reset, dut.ctrl_clk)
+  `SKEW_RESET(dut.resets.fe_board_reset, dut.fe_clk)
+  `SKEW_RESET(dut.resets.sram_board_reset, dut.sram_clk)
+  `SKEW_RESET(dut.resets.corr_board_reset, dut.corr_clk)
+  `undef SKEW_RESET

@@ -72,7 +72,7 @@ constraints:
 TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
 TB_INCLUDES = $(wildcard tb/seu/*.svh)
 SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog \
-    capture_abort confirm_upset reset_release sram_directed scrub_code
+    capture_abort confirm_upset reset_release sram_directed scrub_code rerun_upset sync_skew
 VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
     --top-module tb_top -CFLAGS -O2 +incdir+tb
 
@@ -130,7 +130,8 @@ $(BUILD)/seu/targets.txt $(BUILD)/seu/public.vlt $(BUILD)/seu/public-datapath.vl
 # the full campaign outside CI and a sample of it in CI, each failing on any mismatch, crash or time-out
 SEU_JOBS ?= 12
 SEU_SEED ?=
-SEU_OPTIONS = --simulator $(BUILD)/tb-seu/Vtb_top --targets $(BUILD)/seu/targets.txt $(if $(SEU_SEED),--seed $(SEU_SEED))
+SEU_OPTIONS = --simulator $(BUILD)/tb-seu/Vtb_top --targets $(BUILD)/seu/targets.txt --netlist $(BUILD)/seu/flops.json \
+    $(if $(SEU_SEED),--seed $(SEU_SEED))
 
 seu: $(BUILD)/tb-seu/Vtb_top $(BUILD)/tb-seu-datapath/Vtb_top $(BUILD)/seu/targets.txt
 	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/full --jobs $(SEU_JOBS) --datapath 24 \

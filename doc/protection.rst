@@ -281,7 +281,8 @@ Register flips are spaced one bound and 1 us apart, so several share one run.
 The first flip of a run waits for the release of its domain's reset, the
 second for the PPS edge, and a quarter of the others for the next load of the
 flipped register or the next edge of a command or map handshake. A flip whose
-event does not come within 200 us is made then.
+event does not come within 200 us, or whose register does not load within 2,000
+clocks, is made then.
 
 The count of register bits the campaign flips is taken from the same list as
 the netlist count of the triplicated and I/O-register classes, and the

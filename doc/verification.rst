@@ -36,6 +36,13 @@ four-state run      ``make fourstate``   an output of :doc:`interface` is unknow
                                          reset (Release runs)
 place, route, pack  ``make pack-ci``     neither the committed seed nor seed 1 routes within   exists
                                          35 minutes, or ecppack fails
+protection classes  ``make               a flip-flop of the synthesized netlist matches no     exists
+                    seu-classes``        pattern of ``doc/protection_classes.csv`` or two, or
+                                         one of the script's own test cases gives the wrong
+                                         outcome
+upset sample        ``make seu-sample``  one of 36 register flips and 360 RAM word flips       exists, fails on
+                                         drawn at random breaks a rule of the single-upset     the current RTL
+                                         campaign (:doc:`protection`)
 planted bugs        ``make mutants``     a bug planted in a copy of the design, the            exists
                                          constraints or the flow settings is not caught
 ==================  ===================  ====================================================  ================
@@ -107,6 +114,11 @@ sram_directed       The directed tests of :doc:`sram_protocol` that need no SRAM
 scrub_code          A single flip in a code RAM word is corrected by the scrubber and counted       exists
                     once, a double flip is counted on every walk and left, and a search after
                     them equals the model.
+rerun_upset         Bit 29 of an accumulator cell is flipped in the confirmation rerun of the only  exists
+                    candidate. The rerun differs, the third run equals the original, and the
+                    candidate is confirmed with the original's values after three runs (T5).
+sync_skew           search_short with one random copy of the PPS synchronizer and of each board     exists
+                    reset synchronizer taking its edge a clock late equals the model (T2).
 ==================  ==============================================================================  ================
 
 The watchdog scenario shortens the millisecond tick through a parameter of the
@@ -132,9 +144,11 @@ crossing check                  ``scripts/check_crossings.py`` finds every cross
                                 ``make pnr``.                                                       (runs/pnr-6.md)
 triplication check              ``scripts/check_placement.py`` finds three copies of each           script exists, no
                                 triplicated register in the netlist, placed in separate regions.    copies built
-single-upset campaign           On a shortened capture and search, each protected register bit      not yet written
-                                and one bit of each protected RAM word, flipped once each at a
-                                random time, leave the results unchanged.
+single-upset campaign           On a shortened capture and search, each protected register bit      exists, fails on
+                                and one bit of each protected RAM word, flipped once each at a      the current RTL
+                                random time, leave the results unchanged, and the copies of each
+                                flipped register agree again within the bound (``make seu``,
+                                :doc:`protection`).
 detection campaign              The model detects at least 90 % of satellites at 22 dB-Hz, and      exists, passes
                                 the bound on false alarms is at most 1e-3 per search                (:doc:`overview`)
                                 (``make detect``).

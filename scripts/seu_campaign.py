@@ -4,6 +4,7 @@
 import argparse
 import collections
 import concurrent.futures
+import json
 import os
 import random
 import re
@@ -107,6 +108,11 @@ def bound_ns(clock, bound):
 def schedule(flips, first_ns, last_ns, bound, rng, pps_ns):
     """Times in order, each flip at least one bound and a microsecond after the one before."""
     times = sorted(rng.uniform(first_ns, last_ns) for _ in flips)
+    pps_index = None
+    if pps_ns is not None:
+        pps_index = next((index for index, drawn in enumerate(times) if drawn >= pps_ns - 2000.0 and index > 0), None)
+        if pps_index is not None:
+            times[pps_index] = pps_ns - 2000.0
     lines = []
     at = 0.0
     for index, (flip, drawn) in enumerate(zip(flips, times)):
@@ -114,8 +120,8 @@ def schedule(flips, first_ns, last_ns, bound, rng, pps_ns):
         event = "time"
         if kind == "register" and index == 0:
             event, drawn = "reset", 0.0
-        elif kind == "register" and index == 1 and pps_ns is not None:
-            event, drawn = "pps", pps_ns - 2000.0
+        elif kind == "register" and index == pps_index:
+            event = "pps"
         elif kind == "register" and rng.random() < 0.25:
             event = rng.choice(EVENTS)
         at = max(at, drawn)
@@ -183,7 +189,7 @@ def strip_counters(text):
     return [line for line in (text or "").splitlines() if not line.startswith(("ecc ", "decodes "))]
 
 
-def hierarchy(name, depth=3):
+def hierarchy(name, depth=2):
     return ".".join(re.sub(r"\[\d+\]", "", name).split(".")[:depth])
 
 
@@ -191,6 +197,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--targets", required=True)
+    parser.add_argument("--netlist", help="names-kept netlist whose protected register count the list must match")
+    parser.add_argument("--classes", default="doc/protection_classes.csv")
     parser.add_argument("--config", default="tests/cases/seu/campaign.cfg")
     parser.add_argument("--build", required=True)
     parser.add_argument("--seed", type=int)
@@ -218,6 +226,25 @@ def main():
     os.makedirs(arguments.build, exist_ok=True)
     print(f"seu: {len(registers)} protected register bits, {len(words)} protected RAM words, "
           f"{len(datapath)} datapath bits", flush=True)
+
+    netlist_bits = None
+    if arguments.netlist:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        import seu_flops
+        try:
+            rules = seu_flops.read_classes(arguments.classes)
+            with open(arguments.netlist) as handle:
+                flops, memories = seu_flops.design_flops(json.load(handle), "acq_top")
+        except (OSError, ValueError, KeyError, seu_flops.NetlistError) as error:
+            print(f"seu: {error}", file=sys.stderr)
+            return 2
+        classified, _, errors = seu_flops.check(flops, memories, rules)
+        netlist_bits = sum(1 if "index" in item else item["words"] * item["width"]
+                           for item in classified if item["class"] in PROTECTED)
+        print(f"seu: netlist has {netlist_bits} protected register bits", flush=True)
+        if errors or netlist_bits != len(registers):
+            print(f"seu: the register list has {len(registers)} bits", file=sys.stderr)
+            return 1
 
     # golden run, which also gives the time line
     label, status, log, results, seconds = run_one(arguments, "golden", [])
@@ -255,6 +282,7 @@ def main():
         return 2
 
     failures = collections.Counter()
+    flips_reported = 0
     flip_failures = collections.Counter()
     flips_agreed = 0
     datapath_changed = collections.Counter()
@@ -281,6 +309,7 @@ def main():
                 print(f"seu: {label} {name} bit {bit}: {effect}", flush=True)
                 continue
             agreed = len(re.findall(r"^seu: flip \S+ bit \d+ \(\w+\) agreed", text, re.M))
+            flips_reported += len(re.findall(r"^seu: flip ", text, re.M))
             flips_agreed += agreed
             for name, detail in re.findall(r"^seu: flip (\S+) bit \d+ \(\w+\) (has \d+ copies|copies still .*)$",
                                            text, re.M):
@@ -294,6 +323,7 @@ def main():
             print(f"seu: {label} {'passed' if not reasons else 'failed: ' + ', '.join(reasons)} "
                   f"({len(part)} register flips, {agreed} agreed, {seconds:.0f} s)", flush=True)
 
+    print(f"seu: {flips_reported} register flips reported by the testbench of {len(chosen)} planned", flush=True)
     print(f"seu: seed {seed}, {len(plans)} runs, {len(failed_runs)} failed, {len(chosen)} register flips, "
           f"{flips_agreed} agreed again within {arguments.bound} clocks, {len(chosen_words)} RAM words flipped")
     for (name, detail), count in sorted(flip_failures.items()):
@@ -302,7 +332,7 @@ def main():
         print(f"seu: {count:6d} register flips in failed runs under {name}")
     for effect, count in sorted(datapath_changed.items()):
         print(f"seu: {count:6d} datapath flips {effect}")
-    return 1 if failed_runs or flip_failures else 0
+    return 1 if failed_runs or flip_failures or flips_reported != len(chosen) else 0
 
 
 if __name__ == "__main__":

@@ -135,7 +135,8 @@
       return 1;
     endfunction
 
-    // a flip waits for its event after its time, and a triplicated one is watched for one bound
+    // a flip waits for its event after its time, a load for at most 2000 clocks, and a protected flip is
+    // watched for one bound
     task automatic flip_registers();
       int bound;
       if (!$value$plusargs("seu_bound=%d", bound))
@@ -155,7 +156,7 @@
           "load": begin
             int initial_value;
             initial_value = seu_read(flip.id, flip.bit_index);
-            for (int clock = 0; clock < 100000 && seu_read(flip.id, flip.bit_index) == initial_value; clock++)
+            for (int clock = 0; clock < 2000 && seu_read(flip.id, flip.bit_index) == initial_value; clock++)
               clock_negedge(flip.clock);
           end
           default: ;
@@ -258,7 +259,8 @@
 
       reg_read(STATUS, data);
       $fdisplay(file, "status 0x%08h", data);
-      check(data[STATUS_SEARCH_DONE] && data[STATUS_DETECTED] == acq_model_read_reg(RESULT_STATUS) >> 1 & 1,
+      expected = acq_model_read_reg(RESULT_STATUS);
+      check(data[STATUS_SEARCH_DONE] && data[STATUS_DETECTED] == expected[1],
             $sformatf("%s: STATUS done and detected bits (0x%0h)", label, data));
       reg_read(IRQ_STATUS, data);
       $fdisplay(file, "irq 0x%08h %0d %0d", data, irq_a, irq_b);

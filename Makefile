@@ -96,36 +96,28 @@ sim-%: $(BUILD)/tb/Vtb_top tests/cases/%.cfg
 sim: $(addprefix sim-,$(SCENARIOS))
 
 # single-upset campaign: the testbench flips registers through VPI, named from a netlist that keeps them,
-# and only those are opened to VPI, because an open variable is no longer optimized. The datapath sample
-# opens every variable and has a build of its own. The symbol table that VPI needs is one large
-# constructor, which g++ takes over a quarter of an hour to compile at -O2, so the code that runs once
-# is compiled at -O0.
+# and only those are opened to VPI, because an open variable is no longer optimized and opening the lanes
+# makes the run four times slower. The datapath sample is drawn from the variables opened by these names.
+# The symbol table that VPI needs is one large constructor, which g++ takes over a quarter of an hour to
+# compile at -O2, so the code that runs once is compiled at -O0.
 SEU_FLAGS = $(subst -CFLAGS -O2,-MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O2,\
     $(VERILATOR_FLAGS)) --vpi +define+SEU_CAMPAIGN
 SEU_SOURCES = $(SIM_SOURCES) $(TB_SOURCES) $(TB_INCLUDES) tb/tb_dpi.cpp tb/seu/seu_vpi.cpp $(MODEL_LIBRARY)
 
-define seu_build
-	@mkdir -p $(dir $@)
-	verilator $(SEU_FLAGS) -Mdir $(dir $@) $(filter %.vlt,$^) $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
-	    tb/seu/seu_vpi.cpp $(abspath $(MODEL_LIBRARY)) > $(dir $@)build.txt 2>&1 || (tail -40 $(dir $@)build.txt; exit 1)
-endef
-
 $(BUILD)/tb-seu/Vtb_top: $(SEU_SOURCES) $(BUILD)/seu/public.vlt
-	$(seu_build)
-
-$(BUILD)/tb-seu-datapath/Vtb_top: $(SEU_SOURCES) $(BUILD)/seu/public-datapath.vlt
-	$(seu_build)
+	@mkdir -p $(dir $@)
+	verilator $(SEU_FLAGS) -Mdir $(dir $@) $(BUILD)/seu/public.vlt $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
+	    tb/seu/seu_vpi.cpp $(abspath $(MODEL_LIBRARY)) > $(dir $@)build.txt 2>&1 || (tail -40 $(dir $@)build.txt; exit 1)
 
 $(BUILD)/seu/flops.json: $(SIM_SOURCES) tb/seu/pll_blackbox.sv
 	@mkdir -p $(dir $@)
 	yosys -q -l $(BUILD)/seu/flops.log -p 'read_slang -U SYNTHESIS --top acq_top tb/seu/pll_blackbox.sv $(SIM_SOURCES); \
 	    hierarchy -top acq_top; proc; opt_clean; memory -nomap; write_json $@'
 
-$(BUILD)/seu/targets.txt $(BUILD)/seu/public.vlt $(BUILD)/seu/public-datapath.vlt &: $(BUILD)/seu/flops.json \
-    doc/protection_classes.csv scripts/seu_flops.py
+$(BUILD)/seu/targets.txt $(BUILD)/seu/public.vlt &: $(BUILD)/seu/flops.json doc/protection_classes.csv \
+    scripts/seu_flops.py
 	python3 scripts/seu_flops.py $< --classes doc/protection_classes.csv --targets $(BUILD)/seu/targets.txt \
 	    --public $(BUILD)/seu/public.vlt --public-classes triplicated,io_register,secded_ram
-	python3 scripts/seu_flops.py $< --classes doc/protection_classes.csv --public $(BUILD)/seu/public-datapath.vlt
 
 # the full campaign outside CI and a sample of it in CI, each failing on any mismatch, crash or time-out
 SEU_JOBS ?= 12
@@ -133,9 +125,9 @@ SEU_SEED ?=
 SEU_OPTIONS = --simulator $(BUILD)/tb-seu/Vtb_top --targets $(BUILD)/seu/targets.txt --netlist $(BUILD)/seu/flops.json \
     $(if $(SEU_SEED),--seed $(SEU_SEED))
 
-seu: $(BUILD)/tb-seu/Vtb_top $(BUILD)/tb-seu-datapath/Vtb_top $(BUILD)/seu/targets.txt
+seu: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
 	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/full --jobs $(SEU_JOBS) --datapath 24 \
-	    --datapath-simulator $(BUILD)/tb-seu-datapath/Vtb_top
+	    --public $(BUILD)/seu/public.vlt
 
 seu-sample: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
 	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/sample --jobs 2 --sample 36 \

@@ -130,7 +130,7 @@ def schedule(flips, first_ns, last_ns, bound, rng, pps_ns):
     return lines
 
 
-def run_one(arguments, label, plan_lines, simulator=None):
+def run_one(arguments, label, plan_lines):
     folder = os.path.join(arguments.build, "runs")
     os.makedirs(folder, exist_ok=True)
     plan = os.path.join(folder, f"{label}.plan")
@@ -140,7 +140,7 @@ def run_one(arguments, label, plan_lines, simulator=None):
         handle.write("\n".join(plan_lines) + ("\n" if plan_lines else ""))
     if os.path.exists(results):
         os.remove(results)
-    command = [simulator or arguments.simulator, "+scenario=seu", f"+cfg={arguments.config}", f"+seu_plan={plan}",
+    command = [arguments.simulator, "+scenario=seu", f"+cfg={arguments.config}", f"+seu_plan={plan}",
                f"+seu_results={results}", f"+seu_bound={arguments.bound}", "+verilator+rand+reset+2",
                "+verilator+seed+1"]
     started = time.time()
@@ -208,7 +208,8 @@ def main():
     parser.add_argument("--flips-per-run", type=int, default=400)
     parser.add_argument("--sample", type=int, help="flip only this many registers and ten times as many RAM words")
     parser.add_argument("--datapath", type=int, default=0, help="datapath bits flipped, one a run")
-    parser.add_argument("--datapath-simulator", help="testbench with every variable open to VPI")
+    parser.add_argument("--public", help="Verilator configuration of the testbench; datapath bits are drawn from "
+                        "the variables it opens")
     arguments = parser.parse_args()
 
     seed = arguments.seed if arguments.seed is not None else random.SystemRandom().randrange(1 << 31)
@@ -273,13 +274,15 @@ def main():
         for memory, word, bit, width in chosen_words[index::runs]:
             lines.append(f"ram {rng.uniform(1000.0, last_ns):.1f} {memory} {word} {bit} {width}")
         plans.append((f"flips{index:03d}", lines, part))
+    if arguments.public:
+        with open(arguments.public) as handle:
+            opened = set(re.findall(r'-var "([^"]+)"', handle.read()))
+        datapath = [flip for flip in datapath if re.sub(r"\[\d+\]", "", flip[1].split(".")[-1]) in opened]
     for index, flip in enumerate(rng.sample(datapath, min(arguments.datapath, len(datapath)))):
         clock, name, bit, _ = flip
         at = rng.uniform(pps_ns or 1000.0, last_ns)
         plans.append((f"datapath{index:03d}", [f"datapath {at:.1f} time {clock} {name} {bit} 0"], [flip]))
-    if arguments.datapath and not arguments.datapath_simulator:
-        print("seu: datapath flips need --datapath-simulator", file=sys.stderr)
-        return 2
+
 
     failures = collections.Counter()
     flips_reported = 0
@@ -288,9 +291,7 @@ def main():
     datapath_changed = collections.Counter()
     failed_runs = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run_one, arguments, label, lines,
-                               arguments.datapath_simulator if label.startswith("datapath") else None): (label, part)
-                   for label, lines, part in plans}
+        futures = {pool.submit(run_one, arguments, label, lines): (label, part) for label, lines, part in plans}
         for future in concurrent.futures.as_completed(futures):
             label, part = futures[future]
             _, status, log, results, seconds = future.result()

@@ -95,7 +95,8 @@ sim-%: $(BUILD)/tb/Vtb_top tests/cases/%.cfg
 
 sim: $(addprefix sim-,$(SCENARIOS))
 
-# single-upset campaign: the testbench flips registers through VPI, named from a netlist that keeps them,
+# single-upset campaign: the testbench flips registers through VPI, named from a netlist that keeps them
+# and is built with the testbench's parameters,
 # and only those are opened to VPI, because an open variable is no longer optimized and opening the lanes
 # makes the run four times slower. The datapath sample is drawn from the variables opened by these names.
 # The symbol table that VPI needs is one large constructor, which g++ takes over a quarter of an hour to
@@ -111,7 +112,8 @@ $(BUILD)/tb-seu/Vtb_top: $(SEU_SOURCES) $(BUILD)/seu/public.vlt
 
 $(BUILD)/seu/flops.json: $(SIM_SOURCES) tb/seu/pll_blackbox.sv
 	@mkdir -p $(dir $@)
-	yosys -q -l $(BUILD)/seu/flops.log -p 'read_slang -U SYNTHESIS --top acq_top tb/seu/pll_blackbox.sv $(SIM_SOURCES); \
+	yosys -q -l $(BUILD)/seu/flops.log -p 'read_slang -U SYNTHESIS -G WATCHDOG_TICK=5000 -G PASS_TIME_LIMIT=150000 \
+	    --top acq_top tb/seu/pll_blackbox.sv $(SIM_SOURCES); \
 	    hierarchy -top acq_top; proc; opt_clean; memory -nomap; write_json $@'
 
 $(BUILD)/seu/targets.txt $(BUILD)/seu/public.vlt &: $(BUILD)/seu/flops.json doc/protection_classes.csv \
@@ -131,7 +133,7 @@ seu: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
 
 seu-sample: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
 	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/sample --jobs 2 --sample 36 \
-	    --flips-per-run 18 --timeout 1200
+	    --flips-per-run 18 --timeout 2400
 
 # the default watchdog timeout at the real millisecond tick, about an hour, outside CI
 $(BUILD)/tb-watchdog/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)

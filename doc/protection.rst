@@ -247,7 +247,7 @@ Class                   Flipped as
 ``triplicated``         a register bit, with the other two copies found by name
 ``io_register``         a register bit, like a triplicated one
 ``secded_ram``          one bit of every word, decodes of the flipped word counted
-``datapath``            a sample of register and RAM bits, one a run
+``datapath``            a sample of register and RAM bits, one a run, recorded and not judged
 ======================  ===================================================================
 
 The copies of a triplicated register are the names that are equal once
@@ -288,7 +288,13 @@ The count of register bits the campaign flips is taken from the same list as
 the netlist count of the triplicated and I/O-register classes, and the
 campaign fails when a name of the list is not found in the simulation, so
 that no bit is left out. A datapath flip that changes the final report, rather
-than one pass's map entry, is a case that confirmation does not cover.
+than one pass's map entry, is a case that confirmation does not cover. Only
+the variables that share a name with a protected register are opened to VPI,
+because an opened variable is no longer optimized and opening the lanes makes a
+run four times slower. The datapath sample is therefore drawn from the
+accumulator cells, the bin store, the replica generator's arithmetic, the
+transform phase and the state registers of the correlator, and not from the
+lanes.
 
 ``make seu`` runs the whole campaign in up to 12 parallel simulations
 (``SEU_JOBS``), and ``make seu-sample`` runs 36 register flips and 360 RAM word

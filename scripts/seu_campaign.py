@@ -208,6 +208,8 @@ def main():
     parser.add_argument("--flips-per-run", type=int, default=400)
     parser.add_argument("--sample", type=int, help="flip only this many registers and ten times as many RAM words")
     parser.add_argument("--datapath", type=int, default=0, help="datapath bits flipped, one a run")
+    parser.add_argument("--golden", help="the log and results of an earlier golden run, without their extension")
+    parser.add_argument("--with-copies", action="store_true", help="flip only registers with two copies found")
     parser.add_argument("--public", help="Verilator configuration of the testbench; datapath bits are drawn from "
                         "the variables it opens")
     arguments = parser.parse_args()
@@ -248,7 +250,10 @@ def main():
             return 1
 
     # golden run, which also gives the time line
-    label, status, log, results, seconds = run_one(arguments, "golden", [])
+    if arguments.golden:
+        label, status, log, results, seconds = "golden", 0, arguments.golden + ".txt", arguments.golden + ".results", 0
+    else:
+        label, status, log, results, seconds = run_one(arguments, "golden", [])
     golden = read_text(results)
     reasons, _, text = outcome(status, log, results, golden or "")
     print(f"seu: golden run {'passed' if not reasons else 'failed: ' + ', '.join(reasons)} in {seconds:.0f} s",
@@ -260,13 +265,15 @@ def main():
     last_ns = float(end[-1]) * 1000.0 - 30000.0
     pps_ns = float(pps[0]) * 1000.0 if pps else None
 
+    if arguments.with_copies:
+        registers = [flip for flip in registers if len(flip[3]) == 2]
     chosen = registers if arguments.sample is None else rng.sample(registers, min(arguments.sample, len(registers)))
     chosen_words = words if arguments.sample is None else rng.sample(words, min(10 * arguments.sample, len(words)))
     if arguments.sample is None and len(chosen) != len(registers):
         print("seu: register count differs from the netlist", file=sys.stderr)
         return 1
     rng.shuffle(chosen)
-    runs = max(1, -(-len(chosen) // arguments.flips_per_run))
+    runs = max(1, -(-len(chosen) // arguments.flips_per_run)) if chosen or chosen_words else 0
     plans = []
     for index in range(runs):
         part = chosen[index::runs]
@@ -278,7 +285,13 @@ def main():
         with open(arguments.public) as handle:
             opened = set(re.findall(r'-var "([^"]+)"', handle.read()))
         datapath = [flip for flip in datapath if re.sub(r"\[\d+\]", "", flip[1].split(".")[-1]) in opened]
-    for index, flip in enumerate(rng.sample(datapath, min(arguments.datapath, len(datapath)))):
+    # a part of the datapath drawn first, so that the large RAMs do not take the whole sample
+    parts = collections.defaultdict(list)
+    for flip in datapath:
+        parts[re.sub(r"\[\d+\]", "", flip[1])].append(flip)
+    names = sorted(parts)
+    drawn = [rng.choice(parts[name]) for name in rng.sample(names, min(arguments.datapath, len(names)))]
+    for index, flip in enumerate(drawn):
         clock, name, bit, _ = flip
         at = rng.uniform(pps_ns or 1000.0, last_ns)
         plans.append((f"datapath{index:03d}", [f"datapath {at:.1f} time {clock} {name} {bit} 0"], [flip]))

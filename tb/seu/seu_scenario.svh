@@ -189,6 +189,8 @@
         end
         require(agreed_before, $sformatf("seu: copies of %s bit %0d disagreed before the flip", flip.name,
                                          flip.bit_index));
+        // a run stopped at its time-out still shows the flips made so far
+        $fflush;
       end
       check_value("seu: register flips whose copies did not agree again within the bound", seu_failed_flips, 0);
       seu_flips_done = 1;

@@ -235,7 +235,9 @@ windows under two hypotheses, a detected satellite and its confirmation). The
 flips are made in the Verilator testbench through VPI.
 
 The register list is taken from a netlist that yosys writes from the RTL after
-``proc``, so every flip-flop keeps its RTL name. ``doc/protection_classes.csv``
+``proc``, so every flip-flop keeps its RTL name. It is elaborated with the
+testbench's parameters, so that registers sized by ``WATCHDOG_TICK`` and
+``PASS_TIME_LIMIT`` have their simulated widths. ``doc/protection_classes.csv``
 gives each flip-flop and memory exactly one class by hierarchical pattern, in
 which ``*`` stays within one name component and ``**`` crosses components.
 ``scripts/seu_flops.py`` fails when a flip-flop or memory matches no pattern or

@@ -148,7 +148,7 @@ single-upset campaign           On a shortened capture and search, each protecte
                                 and one bit of each protected RAM word, flipped once each at a      the current RTL
                                 random time, leave the results unchanged, and the copies of each
                                 flipped register agree again within the bound (``make seu``,
-                                :doc:`protection`).
+                                :doc:`protection`, ``runs/seu-1.md``).
 detection campaign              The model detects at least 90 % of satellites at 22 dB-Hz, and      exists, passes
                                 the bound on false alarms is at most 1e-3 per search                (:doc:`overview`)
                                 (``make detect``).

@@ -315,9 +315,12 @@ def main():
                 report_changed = same is False and any(
                     line.startswith("register 0x002") for line in
                     set(strip_counters(read_text(results))) ^ set(strip_counters(golden)))
+                text_ok = re.search(r"^tb: \d+ passed", text, re.M) is not None
                 if report_changed:
                     effect = "changed the report"
-                elif reasons and status != 0:
+                elif not same and text_ok and read_text(results) is not None:
+                    effect = "changed a map entry, not the report"
+                elif reasons:
                     effect = f"run failed ({', '.join(reasons)})"
                 datapath_changed[effect] += 1
                 print(f"seu: {label} {name} bit {bit}: {effect}", flush=True)

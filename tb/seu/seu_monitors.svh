@@ -11,6 +11,7 @@
     int      word;
     int      bit_index;
     int      width;
+    bit      code;
   } ram_flip_t;
 
   ram_flip_t sram_flips [2][$];
@@ -22,8 +23,7 @@
   int        code_corrections = 0;
   int        map_corrections = 0;
   int        ram_flips_applied = 0;
-  int        map_memory_ids [6];
-  int        code_memory_id = -1;
+  int        target_ids [string];
   int        seu_capture_words = 0;
 
   function automatic void apply_ram_flip(ram_flip_t flip);
@@ -68,7 +68,7 @@
       ram_flip_t flip;
       flip = corr_flips.pop_front();
       apply_ram_flip(flip);
-      if (flip.id == code_memory_id)
+      if (flip.code)
         code_flipped[flip.word] = 1;
       else
         map_flipped[flip.word] = 1;

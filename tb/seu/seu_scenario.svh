@@ -37,7 +37,9 @@
 
     function automatic int open_target(string name, int bit_index);
       int id;
-      id = seu_open(name);
+      if (!target_ids.exists(name))
+        target_ids[name] = seu_open(name);
+      id = target_ids[name];
       if (id < 0 || bit_index >= seu_bits(id)) begin
         require(0, $sformatf("seu: %s bit %0d not found in the simulation", name, bit_index));
         seu_unresolved++;
@@ -97,6 +99,7 @@
           flip.bit_index = tokens[4].atoi();
           flip.width = tokens[5].atoi();
           flip.id = -1;
+          flip.code = memory == "core.correlator.front.code_memory.memory";
           if (memory == "sram_a" || memory == "sram_b") begin
             sram_flips[memory == "sram_b"].push_back(flip);
             continue;
@@ -104,10 +107,7 @@
           flip.id = open_target(memory, flip.word * flip.width + flip.bit_index);
           if (flip.id < 0)
             continue;
-          if (memory == "core.correlator.front.code_memory.memory") begin
-            code_memory_id = flip.id;
-            corr_flips.push_back(flip);
-          end else if (memory.len() > 27 && memory.substr(0, 26) == "core.correlator.back.results")
+          if (flip.code || (memory.len() > 27 && memory.substr(0, 27) == "core.correlator.back.results"))
             corr_flips.push_back(flip);
           else
             other_flips.push_back(flip);

@@ -58,6 +58,11 @@ code RAM flip by the last handle only, so earlier code RAM flips were not tracke
 compare one character short sent every result map flip to the FIFO list, where it was not tracked
 either. Both were fixed by marking each flip with its memory when the plan is read.
 
+The same draw was run again with the fixed testbench and passed all 31 checks in 265 s. The 150
+flips agreed again after one clock, and the four counters equalled the counted decodes (1,790,
+1,773, 16 and 0). The 1,500 RAM words were 738 and 692 SRAM words, 14, 13 and 15 FIFO words, 15
+code RAM words and 13 result map entries.
+
 ## Datapath sample, seed 17
 
 Six datapath bits were flipped, one a run, drawn evenly over the parts of the datapath that the

@@ -16,11 +16,12 @@ MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/too
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
 .PHONY: all ci test lint docs model-test sim coverage synth constraints pnr pnr-release ooc picture flow-test pack pack-ci mutants model detect watchdog-default release clean
+.PHONY: seu-classes seu seu-sample
 .DELETE_ON_ERROR:
 
 all: ci
 
-ci: lint docs model-test constraints flow-test sim fourstate synth pack-ci mutants
+ci: lint docs model-test constraints flow-test sim fourstate synth seu-classes seu-sample pack-ci mutants
 
 test: ci
 
@@ -69,13 +70,14 @@ constraints:
 # simulation
 
 TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
+TB_INCLUDES = $(wildcard tb/seu/*.svh)
 SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog \
     capture_abort confirm_upset reset_release sram_directed scrub_code scrub_map map_clear_reset \
-    corr_counter_reset
+    corr_counter_reset rerun_upset sync_skew
 VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
-    --top-module tb_top -CFLAGS -O2
+    --top-module tb_top -CFLAGS -O2 +incdir+tb
 
-$(BUILD)/tb/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
+$(BUILD)/tb/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) $(TB_INCLUDES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
 	@mkdir -p $(BUILD)/tb
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/tb $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
 	    $(abspath $(MODEL_LIBRARY)) > $(BUILD)/tb/build.txt 2>&1 || (tail -40 $(BUILD)/tb/build.txt; exit 1)
@@ -93,6 +95,46 @@ sim-%: $(BUILD)/tb/Vtb_top tests/cases/%.cfg
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/sim/$*.txt; exit 1; fi
 
 sim: $(addprefix sim-,$(SCENARIOS))
+
+# single-upset campaign: the testbench flips registers through VPI, named from a netlist that keeps them
+# and is built with the testbench's parameters,
+# and only those are opened to VPI, because an open variable is no longer optimized and opening the lanes
+# makes the run four times slower. The datapath sample is drawn from the variables opened by these names.
+# The symbol table that VPI needs is one large constructor, which g++ takes over a quarter of an hour to
+# compile at -O2, so the code that runs once is compiled at -O0.
+SEU_FLAGS = $(subst -CFLAGS -O2,-MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O2,\
+    $(VERILATOR_FLAGS)) --vpi +define+SEU_CAMPAIGN
+SEU_SOURCES = $(SIM_SOURCES) $(TB_SOURCES) $(TB_INCLUDES) tb/tb_dpi.cpp tb/seu/seu_vpi.cpp $(MODEL_LIBRARY)
+
+$(BUILD)/tb-seu/Vtb_top: $(SEU_SOURCES) $(BUILD)/seu/public.vlt
+	@mkdir -p $(dir $@)
+	verilator $(SEU_FLAGS) -Mdir $(dir $@) $(BUILD)/seu/public.vlt $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
+	    tb/seu/seu_vpi.cpp $(abspath $(MODEL_LIBRARY)) > $(dir $@)build.txt 2>&1 || (tail -40 $(dir $@)build.txt; exit 1)
+
+$(BUILD)/seu/flops.json: $(SIM_SOURCES) tb/seu/pll_blackbox.sv
+	@mkdir -p $(dir $@)
+	yosys -q -l $(BUILD)/seu/flops.log -p 'read_slang -U SYNTHESIS -G WATCHDOG_TICK=5000 -G PASS_TIME_LIMIT=150000 \
+	    --top acq_top tb/seu/pll_blackbox.sv $(SIM_SOURCES); \
+	    hierarchy -top acq_top; proc; opt_clean; memory -nomap; write_json $@'
+
+$(BUILD)/seu/targets.txt $(BUILD)/seu/public.vlt &: $(BUILD)/seu/flops.json doc/protection_classes.csv \
+    scripts/seu_flops.py
+	python3 scripts/seu_flops.py $< --classes doc/protection_classes.csv --targets $(BUILD)/seu/targets.txt \
+	    --public $(BUILD)/seu/public.vlt --public-classes triplicated,io_register,secded_ram
+
+# the full campaign outside CI and a sample of it in CI, each failing on any mismatch, crash or time-out
+SEU_JOBS ?= 12
+SEU_SEED ?=
+SEU_OPTIONS = --simulator $(BUILD)/tb-seu/Vtb_top --targets $(BUILD)/seu/targets.txt --netlist $(BUILD)/seu/flops.json \
+    $(if $(SEU_SEED),--seed $(SEU_SEED))
+
+seu: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
+	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/full --jobs $(SEU_JOBS) --datapath 24 \
+	    --public $(BUILD)/seu/public.vlt
+
+seu-sample: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
+	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/sample --jobs 2 --sample 36 \
+	    --flips-per-run 18 --timeout 2400
 
 # the default watchdog timeout at the real millisecond tick, about an hour, outside CI
 $(BUILD)/tb-watchdog/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
@@ -124,6 +166,11 @@ $(BUILD)/synth/acq.json: $(RTL_SOURCES) scripts/synth.tcl
 	python3 scripts/check_constraints.py --lpf constraints/acq.lpf --netlist $@
 
 synth: $(BUILD)/synth/acq.json
+
+# every flip-flop of the synthesized netlist has exactly one protection class
+seu-classes: $(BUILD)/synth/acq.json
+	sh tests/cases/seu/run.sh $(BUILD)/seu-cases
+	python3 scripts/seu_flops.py $(BUILD)/synth/acq.json --classes doc/protection_classes.csv
 
 PNR_ROOT ?= $(BUILD)/pnr
 PNR_DIR = $(PNR_ROOT)/seed$(SEED)

@@ -786,6 +786,13 @@ module tb_top #(
   end
 `endif
 
+`ifndef NETLIST_SIM
+`include "seu/upset_monitors.svh"
+`endif
+`ifdef SEU_CAMPAIGN
+`include "seu/seu_monitors.svh"
+`endif
+
   // scenario steps live in a class so that Verilator keeps them as separate functions
   class bench;
 
@@ -3235,6 +3242,13 @@ module tb_top #(
     endtask
 `endif
 
+`ifndef NETLIST_SIM
+`include "seu/upset_scenarios.svh"
+`endif
+`ifdef SEU_CAMPAIGN
+`include "seu/seu_scenario.svh"
+`endif
+
   endclass
 
   // a hang is a failure
@@ -3290,6 +3304,11 @@ module tb_top #(
       "map_clear_reset": runner.scenario_map_clear_reset();
       "corr_counter_reset": runner.scenario_corr_counter_reset();
       "sram_directed": runner.scenario_sram_directed();
+      "rerun_upset": runner.scenario_rerun_upset();
+      "sync_skew": runner.scenario_sync_skew();
+`endif
+`ifdef SEU_CAMPAIGN
+      "seu": runner.scenario_seu();
 `endif
       default: require(0, $sformatf("unknown scenario %s", scenario));
     endcase

@@ -132,9 +132,11 @@ seu: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
 	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/full --jobs $(SEU_JOBS) --datapath 24 \
 	    --public $(BUILD)/seu/public.vlt
 
+# the sample draws from the registers whose three copies are built, because the single-copy control
+# block fails every draw that reaches it; make seu flips every protected bit
 seu-sample: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
 	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/sample --jobs 2 --sample 36 \
-	    --flips-per-run 18 --timeout 2400
+	    --flips-per-run 18 --timeout 2400 --with-copies
 
 # the default watchdog timeout at the real millisecond tick, about an hour, outside CI
 $(BUILD)/tb-watchdog/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)

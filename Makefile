@@ -15,7 +15,7 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack pack-ci mutants model detect watchdog-default release clean
+.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr picture flow-test pack pack-ci mutants model detect watchdog-default full-length release clean
 .DELETE_ON_ERROR:
 
 all: ci
@@ -105,6 +105,26 @@ watchdog-default: $(BUILD)/tb-watchdog/Vtb_top tests/cases/watchdog_default.cfg
 	@$< +scenario=watchdog_default +verilator+rand+reset+2 +verilator+seed+1 > $(BUILD)/sim/watchdog_default.txt 2>&1; \
 	    status=$$?; tail -1 $(BUILD)/sim/watchdog_default.txt | sed 's/^/watchdog_default: /'; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/sim/watchdog_default.txt; exit 1; fi
+
+# full-length runs, outside CI: make -j2 full-length runs both side by side
+FULL_RUNS ?= full_capture full_passes
+FULL_TIMEOUT ?= 14400
+FULL_SOURCES = tb/full/full_monitor.sv tb/full/tb_full.sv
+
+$(BUILD)/tb-full/Vtb_full: $(SIM_SOURCES) $(TB_SOURCES) $(FULL_SOURCES) tb/tb_dpi.cpp tb/full/full_dpi.cpp $(MODEL_LIBRARY)
+	@mkdir -p $(BUILD)/tb-full
+	verilator $(subst --top-module tb_top,--top-module tb_full,$(VERILATOR_FLAGS)) -Mdir $(BUILD)/tb-full \
+	    $(SIM_SOURCES) $(TB_SOURCES) $(FULL_SOURCES) tb/tb_dpi.cpp tb/full/full_dpi.cpp \
+	    $(abspath $(MODEL_LIBRARY)) > $(BUILD)/tb-full/build.txt 2>&1 || (tail -40 $(BUILD)/tb-full/build.txt; exit 1)
+
+full-run-%: $(BUILD)/tb-full/Vtb_full tests/cases/%.cfg
+	@mkdir -p $(BUILD)/full
+	@timeout $(FULL_TIMEOUT) $< +scenario=$* +verilator+rand+reset+2 +verilator+seed+1 > $(BUILD)/full/$*.txt 2>&1; \
+	    status=$$?; grep '^full:' $(BUILD)/full/$*.txt | grep -v ' speed ' | sed 's/^/$*: /'; \
+	    grep FAIL $(BUILD)/full/$*.txt | head -20 | sed 's/^/$*: /'; tail -1 $(BUILD)/full/$*.txt | sed 's/^/$*: /'; \
+	    exit $$status
+
+full-length: $(addprefix full-run-,$(FULL_RUNS))
 
 coverage-%: $(BUILD)/tb-coverage/Vtb_top tests/cases/%.cfg
 	@mkdir -p $(BUILD)/coverage

@@ -224,6 +224,7 @@ module tb_top #(
     setting["capture_abort_into_pass_us"] = 0.5;
     setting["held_trials"] = 10;
     setting["held_after_words"] = 100;
+    setting["confirm_runs"] = 17;
   endfunction
 
   function automatic bit parse_number(string text, output real value);
@@ -1023,6 +1024,41 @@ module tb_top #(
       if (finished) begin
         compare_search(label);
         check_truth(label);
+      end
+    endtask
+
+    // full capture and full passes; preloading writes the model's capture into the srams after a short
+    // capture has set capture-valid, which leaves the passes as they are and saves 1.4 s of simulation
+    task automatic scenario_full_length(bit preload);
+      bit finished;
+      int words;
+      logic [31:0] capture_status;
+      power_up(0);
+      configure();
+      build_signal();
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      if (preload) begin
+        reg_write(CAPTURE_WORDS, integer_setting("short_capture_words"));
+        start_capture();
+        wait_capture_end(integer_setting("short_capture_words"), capture_status);
+        check(capture_status[2], $sformatf("short capture complete (0x%0h)", capture_status));
+        check_value("short capture words differing from the model", compare_capture(0,
+                    integer_setting("short_capture_words")), 0);
+        reg_write(CAPTURE_WORDS, words);
+        for (int word = 0; word < words; word++)
+          if (word[0])
+            sram_b.memory[word >> 1] = 36'(acq_model_capture_word(word));
+          else
+            sram_a.memory[word >> 1] = 36'(acq_model_capture_word(word));
+        note($sformatf("%0d words of the model's capture preloaded", words));
+      end else begin
+        full_capture("full capture", 1);
+      end
+      run_search("full search", finished);
+      note($sformatf("search took %0.1f us from its command to done", search_elapsed_us));
+      if (finished) begin
+        compare_search("full search");
+        check_truth("full search");
       end
     endtask
 
@@ -2090,6 +2126,57 @@ module tb_top #(
     endtask
 
 
+    // every confirmation run upset, so confirmation ends at its run limit with candidates left
+    task automatic scenario_confirm_limit();
+      int unsigned threshold;
+      int runs;
+      int passes;
+      int mismatches;
+      bit finished;
+      logic [31:0] data;
+      prepare_confirmation();
+      threshold = configured_register(THRESHOLD, 32'h1AB0);
+      runs = integer_setting("confirm_runs");
+      clear_upsets();
+      for (int entry = 336; entry < 336 + runs; entry++)
+        upset_peak_add[entry] = entry % 2 == 0 ? 4096 : 8192;
+      work_out_confirmation(threshold);
+      require(expected_candidates.size() > (runs + 1) / 2,
+              $sformatf("%0d candidates, more than the runs can try", expected_candidates.size()));
+      require(expected_upset && expected_entry < 0 && expected_confirmations > runs,
+              "worked out as every candidate rejected without the run limit");
+      note($sformatf("run limit: candidates %s", entry_list(expected_candidates)));
+
+      upsets_applied = 0;
+      run_search("run limit", finished);
+      if (!finished)
+        return;
+      check_value("run limit: upsets planted", upsets_applied, runs);
+      expect_register("run limit: RESULT_STATUS with the time or run limit bit", RESULT_STATUS,
+                      {16'h0, 8'((runs + 1) / 2), 4'h0, 1'b1, 1'b1, 1'b0, 1'b1});
+      for (int address = RESULT_DELAY; address <= RESULT_PASS; address++)
+        expect_register($sformatf("run limit: register 0x%04h with nothing confirmed", address), address, 0);
+      passes = search_entries.size();
+      expect_register("run limit: SEARCH_PROGRESS", SEARCH_PROGRESS, passes + runs);
+
+      mismatches = 0;
+      for (int entry = 336; entry < 336 + runs; entry++) begin
+        int differing;
+        compare_run("run limit", entry, expected_runs[entry], differing);
+        mismatches += differing;
+      end
+      check_value($sformatf("run limit: map words of %0d confirmation runs differing", runs), mismatches, 0);
+      reg_read(RESULT_MAP + 4 * (336 + runs) + 2, data);
+      check(!data[31], $sformatf("run limit: no confirmation run in map entry %0d (0x%08h)", 336 + runs, data));
+
+      reg_read(STATUS, data);
+      check(data[STATUS_SEARCH_DONE] && !data[STATUS_DETECTED],
+            $sformatf("run limit: STATUS done and not detected (0x%0h)", data));
+      reg_read(IRQ_STATUS, data);
+      check(data == 32'h1 && irq_a, $sformatf("run limit: search done interrupt only (IRQ_STATUS 0x%0h)", data));
+      clear_upsets();
+    endtask
+
 `ifndef NETLIST_SIM
     // accesses in the first clock after each domain's reset ends
     localparam longint NO_REQUEST = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -2889,9 +2976,12 @@ module tb_top #(
       "watchdog": runner.scenario_watchdog();
       "watchdog_default": runner.scenario_watchdog_default();
       "capture_abort": runner.scenario_capture_abort();
+      "full_capture": runner.scenario_full_length(0);
+      "full_passes": runner.scenario_full_length(1);
 `ifndef NETLIST_SIM
       "reset_release": runner.scenario_reset_release();
       "confirm_upset": runner.scenario_confirm_upset();
+      "confirm_limit": runner.scenario_confirm_limit();
       "scrub_code": runner.scenario_scrub_code();
       "sram_directed": runner.scenario_sram_directed();
 `endif

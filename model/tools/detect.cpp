@@ -27,6 +27,7 @@ struct PassOutcome {
     int hypothesis = 0;
     int window = 0;
     int index = 0;
+    int f_h = 0;
     PassResult result;
     bool above = false;
     bool correct = false;
@@ -42,6 +43,7 @@ struct CaseOutcome {
     Truth truth;
     std::vector<PassOutcome> passes;
     bool detected = false;
+    int reported = -1;
     int reference = -1;
     double seconds = 0;
 };
@@ -132,6 +134,7 @@ CaseOutcome run_case(const Truth& truth, int words, int requant, uint32_t thresh
         PassOutcome pass;
         pass.hypothesis = setup.pass.hypothesis;
         pass.window = setup.pass.window;
+        pass.f_h = setup.pass.f_h;
         pass.index = pass_index(pass.hypothesis, pass.window);
         std::vector<uint32_t> cells;
         pass.result = run_pass(capture, setup, &cells);
@@ -163,6 +166,8 @@ CaseOutcome run_case(const Truth& truth, int words, int requant, uint32_t thresh
             best = &pass;
     }
     outcome.detected = best && best->correct;
+    if (best)
+        outcome.reported = static_cast<int>(best - outcome.passes.data());
 
     // the pass holding the truth, for the loss figures
     double best_score = -1e9;
@@ -303,6 +308,58 @@ int main(int argc, char** argv)
                     "frequency mean %.2f rms %.2f Hz\n",
                     located, delay_error_sum / located, std::sqrt(delay_error_square / located),
                     frequency_error_sum / located, std::sqrt(frequency_error_square / located));
+
+    // code-phase error of each satellite's reported pass, by the sign of its hypothesis centre
+    struct PhaseErrors {
+        const char* label;
+        std::vector<double> errors;
+    };
+    PhaseErrors by_sign[3] = {{"f_h < 0", {}}, {"f_h = 0", {}}, {"f_h > 0", {}}};
+    int wrong_cell = 0;
+    for (const CaseOutcome& outcome : outcomes) {
+        if (outcome.reported < 0)
+            continue;
+        const PassOutcome& pass = outcome.passes[outcome.reported];
+        double delay_error = static_cast<double>(pass.delay) - outcome.truth.signal.delay;
+        double frequency_error = pass.frequency - outcome.truth.signal.doppler_hz;
+        if (std::fabs(delay_error) > 3.0 || std::fabs(frequency_error) > 37.5) {
+            ++wrong_cell;
+            continue;
+        }
+        by_sign[pass.f_h < 0 ? 0 : pass.f_h == 0 ? 1 : 2].errors.push_back(delay_error);
+    }
+    double largest = 0;
+    int beyond = 0;
+    int located_reports = 0;
+    std::printf("code phase of the reported pass, reported minus true delay in samples, by the sign of f_h:\n");
+    std::printf("  %-8s %5s %8s %8s %8s %6s   histogram from -1.5 to +1.5 in steps of 0.25\n", "group", "count",
+                "mean", "rms", "largest", ">1");
+    for (const PhaseErrors& group : by_sign) {
+        double sum = 0, square = 0, worst = 0;
+        int over = 0;
+        int histogram[12] = {};
+        for (double error : group.errors) {
+            sum += error;
+            square += error * error;
+            worst = std::max(worst, std::fabs(error));
+            over += std::fabs(error) > 1.0;
+            int slot = static_cast<int>(std::floor((error + 1.5) / 0.25));
+            if (slot >= 0 && slot < 12)
+                ++histogram[slot];
+        }
+        int count = static_cast<int>(group.errors.size());
+        located_reports += count;
+        largest = std::max(largest, worst);
+        beyond += over;
+        std::printf("  %-8s %5d %8.3f %8.3f %8.3f %6d  ", group.label, count, count ? sum / count : 0.0,
+                    count ? std::sqrt(square / count) : 0.0, worst, over);
+        for (int slot : histogram)
+            std::printf(" %3d", slot);
+        std::printf("\n");
+    }
+    std::printf("largest code-phase error %.3f samples over %d reports in the right cell's neighbourhood, %d more than "
+                "one sample off, %d reports elsewhere\n",
+                largest, located_reports, beyond, wrong_cell);
 
     const char* phase_labels[5] = {"lane 0.0-0.1", "lane 0.1-0.2", "lane 0.2-0.3", "lane 0.3-0.4", "lane 0.4-0.5"};
     for (int i = 0; i < 5; ++i)

@@ -74,7 +74,10 @@ module full_monitor (
     fe_cycles++;
   end
 
+  // pins are unknown until the srams' clocks start, so writes count from the PPS edge
   function automatic void count_write();
+    if (pps_time < 0)
+      return;
     writes++;
     if (first_write < 0)
       first_write = $realtime;
@@ -85,7 +88,7 @@ module full_monitor (
   function automatic void report_capture();
     real duration;
     real rate;
-    if (capture_reported || writes == 0)
+    if (capture_reported || writes == 0 || pps_time < 0)
       return;
     capture_reported = 1;
     duration = last_write - pps_time;

@@ -70,7 +70,7 @@ constraints:
 
 TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
 SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog \
-    capture_abort confirm_upset reset_release sram_directed scrub_code
+    capture_abort confirm_upset reset_release sram_directed scrub_code confirm_limit
 VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
     --top-module tb_top -CFLAGS -O2
 
@@ -106,8 +106,8 @@ watchdog-default: $(BUILD)/tb-watchdog/Vtb_top tests/cases/watchdog_default.cfg
 	    status=$$?; tail -1 $(BUILD)/sim/watchdog_default.txt | sed 's/^/watchdog_default: /'; \
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/sim/watchdog_default.txt; exit 1; fi
 
-# full-length runs, outside CI: make -j2 full-length runs both side by side
-FULL_RUNS ?= full_capture full_passes
+# full-length runs, outside CI: make -j3 full-length runs the three side by side
+FULL_RUNS ?= full_capture full_passes full_worst
 FULL_TIMEOUT ?= 14400
 FULL_SOURCES = tb/full/full_monitor.sv tb/full/tb_full.sv
 
@@ -119,7 +119,8 @@ $(BUILD)/tb-full/Vtb_full: $(SIM_SOURCES) $(TB_SOURCES) $(FULL_SOURCES) tb/tb_dp
 
 full-run-%: $(BUILD)/tb-full/Vtb_full tests/cases/%.cfg
 	@mkdir -p $(BUILD)/full
-	@timeout $(FULL_TIMEOUT) $< +scenario=$* +verilator+rand+reset+2 +verilator+seed+1 > $(BUILD)/full/$*.txt 2>&1; \
+	@timeout $(FULL_TIMEOUT) $< +scenario=$(if $(filter full_capture,$*),full_capture,full_passes) \
+	    +cfg=tests/cases/$*.cfg +verilator+rand+reset+2 +verilator+seed+1 > $(BUILD)/full/$*.txt 2>&1; \
 	    status=$$?; grep '^full:' $(BUILD)/full/$*.txt | grep -v ' speed ' | sed 's/^/$*: /'; \
 	    grep FAIL $(BUILD)/full/$*.txt | head -20 | sed 's/^/$*: /'; tail -1 $(BUILD)/full/$*.txt | sed 's/^/$*: /'; \
 	    exit $$status

@@ -117,7 +117,8 @@ change to the confirmation rule with its failing case.
      - medium
      - The 35 s limit applies to each satellite's search from its search
        command to its interrupt, and the overhead is capped at 1 ms a pass.
-     - not yet measured (full-length run not yet written)
+     - full-length runs (``make full-length``, runs/full-1.md), 2.6 us
+       between passes, and confirm_limit for the run limit
    * - R13
      - A port A computer that fails before it starts the watchdog locks the
        spare out for good, and after a failover a failed port B computer can

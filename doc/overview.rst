@@ -77,9 +77,11 @@ Drift within a pass                at most 6 samples                block centre
 Complete cells per pass            244 delays x 40 bins = 9,760     six guard lanes at each end
 Windows                            84                               ceil(20,460 / 244), 18 spare delays at each end
 Passes per satellite               336                              4 hypotheses x 84 windows
-Search time                        33.22 s                          336 x (97.87 ms + 1 ms overhead cap)
-Search with 17 confirmation runs   34.90 s                          353 x 98.87 ms
-Capture, search and one rerun      34.75 s                          1.435 s + 337 x 98.87 ms
+Search with one confirmation run   32.98 s                          0.14 ms + 337 x (97.867 ms + 0.003 ms
+                                                                    between passes), measured
+                                                                    (:doc:`pass_structure`)
+Search with 17 confirmation runs   34.55 s                          0.14 ms + 353 x 97.870 ms
+Capture, search and one rerun      34.42 s                          1.435 s + 32.98 s
 Result map                         512 entries                      336 passes and 17 confirmation runs
 With 280 lanes                     268 cells, 77 windows,           30.14 s of replay, 30.45 s with the overhead cap
                                    308 passes
@@ -97,13 +99,13 @@ tap rather than a computed address.
 The requirements quote 320 passes for one satellite, which is 20,460 / 256
 rounded up for four hypotheses and leaves no room for the code drift. This
 design reports 244 complete cells per pass and needs 336 passes. The 35 s limit
-is the external figure and is kept. The nominal search takes 33.22 s, and all
-17 confirmation runs together bring it to 34.90 s.
+is the external figure and is kept. The search with one confirmation run takes
+32.98 s, and all 17 confirmation runs together bring it to 34.55 s.
 
 The 35 s limit applies to each satellite's search, from its search command to
 its interrupt. One capture serves every satellite searched after it, so the
 capture is not counted. With one confirmation run the capture and search
-together still fit within 35 s (34.75 s).
+together still fit within 35 s (34.42 s).
 
 Banks
 -----

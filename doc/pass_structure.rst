@@ -141,9 +141,18 @@ different                any other result                    upset, the next can
 =======================  ==================================  =====================================
 
 Confirmation stops at the first confirmed candidate, when the candidates run
-out, or after 17 confirmation runs. A candidate left without its third run by
-that limit is not confirmed. A confirmation run that ends in error is equal to
-no other run. A search of 336 passes with all 17 runs takes 34.90 s.
+out, or after 17 confirmation runs. A rejected candidate takes a rerun and a
+third run, so a search makes at most 17 confirmation runs, the reruns and third
+runs of eight rejected candidates and the rerun of a ninth. When that rerun
+differs from the original, no third run is made and the ninth candidate is not
+confirmed. A confirmation run that ends in error is equal to no other run.
+
+The sequencer counts confirmation runs and does not time the search. The run
+limit keeps the longest search of 336 passes within 35 s (Search time below).
+When the limit ends confirmation with a candidate left, the search reports
+nothing confirmed, with the upset bit and bit 3 (time or run limit) of
+``RESULT_STATUS`` set and nine candidates tried, and ``SEARCH_PROGRESS``
+counts the passes and the 17 runs.
 
 Report
 ------
@@ -160,6 +169,33 @@ When no candidate is confirmed, ``RESULT_STATUS`` shows valid with detected
 clear and the other result registers read 0. In both cases ``RESULT_STATUS``
 gives the number of candidates tried and sets the upset bit when a candidate
 was rejected as upset. The search done interrupt is then raised.
+
+Search time
+-----------
+
+The 35 s limit runs from the search command to the search done interrupt. The
+full-length simulation (``runs/full-1.md``) gives the figures below, each at
+its nominal clock.
+
+=================================  ======================  ==========================================
+Step                               Time                    Content
+=================================  ======================  ==========================================
+Search command to the first pass   0.139 ms                result map clear, code load, pass
+                                                           parameters
+Pass                               97.867 ms               7,340,032 clocks of replay at 300 Msps
+End of a pass to the next start    0.0026 ms               the last block ends at least 25,583 clocks
+                                                           before the replay, so the result is ready
+                                                           at its end
+Last run to the interrupt          0.003 ms                candidate selection and the report
+=================================  ======================  ==========================================
+
+The totals are given with the derived figures of :doc:`overview`. With all 17
+confirmation runs a search ends 0.45 s before the limit.
+
+Each pass that expires (Pass time limit) adds 110 ms and a code load, and its
+repeat is not counted as a confirmation run. The search with all 17 runs
+therefore passes 35 s only after five expiries. Every expiry sets bit 3 of
+``RESULT_STATUS``, so such a search is reported with that bit set.
 
 Pass time limit
 ---------------
@@ -179,10 +215,22 @@ reset, so the recovery loses nothing but the pass it repeats.
 Known issues
 ------------
 
-The chip edges of ``K(t)`` fall on sample instants at ``f_h = 0`` and move by
-one sample with the sign of ``f_h``. The correlation peak therefore lies about
-0.43 sample below or above the lane delay, depending on the sign of the
-hypothesis. Every report is still within one sample (the detection campaign's
-delay error is 0.41 sample rms), but half of the one-sample margin is used at
-low SNR. A start phase offset by half a chip would remove the dependence on the
-sign and is not adopted.
+The code NCO's phase is 0 at ``t = B`` (:doc:`datapath`), so at ``f_h = 0``
+every chip edge of lane ``j`` falls on a sample instant ``B + j + 2k`` and chip
+``k`` takes the two samples that follow it. The sampled chip is then centred
+half a sample before the chip it stands for. A small positive ``f_h`` keeps the
+edges just before those instants and a small negative one moves them just
+after, which takes the next two samples, so the peak moves by half a sample
+either way with the sign of ``f_h``. The stretch carries the edges across the
+sample grid once for every 43 Hz of ``|f_h|`` over a pass, so above about
+100 Hz the offset averages out over the blocks.
+
+A constant change of the start phase moves the chips of every lane by the same
+fraction of a sample in every pass. Half a sample (a quarter chip) puts the
+edges between samples at ``f_h = 0`` and removes the dependence on the sign,
+but it moves the lanes to delays ``B + j - 1/2`` for every hypothesis, so the
+reported delay, an integer, gains a constant half-sample error everywhere
+instead. The phase reference is therefore kept. Near ``f_h = 0`` the offset
+adds to the half-sample grid error and the referral error of the bin, and a
+report can then lie more than one sample from the truth, which the detection
+campaign counts as a miss (``runs/detect-5.md``).

@@ -107,6 +107,10 @@ sram_directed       The directed tests of :doc:`sram_protocol` that need no SRAM
 scrub_code          A single flip in a code RAM word is corrected by the scrubber and counted       exists
                     once, a double flip is counted on every walk and left, and a search after
                     them equals the model.
+confirm_limit       With one block a pass, ten passes above threshold and every confirmation run     exists
+                    upset, the nine best candidates are tried in 17 runs. The search then reports
+                    nothing confirmed with the upset and run limit bits, nine candidates tried and
+                    the passes and 17 runs counted, and map entry 353 stays empty.
 ==================  ==============================================================================  ================
 
 The watchdog scenario shortens the millisecond tick through a parameter of the
@@ -122,8 +126,9 @@ figures.
 ==============================  ==================================================================  ===================
 Run                             Passes when                                                         Status
 ==============================  ==================================================================  ===================
-full-length simulation          A full capture and full passes in Verilator show the replay rate    not yet written
-                                of 300 Msps and at most 1 ms of overhead a pass.
+full-length simulation          A full capture and full passes in Verilator show the replay rate    passes run
+                                of 300 Msps and at most 1 ms of overhead a pass                     (runs/full-1.md)
+                                (``make -j3 full-length``, Full-length runs below).
 place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at
                                 and on at least one of three others, all four reported, with no     97 MHz (seeds 1 to
                                 allow-fail or allow-unconstrained option (``make pnr``).            3, runs/pnr-6.md)
@@ -155,6 +160,48 @@ bitstream                       ``ecppack`` packs the routed design.            
 In the last coverage run the fifteen scenarios covered 95.2 % of the RTL's
 lines (2,524 of 2,651, ``runs/coverage-2.md``). The state counts and check times of the Murphi models are
 given in :doc:`sram_protocol`.
+
+Full-length runs
+~~~~~~~~~~~~~~~~
+
+``make -j3 full-length`` builds the testbench with the pass time limit of the
+design (110 ms) under the top module ``tb_full``, which adds a monitor of the
+SRAM pins, the interrupt pin and the correlator's sample steps. It runs the
+three settings below side by side, each in its own process. The satellite is
+the one of search_short at 40 dB-Hz.
+
+================  ==============================================================================
+Run               Content
+================  ==============================================================================
+full_capture      A capture of 4,194,304 words from a PPS edge, every word compared with the
+                  model, then one full pass of a window without the satellite
+full_passes       The model's whole capture written into the SRAM models after a short capture
+                  has set capture-valid, then two full passes under hypothesis 2, the satellite
+                  in window 0, and its confirmation run
+full_worst        As full_passes, with two windows whose block 0 starts at samples 204,352 and
+                  204,596, the latest that the pass parameters give
+================  ==============================================================================
+
+Writing the capture into the SRAM models leaves every pass as it is and saves
+1.4 s of simulated time. Every search result, map entry and ECC count is
+compared with the model, and the reported delay and frequency with the
+synthesized satellite. The monitor adds these checks:
+
+===================  ============================================================================
+Quantity             Passes when
+===================  ============================================================================
+capture              the last write reaches the SRAM pins within 20 us after 1.4350014 s from
+                     the PPS edge, at 2.9225 to 2.9255 Mword/s between the first and last write
+pass                 4,194,304 reads at the SRAM pins, 7,340,032 steps of four samples with no
+                     stall between the first and the last, a result reported by the correlator
+replay rate          299.7 to 300.3 Msps at the SRAM pins between read 262,144 and read
+                     3,932,160 of a pass
+overhead             at most 1 ms from the last step of a pass to the first read of the next pass
+===================  ============================================================================
+
+A pass starts with the first read of address 0 at the pins of either SRAM. The
+monitor prints the simulated time per wall-clock second every 50 ms of
+simulated time and for the whole run.
 
 Four-state run
 ~~~~~~~~~~~~~~

@@ -2143,8 +2143,9 @@ module tb_top #(
       work_out_confirmation(threshold);
       require(expected_candidates.size() > (runs + 1) / 2,
               $sformatf("%0d candidates, more than the runs can try", expected_candidates.size()));
-      require(expected_upset && expected_entry < 0 && expected_confirmations > runs,
-              "worked out as every candidate rejected without the run limit");
+      require(expected_order.size() > (runs - 1) / 2 && expected_entry == expected_order[(runs - 1) / 2] &&
+              expected_confirmations == runs + 1,
+              "worked out without the run limit as the ninth candidate confirmed by its third run");
       note($sformatf("run limit: candidates %s", entry_list(expected_candidates)));
 
       upsets_applied = 0;

@@ -9,6 +9,7 @@ module full_monitor (
   input logic        sram_a_we_n,
   input logic        sram_a_adv_ld_n,
   input logic        sram_b_clk,
+  input logic [20:0] sram_b_addr,
   input logic        sram_b_ce_n,
   input logic        sram_b_we_n,
   input logic        sram_b_adv_ld_n,
@@ -103,7 +104,8 @@ module full_monitor (
     end
   endfunction
 
-  // passes: a pass starts with the replay read of word 0 at the pins of SRAM A
+  // passes: a pass starts with the first replay read of address 0 at the pins of either SRAM, since
+  // SRAM B's first read can come in the same step as SRAM A's or before it
   int      passes = 0;
   bit      pass_open = 0;
   realtime pass_start = 0;
@@ -142,6 +144,7 @@ module full_monitor (
                      passes, reads, steps, span, replay_ns / 1.0e6, step_rate, pin_rate,
                      done_time < 0 ? -1.0 : (done_time - last_step_time) / 1.0e3,
                      full_wall_seconds() - wall_pass_start));
+    check(reads == CAPTURE_WORDS, $sformatf("pass %0d reads %0d words at the SRAM pins", passes, reads));
     check(steps == PASS_CLOCKS, $sformatf("pass %0d takes %0d steps of four samples", passes, steps));
     check(span == steps, $sformatf("pass %0d replays without a stall (%0d clocks)", passes, span));
     check(pin_rate > 299.7 && pin_rate < 300.3, $sformatf("pass %0d reads %0.3f Msps at the SRAM pins", passes, pin_rate));
@@ -183,7 +186,7 @@ module full_monitor (
         count_write();
       end else begin
         report_capture();
-        if (sram_a_addr == '0)
+        if (sram_a_addr == '0 && !(pass_open && reads < 64))
           open_pass();
         if (pass_open)
           reads++;
@@ -199,8 +202,11 @@ module full_monitor (
     if (!sram_b_ce_n && !sram_b_adv_ld_n) begin
       if (!sram_b_we_n) begin
         count_write();
-      end else if (pass_open) begin
-        reads++;
+      end else begin
+        if (sram_b_addr == '0 && !(pass_open && reads < 64))
+          open_pass();
+        if (pass_open)
+          reads++;
         if (reads == RATE_FIRST_WORD)
           rate_first_time = $realtime;
         if (reads == RATE_LAST_WORD)

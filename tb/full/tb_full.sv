@@ -13,6 +13,7 @@ module tb_full;
     .sram_a_we_n    (bench.sram_a_we_n),
     .sram_a_adv_ld_n(bench.sram_a_adv_ld_n),
     .sram_b_clk     (bench.sram_b_clk),
+    .sram_b_addr    (bench.sram_b_addr),
     .sram_b_ce_n    (bench.sram_b_ce_n),
     .sram_b_we_n    (bench.sram_b_we_n),
     .sram_b_adv_ld_n(bench.sram_b_adv_ld_n),

@@ -53,7 +53,7 @@ double now()
     return std::chrono::duration<double>(std::chrono::steady_clock::now().time_since_epoch()).count();
 }
 
-Truth draw_case(uint64_t seed, int index, double cn0, double noise_sigma, int blocks)
+Truth draw_case(uint64_t seed, int index, double cn0, double noise_sigma, int blocks, int doppler_span)
 {
     std::mt19937_64 random(seed * 0x9E3779B97F4A7C15ull + static_cast<uint64_t>(index) * 0xD1B54A32D192ED03ull + 1);
     std::uniform_real_distribution<double> unit(0.0, 1.0);
@@ -61,7 +61,7 @@ Truth draw_case(uint64_t seed, int index, double cn0, double noise_sigma, int bl
     Truth truth;
     Satellite& satellite = truth.satellite;
     satellite.g2_init = 1 + static_cast<uint32_t>(random() % 8191);
-    satellite.doppler = static_cast<int>(random() % 10001) - 5000;
+    satellite.doppler = static_cast<int>(random() % (2 * doppler_span + 1)) - doppler_span;
     satellite.nh_pattern = kB3iSecondaryCode;
     satellite.pred_delay = static_cast<int64_t>(random() % kPeriodSamples);
     satellite.pred_nh_index = static_cast<int>(random() % kSecondaryLength);
@@ -224,6 +224,7 @@ int main(int argc, char** argv)
     double noise_sigma = arguments.number("sigma", 1.7);
     int words = static_cast<int>(arguments.number("words", kFullCaptureWords));
     int blocks = static_cast<int>(arguments.number("blocks", 142));
+    int doppler_span = static_cast<int>(arguments.number("doppler-span", 5000));
     double false_alarm = arguments.number("false-alarm", 0.0);
     std::string listing = arguments.text("cases", "");
     std::string alternatives = arguments.text("thresholds", "");
@@ -232,13 +233,13 @@ int main(int argc, char** argv)
 
     double started = now();
     std::printf("detect: %d satellites at %.1f dB-Hz, seed %llu, THRESHOLD %#06x (%.4f), REQUANT_THRESHOLD %d, "
-                "noise_sigma %.2f, K = %d, %d words, %d threads\n",
+                "noise_sigma %.2f, K = %d, %d words, host Doppler within %d Hz, %d threads\n",
                 count, cn0, static_cast<unsigned long long>(seed), threshold, threshold / 4096.0, requant, noise_sigma,
-                blocks, words, threads);
+                blocks, words, doppler_span, threads);
 
     std::vector<CaseOutcome> outcomes(count);
     parallel_for(count, threads, [&](int index) {
-        outcomes[index] = run_case(draw_case(seed, index, cn0, noise_sigma, blocks), words, requant, threshold);
+        outcomes[index] = run_case(draw_case(seed, index, cn0, noise_sigma, blocks, doppler_span), words, requant, threshold);
     });
 
     int passes = 0;
@@ -314,7 +315,7 @@ int main(int argc, char** argv)
         const char* label;
         std::vector<double> errors;
     };
-    PhaseErrors by_sign[3] = {{"f_h < 0", {}}, {"f_h = 0", {}}, {"f_h > 0", {}}};
+    PhaseErrors by_sign[4] = {{"f_h <= -100", {}}, {"-100 < f_h < 0", {}}, {"0 <= f_h < 100", {}}, {"f_h >= 100", {}}};
     int wrong_cell = 0;
     for (const CaseOutcome& outcome : outcomes) {
         if (outcome.reported < 0)
@@ -326,13 +327,13 @@ int main(int argc, char** argv)
             ++wrong_cell;
             continue;
         }
-        by_sign[pass.f_h < 0 ? 0 : pass.f_h == 0 ? 1 : 2].errors.push_back(delay_error);
+        by_sign[pass.f_h <= -100 ? 0 : pass.f_h < 0 ? 1 : pass.f_h < 100 ? 2 : 3].errors.push_back(delay_error);
     }
     double largest = 0;
     int beyond = 0;
     int located_reports = 0;
     std::printf("code phase of the reported pass, reported minus true delay in samples, by the sign of f_h:\n");
-    std::printf("  %-8s %5s %8s %8s %8s %6s   histogram from -1.5 to +1.5 in steps of 0.25\n", "group", "count",
+    std::printf("  %-14s %5s %8s %8s %8s %6s   histogram from -1.5 to +1.5 in steps of 0.25\n", "group", "count",
                 "mean", "rms", "largest", ">1");
     for (const PhaseErrors& group : by_sign) {
         double sum = 0, square = 0, worst = 0;
@@ -351,7 +352,7 @@ int main(int argc, char** argv)
         located_reports += count;
         largest = std::max(largest, worst);
         beyond += over;
-        std::printf("  %-8s %5d %8.3f %8.3f %8.3f %6d  ", group.label, count, count ? sum / count : 0.0,
+        std::printf("  %-14s %5d %8.3f %8.3f %8.3f %6d  ", group.label, count, count ? sum / count : 0.0,
                     count ? std::sqrt(square / count) : 0.0, worst, over);
         for (int slot : histogram)
             std::printf(" %3d", slot);

@@ -201,7 +201,9 @@ overhead             at most 1 ms from the last step of a pass to the first read
 
 A pass starts with the first read of address 0 at the pins of either SRAM. The
 monitor prints the simulated time per wall-clock second every 50 ms of
-simulated time and for the whole run.
+simulated time and for the whole run. The plusargs ``+capture_check_words``
+and ``+overhead_budget_us`` set another capture length and overhead budget for
+these checks, so that they can be run on the short scenarios.
 
 Four-state run
 ~~~~~~~~~~~~~~

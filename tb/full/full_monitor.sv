@@ -25,9 +25,7 @@ module full_monitor (
 
   localparam int CAPTURE_WORDS = 4194304;
   localparam longint PASS_CLOCKS = 64'd7340032;
-  localparam real CAPTURE_NS = 1.0e9 * 29360128.0 / 20.46e6;
   localparam real CORR_MHZ = 75.0;
-  localparam real OVERHEAD_BUDGET_NS = 1.0e6;
   localparam int RATE_FIRST_WORD = 262144;
   localparam int RATE_LAST_WORD = CAPTURE_WORDS - 262144;
 
@@ -39,6 +37,17 @@ module full_monitor (
     $display("full: [%0.3f ms, %0.0f s wall] %s", $realtime / 1.0e6, full_wall_seconds(), what);
     $fflush();
   endfunction
+
+  // a shortened capture or another budget only for showing that the checks can fail
+  int  capture_check_words = CAPTURE_WORDS;
+  real overhead_budget_us = 1000.0;
+  real capture_ns;
+
+  initial begin
+    void'($value$plusargs("capture_check_words=%d", capture_check_words));
+    void'($value$plusargs("overhead_budget_us=%f", overhead_budget_us));
+    capture_ns = 1.0e9 * 7.0 * real'(capture_check_words) / 20.46e6;
+  end
 
   // simulation speed
   real wall_start = 0.0;
@@ -97,9 +106,10 @@ module full_monitor (
     report($sformatf("capture: %0d words written, PPS edge at %0.3f us, first write %0.3f us after it, last write %0.6f s after it (%0d fe_clk cycles), %0.4f Mword/s",
                      writes, pps_time / 1.0e3, (first_write - pps_time) / 1.0e3, duration / 1.0e9,
                      last_write_cycle - pps_cycle, rate));
-    if (writes == CAPTURE_WORDS) begin
-      check(duration >= CAPTURE_NS && duration <= CAPTURE_NS + 20.0e3,
-            $sformatf("capture ends %0.3f us after 1.4350014 s from the PPS edge", (duration - CAPTURE_NS) / 1.0e3));
+    if (writes == capture_check_words) begin
+      check(duration >= capture_ns && duration <= capture_ns + 20.0e3,
+            $sformatf("capture ends %0.3f us after %0.7f s from the PPS edge", (duration - capture_ns) / 1.0e3,
+                      capture_ns / 1.0e9));
       check(rate > 2.9225 && rate < 2.9255, $sformatf("capture write rate %0.4f Mword/s is 20.46 / 7", rate));
     end
   endfunction
@@ -163,8 +173,8 @@ module full_monitor (
         overhead_worst = overhead;
       report($sformatf("overhead from the last step of pass %0d to the start of pass %0d: %0.1f us", passes,
                        passes + 1, overhead / 1.0e3));
-      check(overhead <= OVERHEAD_BUDGET_NS, $sformatf("overhead before pass %0d of %0.1f us is within 1 ms",
-                                                      passes + 1, overhead / 1.0e3));
+      check(overhead <= overhead_budget_us * 1.0e3, $sformatf("overhead before pass %0d of %0.1f us is within %0.0f us",
+                                                               passes + 1, overhead / 1.0e3, overhead_budget_us));
     end else if (search_start >= 0) begin
       report($sformatf("first pass starts %0.1f us after the search's map clear", ($realtime - search_start) / 1.0e3));
     end

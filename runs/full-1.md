@@ -71,7 +71,8 @@ alone takes about 2.6 h on this machine.
 
 ## Checks seen to fail
 
-The monitor of commit 62d84e5 plus the two plusargs was run on short scenarios with `tb_full`:
+The monitor was run on short scenarios with `tb_full`, the first row at commit ce15625 and the others at
+commit e03d2fe, which adds the two plusargs:
 
 | Run | Result |
 |---|---|
@@ -80,4 +81,4 @@ The monitor of commit 62d84e5 plus the two plusargs was run on short scenarios w
 | drift, `+set=drift_ppm=3000,drift_period_us=100000 +capture_check_words=58520` | the capture fails (28.7 us late, 2.9187 Mword/s) |
 
 With two blocks a pass in a short capture the result comes 83 us after the last step, because the last block
-ends only 10 clocks before the replay and the transforms drain after it.
+ends only 24 to 85 clocks before the replay does and the transforms drain after it.

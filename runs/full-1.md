@@ -1,10 +1,12 @@
 # Full-length runs, run 1
 
-Command: `make -j3 full-length` (`tb_full` with the design's pass time limit of 110 ms), Verilator 5.046, one
-process a run on a shared machine. `full_passes` ran the binary of commit 9e11ab6, `full_worst` and
-`full_capture` that of commit bb699b4. The two differ only in the monitor's capture report, which in 9e11ab6
-counted one write before the PPS edge and printed a capture of 1 word. Each run compares its search with the
-model at full size (4,194,304 words, K = 142).
+The runs are the targets of `make full-length` (`tb_full` with the design's pass time limit of 110 ms),
+Verilator 5.046, one process a run on a shared machine. `full_passes` ran within `make -j2 full-length` with
+the binary of commit 9e11ab6, whose `full_capture` was stopped at once because its monitor counted one write
+before the PPS edge and printed a capture of 1 word. `full_capture` and `full_worst` were then started as
+`make full-run-full_capture` and `make full-run-full_worst` with the binary of commit bb699b4, which counts
+writes from the PPS edge. Each run compares its search with the model at full size (4,194,304 words,
+K = 142).
 
 ## Passes
 

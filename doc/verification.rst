@@ -126,7 +126,7 @@ figures.
 ==============================  ==================================================================  ===================
 Run                             Passes when                                                         Status
 ==============================  ==================================================================  ===================
-full-length simulation          A full capture and full passes in Verilator show the replay rate    passes run
+full-length simulation          A full capture and full passes in Verilator show the replay rate    passes
                                 of 300 Msps and at most 1 ms of overhead a pass                     (runs/full-1.md)
                                 (``make -j3 full-length``, Full-length runs below).
 place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at

@@ -68,8 +68,21 @@ candidate would have been confirmed by its third run. Run with the wrong expecta
 ## Capture
 
 `full_capture` captures 4,194,304 words from a PPS edge and compares every SRAM word with the model, then
-searches window 1 of hypothesis 2 (no satellite). At 0.155 ms of simulated time a wall second, the capture
-alone takes about 2.6 h on this machine.
+searches window 1 of hypothesis 2 (no satellite).
+
+```
+full: [1435.448 ms, 7382 s wall] capture: 4194304 words written, PPS edge at 446.053 us, first write 0.574 us after it, last write 1.435002 s after it (58720266 fe_clk cycles), 2.9229 Mword/s
+tb: pass capture ends 0.254 us after 1.4350014 s from the PPS edge
+tb: pass capture write rate 2.9229 Mword/s is 20.46 / 7
+tb: pass full capture: CAPTURE_COUNT (0x400000, expected 0x400000)
+tb: pass full capture: stored words differing from the model (0x0, expected 0x0)
+```
+
+The capture took 1,435.0 ms of simulated time in 7,382 s of wall time (0.194 ms a second, 0.13 to 0.27 ms
+over 50 ms intervals), and all 11 checks up to the search passed. The last word reached the SRAM pins 10
+fe_clk cycles after the 58,720,256 that the capture lasts. The run was stopped in its pass, at the time
+limit of this work, so that pass and the run's closing line are missing; the passes of the other two runs
+cover it.
 
 ## Checks seen to fail
 

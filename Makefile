@@ -112,11 +112,14 @@ $(BUILD)/tb-seu/Vtb_top: $(SEU_SOURCES) $(BUILD)/seu/public.vlt
 	verilator $(SEU_FLAGS) -Mdir $(dir $@) $(BUILD)/seu/public.vlt $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp \
 	    tb/seu/seu_vpi.cpp $(abspath $(MODEL_LIBRARY)) > $(dir $@)build.txt 2>&1 || (tail -40 $(dir $@)build.txt; exit 1)
 
+# a backslash inside the quoted script would reach yosys, so the script is built from variables
+SEU_NETLIST_READ = read_slang -U SYNTHESIS -G WATCHDOG_TICK=5000 -G PASS_TIME_LIMIT=150000 --top acq_top \
+    tb/seu/pll_blackbox.sv $(SIM_SOURCES)
+SEU_NETLIST_STEPS = hierarchy -top acq_top; proc; opt_clean; memory -nomap; write_json
+
 $(BUILD)/seu/flops.json: $(SIM_SOURCES) tb/seu/pll_blackbox.sv
 	@mkdir -p $(dir $@)
-	yosys -q -l $(BUILD)/seu/flops.log -p 'read_slang -U SYNTHESIS -G WATCHDOG_TICK=5000 -G PASS_TIME_LIMIT=150000 \
-	    --top acq_top tb/seu/pll_blackbox.sv $(SIM_SOURCES); \
-	    hierarchy -top acq_top; proc; opt_clean; memory -nomap; write_json $@'
+	yosys -q -l $(BUILD)/seu/flops.log -p '$(SEU_NETLIST_READ); $(SEU_NETLIST_STEPS) $@'
 
 $(BUILD)/seu/targets.txt $(BUILD)/seu/public.vlt &: $(BUILD)/seu/flops.json doc/protection_classes.csv \
     scripts/seu_flops.py

@@ -5,7 +5,9 @@ The plan was worked through on concrete cases before design work (rates,
 buffer depths, clock crossings, resources and pins), and every fault that could
 be shown on such a case was fixed in the plan. R1 to R12 come from the first
 reading and R13 to R17 from a second reading of the plan. R18 records a later
-change to the confirmation rule with its failing case.
+change to the confirmation rule with its failing case. T1 to T5 come from a
+reading of the change that lets a triplicated register keep its clock enable
+and be refreshed from the vote.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +88,9 @@ change to the confirmation rule with its failing case.
      - The PPS synchronizer and edge detect are triplicated, one per copy of
        the capture state machine, and each reset synchronizer has three chains
        voted two of three.
-     - upset campaign not yet written
+     - sync_skew (one synchronizer copy a clock late), ``make seu``
+       (runs/seu-1.md: every flipped copy of the PPS and reset synchronizers
+       agreed again after one clock)
    * - R9
      - With the SRAM clock forwarded in phase, the speed-grade-7 I/O delays use
        4.73 ns of the 8.33 ns period and leave 0.10 ns for both board flights
@@ -167,5 +171,50 @@ change to the confirmation rule with its failing case.
      - high
      - The equality of two runs includes the floor.
      - model unit tests (search_ranks_candidates_by_ratio checks the floor of
-       entry 336), confirm_upset (a floor-only upset); the upset campaign is
-       not yet written
+       entry 336), confirm_upset (a floor-only upset), ``make seu``
+       (fails while the control block is one copy, runs/seu-1.md)
+   * - T1
+     - A counter that loads its own value plus one keeps an upset until the
+       pass ends, and a refresh that wins over the count in its clock makes
+       every copy repeat a count.
+     - high
+     - Every load is computed from the voted state, and only registers that
+       hold between loads are refreshed, in a clock with no load.
+     - ``make seu`` for the local triplicated registers, which load from the
+       vote every clock (runs/seu-1.md); the control block is one copy on the
+       main line, and its refreshed copies (runs/tmr-2.md) are not merged
+   * - T2
+     - Per-copy PPS synchronizers that resolve an edge a clock apart run one
+       copy's word strobe a clock ahead, and an upset in another copy then
+       leaves no clock with two strobes.
+     - high
+     - The three synchronized outputs are voted and the voted event goes to
+       every copy.
+     - sync_skew
+   * - T3
+     - An upset campaign that ends a run within one refresh period of its flip,
+       or never checks the copies, passes a copy that is never corrected.
+     - high
+     - After each flip the copies must agree again within the stated bound,
+       each run lasts one bound after its last flip, and flip times are drawn
+       next to loads, PPS edges, reset releases and handshake edges.
+     - ``make seu`` and ``make seu-sample`` (in CI); refresh edges are not
+       drawn while no refreshed copy is built
+   * - T4
+     - One upset in a single I/O-cell address or write-enable register writes a
+       valid codeword to a wrong SRAM word or writes the bus during a replay.
+     - high
+     - A write needs two enables registered apart, the byte writes held
+       inactive outside writes, and the I/O-cell registers are classed
+       ``io_register`` with their effect bounded (:doc:`protection`).
+     - ``make seu`` flips the ``io_register`` bits (they fail the run as
+       single copies, runs/seu-1.md); no directed test of a single
+       write-enable upset yet
+   * - T5
+     - A noise cell upset in the rerun moves its floor, the third run equals
+       the original, and a rule that confirms only a third run equal to the
+       rerun drops the satellite.
+     - high
+     - A candidate is confirmed with the values of any two of the three runs
+       that agree and are above threshold.
+     - rerun_upset

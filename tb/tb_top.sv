@@ -640,6 +640,7 @@ module tb_top #(
     .data        (dut.core.replay_a_fifo.wr_data),
     .command     (dut.core.sram_command_valid && dut.core.sram_received.operation == 2'd1),
     .slot        (dut.core.sram.side_a.slot_valid),
+    .scrub       (dut.core.sram.side_a.controller.issue_scrub),
     .read_clk    (dut.corr_clk),
     .read        (dut.core.replay_a_fifo.rd_en),
     .empty       (dut.core.replay_a_fifo.rd_empty)
@@ -660,6 +661,7 @@ module tb_top #(
     .data        (dut.core.replay_b_fifo.wr_data),
     .command     (dut.core.sram_command_valid && dut.core.sram_received.operation == 2'd1),
     .slot        (dut.core.sram.side_b.slot_valid),
+    .scrub       (dut.core.sram.side_b.controller.issue_scrub),
     .read_clk    (dut.corr_clk),
     .read        (dut.core.replay_b_fifo.rd_en),
     .empty       (dut.core.replay_b_fifo.rd_empty)
@@ -2964,6 +2966,7 @@ module replay_probe #(
   input logic [35:0] data,
   input logic        command,
   input logic        slot,
+  input logic        scrub,
   input logic        read_clk,
   input logic        read,
   input logic        empty
@@ -2981,6 +2984,7 @@ module replay_probe #(
   longint cycle = 0;
   int     level_history [HISTORY];
   bit     grant_history [HISTORY];
+  bit     scrub_history [HISTORY];
   bit     in_reset_before = 0;
   bit     domain_reset_before = 0;
   int     level_before = 0;
@@ -3037,6 +3041,10 @@ module replay_probe #(
   always @(posedge clk) begin
     level_history[slot_of(cycle)] = int'(level);
     grant_history[slot_of(cycle)] = 0;
+
+    // the issue register of the cycle ending holds the grant of the cycle before it
+    if (cycle >= 1)
+      scrub_history[slot_of(cycle - 1)] = scrub;
 
     if (domain_reset && !domain_reset_before)
       domain_reset_cycle = cycle;
@@ -3101,7 +3109,7 @@ module replay_probe #(
 
   // the sram samples its pins in mid-cycle
   always @(posedge pin_clk) begin
-    if (!ce_n && !adv_ld_n && cycle >= 2) begin
+    if (!ce_n && !adv_ld_n && cycle >= 2 && !(we_n && scrub_history[slot_of(cycle - 2)])) begin
       longint granted;
       granted = cycle - 2;
       if (we_n) begin

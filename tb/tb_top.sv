@@ -224,6 +224,14 @@ module tb_top #(
     setting["capture_abort_into_pass_us"] = 0.5;
     setting["held_trials"] = 10;
     setting["held_after_words"] = 100;
+    setting["sram_walks"] = 2;
+    setting["scrub_abort_words"] = 40;
+    setting["scrub_trials"] = 6;
+    setting["scrub_end_stretch"] = 8;
+    setting["collision_stretch"] = 600;
+    setting["collision_pps_lead_edges"] = 64;
+    setting["scrub_reset_trials"] = 12;
+    setting["scrub_ahead_words"] = 7000;
   endfunction
 
   function automatic bit parse_number(string text, output real value);
@@ -678,6 +686,50 @@ module tb_top #(
       release dut.core.replay_a_empty;
       release dut.core.replay_b_empty;
     end
+
+  // sram accesses dated by grant and classed, for the scrub cases
+  localparam int SCRUB_INTERVAL = 64;
+  localparam int CAPTURE_WRITE = 1;
+  localparam int REPLAY_READ = 2;
+  localparam int SCRUB_READ = 3;
+  localparam int WRITE_BACK = 4;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  scrub_probe scrub_a (
+    .clk          (dut.sram_clk),
+    .domain_reset (dut.resets.sram_rst),
+    .pin_clk      (sram_a_clk),
+    .ce_n         (sram_a_ce_n),
+    .we_n         (sram_a_we_n),
+    .adv_ld_n     (sram_a_adv_ld_n),
+    .addr         (sram_a_addr),
+    .capture_grant(dut.core.sram.side_a.controller.write_grant),
+    .replay_grant (dut.core.sram.side_a.controller.read_grant),
+    .scrub_grant  (dut.core.sram.side_a.controller.scrub_grant),
+    .scrub_write  (dut.core.sram.side_a.controller.scrub_write),
+    .read_scrub   (dut.core.sram.side_a.controller.read_scrub),
+    .read_cancel  (dut.core.sram.side_a.controller.read_cancel),
+    .capturing    (dut.core.sram.capturing),
+    .pass_start   (dut.core.sram.starting)
+  );
+
+  scrub_probe scrub_b (
+    .clk          (dut.sram_clk),
+    .domain_reset (dut.resets.sram_rst),
+    .pin_clk      (sram_b_clk),
+    .ce_n         (sram_b_ce_n),
+    .we_n         (sram_b_we_n),
+    .adv_ld_n     (sram_b_adv_ld_n),
+    .addr         (sram_b_addr),
+    .capture_grant(dut.core.sram.side_b.controller.write_grant),
+    .replay_grant (dut.core.sram.side_b.controller.read_grant),
+    .scrub_grant  (dut.core.sram.side_b.controller.scrub_grant),
+    .scrub_write  (dut.core.sram.side_b.controller.scrub_write),
+    .read_scrub   (dut.core.sram.side_b.controller.read_scrub),
+    .read_cancel  (dut.core.sram.side_b.controller.read_cancel),
+    .capturing    (dut.core.sram.capturing),
+    .pass_start   (dut.core.sram.starting)
+  );
 
   // code RAM words under watch, with the reads and write-backs of the scrub port while a word is upset
   localparam int CODE_RAM_WORDS = 320;
@@ -2842,6 +2894,894 @@ module tb_top #(
       check(offsets_seen.exists(0), $sformatf("lock loss: a capture request in the first sram_clk cycle after the reset (seen %s)",
                                               offsets_text()));
     endtask
+
+    // sram scrubbing
+
+    function automatic int scrub_walk_clocks(int side);
+      return side_words(side) * SCRUB_INTERVAL;
+    endfunction
+
+    function automatic logic [35:0] array_word(int side, int address);
+      return side == 0 ? sram_a.memory[address] : sram_b.memory[address];
+    endfunction
+
+    function automatic logic [35:0] capture_word(int side, int address);
+      return 36'(acq_model_capture_word(2 * address + side));
+    endfunction
+
+    function automatic void flip_array(int side, int address, logic [35:0] mask);
+      if (side == 0)
+        sram_a.flip(address, mask);
+      else
+        sram_b.flip(address, mask);
+      note($sformatf("sram %s address %0d flipped by 0x%09h", side == 0 ? "A" : "B", address, mask));
+    endfunction
+
+    function automatic void clear_scrub_probes();
+      scrub_a.clear();
+      scrub_b.clear();
+    endfunction
+
+    function automatic longint sram_cycle();
+      return scrub_a.cycle;
+    endfunction
+
+    function automatic int scrub_count(int side, int kind, longint first = 0, longint last = NEVER, int address = -1);
+      return side == 0 ? scrub_a.count(kind, first, last, address) : scrub_b.count(kind, first, last, address);
+    endfunction
+
+    // the grant cycle and address of the first (or latest) access of one kind in a range, cycle -1 if none
+    function automatic void scrub_find(int side, int kind, longint first, longint last, int address, bit latest,
+                                       output longint cycle, output int found_address);
+      int index;
+      index = side == 0 ? scrub_a.find(kind, first, last, address, latest) : scrub_b.find(kind, first, last, address, latest);
+      cycle = -1;
+      found_address = -1;
+      if (index >= 0) begin
+        cycle = side == 0 ? scrub_a.accesses[index].cycle : scrub_b.accesses[index].cycle;
+        found_address = side == 0 ? scrub_a.accesses[index].address : scrub_b.accesses[index].address;
+      end
+    endfunction
+
+    function automatic int latest_scrub_address(int side);
+      longint cycle;
+      int address;
+      scrub_find(side, SCRUB_READ, 0, NEVER, -1, 1, cycle, address);
+      return address;
+    endfunction
+
+    // waits for an access of one kind to one address granted at or after a cycle; returns its grant cycle
+    // or -1
+    task automatic wait_scrub(int side, int kind, int address, longint after, real timeout_us, output longint cycle);
+      realtime deadline;
+      int found_address;
+      deadline = $realtime + timeout_us * MICROSECOND;
+      cycle = -1;
+      while (cycle < 0 && $realtime < deadline) begin
+        @(negedge dut.sram_clk);
+        scrub_find(side, kind, after, NEVER, address, 0, cycle, found_address);
+      end
+    endtask
+
+    task automatic wait_sram_cycle(longint cycle);
+      while (sram_cycle() < cycle)
+        @(negedge dut.sram_clk);
+    endtask
+
+    // the sram models wait out their output delays after each clock edge and miss any edge that comes
+    // meanwhile, so sram_clk is slowed just after an edge and sped up only late in a slow cycle
+    task automatic set_sram_stretch(real value);
+      @(negedge dut.sram_clk);
+      if (value < sram_stretch)
+        #(0.99 * 1000.0 / 120.0 * sram_stretch);
+      else
+        #0.5;
+      sram_stretch = value;
+    endtask
+
+    function automatic longint last_capture_write();
+      longint cycle [2];
+      int address;
+      scrub_find(0, CAPTURE_WRITE, 0, NEVER, -1, 1, cycle[0], address);
+      scrub_find(1, CAPTURE_WRITE, 0, NEVER, -1, 1, cycle[1], address);
+      return cycle[0] > cycle[1] ? cycle[0] : cycle[1];
+    endfunction
+
+    task automatic read_ecc(output logic [31:0] counts [2]);
+      reg_read(ECC_SRAM_A, counts[0]);
+      reg_read(ECC_SRAM_B, counts[1]);
+    endtask
+
+    // capture with its status checked, the scrub probes cleared just before its command
+    realtime command_sent;
+    real command_latency_ns;
+
+    task automatic scrub_capture(string label, output bit complete);
+      logic [31:0] capture_status;
+      logic [31:0] data;
+      bit reached;
+      clear_scrub_probes();
+      sram_a.clear_counts();
+      sram_b.clear_counts();
+      reg_write(IRQ_STATUS, 32'hF);
+      command_sent = $realtime;
+      reg_write(COMMAND, COMMAND_CAPTURE);
+      wait_register(CAPTURE_STATUS, 32'h3, 32'h1, 100, 5, reached, data);
+      require(reached, $sformatf("%s: capture armed (CAPTURE_STATUS 0x%0h)", label, data));
+      front_end.schedule_pps(longint'(setting["pps_lead_edges"]));
+      capture_pps_edge = front_end.pps_edge;
+      wait_capture_end(int'(configured_register(CAPTURE_WORDS, 32'h400000)), capture_status);
+      complete = capture_status == 32'h7;
+      check(complete, $sformatf("%s: capture complete (CAPTURE_STATUS 0x%0h)", label, capture_status));
+      reg_write(IRQ_STATUS, 32'hF);
+    endtask
+
+    // after a complete capture: no scrub read from its third cycle to c + 9 for a last write in cycle c,
+    // then word 0 first
+    task automatic pause_checks(string label);
+      longint begun;
+      longint last_write;
+      longint first_cycle [2];
+      int first_address [2];
+      begun = scrub_a.capture_first_cycle;
+      last_write = last_capture_write();
+      wait_sram_cycle(last_write + 10 + 2 * SCRUB_INTERVAL);
+      for (int side = 0; side < 2; side++)
+        scrub_find(side, SCRUB_READ, begun + 2, NEVER, -1, 0, first_cycle[side], first_address[side]);
+      check(begun >= 0 && last_write > begun, $sformatf("%s: capture seen at the pins (first cycle %0d, last write %0d)",
+                                                       label, begun, last_write));
+      check_value($sformatf("%s: scrub reads granted from the third capture cycle to c + 9", label),
+                  scrub_count(0, SCRUB_READ, begun + 2, last_write + 9) + scrub_count(1, SCRUB_READ, begun + 2, last_write + 9), 0);
+      for (int side = 0; side < 2; side++) begin
+        check(first_cycle[side] >= last_write + 10 && first_address[side] == 0,
+              $sformatf("%s: first scrub read of SRAM %s after the capture at c + %0d, address %0d", label,
+                        side == 0 ? "A" : "B", first_cycle[side] - last_write, first_address[side]));
+      end
+    endtask
+
+    // flips ahead of the walk, corrected once or counted on every walk, and the walk's range and time
+    task automatic walk_part();
+      logic [31:0] earlier [2];
+      logic [31:0] later [2];
+      int single_address [2];
+      int double_address [2];
+      logic [35:0] single_mask [2];
+      logic [35:0] double_mask [2];
+      int walks;
+      longint mark;
+      walks = integer_setting("sram_walks");
+      read_ecc(earlier);
+
+      // flipped between clocks, well ahead of the walk
+      @(negedge dut.sram_clk);
+      mark = sram_cycle();
+      for (int side = 0; side < 2; side++) begin
+        int position;
+        int first_bit;
+        int second_bit;
+        position = latest_scrub_address(side);
+        single_address[side] = (position + 20) % side_words(side);
+        double_address[side] = (position + 60) % side_words(side);
+        first_bit = int'(next_random() % 36);
+        do
+          second_bit = int'(next_random() % 36);
+        while (second_bit == first_bit);
+        single_mask[side] = 36'd1 << (next_random() % 36);
+        double_mask[side] = (36'd1 << first_bit) | (36'd1 << second_bit);
+        flip_array(side, single_address[side], single_mask[side]);
+        flip_array(side, double_address[side], double_mask[side]);
+      end
+
+      // the counters are read half a walk away from the reads of the double flips
+      for (int side = 0; side < 2; side++) begin
+        longint cycle;
+        cycle = mark - 1;
+        for (int walk = 0; walk < walks; walk++)
+          wait_scrub(side, SCRUB_READ, double_address[side], cycle + 1, 2.0 * real'(scrub_walk_clocks(side)) / 120.0, cycle);
+      end
+      wait_sram_cycle(sram_cycle() + 1500);
+      read_ecc(later);
+
+      for (int side = 0; side < 2; side++) begin
+        string name;
+        int double_reads;
+        longint previous;
+        longint interval_min;
+        longint interval_max;
+        realtime previous_time;
+        real interval_us;
+        name = side == 0 ? "A" : "B";
+        double_reads = scrub_count(side, SCRUB_READ, mark, NEVER, double_address[side]);
+        check_value($sformatf("single flip in SRAM %s: word corrected in the array", name),
+                    array_word(side, single_address[side]), capture_word(side, single_address[side]));
+        check_value($sformatf("single flip in SRAM %s: write-backs", name),
+                    scrub_count(side, WRITE_BACK, mark, NEVER, single_address[side]), 1);
+        check_value($sformatf("single flip in SRAM %s: ECC_SRAM_%s corrected, counted once", name, name),
+                    later[side][15:0] - earlier[side][15:0], 1);
+        check_value($sformatf("double flip in SRAM %s: word left as it is", name),
+                    array_word(side, double_address[side]), capture_word(side, double_address[side]) ^ double_mask[side]);
+        check_value($sformatf("double flip in SRAM %s: write-backs", name),
+                    scrub_count(side, WRITE_BACK, mark, NEVER, double_address[side]), 0);
+        check_value($sformatf("double flip in SRAM %s: scrub reads, one a walk", name), double_reads, walks);
+        check_value($sformatf("double flip in SRAM %s: ECC_SRAM_%s uncorrectable, once a walk", name, name),
+                    later[side][31:16] - earlier[side][31:16], double_reads);
+
+        // range of the walk
+        check_value($sformatf("walk of SRAM %s: highest address read", name), side == 0 ? scrub_a.highest(SCRUB_READ, mark) :
+                    scrub_b.highest(SCRUB_READ, mark), side_words(side) - 1);
+        check_value($sformatf("walk of SRAM %s: reads beyond the capture", name),
+                    (side == 0 ? sram_a.highest_read : sram_b.highest_read) >= side_words(side), 0);
+
+        // time between two reads of the same word
+        previous = -1;
+        interval_min = NEVER;
+        interval_max = 0;
+        previous_time = 0;
+        interval_us = 0.0;
+        for (int index = 0; index < (side == 0 ? scrub_a.accesses.size() : scrub_b.accesses.size()); index++) begin
+          longint cycle;
+          int address;
+          int kind;
+          realtime seen;
+          cycle = side == 0 ? scrub_a.accesses[index].cycle : scrub_b.accesses[index].cycle;
+          address = side == 0 ? scrub_a.accesses[index].address : scrub_b.accesses[index].address;
+          kind = side == 0 ? scrub_a.accesses[index].kind : scrub_b.accesses[index].kind;
+          seen = side == 0 ? scrub_a.accesses[index].seen : scrub_b.accesses[index].seen;
+          if (kind != SCRUB_READ || address != double_address[side] || cycle < mark)
+            continue;
+          if (previous >= 0) begin
+            if (cycle - previous < interval_min)
+              interval_min = cycle - previous;
+            if (cycle - previous > interval_max)
+              interval_max = cycle - previous;
+            interval_us = (seen - previous_time) / MICROSECOND;
+          end
+          previous = cycle;
+          previous_time = seen;
+        end
+        note($sformatf("walk of SRAM %s: %0d words, %0d to %0d clocks (%0.3f us) between two reads of address %0d",
+                       name, side_words(side), interval_min, interval_max, interval_us, double_address[side]));
+        check(interval_min == scrub_walk_clocks(side) && interval_max == scrub_walk_clocks(side),
+              $sformatf("walk of SRAM %s: %0d clocks between two reads of a word, %0d words x %0d", name, interval_max,
+                        side_words(side), SCRUB_INTERVAL));
+        check(interval_us > 0.999 * real'(scrub_walk_clocks(side)) / 120.0 &&
+              interval_us < 1.001 * real'(scrub_walk_clocks(side)) / 120.0,
+              $sformatf("walk of SRAM %s: %0.3f us at 120 MHz", name, interval_us));
+      end
+      // the double flips are taken out again, so that later walks read codewords only
+      for (int side = 0; side < 2; side++)
+        flip_array(side, double_address[side], double_mask[side]);
+      note($sformatf("walk of the whole capture of %0d words: %0d clocks, %0.2f us; at 2,097,152 words a side %0.3f s",
+                     int'(configured_register(CAPTURE_WORDS, 32'h400000)), scrub_walk_clocks(0),
+                     real'(scrub_walk_clocks(0)) / 120.0, 2097152.0 * real'(SCRUB_INTERVAL) / 120.0e6));
+    endtask
+
+    // a capture cut by a host abort keeps the range and the walk position
+    task automatic abort_keep_part();
+      logic [31:0] capture_status;
+      logic [31:0] earlier [2];
+      logic [31:0] later [2];
+      longint begun;
+      longint ended;
+      longint last_cycle [2];
+      int last_address [2];
+      longint next_cycle [2];
+      int next_address [2];
+      int flipped_reads;
+      read_ecc(earlier);
+      clear_scrub_probes();
+      wait_sram_cycle(sram_cycle() + 2 * SCRUB_INTERVAL);
+      start_capture();
+      wait_words(integer_setting("scrub_abort_words"));
+      reg_write(COMMAND, COMMAND_ABORT);
+      wait_capture_end(int'(configured_register(CAPTURE_WORDS, 32'h400000)), capture_status);
+      check(capture_status[1:0] == 3 && capture_status[5:2] == 0,
+            $sformatf("aborted capture: done with no cause (CAPTURE_STATUS 0x%0h)", capture_status));
+      reg_write(IRQ_STATUS, 32'hF);
+      begun = scrub_a.capture_first_cycle;
+      ended = scrub_a.capture_end_cycle;
+      wait_sram_cycle(ended + 2 * SCRUB_INTERVAL);
+      check(scrub_count(0, CAPTURE_WRITE) > 0 && ended > begun,
+            $sformatf("aborted capture: %0d words written before the abort", scrub_count(0, CAPTURE_WRITE) + scrub_count(1, CAPTURE_WRITE)));
+      check_value("aborted capture: scrub reads from its third cycle to its end",
+                  scrub_count(0, SCRUB_READ, begun + 2, ended) + scrub_count(1, SCRUB_READ, begun + 2, ended), 0);
+      for (int side = 0; side < 2; side++) begin
+        scrub_find(side, SCRUB_READ, 0, begun + 1, -1, 1, last_cycle[side], last_address[side]);
+        scrub_find(side, SCRUB_READ, begun + 2, NEVER, -1, 0, next_cycle[side], next_address[side]);
+        check(last_cycle[side] >= 0 && next_address[side] == (last_address[side] + 1) % side_words(side),
+              $sformatf("aborted capture: SRAM %s walk goes on at address %0d after %0d", side == 0 ? "A" : "B",
+                        next_address[side], last_address[side]));
+      end
+
+      // every walked word is a codeword, old or new, apart from double flips left in place
+      wait_sram_cycle(sram_cycle() + scrub_walk_clocks(0) + SCRUB_INTERVAL);
+      read_ecc(later);
+      for (int side = 0; side < 2; side++) begin
+        flipped_reads = 0;
+        for (int address = 0; address < side_words(side); address++)
+          if (array_word(side, address) != capture_word(side, address))
+            flipped_reads += scrub_count(side, SCRUB_READ, ended, NEVER, address);
+        check_value($sformatf("aborted capture: SRAM %s corrected over the next walk", side == 0 ? "A" : "B"),
+                    later[side][15:0] - earlier[side][15:0], 0);
+        check_value($sformatf("aborted capture: SRAM %s uncorrectable over the next walk, double flips only",
+                              side == 0 ? "A" : "B"), later[side][31:16] - earlier[side][31:16], flipped_reads);
+      end
+    endtask
+
+    // the walk waits on the last capture address, which holds an upset old word, and the capture's last
+    // words are written at the full fifo rate
+    task automatic capture_end_part();
+      logic [31:0] capture_status;
+      logic [31:0] earlier [2];
+      logic [31:0] later [2];
+      bit reached;
+      int last_address;
+      int words;
+      real latency_ns;
+      real period_ns;
+      longint begun;
+      longint last_write;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      last_address = side_words(0) - 1;
+      period_ns = 1000.0 / 120.0;
+      require(words % 2 == 1, "scrub after capture end: the capture has an odd word count, so SRAM A takes the last word");
+      latency_ns = command_latency_ns;
+      part_hit[0] = 0;
+      for (int trial = 0; trial < integer_setting("scrub_trials") && !part_hit[0]; trial++) begin
+        longint cycle;
+        int found;
+        realtime seen;
+        realtime aim;
+        realtime sent;
+        read_ecc(earlier);
+        reg_write(IRQ_STATUS, 32'hF);
+        sram_a.clear_counts();
+        sram_b.clear_counts();
+
+        // the read of the last address just done, the old words are scrambled and the last one upset
+        wait_scrub(0, SCRUB_READ, last_address, sram_cycle(), 200, cycle);
+        seen = scrub_a.accesses[scrub_a.find(SCRUB_READ, cycle, cycle, last_address)].seen;
+        wait_sram_cycle(cycle + 16);
+        scramble_capture(words);
+        flip_array(0, last_address, 36'd1 << (next_random() % 36));
+        clear_scrub_probes();
+
+        // the capture begins in the next walk, halfway between the reads of the two last addresses
+        aim = seen + (real'(scrub_walk_clocks(0)) - real'(SCRUB_INTERVAL) / 2.0 - 2.5) * period_ns;
+        require(aim - latency_ns > $realtime, "scrub after capture end: the command can be aimed within the walk");
+        #(aim - latency_ns - $realtime);
+        sent = $realtime;
+        reg_write(COMMAND, COMMAND_CAPTURE);
+        wait (dut.core.sram.capturing);
+        set_sram_stretch(setting["scrub_end_stretch"]);
+        wait_register(CAPTURE_STATUS, 32'h3, 32'h1, 200, 5, reached, capture_status);
+        require(reached, $sformatf("scrub after capture end: capture armed (CAPTURE_STATUS 0x%0h)", capture_status));
+        front_end.schedule_pps(longint'(setting["pps_lead_edges"]));
+        capture_pps_edge = front_end.pps_edge;
+        wait_capture_end(words, capture_status);
+        set_sram_stretch(1.0);
+        reg_write(IRQ_STATUS, 32'hF);
+
+        begun = scrub_a.capture_first_cycle;
+        latency_ns += scrub_a.capture_first_time - aim;
+        scrub_find(0, SCRUB_READ, 0, begun + 1, -1, 1, cycle, found);
+        part_hit[0] = found == last_address - 1 && scrub_count(0, SCRUB_READ, cycle + 1, begun + 1) == 0;
+        note($sformatf("scrub after capture end trial %0d: capture %0.3f us after the command frame, latest scrub read of SRAM A at address %0d, %0d cycles before the capture",
+                       trial, (scrub_a.capture_first_time - sent) / MICROSECOND, found, begun - cycle));
+        if (!part_hit[0])
+          continue;
+
+        check(capture_status == 32'h7, $sformatf("scrub after capture end: capture complete (CAPTURE_STATUS 0x%0h)", capture_status));
+        wait_sram_cycle(sram_cycle() + 2 * SCRUB_INTERVAL);
+        read_ecc(later);
+        last_write = last_capture_write();
+        begin
+          longint previous;
+          int address;
+          previous = -1;
+          for (int side = 0; side < 2; side++) begin
+            longint cycle_before;
+            scrub_find(side, CAPTURE_WRITE, 0, last_write - 1, -1, 1, cycle_before, address);
+            if (cycle_before > previous)
+              previous = cycle_before;
+          end
+          check_value("scrub after capture end: the last two capture writes at the full fifo rate, clocks apart",
+                      last_write - previous, 6);
+        end
+        check_value("scrub after capture end: last capture word in place", array_word(0, last_address),
+                    capture_word(0, last_address));
+        check_value("scrub after capture end: stored words differing from the model", compare_capture(0, words), 0);
+        check_value("scrub after capture end: scrub reads of the last address from the capture to c + 9",
+                    scrub_count(0, SCRUB_READ, begun, last_write + 9, last_address), 0);
+        check_value("scrub after capture end: ECC_SRAM_A corrected, the upset old word never read",
+                    later[0][15:0] - earlier[0][15:0], 0);
+        pause_checks("scrub after capture end");
+      end
+      check(part_hit[0], "scrub after capture end: the walk on the last capture address when the capture begins");
+      command_latency_ns = latency_ns;
+    endtask
+
+    // a scrub read of an upset old word 0 of SRAM A granted in the capture's second cycle, whose
+    // read-modify-write carries on into the capture; sram_clk is slowed around the capture start, so that
+    // the command can be aimed to a cycle and the front end sends its first word as early as the
+    // sequencer allows
+    task automatic capture_start_part();
+      logic [31:0] capture_status;
+      logic [31:0] earlier [2];
+      logic [31:0] later [2];
+      bit reached;
+      int words;
+      int correction;
+      real slow_ns;
+      longint scrub_read;
+      longint write_back;
+      longint capture_write;
+      longint begun;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      slow_ns = 1000.0 / 120.0 * setting["collision_stretch"];
+      correction = 0;
+      part_hit[1] = 0;
+      for (int trial = 0; trial < integer_setting("scrub_trials") && !part_hit[1]; trial++) begin
+        longint cycle;
+        longint due;
+        longint target;
+        longint edge_cycle;
+        realtime edge_time;
+        realtime started;
+        real frame_ns;
+        int found;
+        read_ecc(earlier);
+        started = $realtime;
+        reg_write(IRQ_STATUS, 32'hF);
+        frame_ns = $realtime - started;
+        sram_a.clear_counts();
+        sram_b.clear_counts();
+
+        // slowed after the read of the last address, with word 0 due 64 cycles after it
+        wait_scrub(0, SCRUB_READ, side_words(0) - 1, sram_cycle(), 200, cycle);
+        wait_sram_cycle(cycle + 12);
+        set_sram_stretch(setting["collision_stretch"]);
+        scramble_capture(words);
+        flip_array(0, 0, 36'd1 << (next_random() % 36));
+        clear_scrub_probes();
+        due = cycle + SCRUB_INTERVAL;
+
+        // the command is aimed at three cycles before the due read, so that the capture begins a cycle
+        // before it
+        target = due - 3 + correction;
+        @(negedge dut.sram_clk);
+        @(negedge dut.sram_clk);
+        edge_cycle = sram_cycle();
+        edge_time = $realtime - 0.5 * slow_ns;
+        #(edge_time + (real'(target - 3 - edge_cycle) + 0.5) * slow_ns - frame_ns - $realtime);
+        fork
+          reg_write(COMMAND, COMMAND_CAPTURE);
+          begin
+            wait (dut.core.capture.state == 2'd1);
+            front_end.schedule_pps(longint'(setting["collision_pps_lead_edges"]));
+            capture_pps_edge = front_end.pps_edge;
+          end
+        join
+        wait (scrub_a.capture_first_cycle >= 0);
+        begun = scrub_a.capture_first_cycle;
+        wait_sram_cycle(begun + 16);
+        set_sram_stretch(1.0);
+        wait_capture_end(words, capture_status);
+        reg_write(IRQ_STATUS, 32'hF);
+
+        check(capture_status == 32'h7, $sformatf("scrub at capture start trial %0d: capture complete (CAPTURE_STATUS 0x%0h)",
+                                                 trial, capture_status));
+        check_value($sformatf("scrub at capture start trial %0d: stored words differing from the model", trial),
+                    compare_capture(0, words), 0);
+        scrub_find(0, SCRUB_READ, begun - 8, begun + 1, 0, 0, scrub_read, found);
+        scrub_find(0, WRITE_BACK, begun, NEVER, 0, 0, write_back, found);
+        scrub_find(0, CAPTURE_WRITE, begun, NEVER, 0, 0, capture_write, found);
+        part_hit[1] = scrub_read >= 0 && write_back >= begun;
+        note($sformatf("scrub at capture start trial %0d: capture first cycle %0d cycles after the aim; scrub read of word 0 at %0d, write-back at %0d, capture write at %0d, in cycles from the capture's first",
+                       trial, begun - (target + 2), scrub_read < 0 ? -999 : scrub_read - begun,
+                       write_back < 0 ? -999 : write_back - begun, capture_write - begun));
+        correction += int'(due - 1 - begun);
+        if (!part_hit[1])
+          continue;
+
+        wait_sram_cycle(sram_cycle() + 2 * SCRUB_INTERVAL);
+        read_ecc(later);
+        check(scrub_read >= begun - 8 && scrub_read <= begun + 1,
+              $sformatf("scrub at capture start: scrub read of word 0 granted %0d cycles from the capture's first", scrub_read - begun));
+        check(write_back > begun && write_back < capture_write,
+              $sformatf("scrub at capture start: write-back granted in the capture, %0d cycles before the capture write to word 0",
+                        capture_write - write_back));
+        check_value("scrub at capture start: write-backs to word 0", scrub_count(0, WRITE_BACK, 0, NEVER, 0), 1);
+        check_value("scrub at capture start: capture word 0 in place after the write-back", array_word(0, 0), capture_word(0, 0));
+        check_value("scrub at capture start: ECC_SRAM_A corrected, the upset old word counted",
+                    later[0][15:0] - earlier[0][15:0], 1);
+        check_value("scrub at capture start: ECC_SRAM_B corrected", later[1][15:0] - earlier[1][15:0], 0);
+        pause_checks("scrub at capture start");
+      end
+      check(part_hit[1], "scrub at capture start: a scrub read-modify-write of word 0 in flight as the capture begins");
+    endtask
+
+    // an sram_clk reset in each of the 4 cycles from a write-back's grant to its landing, and one with a
+    // scrub read in flight, each timed by a lock loss after a scrub read of an upset word
+    // loop results are kept in arrays, because Verilator 5.046 was seen to lose a scalar written inside
+    // these trial loops once the loop ends
+    bit reset_seen [5];
+    bit reset_stopped [1];
+    bit part_hit [3];
+
+    task automatic reset_part();
+      int correction;
+      int words;
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      reset_seen = '{default: 0};
+      reset_stopped[0] = 0;
+      correction = 0;
+      for (int trial = 0; trial < integer_setting("scrub_reset_trials") && !reset_stopped[0] &&
+                           !(reset_seen[0] && reset_seen[1] && reset_seen[2] && reset_seen[3] && reset_seen[4]); trial++) begin
+        logic [31:0] data;
+        longint mark;
+        longint read_cycle;
+        longint back_cycle;
+        longint reset_cycle;
+        longint target;
+        int address;
+        int found;
+        int target_k;
+        int k;
+        logic [35:0] mask;
+        bit complete;
+        string label;
+        if (trial > 0) begin
+          scrub_capture($sformatf("scrub reset trial %0d", trial), complete);
+          if (!complete) begin
+            reset_stopped[0] = 1;
+            continue;
+          end
+          pause_checks($sformatf("scrub reset trial %0d", trial));
+        end
+
+        target_k = 1;
+        while (target_k <= 4 && reset_seen[target_k])
+          target_k++;
+        if (target_k > 4)
+          target_k = 0;
+
+        // an upset word three reads ahead of the walk, whose read is due three intervals after the last
+        @(negedge dut.sram_clk);
+        mark = sram_cycle();
+        scrub_find(0, SCRUB_READ, 0, NEVER, -1, 1, read_cycle, address);
+        address = (address + 3) % side_words(0);
+        read_cycle += 3 * SCRUB_INTERVAL;
+        mask = 36'd1 << (next_random() % 36);
+        flip_array(0, address, mask);
+
+        // the sram_clk reset follows the lock loss by four clocks
+        target = target_k > 0 ? read_cycle + 9 + target_k : read_cycle + 4;
+        wait_sram_cycle(target - 4 + correction);
+        #1;
+        pll_unlock = 1;
+        wait_us(1);
+        reset_cycle = scrub_a.reset_cycle;
+        scrub_find(0, SCRUB_READ, mark, NEVER, address, 0, read_cycle, found);
+        if (read_cycle < 0) begin
+          require(0, $sformatf("scrub reset trial %0d: no scrub read of address %0d", trial, address));
+          pll_unlock = 0;
+          reset_stopped[0] = 1;
+          continue;
+        end
+        target = target_k > 0 ? read_cycle + 9 + target_k : read_cycle + 4;
+        correction += int'(target - reset_cycle);
+        pll_unlock = 0;
+        wait_us(10);
+        scrub_find(0, WRITE_BACK, read_cycle, NEVER, address, 0, back_cycle, found);
+        k = back_cycle >= 0 ? int'(reset_cycle - back_cycle) : -1;
+        label = back_cycle >= 0 ? $sformatf("scrub reset %0d cycles after the write-back grant", k) :
+                                  $sformatf("scrub reset %0d cycles after the scrub read grant", reset_cycle - read_cycle);
+        note($sformatf("scrub reset trial %0d: %s, address %0d", trial, label, address));
+
+        check(reset_cycle > read_cycle, $sformatf("%s: reset after the scrub read", label));
+        if (back_cycle >= 0) begin
+          check(back_cycle < reset_cycle, $sformatf("%s: write-back granted before the reset", label));
+          check_value($sformatf("%s: corrected word landed", label), array_word(0, address), capture_word(0, address));
+          if (k >= 1 && k <= 4)
+            reset_seen[k] = 1;
+        end else if (reset_cycle <= read_cycle + 7) begin
+          check_value($sformatf("%s: read in flight discarded, word left as it is", label), array_word(0, address),
+                      capture_word(0, address) ^ mask);
+          check(!scrub_a.returned(read_cycle + 7), $sformatf("%s: no scrub data returned", label));
+          reset_seen[0] = 1;
+        end
+        check_value($sformatf("%s: stored words other than the upset one differing from the model", label),
+                    compare_capture(0, words), int'(array_word(0, address) != capture_word(0, address)));
+        read_status(data);
+        check(data[STATUS_CAPTURE_VALID], $sformatf("%s: capture valid kept (STATUS 0x%0h)", label, data));
+        check_value($sformatf("%s: scrub reads and write-backs granted after the reset", label),
+                    scrub_count(0, SCRUB_READ, reset_cycle) + scrub_count(0, WRITE_BACK, reset_cycle) +
+                    scrub_count(1, SCRUB_READ, reset_cycle) + scrub_count(1, WRITE_BACK, reset_cycle), 0);
+        reg_write(IRQ_STATUS, 32'hF);
+      end
+      check(reset_seen[1] && reset_seen[2] && reset_seen[3] && reset_seen[4], $sformatf("scrub reset: a reset in each of the 4 cycles from write-back grant to landing (%0d%0d%0d%0d)",
+                                             reset_seen[1], reset_seen[2], reset_seen[3], reset_seen[4]));
+      check(reset_seen[0], "scrub reset: a reset with a scrub read in flight");
+    endtask
+
+    task automatic scenario_sram_scrub();
+      bit complete;
+      power_up(0);
+      sram_a.clear_counts();
+      sram_b.clear_counts();
+      configure();
+      build_signal();
+      wait_us(20);
+      check_value("no SRAM read from the end of the bring-up to the first capture", sram_a.read_count + sram_b.read_count, 0);
+
+      scrub_capture("first capture", complete);
+      if (!complete)
+        return;
+      check_value("first capture: stored words differing from the model", compare_capture(0,
+                  int'(configured_register(CAPTURE_WORDS, 32'h400000))), 0);
+      pause_checks("first capture");
+      command_latency_ns = scrub_a.capture_first_time - command_sent;
+      walk_part();
+      abort_keep_part();
+
+      // a complete capture restarts the walk before the timed cases
+      scrub_capture("second capture", complete);
+      if (!complete)
+        return;
+      pause_checks("second capture");
+      capture_end_part();
+      capture_start_part();
+      reset_part();
+      check_value("scrub probes: SRAM accesses with no matching grant", scrub_a.unexplained + scrub_b.unexplained, 0);
+    endtask
+
+    // scrub reads during passes keep the pace of the free-running counter: each is granted within 3 cycles
+    // of the phase of the idle reads, and no due read is skipped
+    task automatic pass_rate_checks(string label, longint first, longint last);
+      for (int side = 0; side < 2; side++) begin
+        longint anchor;
+        longint previous_due;
+        int delay_max;
+        int delayed;
+        int skipped;
+        int reads;
+        anchor = -1;
+        previous_due = -1;
+        delay_max = 0;
+        delayed = 0;
+        skipped = 0;
+        reads = 0;
+        for (int index = 0; index < (side == 0 ? scrub_a.accesses.size() : scrub_b.accesses.size()); index++) begin
+          longint cycle;
+          longint due;
+          int delay;
+          cycle = side == 0 ? scrub_a.accesses[index].cycle : scrub_b.accesses[index].cycle;
+          if ((side == 0 ? scrub_a.accesses[index].kind : scrub_b.accesses[index].kind) != SCRUB_READ ||
+              cycle < first || cycle > last)
+            continue;
+          if (anchor < 0)
+            anchor = cycle;
+          delay = int'((cycle - anchor) % SCRUB_INTERVAL);
+          due = cycle - delay;
+          if (delay > delay_max)
+            delay_max = delay;
+          if (delay > 0)
+            delayed++;
+          if (previous_due >= 0 && due != previous_due + SCRUB_INTERVAL)
+            skipped++;
+          previous_due = due;
+          reads++;
+        end
+        note($sformatf("%s: SRAM %s %0d scrub reads, %0d held by replay reads, at most %0d cycles", label,
+                       side == 0 ? "A" : "B", reads, delayed, delay_max));
+        check(reads > 0 && delay_max <= 3 && skipped == 0,
+              $sformatf("%s: SRAM %s scrub reads within 3 cycles of their due cycle, none skipped (%0d reads, %0d skipped)",
+                        label, side == 0 ? "A" : "B", reads, skipped));
+        check(delayed > 0, $sformatf("%s: SRAM %s scrub reads held by replay reads", label, side == 0 ? "A" : "B"));
+      end
+    endtask
+
+    // single flips counted on each pass that reads them before the scrub, once by the scrub and not again
+    task automatic counted_flip_part();
+      bit finished;
+      int passes;
+      int address [2];
+      logic [35:0] mask [2];
+      logic [35:0] original [2];
+      logic [31:0] earlier [2];
+      logic [31:0] later [2];
+      logic [31:0] scrubbed [2];
+      longint mark;
+      read_ecc(earlier);
+      @(negedge dut.sram_clk);
+      mark = sram_cycle();
+      for (int side = 0; side < 2; side++) begin
+        address[side] = (latest_scrub_address(side) + integer_setting("scrub_ahead_words")) % side_words(side);
+        mask[side] = 36'd1 << (next_random() % 36);
+        original[side] = array_word(side, address[side]);
+        flip_word(2 * address[side] + side, mask[side]);
+      end
+
+      run_search("first search", finished);
+      if (!finished)
+        return;
+      compare_search("first search");
+      passes = search_passes() + last_confirmations;
+      read_ecc(later);
+      for (int side = 0; side < 2; side++) begin
+        string name;
+        name = side == 0 ? "A" : "B";
+        check_value($sformatf("first search: scrub reads of the upset word of SRAM %s", name),
+                    scrub_count(side, SCRUB_READ, mark, NEVER, address[side]), 0);
+        check_value($sformatf("first search: ECC_SRAM_%s corrected, once on each pass", name),
+                    later[side][15:0] - earlier[side][15:0], passes);
+      end
+
+      // the walk reaches the upset words
+      for (int side = 0; side < 2; side++) begin
+        longint cycle;
+        wait_scrub(side, WRITE_BACK, address[side], mark, 2.0 * real'(scrub_walk_clocks(side)) / 120.0, cycle);
+        check(cycle >= 0, $sformatf("scrub: write-back of the upset word of SRAM %s", side == 0 ? "A" : "B"));
+      end
+      wait_us(5);
+      read_ecc(scrubbed);
+      for (int side = 0; side < 2; side++) begin
+        string name;
+        name = side == 0 ? "A" : "B";
+        check_value($sformatf("scrub: upset word of SRAM %s corrected in the array", name), array_word(side, address[side]),
+                    original[side]);
+        check_value($sformatf("scrub: ECC_SRAM_%s corrected, once by the scrub", name),
+                    scrubbed[side][15:0] - later[side][15:0], 1);
+        acq_model_flip_bits(2 * address[side] + side, longint'(mask[side]));
+      end
+
+      // corrected words are not counted again
+      mark = sram_cycle();
+      run_search("second search", finished);
+      if (!finished)
+        return;
+      ecc_offset[ECC_SRAM_A] = 1;
+      ecc_offset[ECC_SRAM_B] = 1;
+      compare_search("second search");
+      check_truth("second search");
+      read_ecc(later);
+      for (int side = 0; side < 2; side++)
+        check_value($sformatf("second search: ECC_SRAM_%s unchanged", side == 0 ? "A" : "B"), later[side], scrubbed[side]);
+      pass_rate_checks("second search", mark, sram_cycle());
+    endtask
+
+    // a corr_clk reset alone whose replay cancel reaches the sides while a scrub read of an upset word of
+    // SRAM A is in flight
+    task automatic cancel_part();
+      bit finished;
+      real period_ns;
+      real latency_ns;
+      logic [31:0] counts [2];
+      period_ns = 1000.0 / 120.0;
+      latency_ns = -1.0;
+      part_hit[2] = 0;
+      for (int trial = 0; trial < integer_setting("scrub_trials") && !part_hit[2]; trial++) begin
+        longint last_cycle;
+        longint now_cycle;
+        longint target;
+        longint cancel;
+        longint read_cycle;
+        int last_address;
+        int address;
+        int read_address;
+        int steps;
+        realtime now_time;
+        realtime started;
+        logic [35:0] mask;
+        clear_probes();
+        clear_scrub_probes();
+        started = $realtime;
+        reg_write(IRQ_STATUS, 32'hF);
+        if (latency_ns < 0.0)
+          latency_ns = $realtime - started + 500.0;
+        reg_write(COMMAND, COMMAND_SEARCH);
+        wait (probe_a.pass_starts > 0);
+        wait_us(setting["abort_into_pass_us"]);
+
+        // the cancel is aimed at 5 cycles after a due read, which a replay read delays by at most 3
+        @(negedge dut.sram_clk);
+        now_cycle = sram_cycle();
+        now_time = $realtime;
+        scrub_find(0, SCRUB_READ, 0, NEVER, -1, 1, last_cycle, last_address);
+        steps = 1;
+        while (now_time + (real'(last_cycle + SCRUB_INTERVAL * steps + 5 - now_cycle) - 0.5) * period_ns - latency_ns <
+               $realtime + 100.0)
+          steps++;
+        target = last_cycle + SCRUB_INTERVAL * steps + 5;
+        address = (last_address + steps) % side_words(0);
+        mask = 36'd1 << (next_random() % 36);
+        flip_array(0, address, mask);
+        #(now_time + (real'(target - now_cycle) - 0.5) * period_ns - latency_ns - $realtime);
+        reg_write(DOMAIN_RESET, 32'h4);
+        wait_us(setting["reset_us"]);
+        reg_write(DOMAIN_RESET, 32'h0);
+
+        cancel = scrub_a.cancel_cycle;
+        scrub_find(0, SCRUB_READ, 0, cancel - 1, -1, 1, read_cycle, read_address);
+        part_hit[2] = cancel >= 0 && cancel - read_cycle >= 1 && cancel - read_cycle <= 7 && read_address == address;
+        note($sformatf("scrub read cancel trial %0d: replay cancel %0d cycles after the aim, %0d cycles after the scrub read of address %0d (upset %0d)",
+                       trial, cancel - target, cancel - read_cycle, read_address, address));
+        if (cancel >= 0)
+          latency_ns += real'(cancel - target) * period_ns;
+        if (!part_hit[2]) begin
+          abort_search();
+          if (array_word(0, address) != capture_word(0, address))
+            sram_a.memory[address] = capture_word(0, address);
+          continue;
+        end
+
+        check(scrub_a.returned(read_cycle + 7),
+              "scrub read cancel: the scrub read in flight returns its data to the scrub engine 7 cycles after its grant");
+        begin
+          longint back;
+          wait_scrub(0, WRITE_BACK, address, cancel, 5, back);
+          check(back > cancel, $sformatf("scrub read cancel: write-back of the upset word requested after the cancel (cycle %0d)",
+                                         back - cancel));
+          check_value("scrub read cancel: upset word corrected in the array", array_word(0, address), capture_word(0, address));
+        end
+        begin
+          longint other_cycle;
+          longint next_cycle;
+          int other_address;
+          int next_address;
+          scrub_find(1, SCRUB_READ, 0, cancel - 1, -1, 1, other_cycle, other_address);
+          wait_sram_cycle(cancel + SCRUB_INTERVAL + 8);
+          scrub_find(1, SCRUB_READ, other_cycle + 1, NEVER, -1, 0, next_cycle, next_address);
+          if (cancel - other_cycle >= 1 && cancel - other_cycle <= 7)
+            check(next_address == (other_address + 1) % side_words(1) &&
+                  scrub_count(1, WRITE_BACK, other_cycle, NEVER, other_address) == 0,
+                  $sformatf("scrub read cancel: SRAM B goes on from address %0d to %0d", other_address, next_address));
+          else
+            note("scrub read cancel: no scrub read of SRAM B in flight");
+        end
+        check_value("scrub read cancel: words entering a replay fifo with no pass running",
+                    probe_a.stale_words + probe_b.stale_words, 0);
+        check_value("scrub read cancel: replay fifo overflows", probe_a.overflows + probe_b.overflows, 0);
+        abort_search();
+      end
+      check(part_hit[2], "scrub read cancel: a replay cancel with a scrub read of an upset word in flight");
+      if (!part_hit[2])
+        return;
+
+      // the abort reset sram_clk, so the scrub waits for the next pass start and walks from word 0
+      clear_scrub_probes();
+      wait_us(20);
+      check_value("after the abort: scrub reads before the next pass start", scrub_count(0, SCRUB_READ) + scrub_count(1, SCRUB_READ), 0);
+      read_ecc(counts);
+      ecc_offset[ECC_SRAM_A] = counts[0] - acq_model_read_reg(ECC_SRAM_A);
+      ecc_offset[ECC_SRAM_B] = counts[1] - acq_model_read_reg(ECC_SRAM_B);
+      run_search("search after the cancel", finished);
+      if (!finished)
+        return;
+      compare_search("search after the cancel");
+      check_truth("search after the cancel");
+      for (int side = 0; side < 2; side++) begin
+        longint first_cycle;
+        int first_address;
+        scrub_find(side, SCRUB_READ, 0, NEVER, -1, 0, first_cycle, first_address);
+        check(scrub_a.start_cycle >= 0 && first_cycle > scrub_a.start_cycle && first_address == 0,
+              $sformatf("search after the cancel: SRAM %s walk armed by the pass start, from address %0d", side == 0 ? "A" : "B",
+                        first_address));
+      end
+    endtask
+
+    task automatic scenario_sram_scrub_pass();
+      power_up(0);
+      configure();
+      build_signal();
+      clear_scrub_probes();
+      full_capture("capture", 1);
+      pause_checks("capture");
+      counted_flip_part();
+      cancel_part();
+      check_value("scrub probes: SRAM accesses with no matching grant", scrub_a.unexplained + scrub_b.unexplained, 0);
+    endtask
 `endif
 
   endclass
@@ -2896,6 +3836,8 @@ module tb_top #(
       "confirm_upset": runner.scenario_confirm_upset();
       "scrub_code": runner.scenario_scrub_code();
       "sram_directed": runner.scenario_sram_directed();
+      "sram_scrub": runner.scenario_sram_scrub();
+      "sram_scrub_pass": runner.scenario_sram_scrub_pass();
 `endif
       default: require(0, $sformatf("unknown scenario %s", scenario));
     endcase
@@ -3209,6 +4151,178 @@ module replay_probe #(
     if (pass_active && pass_words == expected_pass_words)
       complete_passes++;
     pass_active = 0;
+  endfunction
+
+endmodule
+
+// scrub traffic at the pins of one sram; each access is dated by its grant, two cycles before its
+// address reaches the pins, and classed by the arbiter's grant of that cycle
+module scrub_probe (
+  input logic        clk,
+  input logic        domain_reset,
+  input logic        pin_clk,
+  input logic        ce_n,
+  input logic        we_n,
+  input logic        adv_ld_n,
+  input logic [20:0] addr,
+  input logic        capture_grant,
+  input logic        replay_grant,
+  input logic        scrub_grant,
+  input logic        scrub_write,
+  input logic        read_scrub,
+  input logic        read_cancel,
+  input logic        capturing,
+  input logic        pass_start
+);
+
+  localparam int HISTORY = 64;
+  localparam int NONE = 0;
+  localparam int CAPTURE_WRITE = 1;
+  localparam int REPLAY_READ = 2;
+  localparam int SCRUB_READ = 3;
+  localparam int WRITE_BACK = 4;
+
+  typedef struct {
+    longint  cycle;
+    realtime seen;
+    int      address;
+    int      kind;
+  } access_t;
+
+  longint cycle = 0;
+  int     kind_history [HISTORY];
+  bit     capturing_before = 0;
+  bit     reset_before = 0;
+  bit     cancel_before = 0;
+
+  // since the last clear
+  access_t accesses [$];
+  longint  returns [$];
+  int      replay_reads = 0;
+  int      unexplained = 0;
+  longint  capture_first_cycle = -1;
+  realtime capture_first_time = 0;
+  longint  capture_end_cycle = -1;
+  longint  reset_cycle = -1;
+  longint  reset_end_cycle = -1;
+  longint  cancel_cycle = -1;
+  longint  start_cycle = -1;
+
+  function automatic int slot_of(longint at);
+    return int'(at % HISTORY);
+  endfunction
+
+  // grants and levels are read in mid-cycle, settled
+  always @(negedge clk) begin
+    int kind;
+    kind = NONE;
+    if (capture_grant)
+      kind = CAPTURE_WRITE;
+    else if (replay_grant)
+      kind = REPLAY_READ;
+    else if (scrub_grant)
+      kind = scrub_write ? WRITE_BACK : SCRUB_READ;
+    kind_history[slot_of(cycle)] = kind;
+
+    if (capturing && !capturing_before && capture_first_cycle < 0) begin
+      capture_first_cycle = cycle;
+      capture_first_time = $realtime;
+    end
+    if (!capturing && capturing_before)
+      capture_end_cycle = cycle;
+    capturing_before = capturing;
+
+    if (domain_reset && !reset_before)
+      reset_cycle = cycle;
+    if (!domain_reset && reset_before)
+      reset_end_cycle = cycle;
+    reset_before = domain_reset;
+
+    if (read_cancel && !cancel_before)
+      cancel_cycle = cycle;
+    cancel_before = read_cancel;
+
+    if (pass_start && start_cycle < 0)
+      start_cycle = cycle;
+
+    if (read_scrub)
+      returns.push_back(cycle);
+  end
+
+  always @(posedge clk)
+    cycle++;
+
+  always @(posedge pin_clk)
+    if (!ce_n && !adv_ld_n && cycle >= 2) begin
+      access_t access;
+      access.cycle = cycle - 2;
+      access.seen = $realtime;
+      access.address = int'(addr);
+      access.kind = kind_history[slot_of(cycle - 2)];
+      if (access.kind == NONE || (we_n != (access.kind == REPLAY_READ || access.kind == SCRUB_READ))) begin
+        unexplained++;
+        if (unexplained <= 5)
+          $display("tb: [%0.3f us] sram access at 0x%06h with no matching grant", $realtime / 1000.0, addr);
+      end else if (access.kind == REPLAY_READ)
+        replay_reads++;
+      else
+        accesses.push_back(access);
+    end
+
+  function automatic void clear();
+    accesses.delete();
+    returns.delete();
+    replay_reads = 0;
+    unexplained = 0;
+    capture_first_cycle = -1;
+    capture_end_cycle = -1;
+    reset_cycle = -1;
+    reset_end_cycle = -1;
+    cancel_cycle = -1;
+    start_cycle = -1;
+  endfunction
+
+  // the accesses of one kind granted from first to last, both included
+  function automatic int count(int kind, longint first = 0, longint last = 64'h7FFF_FFFF_FFFF_FFFF,
+                               int address = -1);
+    int total;
+    total = 0;
+    foreach (accesses[index])
+      if (accesses[index].kind == kind && accesses[index].cycle >= first && accesses[index].cycle <= last &&
+          (address < 0 || accesses[index].address == address))
+        total++;
+    return total;
+  endfunction
+
+  // index of the first or last access of one kind in a range, or -1
+  function automatic int find(int kind, longint first = 0, longint last = 64'h7FFF_FFFF_FFFF_FFFF,
+                              int address = -1, bit latest = 0);
+    int found;
+    found = -1;
+    foreach (accesses[index])
+      if (accesses[index].kind == kind && accesses[index].cycle >= first && accesses[index].cycle <= last &&
+          (address < 0 || accesses[index].address == address)) begin
+        found = index;
+        if (!latest)
+          break;
+      end
+    return found;
+  endfunction
+
+  function automatic int highest(int kind, longint first = 0);
+    int address;
+    address = -1;
+    foreach (accesses[index])
+      if (accesses[index].kind == kind && accesses[index].cycle >= first && accesses[index].address > address)
+        address = accesses[index].address;
+    return address;
+  endfunction
+
+  function automatic bit returned(longint at);
+    foreach (returns[index])
+      if (returns[index] == at)
+        return 1;
+    return 0;
   endfunction
 
 endmodule

@@ -70,7 +70,7 @@ constraints:
 
 TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
 SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog \
-    capture_abort confirm_upset reset_release sram_directed scrub_code
+    capture_abort confirm_upset reset_release sram_directed scrub_code sram_scrub sram_scrub_pass
 VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
     --top-module tb_top -CFLAGS -O2
 

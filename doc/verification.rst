@@ -107,10 +107,35 @@ sram_directed       The directed tests of :doc:`sram_protocol` that need no SRAM
 scrub_code          A single flip in a code RAM word is corrected by the scrubber and counted       exists
                     once, a double flip is counted on every walk and left, and a search after
                     them equals the model.
+sram_scrub          On captures of 301 words, a single flip in each SRAM is corrected in the        exists
+                    array and counted once, and a double flip is left and counted once a walk.
+                    No word beyond the capture is read, and two scrub reads of one word are the
+                    side's words times 64 clocks apart. Scrubbing stops from the third cycle of
+                    a capture, restarts at word 0 at c + 10, keeps its place through an aborted
+                    capture and never reads an upset old word at the last capture address. A
+                    read-modify-write in flight as a capture begins lands before the capture
+                    write. An sram_clk reset in each of the 4 cycles after a write-back grant
+                    lets the write-back land, a reset with a scrub read in flight discards the
+                    read, and scrubbing then waits for the next capture.
+sram_scrub_pass     A single flip in each SRAM is counted on each pass that reads it before the     exists
+                    scrub, once by the scrub and not again, and the searches equal the model.
+                    Scrub reads keep their 64-cycle pace during a pass. A corr_clk reset whose
+                    replay cancel meets a scrub read in flight leaves the read to the scrub
+                    engine, and after the host abort the next pass start restarts the walk at
+                    word 0.
 ==================  ==============================================================================  ================
 
 The watchdog scenario shortens the millisecond tick through a parameter of the
 control block, so that a timeout takes microseconds of simulated time.
+
+A capture write that drops a scrub write-back cannot be produced at the top
+level. The control block arms the front end only after the SRAM side has echoed
+the capture command, so even with sram_clk slowed 600 times around the capture
+start the first capture write is granted in cycle b + 11 of a capture whose
+first cycle is b, while a scrub read granted in b + 1, the last allowed, has its
+write-back granted in b + 10. ``sram_scrub`` runs this nearest case and checks
+that the capture word stays in the array. The drop itself is checked only by the
+protocol models.
 
 Release runs
 ------------

@@ -3684,16 +3684,17 @@ module tb_top #(
         wait (probe_a.pass_starts > 0);
         wait_us(setting["abort_into_pass_us"]);
 
-        // the cancel is aimed at 5 cycles after a due read, which a replay read delays by at most 3
+        // the cancel is aimed at 3 cycles after a due read, which a replay read delays by at most 1, so that
+        // it meets the read before its data reach the last read stage
         @(negedge dut.sram_clk);
         now_cycle = sram_cycle();
         now_time = $realtime;
         scrub_find(0, SCRUB_READ, 0, NEVER, -1, 1, last_cycle, last_address);
         steps = 1;
-        while (now_time + (real'(last_cycle + SCRUB_INTERVAL * steps + 5 - now_cycle) - 0.5) * period_ns - latency_ns <
+        while (now_time + (real'(last_cycle + SCRUB_INTERVAL * steps + 3 - now_cycle) - 0.5) * period_ns - latency_ns <
                $realtime + 100.0)
           steps++;
-        target = last_cycle + SCRUB_INTERVAL * steps + 5;
+        target = last_cycle + SCRUB_INTERVAL * steps + 3;
         address = (last_address + steps) % side_words(0);
         mask = 36'd1 << (next_random() % 36);
         flip_array(0, address, mask);
@@ -3704,7 +3705,7 @@ module tb_top #(
 
         cancel = scrub_a.cancel_cycle;
         scrub_find(0, SCRUB_READ, 0, cancel - 1, -1, 1, read_cycle, read_address);
-        part_hit[2] = cancel >= 0 && cancel - read_cycle >= 1 && cancel - read_cycle <= 7 && read_address == address;
+        part_hit[2] = cancel >= 0 && cancel - read_cycle >= 1 && cancel - read_cycle <= 5 && read_address == address;
         note($sformatf("scrub read cancel trial %0d: replay cancel %0d cycles after the aim, %0d cycles after the scrub read of address %0d (upset %0d)",
                        trial, cancel - target, cancel - read_cycle, read_address, address));
         if (cancel >= 0)
@@ -3733,7 +3734,7 @@ module tb_top #(
           scrub_find(1, SCRUB_READ, 0, cancel - 1, -1, 1, other_cycle, other_address);
           wait_sram_cycle(cancel + SCRUB_INTERVAL + 8);
           scrub_find(1, SCRUB_READ, other_cycle + 1, NEVER, -1, 0, next_cycle, next_address);
-          if (cancel - other_cycle >= 1 && cancel - other_cycle <= 7)
+          if (cancel - other_cycle >= 1 && cancel - other_cycle <= 5)
             check(next_address == (other_address + 1) % side_words(1) &&
                   scrub_count(1, WRITE_BACK, other_cycle, NEVER, other_address) == 0,
                   $sformatf("scrub read cancel: SRAM B goes on from address %0d to %0d", other_address, next_address));

@@ -3438,7 +3438,7 @@ module tb_top #(
 
     // waits for an access of one kind to one address granted at or after a cycle; returns its grant cycle
     // or -1
-    task automatic wait_scrub(int side, int kind, int address, longint after, real timeout_us, output longint cycle);
+    task automatic wait_scrub_event(int side, int kind, int address, longint after, real timeout_us, output longint cycle);
       realtime deadline;
       int found_address;
       deadline = $realtime + timeout_us * MICROSECOND;
@@ -3563,7 +3563,7 @@ module tb_top #(
         longint cycle;
         cycle = mark - 1;
         for (int walk = 0; walk < walks; walk++)
-          wait_scrub(side, SCRUB_READ, double_address[side], cycle + 1, 2.0 * real'(scrub_walk_clocks(side)) / 120.0, cycle);
+          wait_scrub_event(side, SCRUB_READ, double_address[side], cycle + 1, 2.0 * real'(scrub_walk_clocks(side)) / 120.0, cycle);
       end
       wait_sram_cycle(sram_cycle() + 1500);
       read_ecc(later);
@@ -3725,7 +3725,7 @@ module tb_top #(
         sram_b.clear_counts();
 
         // the read of the last address just done, the old words are scrambled and the last one upset
-        wait_scrub(0, SCRUB_READ, last_address, sram_cycle(), 200, cycle);
+        wait_scrub_event(0, SCRUB_READ, last_address, sram_cycle(), 200, cycle);
         seen = scrub_a.accesses[scrub_a.find(SCRUB_READ, cycle, cycle, last_address)].seen;
         wait_sram_cycle(cycle + 16);
         scramble_capture(words);
@@ -3824,7 +3824,7 @@ module tb_top #(
         sram_b.clear_counts();
 
         // slowed after the read of the last address, with word 0 due 64 cycles after it
-        wait_scrub(0, SCRUB_READ, side_words(0) - 1, sram_cycle(), 200, cycle);
+        wait_scrub_event(0, SCRUB_READ, side_words(0) - 1, sram_cycle(), 200, cycle);
         wait_sram_cycle(cycle + 12);
         set_sram_stretch(setting["collision_stretch"]);
         scramble_capture(words);
@@ -4107,7 +4107,7 @@ module tb_top #(
       // the walk reaches the upset words
       for (int side = 0; side < 2; side++) begin
         longint cycle;
-        wait_scrub(side, WRITE_BACK, address[side], mark, 2.0 * real'(scrub_walk_clocks(side)) / 120.0, cycle);
+        wait_scrub_event(side, WRITE_BACK, address[side], mark, 2.0 * real'(scrub_walk_clocks(side)) / 120.0, cycle);
         check(cycle >= 0, $sformatf("scrub: write-back of the upset word of SRAM %s", side == 0 ? "A" : "B"));
       end
       wait_us(5);
@@ -4207,7 +4207,7 @@ module tb_top #(
               "scrub read cancel: the scrub read in flight returns its data to the scrub engine 7 cycles after its grant");
         begin
           longint back;
-          wait_scrub(0, WRITE_BACK, address, cancel, 5, back);
+          wait_scrub_event(0, WRITE_BACK, address, cancel, 5, back);
           check(back > cancel, $sformatf("scrub read cancel: write-back of the upset word requested after the cancel (cycle %0d)",
                                          back - cancel));
           check_value("scrub read cancel: upset word corrected in the array", array_word(0, address), capture_word(0, address));

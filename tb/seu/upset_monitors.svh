@@ -56,8 +56,10 @@
     end
 
   // the board reset synchronizers of every domain, at each release
-  `define SKEW_RESET(scope, clock) \
-    always @(negedge scope.reset_in) \
+  // the simulator raises no event on a port bound to a replicated top-level input, so the ctrl_clk and
+  // fe_clk releases are taken from reset_n itself
+  `define SKEW_RESET(scope, clock, release) \
+    always @(release) \
       if (sync_skew) begin \
         int copy; \
         copy = int'(next_random() % 3); \
@@ -70,8 +72,8 @@
         note($sformatf("reset synchronizer copy %0d of %s delayed by one clock", copy, `"scope`")); \
       end
 
-  `SKEW_RESET(dut.resets.ctrl_board_reset, dut.ctrl_clk)
-  `SKEW_RESET(dut.resets.fe_board_reset, dut.fe_clk)
-  `SKEW_RESET(dut.resets.sram_board_reset, dut.sram_clk)
-  `SKEW_RESET(dut.resets.corr_board_reset, dut.corr_clk)
+  `SKEW_RESET(dut.resets.ctrl_board_reset, dut.ctrl_clk, posedge dut.resets.reset_n)
+  `SKEW_RESET(dut.resets.fe_board_reset, dut.fe_clk, posedge dut.resets.reset_n)
+  `SKEW_RESET(dut.resets.sram_board_reset, dut.sram_clk, negedge dut.resets.sram_board_reset.reset_in[0])
+  `SKEW_RESET(dut.resets.corr_board_reset, dut.corr_clk, negedge dut.resets.corr_board_reset.reset_in[0])
   `undef SKEW_RESET

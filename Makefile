@@ -353,7 +353,7 @@ pnr-release: synth constraints/acq.lpf
 	@python3 scripts/pnr_summary.py --release $(addprefix $(PNR_ROOT)/seed,$(SEED) $(filter-out $(SEED),$(SEEDS))) \
 	    > $(PNR_ROOT)/release.md; status=$$?; cat $(PNR_ROOT)/release.md; exit $$status
 
-release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim pnr-release
+release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim seu full-length pnr-release
 
 clean:
 	rm -rf $(BUILD)/*

@@ -15,7 +15,7 @@ import time
 CLOCK_MHZ = {"fe_clk": 40.92, "sram_clk": 120.0, "corr_clk": 75.0, "ctrl_clk": 50.0}
 PROTECTED = ("triplicated", "io_register")
 BENCH_MEMORIES = ("core.capture_fifo.memory", "core.replay_a_fifo.memory", "core.replay_b_fifo.memory",
-                  "core.correlator.front.code_memory.memory")
+                  "core.correlator.front.code_memory.memory", "core.correlator.back.results.memory")
 MAP_SLICE = re.compile(r"core\.correlator\.back\.results\.slice\[(\d+)\]\.entries\.words$")
 EVENTS = ("load", "handshake")
 

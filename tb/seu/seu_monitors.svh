@@ -86,9 +86,14 @@
       code_corrections++;
 
     entry = int'(dut.core.correlator.back.results.port_entry);
-    if (dut.core.correlator.back.results.busy)
+    if (dut.core.correlator.back.results.port_write)
       map_flipped.delete(entry);
-    else if (dut.core.correlator.back.results.pending && map_flipped.exists(entry))
+    else if (dut.core.correlator.back.results.port_read && map_flipped.exists(entry))
+      map_corrections++;
+    if (dut.core.correlator.back.results.scrub_write)
+      map_flipped.delete(int'(dut.core.correlator.back.results.scrub_address));
+    if (dut.core.correlator.back.results.scrub_read &&
+        map_flipped.exists(int'(dut.core.correlator.back.results.scrub_address)))
       map_corrections++;
   end
 

@@ -268,10 +268,11 @@ pack: $(PNR_ROOT)/acq.bit
 
 # CI packs the routed design and leaves the clock check to make pnr at a release. Its placement is
 # refined in parallel, which does not repeat itself but fits the CI time, so a committed seed that
-# does not route within the time limit is followed by seed 1.
+# does not route within the time limit is followed by seed 1. Heap cannot legalise the control
+# block's region, so CI places without regions.
 CI_PNR_TIMEOUT ?= 2100
 CI_PLACEMENT = PLACEMENT="--placer heap --parallel-refine" PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail \
-    PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
+    PNR_TIMEOUT=$(CI_PNR_TIMEOUT) REGIONS=
 
 pack-ci: synth
 	$(MAKE) --no-print-directory pack $(CI_PLACEMENT) || $(MAKE) --no-print-directory pack SEED=1 $(CI_PLACEMENT)

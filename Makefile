@@ -202,7 +202,7 @@ seu-classes: $(BUILD)/synth/acq.json
 PNR_ROOT ?= $(BUILD)/pnr
 PNR_DIR = $(PNR_ROOT)/seed$(SEED)
 PNR_TIMEOUT ?= 5400
-PNR_THREADS ?= 3
+PNR_THREADS ?= 2
 PLACEMENT ?= --placer static
 REGIONS ?= constraints/regions.csv
 FLOORPLAN ?=
@@ -266,16 +266,14 @@ $(PNR_ROOT)/acq.bit: $(PNR_DIR)/acq.config
 
 pack: $(PNR_ROOT)/acq.bit
 
-# CI packs the routed design and leaves the clock check to make pnr at a release. Its placement is
-# refined in parallel, which does not repeat itself but fits the CI time, so a committed seed that
-# does not route within the time limit is followed by seed 1. Heap cannot legalise the control
-# block's region, so CI places without regions.
-CI_PNR_TIMEOUT ?= 2100
-CI_PLACEMENT = PLACEMENT="--placer heap --parallel-refine" PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail \
-    PNR_TIMEOUT=$(CI_PNR_TIMEOUT) REGIONS=
+# CI packs the routed design and leaves the clock check to make pnr at a release. It places with the
+# release's static placer, which repeats its placement from one netlist and seed, so a seed that routes
+# at a release routes in CI too.
+CI_PNR_TIMEOUT ?= 5400
+CI_PLACEMENT = PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
 
 pack-ci: synth
-	$(MAKE) --no-print-directory pack $(CI_PLACEMENT) || $(MAKE) --no-print-directory pack SEED=1 $(CI_PLACEMENT)
+	$(MAKE) --no-print-directory pack $(CI_PLACEMENT)
 
 # planted faults
 

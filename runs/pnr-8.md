@@ -64,4 +64,18 @@ pins.
 
 Heap stops with the control block's region (`Unable to find legal placement for cell
 'core.controller.ecc_total[1]_TRELLIS_FF_Q_15_DI_LUT4_Z_3'`), as it did with the lane regions of run 7,
-so `make pack-ci` now places without regions.
+so `make pack-ci` was changed to place without regions. That run (seed 3, heap with parallel
+refinement, three threads, on the shared machine) routed at iteration 93 after 32 minutes, close to its
+35-minute limit, and packed a bitstream of 1,301,066 bytes:
+
+```
+Info:     iter=93 wires=952775 overused=0 overuse=0 archfail=0
+Info: Max frequency for clock             '$glbnet$ctrl_clk': 73.27 MHz (PASS at 50.00 MHz)
+Warning: Max frequency for clock             '$glbnet$corr_clk': 71.83 MHz (FAIL at 75.00 MHz)
+Warning: Max frequency for clock             '$glbnet$sram_clk': 65.44 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock '$glbnet$fe_clk$TRELLIS_IO_IN': 81.21 MHz (PASS at 40.92 MHz)
+```
+
+Because that left almost no margin and a heap placement does not repeat itself, `make pack-ci` now
+places the committed seed as the release does (`--placer static`, two threads, the control block's
+region), with a limit of 90 minutes and no fallback seed, so CI routes the placement that routed here.

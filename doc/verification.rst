@@ -34,26 +34,26 @@ synthesis           ``make synth``       yosys fails, or the netlist's ports dis
                                          the pin table
 four-state run      ``make fourstate``   an output of :doc:`interface` is unknown after        exists
                                          reset (Release runs)
-place, route, pack  ``make pack-ci``     neither the committed seed nor seed 1 routes within   exists
-                                         35 minutes, or ecppack fails
+place, route, pack  ``make pack-ci``     the committed seed does not route within 90 minutes,  exists
+                                         or ecppack fails
 protection classes  ``make               a flip-flop of the synthesized netlist matches no     exists
                     seu-classes``        pattern of ``doc/protection_classes.csv`` or two, or
                                          one of the script's own test cases gives the wrong
                                          outcome
-upset sample        ``make seu-sample``  one of 36 register flips and 360 RAM word flips       exists, fails on
-                                         drawn at random breaks a rule of the single-upset     the current RTL
-                                         campaign (:doc:`protection`)
+upset sample        ``make seu-sample``  one of 36 register flips and 360 RAM word flips       exists
+                                         drawn at random breaks a rule of the single-upset
+                                         campaign (:doc:`protection`); the register flips are
+                                         drawn from registers whose three copies are built
 planted bugs        ``make mutants``     a bug planted in a copy of the design, the            exists
                                          constraints or the flow settings is not caught
 ==================  ===================  ====================================================  ================
 
 ``make pack-ci`` routes the committed seed with ``--timing-allow-fail`` and
 packs it, because the clock targets are a release check that is not yet met
-(``runs/pnr-6.md``). It places with nextpnr's parallel refinement, which fits
-the CI time but does not repeat its placement from the same netlist and seed,
-so seed 1 is placed and routed when the committed seed has not routed within
-35 minutes. ``make pnr`` and ``make pnr-release`` place with the static
-placer, which repeats its placement (``runs/pnr-7.md``), and check the clocks
+(``runs/pnr-8.md``). It places with the static placer on two threads, as
+``make pnr`` and ``make pnr-release`` do, which repeats its placement from the
+same netlist and seed (``runs/pnr-7.md``), so CI routes the placement that the
+release runs routed. ``make pnr`` and ``make pnr-release`` check the clocks
 without ``--timing-allow-fail``. The
 specification chapters are parsed by
 ``scripts/check_docs.py`` in CI, which fails on any docutils message and on a

@@ -251,15 +251,17 @@ for one cycle.
 Triplication
 ------------
 
-The control block has three copies with voted feedback, so a flipped
-copy is corrected on the next clock. The copies are separate instances kept as
-separate hierarchy through synthesis, because synthesis otherwise merges
-identical logic with identical inputs. They are placed in three separate
-regions of the device.
+The control block is to have three copies, kept as separate instances
+through synthesis, because synthesis otherwise merges identical logic with
+identical inputs, and placed in three separate regions of the device. Every
+load computes its next value from the voted state, and a register that holds
+between loads is refreshed from the vote at a fixed interval, so a flipped copy
+agrees with the vote again within 256 clocks.
 
-Outside the control block every sequencing register is triplicated in the same
-way, and its three copies are placed in three adjacent regions of their own
-unit's area. These are:
+Outside the control block every sequencing register is triplicated with
+``voted_register`` or its own three copies, each loading its next value from
+the vote on every clock, so a flipped copy is corrected on the next clock.
+These are:
 
 * the capture state machine and its word counter,
 * the PPS synchronizers, voted ahead of one edge detect whose event goes to
@@ -284,10 +286,16 @@ A netlist check counts the copies of each triplicated register and reads the
 placed location of each copy.
 
 As built, triplication covers the state, counters and configuration of
-``capture_unit`` with its PPS synchronizers, the capture and replay engines of
-``sram_subsystem``, the front-end clock monitor with the fe_clk cycle count it
-watches, the FIFO pointers, the reset requests and the reset synchronizers. The control block and the sequencing
-registers of the corr_clk domain are single copies.
+``capture_unit`` with its PPS synchronizers, the capture, replay and scrub
+engines of ``sram_subsystem``, the front-end clock monitor with the fe_clk
+cycle count it watches, the FIFO pointers, the reset requests, the reset
+synchronizers and the corr_clk sequencing registers listed below. The control
+block is one copy in one region, because two triplications of it did not fit
+or place at its clock (``runs/tmr-1.md``, ``runs/tmr-2.md``). The ctrl_clk
+ends of the command, status, report and map links, the ``pll_locked``
+synchronizer, the corr_back pass state and the result map's clear sweep and
+ECC counters are single copies as well. The copies of a local triplicated
+register are not given regions of their own.
 
 corr_clk sequencing
 -------------------

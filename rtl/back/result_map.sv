@@ -108,7 +108,9 @@ module result_map #(
   logic [CODE_BITS-1:0] port_write_code;
   logic [CODE_BITS-1:0] port_code;
 
-  assign port_write = store || clear_write;
+  // writes are held off in reset, because store is cleared only by the first clock of a reset and
+  // holds no valid write at power-up
+  assign port_write = (store || clear_write) && !rst;
   assign port_read = serve && !clearing;
   assign port_entry = store ? stored_entry : clearing ? clear_entry : pending_entry;
   assign port_write_code = store ? stored_code : '0;

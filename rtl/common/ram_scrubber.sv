@@ -120,8 +120,9 @@ module ram_scrubber #(
   );
 
   // the write-back also gives way to a functional read of the word, whose data
-  // would be undefined while the other port writes it
-  assign scrub_write = state == WRITE && corrected && !written_since
+  // would be undefined while the other port writes it. It is held off in reset,
+  // because the state is cleared only by the first clock of a reset
+  assign scrub_write = state == WRITE && corrected && !written_since && !rst
                        && !(same_word && (functional_write || functional_read));
 
 endmodule

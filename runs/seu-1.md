@@ -87,6 +87,30 @@ stopped by the script's 1,200 s limit on the loaded machine before their pass li
 failed, and their flip lines were lost with the unflushed output. The limit is now 2,400 s, and
 each flip line is flushed when it is written.
 
+## Sample on the merged design, seed 5
+
+After the SRAM scrub, FIFO pointer, corr_clk and result map changes were merged, the classes file
+left 2,339 flip-flop bits without exactly one class, which `make seu-classes` reported, and the
+patterns were added for the new registers. The campaign's result map handling was changed for the
+map's single dual-port memory and its scrubber.
+
+The golden run then failed on `ECC_RESULT_MAP` reading 0x000c0000, twelve uncorrectable decodes with
+no flip planted:
+
+```
+tb: FAIL seu: ECC register 0x0043, 0 decodes of flipped words (0xc0000, expected 0x0)
+```
+
+The result map's pass write was not held off during reset, so at power-up a random `store` flag
+wrote a random word into entry 374 on the first clock, while reset was already asserted, and every
+scrub walk counted it until the search cleared the map. The scenarios of `make sim` never read the
+counter's total after a search, so they had not shown it. The pass write and the scrubber's
+write-back are now held off while the domain is in reset (commit 69bfd65).
+
+`make seu-sample SEU_SEED=5` then passed in 9 min 32 s: the golden run (31 checks, all four ECC
+registers 0) and two runs of 18 register flips each, drawn from registers with three copies, with
+360 RAM words flipped. All 36 register flips agreed again within 256 clocks, and no run failed.
+
 ## What was not run
 
 The remaining 18 runs of the full campaign, a sample run on an idle machine, and datapath flips in

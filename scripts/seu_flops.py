@@ -126,8 +126,15 @@ def depth(name):
     return len(re.sub(r"\[[^\]]*\]", "", name).split("."))
 
 
+# names that yosys's autoname derives from a cell port, which move with any change of the logic
+GENERATED = re.compile(r"_(LUT4|TRELLIS_FF|TRELLIS_COMB|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP16KD|MULT18X18D)_")
+
+
 def choose_alias(aliases, src):
     """The alias that is the register itself: named in its always_ff block, deepest first."""
+    written = [alias for alias in aliases if not GENERATED.search(alias[0])]
+    if written:
+        aliases = written
     assigned = assigned_names(src)
     named = [alias for alias in aliases if assigned and leaf(alias[0]) in assigned]
     if named:

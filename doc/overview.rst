@@ -133,21 +133,21 @@ triplication is not yet built.
 ===================  ========
 Cell                 Count
 ===================  ========
-LUT4                 25,677
-CCU2C (two LUT4)     8,848
-flip-flops           37,368
+LUT4                 27,541
+CCU2C (two LUT4)     8,925
+flip-flops           40,544
 DP16KD               108
 MULT18X18D           24
 TRELLIS_DPR16X4      41
 ===================  ========
 
-This is about 43.4k LUT4 equivalents against the 54,700 LUTs estimated in the
+This is about 45.4k LUT4 equivalents against the 54,700 LUTs estimated in the
 requirements, 108 block RAMs against 126, and 24 multipliers against 88
-(synthesis of commit a35fa89). Each transform keeps its bin store in eighteen
+(synthesis of commit 6b947ab). Each transform keeps its bin store in eighteen
 4096 x 4 block RAMs, so that no group select gathers the banks, which takes 72
 block RAMs where five 512 x 72 banks took 40 (``runs/pnr-6.md``). After
-placement and routing on the committed seed the design uses 54.0 % of the
-device's LUTs and 51.9 % of its block RAMs. The
+placement and routing on the committed seed the design uses 56 % of the
+device's LUTs and 51 % of its block RAMs (``runs/pnr-8.md``). The
 requirements' unit table lists estimates, and the design neither pads nor cuts
 its units toward them.
 
@@ -172,7 +172,10 @@ Unit                 Cells                                Fmax (MHz)       Clock
 ===================  ===================================  ===============  ==========
 
 The ``block_transform`` figure is from its earlier bin store of five grouped
-banks. The control and SRAM figures are recorded in ``runs/ooc-1.md``. The SRAM
+banks. The control and SRAM figures are recorded in ``runs/ooc-1.md``, and the
+later figures of the SRAM sides and of the pipelined corr_clk units (corr_front
+121.2 and 125.3 MHz, lane_quadrant 117.7 and 121.3 MHz, seeds 1 and 2) in
+``runs/ooc-2.md`` and ``runs/ooc-3.md``. The SRAM
 subsystem's run replaces its I/O cells by fabric registers, because the
 out-of-context flow does not take them, so only the whole-design route shows
 the distance to the pins.

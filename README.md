@@ -31,30 +31,42 @@ manual in `doc/` (start at `doc/index.rst`).
 make ci
 ```
 
-`.ci/run` installs what is missing and runs this command. It runs Verilator
-lint, a parse of the specification, the model's unit tests and self-check, the
-constraint check, the tests of the place-and-route report scripts, the fifteen
-testbench scenarios, the four-state Icarus run, synthesis of the whole design
-with a check of its ports against the pin table, place and route with packing
-by `ecppack` (`make pack-ci`), and the planted-fault check. It needs yosys with
-`read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, g++ and
-Python 3.
+`.ci/run` installs what is missing and runs this command with four jobs. It
+runs Verilator lint, a parse of the specification, the model's unit tests and
+self-check, the constraint check, the tests of the place-and-route report
+scripts, the twenty-three testbench scenarios, the four-state Icarus run,
+synthesis of the whole design with a check of its ports against the pin table,
+the protection class check of every flip-flop of the synthesized netlist
+(`make seu-classes`), a sample of the single-upset campaign (`make
+seu-sample`), place and route with packing by `ecppack` (`make pack-ci`), and
+the planted-fault check. It needs yosys with `read_slang`, nextpnr-ecp5,
+ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
 
 `make pack-ci` routes the committed seed 3 with `--timing-allow-fail`, because
 the clock targets are a release check that is not met yet (see Known issues).
-nextpnr's parallel refinement does not repeat its placement from the same
-netlist and seed, and not every placement routes, so when seed 3 has not routed
-within 35 minutes seed 1 is placed and routed instead. The check fails when
-neither routes in its time or `ecppack` fails.
+It places with `--placer static` on two threads, as `make pnr` and the release
+runs do, which repeats its placement from one netlist and seed
+(`runs/pnr-7.md`), so CI routes the placement that the release runs routed. The
+check fails when the seed does not route within 90 minutes or `ecppack` fails.
+
+`make seu-sample` draws 36 register bits and 360 RAM words with a printed seed
+(`SEU_SEED` repeats a draw). It draws only from registers whose three copies
+are built, because the single-copy control block fails every draw that reaches
+it. `make seu` flips every protected bit and fails on the current RTL (Known
+issues).
 
 Release runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | unit tests, Murphi models, detection campaign, coverage, flow-script tests, the four-state run, the default watchdog timeout, the netlist smoke test, and place and route on seeds 1 to 4 side by side, each with its summary and crossing check |
-| `make pnr SEED=n` | place and route of one seed (committed seed 3) with its summary and crossing check, failing on a missed clock |
+| `make release` | unit tests, Murphi models, detection campaign, coverage, flow-script tests, the four-state run, the default watchdog timeout, the netlist smoke test, the whole upset campaign, the full-length runs and `make pnr-release` |
+| `make pnr-release` | place and route of the committed seed and seeds 1, 2 and 4 side by side with no allow-fail option, each with its summary, crossing check and triplication check, reported in one table; passes when the committed seed and one other meet every check |
+| `make pnr SEED=n` | place and route of one seed (committed seed 3) with its summary, crossing check and triplication check, failing on a missed clock |
+| `make ooc TOP=module FREQ=mhz` | synthesis, placement and routing of one module alone, with fabric stand-ins for the I/O cells |
 | `make pack` | place and route of the committed seed and `ecppack` |
 | `make picture` | the placement picture of the committed seed |
+| `make seu` | the whole single-upset campaign, twelve runs side by side |
+| `make full-length` | a whole capture and whole passes at full length (`make -j3`, about 2 hours) |
 | `make detect` | noise-only statistics and the 200-satellite detection campaign at full size |
 | `make model` | the Murphi models of the SRAM controller (needs the Debian package `rumur`) |
 | `make coverage` | the testbench scenarios with line coverage, failing under 90 % of RTL lines |
@@ -65,80 +77,97 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 77b56fd with an empty `HOME` and
-`CI=true`: it passed in 25 min 25 s on this machine, seed 3
-routing at iteration 45 and packing. Later commits change documents and add
-the generator of three flow-test inputs.
+run is `.ci/run` on a fresh clone of commit 349ca36 with an empty `HOME` and
+`CI=true`: it passed in 56 min 9 s on this machine, with the twenty-three
+scenarios (1,416 checks), the upset sample (seed 1905737249, 36 register flips
+and 360 RAM words) and seed 3 routed at iteration 77 and packed (corr_clk 73.25
+and sram_clk 79.81 MHz, allowed to fail). Later commits change documents and run
+records only.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | fifteen testbench scenarios, 935 checks, 0 failed (commit a35fa89, and the CI dry run) |
-| code phase exact to one sample, both sides of the prior (R1) | met on short runs | `r1_boundary` scenario; model unit tests `code_phase_*` (CI dry run) |
-| every single upset in protected state masked | open | code RAM scrubbed (`scrub_code` scenario); control block not triplicated, result map and SRAMs not scrubbed, no upset campaign (`runs/tmr-1.md`) |
-| 35 s a satellite | open | 336 passes and 17 confirmation runs fit by arithmetic (`doc/overview.rst`); no full-length run yet |
-| whole design placed and routed in one run | met | seeds 1 and 3 routed, seed 2 did not, and seed 3 routed again in three CI dry runs (`runs/pnr-6.md`) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | seed 3: corr_clk 75.44, sram_clk 97.27 (fails), ctrl_clk 79.43, fe_clk 106.84 MHz; seed 1: corr_clk 74.74 and sram_clk 86.98 (both fail) (`runs/pnr-6.md`) |
-| hold met | met on seeds 1 and 3 | no hold violation reported (`runs/pnr-6.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on seeds 1 and 3 | 677 crossings, 0 failures (`runs/pnr-6.md`) |
-| SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,297,432 states, both pass (`runs/ooc-1.md`, commit 89d831d) |
-| 90 % line coverage | met | 95.2 % of RTL lines (`runs/coverage-2.md`, RTL of commit a35fa89) |
-| netlist smoke test | met on an earlier netlist | search_short, 30 checks pass on the netlist of commit e136f2f (`runs/netlist-1.md`) |
-| no unknown control output after reset (Icarus) | met | `make fourstate` (`runs/netlist-1.md`, and in CI) |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 1,416 checks, 0 failed (CI dry run) |
+| code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers, PPS and reset synchronizers, reset requests, SRAM and corr_clk sequencing triplicated; control block one copy; `make seu` fails on the single copies (`runs/seu-1.md`); CI's sample of 36 register flips from registers with three copies and 360 RAM words passes (seed 5 in `runs/seu-1.md`, and the CI dry run) |
+| SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-1.md`, RTL of commit 3cc7246) |
+| whole design placed and routed | met | all four release seeds routed (`runs/pnr-8.md`) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | committed seed 3: corr_clk 58.22, sram_clk 73.06 (both fail), ctrl_clk 76.00, fe_clk 107.00 MHz; seeds 1, 2 and 4: corr_clk 46.58 to 68.22 and sram_clk 64.86 to 78.17 MHz (`runs/pnr-8.md`) |
+| repeatable committed seed | met for `make pnr` | `--placer static` gives the same placement from one netlist and seed (`runs/pnr-7.md`); CI's heap placement does not |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-8.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-8.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 253 local triplicated registers, none merged; the control block has one copy in one region (`runs/pnr-8.md`) |
+| SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6) |
+| 90 % line coverage | met | 96.9 % of RTL lines over the twenty-three scenarios (`runs/coverage-3.md`, RTL of commit 6b947ab) |
+| netlist smoke test | met on an earlier netlist | search_short, 30 checks pass on the netlist of commit e136f2f (`runs/netlist-1.md`); not rerun on the current netlist |
+| no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
-| CI packs the whole design | met | `make pack-ci` in `make ci`; seed 3 routed and packed in the CI dry runs of commits 1dca6e0, 366645f and 77b56fd (`runs/pnr-6.md`) |
+| CI packs the whole design | met | `make pack-ci` in `make ci` (CI dry run) |
 | 280 lanes | not started | |
 
 ## Known issues
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk misses 120 MHz: 97.27 MHz on seed 3 and 86.98 MHz on seed 1, and 101.25, 72.48 and 99.92 MHz
-   on the placements of seed 3 in the three CI dry runs (`runs/pnr-6.md`). On seeds 1 and 3 the
-   worst path forms the capture word's 36-bit syndrome and parity straight from the capture FIFO's
-   block RAM output, and SRAM B's replay address registers, spread along the right-hand pins, come
-   next. Out of context the split subsystem reaches 166 to 183 MHz (`runs/ooc-1.md`), so the loss is
-   in the block RAM output and the distance to the pins. corr_clk is met on seed 3 (75.44 MHz) but
-   not on seed 1 (74.74 MHz). The release criterion (every clock on the committed seed and on one of
-   three others, with no allow-fail option) is therefore not met, and CI routes with
-   `--timing-allow-fail`.
-2. Routing converges on some placements only: seed 2 of the committed netlist stopped with 680
-   overused wires, most of them on the lanes' accumulator nets (`runs/pnr-6.md`), and the routes of
-   runs 4 and 5 diverged. nextpnr's parallel refinement does not repeat its placement from the same
-   netlist and seed (`runs/pnr-6.md`), so a routed seed is not reproducible; `make pack-ci` falls
-   back to seed 1 when seed 3 does not route in 35 minutes, and fails when neither does. Seed 4 was
-   not run, so four seeds have not been reported together.
-3. Control logic is not triplicated. Only the PPS and reset synchronizers, the SRAM subsystem's
-   sequencing registers and the front-end phase synchronizers have three voted copies. A first
-   triplication with voted feedback grew each copy 2.5 times and did not place (`runs/tmr-1.md`),
-   so the control block is one copy, the single-upset requirement is not met, and the placement
-   check has no copies to check. The domain reset request registers and the command handshakes are
-   single copies as well.
-4. The result map and the SRAM capture are not scrubbed; their SECDED codes correct on read only.
-   The code RAM is scrubbed (one word every 256 clocks) except the word under the replica port
-   between passes, which is corrected on read and written back on a later walk.
-5. The single-upset campaign and the full-length Verilator runs are not written. The netlist smoke
-   test has run on the netlist of commit e136f2f, not on that of the sliced bin stores.
-6. The 35 s a satellite is shown only by arithmetic. The per-pass overhead has not been measured in a
-   committed run.
-7. The SRAM directed tests that need SRAM scrubbing (`doc/sram_protocol.rst`) are not written. The
-   capture after a pass abort is tested after a host abort, and the held write is reset by a PLL
-   lock loss, because the host cannot time a domain reset to a few cycles.
-8. The replica's chip edges fall on sample instants at f_h = 0 and move by one sample with the sign
-   of f_h, so the correlation peak lies about 0.43 sample below or above the lane delay depending on
-   the hypothesis sign. Reports stay within one sample (delay error rms 0.41 sample in
-   `runs/detect-4.md`), but half of the margin is used at low SNR.
-9. ctrl_clk comes from the same PLL as the other clocks and keeps running while the PLL is unlocked,
-   so the control block's timing is not guaranteed during a lock loss; it is not reset then, to keep
-   the capture status readable.
-10. The code RAM and result map ECC counts made since the last status snapshot are lost when corr_clk
-    is reset, although `doc/interface.rst` has the counters cleared only by a control-domain reset.
-11. After a control-domain reset in the middle of the result map's clear, map reads can return
-    entries of a partly cleared map until the next search clears it again.
-12. The lanes cost about 112 LUT4s each (the shift-chain readout added about 11) and the control
-    block about 4.2k LUT4 equivalents (`runs/ooc-1.md`), against the requirements' estimates of 90
-    and 1.6k. The estimates are not targets; the design is neither padded nor cut toward them.
-13. The official per-satellite G2 start states are not in the reference documents, so the model's
-    tests and campaign use arbitrary non-zero states.
+1. corr_clk and sram_clk are missed on every seed, and worse than before the protection work: corr_clk
+   46.58 to 68.22 MHz and sram_clk 64.86 to 78.17 MHz on the four release seeds (`runs/pnr-8.md`), against
+   73 to 80 and 97 to 108 MHz for the netlist of commit 3cc7246 (`runs/pnr-7.md`). Every worst path
+   starts at a domain reset vote at the left edge, crosses the die to a replay FIFO, and runs through the
+   triplicated FIFO's in-reset level and read enable into the replay merge's voted bookkeeping, or into the
+   SRAM capture and scrub-range registers. Each unit meets its out-of-context target (`runs/ooc-2.md`,
+   `runs/ooc-3.md`). The release criterion is not met, and CI routes with `--timing-allow-fail`.
+2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
+   every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
+   (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
+   (`runs/tmr-3.md`). The best, the third, is 1.70 times the single block a copy and routes at 44.73 MHz
+   out of context without regions against the 50 MHz of ctrl_clk, and its regions did not route. What
+   limits it is the sequencer's arithmetic behind voted state that crosses between regions. The
+   single-upset requirement is therefore not met, and `make seu` fails on every draw that reaches the
+   control block. The ctrl_clk ends of the command, status, report and map links, the `pll_locked`
+   synchronizer, the corr_back pass state and the result map's clear sweep and ECC counters are classed
+   triplicated but built as single copies, and fail the campaign too (`runs/seu-1.md`).
+3. The whole single-upset campaign has not completed: 2 of its 20 runs finished, on the RTL of commit
+   3cc7246, under a shared machine (`runs/seu-1.md`). CI's sample draws only from registers whose three
+   copies are built, and the datapath sample does not reach the lanes, which are not opened to VPI.
+4. The SRAM I/O-cell registers and the controllers' issue and write stages are single copies in the
+   class `io_register`, with the effect of one upset bounded in `doc/protection.rst` (at most two capture
+   words). The campaign flips them like triplicated registers, so they fail it.
+5. The search has no 35 s timer. Confirmation is bounded by a count of 17 runs, and a pass repeated
+   after its 110 ms time limit is not counted, so a search with 17 confirmation runs passes 35 s after
+   five time-limit expiries (`doc/pass_structure.rst`).
+6. The full-length runs were made with the RTL of commit 3cc7246 before the SRAM scrub, FIFO pointer and
+   corr_clk changes, and the full capture's search pass was stopped unfinished. The monitor's pass start
+   was changed after the runs and has not had a full-length run (`runs/full-1.md`).
+7. A replica chip edge falls on a sample instant at f_h = 0, so near zero Doppler a report can lie more
+   than one sample off (1.242 samples at f_h = 14 Hz in `runs/detect-5.md`). A quarter-chip start phase
+   removes the edge coincidence but moves every lane by half a sample and lowers detection (39 to 35 of
+   40), so the phase reference is kept. The 200-satellite campaign was not rerun with the new report.
+8. No placer keeps every cell inside its region on its own; `scripts/floorplan.py` moves strays back
+   before routing (`runs/pnr-7.md`). Heap cannot legalise the control block's region or the lane
+   regions, so the repeatable static placer is used everywhere, and CI's place and route takes about
+   45 minutes of its run (`runs/pnr-8.md`). The floorplan of the lanes and the back end
+   (`constraints/floorplan.csv`) is not used.
+9. A capture write that drops an SRAM scrub write-back cannot be produced at the top level, because the
+   first capture write always comes after the write-back of a read granted in the capture's first two
+   cycles; only the Murphi models check the drop (`doc/verification.rst`). The `sram_pipeline` model
+   takes 240 s of its 300 s limit.
+10. ECC counts made shortly before a PLL lock loss can be lost, because lock loss clears the counters as a
+    board reset does (`doc/interface.rst`).
+11. ctrl_clk comes from the same PLL as the other clocks and keeps running while the PLL is unlocked, so
+    the control block's timing is not guaranteed during a lock loss; it is not reset then, to keep the
+    capture status readable.
+12. The lanes cost about 112 LUT4s each and the control block about 4.2k LUT4 equivalents
+    (`runs/ooc-1.md`), against the requirements' estimates of 90 and 1.6k. The estimates are not
+    targets; the design is neither padded nor cut toward them.
+13. The official per-satellite G2 start states are not in the reference documents, so the model's tests
+    and campaign use arbitrary non-zero states.
+14. Repeated code: `reset_copies` repeats `voted_register`'s copies and vote (folding them would change
+    the power-up value of every voted register), the SECDED syndrome loop is written in `secded_decode`,
+    the SRAM subsystem's fetch and each side's ECC counters, and the Makefile's Verilator testbench rules
+    differ by one flag each.
+15. The testbench's search comparison checks the SRAM and code RAM ECC counters but not the total of
+    `ECC_RESULT_MAP`, so a result map word written during reset at power-up went unseen until the upset
+    campaign's golden run counted it (`runs/seu-1.md`, fixed in commit 69bfd65).

@@ -79,3 +79,9 @@ Info: Max frequency for clock '$glbnet$fe_clk$TRELLIS_IO_IN': 81.21 MHz (PASS at
 Because that left almost no margin and a heap placement does not repeat itself, `make pack-ci` now
 places the committed seed as the release does (`--placer static`, two threads, the control block's
 region), with a limit of 90 minutes and no fallback seed, so CI routes the placement that routed here.
+
+The CI dry run of commit 349ca36, whose netlist adds the reset hold-off of the result map's write
+(commit 69bfd65), placed seed 3 this way in its own run of `make pack-ci` and routed it at iteration
+77 in about 50 minutes of its 56-minute run, with corr_clk 73.25 MHz, sram_clk 79.81 MHz, ctrl_clk
+72.93 MHz and fe_clk 104.56 MHz, and packed a bitstream of 1,269,574 bytes. The figures differ from
+seed 3 above because the netlist differs by that change.

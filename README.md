@@ -95,7 +95,7 @@ records only.
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-1.md`, RTL of commit 3cc7246) |
 | whole design placed and routed | met | all four release seeds routed (`runs/pnr-8.md`) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | committed seed 3: corr_clk 58.22, sram_clk 73.06 (both fail), ctrl_clk 76.00, fe_clk 107.00 MHz; seeds 1, 2 and 4: corr_clk 46.58 to 68.22 and sram_clk 64.86 to 78.17 MHz (`runs/pnr-8.md`) |
-| repeatable committed seed | met for `make pnr` | `--placer static` gives the same placement from one netlist and seed (`runs/pnr-7.md`); CI's heap placement does not |
+| repeatable committed seed | met for placement | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8, where the second run was stopped (`runs/pnr-7.md`) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-8.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-8.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 253 local triplicated registers, none merged; the control block has one copy in one region (`runs/pnr-8.md`) |
@@ -147,8 +147,7 @@ Each item is either a missed target, a check not yet written or a weakness found
    40), so the phase reference is kept. The 200-satellite campaign was not rerun with the new report.
 8. No placer keeps every cell inside its region on its own; `scripts/floorplan.py` moves strays back
    before routing (`runs/pnr-7.md`). Heap cannot legalise the control block's region or the lane
-   regions, so the repeatable static placer is used everywhere, and CI's place and route takes about
-   45 minutes of its run (`runs/pnr-8.md`). The floorplan of the lanes and the back end
+   regions, so the repeatable static placer is used everywhere (`runs/pnr-8.md`). The floorplan of the lanes and the back end
    (`constraints/floorplan.csv`) is not used.
 9. A capture write that drops an SRAM scrub write-back cannot be produced at the top level, because the
    first capture write always comes after the write-back of a read granted in the capture's first two
@@ -171,3 +170,5 @@ Each item is either a missed target, a check not yet written or a weakness found
 15. The testbench's search comparison checks the SRAM and code RAM ECC counters but not the total of
     `ECC_RESULT_MAP`, so a result map word written during reset at power-up went unseen until the upset
     campaign's golden run counted it (`runs/seu-1.md`, fixed in commit 69bfd65).
+16. CI takes 56 minutes on this machine (CI dry run of commit 349ca36), against its aim of twenty, most
+    of it the static placement and routing of the committed seed in `make pack-ci` (about 50 minutes).

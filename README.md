@@ -165,8 +165,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     and campaign use arbitrary non-zero states.
 14. Repeated code: `reset_copies` repeats `voted_register`'s copies and vote (folding them would change
     the power-up value of every voted register), the SECDED syndrome loop is written in `secded_decode`,
-    the SRAM subsystem's fetch and each side's ECC counters, and the Makefile's Verilator testbench rules
-    differ by one flag each.
+    the SRAM subsystem's fetch and each side's ECC counters, the Makefile's Verilator testbench rules
+    differ by one flag each, and the testbench's probes of the two SRAM sides repeat each other
+    (`duplicates`).
 15. The testbench's search comparison checks the SRAM and code RAM ECC counters but not the total of
     `ECC_RESULT_MAP`, so a result map word written during reset at power-up went unseen until the upset
     campaign's golden run counted it (`runs/seu-1.md`, fixed in commit 69bfd65).

@@ -101,7 +101,7 @@ records only.
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 253 local triplicated registers, none merged; the control block has one copy in one region (`runs/pnr-8.md`) |
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6) |
 | 90 % line coverage | met | 96.9 % of RTL lines over the twenty-three scenarios (`runs/coverage-3.md`, RTL of commit 6b947ab) |
-| netlist smoke test | met on an earlier netlist | search_short, 30 checks pass on the netlist of commit e136f2f (`runs/netlist-1.md`); not rerun on the current netlist |
+| netlist smoke test | met | search_short, 30 checks pass on the netlist of commit 6b947ab, the one placed in `runs/pnr-8.md` (`runs/netlist-2.md`); not rerun after the two-line change of commit 69bfd65 |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |

@@ -204,7 +204,7 @@ coverage                        The testbench covers at least 90 % of the RTL's 
                                 (``make coverage``).
 netlist smoke test              search_short passes on the synthesized netlist                      passes on the
                                 (``make netlist-sim``).                                             netlist of commit
-                                                                                                    e136f2f
+                                                                                                    6b947ab
 four-state run                  A short Icarus run shows no unknown control output from 10 us       exists, passes, also
                                 after ``reset_n`` is released (``make fourstate``).                 in CI
 SRAM I/O budget                 Setup and hold margins of both SRAM interfaces are positive with    exists, passes
@@ -212,8 +212,8 @@ SRAM I/O budget                 Setup and hold margins of both SRAM interfaces a
 bitstream                       ``ecppack`` packs the routed design.                                exists
 ==============================  ==================================================================  ===================
 
-In the last coverage run the fifteen scenarios covered 95.2 % of the RTL's
-lines (2,524 of 2,651, ``runs/coverage-2.md``). The state counts and check times of the Murphi models are
+In the last coverage run the twenty-three scenarios covered 96.9 % of the
+RTL's lines (2,646 of 2,731, ``runs/coverage-3.md``). The state counts and check times of the Murphi models are
 given in :doc:`sram_protocol`.
 
 Full-length runs

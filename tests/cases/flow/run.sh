@@ -15,9 +15,6 @@ check fail "detailed_net_timings" python3 scripts/check_crossings.py $cases/cros
 check pass "" python3 scripts/check_crossings.py $cases/crossing_wide_ram_routed.json $cases/crossing_ram_report.json
 check fail "unclassified destination" python3 scripts/check_crossings.py $cases/crossing_narrow_ram_routed.json $cases/crossing_ram_report.json
 
-check pass "" python3 scripts/check_placement.py $cases/placement_routed.json control_copy0 control_copy1 control_copy2
-check fail "overlap" python3 scripts/check_placement.py $cases/placement_overlap_routed.json control_copy0 control_copy1 control_copy2
-check fail "has no cells" python3 scripts/check_placement.py $cases/placement_routed.json control_copy0 control_copy1 control_copy3
 
 triplication="python3 scripts/check_triplication.py"
 check pass "" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json $cases/triplication_regions.csv

@@ -137,11 +137,10 @@ module corr_core (
   always_comb begin
     completion_next = completion;
     completion_next.done = completion.recorded && stream_done;
-    if (pass_start)
+    if (pass_start) begin
       completion_next.entry = pass_params.map_entry;
-    if (pass_start)
       completion_next.recorded = 1'b0;
-    else if (back_done)
+    end else if (back_done)
       completion_next.recorded = 1'b1;
     else if (stream_done)
       completion_next.recorded = 1'b0;

@@ -15,7 +15,6 @@ check fail "detailed_net_timings" python3 scripts/check_crossings.py $cases/cros
 check pass "" python3 scripts/check_crossings.py $cases/crossing_wide_ram_routed.json $cases/crossing_ram_report.json
 check fail "unclassified destination" python3 scripts/check_crossings.py $cases/crossing_narrow_ram_routed.json $cases/crossing_ram_report.json
 
-
 triplication="python3 scripts/check_triplication.py"
 check pass "" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json $cases/triplication_regions.csv
 check fail "copies merged" $triplication $cases/triplication_merged_netlist.json $cases/triplication_placed.json \

@@ -190,21 +190,26 @@ module full_monitor (
     report($sformatf("pass %0d starts", passes));
   endfunction
 
+  // a pass opens on the first read of address 0 at either SRAM
+  function automatic void count_read(logic [20:0] address);
+    if (address == '0 && !(pass_open && reads < 64))
+      open_pass();
+    if (pass_open)
+      reads++;
+    if (reads == RATE_FIRST_WORD)
+      rate_first_time = $realtime;
+    if (reads == RATE_LAST_WORD)
+      rate_last_time = $realtime;
+    last_read = $realtime;
+  endfunction
+
   always @(posedge sram_a_clk)
     if (!sram_a_ce_n && !sram_a_adv_ld_n) begin
       if (!sram_a_we_n) begin
         count_write();
       end else begin
         report_capture();
-        if (sram_a_addr == '0 && !(pass_open && reads < 64))
-          open_pass();
-        if (pass_open)
-          reads++;
-        if (reads == RATE_FIRST_WORD)
-          rate_first_time = $realtime;
-        if (reads == RATE_LAST_WORD)
-          rate_last_time = $realtime;
-        last_read = $realtime;
+        count_read(sram_a_addr);
       end
     end
 
@@ -213,15 +218,7 @@ module full_monitor (
       if (!sram_b_we_n) begin
         count_write();
       end else begin
-        if (sram_b_addr == '0 && !(pass_open && reads < 64))
-          open_pass();
-        if (pass_open)
-          reads++;
-        if (reads == RATE_FIRST_WORD)
-          rate_first_time = $realtime;
-        if (reads == RATE_LAST_WORD)
-          rate_last_time = $realtime;
-        last_read = $realtime;
+        count_read(sram_b_addr);
       end
     end
 

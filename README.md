@@ -82,7 +82,13 @@ run is `.ci/run` on a fresh clone of commit 349ca36 with an empty `HOME` and
 scenarios (1,416 checks), the upset sample (seed 1905737249, 36 register flips
 and 360 RAM words) and seed 3 routed at iteration 77 and packed (corr_clk 73.25
 and sram_clk 79.81 MHz, allowed to fail). Later commits change documents and run
-records only.
+records, and make four small refactors (a shared expectation helper for the
+flow and class-check test scripts, removal of the superseded copy-box placement
+check, one branch for the pass start in `corr_core`, one read counter for both
+SRAMs in the full-length monitor). After them lint, `make flow-test`, the
+class-check cases, synthesis with `make seu-classes`, search_short, resets and
+the four-state run were rerun and pass; the full CI and the full-length runs
+were not rerun.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|

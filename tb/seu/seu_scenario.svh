@@ -243,13 +243,26 @@
       check_value($sformatf("%s: map words differing from the model (%0d entries)", label, entries.size()),
                   mismatches, 0);
 
-      // the counters reach ctrl_clk through a snapshot link
-      wait_us(20);
-      corrections = '{sram_corrections[0], sram_corrections[1], code_corrections, map_corrections};
-      $fdisplay(file, "decodes of flipped words %0d %0d %0d %0d", corrections[0], corrections[1],
-                corrections[2], corrections[3]);
+      // the counters reach ctrl_clk through a snapshot link, and the scrubbers go on reading, so a
+      // register is compared only when no flipped word was decoded from before the link's latency
+      // until after the read; otherwise it is read again
       for (int address = ECC_SRAM_A; address <= ECC_RESULT_MAP; address++) begin
-        reg_read(address, data);
+        int counted [4];
+        int attempts;
+        attempts = 0;
+        do begin
+          corrections = '{sram_corrections[0], sram_corrections[1], code_corrections, map_corrections};
+          wait_us(20);
+          reg_read(address, data);
+          counted = '{sram_corrections[0], sram_corrections[1], code_corrections, map_corrections};
+          attempts++;
+        end while (counted[address - ECC_SRAM_A] != corrections[address - ECC_SRAM_A] && attempts < 10);
+        check(counted[address - ECC_SRAM_A] == corrections[address - ECC_SRAM_A],
+              $sformatf("%s: ECC register 0x%04h read with no decode of a flipped word meanwhile (%0d attempts)",
+                        label, address, attempts));
+        if (address == ECC_SRAM_A)
+          $fdisplay(file, "decodes of flipped words %0d %0d %0d %0d", corrections[0], corrections[1],
+                    corrections[2], corrections[3]);
         expected = acq_model_read_reg(address);
         if (address == ECC_RESULT_MAP)
           expected = 0;

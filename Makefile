@@ -21,7 +21,8 @@ MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
 all: ci
 
-ci: lint docs model-test constraints flow-test sim fourstate synth seu-classes seu-sample pack-ci mutants
+# synthesis and the placement come first, so the long route runs beside the simulations
+ci: synth pack-ci lint docs model-test constraints flow-test sim fourstate seu-classes seu-sample mutants
 
 test: ci
 

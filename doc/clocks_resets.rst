@@ -186,9 +186,15 @@ Each domain has one reset, asserted and released synchronously in that domain
 by ``reset_sync``. It runs three synchronizer chains and votes them two of
 three, and it powers up in reset. In the fe_clk, sram_clk and corr_clk domains
 the synchronized reset is then registered in three copies (``reset_copies``),
-which are voted once more, so that the domain's reset net leaves flip-flops
-through one LUT and still no single flip-flop can reset the domain. Every
-flip-flop of a domain enters and leaves reset on the same clock edge.
+which are voted once more, so that each reset net leaves flip-flops through
+one LUT and still no single flip-flop can reset the domain. There is one such
+set of copies beside each unit of the domain, all loaded from the same voted
+synchronizer output: each FIFO side, the SRAM subsystem's shared logic and
+each SRAM side, the correlator front and its replay merge, each lane quadrant,
+the back end, the pass completion and the domain's links. The long route from
+the synchronizers at the reset pin then ends at these flip-flops, and each
+unit's reset net stays within the unit. Every flip-flop of a domain still
+enters and leaves reset on the same clock edge.
 
 A host or front-end clock loss request reaches its domain in three copies
 (``domain_reset_copies``). Each copy is registered in ctrl_clk and drives its
@@ -285,6 +291,15 @@ expires. A reset of one side therefore never leaves the other side with
 a pointer that was never a Gray value or with stale words from before the
 reset. The handshake that holds both sides is kept in three copies like the
 pointers, so an upset in it does not reset the FIFO.
+
+Each side's in-reset level is its own reset, taken in the same clock, or'ed
+with three registered copies of the handshake terms, so a handshake change
+acts one clock later, as if its synchronizer had one more stage. The empty
+and full flags are registered the same way, in three copies formed from the
+pointers of the next clock (the pop or push selects between two comparisons
+formed without it), so neither flag is a comparison of voted pointers in the
+clock that uses it. The flags' values are those of the unregistered
+comparison in every clock.
 
 Capture valid
 -------------

@@ -266,13 +266,14 @@ These are:
 * the capture state machine and its word counter,
 * the PPS synchronizers, voted ahead of one edge detect whose event goes to
   every copy of the capture state machine,
-* the pointers and reset handshake of the capture FIFO and of both replay
-  FIFOs,
+* the pointers, reset handshake, in-reset levels and empty and full flags of
+  the capture FIFO and of both replay FIFOs,
 * the SRAM controller and replay state machines and their address and word
   counters,
 * the configuration registers held in each domain,
-* the reset synchronizers, three chains per domain voted two of three, and
-  the domain reset requests, one copy into each chain.
+* the reset synchronizers, three chains per domain voted two of three, the
+  domain reset requests, one copy into each chain, and the three registered
+  copies of each domain reset beside each unit that it resets.
 
 A slipped capture FIFO pointer would shift the rest of the capture. The replay
 FIFO pointers are triplicated as well rather than counted as datapath, because
@@ -290,8 +291,8 @@ As built, triplication covers the state, counters and configuration of
 engines of ``sram_subsystem``, the front-end clock monitor with the fe_clk
 cycle count it watches, the FIFO pointers, the reset requests, the reset
 synchronizers and the corr_clk sequencing registers listed below. The control
-block is one copy in one region, because two triplications of it did not fit
-or place at its clock (``runs/tmr-1.md``, ``runs/tmr-2.md``). The ctrl_clk
+block is one copy in one region, because three triplications of it did not fit
+or place at its clock (``runs/tmr-1.md``, ``runs/tmr-2.md``, ``runs/tmr-3.md``). The ctrl_clk
 ends of the command, status, report and map links, the ``pll_locked``
 synchronizer, the corr_back pass state and the result map's clear sweep and
 ECC counters are single copies as well. The copies of a local triplicated

@@ -75,8 +75,17 @@ module async_fifo #(
                          : (!rd_rst && rd_request_acknowledge_rd) ? 1'b0 : rd_request;
   assign wr_request_acknowledge_next = !rd_rst && wr_request_rd;
 
-  assign wr_in_reset = wr_rst | wr_request | wr_request_acknowledge_wr | rd_request_wr | rd_request_acknowledge;
-  assign rd_in_reset = rd_rst | rd_request | rd_request_acknowledge_rd | wr_request_rd | wr_request_acknowledge;
+  // the in-reset levels take the side's own reset at once and the handshake a clock later, from
+  // registered copies, so that no handshake vote reaches the pointers or the flags in the same
+  // clock; a handshake change then acts as if its synchronizer had one more stage
+  logic [COPIES-1:0] wr_held_copies, rd_held_copies;
+  logic wr_held_next, rd_held_next;
+
+  assign wr_held_next = wr_rst | wr_request | wr_request_acknowledge_wr | rd_request_wr | rd_request_acknowledge;
+  assign rd_held_next = rd_rst | rd_request | rd_request_acknowledge_rd | wr_request_rd | wr_request_acknowledge;
+
+  assign wr_in_reset = wr_rst | vote_bit(wr_held_copies);
+  assign rd_in_reset = rd_rst | vote_bit(rd_held_copies);
 
   // write side
   logic [DEPTH_LOG2:0] wr_pointer, wr_pointer_next, rd_pointer_wr, rd_pointer_wr_next;
@@ -85,9 +94,19 @@ module async_fifo #(
   assign wr_pointer = vote(wr_pointer_copies);
   assign rd_pointer_wr = vote(rd_pointer_wr_copies);
 
+  // the full flag of the next clock is formed from the next pointers, with the push selecting
+  // between two levels formed without it, and registered in copies
+  logic [COPIES-1:0] wr_full_copies;
+  logic [DEPTH_LOG2:0] wr_level_kept, wr_level_pushed;
+  logic wr_full_next;
+
   assign wr_level = wr_pointer - rd_pointer_wr;
-  assign wr_full = wr_in_reset | wr_level[DEPTH_LOG2];
+  assign wr_full = wr_in_reset | vote_bit(wr_full_copies);
   assign wr_push = wr_en && !wr_full;
+
+  assign wr_level_kept = wr_pointer - rd_pointer_wr_next;
+  assign wr_level_pushed = wr_pointer + 1'b1 - rd_pointer_wr_next;
+  assign wr_full_next = !wr_in_reset && (wr_push ? wr_level_pushed[DEPTH_LOG2] : wr_level_kept[DEPTH_LOG2]);
 
   assign wr_pointer_next = wr_in_reset ? '0 : wr_pointer + wr_push;
   // the copies are voted as Gray values, since copies that resolved a count apart differ in one
@@ -105,8 +124,15 @@ module async_fifo #(
   assign rd_pointer = vote(rd_pointer_copies);
   assign wr_pointer_rd = vote(wr_pointer_rd_copies);
 
-  assign rd_empty = rd_in_reset | (rd_pointer == wr_pointer_rd);
+  // the empty flag of the next clock likewise, with the pop selecting between two comparisons
+  logic [COPIES-1:0] rd_empty_copies;
+  logic rd_empty_next;
+
+  assign rd_empty = rd_in_reset | vote_bit(rd_empty_copies);
   assign rd_pop = rd_en && !rd_empty;
+
+  assign rd_empty_next = rd_in_reset || (rd_pop ? rd_pointer + 1'b1 == wr_pointer_rd_next
+                                                : rd_pointer == wr_pointer_rd_next);
 
   assign rd_pointer_next = rd_in_reset ? '0 : rd_pointer + rd_pop;
   assign wr_pointer_rd_next = rd_in_reset ? '0 : from_gray(vote(wr_gray_rd_copies));
@@ -119,7 +145,7 @@ module async_fifo #(
   // and keep stops synthesis from merging the copies
   for (genvar copy = 0; copy < COPIES; copy++) begin : write_copy
     logic [DEPTH_LOG2:0] pointer, gray, read_pointer, read_gray_meta, read_gray;
-    logic request, read_request_acknowledge;
+    logic request, read_request_acknowledge, held, full;
 
     (* keep *) always_ff @(posedge wr_clk) begin
       pointer <= wr_pointer_next;
@@ -127,6 +153,8 @@ module async_fifo #(
       read_pointer <= rd_pointer_wr_next;
       request <= wr_request_next;
       read_request_acknowledge <= rd_request_acknowledge_next;
+      held <= wr_held_next;
+      full <= wr_full_next;
     end
 
     (* keep, cdc = "gray" *) always_ff @(posedge wr_clk)
@@ -145,11 +173,13 @@ module async_fifo #(
     assign rd_gray_wr_copies[copy] = read_gray;
     assign wr_request_copies[copy] = request;
     assign rd_request_acknowledge_copies[copy] = read_request_acknowledge;
+    assign wr_held_copies[copy] = held;
+    assign wr_full_copies[copy] = full;
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy
     logic [DEPTH_LOG2:0] pointer, gray, write_pointer, write_gray_meta, write_gray;
-    logic request, write_request_acknowledge;
+    logic request, write_request_acknowledge, held, empty;
 
     (* keep *) always_ff @(posedge rd_clk) begin
       pointer <= rd_pointer_next;
@@ -157,6 +187,8 @@ module async_fifo #(
       write_pointer <= wr_pointer_rd_next;
       request <= rd_request_next;
       write_request_acknowledge <= wr_request_acknowledge_next;
+      held <= rd_held_next;
+      empty <= rd_empty_next;
     end
 
     (* keep, cdc = "gray" *) always_ff @(posedge rd_clk)
@@ -175,6 +207,8 @@ module async_fifo #(
     assign wr_gray_rd_copies[copy] = write_gray;
     assign rd_request_copies[copy] = request;
     assign wr_request_acknowledge_copies[copy] = write_request_acknowledge;
+    assign rd_held_copies[copy] = held;
+    assign rd_empty_copies[copy] = empty;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 module corr_core (
   input  logic clk,
-  input  logic rst,
+  input  logic reset_source,
   input  logic counter_rst,
   input  logic [35:0] replay_a_data,
   input  logic replay_a_empty,
@@ -32,6 +32,17 @@ module corr_core (
   localparam int QUADRANTS = acq_pkg::QUADRANTS;
   localparam int QUADRANT_LANES = acq_pkg::QUADRANT_LANES;
 
+  // the domain reset, registered in three copies for each unit, so that each reset net stays local
+  logic rst, back_rst;
+  logic [acq_pkg::QUADRANTS-1:0] quadrant_rst;
+
+  reset_copies completion_reset_copies (.clk, .reset_in(reset_source), .rst);
+  reset_copies back_reset_copies (.clk, .reset_in(reset_source), .rst(back_rst));
+
+  for (genvar quadrant = 0; quadrant < QUADRANTS; quadrant++) begin : quadrant_reset_copies
+    reset_copies copies (.clk, .reset_in(reset_source), .rst(quadrant_rst[quadrant]));
+  end
+
   logic stream_done, front_error;
   logic advance, accumulate, segment_first, segment_last;
   logic signed [4:0] wiped_i [4];
@@ -42,7 +53,7 @@ module corr_core (
 
   corr_front front (
     .clk,
-    .rst,
+    .reset_source,
     .counter_rst,
     .replay_a_data,
     .replay_a_empty,
@@ -79,7 +90,7 @@ module corr_core (
   for (genvar quadrant = 0; quadrant < QUADRANTS; quadrant++) begin : lanes
     lane_quadrant #(.QUADRANT(quadrant)) quadrant_lanes (
       .clk,
-      .rst,
+      .rst(quadrant_rst[quadrant]),
       .advance,
       .wiped_i,
       .wiped_q,
@@ -99,7 +110,7 @@ module corr_core (
 
   corr_back back (
     .clk,
-    .rst,
+    .rst(back_rst),
     .counter_rst,
     .pass_start,
     .blocks(pass_params.blocks),

@@ -1,6 +1,6 @@
 module corr_front (
   input  logic clk,
-  input  logic rst,
+  input  logic reset_source,
   input  logic counter_rst,
   input  logic [35:0] replay_a_data,
   input  logic replay_a_empty,
@@ -28,6 +28,12 @@ module corr_front (
   output logic [4:0] dump_segment,
   output logic [7:0] dump_block
 );
+
+  // the domain reset, registered in three copies here and beside the replay merge
+  logic rst, merge_rst;
+
+  reset_copies control_reset_copies (.clk, .reset_in(reset_source), .rst);
+  reset_copies merge_reset_copies (.clk, .reset_in(reset_source), .rst(merge_rst));
 
   // lead clocks fill the replica delay line before t = 0
   localparam int LEAD_CLOCKS = (acq_pkg::REPLICA_TAPS - acq_pkg::SAMPLES_PER_CLOCK + 3) / acq_pkg::SAMPLES_PER_CLOCK;
@@ -152,7 +158,7 @@ module corr_front (
   // replay
   replay_merge merge (
     .clk,
-    .rst,
+    .rst(merge_rst),
     .start(starting),
     .stop(pass_abort),
     .capture_words(pass_params.capture_words),

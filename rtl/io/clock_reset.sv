@@ -11,6 +11,9 @@ module clock_reset (
   output logic       sram_rst,
   output logic       corr_rst,
   output logic       ctrl_rst,
+  output logic       fe_reset_source,
+  output logic       sram_reset_source,
+  output logic       corr_reset_source,
   output logic       sram_counter_rst,
   output logic       corr_counter_rst,
   output logic [2:0] domain_in_reset
@@ -38,7 +41,9 @@ module clock_reset (
     assign corr_request[copy] = corr;
   end
 
-  // domain resets, each the union of a board and a request synchronizer
+  // domain resets, each the union of a board and a request synchronizer; the source goes to
+  // registered copies beside each unit of the domain, and the copies here serve the in-reset levels
+  // and the testbench, so every flip-flop of a domain still sees its reset on the same edge
   logic fe_board_rst, sram_board_rst, corr_board_rst;
   logic fe_request_rst, sram_request_rst, corr_request_rst;
 
@@ -47,15 +52,18 @@ module clock_reset (
 
   reset_sync sram_board_reset (.clk(sram_clk), .reset_in({3{board_reset}}), .rst(sram_board_rst));
   reset_sync sram_request_reset (.clk(sram_clk), .reset_in(sram_request), .rst(sram_request_rst));
-  reset_copies sram_reset_copies (.clk(sram_clk), .reset_in(sram_board_rst | sram_request_rst), .rst(sram_rst));
+  assign sram_reset_source = sram_board_rst | sram_request_rst;
+  reset_copies sram_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(sram_rst));
 
   reset_sync corr_board_reset (.clk(corr_clk), .reset_in({3{board_reset}}), .rst(corr_board_rst));
   reset_sync corr_request_reset (.clk(corr_clk), .reset_in(corr_request), .rst(corr_request_rst));
-  reset_copies corr_reset_copies (.clk(corr_clk), .reset_in(corr_board_rst | corr_request_rst), .rst(corr_rst));
+  assign corr_reset_source = corr_board_rst | corr_request_rst;
+  reset_copies corr_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(corr_rst));
 
   reset_sync fe_board_reset (.clk(fe_clk), .reset_in({3{~reset_n}}), .rst(fe_board_rst));
   reset_sync fe_request_reset (.clk(fe_clk), .reset_in(fe_request), .rst(fe_request_rst));
-  reset_copies fe_reset_copies (.clk(fe_clk), .reset_in(fe_board_rst | fe_request_rst), .rst(fe_rst));
+  assign fe_reset_source = fe_board_rst | fe_request_rst;
+  reset_copies fe_reset_copies (.clk(fe_clk), .reset_in(fe_reset_source), .rst(fe_rst));
 
   // counters that only a control-domain reset clears
   assign sram_counter_rst = sram_board_rst;

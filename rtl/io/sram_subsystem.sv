@@ -1,6 +1,6 @@
 module sram_subsystem (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        reset_source,
   input  logic        counter_rst,
   input  logic [35:0] capture_data,
   input  logic        capture_empty,
@@ -42,6 +42,13 @@ module sram_subsystem (
   output logic        sram_b_oe_n,
   output logic [3:0]  sram_b_bw_n
 );
+
+  // the domain reset, registered in three copies for the shared logic and for each side
+  logic rst, side_a_rst, side_b_rst;
+
+  reset_copies shared_reset_copies (.clk, .reset_in(reset_source), .rst);
+  reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst));
+  reset_copies side_b_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_rst));
 
   localparam int FIFO_DEPTH = 512;
   localparam int CREDIT_LEVEL = FIFO_DEPTH - 8;
@@ -414,7 +421,7 @@ module sram_subsystem (
 
   // sides, each placed beside its own pins
   sram_side side_a (
-    .clk, .rst,
+    .clk, .rst(side_a_rst),
     .slot_enable, .slot_load(slot_load[0]), .load_address, .load_data(fetched),
     .granted(granted[0]), .busy(busy[0]),
     .start(start_issue[0]), .halt(halt_issue), .credit(credit[0]), .last(last[0]), .done(done[0]),
@@ -426,7 +433,7 @@ module sram_subsystem (
   );
 
   sram_side side_b (
-    .clk, .rst,
+    .clk, .rst(side_b_rst),
     .slot_enable, .slot_load(slot_load[1]), .load_address, .load_data(fetched),
     .granted(granted[1]), .busy(busy[1]),
     .start(start_issue[1]), .halt(halt_issue), .credit(credit[1]), .last(last[1]), .done(done[1]),

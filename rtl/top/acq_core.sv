@@ -6,12 +6,12 @@ module acq_core
   parameter int PASS_TIME_LIMIT = 5500000
 ) (
   input  logic fe_clk,
-  input  logic fe_rst,
+  input  logic fe_reset_source,
   input  logic sram_clk,
-  input  logic sram_rst,
+  input  logic sram_reset_source,
   input  logic sram_counter_rst,
   input  logic corr_clk,
-  input  logic corr_rst,
+  input  logic corr_reset_source,
   input  logic corr_counter_rst,
   input  logic ctrl_clk,
   input  logic ctrl_rst,
@@ -52,6 +52,20 @@ module acq_core
   output logic irq_a,
   output logic irq_b
 );
+
+  // domain resets, registered in three copies beside each unit that they reset, so that the route
+  // from the synchronizers ends at flip-flops; all leave the source on the same edge
+  logic fe_rst, sram_rst, corr_rst;
+  logic capture_read_rst, replay_a_write_rst, replay_b_write_rst, replay_a_read_rst, replay_b_read_rst;
+
+  reset_copies fe_reset_copies (.clk(fe_clk), .reset_in(fe_reset_source), .rst(fe_rst));
+  reset_copies sram_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(sram_rst));
+  reset_copies corr_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(corr_rst));
+  reset_copies capture_read_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(capture_read_rst));
+  reset_copies replay_a_write_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(replay_a_write_rst));
+  reset_copies replay_b_write_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(replay_b_write_rst));
+  reset_copies replay_a_read_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_a_read_rst));
+  reset_copies replay_b_read_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_b_read_rst));
 
   // control
   logic pll_locked_sync;
@@ -128,7 +142,7 @@ module acq_core
   async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) capture_fifo (
     .wr_clk(fe_clk), .wr_rst(fe_rst), .wr_en(capture_write), .wr_data(capture_write_data),
     .wr_full(capture_full), .wr_level(), .wr_in_reset(capture_in_reset),
-    .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_en(capture_read), .rd_data(capture_read_data),
+    .rd_clk(sram_clk), .rd_rst(capture_read_rst), .rd_en(capture_read), .rd_data(capture_read_data),
     .rd_empty(capture_empty), .rd_in_reset());
 
   // sram side
@@ -150,7 +164,7 @@ module acq_core
     .tag_echo(sram_echo));
 
   sram_subsystem sram (
-    .clk(sram_clk), .rst(sram_rst), .counter_rst(sram_counter_rst),
+    .clk(sram_clk), .reset_source(sram_reset_source), .counter_rst(sram_counter_rst),
     .capture_data(capture_read_data), .capture_empty(capture_empty), .capture_read(capture_read),
     .replay_a_data(replay_a_write_data), .replay_a_write(replay_a_write),
     .replay_a_level(replay_a_level), .replay_a_in_reset(replay_a_write_reset),
@@ -183,15 +197,15 @@ module acq_core
   logic replay_a_read, replay_b_read, replay_a_empty, replay_b_empty;
 
   async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) replay_a_fifo (
-    .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(replay_a_write), .wr_data(replay_a_write_data),
+    .wr_clk(sram_clk), .wr_rst(replay_a_write_rst), .wr_en(replay_a_write), .wr_data(replay_a_write_data),
     .wr_full(), .wr_level(replay_a_level), .wr_in_reset(replay_a_write_reset),
-    .rd_clk(corr_clk), .rd_rst(corr_rst), .rd_en(replay_a_read), .rd_data(replay_a_read_data),
+    .rd_clk(corr_clk), .rd_rst(replay_a_read_rst), .rd_en(replay_a_read), .rd_data(replay_a_read_data),
     .rd_empty(replay_a_empty), .rd_in_reset());
 
   async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) replay_b_fifo (
-    .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(replay_b_write), .wr_data(replay_b_write_data),
+    .wr_clk(sram_clk), .wr_rst(replay_b_write_rst), .wr_en(replay_b_write), .wr_data(replay_b_write_data),
     .wr_full(), .wr_level(replay_b_level), .wr_in_reset(replay_b_write_reset),
-    .rd_clk(corr_clk), .rd_rst(corr_rst), .rd_en(replay_b_read), .rd_data(replay_b_read_data),
+    .rd_clk(corr_clk), .rd_rst(replay_b_read_rst), .rd_en(replay_b_read), .rd_data(replay_b_read_data),
     .rd_empty(replay_b_empty), .rd_in_reset());
 
   // correlator side
@@ -219,7 +233,7 @@ module acq_core
     .dst_clk(corr_clk), .dst_rst(corr_rst), .dst_valid(map_read), .dst_data(map_received));
 
   corr_core correlator (
-    .clk(corr_clk), .rst(corr_rst), .counter_rst(corr_counter_rst),
+    .clk(corr_clk), .reset_source(corr_reset_source), .counter_rst(corr_counter_rst),
     .replay_a_data(replay_a_read_data), .replay_a_empty(replay_a_empty), .replay_a_read(replay_a_read),
     .replay_b_data(replay_b_read_data), .replay_b_empty(replay_b_empty), .replay_b_read(replay_b_read),
     .code_load(corr_command_valid && corr_received.operation == CORR_CODE_LOAD),

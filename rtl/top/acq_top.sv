@@ -41,6 +41,7 @@ module acq_top #(
   // clocks and resets
   logic corr_clk, sram_clk, ctrl_clk, pll_locked;
   logic fe_rst, sram_rst, corr_rst, ctrl_rst, sram_counter_rst, corr_counter_rst;
+  logic fe_reset_source, sram_reset_source, corr_reset_source;
   logic [2:0][2:0] domain_reset_copies;
   logic [2:0] domain_in_reset;
   logic fe_clock_lost;
@@ -52,6 +53,8 @@ module acq_top #(
     .fe_clk(fe_clk), .sram_clk(sram_clk), .corr_clk(corr_clk), .ctrl_clk(ctrl_clk),
     .domain_reset_copies(domain_reset_copies), .fe_clock_lost(fe_clock_lost),
     .fe_rst(fe_rst), .sram_rst(sram_rst), .corr_rst(corr_rst), .ctrl_rst(ctrl_rst),
+    .fe_reset_source(fe_reset_source), .sram_reset_source(sram_reset_source),
+    .corr_reset_source(corr_reset_source),
     .sram_counter_rst(sram_counter_rst), .corr_counter_rst(corr_counter_rst),
     .domain_in_reset(domain_in_reset));
 
@@ -62,9 +65,9 @@ module acq_top #(
   io_in_reg #(.WIDTH(3)) fe_q_cells (.clk(fe_clk), .pin(fe_q), .q(fe_q_registered));
 
   acq_core #(.WATCHDOG_TICK(WATCHDOG_TICK), .PASS_TIME_LIMIT(PASS_TIME_LIMIT)) core (
-    .fe_clk(fe_clk), .fe_rst(fe_rst),
-    .sram_clk(sram_clk), .sram_rst(sram_rst), .sram_counter_rst(sram_counter_rst),
-    .corr_clk(corr_clk), .corr_rst(corr_rst), .corr_counter_rst(corr_counter_rst),
+    .fe_clk(fe_clk), .fe_reset_source(fe_reset_source),
+    .sram_clk(sram_clk), .sram_reset_source(sram_reset_source), .sram_counter_rst(sram_counter_rst),
+    .corr_clk(corr_clk), .corr_reset_source(corr_reset_source), .corr_counter_rst(corr_counter_rst),
     .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst),
     .pll_locked(pll_locked), .domain_in_reset(domain_in_reset), .domain_reset_copies(domain_reset_copies),
     .fe_clock_lost(fe_clock_lost),

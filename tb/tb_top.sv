@@ -1056,12 +1056,14 @@ module tb_top #(
       check_value($sformatf("%s: confirmation map words differing from the model (%0d runs)", label,
                             confirmations), mismatches, 0);
 
-      for (int address = ECC_SRAM_A; address <= ECC_CODE_RAM; address++) begin
+      // the model keeps no result map, so its ECC total is 0 apart from the flips a scenario makes
+      for (int address = ECC_SRAM_A; address <= ECC_RESULT_MAP; address++) begin
         if (ecc_checked_apart.exists(address))
           continue;
         reg_read(address, data);
         check_value($sformatf("%s: ECC register 0x%04h", label, address), data,
-                    acq_model_read_reg(address) + (ecc_offset.exists(address) ? ecc_offset[address] : 0));
+                    (address == ECC_RESULT_MAP ? 32'd0 : acq_model_read_reg(address))
+                    + (ecc_offset.exists(address) ? ecc_offset[address] : 0));
       end
 
       reg_read(RESULT_STATUS, status_word);
@@ -2856,6 +2858,7 @@ module tb_top #(
       reg_read(ECC_RESULT_MAP, data);
       check_value("ECC_RESULT_MAP corrected: the flip counted once", data[15:0] - earlier[15:0], 1);
       check_value("ECC_RESULT_MAP uncorrectable", data[31:16] - earlier[31:16], 0);
+      ecc_offset[ECC_RESULT_MAP] = data;
 
       // a host read finds the entry clean
       compare_entry(entry, mismatches);

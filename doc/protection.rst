@@ -72,18 +72,21 @@ the scrub read and set by every functional write to the same word after it.
 =========================================  ==========================================================
 Event on the functional port               Outcome
 =========================================  ==========================================================
-write to the word in the scrub read clock  The scrub read waits until a clock without that write.
+write to the word in the scrub read clock  The scrub read is discarded and issued again in the next
+                                           clock.
 write to the word after the scrub read,    The write-back is dropped. The scrub decode is counted.
 up to and including the write-back clock
 read of the word in the write-back clock   The write-back is dropped. The scrub decode is counted.
 =========================================  ==========================================================
 
-The read is held back and the write-back dropped in these clocks because a
+The read is issued again and the write-back dropped in these clocks because a
 block RAM port that reads a word while the other port writes it returns
-undefined data. The two ports therefore never write one word in the same
-clock, and a read never meets a write of its word on the other port. A word
-decoded as uncorrectable is counted and left as it is. A dropped or
-uncorrectable word is read again on the next walk.
+undefined data. The read enable follows the engine's state alone, so that no
+address comparison reaches the block RAM's clock enable, and the comparison
+decides only whether the read is kept. The two ports therefore never write
+one word in the same clock, and no data read while the other port writes the
+word are used. A word decoded as uncorrectable is counted and left as it is.
+A dropped or uncorrectable word is read again on the next walk.
 
 ==============================  =========  ======================================================
 Port                            Direction  Meaning
@@ -160,8 +163,8 @@ progress before its write-back.
 =========================================  ==========================================================
 Event on the functional port               Outcome
 =========================================  ==========================================================
-pass write or clear write of the entry in  The scrub read waits until a clock without that write.
-the scrub read clock
+pass write or clear write of the entry in  The scrub read is discarded and issued again in the next
+the scrub read clock                       clock.
 pass write or clear write of the entry     The write-back is dropped and the entry keeps the written
 after the scrub read, up to and including  word. The scrub decode is counted.
 the write-back clock

@@ -202,18 +202,27 @@ module result_map #(
     return sum[16] ? '1 : sum[15:0];
   endfunction
 
+  // the host decode is counted a clock later, from registered flags, so the decoder's depth does not
+  // reach the counters; a decode in the clock before a reset is still counted
+  logic host_corrected, host_uncorrectable;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       read_valid <= 1'b0;
-    else
+      host_corrected <= 1'b0;
+      host_uncorrectable <= 1'b0;
+    end else begin
       read_valid <= decode;
+      host_corrected <= decode && corrected;
+      host_uncorrectable <= decode && uncorrectable;
+    end
 
     if (counter_rst) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
-    end else if (!rst) begin
-      corrected_count <= count_up(corrected_count, {decode && corrected, scrub_corrected});
-      uncorrectable_count <= count_up(uncorrectable_count, {decode && uncorrectable, scrub_uncorrectable});
+    end else begin
+      corrected_count <= count_up(corrected_count, {host_corrected, scrub_corrected});
+      uncorrectable_count <= count_up(uncorrectable_count, {host_uncorrectable, scrub_uncorrectable});
     end
   end
 
@@ -230,7 +239,6 @@ module result_map #(
   always_ff @(posedge clk) begin
     assert (!(scrub_write && port_entry == scrub_address && (port_write || port_read)))
       else $error("scrub write-back on the functional word");
-    assert (!(scrub_read && port_write && port_entry == scrub_address)) else $error("scrub read of a word being written");
   end
 `endif
 

@@ -97,7 +97,7 @@ module async_fifo #(
   // the full flag of the next clock is formed from the next pointers, with the push selecting
   // between two levels formed without it, and registered in copies
   logic [COPIES-1:0] wr_full_copies;
-  logic [DEPTH_LOG2:0] wr_level_kept, wr_level_pushed;
+  (* keep *) logic [DEPTH_LOG2:0] wr_level_kept, wr_level_pushed;
   logic wr_full_next;
 
   assign wr_level = wr_pointer - rd_pointer_wr;
@@ -124,15 +124,18 @@ module async_fifo #(
   assign rd_pointer = vote(rd_pointer_copies);
   assign wr_pointer_rd = vote(wr_pointer_rd_copies);
 
-  // the empty flag of the next clock likewise, with the pop selecting between two comparisons
+  // the empty flag of the next clock likewise, with the pop selecting between two comparisons;
+  // keep stops synthesis from sharing them into one comparison behind the pop
   logic [COPIES-1:0] rd_empty_copies;
+  (* keep *) logic rd_equal_kept, rd_equal_popped;
   logic rd_empty_next;
 
   assign rd_empty = rd_in_reset | vote_bit(rd_empty_copies);
   assign rd_pop = rd_en && !rd_empty;
 
-  assign rd_empty_next = rd_in_reset || (rd_pop ? rd_pointer + 1'b1 == wr_pointer_rd_next
-                                                : rd_pointer == wr_pointer_rd_next);
+  assign rd_equal_kept = rd_pointer == wr_pointer_rd_next;
+  assign rd_equal_popped = rd_pointer + 1'b1 == wr_pointer_rd_next;
+  assign rd_empty_next = rd_in_reset || (rd_pop ? rd_equal_popped : rd_equal_kept);
 
   assign rd_pointer_next = rd_in_reset ? '0 : rd_pointer + rd_pop;
   assign wr_pointer_rd_next = rd_in_reset ? '0 : from_gray(vote(wr_gray_rd_copies));

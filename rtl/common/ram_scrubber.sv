@@ -51,10 +51,10 @@ module ram_scrubber #(
       timer <= timer == '0 ? TIMER_BITS'(INTERVAL - 1) : timer - 1'b1;
   end
 
-  // a read is held back while the functional port writes the same word, because
-  // the other port's read data are undefined in that cycle
+  // the read enable comes from the state alone, so no address comparison reaches the block RAM;
+  // a read that meets a functional write of its word returns undefined data and is issued again
   assign scrub_address = address;
-  assign scrub_read = state == READ && !same_word_written;
+  assign scrub_read = state == READ;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,7 +70,7 @@ module ram_scrubber #(
           if (timer == '0 && enable)
             state <= READ;
         READ:
-          if (scrub_read) begin
+          if (!same_word_written) begin
             state <= FETCH;
             wait_count <= WAIT_BITS'(READ_LATENCY - 1);
           end

@@ -32,7 +32,6 @@ module code_ram (
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     assert (!(scrub_write && address == scrub_address)) else $error("scrub write-back on the functional word");
-    assert (!(scrub_read && write && address == scrub_address)) else $error("scrub read of a word being written");
   end
 `endif
 

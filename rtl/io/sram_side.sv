@@ -172,6 +172,7 @@ module sram_side (
   logic       parity, replay_checked, scrub_checked, checked, single;
   logic       read_scrub;
 
+  // the single-error flag is registered with the syndrome, because the scrub walk acts on it
   always_ff @(posedge clk) begin
     logic [5:0] sum;
     sum = '0;
@@ -180,10 +181,10 @@ module sram_side (
         sum ^= 6'(p);
     syndrome <= sum;
     parity <= ^read_data;
+    single <= (^read_data) & (sum < 6'd36);
   end
 
   assign checked = (replay_checked & ~halt_seen) | scrub_checked;
-  assign single = parity & (syndrome < 6'd36);
 
   always_ff @(posedge clk)
     if (rst) begin

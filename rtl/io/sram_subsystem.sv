@@ -371,8 +371,9 @@ module sram_subsystem (
   end
 
   // scrub range, the words of the capture just completed or of the pass just
-  // started, and a walk from word 0 after a capture
-  voted_register #(.WIDTH(1)) scrub_arm_register (.clk, .rst, .d(completing | starting), .q(scrub_arm));
+  // started, and a walk from word 0 after a capture; a pass start is taken from
+  // its register, because the start waits on both replay FIFOs' in-reset levels
+  voted_register #(.WIDTH(1)) scrub_arm_register (.clk, .rst, .d(completing | start_local), .q(scrub_arm));
   voted_register #(.WIDTH(1)) scrub_restart_register (.clk, .rst, .d(completing), .q(scrub_restart));
 
   for (genvar side = 0; side < 2; side++) begin : scrub_range
@@ -382,7 +383,7 @@ module sram_subsystem (
       .clk, .rst(1'b0), .d(23'((capture_limit + 23'(side == 0)) >> 1) - 1'b1), .q(capture_last)
     );
     voted_register #(.WIDTH(23), .RESET_VALUE('1)) scrub_last_register (
-      .clk, .rst, .d(completing ? capture_last : (starting ? last[side] : scrub_last[side])), .q(scrub_last[side])
+      .clk, .rst, .d(completing ? capture_last : (start_local ? last[side] : scrub_last[side])), .q(scrub_last[side])
     );
   end
 

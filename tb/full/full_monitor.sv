@@ -13,6 +13,8 @@ module full_monitor (
   input logic        sram_b_ce_n,
   input logic        sram_b_we_n,
   input logic        sram_b_adv_ld_n,
+  input logic        sram_a_scrub,
+  input logic        sram_b_scrub,
   input logic        irq_a,
   input logic        corr_clk,
   input logic        sample_step,
@@ -203,24 +205,35 @@ module full_monitor (
     last_read = $realtime;
   endfunction
 
-  always @(posedge sram_a_clk)
+  // scrub reads are left out of the pass; the controller's scrub flag is registered with the
+  // cycle's control levels, a clock ahead of the pins, and the SRAM clock rises mid-cycle, so the
+  // flag taken at one SRAM clock edge belongs to the pins seen at the next
+  bit scrub_a_at_pins = 0;
+  bit scrub_b_at_pins = 0;
+
+  always @(posedge sram_a_clk) begin
     if (!sram_a_ce_n && !sram_a_adv_ld_n) begin
       if (!sram_a_we_n) begin
         count_write();
       end else begin
         report_capture();
-        count_read(sram_a_addr);
+        if (!scrub_a_at_pins)
+          count_read(sram_a_addr);
       end
     end
+    scrub_a_at_pins = sram_a_scrub;
+  end
 
-  always @(posedge sram_b_clk)
+  always @(posedge sram_b_clk) begin
     if (!sram_b_ce_n && !sram_b_adv_ld_n) begin
       if (!sram_b_we_n) begin
         count_write();
-      end else begin
+      end else if (!scrub_b_at_pins) begin
         count_read(sram_b_addr);
       end
     end
+    scrub_b_at_pins = sram_b_scrub;
+  end
 
   always @(posedge corr_clk) begin
     if (map_clear && search_start < 0)

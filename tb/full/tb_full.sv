@@ -17,6 +17,8 @@ module tb_full;
     .sram_b_ce_n    (bench.sram_b_ce_n),
     .sram_b_we_n    (bench.sram_b_we_n),
     .sram_b_adv_ld_n(bench.sram_b_adv_ld_n),
+    .sram_a_scrub   (bench.dut.core.sram.side_a.controller.issue_scrub),
+    .sram_b_scrub   (bench.dut.core.sram.side_b.controller.issue_scrub),
     .irq_a          (bench.irq_a),
     .corr_clk       (bench.dut.corr_clk),
     .sample_step    (bench.dut.core.correlator.front.sample_step),

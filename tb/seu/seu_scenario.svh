@@ -243,33 +243,27 @@
       check_value($sformatf("%s: map words differing from the model (%0d entries)", label, entries.size()),
                   mismatches, 0);
 
-      // the counters reach ctrl_clk through a snapshot link, and the scrubbers go on reading, so a
-      // register is compared only when no flipped word was decoded from before the link's latency
-      // until after the read; otherwise it is read again
+      // the counters reach ctrl_clk through a snapshot link and the scrubbers go on reading, so each
+      // corrected count must lie between the decodes counted a link latency before its read and
+      // those counted after it
       for (int address = ECC_SRAM_A; address <= ECC_RESULT_MAP; address++) begin
-        int counted [4];
-        int attempts;
-        attempts = 0;
-        do begin
-          corrections = '{sram_corrections[0], sram_corrections[1], code_corrections, map_corrections};
-          wait_us(20);
-          reg_read(address, data);
-          counted = '{sram_corrections[0], sram_corrections[1], code_corrections, map_corrections};
-          attempts++;
-        end while (counted[address - ECC_SRAM_A] != corrections[address - ECC_SRAM_A] && attempts < 10);
-        check(counted[address - ECC_SRAM_A] == corrections[address - ECC_SRAM_A],
-              $sformatf("%s: ECC register 0x%04h read with no decode of a flipped word meanwhile (%0d attempts)",
-                        label, address, attempts));
+        int earlier_count, later_count, corrected;
+        earlier_count = address == ECC_SRAM_A ? sram_corrections[0] : address == ECC_SRAM_B ? sram_corrections[1]
+               : address == ECC_CODE_RAM ? code_corrections : map_corrections;
+        wait_us(20);
+        reg_read(address, data);
+        corrections = '{sram_corrections[0], sram_corrections[1], code_corrections, map_corrections};
+        later_count = corrections[address - ECC_SRAM_A];
         if (address == ECC_SRAM_A)
           $fdisplay(file, "decodes of flipped words %0d %0d %0d %0d", corrections[0], corrections[1],
                     corrections[2], corrections[3]);
-        expected = acq_model_read_reg(address);
-        if (address == ECC_RESULT_MAP)
-          expected = 0;
-        expected[15:0] += 16'(corrections[address - ECC_SRAM_A]);
+        expected = address == ECC_RESULT_MAP ? 32'd0 : acq_model_read_reg(address);
+        corrected = int'(data[15:0]) - int'(expected[15:0]);
         $fdisplay(file, "ecc 0x%04h 0x%08h", address, data);
-        check_value($sformatf("%s: ECC register 0x%04h, %0d decodes of flipped words", label, address,
-                              corrections[address - ECC_SRAM_A]), data, expected);
+        check_value($sformatf("%s: ECC register 0x%04h uncorrectable", label, address), data[31:16], expected[31:16]);
+        check(corrected >= earlier_count && corrected <= later_count,
+              $sformatf("%s: ECC register 0x%04h corrected %0d, decodes of flipped words %0d before and %0d after the read",
+                        label, address, corrected, earlier_count, later_count));
       end
 
       reg_read(STATUS, data);

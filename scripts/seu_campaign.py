@@ -16,6 +16,7 @@ CLOCK_MHZ = {"fe_clk": 40.92, "sram_clk": 120.0, "corr_clk": 75.0, "ctrl_clk": 5
 PROTECTED = ("triplicated", "io_register")
 BENCH_MEMORIES = ("core.capture_fifo.memory", "core.replay_a_fifo.memory", "core.replay_b_fifo.memory",
                   "core.correlator.front.code_memory.memory", "core.correlator.back.results.memory")
+FIFO_MEMORIES = BENCH_MEMORIES[:3]
 MAP_SLICE = re.compile(r"core\.correlator\.back\.results\.slice\[(\d+)\]\.entries\.words$")
 EVENTS = ("load", "handshake")
 
@@ -274,11 +275,23 @@ def main():
         return 1
     rng.shuffle(chosen)
     runs = max(1, -(-len(chosen) // arguments.flips_per_run)) if chosen or chosen_words else 0
+    # a capture word passes through a FIFO and an SRAM with its check bits, so FIFO words and SRAM
+    # words are flipped in different runs; in one run two flips could meet in one word in flight
+    fifo_words = [word for word in chosen_words if word[0] in FIFO_MEMORIES]
+    other_words = [word for word in chosen_words if word[0] not in FIFO_MEMORIES]
+    if fifo_words and other_words:
+        runs = max(runs, 2)
+    fifo_runs = range(1, runs, 2) if runs > 1 else range(runs)
+    other_runs = range(0, runs, 2)
+    run_words = collections.defaultdict(list)
+    for group, indices in ((fifo_words, fifo_runs), (other_words, other_runs)):
+        for position, word in enumerate(group):
+            run_words[indices[position % len(indices)]].append(word)
     plans = []
     for index in range(runs):
         part = chosen[index::runs]
         lines = schedule([("register",) + flip for flip in part], 1000.0, last_ns, arguments.bound, rng, pps_ns)
-        for memory, word, bit, width in chosen_words[index::runs]:
+        for memory, word, bit, width in run_words[index]:
             lines.append(f"ram {rng.uniform(1000.0, last_ns):.1f} {memory} {word} {bit} {width}")
         plans.append((f"flips{index:03d}", lines, part))
     if arguments.public:

@@ -9,40 +9,11 @@ module secded_decode #(
   output logic                 uncorrectable
 );
 
-  always_comb begin
-    logic [CHECK_BITS-1:0] syndrome;
-    logic parity;
-    logic [CODE_BITS-1:0] word;
-    int next;
+  logic [CHECK_BITS-1:0] syndrome;
+  logic parity;
 
-    syndrome = '0;
-    for (int p = 1; p < CODE_BITS; p++)
-      if (code[p])
-        syndrome ^= CHECK_BITS'(p);
-    parity = ^code;
+  secded_syndrome #(.DATA_BITS(DATA_BITS)) check (.code, .syndrome, .parity);
 
-    // a single flip is corrected only when the syndrome names a real position
-    word = code;
-    corrected = 1'b0;
-    uncorrectable = 1'b0;
-    if (parity) begin
-      if (int'(syndrome) < CODE_BITS) begin
-        corrected = 1'b1;
-        for (int p = 1; p < CODE_BITS; p++)
-          if (int'(syndrome) == p)
-            word[p] = ~code[p];
-      end else
-        uncorrectable = 1'b1;
-    end else if (syndrome != '0)
-      uncorrectable = 1'b1;
-
-    data = '0;
-    next = 0;
-    for (int p = 3; p < CODE_BITS; p++)
-      if ((p & (p - 1)) != 0) begin
-        data[next] = word[p];
-        next++;
-      end
-  end
+  secded_correct #(.DATA_BITS(DATA_BITS)) correct (.code, .syndrome, .parity, .data, .corrected, .uncorrectable);
 
 endmodule

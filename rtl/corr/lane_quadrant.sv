@@ -27,8 +27,9 @@ module lane_quadrant #(
 
   // input registers
   logic input_advance, input_accumulate, input_last;
-  logic signed [4:0] input_i [4];
-  logic signed [4:0] input_q [4];
+  // packed, so that keep holds one set of input registers in each quadrant; as arrays they were
+  // merged into one set that drove all four quadrants across the die
+  logic [3:0][4:0] input_i, input_q;
   logic [66:0] input_replica;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -54,10 +55,10 @@ module lane_quadrant #(
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      sum_i[pair] = 6'(input_i[2 * pair]) + 6'(input_i[2 * pair + 1]);
-      difference_i[pair] = 6'(input_i[2 * pair]) - 6'(input_i[2 * pair + 1]);
-      sum_q[pair] = 6'(input_q[2 * pair]) + 6'(input_q[2 * pair + 1]);
-      difference_q[pair] = 6'(input_q[2 * pair]) - 6'(input_q[2 * pair + 1]);
+      sum_i[pair] = 6'($signed(input_i[2 * pair])) + 6'($signed(input_i[2 * pair + 1]));
+      difference_i[pair] = 6'($signed(input_i[2 * pair])) - 6'($signed(input_i[2 * pair + 1]));
+      sum_q[pair] = 6'($signed(input_q[2 * pair])) + 6'($signed(input_q[2 * pair + 1]));
+      difference_q[pair] = 6'($signed(input_q[2 * pair])) - 6'($signed(input_q[2 * pair + 1]));
     end
     replica_change = input_replica[66:1] ^ input_replica[65:0];
   end

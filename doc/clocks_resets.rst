@@ -300,6 +300,12 @@ pointers of the next clock (the pop or push selects between two comparisons
 formed without it), so neither flag is a comparison of voted pointers in the
 clock that uses it. The flags' values are those of the unregistered
 comparison in every clock.
+The comparisons are made between Gray values: each side keeps, beside
+each copy of its pointer, a Gray copy of the pointer and of the pointer one
+ahead, and compares them with the vote of the synchronized Gray copies from
+the other side, so no Gray-to-binary conversion stands before a flag. The
+FIFO is empty when the two Gray values are equal and full when they differ
+in their two top bits alone, where the pointers are ``DEPTH`` apart.
 
 Capture valid
 -------------

@@ -62,8 +62,10 @@ On-chip scrub engine
 clock of the functional port. It walks words 0 to ``WORDS - 1`` in order, one
 word every ``INTERVAL`` clocks, and wraps. Each scrub read is decoded, and when
 the decoder corrected a bit the decoded data are encoded afresh and written
-back. With a read latency of one clock the write-back comes three clocks after
-the read. A new read starts only while ``enable`` is asserted, and a read that
+back. The word as read, its syndrome and overall parity, and the corrected
+data are registered in turn, so that neither the block RAM's output nor the
+syndrome stands before the correction in one clock. With a read latency of one
+clock the write-back comes four clocks after the read. A new read starts only while ``enable`` is asserted, and a read that
 has started always finishes.
 
 The engine keeps a written-since flag for the word in hand. It is cleared by
@@ -106,7 +108,7 @@ Port                            Direction  Meaning
 ==============================  =========  ======================================================
 
 The parameters are ``DATA_BITS``, ``WORDS``, ``ADDRESS_BITS``, ``INTERVAL``
-(at least ``READ_LATENCY + 4``) and ``READ_LATENCY``. A reset returns the walk
+(at least ``READ_LATENCY + 5``) and ``READ_LATENCY``. A reset returns the walk
 to word 0.
 
 An upset in the engine writes a wrong word only when it meets a correction in
@@ -335,8 +337,10 @@ Unit                    Registers                    Class         Bits  Reason
 ``corr_front``          code RAM ECC counters        triplicated   32    the counts are kept across passes
 ``code_generator``      encoded word                 datapath      39    a flip is one bit of a code RAM word,
                                                                          corrected by SECDED and the scrub
-``corr_front``          code RAM scrub engine        datapath            writes a wrong word only when it meets a
-                                                                         correction in progress
+``corr_front``          code RAM scrub engine        datapath            a flip of the word, syndrome or parity
+                                                                         register can count a decode that no upset
+                                                                         caused and write the word back with one
+                                                                         bit flipped, which the next read corrects
 ``corr_front``          step copies, start copies    datapath            confined to the pass
                         of the carrier, replica and
                         timer, lane flags, wiped
@@ -405,8 +409,9 @@ SRAM word path and check bits       flip one bit of a word between the SRAM pins
                                     replay FIFO, or of its syndrome and parity
 result map code registers           flip one bit of an encoded entry being written or      corrected by the decoder on every read
                                     read
-code RAM scrub engine               write a wrong word back only when it meets a           needs a second upset
-                                    correction in progress
+code RAM and result map scrub       count a decode that no upset caused, or write a word   the next read or scrub corrects the word; a wrong
+engines                             back with one bit flipped                              word needs a second upset; the ECC counters are
+                                                                                           then one off
 ==================================  =====================================================  =================================================
 
 Confirmation covers these cases for the following reasons. An upset changes one

@@ -95,18 +95,24 @@ module async_fifo #(
   assign rd_pointer_wr = vote(rd_pointer_wr_copies);
 
   // the full flag of the next clock is formed from the next pointers, with the push selecting
-  // between two levels formed without it, and registered in copies
+  // between two comparisons formed without it, and registered in copies; the comparisons are
+  // made between Gray values, the side's own pointer and the pointer one ahead each kept as a
+  // Gray copy, so that no Gray-to-binary conversion stands before the flag. The FIFO is full when
+  // the pointers are DEPTH apart, where the Gray values differ in their two top bits alone.
   logic [COPIES-1:0] wr_full_copies;
-  (* keep *) logic [DEPTH_LOG2:0] wr_level_kept, wr_level_pushed;
+  logic [COPIES-1:0][DEPTH_LOG2:0] wr_gray_pushed_copies;
+  logic [DEPTH_LOG2:0] rd_gray_wr_full;
+  (* keep *) logic wr_full_kept, wr_full_pushed;
   logic wr_full_next;
 
   assign wr_level = wr_pointer - rd_pointer_wr;
   assign wr_full = wr_in_reset | vote_bit(wr_full_copies);
   assign wr_push = wr_en && !wr_full;
 
-  assign wr_level_kept = wr_pointer - rd_pointer_wr_next;
-  assign wr_level_pushed = wr_pointer + 1'b1 - rd_pointer_wr_next;
-  assign wr_full_next = !wr_in_reset && (wr_push ? wr_level_pushed[DEPTH_LOG2] : wr_level_kept[DEPTH_LOG2]);
+  assign rd_gray_wr_full = vote(rd_gray_wr_copies) ^ {2'b11, {(DEPTH_LOG2 - 1){1'b0}}};
+  assign wr_full_kept = vote(wr_gray_copies) == rd_gray_wr_full;
+  assign wr_full_pushed = vote(wr_gray_pushed_copies) == rd_gray_wr_full;
+  assign wr_full_next = !wr_in_reset && (wr_push ? wr_full_pushed : wr_full_kept);
 
   assign wr_pointer_next = wr_in_reset ? '0 : wr_pointer + wr_push;
   // the copies are voted as Gray values, since copies that resolved a count apart differ in one
@@ -124,17 +130,20 @@ module async_fifo #(
   assign rd_pointer = vote(rd_pointer_copies);
   assign wr_pointer_rd = vote(wr_pointer_rd_copies);
 
-  // the empty flag of the next clock likewise, with the pop selecting between two comparisons;
-  // keep stops synthesis from sharing them into one comparison behind the pop
+  // the empty flag of the next clock likewise, with the pop selecting between two comparisons of
+  // Gray values; keep stops synthesis from sharing them into one comparison behind the pop
   logic [COPIES-1:0] rd_empty_copies;
+  logic [COPIES-1:0][DEPTH_LOG2:0] rd_gray_popped_copies;
+  logic [DEPTH_LOG2:0] wr_gray_rd;
   (* keep *) logic rd_equal_kept, rd_equal_popped;
   logic rd_empty_next;
 
   assign rd_empty = rd_in_reset | vote_bit(rd_empty_copies);
   assign rd_pop = rd_en && !rd_empty;
 
-  assign rd_equal_kept = rd_pointer == wr_pointer_rd_next;
-  assign rd_equal_popped = rd_pointer + 1'b1 == wr_pointer_rd_next;
+  assign wr_gray_rd = vote(wr_gray_rd_copies);
+  assign rd_equal_kept = vote(rd_gray_copies) == wr_gray_rd;
+  assign rd_equal_popped = vote(rd_gray_popped_copies) == wr_gray_rd;
   assign rd_empty_next = rd_in_reset || (rd_pop ? rd_equal_popped : rd_equal_kept);
 
   assign rd_pointer_next = rd_in_reset ? '0 : rd_pointer + rd_pop;
@@ -147,12 +156,13 @@ module async_fifo #(
   // every copy loads from the vote on every clock, so a flipped copy is repaired on the next one,
   // and keep stops synthesis from merging the copies
   for (genvar copy = 0; copy < COPIES; copy++) begin : write_copy
-    logic [DEPTH_LOG2:0] pointer, gray, read_pointer, read_gray_meta, read_gray;
+    logic [DEPTH_LOG2:0] pointer, gray, gray_pushed, read_pointer, read_gray_meta, read_gray;
     logic request, read_request_acknowledge, held, full;
 
     (* keep *) always_ff @(posedge wr_clk) begin
       pointer <= wr_pointer_next;
       gray <= to_gray(wr_pointer_next);
+      gray_pushed <= to_gray(wr_pointer_next + 1'b1);
       read_pointer <= rd_pointer_wr_next;
       request <= wr_request_next;
       read_request_acknowledge <= rd_request_acknowledge_next;
@@ -172,6 +182,7 @@ module async_fifo #(
 
     assign wr_pointer_copies[copy] = pointer;
     assign wr_gray_copies[copy] = gray;
+    assign wr_gray_pushed_copies[copy] = gray_pushed;
     assign rd_pointer_wr_copies[copy] = read_pointer;
     assign rd_gray_wr_copies[copy] = read_gray;
     assign wr_request_copies[copy] = request;
@@ -181,12 +192,13 @@ module async_fifo #(
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy
-    logic [DEPTH_LOG2:0] pointer, gray, write_pointer, write_gray_meta, write_gray;
+    logic [DEPTH_LOG2:0] pointer, gray, gray_popped, write_pointer, write_gray_meta, write_gray;
     logic request, write_request_acknowledge, held, empty;
 
     (* keep *) always_ff @(posedge rd_clk) begin
       pointer <= rd_pointer_next;
       gray <= to_gray(rd_pointer_next);
+      gray_popped <= to_gray(rd_pointer_next + 1'b1);
       write_pointer <= wr_pointer_rd_next;
       request <= rd_request_next;
       write_request_acknowledge <= wr_request_acknowledge_next;
@@ -206,6 +218,7 @@ module async_fifo #(
 
     assign rd_pointer_copies[copy] = pointer;
     assign rd_gray_copies[copy] = gray;
+    assign rd_gray_popped_copies[copy] = gray_popped;
     assign wr_pointer_rd_copies[copy] = write_pointer;
     assign wr_gray_rd_copies[copy] = write_gray;
     assign rd_request_copies[copy] = request;

@@ -25,11 +25,11 @@ module ram_scrubber #(
   localparam int TIMER_BITS = INTERVAL > 1 ? $clog2(INTERVAL) : 1;
   localparam int WAIT_BITS = READ_LATENCY > 1 ? $clog2(READ_LATENCY) : 1;
 
-  if (INTERVAL < READ_LATENCY + 4) begin : interval_check
+  if (INTERVAL < READ_LATENCY + 5) begin : interval_check
     $error("ram_scrubber: INTERVAL must leave room for one read, decode and write-back");
   end
 
-  typedef enum logic [2:0] {IDLE, READ, FETCH, DECODE, WRITE} state_t;
+  typedef enum logic [2:0] {IDLE, READ, FETCH, CHECK, DECODE, WRITE} state_t;
 
   state_t state;
   logic [TIMER_BITS-1:0] timer;
@@ -76,9 +76,11 @@ module ram_scrubber #(
           end
         FETCH:
           if (wait_count == '0)
-            state <= DECODE;
+            state <= CHECK;
           else
             wait_count <= wait_count - 1'b1;
+        CHECK:
+          state <= DECODE;
         DECODE: begin
           state <= WRITE;
           corrected <= decode_corrected;
@@ -100,15 +102,28 @@ module ram_scrubber #(
       written_since <= 1'b1;
   end
 
-  // decode and write back
+  // decode and write back in three register stages: the word as read, its syndrome and parity,
+  // and the corrected data, so that neither the block RAM's output nor the syndrome stands
+  // before the correction in one clock
+  logic [CHECK_BITS-1:0] raw_check, raw_syndrome;
+  logic raw_check_parity, raw_parity;
+
+  secded_syndrome #(.DATA_BITS(DATA_BITS)) word_check (
+    .code(raw), .syndrome(raw_check), .parity(raw_check_parity)
+  );
+
   always_ff @(posedge clk) begin
     if (state == FETCH && wait_count == '0)
       raw <= scrub_read_word;
+    raw_syndrome <= raw_check;
+    raw_parity <= raw_check_parity;
     data <= decoded;
   end
 
-  secded_decode #(.DATA_BITS(DATA_BITS)) word_decode (
+  secded_correct #(.DATA_BITS(DATA_BITS)) word_correct (
     .code(raw),
+    .syndrome(raw_syndrome),
+    .parity(raw_parity),
     .data(decoded),
     .corrected(decode_corrected),
     .uncorrectable(decode_uncorrectable)

@@ -52,7 +52,7 @@ FIFO, whose clock-to-output is several nanoseconds, and forms the 36-bit syndrom
 same clock. SRAM B's replay address registers, spread over x 58 to 124 next to the right-hand pins,
 come next. Neither has been changed after this run.
 
-![placement of seed 3](pnr-6-placement.png)
+The placement picture of this run was replaced by the one of `runs/pnr-11.md`.
 
 The picture is `make picture` of seed 3, one pixel block per tile coloured by the unit with most
 cells there: the four lane quadrants on the right, the transforms, accumulators, peak search and

@@ -54,7 +54,7 @@ to it (so the in-reset level is a register output, with the Murphi pipeline mode
 chapter updated for the extra cycle), keep each voted register's copies together with a small region
 of their unit, and route again.
 
-![placement of seed 3](pnr-8-placement.png)
+The placement picture of this run was replaced by the one of `runs/pnr-11.md`.
 
 `make picture` of seed 3: the lane quadrants on the right, the back end at the lower left, the control
 block (one copy) in its region on the left, the correlator front below it and the SRAM sides at their

@@ -77,37 +77,32 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 349ca36 with an empty `HOME` and
-`CI=true`: it passed in 56 min 9 s on this machine, with the twenty-three
-scenarios (1,416 checks), the upset sample (seed 1905737249, 36 register flips
-and 360 RAM words) and seed 3 routed at iteration 77 and packed (corr_clk 73.25
-and sram_clk 79.81 MHz, allowed to fail). Later commits change documents and run
-records, and make four small refactors (a shared expectation helper for the
-flow and class-check test scripts, removal of the superseded copy-box placement
-check, one branch for the pass start in `corr_core`, one read counter for both
-SRAMs in the full-length monitor). After them lint, `make flow-test`, the
-class-check cases, synthesis with `make seu-classes`, search_short, resets and
-the four-state run were rerun and pass; the full CI and the full-length runs
-were not rerun.
+run is `.ci/run` on a fresh clone of commit 845ac06 with an empty `HOME` and
+`CI=true`: it passed in 44 min 2 s on this machine, with the twenty-three
+scenarios (1,441 checks), the upset sample (seed 1329831666, 36 register flips
+agreeing again within 256 clocks and 360 RAM words), M1, M2, M3 and M5 caught,
+and seed 3 routed and packed (corr_clk 68.84 and sram_clk 80.67 MHz, allowed to
+fail). Later commits change run records and documents only; `make docs` was
+rerun after them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 1,416 checks, 0 failed (CI dry run) |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 1,441 checks, 0 failed (`make sim` on commit 845ac06, and the CI dry run) |
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers, PPS and reset synchronizers, reset requests, SRAM and corr_clk sequencing triplicated; control block one copy; `make seu` fails on the single copies (`runs/seu-1.md`); CI's sample of 36 register flips from registers with three copies and 360 RAM words passes (seed 5 in `runs/seu-1.md`, and the CI dry run) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS and reset synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing triplicated; control block one copy. Whole campaign on commit b3a600b: 35 runs, 4,374 register bits (those with three copies) all agreeing again within 256 clocks, 61,080 RAM words, 11 runs failed on two testbench and campaign causes since fixed (`runs/seu-3.md`); no whole campaign with the fixes is on record. CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-1.md`, RTL of commit 3cc7246) |
-| whole design placed and routed | met | all four release seeds routed (`runs/pnr-8.md`) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | committed seed 3: corr_clk 58.22, sram_clk 73.06 (both fail), ctrl_clk 76.00, fe_clk 107.00 MHz; seeds 1, 2 and 4: corr_clk 46.58 to 68.22 and sram_clk 64.86 to 78.17 MHz (`runs/pnr-8.md`) |
+| whole design placed and routed | met | all four release seeds routed (`runs/pnr-11.md`, commit 74eb917 with one withdrawn result map change) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | committed seed 3: corr_clk 73.51, sram_clk 91.42 (both fail), ctrl_clk 69.46, fe_clk 87.25 MHz; seed 4 meets corr_clk (78.49); seeds 1, 2 and 4: sram_clk 82.93 to 94.19 MHz (`runs/pnr-11.md`). Run 10 met corr_clk on seeds 1 and 4 (77.50, 80.89; `runs/pnr-10.md`). Commit 845ac06 (run 12, `runs/pnr-12.md`): committed seed corr_clk 68.84 and sram_clk 80.67 MHz, seeds 1, 2 and 4 corr_clk 71.55 to 76.31 (seed 4 met) and sram_clk 70.39 to 87.46 MHz |
 | repeatable committed seed | met for placement | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8, where the second run was stopped (`runs/pnr-7.md`) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-8.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-8.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 253 local triplicated registers, none merged; the control block has one copy in one region (`runs/pnr-8.md`) |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-11.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-11.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 280 local triplicated registers, 4,437 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-11.md`) |
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6) |
 | 90 % line coverage | met | 96.9 % of RTL lines over the twenty-three scenarios (`runs/coverage-3.md`, RTL of commit 6b947ab) |
-| netlist smoke test | met | search_short, 30 checks pass on the netlist of commit 6b947ab, the one placed in `runs/pnr-8.md` (`runs/netlist-2.md`); not rerun after the two-line change of commit 69bfd65 |
+| netlist smoke test | met | search_short, 30 checks pass on the netlist of commit 6b947ab, the one placed in `runs/pnr-8.md` (`runs/netlist-2.md`); not rerun on later RTL |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
@@ -118,13 +113,18 @@ were not rerun.
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. corr_clk and sram_clk are missed on every seed, and worse than before the protection work: corr_clk
-   46.58 to 68.22 MHz and sram_clk 64.86 to 78.17 MHz on the four release seeds (`runs/pnr-8.md`), against
-   73 to 80 and 97 to 108 MHz for the netlist of commit 3cc7246 (`runs/pnr-7.md`). Every worst path
-   starts at a domain reset vote at the left edge, crosses the die to a replay FIFO, and runs through the
-   triplicated FIFO's in-reset level and read enable into the replay merge's voted bookkeeping, or into the
-   SRAM capture and scrub-range registers. Each unit meets its out-of-context target (`runs/ooc-2.md`,
-   `runs/ooc-3.md`). The release criterion is not met, and CI routes with `--timing-allow-fail`.
+1. sram_clk is missed on every seed and corr_clk on the committed seed. In run 11 (`runs/pnr-11.md`) the
+   committed seed 3 reaches corr_clk 73.51 and sram_clk 91.42 MHz, seed 4 meets corr_clk at 78.49 MHz, and
+   sram_clk lies between 82.93 and 94.19 MHz on the four seeds; run 10 met corr_clk on seeds 1 and 4
+   (`runs/pnr-10.md`). Three attempts at sram_clk each raised it (reset copies beside each unit, run 9;
+   registered scrub and FIFO flags, run 10; run 11) without reaching 120 MHz. Commit 845ac06 removes the
+   worst sram_clk paths of run 11 (the FIFO flags behind a Gray-to-binary conversion) and a scrubber's
+   syndrome path of corr_clk, yet in run 12 (`runs/pnr-12.md`) sram_clk fell to 70.39 to 87.46 MHz and
+   the committed seed's corr_clk to 68.84 MHz; the worst paths of run 12 were not read, so the cause of
+   the fall is open. Paths still known: the result map scrubber's write-back enable compares the functional
+   port's address in the same clock (13.60 ns on seed 3 of run 11), the replay merge bookkeeping to the
+   replica step (14.31 ns on seed 1), and each SRAM side's scrub state to its scrub walk (10.62 to 12.06
+   ns). The release criterion is not met, and CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
@@ -135,9 +135,13 @@ Each item is either a missed target, a check not yet written or a weakness found
    control block. The ctrl_clk ends of the command, status, report and map links, the `pll_locked`
    synchronizer, the corr_back pass state and the result map's clear sweep and ECC counters are classed
    triplicated but built as single copies, and fail the campaign too (`runs/seu-1.md`).
-3. The whole single-upset campaign has not completed: 2 of its 20 runs finished, on the RTL of commit
-   3cc7246, under a shared machine (`runs/seu-1.md`). CI's sample draws only from registers whose three
-   copies are built, and the datapath sample does not reach the lanes, which are not opened to VPI.
+3. The whole single-upset campaign of record (`runs/seu-3.md`, commit b3a600b) failed 11 of its 35 runs
+   on two causes fixed since: a race in the testbench's ECC count comparison (commit d36f94e) and FIFO and
+   SRAM words flipped in one run meeting as a double error in flight (commit b494115). Its rerun with the
+   fixes was lost with its machine, so no whole campaign with them is on record, and none on the RTL of
+   commits 74eb917 and 845ac06. CI's sample draws only from registers whose three copies are built. The
+   datapath sample does not reach the lanes, which are not opened to VPI, and one datapath bit
+   (`replica_source.phase` bit 183) has no counterpart name in the simulator's hierarchy.
 4. The SRAM I/O-cell registers and the controllers' issue and write stages are single copies in the
    class `io_register`, with the effect of one upset bounded in `doc/protection.rst` (at most two capture
    words). The campaign flips them like triplicated registers, so they fail it.
@@ -146,7 +150,9 @@ Each item is either a missed target, a check not yet written or a weakness found
    five time-limit expiries (`doc/pass_structure.rst`).
 6. The full-length runs were made with the RTL of commit 3cc7246 before the SRAM scrub, FIFO pointer and
    corr_clk changes, and the full capture's search pass was stopped unfinished. The monitor's pass start
-   was changed after the runs and has not had a full-length run (`runs/full-1.md`).
+   was changed after the runs, and the monitor stopped counting scrub reads as replay reads in commit
+   d36f94e; a rerun of the passes with both changes was lost with its machine, so no full-length run
+   of the later RTL is on record (`runs/full-1.md`).
 7. A replica chip edge falls on a sample instant at f_h = 0, so near zero Doppler a report can lie more
    than one sample off (1.242 samples at f_h = 14 Hz in `runs/detect-5.md`). A quarter-chip start phase
    removes the edge coincidence but moves every lane by half a sample and lowers detection (39 to 35 of
@@ -170,12 +176,15 @@ Each item is either a missed target, a check not yet written or a weakness found
 13. The official per-satellite G2 start states are not in the reference documents, so the model's tests
     and campaign use arbitrary non-zero states.
 14. Repeated code: `reset_copies` repeats `voted_register`'s copies and vote (folding them would change
-    the power-up value of every voted register), the SECDED syndrome loop is written in `secded_decode`,
-    the SRAM subsystem's fetch and each side's ECC counters, the Makefile's Verilator testbench rules
+    the power-up value of every voted register), the SECDED syndrome loop of `secded_syndrome` is written
+    again in `sram_subsystem`, the SRAM subsystem's fetch and each side's ECC counters, the Makefile's Verilator testbench rules
     differ by one flag each, and the testbench's probes of the two SRAM sides repeat each other
     (`duplicates`).
-15. The testbench's search comparison checks the SRAM and code RAM ECC counters but not the total of
-    `ECC_RESULT_MAP`, so a result map word written during reset at power-up went unseen until the upset
-    campaign's golden run counted it (`runs/seu-1.md`, fixed in commit 69bfd65).
-16. CI takes 56 minutes on this machine (CI dry run of commit 349ca36), against its aim of twenty, most
-    of it the static placement and routing of the committed seed in `make pack-ci` (about 50 minutes).
+15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
+    count a decode that no upset caused, or write a word back with one bit flipped, which the next read
+    or scrub corrects; the ECC counters are then one off (`doc/protection.rst`). The campaign saw the
+    counts change for flips of the code RAM scrubber's flags (`runs/seu-3.md`).
+16. CI takes 44 minutes on this machine (CI dry run of commit 845ac06), against its aim of twenty, most
+    of it the static placement and routing of the committed seed in `make pack-ci`.
+17. The asynchronous FIFO has no test of its own. Its flags, compared as Gray values since commit 845ac06,
+    are checked only through the top-level scenarios, the four-state run and the upset sample.

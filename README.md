@@ -188,3 +188,8 @@ Each item is either a missed target, a check not yet written or a weakness found
     of it the static placement and routing of the committed seed in `make pack-ci`.
 17. The asynchronous FIFO has no test of its own. Its flags, compared as Gray values since commit 845ac06,
     are checked only through the top-level scenarios, the four-state run and the upset sample.
+18. Since commit 845ac06 the asynchronous FIFO's read side still keeps three binary copies of the write
+    pointer (`read_copy[*].write_pointer`) and the Gray-to-binary conversion that loads them, but nothing
+    reads their vote: the empty flag now compares Gray values. They are dead state held by `keep`, about
+    33 flip-flops a FIFO, and are to be removed with a testbench and CI run; the capture check in
+    `sram_subsystem` also writes the syndrome loop again rather than instantiating `secded_syndrome`.

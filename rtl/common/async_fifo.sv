@@ -48,7 +48,7 @@ module async_fifo #(
 
   // copies of the pointers and of the reset handshake, each crossing through its own synchronizer
   logic [COPIES-1:0][DEPTH_LOG2:0] wr_pointer_copies, wr_gray_copies, rd_pointer_wr_copies, rd_gray_wr_copies;
-  logic [COPIES-1:0][DEPTH_LOG2:0] rd_pointer_copies, rd_gray_copies, wr_pointer_rd_copies, wr_gray_rd_copies;
+  logic [COPIES-1:0][DEPTH_LOG2:0] rd_pointer_copies, rd_gray_copies, wr_gray_rd_copies;
   logic [COPIES-1:0] wr_request_copies, wr_request_acknowledge_copies, wr_request_rd_copies;
   logic [COPIES-1:0] wr_request_acknowledge_wr_copies;
   logic [COPIES-1:0] rd_request_copies, rd_request_acknowledge_copies, rd_request_wr_copies;
@@ -124,11 +124,10 @@ module async_fifo #(
       memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
 
   // read side
-  logic [DEPTH_LOG2:0] rd_pointer, rd_pointer_next, wr_pointer_rd, wr_pointer_rd_next;
+  logic [DEPTH_LOG2:0] rd_pointer, rd_pointer_next;
   logic rd_pop;
 
   assign rd_pointer = vote(rd_pointer_copies);
-  assign wr_pointer_rd = vote(wr_pointer_rd_copies);
 
   // the empty flag of the next clock likewise, with the pop selecting between two comparisons of
   // Gray values; keep stops synthesis from sharing them into one comparison behind the pop
@@ -147,7 +146,6 @@ module async_fifo #(
   assign rd_empty_next = rd_in_reset || (rd_pop ? rd_equal_popped : rd_equal_kept);
 
   assign rd_pointer_next = rd_in_reset ? '0 : rd_pointer + rd_pop;
-  assign wr_pointer_rd_next = rd_in_reset ? '0 : from_gray(vote(wr_gray_rd_copies));
 
   (* cdc = "held" *) always_ff @(posedge rd_clk)
     if (rd_pop)
@@ -192,14 +190,13 @@ module async_fifo #(
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy
-    logic [DEPTH_LOG2:0] pointer, gray, gray_popped, write_pointer, write_gray_meta, write_gray;
+    logic [DEPTH_LOG2:0] pointer, gray, gray_popped, write_gray_meta, write_gray;
     logic request, write_request_acknowledge, held, empty;
 
     (* keep *) always_ff @(posedge rd_clk) begin
       pointer <= rd_pointer_next;
       gray <= to_gray(rd_pointer_next);
       gray_popped <= to_gray(rd_pointer_next + 1'b1);
-      write_pointer <= wr_pointer_rd_next;
       request <= rd_request_next;
       write_request_acknowledge <= wr_request_acknowledge_next;
       held <= rd_held_next;
@@ -219,7 +216,6 @@ module async_fifo #(
     assign rd_pointer_copies[copy] = pointer;
     assign rd_gray_copies[copy] = gray;
     assign rd_gray_popped_copies[copy] = gray_popped;
-    assign wr_pointer_rd_copies[copy] = write_pointer;
     assign wr_gray_rd_copies[copy] = write_gray;
     assign rd_request_copies[copy] = request;
     assign wr_request_acknowledge_copies[copy] = write_request_acknowledge;

@@ -192,13 +192,14 @@ module sram_subsystem (
   always_ff @(posedge clk)
     fetched <= capture_data;
 
+  logic [5:0] fetched_syndrome;
+  logic       fetched_parity;
+
+  secded_syndrome #(.DATA_BITS(29)) fetched_check (
+    .code(fetched), .syndrome(fetched_syndrome), .parity(fetched_parity));
+
   always_ff @(posedge clk) begin
-    logic [5:0] syndrome;
-    syndrome = '0;
-    for (int p = 1; p < 36; p++)
-      if (fetched[p])
-        syndrome ^= 6'(p);
-    flag_flipped <= ^fetched && syndrome == 6'd35;
+    flag_flipped <= fetched_parity && fetched_syndrome == 6'd35;
     flag_bit <= fetched[35];
   end
 

@@ -81,6 +81,14 @@ up to and including the write-back clock
 read of the word in the write-back clock   The write-back is dropped. The scrub decode is counted.
 =========================================  ==========================================================
 
+With ``WAIT_FOR_IDLE`` set, the last row does not apply. The write-back then
+waits in its state for the first clock in which the functional port neither
+reads nor writes, whatever the address, and a functional write of the word
+while it waits drops it as above. The functional address is then compared only
+for the written-since flag and the discarded read, so no comparison reaches
+the block RAM's write enable. A walk takes longer by the clocks waited, which
+for the result map last at most as long as a clear with its pauses.
+
 The read is issued again and the write-back dropped in these clocks because a
 block RAM port that reads a word while the other port writes it returns
 undefined data. The read enable follows the engine's state alone, so that no
@@ -108,7 +116,7 @@ Port                            Direction  Meaning
 ==============================  =========  ======================================================
 
 The parameters are ``DATA_BITS``, ``WORDS``, ``ADDRESS_BITS``, ``INTERVAL``
-(at least ``READ_LATENCY + 5``) and ``READ_LATENCY``. A reset returns the walk
+(at least ``READ_LATENCY + 5``), ``READ_LATENCY`` and ``WAIT_FOR_IDLE``. A reset returns the walk
 to word 0.
 
 An upset in the engine writes a wrong word only when it meets a correction in
@@ -168,11 +176,11 @@ Event on the functional port               Outcome
 pass write or clear write of the entry in  The scrub read is discarded and issued again in the next
 the scrub read clock                       clock.
 pass write or clear write of the entry     The write-back is dropped and the entry keeps the written
-after the scrub read, up to and including  word. The scrub decode is counted.
-the write-back clock
-host read of the entry in the write-back   The write-back is dropped, and the entry is written back
-clock                                      on the next walk. The read returns the corrected data, and
-                                           the scrub and host decodes are both counted.
+after the scrub read and before the        word. The scrub decode is counted.
+write-back
+host read or any pass or clear write in    The write-back waits for the first clock without one. The
+the write-back clock                       read returns the corrected data, and the scrub and host
+                                           decodes are both counted.
 host read of the entry in any other clock  The read and the scrub do not interact.
 host read while the clear runs             The read returns the cleared entry without reaching the
                                            block RAM, so it never meets the scrub port.

@@ -150,7 +150,8 @@ module result_map #(
     .DATA_BITS(DATA_BITS),
     .WORDS(MAP_ENTRIES),
     .ADDRESS_BITS(9),
-    .INTERVAL(SCRUB_INTERVAL)
+    .INTERVAL(SCRUB_INTERVAL),
+    .WAIT_FOR_IDLE(1)
   ) scrubber (
     .clk,
     .rst,

@@ -4,6 +4,7 @@ module ram_scrubber #(
   parameter int ADDRESS_BITS = $clog2(WORDS),
   parameter int INTERVAL = 256,
   parameter int READ_LATENCY = 1,
+  parameter bit WAIT_FOR_IDLE = 0,
   localparam int CHECK_BITS = acq_pkg::secded_check_bits(DATA_BITS),
   localparam int CODE_BITS = DATA_BITS + CHECK_BITS + 1
 ) (
@@ -38,10 +39,15 @@ module ram_scrubber #(
   logic [CODE_BITS-1:0] raw;
   logic [DATA_BITS-1:0] decoded, data;
   logic decode_corrected, decode_uncorrectable;
-  logic written_since, same_word, same_word_written;
+  logic written_since, same_word, same_word_written, functional_idle, write_back;
 
   assign same_word = functional_address == address;
   assign same_word_written = functional_write && same_word;
+
+  // with WAIT_FOR_IDLE the write-back waits for a clock in which the functional port neither reads
+  // nor writes, so the address comparison stays out of the block RAM's write enable
+  assign functional_idle = WAIT_FOR_IDLE ? !(functional_write || functional_read)
+                                         : !(same_word && (functional_write || functional_read));
 
   // read slot, one word every INTERVAL clocks
   always_ff @(posedge clk) begin
@@ -86,10 +92,11 @@ module ram_scrubber #(
           corrected <= decode_corrected;
           uncorrectable <= decode_uncorrectable;
         end
-        default: begin
-          state <= IDLE;
-          address <= address == ADDRESS_BITS'(WORDS - 1) ? '0 : address + 1'b1;
-        end
+        default:
+          if (!WAIT_FOR_IDLE || functional_idle || !write_back || written_since) begin
+            state <= IDLE;
+            address <= address == ADDRESS_BITS'(WORDS - 1) ? '0 : address + 1'b1;
+          end
       endcase
     end
   end
@@ -111,6 +118,10 @@ module ram_scrubber #(
   secded_syndrome #(.DATA_BITS(DATA_BITS)) word_check (
     .code(raw), .syndrome(raw_check), .parity(raw_check_parity)
   );
+
+  always_ff @(posedge clk)
+    if (state == DECODE)
+      write_back <= decode_corrected;
 
   always_ff @(posedge clk) begin
     if (state == FETCH && wait_count == '0)
@@ -137,7 +148,6 @@ module ram_scrubber #(
   // the write-back also gives way to a functional read of the word, whose data
   // would be undefined while the other port writes it. It is held off in reset,
   // because the state is cleared only by the first clock of a reset
-  assign scrub_write = state == WRITE && corrected && !written_since && !rst
-                       && !(same_word && (functional_write || functional_read));
+  assign scrub_write = state == WRITE && write_back && !written_since && !rst && functional_idle;
 
 endmodule

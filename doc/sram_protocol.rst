@@ -209,7 +209,7 @@ Each side has its own scrub engine, which walks the words of its SRAM that hold 
 
 A read is due every 64 cycles from a free-running counter. A due read is requested as soon as the entry is empty and is granted within a few cycles, because replay reads come at most every other cycle and the gaps last at most 3 cycles, so a read-modify-write has finished long before the next read is due and the walk keeps its rate during a pass. A due read waits while a capture runs.
 
-The entry in use is the walk address, a written-since flag and the corrected word. The read's data leave the controller 7 cycles after its grant with ``read_scrub`` set, and the side's ECC check forms their syndrome and parity in the next cycle. With no flipped bit, or with an uncorrectable word, the engine moves to the next address. With one flipped bit, the word with that bit inverted is registered, and its write-back is requested from the next cycle as a write at the lowest priority.
+The entry in use is the walk address, a written-since flag and the corrected word. The read's data leave the controller 7 cycles after its grant with ``read_scrub`` set, and the side's ECC check forms their syndrome and parity in the next cycle. With no flipped bit, or with an uncorrectable word, the engine moves to the next address. With one flipped bit, the word with that bit inverted is registered, and its write-back is requested from the next cycle as a write at the lowest priority. The walk address moves in the cycle after the engine has finished with an entry, and no read is requested in that cycle, so that no grant stands before the walk address registers.
 
 The written-since flag is cleared when the scrub read is granted. Each capture write granted to the walk address is registered in the cycle after its grant, and that register sets the flag. The write-back request is withheld while either is set, so it is never granted in the cycle in which a capture write to its word becomes known. A set flag drops the write-back, and the engine moves to the next address. A scrub write-back therefore never overtakes a capture write, and a capture write granted after the write-back lands after it in grant order, so the capture word stays in the array. A dropped word is read again on the next walk.
 

@@ -220,7 +220,7 @@ module sram_side (
   logic [20:0] walk, walk_next, walk_step;
   logic [$clog2(SCRUB_INTERVAL)-1:0] pace;
   logic        scrub_active, restart_pending, restart_pending_next, due, due_next;
-  logic        written_since, written_next, hit, at_end, advance;
+  logic        written_since, written_next, hit, at_end, advance, advanced;
   logic        scrub_request, scrub_write, scrub_grant;
 
   voted_register #(.WIDTH(2)) scrub_state_register (.clk, .rst, .d(scrub_state_next), .q(scrub_state));
@@ -228,6 +228,10 @@ module sram_side (
   voted_register #(.WIDTH(21)) walk_step_register (.clk, .rst(1'b0), .d(walk + 1'b1), .q(walk_step));
   voted_register #(.WIDTH($clog2(SCRUB_INTERVAL))) pace_register (.clk, .rst, .d(pace + 1'b1), .q(pace));
   voted_register #(.WIDTH(1)) due_register (.clk, .rst, .d(due_next), .q(due));
+
+  // the walk moves a cycle after the advance, so that no grant stands before
+  // the walk address registers, and no scrub is requested in that cycle
+  voted_register #(.WIDTH(1)) advanced_register (.clk, .rst, .d(advance), .q(advanced));
   voted_register #(.WIDTH(1)) active_register (
     .clk, .rst, .d(arm_seen ? !scrub_last_seen[22] : scrub_active), .q(scrub_active)
   );
@@ -248,7 +252,7 @@ module sram_side (
   assign scrub_write = scrub_state == SCRUB_WRITING;
   assign scrub_request = scrub_write ? !written_since && !hit
                                      : scrub_state == SCRUB_IDLE && due && scrub_active && !capture_seen &&
-                                       !restart_pending;
+                                       !restart_pending && !advanced;
 
   always_comb begin
     scrub_state_next = scrub_state;
@@ -270,10 +274,10 @@ module sram_side (
     endcase
 
     walk_next = walk;
-    if (advance || (scrub_state == SCRUB_IDLE && restart_pending))
+    if (advanced || (scrub_state == SCRUB_IDLE && restart_pending))
       walk_next = (restart_pending || at_end) ? '0 : walk_step;
 
-    restart_pending_next = restart_seen || (restart_pending && !advance && scrub_state != SCRUB_IDLE);
+    restart_pending_next = restart_seen || (restart_pending && !advanced && scrub_state != SCRUB_IDLE);
     written_next = (scrub_state == SCRUB_IDLE ? 1'b0 : written_since) | hit;
     due_next = (due || pace == '1) && !(scrub_state == SCRUB_IDLE && scrub_grant);
   end

@@ -29,6 +29,7 @@ module replay_merge (
     logic read_b;
     logic [22:0] words_left;
     logic [2:0] reserved;
+    logic drained;
   } bookkeeping_t;
 
   bookkeeping_t book, book_next;
@@ -136,12 +137,14 @@ module replay_merge (
       book_next.active = 1'b1;
       book_next.words_left = capture_words;
       book_next.read_a = capture_words != '0;
+      book_next.drained = capture_words == '0;
     end else begin
       book_next.words_left = issue ? words_fewer : book.words_left;
       book_next.from_b = book.from_b ^ issue;
       book_next.reserved = reserved_next;
       book_next.read_a = book.active && more && reserved_next != 3'(BUFFER_WORDS) && !book_next.from_b;
       book_next.read_b = book.active && more && reserved_next != 3'(BUFFER_WORDS) && book_next.from_b;
+      book_next.drained = book.active && !more && reserved_next == '0;
     end
   end
 
@@ -152,6 +155,15 @@ module replay_merge (
     .q(book)
   );
 
-  assign finished = book.active && book.words_left == '0 && book.reserved == '0 && !ready;
+  // the end of the stream is formed ahead as drained, because the word count
+  // comparison stood before the pass sequence and the replica step
+  assign finished = book.drained && !ready;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (book.drained == (book.active && book.words_left == '0 && book.reserved == '0))
+        else $error("drained formed ahead differs");
+`endif
 
 endmodule

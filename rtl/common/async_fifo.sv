@@ -19,6 +19,7 @@ module async_fifo #(
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam logic [DEPTH_LOG2:0] TWO = 2;
 
   // a single copy votes with itself
   localparam int SECOND = COPIES > 1 ? 1 : 0;
@@ -109,12 +110,22 @@ module async_fifo #(
   assign wr_full = wr_in_reset | vote_bit(wr_full_copies);
   assign wr_push = wr_en && !wr_full;
 
+  logic [DEPTH_LOG2:0] wr_gray, wr_gray_pushed, wr_gray_next, wr_gray_pushed_next;
+
+  assign wr_gray = vote(wr_gray_copies);
+  assign wr_gray_pushed = vote(wr_gray_pushed_copies);
   assign rd_gray_wr_full = vote(rd_gray_wr_copies) ^ {2'b11, {(DEPTH_LOG2 - 1){1'b0}}};
-  assign wr_full_kept = vote(wr_gray_copies) == rd_gray_wr_full;
-  assign wr_full_pushed = vote(wr_gray_pushed_copies) == rd_gray_wr_full;
+  assign wr_full_kept = wr_gray == rd_gray_wr_full;
+  assign wr_full_pushed = wr_gray_pushed == rd_gray_wr_full;
   assign wr_full_next = !wr_in_reset && (wr_push ? wr_full_pushed : wr_full_kept);
 
-  assign wr_pointer_next = wr_in_reset ? '0 : wr_pointer + wr_push;
+  // the push and the reset only select among values formed from the voted copies, so that no
+  // carry chain follows them; the Gray copies of the next clock are taken from the Gray votes
+  assign wr_pointer_next = wr_in_reset ? '0 : wr_push ? wr_pointer + 1'b1 : wr_pointer;
+  assign wr_gray_next = wr_in_reset ? '0 : wr_push ? wr_gray_pushed : wr_gray;
+  assign wr_gray_pushed_next = wr_in_reset ? to_gray(1)
+                             : wr_push ? to_gray(wr_pointer + TWO) : wr_gray_pushed;
+
   // the copies are voted as Gray values, since copies that resolved a count apart differ in one
   // bit and their vote is then one of them
   assign rd_pointer_wr_next = wr_in_reset ? '0 : from_gray(vote(rd_gray_wr_copies));
@@ -140,12 +151,19 @@ module async_fifo #(
   assign rd_empty = rd_in_reset | vote_bit(rd_empty_copies);
   assign rd_pop = rd_en && !rd_empty;
 
+  logic [DEPTH_LOG2:0] rd_gray, rd_gray_popped, rd_gray_next, rd_gray_popped_next;
+
+  assign rd_gray = vote(rd_gray_copies);
+  assign rd_gray_popped = vote(rd_gray_popped_copies);
   assign wr_gray_rd = vote(wr_gray_rd_copies);
-  assign rd_equal_kept = vote(rd_gray_copies) == wr_gray_rd;
-  assign rd_equal_popped = vote(rd_gray_popped_copies) == wr_gray_rd;
+  assign rd_equal_kept = rd_gray == wr_gray_rd;
+  assign rd_equal_popped = rd_gray_popped == wr_gray_rd;
   assign rd_empty_next = rd_in_reset || (rd_pop ? rd_equal_popped : rd_equal_kept);
 
-  assign rd_pointer_next = rd_in_reset ? '0 : rd_pointer + rd_pop;
+  assign rd_pointer_next = rd_in_reset ? '0 : rd_pop ? rd_pointer + 1'b1 : rd_pointer;
+  assign rd_gray_next = rd_in_reset ? '0 : rd_pop ? rd_gray_popped : rd_gray;
+  assign rd_gray_popped_next = rd_in_reset ? to_gray(1)
+                             : rd_pop ? to_gray(rd_pointer + TWO) : rd_gray_popped;
 
   (* cdc = "held" *) always_ff @(posedge rd_clk)
     if (rd_pop)
@@ -159,8 +177,8 @@ module async_fifo #(
 
     (* keep *) always_ff @(posedge wr_clk) begin
       pointer <= wr_pointer_next;
-      gray <= to_gray(wr_pointer_next);
-      gray_pushed <= to_gray(wr_pointer_next + 1'b1);
+      gray <= wr_gray_next;
+      gray_pushed <= wr_gray_pushed_next;
       read_pointer <= rd_pointer_wr_next;
       request <= wr_request_next;
       read_request_acknowledge <= rd_request_acknowledge_next;
@@ -195,8 +213,8 @@ module async_fifo #(
 
     (* keep *) always_ff @(posedge rd_clk) begin
       pointer <= rd_pointer_next;
-      gray <= to_gray(rd_pointer_next);
-      gray_popped <= to_gray(rd_pointer_next + 1'b1);
+      gray <= rd_gray_next;
+      gray_popped <= rd_gray_popped_next;
       request <= rd_request_next;
       write_request_acknowledge <= wr_request_acknowledge_next;
       held <= rd_held_next;
@@ -222,5 +240,27 @@ module async_fifo #(
     assign rd_held_copies[copy] = held;
     assign rd_empty_copies[copy] = empty;
   end
+
+`ifndef SYNTHESIS
+  // verilator lint_off PROCASSINIT
+  logic wr_reset_seen = 1'b0, rd_reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_in_reset)
+      wr_reset_seen <= 1'b1;
+    if (wr_reset_seen && !wr_in_reset)
+      assert (wr_gray == to_gray(wr_pointer) && wr_gray_pushed == to_gray(wr_pointer + 1'b1))
+        else $error("write Gray copies differ from the pointer");
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_in_reset)
+      rd_reset_seen <= 1'b1;
+    if (rd_reset_seen && !rd_in_reset)
+      assert (rd_gray == to_gray(rd_pointer) && rd_gray_popped == to_gray(rd_pointer + 1'b1))
+        else $error("read Gray copies differ from the pointer");
+  end
+`endif
 
 endmodule

@@ -172,7 +172,6 @@ module result_map #(
   logic decode;
   logic [1:0] decode_word;
   logic [CODE_BITS-1:0] decode_code;
-  logic [DATA_BITS-1:0] decoded;
   logic corrected;
   logic uncorrectable;
 
@@ -189,12 +188,44 @@ module result_map #(
     decode_code <= fetch_blank ? '0 : port_code;
   end
 
-  secded_decode #(.DATA_BITS(DATA_BITS)) decoder (
-    .code(decode_code),
-    .data(decoded),
-    .corrected(corrected),
-    .uncorrectable(uncorrectable)
-  );
+  // the host word is selected from the code word beside the syndrome, and only its 32 bits are
+  // corrected, which keeps the syndrome's fanout to a third of the full correction
+  localparam int HOST_WORD_BITS = 32;
+  localparam int CHECK_BITS = CODE_BITS - DATA_BITS - 1;
+
+  // code position of a data bit, skipping position 0 and the powers of two
+  function automatic int data_position(int index);
+    int position;
+    position = index + 3;
+    for (int power = 4; power < CODE_BITS; power *= 2)
+      if (position >= power)
+        position++;
+    return position;
+  endfunction
+
+  logic [CHECK_BITS-1:0] syndrome;
+  logic parity;
+  logic [HOST_WORD_BITS-1:0] host_word;
+
+  secded_syndrome #(.DATA_BITS(DATA_BITS)) host_check (.code(decode_code), .syndrome, .parity);
+
+  assign corrected = parity && int'(syndrome) < CODE_BITS;
+  assign uncorrectable = parity ? int'(syndrome) >= CODE_BITS : syndrome != '0;
+
+  function automatic logic corrected_bit(int position, logic [CODE_BITS-1:0] code,
+                                         logic [CHECK_BITS-1:0] code_syndrome, logic code_parity);
+    return code[position] ^ (code_parity && int'(code_syndrome) == position);
+  endfunction
+
+  always_comb
+    for (int bit_index = 0; bit_index < HOST_WORD_BITS; bit_index++)
+      case (decode_word)
+        2'd0: host_word[bit_index] = corrected_bit(data_position(bit_index), decode_code, syndrome, parity);
+        2'd1: host_word[bit_index] = corrected_bit(data_position(HOST_WORD_BITS + bit_index), decode_code,
+                                                   syndrome, parity);
+        default: host_word[bit_index] = corrected_bit(data_position(2 * HOST_WORD_BITS + bit_index),
+                                                      decode_code, syndrome, parity);
+      endcase
 
   // host and scrub decodes, saturating
   function automatic logic [15:0] count_up(logic [15:0] count, logic [1:0] events);
@@ -228,12 +259,10 @@ module result_map #(
   end
 
   always_ff @(posedge clk) begin
-    case (decode_word)
-      2'd0: read_data <= decoded[31:0];
-      2'd1: read_data <= decoded[63:32];
-      2'd2: read_data <= decoded[95:64];
-      default: read_data <= {30'd0, uncorrectable, corrected};
-    endcase
+    if (decode_word == 2'd3)
+      read_data <= {30'd0, uncorrectable, corrected};
+    else
+      read_data <= host_word;
   end
 
 `ifndef SYNTHESIS

@@ -62,10 +62,11 @@ On-chip scrub engine
 clock of the functional port. It walks words 0 to ``WORDS - 1`` in order, one
 word every ``INTERVAL`` clocks, and wraps. Each scrub read is decoded, and when
 the decoder corrected a bit the decoded data are encoded afresh and written
-back. The word as read, its syndrome and overall parity, and the corrected
-data are registered in turn, so that neither the block RAM's output nor the
-syndrome stands before the correction in one clock. With a read latency of one
-clock the write-back comes four clocks after the read. A new read starts only while ``enable`` is asserted, and a read that
+back. The word as read, its syndrome and overall parity, the corrected data
+and the word encoded again are registered in turn, so that neither the block
+RAM's output, the syndrome nor the encoder stands before a register in one
+clock. With a read latency of one clock the write-back comes five clocks after
+the read. A new read starts only while ``enable`` is asserted, and a read that
 has started always finishes.
 
 The engine keeps a written-since flag for the word in hand. It is cleared by
@@ -116,7 +117,7 @@ Port                            Direction  Meaning
 ==============================  =========  ======================================================
 
 The parameters are ``DATA_BITS``, ``WORDS``, ``ADDRESS_BITS``, ``INTERVAL``
-(at least ``READ_LATENCY + 5``), ``READ_LATENCY`` and ``WAIT_FOR_IDLE``. A reset returns the walk
+(at least ``READ_LATENCY + 6``), ``READ_LATENCY`` and ``WAIT_FOR_IDLE``. A reset returns the walk
 to word 0.
 
 An upset in the engine writes a wrong word only when it meets a correction in

@@ -26,11 +26,11 @@ module ram_scrubber #(
   localparam int TIMER_BITS = INTERVAL > 1 ? $clog2(INTERVAL) : 1;
   localparam int WAIT_BITS = READ_LATENCY > 1 ? $clog2(READ_LATENCY) : 1;
 
-  if (INTERVAL < READ_LATENCY + 5) begin : interval_check
+  if (INTERVAL < READ_LATENCY + 6) begin : interval_check
     $error("ram_scrubber: INTERVAL must leave room for one read, decode and write-back");
   end
 
-  typedef enum logic [2:0] {IDLE, READ, FETCH, CHECK, DECODE, WRITE} state_t;
+  typedef enum logic [2:0] {IDLE, READ, FETCH, CHECK, DECODE, ENCODE, WRITE} state_t;
 
   state_t state;
   logic [TIMER_BITS-1:0] timer;
@@ -88,10 +88,12 @@ module ram_scrubber #(
         CHECK:
           state <= DECODE;
         DECODE: begin
-          state <= WRITE;
+          state <= ENCODE;
           corrected <= decode_corrected;
           uncorrectable <= decode_uncorrectable;
         end
+        ENCODE:
+          state <= WRITE;
         default:
           if (!WAIT_FOR_IDLE || functional_idle || !write_back || written_since) begin
             state <= IDLE;
@@ -109,9 +111,9 @@ module ram_scrubber #(
       written_since <= 1'b1;
   end
 
-  // decode and write back in three register stages: the word as read, its syndrome and parity,
-  // and the corrected data, so that neither the block RAM's output nor the syndrome stands
-  // before the correction in one clock
+  // decode and write back in four register stages: the word as read, its syndrome and parity,
+  // the corrected data and the word encoded again, so that neither the block RAM's output, the
+  // syndrome nor the encoder stands before a register in one clock
   logic [CHECK_BITS-1:0] raw_check, raw_syndrome;
   logic raw_check_parity, raw_parity;
 
@@ -140,10 +142,15 @@ module ram_scrubber #(
     .uncorrectable(decode_uncorrectable)
   );
 
+  logic [CODE_BITS-1:0] encoded;
+
   secded_encode #(.DATA_BITS(DATA_BITS)) word_encode (
     .data,
-    .code(scrub_write_word)
+    .code(encoded)
   );
+
+  always_ff @(posedge clk)
+    scrub_write_word <= encoded;
 
   // the write-back also gives way to a functional read of the word, whose data
   // would be undefined while the other port writes it. It is held off in reset,

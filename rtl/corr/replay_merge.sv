@@ -119,17 +119,30 @@ module replay_merge (
   assign ready_next = held_next >= 4'd4;
 
   // pass bookkeeping
-  always_comb begin
-    logic [2:0] reserved_next;
-    logic [22:0] words_fewer;
+  // issue comes late from the FIFO empty flags, so the next bookkeeping is formed for both of its
+  // values and issue selects between them last
+  function automatic bookkeeping_t book_after(bookkeeping_t current, logic issued, logic popped);
+    bookkeeping_t after;
+    logic [2:0] reserved_after;
     logic more;
+    after = current;
+    reserved_after = current.reserved + 3'(issued) - 3'(popped);
+    more = issued ? current.words_left != 23'd1 : current.words_left != '0;
+    after.words_left = issued ? current.words_left - 1'b1 : current.words_left;
+    after.from_b = current.from_b ^ issued;
+    after.reserved = reserved_after;
+    after.read_a = current.active && more && reserved_after != 3'(BUFFER_WORDS) && !after.from_b;
+    after.read_b = current.active && more && reserved_after != 3'(BUFFER_WORDS) && after.from_b;
+    after.drained = current.active && !more && reserved_after == '0;
+    return after;
+  endfunction
 
-    // issue selects between counts formed without it, because it comes late
-    // from the FIFO empty flags
-    book_next = book;
-    words_fewer = book.words_left - 1'b1;
-    reserved_next = book.reserved + 3'(issue) - 3'(pop);
-    more = issue ? book.words_left != 23'd1 : book.words_left != '0;
+  bookkeeping_t book_issued, book_idle;
+
+  assign book_issued = book_after(book, 1'b1, pop);
+  assign book_idle = book_after(book, 1'b0, pop);
+
+  always_comb begin
     if (stop) begin
       book_next = '0;
     end else if (start) begin
@@ -139,12 +152,7 @@ module replay_merge (
       book_next.read_a = capture_words != '0;
       book_next.drained = capture_words == '0;
     end else begin
-      book_next.words_left = issue ? words_fewer : book.words_left;
-      book_next.from_b = book.from_b ^ issue;
-      book_next.reserved = reserved_next;
-      book_next.read_a = book.active && more && reserved_next != 3'(BUFFER_WORDS) && !book_next.from_b;
-      book_next.read_b = book.active && more && reserved_next != 3'(BUFFER_WORDS) && book_next.from_b;
-      book_next.drained = book.active && !more && reserved_next == '0;
+      book_next = issue ? book_issued : book_idle;
     end
   end
 

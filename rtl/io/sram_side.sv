@@ -222,6 +222,7 @@ module sram_side (
   logic        scrub_active, restart_pending, restart_pending_next, due, due_next;
   logic        written_since, written_next, hit, at_end, advance, advanced;
   logic        scrub_request, scrub_write, scrub_grant;
+  logic        scrub_request_next, active_next, hit_next;
 
   voted_register #(.WIDTH(2)) scrub_state_register (.clk, .rst, .d(scrub_state_next), .q(scrub_state));
   voted_register #(.WIDTH(21)) walk_register (.clk, .rst, .d(walk_next), .q(walk));
@@ -232,9 +233,7 @@ module sram_side (
   // the walk moves a cycle after the advance, so that no grant stands before
   // the walk address registers, and no scrub is requested in that cycle
   voted_register #(.WIDTH(1)) advanced_register (.clk, .rst, .d(advance), .q(advanced));
-  voted_register #(.WIDTH(1)) active_register (
-    .clk, .rst, .d(arm_seen ? !scrub_last_seen[22] : scrub_active), .q(scrub_active)
-  );
+  voted_register #(.WIDTH(1)) active_register (.clk, .rst, .d(active_next), .q(scrub_active));
   voted_register #(.WIDTH(1)) restart_pending_register (
     .clk, .rst, .d(restart_pending_next), .q(restart_pending)
   );
@@ -244,15 +243,30 @@ module sram_side (
 
   // a capture write to the entry's word is seen a cycle after its grant, and
   // the write-back waits for that cycle too, so it can never pass the write
-  voted_register #(.WIDTH(1)) hit_register (
-    .clk, .rst, .d(write_grant && slot_address == walk), .q(hit)
-  );
+  voted_register #(.WIDTH(1)) hit_register (.clk, .rst, .d(hit_next), .q(hit));
   voted_register #(.WIDTH(1)) written_register (.clk, .rst, .d(written_next), .q(written_since));
 
+  // the request is registered from the next values of the registers it reads,
+  // so that no vote stands before the controller's grant
+
+  assign active_next = arm_seen ? !scrub_last_seen[22] : scrub_active;
+  assign hit_next = write_grant && slot_address == walk;
+  assign scrub_request_next = scrub_state_next == SCRUB_WRITING ? !written_next && !hit_next
+                              : scrub_state_next == SCRUB_IDLE && due_next && active_next && !slot_enable &&
+                                !restart_pending_next && !advance;
+
+  voted_register #(.WIDTH(1)) scrub_request_register (.clk, .rst, .d(scrub_request_next), .q(scrub_request));
+
   assign scrub_write = scrub_state == SCRUB_WRITING;
-  assign scrub_request = scrub_write ? !written_since && !hit
-                                     : scrub_state == SCRUB_IDLE && due && scrub_active && !capture_seen &&
-                                       !restart_pending && !advanced;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (scrub_request == (scrub_write ? !written_since && !hit
+                                            : scrub_state == SCRUB_IDLE && due && scrub_active && !capture_seen &&
+                                              !restart_pending && !advanced))
+        else $error("scrub request formed ahead differs");
+`endif
 
   always_comb begin
     scrub_state_next = scrub_state;

@@ -189,8 +189,8 @@ the synchronized reset is then registered in three copies (``reset_copies``),
 which are voted once more, so that each reset net leaves flip-flops through
 one LUT and still no single flip-flop can reset the domain. There is one such
 set of copies beside each unit of the domain, all loaded from the same voted
-synchronizer output: each FIFO side, the SRAM subsystem's shared logic and
-each SRAM side, the correlator front and its replay merge, each lane quadrant,
+synchronizer output: each FIFO side, the SRAM subsystem's shared logic, its
+word counts and each SRAM side, the correlator front and its replay merge, each lane quadrant,
 the back end, the pass completion and the domain's links. The long route from
 the synchronizers at the reset pin then ends at these flip-flops, and each
 unit's reset net stays within the unit. Every flip-flop of a domain still

@@ -43,10 +43,12 @@ module sram_subsystem (
   output logic [3:0]  sram_b_bw_n
 );
 
-  // the domain reset, registered in three copies for the shared logic and for each side
-  logic rst, side_a_rst, side_b_rst;
+  // the domain reset, registered in three copies for the shared logic, its word counts and
+  // each side
+  logic rst, count_rst, side_a_rst, side_b_rst;
 
   reset_copies shared_reset_copies (.clk, .reset_in(reset_source), .rst);
+  reset_copies count_reset_copies (.clk, .reset_in(reset_source), .rst(count_rst));
   reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst));
   reset_copies side_b_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_rst));
 
@@ -101,7 +103,9 @@ module sram_subsystem (
 
   // words still to take and, for each side, to write, counting down to -1 so
   // that a sign bit ends each without a wide comparison
-  voted_register #(.WIDTH(23), .RESET_VALUE('1)) untaken_register (.clk, .rst, .d(untaken_next), .q(untaken));
+  voted_register #(.WIDTH(23), .RESET_VALUE('1)) untaken_register (
+    .clk, .rst(count_rst), .d(untaken_next), .q(untaken)
+  );
   voted_register #(.WIDTH(23)) untaken_step_register (.clk, .rst(1'b0), .d(untaken - 1'b1), .q(untaken_step));
 
   assign untaken_first = capture_words - 1'b1;
@@ -136,13 +140,15 @@ module sram_subsystem (
   logic [22:0] capture_limit;
 
   voted_register #(.WIDTH(23)) capture_limit_register (
-    .clk, .rst, .d(load_limit ? capture_words : capture_limit), .q(capture_limit)
+    .clk, .rst(count_rst), .d(load_limit ? capture_words : capture_limit), .q(capture_limit)
   );
 
   for (genvar side = 0; side < 2; side++) begin : count
-    voted_register #(.WIDTH(1)) clear_written_register (.clk, .rst, .d(capture_start), .q(clear_written[side]));
+    voted_register #(.WIDTH(1)) clear_written_register (
+      .clk, .rst(count_rst), .d(capture_start), .q(clear_written[side])
+    );
     voted_register #(.WIDTH(23), .RESET_VALUE('1)) unwritten_register (
-      .clk, .rst, .d(unwritten_next[side]), .q(unwritten[side])
+      .clk, .rst(count_rst), .d(unwritten_next[side]), .q(unwritten[side])
     );
     voted_register #(.WIDTH(23)) unwritten_step_register (
       .clk, .rst(1'b0), .d(unwritten[side] - 1'b1), .q(unwritten_step[side])

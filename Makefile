@@ -22,7 +22,7 @@ MODEL_TESTS = $(wildcard model/tests/*.cpp)
 all: ci
 
 # synthesis and the placement come first, so the long route runs beside the simulations
-ci: synth pack-ci lint docs model-test constraints flow-test sim fourstate seu-classes seu-sample mutants
+ci: synth pack-ci lint docs model-test constraints flow-test sim fourstate fifo-test seu-classes seu-sample mutants
 
 test: ci
 
@@ -280,6 +280,24 @@ pack-ci: synth
 
 mutants:
 	python3 scripts/mutate.py run --table tests/mutants.csv --build $(BUILD)/mutants
+
+# asynchronous FIFO alone, in Icarus for its unknowns and for deposits into single copies. A compile
+# that skips a construct with a sorry message fails too
+
+.PHONY: fifo-test
+
+FIFO_SEED ?= 1
+FIFO_SOURCES = rtl/common/sync_bit.sv rtl/common/async_fifo.sv tb/fifo/fifo_bench.sv tb/fifo/tb_async_fifo.sv
+
+$(BUILD)/fifo/tb_async_fifo.vvp: $(FIFO_SOURCES)
+	@mkdir -p $(dir $@)
+	@iverilog -g2012 -s tb_async_fifo -o $@ $(FIFO_SOURCES) > $(BUILD)/fifo/compile.txt 2>&1; status=$$?; \
+	    cat $(BUILD)/fifo/compile.txt; ! grep -qi 'sorry\|error' $(BUILD)/fifo/compile.txt && exit $$status
+
+fifo-test: $(BUILD)/fifo/tb_async_fifo.vvp
+	@vvp -n $< +seed=$(FIFO_SEED) > $(BUILD)/fifo/run.txt 2>&1; status=$$?; \
+	    grep -E '^(ERROR|FATAL)' $(BUILD)/fifo/run.txt | head -20; grep '^fifo:' $(BUILD)/fifo/run.txt; \
+	    grep -q '^fifo: passed' $(BUILD)/fifo/run.txt || status=1; exit $$status
 
 # four-state run, also in CI, and netlist smoke test, outside it
 

@@ -35,6 +35,7 @@ make ci
 runs Verilator lint, a parse of the specification, the model's unit tests and
 self-check, the constraint check, the tests of the place-and-route report
 scripts, the twenty-three testbench scenarios, the four-state Icarus run,
+the asynchronous FIFO's own testbench in Icarus (`make fifo-test`),
 synthesis of the whole design with a check of its ports against the pin table,
 the protection class check of every flip-flop of the synthesized netlist
 (`make seu-classes`), a sample of the single-upset campaign (`make
@@ -186,9 +187,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     counts change for flips of the code RAM scrubber's flags (`runs/seu-3.md`).
 16. CI takes 44 minutes on this machine (CI dry run of commit 845ac06), against its aim of twenty, most
     of it the static placement and routing of the committed seed in `make pack-ci`.
-17. The asynchronous FIFO has no test of its own. Its flags, compared as Gray values since commit 845ac06,
-    are checked only through the top-level scenarios, the four-state run and the upset sample.
-18. Since commit 845ac06 the asynchronous FIFO's read side still keeps three binary copies of the write
+17. Since commit 845ac06 the asynchronous FIFO's read side still keeps three binary copies of the write
     pointer (`read_copy[*].write_pointer`) and the Gray-to-binary conversion that loads them, but nothing
     reads their vote: the empty flag now compares Gray values. They are dead state held by `keep`, about
     33 flip-flops a FIFO, and are to be removed with a testbench and CI run; the capture check in

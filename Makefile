@@ -292,7 +292,7 @@ FIFO_SOURCES = rtl/common/sync_bit.sv rtl/common/async_fifo.sv tb/fifo/fifo_benc
 $(BUILD)/fifo/tb_async_fifo.vvp: $(FIFO_SOURCES)
 	@mkdir -p $(dir $@)
 	@iverilog -g2012 -s tb_async_fifo -o $@ $(FIFO_SOURCES) > $(BUILD)/fifo/compile.txt 2>&1; status=$$?; \
-	    cat $(BUILD)/fifo/compile.txt; ! grep -qi 'sorry\|error' $(BUILD)/fifo/compile.txt && exit $$status
+	    cat $(BUILD)/fifo/compile.txt; ! grep -qi 'sorry\|error:' $(BUILD)/fifo/compile.txt && exit $$status
 
 fifo-test: $(BUILD)/fifo/tb_async_fifo.vvp
 	@vvp -n $< +seed=$(FIFO_SEED) > $(BUILD)/fifo/run.txt 2>&1; status=$$?; \

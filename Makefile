@@ -22,7 +22,7 @@ MODEL_TESTS = $(wildcard model/tests/*.cpp)
 all: ci
 
 # synthesis and the placement come first, so the long route runs beside the simulations
-ci: synth pack-ci lint docs model-test constraints flow-test sim fourstate seu-classes seu-sample mutants
+ci: synth pack-ci lint docs model-test constraints flow-test sim scrubber-test fourstate seu-classes seu-sample mutants
 
 test: ci
 
@@ -97,6 +97,28 @@ sim-%: $(BUILD)/tb/Vtb_top tests/cases/%.cfg
 	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/sim/$*.txt; exit 1; fi
 
 sim: $(addprefix sim-,$(SCENARIOS))
+
+# scrub engine unit test, both WAIT_FOR_IDLE settings side by side in one run a seed
+
+.PHONY: scrubber-test
+
+SCRUBBER_SOURCES = rtl/acq_pkg.sv rtl/common/secded_encode.sv rtl/common/secded_syndrome.sv \
+    rtl/common/secded_correct.sv rtl/common/ram_scrubber.sv
+SCRUBBER_BENCH = tb/scrubber/dual_port_ram.sv tb/scrubber/scrubber_bench.sv tb/scrubber/tb_scrubber.sv
+SCRUBBER_SEEDS ?= 1 2 3
+
+$(BUILD)/scrubber/Vtb_scrubber: $(SCRUBBER_SOURCES) $(SCRUBBER_BENCH)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1ps \
+	    --top-module tb_scrubber -CFLAGS -O2 -Mdir $(dir $@) $^ > $(dir $@)build.txt 2>&1 \
+	    || (tail -40 $(dir $@)build.txt; exit 1)
+
+scrubber-test: $(BUILD)/scrubber/Vtb_scrubber
+	@for seed in $(SCRUBBER_SEEDS); do \
+	    $< +seed=$$seed > $(BUILD)/scrubber/seed$$seed.txt 2>&1; status=$$?; \
+	    grep '^scrubber' $(BUILD)/scrubber/seed$$seed.txt; \
+	    if [ $$status -ne 0 ]; then exit 1; fi; \
+	done
 
 # single-upset campaign: the testbench flips registers through VPI, named from a netlist that keeps them
 # and is built with the testbench's parameters,

@@ -30,6 +30,8 @@ constraint check    ``make               the constraint file differs from the on
                     constraints``        from the pin and clock tables, or a pin, bank, I/O
                                          type or frequency disagrees with them
 testbench           ``make sim``         any scenario below fails                              exists
+scrub engine        ``make               a rule of the on-chip scrub engine is broken in its   exists
+                    scrubber-test``      unit test (Scrub engine unit test below)
 synthesis           ``make synth``       yosys fails, or the netlist's ports disagree with     exists
                                          the pin table
 four-state run      ``make fourstate``   an output of :doc:`interface` is unknown after        exists
@@ -63,6 +65,48 @@ The planted bugs are listed in ``tests/mutants.csv``, which
 ``scripts/mutate.py`` draws from a fixed list of operators. The table is
 committed before any run and only gains rows. At least three bugs are planted,
 one of them in the constraints or the flow settings.
+
+Scrub engine unit test
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make scrubber-test`` runs ``ram_scrubber`` alone in Verilator, once with
+``WAIT_FOR_IDLE`` clear on 16 words, as for the code RAM, and once with it set
+on 24 words of a 32-word RAM, as for the result map. Both use the smallest
+interval of 6 clocks and a read latency of one clock, and each runs 300,000
+clocks for each of the seeds in ``SCRUBBER_SEEDS`` (1, 2 and 3). The traffic
+is random reads and writes of fresh code words, idle stretches, stretches of
+reads, sweeps that write every word in turn, part of it aimed at the word being
+scrubbed, with single and double bit flips, resets and disabled stretches at
+random times.
+
+The dual-port RAM model of the bench flags two ports writing one word in one
+clock and a functional read of a word that the scrub port writes. A scrub read
+of a word that the functional port writes returns a code word of other data
+with one or two bits flipped, so that an engine which keeps such a read counts
+or writes back a word the array never held. The run fails when:
+
+* a discarded read is not issued again in the next clock, or a new read leaves
+  the walk order, starts after a clock with ``enable`` low or comes before the
+  write-back of the word in hand,
+* the ``corrected`` and ``uncorrectable`` pulses after a kept read do not
+  match the bits flipped in the word as read, one pulse for one or two flipped
+  bits and none for a clean word,
+* a write-back carries another word than the last one written, follows a
+  functional write of its word after the read, is missing, or comes at another
+  clock than the one set by the event tables of :doc:`protection`,
+* a read misses a free slot of its grid,
+* a flipped bit outlives its bound, or one of the events that the traffic
+  aims at never occurred.
+
+The bound is one walk and the write-back delay, WORDS x INTERVAL + 4 clocks,
+not counting the clocks in which a write-back waits. One more interval is
+allowed for each slot the walk loses and after each reset. Reads fall on a grid
+of INTERVAL clocks from the first read after a reset. A slot is lost when
+``enable`` was low in the clock before it, or when it comes within 6 clocks of
+the previous read or within 2 clocks of a write-back that waited. At the
+smallest interval a discarded read therefore costs a whole slot, and a
+write-back that waits delays the walk by whole intervals rather than by the
+clocks waited.
 
 Testbench scenarios
 -------------------

@@ -34,7 +34,8 @@ make ci
 `.ci/run` installs what is missing and runs this command with four jobs. It
 runs Verilator lint, a parse of the specification, the model's unit tests and
 self-check, the constraint check, the tests of the place-and-route report
-scripts, the twenty-three testbench scenarios, the four-state Icarus run,
+scripts, the twenty-three testbench scenarios, the unit test of the on-chip
+scrub engine (`make scrubber-test`), the four-state Icarus run,
 synthesis of the whole design with a check of its ports against the pin table,
 the protection class check of every flip-flop of the synthesized netlist
 (`make seu-classes`), a sample of the single-upset campaign (`make

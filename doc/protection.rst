@@ -87,8 +87,10 @@ waits in its state for the first clock in which the functional port neither
 reads nor writes, whatever the address, and a functional write of the word
 while it waits drops it as above. The functional address is then compared only
 for the written-since flag and the discarded read, so no comparison reaches
-the block RAM's write enable. A walk takes longer by the clocks waited, which
-for the result map last at most as long as a clear with its pauses.
+the block RAM's write enable. The slot timer runs on while the write-back
+waits, so a walk takes longer by the clocks waited rounded up to whole
+intervals, and the waits of the result map last at most as long as a clear
+with its pauses.
 
 The read is issued again and the write-back dropped in these clocks because a
 block RAM port that reads a word while the other port writes it returns

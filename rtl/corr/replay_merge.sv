@@ -119,8 +119,8 @@ module replay_merge (
   assign ready_next = held_next >= 4'd4;
 
   // pass bookkeeping
-  // issue comes late from the FIFO empty flags, so the next bookkeeping is formed for both of its
-  // values and issue selects between them last
+  // issue comes late from the FIFO empty flags and pop from the take, so the next bookkeeping is
+  // formed for each of their values and they select among them last
   function automatic bookkeeping_t book_after(bookkeeping_t current, logic issued, logic popped);
     bookkeeping_t after;
     logic [2:0] reserved_after;
@@ -137,10 +137,12 @@ module replay_merge (
     return after;
   endfunction
 
-  bookkeeping_t book_issued, book_idle;
+  bookkeeping_t book_issued, book_idle, book_issued_popped, book_idle_popped;
 
-  assign book_issued = book_after(book, 1'b1, pop);
-  assign book_idle = book_after(book, 1'b0, pop);
+  assign book_issued = book_after(book, 1'b1, 1'b0);
+  assign book_idle = book_after(book, 1'b0, 1'b0);
+  assign book_issued_popped = book_after(book, 1'b1, 1'b1);
+  assign book_idle_popped = book_after(book, 1'b0, 1'b1);
 
   always_comb begin
     if (stop) begin
@@ -152,7 +154,12 @@ module replay_merge (
       book_next.read_a = capture_words != '0;
       book_next.drained = capture_words == '0;
     end else begin
-      book_next = issue ? book_issued : book_idle;
+      case ({issue, pop})
+        2'b00: book_next = book_idle;
+        2'b01: book_next = book_idle_popped;
+        2'b10: book_next = book_issued;
+        default: book_next = book_issued_popped;
+      endcase
     end
   end
 

@@ -4,7 +4,7 @@ module sram_subsystem (
   input  logic        counter_rst,
   input  logic [35:0] capture_data,
   input  logic        capture_empty,
-  output logic        capture_read,
+  output logic        capture_read_enable,
   output logic [35:0] replay_a_data,
   output logic        replay_a_write,
   input  logic [9:0]  replay_a_level,
@@ -174,18 +174,33 @@ module sram_subsystem (
   // capture fifo reads, one word every six cycles
   // words ahead of the first-word flag are left from an earlier capture and
   // are dropped
-  logic words_left;
-
-  always_ff @(posedge clk)
-    words_left <= !untaken[22] && !capture_begin;
-
-  logic        slot_busy [2];
+  logic        slot_busy [2], slot_busy_next [2];
   logic [35:0] fetched;
   logic        fetch_flag;
   logic        target;
+  logic        capture_read, read_enable_next;
 
+  // the read enable is registered from the next values of what it reads, so
+  // that the fifo's empty flag meets it inside the fifo alone
   assign target = next_word[0];
-  assign capture_read = capturing && fetch == 3'd0 && !capture_empty && !slot_busy[target] && words_left;
+  assign read_enable_next = capturing_next && fetch_next == 3'd0 && !slot_busy_next[next_word_next[0]] &&
+                            !untaken[22] && !capture_begin;
+  assign capture_read = capture_read_enable && !capture_empty;
+
+  voted_register #(.WIDTH(1)) read_enable_register (
+    .clk, .rst, .d(read_enable_next), .q(capture_read_enable)
+  );
+
+`ifndef SYNTHESIS
+  logic words_left;
+
+  always_ff @(posedge clk) begin
+    words_left <= !untaken[22] && !capture_begin;
+    if (!rst)
+      assert (capture_read_enable == (capturing && fetch == 3'd0 && !slot_busy[target] && words_left))
+        else $error("capture read enable formed ahead differs");
+  end
+`endif
 
   // the fifo output holds its word until the next read, so these copies need
   // no enable
@@ -233,13 +248,16 @@ module sram_subsystem (
     voted_register #(.WIDTH(1)) granted_register (.clk, .rst, .d(granted[side]), .q(granted_seen[side]));
     voted_register #(.WIDTH(1)) granted_high_register (.clk, .rst, .d(granted[side]), .q(granted_high[side]));
 
+    assign slot_busy_next[side] = !rst && slot_enable &&
+                                  (slot_load[side] || (slot_busy[side] && !granted_seen[side]));
+
     always_ff @(posedge clk)
       if (rst) begin
         slot_load[side] <= 1'b0;
         slot_busy[side] <= 1'b0;
       end else begin
         slot_load[side] <= take_fetched && target == side;
-        slot_busy[side] <= slot_enable && (slot_load[side] || (slot_busy[side] && !granted_seen[side]));
+        slot_busy[side] <= slot_busy_next[side];
       end
   end
 

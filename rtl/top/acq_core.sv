@@ -137,12 +137,12 @@ module acq_core
 
   // capture fifo
   logic [35:0] capture_read_data;
-  logic capture_read, capture_empty;
+  logic capture_read_enable, capture_empty;
 
   async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) capture_fifo (
     .wr_clk(fe_clk), .wr_rst(fe_rst), .wr_en(capture_write), .wr_data(capture_write_data),
     .wr_full(capture_full), .wr_level(), .wr_in_reset(capture_in_reset),
-    .rd_clk(sram_clk), .rd_rst(capture_read_rst), .rd_en(capture_read), .rd_data(capture_read_data),
+    .rd_clk(sram_clk), .rd_rst(capture_read_rst), .rd_en(capture_read_enable), .rd_data(capture_read_data),
     .rd_empty(capture_empty), .rd_in_reset());
 
   // sram side
@@ -165,7 +165,7 @@ module acq_core
 
   sram_subsystem sram (
     .clk(sram_clk), .reset_source(sram_reset_source), .counter_rst(sram_counter_rst),
-    .capture_data(capture_read_data), .capture_empty(capture_empty), .capture_read(capture_read),
+    .capture_data(capture_read_data), .capture_empty(capture_empty), .capture_read_enable,
     .replay_a_data(replay_a_write_data), .replay_a_write(replay_a_write),
     .replay_a_level(replay_a_level), .replay_a_in_reset(replay_a_write_reset),
     .replay_b_data(replay_b_write_data), .replay_b_write(replay_b_write),

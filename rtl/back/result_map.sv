@@ -51,34 +51,41 @@ module result_map #(
   // verilator lint_off PROCASSINIT
   logic clearing = 1'b0;
   // verilator lint_on PROCASSINIT
-  logic [8:0] clear_entry;
-  logic clear_write;
+  logic [8:0] clear_entry, clear_entry_next;
+  logic clear_write, clearing_next;
 
   assign clear_write = clearing && !store && !rst;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    clearing_next = clearing;
+    clear_entry_next = clear_entry;
     if (clear && !rst) begin
-      clearing <= 1'b1;
-      clear_entry <= '0;
+      clearing_next = 1'b1;
+      clear_entry_next = '0;
     end else if (clear_write) begin
-      clear_entry <= clear_entry + 9'd1;
-      if (clear_entry == 9'(MAP_ENTRIES - 1)) begin
-        clearing <= 1'b0;
-      end
+      clear_entry_next = clear_entry + 9'd1;
+      if (clear_entry == 9'(MAP_ENTRIES - 1))
+        clearing_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    clearing <= clearing_next;
+    clear_entry <= clear_entry_next;
   end
 
   // host read request, served in a clock without a store
   // while a clear runs the read returns the cleared entry without reaching the memory
   logic serve;
   logic pending;
-  logic [8:0] pending_entry;
+  logic [8:0] pending_entry, pending_entry_next;
   logic [1:0] pending_word;
   logic fetch;
   logic fetch_blank;
   logic [1:0] fetch_word;
 
   assign serve = pending && !store;
+  assign pending_entry_next = read ? read_entry : pending_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -91,10 +98,9 @@ module result_map #(
   end
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      pending_entry <= read_entry;
+    pending_entry <= pending_entry_next;
+    if (read)
       pending_word <= read_word;
-    end
     if (serve) begin
       fetch_word <= pending_word;
       fetch_blank <= clearing;
@@ -112,7 +118,21 @@ module result_map #(
   // holds no valid write at power-up
   assign port_write = (store || clear_write) && !rst;
   assign port_read = serve && !clearing;
-  assign port_entry = store ? stored_entry : clearing ? clear_entry : pending_entry;
+
+  // the entry is registered from the next values of the registers it selects
+  // between, so that no selection stands before the block RAM address
+  always_ff @(posedge clk)
+    port_entry <= write && !rst ? write_entry : clearing_next ? clear_entry_next : pending_entry_next;
+
+`ifndef SYNTHESIS
+  logic [8:0] port_entry_selected;
+
+  assign port_entry_selected = store ? stored_entry : clearing ? clear_entry : pending_entry;
+
+  always_ff @(posedge clk)
+    if (!rst && !$isunknown(port_entry_selected))
+      assert (port_entry == port_entry_selected) else $error("map entry formed ahead differs");
+`endif
   assign port_write_code = store ? stored_code : '0;
 
   // the scrubber keeps the two ports off one word whenever either writes, so no collision logic is built

@@ -124,14 +124,13 @@ module result_map #(
   always_ff @(posedge clk)
     port_entry <= write && !rst ? write_entry : clearing_next ? clear_entry_next : pending_entry_next;
 
-`ifndef SYNTHESIS
-  logic [8:0] port_entry_selected;
-
-  assign port_entry_selected = store ? stored_entry : clearing ? clear_entry : pending_entry;
-
+  // checked in the two-state simulation only, because the entries are unknown
+  // until their first load in the four-state one
+`ifdef VERILATOR
   always_ff @(posedge clk)
-    if (!rst && !$isunknown(port_entry_selected))
-      assert (port_entry == port_entry_selected) else $error("map entry formed ahead differs");
+    if (!rst)
+      assert (port_entry == (store ? stored_entry : clearing ? clear_entry : pending_entry))
+        else $error("map entry formed ahead differs");
 `endif
   assign port_write_code = store ? stored_code : '0;
 

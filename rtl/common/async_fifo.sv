@@ -241,7 +241,9 @@ module async_fifo #(
     assign rd_empty_copies[copy] = empty;
   end
 
-`ifndef SYNTHESIS
+  // checked in the Verilator simulation only, so that its registers stay out
+  // of the upset campaign's netlist
+`ifdef VERILATOR
   // verilator lint_off PROCASSINIT
   logic wr_reset_seen = 1'b0, rd_reset_seen = 1'b0;
   // verilator lint_on PROCASSINIT

@@ -191,7 +191,9 @@ module sram_subsystem (
     .clk, .rst, .d(read_enable_next), .q(capture_read_enable)
   );
 
-`ifndef SYNTHESIS
+  // checked in the Verilator simulation only, so that its register stays out
+  // of the upset campaign's netlist
+`ifdef VERILATOR
   logic words_left;
 
   always_ff @(posedge clk) begin

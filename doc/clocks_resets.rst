@@ -289,7 +289,13 @@ The write side accepts nothing meanwhile. A capture whose capture FIFO is reset
 ends, and a pass whose replay FIFO is reset stops until its time limit
 expires. A reset of one side therefore never leaves the other side with
 a pointer that was never a Gray value or with stale words from before the
-reset. The handshake that holds both sides is kept in three copies like the
+reset. This holds when the handshake and the zeroed pointer resolve in the
+same clock. The reset side's pointer falls to zero at once, and the other side
+sees it in the same clock as its own in-reset level, with no margin, so a
+synchronizer that settles a clock late can let the read side pop one word that
+was already read, or show a wrong level for one clock after a read-side reset.
+The capture or pass that the FIFO serves is aborted by the reset in either
+case. The handshake that holds both sides is kept in three copies like the
 pointers, so an upset in it does not reset the FIFO.
 
 Each side's in-reset level is its own reset, taken in the same clock, or'ed

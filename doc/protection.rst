@@ -143,9 +143,11 @@ slot timer is a plain counter.
 
 Scrubbing runs while ``code_ready`` is set, from the end of a code load to the
 next load or corr_clk reset. Before the first load the RAM holds no code. The
-generator writes only while ``code_ready`` is clear, so no scrub
-read-modify-write is in progress when it writes. A corr_clk reset returns the
-walk to word 0.
+generator writes only while ``code_ready`` is clear. The engine's read enable
+follows its state, so a scrub read can still start in the clock after
+``code_ready`` falls, and a generator write of that word then discards the
+read or drops the write-back as the table above gives. A corr_clk reset
+returns the walk to word 0.
 
 Scrub reads are decoded reads, so their corrections and uncorrectable words are
 counted in ``ECC_CODE_RAM`` together with the replica's reads. Both can count in

@@ -150,11 +150,10 @@ Each item is either a missed target, a check not yet written or a weakness found
 5. The search has no 35 s timer. Confirmation is bounded by a count of 17 runs, and a pass repeated
    after its 110 ms time limit is not counted, so a search with 17 confirmation runs passes 35 s after
    five time-limit expiries (`doc/pass_structure.rst`).
-6. The full-length runs were made with the RTL of commit 3cc7246 before the SRAM scrub, FIFO pointer and
-   corr_clk changes, and the full capture's search pass was stopped unfinished. The monitor's pass start
-   was changed after the runs, and the monitor stopped counting scrub reads as replay reads in commit
-   d36f94e; a rerun of the passes with both changes was lost with its machine, so no full-length run
-   of the later RTL is on record (`runs/full-1.md`).
+6. The full-length runs of record (`runs/full-2.md`) are of the RTL of commit 845ac06. The later
+   commits move the on-chip scrub write-back and the SRAM scrub walk a clock later and form several
+   control signals ahead in registers; none changes a pass's length by design, but no full-length run of
+   them is on record.
 7. A replica chip edge falls on a sample instant at f_h = 0, so near zero Doppler a report can lie more
    than one sample off (1.242 samples at f_h = 14 Hz in `runs/detect-5.md`). A quarter-chip start phase
    removes the edge coincidence but moves every lane by half a sample and lowers detection (39 to 35 of
@@ -178,18 +177,20 @@ Each item is either a missed target, a check not yet written or a weakness found
 13. The official per-satellite G2 start states are not in the reference documents, so the model's tests
     and campaign use arbitrary non-zero states.
 14. Repeated code: `reset_copies` repeats `voted_register`'s copies and vote (folding them would change
-    the power-up value of every voted register), the SECDED syndrome loop of `secded_syndrome` is written
-    again in `sram_subsystem`, the SRAM subsystem's fetch and each side's ECC counters, the Makefile's Verilator testbench rules
-    differ by one flag each, and the testbench's probes of the two SRAM sides repeat each other
-    (`duplicates`).
+    the power-up value of every voted register), the SRAM subsystem's fetch and each side's ECC counters,
+    the Makefile's Verilator testbench rules differ by one flag each, and the testbench's probes of the
+    two SRAM sides repeat each other (`duplicates`).
 15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects; the ECC counters are then one off (`doc/protection.rst`). The campaign saw the
-    counts change for flips of the code RAM scrubber's flags (`runs/seu-3.md`).
+    counts change for flips of the code RAM and result map scrubbers' flags (`runs/seu-3.md`,
+    `runs/seu-4.md`).
 16. CI takes 44 minutes on this machine (CI dry run of commit 845ac06), against its aim of twenty, most
     of it the static placement and routing of the committed seed in `make pack-ci`.
-17. Since commit 845ac06 the asynchronous FIFO's read side still keeps three binary copies of the write
-    pointer (`read_copy[*].write_pointer`) and the Gray-to-binary conversion that loads them, but nothing
-    reads their vote: the empty flag now compares Gray values. They are dead state held by `keep`, about
-    33 flip-flops a FIFO, and are to be removed with a testbench and CI run; the capture check in
-    `sram_subsystem` also writes the syndrome loop again rather than instantiating `secded_syndrome`.
+17. A reset of one side of an asynchronous FIFO sets that side's pointer to zero at once, and the other
+    side's in-reset level and its synchronized view of the zeroed pointer change on the same clock with
+    no margin. A synchronizer that settles a clock late on one side can then let the read side pop a word
+    that was already read, or show a wrong level and full flag for one clock after a read-side reset. The
+    FIFO's unit test shows it only with one synchronizer's first stage set back by hand (outside the
+    committed test). Any FIFO reset already aborts the capture or pass the FIFO serves, which bounds the
+    effect, but `doc/clocks_resets.rst` says that a one-sided reset never leaves stale words.

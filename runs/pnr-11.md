@@ -46,9 +46,3 @@ copies of its pointer and of the pointer one ahead, so no conversion stands befo
 scrub engine registers the word as read, then its syndrome, then the corrected data. Not yet
 changed: the result map scrubber's write-back enable still compares the functional port's
 address in the same clock, and the SRAM sides' scrub walk.
-
-Placement of seed 3 by `scripts/placement_picture.py --depth 3` on its routed design: the
-control block (cyan) in its one region at the left, the four lane quadrants to the right, the SRAM
-sides along the left and right pins. The control block is one copy, so one region is drawn.
-
-![placement of seed 3](pnr-11-placement.png)

@@ -425,7 +425,16 @@ result map code registers           flip one bit of an encoded entry being writt
 code RAM and result map scrub       count a decode that no upset caused, or write a word   the next read or scrub corrects the word; a wrong
 engines                             back with one bit flipped                              word needs a second upset; the ECC counters are
                                                                                            then one off
+SRAM controller read data           flip one bit of a word on its way to the decoder       corrected by the decoder; the ECC counter counts
+                                                                                           a correction that no stored word needed
 ==================================  =====================================================  =================================================
+
+A covered upset can still show in the report's bookkeeping, while the
+detection, cell, delay, peak and floor stay those of a run without it. A
+false candidate adds the confirmation run that rejects it to
+``SEARCH_PROGRESS``, and ``RESULT_PASS`` can then name a confirmation entry
+that holds the same values as the original pass. A pass that an upset stops
+is ended by its time limit and sets ``RESULT_STATUS`` bit 3.
 
 Confirmation covers these cases for the following reasons. An upset changes one
 run of a candidate at most, and runs without an upset repeat each other

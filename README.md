@@ -91,18 +91,20 @@ rerun after them.
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 1,441 checks, 0 failed (`make sim` on commit 845ac06, and the CI dry run) |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 1,441 checks, 0 failed (`make sim` on commit 8431fbd, and the CI dry run) |
+| unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seeds 1 to 5) and `make scrubber-test` (seeds 1 to 3) pass on commit 8431fbd; each fails on broken copies of its unit |
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS and reset synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing triplicated; control block one copy. Whole campaign on commit b3a600b: 35 runs, 4,374 register bits (those with three copies) all agreeing again within 256 clocks, 61,080 RAM words, 11 runs failed on two testbench and campaign causes since fixed (`runs/seu-3.md`); no whole campaign with the fixes is on record. CI's sample passes (CI dry run) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS and reset synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit 0b3633e (RTL of 845ac06): 36 runs, 0 failed, 4,554 register bits all agreeing again within 256 clocks, 61,080 RAM words; the campaign of every protected bit fails all 26 register runs on the single copies (`runs/seu-4.md`). On commit 8431fbd: 36 runs, 0 failed, 4,482 register bits agreeing within 256 clocks, 61,080 RAM words (`runs/seu-5.md`). CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-1.md`, RTL of commit 3cc7246) |
-| whole design placed and routed | met | all four release seeds routed (`runs/pnr-11.md`, commit 74eb917 with one withdrawn result map change) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | committed seed 3: corr_clk 73.51, sram_clk 91.42 (both fail), ctrl_clk 69.46, fe_clk 87.25 MHz; seed 4 meets corr_clk (78.49); seeds 1, 2 and 4: sram_clk 82.93 to 94.19 MHz (`runs/pnr-11.md`). Run 10 met corr_clk on seeds 1 and 4 (77.50, 80.89; `runs/pnr-10.md`). Commit 845ac06 (run 12, `runs/pnr-12.md`): committed seed corr_clk 68.84 and sram_clk 80.67 MHz, seeds 1, 2 and 4 corr_clk 71.55 to 76.31 (seed 4 met) and sram_clk 70.39 to 87.46 MHz |
-| repeatable committed seed | met for placement | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8, where the second run was stopped (`runs/pnr-7.md`) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-11.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-11.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 280 local triplicated registers, 4,437 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-11.md`) |
-| SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6) |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-2.md`, RTL of commit 845ac06) |
+| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-2.md`, RTL of commit 845ac06) |
+| whole design placed and routed | met | all four release seeds routed (`runs/pnr-16.md`, commit 6b48ea4, the netlist of every later commit) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 16 (`runs/pnr-16.md`, commit 6b48ea4): committed seed 3 corr_clk 69.07 and sram_clk 96.73 MHz (both fail), ctrl_clk 67.85, fe_clk 94.03 MHz; seeds 1, 2 and 4 corr_clk 69.90 to 71.99 and sram_clk 100.81 to 113.21 MHz. Run 15 (`runs/pnr-15.md`, commit 21c001a) met corr_clk on seed 2 (78.39 MHz), with sram_clk 85.93 to 109.28 MHz |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`), and seeds 3 and 2 of commit 0b3633e on a new machine gave every clock of run 12 to the hundredth of a MHz (`runs/pnr-13.md`) |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-16.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-16.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 290 local triplicated registers, 4,632 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-16.md`) |
+| SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts, `sram_pipeline` in 119 s |
 | 90 % line coverage | met | 96.9 % of RTL lines over the twenty-three scenarios (`runs/coverage-3.md`, RTL of commit 6b947ab) |
 | netlist smoke test | met | search_short, 30 checks pass on the netlist of commit 6b947ab, the one placed in `runs/pnr-8.md` (`runs/netlist-2.md`); not rerun on later RTL |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
@@ -115,18 +117,18 @@ rerun after them.
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk is missed on every seed and corr_clk on the committed seed. In run 11 (`runs/pnr-11.md`) the
-   committed seed 3 reaches corr_clk 73.51 and sram_clk 91.42 MHz, seed 4 meets corr_clk at 78.49 MHz, and
-   sram_clk lies between 82.93 and 94.19 MHz on the four seeds; run 10 met corr_clk on seeds 1 and 4
-   (`runs/pnr-10.md`). Three attempts at sram_clk each raised it (reset copies beside each unit, run 9;
-   registered scrub and FIFO flags, run 10; run 11) without reaching 120 MHz. Commit 845ac06 removes the
-   worst sram_clk paths of run 11 (the FIFO flags behind a Gray-to-binary conversion) and a scrubber's
-   syndrome path of corr_clk, yet in run 12 (`runs/pnr-12.md`) sram_clk fell to 70.39 to 87.46 MHz and
-   the committed seed's corr_clk to 68.84 MHz; the worst paths of run 12 were not read, so the cause of
-   the fall is open. Paths still known: the result map scrubber's write-back enable compares the functional
-   port's address in the same clock (13.60 ns on seed 3 of run 11), the replay merge bookkeeping to the
-   replica step (14.31 ns on seed 1), and each SRAM side's scrub state to its scrub walk (10.62 to 12.06
-   ns). The release criterion is not met, and CI routes with `--timing-allow-fail`.
+1. sram_clk and corr_clk are missed on every seed of the latest run. In run 16 (`runs/pnr-16.md`,
+   commit 6b48ea4) corr_clk reaches 69.07 to 71.99 MHz and sram_clk 96.73 to 113.21 MHz; run 15 met
+   corr_clk on seed 2 (78.39 MHz), and runs 10 and 11 met it on seeds 1 and 4. sram_clk was raised by
+   each attempt without reaching 120 MHz: reset copies beside each unit (run 9), registered scrub and
+   FIFO flags (runs 10 and 11), and in runs 13 to 16 the FIFO's next Gray copies formed by selection
+   (70.39 to 80.67 MHz in run 13, 100.60 to 111.37 in run 14), the scrub request and capture read
+   enable formed ahead and a reset copy for the word counts. corr_clk's worst paths were removed in
+   turn (result map scrub write-back and encoder, host decode word select, port entry, replay merge
+   bookkeeping), but it moves between 61.82 and 78.39 MHz from run to run with the placement. The worst paths
+   of run 16 are 75 to 90 % routing between cells the static placer put tens of columns apart (the
+   result map's host decode, reset copies, the FIFO read sides). The release criterion is not met, and
+   CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
@@ -137,13 +139,12 @@ Each item is either a missed target, a check not yet written or a weakness found
    control block. The ctrl_clk ends of the command, status, report and map links, the `pll_locked`
    synchronizer, the corr_back pass state and the result map's clear sweep and ECC counters are classed
    triplicated but built as single copies, and fail the campaign too (`runs/seu-1.md`).
-3. The whole single-upset campaign of record (`runs/seu-3.md`, commit b3a600b) failed 11 of its 35 runs
-   on two causes fixed since: a race in the testbench's ECC count comparison (commit d36f94e) and FIFO and
-   SRAM words flipped in one run meeting as a double error in flight (commit b494115). Its rerun with the
-   fixes was lost with its machine, so no whole campaign with them is on record, and none on the RTL of
-   commits 74eb917 and 845ac06. CI's sample draws only from registers whose three copies are built. The
-   datapath sample does not reach the lanes, which are not opened to VPI, and one datapath bit
-   (`replica_source.phase` bit 183) has no counterpart name in the simulator's hierarchy.
+3. The whole single-upset campaign of record flips only the registers whose three copies are built,
+   because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
+   every such register bit and every protected RAM word flipped it passed with no failed run on commit
+   0b3633e (RTL of 845ac06, `runs/seu-4.md`) and on commit 8431fbd (`runs/seu-5.md`). The datapath
+   sample does not reach the lanes, which are not opened to VPI, and some bits of
+   `replica_source.phase` have no counterpart name in the simulator's hierarchy.
 4. The SRAM I/O-cell registers and the controllers' issue and write stages are single copies in the
    class `io_register`, with the effect of one upset bounded in `doc/protection.rst` (at most two capture
    words). The campaign flips them like triplicated registers, so they fail it.
@@ -165,7 +166,7 @@ Each item is either a missed target, a check not yet written or a weakness found
 9. A capture write that drops an SRAM scrub write-back cannot be produced at the top level, because the
    first capture write always comes after the write-back of a read granted in the capture's first two
    cycles; only the Murphi models check the drop (`doc/verification.rst`). The `sram_pipeline` model
-   takes 240 s of its 300 s limit.
+   took 119 s of its 300 s limit on commit 8431fbd.
 10. ECC counts made shortly before a PLL lock loss can be lost, because lock loss clears the counters as a
     board reset does (`doc/interface.rst`).
 11. ctrl_clk comes from the same PLL as the other clocks and keeps running while the PLL is unlocked, so
@@ -182,9 +183,10 @@ Each item is either a missed target, a check not yet written or a weakness found
     two SRAM sides repeat each other (`duplicates`).
 15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
-    or scrub corrects; the ECC counters are then one off (`doc/protection.rst`). The campaign saw the
-    counts change for flips of the code RAM and result map scrubbers' flags (`runs/seu-3.md`,
-    `runs/seu-4.md`).
+    or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;
+    the ECC counters are then one off (`doc/protection.rst`). The campaign saw the counts change for
+    flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
+    `runs/seu-4.md`, `runs/seu-5.md`).
 16. CI takes 44 minutes on this machine (CI dry run of commit 845ac06), against its aim of twenty, most
     of it the static placement and routing of the committed seed in `make pack-ci`.
 17. A reset of one side of an asynchronous FIFO sets that side's pointer to zero at once, and the other

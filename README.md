@@ -79,12 +79,13 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 845ac06 with an empty `HOME` and
-`CI=true`: it passed in 44 min 2 s on this machine, with the twenty-three
-scenarios (1,441 checks), the upset sample (seed 1329831666, 36 register flips
-agreeing again within 256 clocks and 360 RAM words), M1, M2, M3 and M5 caught,
-and seed 3 routed and packed (corr_clk 68.84 and sram_clk 80.67 MHz, allowed to
-fail). Later commits change run records and documents only; `make docs` was
+run is `.ci/run` on a fresh clone of commit 13cb3dc with an empty `HOME` and
+`CI=true`: it passed in 21 min 10 s on this machine, with the twenty-three
+scenarios (1,441 checks), the FIFO and scrub engine unit tests, the upset
+sample (seed 648689734, 36 register flips agreeing again within 256 clocks and
+360 RAM words), M1, M2, M3 and M5 caught, and seed 3 routed and packed
+(corr_clk 69.07 and sram_clk 96.73 MHz, allowed to fail, the figures of run 16).
+Later commits change run records, a picture and documents only; `make docs` was
 rerun after them.
 
 | Requirement or target | Status | Figure and source |
@@ -100,7 +101,7 @@ rerun after them.
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-2.md`, RTL of commit 845ac06) |
 | whole design placed and routed | met | all four release seeds routed (`runs/pnr-16.md`, commit 6b48ea4, the netlist of every later commit) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | run 16 (`runs/pnr-16.md`, commit 6b48ea4): committed seed 3 corr_clk 69.07 and sram_clk 96.73 MHz (both fail), ctrl_clk 67.85, fe_clk 94.03 MHz; seeds 1, 2 and 4 corr_clk 69.90 to 71.99 and sram_clk 100.81 to 113.21 MHz. Run 15 (`runs/pnr-15.md`, commit 21c001a) met corr_clk on seed 2 (78.39 MHz), with sram_clk 85.93 to 109.28 MHz |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`), and seeds 3 and 2 of commit 0b3633e on a new machine gave every clock of run 12 to the hundredth of a MHz (`runs/pnr-13.md`) |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`), and seeds 3 and 2 of commit 0b3633e on a new machine gave every clock of run 12 to the hundredth of a MHz (`runs/pnr-13.md`); CI's route of seed 3 of commit 13cb3dc gave run 16's figures (CI dry run) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-16.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-16.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 290 local triplicated registers, 4,632 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-16.md`) |
@@ -187,7 +188,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     the ECC counters are then one off (`doc/protection.rst`). The campaign saw the counts change for
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`).
-16. CI takes 44 minutes on this machine (CI dry run of commit 845ac06), against its aim of twenty, most
+16. CI takes 21 minutes on this machine (CI dry run of commit 13cb3dc), against its aim of twenty, most
     of it the static placement and routing of the committed seed in `make pack-ci`.
 17. A reset of one side of an asynchronous FIFO sets that side's pointer to zero at once, and the other
     side's in-reset level and its synchronized view of the zeroed pointer change on the same clock with

@@ -106,7 +106,7 @@ rerun after them.
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-16.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 290 local triplicated registers, 4,632 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-16.md`) |
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts, `sram_pipeline` in 119 s |
-| 90 % line coverage | met | 96.9 % of RTL lines over the twenty-three scenarios (`runs/coverage-3.md`, RTL of commit 6b947ab) |
+| 90 % line coverage | met | 97.0 % of RTL lines over the twenty-three scenarios (`runs/coverage-4.md`, commit 8431fbd) |
 | netlist smoke test | met | search_short, 30 checks pass on the netlist of commit 6b947ab, the one placed in `runs/pnr-8.md` (`runs/netlist-2.md`); not rerun on later RTL |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |

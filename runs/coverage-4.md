@@ -21,6 +21,9 @@ coverage: rtl/ lines 2718/2803 97.0 % (minimum 90 %)
 | rtl/io/capture_unit.sv | 74 of 75 | 98.7 % |
 
 Every other file is at 100 %. Against run 3 (commit 6b947ab, 96.9 %) the files with lines missed are
-the same, and ram_scrubber.sv is new among them: the scenarios never hold a result map write-back
-while the functional port is busy, a branch that the scrub engine's unit test (`make scrubber-test`)
-takes thousands of times a run. The unit tests' own coverage is not merged into this figure.
+the same, and ram_scrubber.sv is new among them: its missed line is the read latency count-down
+(`wait_count <= wait_count - 1'b1`), which only a READ_LATENCY above one reaches, and both of the
+design's scrub engines read with a latency of one (found with `verilator_coverage --annotate`). Line
+coverage cannot show whether the result map's write-back ever waited in the scenarios; the scrub
+engine's unit test (`make scrubber-test`) makes it wait thousands of times a run. The unit tests' own
+coverage is not merged into this figure.

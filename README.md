@@ -180,8 +180,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     and campaign use arbitrary non-zero states.
 14. Repeated code: `reset_copies` repeats `voted_register`'s copies and vote (folding them would change
     the power-up value of every voted register), the SRAM subsystem's fetch and each side's ECC counters,
-    the Makefile's Verilator testbench rules differ by one flag each, and the testbench's probes of the
-    two SRAM sides repeat each other (`duplicates`).
+    the Makefile's Verilator testbench rules differ by one flag each, the testbench's probes of the
+    two SRAM sides repeat each other, and so do the FIFO testbench's flip tasks of the write and read
+    sides, which name different registers in each copy (`duplicates`).
 15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;

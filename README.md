@@ -97,8 +97,8 @@ rerun after them.
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
 | every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS and reset synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit 0b3633e (RTL of 845ac06): 36 runs, 0 failed, 4,554 register bits all agreeing again within 256 clocks, 61,080 RAM words; the campaign of every protected bit fails all 26 register runs on the single copies (`runs/seu-4.md`). On commit 8431fbd: 36 runs, 0 failed, 4,482 register bits agreeing within 256 clocks, 61,080 RAM words (`runs/seu-5.md`). CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-2.md`, RTL of commit 845ac06) |
-| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-2.md`, RTL of commit 845ac06) |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-3.md`, RTL of commit 8431fbd, the same figures as `runs/full-2.md` on the RTL of 845ac06) |
+| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-3.md`, RTL of commit 8431fbd) |
 | whole design placed and routed | met | all four release seeds routed (`runs/pnr-16.md`, commit 6b48ea4, the netlist of every later commit) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | run 16 (`runs/pnr-16.md`, commit 6b48ea4): committed seed 3 corr_clk 69.07 and sram_clk 96.73 MHz (both fail), ctrl_clk 67.85, fe_clk 94.03 MHz; seeds 1, 2 and 4 corr_clk 69.90 to 71.99 and sram_clk 100.81 to 113.21 MHz. Run 15 (`runs/pnr-15.md`, commit 21c001a) met corr_clk on seed 2 (78.39 MHz), with sram_clk 85.93 to 109.28 MHz |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`), and seeds 3 and 2 of commit 0b3633e on a new machine gave every clock of run 12 to the hundredth of a MHz (`runs/pnr-13.md`); CI's route of seed 3 of commit 13cb3dc gave run 16's figures (CI dry run) |
@@ -152,10 +152,10 @@ Each item is either a missed target, a check not yet written or a weakness found
 5. The search has no 35 s timer. Confirmation is bounded by a count of 17 runs, and a pass repeated
    after its 110 ms time limit is not counted, so a search with 17 confirmation runs passes 35 s after
    five time-limit expiries (`doc/pass_structure.rst`).
-6. The full-length runs of record (`runs/full-2.md`) are of the RTL of commit 845ac06. The later
-   commits move the on-chip scrub write-back and the SRAM scrub walk a clock later and form several
-   control signals ahead in registers; none changes a pass's length by design, but no full-length run of
-   them is on record.
+6. The full-length runs make one capture and at most three passes each; a whole search of 336 passes
+   and its confirmation runs is not simulated, and its 35 s is arithmetic from the measured pass time
+   and overhead (`runs/full-3.md`, 0.318 to 0.356 ms simulated a wall second, so a whole search would
+   take about 30 hours).
 7. A replica chip edge falls on a sample instant at f_h = 0, so near zero Doppler a report can lie more
    than one sample off (1.242 samples at f_h = 14 Hz in `runs/detect-5.md`). A quarter-chip start phase
    removes the edge coincidence but moves every lane by half a sample and lowers detection (39 to 35 of

@@ -117,6 +117,7 @@ scrubber-test: $(BUILD)/scrubber/Vtb_scrubber
 	@for seed in $(SCRUBBER_SEEDS); do \
 	    $< +seed=$$seed > $(BUILD)/scrubber/seed$$seed.txt 2>&1; status=$$?; \
 	    grep '^scrubber' $(BUILD)/scrubber/seed$$seed.txt; \
+	    grep -q '^scrubber: passed' $(BUILD)/scrubber/seed$$seed.txt || status=1; \
 	    if [ $$status -ne 0 ]; then exit 1; fi; \
 	done
 

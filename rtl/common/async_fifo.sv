@@ -69,12 +69,30 @@ module async_fifo #(
   assign rd_request_acknowledge = vote_bit(rd_request_acknowledge_copies);
   assign rd_request_acknowledge_rd = vote_bit(rd_request_acknowledge_rd_copies);
 
+  // a side in reset keeps its pointers until it sees the other side held, by the acknowledge of its
+  // own request or by the other side's request, and only then clears them, because the clear is a
+  // jump that the Gray code does not cover and must cross while the other side ignores it. A
+  // request is withdrawn a clock after the clear at the earliest, and the other side stays in
+  // reset until it sees the withdrawal, so the cleared pointers have crossed by then.
+  logic wr_cleared, rd_cleared;
+
   assign wr_request_next = (wr_rst && !wr_request_acknowledge_wr) ? 1'b1
-                         : (!wr_rst && wr_request_acknowledge_wr) ? 1'b0 : wr_request;
+                         : (!wr_rst && wr_request_acknowledge_wr && wr_cleared) ? 1'b0 : wr_request;
   assign rd_request_acknowledge_next = !wr_rst && rd_request_wr;
   assign rd_request_next = (rd_rst && !rd_request_acknowledge_rd) ? 1'b1
-                         : (!rd_rst && rd_request_acknowledge_rd) ? 1'b0 : rd_request;
+                         : (!rd_rst && rd_request_acknowledge_rd && rd_cleared) ? 1'b0 : rd_request;
   assign wr_request_acknowledge_next = !rd_rst && wr_request_rd;
+
+  logic [COPIES-1:0] wr_clear_copies, wr_cleared_copies, rd_clear_copies, rd_cleared_copies;
+  logic wr_clear, rd_clear, wr_clear_next, rd_clear_next;
+
+  assign wr_clear_next = (wr_request && wr_request_acknowledge_wr) || rd_request_wr;
+  assign rd_clear_next = (rd_request && rd_request_acknowledge_rd) || wr_request_rd;
+
+  assign wr_clear = vote_bit(wr_clear_copies);
+  assign wr_cleared = vote_bit(wr_cleared_copies);
+  assign rd_clear = vote_bit(rd_clear_copies);
+  assign rd_cleared = vote_bit(rd_cleared_copies);
 
   // the in-reset levels take the side's own reset at once and the handshake a clock later, from
   // registered copies, so that no handshake vote reaches the pointers or the flags in the same
@@ -119,15 +137,23 @@ module async_fifo #(
   assign wr_full_pushed = wr_gray_pushed == rd_gray_wr_full;
   assign wr_full_next = !wr_in_reset && (wr_push ? wr_full_pushed : wr_full_kept);
 
-  // the push and the reset only select among values formed from the voted copies, so that no
-  // carry chain follows them; the Gray copies of the next clock are taken from the Gray votes
-  assign wr_pointer_next = wr_in_reset ? '0 : wr_push ? wr_pointer + 1'b1 : wr_pointer;
-  assign wr_gray_next = wr_in_reset ? '0 : wr_push ? wr_gray_pushed : wr_gray;
-  assign wr_gray_pushed_next = wr_in_reset ? to_gray(1)
-                             : wr_push ? to_gray(wr_pointer + TWO) : wr_gray_pushed;
+  // the push only selects between values formed from the voted copies, so that no carry chain
+  // follows it; the Gray copies of the next clock are taken from the Gray votes. A clear comes
+  // only in reset, where nothing is pushed, so it acts on the kept values alone, and keep stops
+  // synthesis from moving it behind the push.
+  (* keep *) logic [DEPTH_LOG2:0] wr_pointer_kept, wr_gray_kept, wr_gray_pushed_kept;
+
+  assign wr_pointer_kept = wr_clear ? '0 : wr_pointer;
+  assign wr_gray_kept = wr_clear ? '0 : wr_gray;
+  assign wr_gray_pushed_kept = wr_clear ? to_gray(1) : wr_gray_pushed;
+
+  assign wr_pointer_next = wr_push ? wr_pointer + 1'b1 : wr_pointer_kept;
+  assign wr_gray_next = wr_push ? wr_gray_pushed : wr_gray_kept;
+  assign wr_gray_pushed_next = wr_push ? to_gray(wr_pointer + TWO) : wr_gray_pushed_kept;
 
   // the copies are voted as Gray values, since copies that resolved a count apart differ in one
-  // bit and their vote is then one of them
+  // bit and their vote is then one of them; wr_level is therefore not valid in reset before the
+  // clear, where it reads the write pointer
   assign rd_pointer_wr_next = wr_in_reset ? '0 : from_gray(vote(rd_gray_wr_copies));
 
   always_ff @(posedge wr_clk)
@@ -160,10 +186,15 @@ module async_fifo #(
   assign rd_equal_popped = rd_gray_popped == wr_gray_rd;
   assign rd_empty_next = rd_in_reset || (rd_pop ? rd_equal_popped : rd_equal_kept);
 
-  assign rd_pointer_next = rd_in_reset ? '0 : rd_pop ? rd_pointer + 1'b1 : rd_pointer;
-  assign rd_gray_next = rd_in_reset ? '0 : rd_pop ? rd_gray_popped : rd_gray;
-  assign rd_gray_popped_next = rd_in_reset ? to_gray(1)
-                             : rd_pop ? to_gray(rd_pointer + TWO) : rd_gray_popped;
+  (* keep *) logic [DEPTH_LOG2:0] rd_pointer_kept, rd_gray_kept, rd_gray_popped_kept;
+
+  assign rd_pointer_kept = rd_clear ? '0 : rd_pointer;
+  assign rd_gray_kept = rd_clear ? '0 : rd_gray;
+  assign rd_gray_popped_kept = rd_clear ? to_gray(1) : rd_gray_popped;
+
+  assign rd_pointer_next = rd_pop ? rd_pointer + 1'b1 : rd_pointer_kept;
+  assign rd_gray_next = rd_pop ? rd_gray_popped : rd_gray_kept;
+  assign rd_gray_popped_next = rd_pop ? to_gray(rd_pointer + TWO) : rd_gray_popped_kept;
 
   (* cdc = "held" *) always_ff @(posedge rd_clk)
     if (rd_pop)
@@ -173,7 +204,7 @@ module async_fifo #(
   // and keep stops synthesis from merging the copies
   for (genvar copy = 0; copy < COPIES; copy++) begin : write_copy
     logic [DEPTH_LOG2:0] pointer, gray, gray_pushed, read_pointer, read_gray_meta, read_gray;
-    logic request, read_request_acknowledge, held, full;
+    logic request, read_request_acknowledge, held, clear, cleared, full;
 
     (* keep *) always_ff @(posedge wr_clk) begin
       pointer <= wr_pointer_next;
@@ -183,6 +214,8 @@ module async_fifo #(
       request <= wr_request_next;
       read_request_acknowledge <= rd_request_acknowledge_next;
       held <= wr_held_next;
+      clear <= wr_clear_next;
+      cleared <= wr_clear;
       full <= wr_full_next;
     end
 
@@ -204,12 +237,14 @@ module async_fifo #(
     assign wr_request_copies[copy] = request;
     assign rd_request_acknowledge_copies[copy] = read_request_acknowledge;
     assign wr_held_copies[copy] = held;
+    assign wr_clear_copies[copy] = clear;
+    assign wr_cleared_copies[copy] = cleared;
     assign wr_full_copies[copy] = full;
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy
     logic [DEPTH_LOG2:0] pointer, gray, gray_popped, write_gray_meta, write_gray;
-    logic request, write_request_acknowledge, held, empty;
+    logic request, write_request_acknowledge, held, clear, cleared, empty;
 
     (* keep *) always_ff @(posedge rd_clk) begin
       pointer <= rd_pointer_next;
@@ -218,6 +253,8 @@ module async_fifo #(
       request <= rd_request_next;
       write_request_acknowledge <= wr_request_acknowledge_next;
       held <= rd_held_next;
+      clear <= rd_clear_next;
+      cleared <= rd_clear;
       empty <= rd_empty_next;
     end
 
@@ -238,6 +275,8 @@ module async_fifo #(
     assign rd_request_copies[copy] = request;
     assign wr_request_acknowledge_copies[copy] = write_request_acknowledge;
     assign rd_held_copies[copy] = held;
+    assign rd_clear_copies[copy] = clear;
+    assign rd_cleared_copies[copy] = cleared;
     assign rd_empty_copies[copy] = empty;
   end
 

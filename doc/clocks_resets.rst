@@ -286,17 +286,33 @@ Asynchronous FIFOs
 Each ``async_fifo`` is one reset unit for both of its domains. A reset on
 either side, of any length, holds both sides in reset until both have seen it.
 The write side accepts nothing meanwhile. A capture whose capture FIFO is reset
-ends, and a pass whose replay FIFO is reset stops until its time limit
-expires. A reset of one side therefore never leaves the other side with
-a pointer that was never a Gray value or with stale words from before the
-reset. This holds when the handshake and the zeroed pointer resolve in the
-same clock. The reset side's pointer falls to zero at once, and the other side
-sees it in the same clock as its own in-reset level, with no margin, so a
-synchronizer that settles a clock late can let the read side pop one word that
-was already read, or show a wrong level for one clock after a read-side reset.
-The capture or pass that the FIFO serves is aborted by the reset in either
-case. The handshake that holds both sides is kept in three copies like the
-pointers, so an upset in it does not reset the FIFO.
+ends, and a pass whose replay FIFO is reset stops until its time limit expires.
+The handshake that holds both sides is kept in three copies like the pointers,
+so an upset in it does not reset the FIFO.
+
+Clearing a pointer is a jump that the Gray code does not cover, so it must
+cross while the other side ignores its view of that pointer. A side in reset
+therefore keeps its pointers and their Gray copies until it sees, through its
+own synchronizers, that the other side is held. That is the acknowledge of its
+own reset request or a reset request from the other side, and the other side
+raised either of them in the same clock as its own hold. Only then are the
+pointers cleared. A side withdraws its request, or drops its acknowledge, one
+clock after its own clear at the earliest. The other side stays in reset until
+it sees that change and leaves reset one or two of its clocks later, with its
+first flags after the reset formed from the synchronized pointer of the clock
+in which it leaves. The cleared pointer has settled there even when its
+synchronizer copies settle a clock late and the handshake copies a clock
+early, because an acknowledge drops only after the withdrawn request has
+crossed back.
+
+A reset of one side therefore never leaves the other side with a pointer that
+was never a Gray value or with stale words from before the reset. This holds
+for both sides and for either order of overlapping resets, with any
+synchronizer copy settling one clock early or late. The delayed clear keeps
+both sides in reset for at most two more clocks of the reset side than a clear
+at once would. While a write side is in reset and not yet cleared,
+``wr_level`` reads its write pointer and is not valid. It reads 0 from the
+clock after the clear.
 
 Each side's in-reset level is its own reset, taken in the same clock, or'ed
 with three registered copies of the handshake terms, so a handshake change

@@ -191,10 +191,3 @@ Each item is either a missed target, a check not yet written or a weakness found
     `runs/seu-4.md`, `runs/seu-5.md`).
 16. CI takes 21 minutes on this machine (CI dry run of commit 13cb3dc), against its aim of twenty, most
     of it the static placement and routing of the committed seed in `make pack-ci`.
-17. A reset of one side of an asynchronous FIFO sets that side's pointer to zero at once, and the other
-    side's in-reset level and its synchronized view of the zeroed pointer change on the same clock with
-    no margin. A synchronizer that settles a clock late on one side can then let the read side pop a word
-    that was already read, or show a wrong level and full flag for one clock after a read-side reset. The
-    FIFO's unit test shows it only with one synchronizer's first stage set back by hand (outside the
-    committed test). Any FIFO reset already aborts the capture or pass the FIFO serves, which bounds the
-    effect, but `doc/clocks_resets.rst` says that a one-sided reset never leaves stale words.

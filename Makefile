@@ -305,22 +305,36 @@ mutants:
 	python3 scripts/mutate.py run --table tests/mutants.csv --build $(BUILD)/mutants
 
 # asynchronous FIFO alone, in Icarus for its unknowns and for deposits into single copies. A compile
-# that skips a construct with a sorry message fails too
+# that skips a construct with a sorry message fails too. The reset test holds one synchronizer copy a
+# clock late around one-sided resets and runs on seeds of its own
 
 .PHONY: fifo-test
 
 FIFO_SEED ?= 1
+FIFO_RESET_SEEDS ?= 1 2 3
 FIFO_SOURCES = rtl/common/sync_bit.sv rtl/common/async_fifo.sv tb/fifo/fifo_bench.sv tb/fifo/tb_async_fifo.sv
+FIFO_RESET_SOURCES = rtl/common/sync_bit.sv rtl/common/async_fifo.sv tb/fifo/fifo_reset_bench.sv tb/fifo/tb_fifo_resets.sv
 
 $(BUILD)/fifo/tb_async_fifo.vvp: $(FIFO_SOURCES)
 	@mkdir -p $(dir $@)
 	@iverilog -g2012 -s tb_async_fifo -o $@ $(FIFO_SOURCES) > $(BUILD)/fifo/compile.txt 2>&1; status=$$?; \
 	    cat $(BUILD)/fifo/compile.txt; ! grep -qi 'sorry\|error:' $(BUILD)/fifo/compile.txt && exit $$status
 
-fifo-test: $(BUILD)/fifo/tb_async_fifo.vvp
+$(BUILD)/fifo/tb_fifo_resets.vvp: $(FIFO_RESET_SOURCES)
+	@mkdir -p $(dir $@)
+	@iverilog -g2012 -s tb_fifo_resets -o $@ $(FIFO_RESET_SOURCES) > $(BUILD)/fifo/compile-resets.txt 2>&1; status=$$?; \
+	    cat $(BUILD)/fifo/compile-resets.txt; ! grep -qi 'sorry\|error:' $(BUILD)/fifo/compile-resets.txt && exit $$status
+
+fifo-test: $(BUILD)/fifo/tb_async_fifo.vvp $(BUILD)/fifo/tb_fifo_resets.vvp
 	@vvp -n $< +seed=$(FIFO_SEED) > $(BUILD)/fifo/run.txt 2>&1; status=$$?; \
 	    grep -E '^(ERROR|FATAL)' $(BUILD)/fifo/run.txt | head -20; grep '^fifo:' $(BUILD)/fifo/run.txt; \
-	    grep -q '^fifo: passed' $(BUILD)/fifo/run.txt || status=1; exit $$status
+	    grep -q '^fifo: passed' $(BUILD)/fifo/run.txt || status=1; \
+	    for seed in $(FIFO_RESET_SEEDS); do \
+	        vvp -n $(BUILD)/fifo/tb_fifo_resets.vvp +seed=$$seed > $(BUILD)/fifo/resets-$$seed.txt 2>&1 || status=1; \
+	        grep -E '^(ERROR|FATAL)' $(BUILD)/fifo/resets-$$seed.txt | head -20; \
+	        grep '^fifo resets:' $(BUILD)/fifo/resets-$$seed.txt; \
+	        grep -q '^fifo resets: passed' $(BUILD)/fifo/resets-$$seed.txt || status=1; \
+	    done; exit $$status
 
 # four-state run, also in CI, and netlist smoke test, outside it
 

@@ -593,7 +593,7 @@ module fifo_reset_bench #(
         resets_holding++;
 
       if (window != 2) begin
-        skew_on = 1;
+        skew_on <= 1;
         repeat (lead) wait_clock(write_side);
       end
       if (write_side) begin
@@ -605,10 +605,10 @@ module fifo_reset_bench #(
       end
       for (int i = 0; i < length; i++) begin
         if (window == 2 && length - i <= lead)
-          skew_on = 1;
+          skew_on <= 1;
         wait_clock(write_side);
       end
-      skew_on = 1;
+      skew_on <= 1;
       if (write_side)
         wr_rst <= 0;
       else
@@ -617,11 +617,11 @@ module fifo_reset_bench #(
       if (window == 1) begin
         wait_for_both_in();
         repeat (below(SKEWS, 4)) wait_clock(write_side);
-        skew_on = 0;
+        skew_on <= 0;
       end
       wait_for_both_out();
       repeat (below(SKEWS, 6)) wait_clock(!write_side);
-      skew_on = 0;
+      skew_on <= 0;
     end
   end
 

@@ -20,9 +20,9 @@ module fifo_reset_bench #(
   localparam int HISTORY = 5;
   localparam int HANDSHAKE_CLOCKS = 64;
 
-  // a pointer change is seen in the other side's flags and level through the synchronizer's first
-  // stage at edge n - 3, its second stage and the registered flag, so a sample at edge n reflects
-  // exactly the changes made before the first stage's edge n - 3
+  // a pointer change reaches the other side's flags and level through two synchronizer stages and
+  // the registered flag, so a sample at edge n reflects exactly the changes made before edge n - 3,
+  // or before edge n - 4 where the voted first stage took its input a clock late
   localparam int LAG = 3;
 
   // synchronizers, named by the copy registers that take the other side's signal
@@ -289,6 +289,8 @@ module fifo_reset_bench #(
         full_events++;
       was_full = wr_full;
 
+      // the level lies between the words held and the count as of the read side's view, which a
+      // reset must not move, and equals that count once both sides are out of reset
       pushes = pushes_seen + push_times.size();
       true_count = pushes - pops_seen - pop_times.size();
       view_count = pushes - pops_before(write_view[LAG]);
@@ -413,6 +415,7 @@ module fifo_reset_bench #(
         empty_events++;
       was_empty = rd_empty;
 
+      // rd_empty may be set early while the write side is in reset, and is exact once both sides are out
       if (!rd_empty && (held.size() == 0 || held_time[0] >= $realtime))
         fail("rd_empty clear with no word held");
       if (held.size() > 0 && held_epoch[0] < read_minimum) begin

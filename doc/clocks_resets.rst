@@ -185,16 +185,19 @@ Resets
 Each domain has one reset, asserted and released synchronously in that domain
 by ``reset_sync``. It runs three synchronizer chains and votes them two of
 three, and it powers up in reset. In the fe_clk, sram_clk and corr_clk domains
-the synchronized reset is then registered in three copies (``reset_copies``),
-which are voted once more, so that each reset net leaves flip-flops through
-one LUT and still no single flip-flop can reset the domain. There is one such
-set of copies beside each unit of the domain, all loaded from the same voted
+the synchronized reset is then registered in two stages of three copies
+(``reset_copies``), each stage voted, so that each reset net leaves flip-flops
+through one LUT and still no single flip-flop can reset the domain. There is
+one such unit beside each unit of the domain, all loaded from the same voted
 synchronizer output: each FIFO side, the SRAM subsystem's shared logic, its
-word counts and each SRAM side, the correlator front and its replay merge, each lane quadrant,
-the back end, the pass completion and the domain's links. The long route from
-the synchronizers at the reset pin then ends at these flip-flops, and each
-unit's reset net stays within the unit. Every flip-flop of a domain still
-enters and leaves reset on the same clock edge.
+word counts and each SRAM side, the correlator front and its replay merge, each
+lane quadrant, the back end, the pass completion and the domain's links. The
+first stage's copies share that one source net across the die, so the placer
+pulls them toward its middle; the second stage takes one short net from the
+first stage's vote and is placed beside its unit. The long route from the
+synchronizers then ends at the first stage, and each unit's reset net stays
+within the unit. Every flip-flop of a domain still enters and leaves reset on
+the same clock edge, two clocks after the synchronizer output.
 
 A host or front-end clock loss request reaches its domain in three copies
 (``domain_reset_copies``). Each copy is registered in ctrl_clk and drives its

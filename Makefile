@@ -225,9 +225,12 @@ seu-classes: $(BUILD)/synth/acq.json
 
 PNR_ROOT ?= $(BUILD)/pnr
 PNR_DIR = $(PNR_ROOT)/seed$(SEED)
-PNR_TIMEOUT ?= 5400
+PNR_TIMEOUT ?= 3600
 PNR_THREADS ?= 2
 PLACEMENT ?= --placer static
+# the timing-driven rip-up of this nextpnr never stops while an arc fails its slack, so a placement
+# whose route does not meet timing runs into PNR_TIMEOUT and is reported as not routed
+ROUTING ?= --router router2 --tmg-ripup
 REGIONS ?= constraints/regions.csv
 FLOORPLAN ?=
 
@@ -238,7 +241,7 @@ $(PNR_DIR)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floor
 	@rm -f $(dir $@)routed.json $(dir $@)report.json
 	FLOORPLAN="$(wildcard $(REGIONS)) $(FLOORPLAN)" timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< \
 	    --lpf constraints/acq.lpf --textcfg $@ --seed $(SEED) $(PLACEMENT) --threads $(PNR_THREADS) \
-	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py --router router2 \
+	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py $(ROUTING) \
 	    --report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json $(PNR_FLAGS) \
 	    -l $(dir $@)nextpnr.log > $(dir $@)stdout.txt
 
@@ -291,10 +294,11 @@ $(PNR_ROOT)/acq.bit: $(PNR_DIR)/acq.config
 pack: $(PNR_ROOT)/acq.bit
 
 # CI packs the routed design and leaves the clock check to make pnr at a release. It places with the
-# release's static placer, which repeats its placement from one netlist and seed, so a seed that routes
-# at a release routes in CI too.
+# release's static placer, which repeats its placement from one netlist and seed, and routes without
+# the timing-driven rip-up, which can run on until its time limit
 CI_PNR_TIMEOUT ?= 5400
-CI_PLACEMENT = PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
+CI_PLACEMENT = PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT) \
+    ROUTING="--router router2"
 
 pack-ci: synth
 	$(MAKE) --no-print-directory pack $(CI_PLACEMENT)

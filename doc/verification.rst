@@ -55,8 +55,12 @@ packs it, because the clock targets are a release check that is not yet met
 (``runs/pnr-8.md``). It places with the static placer on two threads, as
 ``make pnr`` and ``make pnr-release`` do, which repeats its placement from the
 same netlist and seed (``runs/pnr-7.md``), so CI routes the placement that the
-release runs routed. ``make pnr`` and ``make pnr-release`` check the clocks
-without ``--timing-allow-fail``. The
+release runs routed. It routes without router2's timing-driven rip-up
+(``--tmg-ripup``), which ``make pnr`` and ``make pnr-release`` use: the rip-up
+of this nextpnr goes on while any arc fails its slack, so a placement that
+misses timing routes until the time limit of the run (``PNR_TIMEOUT``, one
+hour) and is reported as not routed (``runs/pnr-17.md``). ``make pnr`` and
+``make pnr-release`` check the clocks without ``--timing-allow-fail``. The
 specification chapters are parsed by
 ``scripts/check_docs.py`` in CI, which fails on any docutils message and on a
 missing ``:doc:`` target.

@@ -116,12 +116,13 @@ module corr_back (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
+  always_ff @(posedge clk)
+    if (pass_start)
       pass_blocks <= blocks;
-      pass_entry <= map_entry;
-    end
-  end
+
+  voted_register #(.WIDTH(9)) pass_entry_register (
+    .clk, .rst(1'b0), .d(pass_start ? map_entry : pass_entry), .q(pass_entry)
+  );
 
   // block transforms
   logic transform_dump;

@@ -32,27 +32,21 @@ module result_map #(
     .code(write_code)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      store <= 1'b0;
-    end else begin
-      store <= write;
-    end
-  end
+  voted_register #(.WIDTH(1)) store_register (.clk, .rst, .d(write), .q(store));
 
+  // the code is cleared outside stores, so that no vote selects the block RAM's write data
   always_ff @(posedge clk) begin
-    stored_code <= write_code;
+    stored_code <= write && !rst ? write_code : '0;
     stored_entry <= write_entry;
   end
 
   // clear sweep
   // all-zero data encode to an all-zero word, so a cleared entry decodes clean. The sweep is not reset
   // and resumes when a reset ends, because a board reset also resets the control block that ordered it.
-  // verilator lint_off PROCASSINIT
-  logic clearing = 1'b0;
-  // verilator lint_on PROCASSINIT
+  logic clearing;
   logic [8:0] clear_entry, clear_entry_next;
   logic clear_write, clearing_next;
+  logic [2:0] clearing_copies;
 
   assign clear_write = clearing && !store && !rst;
 
@@ -69,10 +63,22 @@ module result_map #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    clearing <= clearing_next;
-    clear_entry <= clear_entry_next;
+  // three copies of the sweep flag powering up idle, since it has no reset
+  for (genvar copy = 0; copy < 3; copy++) begin : clearing_copy
+    // verilator lint_off PROCASSINIT
+    logic active = 1'b0;
+    // verilator lint_on PROCASSINIT
+
+    (* keep *) always_ff @(posedge clk)
+      active <= clearing_next;
+
+    assign clearing_copies[copy] = active;
   end
+
+  assign clearing = (clearing_copies[0] & clearing_copies[1]) | (clearing_copies[1] & clearing_copies[2])
+                  | (clearing_copies[0] & clearing_copies[2]);
+
+  voted_register #(.WIDTH(9)) clear_entry_register (.clk, .rst(1'b0), .d(clear_entry_next), .q(clear_entry));
 
   // host read request, served in a clock without a store
   // while a clear runs the read returns the cleared entry without reaching the memory
@@ -87,25 +93,18 @@ module result_map #(
   assign serve = pending && !store;
   assign pending_entry_next = read ? read_entry : pending_entry;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= 1'b0;
-      fetch <= 1'b0;
-    end else begin
-      pending <= read || (pending && store);
-      fetch <= serve;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pending_entry <= pending_entry_next;
-    if (read)
-      pending_word <= read_word;
-    if (serve) begin
-      fetch_word <= pending_word;
-      fetch_blank <= clearing;
-    end
-  end
+  voted_register #(.WIDTH(1)) pending_register (.clk, .rst, .d(read || (pending && store)), .q(pending));
+  voted_register #(.WIDTH(1)) fetch_register (.clk, .rst, .d(serve), .q(fetch));
+  voted_register #(.WIDTH(9)) pending_entry_register (.clk, .rst(1'b0), .d(pending_entry_next), .q(pending_entry));
+  voted_register #(.WIDTH(2)) pending_word_register (
+    .clk, .rst(1'b0), .d(read ? read_word : pending_word), .q(pending_word)
+  );
+  voted_register #(.WIDTH(2)) fetch_word_register (
+    .clk, .rst(1'b0), .d(serve ? pending_word : fetch_word), .q(fetch_word)
+  );
+  voted_register #(.WIDTH(1)) fetch_blank_register (
+    .clk, .rst(1'b0), .d(serve ? clearing : fetch_blank), .q(fetch_blank)
+  );
 
   // functional port
   logic port_write;
@@ -116,13 +115,24 @@ module result_map #(
 
   // writes are held off in reset, because store is cleared only by the first clock of a reset and
   // holds no valid write at power-up
-  assign port_write = (store || clear_write) && !rst;
-  assign port_read = serve && !clearing;
+  // both enables are registered from next values, so that one vote stands before the block RAM
+  logic write_ahead;
+
+  voted_register #(.WIDTH(1)) write_ahead_register (
+    .clk, .rst(1'b0), .d((write && !rst) || clearing_next), .q(write_ahead)
+  );
+  voted_register #(.WIDTH(1)) port_read_register (
+    .clk, .rst, .d((read || (pending && store)) && !write && !clearing_next), .q(port_read)
+  );
+
+  assign port_write = write_ahead && !rst;
 
   // the entry is registered from the next values of the registers it selects
-  // between, so that no selection stands before the block RAM address
-  always_ff @(posedge clk)
-    port_entry <= write && !rst ? write_entry : clearing_next ? clear_entry_next : pending_entry_next;
+  // between, so that only its vote stands before the block RAM address
+  voted_register #(.WIDTH(9)) port_entry_register (
+    .clk, .rst(1'b0), .d(write && !rst ? write_entry : clearing_next ? clear_entry_next : pending_entry_next),
+    .q(port_entry)
+  );
 
   // checked in the two-state simulation only, because the entries are unknown
   // until their first load in the four-state one
@@ -131,8 +141,13 @@ module result_map #(
     if (!rst)
       assert (port_entry == (store ? stored_entry : clearing ? clear_entry : pending_entry))
         else $error("map entry formed ahead differs");
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (port_read == (serve && !clearing) && port_write == (store || clear_write))
+        else $error("map port enables formed ahead differ");
 `endif
-  assign port_write_code = store ? stored_code : '0;
+  assign port_write_code = stored_code;
 
   // the scrubber keeps the two ports off one word whenever either writes, so no collision logic is built
   (* ram_style = "block", no_rw_check *) logic [CODE_BITS-1:0] memory [MAP_ENTRIES];
@@ -194,18 +209,11 @@ module result_map #(
   logic corrected;
   logic uncorrectable;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      decode <= 1'b0;
-    end else begin
-      decode <= fetch;
-    end
-  end
+  voted_register #(.WIDTH(1)) decode_register (.clk, .rst, .d(fetch), .q(decode));
+  voted_register #(.WIDTH(2)) decode_word_register (.clk, .rst(1'b0), .d(fetch_word), .q(decode_word));
 
-  always_ff @(posedge clk) begin
-    decode_word <= fetch_word;
+  always_ff @(posedge clk)
     decode_code <= fetch_blank ? '0 : port_code;
-  end
 
   // the host word is selected from the code word beside the syndrome, and only its 32 bits are
   // corrected, which keeps the syndrome's fanout to a third of the full correction
@@ -257,32 +265,23 @@ module result_map #(
   // reach the counters; a decode in the clock before a reset is still counted
   logic host_corrected, host_uncorrectable;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
-      host_corrected <= 1'b0;
-      host_uncorrectable <= 1'b0;
-    end else begin
-      read_valid <= decode;
-      host_corrected <= decode && corrected;
-      host_uncorrectable <= decode && uncorrectable;
-    end
+  voted_register #(.WIDTH(1)) read_valid_register (.clk, .rst, .d(decode), .q(read_valid));
+  voted_register #(.WIDTH(1)) host_corrected_register (.clk, .rst, .d(decode && corrected), .q(host_corrected));
+  voted_register #(.WIDTH(1)) host_uncorrectable_register (
+    .clk, .rst, .d(decode && uncorrectable), .q(host_uncorrectable)
+  );
 
-    if (counter_rst) begin
-      corrected_count <= '0;
-      uncorrectable_count <= '0;
-    end else begin
-      corrected_count <= count_up(corrected_count, {host_corrected, scrub_corrected});
-      uncorrectable_count <= count_up(uncorrectable_count, {host_uncorrectable, scrub_uncorrectable});
-    end
-  end
+  voted_register #(.WIDTH(16)) corrected_count_register (
+    .clk, .rst(counter_rst), .d(count_up(corrected_count, {host_corrected, scrub_corrected})), .q(corrected_count)
+  );
+  voted_register #(.WIDTH(16)) uncorrectable_count_register (
+    .clk, .rst(counter_rst), .d(count_up(uncorrectable_count, {host_uncorrectable, scrub_uncorrectable})),
+    .q(uncorrectable_count)
+  );
 
-  always_ff @(posedge clk) begin
-    if (decode_word == 2'd3)
-      read_data <= {30'd0, uncorrectable, corrected};
-    else
-      read_data <= host_word;
-  end
+  voted_register #(.WIDTH(32)) read_data_register (
+    .clk, .rst(1'b0), .d(decode_word == 2'd3 ? {30'd0, uncorrectable, corrected} : host_word), .q(read_data)
+  );
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

@@ -269,15 +269,16 @@ module corr_front (
     return sum[16] ? '1 : sum[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (counter_rst) begin
-      ecc_code_corrected <= '0;
-      ecc_code_uncorrectable <= '0;
-    end else if (!rst) begin
-      ecc_code_corrected <= count_up(ecc_code_corrected, {code_corrected, scrub_corrected});
-      ecc_code_uncorrectable <= count_up(ecc_code_uncorrectable, {code_uncorrectable, scrub_uncorrectable});
-    end
-  end
+  voted_register #(.WIDTH(16)) ecc_code_corrected_register (
+    .clk, .rst(counter_rst),
+    .d(rst ? ecc_code_corrected : count_up(ecc_code_corrected, {code_corrected, scrub_corrected})),
+    .q(ecc_code_corrected)
+  );
+  voted_register #(.WIDTH(16)) ecc_code_uncorrectable_register (
+    .clk, .rst(counter_rst),
+    .d(rst ? ecc_code_uncorrectable : count_up(ecc_code_uncorrectable, {code_uncorrectable, scrub_uncorrectable})),
+    .q(ecc_code_uncorrectable)
+  );
 
   // blocks and segments
   logic timer_accumulate, timer_first, timer_last;

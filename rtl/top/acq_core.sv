@@ -89,7 +89,7 @@ module acq_core
   // one request drives all three copies until the control block delivers its own
   assign domain_reset_copies = {3{domain_reset}};
 
-  sync_bit pll_lock_sync (.clk(ctrl_clk), .d(pll_locked), .q(pll_locked_sync));
+  voted_sync pll_lock_sync (.clk(ctrl_clk), .d(pll_locked), .q(pll_locked_sync));
 
   fe_clock_monitor monitor (
     .clk(ctrl_clk), .rst(ctrl_rst), .fe_phase(fe_phase),

@@ -48,59 +48,52 @@ module sram_controller (
   assign issue_write_now = write_grant | (scrub_grant & scrub_write);
   assign issue_read_now = read_grant | (scrub_grant & ~scrub_write);
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      since_read <= '0;
-      can_read <= 1'b0;
-    end else begin
-      since_read <= issue_read_now ? 2'd0 : (since_read == 2'd3 ? 2'd3 : since_read + 1'b1);
-      can_read <= !issue_write_now;
-    end
+  voted_register #(.WIDTH(2)) since_read_register (
+    .clk, .rst, .d(issue_read_now ? 2'd0 : (since_read == 2'd3 ? 2'd3 : since_read + 1'b1)), .q(since_read)
+  );
+  voted_register #(.WIDTH(1)) can_read_register (.clk, .rst, .d(!issue_write_now), .q(can_read));
 
   logic issue_valid, issue_write, issue_scrub;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      issue_valid <= 1'b0;
-      issue_write <= 1'b0;
-      issue_scrub <= 1'b0;
-    end else begin
-      issue_valid <= issue_write_now | issue_read_now;
-      issue_write <= issue_write_now;
-      issue_scrub <= scrub_grant & ~scrub_write;
-    end
+  voted_register #(.WIDTH(1)) issue_valid_register (
+    .clk, .rst, .d(issue_write_now | issue_read_now), .q(issue_valid)
+  );
+  voted_register #(.WIDTH(1)) issue_write_register (.clk, .rst, .d(issue_write_now), .q(issue_write));
+  voted_register #(.WIDTH(1)) issue_scrub_register (.clk, .rst, .d(scrub_grant & ~scrub_write), .q(issue_scrub));
 
-  // control pin levels, each output cell fed straight from its own flip-flop
+  // control pin levels, voted in the fabric in front of each output cell
   // a write needs both the write enable and the byte writes, which are
   // registered separately, so that no single flip-flop can turn a read or an
   // idle cycle into a write
   logic       issue_ce_n, issue_we_n;
   logic [3:0] issue_bw_n;
 
-  (* keep *) always_ff @(posedge clk)
-    if (rst) begin
-      issue_ce_n <= 1'b1;
-      issue_we_n <= 1'b1;
-      issue_bw_n <= '1;
-    end else begin
-      issue_ce_n <= ~(issue_write_now | issue_read_now);
-      issue_we_n <= ~issue_write_now;
-      issue_bw_n <= {4{~issue_write_now}};
-    end
+  voted_register #(.WIDTH(1), .RESET_VALUE(1'b1)) issue_ce_n_register (
+    .clk, .rst, .d(~(issue_write_now | issue_read_now)), .q(issue_ce_n)
+  );
+  voted_register #(.WIDTH(1), .RESET_VALUE(1'b1)) issue_we_n_register (
+    .clk, .rst, .d(~issue_write_now), .q(issue_we_n)
+  );
+  voted_register #(.WIDTH(4), .RESET_VALUE('1)) issue_bw_n_register (
+    .clk, .rst, .d({4{~issue_write_now}}), .q(issue_bw_n)
+  );
 
   // address and data follow the requests and matter only with a grant
   // each group of pins has its own copy of the selects, so that no select
   // spans the whole row of pins
-  logic [20:0] issue_address;
+  logic [20:0] issue_address, issue_address_next;
   logic [35:0] issue_data;
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int i = 0; i < 21; i++)
-      issue_address[i] <= write_select[i / 7] ? write_address[i] :
-                          (read_select[i / 7] ? read_address[i] : scrub_address[i]);
+      issue_address_next[i] = write_select[i / 7] ? write_address[i] :
+                              (read_select[i / 7] ? read_address[i] : scrub_address[i]);
+
+  voted_register #(.WIDTH(21)) issue_address_register (.clk, .rst(1'b0), .d(issue_address_next), .q(issue_address));
+
+  always_ff @(posedge clk)
     for (int i = 0; i < 36; i++)
       issue_data[i] <= write_select[3 + i / 9] ? write_data[i] : scrub_data[i];
-  end
 
   // output cells
   io_out_reg #(.WIDTH(28)) control_out (
@@ -114,27 +107,30 @@ module sram_controller (
   // write data, two cycles after the address
   // these stages have no reset, so a write whose address has left the issue
   // register always completes
-  // the first stage has one copy for each byte lane of pins
+  // the first stage has one voted copy for each byte lane of pins
   logic [3:0]  write_stage_1;
   logic        write_stage_2;
   logic [35:0] data_stage_1, data_stage_2;
   logic [35:0] release_stage_2;
 
   for (genvar lane = 0; lane < 4; lane++) begin : write_copy
-    (* keep *) always_ff @(posedge clk)
-      write_stage_1[lane] <= issue_valid & issue_write;
+    voted_register #(.WIDTH(1)) write_stage_1_register (
+      .clk, .rst(1'b0), .d(issue_valid & issue_write), .q(write_stage_1[lane])
+    );
   end
 
+  voted_register #(.WIDTH(1)) write_stage_2_register (.clk, .rst(1'b0), .d(write_stage_1[0]), .q(write_stage_2));
+
   always_ff @(posedge clk) begin
-    write_stage_2 <= write_stage_1[0];
     data_stage_1 <= issue_data;
     data_stage_2 <= data_stage_1;
   end
 
-  // one enable flip-flop per data pin
+  // one voted enable per data pin
   for (genvar i = 0; i < 36; i++) begin : release_copy
-    (* keep *) always_ff @(posedge clk)
-      release_stage_2[i] <= ~write_stage_1[i / 9];
+    voted_register #(.WIDTH(1)) release_stage_2_register (
+      .clk, .rst(1'b0), .d(~write_stage_1[i / 9]), .q(release_stage_2[i])
+    );
   end
 
   // one cycle short of the landing, for a register that follows
@@ -148,17 +144,12 @@ module sram_controller (
   logic [5:1] scrub_stage;
   logic [35:0] dq_in;
 
-  always_ff @(posedge clk)
-    if (rst || read_cancel)
-      read_stage <= '0;
-    else
-      read_stage <= {read_stage[4:1], issue_valid & ~issue_write & ~issue_scrub};
-
-  always_ff @(posedge clk)
-    if (rst)
-      scrub_stage <= '0;
-    else
-      scrub_stage <= {scrub_stage[4:1], issue_scrub};
+  voted_register #(.WIDTH(5)) read_stage_register (
+    .clk, .rst(rst || read_cancel), .d({read_stage[4:1], issue_valid & ~issue_write & ~issue_scrub}), .q(read_stage)
+  );
+  voted_register #(.WIDTH(5)) scrub_stage_register (
+    .clk, .rst, .d({scrub_stage[4:1], issue_scrub}), .q(scrub_stage)
+  );
 
   io_bidir #(.WIDTH(36)) data_io (
     .clk,
@@ -175,13 +166,9 @@ module sram_controller (
   always_ff @(posedge clk)
     read_data <= dq_in;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      read_valid <= 1'b0;
-      read_scrub <= 1'b0;
-    end else begin
-      read_valid <= read_stage[5] & ~read_cancel;
-      read_scrub <= scrub_stage[5];
-    end
+  voted_register #(.WIDTH(1)) read_valid_register (
+    .clk, .rst, .d(read_stage[5] & ~read_cancel), .q(read_valid)
+  );
+  voted_register #(.WIDTH(1)) read_scrub_register (.clk, .rst, .d(scrub_stage[5]), .q(read_scrub));
 
 endmodule

@@ -55,22 +55,18 @@ module sram_side (
 
   voted_register #(.WIDTH(1)) slot_valid_register (.clk, .rst, .d(slot_valid_next), .q(slot_valid));
 
+  voted_register #(.WIDTH(21)) slot_address_register (
+    .clk, .rst(1'b0), .d(slot_load ? load_address : slot_address), .q(slot_address)
+  );
+
   always_ff @(posedge clk)
-    if (slot_load) begin
-      slot_address <= load_address;
+    if (slot_load)
       slot_data <= load_data;
-    end
 
   // busy is registered, so the controller's pending flag leaves out the last
   // write stage
-  always_ff @(posedge clk)
-    if (rst) begin
-      granted <= 1'b0;
-      busy <= 1'b0;
-    end else begin
-      granted <= write_grant;
-      busy <= slot_valid | write_pending;
-    end
+  voted_register #(.WIDTH(1)) granted_register (.clk, .rst, .d(write_grant), .q(granted));
+  voted_register #(.WIDTH(1)) busy_register (.clk, .rst, .d(slot_valid | write_pending), .q(busy));
 
   // replay reads, at most every other cycle, so that the address and count
   // step on the registered grant to values formed a cycle earlier
@@ -190,14 +186,15 @@ module sram_side (
     if (rst) begin
       replay_checked <= 1'b0;
       scrub_checked <= 1'b0;
-      corrected <= 1'b0;
-      uncorrectable <= 1'b0;
     end else begin
       replay_checked <= read_valid & ~halt_seen;
       scrub_checked <= read_scrub;
-      corrected <= checked & single;
-      uncorrectable <= checked & (parity ? syndrome >= 6'd36 : syndrome != '0);
     end
+
+  voted_register #(.WIDTH(1)) corrected_register (.clk, .rst, .d(checked & single), .q(corrected));
+  voted_register #(.WIDTH(1)) uncorrectable_register (
+    .clk, .rst, .d(checked & (parity ? syndrome >= 6'd36 : syndrome != '0)), .q(uncorrectable)
+  );
 
   // background scrub
   // the walk covers the words of the last complete capture or of the last

@@ -165,11 +165,13 @@ module sram_subsystem (
   // status only, two cycles late and from one cycle's counts
   logic [22:0] count_partial, unwritten_held;
 
-  always_ff @(posedge clk) begin
-    count_partial <= capture_limit - 23'd2 - unwritten[0];
-    unwritten_held <= unwritten[1];
-    capture_count <= count_partial - unwritten_held;
-  end
+  voted_register #(.WIDTH(23)) count_partial_register (
+    .clk, .rst(1'b0), .d(capture_limit - 23'd2 - unwritten[0]), .q(count_partial)
+  );
+  voted_register #(.WIDTH(23)) unwritten_held_register (.clk, .rst(1'b0), .d(unwritten[1]), .q(unwritten_held));
+  voted_register #(.WIDTH(23)) capture_count_register (
+    .clk, .rst(1'b0), .d(count_partial - unwritten_held), .q(capture_count)
+  );
 
   // capture fifo reads, one word every six cycles
   // words ahead of the first-word flag are left from an earlier capture and
@@ -236,15 +238,10 @@ module sram_subsystem (
 
   // the word reaches its side's slot through one register here, and the slot
   // counts as busy until that side's registered grant returns
-  always_ff @(posedge clk)
-    if (take_fetched)
-      load_address <= next_word[21:1];
-
-  always_ff @(posedge clk)
-    if (rst)
-      slot_enable <= 1'b0;
-    else
-      slot_enable <= capturing;
+  voted_register #(.WIDTH(21)) load_address_register (
+    .clk, .rst(1'b0), .d(take_fetched ? next_word[21:1] : load_address), .q(load_address)
+  );
+  voted_register #(.WIDTH(1)) slot_enable_register (.clk, .rst, .d(capturing), .q(slot_enable));
 
   for (genvar side = 0; side < 2; side++) begin : slot
     voted_register #(.WIDTH(1)) granted_register (.clk, .rst, .d(granted[side]), .q(granted_seen[side]));
@@ -253,14 +250,8 @@ module sram_subsystem (
     assign slot_busy_next[side] = !rst && slot_enable &&
                                   (slot_load[side] || (slot_busy[side] && !granted_seen[side]));
 
-    always_ff @(posedge clk)
-      if (rst) begin
-        slot_load[side] <= 1'b0;
-        slot_busy[side] <= 1'b0;
-      end else begin
-        slot_load[side] <= take_fetched && target == side;
-        slot_busy[side] <= slot_busy_next[side];
-      end
+    voted_register #(.WIDTH(1)) load_register (.clk, .rst, .d(take_fetched && target == side), .q(slot_load[side]));
+    voted_register #(.WIDTH(1)) busy_register (.clk, .rst, .d(slot_busy_next[side]), .q(slot_busy[side]));
   end
 
   // end of capture
@@ -268,10 +259,10 @@ module sram_subsystem (
 
   assign completing = capturing && at_limit && drained;
 
-  always_ff @(posedge clk) begin
-    at_limit <= unwritten[0][22] && unwritten[1][22] && !capture_begin;
-    drained <= !busy[0] && !busy[1];
-  end
+  voted_register #(.WIDTH(1)) at_limit_register (
+    .clk, .rst(1'b0), .d(unwritten[0][22] && unwritten[1][22] && !capture_begin), .q(at_limit)
+  );
+  voted_register #(.WIDTH(1)) drained_register (.clk, .rst(1'b0), .d(!busy[0] && !busy[1]), .q(drained));
 
   // word index, cleared in the cycle after the command, before the capture
   // can take a word
@@ -419,10 +410,12 @@ module sram_subsystem (
   logic [15:0] corrected_count [2], uncorrectable_count [2];
 
   for (genvar side = 0; side < 2; side++) begin : counters
-    always_ff @(posedge clk) begin
-      corrected_seen[side] <= corrected[side];
-      uncorrectable_seen[side] <= uncorrectable[side];
-    end
+    voted_register #(.WIDTH(1)) corrected_seen_register (
+      .clk, .rst(1'b0), .d(corrected[side]), .q(corrected_seen[side])
+    );
+    voted_register #(.WIDTH(1)) uncorrectable_seen_register (
+      .clk, .rst(1'b0), .d(uncorrectable[side]), .q(uncorrectable_seen[side])
+    );
 
     // the carry out of each increment holds the count at its maximum
     logic [16:0] corrected_step, uncorrectable_step;
@@ -430,16 +423,16 @@ module sram_subsystem (
     assign corrected_step = {1'b0, corrected_count[side]} + 1'b1;
     assign uncorrectable_step = {1'b0, uncorrectable_count[side]} + 1'b1;
 
-    always_ff @(posedge clk)
-      if (counter_rst) begin
-        corrected_count[side] <= '0;
-        uncorrectable_count[side] <= '0;
-      end else begin
-        if (corrected_seen[side] && !corrected_step[16])
-          corrected_count[side] <= corrected_step[15:0];
-        if (uncorrectable_seen[side] && !uncorrectable_step[16])
-          uncorrectable_count[side] <= uncorrectable_step[15:0];
-      end
+    voted_register #(.WIDTH(16)) corrected_count_register (
+      .clk, .rst(counter_rst),
+      .d(corrected_seen[side] && !corrected_step[16] ? corrected_step[15:0] : corrected_count[side]),
+      .q(corrected_count[side])
+    );
+    voted_register #(.WIDTH(16)) uncorrectable_count_register (
+      .clk, .rst(counter_rst),
+      .d(uncorrectable_seen[side] && !uncorrectable_step[16] ? uncorrectable_step[15:0] : uncorrectable_count[side]),
+      .q(uncorrectable_count[side])
+    );
   end
 
   assign ecc_a_corrected = corrected_count[0];

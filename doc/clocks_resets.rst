@@ -51,7 +51,8 @@ ctrl_clk              corr_clk             result map request: tag, entry, word 
 corr_clk              ctrl_clk             result map response: tag, data (33 bits)        ``event_link``              40.0 ns
 fe_clk                ctrl_clk             ``fe_phase``, Gray count of fe_clk cycles,      each copy through its own   20.0 ns
                                            three copies                                    synchronizer, voted
-PLL lock              ctrl_clk             ``pll_locked``                                  ``sync_bit``                no launching clock
+PLL lock              ctrl_clk             ``pll_locked``                                  ``voted_sync``, three       no launching clock
+                                                                                           chains, voted
 ctrl_clk              fe_clk, sram_clk,    domain reset requests, three copies             one register per copy,      24.4, 8.33, 13.3 ns
                       corr_clk                                                             each into its own chain of
                                                                                            ``reset_sync``

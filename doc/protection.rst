@@ -225,12 +225,14 @@ SRAM pins
 ~~~~~~~~~
 
 The address, control and write-data registers in the I/O cells of the SRAM
-pins, and the fabric registers of each controller's issue and write stages,
-are single copies in the class ``io_register``. Voted fabric copies driving
-the pads would put a vote and a fabric route between the last register and
-each pad, which the address setup margin of 1.59 ns in the SRAM I/O budget
+pins are single copies in the class ``io_register``. Voted fabric copies
+driving the pads would put a vote and a fabric route between the last register
+and each pad, which the address setup margin of 1.59 ns in the SRAM I/O budget
 (:doc:`clocks_resets`) cannot take, so these registers are not protected and
-the effect of one upset is bounded instead.
+the effect of one upset is bounded instead. The fabric registers of each
+controller's issue and write stages, which load the I/O cells, are
+triplicated, and their vote stands in front of the I/O-cell register, where
+the I/O budget does not see it.
 
 A write needs two enables that are registered apart, the write enable
 (``sram_we_n``) and the byte writes (``sram_bw_n``), and the byte writes are
@@ -253,8 +255,6 @@ address, during a scrub write-back     one word is overwritten by another valid 
                                        wrong
 write data or one output enable        one bit of one word is wrong and is corrected by
                                        SECDED
-issue or write-stage valid flags       one write is dropped or the data pins are driven
-                                       during one read, so at most one word is wrong
 =====================================  ==================================================
 
 A scrub read whose data were changed by one of these upsets decodes as
@@ -287,11 +287,15 @@ These are:
 * the pointers, reset handshake, in-reset levels and empty and full flags of
   the capture FIFO and of both replay FIFOs,
 * the SRAM controller and replay state machines and their address and word
-  counters,
+  counters, the capture slot and its address, the controllers' arbitration
+  counters and their issue, write and read stages, the capture count
+  reported to ctrl_clk and the ECC counters of both SRAMs,
 * the configuration registers held in each domain,
 * the reset synchronizers, three chains per domain voted two of three, the
   domain reset requests, one copy into each chain, and the three registered
-  copies of each domain reset beside each unit that it resets.
+  copies of each domain reset beside each unit that it resets,
+* the ``pll_locked`` synchronizer, three chains voted two of three
+  (``voted_sync``).
 
 A slipped capture FIFO pointer would shift the rest of the capture. The replay
 FIFO pointers are triplicated as well rather than counted as datapath, because
@@ -311,10 +315,8 @@ cycle count it watches, the FIFO pointers, the reset requests, the reset
 synchronizers and the corr_clk sequencing registers listed below. The control
 block is one copy in one region, because three triplications of it did not fit
 or place at its clock (``runs/tmr-1.md``, ``runs/tmr-2.md``, ``runs/tmr-3.md``). The ctrl_clk
-ends of the command, status, report and map links, the ``pll_locked``
-synchronizer, the corr_back pass state and the result map's clear sweep and
-ECC counters are single copies as well. The copies of a local triplicated
-register are not given regions of their own.
+ends of the command, status, report and map links are single copies as well.
+The copies of a local triplicated register are not given regions of their own.
 
 corr_clk sequencing
 -------------------
@@ -348,8 +350,12 @@ Unit                    Registers                    Class         Bits  Reason
                         done strobe, map entry                           result
                         (``pass_completion``)
 ``corr_front``          code RAM ECC counters        triplicated   32    the counts are kept across passes
-``code_generator``      encoded word                 datapath      39    a flip is one bit of a code RAM word,
-                                                                         corrected by SECDED and the scrub
+``code_generator``      encoded word                 datapath      39    the word carries its check bits into the
+                                                                         code RAM, so a flip before its write is
+                                                                         one bit of a code RAM word, corrected on
+                                                                         every read, counted and written back by
+                                                                         the scrub like a RAM upset, and a flip
+                                                                         after its write is never read
 ``corr_front``          code RAM scrub engine        datapath            a flip of the word, syndrome or parity
                                                                          register can count a decode that no upset
                                                                          caused and write the word back with one
@@ -367,22 +373,24 @@ Unit                    Registers                    Class         Bits  Reason
                                                                          stopped pass
 ``lane_quadrant``       lanes and shadow chain       datapath            confined to the pass
 ``corr_core``           pass result                  datapath            confined to the pass
-``corr_back``           pass state, cancel, map      triplicated         a stray store writes another pass's entry
-                        entry
+``corr_back``           map entry                    triplicated   9     a wrong entry stores the pass over another
+                                                                         pass's result
+``corr_back``           pass state, cancel           triplicated         a stray store writes another pass's entry
 ``corr_back``           drain sequencer, crossbar,   datapath            confined to the pass
                         block count
-``result_map``          clear sweep, store, host     triplicated         a stray clear or read response reaches
-                        read request                                     results or the control block
-``result_map``          ECC counters                 triplicated         the counts are kept across passes
+``result_map``          clear sweep, store, port     triplicated   74    a stray clear or read response reaches
+                        entry and enables, host                          results or the control block
+                        read request and response
+``result_map``          ECC counters and host        triplicated   34    the counts are kept across passes
+                        decode flags
 transforms,             bin stores, cells, scan      datapath            confined to the pass
 accumulators, peak
 search
 ======================  ===========================  ============  ====  ===========================================
 
 The corr_clk side of the command port belongs to the command link and is
-classed with it under Triplication. As built, the code RAM ECC counters and
-the ``corr_back`` and ``result_map`` groups marked triplicated are still
-single copies.
+classed with it under Triplication. As built, the pass state and cancel flag
+of ``corr_back`` are still single copies, classed with the datapath.
 
 The copies are named ``copy_a``, ``copy_b`` and ``copy_c`` inside each
 ``voted_register``, for example

@@ -137,18 +137,19 @@ Each item is either a missed target, a check not yet written or a weakness found
    out of context without regions against the 50 MHz of ctrl_clk, and its regions did not route. What
    limits it is the sequencer's arithmetic behind voted state that crosses between regions. The
    single-upset requirement is therefore not met, and `make seu` fails on every draw that reaches the
-   control block. The ctrl_clk ends of the command, status, report and map links, the `pll_locked`
-   synchronizer, the corr_back pass state and the result map's clear sweep and ECC counters are classed
-   triplicated but built as single copies, and fail the campaign too (`runs/seu-1.md`).
+   control block. The ctrl_clk ends of the command, status, report and map links are classed
+   triplicated but built as single copies, and fail the campaign too (`runs/seu-1.md`). The corr_back
+   pass state and cancel flag are single copies classed with the datapath.
 3. The whole single-upset campaign of record flips only the registers whose three copies are built,
    because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
    every such register bit and every protected RAM word flipped it passed with no failed run on commit
    0b3633e (RTL of 845ac06, `runs/seu-4.md`) and on commit 8431fbd (`runs/seu-5.md`). The datapath
    sample does not reach the lanes, which are not opened to VPI, and some bits of
    `replica_source.phase` have no counterpart name in the simulator's hierarchy.
-4. The SRAM I/O-cell registers and the controllers' issue and write stages are single copies in the
-   class `io_register`, with the effect of one upset bounded in `doc/protection.rst` (at most two capture
-   words). The campaign flips them like triplicated registers, so they fail it.
+4. The SRAM I/O-cell registers are single copies in the class `io_register`, with the effect of one
+   upset bounded in `doc/protection.rst` (at most two capture words). The campaign flips them like
+   triplicated registers, so they fail it. The controllers' issue and write stages that load them are
+   triplicated.
 5. The search has no 35 s timer. Confirmation is bounded by a count of 17 runs, and a pass repeated
    after its 110 ms time limit is not counted, so a search with 17 confirmation runs passes 35 s after
    five time-limit expiries (`doc/pass_structure.rst`).

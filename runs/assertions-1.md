@@ -1,6 +1,6 @@
 # Simulation assertions of the registers formed ahead, each seen failing
 
-Each register that commits 73240c1 to 6b48ea4 form ahead from next values has a simulation assertion that
+Each register that commits 73240c1 to 6b48ea4 and 502c866 form ahead from next values has a simulation assertion that
 it equals the logic it replaces. Each assertion was run once on a copy of the tree with its next-value
 logic broken, with `make sim-<scenario> BUILD=...` in that copy, and stopped the simulation. The broken
 copies are not committed.
@@ -12,6 +12,8 @@ copies are not committed.
 | `result_map` port entry (6b48ea4) | the pending entry's current value in place of its next | search_short | `result_map.sv:134: ... results: map entry formed ahead differs` |
 | `sram_side` scrub request (3efa913) | the current due flag in place of its next | sram_scrub | `sram_side.sv:268: ... sram.side_a: scrub request formed ahead differs` |
 | `sram_subsystem` capture read enable (8c11c1c) | the current capturing flag in place of its next | sram_scrub | `sram_subsystem.sv:201: ... core.sram: capture read enable formed ahead differs` |
+| `result_map` port read enable (502c866) | the current serve and clear flags in place of their next | search_short | `result_map.sv:148: ... results: map port enables formed ahead differ` |
+| `result_map` port write enable (502c866) | the current store and clear flags in place of their next | search_short | `result_map.sv:148: ... results: map port enables formed ahead differ` |
 
 Two first choices of broken input did not fail and were replaced: the scrub request without the term for
 the cycle after an advance, and the read enable with the current slot-busy flags. Both differ from the

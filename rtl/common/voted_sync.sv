@@ -19,8 +19,8 @@ module voted_sync #(
   (* keep, cdc = "sync" *) always_ff @(posedge clk)
     chain_c <= {chain_c[STAGES-2:0], d};
 
-  // the chains can resolve an edge a clock apart, and the vote then follows
-  // the later two
+  // the chains can resolve an edge a clock apart, so the vote moves with the
+  // second of them
   assign q = (chain_a[STAGES-1] & chain_b[STAGES-1])
            | (chain_b[STAGES-1] & chain_c[STAGES-1])
            | (chain_a[STAGES-1] & chain_c[STAGES-1]);

@@ -229,10 +229,15 @@ pins are single copies in the class ``io_register``. Voted fabric copies
 driving the pads would put a vote and a fabric route between the last register
 and each pad, which the address setup margin of 1.59 ns in the SRAM I/O budget
 (:doc:`clocks_resets`) cannot take, so these registers are not protected and
-the effect of one upset is bounded instead. The fabric registers of each
-controller's issue and write stages, which load the I/O cells, are
-triplicated, and their vote stands in front of the I/O-cell register, where
-the I/O budget does not see it.
+the effect of one upset is bounded instead. The fabric registers that load
+the address and control I/O cells (``issue_address``, ``issue_ce_n``,
+``issue_we_n`` and ``issue_bw_n``) are single copies in the same class, and an
+upset in one of them has the effect listed below for its pin. Built as voted
+copies, they were placed beside the pins, 55 to 75 columns from the request
+logic that loads them, and sram_clk fell to 83 to 88 MHz (``runs/ooc-4.md``,
+``runs/pnr-18.md``). The write and read stages that load the data-pin enables
+and follow the reads are triplicated, and their vote stands in front of the
+I/O-cell register, where the I/O budget does not see it.
 
 A write needs two enables that are registered apart, the write enable
 (``sram_we_n``) and the byte writes (``sram_bw_n``), and the byte writes are

@@ -61,35 +61,36 @@ module sram_controller (
   voted_register #(.WIDTH(1)) issue_write_register (.clk, .rst, .d(issue_write_now), .q(issue_write));
   voted_register #(.WIDTH(1)) issue_scrub_register (.clk, .rst, .d(scrub_grant & ~scrub_write), .q(issue_scrub));
 
-  // control pin levels, voted in the fabric in front of each output cell
+  // control pin levels and address, each output cell fed straight from its own flip-flop
+  // these registers stay single copies beside the logic that loads them: with votes in front of
+  // the output cells the placer pulled the copies to the pins, far from that logic
   // a write needs both the write enable and the byte writes, which are
   // registered separately, so that no single flip-flop can turn a read or an
   // idle cycle into a write
   logic       issue_ce_n, issue_we_n;
   logic [3:0] issue_bw_n;
 
-  voted_register #(.WIDTH(1), .RESET_VALUE(1'b1)) issue_ce_n_register (
-    .clk, .rst, .d(~(issue_write_now | issue_read_now)), .q(issue_ce_n)
-  );
-  voted_register #(.WIDTH(1), .RESET_VALUE(1'b1)) issue_we_n_register (
-    .clk, .rst, .d(~issue_write_now), .q(issue_we_n)
-  );
-  voted_register #(.WIDTH(4), .RESET_VALUE('1)) issue_bw_n_register (
-    .clk, .rst, .d({4{~issue_write_now}}), .q(issue_bw_n)
-  );
+  (* keep *) always_ff @(posedge clk)
+    if (rst) begin
+      issue_ce_n <= 1'b1;
+      issue_we_n <= 1'b1;
+      issue_bw_n <= '1;
+    end else begin
+      issue_ce_n <= ~(issue_write_now | issue_read_now);
+      issue_we_n <= ~issue_write_now;
+      issue_bw_n <= {4{~issue_write_now}};
+    end
 
   // address and data follow the requests and matter only with a grant
   // each group of pins has its own copy of the selects, so that no select
   // spans the whole row of pins
-  logic [20:0] issue_address, issue_address_next;
+  logic [20:0] issue_address;
   logic [35:0] issue_data;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int i = 0; i < 21; i++)
-      issue_address_next[i] = write_select[i / 7] ? write_address[i] :
-                              (read_select[i / 7] ? read_address[i] : scrub_address[i]);
-
-  voted_register #(.WIDTH(21)) issue_address_register (.clk, .rst(1'b0), .d(issue_address_next), .q(issue_address));
+      issue_address[i] <= write_select[i / 7] ? write_address[i] :
+                          (read_select[i / 7] ? read_address[i] : scrub_address[i]);
 
   always_ff @(posedge clk)
     for (int i = 0; i < 36; i++)

@@ -149,10 +149,11 @@ Each item is either a missed target, a check not yet written or a weakness found
    0b3633e (RTL of 845ac06, `runs/seu-4.md`) and on commit 8431fbd (`runs/seu-5.md`). The datapath
    sample does not reach the lanes, which are not opened to VPI, and some bits of
    `replica_source.phase` have no counterpart name in the simulator's hierarchy.
-4. The SRAM I/O-cell registers are single copies in the class `io_register`, with the effect of one
-   upset bounded in `doc/protection.rst` (at most two capture words). The campaign flips them like
-   triplicated registers, so they fail it. The controllers' issue and write stages that load them are
-   triplicated.
+4. The SRAM I/O-cell registers and the fabric registers that load the address and control I/O cells
+   are single copies in the class `io_register`, with the effect of one upset bounded in
+   `doc/protection.rst` (at most two capture words). The campaign flips them like triplicated
+   registers, so they fail it. Voted copies of the fabric registers cost sram_clk 83 to 88 MHz
+   (`runs/ooc-4.md`, `runs/pnr-18.md`); the write and read stages are triplicated.
 5. The search has no 35 s timer. Confirmation is bounded by a count of 17 runs, and a pass repeated
    after its 110 ms time limit is not counted, so a search with 17 confirmation runs passes 35 s after
    five time-limit expiries (`doc/pass_structure.rst`).

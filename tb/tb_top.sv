@@ -590,13 +590,13 @@ module tb_top #(
   port_probe fe_probe (
     .clk    (dut.fe_clk),
     .rst    (dut.resets.fe_rst),
-    .request(dut.core.fe_command_link.request_dst[2] && !dut.core.fe_command_link.acknowledge)
+    .request(dut.core.fe_command_link.dst_seen && !dut.core.fe_command_link.dst_acknowledge)
   );
 
   port_probe sram_probe (
     .clk    (dut.sram_clk),
     .rst    (dut.resets.sram_rst),
-    .request(dut.core.sram_command_link.link.request_dst[2] && !dut.core.sram_command_link.link.acknowledge)
+    .request(dut.core.sram_command_link.link.dst_seen && !dut.core.sram_command_link.link.dst_acknowledge)
   );
 
   port_probe map_probe (.clk(dut.ctrl_clk), .rst(dut.core.domain_in_reset[2]), .request(dut.core.map_request_send));

@@ -13,61 +13,109 @@ module cdc_handshake #(
   output logic [WIDTH-1:0] dst_data
 );
 
-  logic             check;
-  logic [WIDTH-1:0] payload;
-  logic             acknowledge_src;
-  logic             taken_src;
-  logic [2:0]       request_dst;
+  function automatic logic [WIDTH-1:0] vote(input logic [2:0][WIDTH-1:0] copies);
+    return (copies[0] & copies[1]) | (copies[1] & copies[2]) | (copies[0] & copies[2]);
+  endfunction
+
+  function automatic logic vote_bit(input logic [2:0] copies);
+    return (copies[0] & copies[1]) | (copies[1] & copies[2]) | (copies[0] & copies[2]);
+  endfunction
+
+  // three copies of each side, every copy crossing through its own synchronizer
+  logic [2:0] request_copies, check_copies, dropped_copies, acknowledge_src_copies, taken_src_copies;
+  logic [2:0][WIDTH-1:0] payload_copies;
+  logic [2:0] request_dst_copies, seen_copies, acknowledge_copies, taken_copies;
+  logic [2:0][WIDTH-1:0] received_copies;
+
+  // source side
+  logic src_request, src_check, src_acknowledge, src_taken, src_load;
+  logic src_request_next, src_check_next, src_dropped_next;
+  logic [WIDTH-1:0] src_payload, src_payload_next;
+
+  assign src_request = vote_bit(request_copies);
+  assign src_check = vote_bit(check_copies);
+  assign src_acknowledge = vote_bit(acknowledge_src_copies);
+  assign src_taken = vote_bit(taken_src_copies);
+  assign src_payload = vote(payload_copies);
+
+  assign src_busy = src_rst | src_request | src_check | src_acknowledge;
+  assign src_dropped = vote_bit(dropped_copies);
+  assign src_load = src_send && !src_busy;
+
+  assign src_request_next = src_load | (src_request & ~src_acknowledge);
+  assign src_check_next = !src_rst && src_request && src_acknowledge;
+  assign src_dropped_next = !src_rst && src_check && !src_taken;
+  assign src_payload_next = src_load ? src_data : src_payload;
+
+  // destination side, every copy loading from the voted synchronizer outputs
+  logic dst_requested, dst_seen, dst_acknowledge, dst_taken, dst_arrival, dst_delivery;
+  logic dst_taken_next;
+  logic [WIDTH-1:0] dst_received_next;
+
+  assign dst_requested = vote_bit(request_dst_copies);
+  assign dst_seen = vote_bit(seen_copies);
+  assign dst_acknowledge = vote_bit(acknowledge_copies);
+  assign dst_taken = vote_bit(taken_copies);
+  assign dst_data = vote(received_copies);
+
+  assign dst_arrival = dst_requested && !dst_seen && !dst_acknowledge;
+  assign dst_delivery = dst_seen && !dst_acknowledge;
+  assign dst_valid = dst_delivery & ~dst_rst;
+  assign dst_taken_next = dst_delivery ? !dst_rst : dst_taken;
+
+  // the payload is held while requested, so its vote changes in no clock that takes it, and a
+  // repaired copy leaves the vote steady
+  assign dst_received_next = dst_arrival ? src_payload : dst_data;
 
   // the handshake itself is never reset, so a request always runs to its
   // acknowledge and is neither torn nor delivered twice. A destination in reset
   // still answers and reports the request as not taken.
-  // verilator lint_off PROCASSINIT
-  logic             request = 1'b0;
-  logic             acknowledge = 1'b0;
-  logic             taken = 1'b0;
-  // verilator lint_on PROCASSINIT
+  for (genvar copy = 0; copy < 3; copy++) begin : source_copy
+    // verilator lint_off PROCASSINIT
+    logic request = 1'b0;
+    // verilator lint_on PROCASSINIT
+    logic check, dropped;
+    logic [WIDTH-1:0] payload;
 
-  // source side
-  assign src_busy = src_rst | request | check | acknowledge_src;
-
-  always_ff @(posedge src_clk) begin
-    if (src_send && !src_busy)
-      request <= 1'b1;
-    else if (acknowledge_src)
-      request <= 1'b0;
-  end
-
-  always_ff @(posedge src_clk)
-    if (src_rst) begin
-      check <= 1'b0;
-      src_dropped <= 1'b0;
-    end else begin
-      check <= request & acknowledge_src;
-      src_dropped <= check & ~taken_src;
+    (* keep *) always_ff @(posedge src_clk) begin
+      request <= src_request_next;
+      check <= src_check_next;
+      dropped <= src_dropped_next;
+      payload <= src_payload_next;
     end
 
-  always_ff @(posedge src_clk)
-    if (src_send && !src_busy)
-      payload <= src_data;
+    sync_bit acknowledge_sync (.clk(src_clk), .d(acknowledge_copies[copy]), .q(acknowledge_src_copies[copy]));
+    sync_bit taken_sync (.clk(src_clk), .d(taken_copies[copy]), .q(taken_src_copies[copy]));
 
-  sync_bit acknowledge_sync (.clk(src_clk), .d(acknowledge), .q(acknowledge_src));
-  sync_bit taken_sync (.clk(src_clk), .d(taken), .q(taken_src));
+    assign request_copies[copy] = request;
+    assign check_copies[copy] = check;
+    assign dropped_copies[copy] = dropped;
+    assign payload_copies[copy] = payload;
+  end
 
-  // destination side
-  (* cdc = "sync" *) always_ff @(posedge dst_clk)
-    request_dst <= {request_dst[1:0], request};
+  for (genvar copy = 0; copy < 3; copy++) begin : destination_copy
+    // verilator lint_off PROCASSINIT
+    logic acknowledge = 1'b0;
+    logic taken = 1'b0;
+    // verilator lint_on PROCASSINIT
+    logic seen;
+    logic [WIDTH-1:0] received;
 
-  (* cdc = "held" *) always_ff @(posedge dst_clk)
-    if (request_dst[1] && !request_dst[2] && !acknowledge)
-      dst_data <= payload;
+    sync_bit request_sync (.clk(dst_clk), .d(request_copies[copy]), .q(request_dst_copies[copy]));
 
-  assign dst_valid = request_dst[2] & ~acknowledge & ~dst_rst;
+    (* keep *) always_ff @(posedge dst_clk) begin
+      seen <= dst_requested;
+      acknowledge <= dst_seen;
+      taken <= dst_taken_next;
+    end
 
-  always_ff @(posedge dst_clk) begin
-    acknowledge <= request_dst[2];
-    if (request_dst[2] && !acknowledge)
-      taken <= ~dst_rst;
+    (* keep, cdc = "held" *) always_ff @(posedge dst_clk)
+      received <= dst_received_next;
+
+    assign seen_copies[copy] = seen;
+    assign acknowledge_copies[copy] = acknowledge;
+    assign taken_copies[copy] = taken;
+    assign received_copies[copy] = received;
   end
 
 endmodule

@@ -15,7 +15,6 @@ module command_port #(
   output logic [1:0] tag_echo
 );
 
-  logic [ECHO_DELAY-1:0] delivered;
   logic arrived;
 
   cdc_handshake #(.WIDTH(WIDTH)) link (
@@ -23,26 +22,46 @@ module command_port #(
     .src_busy(src_busy), .src_dropped(src_dropped),
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(arrived), .dst_data(dst_data));
 
+  // three copies, each loading from the vote on every clock
+  logic [2:0] valid_copies;
+  logic [2:0][ECHO_DELAY-1:0] delivered_copies;
+  logic [2:0][1:0] echo_copies;
+  logic [ECHO_DELAY-1:0] delivered_voted, delivered_next;
+  logic valid_next;
+  logic [1:0] echo_next;
+
+  assign dst_valid = (valid_copies[0] & valid_copies[1]) | (valid_copies[1] & valid_copies[2])
+                   | (valid_copies[0] & valid_copies[2]);
+  assign delivered_voted = (delivered_copies[0] & delivered_copies[1])
+                         | (delivered_copies[1] & delivered_copies[2])
+                         | (delivered_copies[0] & delivered_copies[2]);
+  assign tag_echo = (echo_copies[0] & echo_copies[1]) | (echo_copies[1] & echo_copies[2])
+                  | (echo_copies[0] & echo_copies[2]);
+
   // the command is registered before it fans out into the unit, so the reset
   // vote and the handshake stay off the unit's paths. The data are held until
   // the next request, many cycles later.
-  always_ff @(posedge dst_clk)
-    if (dst_rst)
-      dst_valid <= 1'b0;
-    else
-      dst_valid <= arrived;
+  assign valid_next = !dst_rst && arrived;
 
   // the tag in the top bits is echoed only after the unit has had time to respond,
   // so a snapshot carrying it never shows the state from before the command
-  always_ff @(posedge dst_clk) begin
-    if (dst_rst) begin
-      delivered <= '0;
-      tag_echo <= 2'd0;
-    end else begin
-      delivered <= {delivered[ECHO_DELAY-2:0], dst_valid};
-      if (delivered[ECHO_DELAY-1])
-        tag_echo <= dst_data[WIDTH-1 -: 2];
+  assign delivered_next = dst_rst ? '0 : {delivered_voted[ECHO_DELAY-2:0], dst_valid};
+  assign echo_next = dst_rst ? 2'd0 : delivered_voted[ECHO_DELAY-1] ? dst_data[WIDTH-1 -: 2] : tag_echo;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : port_copy
+    logic valid;
+    logic [ECHO_DELAY-1:0] delivered;
+    logic [1:0] echo;
+
+    (* keep *) always_ff @(posedge dst_clk) begin
+      valid <= valid_next;
+      delivered <= delivered_next;
+      echo <= echo_next;
     end
+
+    assign valid_copies[copy] = valid;
+    assign delivered_copies[copy] = delivered;
+    assign echo_copies[copy] = echo;
   end
 
 endmodule

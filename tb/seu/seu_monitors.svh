@@ -104,10 +104,10 @@
 
   event handshake_edge;
 
-  always @(dut.core.fe_command_link.request_dst[2] or dut.core.fe_command_link.acknowledge or
-           dut.core.sram_command_link.link.request_dst[2] or dut.core.sram_command_link.link.acknowledge or
-           dut.core.corr_command_link.link.request_dst[2] or dut.core.corr_command_link.link.acknowledge or
-           dut.core.map_request_link.request_dst[2] or dut.core.map_request_link.acknowledge)
+  always @(dut.core.fe_command_link.dst_seen or dut.core.fe_command_link.dst_acknowledge or
+           dut.core.sram_command_link.link.dst_seen or dut.core.sram_command_link.link.dst_acknowledge or
+           dut.core.corr_command_link.link.dst_seen or dut.core.corr_command_link.link.dst_acknowledge or
+           dut.core.map_request_link.dst_seen or dut.core.map_request_link.dst_acknowledge)
     -> handshake_edge;
 
   always @(posedge pps)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 
 CLASSES = ("gray", "held", "sync")
@@ -14,6 +15,19 @@ CLOCK_PORTS = {
     "IOLOGIC": ["CLK"],
     "SIOLOGIC": ["CLK"],
 }
+
+
+COPY_MARKS = (re.compile(r"(?:^|\.)(?:copy|chain)_([abc])(?=\.|\[|_TRELLIS|$)"),
+              re.compile(r"_copy\[([012])\]"))
+
+
+def copy_index(name):
+    # the innermost copy marker of a flattened name, or None outside the copies
+    marks = [(match.start(), match.group(1)) for pattern in COPY_MARKS for match in pattern.finditer(name)]
+    if not marks:
+        return None
+    mark = max(marks)[1]
+    return "abc".index(mark) if mark in "abc" else int(mark)
 
 
 def clock_label(name):
@@ -131,7 +145,7 @@ def report_endpoints(report):
     return endpoints
 
 
-def classify(marks, sources, merging, delay, launch_period, capture_period):
+def classify(name, marks, sources, merging, delay, launch_period, capture_period):
     if len(marks) > 1:
         return None, "conflicting cdc marks"
     if not marks:
@@ -144,6 +158,10 @@ def classify(marks, sources, merging, delay, launch_period, capture_period):
              "sync": capture_period}[kind]
     if kind in ("gray", "sync") and (len(sources) != 1 or merging):
         return bound, "logic between the source register and the synchronizer"
+    if kind in ("gray", "sync"):
+        destination, source = copy_index(name), copy_index(next(iter(sources))[0])
+        if destination is not None and source is not None and destination != source:
+            return bound, f"copy {destination} synchronizes copy {source}"
     if delay > bound:
         return bound, "over bound"
     return bound, None
@@ -208,7 +226,7 @@ def main():
             if unknown:
                 bound, problem = None, f"no period for {' and '.join(unknown)} in the report"
             else:
-                bound, problem = classify(marks, sources, merging, endpoint["delay"],
+                bound, problem = classify(name, marks, sources, merging, endpoint["delay"],
                                           periods[launch], periods[capture])
             rows.append((clock_label(launch), clock_label(capture), "/".join(sorted(marks)) or "-", f"{name}.{port}",
                          launched[0] if len(launched) == 1 else f"{len(launched)} registers",

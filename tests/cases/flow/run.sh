@@ -14,6 +14,9 @@ check fail "logic between" python3 scripts/check_crossings.py $cases/crossing_vo
 check fail "detailed_net_timings" python3 scripts/check_crossings.py $cases/crossing_routed.json $cases/summary_no_detail/report.json
 check pass "" python3 scripts/check_crossings.py $cases/crossing_wide_ram_routed.json $cases/crossing_ram_report.json
 check fail "unclassified destination" python3 scripts/check_crossings.py $cases/crossing_narrow_ram_routed.json $cases/crossing_ram_report.json
+check pass "" python3 scripts/check_crossings.py $cases/crossing_triplicated_routed.json $cases/crossing_triplicated_report.json
+check fail "copy 1 synchronizes copy 2" python3 scripts/check_crossings.py $cases/crossing_crossed_copies_routed.json \
+    $cases/crossing_triplicated_report.json
 
 triplication="python3 scripts/check_triplication.py"
 check pass "" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json $cases/triplication_regions.csv

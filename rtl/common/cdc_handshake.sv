@@ -28,7 +28,7 @@ module cdc_handshake #(
   logic [2:0][WIDTH-1:0] received_copies;
 
   // source side
-  logic src_request, src_check, src_acknowledge, src_taken, src_load;
+  logic src_request, src_check, src_acknowledge, src_taken, src_load, src_take;
   logic src_request_next, src_check_next, src_dropped_next;
   logic [WIDTH-1:0] src_payload, src_payload_next;
 
@@ -45,7 +45,12 @@ module cdc_handshake #(
   assign src_request_next = src_load | (src_request & ~src_acknowledge);
   assign src_check_next = !src_rst && src_request && src_acknowledge;
   assign src_dropped_next = !src_rst && src_check && !src_taken;
-  assign src_payload_next = src_load ? src_data : src_payload;
+
+  // the payload also follows a send refused while busy but with no request in flight, which
+  // nothing takes, since the destination takes it only on a rising request. This keeps the
+  // synchronized acknowledge off the select of every payload bit.
+  assign src_take = src_send && !src_request;
+  assign src_payload_next = src_take ? src_data : src_payload;
 
   // destination side, every copy loading from the voted synchronizer outputs
   logic dst_requested, dst_seen, dst_acknowledge, dst_taken, dst_arrival, dst_delivery;

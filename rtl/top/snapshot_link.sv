@@ -29,8 +29,11 @@ module snapshot_link #(
     for (int i = 0; i < COUNTERS; i++)
       increments[16*i +: 16] = totals[16*i +: 16] - sent_voted[16*i +: 16];
 
+  // a snapshot is sent only in a clock after busy was low, and busy can have risen since only
+  // with the reset, so the handshake loads exactly when send is set outside the reset. Leaving
+  // busy out keeps the synchronized acknowledge off the select of the counts.
   assign send_next = !src_rst && !busy && !send_voted;
-  assign sent_next = counter_rst ? '0 : (send_voted && !busy && !src_rst) ? totals : sent_voted;
+  assign sent_next = counter_rst ? '0 : (send_voted && !src_rst) ? totals : sent_voted;
 
   for (genvar copy = 0; copy < 3; copy++) begin : snapshot_copy
     logic send;

@@ -65,9 +65,12 @@ SPI pins              ctrl_clk             ``sck``, ``cs_n``, ``mosi``          
                                                                                            chains, voted
 ====================  ===================  ==============================================  ==========================  ========================
 
-Each ``cdc_handshake`` synchronizes its request and acknowledge with
-``sync_bit``, and each ``async_fifo`` passes its in-reset state between its two
-sides the same way. The capture FIFO and both replay FIFOs keep three copies of
+Each ``cdc_handshake`` keeps three copies of its request, acknowledge and
+taken flag, and each copy crosses through its own ``sync_bit``. The receiving
+side votes the three synchronized copies, and its payload registers load the
+vote of the three payload copies, which are held stable while requested
+(:doc:`protection`). Each ``async_fifo`` passes its in-reset state between its
+two sides the same way. The capture FIFO and both replay FIFOs keep three copies of
 each pointer and of the reset handshake in each domain (``COPIES`` = 3), and
 every copy crosses through its own synchronizer. The receiving side votes the
 synchronized Gray copies bit by bit. Two copies that resolved a count apart
@@ -80,8 +83,9 @@ Every receiving register carries a ``cdc`` attribute (``gray``, ``held`` or
 list every path between two clocks and bound its delay. A Gray pointer is
 bounded by the period of the faster of its two clocks, held data by two
 periods of the destination clock, and the input of a single-bit synchronizer
-by one destination period. A path into a register without the attribute, or a
-Gray or synchronizer input fed by more than one register, fails the check.
+by one destination period. A path into a register without the attribute, a
+Gray or synchronizer input fed by more than one register, or a synchronizer
+copy fed from a register of another copy, fails the check.
 nextpnr-ecp5 treats the four clocks as unrelated, because the PLL outputs have
 no common driver in its analysis. It therefore times none of these paths, and
 the script is their only bound. On the routes of seeds 1 and 3 it lists 677

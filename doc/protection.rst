@@ -291,7 +291,9 @@ These are:
 * the configuration registers held in each domain,
 * the reset synchronizers, three chains per domain voted two of three, the
   domain reset requests, one copy into each chain, and the three registered
-  copies of each domain reset beside each unit that it resets.
+  copies of each domain reset beside each unit that it resets,
+* both ends of the eight links between the control block and the other
+  domains (Links below).
 
 A slipped capture FIFO pointer would shift the rest of the capture. The replay
 FIFO pointers are triplicated as well rather than counted as datapath, because
@@ -308,13 +310,54 @@ As built, triplication covers the state, counters and configuration of
 ``capture_unit`` with its PPS synchronizers, the capture, replay and scrub
 engines of ``sram_subsystem``, the front-end clock monitor with the fe_clk
 cycle count it watches, the FIFO pointers, the reset requests, the reset
-synchronizers and the corr_clk sequencing registers listed below. The control
+synchronizers and the corr_clk sequencing registers listed below. The command,
+status, report and map links are triplicated on both sides. The control
 block is one copy in one region, because three triplications of it did not fit
-or place at its clock (``runs/tmr-1.md``, ``runs/tmr-2.md``, ``runs/tmr-3.md``). The ctrl_clk
-ends of the command, status, report and map links, the ``pll_locked``
+or place at its clock (``runs/tmr-1.md``, ``runs/tmr-2.md``, ``runs/tmr-3.md``). The ``pll_locked``
 synchronizer, the corr_back pass state and the result map's clear sweep and
 ECC counters are single copies as well. The copies of a local triplicated
 register are not given regions of their own.
+
+Links
+~~~~~
+
+The eight links between the control block and the other domains
+(:doc:`clocks_resets`) keep three copies of every register on both sides of
+the crossing. Every copy loads its next value from the vote on every clock,
+and each synchronizer stage from its own source copy, so a flipped copy agrees
+with the other two again within two clocks and the repair needs no refresh
+interval. A load here costs no more than a refresh,
+because both need a selection in front of each copy.
+
+=====================  ==========================================  ==========================================
+Module                 Source side                                 Destination side
+=====================  ==========================================  ==========================================
+``cdc_handshake``      request, completion check, dropped flag,    request synchronizer and the registered
+                       payload, acknowledge and taken              request, acknowledge, taken flag, received
+                       synchronizers (``source_copy``)             data (``destination_copy``)
+``command_port``                                                   registered valid, delivery delay, tag
+                                                                   echo (``port_copy``)
+``event_link``         pending flag, send strobe, held event
+                       (``event_copy``)
+``snapshot_link``      send strobe, counts already sent
+                       (``snapshot_copy``)
+=====================  ==========================================  ==========================================
+
+The request, the acknowledge and the taken flag cross as three copies, each
+through its own ``sync_bit``. The receiving side votes the three synchronized
+outputs and every copy takes the voted event, so copies that resolve an edge a
+clock apart still act in the same clock. The payload is held stable while it
+is requested, and the destination copies load the vote of the three payload
+copies. A vote whose inputs do not change gives a steady output, and a
+repaired payload copy leaves two equal copies unchanged, so the vote can stand
+ahead of a held register, though never ahead of a synchronizer. The outputs of
+each link (``dst_data``, ``dst_valid``, ``tag_echo``, ``src_busy`` and
+``src_dropped``) are votes of the copies. The control block drives the source
+data as one copy and reads the voted outputs.
+
+The copies are the scopes ``source_copy[0]`` to ``source_copy[2]`` and their
+counterparts, for example
+``core.corr_command_link.link.destination_copy[1].received``.
 
 corr_clk sequencing
 -------------------

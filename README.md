@@ -137,9 +137,10 @@ Each item is either a missed target, a check not yet written or a weakness found
    out of context without regions against the 50 MHz of ctrl_clk, and its regions did not route. What
    limits it is the sequencer's arithmetic behind voted state that crosses between regions. The
    single-upset requirement is therefore not met, and `make seu` fails on every draw that reaches the
-   control block. The ctrl_clk ends of the command, status, report and map links, the `pll_locked`
-   synchronizer, the corr_back pass state and the result map's clear sweep and ECC counters are classed
-   triplicated but built as single copies, and fail the campaign too (`runs/seu-1.md`).
+   control block. The `pll_locked` synchronizer, the corr_back pass state and the result map's clear
+   sweep and ECC counters are classed triplicated but built as single copies, and fail the campaign too
+   (`runs/seu-1.md`). The command, status, report and map links have three copies on both sides
+   (`runs/seu-6.md`).
 3. The whole single-upset campaign of record flips only the registers whose three copies are built,
    because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
    every such register bit and every protected RAM word flipped it passed with no failed run on commit

@@ -190,7 +190,8 @@ and be refreshed from the vote.
      - high
      - The three synchronized outputs are voted and the voted event goes to
        every copy.
-     - sync_skew
+     - sync_skew (the PPS synchronizers and the request synchronizers of two
+       links)
    * - T3
      - An upset campaign that ends a run within one refresh period of its flip,
        or never checks the copies, passes a copy that is never corrected.

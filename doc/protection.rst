@@ -346,7 +346,10 @@ Module                 Source side                                 Destination s
 The request, the acknowledge and the taken flag cross as three copies, each
 through its own ``sync_bit``. The receiving side votes the three synchronized
 outputs and every copy takes the voted event, so copies that resolve an edge a
-clock apart still act in the same clock. The payload is held stable while it
+clock apart still act in the same clock. The sync_skew scenario delays one
+request synchronizer copy of ``corr_command_link`` and of ``pass_report_link``
+by a clock at every request and checks that every copy takes the request in
+the same clock. The payload is held stable while it
 is requested, and the destination copies load the vote of the three payload
 copies. A vote whose inputs do not change gives a steady output, and a
 repaired payload copy leaves two equal copies unchanged, so the vote can stand

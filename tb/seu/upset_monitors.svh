@@ -77,3 +77,42 @@
   `SKEW_RESET(dut.resets.sram_board_reset, dut.sram_clk, negedge dut.resets.sram_board_reset.reset_in[0])
   `SKEW_RESET(dut.resets.corr_board_reset, dut.corr_clk, negedge dut.resets.corr_board_reset.reset_in[0])
   `undef SKEW_RESET
+
+  // the request synchronizers of one link each way, one copy in turn taking each request a clock late;
+  // a skew counts as seen when that copy alone is still low a clock after the others rose, and every
+  // copy must then take the voted request in the same clock
+  int link_skews = 0;
+  int link_skews_seen = 0;
+  int link_skews_aligned = 0;
+
+  `define SKEW_LINK(scope, clock) \
+    always @(posedge scope.src_request) \
+      if (sync_skew) begin \
+        int copy; \
+        copy = link_skews % 3; \
+        link_skews++; \
+        case (copy) \
+          0: begin \
+            wait (scope.destination_copy[0].request_sync.chain[0]); \
+            @(negedge clock) scope.destination_copy[0].request_sync.chain[0] = 1'b0; \
+          end \
+          1: begin \
+            wait (scope.destination_copy[1].request_sync.chain[0]); \
+            @(negedge clock) scope.destination_copy[1].request_sync.chain[0] = 1'b0; \
+          end \
+          default: begin \
+            wait (scope.destination_copy[2].request_sync.chain[0]); \
+            @(negedge clock) scope.destination_copy[2].request_sync.chain[0] = 1'b0; \
+          end \
+        endcase \
+        @(negedge clock); \
+        if (scope.request_dst_copies == (3'b111 & ~(3'b001 << copy))) \
+          link_skews_seen++; \
+        @(negedge clock); \
+        if (scope.seen_copies == 3'b111) \
+          link_skews_aligned++; \
+      end
+
+  `SKEW_LINK(dut.core.corr_command_link.link, dut.corr_clk)
+  `SKEW_LINK(dut.core.pass_report_link.link, dut.ctrl_clk)
+  `undef SKEW_LINK

@@ -53,10 +53,14 @@
       check_truth("rerun upset");
     endtask
 
-    // search_short with one synchronizer copy a clock late at the pps edge and at every reset release
+    // search_short with one synchronizer copy a clock late at the pps edge, at every reset release
+    // and at every request of two links
     task automatic scenario_sync_skew();
       sync_skew = 1;
       scenario_search("sync skew");
       check_value("sync skew: pps edges with a delayed copy", pps_skews, 1);
       check_value("sync skew: reset releases with a delayed copy", reset_skews, 4);
+      check(link_skews >= 6, $sformatf("sync skew: link requests with a delayed copy (%0d)", link_skews));
+      check_value("sync skew: link requests whose delayed copy lagged the others", link_skews_seen, link_skews);
+      check_value("sync skew: link requests taken by every copy in one clock", link_skews_aligned, link_skews);
     endtask

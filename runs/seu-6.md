@@ -91,6 +91,15 @@ Both routes pass the crossing check (2,034 crossings, 0 failures, the worst link
 its 16.67 ns bound) and the triplication check (438 local triplicated registers, 9,348 flip-flops
 in all copies, none merged), with no hold violation.
 
+## Synchronizer skew
+
+The sync_skew scenario now also delays one request synchronizer copy of `corr_command_link` and of
+`pass_report_link` by a clock at every request, each copy in turn. In its run all 12 delayed copies
+lagged the other two by a clock, every copy took the voted request in the same clock, and the
+search equalled the model (36 checks, 0 failed). A copy of the tree whose destination copies take
+their own synchronizer output instead of the vote fails the scenario (`link requests taken by every
+copy in one clock (0x0, expected 0xc)`).
+
 ## Not run
 
 The whole `make seu`, which still fails on the single-copy control block, the other release seeds,

@@ -228,9 +228,10 @@ PNR_DIR = $(PNR_ROOT)/seed$(SEED)
 PNR_TIMEOUT ?= 3600
 PNR_THREADS ?= 2
 PLACEMENT ?= --placer static
-# the timing-driven rip-up of this nextpnr never stops while an arc fails its slack, so a placement
-# whose route does not meet timing runs into PNR_TIMEOUT and is reported as not routed
-ROUTING ?= --router router2 --tmg-ripup
+# ROUTING="--router router2 --tmg-ripup" raised both clocks where the route ended (runs/pnr-17.md), but
+# this nextpnr's rip-up never stops while an arc fails its slack, so far from timing it runs into
+# PNR_TIMEOUT and leaves no routed design
+ROUTING ?= --router router2
 REGIONS ?= constraints/regions.csv
 FLOORPLAN ?=
 
@@ -294,11 +295,10 @@ $(PNR_ROOT)/acq.bit: $(PNR_DIR)/acq.config
 pack: $(PNR_ROOT)/acq.bit
 
 # CI packs the routed design and leaves the clock check to make pnr at a release. It places with the
-# release's static placer, which repeats its placement from one netlist and seed, and routes without
-# the timing-driven rip-up, which can run on until its time limit
+# release's static placer, which repeats its placement from one netlist and seed, so a seed that routes
+# at a release routes in CI too
 CI_PNR_TIMEOUT ?= 5400
-CI_PLACEMENT = PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT) \
-    ROUTING="--router router2"
+CI_PLACEMENT = PNR_ROOT=$(BUILD)/pnr-ci PNR_FLAGS=--timing-allow-fail PNR_TIMEOUT=$(CI_PNR_TIMEOUT)
 
 pack-ci: synth
 	$(MAKE) --no-print-directory pack $(CI_PLACEMENT)

@@ -55,11 +55,12 @@ packs it, because the clock targets are a release check that is not yet met
 (``runs/pnr-8.md``). It places with the static placer on two threads, as
 ``make pnr`` and ``make pnr-release`` do, which repeats its placement from the
 same netlist and seed (``runs/pnr-7.md``), so CI routes the placement that the
-release runs routed. It routes without router2's timing-driven rip-up
-(``--tmg-ripup``), which ``make pnr`` and ``make pnr-release`` use: the rip-up
-of this nextpnr goes on while any arc fails its slack, so a placement that
-misses timing routes until the time limit of the run (``PNR_TIMEOUT``, one
-hour) and is reported as not routed (``runs/pnr-17.md``). ``make pnr`` and
+release runs routed. Every run routes with router2. Its timing-driven rip-up
+(``ROUTING="--router router2 --tmg-ripup"``) raised both clocks on the two
+placements where it ended, but the rip-up of this nextpnr goes on while any
+arc fails its slack, so a placement far from timing routes until the time
+limit of the run (``PNR_TIMEOUT``, one hour) and leaves no routed design
+(``runs/pnr-17.md``). It is therefore not the default. ``make pnr`` and
 ``make pnr-release`` check the clocks without ``--timing-allow-fail``. The
 specification chapters are parsed by
 ``scripts/check_docs.py`` in CI, which fails on any docutils message and on a

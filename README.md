@@ -48,10 +48,7 @@ ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
 the clock targets are a release check that is not met yet (see Known issues).
 It places with `--placer static` on two threads, as `make pnr` and the release
 runs do, which repeats its placement from one netlist and seed
-(`runs/pnr-7.md`), so CI routes the placement that the release runs routed. It
-routes without the timing-driven rip-up (`--tmg-ripup`) that `make pnr` and the
-release runs use, because that rip-up does not end on a placement that misses
-timing (`runs/pnr-17.md`), so its timing figures differ from the release's. The
+(`runs/pnr-7.md`), so CI routes the placement that the release runs routed. The
 check fails when the seed does not route within 90 minutes or `ecppack` fails.
 
 `make seu-sample` draws 36 register bits and 360 RAM words with a printed seed

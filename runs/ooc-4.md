@@ -68,3 +68,37 @@ above 75 MHz on all four. This path was already among the worst corr_clk paths o
 `runs/pnr-16.md`. Within `corr_back` the same path was the worst before on seeds 1 and 2 (11.63 and
 11.48 ns) and is the worst after on seeds 3 and 4, and the unit's figures rise on three seeds of four,
 so placement moves these figures more than the copies do.
+
+## Whole-device routes
+
+The out-of-context runs replace the I/O cells by fabric stand-ins and have no pins, so they cannot show
+the distance between a side's logic and its row of pins. `make pnr SEED=<n> BUILD=...` was therefore run
+on the synthesized netlist of commit 6958089 (28,637 LUT4 and 42,083 flip-flops against 27,930 and
+40,999 in `runs/pnr-16.md`) for seeds 3, 1 and 2, with `--placer static` and two threads, about 21
+minutes each. Seed 4 was not run.
+
+| Seed | corr_clk (75) | sram_clk (120) | ctrl_clk (50) | fe_clk (40.92) | Run 16 corr_clk | Run 16 sram_clk |
+|---|---|---|---|---|---|---|
+| 3 (committed) | 60.27, fails | 86.82, fails | 68.85 | 108.51 | 69.07 | 96.73 |
+| 1 | 75.34 | 83.35, fails | 71.05 | 113.66 | 71.99 | 110.61 |
+| 2 | 67.16, fails | 88.50, fails | 71.49 | 115.82 | 71.97 | 113.21 |
+
+Hold is met, the crossing check passes (827 crossings) and the triplication check passes on all three
+seeds, with 451 local triplicated registers and 6,246 flip-flops in their copies, none merged (290 and
+4,632 in run 16).
+
+sram_clk falls on every seed, by 10 to 27 MHz. Its worst path is now side B's scrub or replay request
+through the grant into the copies of `issue_bw_n` (11.30 to 12.00 ns, 17 segments). On seed 3 the
+request logic lies at column 30 to 33 and the copies at column 85 to 105, beside side B's pins, with
+6.04 ns of routing on the two nets between. Each of these copies now feeds the I/O cell through its
+vote, so the placer draws all three to the pins, while the single issue register before could stay
+beside its logic and take the whole cycle for the route to the pin. corr_clk moves with the placement
+as before (60.27 to 75.34 MHz against 69.07 to 71.99). Its worst path on all three seeds runs from the
+corr_clk reset copy beside `corr_back` through the result map's write enable and the scrubber's
+write-back into a block RAM data or address input (13.27 to 16.59 ns), which run 16 showed from `store`
+on seed 2.
+
+The release criterion stays unmet, and sram_clk is further from it than in run 16. The triplicated issue
+and write stages in front of the SRAM I/O cells cost this margin. Two ways out were not tried: a
+placement region per side that keeps its request logic beside its pins, or the votes of these stages
+moved one register earlier, with the single registers that load the I/O cells classed `io_register`.

@@ -426,7 +426,7 @@ Unit                    Registers                    Class         Bits  Reason
 ``corr_core``           pass result                  datapath            confined to the pass
 ``corr_back``           map entry                    triplicated   9     a wrong entry stores the pass over another
                                                                          pass's result
-``corr_back``           pass state, cancel           triplicated         a stray store writes another pass's entry
+``corr_back``           pass state, cancel           triplicated   4     a stray store writes another pass's entry
 ``corr_back``           drain sequencer, crossbar,   datapath            confined to the pass
                         block count
 ``result_map``          clear sweep, store, port     triplicated   74    a stray clear or read response reaches
@@ -440,8 +440,7 @@ search
 ======================  ===========================  ============  ====  ===========================================
 
 The corr_clk side of the command port belongs to the command link and is
-classed with it under Triplication. As built, the pass state and cancel flag
-of ``corr_back`` are still single copies, classed with the datapath.
+classed with it under Triplication.
 
 The copies are named ``copy_a``, ``copy_b`` and ``copy_c`` inside each
 ``voted_register``, for example

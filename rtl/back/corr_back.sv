@@ -51,43 +51,65 @@ module corr_back (
   logic [5:0] peak_bin;
   logic [47:0] floor;
 
+  // pass state and cancel in three voted copies, each loading from the vote
+  state_t state_next;
+  logic cancel_next;
+  logic [2:0] state_voted;
+
+  always_comb begin
+    state_next = state;
+    cancel_next = 1'b0;
+    if (pass_start) begin
+      state_next = RUN;
+      cancel_next = 1'b1;
+    end else if (pass_abort) begin
+      state_next = IDLE;
+      cancel_next = 1'b1;
+    end else begin
+      case (state)
+        RUN:
+          if (front_error) begin
+            state_next = STORE;
+            cancel_next = 1'b1;
+          end else if (last_drained) begin
+            state_next = SCAN;
+          end
+        SCAN:
+          if (front_error) begin
+            state_next = STORE;
+            cancel_next = 1'b1;
+          end else if (scan_done) begin
+            state_next = STORE;
+          end
+        STORE: state_next = FINISH;
+        FINISH: state_next = IDLE;
+        default: state_next = IDLE;
+      endcase
+    end
+  end
+
+  voted_register #(.WIDTH(3), .RESET_VALUE(3'(IDLE))) state_register (
+    .clk, .rst, .d(3'(state_next)), .q(state_voted)
+  );
+  voted_register #(.WIDTH(1)) cancel_register (.clk, .rst, .d(cancel_next), .q(cancel));
+
+  assign state = state_t'(state_voted);
+
+  // the pass result is datapath, confined to the pass
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
-      cancel <= 1'b0;
       pass_done <= 1'b0;
       pass_result <= '0;
     end else begin
-      cancel <= 1'b0;
       pass_done <= 1'b0;
-      if (pass_start) begin
-        state <= RUN;
-        cancel <= 1'b1;
-      end else if (pass_abort) begin
-        state <= IDLE;
-        cancel <= 1'b1;
-      end else begin
+      if (!pass_start && !pass_abort) begin
         case (state)
-          RUN: begin
+          RUN, SCAN:
             if (front_error) begin
-              state <= STORE;
-              cancel <= 1'b1;
               pass_result <= '0;
               pass_result.valid <= 1'b1;
               pass_result.error <= 1'b1;
-            end else if (last_drained) begin
-              state <= SCAN;
-            end
-          end
-          SCAN: begin
-            if (front_error) begin
-              state <= STORE;
-              cancel <= 1'b1;
-              pass_result <= '0;
-              pass_result.valid <= 1'b1;
-              pass_result.error <= 1'b1;
-            end else if (scan_done) begin
-              state <= STORE;
+            end else if (state == SCAN && scan_done) begin
               pass_result.valid <= 1'b1;
               pass_result.error <= 1'b0;
               pass_result.peak_bin <= peak_bin;
@@ -95,13 +117,8 @@ module corr_back (
               pass_result.floor <= floor;
               pass_result.peak <= peak;
             end
-          end
-          STORE: state <= FINISH;
-          FINISH: begin
-            state <= IDLE;
-            pass_done <= 1'b1;
-          end
-          default: state <= IDLE;
+          FINISH: pass_done <= 1'b1;
+          default: ;
         endcase
       end
     end

@@ -138,8 +138,7 @@ Each item is either a missed target, a check not yet written or a weakness found
    limits it is the sequencer's arithmetic behind voted state that crosses between regions. The
    single-upset requirement is therefore not met, and `make seu` fails on every draw that reaches the
    control block. The command, status, report and map links have three copies on both sides
-   (`runs/seu-7.md`). The corr_back pass state and cancel flag are single copies classed with the
-   datapath.
+   (`runs/seu-7.md`).
 3. The whole single-upset campaign of record flips only the registers whose three copies are built,
    because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
    every such register bit and every protected RAM word flipped it passed with no failed run on commit

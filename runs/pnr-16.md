@@ -42,8 +42,4 @@ for its repeatable result (`runs/pnr-7.md`), places by wire length and leaves th
 result map's decode and the FIFO read sides tens of columns from their loads. The floorplan of the
 lanes and back end (`constraints/floorplan.csv`) is not used (README known issue 8).
 
-Placement of seed 3 by `scripts/placement_picture.py --depth 3` on its routed design: the control block
-in its one region at the left, the four lane quadrants to the right, SRAM side A along the left pins and
-side B along the right.
-
-![placement of seed 3](pnr-16-placement.png)
+The placement picture of this run was replaced by the one of `runs/pnr-19.md`.

@@ -92,21 +92,21 @@ rerun after them.
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 1,441 checks, 0 failed (`make sim` on commit 8431fbd, and the CI dry run) |
-| unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seeds 1 to 5) and `make scrubber-test` (seeds 1 to 3) pass on commit 8431fbd; each fails on broken copies of its unit |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commits 3092779 and 13f3726, and the CI dry run) |
+| unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3) pass on commit 3092779; each fails on broken copies of its unit, and the reset test failed on the FIFO before commit 1bb740b |
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS and reset synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit 0b3633e (RTL of 845ac06): 36 runs, 0 failed, 4,554 register bits all agreeing again within 256 clocks, 61,080 RAM words; the campaign of every protected bit fails all 26 register runs on the single copies (`runs/seu-4.md`). On commit 8431fbd: 36 runs, 0 failed, 4,482 register bits agreeing within 256 clocks, 61,080 RAM words (`runs/seu-5.md`). CI's sample passes (CI dry run) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit dddcc51: 51 runs, 0 failed, 10,623 register bits all agreeing again within 256 clocks, 61,080 RAM words; 3,493 protected bits are single copies (control block, SRAM I/O registers, front-end input cells) (`runs/seu-8.md`). CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-3.md`, RTL of commit 8431fbd, the same figures as `runs/full-2.md` on the RTL of 845ac06) |
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-3.md`, RTL of commit 8431fbd) |
-| whole design placed and routed | met | all four release seeds routed (`runs/pnr-16.md`, commit 6b48ea4, the netlist of every later commit) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 16 (`runs/pnr-16.md`, commit 6b48ea4): committed seed 3 corr_clk 69.07 and sram_clk 96.73 MHz (both fail), ctrl_clk 67.85, fe_clk 94.03 MHz; seeds 1, 2 and 4 corr_clk 69.90 to 71.99 and sram_clk 100.81 to 113.21 MHz. Run 15 (`runs/pnr-15.md`, commit 21c001a) met corr_clk on seed 2 (78.39 MHz), with sram_clk 85.93 to 109.28 MHz |
+| whole design placed and routed | met | all four release seeds routed (`runs/pnr-19.md`, commit bef8e80); CI routes seed 3 of the final netlist (CI dry run) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 19 (`runs/pnr-19.md`, commit bef8e80): committed seed 3 corr_clk 69.45 and sram_clk 79.36 MHz (both fail), ctrl_clk 74.22, fe_clk 87.91 MHz; seeds 1, 2 and 4 corr_clk 71.16 to 77.67 (met on seed 4) and sram_clk 75.66 to 95.33 MHz. Best so far, on the netlist before the new copies: corr_clk 88.15 and sram_clk 117.41 MHz on seed 2 with the timing-driven rip-up (`runs/pnr-17.md`) |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`), and seeds 3 and 2 of commit 0b3633e on a new machine gave every clock of run 12 to the hundredth of a MHz (`runs/pnr-13.md`); CI's route of seed 3 of commit 13cb3dc gave run 16's figures (CI dry run) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-16.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 827 crossings, 0 failures (`runs/pnr-16.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 290 local triplicated registers, 4,632 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-16.md`) |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-19.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-19.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 626 local triplicated registers, 10,905 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-19.md`) |
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts, `sram_pipeline` in 119 s |
-| 90 % line coverage | met | 97.0 % of RTL lines over the twenty-three scenarios (`runs/coverage-4.md`, commit 8431fbd) |
+| 90 % line coverage | met | 96.7 % of RTL lines over the twenty-three scenarios (`runs/coverage-5.md`, commit 2eae5ef) |
 | netlist smoke test | met | search_short, 31 checks pass on the netlist of commit 6b48ea4, the one placed in `runs/pnr-16.md` (`runs/netlist-3.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
@@ -118,18 +118,23 @@ rerun after them.
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk and corr_clk are missed on every seed of the latest run. In run 16 (`runs/pnr-16.md`,
-   commit 6b48ea4) corr_clk reaches 69.07 to 71.99 MHz and sram_clk 96.73 to 113.21 MHz; run 15 met
-   corr_clk on seed 2 (78.39 MHz), and runs 10 and 11 met it on seeds 1 and 4. sram_clk was raised by
-   each attempt without reaching 120 MHz: reset copies beside each unit (run 9), registered scrub and
-   FIFO flags (runs 10 and 11), and in runs 13 to 16 the FIFO's next Gray copies formed by selection
-   (70.39 to 80.67 MHz in run 13, 100.60 to 111.37 in run 14), the scrub request and capture read
-   enable formed ahead and a reset copy for the word counts. corr_clk's worst paths were removed in
-   turn (result map scrub write-back and encoder, host decode word select, port entry, replay merge
-   bookkeeping), but it moves between 61.82 and 78.39 MHz from run to run with the placement. The worst paths
-   of run 16 are 75 to 90 % routing between cells the static placer put tens of columns apart (the
-   result map's host decode, reset copies, the FIFO read sides). The release criterion is not met, and
-   CI routes with `--timing-allow-fail`.
+1. sram_clk and corr_clk are missed on every seed of the latest run. In run 19 (`runs/pnr-19.md`,
+   commit bef8e80) corr_clk reaches 69.45 to 77.67 MHz (met on seed 4) and sram_clk 75.66 to 95.33 MHz.
+   The copies added in that netlist (the eight links, the SRAM subsystem's and result map's registers)
+   took sram_clk down from 96.73 to 113.21 MHz in run 16 (`runs/pnr-16.md`, commit 6b48ea4): every path
+   that limits a clock now runs through the vote of a copy set that the placer put far from the logic
+   it feeds (the links' destination copies in front of the correlator front's step arithmetic and the
+   SRAM command decode, the capture FIFO's read side 40 rows from the SRAM shared logic). Voted copies
+   of the SRAM address and control issue registers cost more still and were taken out again
+   (`runs/pnr-18.md`). Before them, sram_clk was raised by each attempt without reaching 120 MHz: reset
+   copies beside each unit (run 9), registered scrub and FIFO flags (runs 10 and 11), the FIFO's next
+   Gray copies formed by selection, the scrub request and capture read enable formed ahead and a reset
+   copy for the word counts (runs 13 to 16). Router2's timing-driven rip-up raised run 16's placements
+   of seeds 1 and 2 to corr_clk 75.67 and 88.15 MHz and sram_clk 117.38 and 117.41 MHz, the best figures
+   so far, but it never ended on seeds 3 and 4 (`runs/pnr-17.md`) nor on any seed of the later netlist
+   (`runs/pnr-18.md`), so it is an option and not the default. Registering the voted command data beside
+   each unit and a region for the capture FIFO's read side are the next steps, not yet built. The
+   release criterion is not met, and CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
@@ -142,9 +147,12 @@ Each item is either a missed target, a check not yet written or a weakness found
 3. The whole single-upset campaign of record flips only the registers whose three copies are built,
    because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
    every such register bit and every protected RAM word flipped it passed with no failed run on commit
-   0b3633e (RTL of 845ac06, `runs/seu-4.md`) and on commit 8431fbd (`runs/seu-5.md`). The datapath
-   sample does not reach the lanes, which are not opened to VPI, and some bits of
-   `replica_source.phase` have no counterpart name in the simulator's hierarchy.
+   dddcc51 (`runs/seu-8.md`: 10,623 register bits and 61,080 RAM words); the 3,493 protected bits left
+   out are the control block (3,051), the SRAM address, control and I/O-cell registers (436) and the
+   front-end input cells (6). The corr_back pass state and cancel copies (commit 13f3726) were flipped
+   in a campaign of their own only (`runs/seu-8.md`). The datapath sample does not reach the lanes,
+   which are not opened to VPI, and some bits of `replica_source.phase` have no counterpart name in
+   the simulator's hierarchy.
 4. The SRAM I/O-cell registers and the fabric registers that load the address and control I/O cells
    are single copies in the class `io_register`, with the effect of one upset bounded in
    `doc/protection.rst` (at most two capture words). The campaign flips them like triplicated
@@ -183,7 +191,10 @@ Each item is either a missed target, a check not yet written or a weakness found
     the power-up value of every voted register), the SRAM subsystem's fetch and each side's ECC counters,
     the Makefile's Verilator testbench rules differ by one flag each, the testbench's probes of the
     two SRAM sides repeat each other, and so do the FIFO testbench's flip tasks of the write and read
-    sides, which name different registers in each copy (`duplicates`).
+    sides, which name different registers in each copy. The FIFO reset testbench repeats the FIFO
+    testbench's clocks, traffic and random streams, the FIFO's write and read sides repeat each other's
+    delayed clear, and `cdc_handshake` and `event_link` build their source copies the same way
+    (`duplicates`).
 15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;

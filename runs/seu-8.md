@@ -40,3 +40,14 @@ input cells (6). The corr_back pass state and cancel flag were put in three copi
 | `replica_source.state` bit 1 | a map entry changed, not the report |
 | `code_scrubber.state` bit 1 | `ECC_CODE_RAM` uncorrectable count one off (known issue 15) |
 | `replica_source.phase` bit 149 | not found in the simulation (known issue 3) |
+
+## corr_back pass state and cancel
+
+On the tree of commit 13f3726 the target list was filtered, outside the repository, to its memory
+lines and the flop lines of `core.correlator.back.state_register` and `cancel_register`, and run with
+`scripts/seu_campaign.py ... --jobs 2 --with-copies` (no `--netlist`, because the filtered list does not
+hold the netlist's count):
+
+```
+seu: seed 1952133458, 2 runs, 0 failed, 12 register flips, 12 agreed again within 256 clocks, 61080 RAM words flipped
+```

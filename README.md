@@ -107,7 +107,7 @@ rerun after them.
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 626 local triplicated registers, 10,905 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-19.md`) |
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts, `sram_pipeline` in 119 s |
 | 90 % line coverage | met | 96.7 % of RTL lines over the twenty-three scenarios (`runs/coverage-5.md`, commit 2eae5ef) |
-| netlist smoke test | met | search_short, 31 checks pass on the netlist of commit 6b48ea4, the one placed in `runs/pnr-16.md` (`runs/netlist-3.md`) |
+| netlist smoke test | met | search_short, 31 checks pass on the netlist of commit bef8e80, the one placed in `runs/pnr-19.md` (`runs/netlist-4.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |

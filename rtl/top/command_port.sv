@@ -16,16 +16,19 @@ module command_port #(
 );
 
   logic arrived;
+  logic [WIDTH-1:0] received;
 
   cdc_handshake #(.WIDTH(WIDTH)) link (
     .src_clk(src_clk), .src_rst(src_rst), .src_send(src_send), .src_data(src_data),
     .src_busy(src_busy), .src_dropped(src_dropped),
-    .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(arrived), .dst_data(dst_data));
+    .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(arrived), .dst_data(received));
 
   // three copies, each loading from the vote on every clock
   logic [2:0] valid_copies;
   logic [2:0][ECHO_DELAY-1:0] delivered_copies;
   logic [2:0][1:0] echo_copies;
+  logic [2:0][WIDTH-1:0] staged_copies;
+  logic [WIDTH-1:0] staged_next;
   logic [ECHO_DELAY-1:0] delivered_voted, delivered_next;
   logic valid_next;
   logic [1:0] echo_next;
@@ -37,11 +40,17 @@ module command_port #(
                          | (delivered_copies[0] & delivered_copies[2]);
   assign tag_echo = (echo_copies[0] & echo_copies[1]) | (echo_copies[1] & echo_copies[2])
                   | (echo_copies[0] & echo_copies[2]);
+  assign dst_data = (staged_copies[0] & staged_copies[1]) | (staged_copies[1] & staged_copies[2])
+                  | (staged_copies[0] & staged_copies[2]);
 
   // the command is registered before it fans out into the unit, so the reset
   // vote and the handshake stay off the unit's paths. The data are held until
   // the next request, many cycles later.
   assign valid_next = !dst_rst && arrived;
+
+  // the data are staged again with the valid, so that the copies the unit reads sit beside the
+  // unit and not at the crossing; the link's data are steady from the clock before the arrival
+  assign staged_next = arrived ? received : dst_data;
 
   // the tag in the top bits is echoed only after the unit has had time to respond,
   // so a snapshot carrying it never shows the state from before the command
@@ -52,16 +61,19 @@ module command_port #(
     logic valid;
     logic [ECHO_DELAY-1:0] delivered;
     logic [1:0] echo;
+    logic [WIDTH-1:0] staged;
 
     (* keep *) always_ff @(posedge dst_clk) begin
       valid <= valid_next;
       delivered <= delivered_next;
       echo <= echo_next;
+      staged <= staged_next;
     end
 
     assign valid_copies[copy] = valid;
     assign delivered_copies[copy] = delivered;
     assign echo_copies[copy] = echo;
+    assign staged_copies[copy] = staged;
   end
 
 endmodule

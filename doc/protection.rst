@@ -362,7 +362,10 @@ copies. A vote whose inputs do not change gives a steady output, and a
 repaired payload copy leaves two equal copies unchanged, so the vote can stand
 ahead of a held register, though never ahead of a synchronizer. The outputs of
 each link (``dst_data``, ``dst_valid``, ``tag_echo``, ``src_busy`` and
-``src_dropped``) are votes of the copies. The control block drives the source
+``src_dropped``) are votes of the copies. The two command ports stage the
+received command once more in three copies (``port_copy``), loaded with the
+arrival, so that the copies the unit reads are placed beside the unit and not
+at the crossing (``runs/pnr-20.md``). The control block drives the source
 data as one copy and reads the voted outputs.
 
 The copies are the scopes ``source_copy[0]`` to ``source_copy[2]`` and their

@@ -48,6 +48,4 @@ it. The release criterion is not met. Registering the voted command data beside 
 region for the capture FIFO's read side next to the SRAM shared logic are the next steps; neither was
 built in this run.
 
-Placement of seed 3 by `scripts/placement_picture.py --depth 3` on its routed design:
-
-![placement of seed 3](pnr-19-placement.png)
+The placement picture of this run was replaced by the one of `runs/pnr-20.md`.

@@ -28,8 +28,9 @@ Hold is met, the crossing check passes (2,034 crossings, 0 failures) and the tri
 The committed placement FAILS, 0 of 3 other placements pass.
 ```
 
-corr_clk now passes on the committed seed and on seeds 1 and 4, and sram_clk rose by 6 to 24 MHz on
-three seeds and fell by 5 on seed 4. No command link path is among the worst paths any more:
+corr_clk now passes on the committed seed and on seeds 1 and 4, and sram_clk rose by 1 to 24 MHz on
+three seeds and fell by 5 on seed 4. No path from the command data copies is among the worst paths
+any more, but the valid copy of `sram_command_link` starts the worst sram_clk path of seed 1:
 
 | Seed | Clock | Worst path | Length, routing |
 |---|---|---|---|

@@ -230,15 +230,15 @@ full-length simulation          A full capture and full passes in Verilator show
                                 of 300 Msps and at most 1 ms of overhead a pass                     (runs/full-3.md)
                                 (``make -j3 full-length``, Full-length runs below).
 place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at
-                                and on at least one of three others, all four reported, with no     76 to 95 MHz
-                                allow-fail or allow-unconstrained option (``make pnr-release``).    (runs/pnr-19.md)
+                                and on at least one of three others, all four reported, with no     86 to 104 MHz
+                                allow-fail or allow-unconstrained option (``make pnr-release``).    (runs/pnr-20.md)
 crossing check                  ``scripts/check_crossings.py`` finds every crossing of the routed   passes on seeds 1
                                 design marked and within its bound (:doc:`clocks_resets`), run by   to 4
-                                ``make pnr``.                                                       (runs/pnr-19.md)
+                                ``make pnr``.                                                       (runs/pnr-20.md)
 triplication check              ``scripts/check_triplication.py`` finds the three copies of each    passes on seeds 1
                                 triplicated register by name, none merged in the netlist, and       to 4, control block
                                 each copy of a triplicated instance placed inside its own region    one copy
-                                of ``constraints/regions.csv``, run by ``make pnr``.                (runs/pnr-19.md)
+                                of ``constraints/regions.csv``, run by ``make pnr``.                (runs/pnr-20.md)
 single-upset campaign           On a shortened capture and search, each protected register bit      exists, fails on
                                 and one bit of each protected RAM word, flipped once each at a      the current RTL
                                 random time, leave the results unchanged, and the copies of each

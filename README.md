@@ -99,12 +99,12 @@ rerun after them.
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-3.md`, RTL of commit 8431fbd, the same figures as `runs/full-2.md` on the RTL of 845ac06) |
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-3.md`, RTL of commit 8431fbd) |
-| whole design placed and routed | met | all four release seeds routed (`runs/pnr-19.md`, commit bef8e80); CI routes seed 3 of the final netlist (CI dry run) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 19 (`runs/pnr-19.md`, commit bef8e80): committed seed 3 corr_clk 69.45 and sram_clk 79.36 MHz (both fail), ctrl_clk 74.22, fe_clk 87.91 MHz; seeds 1, 2 and 4 corr_clk 71.16 to 77.67 (met on seed 4) and sram_clk 75.66 to 95.33 MHz. Best so far, on the netlist before the new copies: corr_clk 88.15 and sram_clk 117.41 MHz on seed 2 with the timing-driven rip-up (`runs/pnr-17.md`) |
+| whole design placed and routed | met | all four release seeds routed (`runs/pnr-20.md`, the netlist of commit 67eb0f6); CI routes seed 3 of the final netlist (CI dry run) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 20 (`runs/pnr-20.md`, commit 67eb0f6): committed seed 3 corr_clk 75.51 (met) and sram_clk 103.63 MHz (fails), ctrl_clk 73.92, fe_clk 82.73 MHz; seeds 1, 2 and 4 corr_clk 72.74 to 78.22 (met on seeds 1 and 4) and sram_clk 85.88 to 96.25 MHz. Best sram_clk so far, on the netlist before the links' and units' copies: 117.41 MHz on seed 2 with the timing-driven rip-up (`runs/pnr-17.md`) |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`), and seeds 3 and 2 of commit 0b3633e on a new machine gave every clock of run 12 to the hundredth of a MHz (`runs/pnr-13.md`); CI's route of seed 3 of commit 13cb3dc gave run 16's figures (CI dry run) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-19.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-19.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 626 local triplicated registers, 10,905 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-19.md`) |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-20.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-20.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 630 local triplicated registers, 11,613 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-20.md`) |
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts, `sram_pipeline` in 119 s |
 | 90 % line coverage | met | 96.7 % of RTL lines over the twenty-three scenarios (`runs/coverage-5.md`, commit 2eae5ef) |
 | netlist smoke test | met | search_short, 31 checks pass on the netlist of commit bef8e80, the one placed in `runs/pnr-19.md` (`runs/netlist-4.md`) |
@@ -118,23 +118,23 @@ rerun after them.
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk and corr_clk are missed on every seed of the latest run. In run 19 (`runs/pnr-19.md`,
-   commit bef8e80) corr_clk reaches 69.45 to 77.67 MHz (met on seed 4) and sram_clk 75.66 to 95.33 MHz.
-   The copies added in that netlist (the eight links, the SRAM subsystem's and result map's registers)
-   took sram_clk down from 96.73 to 113.21 MHz in run 16 (`runs/pnr-16.md`, commit 6b48ea4): every path
-   that limits a clock now runs through the vote of a copy set that the placer put far from the logic
-   it feeds (the links' destination copies in front of the correlator front's step arithmetic and the
-   SRAM command decode, the capture FIFO's read side 40 rows from the SRAM shared logic). Voted copies
-   of the SRAM address and control issue registers cost more still and were taken out again
-   (`runs/pnr-18.md`). Before them, sram_clk was raised by each attempt without reaching 120 MHz: reset
-   copies beside each unit (run 9), registered scrub and FIFO flags (runs 10 and 11), the FIFO's next
-   Gray copies formed by selection, the scrub request and capture read enable formed ahead and a reset
-   copy for the word counts (runs 13 to 16). Router2's timing-driven rip-up raised run 16's placements
-   of seeds 1 and 2 to corr_clk 75.67 and 88.15 MHz and sram_clk 117.38 and 117.41 MHz, the best figures
-   so far, but it never ended on seeds 3 and 4 (`runs/pnr-17.md`) nor on any seed of the later netlist
-   (`runs/pnr-18.md`), so it is an option and not the default. Registering the voted command data beside
-   each unit and a region for the capture FIFO's read side are the next steps, not yet built. The
-   release criterion is not met, and CI routes with `--timing-allow-fail`.
+1. sram_clk is missed on every seed of the latest run, and corr_clk on one. In run 20 (`runs/pnr-20.md`,
+   commit 67eb0f6) corr_clk reaches 72.74 to 78.22 MHz (met on the committed seed 3 and on seeds 1 and
+   4) and sram_clk 85.88 to 103.63 MHz. The copies of the eight links and of the SRAM subsystem's and
+   result map's registers took sram_clk down from 96.73 to 113.21 MHz (run 16, `runs/pnr-16.md`) to
+   75.66 to 95.33 MHz (run 19, `runs/pnr-19.md`), because the placer put their votes far from the logic
+   they feed; staging the received commands beside each unit (run 20) won back part of it and met
+   corr_clk on three seeds. Voted copies of the SRAM address and control issue registers cost more
+   still and were taken out again (`runs/pnr-18.md`). Before them, sram_clk was raised by each attempt
+   without reaching 120 MHz: reset copies beside each unit (run 9), registered scrub and FIFO flags
+   (runs 10 and 11), the FIFO's next Gray copies formed by selection, the scrub request and capture
+   read enable formed ahead and a reset copy for the word counts (runs 13 to 16). Router2's
+   timing-driven rip-up raised run 16's placements of seeds 1 and 2 to corr_clk 75.67 and 88.15 MHz
+   and sram_clk 117.38 and 117.41 MHz, the best sram_clk so far, but it never ended on seeds 3 and 4
+   (`runs/pnr-17.md`) nor on any seed of the later netlist (`runs/pnr-18.md`), so it is an option and
+   not the default. The worst sram_clk paths of run 20 start at reset copies and the capture read
+   enable's inputs placed tens of rows from their loads; keeping them with their unit is the next
+   step, not yet built. The release criterion is not met, and CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk

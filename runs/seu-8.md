@@ -51,3 +51,13 @@ hold the netlist's count):
 ```
 seu: seed 1952133458, 2 runs, 0 failed, 12 register flips, 12 agreed again within 256 clocks, 61080 RAM words flipped
 ```
+
+## Staged command copies
+
+On the tree of commit 11dd5cd the same filter kept the memory lines and the flop lines of the command
+ports' staged copies (`port_copy[0..2].staged` of `sram_command_link` and `corr_command_link`, 232 bits
+a copy):
+
+```
+seu: seed 1897350548, 2 runs, 0 failed, 696 register flips, 696 agreed again within 256 clocks, 61080 RAM words flipped
+```

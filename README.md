@@ -193,8 +193,10 @@ Each item is either a missed target, a check not yet written or a weakness found
     two SRAM sides repeat each other, and so do the FIFO testbench's flip tasks of the write and read
     sides, which name different registers in each copy. The FIFO reset testbench repeats the FIFO
     testbench's clocks, traffic and random streams, the FIFO's write and read sides repeat each other's
-    delayed clear, and `cdc_handshake` and `event_link` build their source copies the same way
-    (`duplicates`).
+    delayed clear, `cdc_handshake` and `event_link` build their source copies the same way, and the
+    drain and scan states of corr_back's next-state block repeat their front-error branch (folding it
+    changes the netlist, and with it the placement of the committed seed, so it waits for the next
+    place and route) (`duplicates`).
 15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;

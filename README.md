@@ -92,7 +92,7 @@ rerun after them.
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commits 3092779 and 13f3726, and the CI dry run) |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commits 3092779 and 67eb0f6, and the CI dry runs) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3) pass on commit 3092779; each fails on broken copies of its unit, and the reset test failed on the FIFO before commit 1bb740b |
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
 | every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit dddcc51: 51 runs, 0 failed, 10,623 register bits all agreeing again within 256 clocks, 61,080 RAM words; 3,493 protected bits are single copies (control block, SRAM I/O registers, front-end input cells) (`runs/seu-8.md`). CI's sample passes (CI dry run) |

@@ -2,8 +2,10 @@
 
 Netlist: `make synth` of the tree of commit 67eb0f6: run 19's netlist with the corr_back pass state in
 three copies (commit 13f3726) and the received command of both command ports staged once more in three
-copies loaded with the arrival (commit 67eb0f6), 32,096 LUT4 and 45,861 flip-flops. The main line
-adds to it only a rewrite of corr_back's next-state block (commit 3688e22) and documents. `make
+copies loaded with the arrival (commit 67eb0f6), 32,096 LUT4 and 45,861 flip-flops. The main line's
+RTL, scripts and constraints are those of commit 67eb0f6 from commit 900a3cd on: a rewrite of
+corr_back's next-state block (commit 3688e22) changed the netlist, CI routed seed 3 of it at corr_clk
+71.40 and sram_clk 88.09 MHz, and it was reverted so the committed seed names this run's placement. `make
 pnr-release BUILD=... PNR_THREADS=2 RELEASE_JOBS=4`, `--placer static` with the control block's region,
 plain router2, no allow-fail option.
 

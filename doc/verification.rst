@@ -227,7 +227,7 @@ figures.
 Run                             Passes when                                                         Status
 ==============================  ==================================================================  ===================
 full-length simulation          A full capture and full passes in Verilator show the replay rate    passes
-                                of 300 Msps and at most 1 ms of overhead a pass                     (runs/full-3.md)
+                                of 300 Msps and at most 1 ms of overhead a pass                     (runs/full-4.md)
                                 (``make -j3 full-length``, Full-length runs below).
 place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at
                                 and on at least one of three others, all four reported, with no     86 to 104 MHz

@@ -97,8 +97,8 @@ rerun after them.
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
 | every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit dddcc51: 51 runs, 0 failed, 10,623 register bits all agreeing again within 256 clocks, 61,080 RAM words; 3,493 protected bits are single copies (control block, SRAM I/O registers, front-end input cells) (`runs/seu-8.md`). CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-3.md`, RTL of commit 8431fbd, the same figures as `runs/full-2.md` on the RTL of 845ac06) |
-| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-3.md`, RTL of commit 8431fbd) |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-4.md`, commit 3f8fbc5, the same figures as `runs/full-3.md` on the RTL of 8431fbd) |
+| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-4.md`, commit 3f8fbc5) |
 | whole design placed and routed | met | all four release seeds routed (`runs/pnr-20.md`, the netlist of commit 67eb0f6); CI routes seed 3 of the final netlist (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | run 20 (`runs/pnr-20.md`, commit 67eb0f6): committed seed 3 corr_clk 75.51 (met) and sram_clk 103.63 MHz (fails), ctrl_clk 73.92, fe_clk 82.73 MHz; seeds 1, 2 and 4 corr_clk 72.74 to 78.22 (met on seeds 1 and 4) and sram_clk 85.88 to 96.25 MHz. Best sram_clk so far, on the netlist before the links' and units' copies: 117.41 MHz on seed 2 with the timing-driven rip-up (`runs/pnr-17.md`) |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`), and seeds 3 and 2 of commit 0b3633e on a new machine gave every clock of run 12 to the hundredth of a MHz (`runs/pnr-13.md`); CI's route of seed 3 of commit 13cb3dc gave run 16's figures (CI dry run) |

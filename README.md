@@ -79,14 +79,14 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 13cb3dc with an empty `HOME` and
-`CI=true`: it passed in 21 min 10 s on this machine, with the twenty-three
-scenarios (1,441 checks), the FIFO and scrub engine unit tests, the upset
-sample (seed 648689734, 36 register flips agreeing again within 256 clocks and
-360 RAM words), M1, M2, M3 and M5 caught, and seed 3 routed and packed
-(corr_clk 69.07 and sram_clk 96.73 MHz, allowed to fail, the figures of run 16).
-Later commits change run records, a picture and documents only; `make docs` was
-rerun after them.
+run is `.ci/run` on a fresh clone of commit 99cfeb8 with an empty `HOME` and
+`CI=true`: it passed in 20 min 37 s on this machine, with the twenty-three
+scenarios, the FIFO unit tests (seed 1, and the one-sided reset test on seeds 1
+to 3), the scrub engine test, the upset sample (seed 1103059829, 36 register
+flips agreeing again within 256 clocks and 360 RAM words), M1, M2, M3 and M5
+caught, and seed 3 routed and packed (corr_clk 75.51 and sram_clk 103.63 MHz,
+allowed to fail, the figures and wire length of run 20). Later commits change
+run records and documents only; `make docs` was rerun after them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -101,7 +101,7 @@ rerun after them.
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-4.md`, commit 3f8fbc5) |
 | whole design placed and routed | met | all four release seeds routed (`runs/pnr-20.md`, the netlist of commit 67eb0f6); CI routes seed 3 of the final netlist (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | run 20 (`runs/pnr-20.md`, commit 67eb0f6): committed seed 3 corr_clk 75.51 (met) and sram_clk 103.63 MHz (fails), ctrl_clk 73.92, fe_clk 82.73 MHz; seeds 1, 2 and 4 corr_clk 72.74 to 78.22 (met on seeds 1 and 4) and sram_clk 85.88 to 96.25 MHz. Best sram_clk so far, on the netlist before the links' and units' copies: 117.41 MHz on seed 2 with the timing-driven rip-up (`runs/pnr-17.md`) |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`), and seeds 3 and 2 of commit 0b3633e on a new machine gave every clock of run 12 to the hundredth of a MHz (`runs/pnr-13.md`); CI's route of seed 3 of commit 13cb3dc gave run 16's figures (CI dry run) |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit 99cfeb8 gave run 20's wire length and every clock to the hundredth of a MHz (CI dry run) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-20.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-20.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 630 local triplicated registers, 11,613 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-20.md`) |
@@ -203,5 +203,6 @@ Each item is either a missed target, a check not yet written or a weakness found
     the ECC counters are then one off (`doc/protection.rst`). The campaign saw the counts change for
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`).
-16. CI takes 21 minutes on this machine (CI dry run of commit 13cb3dc), against its aim of twenty, most
-    of it the static placement and routing of the committed seed in `make pack-ci`.
+16. CI takes 20 min 37 s on this machine (CI dry run of commit 99cfeb8) and took 26 to 27 minutes when the
+    machine was shared with other runs, against its aim of twenty, most of it the static placement and
+    routing of the committed seed in `make pack-ci`.

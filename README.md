@@ -149,8 +149,9 @@ Each item is either a missed target, a check not yet written or a weakness found
    every such register bit and every protected RAM word flipped it passed with no failed run on commit
    dddcc51 (`runs/seu-8.md`: 10,623 register bits and 61,080 RAM words); the 3,493 protected bits left
    out are the control block (3,051), the SRAM address, control and I/O-cell registers (436) and the
-   front-end input cells (6). The corr_back pass state and cancel copies (commit 13f3726) were flipped
-   in a campaign of their own only (`runs/seu-8.md`). The datapath sample does not reach the lanes,
+   front-end input cells (6). The corr_back pass state and cancel copies (commit 13f3726) and the
+   command ports' staged copies (commit 67eb0f6) were flipped in campaigns of their own only
+   (`runs/seu-8.md`). The datapath sample does not reach the lanes,
    which are not opened to VPI, and some bits of `replica_source.phase` have no counterpart name in
    the simulator's hierarchy.
 4. The SRAM I/O-cell registers and the fabric registers that load the address and control I/O cells
@@ -163,8 +164,8 @@ Each item is either a missed target, a check not yet written or a weakness found
    five time-limit expiries (`doc/pass_structure.rst`).
 6. The full-length runs make one capture and at most three passes each; a whole search of 336 passes
    and its confirmation runs is not simulated, and its 35 s is arithmetic from the measured pass time
-   and overhead (`runs/full-3.md`, 0.318 to 0.356 ms simulated a wall second, so a whole search would
-   take about 30 hours).
+   and overhead (`runs/full-4.md`, 0.285 to 0.296 ms simulated a wall second, so a whole search would
+   take about 33 hours).
 7. A replica chip edge falls on a sample instant at f_h = 0, so near zero Doppler a report can lie more
    than one sample off (1.242 samples at f_h = 14 Hz in `runs/detect-5.md`). A quarter-chip start phase
    removes the edge coincidence but moves every lane by half a sample and lowers detection (39 to 35 of
@@ -206,3 +207,14 @@ Each item is either a missed target, a check not yet written or a weakness found
 16. CI takes 20 min 37 s on this machine (CI dry run of commit 99cfeb8) and took 26 to 27 minutes when the
     machine was shared with other runs, against its aim of twenty, most of it the static placement and
     routing of the committed seed in `make pack-ci`.
+17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
+    margin left in the worst case (the handshake a clock early and the Gray bits a clock late); a copy
+    two clocks late is not covered (`doc/clocks_resets.rst`). The FIFO reset test assumes a crossing
+    latency of three clocks in one constant, and the older FIFO testbench excuses the write side's
+    level until the write side itself is in reset, so a level error after a read-side reset is caught
+    only by the newer test.
+18. The links' source copies take the sender's request only while the link is not busy, which relies on
+    every sender raising its send only after it has seen busy low, as all senders of the design do
+    (`rtl/common/cdc_handshake.sv`). The campaign watches only the flipped register, so a flip of a
+    synchronizer's first stage counts as agreed after one clock while its value takes one more clock
+    to leave the second stage, masked by the vote meanwhile.

@@ -214,7 +214,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     level until the write side itself is in reset, so a level error after a read-side reset is caught
     only by the newer test.
 18. The links' source copies take the sender's request only while the link is not busy, which relies on
-    every sender raising its send only after it has seen busy low, as all senders of the design do
-    (`rtl/common/cdc_handshake.sv`). The campaign watches only the flipped register, so a flip of a
+    every sender raising its send only after it has seen busy low (`rtl/common/cdc_handshake.sv`); no
+    assertion checks this, and only the scenarios exercise it. The campaign watches only the flipped register, so a flip of a
     synchronizer's first stage counts as agreed after one clock while its value takes one more clock
     to leave the second stage, masked by the vote meanwhile.

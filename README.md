@@ -194,7 +194,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     two SRAM sides repeat each other, and so do the FIFO testbench's flip tasks of the write and read
     sides, which name different registers in each copy. The FIFO reset testbench repeats the FIFO
     testbench's clocks, traffic and random streams, the FIFO's write and read sides repeat each other's
-    delayed clear, `cdc_handshake` and `event_link` build their source copies the same way, and the
+    delayed clear, `event_link`, `snapshot_link` and `command_port` write out their copies and votes
+    where `voted_register` with a power-up value could serve, `voted_sync` writes out three chains
+    where three `sync_bit` instances could serve, and the
     drain and scan states of corr_back's next-state block repeat their front-error branch (folding it
     changes the netlist, and with it the placement of the committed seed, so it waits for the next
     place and route) (`duplicates`).

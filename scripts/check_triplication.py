@@ -175,6 +175,10 @@ def disjoint(first, second):
     return first[2] < second[0] or second[2] < first[0] or first[3] < second[1] or second[3] < first[1]
 
 
+# cells at a pin are placed by the pin constraints and stay out of the regions, as in scripts/floorplan.py
+PINNED = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC"}
+
+
 def check_placement(placed_cells, regions, kept, registers, drivers):
     places = {}
     for name, cell in placed_cells.items():
@@ -184,8 +188,16 @@ def check_placement(placed_cells, regions, kept, registers, drivers):
 
     print("| Region | Box (x0, y0, x1, y1) | Prefix | Cells | Outside |")
     print("|---|---|---|---|---|")
+    # a cell belongs to the region of its longest matching prefix, as in scripts/floorplan.py
+    owner = {}
+    for name in placed_cells:
+        if placed_cells[name].get("type") in PINNED:
+            continue
+        matches = [region for region in regions if name.startswith(region["prefix"])]
+        if matches:
+            owner[name] = max(matches, key=lambda region: len(region["prefix"]))["name"]
     for region in regions:
-        members = [name for name in placed_cells if name.startswith(region["prefix"])]
+        members = [name for name in placed_cells if owner.get(name) == region["name"]]
         unplaced = [name for name in members if name not in places]
         stray = [name for name in members if name in places and not inside(region["box"], places[name])]
         print(f"| {region['name']} | {region['box']} | {region['prefix']} | {len(members)} | {len(stray)} |")
@@ -208,8 +220,10 @@ def check_placement(placed_cells, regions, kept, registers, drivers):
                 errors.append(f"{group}: copy {'abc'[copy]} is missing from the netlist")
                 continue
             instance = copies[copy][0] + "."
-            covering = [region for region in regions if region["prefix"].startswith(instance)
-                        or instance.startswith(region["prefix"])]
+            covering = [region for region in regions if region["prefix"].startswith(instance)]
+            outer = [region for region in regions if instance.startswith(region["prefix"])]
+            if not covering and outer:
+                covering = [max(outer, key=lambda region: len(region["prefix"]))]
             if len(covering) != 1:
                 errors.append(f"{instance[:-1]} is covered by {len(covering)} regions, one expected")
             else:

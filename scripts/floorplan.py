@@ -2,6 +2,8 @@ import csv
 import os
 
 MOVABLE = {"TRELLIS_FF", "TRELLIS_COMB"}
+# cells at a pin are placed by the pin constraints and stay out of the regions
+PINNED = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC"}
 
 
 def members(container):
@@ -36,6 +38,8 @@ for path, row in rows:
 owner = {}
 cells = dict(entries(ctx.cells))
 for name, cell in cells.items():
+    if str(cell.type) in PINNED:
+        continue
     matches = [(len(row["prefix"]), row["name"]) for _, row in rows if name.startswith(row["prefix"])]
     if matches:
         owner[name] = max(matches)[1]

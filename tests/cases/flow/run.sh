@@ -26,6 +26,10 @@ check fail "outside the region" $triplication $cases/triplication_netlist.json $
     $cases/triplication_regions.csv
 check fail "overlap" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json \
     $cases/triplication_overlap_regions.csv
+check pass "" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json \
+    $cases/triplication_nested_regions.csv
+check fail "region core: 4 cells outside" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json \
+    $cases/triplication_nested_stray_regions.csv
 check fail "covered by 0 regions" $triplication $cases/triplication_netlist.json $cases/triplication_placed.json \
     $cases/triplication_no_regions.csv
 check fail "cannot read the netlist" $triplication $cases/absent.json $cases/triplication_placed.json \

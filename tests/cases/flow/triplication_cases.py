@@ -3,7 +3,8 @@
 # block kept as three instances, a voted register, a synchronizer in a copy
 # scope fed from one shared register and a reset chain, the same netlist with
 # two copies of the voted register merged, its placement inside three regions
-# and a placement with one copy of the control block outside its region
+# a placement with one copy of the control block outside its region and two
+# region files with a region nested in another
 import copy
 import json
 import os
@@ -96,3 +97,7 @@ for name, content in (("triplication_netlist.json", design),
 open(os.path.join(FOLDER, "triplication_regions.csv"), "w").write(REGIONS)
 open(os.path.join(FOLDER, "triplication_overlap_regions.csv"), "w").write(REGIONS.replace("25,15,39", "15,15,39"))
 open(os.path.join(FOLDER, "triplication_no_regions.csv"), "w").write(REGIONS.splitlines()[0] + "\n")
+
+# a region nested in another, whose cells belong to the inner region only
+open(os.path.join(FOLDER, "triplication_nested_regions.csv"), "w").write(REGIONS + "core,55,5,65,30,core.\n")
+open(os.path.join(FOLDER, "triplication_nested_stray_regions.csv"), "w").write(REGIONS + "core,55,5,65,15,core.\n")

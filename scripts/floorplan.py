@@ -135,7 +135,57 @@ def repair():
         raise ValueError(f"{len(failed)} cells outside their regions could not be moved, such as {failed[0]}")
 
 
+# The static placer's global placement does not see the regions, and its legaliser then searches the
+# whole device for each region cell, which did not end in 25 minutes for the SRAM regions. So each
+# region's single cells are bound first, in name order along the rows of the region and spread over it,
+# so that the cells of one register or unit start together. The placer keeps them while it places the
+# rest, and its refinement then moves them inside their region. Chains and RAM pieces are left to the
+# legaliser.
+SEEDED = MOVABLE | {"DP16KD"}
+
+
+def seed():
+    places = {}
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        kind = str(ctx.getBelType(bel))
+        for region, box in boxes.items():
+            if kind in SEEDED and inside(box, location):
+                x0 = box[0]
+                row = location.y - box[1]
+                column = location.x - x0 if row % 2 == 0 else box[2] - location.x
+                places.setdefault((region, kind), []).append((row, column, location.z, bel))
+    members = {}
+    for name in sorted(owner):
+        cell = cells[name]
+        mode = str(cell.params["MODE"]) if "MODE" in cell.params else "LOGIC"
+        if name in chain or str(cell.type) not in SEEDED or mode != "LOGIC" or cell.bel:
+            continue
+        members.setdefault((owner[name], str(cell.type)), []).append(name)
+
+    bound = 0
+    for key, names in sorted(members.items()):
+        free = sorted(places.get(key, []), key=lambda place: place[:3])
+        stride = max(1, int(len(free) / (1.25 * len(names))))
+        position = 0
+        for name in names:
+            start = position
+            while position < len(free):
+                bel = free[position][3]
+                position += 1
+                if not ctx.checkBelAvail(bel):
+                    continue
+                ctx.bindBel(bel, cells[name], type(cells[name].belStrength).STRENGTH_WEAK)
+                if ctx.isBelLocationValid(bel, False):
+                    bound += 1
+                    break
+                ctx.unbindBel(bel)
+            position = max(position, start + stride)
+    print(f"Info: floorplan bound {bound} cells inside their regions before placement")
+
+
 if any(cells[name].bel for name in owner):
     repair()
 else:
     constrain()
+    seed()

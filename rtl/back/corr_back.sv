@@ -67,18 +67,13 @@ module corr_back (
       cancel_next = 1'b1;
     end else begin
       case (state)
-        RUN:
+        RUN, SCAN:
           if (front_error) begin
             state_next = STORE;
             cancel_next = 1'b1;
-          end else if (last_drained) begin
+          end else if (state == RUN && last_drained) begin
             state_next = SCAN;
-          end
-        SCAN:
-          if (front_error) begin
-            state_next = STORE;
-            cancel_next = 1'b1;
-          end else if (scan_done) begin
+          end else if (state == SCAN && scan_done) begin
             state_next = STORE;
           end
         STORE: state_next = FINISH;

@@ -85,14 +85,15 @@ scenarios, the FIFO unit tests (seed 1, and the one-sided reset test on seeds 1
 to 3), the scrub engine test, the upset sample (seed 1103059829, 36 register
 flips agreeing again within 256 clocks and 360 RAM words), M1, M2, M3 and M5
 caught, and seed 3 routed and packed (corr_clk 75.51 and sram_clk 103.63 MHz,
-allowed to fail, the figures and wire length of run 20). Later commits change
-run records and documents only; `make docs` was rerun after them.
+allowed to fail, the figures and wire length of run 20). Later commits up to
+e054457 change run records and documents only; `make docs` was rerun after
+them. The RTL changes after e054457 are described in known issue 19.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commits 3092779 and 67eb0f6, and the CI dry runs) |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commits 3092779, 67eb0f6 and 8867956, and the CI dry runs) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3) pass on commit 3092779; each fails on broken copies of its unit, and the reset test failed on the FIFO before commit 1bb740b |
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
 | every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit dddcc51: 51 runs, 0 failed, 10,623 register bits all agreeing again within 256 clocks, 61,080 RAM words; 3,493 protected bits are single copies (control block, SRAM I/O registers, front-end input cells) (`runs/seu-8.md`). CI's sample passes (CI dry run) |
@@ -188,18 +189,12 @@ Each item is either a missed target, a check not yet written or a weakness found
     targets; the design is neither padded nor cut toward them.
 13. The official per-satellite G2 start states are not in the reference documents, so the model's tests
     and campaign use arbitrary non-zero states.
-14. Repeated code: `reset_copies` repeats `voted_register`'s copies and vote (folding them would change
-    the power-up value of every voted register), the SRAM subsystem's fetch and each side's ECC counters,
-    the Makefile's Verilator testbench rules differ by one flag each, the testbench's probes of the
-    two SRAM sides repeat each other, and so do the FIFO testbench's flip tasks of the write and read
-    sides, which name different registers in each copy. The FIFO reset testbench repeats the FIFO
-    testbench's clocks, traffic and random streams, the FIFO's write and read sides repeat each other's
-    delayed clear, `event_link`, `snapshot_link` and `command_port` write out their copies and votes
-    where `voted_register` with a power-up value could serve, `voted_sync` writes out three chains
-    where three `sync_bit` instances could serve, and the
-    drain and scan states of corr_back's next-state block repeat their front-error branch (folding it
-    changes the netlist, and with it the placement of the committed seed, so it waits for the next
-    place and route) (`duplicates`).
+14. Repeated code: the SRAM subsystem's fetch and each side's ECC counters, the Makefile's Verilator
+    testbench rules differ by one flag each, the testbench's probes of the two SRAM sides repeat each
+    other, and so do the FIFO testbench's flip tasks of the write and read sides, which name different
+    registers in each copy. The FIFO reset testbench repeats the FIFO testbench's clocks, traffic and
+    random streams, and the FIFO's write and read sides repeat each other's delayed clear
+    (`duplicates`).
 15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;
@@ -220,3 +215,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     assertion checks this, and only the scenarios exercise it. The campaign watches only the flipped register, so a flip of a
     synchronizer's first stage counts as agreed after one clock while its value takes one more clock
     to leave the second stage, masked by the vote meanwhile.
+19. The netlist placed in run 20 is no longer the main line's. The links, reset copies and lock
+    synchronizer now keep their copies in `voted_register` and `sync_bit` under new names, and
+    corr_back's run and scan states share one front-error branch. Each changed module was proved equal
+    to its previous version with yosys, and the flip-flop count is unchanged (45,861). The new netlist
+    has not been placed and routed, so the clock figures of run 20 and of the CI dry run belong to the
+    previous one.

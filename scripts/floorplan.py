@@ -136,52 +136,134 @@ def repair():
 
 
 # The static placer's global placement does not see the regions, and its legaliser then searches the
-# whole device for each region cell, which did not end in 25 minutes for the SRAM regions. So each
-# region's single cells are bound first, in name order along the rows of the region and spread over it,
-# so that the cells of one register or unit start together. The placer keeps them while it places the
-# rest, and its refinement then moves them inside their region. Chains and RAM pieces are left to the
-# legaliser.
+# whole device for each region cell, which did not end in 25 minutes for the SRAM regions. So the
+# single cells of each region are placed here first: a few rounds of moving each cell to the mean of
+# its neighbours (pins and other region cells), each followed by spreading the cells evenly over
+# their box in the order found, and then each cell is bound to the nearest free legal bel. The
+# static placer keeps them while it places the rest, and its refinement moves them inside their
+# region. Chains and RAM pieces are left to the legaliser.
 SEEDED = MOVABLE | {"DP16KD"}
+WIDE_NET = 40
+ROUNDS = 24
+SPREAD_EVERY = 6
+
+
+def spread(names, box, position):
+    columns, lines = box[2] - box[0] + 1, box[3] - box[1] + 1
+    order = sorted(names, key=lambda name: (position[name][1], position[name][0], name))
+    for line in range(lines):
+        part = order[line * len(order) // lines:(line + 1) * len(order) // lines]
+        part.sort(key=lambda name: (position[name][0], name))
+        for index, name in enumerate(part):
+            position[name] = (box[0] + (index + 0.5) * columns / len(part), box[1] + line + 0.5)
 
 
 def seed():
-    places = {}
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        kind = str(ctx.getBelType(bel))
-        for region, box in boxes.items():
-            if kind in SEEDED and inside(box, location):
-                x0 = box[0]
-                row = location.y - box[1]
-                column = location.x - x0 if row % 2 == 0 else box[2] - location.x
-                places.setdefault((region, kind), []).append((row, column, location.z, bel))
-    members = {}
+    seeded = []
     for name in sorted(owner):
         cell = cells[name]
         mode = str(cell.params["MODE"]) if "MODE" in cell.params else "LOGIC"
-        if name in chain or str(cell.type) not in SEEDED or mode != "LOGIC" or cell.bel:
-            continue
-        members.setdefault((owner[name], str(cell.type)), []).append(name)
+        if name not in chain and str(cell.type) in SEEDED and mode == "LOGIC" and not cell.bel:
+            seeded.append(name)
+    movable = set(seeded)
+    by_box = {}
+    for name in seeded:
+        by_box.setdefault(boxes[owner[name]], []).append(name)
 
+    # nets between seeded cells and fixed cells, leaving out wide nets such as resets
+    anchors = {}
+    links = {}
+    for name in seeded:
+        for _, port in entries(cells[name].ports):
+            net = port.net
+            if net is None or str(net.name) in links:
+                continue
+            pins = [net.driver.cell] if net.driver.cell is not None else []
+            pins += [user.cell for user in members(net.users)]
+            if len(pins) > WIDE_NET:
+                continue
+            ends = []
+            for other in pins:
+                other_name = str(other.name)
+                if other_name in movable:
+                    ends.append(other_name)
+                elif other.bel:
+                    location = ctx.getBelLocation(other.bel)
+                    anchors[other_name] = (location.x + 0.5, location.y + 0.5)
+                    ends.append(other_name)
+            if len(ends) > 1:
+                links[str(net.name)] = ends
+    nets_of = {}
+    for net, ends in links.items():
+        for end in ends:
+            if end in movable:
+                nets_of.setdefault(end, []).append(net)
+
+    position = dict(anchors)
+    for box, names in by_box.items():
+        for index, name in enumerate(names):
+            position[name] = (box[0], box[1] + index * (box[3] - box[1]) / len(names))
+        spread(names, box, position)
+    for round_ in range(1, ROUNDS + 1):
+        moved = {}
+        for name in seeded:
+            total_x = total_y = weight = 0.0
+            for net in nets_of.get(name, []):
+                ends = links[net]
+                share = 1.0 / (len(ends) - 1)
+                for end in ends:
+                    if end != name:
+                        total_x += share * position[end][0]
+                        total_y += share * position[end][1]
+                        weight += share
+            if weight:
+                box = boxes[owner[name]]
+                x = 0.5 * position[name][0] + 0.5 * total_x / weight
+                y = 0.5 * position[name][1] + 0.5 * total_y / weight
+                moved[name] = (min(max(x, box[0]), box[2] + 1), min(max(y, box[1]), box[3] + 1))
+        position.update(moved)
+        if round_ % SPREAD_EVERY == 0:
+            for box, names in by_box.items():
+                spread(names, box, position)
+
+    # nearest free legal bel of the cell's type inside its box
+    free = {}
+    for bel in ctx.getBels():
+        kind = str(ctx.getBelType(bel))
+        if kind not in SEEDED:
+            continue
+        location = ctx.getBelLocation(bel)
+        for box in by_box:
+            if box[0] <= location.x <= box[2] and box[1] <= location.y <= box[3]:
+                free.setdefault((box, kind, location.x, location.y), []).append(bel)
     bound = 0
-    for key, names in sorted(members.items()):
-        free = sorted(places.get(key, []), key=lambda place: place[:3])
-        stride = max(1, int(len(free) / (1.25 * len(names))))
-        position = 0
-        for name in names:
-            start = position
-            while position < len(free):
-                bel = free[position][3]
-                position += 1
-                if not ctx.checkBelAvail(bel):
-                    continue
-                ctx.bindBel(bel, cells[name], type(cells[name].belStrength).STRENGTH_WEAK)
-                if ctx.isBelLocationValid(bel, False):
-                    bound += 1
+    order = sorted(seeded, key=lambda name: (position[name][1], position[name][0], name))
+    for name in order:
+        cell = cells[name]
+        box = boxes[owner[name]]
+        kind = str(cell.type)
+        target_x, target_y = int(position[name][0]), int(position[name][1])
+        reach = max(box[2] - box[0], box[3] - box[1]) + 1
+        for radius in range(reach + 1):
+            tiles = [(x, y) for x in range(target_x - radius, target_x + radius + 1)
+                     for y in range(target_y - radius, target_y + radius + 1)
+                     if max(abs(x - target_x), abs(y - target_y)) == radius]
+            placed = False
+            for x, y in sorted(tiles, key=lambda tile: (abs(tile[0] - target_x) + abs(tile[1] - target_y), tile)):
+                for bel in free.get((box, kind, x, y), []):
+                    if not ctx.checkBelAvail(bel):
+                        continue
+                    ctx.bindBel(bel, cell, type(cell.belStrength).STRENGTH_WEAK)
+                    if ctx.isBelLocationValid(bel, False):
+                        placed = True
+                        break
+                    ctx.unbindBel(bel)
+                if placed:
                     break
-                ctx.unbindBel(bel)
-            position = max(position, start + stride)
-    print(f"Info: floorplan bound {bound} cells inside their regions before placement")
+            if placed:
+                bound += 1
+                break
+    print(f"Info: floorplan bound {bound} of {len(seeded)} cells inside their regions before placement")
 
 
 if any(cells[name].bel for name in owner):

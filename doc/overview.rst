@@ -123,6 +123,18 @@ The design uses 152 of the 259 user pins. Pin numbers are taken from the
 Trellis database for this package and kept in ``constraints/pins.csv``, from
 which the constraint file is generated.
 
+Floorplan
+---------
+
+The control block is kept in one region of the device, columns 10 to 45 and
+rows 40 to 66 (``constraints/regions.csv``), which ``scripts/floorplan.py``
+applies before placement and enforces again before routing. A cell belongs to
+the region of its longest matching name prefix, and cells at a pin are left to
+the pin constraints. Every other unit is placed freely by the static placer.
+The SRAM sides belong beside their pins (columns 0 and 126, rows 11 to 83), but
+regions for them never finished the static placer's legalisation
+(``runs/pnr-21.md``), so side B is placed across the device from its pins.
+
 Resources
 ---------
 

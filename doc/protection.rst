@@ -343,15 +343,11 @@ Module                 Source side                                 Destination s
                        payload, acknowledge and taken              request, acknowledge, taken flag, received
                        synchronizers (``source_copy``)             data (``destination_copy``)
 ``command_port``                                                   registered valid, delivery delay, tag
-                                                                   echo, staged command
-                                                                   (``valid_register``,
-                                                                   ``delivered_register``,
-                                                                   ``echo_register``, ``staged_register``)
+                                                                   echo (``port_copy``)
 ``event_link``         pending flag, send strobe, held event
-                       (``pending_register``, ``send_register``,
-                       ``payload_register``)
+                       (``event_copy``)
 ``snapshot_link``      send strobe, counts already sent
-                       (``send_register``, ``sent_register``)
+                       (``snapshot_copy``)
 =====================  ==========================================  ==========================================
 
 The request, the acknowledge and the taken flag cross as three copies, each
@@ -367,16 +363,14 @@ repaired payload copy leaves two equal copies unchanged, so the vote can stand
 ahead of a held register, though never ahead of a synchronizer. The outputs of
 each link (``dst_data``, ``dst_valid``, ``tag_echo``, ``src_busy`` and
 ``src_dropped``) are votes of the copies. The two command ports stage the
-received command once more in three copies (``staged_register``), loaded with the
+received command once more in three copies (``port_copy``), loaded with the
 arrival, so that the copies the unit reads are placed beside the unit and not
 at the crossing (``runs/pnr-20.md``). The control block drives the source
 data as one copy and reads the voted outputs.
 
-Inside ``cdc_handshake`` the copies are the scopes ``source_copy[0]`` to
-``source_copy[2]`` and their counterparts, for example
-``core.corr_command_link.link.destination_copy[1].received``. The other link
-registers are ``voted_register`` instances, whose copies are named ``copy_a``
-to ``copy_c`` (``core.pass_report_link.pending_register.copy_b``).
+The copies are the scopes ``source_copy[0]`` to ``source_copy[2]`` and their
+counterparts, for example
+``core.corr_command_link.link.destination_copy[1].received``.
 
 corr_clk sequencing
 -------------------

@@ -67,13 +67,18 @@ module corr_back (
       cancel_next = 1'b1;
     end else begin
       case (state)
-        RUN, SCAN:
+        RUN:
           if (front_error) begin
             state_next = STORE;
             cancel_next = 1'b1;
-          end else if (state == RUN && last_drained) begin
+          end else if (last_drained) begin
             state_next = SCAN;
-          end else if (state == SCAN && scan_done) begin
+          end
+        SCAN:
+          if (front_error) begin
+            state_next = STORE;
+            cancel_next = 1'b1;
+          end else if (scan_done) begin
             state_next = STORE;
           end
         STORE: state_next = FINISH;

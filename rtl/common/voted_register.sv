@@ -1,7 +1,6 @@
 module voted_register #(
   parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
-  parameter bit RESET_AT_POWER_UP = 1'b0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -10,16 +9,6 @@ module voted_register #(
 );
 
   logic [WIDTH-1:0] copy_a, copy_b, copy_c;
-
-  // the copies start at RESET_VALUE only where asked, so that elsewhere simulation still starts
-  // them unknown and a missing reset shows
-  if (RESET_AT_POWER_UP) begin : power_up
-    initial begin
-      copy_a = RESET_VALUE;
-      copy_b = RESET_VALUE;
-      copy_c = RESET_VALUE;
-    end
-  end
 
   // keep stops synthesis from merging the copies
   (* keep *) always_ff @(posedge clk)

@@ -6,14 +6,23 @@ module voted_sync #(
   output logic q
 );
 
-  logic [2:0] synced;
+  (* async_reg = "true" *) logic [STAGES-1:0] chain_a;
+  (* async_reg = "true" *) logic [STAGES-1:0] chain_b;
+  (* async_reg = "true" *) logic [STAGES-1:0] chain_c;
 
-  for (genvar copy = 0; copy < 3; copy++) begin : sync_copy
-    sync_bit #(.STAGES(STAGES)) synchronizer (.clk, .d, .q(synced[copy]));
-  end
+  (* keep, cdc = "sync" *) always_ff @(posedge clk)
+    chain_a <= {chain_a[STAGES-2:0], d};
+
+  (* keep, cdc = "sync" *) always_ff @(posedge clk)
+    chain_b <= {chain_b[STAGES-2:0], d};
+
+  (* keep, cdc = "sync" *) always_ff @(posedge clk)
+    chain_c <= {chain_c[STAGES-2:0], d};
 
   // the chains can resolve an edge a clock apart, so the vote moves with the
   // second of them
-  assign q = (synced[0] & synced[1]) | (synced[1] & synced[2]) | (synced[0] & synced[2]);
+  assign q = (chain_a[STAGES-1] & chain_b[STAGES-1])
+           | (chain_b[STAGES-1] & chain_c[STAGES-1])
+           | (chain_a[STAGES-1] & chain_c[STAGES-1]);
 
 endmodule

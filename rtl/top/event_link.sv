@@ -11,9 +11,18 @@ module event_link #(
   output logic [WIDTH-1:0] dst_data
 );
 
+  logic [2:0] pending_copies, send_copies;
+  logic [2:0][WIDTH-1:0] payload_copies;
   logic pending_voted, send_voted, busy;
   logic pending_next, send_next, release_event;
   logic [WIDTH-1:0] payload_voted, payload_next;
+
+  assign pending_voted = (pending_copies[0] & pending_copies[1]) | (pending_copies[1] & pending_copies[2])
+                       | (pending_copies[0] & pending_copies[2]);
+  assign send_voted = (send_copies[0] & send_copies[1]) | (send_copies[1] & send_copies[2])
+                    | (send_copies[0] & send_copies[2]);
+  assign payload_voted = (payload_copies[0] & payload_copies[1]) | (payload_copies[1] & payload_copies[2])
+                       | (payload_copies[0] & payload_copies[2]);
 
   // one event is held until the link is free, and a later one replaces it
   assign release_event = !event_valid && pending_voted && !busy && !send_voted;
@@ -21,9 +30,20 @@ module event_link #(
   assign send_next = !src_rst && release_event;
   assign payload_next = (!src_rst && event_valid) ? event_data : payload_voted;
 
-  voted_register #(.WIDTH(1)) pending_register (.clk(src_clk), .rst(1'b0), .d(pending_next), .q(pending_voted));
-  voted_register #(.WIDTH(1)) send_register (.clk(src_clk), .rst(1'b0), .d(send_next), .q(send_voted));
-  voted_register #(.WIDTH(WIDTH)) payload_register (.clk(src_clk), .rst(1'b0), .d(payload_next), .q(payload_voted));
+  for (genvar copy = 0; copy < 3; copy++) begin : event_copy
+    logic pending, send;
+    logic [WIDTH-1:0] payload;
+
+    (* keep *) always_ff @(posedge src_clk) begin
+      pending <= pending_next;
+      send <= send_next;
+      payload <= payload_next;
+    end
+
+    assign pending_copies[copy] = pending;
+    assign send_copies[copy] = send;
+    assign payload_copies[copy] = payload;
+  end
 
   cdc_handshake #(.WIDTH(WIDTH)) link (
     .src_clk(src_clk), .src_rst(src_rst), .src_send(send_voted), .src_data(payload_voted),

@@ -13,8 +13,15 @@ module snapshot_link #(
   output logic [LEVEL_BITS+16*COUNTERS-1:0] dst_data
 );
 
+  logic [2:0] send_copies;
+  logic [2:0][16*COUNTERS-1:0] sent_copies;
   logic send_voted, busy, send_next;
   logic [16*COUNTERS-1:0] sent_voted, sent_next, increments;
+
+  assign send_voted = (send_copies[0] & send_copies[1]) | (send_copies[1] & send_copies[2])
+                    | (send_copies[0] & send_copies[2]);
+  assign sent_voted = (sent_copies[0] & sent_copies[1]) | (sent_copies[1] & sent_copies[2])
+                    | (sent_copies[0] & sent_copies[2]);
 
   // counters travel as increments since the previous snapshot, so the receiver keeps its
   // totals through a reset of this domain, and sent is cleared with the counters themselves
@@ -28,8 +35,18 @@ module snapshot_link #(
   assign send_next = !src_rst && !busy && !send_voted;
   assign sent_next = counter_rst ? '0 : (send_voted && !src_rst) ? totals : sent_voted;
 
-  voted_register #(.WIDTH(1)) send_register (.clk(src_clk), .rst(1'b0), .d(send_next), .q(send_voted));
-  voted_register #(.WIDTH(16 * COUNTERS)) sent_register (.clk(src_clk), .rst(1'b0), .d(sent_next), .q(sent_voted));
+  for (genvar copy = 0; copy < 3; copy++) begin : snapshot_copy
+    logic send;
+    logic [16*COUNTERS-1:0] sent;
+
+    (* keep *) always_ff @(posedge src_clk) begin
+      send <= send_next;
+      sent <= sent_next;
+    end
+
+    assign send_copies[copy] = send;
+    assign sent_copies[copy] = sent;
+  end
 
   cdc_handshake #(.WIDTH(LEVEL_BITS + 16 * COUNTERS)) link (
     .src_clk(src_clk), .src_rst(src_rst), .src_send(send_voted), .src_data({levels, increments}),

@@ -1,9 +1,11 @@
 # Full-length runs, run 5 (staged command copies and folded links)
 
-`make -j3 full-length` on the tree of commit 1456012, whose RTL is that of the landing: against run 4
-(commit 3f8fbc5) the command ports' staged copies (commit 67eb0f6), the corr_back pass state copies
-(commit 13f3726) and the links, synchronizers and reset copies folded into `voted_register` and
-`sync_bit` (commits 1c1f588 to 8867956). Verilator 5.046, one process a run, beside place and route
+`make -j3 full-length` on the tree of commit 1456012: against run 4 (commit 3f8fbc5) the command
+ports' staged copies (commit 67eb0f6), the corr_back pass state copies (commit 13f3726) and the links,
+synchronizers and reset copies folded into `voted_register` and `sync_bit` (commits 1c1f588 to
+8867956). The folds were taken out again after `runs/pnr-22.md`, so the landing RTL (that of commit
+67eb0f6) differs from this run's by those modules, each proved equal to its folded version with
+Yosys's equivalence checks; the landing RTL itself was not run at full length. Verilator 5.046, one process a run, beside place and route
 runs and the netlist smoke test; 1 h 16 min for the three. All three passed, with every figure equal
 to run 4 (`runs/full-4.md`).
 

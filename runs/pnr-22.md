@@ -24,5 +24,6 @@ and sram_clk 72.85 MHz in its last reported iteration.
 
 The logic is the same, but the new netlist places differently, and corr_clk fails on every routed
 seed, where run 20's netlist met it on three of four, the committed seed among them. The folds were
-taken out again (commit 7f1af17), so the committed seed names run 20's placement, and they stay on
-their own branch until the next place and route that changes the netlist anyway.
+taken out again (commit 7f1af17 restores the RTL of commit e054457), so the committed seed names run
+20's placement. Commits 1c1f588 to 8867956 keep the folds for the next place and route that changes
+the netlist anyway.

@@ -98,17 +98,17 @@ them. The RTL changes after e054457 are described in known issue 19.
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
 | every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit dddcc51: 51 runs, 0 failed, 10,623 register bits all agreeing again within 256 clocks, 61,080 RAM words; 3,493 protected bits are single copies (control block, SRAM I/O registers, front-end input cells) (`runs/seu-8.md`). CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-4.md`, commit 3f8fbc5, the same figures as `runs/full-3.md` on the RTL of 8431fbd) |
-| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-4.md`, commit 3f8fbc5) |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-4.md`, commit 3f8fbc5, the same figures as `runs/full-3.md` on the RTL of 8431fbd and `runs/full-5.md` on the folded RTL of 1456012) |
+| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-4.md`, commit 3f8fbc5; again in `runs/full-5.md` on the folded RTL of 1456012, which the landing RTL equals module by module) |
 | whole design placed and routed | met | all four release seeds routed (`runs/pnr-20.md`, the netlist of commit 67eb0f6); CI routes seed 3 of the final netlist (CI dry run) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 20 (`runs/pnr-20.md`, commit 67eb0f6): committed seed 3 corr_clk 75.51 (met) and sram_clk 103.63 MHz (fails), ctrl_clk 73.92, fe_clk 82.73 MHz; seeds 1, 2 and 4 corr_clk 72.74 to 78.22 (met on seeds 1 and 4) and sram_clk 85.88 to 96.25 MHz. Best sram_clk so far, on the netlist before the links' and units' copies: 117.41 MHz on seed 2 with the timing-driven rip-up (`runs/pnr-17.md`) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 20 (`runs/pnr-20.md`, commit 67eb0f6): committed seed 3 corr_clk 75.51 (met) and sram_clk 103.63 MHz (fails), ctrl_clk 73.92, fe_clk 82.73 MHz; seeds 1, 2 and 4 corr_clk 72.74 to 78.22 (met on seeds 1 and 4) and sram_clk 85.88 to 96.25 MHz. Best sram_clk so far, on the netlist before the links' and units' copies: 117.41 MHz on seed 2 with the timing-driven rip-up (`runs/pnr-17.md`) Run 21 repeated run 20's figures on a new machine (`runs/pnr-21.md`); the folded netlist of run 22 missed corr_clk on every routed seed (73.00 to 74.61 MHz, `runs/pnr-22.md`) and was taken out again |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit 99cfeb8 gave run 20's wire length and every clock to the hundredth of a MHz (CI dry run) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-20.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-20.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 630 local triplicated registers, 11,613 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-20.md`) |
 | SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts, `sram_pipeline` in 119 s |
 | 90 % line coverage | met | 96.7 % of RTL lines over the twenty-three scenarios (`runs/coverage-5.md`, commit 2eae5ef) |
-| netlist smoke test | met | search_short, 31 checks pass on the netlist of commit bef8e80, the one placed in `runs/pnr-19.md` (`runs/netlist-4.md`) |
+| netlist smoke test | met | search_short, 31 checks pass on the netlist of commit bef8e80, the one placed in `runs/pnr-19.md` (`runs/netlist-4.md`); also on the folded netlist of commit 1456012 (`runs/netlist-5.md`). The landing netlist (commit 67eb0f6's RTL) was not run |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
@@ -133,9 +133,12 @@ Each item is either a missed target, a check not yet written or a weakness found
    timing-driven rip-up raised run 16's placements of seeds 1 and 2 to corr_clk 75.67 and 88.15 MHz
    and sram_clk 117.38 and 117.41 MHz, the best sram_clk so far, but it never ended on seeds 3 and 4
    (`runs/pnr-17.md`) nor on any seed of the later netlist (`runs/pnr-18.md`), so it is an option and
-   not the default. The worst sram_clk paths of run 20 start at reset copies and the capture read
-   enable's inputs placed tens of rows from their loads; keeping them with their unit is the next
-   step, not yet built. The release criterion is not met, and CI routes with `--timing-allow-fail`.
+   not the default. Run 20's placements, repeated to the hundredth of a MHz on a new machine
+   (`runs/pnr-21.md`), put SRAM side B on the left half of the device beside the shared SRAM logic,
+   stretched 90 to 100 columns from its pins, and its worst paths are routing inside that stretch.
+   Regions for each side beside its pins and for the shared logic never finished the static placer's
+   legalisation, unseeded, seeded in name order or seeded by neighbour means (`runs/pnr-21.md`), and
+   were taken out again. The release criterion is not met, and CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
@@ -174,7 +177,8 @@ Each item is either a missed target, a check not yet written or a weakness found
 8. No placer keeps every cell inside its region on its own; `scripts/floorplan.py` moves strays back
    before routing (`runs/pnr-7.md`). Heap cannot legalise the control block's region or the lane
    regions, so the repeatable static placer is used everywhere (`runs/pnr-8.md`). The floorplan of the lanes and the back end
-   (`constraints/floorplan.csv`) is not used.
+   (`constraints/floorplan.csv`) is not used, and regions for the SRAM sides did not legalise with
+   the static placer (`runs/pnr-21.md`), so only the control block has a region.
 9. A capture write that drops an SRAM scrub write-back cannot be produced at the top level, because the
    first capture write always comes after the write-back of a read granted in the capture's first two
    cycles; only the Murphi models check the drop (`doc/verification.rst`). The `sram_pipeline` model
@@ -189,12 +193,18 @@ Each item is either a missed target, a check not yet written or a weakness found
     targets; the design is neither padded nor cut toward them.
 13. The official per-satellite G2 start states are not in the reference documents, so the model's tests
     and campaign use arbitrary non-zero states.
-14. Repeated code: the SRAM subsystem's fetch and each side's ECC counters, the Makefile's Verilator
-    testbench rules differ by one flag each, the testbench's probes of the two SRAM sides repeat each
-    other, and so do the FIFO testbench's flip tasks of the write and read sides, which name different
-    registers in each copy. The FIFO reset testbench repeats the FIFO testbench's clocks, traffic and
-    random streams, and the FIFO's write and read sides repeat each other's delayed clear
-    (`duplicates`).
+14. Repeated code: `reset_copies` repeats `voted_register`'s copies and vote, `event_link`,
+    `snapshot_link` and `command_port` write out their copies and votes where `voted_register` could
+    serve, `voted_sync` writes out three chains where three `sync_bit` instances could serve, and the
+    drain and scan states of corr_back's next-state block repeat their front-error branch. Commits
+    1c1f588 to 8867956 fold all four, each module proved equal to its previous version, but the folded
+    netlist placed differently and missed corr_clk on every routed seed (`runs/pnr-22.md`), so commit
+    7f1af17 restores the written-out forms and the folds wait for the next place and route that changes
+    the netlist anyway. Also repeated: the SRAM subsystem's fetch and each side's ECC counters, the
+    Makefile's Verilator testbench rules (one flag each), the testbench's probes of the two SRAM sides,
+    the FIFO testbench's flip tasks of the write and read sides, which name different registers in each
+    copy, the FIFO reset testbench's clocks, traffic and random streams against the FIFO testbench's,
+    and the FIFO's write and read sides' delayed clear (`duplicates`).
 15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;
@@ -215,9 +225,3 @@ Each item is either a missed target, a check not yet written or a weakness found
     assertion checks this, and only the scenarios exercise it. The campaign watches only the flipped register, so a flip of a
     synchronizer's first stage counts as agreed after one clock while its value takes one more clock
     to leave the second stage, masked by the vote meanwhile.
-19. The netlist placed in run 20 is no longer the main line's. The links, reset copies and lock
-    synchronizer now keep their copies in `voted_register` and `sync_bit` under new names, and
-    corr_back's run and scan states share one front-error branch. Each changed module was proved equal
-    to its previous version with yosys, and the flip-flop count is unchanged (45,861). The new netlist
-    has not been placed and routed, so the clock figures of run 20 and of the CI dry run belong to the
-    previous one.

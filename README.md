@@ -79,15 +79,15 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 99cfeb8 with an empty `HOME` and
-`CI=true`: it passed in 20 min 37 s on this machine, with the twenty-three
+run is `.ci/run` on a fresh clone of commit 7f1af17 with an empty `HOME` and
+`CI=true`: it passed in 17 min 52 s on this machine, with the twenty-three
 scenarios, the FIFO unit tests (seed 1, and the one-sided reset test on seeds 1
-to 3), the scrub engine test, the upset sample (seed 1103059829, 36 register
+to 3), the scrub engine test, the upset sample (seed 227235465, 36 register
 flips agreeing again within 256 clocks and 360 RAM words), M1, M2, M3 and M5
 caught, and seed 3 routed and packed (corr_clk 75.51 and sram_clk 103.63 MHz,
-allowed to fail, the figures and wire length of run 20). Later commits up to
-e054457 change run records and documents only; `make docs` was rerun after
-them. The RTL changes after e054457 are described in known issue 19.
+allowed to fail, the figures and wire length 326,207 of runs 20 and 21). Later
+commits change run records and documents only; `make docs` and `make
+flow-test` were rerun after them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -211,9 +211,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     the ECC counters are then one off (`doc/protection.rst`). The campaign saw the counts change for
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`).
-16. CI takes 20 min 37 s on this machine (CI dry run of commit 99cfeb8) and took 26 to 27 minutes when the
-    machine was shared with other runs, against its aim of twenty, most of it the static placement and
-    routing of the committed seed in `make pack-ci`.
+16. CI took 17 min 52 s on this machine unloaded (CI dry run of commit 7f1af17) and 23 min 4 s with a
+    release place and route beside it (commit e054457), against its aim of twenty, most of it the
+    static placement and routing of the committed seed in `make pack-ci`.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
     margin left in the worst case (the handshake a clock early and the Gray bits a clock late); a copy
     two clocks late is not covered (`doc/clocks_resets.rst`). The FIFO reset test assumes a crossing

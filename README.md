@@ -225,3 +225,6 @@ Each item is either a missed target, a check not yet written or a weakness found
     assertion checks this, and only the scenarios exercise it. The campaign watches only the flipped register, so a flip of a
     synchronizer's first stage counts as agreed after one clock while its value takes one more clock
     to leave the second stage, masked by the vote meanwhile.
+19. The floorplan script and the triplication check leave cells at a pin out of every region, but no
+    flow-test input holds a pin cell under a region's prefix, so this rule is not tested; no region
+    of `constraints/regions.csv` covers a pin cell today.

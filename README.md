@@ -135,7 +135,7 @@ Each item is either a missed target, a check not yet written or a weakness found
    (`runs/pnr-17.md`) nor on any seed of the later netlist (`runs/pnr-18.md`), so it is an option and
    not the default. Run 20's placements, repeated to the hundredth of a MHz on a new machine
    (`runs/pnr-21.md`), put SRAM side B on the left half of the device beside the shared SRAM logic,
-   stretched 90 to 100 columns from its pins, and its worst paths are routing inside that stretch.
+   its cells a median 75 to 98 columns from its pins, and its worst paths are routing inside that stretch.
    Regions for each side beside its pins and for the shared logic never finished the static placer's
    legalisation, unseeded, seeded in name order or seeded by neighbour means (`runs/pnr-21.md`), and
    were taken out again. The release criterion is not met, and CI routes with `--timing-allow-fail`.

@@ -12,8 +12,9 @@ module sram_controller (
   input  logic        read_cancel,
   input  logic [6:0]  write_select,
   input  logic [2:0]  read_select,
-  input  logic        scrub_request,
-  input  logic        scrub_write,
+  input  logic        scrub_read_request,
+  input  logic        scrub_write_request,
+  input  logic        scrub_hold,
   input  logic [20:0] scrub_address,
   input  logic [35:0] scrub_data,
   output logic        scrub_grant,
@@ -39,14 +40,19 @@ module sram_controller (
   assign can_write = since_read >= 2'd2;
 
   // arbitration in priority order, a cancel withholding the replay read of its cycle
+  // the hold withdraws a write-back in the cycle in which a capture write to its word becomes known
+  logic scrub_read_grant, scrub_write_grant;
+
   assign write_grant = write_request & can_write;
   assign read_grant = read_request & can_read & ~write_request & ~read_cancel;
-  assign scrub_grant = scrub_request & (scrub_write ? can_write : can_read) & ~write_request & ~read_request;
+  assign scrub_read_grant = scrub_read_request & can_read & ~write_request & ~read_request;
+  assign scrub_write_grant = scrub_write_request & ~scrub_hold & can_write & ~write_request & ~read_request;
+  assign scrub_grant = scrub_read_grant | scrub_write_grant;
 
   logic issue_write_now, issue_read_now;
 
-  assign issue_write_now = write_grant | (scrub_grant & scrub_write);
-  assign issue_read_now = read_grant | (scrub_grant & ~scrub_write);
+  assign issue_write_now = write_grant | scrub_write_grant;
+  assign issue_read_now = read_grant | scrub_read_grant;
 
   voted_register #(.WIDTH(2)) since_read_register (
     .clk, .rst, .d(issue_read_now ? 2'd0 : (since_read == 2'd3 ? 2'd3 : since_read + 1'b1)), .q(since_read)
@@ -59,7 +65,7 @@ module sram_controller (
     .clk, .rst, .d(issue_write_now | issue_read_now), .q(issue_valid)
   );
   voted_register #(.WIDTH(1)) issue_write_register (.clk, .rst, .d(issue_write_now), .q(issue_write));
-  voted_register #(.WIDTH(1)) issue_scrub_register (.clk, .rst, .d(scrub_grant & ~scrub_write), .q(issue_scrub));
+  voted_register #(.WIDTH(1)) issue_scrub_register (.clk, .rst, .d(scrub_read_grant), .q(issue_scrub));
 
   // control pin levels and address, each output cell fed straight from its own flip-flop
   // these registers stay single copies beside the logic that loads them: with votes in front of

@@ -55,8 +55,12 @@ module sram_side (
 
   voted_register #(.WIDTH(1)) slot_valid_register (.clk, .rst, .d(slot_valid_next), .q(slot_valid));
 
+  logic [20:0] slot_address_next;
+
+  assign slot_address_next = slot_load ? load_address : slot_address;
+
   voted_register #(.WIDTH(21)) slot_address_register (
-    .clk, .rst(1'b0), .d(slot_load ? load_address : slot_address), .q(slot_address)
+    .clk, .rst(1'b0), .d(slot_address_next), .q(slot_address)
   );
 
   always_ff @(posedge clk)
@@ -165,10 +169,11 @@ module sram_side (
   // ecc check of replay and scrub reads, counted alike
   // a replay word goes on with its check bits, a scrub word is corrected here
   logic [5:0] syndrome;
-  logic       parity, replay_checked, scrub_checked, checked, single;
+  logic       parity, syndrome_high, replay_checked, scrub_checked, checked, single;
   logic       read_scrub;
 
-  // the single-error flag is registered with the syndrome, because the scrub walk acts on it
+  // a syndrome of 36 or more names no bit, and is registered as a flag so
+  // that the scrub walk's decision takes one level after it
   always_ff @(posedge clk) begin
     logic [5:0] sum;
     sum = '0;
@@ -177,8 +182,10 @@ module sram_side (
         sum ^= 6'(p);
     syndrome <= sum;
     parity <= ^read_data;
-    single <= (^read_data) & (sum < 6'd36);
+    syndrome_high <= sum[5] & (sum[4] | sum[3] | sum[2]);
   end
+
+  assign single = parity & ~syndrome_high;
 
   assign checked = (replay_checked & ~halt_seen) | scrub_checked;
 
@@ -193,7 +200,7 @@ module sram_side (
 
   voted_register #(.WIDTH(1)) corrected_register (.clk, .rst, .d(checked & single), .q(corrected));
   voted_register #(.WIDTH(1)) uncorrectable_register (
-    .clk, .rst, .d(checked & (parity ? syndrome >= 6'd36 : syndrome != '0)), .q(uncorrectable)
+    .clk, .rst, .d(checked & (parity ? syndrome_high : syndrome != '0)), .q(uncorrectable)
   );
 
   // background scrub
@@ -216,20 +223,33 @@ module sram_side (
   logic [1:0]  scrub_state, scrub_state_next;
   logic [20:0] walk, walk_next, walk_step;
   logic [$clog2(SCRUB_INTERVAL)-1:0] pace;
-  logic        scrub_active, restart_pending, restart_pending_next, due, due_next;
-  logic        written_since, written_next, hit, at_end, advance, advanced;
-  logic        scrub_request, scrub_write, scrub_grant;
-  logic        scrub_request_next, active_next, hit_next;
+  logic        tick, scrub_active, restart_pending, restart_pending_next, due, due_next;
+  logic        written_since, written_next, hit, hit_next, at_end, advance, advanced;
+  logic        scrub_read_request, scrub_write_request, scrub_grant;
+  logic        scrub_read_next, scrub_write_next, active_next;
+  logic [2:0]  match, match_next;
 
   voted_register #(.WIDTH(2)) scrub_state_register (.clk, .rst, .d(scrub_state_next), .q(scrub_state));
   voted_register #(.WIDTH(21)) walk_register (.clk, .rst, .d(walk_next), .q(walk));
   voted_register #(.WIDTH(21)) walk_step_register (.clk, .rst(1'b0), .d(walk + 1'b1), .q(walk_step));
   voted_register #(.WIDTH($clog2(SCRUB_INTERVAL))) pace_register (.clk, .rst, .d(pace + 1'b1), .q(pace));
+  voted_register #(.WIDTH(1)) tick_register (.clk, .rst, .d(pace == '1), .q(tick));
   voted_register #(.WIDTH(1)) due_register (.clk, .rst, .d(due_next), .q(due));
 
-  // the walk moves a cycle after the advance, so that no grant stands before
-  // the walk address registers, and no scrub is requested in that cycle
+  // the walk moves two cycles after the advance, from controls registered for
+  // each part of it, and no scrub is requested in the cycle between
+  logic [2:0] walk_move, walk_zero;
+
   voted_register #(.WIDTH(1)) advanced_register (.clk, .rst, .d(advance), .q(advanced));
+
+  for (genvar part = 0; part < 3; part++) begin : move
+    voted_register #(.WIDTH(1)) walk_move_register (
+      .clk, .rst, .d(advanced || (scrub_state == SCRUB_IDLE && restart_pending)), .q(walk_move[part])
+    );
+    voted_register #(.WIDTH(1)) walk_zero_register (
+      .clk, .rst(1'b0), .d(restart_pending || at_end), .q(walk_zero[part])
+    );
+  end
   voted_register #(.WIDTH(1)) active_register (.clk, .rst, .d(active_next), .q(scrub_active));
   voted_register #(.WIDTH(1)) restart_pending_register (
     .clk, .rst, .d(restart_pending_next), .q(restart_pending)
@@ -238,31 +258,43 @@ module sram_side (
     .clk, .rst(1'b0), .d(walk >= scrub_last_seen[20:0]), .q(at_end)
   );
 
-  // a capture write to the entry's word is seen a cycle after its grant, and
-  // the write-back waits for that cycle too, so it can never pass the write
-  voted_register #(.WIDTH(1)) hit_register (.clk, .rst, .d(hit_next), .q(hit));
-  voted_register #(.WIDTH(1)) written_register (.clk, .rst, .d(written_next), .q(written_since));
+  // the slot address is compared with the walk a cycle ahead, in three parts
+  // the walk holds from the cycle before a scrub read's grant until its entry
+  // is finished, so the match is exact whenever an entry is in use
+  for (genvar part = 0; part < 3; part++) begin : compare
+    assign match_next[part] = slot_address_next[part * 7 +: 7] == walk[part * 7 +: 7];
+  end
 
-  // the request is registered from the next values of the registers it reads,
-  // so that no vote stands before the controller's grant
-
-  assign active_next = arm_seen ? !scrub_last_seen[22] : scrub_active;
-  assign hit_next = write_grant && slot_address == walk;
-  assign scrub_request_next = scrub_state_next == SCRUB_WRITING ? !written_next && !hit_next
-                              : scrub_state_next == SCRUB_IDLE && due_next && active_next && !slot_enable &&
-                                !restart_pending_next && !advance;
-
-  voted_register #(.WIDTH(1)) scrub_request_register (.clk, .rst, .d(scrub_request_next), .q(scrub_request));
-
-  assign scrub_write = scrub_state == SCRUB_WRITING;
+  voted_register #(.WIDTH(3)) match_register (.clk, .rst(1'b0), .d(match_next), .q(match));
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst)
-      assert (scrub_request == (scrub_write ? !written_since && !hit
-                                            : scrub_state == SCRUB_IDLE && due && scrub_active && !capture_seen &&
-                                              !restart_pending && !advanced))
-        else $error("scrub request formed ahead differs");
+    if (!rst && scrub_state != SCRUB_IDLE)
+      assert (&match == (slot_address == walk)) else $error("walk match stale while an entry is in use");
+`endif
+
+  // a capture write to the entry's word is seen a cycle after its grant, and
+  // holds back a write-back granted in that cycle
+  assign hit_next = write_grant && &match;
+
+  voted_register #(.WIDTH(1)) hit_register (.clk, .rst, .d(hit_next), .q(hit));
+  voted_register #(.WIDTH(1)) written_register (.clk, .rst, .d(written_next), .q(written_since));
+
+  // the requests are registered from this cycle's state and drop after a grant
+  assign active_next = arm_seen ? !scrub_last_seen[22] : scrub_active;
+  assign scrub_read_next = scrub_state == SCRUB_IDLE && !scrub_grant && due && active_next && !slot_enable &&
+                           !restart_pending && !restart_seen && !advanced;
+  assign scrub_write_next = scrub_state == SCRUB_WRITING && !scrub_grant && !written_since && !hit;
+
+  voted_register #(.WIDTH(1)) scrub_read_register (.clk, .rst, .d(scrub_read_next), .q(scrub_read_request));
+  voted_register #(.WIDTH(1)) scrub_write_register (.clk, .rst, .d(scrub_write_next), .q(scrub_write_request));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && scrub_grant)
+      assert (scrub_state == SCRUB_WRITING ? !written_since && !hit
+                                           : scrub_state == SCRUB_IDLE && scrub_active && !capture_seen)
+        else $error("scrub granted outside its entry's conditions");
 `endif
 
   always_comb begin
@@ -284,13 +316,15 @@ module sram_side (
         end
     endcase
 
-    walk_next = walk;
-    if (advanced || (scrub_state == SCRUB_IDLE && restart_pending))
-      walk_next = (restart_pending || at_end) ? '0 : walk_step;
+    for (int part = 0; part < 3; part++) begin
+      walk_next[part * 7 +: 7] = walk[part * 7 +: 7];
+      if (walk_move[part])
+        walk_next[part * 7 +: 7] = walk_zero[part] ? 7'd0 : walk_step[part * 7 +: 7];
+    end
 
     restart_pending_next = restart_seen || (restart_pending && !advanced && scrub_state != SCRUB_IDLE);
     written_next = (scrub_state == SCRUB_IDLE ? 1'b0 : written_since) | hit;
-    due_next = (due || pace == '1) && !(scrub_state == SCRUB_IDLE && scrub_grant);
+    due_next = (due || tick) && !(scrub_state == SCRUB_IDLE && scrub_grant);
   end
 
   // the corrected word, written back only after a single flipped bit
@@ -317,7 +351,7 @@ module sram_side (
     .read_request, .read_address, .read_grant,
     .read_cancel(halt_seen),
     .write_select, .read_select,
-    .scrub_request, .scrub_write, .scrub_address, .scrub_data, .scrub_grant,
+    .scrub_read_request, .scrub_write_request, .scrub_hold(hit), .scrub_address, .scrub_data, .scrub_grant,
     .read_valid, .read_scrub, .read_data,
     .write_pending,
     .sram_clk, .sram_addr, .sram_dq, .sram_ce_n, .sram_we_n, .sram_adv_ld_n, .sram_oe_n, .sram_bw_n

@@ -88,7 +88,7 @@ The pipeline model takes these latencies as parameters.
 
 A write therefore lands 4 cycles after its grant, read data leave the controller 7 cycles after the grant, and a replay word is written into the replay FIFO at the end of cycle c + 8. Both kinds complete in grant order. The SRAM's own forwarding of a pending late write to a read of the same address is not relied on. A read granted 2 cycles after a write, the earliest that the gap allows, has its address sampled on the edge at which the write lands, and the model counts it as returning the old word, as it does for every read sampled before the landing. No read-after-write bypass is built, because no functional read can follow a capture write that closely (see Capture start and completion), and a replay read that follows a scrub write-back to the same address decodes to the same value either way.
 
-Replay words enter the replay FIFO with their check bits and are corrected after it. Their errors are counted from the syndrome formed alongside the FIFO write. A scrub read leaves the controller with ``read_scrub`` set, and the pipeline model takes the scrub engine to decode it in that cycle and to request its write-back from the next one.
+Replay words enter the replay FIFO with their check bits and are corrected after it. Their errors are counted from the syndrome formed alongside the FIFO write. A scrub read leaves the controller with ``read_scrub`` set, and the pipeline model takes the scrub engine to decode it in that cycle and to request its write-back from the next one. The RTL requests it a cycle later, from a register loaded under the model's conditions and withheld under them again at the grant, so each write-back it grants is one that the model may grant in that cycle.
 
 Sides and shared logic
 ----------------------
@@ -209,9 +209,9 @@ Each side has its own scrub engine, which walks the words of its SRAM that hold 
 
 A read is due every 64 cycles from a free-running counter. A due read is requested as soon as the entry is empty and is granted within a few cycles, because replay reads come at most every other cycle and the gaps last at most 3 cycles, so a read-modify-write has finished long before the next read is due and the walk keeps its rate during a pass. A due read waits while a capture runs.
 
-The entry in use is the walk address, a written-since flag and the corrected word. The read's data leave the controller 7 cycles after its grant with ``read_scrub`` set, and the side's ECC check forms their syndrome and parity in the next cycle. With no flipped bit, or with an uncorrectable word, the engine moves to the next address. With one flipped bit, the word with that bit inverted is registered, and its write-back is requested from the next cycle as a write at the lowest priority. The walk address moves in the cycle after the engine has finished with an entry, and no read is requested in that cycle, so that no grant stands before the walk address registers.
+The entry in use is the walk address, a written-since flag and the corrected word. The read's data leave the controller 7 cycles after its grant with ``read_scrub`` set, and the side's ECC check forms their syndrome and parity in the next cycle. With no flipped bit, or with an uncorrectable word, the engine moves to the next address. With one flipped bit, the word with that bit inverted is registered, and its write-back is requested as a write at the lowest priority. The read and write-back requests are separate registers, loaded from the entry's state of the cycle before and cleared after their grant, so a request reaches the controller a cycle after the state that allows it. The walk address moves two cycles after the engine has finished with an entry, from move and clear controls registered for each 7-bit part of it, and no read is requested until it has moved.
 
-The written-since flag is cleared when the scrub read is granted. Each capture write granted to the walk address is registered in the cycle after its grant, and that register sets the flag. The write-back request is withheld while either is set, so it is never granted in the cycle in which a capture write to its word becomes known. A set flag drops the write-back, and the engine moves to the next address. A scrub write-back therefore never overtakes a capture write, and a capture write granted after the write-back lands after it in grant order, so the capture word stays in the array. A dropped word is read again on the next walk.
+The written-since flag is cleared when the scrub read is granted. Each capture write granted to the walk address is registered in the cycle after its grant, and that register sets the flag. The comparison of the capture slot's address with the walk address is itself registered in three parts from the slot's next address, which is exact while an entry is in use because the walk holds from the cycle before the scrub read's grant until the entry is finished. The write-back request is not loaded while either flag is set, and the controller withholds a write-back grant while the capture-write register is set, so it is never granted in the cycle in which a capture write to its word becomes known. A set flag drops the write-back, and the engine moves to the next address. A scrub write-back therefore never overtakes a capture write, and a capture write granted after the write-back lands after it in grant order, so the capture word stays in the array. A dropped word is read again on the next walk.
 
 The range of the walk is set when a capture completes and when a pass starts, from the capture's or the pass's word count. A completed capture also returns the walk to word 0, once the entry in use has finished. A pass start keeps the walk position, so the walk is not restarted by the 336 passes of a search. The engine does not scrub until a capture has completed or a pass has started since the last sram_clk reset, and a side whose range holds no word does not scrub.
 

@@ -3945,7 +3945,7 @@ module tb_top #(
         flip_array(0, address, mask);
 
         // the sram_clk reset follows the lock loss by four clocks
-        target = target_k > 0 ? read_cycle + 9 + target_k : read_cycle + 4;
+        target = target_k > 0 ? read_cycle + 10 + target_k : read_cycle + 4;
         wait_sram_cycle(target - 4 + correction);
         #1;
         pll_unlock = 1;
@@ -3958,7 +3958,7 @@ module tb_top #(
           reset_stopped[0] = 1;
           continue;
         end
-        target = target_k > 0 ? read_cycle + 9 + target_k : read_cycle + 4;
+        target = target_k > 0 ? read_cycle + 10 + target_k : read_cycle + 4;
         correction += int'(target - reset_cycle);
         pll_unlock = 0;
         wait_us(10);

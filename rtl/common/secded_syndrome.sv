@@ -8,11 +8,18 @@ module secded_syndrome #(
   output logic                  parity
 );
 
+  // positions whose number has bit i set
+  function automatic logic [CODE_BITS-1:0] position_mask(int check_index);
+    logic [CODE_BITS-1:0] mask;
+    for (int p = 0; p < CODE_BITS; p++)
+      mask[p] = ((p >> check_index) & 1) != 0;
+    return mask;
+  endfunction
+
+  // each bit is one reduction, which synthesis builds as a balanced tree rather than a chain
   always_comb begin
-    syndrome = '0;
-    for (int p = 1; p < CODE_BITS; p++)
-      if (code[p])
-        syndrome ^= CHECK_BITS'(p);
+    for (int i = 0; i < CHECK_BITS; i++)
+      syndrome[i] = ^(code & position_mask(i));
     parity = ^code;
   end
 

@@ -106,7 +106,8 @@ Port                            Direction  Meaning
 ==============================  =========  ======================================================
 ``clk``, ``rst``                in         the functional port's clock and synchronous reset
 ``enable``                      in         new scrub reads may start
-``functional_address``          in         address of the functional port
+``functional_address``          in         address of the functional port in a clock without a write
+``functional_write_address``    in         address of the functional port in a clock with a write
 ``functional_read``             in         the functional port reads in this clock
 ``functional_write``            in         the functional port writes in this clock
 ``scrub_address``               out        address of the scrub port

@@ -191,6 +191,7 @@ module result_map #(
     .rst,
     .enable(1'b1),
     .functional_address(port_entry),
+    .functional_write_address(port_entry),
     .functional_read(port_read),
     .functional_write(port_write),
     .scrub_address,

@@ -12,6 +12,7 @@ module ram_scrubber #(
   input  logic rst,
   input  logic enable,
   input  logic [ADDRESS_BITS-1:0] functional_address,
+  input  logic [ADDRESS_BITS-1:0] functional_write_address,
   input  logic functional_read,
   input  logic functional_write,
   output logic [ADDRESS_BITS-1:0] scrub_address,
@@ -41,8 +42,10 @@ module ram_scrubber #(
   logic decode_corrected, decode_uncorrectable;
   logic written_since, same_word, same_word_written, functional_idle, write_back;
 
-  assign same_word = functional_address == address;
-  assign same_word_written = functional_write && same_word;
+  // a port that selects its address by its write enable gives both, so that each is compared
+  // alone and the enable picks a result rather than an address
+  assign same_word_written = functional_write && functional_write_address == address;
+  assign same_word = functional_write ? functional_write_address == address : functional_address == address;
 
   // with WAIT_FOR_IDLE the write-back waits for a clock in which the functional port neither reads
   // nor writes, so the address comparison stays out of the block RAM's write enable
@@ -75,11 +78,11 @@ module ram_scrubber #(
         IDLE:
           if (timer == '0 && enable)
             state <= READ;
-        READ:
-          if (!same_word_written) begin
+        READ: begin
+          wait_count <= WAIT_BITS'(READ_LATENCY - 1);
+          if (!same_word_written)
             state <= FETCH;
-            wait_count <= WAIT_BITS'(READ_LATENCY - 1);
-          end
+        end
         FETCH:
           if (wait_count == '0)
             state <= CHECK;

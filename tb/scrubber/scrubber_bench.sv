@@ -93,6 +93,7 @@ module scrubber_bench #(
     .rst               (rst),
     .enable            (enable),
     .functional_address(functional_address),
+    .functional_write_address(functional_address),
     .functional_read   (functional_read),
     .functional_write  (functional_write),
     .scrub_address     (scrub_address),

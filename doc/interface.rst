@@ -245,7 +245,10 @@ Word  Content
 Entry ``84 h + w`` holds the pass of hypothesis ``h`` and window ``w``.
 Entries 336 to 511 hold confirmation runs in the order they were made.
 
-A read of ``RESULT_MAP`` fetches one word through the corr_clk domain. When the
+A read of ``RESULT_MAP`` fetches one word through the corr_clk domain. The
+result map returns the word five corr_clk cycles after the request reaches
+that domain, or six when a pass writes the map in the same cycle, so the
+crossings and the map together take well under one SPI byte. When the
 read cannot start, because the corr_clk domain is in reset or an earlier map
 read is still in progress, it returns 0 with status bit 3 set. A read whose
 data have not arrived by the last rising SCK edge of byte 8 returns 0 with

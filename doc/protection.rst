@@ -433,9 +433,10 @@ Unit                    Registers                    Class         Bits  Reason
 ``corr_back``           pass state, cancel           triplicated   4     a stray store writes another pass's entry
 ``corr_back``           drain sequencer, crossbar,   datapath            confined to the pass
                         block count
-``result_map``          clear sweep, store, port     triplicated   74    a stray clear or read response reaches
+``result_map``          clear sweep, store, port     triplicated   135   a stray clear or read response reaches
                         entry and enables, host                          results or the control block
-                        read request and response
+                        read request, check stage
+                        and response
 ``result_map``          ECC counters and host        triplicated   34    the counts are kept across passes
                         decode flags
 transforms,             bin stores, cells, scan      datapath            confined to the pass

@@ -45,6 +45,7 @@ module result_map #(
   // and resumes when a reset ends, because a board reset also resets the control block that ordered it.
   logic clearing;
   logic [8:0] clear_entry, clear_entry_next;
+  logic clear_final;
   logic clear_write, clearing_next;
   logic [2:0] clearing_copies;
 
@@ -58,7 +59,7 @@ module result_map #(
       clear_entry_next = '0;
     end else if (clear_write) begin
       clear_entry_next = clear_entry + 9'd1;
-      if (clear_entry == 9'(MAP_ENTRIES - 1))
+      if (clear_final)
         clearing_next = 1'b0;
     end
   end
@@ -79,6 +80,11 @@ module result_map #(
                   | (clearing_copies[0] & clearing_copies[2]);
 
   voted_register #(.WIDTH(9)) clear_entry_register (.clk, .rst(1'b0), .d(clear_entry_next), .q(clear_entry));
+
+  // the last entry is flagged from the next entry, so that no comparison stands before the port entry
+  voted_register #(.WIDTH(1)) clear_final_register (
+    .clk, .rst(1'b0), .d(clear_entry_next == 9'(MAP_ENTRIES - 1)), .q(clear_final)
+  );
 
   // host read request, served in a clock without a store
   // while a clear runs the read returns the cleared entry without reaching the memory
@@ -146,6 +152,10 @@ module result_map #(
     if (!rst)
       assert (port_read == (serve && !clearing) && port_write == (store || clear_write))
         else $error("map port enables formed ahead differ");
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (clear_final == (clear_entry == 9'(MAP_ENTRIES - 1))) else $error("map clear end formed ahead differs");
 `endif
   assign port_write_code = stored_code;
 
@@ -216,8 +226,10 @@ module result_map #(
   always_ff @(posedge clk)
     decode_code <= fetch_blank ? '0 : port_code;
 
-  // the host word is selected from the code word beside the syndrome, and only its 32 bits are
-  // corrected, which keeps the syndrome's fanout to a third of the full correction
+  // the syndrome, the parity and the host word's code bits are registered a clock before the
+  // correction, so that the syndrome tree and the correction never share a clock. The host word is
+  // selected beside the syndrome, and only its 32 bits are corrected. These registers are voted,
+  // because an upset behind the syndrome would no longer be corrected
   localparam int HOST_WORD_BITS = 32;
   localparam int CHECK_BITS = CODE_BITS - DATA_BITS - 1;
 
@@ -233,26 +245,74 @@ module result_map #(
 
   logic [CHECK_BITS-1:0] syndrome;
   logic parity;
-  logic [HOST_WORD_BITS-1:0] host_word;
+  logic [HOST_WORD_BITS-1:0] host_bits;
 
   secded_syndrome #(.DATA_BITS(DATA_BITS)) host_check (.code(decode_code), .syndrome, .parity);
-
-  assign corrected = parity && int'(syndrome) < CODE_BITS;
-  assign uncorrectable = parity ? int'(syndrome) >= CODE_BITS : syndrome != '0;
-
-  function automatic logic corrected_bit(int position, logic [CODE_BITS-1:0] code,
-                                         logic [CHECK_BITS-1:0] code_syndrome, logic code_parity);
-    return code[position] ^ (code_parity && int'(code_syndrome) == position);
-  endfunction
 
   always_comb
     for (int bit_index = 0; bit_index < HOST_WORD_BITS; bit_index++)
       case (decode_word)
-        2'd0: host_word[bit_index] = corrected_bit(data_position(bit_index), decode_code, syndrome, parity);
-        2'd1: host_word[bit_index] = corrected_bit(data_position(HOST_WORD_BITS + bit_index), decode_code,
-                                                   syndrome, parity);
-        default: host_word[bit_index] = corrected_bit(data_position(2 * HOST_WORD_BITS + bit_index),
-                                                      decode_code, syndrome, parity);
+        2'd0: host_bits[bit_index] = decode_code[data_position(bit_index)];
+        2'd1: host_bits[bit_index] = decode_code[data_position(HOST_WORD_BITS + bit_index)];
+        default: host_bits[bit_index] = decode_code[data_position(2 * HOST_WORD_BITS + bit_index)];
+      endcase
+
+  // check
+  // the syndrome is registered as two one-hot halves, so that the correction of a host bit is one
+  // and-or of voted bits
+  localparam int LOW_BITS = 3;
+  localparam int HIGH_BITS = CHECK_BITS - LOW_BITS;
+
+  logic check;
+  logic [1:0] check_word;
+  logic [2**LOW_BITS-1:0] syndrome_low, checked_low;
+  logic [2**HIGH_BITS-1:0] syndrome_high, checked_high;
+  logic checked_parity;
+  logic [HOST_WORD_BITS-1:0] checked_bits;
+  logic [HOST_WORD_BITS-1:0] host_word;
+
+  always_comb begin
+    syndrome_low = '0;
+    syndrome_high = '0;
+    syndrome_low[syndrome[LOW_BITS-1:0]] = 1'b1;
+    syndrome_high[syndrome[CHECK_BITS-1:LOW_BITS]] = 1'b1;
+  end
+
+  voted_register #(.WIDTH(1)) check_register (.clk, .rst, .d(decode), .q(check));
+  voted_register #(.WIDTH(2)) check_word_register (.clk, .rst(1'b0), .d(decode_word), .q(check_word));
+  voted_register #(.WIDTH(2**LOW_BITS + 2**HIGH_BITS + 1 + HOST_WORD_BITS)) check_code_register (
+    .clk, .rst(1'b0), .d({syndrome_low, syndrome_high, parity, host_bits}),
+    .q({checked_low, checked_high, checked_parity, checked_bits})
+  );
+
+  // positions 104 and up are no code bit
+  localparam int FIRST_UNUSED_HIGH = CODE_BITS / 2**LOW_BITS;
+
+  if (CODE_BITS % 2**LOW_BITS != 0) begin : code_bits_check
+    $error("result_map: the code length must fill whole rows of the low syndrome half");
+  end
+
+  logic beyond_code;
+
+  assign beyond_code = |checked_high[2**HIGH_BITS-1:FIRST_UNUSED_HIGH];
+  assign corrected = checked_parity && !beyond_code;
+  assign uncorrectable = checked_parity ? beyond_code : !(checked_low[0] && checked_high[0]);
+
+  function automatic logic names(int position, logic [2**LOW_BITS-1:0] low, logic [2**HIGH_BITS-1:0] high);
+    return low[position % 2**LOW_BITS] && high[position / 2**LOW_BITS];
+  endfunction
+
+  always_comb
+    for (int bit_index = 0; bit_index < HOST_WORD_BITS; bit_index++)
+      case (check_word)
+        2'd0: host_word[bit_index] = checked_bits[bit_index]
+                                     ^ (checked_parity && names(data_position(bit_index), checked_low, checked_high));
+        2'd1: host_word[bit_index] = checked_bits[bit_index]
+                                     ^ (checked_parity && names(data_position(HOST_WORD_BITS + bit_index), checked_low,
+                                                                checked_high));
+        default: host_word[bit_index] = checked_bits[bit_index]
+                                        ^ (checked_parity && names(data_position(2 * HOST_WORD_BITS + bit_index),
+                                                                   checked_low, checked_high));
       endcase
 
   // host and scrub decodes, saturating
@@ -263,13 +323,13 @@ module result_map #(
   endfunction
 
   // the host decode is counted a clock later, from registered flags, so the decoder's depth does not
-  // reach the counters; a decode in the clock before a reset is still counted
+  // reach the counters; a check in the clock before a reset is still counted
   logic host_corrected, host_uncorrectable;
 
-  voted_register #(.WIDTH(1)) read_valid_register (.clk, .rst, .d(decode), .q(read_valid));
-  voted_register #(.WIDTH(1)) host_corrected_register (.clk, .rst, .d(decode && corrected), .q(host_corrected));
+  voted_register #(.WIDTH(1)) read_valid_register (.clk, .rst, .d(check), .q(read_valid));
+  voted_register #(.WIDTH(1)) host_corrected_register (.clk, .rst, .d(check && corrected), .q(host_corrected));
   voted_register #(.WIDTH(1)) host_uncorrectable_register (
-    .clk, .rst, .d(decode && uncorrectable), .q(host_uncorrectable)
+    .clk, .rst, .d(check && uncorrectable), .q(host_uncorrectable)
   );
 
   voted_register #(.WIDTH(16)) corrected_count_register (
@@ -281,7 +341,7 @@ module result_map #(
   );
 
   voted_register #(.WIDTH(32)) read_data_register (
-    .clk, .rst(1'b0), .d(decode_word == 2'd3 ? {30'd0, uncorrectable, corrected} : host_word), .q(read_data)
+    .clk, .rst(1'b0), .d(check_word == 2'd3 ? {30'd0, uncorrectable, corrected} : host_word), .q(read_data)
   );
 
 `ifndef SYNTHESIS

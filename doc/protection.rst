@@ -393,9 +393,10 @@ Unit                    Registers                    Class         Bits  Reason
                         and error counts, start                          taken and whether a pass ends in error
                         and error strobes
                         (``sequencer``)
-``replay_merge``        bookkeeping: active, words   triplicated   30    a wrong word count leaves words in a replay
-                        left, next FIFO, read                            FIFO, which shifts every later pass
-                        enables, words reserved
+``replay_merge``        bookkeeping: active, words   triplicated   33    a wrong word count leaves words in a replay
+                        left and its end flags,                          FIFO, which shifts every later pass
+                        next FIFO, read enables,
+                        words reserved, drained
                         (``bookkeeping``)
 ``code_generator``      load sequence: state, chip   triplicated   85    a wrong generator state or chip count
                         count, G1, G2, word shift                        spoils the code of every later pass

@@ -62,6 +62,13 @@ module corr_front (
   assign starting = current.start;
 
   // pass sequence, triplicated
+  // the count ends are kept as nets of their own, so that synthesis does not chain them into the
+  // state decode
+  (* keep *) logic lead_over, error_over;
+
+  assign lead_over = current.lead_count == '0;
+  assign error_over = current.error_count == '0;
+
   always_comb begin
     following = current;
     following.error = 1'b0;
@@ -77,7 +84,7 @@ module corr_front (
           end
         LEAD: begin
           following.lead_count = current.lead_count - 1'b1;
-          if (current.lead_count == '0)
+          if (lead_over)
             following.state = RUN;
         end
         RUN:
@@ -90,7 +97,7 @@ module corr_front (
           end
         FAILED: begin
           following.error_count = current.error_count - 1'b1;
-          if (current.error_count == '0) begin
+          if (error_over) begin
             following.state = DONE;
             following.error = 1'b1;
           end
@@ -120,8 +127,11 @@ module corr_front (
   logic merge_step, carrier_step, timer_step, generator_step;
   logic carrier_start, timer_start, generator_start;
 
-  assign step_next = following.state == RUN && samples_ready_next;
-  assign replica_step_next = following.state == LEAD || step_next;
+  // the run test is written out, so that the abort and the samples meet only in the last gate
+  assign step_next = !pass_abort && samples_ready_next
+                     && ((current.state == RUN && !stream_finished) || (current.state == LEAD && lead_over));
+  assign replica_step_next = step_next || (!pass_abort && ((current.state == SETUP && replica_ready)
+                                                            || (current.state == LEAD && !lead_over)));
 
   (* keep *) always_ff @(posedge clk) begin
     if (rst) begin

@@ -22,10 +22,14 @@ module pass_timer (
   logic [22:0] lead;
   logic [10:0] remaining;
   logic [4:0] segment, excess;
-  logic [7:0] block, last_block;
+  logic [7:0] block, last_block, penultimate_block;
+
+  // the ends of the lead, segment and block counts are flags formed a clock ahead, so that no count
+  // comparison stands before the state
+  logic lead_last, remaining_last, segment_final, block_final;
 
   assign accumulate = state == BLOCK;
-  assign segment_last = state == BLOCK && remaining == 11'd1;
+  assign segment_last = state == BLOCK && remaining_last;
   assign complete = state == DONE;
 
   // segment s starts floor(51150 s / 32) clocks into the block, and excess
@@ -43,11 +47,16 @@ module pass_timer (
       state <= IDLE;
     end else if (start) begin
       lead <= block_start[24:2];
+      lead_last <= block_start[24:2] == 23'd1;
       segment <= '0;
+      segment_final <= acq_pkg::SEGMENTS == 1;
       block <= '0;
+      block_final <= blocks == 8'd1;
       excess <= '0;
       remaining <= 11'(SEGMENT_CLOCKS);
+      remaining_last <= SEGMENT_CLOCKS == 1;
       last_block <= blocks - 1'b1;
+      penultimate_block <= blocks - 8'd2;
       segment_first <= 1'b1;
       if (blocks == '0)
         state <= DONE;
@@ -59,7 +68,8 @@ module pass_timer (
       case (state)
         LEAD: begin
           lead <= lead - 1'b1;
-          if (lead == 23'd1)
+          lead_last <= lead == 23'd2;
+          if (lead_last)
             state <= BLOCK;
         end
         BLOCK: begin
@@ -68,20 +78,34 @@ module pass_timer (
             dump_segment <= segment;
             dump_block <= block;
             segment <= segment + 1'b1;
+            segment_final <= segment == 5'(acq_pkg::SEGMENTS - 2);
             excess <= excess_next[4:0];
             remaining <= 11'(SEGMENT_CLOCKS) + 11'(excess_after[5]);
-            if (segment == 5'(acq_pkg::SEGMENTS - 1)) begin
+            remaining_last <= 1'b0;
+            if (segment_final) begin
               block <= block + 1'b1;
-              if (block == last_block)
+              block_final <= block == penultimate_block;
+              if (block_final)
                 state <= DONE;
             end
           end else begin
             remaining <= remaining - 1'b1;
+            remaining_last <= remaining == 11'd2;
           end
         end
         default: ;
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert ((state != LEAD || lead_last == (lead == 23'd1))
+              && (state != BLOCK || (remaining_last == (remaining == 11'd1)
+                                     && segment_final == (segment == 5'(acq_pkg::SEGMENTS - 1))
+                                     && block_final == (block == last_block))))
+        else $error("timer ends formed ahead differ");
+`endif
 
 endmodule

@@ -28,6 +28,8 @@ module replay_merge (
     logic read_a;
     logic read_b;
     logic [22:0] words_left;
+    logic last_word;
+    logic no_words;
     logic [2:0] reserved;
     logic drained;
   } bookkeeping_t;
@@ -116,7 +118,10 @@ module replay_merge (
 
   assign samples = held[15:0];
   assign ready = held_count >= 4'd4;
-  assign ready_next = held_next >= 4'd4;
+
+  // ready_next leaves out the reset, start and stop, in whose clocks the pass sequence never steps,
+  // so that the command decode stays off the step registers
+  assign ready_next = pop || kept >= 4'd4;
 
   // pass bookkeeping
   // issue comes late from the FIFO empty flags and pop from the take, so the next bookkeeping is
@@ -127,8 +132,10 @@ module replay_merge (
     logic more;
     after = current;
     reserved_after = current.reserved + 3'(issued) - 3'(popped);
-    more = issued ? current.words_left != 23'd1 : current.words_left != '0;
+    more = issued ? !current.last_word : !current.no_words;
     after.words_left = issued ? current.words_left - 1'b1 : current.words_left;
+    after.last_word = issued ? current.words_left == 23'd2 : current.last_word;
+    after.no_words = issued ? current.last_word : current.no_words;
     after.from_b = current.from_b ^ issued;
     after.reserved = reserved_after;
     after.read_a = current.active && more && reserved_after != 3'(BUFFER_WORDS) && !after.from_b;
@@ -137,31 +144,46 @@ module replay_merge (
     return after;
   endfunction
 
-  bookkeeping_t book_issued, book_idle, book_issued_popped, book_idle_popped;
+  // the four outcomes are kept apart in synthesis, the pop picks one for each issue value and the
+  // late issue picks last, so that each passes one gate before the registers
+  (* keep *) bookkeeping_t book_issued;
+  (* keep *) bookkeeping_t book_idle;
+  (* keep *) bookkeeping_t book_issued_popped;
+  (* keep *) bookkeeping_t book_idle_popped;
+  (* keep *) bookkeeping_t book_issued_next;
+  (* keep *) bookkeeping_t book_idle_next;
+  bookkeeping_t book_started;
 
   assign book_issued = book_after(book, 1'b1, 1'b0);
   assign book_idle = book_after(book, 1'b0, 1'b0);
   assign book_issued_popped = book_after(book, 1'b1, 1'b1);
   assign book_idle_popped = book_after(book, 1'b0, 1'b1);
 
+  // the word count arrives with the pass command, a clock before the start, so its two tests are
+  // registered on every clock and are steady when the start takes them
+  logic capture_one, capture_none;
+
+  always_ff @(posedge clk) begin
+    capture_one <= capture_words == 23'd1;
+    capture_none <= capture_words == '0;
+  end
+
   always_comb begin
-    if (stop) begin
-      book_next = '0;
-    end else if (start) begin
-      book_next = '0;
-      book_next.active = 1'b1;
-      book_next.words_left = capture_words;
-      book_next.read_a = capture_words != '0;
-      book_next.drained = capture_words == '0;
-    end else begin
-      case ({issue, pop})
-        2'b00: book_next = book_idle;
-        2'b01: book_next = book_idle_popped;
-        2'b10: book_next = book_issued;
-        default: book_next = book_issued_popped;
-      endcase
+    book_started = '0;
+    if (!stop) begin
+      book_started.active = 1'b1;
+      book_started.words_left = capture_words;
+      book_started.last_word = capture_one;
+      book_started.no_words = capture_none;
+      book_started.read_a = !capture_none;
+      book_started.drained = capture_none;
     end
   end
+
+  assign book_issued_next = stop || start ? book_started : pop ? book_issued_popped : book_issued;
+  assign book_idle_next = stop || start ? book_started : pop ? book_idle_popped : book_idle;
+
+  assign book_next = issue ? book_issued_next : book_idle_next;
 
   voted_register #(.WIDTH($bits(bookkeeping_t))) bookkeeping (
     .clk,
@@ -171,14 +193,23 @@ module replay_merge (
   );
 
   // the end of the stream is formed ahead as drained, because the word count
-  // comparison stood before the pass sequence and the replica step
+  // comparison stood before the pass sequence and the replica step. The word
+  // count's last two values are flags formed ahead for the same reason, so that
+  // no comparison of the count stands behind the FIFO empty flags
   assign finished = book.drained && !ready;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
+    if (!rst && start)
+      assert (capture_one == (capture_words == 23'd1) && capture_none == (capture_words == '0))
+        else $error("word count tests registered ahead differ");
+
+  always_ff @(posedge clk)
     if (!rst)
-      assert (book.drained == (book.active && book.words_left == '0 && book.reserved == '0))
-        else $error("drained formed ahead differs");
+      assert (book.drained == (book.active && book.words_left == '0 && book.reserved == '0)
+              && (!book.active || (book.last_word == (book.words_left == 23'd1)
+                                   && book.no_words == (book.words_left == '0))))
+        else $error("bookkeeping formed ahead differs");
 `endif
 
 endmodule

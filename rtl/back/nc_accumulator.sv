@@ -159,7 +159,8 @@ module nc_accumulator #(
   // cell memory, two bins a group
   address_t read_address;
   logic read_enable;
-  logic [2:0] read_group_d, read_group_e;
+  logic [2:0] read_group_d;
+  logic [GROUPS-1:0] read_select;
   logic [CELL_WIDTH-1:0] read_data [GROUPS];
   logic [CELL_WIDTH-1:0] group_data [GROUPS];
 
@@ -181,17 +182,24 @@ module nc_accumulator #(
   // block ram outputs are registered before the group select
   always_ff @(posedge clk) begin
     read_group_d <= read_address.group;
-    read_group_e <= read_group_d;
     for (int g = 0; g < GROUPS; g++) begin
       group_data[g] <= read_data[g];
     end
   end
 
+  // the select is registered one-hot, so the group select before the adder is a two-level and-or.
+  // Every unit keeps its own select, because the units step through the same bins and a merged
+  // select would be routed across all four
+  (* keep *) always_ff @(posedge clk) begin
+    read_select[0] <= read_group_d == '0 || read_group_d >= 3'(GROUPS);
+    for (int g = 1; g < GROUPS; g++)
+      read_select[g] <= read_group_d == 3'(g);
+  end
+
   always_comb begin
-    cell_stored = group_data[0];
-    for (int g = 1; g < GROUPS; g++) begin
-      if (read_group_e == 3'(g)) cell_stored = group_data[g];
-    end
+    cell_stored = '0;
+    for (int g = 0; g < GROUPS; g++)
+      cell_stored |= group_data[g] & {CELL_WIDTH{read_select[g]}};
   end
 
   // scan port

@@ -129,9 +129,18 @@ module peak_search (
     end
   end
 
+  // the four comparisons are kept as separate nets, so that synthesis maps each alone, the magnitude
+  // test as a carry chain, instead of folding them into one long chain of LUTs
+  (* keep *) logic above, level, same_cell, lower_bin;
+
+  assign above = best_c > peak;
+  assign level = best_c == peak;
+  assign same_cell = cell_c == peak_cell;
+  assign lower_bin = bin_c < peak_bin;
+
   always_ff @(posedge clk) begin
     if (valid_c) begin
-      if (first_c || best_c > peak || (best_c == peak && cell_c == peak_cell && bin_c < peak_bin)) begin
+      if (first_c || above || (level && same_cell && lower_bin)) begin
         peak <= best_c;
         peak_cell <= cell_c;
         peak_bin <= bin_c;

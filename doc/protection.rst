@@ -106,7 +106,8 @@ Port                            Direction  Meaning
 ==============================  =========  ======================================================
 ``clk``, ``rst``                in         the functional port's clock and synchronous reset
 ``enable``                      in         new scrub reads may start
-``functional_address``          in         address of the functional port
+``functional_address``          in         address of the functional port in a clock without a write
+``functional_write_address``    in         address of the functional port in a clock with a write
 ``functional_read``             in         the functional port reads in this clock
 ``functional_write``            in         the functional port writes in this clock
 ``scrub_address``               out        address of the scrub port
@@ -392,9 +393,10 @@ Unit                    Registers                    Class         Bits  Reason
                         and error counts, start                          taken and whether a pass ends in error
                         and error strobes
                         (``sequencer``)
-``replay_merge``        bookkeeping: active, words   triplicated   30    a wrong word count leaves words in a replay
-                        left, next FIFO, read                            FIFO, which shifts every later pass
-                        enables, words reserved
+``replay_merge``        bookkeeping: active, words   triplicated   33    a wrong word count leaves words in a replay
+                        left and its end flags,                          FIFO, which shifts every later pass
+                        next FIFO, read enables,
+                        words reserved, drained
                         (``bookkeeping``)
 ``code_generator``      load sequence: state, chip   triplicated   85    a wrong generator state or chip count
                         count, G1, G2, word shift                        spoils the code of every later pass
@@ -432,9 +434,10 @@ Unit                    Registers                    Class         Bits  Reason
 ``corr_back``           pass state, cancel           triplicated   4     a stray store writes another pass's entry
 ``corr_back``           drain sequencer, crossbar,   datapath            confined to the pass
                         block count
-``result_map``          clear sweep, store, port     triplicated   74    a stray clear or read response reaches
+``result_map``          clear sweep, store, port     triplicated   135   a stray clear or read response reaches
                         entry and enables, host                          results or the control block
-                        read request and response
+                        read request, check stage
+                        and response
 ``result_map``          ECC counters and host        triplicated   34    the counts are kept across passes
                         decode flags
 transforms,             bin stores, cells, scan      datapath            confined to the pass

@@ -324,18 +324,36 @@ clock after the clear.
 
 Each side's in-reset level is its own reset, taken in the same clock, or'ed
 with three registered copies of the handshake terms, so a handshake change
-acts one clock later, as if its synchronizer had one more stage. The empty
-and full flags are registered the same way, in three copies formed from the
-pointers of the next clock (the pop or push selects between two comparisons
-formed without it), so neither flag is a comparison of voted pointers in the
-clock that uses it. The flags' values are those of the unregistered
-comparison in every clock.
-The comparisons are made between Gray values: each side keeps, beside
-each copy of its pointer, a Gray copy of the pointer and of the pointer one
-ahead, and compares them with the vote of the synchronized Gray copies from
-the other side, so no Gray-to-binary conversion stands before a flag. The
-FIFO is empty when the two Gray values are equal and full when they differ
-in their two top bits alone, where the pointers are ``DEPTH`` apart.
+acts one clock later, as if its synchronizer had one more stage.
+
+The comparisons are made between Gray values, so no Gray-to-binary conversion
+stands before a flag. Each side keeps, beside each copy of its pointer, Gray
+copies of the pointer and of the pointers one and two ahead. The vote of the
+synchronized Gray copies from the other side is registered once more in every
+copy (the registered vote), and each copy compares its own three Gray values
+with it and registers the results. The empty and full flags of the next clock
+are then selected from these registered comparisons by the pop or push of the
+present clock and of the clock before, and registered in three copies, so
+neither flag is a comparison of voted pointers in the clock that uses it. The
+FIFO is empty when the two Gray values are equal and full when they differ in
+their two top bits alone, where the pointers are ``DEPTH`` apart.
+
+A flag therefore follows the other side's pointer five clocks after the change
+(two synchronizer stages, the registered vote, the comparison and the flag),
+two clocks later than a comparison in the clock of the flag would. Because the
+pointers only move forward between resets, a late pointer can only set empty
+or full early and never clears either of them early. While a side is held, its
+registered vote reads 0, its comparisons read empty on the read side and not
+full on the write side, and the first comparisons after the reset are formed
+from the pointer of the clock in which the side leaves. The read side
+therefore reports empty for its first three clocks out of reset.
+
+``wr_level`` is the write pointer less the read pointer converted from the
+registered vote, in two clocks (each half of the Gray value on its own first,
+then the lower half joined to the upper half). It follows the read pointer by
+five clocks like the full flag, so ``wr_full`` is set exactly when
+``wr_level`` is ``DEPTH``, and a late read pointer only overstates the level.
+The replay credit compares it with ``CREDIT_LEVEL`` (:doc:`sram_protocol`).
 
 Capture valid
 -------------

@@ -20,6 +20,8 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam logic [DEPTH_LOG2:0] TWO = 2;
+  localparam logic [DEPTH_LOG2:0] THREE = 3;
+  localparam logic [DEPTH_LOG2:0] FULL_APART = {2'b11, {(DEPTH_LOG2 - 1){1'b0}}};
 
   // a single copy votes with itself
   localparam int SECOND = COPIES > 1 ? 1 : 0;
@@ -33,6 +35,7 @@ module async_fifo #(
     return (copies[0] & copies[SECOND]) | (copies[SECOND] & copies[THIRD]) | (copies[0] & copies[THIRD]);
   endfunction
 
+
   function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -45,10 +48,39 @@ module async_fifo #(
     return result;
   endfunction
 
+  // equality of each pair of bits, kept apart so that synthesis forms the comparison as a tree
+  localparam int PAIRS = (DEPTH_LOG2 + 2) / 2;
+  localparam logic [DEPTH_LOG2:0] PAIR_MASK = 3;
+
+  function automatic logic [PAIRS-1:0] pairs_equal(input logic [DEPTH_LOG2:0] a, input logic [DEPTH_LOG2:0] b);
+    logic [PAIRS-1:0] result;
+    for (int pair = 0; pair < PAIRS; pair++)
+      result[pair] = ((a ^ b) >> (2 * pair) & PAIR_MASK) == '0;
+    return result;
+  endfunction
+
+  // each half converted within itself, then the lower half corrected by the upper half's lowest bit
+  localparam int SPLIT = (DEPTH_LOG2 + 1) / 2;
+
+
+  function automatic logic [DEPTH_LOG2:0] from_gray_halves(input logic [DEPTH_LOG2:0] value);
+    logic [DEPTH_LOG2:0] result;
+    for (int i = SPLIT; i <= DEPTH_LOG2; i++)
+      result[i] = ^(value >> i);
+    for (int i = 0; i < SPLIT; i++)
+      result[i] = ^(value[SPLIT-1:0] >> i);
+    return result;
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] join_halves(input logic [DEPTH_LOG2:0] value);
+    return value ^ {{(DEPTH_LOG2 + 1 - SPLIT){1'b0}}, {SPLIT{value[SPLIT]}}};
+  endfunction
+
   logic [WIDTH-1:0] memory [DEPTH];
 
   // copies of the pointers and of the reset handshake, each crossing through its own synchronizer
   logic [COPIES-1:0][DEPTH_LOG2:0] wr_pointer_copies, wr_gray_copies, rd_pointer_wr_copies, rd_gray_wr_copies;
+  logic [COPIES-1:0][DEPTH_LOG2:0] rd_partial_wr_copies, rd_gray_voted_wr_copies;
   logic [COPIES-1:0][DEPTH_LOG2:0] rd_pointer_copies, rd_gray_copies, wr_gray_rd_copies;
   logic [COPIES-1:0] wr_request_copies, wr_request_acknowledge_copies, wr_request_rd_copies;
   logic [COPIES-1:0] wr_request_acknowledge_wr_copies;
@@ -103,8 +135,12 @@ module async_fifo #(
   assign wr_held_next = wr_rst | wr_request | wr_request_acknowledge_wr | rd_request_wr | rd_request_acknowledge;
   assign rd_held_next = rd_rst | rd_request | rd_request_acknowledge_rd | wr_request_rd | wr_request_acknowledge;
 
-  assign wr_in_reset = wr_rst | vote_bit(wr_held_copies);
-  assign rd_in_reset = rd_rst | vote_bit(rd_held_copies);
+  logic wr_held, rd_held;
+
+  assign wr_held = vote_bit(wr_held_copies);
+  assign rd_held = vote_bit(rd_held_copies);
+  assign wr_in_reset = wr_rst | wr_held;
+  assign rd_in_reset = rd_rst | rd_held;
 
   // write side
   logic [DEPTH_LOG2:0] wr_pointer, wr_pointer_next, rd_pointer_wr, rd_pointer_wr_next;
@@ -115,12 +151,16 @@ module async_fifo #(
 
   // the full flag of the next clock is formed from the next pointers, with the push selecting
   // between two comparisons formed without it, and registered in copies; the comparisons are
-  // made between Gray values, the side's own pointer and the pointer one ahead each kept as a
-  // Gray copy, so that no Gray-to-binary conversion stands before the flag. The FIFO is full when
-  // the pointers are DEPTH apart, where the Gray values differ in their two top bits alone.
-  logic [COPIES-1:0] wr_full_copies;
-  logic [COPIES-1:0][DEPTH_LOG2:0] wr_gray_pushed_copies;
-  logic [DEPTH_LOG2:0] rd_gray_wr_full;
+  // made between Gray values, the side's own pointer and the pointers one and two ahead each kept
+  // as a Gray copy, so that no Gray-to-binary conversion stands before the flag. The FIFO is full
+  // when the pointers are DEPTH apart, where the Gray values differ in their two top bits alone.
+  // Each copy compares its own Gray values with a registered vote of the read pointer and
+  // registers the results, and the registered push selects the ones that still hold, so the flag
+  // follows the read pointer two clocks later and can only be set early.
+  logic [COPIES-1:0] wr_full_copies, wr_pushed_copies;
+  logic [COPIES-1:0] wr_match_copies, wr_match_pushed_copies, wr_match_ahead_copies;
+  logic [COPIES-1:0][DEPTH_LOG2:0] wr_gray_pushed_copies, wr_gray_ahead_copies;
+  logic wr_pushed, wr_match, wr_match_pushed, wr_match_ahead;
   (* keep *) logic wr_full_kept, wr_full_pushed;
   logic wr_full_next;
 
@@ -128,33 +168,47 @@ module async_fifo #(
   assign wr_full = wr_in_reset | vote_bit(wr_full_copies);
   assign wr_push = wr_en && !wr_full;
 
-  logic [DEPTH_LOG2:0] wr_gray, wr_gray_pushed, wr_gray_next, wr_gray_pushed_next;
+  logic [DEPTH_LOG2:0] wr_gray, wr_gray_pushed, wr_gray_ahead, wr_gray_next, wr_gray_pushed_next;
+  logic [DEPTH_LOG2:0] wr_gray_ahead_next;
 
   assign wr_gray = vote(wr_gray_copies);
   assign wr_gray_pushed = vote(wr_gray_pushed_copies);
-  assign rd_gray_wr_full = vote(rd_gray_wr_copies) ^ {2'b11, {(DEPTH_LOG2 - 1){1'b0}}};
-  assign wr_full_kept = wr_gray == rd_gray_wr_full;
-  assign wr_full_pushed = wr_gray_pushed == rd_gray_wr_full;
+  assign wr_gray_ahead = vote(wr_gray_ahead_copies);
+
+  assign wr_pushed = vote_bit(wr_pushed_copies);
+  assign wr_match = vote_bit(wr_match_copies);
+  assign wr_match_pushed = vote_bit(wr_match_pushed_copies);
+  assign wr_match_ahead = vote_bit(wr_match_ahead_copies);
+  assign wr_full_kept = wr_pushed ? wr_match_pushed : wr_match;
+  assign wr_full_pushed = wr_pushed ? wr_match_ahead : wr_match_pushed;
   assign wr_full_next = !wr_in_reset && (wr_push ? wr_full_pushed : wr_full_kept);
 
   // the push only selects between values formed from the voted copies, so that no carry chain
   // follows it; the Gray copies of the next clock are taken from the Gray votes. A clear comes
   // only in reset, where nothing is pushed, so it acts on the kept values alone, and keep stops
   // synthesis from moving it behind the push.
-  (* keep *) logic [DEPTH_LOG2:0] wr_pointer_kept, wr_gray_kept, wr_gray_pushed_kept;
+  (* keep *) logic [DEPTH_LOG2:0] wr_pointer_kept, wr_gray_kept, wr_gray_pushed_kept, wr_gray_ahead_kept;
 
   assign wr_pointer_kept = wr_clear ? '0 : wr_pointer;
   assign wr_gray_kept = wr_clear ? '0 : wr_gray;
   assign wr_gray_pushed_kept = wr_clear ? to_gray(1) : wr_gray_pushed;
+  assign wr_gray_ahead_kept = wr_clear ? to_gray(TWO) : wr_gray_ahead;
 
   assign wr_pointer_next = wr_push ? wr_pointer + 1'b1 : wr_pointer_kept;
   assign wr_gray_next = wr_push ? wr_gray_pushed : wr_gray_kept;
-  assign wr_gray_pushed_next = wr_push ? to_gray(wr_pointer + TWO) : wr_gray_pushed_kept;
+  assign wr_gray_pushed_next = wr_push ? wr_gray_ahead : wr_gray_pushed_kept;
+  assign wr_gray_ahead_next = wr_push ? to_gray(wr_pointer + THREE) : wr_gray_ahead_kept;
 
   // the copies are voted as Gray values, since copies that resolved a count apart differ in one
   // bit and their vote is then one of them; wr_level is therefore not valid in reset before the
   // clear, where it reads the write pointer
-  assign rd_pointer_wr_next = wr_in_reset ? '0 : from_gray(vote(rd_gray_wr_copies));
+  // the registered vote is converted in two clocks, each half on its own first and then the lower
+  // half joined to the upper, so wr_level follows the read pointer as the full flag does
+  logic [DEPTH_LOG2:0] rd_partial_wr, rd_partial_wr_next;
+
+  assign rd_partial_wr = vote(rd_partial_wr_copies);
+  assign rd_partial_wr_next = wr_in_reset ? '0 : from_gray_halves(vote(rd_gray_voted_wr_copies));
+  assign rd_pointer_wr_next = wr_in_reset ? '0 : join_halves(rd_partial_wr);
 
   always_ff @(posedge wr_clk)
     if (wr_push)
@@ -167,34 +221,46 @@ module async_fifo #(
   assign rd_pointer = vote(rd_pointer_copies);
 
   // the empty flag of the next clock likewise, with the pop selecting between two comparisons of
-  // Gray values; keep stops synthesis from sharing them into one comparison behind the pop
-  logic [COPIES-1:0] rd_empty_copies;
-  logic [COPIES-1:0][DEPTH_LOG2:0] rd_gray_popped_copies;
+  // Gray values; keep stops synthesis from sharing them into one comparison behind the pop. The
+  // flag follows the write pointer two clocks later and can only be cleared late.
+  logic [COPIES-1:0] rd_empty_copies, rd_popped_copies;
+  logic [COPIES-1:0] rd_match_copies, rd_match_popped_copies, rd_match_ahead_copies;
+  logic [COPIES-1:0][DEPTH_LOG2:0] rd_gray_popped_copies, rd_gray_ahead_copies;
   logic [DEPTH_LOG2:0] wr_gray_rd;
+  logic rd_popped, rd_match, rd_match_popped, rd_match_ahead;
   (* keep *) logic rd_equal_kept, rd_equal_popped;
   logic rd_empty_next;
 
   assign rd_empty = rd_in_reset | vote_bit(rd_empty_copies);
   assign rd_pop = rd_en && !rd_empty;
 
-  logic [DEPTH_LOG2:0] rd_gray, rd_gray_popped, rd_gray_next, rd_gray_popped_next;
+  logic [DEPTH_LOG2:0] rd_gray, rd_gray_popped, rd_gray_ahead, rd_gray_next, rd_gray_popped_next;
+  logic [DEPTH_LOG2:0] rd_gray_ahead_next;
 
   assign rd_gray = vote(rd_gray_copies);
   assign rd_gray_popped = vote(rd_gray_popped_copies);
+  assign rd_gray_ahead = vote(rd_gray_ahead_copies);
   assign wr_gray_rd = vote(wr_gray_rd_copies);
-  assign rd_equal_kept = rd_gray == wr_gray_rd;
-  assign rd_equal_popped = rd_gray_popped == wr_gray_rd;
+
+  assign rd_popped = vote_bit(rd_popped_copies);
+  assign rd_match = vote_bit(rd_match_copies);
+  assign rd_match_popped = vote_bit(rd_match_popped_copies);
+  assign rd_match_ahead = vote_bit(rd_match_ahead_copies);
+  assign rd_equal_kept = rd_popped ? rd_match_popped : rd_match;
+  assign rd_equal_popped = rd_popped ? rd_match_ahead : rd_match_popped;
   assign rd_empty_next = rd_in_reset || (rd_pop ? rd_equal_popped : rd_equal_kept);
 
-  (* keep *) logic [DEPTH_LOG2:0] rd_pointer_kept, rd_gray_kept, rd_gray_popped_kept;
+  (* keep *) logic [DEPTH_LOG2:0] rd_pointer_kept, rd_gray_kept, rd_gray_popped_kept, rd_gray_ahead_kept;
 
   assign rd_pointer_kept = rd_clear ? '0 : rd_pointer;
   assign rd_gray_kept = rd_clear ? '0 : rd_gray;
   assign rd_gray_popped_kept = rd_clear ? to_gray(1) : rd_gray_popped;
+  assign rd_gray_ahead_kept = rd_clear ? to_gray(TWO) : rd_gray_ahead;
 
   assign rd_pointer_next = rd_pop ? rd_pointer + 1'b1 : rd_pointer_kept;
   assign rd_gray_next = rd_pop ? rd_gray_popped : rd_gray_kept;
-  assign rd_gray_popped_next = rd_pop ? to_gray(rd_pointer + TWO) : rd_gray_popped_kept;
+  assign rd_gray_popped_next = rd_pop ? rd_gray_ahead : rd_gray_popped_kept;
+  assign rd_gray_ahead_next = rd_pop ? to_gray(rd_pointer + THREE) : rd_gray_ahead_kept;
 
   (* cdc = "held" *) always_ff @(posedge rd_clk)
     if (rd_pop)
@@ -203,13 +269,22 @@ module async_fifo #(
   // every copy loads from the vote on every clock, so a flipped copy is repaired on the next one,
   // and keep stops synthesis from merging the copies
   for (genvar copy = 0; copy < COPIES; copy++) begin : write_copy
-    logic [DEPTH_LOG2:0] pointer, gray, gray_pushed, read_pointer, read_gray_meta, read_gray;
+    logic [DEPTH_LOG2:0] pointer, gray, gray_pushed, gray_ahead, read_partial, read_pointer;
+    logic [DEPTH_LOG2:0] read_gray_meta, read_gray, read_gray_voted;
     logic request, read_request_acknowledge, held, clear, cleared, full;
+    logic pushed, match, match_pushed, match_ahead;
+    (* keep *) logic [PAIRS-1:0] pairs, pairs_pushed, pairs_ahead;
+
+    assign pairs = pairs_equal(gray ^ FULL_APART, read_gray_voted);
+    assign pairs_pushed = pairs_equal(gray_pushed ^ FULL_APART, read_gray_voted);
+    assign pairs_ahead = pairs_equal(gray_ahead ^ FULL_APART, read_gray_voted);
 
     (* keep *) always_ff @(posedge wr_clk) begin
       pointer <= wr_pointer_next;
       gray <= wr_gray_next;
       gray_pushed <= wr_gray_pushed_next;
+      gray_ahead <= wr_gray_ahead_next;
+      read_partial <= rd_partial_wr_next;
       read_pointer <= rd_pointer_wr_next;
       request <= wr_request_next;
       read_request_acknowledge <= rd_request_acknowledge_next;
@@ -217,6 +292,13 @@ module async_fifo #(
       clear <= wr_clear_next;
       cleared <= wr_clear;
       full <= wr_full_next;
+      pushed <= wr_push;
+
+      // while the side is held, the cleared read pointer and no match
+      read_gray_voted <= wr_held ? '0 : vote(rd_gray_wr_copies);
+      match <= !wr_held && &pairs;
+      match_pushed <= !wr_held && &pairs_pushed;
+      match_ahead <= !wr_held && &pairs_ahead;
     end
 
     (* keep, cdc = "gray" *) always_ff @(posedge wr_clk)
@@ -232,6 +314,9 @@ module async_fifo #(
     assign wr_pointer_copies[copy] = pointer;
     assign wr_gray_copies[copy] = gray;
     assign wr_gray_pushed_copies[copy] = gray_pushed;
+    assign wr_gray_ahead_copies[copy] = gray_ahead;
+    assign rd_partial_wr_copies[copy] = read_partial;
+    assign rd_gray_voted_wr_copies[copy] = read_gray_voted;
     assign rd_pointer_wr_copies[copy] = read_pointer;
     assign rd_gray_wr_copies[copy] = read_gray;
     assign wr_request_copies[copy] = request;
@@ -240,22 +325,41 @@ module async_fifo #(
     assign wr_clear_copies[copy] = clear;
     assign wr_cleared_copies[copy] = cleared;
     assign wr_full_copies[copy] = full;
+    assign wr_pushed_copies[copy] = pushed;
+    assign wr_match_copies[copy] = match;
+    assign wr_match_pushed_copies[copy] = match_pushed;
+    assign wr_match_ahead_copies[copy] = match_ahead;
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy
-    logic [DEPTH_LOG2:0] pointer, gray, gray_popped, write_gray_meta, write_gray;
+    logic [DEPTH_LOG2:0] pointer, gray, gray_popped, gray_ahead, write_gray_meta, write_gray;
     logic request, write_request_acknowledge, held, clear, cleared, empty;
+    logic [DEPTH_LOG2:0] write_gray_voted;
+    logic popped, match, match_popped, match_ahead;
+    (* keep *) logic [PAIRS-1:0] pairs, pairs_popped, pairs_ahead;
+
+    assign pairs = pairs_equal(gray, write_gray_voted);
+    assign pairs_popped = pairs_equal(gray_popped, write_gray_voted);
+    assign pairs_ahead = pairs_equal(gray_ahead, write_gray_voted);
 
     (* keep *) always_ff @(posedge rd_clk) begin
       pointer <= rd_pointer_next;
       gray <= rd_gray_next;
       gray_popped <= rd_gray_popped_next;
+      gray_ahead <= rd_gray_ahead_next;
       request <= rd_request_next;
       write_request_acknowledge <= wr_request_acknowledge_next;
       held <= rd_held_next;
       clear <= rd_clear_next;
       cleared <= rd_clear;
       empty <= rd_empty_next;
+      popped <= rd_pop;
+
+      // while the side is held, the cleared write pointer and a match
+      write_gray_voted <= rd_held ? '0 : wr_gray_rd;
+      match <= rd_held || &pairs;
+      match_popped <= rd_held || &pairs_popped;
+      match_ahead <= rd_held || &pairs_ahead;
     end
 
     (* keep, cdc = "gray" *) always_ff @(posedge rd_clk)
@@ -271,6 +375,7 @@ module async_fifo #(
     assign rd_pointer_copies[copy] = pointer;
     assign rd_gray_copies[copy] = gray;
     assign rd_gray_popped_copies[copy] = gray_popped;
+    assign rd_gray_ahead_copies[copy] = gray_ahead;
     assign wr_gray_rd_copies[copy] = write_gray;
     assign rd_request_copies[copy] = request;
     assign wr_request_acknowledge_copies[copy] = write_request_acknowledge;
@@ -278,6 +383,10 @@ module async_fifo #(
     assign rd_clear_copies[copy] = clear;
     assign rd_cleared_copies[copy] = cleared;
     assign rd_empty_copies[copy] = empty;
+    assign rd_popped_copies[copy] = popped;
+    assign rd_match_copies[copy] = match;
+    assign rd_match_popped_copies[copy] = match_popped;
+    assign rd_match_ahead_copies[copy] = match_ahead;
   end
 
   // checked in the Verilator simulation only, so that its registers stay out
@@ -285,13 +394,25 @@ module async_fifo #(
 `ifdef VERILATOR
   // verilator lint_off PROCASSINIT
   logic wr_reset_seen = 1'b0, rd_reset_seen = 1'b0;
+  logic [1:0] wr_settled = 2'b00;
   // verilator lint_on PROCASSINIT
+  logic [DEPTH_LOG2:0] rd_pointer_wr_expected, rd_pointer_wr_expected_late;
+
+  // the converted read pointer follows the registered vote by two clocks out of reset
+  always_ff @(posedge wr_clk) begin
+    rd_pointer_wr_expected <= from_gray(vote(rd_gray_voted_wr_copies));
+    rd_pointer_wr_expected_late <= rd_pointer_wr_expected;
+    wr_settled <= wr_in_reset ? 2'b00 : {wr_settled[0], 1'b1};
+    if (wr_settled[1])
+      assert (rd_pointer_wr == rd_pointer_wr_expected_late) else $error("converted read pointer differs");
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_in_reset)
       wr_reset_seen <= 1'b1;
     if (wr_reset_seen && !wr_in_reset)
-      assert (wr_gray == to_gray(wr_pointer) && wr_gray_pushed == to_gray(wr_pointer + 1'b1))
+      assert (wr_gray == to_gray(wr_pointer) && wr_gray_pushed == to_gray(wr_pointer + 1'b1)
+              && wr_gray_ahead == to_gray(wr_pointer + TWO))
         else $error("write Gray copies differ from the pointer");
   end
 
@@ -299,7 +420,8 @@ module async_fifo #(
     if (rd_in_reset)
       rd_reset_seen <= 1'b1;
     if (rd_reset_seen && !rd_in_reset)
-      assert (rd_gray == to_gray(rd_pointer) && rd_gray_popped == to_gray(rd_pointer + 1'b1))
+      assert (rd_gray == to_gray(rd_pointer) && rd_gray_popped == to_gray(rd_pointer + 1'b1)
+              && rd_gray_ahead == to_gray(rd_pointer + TWO))
         else $error("read Gray copies differ from the pointer");
   end
 `endif

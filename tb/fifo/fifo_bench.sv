@@ -20,9 +20,9 @@ module fifo_bench #(
   localparam int NUMBER_BITS = 20;
   localparam int SETTLE = 8;
 
-  // a pop or push reaches the other side's flags and level through two synchronizer stages and one
-  // register, so a sample reflects every change made before the edge three samples back
-  localparam int LAG = 3;
+  // a pop or push reaches the other side's flags and level through two synchronizer stages and three
+  // registers, so a sample reflects every change made before the edge five samples back
+  localparam int LAG = 5;
 
   // random streams
   localparam int CLOCKS = 0, WRITES = 1, READS = 2, WRITE_RESETS = 3, READ_RESETS = 4, UPSETS = 5, TRAFFIC = 6;

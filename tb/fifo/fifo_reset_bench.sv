@@ -17,13 +17,18 @@ module fifo_reset_bench #(
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int NUMBER_BITS = 20;
-  localparam int HISTORY = 5;
+  localparam int HISTORY = 6;
   localparam int HANDSHAKE_CLOCKS = 64;
 
-  // a pointer change reaches the other side's flags and level through two synchronizer stages and
-  // the registered flag, so a sample at edge n reflects exactly the changes made before edge n - 3,
-  // or before edge n - 4 where the voted first stage took its input a clock late
-  localparam int LAG = 3;
+  // a pointer change reaches the other side's flags and level through two synchronizer stages, the
+  // registered vote, the registered comparison and the registered flag, so a sample at edge n
+  // reflects exactly the changes made before edge n - 5, or before edge n - 6 where the voted first
+  // stage took its input a clock late
+  localparam int LAG = 5;
+
+  // the comparisons behind the first two empty flags after a reset are formed while the side is
+  // held, so rd_empty stays set for three clocks after it leaves reset
+  localparam int EMPTY_SETTLE = 3;
 
   // synchronizers, named by the copy registers that take the other side's signal
   localparam int READ_GRAY = 0, READ_REQUEST = 1, WRITE_ACKNOWLEDGE = 2;
@@ -341,6 +346,7 @@ module fifo_reset_bench #(
 
   // read side
   logic read_was_in_reset = 0;
+  int read_settling = 0;
   logic was_empty = 0;
   logic popped = 0;
   logic [WIDTH-1:0] expected;
@@ -425,7 +431,7 @@ module fifo_reset_bench #(
       if (!wr_in_reset) begin
         exact_read++;
         view_count = pushes_before(read_view[LAG]) - pops_seen - pop_times.size();
-        if (rd_empty !== (read_was_in_reset || view_count == 0))
+        if (rd_empty !== (read_settling > 0 || view_count == 0))
           fail($sformatf("rd_empty %b, reference %0d words", rd_empty, view_count));
       end
 
@@ -442,6 +448,7 @@ module fifo_reset_bench #(
         read++;
       end
     end
+    read_settling = rd_in_reset ? EMPTY_SETTLE : read_settling > 0 ? read_settling - 1 : 0;
     read_was_in_reset = rd_in_reset;
   endtask
 

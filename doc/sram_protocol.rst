@@ -240,7 +240,7 @@ Every scrub read is a decoded read and is counted in ``ECC_SRAM_A`` or ``ECC_SRA
 Capture start and completion
 ----------------------------
 
-A capture or pass command is registered when it arrives and held until it can start. A capture begins in the cycle after its command if the replay engine is idle, and otherwise as soon as the engine stops. A pass begins once no capture is running or held and both replay FIFOs are out of reset. A capture command during a pass, or a pass command during a capture, is an error that the sequencer never causes.
+A capture, pass or stop command is registered once more in the shared logic when it arrives, so that the link's votes and the decode of its operation stay off the logic's paths, and every command acts one cycle after it arrives. A capture or pass command is then held until it can start. A capture begins two cycles after its command arrives if the replay engine is idle, and otherwise as soon as the engine stops. A pass begins once no capture is running or held and both replay FIFOs are out of reset. A capture command during a pass, or a pass command during a capture, is an error that the sequencer never causes.
 
 The capture engine reads a word from the capture FIFO at most every 6 cycles and places it in the slot of its controller 6 cycles after the read, through the load register in the shared logic. The block RAM's clock-to-output time of about 5 ns leaves no room for logic behind the FIFO, so the word is registered as it leaves the FIFO, and the correction of its first-word flag is formed from that register and registered in the next cycle. The take of the word is decided from it in the third cycle after the read. The engine reads the next word for a side only when the shared logic's busy flag for that slot is clear, which happens 3 cycles after the slot's write is granted. Words alternate between the sides, so in normal operation the flag is clear 3 cycles before it is needed. Words ahead of the first word whose first-word flag is set are left from an earlier capture and are dropped. Every word from the flagged one on is written.
 
@@ -251,7 +251,7 @@ A capture is complete when every word has been granted and the write stages of b
 Pass abort and replay FIFO reset
 --------------------------------
 
-A pass is ended early by resetting the replay FIFO, which is one reset unit with its corr_clk side. The write side sees a reset of the corr_clk side a few sram_clk cycles later and stays in reset for at least 2 sram_clk cycles, because the in-reset state crosses both ways through synchronizers. In every cycle in which the write side of either replay FIFO is in reset, or a stop arrives, the shared logic halts the pass. Its halt register reaches each side one cycle later and the side's halt register one cycle after that.
+A pass is ended early by resetting the replay FIFO, which is one reset unit with its corr_clk side. The write side sees a reset of the corr_clk side a few sram_clk cycles later and stays in reset for at least 2 sram_clk cycles, because the in-reset state crosses both ways through synchronizers. In every cycle in which the write side of either replay FIFO is in reset, or in the cycle after a stop arrives, the shared logic halts the pass. Its halt register reaches each side one cycle later and the side's halt register one cycle after that.
 
 For a halt in cycle h, each side in cycle h + 2 withholds its read grant, withdraws its request and clears its read stages and its read outputs, so every replay read granted up to h + 1 is cancelled. The words that left the sides in h + 1 and h + 2 are masked at the FIFO write registers. The word that left in cycle h is written in h + 1, while the FIFO is still in reset, and is dropped there. No word of the aborted pass can therefore reach the FIFO after its reset ends. After a stop that word does enter the FIFO, and the domain resets that follow the stop in a pass abort remove it.
 

@@ -52,6 +52,14 @@ module sram_subsystem (
   reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst));
   reset_copies side_b_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_rst));
 
+  // commands, registered once more so that the link's votes and the operation's decode stay off
+  // the unit's paths
+  logic capture_start_seen, replay_start_seen, stop_seen;
+
+  voted_register #(.WIDTH(1)) capture_start_register (.clk, .rst, .d(capture_start), .q(capture_start_seen));
+  voted_register #(.WIDTH(1)) replay_start_register (.clk, .rst, .d(replay_start), .q(replay_start_seen));
+  voted_register #(.WIDTH(1)) stop_register (.clk, .rst, .d(stop), .q(stop_seen));
+
   localparam int FIFO_DEPTH = 512;
   localparam int CREDIT_LEVEL = FIFO_DEPTH - 8;
 
@@ -77,16 +85,17 @@ module sram_subsystem (
   logic        capturing, capturing_next;
   logic        first_seen, first_seen_next;
   logic [22:0] next_word, next_word_next;
-  logic [22:0] unwritten [2], unwritten_next [2], unwritten_step [2];
+  logic [22:0] unwritten [2], unwritten_next [2], unwritten_step [2], unwritten_first [2];
   logic        granted_seen [2], granted_high [2];
   logic        complete_next;
-  logic [2:0]  fetch, fetch_next;
+  logic        finished, completing;
+  logic [5:0]  fetch, fetch_next;
 
   voted_register #(.WIDTH(1)) capturing_register (.clk, .rst, .d(capturing_next), .q(capturing));
   voted_register #(.WIDTH(1)) first_seen_register (.clk, .rst, .d(first_seen_next), .q(first_seen));
   voted_register #(.WIDTH(23)) next_word_register (.clk, .rst, .d(next_word_next), .q(next_word));
   voted_register #(.WIDTH(1)) complete_register (.clk, .rst, .d(complete_next), .q(capture_complete));
-  voted_register #(.WIDTH(3)) fetch_register (.clk, .rst, .d(fetch_next), .q(fetch));
+  voted_register #(.WIDTH(6), .RESET_VALUE(6'd1)) fetch_register (.clk, .rst, .d(fetch_next), .q(fetch));
 
   // the counters step to values formed a cycle earlier, which holds because
   // words are taken six cycles apart, and each half of a counter has its own
@@ -108,17 +117,21 @@ module sram_subsystem (
   );
   voted_register #(.WIDTH(23)) untaken_step_register (.clk, .rst(1'b0), .d(untaken - 1'b1), .q(untaken_step));
 
-  assign untaken_first = capture_words - 1'b1;
+  // the first values are registered from the word count on every clock, which holds because the
+  // count is steady from the clock of the command and the clears follow it by two clocks
+  voted_register #(.WIDTH(23)) untaken_first_register (
+    .clk, .rst(1'b0), .d(capture_words - 1'b1), .q(untaken_first)
+  );
 
   for (genvar part = 0; part < 4; part++) begin : take
     voted_register #(.WIDTH(1)) taking_register (.clk, .rst, .d(take_now), .q(taking[part]));
   end
 
   for (genvar half = 0; half < 2; half++) begin : clear
-    voted_register #(.WIDTH(1)) clear_word_register (.clk, .rst, .d(capture_start), .q(clear_word[half]));
+    voted_register #(.WIDTH(1)) clear_word_register (.clk, .rst, .d(capture_start_seen), .q(clear_word[half]));
   end
 
-  voted_register #(.WIDTH(1)) load_limit_register (.clk, .rst, .d(capture_start), .q(load_limit));
+  voted_register #(.WIDTH(1)) load_limit_register (.clk, .rst, .d(capture_start_seen), .q(load_limit));
 
   // commands are registered first and wait while the other engine is busy
   logic capture_held, replay_held;
@@ -129,10 +142,10 @@ module sram_subsystem (
   assign fifo_reset = replay_a_in_reset | replay_b_in_reset;
 
   voted_register #(.WIDTH(1)) capture_held_register (
-    .clk, .rst, .d(!stop && !capture_begin && (capture_held || capture_start)), .q(capture_held)
+    .clk, .rst, .d(!stop_seen && !capture_begin && (capture_held || capture_start_seen)), .q(capture_held)
   );
   voted_register #(.WIDTH(1)) replay_held_register (
-    .clk, .rst, .d(!stop && !starting && !fifo_reset && (replay_held || replay_start)), .q(replay_held)
+    .clk, .rst, .d(!stop_seen && !starting && !fifo_reset && (replay_held || replay_start_seen)), .q(replay_held)
   );
 
   assign capture_begin = capture_held && !replaying;
@@ -145,7 +158,7 @@ module sram_subsystem (
 
   for (genvar side = 0; side < 2; side++) begin : count
     voted_register #(.WIDTH(1)) clear_written_register (
-      .clk, .rst(count_rst), .d(capture_start), .q(clear_written[side])
+      .clk, .rst(count_rst), .d(capture_start_seen), .q(clear_written[side])
     );
     voted_register #(.WIDTH(23), .RESET_VALUE('1)) unwritten_register (
       .clk, .rst(count_rst), .d(unwritten_next[side]), .q(unwritten[side])
@@ -154,11 +167,18 @@ module sram_subsystem (
       .clk, .rst(1'b0), .d(unwritten[side] - 1'b1), .q(unwritten_step[side])
     );
 
+    // half the count less one, rounded up for side a, in one subtraction; a count of all ones,
+    // which the control never sends, would give side a half the count instead of -1
+    voted_register #(.WIDTH(23)) unwritten_first_register (
+      .clk, .rst(1'b0), .d({1'b0, capture_words[22:1]} - 23'(side == 1 || !capture_words[0])),
+      .q(unwritten_first[side])
+    );
+
     always_comb begin
       unwritten_next[side][11:0] = granted_seen[side] ? unwritten_step[side][11:0] : unwritten[side][11:0];
       unwritten_next[side][22:12] = granted_high[side] ? unwritten_step[side][22:12] : unwritten[side][22:12];
       if (clear_written[side])
-        unwritten_next[side] = 23'((capture_words + 23'(side == 0)) >> 1) - 1'b1;
+        unwritten_next[side] = unwritten_first[side];
     end
   end
 
@@ -176,7 +196,7 @@ module sram_subsystem (
   // capture fifo reads, one word every six cycles
   // words ahead of the first-word flag are left from an earlier capture and
   // are dropped
-  logic        slot_busy [2], slot_busy_next [2];
+  logic        slot_busy_ahead [2];
   logic [35:0] fetched;
   logic        fetch_flag;
   logic        target;
@@ -184,10 +204,17 @@ module sram_subsystem (
 
   // the read enable is registered from the next values of what it reads, so
   // that the fifo's empty flag meets it inside the fifo alone
+  // it is written out for the cycles in which it can be set, fetch cycles 5 and
+  // 0 with no stop or capture begin, where the word index only clears, and a
+  // running capture means an idle replay engine, so the held command stands for
+  // the capture begin
+  logic target_next;
+
   assign target = next_word[0];
-  assign read_enable_next = capturing_next && fetch_next == 3'd0 && !slot_busy_next[next_word_next[0]] &&
-                            !untaken[22] && !capture_begin;
+  assign target_next = !clear_word[0] && next_word[0];
   assign capture_read = capture_read_enable && !capture_empty;
+  assign read_enable_next = capturing && !capture_held && !stop_seen && !finished && !untaken[22] &&
+                            (fetch[5] || (fetch[0] && !capture_read)) && !slot_busy_ahead[target_next];
 
   voted_register #(.WIDTH(1)) read_enable_register (
     .clk, .rst, .d(read_enable_next), .q(capture_read_enable)
@@ -197,12 +224,29 @@ module sram_subsystem (
   // of the upset campaign's netlist
 `ifdef VERILATOR
   logic words_left;
+  logic slot_busy [2];
 
   always_ff @(posedge clk) begin
     words_left <= !untaken[22] && !capture_begin;
-    if (!rst)
-      assert (capture_read_enable == (capturing && fetch == 3'd0 && !slot_busy[target] && words_left))
+    for (int side = 0; side < 2; side++)
+      slot_busy[side] <= !rst && slot_enable && (slot_load[side] || (slot_busy[side] && !granted_seen[side]));
+    if (!rst) begin
+      assert (capture_read_enable == (capturing && fetch[0] && !slot_busy[target] && words_left))
         else $error("capture read enable formed ahead differs");
+      assert (slot_busy_ahead[0] == (slot_enable && (slot_load[0] || (slot_busy[0] && !granted_seen[0])))
+              && slot_busy_ahead[1] == (slot_enable && (slot_load[1] || (slot_busy[1] && !granted_seen[1]))))
+        else $error("slot busy formed ahead differs");
+      assert (!(capturing && replaying)) else $error("capture and replay both running");
+      assert ($onehot(fetch)) else $error("fetch cycle not one-hot");
+      for (int side = 0; side < 2; side++) begin
+        if (clear_written[side])
+          assert (unwritten_first[side] == 23'((capture_words + 23'(side == 0)) >> 1) - 1'b1)
+            else $error("first count of words to write differs");
+        if (start_local)
+          assert (last[side] == 23'((replay_words + 23'(side == 0)) >> 1) - 1'b1)
+            else $error("last replay word differs");
+      end
+    end
   end
 `endif
 
@@ -229,7 +273,7 @@ module sram_subsystem (
   end
 
   assign fetch_flag = flag_bit ^ flag_flipped;
-  assign take_now = fetch == 3'd3 && !stop && !capture_begin && (first_seen || fetch_flag);
+  assign take_now = fetch[3] && !stop_seen && !capture_begin && (first_seen || fetch_flag);
 
   logic take_fetched, take_high;
 
@@ -238,6 +282,8 @@ module sram_subsystem (
 
   // the word reaches its side's slot through one register here, and the slot
   // counts as busy until that side's registered grant returns
+  // the busy flag is kept a clock ahead, from the values that load the slot's
+  // enable, load and grant registers
   voted_register #(.WIDTH(21)) load_address_register (
     .clk, .rst(1'b0), .d(take_fetched ? next_word[21:1] : load_address), .q(load_address)
   );
@@ -247,22 +293,21 @@ module sram_subsystem (
     voted_register #(.WIDTH(1)) granted_register (.clk, .rst, .d(granted[side]), .q(granted_seen[side]));
     voted_register #(.WIDTH(1)) granted_high_register (.clk, .rst, .d(granted[side]), .q(granted_high[side]));
 
-    assign slot_busy_next[side] = !rst && slot_enable &&
-                                  (slot_load[side] || (slot_busy[side] && !granted_seen[side]));
-
     voted_register #(.WIDTH(1)) load_register (.clk, .rst, .d(take_fetched && target == side), .q(slot_load[side]));
-    voted_register #(.WIDTH(1)) busy_register (.clk, .rst, .d(slot_busy_next[side]), .q(slot_busy[side]));
+    voted_register #(.WIDTH(1)) busy_register (
+      .clk, .rst,
+      .d(capturing && ((take_fetched && target == side) || (slot_busy_ahead[side] && !granted[side]))),
+      .q(slot_busy_ahead[side])
+    );
   end
 
-  // end of capture
-  logic at_limit, drained, completing;
+  // end of capture, every word counted and both write stages empty
+  assign completing = capturing && finished;
 
-  assign completing = capturing && at_limit && drained;
-
-  voted_register #(.WIDTH(1)) at_limit_register (
-    .clk, .rst(1'b0), .d(unwritten[0][22] && unwritten[1][22] && !capture_begin), .q(at_limit)
+  voted_register #(.WIDTH(1)) finished_register (
+    .clk, .rst(1'b0), .d(unwritten[0][22] && unwritten[1][22] && !capture_begin && !busy[0] && !busy[1]),
+    .q(finished)
   );
-  voted_register #(.WIDTH(1)) drained_register (.clk, .rst(1'b0), .d(!busy[0] && !busy[1]), .q(drained));
 
   // word index, cleared in the cycle after the command, before the capture
   // can take a word
@@ -282,42 +327,18 @@ module sram_subsystem (
       untaken_next[22:12] = untaken_first[22:12];
   end
 
-  always_comb begin
-    capturing_next = capturing;
-    first_seen_next = first_seen;
-    complete_next = capture_complete;
-    fetch_next = fetch;
+  // capture state, a begin taking precedence over a stop and a stop over the end
+  logic fetch_restart;
 
-    case (fetch)
-      3'd0: if (capture_read) fetch_next = 3'd1;
-      3'd5: fetch_next = 3'd0;
-      default: fetch_next = fetch + 1'b1;
-    endcase
+  assign fetch_restart = stop_seen || capture_begin;
+  assign capturing_next = capture_begin || (capturing && !stop_seen && !finished);
+  assign complete_next = !capture_begin && !capture_start_seen && (capture_complete || completing);
+  assign first_seen_next = !capture_begin && (first_seen || take_fetched);
 
-    if (take_fetched)
-      first_seen_next = 1'b1;
-
-    // complete once the write stages are empty
-    if (completing) begin
-      capturing_next = 1'b0;
-      complete_next = 1'b1;
-    end
-
-    if (stop) begin
-      capturing_next = 1'b0;
-      fetch_next = 3'd0;
-    end
-
-    if (capture_start)
-      complete_next = 1'b0;
-
-    if (capture_begin) begin
-      capturing_next = 1'b1;
-      first_seen_next = 1'b0;
-      complete_next = 1'b0;
-      fetch_next = 3'd0;
-    end
-  end
+  // fetch cycle, one-hot, waiting in cycle 0 for a read
+  assign fetch_next[0] = fetch_restart || fetch[5] || (fetch[0] && !capture_read);
+  assign fetch_next[1] = !fetch_restart && fetch[0] && capture_read;
+  assign fetch_next[5:2] = fetch_restart ? 4'd0 : fetch[4:1];
 
   // replay state, triplicated
   logic        replaying_next;
@@ -330,11 +351,11 @@ module sram_subsystem (
   voted_register #(.WIDTH(1)) replaying_register (.clk, .rst, .d(replaying_next), .q(replaying));
 
   assign replay_busy = replaying;
-  assign starting = replay_held && !replaying && !capturing && !capture_held && !fifo_reset && !stop;
+  assign starting = replay_held && !replaying && !capturing && !capture_held && !fifo_reset && !stop_seen;
 
   // a stop or fifo reset reaches both sides two cycles later, and each side
   // then cancels every read granted before and withholds the read of that cycle
-  assign halt = stop | fifo_reset;
+  assign halt = stop_seen | fifo_reset;
 
   // the start is registered once for each side and once for the logic here
   voted_register #(.WIDTH(1)) start_local_register (.clk, .rst, .d(starting), .q(start_local));
@@ -350,9 +371,14 @@ module sram_subsystem (
     );
     // the command's word count is held until the next command, which comes
     // too late to reach a side's copy at the start, or is a stop
-    voted_register #(.WIDTH(23)) last_register (
-      .clk, .rst, .d(23'((replay_words + 23'(side == 0)) >> 1) - 1'b1), .q(last[side])
+    // the count is halved and then reduced in two clocks, which still reaches the
+    // side with the start, because the start follows the command by three clocks
+    logic [22:0] half;
+
+    voted_register #(.WIDTH(23)) half_register (
+      .clk, .rst, .d(23'((replay_words + 23'(side == 0)) >> 1)), .q(half)
     );
+    voted_register #(.WIDTH(23)) last_register (.clk, .rst, .d(half - 1'b1), .q(last[side]));
     voted_register #(.WIDTH(1)) done_register (.clk, .rst, .d(done[side]), .q(done_seen[side]));
     voted_register #(.WIDTH(1)) start_register (.clk, .rst, .d(starting), .q(start_issue[side]));
 
@@ -395,10 +421,13 @@ module sram_subsystem (
   voted_register #(.WIDTH(1)) scrub_restart_register (.clk, .rst, .d(completing), .q(scrub_restart));
 
   for (genvar side = 0; side < 2; side++) begin : scrub_range
-    logic [22:0] capture_last;
+    logic [22:0] capture_half, capture_last;
 
+    voted_register #(.WIDTH(23)) capture_half_register (
+      .clk, .rst(1'b0), .d(23'((capture_limit + 23'(side == 0)) >> 1)), .q(capture_half)
+    );
     voted_register #(.WIDTH(23)) capture_last_register (
-      .clk, .rst(1'b0), .d(23'((capture_limit + 23'(side == 0)) >> 1) - 1'b1), .q(capture_last)
+      .clk, .rst(1'b0), .d(capture_half - 1'b1), .q(capture_last)
     );
     voted_register #(.WIDTH(23), .RESET_VALUE('1)) scrub_last_register (
       .clk, .rst, .d(completing ? capture_last : (start_local ? last[side] : scrub_last[side])), .q(scrub_last[side])

@@ -204,10 +204,10 @@ module async_fifo #(
   // clear, where it reads the write pointer
   // the registered vote is converted in two clocks, each half on its own first and then the lower
   // half joined to the upper, so wr_level follows the read pointer as the full flag does
-  logic [DEPTH_LOG2:0] rd_partial_wr, rd_partial_wr_next;
+  // the first step takes each copy's own registered vote, which reads 0 while the side is held
+  logic [DEPTH_LOG2:0] rd_partial_wr;
 
   assign rd_partial_wr = vote(rd_partial_wr_copies);
-  assign rd_partial_wr_next = wr_in_reset ? '0 : from_gray_halves(vote(rd_gray_voted_wr_copies));
   assign rd_pointer_wr_next = wr_in_reset ? '0 : join_halves(rd_partial_wr);
 
   always_ff @(posedge wr_clk)
@@ -284,7 +284,7 @@ module async_fifo #(
       gray <= wr_gray_next;
       gray_pushed <= wr_gray_pushed_next;
       gray_ahead <= wr_gray_ahead_next;
-      read_partial <= rd_partial_wr_next;
+      read_partial <= from_gray_halves(read_gray_voted);
       read_pointer <= rd_pointer_wr_next;
       request <= wr_request_next;
       read_request_acknowledge <= rd_request_acknowledge_next;

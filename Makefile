@@ -15,7 +15,7 @@ MODEL_LIBRARY = $(BUILD)/model/libacqmodel.a
 MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/tools/*.cpp))
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
-.PHONY: all ci test lint docs model-test sim coverage synth constraints pnr pnr-release ooc picture flow-test pack pack-ci mutants model detect watchdog-default full-length release clean
+.PHONY: all ci test lint docs model-test sim coverage synth depth constraints pnr pnr-release ooc picture flow-test pack pack-ci mutants model detect watchdog-default full-length release clean
 .PHONY: seu-classes seu seu-sample
 .DELETE_ON_ERROR:
 
@@ -217,6 +217,10 @@ $(BUILD)/synth/acq.json: $(RTL_SOURCES) scripts/synth.tcl
 	python3 scripts/check_constraints.py --lpf constraints/acq.lpf --netlist $@
 
 synth: $(BUILD)/synth/acq.json
+
+# register inputs with five or more LUT levels in front of them, by clock
+depth: $(BUILD)/synth/acq.json
+	python3 scripts/lut_depth.py $< --minimum 5
 
 # every flip-flop of the synthesized netlist has exactly one protection class
 seu-classes: $(BUILD)/synth/acq.json

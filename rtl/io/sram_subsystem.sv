@@ -52,6 +52,13 @@ module sram_subsystem (
   reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst));
   reset_copies side_b_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_rst));
 
+  // the word ranges of each side have their own copies, because their resets reach every bit
+  logic range_rst [2];
+
+  for (genvar side = 0; side < 2; side++) begin : range
+    reset_copies range_reset_copies (.clk, .reset_in(reset_source), .rst(range_rst[side]));
+  end
+
   // commands, registered once more so that the link's votes and the operation's decode stay off
   // the unit's paths
   logic capture_start_seen, replay_start_seen, stop_seen;
@@ -376,9 +383,9 @@ module sram_subsystem (
     logic [22:0] half;
 
     voted_register #(.WIDTH(23)) half_register (
-      .clk, .rst, .d(23'((replay_words + 23'(side == 0)) >> 1)), .q(half)
+      .clk, .rst(range_rst[side]), .d(23'((replay_words + 23'(side == 0)) >> 1)), .q(half)
     );
-    voted_register #(.WIDTH(23)) last_register (.clk, .rst, .d(half - 1'b1), .q(last[side]));
+    voted_register #(.WIDTH(23)) last_register (.clk, .rst(range_rst[side]), .d(half - 1'b1), .q(last[side]));
     voted_register #(.WIDTH(1)) done_register (.clk, .rst, .d(done[side]), .q(done_seen[side]));
     voted_register #(.WIDTH(1)) start_register (.clk, .rst, .d(starting), .q(start_issue[side]));
 
@@ -430,7 +437,7 @@ module sram_subsystem (
       .clk, .rst(1'b0), .d(capture_half - 1'b1), .q(capture_last)
     );
     voted_register #(.WIDTH(23), .RESET_VALUE('1)) scrub_last_register (
-      .clk, .rst, .d(completing ? capture_last : (start_local ? last[side] : scrub_last[side])), .q(scrub_last[side])
+      .clk, .rst(range_rst[side]), .d(completing ? capture_last : (start_local ? last[side] : scrub_last[side])), .q(scrub_last[side])
     );
   end
 

@@ -424,8 +424,17 @@ module sram_subsystem (
   // scrub range, the words of the capture just completed or of the pass just
   // started, and a walk from word 0 after a capture; a pass start is taken from
   // its register, because the start waits on both replay FIFOs' in-reset levels
-  voted_register #(.WIDTH(1)) scrub_arm_register (.clk, .rst, .d(completing | start_local), .q(scrub_arm));
-  voted_register #(.WIDTH(1)) scrub_restart_register (.clk, .rst, .d(completing), .q(scrub_restart));
+  // the range, its arm and the restart follow the end of capture or the start
+  // by a registered copy for each half of each side's range, which keeps the
+  // load on each vote small
+  logic range_complete, range_start;
+  logic [1:0] range_complete_part [2], range_start_part [2];
+
+  voted_register #(.WIDTH(1)) range_complete_register (.clk, .rst, .d(completing), .q(range_complete));
+  voted_register #(.WIDTH(1)) range_start_register (.clk, .rst, .d(start_local), .q(range_start));
+
+  voted_register #(.WIDTH(1)) scrub_arm_register (.clk, .rst, .d(range_complete | range_start), .q(scrub_arm));
+  voted_register #(.WIDTH(1)) scrub_restart_register (.clk, .rst, .d(range_complete), .q(scrub_restart));
 
   for (genvar side = 0; side < 2; side++) begin : scrub_range
     logic [22:0] capture_half, capture_last;
@@ -436,8 +445,27 @@ module sram_subsystem (
     voted_register #(.WIDTH(23)) capture_last_register (
       .clk, .rst(1'b0), .d(capture_half - 1'b1), .q(capture_last)
     );
-    voted_register #(.WIDTH(23), .RESET_VALUE('1)) scrub_last_register (
-      .clk, .rst(range_rst[side]), .d(completing ? capture_last : (start_local ? last[side] : scrub_last[side])), .q(scrub_last[side])
+
+    for (genvar half = 0; half < 2; half++) begin : part
+      voted_register #(.WIDTH(1)) complete_part_register (
+        .clk, .rst, .d(completing), .q(range_complete_part[side][half])
+      );
+      voted_register #(.WIDTH(1)) start_part_register (
+        .clk, .rst, .d(start_local), .q(range_start_part[side][half])
+      );
+    end
+
+    voted_register #(.WIDTH(12), .RESET_VALUE('1)) scrub_last_low_register (
+      .clk, .rst(range_rst[side]),
+      .d(range_complete_part[side][0] ? capture_last[11:0] :
+         (range_start_part[side][0] ? last[side][11:0] : scrub_last[side][11:0])),
+      .q(scrub_last[side][11:0])
+    );
+    voted_register #(.WIDTH(11), .RESET_VALUE('1)) scrub_last_high_register (
+      .clk, .rst(range_rst[side]),
+      .d(range_complete_part[side][1] ? capture_last[22:12] :
+         (range_start_part[side][1] ? last[side][22:12] : scrub_last[side][22:12])),
+      .q(scrub_last[side][22:12])
     );
   end
 

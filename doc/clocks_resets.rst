@@ -195,7 +195,8 @@ the synchronized reset is then registered in two stages of three copies
 through one LUT and still no single flip-flop can reset the domain. There is
 one such unit beside each unit of the domain, all loaded from the same voted
 synchronizer output: each FIFO side, the SRAM subsystem's shared logic, its
-word counts and each SRAM side, the correlator front and its replay merge, each
+word counts, each side's word ranges and each SRAM side's controller, replay
+reads and scrub engine, the correlator front and its replay merge, each
 lane quadrant, the back end, the pass completion and the domain's links. The
 first stage's copies share that one source net across the die, so the placer
 pulls them toward its middle; the second stage takes one short net from the

@@ -1,6 +1,8 @@
 module sram_side (
   input  logic        clk,
   input  logic        rst,
+  input  logic        replay_rst,
+  input  logic        scrub_rst,
   input  logic        slot_enable,
   input  logic        slot_load,
   input  logic [20:0] load_address,
@@ -84,12 +86,12 @@ module sram_side (
   logic        request_next;
   logic [3:0]  in_flight, in_flight_next;
 
-  voted_register #(.WIDTH(21)) address_register (.clk, .rst, .d(address_next), .q(address));
-  voted_register #(.WIDTH(23)) count_register (.clk, .rst, .d(count_next), .q(count));
-  voted_register #(.WIDTH(1)) more_register (.clk, .rst, .d(more_next), .q(more));
-  voted_register #(.WIDTH(1)) issued_register (.clk, .rst, .d(read_grant), .q(issued));
-  voted_register #(.WIDTH(1)) request_register (.clk, .rst, .d(request_next), .q(read_request));
-  voted_register #(.WIDTH(4)) in_flight_register (.clk, .rst, .d(in_flight_next), .q(in_flight));
+  voted_register #(.WIDTH(21)) address_register (.clk, .rst(replay_rst), .d(address_next), .q(address));
+  voted_register #(.WIDTH(23)) count_register (.clk, .rst(replay_rst), .d(count_next), .q(count));
+  voted_register #(.WIDTH(1)) more_register (.clk, .rst(replay_rst), .d(more_next), .q(more));
+  voted_register #(.WIDTH(1)) issued_register (.clk, .rst(replay_rst), .d(read_grant), .q(issued));
+  voted_register #(.WIDTH(1)) request_register (.clk, .rst(replay_rst), .d(request_next), .q(read_request));
+  voted_register #(.WIDTH(4)) in_flight_register (.clk, .rst(replay_rst), .d(in_flight_next), .q(in_flight));
 
   voted_register #(.WIDTH(21)) address_step_register (.clk, .rst(1'b0), .d(address + 1'b1), .q(address_step));
   voted_register #(.WIDTH(23)) count_step_register (.clk, .rst(1'b0), .d(count - 1'b1), .q(count_step));
@@ -98,7 +100,7 @@ module sram_side (
   // and of the count, which keeps the load on each vote small
   for (genvar part = 0; part < 4; part++) begin : select
     voted_register #(.WIDTH(1)) start_part_register (.clk, .rst(1'b0), .d(start), .q(start_part[part]));
-    voted_register #(.WIDTH(1)) issued_part_register (.clk, .rst, .d(read_grant), .q(issued_part[part]));
+    voted_register #(.WIDTH(1)) issued_part_register (.clk, .rst(replay_rst), .d(read_grant), .q(issued_part[part]));
   end
 
   always_comb begin
@@ -163,7 +165,7 @@ module sram_side (
   end
 
   voted_register #(.WIDTH(1)) done_register (
-    .clk, .rst, .d(!start_seen && !more && in_flight == '0), .q(done)
+    .clk, .rst(replay_rst), .d(!start_seen && !more && in_flight == '0), .q(done)
   );
 
   // ecc check of replay and scrub reads, counted alike
@@ -229,30 +231,30 @@ module sram_side (
   logic        scrub_read_next, scrub_write_next, active_next;
   logic [2:0]  match, match_next;
 
-  voted_register #(.WIDTH(2)) scrub_state_register (.clk, .rst, .d(scrub_state_next), .q(scrub_state));
-  voted_register #(.WIDTH(21)) walk_register (.clk, .rst, .d(walk_next), .q(walk));
+  voted_register #(.WIDTH(2)) scrub_state_register (.clk, .rst(scrub_rst), .d(scrub_state_next), .q(scrub_state));
+  voted_register #(.WIDTH(21)) walk_register (.clk, .rst(scrub_rst), .d(walk_next), .q(walk));
   voted_register #(.WIDTH(21)) walk_step_register (.clk, .rst(1'b0), .d(walk + 1'b1), .q(walk_step));
-  voted_register #(.WIDTH($clog2(SCRUB_INTERVAL))) pace_register (.clk, .rst, .d(pace + 1'b1), .q(pace));
-  voted_register #(.WIDTH(1)) tick_register (.clk, .rst, .d(pace == '1), .q(tick));
-  voted_register #(.WIDTH(1)) due_register (.clk, .rst, .d(due_next), .q(due));
+  voted_register #(.WIDTH($clog2(SCRUB_INTERVAL))) pace_register (.clk, .rst(scrub_rst), .d(pace + 1'b1), .q(pace));
+  voted_register #(.WIDTH(1)) tick_register (.clk, .rst(scrub_rst), .d(pace == '1), .q(tick));
+  voted_register #(.WIDTH(1)) due_register (.clk, .rst(scrub_rst), .d(due_next), .q(due));
 
   // the walk moves two cycles after the advance, from controls registered for
   // each part of it, and no scrub is requested in the cycle between
   logic [2:0] walk_move, walk_zero;
 
-  voted_register #(.WIDTH(1)) advanced_register (.clk, .rst, .d(advance), .q(advanced));
+  voted_register #(.WIDTH(1)) advanced_register (.clk, .rst(scrub_rst), .d(advance), .q(advanced));
 
   for (genvar part = 0; part < 3; part++) begin : move
     voted_register #(.WIDTH(1)) walk_move_register (
-      .clk, .rst, .d(advanced || (scrub_state == SCRUB_IDLE && restart_pending)), .q(walk_move[part])
+      .clk, .rst(scrub_rst), .d(advanced || (scrub_state == SCRUB_IDLE && restart_pending)), .q(walk_move[part])
     );
     voted_register #(.WIDTH(1)) walk_zero_register (
       .clk, .rst(1'b0), .d(restart_pending || at_end), .q(walk_zero[part])
     );
   end
-  voted_register #(.WIDTH(1)) active_register (.clk, .rst, .d(active_next), .q(scrub_active));
+  voted_register #(.WIDTH(1)) active_register (.clk, .rst(scrub_rst), .d(active_next), .q(scrub_active));
   voted_register #(.WIDTH(1)) restart_pending_register (
-    .clk, .rst, .d(restart_pending_next), .q(restart_pending)
+    .clk, .rst(scrub_rst), .d(restart_pending_next), .q(restart_pending)
   );
   voted_register #(.WIDTH(1)) at_end_register (
     .clk, .rst(1'b0), .d(walk >= scrub_last_seen[20:0]), .q(at_end)
@@ -277,8 +279,8 @@ module sram_side (
   // holds back a write-back granted in that cycle
   assign hit_next = write_grant && &match;
 
-  voted_register #(.WIDTH(1)) hit_register (.clk, .rst, .d(hit_next), .q(hit));
-  voted_register #(.WIDTH(1)) written_register (.clk, .rst, .d(written_next), .q(written_since));
+  voted_register #(.WIDTH(1)) hit_register (.clk, .rst(scrub_rst), .d(hit_next), .q(hit));
+  voted_register #(.WIDTH(1)) written_register (.clk, .rst(scrub_rst), .d(written_next), .q(written_since));
 
   // the requests are registered from this cycle's state and drop after a grant
   assign active_next = arm_seen ? !scrub_last_seen[22] : scrub_active;
@@ -286,8 +288,8 @@ module sram_side (
                            !restart_pending && !restart_seen && !advanced;
   assign scrub_write_next = scrub_state == SCRUB_WRITING && !scrub_grant && !written_since && !hit;
 
-  voted_register #(.WIDTH(1)) scrub_read_register (.clk, .rst, .d(scrub_read_next), .q(scrub_read_request));
-  voted_register #(.WIDTH(1)) scrub_write_register (.clk, .rst, .d(scrub_write_next), .q(scrub_write_request));
+  voted_register #(.WIDTH(1)) scrub_read_register (.clk, .rst(scrub_rst), .d(scrub_read_next), .q(scrub_read_request));
+  voted_register #(.WIDTH(1)) scrub_write_register (.clk, .rst(scrub_rst), .d(scrub_write_next), .q(scrub_write_request));
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

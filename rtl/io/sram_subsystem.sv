@@ -52,6 +52,15 @@ module sram_subsystem (
   reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst));
   reset_copies side_b_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_rst));
 
+  // each side's replay reads and scrub engine have copies of their own, because their resets reach
+  // every bit of the read address and count and of the walk
+  logic side_a_replay_rst, side_b_replay_rst, side_a_scrub_rst, side_b_scrub_rst;
+
+  reset_copies side_a_replay_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_replay_rst));
+  reset_copies side_b_replay_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_replay_rst));
+  reset_copies side_a_scrub_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_scrub_rst));
+  reset_copies side_b_scrub_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_scrub_rst));
+
   // the word ranges of each side have their own copies, because their resets reach every bit
   logic range_rst [2];
 
@@ -506,7 +515,7 @@ module sram_subsystem (
 
   // sides, each placed beside its own pins
   sram_side side_a (
-    .clk, .rst(side_a_rst),
+    .clk, .rst(side_a_rst), .replay_rst(side_a_replay_rst), .scrub_rst(side_a_scrub_rst),
     .slot_enable, .slot_load(slot_load[0]), .load_address, .load_data(fetched),
     .granted(granted[0]), .busy(busy[0]),
     .start(start_issue[0]), .halt(halt_issue), .credit(credit[0]), .last(last[0]), .done(done[0]),
@@ -518,7 +527,7 @@ module sram_subsystem (
   );
 
   sram_side side_b (
-    .clk, .rst(side_b_rst),
+    .clk, .rst(side_b_rst), .replay_rst(side_b_replay_rst), .scrub_rst(side_b_scrub_rst),
     .slot_enable, .slot_load(slot_load[1]), .load_address, .load_data(fetched),
     .granted(granted[1]), .busy(busy[1]),
     .start(start_issue[1]), .halt(halt_issue), .credit(credit[1]), .last(last[1]), .done(done[1]),

@@ -223,7 +223,7 @@ The range of the walk is set when a capture completes and when a pass starts, fr
    * - capture command
      - No scrub read is granted from the third cycle of the capture on. A read-modify-write in flight carries on, and a capture write to its word drops its write-back. The walk position is kept.
    * - capture complete
-     - The range becomes the new capture and the walk starts again at word 0. Scrub reads are granted again from c + 12 for a last capture write granted in cycle c.
+     - The range becomes the new capture and the walk starts again at word 0. Scrub reads are granted again from c + 11 for a last capture write granted in cycle c.
    * - capture that does not complete (stop, front-end clock loss, fe_clk reset)
      - The range and the walk position are kept, and scrubbing resumes when the capture ends. The walked words then hold either the old or the new capture, and every one of them is a codeword.
    * - pass start
@@ -246,7 +246,7 @@ The capture engine reads a word from the capture FIFO at most every 6 cycles and
 
 The scrub engine sees a capture through its own registered copy of its side's slot enable, which follows the shared capture state by two cycles. No scrub read is issued from the third cycle of a capture on. A scrub read granted in the first two cycles, or any scrub read-modify-write in flight when the capture starts, carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
 
-A capture is complete when every word has been granted and the write stages of both controllers have been empty for a cycle. For a last write granted in cycle c, which lands in c + 4, the capture is complete at the end of c + 6, and only then does the sequencer set capture-valid. Scrub reads are granted again from c + 12 and sample the array from c + 14. Counting the capture complete at its last grant would let a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
+A capture is complete when every word has been granted and the write stages of both controllers have been empty for a cycle. For a last write granted in cycle c, which lands in c + 4, the capture is complete at the end of c + 6, and only then does the sequencer set capture-valid. Scrub reads are granted again from c + 11 and sample the array from c + 13. Counting the capture complete at its last grant would let a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
 
 Pass abort and replay FIFO reset
 --------------------------------

@@ -190,7 +190,7 @@ sram_scrub          On captures of 301 words, a single flip in each SRAM is corr
                     array and counted once, and a double flip is left and counted once a walk.
                     No word beyond the capture is read, and two scrub reads of one word are the
                     side's words times 64 clocks apart. Scrubbing stops from the third cycle of
-                    a capture, restarts at word 0 at c + 12, keeps its place through an aborted
+                    a capture, restarts at word 0 at c + 11, keeps its place through an aborted
                     capture and never reads an upset old word at the last capture address. A
                     read-modify-write in flight as a capture begins lands before the capture
                     write. An sram_clk reset in each of the 4 cycles after a write-back grant

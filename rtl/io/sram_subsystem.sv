@@ -433,9 +433,10 @@ module sram_subsystem (
   // scrub range, the words of the capture just completed or of the pass just
   // started, and a walk from word 0 after a capture; a pass start is taken from
   // its register, because the start waits on both replay FIFOs' in-reset levels
-  // the range, its arm and the restart follow the end of capture or the start
-  // by a registered copy for each half of each side's range, which keeps the
-  // load on each vote small
+  // the range and its arm follow the end of capture or the start by a
+  // registered copy for each half of each side's range, which keeps the load on
+  // each vote small; the restart does not wait, because it must reach the side
+  // before the slot enable drops and the side would scrub the old walk
   logic range_complete, range_start;
   logic [1:0] range_complete_part [2], range_start_part [2];
 
@@ -443,7 +444,7 @@ module sram_subsystem (
   voted_register #(.WIDTH(1)) range_start_register (.clk, .rst, .d(start_local), .q(range_start));
 
   voted_register #(.WIDTH(1)) scrub_arm_register (.clk, .rst, .d(range_complete | range_start), .q(scrub_arm));
-  voted_register #(.WIDTH(1)) scrub_restart_register (.clk, .rst, .d(range_complete), .q(scrub_restart));
+  voted_register #(.WIDTH(1)) scrub_restart_register (.clk, .rst, .d(completing), .q(scrub_restart));
 
   for (genvar side = 0; side < 2; side++) begin : scrub_range
     logic [22:0] capture_half, capture_last;

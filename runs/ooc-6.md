@@ -26,8 +26,13 @@ The first out-of-context runs of these changes then showed paths that began at r
 6 to 9 ns of routing. The shared reset vote reached every bit of both sides' replay and scrub word
 ranges, and each side's reset vote every bit of its read address, count and walk. Each side's word
 ranges, replay reads and scrub engine now have reset copies of their own, loaded from the same source
-in the same cycle, and the ranges, their arm and the walk restart load from registered copies of the
-end of capture and the pass start, one for each half of each side's range.
+in the same cycle, and the ranges and their arm load from registered copies of the end of capture and
+the pass start, one for each half of each side's range. The walk restart was first delayed with them
+(a3a4846 and b064d43 in the table below), but then the slot enable dropped before a side saw the
+restart, and each side scrubbed one word of its old walk after a capture (`sram_scrub`: first scrub
+read at c + 9, address 8, where word 0 at c + 11 is expected). The restart follows the end of capture
+directly again (commit after b064d43); that change moves one register's input and was not run out of
+context.
 
 ## Out of context (MHz at 160 MHz requested)
 

@@ -39,6 +39,7 @@ that delay. In the flattened design that delay is set by a ctrl_clk path (mapped
 ## Fixes for the next run
 
 - The SRAM subsystem is mapped to LUTs as its own module and flattened after (`scripts/synth.tcl`).
-- Each side's word ranges take their reset from their own reset copies, and the ranges, their arm and
-  the walk restart load from registered copies of the end of capture and the pass start, one for each
-  half of each side's range, instead of two votes with 138 loads each.
+- Each side's word ranges take their reset from their own reset copies, and the ranges and their arm
+  load from registered copies of the end of capture and the pass start, one for each half of each
+  side's range, instead of two votes with 138 loads each.
+- Each side's replay reads and scrub engine take their reset from their own reset copies.

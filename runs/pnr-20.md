@@ -51,4 +51,4 @@ placer put tens of rows from their loads, which the next runs must keep together
 
 Placement of seed 3 by `scripts/placement_picture.py --depth 3` on its routed design:
 
-![placement of seed 3](pnr-20-placement.png)
+The placement picture of this seed was replaced by that of run 24 (`pnr-24.md`).

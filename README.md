@@ -93,22 +93,22 @@ flow-test` were rerun after them.
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commits 3092779, 67eb0f6 and 8867956, and the CI dry runs) |
-| unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3) pass on commit 3092779; each fails on broken copies of its unit, and the reset test failed on the FIFO before commit 1bb740b |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commit b839efe and the CI dry run) |
+| unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit dddcc51: 51 runs, 0 failed, 10,623 register bits all agreeing again within 256 clocks, 61,080 RAM words; 3,493 protected bits are single copies (control block, SRAM I/O registers, front-end input cells) (`runs/seu-8.md`). CI's sample passes (CI dry run) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit b839efe: 56 runs, 0 failed, 12,666 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-9.md`). CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-4.md`, commit 3f8fbc5, the same figures as `runs/full-3.md` on the RTL of 8431fbd and `runs/full-5.md` on the folded RTL of 1456012) |
-| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-4.md`, commit 3f8fbc5; again in `runs/full-5.md` on the folded RTL of 1456012, which the landing RTL equals module by module) |
-| whole design placed and routed | met | all four release seeds routed (`runs/pnr-20.md`, the netlist of commit 67eb0f6); CI routes seed 3 of the final netlist (CI dry run) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 20 (`runs/pnr-20.md`, commit 67eb0f6): committed seed 3 corr_clk 75.51 (met) and sram_clk 103.63 MHz (fails), ctrl_clk 73.92, fe_clk 82.73 MHz; seeds 1, 2 and 4 corr_clk 72.74 to 78.22 (met on seeds 1 and 4) and sram_clk 85.88 to 96.25 MHz. Best sram_clk so far, on the netlist before the links' and units' copies: 117.41 MHz on seed 2 with the timing-driven rip-up (`runs/pnr-17.md`) Run 21 repeated run 20's figures on a new machine (`runs/pnr-21.md`); the folded netlist of run 22 missed corr_clk on every routed seed (73.00 to 74.61 MHz, `runs/pnr-22.md`) and was taken out again |
+| 35 s a satellite | met by measured figures on earlier RTL, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-4.md`, commit 3f8fbc5, the same figures as `runs/full-3.md` and `runs/full-5.md`). Not rerun on commit b839efe, whose SRAM commands act a cycle later and whose FIFO flags see the other side two clocks later |
+| whole capture at full length | met on earlier RTL | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-4.md`, commit 3f8fbc5; again in `runs/full-5.md` on the folded RTL of 1456012). Not rerun on commit b839efe |
+| whole design placed and routed | met | all four release seeds routed (`runs/pnr-24.md`, the netlist of commit b839efe); CI routes seed 3 of the final netlist (CI dry run) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 24 (`runs/pnr-24.md`, commit b839efe): committed seed 3 corr_clk 82.20 (met) and sram_clk 100.72 MHz (fails), ctrl_clk 65.88, fe_clk 77.97 MHz; seeds 1, 2 and 4 corr_clk 71.47 to 77.93 (met on seed 2) and sram_clk 92.70 to 103.28 MHz. Run 23 (`runs/pnr-23.md`) met corr_clk on all four seeds with sram_clk 88.14 to 97.00. Best sram_clk so far: 117.41 MHz on seed 2 of an older netlist with the timing-driven rip-up (`runs/pnr-17.md`) |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit 99cfeb8 gave run 20's wire length and every clock to the hundredth of a MHz (CI dry run) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-20.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-20.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 630 local triplicated registers, 11,613 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-20.md`) |
-| SRAM controller arbitration model-checked | met | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts, `sram_pipeline` in 119 s |
-| 90 % line coverage | met | 96.7 % of RTL lines over the twenty-three scenarios (`runs/coverage-5.md`, commit 2eae5ef) |
-| netlist smoke test | met | search_short, 31 checks pass on the netlist of commit bef8e80, the one placed in `runs/pnr-19.md` (`runs/netlist-4.md`); also on the folded netlist of commit 1456012 (`runs/netlist-5.md`). The landing netlist (commit 67eb0f6's RTL) was not run |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-24.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-24.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 724 local triplicated registers, 12,942 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-24.md`) |
+| SRAM controller arbitration model-checked | met for the model, not rerun | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts. The models were neither changed nor rerun for commit b839efe, whose scrub requests, commands and end of capture differ from the modelled registers (known issue 9) |
+| 90 % line coverage | met on earlier RTL | 96.7 % of RTL lines over the twenty-three scenarios (`runs/coverage-5.md`, commit 2eae5ef); not rerun on commit b839efe |
+| netlist smoke test | met on earlier netlists | search_short, 31 checks pass on the netlist of commit bef8e80 (`runs/netlist-4.md`) and on the folded netlist of commit 1456012 (`runs/netlist-5.md`). The netlist of commit b839efe was not run |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
@@ -119,26 +119,24 @@ flow-test` were rerun after them.
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk is missed on every seed of the latest run, and corr_clk on one. In run 20 (`runs/pnr-20.md`,
-   commit 67eb0f6) corr_clk reaches 72.74 to 78.22 MHz (met on the committed seed 3 and on seeds 1 and
-   4) and sram_clk 85.88 to 103.63 MHz. The copies of the eight links and of the SRAM subsystem's and
-   result map's registers took sram_clk down from 96.73 to 113.21 MHz (run 16, `runs/pnr-16.md`) to
-   75.66 to 95.33 MHz (run 19, `runs/pnr-19.md`), because the placer put their votes far from the logic
-   they feed; staging the received commands beside each unit (run 20) won back part of it and met
-   corr_clk on three seeds. Voted copies of the SRAM address and control issue registers cost more
-   still and were taken out again (`runs/pnr-18.md`). Before them, sram_clk was raised by each attempt
-   without reaching 120 MHz: reset copies beside each unit (run 9), registered scrub and FIFO flags
-   (runs 10 and 11), the FIFO's next Gray copies formed by selection, the scrub request and capture
-   read enable formed ahead and a reset copy for the word counts (runs 13 to 16). Router2's
-   timing-driven rip-up raised run 16's placements of seeds 1 and 2 to corr_clk 75.67 and 88.15 MHz
-   and sram_clk 117.38 and 117.41 MHz, the best sram_clk so far, but it never ended on seeds 3 and 4
-   (`runs/pnr-17.md`) nor on any seed of the later netlist (`runs/pnr-18.md`), so it is an option and
-   not the default. Run 20's placements, repeated to the hundredth of a MHz on a new machine
-   (`runs/pnr-21.md`), put SRAM side B on the left half of the device beside the shared SRAM logic,
-   its cells a median 75 to 98 columns from its pins, and its worst paths are routing inside that stretch.
-   Regions for each side beside its pins and for the shared logic never finished the static placer's
-   legalisation, unseeded, seeded in name order or seeded by neighbour means (`runs/pnr-21.md`), and
-   were taken out again. The release criterion is not met, and CI routes with `--timing-allow-fail`.
+1. sram_clk is missed on every seed, and corr_clk on two of the latest run. In run 24 (`runs/pnr-24.md`,
+   commit b839efe) corr_clk reaches 71.47 to 82.20 MHz (met on the committed seed 3 with 7.2 MHz to
+   spare, and on seed 2) and sram_clk 92.70 to 103.28 MHz; run 23 met corr_clk on all four seeds at
+   sram_clk 88.14 to 97.00 MHz (`runs/pnr-23.md`). Runs 23 and 24 brought the deepest sram_clk cones
+   from 10 to 7 LUT levels and the SRAM subsystem's to 5 out of context (`runs/ooc-6.md`), and the
+   corr_clk units' deepest from 11 to 8 (`runs/ooc-5.md`). The subsystem still reaches only 127.50 to
+   145.45 MHz out of context against the 160 MHz aim, and on the full device the worst sram_clk paths
+   are now one to six LUT levels with 8 to 10 ns of routing between units that the placer puts 35 to
+   45 rows apart (the replay FIFO's in-reset level, the SRAM status link's sent count). In the placement
+   picture of seed 3 both SRAM sides sit on the left third of the device, side B across the device from
+   its pins. Earlier attempts, each
+   recorded in runs/: reset copies beside each unit (run 9), registered scrub and FIFO flags (runs 10
+   and 11), requests formed ahead (runs 13 to 16), copies of the links and unit registers, which cost
+   sram_clk (runs 16 and 19), staged commands beside each unit (run 20), voted SRAM issue registers
+   (run 18, taken out), router2's timing-driven rip-up (117.41 MHz on one seed of run 16's netlist, but
+   it never ends on most seeds, `runs/pnr-17.md`), and regions for each SRAM side beside its pins, which
+   never finished the static placer's legalisation (`runs/pnr-21.md`). The release criterion is not
+   met, and CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
@@ -151,13 +149,10 @@ Each item is either a missed target, a check not yet written or a weakness found
 3. The whole single-upset campaign of record flips only the registers whose three copies are built,
    because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
    every such register bit and every protected RAM word flipped it passed with no failed run on commit
-   dddcc51 (`runs/seu-8.md`: 10,623 register bits and 61,080 RAM words); the 3,493 protected bits left
-   out are the control block (3,051), the SRAM address, control and I/O-cell registers (436) and the
-   front-end input cells (6). The corr_back pass state and cancel copies (commit 13f3726) and the
-   command ports' staged copies (commit 67eb0f6) were flipped in campaigns of their own only
-   (`runs/seu-8.md`). The datapath sample does not reach the lanes,
-   which are not opened to VPI, and some bits of `replica_source.phase` have no counterpart name in
-   the simulator's hierarchy.
+   b839efe (`runs/seu-9.md`: 12,666 register bits and 61,080 RAM words); the protected bits left out are
+   the control block, the SRAM address, control and I/O-cell registers and the front-end input cells.
+   The datapath sample does not reach the lanes, which are not opened to VPI, and some bits of
+   `replica_source.phase` have no counterpart name in the simulator's hierarchy.
 4. The SRAM I/O-cell registers and the fabric registers that load the address and control I/O cells
    are single copies in the class `io_register`, with the effect of one upset bounded in
    `doc/protection.rst` (at most two capture words). The campaign flips them like triplicated
@@ -181,8 +176,11 @@ Each item is either a missed target, a check not yet written or a weakness found
    the static placer (`runs/pnr-21.md`), so only the control block has a region.
 9. A capture write that drops an SRAM scrub write-back cannot be produced at the top level, because the
    first capture write always comes after the write-back of a read granted in the capture's first two
-   cycles; only the Murphi models check the drop (`doc/verification.rst`). The `sram_pipeline` model
-   took 119 s of its 300 s limit on commit 8431fbd.
+   cycles; only the Murphi models check the drop (`doc/verification.rst`). The models were last run on
+   commit 8431fbd and were not changed for commit b839efe: the RTL's scrub read and write-back requests
+   are registers loaded a cycle before the modelled request (each grant is one that the model allows,
+   `doc/sram_protocol.rst`), its commands are registered once more, and one register replaces the
+   modelled end-of-capture pair. `rumur` is not installed on this machine, so `make model` was not rerun.
 10. ECC counts made shortly before a PLL lock loss can be lost, because lock loss clears the counters as a
     board reset does (`doc/interface.rst`).
 11. ctrl_clk comes from the same PLL as the other clocks and keeps running while the PLL is unlocked, so
@@ -199,25 +197,26 @@ Each item is either a missed target, a check not yet written or a weakness found
     drain and scan states of corr_back's next-state block repeat their front-error branch. Commits
     1c1f588 to 8867956 fold all four, each module proved equal to its previous version, but the folded
     netlist placed differently and missed corr_clk on every routed seed (`runs/pnr-22.md`), so commit
-    7f1af17 restores the written-out forms and the folds wait for the next place and route that changes
-    the netlist anyway. Also repeated: the SRAM subsystem's fetch and each side's ECC counters, the
+    7f1af17 restores the written-out forms. Runs 23 and 24 changed the netlist without them, so the
+    folds are still only in the history. Also repeated: the SRAM subsystem's fetch and each side's ECC counters, the
     Makefile's Verilator testbench rules (one flag each), the testbench's probes of the two SRAM sides,
     the FIFO testbench's flip tasks of the write and read sides, which name different registers in each
     copy, the FIFO reset testbench's clocks, traffic and random streams against the FIFO testbench's,
     and the FIFO's write and read sides' delayed clear (`duplicates`).
-15. A flip of a scrub engine's word, syndrome or parity register (classed datapath) can make the engine
+15. A flip of a scrub engine's state, word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;
     the ECC counters are then one off (`doc/protection.rst`). The campaign saw the counts change for
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
-    `runs/seu-4.md`, `runs/seu-5.md`).
+    `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
+    `runs/seu-9.md`).
 16. CI took 17 min 52 s on this machine unloaded (CI dry run of commit 7f1af17) and 23 min 4 s with a
     release place and route beside it (commit e054457), against its aim of twenty, most of it the
     static placement and routing of the committed seed in `make pack-ci`.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
     margin left in the worst case (the handshake a clock early and the Gray bits a clock late); a copy
-    two clocks late is not covered (`doc/clocks_resets.rst`). The FIFO reset test assumes a crossing
-    latency of three clocks in one constant, and the older FIFO testbench excuses the write side's
+    two clocks late is not covered (`doc/clocks_resets.rst`). The FIFO tests assume the crossing
+    latency in one constant (five clocks since commit e8f82ab), and the older FIFO testbench excuses the write side's
     level until the write side itself is in reset, so a level error after a read-side reset is caught
     only by the newer test.
 18. The links' source copies take the sender's request only while the link is not busy, which relies on
@@ -228,3 +227,18 @@ Each item is either a missed target, a check not yet written or a weakness found
 19. The floorplan script and the triplication check leave cells at a pin out of every region, but no
     flow-test input holds a pin cell under a region's prefix, so this rule is not tested; no region
     of `constraints/regions.csv` covers a pin cell today.
+20. The SRAM subsystem registers its capture, replay and stop commands once more (commit 4e5bf51), so each
+    acts a cycle later. The command port's tag echo still follows the capture count into the status,
+    but with no cycle to spare; only the scenarios check it.
+21. Four sram_clk registers keep 6 or 7 LUT levels in the full netlist (the capture read enable, the
+    fetch counter, the replay state), two of them the capture FIFO's in-reset and empty votes outside
+    the separately mapped SRAM subsystem, and corr_clk keeps cones of 7 and 8 levels in the peak search,
+    the replica source, the replay merge's held word and the pass timer (`runs/ooc-5.md`, `runs/ooc-6.md`).
+22. The scrub engine's unit testbench ties the new functional write address to the read address, so the
+    separate write address is exercised only by the top-level `scrub_code` scenario.
+23. `doc/protection_classes.csv` classes the replay merge's bookkeeping copies as datapath through
+    `merge.**`, while `doc/protection.rst` lists them as triplicated, so the campaign flips them only as
+    datapath bits.
+24. The full-length runs, coverage, the netlist smoke test, the detection campaign and the Murphi models
+    were not rerun on commit b839efe; their figures in the status table come from the commits named
+    there.

@@ -79,15 +79,14 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 7f1af17 with an empty `HOME` and
-`CI=true`: it passed in 17 min 52 s on this machine, with the twenty-three
-scenarios, the FIFO unit tests (seed 1, and the one-sided reset test on seeds 1
-to 3), the scrub engine test, the upset sample (seed 227235465, 36 register
-flips agreeing again within 256 clocks and 360 RAM words), M1, M2, M3 and M5
-caught, and seed 3 routed and packed (corr_clk 75.51 and sram_clk 103.63 MHz,
-allowed to fail, the figures and wire length 326,207 of runs 20 and 21). Later
-commits change run records and documents only; `make docs` and `make
-flow-test` were rerun after them.
+run is `.ci/run` on a fresh clone of commit 99f06bb with an empty `HOME` and
+`CI=true`: it passed in 31 min 38 s on this machine, with the twenty-three
+scenarios, the FIFO unit tests, the scrub engine test, the upset sample (seed
+50347719, 36 register flips agreeing again within 256 clocks and 360 RAM
+words), M1, M2, M3 and M5 caught, and seed 3 routed and packed (corr_clk 82.20
+and sram_clk 100.72 MHz, allowed to fail, the figures and wire length 345,904
+of run 24). Later commits change the README only; `make docs` was rerun after
+them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -202,7 +201,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     Makefile's Verilator testbench rules (one flag each), the testbench's probes of the two SRAM sides,
     the FIFO testbench's flip tasks of the write and read sides, which name different registers in each
     copy, the FIFO reset testbench's clocks, traffic and random streams against the FIFO testbench's,
-    and the FIFO's write and read sides' delayed clear (`duplicates`).
+    and the FIFO's write and read sides' delayed clear and flag selection (`duplicates`).
 15. A flip of a scrub engine's state, word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;
@@ -210,9 +209,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`).
-16. CI took 17 min 52 s on this machine unloaded (CI dry run of commit 7f1af17) and 23 min 4 s with a
-    release place and route beside it (commit e054457), against its aim of twenty, most of it the
-    static placement and routing of the committed seed in `make pack-ci`.
+16. CI took 31 min 38 s on this machine (CI dry run of commit 99f06bb), against its aim of twenty
+    (17 min 52 s for commit 7f1af17), most of it the static placement and routing of the committed seed
+    in `make pack-ci`, which ran beside the scenarios and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
     margin left in the worst case (the handshake a clock early and the Gray bits a clock late); a copy
     two clocks late is not covered (`doc/clocks_resets.rst`). The FIFO tests assume the crossing
@@ -238,7 +237,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     separate write address is exercised only by the top-level `scrub_code` scenario.
 23. `doc/protection_classes.csv` classes the replay merge's bookkeeping copies as datapath through
     `merge.**`, while `doc/protection.rst` lists them as triplicated, so the campaign flips them only as
-    datapath bits.
+    datapath bits. The merge's registered word-count tests (`capture_one`, `capture_none`, commit
+    d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
+    start would end that pass's replay one word early or late, and no test covers it.
 24. The full-length runs, coverage, the netlist smoke test, the detection campaign and the Murphi models
     were not rerun on commit b839efe; their figures in the status table come from the commits named
     there.

@@ -239,7 +239,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     `merge.**`, while `doc/protection.rst` lists them as triplicated, so the campaign flips them only as
     datapath bits. The merge's registered word-count tests (`capture_one`, `capture_none`, commit
     d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
-    start would end that pass's replay one word early or late, and no test covers it.
+    start could end that pass's replay at the wrong word, and no test covers it.
 24. The full-length runs, coverage, the netlist smoke test, the detection campaign and the Murphi models
     were not rerun on commit b839efe; their figures in the status table come from the commits named
     there.

@@ -35,7 +35,6 @@ module async_fifo #(
     return (copies[0] & copies[SECOND]) | (copies[SECOND] & copies[THIRD]) | (copies[0] & copies[THIRD]);
   endfunction
 
-
   function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -61,7 +60,6 @@ module async_fifo #(
 
   // each half converted within itself, then the lower half corrected by the upper half's lowest bit
   localparam int SPLIT = (DEPTH_LOG2 + 1) / 2;
-
 
   function automatic logic [DEPTH_LOG2:0] from_gray_halves(input logic [DEPTH_LOG2:0] value);
     logic [DEPTH_LOG2:0] result;

@@ -85,8 +85,8 @@ scenarios, the FIFO unit tests, the scrub engine test, the upset sample (seed
 50347719, 36 register flips agreeing again within 256 clocks and 360 RAM
 words), M1, M2, M3 and M5 caught, and seed 3 routed and packed (corr_clk 82.20
 and sram_clk 100.72 MHz, allowed to fail, the figures and wire length 345,904
-of run 24). Later commits change the README only; `make docs` was rerun after
-them.
+of run 24). Later commits change the README and two blank lines of the FIFO only;
+`make docs`, `make lint` and `make fifo-test` were rerun after them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|

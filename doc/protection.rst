@@ -348,7 +348,8 @@ Module                 Source side                                 Destination s
 ``event_link``         pending flag, send strobe, held event
                        (``event_copy``)
 ``snapshot_link``      send strobe, counts already sent
-                       (``snapshot_copy``)
+                       (``snapshot_copy``), registered
+                       increments and totals
 =====================  ==========================================  ==========================================
 
 The request, the acknowledge and the taken flag cross as three copies, each

@@ -100,9 +100,7 @@ answer to a command only when it carries that command's tag, so status from
 before the command is never mistaken for its answer. Snapshots are sent again
 whenever their handshake is free. Counters travel in them as increments since
 the previous snapshot, so the totals kept in the control block survive a reset
-of the counting domain. The increments and the totals they come from are
-registered, so a snapshot carries the counts of the clock before its send, and
-no send follows a clock of counter reset. The counters and the record of what has been sent are
+of the counting domain. The counters and the record of what has been sent are
 cleared only by the domain's board reset (``sram_counter_rst``,
 ``corr_counter_rst``), which follows ``reset_n`` and PLL lock loss, so a count
 made shortly before a host or pass-recovery reset of its domain is sent after

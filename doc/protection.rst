@@ -348,8 +348,7 @@ Module                 Source side                                 Destination s
 ``event_link``         pending flag, send strobe, held event
                        (``event_copy``)
 ``snapshot_link``      send strobe, counts already sent
-                       (``snapshot_copy``), registered
-                       increments and totals
+                       (``snapshot_copy``)
 =====================  ==========================================  ==========================================
 
 The request, the acknowledge and the taken flag cross as three copies, each

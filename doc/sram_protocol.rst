@@ -251,13 +251,13 @@ A capture is complete when every word has been granted and the write stages of b
 Pass abort and replay FIFO reset
 --------------------------------
 
-A pass is ended early by resetting the replay FIFO, which is one reset unit with its corr_clk side. The write side sees a reset of the corr_clk side a few sram_clk cycles later and stays in reset for at least 3 sram_clk cycles, because its in-reset level ends only after the acknowledge has crossed to the corr_clk side and the withdrawn request has crossed back, each through a two-stage synchronizer (an assertion in the simulation checks the 3 cycles at every FIFO reset). The shared logic registers both in-reset levels where they enter it. In every cycle that follows one in which the write side of either replay FIFO is in reset, or in the cycle after a stop arrives, the shared logic halts the pass, so a FIFO reset that begins in cycle r halts it from r + 1. Its halt register reaches each side one cycle later and the side's halt register one cycle after that.
+A pass is ended early by resetting the replay FIFO, which is one reset unit with its corr_clk side. The write side sees a reset of the corr_clk side a few sram_clk cycles later and stays in reset for at least 2 sram_clk cycles, because the in-reset state crosses both ways through synchronizers. In every cycle in which the write side of either replay FIFO is in reset, or in the cycle after a stop arrives, the shared logic halts the pass. Its halt register reaches each side one cycle later and the side's halt register one cycle after that.
 
-For a halt in cycle h, each side in cycle h + 2 withholds its read grant, withdraws its request and clears its read stages and its read outputs, so every replay read granted up to h + 1 is cancelled. The words that left the sides in h + 1 and h + 2 are masked at the FIFO write registers. The word that left in cycle h is written in h + 1, while the FIFO is still in reset, and is dropped there: for a FIFO reset beginning in r, h + 1 is at most r + 2, the third cycle of the reset. No word of the aborted pass can therefore reach the FIFO after its reset ends. After a stop that word does enter the FIFO, and the domain resets that follow the stop in a pass abort remove it.
+For a halt in cycle h, each side in cycle h + 2 withholds its read grant, withdraws its request and clears its read stages and its read outputs, so every replay read granted up to h + 1 is cancelled. The words that left the sides in h + 1 and h + 2 are masked at the FIFO write registers. The word that left in cycle h is written in h + 1, while the FIFO is still in reset, and is dropped there. No word of the aborted pass can therefore reach the FIFO after its reset ends. After a stop that word does enter the FIFO, and the domain resets that follow the stop in a pass abort remove it.
 
 A capture command that arrives while the replay engine still runs is held until the engine stops. A capture may therefore begin while the FIFO reset is still running, with cancelled replay reads and a scrub read-modify-write in flight. A pass command waits until both FIFO resets have ended, and after a pass abort the sequencer sends none until then.
 
-A pass command that is already held when the reset reaches the write side is cleared in the cycles that follow one in which the write side of either replay FIFO is in reset. One that was held a cycle before the reset begins may start in the reset's first cycle and is then halted in the next, as a stop right after a start is. Otherwise that pass would start when the reset ends and fill the FIFO with words of a pass that the corr_clk side no longer runs (see Counterexamples).
+A pass command that is already held when the reset reaches the write side is cleared while the write side of either replay FIFO is in reset. Otherwise that pass would start when the reset ends and fill the FIFO with words of a pass that the corr_clk side no longer runs (see Counterexamples).
 
 sram_clk reset
 --------------

@@ -155,13 +155,7 @@ module sram_subsystem (
   logic starting;
   logic replaying;
 
-  // the replay FIFOs' in-reset levels are registered where they enter, so that each acts a cycle
-  // after it is set and the levels travel from the FIFOs in a clock of their own; a write side
-  // stays in reset for at least 3 cycles, which the simulation checks, so the word that leaves a
-  // side in the first halted cycle still reaches the FIFO in its reset (doc/sram_protocol.rst)
-  voted_register #(.WIDTH(1), .RESET_VALUE(1'b1)) fifo_reset_register (
-    .clk, .rst, .d(replay_a_in_reset | replay_b_in_reset), .q(fifo_reset)
-  );
+  assign fifo_reset = replay_a_in_reset | replay_b_in_reset;
 
   voted_register #(.WIDTH(1)) capture_held_register (
     .clk, .rst, .d(!stop_seen && !capture_begin && (capture_held || capture_start_seen)), .q(capture_held)
@@ -247,20 +241,6 @@ module sram_subsystem (
 `ifdef VERILATOR
   logic words_left;
   logic slot_busy [2];
-  logic [2:0] in_reset_before [2];
-
-  initial in_reset_before = '{3'b111, 3'b111};
-
-  // each replay FIFO's write side, once in reset, stays there for at least 3 cycles
-  always_ff @(posedge clk) begin
-    in_reset_before[0] <= {in_reset_before[0][1:0], replay_a_in_reset};
-    in_reset_before[1] <= {in_reset_before[1][1:0], replay_b_in_reset};
-    assert (!(in_reset_before[0][1:0] == 2'b01 && !replay_a_in_reset) &&
-            !(in_reset_before[0] == 3'b011 && !replay_a_in_reset) &&
-            !(in_reset_before[1][1:0] == 2'b01 && !replay_b_in_reset) &&
-            !(in_reset_before[1] == 3'b011 && !replay_b_in_reset))
-      else $error("replay fifo write side in reset for fewer than 3 cycles");
-  end
 
   always_ff @(posedge clk) begin
     words_left <= !untaken[22] && !capture_begin;

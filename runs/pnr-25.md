@@ -8,10 +8,10 @@ BUILD=... PNR_THREADS=2 RELEASE_JOBS=4`, `--placer static`, plain router2.
 
 | Seed | Wire length after placement | corr_clk (75) | ctrl_clk (50) | fe_clk (40.92) | sram_clk (120) | Run 24 |
 |---|---|---|---|---|---|---|
-| 3 (committed) | 388,512 (HPWL) | 79.96 | 71.73 | 92.45 | 87.27, fails | 82.20, 100.72 |
-| 1 | 381,720 | 78.41 | 72.91 | 77.62 | 83.62, fails | 71.47, 100.22 |
-| 2 | 405,586 | 70.02, fails | 64.61 | 86.42 | 82.92, fails | 77.93, 92.70 |
-| 4 | 416,728 | not routed | | | | 74.50, 103.28 |
+| 3 (committed) | 331,320 | 79.96 | 71.73 | 92.45 | 87.27, fails | 82.20, 100.72 |
+| 1 | 326,358 | 78.41 | 72.91 | 77.62 | 83.62, fails | 71.47, 100.22 |
+| 2 | 343,847 | 70.02, fails | 64.61 | 86.42 | 82.92, fails | 77.93, 92.70 |
+| 4 | 353,906 | not routed | | | | 74.50, 103.28 |
 
 The last column gives run 24's corr_clk and sram_clk. Seed 4 did not route: router2's overuse fell to
 200 wires by iteration 48, then grew to 3,641 by iteration 172, when the 3,600 s limit stopped it. Hold

@@ -95,8 +95,7 @@ var
     granted_seen: boolean;
     busy: boolean;
     other: other_t;
-    at_limit: boolean;
-    drained: boolean;
+    finished: boolean;
   end;
 
   -- shared logic and the modelled side
@@ -137,7 +136,10 @@ var
   end;
   scrub_next: address_t;
 
+  -- the shared logic registers each command once more as it arrives
   command: enum { no_command, capture_command, pass_command };
+  capture_start_seen: boolean;
+  replay_start_seen: boolean;
   sequencer_capturing: boolean;
   capture_valid: boolean;
 
@@ -196,8 +198,7 @@ begin
   undefine capture.fetched_stale;
   undefine capture.slot_address;
   undefine capture.slot_data;
-  undefine capture.at_limit;
-  undefine capture.drained;
+  undefine capture.finished;
   capture.capturing := false;
   capture.fetch := 0;
 end;
@@ -377,8 +378,10 @@ begin
   in_reset := reset != reset_off;
   fifo_in_reset := fifo_reset = fifo_reset_asserted | fifo_reset = fifo_reset_second
                  | fifo_reset = fifo_reset_held;
-  capture_start := command = capture_command;
-  replay_start := command = pass_command;
+  capture_start := capture_start_seen;
+  replay_start := replay_start_seen;
+  capture_start_seen := !in_reset & command = capture_command;
+  replay_start_seen := !in_reset & command = pass_command;
   command := no_command;
   cancel := replay.halt_seen;
   masking := replay.masking;
@@ -534,11 +537,10 @@ begin
       capture.words_left := false;
       capture.fetch := 0;
       undefine capture.fetched_stale;
-      capture.at_limit := false;
-      capture.drained := !busy_seen & other = 0;
+      capture.finished := false;
       epoch := (epoch + 1) % EPOCHS;
     elsif capturing then
-      completing := capture.at_limit & capture.drained;
+      completing := capture.finished;
       if completing then
         assert sequencer_capturing "capture complete with no capture commanded";
         cover "capture complete" true;
@@ -551,9 +553,8 @@ begin
         take := capture.fetch = FETCH_TAKE & (capture.first_seen | !capture.fetched_stale);
         cover "stale capture word dropped" capture.fetch = FETCH_TAKE & !take;
 
-        capture.at_limit := capture.written = CAPTURE_WORDS;
+        capture.finished := capture.written = CAPTURE_WORDS & !busy_seen & other = 0;
         capture.written := capture.written + (granted_seen ? 1 : 0) + (other = OTHER_GRANTED ? 1 : 0);
-        capture.drained := !busy_seen & other = 0;
         capture.words_left := capture.next_word != CAPTURE_WORDS;
 
         if take then
@@ -754,6 +755,8 @@ begin
   scrub_next := 0;
 
   command := no_command;
+  capture_start_seen := false;
+  replay_start_seen := false;
   sequencer_capturing := false;
   capture_valid := true;
 end;
@@ -828,6 +831,8 @@ begin
     capture_valid := false;
   end;
   command := no_command;
+  capture_start_seen := false;
+  replay_start_seen := false;
   fifo_reset := fifo_reset_asserted;
   clear_pass();
 end;
@@ -856,6 +861,7 @@ invariant "array holds the complete capture"
 
 liveness "controller returns to idle"
   reset = reset_off & fifo_reset = fifo_running & command = no_command
+  & !capture_start_seen & !replay_start_seen
   & !sequencer_capturing & !pass.active & !capture.held & !capture.capturing
   & !replay.held & !replay.replaying & !replay.start_issue & !replay.start_seen
   & !replay.halt_issue & !replay.halt_seen & !replay.more & !replay.issued & !replay.request

@@ -136,6 +136,9 @@ var
   end;
   scrub_next: address_t;
 
+  -- the write-back request is registered from the entry's state of the cycle before
+  scrub_write_request: boolean;
+
   -- the shared logic registers each command once more as it arrives
   command: enum { no_command, capture_command, pass_command };
   capture_start_seen: boolean;
@@ -340,8 +343,11 @@ var
 
   write_request: boolean;
   read_request: boolean;
-  scrub_request: boolean;
+  scrub_read: boolean;
   scrub_write: boolean;
+  writing: boolean;
+  scrub_read_grant: boolean;
+  scrub_write_grant: boolean;
   can_write: boolean;
   can_read: boolean;
   write_grant: boolean;
@@ -394,23 +400,25 @@ begin
   granted_seen := capture.granted_seen;
   other := capture.other;
 
-  -- requests, the scrub engine seeing the capture through its copy of the
-  -- slot enable and a capture write to its word a cycle after the grant
+  -- requests, a scrub read seeing the slot enable of the cycle before and a
+  -- capture write to the entry's word a cycle after the grant
   write_request := capture.slot = slot_full;
   read_request := replay.request;
   hit_now := scrub.state != scrub_idle & scrub.hit;
   new_hit := false;
-  scrub_write := scrub.state = scrub_writing;
-  scrub_request := (scrub_write & !scrub.written_since & !hit_now)
-                 | (scrub.state = scrub_idle & !capture.enable_seen & scrub_tick);
+  writing := scrub.state = scrub_writing;
+  scrub_read := scrub.state = scrub_idle & !capture.enable_seen & scrub_tick;
+  scrub_write := scrub_write_request;
+  assert !scrub_write | writing "scrub write-back requested with no corrected word";
 
   -- arbitration, dropped in a reset cycle, and a cancel withholds the replay read
   can_write := since_read >= READ_TO_WRITE - 1;
   can_read := since_write >= WRITE_TO_READ - 1;
   write_grant := !in_reset & write_request & can_write;
   read_grant := !in_reset & read_request & can_read & !write_request & !cancel;
-  scrub_grant := !in_reset & scrub_request & (scrub_write ? can_write : can_read)
-               & !write_request & !read_request;
+  scrub_read_grant := !in_reset & scrub_read & can_read & !write_request & !read_request;
+  scrub_write_grant := !in_reset & scrub_write & !hit_now & can_write & !write_request & !read_request;
+  scrub_grant := scrub_read_grant | scrub_write_grant;
 
   if !in_reset then
     cover "request granted with a write held through the reset in flight"
@@ -418,10 +426,11 @@ begin
       & exists s: stage_t do pipe[s].valid & pipe[s].write & pipe[s].through_reset end;
     cover "replay read held by the write-to-read gap" read_request & !can_read;
     cover "scrub write-back held by the read-to-write gap"
-      scrub_request & scrub_write & !can_write & !write_request & !read_request;
-    cover "capture write and scrub write-back in one cycle"
-      write_request & scrub_write & !scrub.written_since & !hit_now;
-    cover "replay read and scrub request in one cycle" read_request & scrub_request;
+      scrub_write & !hit_now & !can_write & !write_request & !read_request;
+    cover "capture write and scrub write-back in one cycle" write_request & scrub_write & !hit_now;
+    cover "scrub write-back withheld in the cycle a capture write to its word is seen"
+      scrub_write & hit_now & can_write & !write_request & !read_request;
+    cover "replay read and scrub request in one cycle" read_request & (scrub_read | scrub_write);
     cover "replay read withheld by a cancel" read_request & can_read & !write_request & cancel;
   end;
 
@@ -441,10 +450,10 @@ begin
     issued.index := replay.next;
   elsif scrub_grant then
     issued.valid := true;
-    issued.write := scrub_write;
+    issued.write := scrub_write_grant;
     issued.source := from_scrub;
     issued.through_reset := false;
-    if scrub_write then
+    if scrub_write_grant then
       issued.address := scrub.address;
       issued.data := scrub.data;
     else
@@ -467,10 +476,10 @@ begin
     clear_operation(pipe[LAND_STAGE]);
   end;
 
-  -- scrub read data
-  dropping := scrub.state = scrub_writing & (scrub.written_since | hit_now);
-  alias op: pipe[RETURN_STAGE] do
-    if op.valid & !op.write & op.source = from_scrub then
+  -- scrub read data, checked in the cycle after they leave the controller
+  dropping := writing & (scrub.written_since | hit_now);
+  alias op: pipe[PUSH_STAGE] do
+    if op.valid & op.source = from_scrub then
       if !in_reset then
         scrub_data(op);
       end;
@@ -661,6 +670,7 @@ begin
   end;
 
   -- scrub engine
+  scrub_write_request := !in_reset & writing & !scrub_grant & !dropping;
   if in_reset then
     clear_scrub();
   else
@@ -669,7 +679,7 @@ begin
       next_scrub();
     end;
     if scrub_grant then
-      if scrub_write then
+      if scrub_write_grant then
         next_scrub();
       else
         scrub.state := scrub_reading;
@@ -706,12 +716,12 @@ begin
     since_read := 0;
     since_write := 0;
   else
-    if read_grant | (scrub_grant & !scrub_write) then
+    if read_grant | scrub_read_grant then
       since_read := 0;
     elsif since_read < READ_TO_WRITE - 1 then
       since_read := since_read + 1;
     end;
-    if write_grant | (scrub_grant & scrub_write) then
+    if write_grant | scrub_write_grant then
       since_write := 0;
     elsif since_write < WRITE_TO_READ - 1 then
       since_write := since_write + 1;
@@ -753,6 +763,7 @@ begin
   clear_pass();
   clear_scrub();
   scrub_next := 0;
+  scrub_write_request := false;
 
   command := no_command;
   capture_start_seen := false;

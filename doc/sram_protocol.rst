@@ -88,7 +88,7 @@ The pipeline model takes these latencies as parameters.
 
 A write therefore lands 4 cycles after its grant, read data leave the controller 7 cycles after the grant, and a replay word is written into the replay FIFO at the end of cycle c + 8. Both kinds complete in grant order. The SRAM's own forwarding of a pending late write to a read of the same address is not relied on. A read granted 2 cycles after a write, the earliest that the gap allows, has its address sampled on the edge at which the write lands, and the model counts it as returning the old word, as it does for every read sampled before the landing. No read-after-write bypass is built, because no functional read can follow a capture write that closely (see Capture start and completion), and a replay read that follows a scrub write-back to the same address decodes to the same value either way.
 
-Replay words enter the replay FIFO with their check bits and are corrected after it. Their errors are counted from the syndrome formed alongside the FIFO write. A scrub read leaves the controller with ``read_scrub`` set, and the pipeline model takes the scrub engine to decode it in that cycle and to request its write-back from the next one. The RTL requests it a cycle later, from a register loaded under the model's conditions and withheld under them again at the grant, so each write-back it grants is one that the model may grant in that cycle.
+Replay words enter the replay FIFO with their check bits and are corrected after it. Their errors are counted from the syndrome formed alongside the FIFO write. A scrub read leaves the controller with ``read_scrub`` set, the scrub engine checks it in the next cycle, and its write-back request is registered a cycle after that, so a write-back is granted no earlier than 10 cycles after its read. The pipeline model follows these cycles.
 
 Sides and shared logic
 ----------------------
@@ -244,7 +244,7 @@ A capture, pass or stop command is registered once more in the shared logic when
 
 The capture engine reads a word from the capture FIFO at most every 6 cycles and places it in the slot of its controller 6 cycles after the read, through the load register in the shared logic. The block RAM's clock-to-output time of about 5 ns leaves no room for logic behind the FIFO, so the word is registered as it leaves the FIFO, and the correction of its first-word flag is formed from that register and registered in the next cycle. The take of the word is decided from it in the third cycle after the read. The engine reads the next word for a side only when the shared logic's busy flag for that slot is clear, which happens 3 cycles after the slot's write is granted. Words alternate between the sides, so in normal operation the flag is clear 3 cycles before it is needed. Words ahead of the first word whose first-word flag is set are left from an earlier capture and are dropped. Every word from the flagged one on is written.
 
-The scrub engine sees a capture through its own registered copy of its side's slot enable, which follows the shared capture state by two cycles. No scrub read is issued from the third cycle of a capture on. A scrub read granted in the first two cycles, or any scrub read-modify-write in flight when the capture starts, carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
+The scrub engine sees a capture through its read request, which is registered from its side's slot enable and so follows the shared capture state by two cycles. No scrub read is issued from the third cycle of a capture on. A scrub read granted in the first two cycles, or any scrub read-modify-write in flight when the capture starts, carries on. Its write-back is still requested at the lowest priority, and any capture write to its address drops it.
 
 A capture is complete when every word has been granted and the write stages of both controllers have been empty for a cycle. For a last write granted in cycle c, which lands in c + 4, the capture is complete at the end of c + 6, and only then does the sequencer set capture-valid. Scrub reads are granted again from c + 11 and sample the array from c + 13. Counting the capture complete at its last grant would let a scrub read of a just-written address return the old word, and a corrected old word would then be written back over the capture.
 
@@ -275,7 +275,7 @@ The arbitration is checked with two Murphi models. ``make model`` runs both thro
 
 ``sram_messages.m`` models the sequencer, the controller's engines, the arbiter, the SRAM as an in-order queue of requests, the replay FIFO and its credit return, and the corr_clk reader, each acting at its own pace. A command, status or data message that arrives in a state that does not expect it is an explicit error. It takes the credit as the FIFO count plus the reads in flight, which the level rule above bounds, and it keeps the controller in reset until the held write has been performed, which orders its queue as the fixed write latency does. Its sequencer waits for the end of a replay FIFO reset before a capture command as well.
 
-``sram_pipeline.m`` steps the controller and its engines one sram_clk cycle at a time through the stages above, register by register: the gap counters, the issue, output, write and read stages, the capture engine with its fetch counter, first-word flag, load register, slot and the slot's busy, granted and enable flags, the held commands, the replay engine's shared start, halt, mask, credit and end-of-pass registers, the side's copies of them with its request, registered grant and report of every read returned, and the replay FIFO level. It adds the scrub entry at the controller's scrub port, with its registered copy of the slot enable and the register that holds a capture write to the entry's word for one cycle. It chooses the capture FIFO's output (stale words ahead of the first-word flag included), the corr_clk reader, the scrub pacing and the cycle in which a corr_clk reset reaches the FIFO's write side afresh each cycle.
+``sram_pipeline.m`` steps the controller and its engines one sram_clk cycle at a time through the stages above, register by register: the gap counters, the issue, output, write and read stages, the capture engine with its fetch counter, first-word flag, load register, slot, the slot's busy, granted and enable flags and the finished flag, the commands registered on arrival and held, the replay engine's shared start, halt, mask, credit and end-of-pass registers, the side's copies of them with its request, registered grant and report of every read returned, and the replay FIFO level. It adds the scrub entry at the controller's scrub port, with the ECC check's cycle, the write-back request register, the register that holds a capture write to the entry's word for one cycle and the hold that this register puts on the write-back grant. A scrub read may be requested in any cycle in which no entry is in use and the slot enable of the cycle before was clear. It chooses the capture FIFO's output (stale words ahead of the first-word flag included), the corr_clk reader, the scrub pacing and the cycle in which a corr_clk reset reaches the FIFO's write side afresh each cycle.
 
 Both models check the same properties:
 
@@ -297,7 +297,7 @@ Both models check the same properties:
    * - deadlock
      - from every reachable state the controller can return to idle (rumur liveness), and no state is without a successor
 
-Named cover points (for example a capture starting as replay reads are cancelled, a dropped write-back, the replay FIFO at its credit bound, a stale capture word dropped, a request held by each gap and a write held through a reset landing after it) must each be reached, so a run that never reaches one of these cases fails. The pipeline model never reaches a capture write held by the read-to-write gap, and has no cover point for it.
+Named cover points (for example a capture starting as replay reads are cancelled, a dropped write-back, the replay FIFO at its credit bound, a stale capture word dropped, a request held by each gap, a write held through a reset landing after it and a write-back withheld in the cycle in which a capture write to its word is seen) must each be reached, so a run that never reaches one of these cases fails. The pipeline model never reaches a capture write held by the read-to-write gap, and has no cover point for it.
 
 The sizes are the smallest at which the requests collide. Each controller has 3 addresses. The message model's FIFO has a depth of 2, so that three replay reads can be outstanding against it, and at most 3 SRAM requests are in flight. The pipeline model keeps the RTL's credit margin of 8 words below the depth, so its FIFO has a depth of 8 and a ``CREDIT_LEVEL`` of 0. A pass there reads 7 words on the modelled controller, word n from address n mod 3, one more than the credit lets into the FIFO at once, and a capture has 5 words, 3 of them on the modelled controller including the last. Capture data are tags of 3 capture generations times 3 addresses, so a stale or misplaced word differs from the expected one. A run may include one sram_clk reset and one replay FIFO reset at any point, and any number of single-bit upsets in the array while no other word is corrupt. The write side of the replay FIFO stays in reset for at least 2 cycles.
 
@@ -313,13 +313,13 @@ Both models pass against the controller as it is in the RTL, with the figures be
    * - ``sram_messages``
      - 411,033
      - 1,619,784
-     - 7 s
+     - 5 s
    * - ``sram_pipeline``
-     - 1,411,903
-     - 3,825,941
-     - 240 s
+     - 1,630,972
+     - 4,365,710
+     - 143 s
 
-The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 8 s more. The pipeline model also passes with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s). The message model passes with two of each and 4 requests in flight (2,209,941 states, 46 s). These runs are not part of ``make model``, and the pipeline model's were made before the six-cycle capture fetch, the scrub entry's copy of the slot enable and its capture-write register were added.
+The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 4 s more. The registered commands and the scrub entry's check cycle and write-back request raised the pipeline model from 1,411,903 states, which took 132 s on the same machine. The pipeline model passed with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s) before the six-cycle capture fetch was added, and the message model with two of each and 4 requests in flight (2,209,941 states, 46 s). These larger runs are not part of ``make model`` and were not repeated on the present pipeline model.
 
 The models leave out the following:
 
@@ -330,10 +330,14 @@ The models leave out the following:
 - the ECC check and error counters of replay words
 - capture FIFO overflow, front-end clock loss and the capture word rate (a word may be offered at every FIFO read)
 - the clock-crossing delays (the pipeline model returns a credit one cycle after the word is taken and sees commands at once, while the message model allows any delay)
-- the scrub pacing (a scrub read may be requested in any cycle), the scrub engine's decode cycle after ``read_scrub``, the walk range and its restart after a capture, and the real replay FIFO depth and pass length
+- the scrub pacing, the walk range and the walk's restart after a capture, so a scrub read may be granted in the cycle after an entry finishes, two cycles before the RTL allows, and from c + 9 after a capture instead of c + 11
+- the real replay FIFO depth and pass length
+- the separate reset copies of each side's replay reads, scrub engine and word ranges, which the models take as one sram_clk reset
 - the triplicated copies of the control logic, which are modelled as one
 
-Each model was also run with faults placed in copies. In the message model, the written-since flag never set gives a scrub write-back overwriting newer capture data, the credit check leaving out the reads in flight gives a replay FIFO overflow, and the credit return removed leaves every pass unfinished, so its cover point is never reached. In the pipeline model, the written-since flag never set gives the same scrub error. A capture that takes words without the first-word flag breaks the capture check. A mask at the FIFO write registers that is never set lets a word of an aborted pass reach the FIFO after its reset, with no pass running. A credit level one word higher, or a side that may request in consecutive cycles, breaks the credit bound. Four faults pass, and the reason is given for each. A capture that completes without waiting for the write stages passes, because the grant reaches the word count 3 cycles after it is given, when the modelled write has already landed, and the second controller's write stages are not modelled. A cancel that does not withhold the read grant of its own cycle passes, because a FIFO reset lasts at least 2 cycles and so does the halt, and the one-cycle halt of a stop is not modelled. A pass end that does not ignore the side's report for three cycles after a start passes, because the sequencer never overlaps a pass with another command. A read-to-write gap of 2 cycles passes, because the data bus is not modelled.
+Each model was also run with faults placed in copies. In the message model, the written-since flag never set gives a scrub write-back overwriting newer capture data, the credit check leaving out the reads in flight gives a replay FIFO overflow, and the credit return removed leaves every pass unfinished, so its cover point is never reached. In the pipeline model, the written-since flag never set gives the same scrub error, and so does a write-back grant that ignores the capture-write register. A capture that takes words without the first-word flag breaks the capture check. A mask at the FIFO write registers that is never set lets a word of an aborted pass reach the FIFO after its reset, with no pass running. A credit level one word higher, or a side that may request in consecutive cycles, breaks the credit bound.
+
+Four faults pass, and the reason is given for each. A capture that completes without waiting for the write stages passes, because the grant reaches the word count 3 cycles after it is given, when the modelled write has already landed, and the second controller's write stages are not modelled. A cancel that does not withhold the read grant of its own cycle passes, because a FIFO reset lasts at least 2 cycles and so does the halt, and the one-cycle halt of a stop is not modelled. A pass end that does not ignore the side's report for three cycles after a start passes (3,512,470 states, 337 s, longer than the limit of ``make model``), because the sequencer never overlaps a pass with another command. A read-to-write gap of 2 cycles passes, because the data bus is not modelled. The pipeline model's faults were run on its present form, the message model's on its form of commit 8431fbd, which is unchanged since.
 
 Counterexamples
 ---------------
@@ -387,7 +391,7 @@ Each counterexample, and each fault case above, becomes a directed test of the t
      - The write-side level falls by one for each word taken. The next pass fills the FIFO to 510 words and never overflows it.
    * - ``sram_scrub_after_capture_end``
      - Plant a single-bit error in the old word at the last capture address, write the last capture words at the full capture FIFO rate, and arrange for the scrub address to be the last capture address when the capture ends.
-     - The first scrub read is granted no earlier than cycle c + 10 for a last capture write granted in cycle c, and it reads word 0. The array holds the capture, and a replay returns it.
+     - The first scrub read is granted no earlier than cycle c + 11 for a last capture write granted in cycle c, and it reads word 0. The array holds the capture, and a replay returns it.
    * - ``sram_capture_after_pass_abort``
      - Abort a pass by a corr_clk reset alone and send the capture command in the next ctrl_clk cycle.
      - The capture begins no earlier than the cycle after the write side of the replay FIFO shows the reset, and no replay read is granted after it begins. The capture completes with every word in place.

@@ -237,14 +237,15 @@ PLACEMENT ?= --placer static
 # PNR_TIMEOUT and leaves no routed design
 ROUTING ?= --router router2
 REGIONS ?= constraints/regions.csv
+RAM_REGIONS ?= constraints/ram_regions.csv
 FLOORPLAN ?=
 
 # the placer keeps its placement from one netlist and seed, and keeps the cells of each region inside it
 $(PNR_DIR)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floorplan.py \
-    $(wildcard $(REGIONS)) $(FLOORPLAN)
+    $(wildcard $(REGIONS)) $(RAM_REGIONS) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
 	@rm -f $(dir $@)routed.json $(dir $@)report.json
-	FLOORPLAN="$(wildcard $(REGIONS)) $(FLOORPLAN)" timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< \
+	FLOORPLAN="$(wildcard $(REGIONS)) $(RAM_REGIONS) $(FLOORPLAN)" timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< \
 	    --lpf constraints/acq.lpf --textcfg $@ --seed $(SEED) $(PLACEMENT) --threads $(PNR_THREADS) \
 	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py $(ROUTING) \
 	    --report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json $(PNR_FLAGS) \

@@ -4,6 +4,8 @@ import os
 MOVABLE = {"TRELLIS_FF", "TRELLIS_COMB"}
 # cells at a pin are placed by the pin constraints and stay out of the regions
 PINNED = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC"}
+# hard blocks of a region are bound to a site before placement
+LOCKED = {"DP16KD", "MULT18X18D", "ALU54B"}
 
 
 def members(container):
@@ -78,6 +80,21 @@ def inside(box, location):
     return box[0] <= location.x <= box[2] and box[1] <= location.y <= box[3]
 
 
+# The placer's refinement can move a block RAM out of its region, and the repair below moves only
+# logic cells, so each hard block of a region is bound to the region's first free bel of its type
+# before placement and stays there.
+def lock(name, box):
+    cell = cells[name]
+    sites = sorted((ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).y, str(bel), bel) for bel in members(ctx.getBels())
+                   if str(ctx.getBelType(bel)) == str(cell.type) and inside(box, ctx.getBelLocation(bel)))
+    for _, _, site, bel in sites:
+        if ctx.checkBelAvail(bel):
+            ctx.bindBel(bel, cell, type(cell.belStrength).STRENGTH_USER)
+            print(f"Info: floorplan locked {name} at {site}")
+            return
+    raise ValueError(f"no free {cell.type} bel for {name} in its region")
+
+
 def constrain():
     for name, box in boxes.items():
         ctx.createRectangularRegion(name, *box)
@@ -85,6 +102,8 @@ def constrain():
     for name, region in owner.items():
         ctx.constrainCellToRegion(name, region)
         counts[region] = counts.get(region, 0) + 1
+        if str(cells[name].type) in LOCKED:
+            lock(name, boxes[region])
     for path, row in rows:
         x0, y0, x1, y1 = boxes[row["name"]]
         print(f"Info: floorplan region {row['name']} ({x0}, {y0}) to ({x1}, {y1}) from {path}: "

@@ -42,8 +42,6 @@ In each the path leaves a unit, crosses 35 to 45 rows to logic that serves anoth
 back. The next fixes are registers where the status link's sent count and the replay FIFO's in-reset
 level leave their units, so that no path makes the round trip in one clock.
 
-![placement of seed 3](pnr-24-placement.png)
-
-The picture (`make picture`, seed 3) shows both SRAM sides on the left third of the device: side B
+The picture of seed 3 (`make picture`), since replaced by run 27's, showed both SRAM sides on the left third of the device: side B
 (teal) sits above side A beside the shared logic, as in run 21, far from its pins in the right-hand
 column.

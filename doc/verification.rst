@@ -227,23 +227,23 @@ figures.
 Run                             Passes when                                                         Status
 ==============================  ==================================================================  ===================
 full-length simulation          A full capture and full passes in Verilator show the replay rate    passes
-                                of 300 Msps and at most 1 ms of overhead a pass                     (runs/full-4.md)
+                                of 300 Msps and at most 1 ms of overhead a pass                     (runs/full-6.md)
                                 (``make -j3 full-length``, Full-length runs below).
 place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at
-                                and on at least one of three others, all four reported, with no     86 to 104 MHz
-                                allow-fail or allow-unconstrained option (``make pnr-release``).    (runs/pnr-20.md)
+                                and on at least one of three others, all four reported, with no     97 to 116 MHz
+                                allow-fail or allow-unconstrained option (``make pnr-release``).    (runs/pnr-27.md)
 crossing check                  ``scripts/check_crossings.py`` finds every crossing of the routed   passes on seeds 1
                                 design marked and within its bound (:doc:`clocks_resets`), run by   to 4
-                                ``make pnr``.                                                       (runs/pnr-20.md)
+                                ``make pnr``.                                                       (runs/pnr-27.md)
 triplication check              ``scripts/check_triplication.py`` finds the three copies of each    passes on seeds 1
                                 triplicated register by name, none merged in the netlist, and       to 4, control block
                                 each copy of a triplicated instance placed inside its own region    one copy
-                                of ``constraints/regions.csv``, run by ``make pnr``.                (runs/pnr-20.md)
+                                of ``constraints/regions.csv``, run by ``make pnr``.                (runs/pnr-27.md)
 single-upset campaign           On a shortened capture and search, each protected register bit      exists, fails on
                                 and one bit of each protected RAM word, flipped once each at a      the current RTL
                                 random time, leave the results unchanged, and the copies of each
                                 flipped register agree again within the bound (``make seu``,
-                                :doc:`protection`, ``runs/seu-8.md``).
+                                :doc:`protection`, ``runs/seu-9.md``).
 detection campaign              The model detects at least 90 % of satellites at 22 dB-Hz, and      exists, passes
                                 the bound on false alarms is at most 1e-3 per search                (:doc:`overview`)
                                 (``make detect``).
@@ -253,7 +253,7 @@ coverage                        The testbench covers at least 90 % of the RTL's 
                                 (``make coverage``).
 netlist smoke test              search_short passes on the synthesized netlist                      passes on the
                                 (``make netlist-sim``).                                             netlist of commit
-                                                                                                    bef8e80
+                                                                                                    b839efe
 four-state run                  A short Icarus run shows no unknown control output from 10 us       exists, passes, also
                                 after ``reset_n`` is released (``make fourstate``).                 in CI
 SRAM I/O budget                 Setup and hold margins of both SRAM interfaces are positive with    exists, passes
@@ -261,8 +261,8 @@ SRAM I/O budget                 Setup and hold margins of both SRAM interfaces a
 bitstream                       ``ecppack`` packs the routed design.                                exists
 ==============================  ==================================================================  ===================
 
-In the last coverage run the twenty-three scenarios covered 96.7 % of the
-RTL's lines (2,580 of 2,667, ``runs/coverage-5.md``). The state counts and check times of the Murphi models are
+In the last coverage run the twenty-three scenarios covered 96.8 % of the
+RTL's lines (2,651 of 2,738, ``runs/coverage-6.md``). The state counts and check times of the Murphi models are
 given in :doc:`sram_protocol`.
 
 Full-length runs

@@ -79,35 +79,34 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 99f06bb with an empty `HOME` and
-`CI=true`: it passed in 31 min 38 s on this machine, with the twenty-three
+run is `.ci/run` on a fresh clone of commit b4b1caf with an empty `HOME` and
+`CI=true`: it passed in 23 min 58 s on this machine, with the twenty-three
 scenarios, the FIFO unit tests, the scrub engine test, the upset sample (seed
-50347719, 36 register flips agreeing again within 256 clocks and 360 RAM
-words), M1, M2, M3 and M5 caught, and seed 3 routed and packed (corr_clk 82.20
-and sram_clk 100.72 MHz, allowed to fail, the figures and wire length 345,904
-of run 24). Later commits change the README and two blank lines of the FIFO only;
-`make docs`, `make lint` and `make fifo-test` were rerun after them.
+106662412, 36 register flips agreeing again within 256 clocks and 360 RAM
+words), M1, M2, M3 and M5 caught, and seed 3 routed and packed (corr_clk 86.39
+and sram_clk 110.16 MHz, allowed to fail, the figures of run 27). Later commits
+change run records and documents only; `make docs` was rerun after them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
-| 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d) |
-| at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d) |
+| 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d; repeated by `runs/detect-6.md` on commit 5946091) |
+| at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d; repeated by `runs/detect-6.md`) |
 | RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commit b839efe and the CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
-| code phase exact to one sample | not met in every case | largest error 1.097 samples at 22 dB-Hz (2 of 59 reports over one sample) and 1.242 samples at f_h = 14 Hz at 45 dB-Hz, reduced campaigns (`runs/detect-5.md`) |
+| code phase exact to one sample | not met in every case | whole 200-satellite campaign at 22 dB-Hz: largest error 1.097 samples, 2 of 192 reports more than one sample off, mean error 0.015 and -0.029 sample for f_h at or below -100 Hz and from 100 Hz (`runs/detect-6.md`); 1.242 samples at f_h = 14 Hz at 45 dB-Hz in a reduced campaign (`runs/detect-5.md`) |
 | every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit b839efe: 56 runs, 0 failed, 12,666 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-9.md`). CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures on earlier RTL, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.8 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-4.md`, commit 3f8fbc5, the same figures as `runs/full-3.md` and `runs/full-5.md`). Not rerun on commit b839efe, whose SRAM commands act a cycle later and whose FIFO flags see the other side two clocks later |
-| whole capture at full length | met on earlier RTL | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-4.md`, commit 3f8fbc5; again in `runs/full-5.md` on the folded RTL of 1456012). Not rerun on commit b839efe |
-| whole design placed and routed | met | all four release seeds routed (`runs/pnr-24.md`, the netlist of commit b839efe); CI routes seed 3 of the final netlist (CI dry run) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 24 (`runs/pnr-24.md`, commit b839efe): committed seed 3 corr_clk 82.20 (met) and sram_clk 100.72 MHz (fails), ctrl_clk 65.88, fe_clk 77.97 MHz; seeds 1, 2 and 4 corr_clk 71.47 to 77.93 (met on seed 2) and sram_clk 92.70 to 103.28 MHz. Run 23 (`runs/pnr-23.md`) met corr_clk on all four seeds with sram_clk 88.14 to 97.00. Best sram_clk so far: 117.41 MHz on seed 2 of an older netlist with the timing-driven rip-up (`runs/pnr-17.md`) |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit 99cfeb8 gave run 20's wire length and every clock to the hundredth of a MHz (CI dry run) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-24.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-24.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 724 local triplicated registers, 12,942 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-24.md`) |
-| SRAM controller arbitration model-checked | met for the model, not rerun | `make model`: 411,033 and 1,411,903 states, both pass (`doc/sram_protocol.rst`, commit d4f06f6); rerun on commit 8431fbd with the same state counts. The models were neither changed nor rerun for commit b839efe, whose scrub requests, commands and end of capture differ from the modelled registers (known issue 9) |
-| 90 % line coverage | met on earlier RTL | 96.7 % of RTL lines over the twenty-three scenarios (`runs/coverage-5.md`, commit 2eae5ef); not rerun on commit b839efe |
-| netlist smoke test | met on earlier netlists | search_short, 31 checks pass on the netlist of commit bef8e80 (`runs/netlist-4.md`) and on the folded netlist of commit 1456012 (`runs/netlist-5.md`). The netlist of commit b839efe was not run |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091) |
+| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-6.md`, commit 5946091) |
+| whole design placed and routed | met | all four release seeds routed (`runs/pnr-27.md`, the netlist of commit b839efe with the FIFO block RAMs bound at commit b4b1caf); CI routes seed 3 (CI dry run) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 27 (`runs/pnr-27.md`, commit b4b1caf): committed seed 3 corr_clk 86.39 (met) and sram_clk 110.16 MHz (fails), ctrl_clk 68.75, fe_clk 104.20 MHz; seeds 1, 2 and 4 corr_clk 75.34 to 88.70 (met on all) and sram_clk 97.07 to 115.96 MHz. Seed 1 of run 26 (`runs/pnr-26.md`, the same block RAM sites chosen by the placer within regions) met every clock, sram_clk 121.83 MHz, but that floorplan left two seeds unplaced |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit b4b1caf gave run 27's wire length (313,539) and clocks to the hundredth of a MHz (CI dry run) |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-27.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-27.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 724 local triplicated registers, 12,942 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-27.md`) |
+| SRAM controller arbitration model-checked | met for the model | `make model` on commit 879ab23: the message model 411,033 states and the pipeline model, now with the registered commands, finished flag, scrub check cycle, write-back request register and scrub hold of the RTL, 1,630,972 states, both pass in 5 s and 143 s (`doc/sram_protocol.rst`); planted faults fail as listed there |
+| 90 % line coverage | met | 96.8 % of RTL lines over the twenty-three scenarios (`runs/coverage-6.md`, commit 5946091) |
+| netlist smoke test | met | search_short, 31 checks pass on the netlist of commit b839efe, the one placed in runs 24 to 27 (`runs/netlist-6.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
@@ -118,24 +117,26 @@ of run 24). Later commits change the README and two blank lines of the FIFO only
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk is missed on every seed, and corr_clk on two of the latest run. In run 24 (`runs/pnr-24.md`,
-   commit b839efe) corr_clk reaches 71.47 to 82.20 MHz (met on the committed seed 3 with 7.2 MHz to
-   spare, and on seed 2) and sram_clk 92.70 to 103.28 MHz; run 23 met corr_clk on all four seeds at
-   sram_clk 88.14 to 97.00 MHz (`runs/pnr-23.md`). Runs 23 and 24 brought the deepest sram_clk cones
-   from 10 to 7 LUT levels and the SRAM subsystem's to 5 out of context (`runs/ooc-6.md`), and the
-   corr_clk units' deepest from 11 to 8 (`runs/ooc-5.md`). The subsystem still reaches only 127.50 to
-   145.45 MHz out of context against the 160 MHz aim, and on the full device the worst sram_clk paths
-   are now one to six LUT levels with 8 to 10 ns of routing between units that the placer puts 35 to
-   45 rows apart (the replay FIFO's in-reset level, the SRAM status link's sent count). In the placement
-   picture of seed 3 both SRAM sides sit on the left third of the device, side B across the device from
-   its pins. Earlier attempts, each
-   recorded in runs/: reset copies beside each unit (run 9), registered scrub and FIFO flags (runs 10
-   and 11), requests formed ahead (runs 13 to 16), copies of the links and unit registers, which cost
-   sram_clk (runs 16 and 19), staged commands beside each unit (run 20), voted SRAM issue registers
-   (run 18, taken out), router2's timing-driven rip-up (117.41 MHz on one seed of run 16's netlist, but
-   it never ends on most seeds, `runs/pnr-17.md`), and regions for each SRAM side beside its pins, which
-   never finished the static placer's legalisation (`runs/pnr-21.md`). The release criterion is not
-   met, and CI routes with `--timing-allow-fail`.
+1. sram_clk is missed on every seed. In run 27 (`runs/pnr-27.md`, commit b4b1caf) it reaches 97.07 to
+   115.96 MHz (110.16 on the committed seed 3) against 120, while corr_clk is met on all four seeds
+   (75.34 to 88.70 MHz). Binding the three FIFO block RAMs to row 46 beside the SRAM logic raised
+   sram_clk on every seed by 2.7 to 12.7 MHz over run 24; seed 1 of run 26, where the placer chose
+   those sites within regions, met every clock at 121.83 MHz but is not reproduced once the sites are
+   bound (`runs/pnr-26.md`). The worst paths left are one to seven LUT levels with 7.4 to 9.2 ns of
+   routing: the SRAM status link's send strobe and sent counts, spread over 60 rows between the SRAM
+   logic and the control region; side B's output-enable register, 70 columns from its pin; and the
+   capture FIFO's read enable behind the FIFO's in-reset and empty votes. Two further attempts in this
+   series missed: registering the replay FIFOs' in-reset levels and the links' increments lowered
+   sram_clk on every seed and was reverted (`runs/pnr-25.md`), and a region for the status link never
+   left the static placer's legalisation (`runs/pnr-28.md`). Earlier attempts, each recorded in runs/:
+   reset copies beside each unit (run 9), registered scrub and FIFO flags (runs 10 and 11), requests
+   formed ahead (runs 13 to 16), copies of the links and unit registers, which cost sram_clk (runs 16
+   and 19), staged commands beside each unit (run 20), voted SRAM issue registers (run 18, taken out),
+   router2's timing-driven rip-up (117.41 MHz on one seed of run 16's netlist, but it never ends on
+   most seeds, `runs/pnr-17.md`), regions for each SRAM side beside its pins, which never finished the
+   static placer's legalisation (`runs/pnr-21.md`), and the depth work of runs 23 and 24. The SRAM
+   subsystem reaches 127.50 to 145.45 MHz out of context against the 160 MHz aim (`runs/ooc-6.md`). The
+   release criterion is not met, and CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
@@ -162,24 +163,31 @@ Each item is either a missed target, a check not yet written or a weakness found
    five time-limit expiries (`doc/pass_structure.rst`).
 6. The full-length runs make one capture and at most three passes each; a whole search of 336 passes
    and its confirmation runs is not simulated, and its 35 s is arithmetic from the measured pass time
-   and overhead (`runs/full-4.md`, 0.285 to 0.296 ms simulated a wall second, so a whole search would
-   take about 33 hours).
+   and overhead (`runs/full-6.md`, 0.258 to 0.270 ms simulated a wall second, so a whole search would
+   take about 36 hours).
 7. A replica chip edge falls on a sample instant at f_h = 0, so near zero Doppler a report can lie more
    than one sample off (1.242 samples at f_h = 14 Hz in `runs/detect-5.md`). A quarter-chip start phase
    removes the edge coincidence but moves every lane by half a sample and lowers detection (39 to 35 of
-   40), so the phase reference is kept. The 200-satellite campaign was not rerun with the new report.
+   40), so the phase reference is kept. The whole 200-satellite campaign with the code-phase report
+   (`runs/detect-6.md`) shows no offset by the sign of f_h, but 2 of its 192 reports lie 1.0 to 1.1
+   samples off, both with f_h at or below -100 Hz.
 8. No placer keeps every cell inside its region on its own; `scripts/floorplan.py` moves strays back
    before routing (`runs/pnr-7.md`). Heap cannot legalise the control block's region or the lane
    regions, so the repeatable static placer is used everywhere (`runs/pnr-8.md`). The floorplan of the lanes and the back end
    (`constraints/floorplan.csv`) is not used, and regions for the SRAM sides did not legalise with
-   the static placer (`runs/pnr-21.md`), so only the control block has a region.
+   the static placer (`runs/pnr-21.md`), so only the control block has a region of logic cells. The
+   three FIFO block RAMs are bound to single sites before placement (`constraints/ram_regions.csv`),
+   because a region alone let the placer move one of them out on two of four seeds (`runs/pnr-26.md`);
+   the sites are those that seed 1 chose in run 26, not derived otherwise.
 9. A capture write that drops an SRAM scrub write-back cannot be produced at the top level, because the
    first capture write always comes after the write-back of a read granted in the capture's first two
-   cycles; only the Murphi models check the drop (`doc/verification.rst`). The models were last run on
-   commit 8431fbd and were not changed for commit b839efe: the RTL's scrub read and write-back requests
-   are registers loaded a cycle before the modelled request (each grant is one that the model allows,
-   `doc/sram_protocol.rst`), its commands are registered once more, and one register replaces the
-   modelled end-of-capture pair. `rumur` is not installed on this machine, so `make model` was not rerun.
+   cycles; only the Murphi models check the drop (`doc/verification.rst`). The pipeline model now
+   follows the RTL's registered commands, finished flag and scrub requests (commit 879ab23), but still
+   leaves out the scrub pacing and the walk, so it lets a scrub read be granted two cycles earlier than
+   the RTL does (from c + 9 after a capture instead of c + 11). The message model is unchanged since
+   commit 8431fbd. The larger configurations and the passing settle fault take longer than the limit
+   of `make model` and run only by hand; the larger ones were not repeated on the present pipeline
+   model.
 10. ECC counts made shortly before a PLL lock loss can be lost, because lock loss clears the counters as a
     board reset does (`doc/interface.rst`).
 11. ctrl_clk comes from the same PLL as the other clocks and keeps running while the PLL is unlocked, so
@@ -209,7 +217,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`).
-16. CI took 31 min 38 s on this machine (CI dry run of commit 99f06bb), against its aim of twenty
+16. CI took 23 min 58 s on this machine (CI dry run of commit b4b1caf), against its aim of twenty
     (17 min 52 s for commit 7f1af17), most of it the static placement and routing of the committed seed
     in `make pack-ci`, which ran beside the scenarios and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
@@ -240,6 +248,17 @@ Each item is either a missed target, a check not yet written or a weakness found
     datapath bits. The merge's registered word-count tests (`capture_one`, `capture_none`, commit
     d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
     start could end that pass's replay at the wrong word, and no test covers it.
-24. The full-length runs, coverage, the netlist smoke test, the detection campaign and the Murphi models
-    were not rerun on commit b839efe; their figures in the status table come from the commits named
-    there.
+24. The figures of the status table come from the RTL of commit b839efe (runs 24 and 27, seu-9,
+    full-6, coverage-6, netlist-6) or from the model (detect-6); each run was made once. Run 25
+    (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and the status links' increments,
+    lowered sram_clk on every routed seed and was reverted, so its two assertions
+    (`runs/assertions-2.md`) are not in the design.
+25. In `sram_side`, the flag that a capture write hit the scrub word compares the write's address with
+    the walk position of the cycle before. If the walk moved just before a scrub read grant, a capture
+    write in the cycle before that grant is compared with the old address. This needs a stop, after
+    which `doc/sram_protocol.rst` accepts either the old or the new capture word; neither model
+    includes the stop, and no test reaches the case.
+26. Each SRAM side's `capture_register` (`capture_seen`) is read only by a simulation assertion, so its
+    three flip-flops stay in the netlist with no load.
+27. The record of coverage run 5 (`runs/coverage-5.md`, commit 2eae5ef) was removed by the revert in
+    commit 900a3cd and is kept only in the history (commit 9568887).

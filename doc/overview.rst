@@ -132,14 +132,15 @@ applies before placement and enforces again before routing. A cell belongs to
 the region of its longest matching name prefix, and cells at a pin are left to
 the pin constraints. The block RAMs of the capture FIFO and the two replay
 FIFOs are bound before placement to the block RAM row at row 46, in columns 6,
-13 and 26 (``constraints/ram_regions.csv``), near the SRAM logic at the top left
-of the device, which reads the capture FIFO and writes the replay FIFOs. The placer had put them in
-the rows near the correlator front end, about 60 rows from the SRAM logic, and
-the sram_clk paths between the two missed their clock by their routing alone
-(``runs/pnr-27.md``). Every other unit is placed freely by the static placer.
-The SRAM sides belong beside their pins (columns 0 and 126, rows 11 to 83), but
-regions for them never finished the static placer's legalisation
-(``runs/pnr-21.md``), so side B is placed across the device from its pins.
+13 and 26 (``constraints/ram_regions.csv``), near the SRAM logic at the top
+left of the device, which reads the capture FIFO and writes the replay FIFOs.
+The placer had put them in the rows near the correlator front end, about 60
+rows from the SRAM logic, and routing made up most of the delay of the sram_clk
+paths between the two (``runs/pnr-24.md``, ``runs/pnr-27.md``). Every other
+unit is placed freely by the static placer. The SRAM sides belong beside their
+pins (columns 0 and 126, rows 11 to 83), but regions for them never finished
+the static placer's legalisation (``runs/pnr-21.md``), so side B is placed
+across the device from its pins.
 
 Resources
 ---------

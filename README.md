@@ -125,7 +125,10 @@ Each item is either a missed target, a check not yet written or a weakness found
    bound (`runs/pnr-26.md`). The worst paths left are one to seven LUT levels with 7.4 to 9.2 ns of
    routing: the SRAM status link's send strobe and sent counts, spread over 60 rows between the SRAM
    logic and the control region; side B's output-enable register, 70 columns from its pin; and the
-   capture FIFO's read enable behind the FIFO's in-reset and empty votes. Two further attempts in this
+   capture FIFO's read enable behind the FIFO's in-reset and empty votes. In run 27's placement of seed
+   3 the status link's sent counts and the SRAM ECC counters sit at rows 55 to 93, near the board
+   reset's synchronizer and vote at row 86, whose output (`sram_counter_rst`) reaches them with no
+   registered copy of its own; reset copies beside the counters are the next fix and were not tried. Two further attempts in this
    series missed: registering the replay FIFOs' in-reset levels and the links' increments lowered
    sram_clk on every seed and was reverted (`runs/pnr-25.md`), and a region for the status link never
    left the static placer's legalisation (`runs/pnr-28.md`). Earlier attempts, each recorded in runs/:

@@ -483,13 +483,7 @@ module sram_subsystem (
   logic corrected_seen [2], uncorrectable_seen [2];
   logic [15:0] corrected_count [2], uncorrectable_count [2];
 
-  // the board reset reaches each side's counters through copies of their own, so that its
-  // synchronizer does not pull the counters away from the sides
   for (genvar side = 0; side < 2; side++) begin : counters
-    logic count_clear;
-
-    reset_copies clear_reset_copies (.clk, .reset_in(counter_rst), .rst(count_clear));
-
     voted_register #(.WIDTH(1)) corrected_seen_register (
       .clk, .rst(1'b0), .d(corrected[side]), .q(corrected_seen[side])
     );
@@ -504,12 +498,12 @@ module sram_subsystem (
     assign uncorrectable_step = {1'b0, uncorrectable_count[side]} + 1'b1;
 
     voted_register #(.WIDTH(16)) corrected_count_register (
-      .clk, .rst(count_clear),
+      .clk, .rst(counter_rst),
       .d(corrected_seen[side] && !corrected_step[16] ? corrected_step[15:0] : corrected_count[side]),
       .q(corrected_count[side])
     );
     voted_register #(.WIDTH(16)) uncorrectable_count_register (
-      .clk, .rst(count_clear),
+      .clk, .rst(counter_rst),
       .d(uncorrectable_seen[side] && !uncorrectable_step[16] ? uncorrectable_step[15:0] : uncorrectable_count[side]),
       .q(uncorrectable_count[side])
     );

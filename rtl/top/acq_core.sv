@@ -186,12 +186,8 @@ module acq_core
     .sram_b_bw_n(sram_b_bw_n));
 
   // the sram counters survive a reset of their own domain, so their increments are too
-  logic sram_status_clear;
-
-  reset_copies sram_status_reset_copies (.clk(sram_clk), .reset_in(sram_counter_rst), .rst(sram_status_clear));
-
   snapshot_link #(.LEVEL_BITS(26), .COUNTERS(4)) sram_status_link (
-    .src_clk(sram_clk), .src_rst(sram_rst), .counter_rst(sram_status_clear),
+    .src_clk(sram_clk), .src_rst(sram_rst), .counter_rst(sram_counter_rst),
     .levels({sram_echo, capture_complete, capture_count}),
     .totals({ecc_a_corrected, ecc_a_uncorrectable, ecc_b_corrected, ecc_b_uncorrectable}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(sram_status_valid), .dst_data(sram_status));

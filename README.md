@@ -128,10 +128,12 @@ Each item is either a missed target, a check not yet written or a weakness found
    capture FIFO's read enable behind the FIFO's in-reset and empty votes. In run 27's placement of seed
    3 the status link's sent counts and the SRAM ECC counters sit at rows 55 to 93, near the board
    reset's synchronizer and vote at row 86, whose output (`sram_counter_rst`) reaches them with no
-   registered copy of its own; reset copies beside the counters are the next fix and were not tried. Two further attempts in this
-   series missed: registering the replay FIFOs' in-reset levels and the links' increments lowered
-   sram_clk on every seed and was reverted (`runs/pnr-25.md`), and a region for the status link never
-   left the static placer's legalisation (`runs/pnr-28.md`). Earlier attempts, each recorded in runs/:
+   registered copy of its own. Three further attempts in this series missed: registering the replay
+   FIFOs' in-reset levels and the links' increments lowered sram_clk on every seed (`runs/pnr-25.md`),
+   a region for the status link never left the static placer's legalisation (`runs/pnr-28.md`), and
+   reset copies for the counters moved the worst path of three seeds to side B's output enable, 72
+   columns from its pin, with sram_clk no higher and the committed seed 4.5 MHz lower
+   (`runs/pnr-29.md`); the first and third were reverted. Earlier attempts, each recorded in runs/:
    reset copies beside each unit (run 9), registered scrub and FIFO flags (runs 10 and 11), requests
    formed ahead (runs 13 to 16), copies of the links and unit registers, which cost sram_clk (runs 16
    and 19), staged commands beside each unit (run 20), voted SRAM issue registers (run 18, taken out),
@@ -255,7 +257,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     full-6, coverage-6, netlist-6) or from the model (detect-6); each run was made once. Run 25
     (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and the status links' increments,
     lowered sram_clk on every routed seed and was reverted, so its two assertions
-    (`runs/assertions-2.md`) are not in the design.
+    (`runs/assertions-2.md`) are not in the design. Run 29's counter reset copies were reverted too.
 25. In `sram_side`, the flag that a capture write hit the scrub word compares the write's address with
     the walk position of the cycle before. If the walk moved just before a scrub read grant, a capture
     write in the cycle before that grant is compared with the old address. This needs a stop, after

@@ -131,7 +131,7 @@ Each item is either a missed target, a check not yet written or a weakness found
    registered copy of its own. Three further attempts in this series missed: registering the replay
    FIFOs' in-reset levels and the links' increments lowered sram_clk on every seed (`runs/pnr-25.md`),
    a region for the status link never left the static placer's legalisation (`runs/pnr-28.md`), and
-   reset copies for the counters moved the worst path of three seeds to side B's output enable, 72
+   reset copies for the counters moved the worst path of three seeds to side B's output enable, 72 to 80
    columns from its pin, with sram_clk no higher and the committed seed 4.5 MHz lower
    (`runs/pnr-29.md`); the first and third were reverted. Earlier attempts, each recorded in runs/:
    reset copies beside each unit (run 9), registered scrub and FIFO flags (runs 10 and 11), requests

@@ -79,13 +79,15 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit b4b1caf with an empty `HOME` and
-`CI=true`: it passed in 23 min 58 s on this machine, with the twenty-three
+run is `.ci/run` on a fresh clone of commit 800f361 with an empty `HOME` and
+`CI=true`: it passed in 23 min 28 s on this machine, with the twenty-three
 scenarios, the FIFO unit tests, the scrub engine test, the upset sample (seed
-106662412, 36 register flips agreeing again within 256 clocks and 360 RAM
+1233267452, 36 register flips agreeing again within 256 clocks and 360 RAM
 words), M1, M2, M3 and M5 caught, and seed 3 routed and packed (corr_clk 86.39
-and sram_clk 110.16 MHz, allowed to fail, the figures of run 27). Later commits
-change run records and documents only; `make docs` was rerun after them.
+and sram_clk 110.16 MHz, allowed to fail, the wire length and figures of run
+27). An earlier dry run of commit b4b1caf, the last commit to change code, gave
+the same figures in 23 min 58 s. The commit after 800f361 changes this paragraph
+only; `make docs` was rerun on it.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -100,7 +102,7 @@ change run records and documents only; `make docs` was rerun after them.
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-6.md`, commit 5946091) |
 | whole design placed and routed | met | all four release seeds routed (`runs/pnr-27.md`, the netlist of commit b839efe with the FIFO block RAMs bound at commit b4b1caf); CI routes seed 3 (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | run 27 (`runs/pnr-27.md`, commit b4b1caf): committed seed 3 corr_clk 86.39 (met) and sram_clk 110.16 MHz (fails), ctrl_clk 68.75, fe_clk 104.20 MHz; seeds 1, 2 and 4 corr_clk 75.34 to 88.70 (met on all) and sram_clk 97.07 to 115.96 MHz. Seed 1 of run 26 (`runs/pnr-26.md`, the same block RAM sites chosen by the placer within regions) met every clock, sram_clk 121.83 MHz, but that floorplan left two seeds unplaced |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit b4b1caf gave run 27's wire length (313,539) and clocks to the hundredth of a MHz (CI dry run) |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's routes of seed 3 of commits b4b1caf and 800f361 gave run 27's wire length (313,539) and clocks to the hundredth of a MHz (CI dry runs) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-27.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-27.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 724 local triplicated registers, 12,942 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-27.md`) |
@@ -222,7 +224,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`).
-16. CI took 23 min 58 s on this machine (CI dry run of commit b4b1caf), against its aim of twenty
+16. CI took 23 min 28 s on this machine (CI dry run of commit 800f361), against its aim of twenty
     (17 min 52 s for commit 7f1af17), most of it the static placement and routing of the committed seed
     in `make pack-ci`, which ran beside the scenarios and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of

@@ -86,8 +86,8 @@ scenarios, the FIFO unit tests, the scrub engine test, the upset sample (seed
 words), M1, M2, M3 and M5 caught, and seed 3 routed and packed (corr_clk 86.39
 and sram_clk 110.16 MHz, allowed to fail, the wire length and figures of run
 27). An earlier dry run of commit b4b1caf, the last commit to change code, gave
-the same figures in 23 min 58 s. The commit after 800f361 changes this paragraph
-only; `make docs` was rerun on it.
+the same figures in 23 min 58 s. The commits after 800f361 change the README's
+CI figures only; `make docs` was rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|

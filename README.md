@@ -141,7 +141,11 @@ Each item is either a missed target, a check not yet written or a weakness found
    and 19), staged commands beside each unit (run 20), voted SRAM issue registers (run 18, taken out),
    router2's timing-driven rip-up (117.41 MHz on one seed of run 16's netlist, but it never ends on
    most seeds, `runs/pnr-17.md`), regions for each SRAM side beside its pins, which never finished the
-   static placer's legalisation (`runs/pnr-21.md`), and the depth work of runs 23 and 24. The SRAM
+   static placer's legalisation (`runs/pnr-21.md`), and the depth work of runs 23 and 24. Run 30
+   (`runs/pnr-30.md`) bound replay B's block RAM beside side B's pins, and in a second variant the
+   capture block RAM mid-chip as well: side B's logic stayed on the left, the replay FIFO's write-side
+   flags crossed back to the shared logic, sram_clk reached 98.15 to 112.25 MHz and corr_clk failed on
+   three of the eight placements, so run 27's floorplan is kept. The SRAM
    subsystem reaches 127.50 to 145.45 MHz out of context against the 160 MHz aim (`runs/ooc-6.md`). The
    release criterion is not met, and CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on

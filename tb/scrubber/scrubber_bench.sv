@@ -30,13 +30,17 @@ module scrubber_bench #(
 
   always #(HALF_PERIOD) clk = ~clk;
 
-  // functional port
+  // functional port, which takes the write address in a clock with a write, as the code RAM's does
   logic [ADDRESS_BITS-1:0] functional_address = '0;
+  logic [ADDRESS_BITS-1:0] functional_write_address = '0;
+  logic [ADDRESS_BITS-1:0] port_address;
   logic                    functional_read = 0;
   logic                    functional_write = 0;
   logic [DATA_BITS-1:0]    write_data = '0;
   logic [CODE_BITS-1:0]    write_word;
   logic [CODE_BITS-1:0]    functional_read_word;
+
+  assign port_address = functional_write ? functional_write_address : functional_address;
 
   // scrub port
   logic [ADDRESS_BITS-1:0] scrub_address;
@@ -63,7 +67,7 @@ module scrubber_bench #(
 
   dual_port_ram #(.CODE_BITS(CODE_BITS), .ADDRESS_BITS(ADDRESS_BITS)) memory (
     .clk                  (clk),
-    .first_address        (functional_address),
+    .first_address        (port_address),
     .first_read           (functional_read),
     .first_write          (functional_write),
     .first_write_word     (write_word),
@@ -89,20 +93,20 @@ module scrubber_bench #(
     .READ_LATENCY (READ_LATENCY),
     .WAIT_FOR_IDLE(WAIT_FOR_IDLE)
   ) dut (
-    .clk               (clk),
-    .rst               (rst),
-    .enable            (enable),
-    .functional_address(functional_address),
-    .functional_write_address(functional_address),
-    .functional_read   (functional_read),
-    .functional_write  (functional_write),
-    .scrub_address     (scrub_address),
-    .scrub_read        (scrub_read),
-    .scrub_read_word   (scrub_read_word),
-    .scrub_write       (scrub_write),
-    .scrub_write_word  (scrub_write_word),
-    .corrected         (corrected),
-    .uncorrectable     (uncorrectable)
+    .clk                     (clk),
+    .rst                     (rst),
+    .enable                  (enable),
+    .functional_address      (functional_address),
+    .functional_write_address(functional_write_address),
+    .functional_read         (functional_read),
+    .functional_write        (functional_write),
+    .scrub_address           (scrub_address),
+    .scrub_read              (scrub_read),
+    .scrub_read_word         (scrub_read_word),
+    .scrub_write             (scrub_write),
+    .scrub_write_word        (scrub_write_word),
+    .corrected               (corrected),
+    .uncorrectable           (uncorrectable)
   );
 
   // random numbers
@@ -160,6 +164,10 @@ module scrubber_bench #(
   int dropped_while_waiting = 0;
   int dropped_by_read = 0;
   int reissued = 0;
+  int reissued_by_write_alone = 0;
+  int kept_beside_write = 0;
+  int dropped_by_write_alone = 0;
+  int written_beside_write = 0;
   int corrected_pulses = 0;
   int uncorrectable_pulses = 0;
   int kept_reads = 0;
@@ -190,9 +198,9 @@ module scrubber_bench #(
   endfunction
 
   function automatic string access_name();
-    if (functional_read)
-      return "read";
-    return "write";
+    if (functional_write)
+      return "write";
+    return "read";
   endfunction
 
   function automatic int max(int first, int second);
@@ -220,16 +228,18 @@ module scrubber_bench #(
 
     // memory model
     if (double_write)
-      fail($sformatf("both ports write word %0d", functional_address));
+      fail($sformatf("both ports write word %0d", functional_write_address));
     if (functional_read_collision)
-      fail($sformatf("functional read of word %0d in a scrub write-back", functional_address));
+      fail($sformatf("functional read of word %0d in a scrub write-back", port_address));
     if (scrub_read && scrub_write)
       fail($sformatf("scrub port reads and writes word %0d in one clock", scrub_address));
 
     // functional write after the kept read
-    if (pending && functional_write && int'(functional_address) == pending_address && clock > pending_clock) begin
+    if (pending && functional_write && int'(functional_write_address) == pending_address && clock > pending_clock) begin
       if (pending_errors == 1 && !pending_closed) begin
         dropped_by_write++;
+        if (int'(functional_address) != pending_address)
+          dropped_by_write_alone++;
         if (clock > pending_clock + WRITE_BACK_DELAY)
           dropped_while_waiting++;
         pending_closed = 1;
@@ -263,7 +273,7 @@ module scrubber_bench #(
     write_back_allowed = 0;
     if (write_back_open) begin
       if (WAIT_FOR_IDLE) begin
-        if (clock == pending_clock + WRITE_BACK_DELAY && functional_read && int'(functional_address) == pending_address)
+        if (clock == pending_clock + WRITE_BACK_DELAY && functional_read && int'(port_address) == pending_address)
           pending_read_at_write_back = 1;
         write_back_allowed = !functional_busy;
         if (functional_busy) begin
@@ -272,7 +282,7 @@ module scrubber_bench #(
           free_from = max(free_from, clock + 2);
         end
       end else begin
-        write_back_allowed = !(functional_read && int'(functional_address) == pending_address);
+        write_back_allowed = !(functional_read && int'(port_address) == pending_address);
         if (!write_back_allowed) begin
           dropped_by_read++;
           life[pending_address] = 0;
@@ -299,8 +309,8 @@ module scrubber_bench #(
                        scrub_address, pending_clock, clock - pending_clock, WRITE_BACK_DELAY));
       else if (WAIT_FOR_IDLE && functional_busy)
         fail($sformatf("write-back of word %0d in a clock with a functional %s of word %0d", scrub_address,
-                       access_name(), functional_address));
-      else if (functional_read && functional_address == scrub_address)
+                       access_name(), port_address));
+      else if (functional_read && port_address == scrub_address)
         fail($sformatf("write-back of word %0d in a clock with a functional read of it", scrub_address));
       else if (pending_closed)
         fail($sformatf("write-back of word %0d read at clock %0d issued twice", scrub_address, pending_clock));
@@ -313,6 +323,8 @@ module scrubber_bench #(
           waited_write_backs++;
         if (pending_read_at_write_back)
           delayed_by_word_read++;
+        if (functional_read && functional_write && functional_address == scrub_address)
+          written_beside_write++;
       end
       pending_closed = 1;
       free_from = max(free_from, clock + 2);
@@ -373,8 +385,12 @@ module scrubber_bench #(
           discarded = 1;
           discarded_address = scrub_address;
           reissued++;
+          if (functional_address != scrub_address)
+            reissued_by_write_alone++;
           pending = 0;
         end else begin
+          if (functional_read && functional_write && functional_address == scrub_address)
+            kept_beside_write++;
           pending = 1;
           pending_address = scrub_address;
           pending_clock = clock;
@@ -414,7 +430,7 @@ module scrubber_bench #(
 
     // a write starts the life of a flip that lands with it
     for (int i = 0; i < WORDS; i++)
-      if ((scrub_write && int'(scrub_address) == i) || (functional_write && int'(functional_address) == i)) begin
+      if ((scrub_write && int'(scrub_address) == i) || (functional_write && int'(functional_write_address) == i)) begin
         life[i] = 0;
         life_bound[i] = LIFE_BOUND;
       end
@@ -436,35 +452,43 @@ module scrubber_bench #(
 
     // contents after this clock
     if (functional_write)
-      expected[functional_address] = write_word;
+      expected[functional_write_address] = write_word;
   end
 
   // stimulus, changed on the falling edge
-  typedef enum {IDLE, MIXED, READS, SWEEP, TARGETED} traffic_t;
+  typedef enum {IDLE, MIXED, READS, SWEEP, REPLICA, TARGETED} traffic_t;
   traffic_t traffic = IDLE;
   int traffic_left = 0;
   int sweep_address = 0;
+  int replica_address = 0;
   int reset_left = 0;
   int disable_left = 0;
   bit rst_before = 1;
 
-  task automatic access(int address, int kind);
-    functional_address = ADDRESS_BITS'(address);
-    functional_read = kind == 1;
-    functional_write = kind == 2;
-    if (kind == 2)
+  task automatic access(int read_address, int write_address, bit read, bit write);
+    functional_address = ADDRESS_BITS'(read_address);
+    functional_write_address = ADDRESS_BITS'(write_address);
+    functional_read = read;
+    functional_write = write;
+    if (write)
       write_data = DATA_BITS'(draw(32'hFFFFFFFF));
   endtask
 
   task automatic random_access(int read_one_in, int write_one_in);
-    int address;
-    address = draw(SIZE);
-    if (chance(read_one_in))
-      access(address, 1);
-    else if (chance(write_one_in))
-      access(address, 2);
-    else
-      access(address, 0);
+    access(int'(draw(SIZE)), int'(draw(SIZE)), chance(read_one_in), chance(write_one_in));
+  endtask
+
+  // one word on the write address alone, on the read address beside a write of another word,
+  // on the read address of a plain read, or on both addresses
+  task automatic aim(int word);
+    int other;
+    other = (word + 1 + int'(draw(SIZE - 1))) % SIZE;
+    case (draw(4))
+      0: access(other, word, chance(2), 1);
+      1: access(word, other, 1, 1);
+      2: access(word, int'(draw(SIZE)), 1, 0);
+      default: access(word, word, chance(2), 1);
+    endcase
   endtask
 
   task automatic targeted_access();
@@ -472,12 +496,12 @@ module scrubber_bench #(
     near_write_back = pending && pending_errors == 1 && clock + 1 > pending_clock
                       && clock + 1 <= pending_clock + WRITE_BACK_DELAY + 2;
     if (near_write_back && chance(2)) begin
-      if (clock + 1 == pending_clock + WRITE_BACK_DELAY && chance(2))
-        access(pending_address, chance(4) ? 2 : 1);
+      if ((clock + 1 == pending_clock + WRITE_BACK_DELAY && chance(2)) || chance(3))
+        aim(pending_address);
       else
-        access(chance(3) ? pending_address : int'(draw(SIZE)), 1 + int'(draw(2)));
+        random_access(2, 2);
     end else if (scrub_read && chance(2))
-      access(int'(scrub_address), chance(3) ? 1 : 2);
+      aim(int'(scrub_address));
     else
       random_access(4, 4);
   endtask
@@ -488,7 +512,7 @@ module scrubber_bench #(
     end else if (clock < SIZE + 3) begin
       // initial contents, written in reset
       rst = 1;
-      access(clock % SIZE, clock < SIZE ? 2 : 0);
+      access(int'(draw(SIZE)), clock % SIZE, 0, clock < SIZE);
     end else begin
       // reset and enable
       if (reset_left == 0 && chance(1500))
@@ -526,6 +550,11 @@ module scrubber_bench #(
           traffic = SWEEP;
           traffic_left = 2 * WORDS;
           sweep_address = draw(WORDS);
+        end else if (pick < 75) begin
+          traffic = REPLICA;
+          traffic_left = 20 + draw(8 * WORDS);
+          sweep_address = draw(WORDS);
+          replica_address = draw(WORDS);
         end else begin
           traffic = TARGETED;
           traffic_left = 20 + draw(200);
@@ -534,20 +563,31 @@ module scrubber_bench #(
       traffic_left--;
 
       if (rst_before && !rst && chance(2))
-        access(0, 1 + int'(draw(2)));
+        aim(0);
       else
         case (traffic)
-          IDLE: access(0, 0);
+          IDLE: access(int'(draw(SIZE)), int'(draw(SIZE)), 0, 0);
           MIXED: random_access(3, 2);
-          READS: access(chance(3) ? int'(scrub_address) : int'(draw(SIZE)), 1);
+          READS: access(chance(3) ? int'(scrub_address) : int'(draw(SIZE)), int'(draw(SIZE)), 1, 0);
           SWEEP: begin
             // a clear-like sweep, one word a clock with an occasional read
             if (chance(6))
-              access(int'(draw(SIZE)), 1);
+              access(int'(draw(SIZE)), sweep_address, 1, 0);
             else begin
-              access(sweep_address, 2);
+              access(int'(draw(SIZE)), sweep_address, 0, 1);
               sweep_address = (sweep_address + 1) % WORDS;
             end
+          end
+          REPLICA: begin
+            // a port that reads on every clock, as the replica's, resting on a word for a few
+            // clocks while writes go through its write address in order
+            if (chance(6))
+              replica_address = chance(4) ? int'(draw(SIZE)) : (replica_address + 1) % WORDS;
+            if (chance(3)) begin
+              access(replica_address, sweep_address, 1, 1);
+              sweep_address = (sweep_address + 1) % WORDS;
+            end else
+              access(replica_address, sweep_address, 1, 0);
           end
           TARGETED: targeted_access();
         endcase
@@ -591,6 +631,10 @@ module scrubber_bench #(
     line = {line, $sformatf("dropped %0d (by write %0d, %0d of them waiting, by read %0d), reissued %0d, ",
                             dropped_by_write + dropped_by_read, dropped_by_write, dropped_while_waiting,
                             dropped_by_read, reissued)};
+    line = {line, $sformatf("write address alone: dropped %0d, reissued %0d, ", dropped_by_write_alone,
+                            reissued_by_write_alone)};
+    line = {line, $sformatf("read address beside a write: kept %0d, written back %0d, ", kept_beside_write,
+                            written_beside_write)};
     line = {line, $sformatf("corrected %0d, uncorrectable %0d, resets %0d (%0d in a read-modify-write), ",
                             corrected_pulses, uncorrectable_pulses, resets, resets_in_hand)};
     line = {line, $sformatf("disables %0d, empty slots %0d, flip life bound %0d clocks and %0d a lost slot ",
@@ -603,6 +647,9 @@ module scrubber_bench #(
   task automatic check_coverage();
     if (write_backs == 0) fail("no write-back seen");
     if (dropped_by_write == 0) fail("no write-back dropped by a functional write");
+    if (dropped_by_write_alone == 0) fail("no write-back dropped by a write with the read address on another word");
+    if (reissued_by_write_alone == 0) fail("no scrub read discarded by a write with the read address on another word");
+    if (kept_beside_write == 0) fail("no scrub read kept beside a write with the read address on its word");
     if (reissued == 0) fail("no scrub read discarded and issued again");
     if (uncorrectable_pulses == 0) fail("no uncorrectable word decoded");
     if (resets_in_hand == 0) fail("no reset in a read-modify-write");
@@ -611,8 +658,10 @@ module scrubber_bench #(
       if (waited_write_backs == 0) fail("no write-back waited for an idle clock");
       if (delayed_by_word_read == 0) fail("no write-back delayed by a read of its word");
       if (dropped_while_waiting == 0) fail("no waiting write-back dropped by a write");
-    end else if (dropped_by_read == 0)
-      fail("no write-back dropped by a read of its word");
+    end else begin
+      if (dropped_by_read == 0) fail("no write-back dropped by a read of its word");
+      if (written_beside_write == 0) fail("no write-back beside a write with the read address on its word");
+    end
   endtask
 
   initial begin

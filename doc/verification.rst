@@ -77,12 +77,18 @@ Scrub engine unit test
 ``make scrubber-test`` runs ``ram_scrubber`` alone in Verilator, once with
 ``WAIT_FOR_IDLE`` clear on 16 words, as for the code RAM, and once with it set
 on 24 words of a 32-word RAM, as for the result map. Both use the smallest
-interval of 6 clocks and a read latency of one clock, and each runs 300,000
-clocks for each of the seeds in ``SCRUBBER_SEEDS`` (1, 2 and 3). The traffic
-is random reads and writes of fresh code words, idle stretches, stretches of
-reads, sweeps that write every word in turn, part of it aimed at the word being
-scrubbed, with single and double bit flips, resets and disabled stretches at
-random times.
+interval of 7 clocks and a read latency of one clock, and each runs 300,000
+clocks for each of the seeds in ``SCRUBBER_SEEDS`` (1, 2 and 3).
+
+The bench drives ``functional_address`` and ``functional_write_address``
+independently in every clock, and its functional port takes the write address
+in a clock with a write, as the code RAM's port does. The traffic is random
+reads and writes of fresh code words, idle stretches, stretches of reads,
+sweeps that write every word in turn, and stretches that read on every clock
+as the replica does while writes go to other words in order. Part of it is
+aimed at the word being scrubbed through the write address alone, through the
+read address beside a write of another word, or through both. Single and
+double bit flips, resets and disabled stretches come at random times.
 
 The dual-port RAM model of the bench flags two ports writing one word in one
 clock and a functional read of a word that the scrub port writes. A scrub read
@@ -101,7 +107,11 @@ or writes back a word the array never held. The run fails when:
   clock than the one set by the event tables of :doc:`protection`,
 * a read misses a free slot of its grid,
 * a flipped bit outlives its bound, or one of the events that the traffic
-  aims at never occurred.
+  aims at never occurred. These include a write-back dropped and a scrub read
+  discarded by a write while the read address names another word, and a scrub
+  read kept beside a write of another word while the read address names the
+  scrub word. With ``WAIT_FOR_IDLE`` clear they also include a write-back made
+  in such a clock.
 
 The bound is one walk and the write-back delay, WORDS x INTERVAL + 5 clocks,
 not counting the clocks in which a write-back waits. One more interval is

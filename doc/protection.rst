@@ -82,6 +82,10 @@ up to and including the write-back clock
 read of the word in the write-back clock   The write-back is dropped. The scrub decode is counted.
 =========================================  ==========================================================
 
+In a clock with a write the port's address is ``functional_write_address``,
+and ``functional_address`` names no word, so a read flagged in that clock does
+not count as a read of it.
+
 With ``WAIT_FOR_IDLE`` set, the last row does not apply. The write-back then
 waits in its state for the first clock in which the functional port neither
 reads nor writes, whatever the address, and a functional write of the word

@@ -94,7 +94,7 @@ CI figures only; `make docs` was rerun on them.
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d; repeated by `runs/detect-6.md` on commit 5946091) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d; repeated by `runs/detect-6.md`) |
 | RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commit b839efe and the CI dry run) |
-| unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
+| unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | not met in every case | whole 200-satellite campaign at 22 dB-Hz: largest error 1.097 samples, 2 of 192 reports more than one sample off, mean error 0.015 and -0.029 sample for f_h at or below -100 Hz and from 100 Hz (`runs/detect-6.md`); 1.242 samples at f_h = 14 Hz at 45 dB-Hz in a reduced campaign (`runs/detect-5.md`) |
 | every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit b839efe: 56 runs, 0 failed, 12,666 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-9.md`). CI's sample passes (CI dry run) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
@@ -252,24 +252,22 @@ Each item is either a missed target, a check not yet written or a weakness found
     fetch counter, the replay state), two of them the capture FIFO's in-reset and empty votes outside
     the separately mapped SRAM subsystem, and corr_clk keeps cones of 7 and 8 levels in the peak search,
     the replica source, the replay merge's held word and the pass timer (`runs/ooc-5.md`, `runs/ooc-6.md`).
-22. The scrub engine's unit testbench ties the new functional write address to the read address, so the
-    separate write address is exercised only by the top-level `scrub_code` scenario.
-23. `doc/protection_classes.csv` classes the replay merge's bookkeeping copies as datapath through
+22. `doc/protection_classes.csv` classes the replay merge's bookkeeping copies as datapath through
     `merge.**`, while `doc/protection.rst` lists them as triplicated, so the campaign flips them only as
     datapath bits. The merge's registered word-count tests (`capture_one`, `capture_none`, commit
     d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
     start could end that pass's replay at the wrong word, and no test covers it.
-24. The figures of the status table come from the RTL of commit b839efe (runs 24 and 27, seu-9,
+23. The figures of the status table come from the RTL of commit b839efe (runs 24 and 27, seu-9,
     full-6, coverage-6, netlist-6) or from the model (detect-6); each run was made once. Run 25
     (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and the status links' increments,
     lowered sram_clk on every routed seed and was reverted, so its two assertions
     (`runs/assertions-2.md`) are not in the design. Run 29's counter reset copies were reverted too.
-25. In `sram_side`, the flag that a capture write hit the scrub word compares the write's address with
+24. In `sram_side`, the flag that a capture write hit the scrub word compares the write's address with
     the walk position of the cycle before. If the walk moved just before a scrub read grant, a capture
     write in the cycle before that grant is compared with the old address. This needs a stop, after
     which `doc/sram_protocol.rst` accepts either the old or the new capture word; neither model
     includes the stop, and no test reaches the case.
-26. Each SRAM side's `capture_register` (`capture_seen`) is read only by a simulation assertion, so its
+25. Each SRAM side's `capture_register` (`capture_seen`) is read only by a simulation assertion, so its
     three flip-flops stay in the netlist with no load.
-27. The record of coverage run 5 (`runs/coverage-5.md`, commit 2eae5ef) was removed by the revert in
+26. The record of coverage run 5 (`runs/coverage-5.md`, commit 2eae5ef) was removed by the revert in
     commit 900a3cd and is kept only in the history (commit 9568887).

@@ -11,11 +11,24 @@ if ! command -v rumur >/dev/null 2>&1; then
 fi
 
 status=0
-for model in sram_messages sram_pipeline; do
+for model in sram_messages sram_pipeline sram_pipeline_stop; do
   log=$build/$model.log
+  source=$here/$model.m
   rm -f "$build/$model" "$build/$model.c" "$log"
 
-  rumur --quiet --threads 2 --deadlock-detection stuck --output "$build/$model.c" "$here/$model.m" &&
+  # the stop configuration, whose only resets are those of a stopped pass
+  if [ $model = sram_pipeline_stop ]; then
+    source=$build/$model.m
+    sed -e 's/^  RESETS: 1;$/  RESETS: 0;/' -e 's/^  ABORTS: 1;$/  ABORTS: 0;/' -e 's/^  STOPS: 0;$/  STOPS: 1;/' \
+      "$here/sram_pipeline.m" >"$source"
+    if [ "$(grep -c -e '^  RESETS: 0;$' -e '^  ABORTS: 0;$' -e '^  STOPS: 1;$' "$source")" -ne 3 ]; then
+      echo "$model: FAIL, budget constants not found in sram_pipeline.m"
+      status=1
+      continue
+    fi
+  fi
+
+  rumur --quiet --threads 2 --deadlock-detection stuck --output "$build/$model.c" "$source" &&
     cc -O2 -mcx16 -o "$build/$model" "$build/$model.c" -lpthread
   if [ $? -ne 0 ]; then
     echo "$model: FAIL, does not build"

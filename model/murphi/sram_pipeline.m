@@ -21,6 +21,11 @@ const
   FETCH_CYCLES: 6;
   FETCH_TAKE: 4;
 
+  -- sram_clk resets, replay FIFO resets and stops in a run
+  RESETS: 1;
+  ABORTS: 1;
+  STOPS: 0;
+
   -- the second controller's word: load register, slot (granted at once),
   -- grant register, grant register in the shared logic
   OTHER_LOAD: 1;
@@ -58,6 +63,7 @@ type
     index: index_t;
     data: word_t;
     through_reset: boolean;
+    stale: boolean;
   end;
 
 var
@@ -72,9 +78,10 @@ var
   -- each reset lasts at least one sram_clk cycle, and the write side of the
   -- replay FIFO sees a reset of its corr_clk side later, for at least two cycles
   reset: enum { reset_off, reset_asserted, reset_held };
-  resets_left: 0..1;
+  resets_left: 0..RESETS;
   fifo_reset: enum { fifo_running, fifo_reset_crossing, fifo_reset_asserted, fifo_reset_second, fifo_reset_held };
-  aborts_left: 0..1;
+  aborts_left: 0..ABORTS;
+  stops_left: 0..STOPS;
 
   capture: record
     held: boolean;
@@ -122,9 +129,12 @@ var
   fifo_count: level_t;
   unseen_pops: 0..1;
 
+  -- a stopped pass takes no more words, and halted counts the cycles since its stop acted
   pass: record
     active: boolean;
     next: pass_count_t;
+    stopped: boolean;
+    halted: 0..2;
   end;
 
   scrub: record
@@ -132,6 +142,7 @@ var
     address: address_t;
     written_since: boolean;
     hit: boolean;
+    stale: boolean;
     data: word_t;
   end;
   scrub_next: address_t;
@@ -140,11 +151,15 @@ var
   scrub_write_request: boolean;
 
   -- the shared logic registers each command once more as it arrives
-  command: enum { no_command, capture_command, pass_command };
+  command: enum { no_command, capture_command, pass_command, stop_command };
   capture_start_seen: boolean;
   replay_start_seen: boolean;
+  stop_seen: boolean;
   sequencer_capturing: boolean;
   capture_valid: boolean;
+
+  -- the generation of the last capture that a stop ended
+  stopped_epoch: epoch_t;
 
 function tag(e: epoch_t; a: address_t): value_t;
 begin
@@ -192,18 +207,23 @@ begin
   clear_slots();
 end;
 
-procedure end_capture();
+procedure stop_capture();
 begin
   undefine capture.first_seen;
   undefine capture.next_word;
   undefine capture.written;
   undefine capture.words_left;
   undefine capture.fetched_stale;
-  undefine capture.slot_address;
-  undefine capture.slot_data;
   undefine capture.finished;
   capture.capturing := false;
   capture.fetch := 0;
+end;
+
+procedure end_capture();
+begin
+  stop_capture();
+  undefine capture.slot_address;
+  undefine capture.slot_data;
 end;
 
 procedure clear_replay();
@@ -278,6 +298,45 @@ begin
   return true;
 end;
 
+function capture_write_landing(a: address_t): boolean;
+begin
+  for s := SAMPLE_STAGE + 1 to LAND_STAGE do
+    if pipe[s].valid & pipe[s].write & pipe[s].source = from_capture & pipe[s].address = a then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function stopped_value(value: value_t; a: address_t): boolean;
+begin
+  if isundefined(stopped_epoch) then
+    return false;
+  end;
+  return value = tag(stopped_epoch, a);
+end;
+
+function stopped_write_landing(a: address_t): boolean;
+begin
+  for s := SAMPLE_STAGE + 1 to LAND_STAGE do
+    if pipe[s].valid & pipe[s].write & pipe[s].source = from_capture & pipe[s].address = a then
+      return stopped_value(pipe[s].data.value, a);
+    end;
+  end;
+  return false;
+end;
+
+-- a case that needs a stop or a replay FIFO reset counts as reached in a run without them
+function with_stops(reached: boolean): boolean;
+begin
+  return STOPS = 0 | reached;
+end;
+
+function with_aborts(reached: boolean): boolean;
+begin
+  return ABORTS = 0 | reached;
+end;
+
 function fetch_possible(): boolean;
 begin
   if reset != reset_off | !capture.capturing then
@@ -294,8 +353,15 @@ end;
 
 procedure land(op: operation_t);
 begin
+  -- after a stop, a write-back may restore the old word over the stopped capture's
+  -- word if the capture write was granted before the scrub read and landed as it sampled
   if op.source = from_scrub then
-    assert sram[op.address].value = op.data.value "scrub write-back overwrites newer capture data";
+    if sram[op.address].value != op.data.value then
+      assert op.stale & stopped_value(sram[op.address].value, op.address)
+        "scrub write-back overwrites newer capture data";
+    end;
+    cover "scrub write-back restores the old word over a stopped capture's word"
+      with_stops(sram[op.address].value != op.data.value);
     cover "scrub write-back lands" true;
   end;
   cover "write held through the reset lands after the reset" op.through_reset & reset = reset_off;
@@ -309,6 +375,7 @@ begin
   end;
   if op.data.corrupt then
     scrub.state := scrub_writing;
+    scrub.stale := op.stale;
     scrub.data.value := op.data.value;
     scrub.data.corrupt := false;
   else
@@ -329,6 +396,11 @@ begin
   if !pass.active then
     error "replay word with no pass running";
   end;
+  if pass.stopped then
+    assert pass.halted != 2 "replay word enters the FIFO after the stop";
+  end;
+  cover "replay word enters the FIFO in the cycle after a stop"
+    with_stops(pass.stopped ? pass.halted = 1 : false);
   assert capture_valid "replay word without a valid capture";
   assert op.index = pass.next + fifo_count "replay word out of address order";
   assert op.data.value = expected[op.address] "replay word differs from the capture";
@@ -340,6 +412,8 @@ var
   fifo_in_reset: boolean;
   capture_start: boolean;
   replay_start: boolean;
+  stop: boolean;
+  stop_next: boolean;
 
   write_request: boolean;
   read_request: boolean;
@@ -386,8 +460,11 @@ begin
                  | fifo_reset = fifo_reset_held;
   capture_start := capture_start_seen;
   replay_start := replay_start_seen;
+  stop := stop_seen;
   capture_start_seen := !in_reset & command = capture_command;
   replay_start_seen := !in_reset & command = pass_command;
+  stop_next := !in_reset & command = stop_command;
+  stop_seen := stop_next;
   command := no_command;
   cancel := replay.halt_seen;
   masking := replay.masking;
@@ -456,6 +533,7 @@ begin
     if scrub_write_grant then
       issued.address := scrub.address;
       issued.data := scrub.data;
+      issued.stale := scrub.stale;
     else
       issued.address := scrub_next;
     end;
@@ -468,6 +546,13 @@ begin
       if op.source = from_replay then
         cover "replay read of a corrupt word" op.data.corrupt;
         op.data.corrupt := false;
+      else
+        -- a capture write granted two cycles before the scrub read lands on this edge
+        op.stale := capture_write_landing(op.address);
+        if op.stale then
+          assert stopped_write_landing(op.address) "scrub read ahead of a capture write's landing without a stop";
+        end;
+        cover "scrub read sampled as a capture write to its word lands" with_stops(op.stale);
       end;
     end;
   end;
@@ -511,7 +596,7 @@ begin
 
   -- capture engine
   capture_begin := capture.held & !replay.replaying;
-  cover "capture command held while the replay engine is busy" capture.held & replay.replaying;
+  cover "capture command held while the replay engine is busy" with_aborts(capture.held & replay.replaying);
   completing := false;
   if in_reset then
     clear_capture();
@@ -538,7 +623,7 @@ begin
 
     if capture_begin then
       cover "capture starts with a scrub read-modify-write in flight" scrub.state != scrub_idle;
-      cover "capture starts as replay reads are cancelled" replay_reads() > 0;
+      cover "capture starts as replay reads are cancelled" with_aborts(replay_reads() > 0);
       capture.capturing := true;
       capture.first_seen := false;
       capture.next_word := 0;
@@ -549,13 +634,16 @@ begin
       capture.finished := false;
       epoch := (epoch + 1) % EPOCHS;
     elsif capturing then
+      -- a capture that completes as its stop arrives is complete, but the sequencer
+      -- that sent the stop leaves capture-valid clear
       completing := capture.finished;
       if completing then
-        assert sequencer_capturing "capture complete with no capture commanded";
+        assert sequencer_capturing | stop | stop_next "capture complete with no capture commanded";
         cover "capture complete" true;
+        cover "capture completes with a stop on its way" with_stops(stop | stop_next);
         end_capture();
+        capture_valid := sequencer_capturing;
         sequencer_capturing := false;
-        capture_valid := true;
       else
         target_here := capture.next_word % 2 = 0;
         capture_read := fetch_possible() & word != no_word;
@@ -580,7 +668,13 @@ begin
           capture.next_word := capture.next_word + 1;
         end;
 
-        if capture.fetch = 0 then
+        -- a stop lets the word taken in its cycle reach the slot, and ends the fetch
+        cover "stop during a capture with a scrub read in flight" with_stops(stop & scrub.state = scrub_reading);
+        cover "stop during a capture with a capture write in flight" with_stops(stop & writes_pending());
+        if stop then
+          stop_capture();
+          stopped_epoch := epoch;
+        elsif capture.fetch = 0 then
           if capture_read then
             capture.fetch := 1;
             capture.fetched_stale := word = stale_word;
@@ -593,7 +687,7 @@ begin
         end;
       end;
     end;
-    capture.held := !capture_begin & (capture_held | capture_start);
+    capture.held := !capture_begin & !stop & (capture_held | capture_start);
   end;
 
   -- capture write issue
@@ -608,8 +702,8 @@ begin
   if in_reset then
     clear_replay();
   else
-    starting := replay.held & !replay.replaying & !capturing & !capture_held & !fifo_in_reset;
-    halt := fifo_in_reset;
+    starting := replay.held & !replay.replaying & !capturing & !capture_held & !fifo_in_reset & !stop;
+    halt := fifo_in_reset | stop;
 
     replaying_next := replay.replaying;
     if replay.replaying & replay.done_seen & !replay.start_issue & !replay.settle_1 & !replay.settle_2 then
@@ -629,8 +723,9 @@ begin
     replay.settle_1 := replay.start_issue;
     replay.done := !replay.start_seen & !replay.more & replay_reads_in(2, RETURN_STAGE) = 0;
 
-    cover "pass command held through a replay FIFO reset" replay.held & fifo_in_reset;
-    replay.held := !starting & !fifo_in_reset & (replay.held | replay_start);
+    cover "pass command held through a replay FIFO reset" with_aborts(replay.held & fifo_in_reset);
+    cover "stop during a pass with replay reads in flight" with_stops(stop & replay_reads() > 0);
+    replay.held := !stop & !starting & !fifo_in_reset & (replay.held | replay_start);
     replay.replaying := replaying_next;
 
     -- modelled side, seeing the shared registers one cycle later, with its
@@ -728,6 +823,14 @@ begin
     end;
   end;
 
+  if pass.active & pass.stopped then
+    if stop then
+      pass.halted := 1;
+    elsif pass.halted = 1 then
+      pass.halted := 2;
+    end;
+  end;
+
   if reset = reset_asserted then
     reset := reset_held;
   end;
@@ -754,9 +857,10 @@ begin
   since_write := WRITE_TO_READ - 1;
 
   reset := reset_off;
-  resets_left := 1;
+  resets_left := RESETS;
   fifo_reset := fifo_running;
-  aborts_left := 1;
+  aborts_left := ABORTS;
+  stops_left := STOPS;
 
   clear_capture();
   clear_replay();
@@ -768,14 +872,16 @@ begin
   command := no_command;
   capture_start_seen := false;
   replay_start_seen := false;
+  stop_seen := false;
   sequencer_capturing := false;
   capture_valid := true;
+  undefine stopped_epoch;
 end;
 
 ruleset word: capture_word_t; corr_pop: boolean; scrub_tick: boolean do
   rule "sram_clk cycle"
     (word = no_word | (fetch_possible() & (word = fresh_word | !capture.first_seen)))
-    & (!corr_pop | (pass.active & fifo_count > 0))
+    & (!corr_pop | (pass.active & !pass.stopped & fifo_count > 0))
     & (!scrub_tick | (reset = reset_off & scrub.state = scrub_idle & !capture.enable_seen))
   ==>
   begin
@@ -783,8 +889,10 @@ ruleset word: capture_word_t; corr_pop: boolean; scrub_tick: boolean do
   end;
 end;
 
+-- after a stop, the stopped capture's last words are granted and counted first
 rule "send capture command"
-  reset = reset_off & command = no_command & !sequencer_capturing & !pass.active
+  reset = reset_off & command = no_command & !stop_seen & !sequencer_capturing & !pass.active
+  & capture.slot = slot_empty & !capture.granted & !capture.granted_seen & capture.other = 0
 ==>
 begin
   command := capture_command;
@@ -793,13 +901,33 @@ begin
 end;
 
 rule "send pass command"
-  reset = reset_off & command = no_command & capture_valid & !sequencer_capturing
+  reset = reset_off & command = no_command & !stop_seen & capture_valid & !sequencer_capturing
   & !pass.active & fifo_reset = fifo_running
 ==>
 begin
   command := pass_command;
   pass.active := true;
   pass.next := 0;
+  pass.stopped := false;
+  undefine pass.halted;
+end;
+
+-- a stop ends a capture that has begun, or a pass after the corr_clk side has stopped
+-- taking words, and follows the command before it by at least two cycles
+rule "send stop"
+  stops_left > 0 & reset = reset_off & command = no_command
+  & !capture_start_seen & !replay_start_seen
+  & ((sequencer_capturing & !capture.held) | (pass.active & !pass.stopped))
+==>
+begin
+  stops_left := stops_left - 1;
+  command := stop_command;
+  if sequencer_capturing then
+    sequencer_capturing := false;
+  else
+    pass.stopped := true;
+    pass.halted := 0;
+  end;
 end;
 
 rule "replay FIFO reset"
@@ -828,12 +956,17 @@ begin
   fifo_reset := fifo_running;
 end;
 
+-- the domain resets of a pass abort follow its stop, apart from the budget
 rule "sram_clk reset"
-  resets_left > 0 & reset = reset_off
+  reset = reset_off
+  & (resets_left > 0 | (pass.active & pass.stopped & command != stop_command))
 ==>
 begin
   cover "reset holds a started write" writes_pending();
-  resets_left := resets_left - 1;
+  cover "pass abort resets after its stop" with_stops(pass.active ? pass.stopped : false);
+  if !pass.active | !pass.stopped then
+    resets_left := resets_left - 1;
+  end;
   reset := reset_asserted;
 
   -- a command not yet taken is lost, and a capture in progress is aborted
@@ -844,6 +977,7 @@ begin
   command := no_command;
   capture_start_seen := false;
   replay_start_seen := false;
+  stop_seen := false;
   fifo_reset := fifo_reset_asserted;
   clear_pass();
 end;
@@ -872,7 +1006,7 @@ invariant "array holds the complete capture"
 
 liveness "controller returns to idle"
   reset = reset_off & fifo_reset = fifo_running & command = no_command
-  & !capture_start_seen & !replay_start_seen
+  & !capture_start_seen & !replay_start_seen & !stop_seen
   & !sequencer_capturing & !pass.active & !capture.held & !capture.capturing
   & !replay.held & !replay.replaying & !replay.start_issue & !replay.start_seen
   & !replay.halt_issue & !replay.halt_seen & !replay.more & !replay.issued & !replay.request

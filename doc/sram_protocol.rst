@@ -86,7 +86,7 @@ The pipeline model takes these latencies as parameters.
      - 6
      - fewest cycles between two capture FIFO reads
 
-A write therefore lands 4 cycles after its grant, read data leave the controller 7 cycles after the grant, and a replay word is written into the replay FIFO at the end of cycle c + 8. Both kinds complete in grant order. The SRAM's own forwarding of a pending late write to a read of the same address is not relied on. A read granted 2 cycles after a write, the earliest that the gap allows, has its address sampled on the edge at which the write lands, and the model counts it as returning the old word, as it does for every read sampled before the landing. No read-after-write bypass is built, because no functional read can follow a capture write that closely (see Capture start and completion), and a replay read that follows a scrub write-back to the same address decodes to the same value either way.
+A write therefore lands 4 cycles after its grant, read data leave the controller 7 cycles after the grant, and a replay word is written into the replay FIFO at the end of cycle c + 8. Both kinds complete in grant order. The SRAM's own forwarding of a pending late write to a read of the same address is not relied on. A read granted 2 cycles after a write, the earliest that the gap allows, has its address sampled on the edge at which the write lands, and the model counts it as returning the old word, as it does for every read sampled before the landing. No read-after-write bypass is built. A replay read never follows a capture write that closely (see Capture start and completion), a scrub read does so only after a stop (see Stop), and a replay read that follows a scrub write-back to the same address decodes to the same value either way.
 
 Replay words enter the replay FIFO with their check bits and are corrected after it. Their errors are counted from the syndrome formed alongside the FIFO write. A scrub read leaves the controller with ``read_scrub`` set, the scrub engine checks it in the next cycle, and its write-back request is registered a cycle after that, so a write-back is granted no earlier than 10 cycles after its read. The pipeline model follows these cycles.
 
@@ -225,7 +225,7 @@ The range of the walk is set when a capture completes and when a pass starts, fr
    * - capture complete
      - The range becomes the new capture and the walk starts again at word 0. Scrub reads are granted again from c + 11 for a last capture write granted in cycle c.
    * - capture that does not complete (stop, front-end clock loss, fe_clk reset)
-     - The range and the walk position are kept, and scrubbing resumes when the capture ends. The walked words then hold either the old or the new capture, and every one of them is a codeword.
+     - The range and the walk position are kept, and scrubbing resumes when the capture ends. The walked words then hold either the old or the new capture, and every one of them is a codeword. The last words written can be restored to the old capture by a write-back (see Stop).
    * - pass start
      - The range becomes the pass's word count and the walk position is kept.
    * - replay reads, pass end, pass abort, stop during a pass
@@ -259,6 +259,39 @@ A capture command that arrives while the replay engine still runs is held until 
 
 A pass command that is already held when the reset reaches the write side is cleared while the write side of either replay FIFO is in reset. Otherwise that pass would start when the reset ends and fill the FIFO with words of a pass that the corr_clk side no longer runs (see Counterexamples).
 
+Stop
+----
+
+The sequencer sends a stop to end a capture early (host abort, front-end clock loss, a domain reset or a command time-out) and, in a pass abort, before it resets the sram_clk and corr_clk domains. The stop has no state of its own. It is registered on arrival like the other commands and acts in the next cycle, called s below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Capture
+     - Pass
+   * - s
+     - A held capture command is cleared, unless it begins in this cycle. A running capture ends, unless it completes in this cycle. The fetch returns to its waiting cycle, so a word read from the capture FIFO in this cycle is dropped and no further word is read or taken.
+     - A held pass command is cleared and no pass starts. The pass is halted for this cycle only, and the replay engine is idle from s + 1.
+   * - s + 1
+     - A word already in a side's slot can still be granted.
+     - The word that left a side in s enters the FIFO.
+   * - s + 2
+     - The word taken in s, decided in s - 1, reaches its slot and can be granted. The slot enable is clear, so no slot holds a word after this cycle.
+     - Each side cancels every replay read granted up to s + 1, withholds its read grant and stops requesting. The words that left in s + 1 and s + 2 are masked.
+   * - s + 3
+     - The first scrub read can be granted.
+     -
+
+Capture writes granted in s + 1 and s + 2 land 4 cycles after their grants, like every other write. The stopped capture never sets capture-valid. A capture that completes in cycle s is complete in the controller, but the sequencer has already gone on to stop it and leaves capture-valid clear.
+
+A scrub read granted 2 cycles after a capture write to its word samples the word on the edge at which the write lands. Only a stop lets a scrub read follow a capture write this closely. The written-since flag takes only the capture writes granted from the cycle before the scrub read's grant on, and the write-to-read gap keeps every write out of that cycle, so the flag misses this write. The capture-write register compares a write's address with the walk position of the cycle before the write, which differs from the read's address only for a write in the cycle before the grant, and the gap rules that write out too. If the SRAM returns the old word and it has one flipped bit, the corrected old word is written back over the capture word. With the SRAM's forwarding of its pending write, which the testbench's SRAM model has too, the read returns the capture word and nothing is written back. Both outcomes are accepted. The stopped capture is never used, both words are codewords, and the next complete capture writes every word of its range before capture-valid is set. A write-back never lands over a capture word whose write was granted after its scrub read, after a stop as at any other time.
+
+Two rules on the command timing keep a stop in step with the capture engine. The command link delivers one command at a time and takes more than ten sram_clk cycles for each.
+
+- A capture begin takes precedence over a stop in the same cycle. A stop that acts just as a held capture command can begin is therefore lost, and that capture runs until the next capture command restarts it, with scrubbing held off meanwhile. A capture command is held only while the replay engine runs, and its stop follows it by at least one link transfer, so this needs a replay engine that is still running more than ten cycles after the capture command arrived and stops in the cycle before the stop acts. The sequencer sends a capture command only while no search runs.
+- The counts of words written take each grant two cycles after it is given and are reloaded two cycles after a capture command arrives. A capture command that arrives within two cycles after a stop would count a grant of the stopped capture as its own and complete one word short.
+
 sram_clk reset
 --------------
 
@@ -271,13 +304,15 @@ Apart from the held write, the array keeps its contents through the reset, so a 
 Model checking
 --------------
 
-The arbitration is checked with two Murphi models. ``make model`` runs both through ``model/murphi/run.sh``, which generates each verifier with rumur, compiles it and fails on any error, deadlock, unreached cover point or run longer than 5 minutes.
+The arbitration is checked with two Murphi models. ``make model`` runs them through ``model/murphi/run.sh``, the pipeline model in two configurations, and the script generates each verifier with rumur, compiles it and fails on any error, deadlock, unreached cover point or run longer than 5 minutes.
 
 ``sram_messages.m`` models the sequencer, the controller's engines, the arbiter, the SRAM as an in-order queue of requests, the replay FIFO and its credit return, and the corr_clk reader, each acting at its own pace. A command, status or data message that arrives in a state that does not expect it is an explicit error. It takes the credit as the FIFO count plus the reads in flight, which the level rule above bounds, and it keeps the controller in reset until the held write has been performed, which orders its queue as the fixed write latency does. Its sequencer waits for the end of a replay FIFO reset before a capture command as well.
 
 ``sram_pipeline.m`` steps the controller and its engines one sram_clk cycle at a time through the stages above, register by register: the gap counters, the issue, output, write and read stages, the capture engine with its fetch counter, first-word flag, load register, slot, the slot's busy, granted and enable flags and the finished flag, the commands registered on arrival and held, the replay engine's shared start, halt, mask, credit and end-of-pass registers, the side's copies of them with its request, registered grant and report of every read returned, and the replay FIFO level. It adds the scrub entry at the controller's scrub port, with the ECC check's cycle, the write-back request register, the register that holds a capture write to the entry's word for one cycle and the hold that this register puts on the write-back grant. A scrub read may be requested in any cycle in which no entry is in use and the slot enable of the cycle before was clear. It chooses the capture FIFO's output (stale words ahead of the first-word flag included), the corr_clk reader, the scrub pacing and the cycle in which a corr_clk reset reaches the FIFO's write side afresh each cycle.
 
-Both models check the same properties:
+The pipeline model steps the stop as the RTL takes it: the registered command, the held commands that it clears, the end of the capture and its fetch, the stopped capture's last words, which still reach their slots and are written, and the one-cycle halt of a pass. Its sequencer sends the stop of a capture once the capture has begun, and the stop of a pass once the corr_clk side has stopped taking words, at least two cycles after the command before it. The sram_clk reset of the pass abort follows in any later cycle. A capture command after a stop waits until the stopped capture's last words have been granted and counted. These are the two timing rules of Stop, which the command link keeps with a wide margin.
+
+Both models check the properties below, and the pipeline model checks the stop as well.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +326,9 @@ Both models check the same properties:
    * - capture
      - while capture-valid is set, every array word holds the capture stream
    * - scrub
-     - a scrub write-back lands only on the word that it read
+     - a scrub write-back lands only on the word that it read, or restores the old word over the stopped capture's word after a scrub read sampled as that word's write landed
+   * - stop
+     - no replay word enters the FIFO later than the cycle after the stop acts, and a scrub read samples a word as a capture write to it lands only after a stop
    * - flow
      - the replay FIFO never overflows, and the credit keeps the words in it plus the reads in flight in range (within ``CREDIT_LEVEL`` + 6 in the pipeline model)
    * - deadlock
@@ -301,7 +338,9 @@ Named cover points (for example a capture starting as replay reads are cancelled
 
 The sizes are the smallest at which the requests collide. Each controller has 3 addresses. The message model's FIFO has a depth of 2, so that three replay reads can be outstanding against it, and at most 3 SRAM requests are in flight. The pipeline model keeps the RTL's credit margin of 8 words below the depth, so its FIFO has a depth of 8 and a ``CREDIT_LEVEL`` of 0. A pass there reads 7 words on the modelled controller, word n from address n mod 3, one more than the credit lets into the FIFO at once, and a capture has 5 words, 3 of them on the modelled controller including the last. Capture data are tags of 3 capture generations times 3 addresses, so a stale or misplaced word differs from the expected one. A run may include one sram_clk reset and one replay FIFO reset at any point, and any number of single-bit upsets in the array while no other word is corrupt. The write side of the replay FIFO stays in reset for at least 2 cycles.
 
-Both models pass against the controller as it is in the RTL, with the figures below.
+The constants ``RESETS``, ``ABORTS`` and ``STOPS`` give the number of sram_clk resets, replay FIFO resets and stops in a run, and are 1, 1 and 0 in ``sram_pipeline.m``. ``run.sh`` also generates ``sram_pipeline_stop`` from it, with 0, 0 and 1, so that the only resets of that configuration are those of a stopped pass. A cover point that needs a stop, or a replay FIFO reset, counts as reached in a configuration that has none.
+
+Both models pass against the controller as it is in the RTL, with the figures below (``runs/model-1.md``).
 
 .. list-table::
    :header-rows: 1
@@ -317,16 +356,20 @@ Both models pass against the controller as it is in the RTL, with the figures be
    * - ``sram_pipeline``
      - 1,630,972
      - 4,365,710
-     - 143 s
+     - 147 s
+   * - ``sram_pipeline_stop``
+     - 551,431
+     - 1,273,611
+     - 41 s
 
-The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 4 s more. The registered commands and the scrub entry's check cycle and write-back request raised the pipeline model from 1,411,903 states, which took 132 s on the same machine. The pipeline model passed with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s) before the six-cycle capture fetch was added, and the message model with two of each and 4 requests in flight (2,209,941 states, 46 s). These larger runs are not part of ``make model`` and were not repeated on the present pipeline model.
+The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 4 s more. The registered commands and the scrub entry's check cycle and write-back request raised the pipeline model from 1,411,903 states, which took 132 s on the same machine. The pipeline model passed with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s) before the six-cycle capture fetch was added, and the message model with two of each and 4 requests in flight (2,209,941 states, 46 s). These larger runs are not part of ``make model`` and were not repeated on the present pipeline model. With one sram_clk reset, one replay FIFO reset and one stop in a run (``STOPS`` set to 1 in ``sram_pipeline.m``), the state search of the pipeline model covers about 14.6 million states and finds no error in about 150 s, and its liveness proof takes far longer than ``make model`` allows.
 
 The models leave out the following:
 
 - the second controller, which the pipeline model reduces to granting each of its capture words in the cycle in which the word reaches its slot (its grant reaches the shared logic two cycles later and its write stages are not modelled), and the merge of the two replay FIFOs in corr_clk
 - double-bit errors, and upsets in registers, in the pipeline and in FIFO contents
 - the data bus itself, so the gaps are checked only as stalls of the arbiter and a shorter gap is not detected
-- the stop command, which the sequencer sends to end a capture early and before the domain resets of a pass abort
+- the stop in the message model, and in the pipeline model a stop while a capture command is held, a capture command sooner after a stop than the timing rules of Stop allow, and a stop together with an sram_clk reset or replay FIFO reset of its own, which ``make model`` leaves to the larger run above
 - the ECC check and error counters of replay words
 - capture FIFO overflow, front-end clock loss and the capture word rate (a word may be offered at every FIFO read)
 - the clock-crossing delays (the pipeline model returns a credit one cycle after the word is taken and sees commands at once, while the message model allows any delay)
@@ -335,14 +378,16 @@ The models leave out the following:
 - the separate reset copies of each side's replay reads, scrub engine and word ranges, which the models take as one sram_clk reset
 - the triplicated copies of the control logic, which are modelled as one
 
-Each model was also run with faults placed in copies. In the message model, the written-since flag never set gives a scrub write-back overwriting newer capture data, the credit check leaving out the reads in flight gives a replay FIFO overflow, and the credit return removed leaves every pass unfinished, so its cover point is never reached. In the pipeline model, the written-since flag never set gives the same scrub error, and so does a write-back grant that ignores the capture-write register. A capture that takes words without the first-word flag breaks the capture check. A mask at the FIFO write registers that is never set lets a word of an aborted pass reach the FIFO after its reset, with no pass running. A credit level one word higher, or a side that may request in consecutive cycles, breaks the credit bound.
+Each model was also run with faults placed in copies. In the message model, the written-since flag never set gives a scrub write-back overwriting newer capture data, the credit check leaving out the reads in flight gives a replay FIFO overflow, and the credit return removed leaves every pass unfinished, so its cover point is never reached. In the pipeline model, the written-since flag never set gives the same scrub error, and so does a write-back grant that ignores the capture-write register. A capture that takes words without the first-word flag breaks the capture check. A mask at the FIFO write registers that is never set lets a word of an aborted pass reach the FIFO after its reset, with no pass running. A credit level one word higher, or a side that may request in consecutive cycles, breaks the credit bound. Each of these faults fails in both configurations, in the stop configuration the first-word fault at the check of a scrub read sampled as a capture write lands, and the mask fault as a word entering the FIFO after the stop.
 
-Four faults pass, and the reason is given for each. A capture that completes without waiting for the write stages passes, because the grant reaches the word count 3 cycles after it is given, when the modelled write has already landed, and the second controller's write stages are not modelled. A cancel that does not withhold the read grant of its own cycle passes, because a FIFO reset lasts at least 2 cycles and so does the halt, and the one-cycle halt of a stop is not modelled. A pass end that does not ignore the side's report for three cycles after a start passes (3,512,470 states, 337 s, longer than the limit of ``make model``), because the sequencer never overlaps a pass with another command. A read-to-write gap of 2 cycles passes, because the data bus is not modelled. The pipeline model's faults were run on its present form, the message model's on its form of commit 8431fbd, which is unchanged since.
+Three faults fail only in the stop configuration. A capture-write register that is set only while the capture runs misses the write of the stopped capture's last word, granted in s + 1, to the word of a scrub read-modify-write that was in flight when the capture began, and the write-back then lands over it. A stop that does not halt the pass lets the replay reads go on, and their words enter the FIFO after the stop. A cancel that does not withhold the read grant of its own cycle lets a read granted in s + 2 escape the one-cycle halt of a stop, and its word enters the FIFO in s + 10. This fault passed before the stop was modelled, because a FIFO reset and its halt last at least 2 cycles.
+
+Three faults pass, and the reason is given for each. A capture that completes without waiting for the write stages passes, because the grant reaches the word count 3 cycles after it is given, when the modelled write has already landed, and the second controller's write stages are not modelled. A pass end that does not ignore the side's report for three cycles after a start passes (3,512,470 states, 337 s, longer than the limit of ``make model``), because the sequencer never overlaps a pass with another command. A read-to-write gap of 2 cycles passes, because the data bus is not modelled. The faults that fail were run on the present pipeline model, and the three that pass were run again in its stop configuration only (about 551,000 states each), where they pass too. The committed configuration has the same states as before the stop was added. The message model's faults were run on its form of commit 8431fbd, which is unchanged since.
 
 Counterexamples
 ---------------
 
-The counterexamples below were found while the models were built, and each decided a rule stated above. The first four were found with the planned pipeline, in which a write landed 3 cycles and decoded read data arrived 5 cycles after the grant, the next two with the pipeline of the RTL, and the last with the split into sides.
+The counterexamples below were found while the models were built, and each decided a rule stated above. The first four were found with the planned pipeline, in which a write landed 3 cycles and decoded read data arrived 5 cycles after the grant, the next two with the pipeline of the RTL, the next with the split into sides, and the last three with the stop. The last three were found against the RTL as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +416,20 @@ The counterexamples below were found while the models were built, and each decid
    * - pipeline
      - With the halt reaching the sides two cycles late, the write side of the replay FIFO shows a corr_clk reset for a single cycle. The word that left its side in that cycle is written into the FIFO in the next one, after the reset has ended, while the corr_clk side runs no pass.
      - the write side stays in reset for at least 2 cycles, which the in-reset handshake of ``async_fifo`` guarantees, and the model lets a reset end no earlier
+   * - pipeline
+     - A capture is stopped in the cycle after its word for address a reached the slot of SRAM A. The write of that word is granted in s + 1, and the scrub read of a, where the walk stood, is granted in s + 3, as soon as the slot enable is clear. The read samples a on the edge at which the write lands and returns the old word, which has one flipped bit, and the corrected old word is written back over the capture word.
+     - a word that the stopped capture wrote may hold the old or the new capture word (see Stop)
+   * - pipeline
+     - A capture command is held while the replay engine runs after a replay FIFO reset, and its stop follows two cycles later. The stop acts in the cycle after the engine stops, in which the held capture begins, and the begin takes precedence. The capture runs on and completes, although the sequencer has stopped it.
+     - a stop must not act in the cycle in which a held capture command begins, which the command link's spacing keeps (see Stop)
+   * - pipeline
+     - A capture command arrives two cycles after a stop. The stopped capture's last write, granted in s + 2, reaches the count of words written after the new capture has reloaded it, so the new capture completes before its own last word has been written.
+     - a capture command must arrive more than two cycles after a stop (see Stop)
 
 Directed tests
 --------------
 
-Each counterexample, and each fault case above, becomes a directed test of the top-level testbench. The scenario ``sram_directed`` runs the rows that need no SRAM scrubbing. The scrub rows and the scrub write-back half of ``sram_reset_held_write`` are not run yet. The capture after a pass abort is run after a host abort, because the control block refuses a capture while a search runs and one SPI frame takes 22 us, and the held write is reset by a PLL lock loss, which resets corr_clk as well, because a host reset cannot be timed to a few cycles.
+Each counterexample, and each fault case above, becomes a directed test of the top-level testbench. The scenario ``sram_directed`` runs the rows that need no SRAM scrubbing. The scrub rows, the stop rows and the scrub write-back half of ``sram_reset_held_write`` are not run yet. The stop rows need a stop timed to the cycle, which only a testbench that drives the controller's command inputs can give. The capture after a pass abort is run after a host abort, because the control block refuses a capture while a search runs and one SPI frame takes 22 us, and the held write is reset by a PLL lock loss, which resets corr_clk as well, because a host reset cannot be timed to a few cycles.
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +464,15 @@ Each counterexample, and each fault case above, becomes a directed test of the t
    * - ``sram_scrub_read_cancel``
      - Abort a pass by a corr_clk reset alone while a scrub read is in flight.
      - The scrub read returns its data to the scrub engine and not to the replay FIFO, and the engine goes on to the next address or requests its write-back.
+   * - ``sram_stop_scrub_landing``
+     - After a complete capture, plant a single-bit error in word a, start a capture with the walk at a, and stop it so that the capture write to a is granted in s + 1, then in another run in s + 2.
+     - The scrub read of a is granted two cycles after that write. Word a holds the capture word or the corrected old word, capture-valid stays clear, and the next complete capture holds every word.
+   * - ``sram_stop_pass``
+     - Stop a pass while replay reads are granted every other cycle, then reset the sram_clk and corr_clk domains as a pass abort does.
+     - No replay read is granted after s + 1, only the word that left a side in s enters the FIFO, and the next pass delivers every word in order.
+   * - ``sram_stop_held_capture``
+     - Hold a capture command behind a running replay engine and let a stop act in the first cycle after the engine stops.
+     - The capture begins, because the begin takes precedence, and runs until the next capture command restarts it. No scrub read is granted meanwhile.
+   * - ``sram_capture_after_stop``
+     - Stop a capture in the cycle after a word reaches its slot, and send the next capture command three cycles after the stop.
+     - The new capture counts only its own words and completes with every word in place.

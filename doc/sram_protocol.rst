@@ -356,20 +356,20 @@ Both models pass against the controller as it is in the RTL, with the figures be
    * - ``sram_pipeline``
      - 1,630,972
      - 4,365,710
-     - 147 s
+     - 156 s
    * - ``sram_pipeline_stop``
      - 551,431
      - 1,273,611
-     - 41 s
+     - 38 s
 
-The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 4 s more. The registered commands and the scrub entry's check cycle and write-back request raised the pipeline model from 1,411,903 states, which took 132 s on the same machine. The pipeline model passed with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s) before the six-cycle capture fetch was added, and the message model with two of each and 4 requests in flight (2,209,941 states, 46 s). These larger runs are not part of ``make model`` and were not repeated on the present pipeline model. With one sram_clk reset, one replay FIFO reset and one stop in a run (``STOPS`` set to 1 in ``sram_pipeline.m``), the state search of the pipeline model covers about 14.6 million states and finds no error in about 150 s, and its liveness proof takes far longer than ``make model`` allows.
+The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 4 s more. The registered commands and the scrub entry's check cycle and write-back request raised the pipeline model from 1,411,903 states, which took 132 s on the same machine. The pipeline model passed with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s) before the six-cycle capture fetch was added, and the message model with two of each and 4 requests in flight (2,209,941 states, 46 s). These larger runs are not part of ``make model`` and were not repeated on the present pipeline model. With one sram_clk reset, one replay FIFO reset and one stop in a run (``STOPS`` set to 1 in ``sram_pipeline.m``), the pipeline model passes with 14,584,903 states in 1,475 s, most of them in the liveness proof, which is far longer than ``make model`` allows.
 
 The models leave out the following:
 
 - the second controller, which the pipeline model reduces to granting each of its capture words in the cycle in which the word reaches its slot (its grant reaches the shared logic two cycles later and its write stages are not modelled), and the merge of the two replay FIFOs in corr_clk
 - double-bit errors, and upsets in registers, in the pipeline and in FIFO contents
 - the data bus itself, so the gaps are checked only as stalls of the arbiter and a shorter gap is not detected
-- the stop in the message model, and in the pipeline model a stop while a capture command is held, a capture command sooner after a stop than the timing rules of Stop allow, and a stop together with an sram_clk reset or replay FIFO reset of its own, which ``make model`` leaves to the larger run above
+- the stop in the message model, and in the pipeline model a stop while a capture command is held and a capture command sooner after a stop than the timing rules of Stop allow (``make model`` leaves a stop together with an sram_clk reset or replay FIFO reset of its own to the larger run above)
 - the ECC check and error counters of replay words
 - capture FIFO overflow, front-end clock loss and the capture word rate (a word may be offered at every FIFO read)
 - the clock-crossing delays (the pipeline model returns a credit one cycle after the word is taken and sees commands at once, while the message model allows any delay)

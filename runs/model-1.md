@@ -12,15 +12,19 @@ no stop, and its state count is unchanged.
 
 | Model | Before (commit 2ea57e6) | After (commit f7e56f8) |
 |---|---|---|
-| sram_messages | 411,033 states, 5 s | 411,033 states, 6 s |
-| sram_pipeline | 1,630,972 states, 149 s | 1,630,972 states, 147 s |
-| sram_pipeline_stop | not run | 551,431 states, 41 s |
+| sram_messages | 411,033 states, 5 s | 411,033 states, 5 s |
+| sram_pipeline | 1,630,972 states, 149 s | 1,630,972 states, 156 s |
+| sram_pipeline_stop | not run | 551,431 states, 38 s |
 
 ```
-sram_messages: pass, 411033 states, 6 s
-sram_pipeline: pass, 1630972 states, 147 s
-sram_pipeline_stop: pass, 551431 states, 41 s
+sram_messages: pass, 411033 states, 5 s
+sram_pipeline: pass, 1630972 states, 156 s
+sram_pipeline_stop: pass, 551431 states, 38 s
 ```
+
+An earlier run of the same model, differing only in one comment, gave 147 s and 41 s. With all
+three budgets at 1, run by hand, the pipeline model passed with 14,584,903 states and 38,654,369
+rules fired in 1,475 s, every cover point reached, so it stays out of `make model`.
 
 ## What the stop configuration found
 
@@ -73,7 +77,6 @@ only on a stop, which the committed configuration has none of.
 ## Not covered
 
 The message model has no stop. `make model` does not run a stop together with an sram_clk reset
-or replay FIFO reset of its own: with all three budgets at 1 the state search covers 14.6 million
-states, far beyond the five-minute limit. The stop rows of the directed tests need a stop timed to
+or replay FIFO reset of its own, which only the run by hand above covers. The stop rows of the directed tests need a stop timed to
 the cycle and are not written. The faults that passed before were not run again in the committed
 configuration.

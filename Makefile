@@ -70,7 +70,8 @@ constraints:
 
 # simulation
 
-TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/tb_top.sv
+TB_SOURCES = tb/tb_pkg.sv tb/pll_core.sv tb/sram_model.sv tb/front_end_model.sv tb/spi_host.sv tb/link_send_check.sv \
+    tb/tb_top.sv
 TB_INCLUDES = $(wildcard tb/seu/*.svh)
 SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog \
     capture_abort confirm_upset reset_release sram_directed scrub_code scrub_map map_clear_reset \

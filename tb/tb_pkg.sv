@@ -21,6 +21,11 @@ package tb_pkg;
   import "DPI-C" function void tb_require(input int condition, input string what);
   import "DPI-C" function void tb_finish();
 
+  // link sends checked against busy
+  import "DPI-C" function int tb_link_register(input string name);
+  import "DPI-C" function void tb_link_checked(input int link);
+  import "DPI-C" function longint tb_link_sends();
+
   // register addresses
   localparam int ID = 'h0000;
   localparam int STATUS = 'h0001;

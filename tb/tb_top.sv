@@ -148,6 +148,9 @@ module tb_top #(
   endfunction
 
   task automatic finish_run();
+`ifndef NETLIST_SIM
+    require(tb_link_sends() > 0, "no link send checked against busy");
+`endif
     tb_finish();
   endtask
 

@@ -77,7 +77,7 @@ SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clo
     capture_abort confirm_upset reset_release sram_directed scrub_code scrub_map map_clear_reset \
     corr_counter_reset rerun_upset sync_skew \
     confirm_limit sram_scrub sram_scrub_pass
-VERILATOR_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
+VERILATOR_FLAGS = --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
     --top-module tb_top -CFLAGS -O2 +incdir+tb
 
 $(BUILD)/tb/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) $(TB_INCLUDES) tb/tb_dpi.cpp $(MODEL_LIBRARY)

@@ -13,6 +13,17 @@ the model. It ends with a line of the form ``tb: 12 passed, 0 failed`` and
 exits non-zero on any failure. A run that crashes, times out, or ends without
 that line has failed.
 
+The source side of every ``cdc_handshake`` loads a send only while
+``src_busy`` is low. A send raised while the link is busy would be lost, and a
+send held after its load would be taken again when busy falls. A concurrent
+assertion in ``tb/link_send_check.sv``, bound to ``cdc_handshake`` in every
+Verilator build of the top-level testbench, therefore fails the run when
+``src_send`` is high while ``src_busy`` is high and ``src_rst`` is low. Each
+run prints the number of sends checked on each link and fails when no send
+was checked. Icarus cannot compile ``bind``, and the netlist has no
+``cdc_handshake`` to bind to, so the four-state run and the netlist smoke test
+go without this check.
+
 Continuous integration
 ----------------------
 

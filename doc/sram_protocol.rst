@@ -362,7 +362,7 @@ Both models pass against the controller as it is in the RTL, with the figures be
      - 1,273,611
      - 38 s
 
-The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 4 s more. The registered commands and the scrub entry's check cycle and write-back request raised the pipeline model from 1,411,903 states, which took 132 s on the same machine. The pipeline model passed with two sram_clk resets and two replay FIFO resets in a run (4,785,367 states, 617 s) and with 4 addresses (2,292,938 states, 297 s) before the six-cycle capture fetch was added, and the message model with two of each and 4 requests in flight (2,209,941 states, 46 s). These larger runs are not part of ``make model`` and were not repeated on the present pipeline model. With one sram_clk reset, one replay FIFO reset and one stop in a run (``STOPS`` set to 1 in ``sram_pipeline.m``), the pipeline model passes with 14,584,903 states in 1,475 s, most of them in the liveness proof, which is far longer than ``make model`` allows.
+The check times are for two threads and include the liveness proof, which takes most of the pipeline model's time. Generating and compiling each model takes about 4 s more. The registered commands and the scrub entry's check cycle and write-back request raised the pipeline model from 1,411,903 states, which took 132 s on the same machine. Three larger configurations also pass, run by hand with two threads on a shared machine: the pipeline model with ``RESETS`` and ``ABORTS`` set to 2 (5,967,535 states, 577 s) and with 4 addresses (2,809,874 states, 352 s), and the message model with two sram_clk resets, two pass aborts and 4 requests in flight (2,209,941 states, 31 s). They take longer than ``make model`` allows and are not part of it. With one sram_clk reset, one replay FIFO reset and one stop in a run (``STOPS`` set to 1 in ``sram_pipeline.m``), the pipeline model passes with 14,584,903 states in 1,475 s, most of them in the liveness proof, which is far longer than ``make model`` allows.
 
 The models leave out the following:
 

@@ -80,3 +80,18 @@ The message model has no stop. `make model` does not run a stop together with an
 or replay FIFO reset of its own, which only the run by hand above covers. The stop rows of the directed tests need a stop timed to
 the cycle and are not written. The faults that passed before were not run again in the committed
 configuration.
+
+## Larger configurations
+
+Run by hand, two threads each, while the release runs and two other jobs shared the machine. The
+pipeline runs used commit 790fa78's model with the constants changed by `sed` in a copy; the message
+model, unchanged since commit 8431fbd, used `resets_left` and `aborts_left` of 2 and `IN_FLIGHT` 4.
+
+| Configuration | States | Rules fired | Time |
+|---|---|---|---|
+| pipeline, `RESETS` 2 and `ABORTS` 2 | 5,967,535 | 16,221,026 | 577 s |
+| pipeline, `ADDRESSES` 4 | 2,809,874 | 7,630,202 | 352 s |
+| messages, two resets, two aborts, 4 in flight | 2,209,941 | 8,940,684 | 31 s |
+
+Each printed `No error found`. The same two pipeline configurations on commit 2ea57e6's model, before
+the stop was added, gave the same state counts in 473 s and 322 s.

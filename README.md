@@ -106,7 +106,7 @@ CI figures only; `make docs` was rerun on them.
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-27.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-27.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 724 local triplicated registers, 12,942 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-27.md`) |
-| SRAM controller arbitration model-checked | met for the model | `make model` on commit 879ab23: the message model 411,033 states and the pipeline model, now with the registered commands, finished flag, scrub check cycle, write-back request register and scrub hold of the RTL, 1,630,972 states, both pass in 5 s and 143 s (`doc/sram_protocol.rst`); planted faults fail as listed there |
+| SRAM controller arbitration model-checked | met for the models | `make model` on commit 790fa78: the message model 411,033 states, the pipeline model 1,630,972 states and its stop configuration 551,431 states, all passing within 5 minutes each (`runs/model-1.md`); the stop configuration found three command orders, one accepted and two ruled out by the command timing (known issues 24 and 25); the larger configurations pass by hand (`runs/model-1.md`); planted faults fail as listed in `doc/sram_protocol.rst` |
 | 90 % line coverage | met | 96.8 % of RTL lines over the twenty-three scenarios (`runs/coverage-6.md`, commit 5946091) |
 | netlist smoke test | met | search_short, 31 checks pass on the netlist of commit b839efe, the one placed in runs 24 to 27 (`runs/netlist-6.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
@@ -196,9 +196,9 @@ Each item is either a missed target, a check not yet written or a weakness found
    follows the RTL's registered commands, finished flag and scrub requests (commit 879ab23), but still
    leaves out the scrub pacing and the walk, so it lets a scrub read be granted two cycles earlier than
    the RTL does (from c + 9 after a capture instead of c + 11). The message model is unchanged since
-   commit 8431fbd. The larger configurations and the passing settle fault take longer than the limit
-   of `make model` and run only by hand; the larger ones were not repeated on the present pipeline
-   model.
+   commit 8431fbd and has no stop. The pipeline model has the stop in a configuration of its own
+   (commit f7e56f8, `runs/model-1.md`), but a stop together with a reset runs only by hand (14,584,903
+   states, 1,475 s), as do the larger configurations (`runs/model-1.md`) and the passing settle fault.
 10. ECC counts made shortly before a PLL lock loss can be lost, because lock loss clears the counters as a
     board reset does (`doc/interface.rst`).
 11. ctrl_clk comes from the same PLL as the other clocks and keeps running while the PLL is unlocked, so
@@ -237,9 +237,13 @@ Each item is either a missed target, a check not yet written or a weakness found
     latency in one constant (five clocks since commit e8f82ab), and the older FIFO testbench excuses the write side's
     level until the write side itself is in reset, so a level error after a read-side reset is caught
     only by the newer test.
-18. The links' source copies take the sender's request only while the link is not busy, which relies on
-    every sender raising its send only after it has seen busy low (`rtl/common/cdc_handshake.sv`); no
-    assertion checks this, and only the scenarios exercise it. The campaign watches only the flipped register, so a flip of a
+18. The links' source copies take the sender's request only while the link is not busy. An assertion bound
+    to every `cdc_handshake` (`tb/link_send_check.sv`) checks that no send meets a busy link outside the
+    source reset, and it held for 4,442,856 sends over the twenty-three scenarios (`runs/assertions-3.md`).
+    The scenarios give the command senders (`link_sender`) no chance to break it, because they meet a busy
+    link only when a command starts within a few clocks of a lost send or a control reset: a copy of
+    `link_sender` that sends without waiting passed four reset scenarios. Icarus cannot compile the bound
+    assertion, so the four-state run goes without it. The campaign watches only the flipped register, so a flip of a
     synchronizer's first stage counts as agreed after one clock while its value takes one more clock
     to leave the second stage, masked by the vote meanwhile.
 19. The floorplan script and the triplication check leave cells at a pin out of every region, but no
@@ -262,12 +266,23 @@ Each item is either a missed target, a check not yet written or a weakness found
     (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and the status links' increments,
     lowered sram_clk on every routed seed and was reverted, so its two assertions
     (`runs/assertions-2.md`) are not in the design. Run 29's counter reset copies were reverted too.
-24. In `sram_side`, the flag that a capture write hit the scrub word compares the write's address with
-    the walk position of the cycle before. If the walk moved just before a scrub read grant, a capture
-    write in the cycle before that grant is compared with the old address. This needs a stop, after
-    which `doc/sram_protocol.rst` accepts either the old or the new capture word; neither model
-    includes the stop, and no test reaches the case.
-25. Each SRAM side's `capture_register` (`capture_seen`) is read only by a simulation assertion, so its
+24. After a stop, a scrub read can be granted two cycles after a capture write to its word and sample
+    the word as the write lands. If the SRAM returned the old word with a flipped bit, the corrected old
+    word would be written back over the capture word. `doc/sram_protocol.rst` (Stop) accepts this,
+    because a stopped capture never sets capture-valid and the next complete capture rewrites its range,
+    but it is an exception to the rule that a scrub write-back never overtakes a functional write. The
+    testbench's SRAM model forwards its pending write, so no top-level test can show the write-back.
+    The capture-write register's comparison with the walk position of the cycle before, once listed here,
+    cannot differ from the read's address, because the write-to-read gap keeps every capture write out of
+    the cycle before a scrub read grant (pipeline model with the stop, `runs/model-1.md`).
+25. The pipeline model with the stop found two command orders that the RTL gets wrong, both kept out by
+    the command timing rather than by the SRAM subsystem (`doc/sram_protocol.rst`, Stop): a stop that
+    acts in the cycle in which a held capture command begins is lost, and a capture command within two
+    cycles after a stop completes one word short. The command link takes more than ten sram_clk cycles a
+    command and the sequencer sends a capture only while no search runs, which rules out both, but
+    this is argued from the control block, not proven, and no test drives the SRAM subsystem's command
+    inputs to the cycle. The stop rows of the directed tests are specified but not written.
+26. Each SRAM side's `capture_register` (`capture_seen`) is read only by a simulation assertion, so its
     three flip-flops stay in the netlist with no load.
-26. The record of coverage run 5 (`runs/coverage-5.md`, commit 2eae5ef) was removed by the revert in
+27. The record of coverage run 5 (`runs/coverage-5.md`, commit 2eae5ef) was removed by the revert in
     commit 900a3cd and is kept only in the history (commit 9568887).

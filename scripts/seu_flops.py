@@ -130,8 +130,13 @@ def depth(name):
 GENERATED = re.compile(r"_(LUT4|TRELLIS_FF|TRELLIS_COMB|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP16KD|MULT18X18D)_")
 
 
-def choose_alias(aliases, src):
-    """The alias that is the register itself: named in its always_ff block, deepest first."""
+def choose_alias(aliases, src, driver=None):
+    """The alias that is the register itself: named in its always_ff block, deepest first, or with
+    driver the variable that the frontend named the cell after."""
+    if driver:
+        named = [alias for alias in aliases if alias[0] == driver]
+        if named:
+            return named[0], True
     written = [alias for alias in aliases if not GENERATED.search(alias[0])]
     if written:
         aliases = written
@@ -153,8 +158,13 @@ def clock_of(names, default):
     return default
 
 
-def module_flops(module, prefix, default_clock):
-    """Flip-flop bits and memories of one module, named from prefix."""
+DRIVER = re.compile(r"\$driver\$(.+?)(?:\[(\d+)\])?$")
+
+
+def module_flops(module, prefix, default_clock, driver_names=False):
+    """Flip-flop bits and memories of one module, named from prefix. With driver_names a register
+    that reaches other modules through ports keeps the name of the variable it is written to, and
+    a word of an unpacked array is named as that word."""
     aliases = collections.defaultdict(list)
     for name, net in module["netnames"].items():
         if net.get("hide_name") or name.startswith("$"):
@@ -165,6 +175,17 @@ def module_flops(module, prefix, default_clock):
             if isinstance(bit, int):
                 index = net.get("offset", 0) + (width - 1 - position if upto else position)
                 aliases[bit].append((name, index, position, width))
+
+    # the netlist puts the left word of an unpacked array at the top of one flat net, where the
+    # simulator keeps an array, so a net whose words do not sit at their index has them named apart
+    reordered = set()
+    for cell_name, cell in module["cells"].items():
+        driver = DRIVER.match(cell_name) if driver_names and cell["type"] in FLOP_CELLS else None
+        net = module["netnames"].get(driver.group(1)) if driver and driver.group(2) is not None else None
+        output = cell["connections"].get("Q", [])
+        if net and output and output[0] in net["bits"]:
+            if net["bits"].index(output[0]) != int(driver.group(2)) * len(output):
+                reordered.add(driver.group(1))
 
     flops = []
     memories = []
@@ -178,14 +199,20 @@ def module_flops(module, prefix, default_clock):
             clock = clock_of([alias[0] for alias in aliases.get(clock_bits[0], [])], default_clock)
         if kind in FLOP_CELLS:
             output = cell["connections"].get("Q", [])
-            for bit in output:
+            driver = DRIVER.match(cell_name) if driver_names else None
+            for offset, bit in enumerate(output):
                 if not isinstance(bit, int):
                     continue
                 if not aliases.get(bit):
                     flops.append({"name": prefix + cell_name, "index": 0, "position": 0, "width": 1,
                                   "exact": False, "cell": kind, "clock": clock})
                     continue
-                (name, index, position, width), exact = choose_alias(aliases[bit], src)
+                (name, index, position, width), exact = choose_alias(aliases[bit], src,
+                                                                     driver and driver.group(1))
+                if driver and driver.group(2) is not None and name == driver.group(1) and name in reordered:
+                    name = f"{name}[{driver.group(2)}]"
+                    index = position = offset
+                    width = len(output)
                 flops.append({"name": prefix + name, "index": index, "position": position, "width": width,
                               "exact": exact, "cell": kind, "clock": clock})
         elif kind == "$mem_v2":
@@ -202,7 +229,7 @@ def module_flops(module, prefix, default_clock):
     return flops, memories, aliases
 
 
-def design_flops(netlist, top):
+def design_flops(netlist, top, driver_names=False):
     """Every flip-flop bit and memory below top, walking instances of non-primitive modules."""
     modules = netlist["modules"]
     if top not in modules:
@@ -213,7 +240,7 @@ def design_flops(netlist, top):
     while pending:
         module_name, prefix, default_clock = pending.pop()
         module = modules[module_name]
-        module_flop_list, module_memories, aliases = module_flops(module, prefix, default_clock)
+        module_flop_list, module_memories, aliases = module_flops(module, prefix, default_clock, driver_names)
         flops += module_flop_list
         memories += module_memories
         for cell_name, cell in module["cells"].items():
@@ -297,6 +324,43 @@ def write_public(path, classified, classes):
             handle.write(f'public_flat_rw -module "*" -var "{name}"\n')
 
 
+def write_flips(path, classified, classes):
+    """Testbench code that flips a bit of each register and RAM word of the given classes through its
+    hierarchical name. datapath_table() fills datapath_targets (name to target), datapath_words (0 for
+    a register) and datapath_bits (of a register or of one word), and one block for each target flips
+    bit datapath_flip_bit of it, or of its word datapath_flip_word, at datapath_flip_event. A bit counts
+    from the least significant bit and a word from the lowest index."""
+    variables = {}
+    for item in classified:
+        if item["class"] in classes and "index" in item:
+            variables.setdefault(item["name"], None)
+        elif item["class"] in classes and item["words"]:
+            variables[item["name"]] = item
+    names = sorted(variables)
+
+    def reference(name, word="datapath_flip_word"):
+        item = variables[name]
+        return f"dut.{name}" if not item else f"dut.{name}[{item['offset']} + {word}]"
+
+    # the tables are filled by plain assignments, because a case over every name compiles slowly
+    lines = [f"int datapath_targets [string];", f"int datapath_words [{len(names)}];",
+             f"int datapath_bits [{len(names)}];", "int datapath_flip_target = -1;", "int datapath_flip_word = 0;",
+             "int datapath_flip_bit = 0;", "event datapath_flip_event;", "",
+             "function automatic void datapath_table();", "  if (datapath_targets.size() != 0)", "    return;"]
+    for target, name in enumerate(names):
+        item = variables[name]
+        lines.append(f'  datapath_targets["{name}"] = {target};')
+        lines.append(f"  datapath_words[{target}] = {item['words'] if item else 0};")
+        lines.append(f"  datapath_bits[{target}] = $bits({reference(name, '0')});")
+    lines += ["endfunction", ""]
+    for target, name in enumerate(names):
+        variable = reference(name)
+        lines.append(f"always @(datapath_flip_event) if (datapath_flip_target == {target}) {variable} <= "
+                     f"type({variable})'({variable} ^ ($bits({variable}))'(1) << datapath_flip_bit);")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="yosys JSON netlist")
@@ -306,13 +370,17 @@ def main():
     parser.add_argument("--targets", help="write the testbench's list of registers and memories to this file")
     parser.add_argument("--public", help="write a Verilator configuration opening these registers to VPI")
     parser.add_argument("--public-classes", default=",".join(CLASSES), help="classes opened by --public")
+    parser.add_argument("--flips", help="write testbench functions that flip these classes by hierarchical name")
+    parser.add_argument("--flip-classes", default="datapath", help="classes flipped by --flips")
+    parser.add_argument("--driver-names", action="store_true",
+                        help="name each register after the variable it is written to, words of arrays apart")
     arguments = parser.parse_args()
 
     try:
         rules = read_classes(arguments.classes)
         with open(arguments.netlist) as handle:
             netlist = json.load(handle)
-        flops, memories = design_flops(netlist, arguments.top)
+        flops, memories = design_flops(netlist, arguments.top, arguments.driver_names)
     except (OSError, ValueError, KeyError, NetlistError) as error:
         print(f"seu_flops: {error}", file=sys.stderr)
         return 2
@@ -339,6 +407,8 @@ def main():
         write_targets(arguments.targets, classified)
     if arguments.public:
         write_public(arguments.public, classified, arguments.public_classes.split(","))
+    if arguments.flips:
+        write_flips(arguments.flips, classified, arguments.flip_classes.split(","))
 
     for (kind, unit), count in sorted(counts.items()):
         print(f"{kind:12s} {count:8d} {unit}")

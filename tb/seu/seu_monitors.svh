@@ -5,6 +5,10 @@
   import "DPI-C" function int seu_read(input int id, input int bit_index);
   import "DPI-C" function int seu_flip(input int id, input int bit_index);
 
+`ifdef SEU_DATAPATH
+`include "datapath_flips.svh"
+`endif
+
   typedef struct {
     realtime at;
     int      id;

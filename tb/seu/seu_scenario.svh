@@ -7,6 +7,7 @@
       string   clock;
       string   name;
       int      bit_index;
+      int      word;
       int      id;
       int      copy_ids [$];
     } register_flip_t;
@@ -48,6 +49,36 @@
       return id;
     endfunction
 
+    // datapath bits are flipped through hierarchical names (datapath_flips.svh), not VPI, and a RAM
+    // word is named with its index counted from the lowest
+    function automatic int open_datapath(string name, int bit_index, output int word);
+      word = -1;
+`ifdef SEU_DATAPATH
+      begin
+        int target;
+        int open;
+        string base;
+        datapath_table();
+        base = name;
+        if (!datapath_targets.exists(name) && name.len() > 2 && name[name.len() - 1] == "]") begin
+          for (open = name.len() - 2; open > 0 && name[open] != "["; open--)
+            ;
+          if (open > 0) begin
+            word = name.substr(open + 1, name.len() - 2).atoi();
+            base = name.substr(0, open - 1);
+          end
+        end
+        target = datapath_targets.exists(base) ? datapath_targets[base] : -1;
+        if (target >= 0 && (datapath_words[target] == 0) == (word < 0) && word < datapath_words[target]
+            && bit_index < datapath_bits[target])
+          return target;
+      end
+`endif
+      require(0, $sformatf("seu: %s bit %0d not found in the simulation", name, bit_index));
+      seu_unresolved++;
+      return -1;
+    endfunction
+
     // plan lines: register|datapath <ns> <event> <clock> <name> <bit> <copies> <copy>..., ram <ns> <memory> <word> <bit> <width>
     function automatic bit read_plan(string path);
       int file;
@@ -81,7 +112,10 @@
             require(0, $sformatf("seu: unparsed plan line '%s'", line));
             continue;
           end
-          flip.id = open_target(flip.name, flip.bit_index);
+          if (flip.kind == "datapath")
+            flip.id = open_datapath(flip.name, flip.bit_index, flip.word);
+          else
+            flip.id = open_target(flip.name, flip.bit_index);
           for (int copy = 0; copy < copies; copy++) begin
             int id;
             id = open_target(tokens[7 + copy], flip.bit_index);
@@ -163,12 +197,18 @@
         endcase
         disable fork;
         clock_negedge(flip.clock);
-        agreed_before = copies_agree(flip);
-        void'(seu_flip(flip.id, flip.bit_index));
         if (flip.kind == "datapath") begin
+`ifdef SEU_DATAPATH
+          datapath_flip_target = flip.id;
+          datapath_flip_word = flip.word;
+          datapath_flip_bit = flip.bit_index;
+          -> datapath_flip_event;
+`endif
           note($sformatf("seu: datapath flip %s bit %0d (%s)", flip.name, flip.bit_index, flip.event_name));
           continue;
         end
+        agreed_before = copies_agree(flip);
+        void'(seu_flip(flip.id, flip.bit_index));
         agreed = 0;
         for (clocks = 1; clocks <= bound && flip.copy_ids.size() == 2; clocks++) begin
           clock_negedge(flip.clock);
@@ -289,6 +329,8 @@
       if (!read_plan(plan))
         return;
       check_value("seu: plan names missing from the simulation", seu_unresolved, 0);
+      if (seu_unresolved != 0 || $test$plusargs("seu_open_only"))
+        return;
       file = $fopen(results, "w");
       require(file != 0, $sformatf("seu: cannot write %s", results));
 
@@ -299,7 +341,9 @@
       configure();
       build_signal();
       full_capture("capture", 0);
+      $display("seu: search start at %0.3f us", $realtime / MICROSECOND);
       run_search("seu", finished);
+      $display("seu: search end at %0.3f us", $realtime / MICROSECOND);
       if (!finished)
         return;
       wait (seu_flips_done);

@@ -16,7 +16,7 @@ MODEL_TOOLS = $(patsubst model/tools/%.cpp,$(BUILD)/model/%,$(wildcard model/too
 MODEL_TESTS = $(wildcard model/tests/*.cpp)
 
 .PHONY: all ci test lint docs model-test sim coverage synth depth constraints pnr pnr-release ooc picture flow-test pack pack-ci mutants model detect watchdog-default full-length release clean
-.PHONY: seu-classes seu seu-sample
+.PHONY: seu-classes seu seu-sample seu-datapath
 .DELETE_ON_ERROR:
 
 all: ci
@@ -123,8 +123,8 @@ scrubber-test: $(BUILD)/scrubber/Vtb_scrubber
 
 # single-upset campaign: the testbench flips registers through VPI, named from a netlist that keeps them
 # and is built with the testbench's parameters,
-# and only those are opened to VPI, because an open variable is no longer optimized and opening the lanes
-# makes the run four times slower. The datapath sample is drawn from the variables opened by these names.
+# and only those are opened to VPI, because an open variable is no longer optimized and the logic that reads
+# it is evaluated at every time step.
 # The symbol table that VPI needs is one large constructor, which g++ takes over a quarter of an hour to
 # compile at -O2, so the code that runs once is compiled at -O0.
 SEU_FLAGS = $(subst -CFLAGS -O2,-MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O2,\
@@ -157,14 +157,42 @@ SEU_OPTIONS = --simulator $(BUILD)/tb-seu/Vtb_top --targets $(BUILD)/seu/targets
     $(if $(SEU_SEED),--seed $(SEU_SEED))
 
 seu: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
-	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/full --jobs $(SEU_JOBS) --datapath 24 \
-	    --public $(BUILD)/seu/public.vlt
+	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/full --jobs $(SEU_JOBS)
 
 # the sample draws from the registers whose three copies are built, because the single-copy control
 # block fails every draw that reaches it; make seu flips every protected bit
 seu-sample: $(BUILD)/tb-seu/Vtb_top $(BUILD)/seu/targets.txt
 	python3 scripts/seu_campaign.py $(SEU_OPTIONS) --build $(BUILD)/seu/sample --jobs 2 --sample 36 \
 	    --flips-per-run 18 --timeout 2400 --with-copies
+
+# The datapath sample has a testbench of its own, which flips the datapath registers and RAM words
+# through their hierarchical names. Opened to VPI instead, they put the logic that reads them, the lane
+# adders and the SECDED trees, into the logic that Verilator evaluates at every time step. The netlist
+# keeps each memory at its declared words, because memory_share widens an array written a word at a time
+# in one clock to a power of two (replica_source.phase [1:4] becomes eight words).
+SEU_DATAPATH_STEPS = hierarchy -top acq_top; proc; opt_clean; memory -nomap -nowiden; write_json
+
+$(BUILD)/seu/datapath.json: $(SIM_SOURCES) tb/seu/pll_blackbox.sv
+	@mkdir -p $(dir $@)
+	yosys -q -l $(BUILD)/seu/datapath.log -p '$(SEU_NETLIST_READ); $(SEU_DATAPATH_STEPS) $@'
+
+$(BUILD)/seu/datapath.txt $(BUILD)/seu/datapath_flips.svh &: $(BUILD)/seu/datapath.json doc/protection_classes.csv \
+    scripts/seu_flops.py
+	python3 scripts/seu_flops.py $< --classes doc/protection_classes.csv --targets $(BUILD)/seu/datapath.txt \
+	    --flips $(BUILD)/seu/datapath_flips.svh --driver-names
+
+$(BUILD)/tb-seu-datapath/Vtb_top: $(SEU_SOURCES) $(BUILD)/seu/datapath_flips.svh
+	@mkdir -p $(dir $@)
+	verilator $(SEU_FLAGS) +define+SEU_DATAPATH +incdir+$(BUILD)/seu -Mdir $(dir $@) $(SIM_SOURCES) $(TB_SOURCES) \
+	    tb/tb_dpi.cpp tb/seu/seu_vpi.cpp $(abspath $(MODEL_LIBRARY)) > $(dir $@)build.txt 2>&1 \
+	    || (tail -40 $(dir $@)build.txt; exit 1)
+
+# datapath bits drawn across the lanes, accumulators, transforms, NCOs and the rest, one a run, outside CI
+SEU_DATAPATH ?= 200
+seu-datapath: $(BUILD)/tb-seu-datapath/Vtb_top $(BUILD)/seu/datapath.txt
+	python3 scripts/seu_campaign.py --simulator $(BUILD)/tb-seu-datapath/Vtb_top --targets $(BUILD)/seu/datapath.txt \
+	    $(if $(SEU_SEED),--seed $(SEU_SEED)) --build $(BUILD)/seu/datapath --jobs $(SEU_JOBS) \
+	    --datapath $(SEU_DATAPATH) --datapath-only
 
 # the default watchdog timeout at the real millisecond tick, about an hour, outside CI
 $(BUILD)/tb-watchdog/Vtb_top: $(SIM_SOURCES) $(TB_SOURCES) tb/tb_dpi.cpp $(MODEL_LIBRARY)
@@ -417,7 +445,8 @@ pnr-release: synth constraints/acq.lpf
 	@python3 scripts/pnr_summary.py --release $(addprefix $(PNR_ROOT)/seed,$(SEED) $(filter-out $(SEED),$(SEEDS))) \
 	    > $(PNR_ROOT)/release.md; status=$$?; cat $(PNR_ROOT)/release.md; exit $$status
 
-release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim seu full-length pnr-release
+release: model-test model detect coverage flow-test fourstate watchdog-default netlist-sim seu seu-datapath full-length \
+    pnr-release
 
 clean:
 	rm -rf $(BUILD)/*

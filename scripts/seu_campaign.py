@@ -19,6 +19,23 @@ BENCH_MEMORIES = ("core.capture_fifo.memory", "core.replay_a_fifo.memory", "core
 FIFO_MEMORIES = BENCH_MEMORIES[:3]
 MAP_SLICE = re.compile(r"core\.correlator\.back\.results\.slice\[(\d+)\]\.entries\.words$")
 EVENTS = ("load", "handshake")
+DATAPATH_GROUPS = (
+    ("lanes", 0.25, re.compile(r"core\.correlator\.lanes\[\d+\]\.")),
+    ("accumulators", 0.20, re.compile(r"core\.correlator\.back\.unit\[\d+\]\.accumulator\.")),
+    ("transforms", 0.20, re.compile(r"core\.correlator\.back\.quadrant\[\d+\]\.transform\.")),
+    ("ncos", 0.15, re.compile(r"core\.correlator\.front\.(replica_source|wipe)\.")),
+    ("other", 0.20, None),
+)
+REPORT = ("RESULT_STATUS[1:0]", "RESULT_DELAY", "RESULT_FREQUENCY", "RESULT_PEAK", "RESULT_FLOOR_LOW",
+          "RESULT_FLOOR_HIGH", "RESULT_CELL")
+BOOKKEEPING = ("RESULT_STATUS bookkeeping", "RESULT_PASS", "SEARCH_PROGRESS")
+RESULT_NAMES = {
+    "register 0x0020": "RESULT_STATUS", "register 0x0021": "RESULT_DELAY", "register 0x0022": "RESULT_FREQUENCY",
+    "register 0x0023": "RESULT_PEAK", "register 0x0024": "RESULT_FLOOR_LOW", "register 0x0025": "RESULT_FLOOR_HIGH",
+    "register 0x0026": "RESULT_CELL", "register 0x0027": "RESULT_PASS", "register 0x0028": "SEARCH_PROGRESS",
+    "ecc 0x0040": "ECC_SRAM_A", "ecc 0x0041": "ECC_SRAM_B", "ecc 0x0042": "ECC_CODE_RAM",
+    "ecc 0x0043": "ECC_RESULT_MAP", "status": "STATUS", "irq": "IRQ_STATUS and lines",
+}
 
 
 class CampaignError(Exception):
@@ -55,11 +72,11 @@ def read_targets(path):
                     clock, name, words, width, copies = entry
                     registers += [(clock, name, bit, copies) for bit in range(words * width)]
                 else:
-                    datapath += [(entry[0], name, bit, []) for bit in range(words * width)]
+                    datapath.append((entry[0], name, 0, words * width, width))
             elif kind in PROTECTED:
                 registers.append(entry)
             else:
-                datapath.append(entry)
+                datapath.append((entry[0], name, entry[2], 1, None))
     return registers, datapath, memories
 
 
@@ -102,6 +119,91 @@ def capture_words(config):
     raise CampaignError(f"{config} sets no reg.CAPTURE_WORDS")
 
 
+def datapath_group(name):
+    return next(group for group, _, pattern in DATAPATH_GROUPS if pattern is None or pattern.match(name))
+
+
+def draw_datapath(datapath, count, rng):
+    """count bits shared out over the groups: (group, clock, name, bit, word width of a RAM). Half of a
+    group's share is drawn over its bits, which the large RAMs dominate, and half over its register
+    names in turn, which reaches the small control registers."""
+    kinds = collections.defaultdict(lambda: collections.defaultdict(list))
+    for part in datapath:
+        kinds[datapath_group(part[1])][re.sub(r"\[\d+\]", "", part[1])].append(part)
+    weights = {group: share for group, share, _ in DATAPATH_GROUPS if kinds[group]}
+    exact = {group: count * share / sum(weights.values()) for group, share in weights.items()}
+    quotas = {group: int(value) for group, value in exact.items()}
+    for group in sorted(exact, key=lambda group: quotas[group] - exact[group])[:count - sum(quotas.values())]:
+        quotas[group] += 1
+
+    def bit_of(parts):
+        position = rng.randrange(sum(part[3] for part in parts))
+        for clock, name, first, bits, width in parts:
+            if position < bits:
+                return clock, name, first + position, width
+            position -= bits
+
+    drawn = []
+    for group, _, _ in DATAPATH_GROUPS:
+        everything = [part for parts in kinds[group].values() for part in parts]
+        order = []
+        for index in range(quotas.get(group, 0)):
+            if index % 2 == 0:
+                drawn.append((group,) + bit_of(everything))
+                continue
+            if not order:
+                order = sorted(kinds[group])
+                rng.shuffle(order)
+            drawn.append((group,) + bit_of(kinds[group][order.pop()]))
+    return drawn, quotas
+
+
+def report_changes(results, golden):
+    """What a datapath flip changed in the results: report, bookkeeping, map, status, interrupt and ECC
+    lines. RESULT_STATUS is split into its detection bits and the rest."""
+    ours = dict(result_lines(results))
+    theirs = dict(result_lines(golden))
+    changed = []
+    for key in sorted(set(ours) | set(theirs)):
+        mine, other = ours.get(key), theirs.get(key)
+        if mine == other:
+            continue
+        label = RESULT_NAMES.get(key, key)
+        if label.startswith("entry "):
+            label = "map " + label.split()[1]
+        elif label == "RESULT_STATUS":
+            detection = not mine or not other or (int(mine[0], 16) ^ int(other[0], 16)) & 3
+            label = "RESULT_STATUS[1:0]" if detection else "RESULT_STATUS bookkeeping"
+        if label not in changed:
+            changed.append(label)
+    return changed
+
+
+def change_kind(changes):
+    if not changes:
+        return "no change"
+    if any(change in REPORT for change in changes):
+        return "report"
+    if any(change in BOOKKEEPING for change in changes):
+        return "bookkeeping"
+    if all(change.startswith("map ") for change in changes):
+        return "map only"
+    return "irq or ecc"
+
+
+def result_lines(text):
+    for line in (text or "").splitlines():
+        fields = line.split()
+        if not fields or line.startswith("decodes "):
+            continue
+        if fields[0] in ("register", "ecc"):
+            yield " ".join(fields[:2]), fields[2:]
+        elif fields[0] == "entry":
+            yield " ".join(fields[:4]), fields[4:]
+        else:
+            yield fields[0], fields[1:]
+
+
 def bound_ns(clock, bound):
     return bound * 1000.0 / CLOCK_MHZ.get(clock, 40.92)
 
@@ -131,7 +233,7 @@ def schedule(flips, first_ns, last_ns, bound, rng, pps_ns):
     return lines
 
 
-def run_one(arguments, label, plan_lines):
+def run_one(arguments, label, plan_lines, options=()):
     folder = os.path.join(arguments.build, "runs")
     os.makedirs(folder, exist_ok=True)
     plan = os.path.join(folder, f"{label}.plan")
@@ -143,7 +245,7 @@ def run_one(arguments, label, plan_lines):
         os.remove(results)
     command = [arguments.simulator, "+scenario=seu", f"+cfg={arguments.config}", f"+seu_plan={plan}",
                f"+seu_results={results}", f"+seu_bound={arguments.bound}", "+verilator+rand+reset+2",
-               "+verilator+seed+1"]
+               "+verilator+seed+1", *options]
     started = time.time()
     try:
         with open(log, "w") as output:
@@ -211,8 +313,7 @@ def main():
     parser.add_argument("--datapath", type=int, default=0, help="datapath bits flipped, one a run")
     parser.add_argument("--golden", help="the log and results of an earlier golden run, without their extension")
     parser.add_argument("--with-copies", action="store_true", help="flip only registers with two copies found")
-    parser.add_argument("--public", help="Verilator configuration of the testbench; datapath bits are drawn from "
-                        "the variables it opens")
+    parser.add_argument("--datapath-only", action="store_true", help="flip only the datapath sample")
     arguments = parser.parse_args()
 
     seed = arguments.seed if arguments.seed is not None else random.SystemRandom().randrange(1 << 31)
@@ -220,19 +321,24 @@ def main():
     rng = random.Random(seed)
     try:
         registers, datapath, memories = read_targets(arguments.targets)
-        words = ram_words(memories, capture_words(arguments.config), rng)
+        words = [] if arguments.datapath_only else ram_words(memories, capture_words(arguments.config), rng)
     except (OSError, CampaignError) as error:
         print(f"seu: {error}", file=sys.stderr)
         return 2
-    if not registers or not words:
+    if arguments.datapath_only:
+        registers = []
+        if arguments.datapath <= 0 or not datapath:
+            print("seu: no datapath bits to flip", file=sys.stderr)
+            return 2
+    elif not registers or not words:
         print("seu: no protected registers or RAM words", file=sys.stderr)
         return 2
     os.makedirs(arguments.build, exist_ok=True)
     print(f"seu: {len(registers)} protected register bits, {len(words)} protected RAM words, "
-          f"{len(datapath)} datapath bits", flush=True)
+          f"{sum(part[3] for part in datapath)} datapath bits", flush=True)
 
     netlist_bits = None
-    if arguments.netlist:
+    if arguments.netlist and not arguments.datapath_only:
         sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
         import seu_flops
         try:
@@ -250,6 +356,28 @@ def main():
             print(f"seu: the register list has {len(registers)} bits", file=sys.stderr)
             return 1
 
+    # every datapath register and RAM at its highest bit, opened without a run, so that a name the
+    # simulator lacks fails here and not only when a draw reaches it
+    if arguments.datapath > 0:
+        highest = {}
+        for clock, name, first, bits, width in datapath:
+            line = f"datapath 0.0 time {clock} {name} {first + bits - 1} 0" if width is None else \
+                f"datapath 0.0 time {clock} {name}[{(first + bits - 1) // width}] {width - 1} 0"
+            if width is not None or first + bits - 1 >= highest.get(name, (-1, ""))[0]:
+                highest[name] = (first + bits - 1, line)
+        _, status, log, _, seconds = run_one(arguments, "names", [line for _, line in highest.values()],
+                                             ["+seu_open_only"])
+        text = read_text(log) or ""
+        missing = re.findall(r"^tb: FAIL seu: (.*)$", text, re.M)
+        found = re.search(r"^tb: pass seu: plan names missing from the simulation", text, re.M)
+        print(f"seu: {len(highest)} datapath registers and RAMs {'found' if found else 'not all found'} "
+              f"in the simulation ({seconds:.0f} s)", flush=True)
+        for line in missing[:20]:
+            print(f"seu: {line}", flush=True)
+        if not found or status != 0:
+            print(f"seu: see {log}", file=sys.stderr)
+            return 1
+
     # golden run, which also gives the time line
     if arguments.golden:
         label, status, log, results, seconds = "golden", 0, arguments.golden + ".txt", arguments.golden + ".results", 0
@@ -261,6 +389,7 @@ def main():
           flush=True)
     end = re.findall(r"^tb: \[([\d.]+) us\] seu: \d+ register flips agreed", text, re.M)
     pps = re.findall(r"^seu: pps edge at ([\d.]+) us", text, re.M)
+    search = re.findall(r"^seu: search (start|end) at ([\d.]+) us", text, re.M)
     if reasons or not end:
         return 1
     last_ns = float(end[-1]) * 1000.0 - 30000.0
@@ -294,27 +423,33 @@ def main():
         for memory, word, bit, width in run_words[index]:
             lines.append(f"ram {rng.uniform(1000.0, last_ns):.1f} {memory} {word} {bit} {width}")
         plans.append((f"flips{index:03d}", lines, part))
-    if arguments.public:
-        with open(arguments.public) as handle:
-            opened = set(re.findall(r'-var "([^"]+)"', handle.read()))
-        datapath = [flip for flip in datapath if re.sub(r"\[\d+\]", "", flip[1].split(".")[-1]) in opened]
-    # a part of the datapath drawn first, so that the large RAMs do not take the whole sample
-    parts = collections.defaultdict(list)
-    for flip in datapath:
-        parts[re.sub(r"\[\d+\]", "", flip[1])].append(flip)
-    names = sorted(parts)
-    drawn = [rng.choice(parts[name]) for name in rng.sample(names, min(arguments.datapath, len(names)))]
-    for index, flip in enumerate(drawn):
-        clock, name, bit, _ = flip
-        at = rng.uniform(pps_ns or 1000.0, last_ns)
-        plans.append((f"datapath{index:03d}", [f"datapath {at:.1f} time {clock} {name} {bit} 0"], [flip]))
 
+    # corr_clk bits are flipped while the search runs, fe_clk bits while the capture runs and the
+    # others in either
+    drawn = []
+    if arguments.datapath > 0:
+        times = dict(search)
+        if pps_ns is None or "start" not in times or "end" not in times:
+            print("seu: the golden run gives no PPS edge or search times", file=sys.stderr)
+            return 1
+        search_ns = float(times["start"]) * 1000.0, float(times["end"]) * 1000.0
+        windows = {"corr_clk": search_ns, "fe_clk": (pps_ns, search_ns[0])}
+        drawn, quotas = draw_datapath(datapath, arguments.datapath, rng)
+        print("seu: datapath bits drawn " + ", ".join(f"{group} {quotas.get(group, 0)}"
+                                                      for group, _, _ in DATAPATH_GROUPS), flush=True)
+    for index, (group, clock, name, bit, width) in enumerate(drawn):
+        at = rng.uniform(*windows.get(clock, (pps_ns, search_ns[1])))
+        if width is not None:
+            name, bit = f"{name}[{bit // width}]", bit % width
+        plans.append((f"datapath{index:03d}", [f"datapath {at:.1f} time {clock} {name} {bit} 0"],
+                      [(group, clock, name, bit, at)]))
 
     failures = collections.Counter()
     flips_reported = 0
     flip_failures = collections.Counter()
     flips_agreed = 0
-    datapath_changed = collections.Counter()
+    datapath_outcomes = collections.defaultdict(collections.Counter)
+    datapath_errors = []
     failed_runs = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {pool.submit(run_one, arguments, label, lines): (label, part) for label, lines, part in plans}
@@ -323,20 +458,27 @@ def main():
             _, status, log, results, seconds = future.result()
             reasons, same, text = outcome(status, log, results, golden)
             if label.startswith("datapath"):
-                clock, name, bit, _ = part[0]
-                effect = "no change" if same and not reasons else "changed"
-                report_changed = same is False and any(
-                    line.startswith("register 0x002") for line in
-                    set(strip_counters(read_text(results))) ^ set(strip_counters(golden)))
-                text_ok = re.search(r"^tb: \d+ passed", text, re.M) is not None
-                if report_changed:
-                    effect = "changed the report"
-                elif not same and text_ok and read_text(results) is not None:
-                    effect = "changed a map entry, not the report"
-                elif reasons:
-                    effect = f"run failed ({', '.join(reasons)})"
-                datapath_changed[effect] += 1
-                print(f"seu: {label} {name} bit {bit}: {effect}", flush=True)
+                group, clock, name, bit, at = part[0]
+                flipped = re.search(r"^tb: \[[\d.]+ us\] seu: datapath flip ", text, re.M) is not None
+                finished = re.search(r"^tb: \d+ passed, \d+ failed", text, re.M) is not None
+                if "not found in the simulation" in text or not flipped or not finished:
+                    # a bit that was never flipped, or a run that stopped without its pass line, says
+                    # nothing about the flip and fails the campaign
+                    effect = "not found in the simulation" if "not found in the simulation" in text else \
+                        "not flipped" if not flipped else f"run failed ({', '.join(reasons)})"
+                    datapath_errors.append(label)
+                    datapath_outcomes[group]["failed"] += 1
+                elif read_text(results) is None:
+                    effect = "search not finished, no results"
+                    datapath_outcomes[group]["no results"] += 1
+                else:
+                    changes = report_changes(read_text(results), golden)
+                    if not changes:
+                        effect = "no change" if not reasons else f"no change, but {', '.join(reasons)}"
+                    else:
+                        effect = "changed " + ", ".join(changes)
+                    datapath_outcomes[group][change_kind(changes)] += 1
+                print(f"seu: {label} {group} {name} bit {bit} at {at / 1000.0:.1f} us: {effect}", flush=True)
                 continue
             agreed = len(re.findall(r"^seu: flip \S+ bit \d+ \(\w+\) agreed", text, re.M))
             flips_reported += len(re.findall(r"^seu: flip ", text, re.M))
@@ -353,16 +495,25 @@ def main():
             print(f"seu: {label} {'passed' if not reasons else 'failed: ' + ', '.join(reasons)} "
                   f"({len(part)} register flips, {agreed} agreed, {seconds:.0f} s)", flush=True)
 
-    print(f"seu: {flips_reported} register flips reported by the testbench of {len(chosen)} planned", flush=True)
-    print(f"seu: seed {seed}, {len(plans)} runs, {len(failed_runs)} failed, {len(chosen)} register flips, "
-          f"{flips_agreed} agreed again within {arguments.bound} clocks, {len(chosen_words)} RAM words flipped")
+    if not arguments.datapath_only:
+        print(f"seu: {flips_reported} register flips reported by the testbench of {len(chosen)} planned", flush=True)
+        print(f"seu: seed {seed}, {len(plans) - len(drawn)} runs, {len(failed_runs)} failed, {len(chosen)} register "
+              f"flips, {flips_agreed} agreed again within {arguments.bound} clocks, {len(chosen_words)} RAM words "
+              f"flipped")
     for (name, detail), count in sorted(flip_failures.items()):
         print(f"seu: {count:6d} flips in {name} {detail}")
     for name, count in sorted(failures.items()):
         print(f"seu: {count:6d} register flips in failed runs under {name}")
-    for effect, count in sorted(datapath_changed.items()):
-        print(f"seu: {count:6d} datapath flips {effect}")
-    return 1 if failed_runs or flip_failures or flips_reported != len(chosen) else 0
+    if drawn:
+        kinds = ("no change", "map only", "bookkeeping", "report", "irq or ecc", "no results", "failed")
+        print("seu: datapath group    flipped " + " ".join(f"{kind:>11s}" for kind in kinds))
+        for group, _, _ in DATAPATH_GROUPS:
+            counts = datapath_outcomes[group]
+            print(f"seu: datapath {group:12s} {sum(counts.values()):7d} "
+                  + " ".join(f"{counts[kind]:11d}" for kind in kinds))
+        print(f"seu: seed {seed}, {len(drawn)} datapath flips, {len(datapath_errors)} not made or not finished")
+    protected_failed = failed_runs or flip_failures or flips_reported != len(chosen)
+    return 1 if protected_failed or datapath_errors else 0
 
 
 if __name__ == "__main__":

@@ -525,7 +525,8 @@ The campaign flips every protected register bit once and one bit of every
 protected RAM word once, each at a random time, in a capture and search of
 the size of the search_short scenario (58,520 words, two blocks a pass, two
 windows under two hypotheses, a detected satellite and its confirmation). The
-flips are made in the Verilator testbench through VPI.
+protected flips are made in the Verilator testbench through VPI, and the
+datapath sample through hierarchical names (Datapath sample below).
 
 The register list is taken from a netlist that yosys writes from the RTL after
 ``proc``, so every flip-flop keeps its RTL name. It is elaborated with the
@@ -582,15 +583,82 @@ clocks, is made then.
 The count of register bits the campaign flips is taken from the same list as
 the netlist count of the triplicated and I/O-register classes, and the
 campaign fails when a name of the list is not found in the simulation, so
-that no bit is left out. A datapath flip that changes the final report, rather
-than one pass's map entry, is a case that confirmation does not cover. Only
-the variables that share a name with a protected register are opened to VPI,
-because an opened variable is no longer optimized and opening the lanes makes a
-run four times slower. The datapath sample is therefore drawn from the
-accumulator cells, the bin store, the replica generator's arithmetic, the
-transform phase and the state registers of the correlator, and not from the
-lanes.
+that no bit is left out. Only the variables that share a name with a protected
+register are opened to VPI, because an opened variable is no longer optimized
+and the logic that reads it is evaluated at every time step.
 
-``make seu`` runs the whole campaign in up to 12 parallel simulations
-(``SEU_JOBS``), and ``make seu-sample`` runs 36 register flips and 360 RAM word
-flips drawn at random, with the seed printed (``SEU_SEED`` repeats a draw).
+Datapath sample
+~~~~~~~~~~~~~~~
+
+The datapath sample runs in a testbench of its own, which flips each datapath
+register and RAM word through its hierarchical name instead of VPI.
+``scripts/seu_flops.py`` writes one block for each variable into an include
+of that testbench. The logic that reads a variable opened to VPI is evaluated
+at every time step, and the lane adders and the SECDED trees behind the
+datapath registers made the golden run about three times as long that way
+(``runs/seu-10.md``).
+
+The list of datapath bits is taken from a second netlist in which every
+memory keeps its declared words, because ``memory_share`` widens an array
+written a word at a time in one clock to a power of two, and the added words
+have no counterpart in the simulator (``replica_source.phase [1:4]`` becomes
+eight words). In this list a register is named after the variable it is
+written to rather than after a port of another module that it drives
+(``core.correlator.front.advance``, not the ``advance`` port of one lane
+quadrant). A word of an unpacked array register is named with its index
+(``core.correlator.front.wiped_i[3]``), because the netlist puts the left word
+of such an array at the top of one flat net. A bit counts from the least
+significant bit of its register or word, and a RAM word from the lowest
+index.
+
+The sample is shared out over five groups. Half of a group's share is drawn
+uniformly over its bits, which the accumulator cells and bin stores dominate,
+and half over its register and RAM names in turn, so that small control
+registers are reached as well.
+
+================  ===================================================  =====
+Group             Registers and RAMs                                   Share
+================  ===================================================  =====
+``lanes``         ``core.correlator.lanes[*]``: input registers,       25 %
+                  group pipeline, lane and clock sums, shadow chain
+``accumulators``  ``core.correlator.back.unit[*].accumulator``:        20 %
+                  cells, drift table, update and scan pipeline
+``transforms``    ``core.correlator.back.quadrant[*].transform``: bin  20 %
+                  store, butterflies, magnitudes
+``ncos``          ``core.correlator.front.wipe`` (carrier NCO) and     15 %
+                  ``core.correlator.front.replica_source`` (code NCO,
+                  start phase, code window, replica delay line)
+``other``         every other datapath register and RAM                20 %
+================  ===================================================  =====
+
+Each bit is flipped once, in a run of its own, at a random time of the search
+for a corr_clk bit, of the capture for an fe_clk bit, and of either for the
+other clocks. Before the draws every register and RAM of the list is looked
+up once at its highest bit. The campaign fails when one of them is not found,
+when a drawn bit is not found or not flipped, or when a run ends without its
+result line.
+
+A datapath flip is recorded and not judged. Each flip is reported with what
+it changed, in the kinds below. A flip that changes the report must be one of
+the cases that confirmation does not cover (Datapath upsets above), or it is a
+fault.
+
+===============  ===========================================================
+Kind             Changed
+===============  ===========================================================
+map only         pass entries of the result map
+bookkeeping      ``RESULT_PASS``, ``SEARCH_PROGRESS`` or ``RESULT_STATUS``
+                 bits other than valid and detected
+report           ``RESULT_STATUS`` valid or detected, ``RESULT_DELAY``,
+                 ``RESULT_FREQUENCY``, ``RESULT_PEAK``, ``RESULT_FLOOR_LOW``,
+                 ``RESULT_FLOOR_HIGH`` or ``RESULT_CELL``
+irq or ecc       ``STATUS``, ``IRQ_STATUS``, the interrupt lines or an ECC
+                 counter, with the report unchanged
+no results       the search did not finish
+===============  ===========================================================
+
+``make seu`` runs the whole protected campaign in up to 12 parallel
+simulations (``SEU_JOBS``), ``make seu-sample`` runs 36 register flips and 360
+RAM word flips drawn at random, and ``make seu-datapath`` flips
+``SEU_DATAPATH`` datapath bits (200 unless set). Each prints its seed
+(``SEU_SEED`` repeats a draw).

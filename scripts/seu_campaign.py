@@ -451,8 +451,12 @@ def main():
     datapath_outcomes = collections.defaultdict(collections.Counter)
     datapath_errors = []
     failed_runs = []
+    # an upset datapath can trip the RTL's own assertions, which would stop the run before its results
+    datapath_options = ["+verilator+error+limit+1000"]
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run_one, arguments, label, lines): (label, part) for label, lines, part in plans}
+        futures = {pool.submit(run_one, arguments, label, lines,
+                               datapath_options if label.startswith("datapath") else ()): (label, part)
+                   for label, lines, part in plans}
         for future in concurrent.futures.as_completed(futures):
             label, part = futures[future]
             _, status, log, results, seconds = future.result()
@@ -478,6 +482,10 @@ def main():
                     else:
                         effect = "changed " + ", ".join(changes)
                     datapath_outcomes[group][change_kind(changes)] += 1
+                assertions = collections.Counter(re.findall(r"^\[\d+\] %Error: (\S+): Assertion failed in \S+: (.*)$",
+                                                            text, re.M))
+                for (place, message), count in sorted(assertions.items()):
+                    effect += f"; assertion {place} '{message}' failed {count} times"
                 print(f"seu: {label} {group} {name} bit {bit} at {at / 1000.0:.1f} us: {effect}", flush=True)
                 continue
             agreed = len(re.findall(r"^seu: flip \S+ bit \d+ \(\w+\) agreed", text, re.M))

@@ -147,9 +147,13 @@ module tb_top #(
     $display("tb: [%0.3f us] %s", $realtime / MICROSECOND, what);
   endfunction
 
+  // cleared by a run that only looks up names and sends no traffic
+  bit link_sends_expected = 1;
+
   task automatic finish_run();
 `ifndef NETLIST_SIM
-    require(tb_link_sends() > 0, "no link send checked against busy");
+    if (link_sends_expected)
+      require(tb_link_sends() > 0, "no link send checked against busy");
 `endif
     tb_finish();
   endtask

@@ -329,8 +329,10 @@
       if (!read_plan(plan))
         return;
       check_value("seu: plan names missing from the simulation", seu_unresolved, 0);
-      if (seu_unresolved != 0 || $test$plusargs("seu_open_only"))
+      if (seu_unresolved != 0 || $test$plusargs("seu_open_only")) begin
+        link_sends_expected = 0;
         return;
+      end
       file = $fopen(results, "w");
       require(file != 0, $sformatf("seu: cannot write %s", results));
 

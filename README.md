@@ -102,7 +102,7 @@ CI figures only; `make docs` was rerun on them.
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-6.md`, commit 5946091) |
 | whole design placed and routed | met | all four release seeds routed (`runs/pnr-27.md`, the netlist of commit b839efe with the FIFO block RAMs bound at commit b4b1caf); CI routes seed 3 (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | not met | run 27 (`runs/pnr-27.md`, commit b4b1caf): committed seed 3 corr_clk 86.39 (met) and sram_clk 110.16 MHz (fails), ctrl_clk 68.75, fe_clk 104.20 MHz; seeds 1, 2 and 4 corr_clk 75.34 to 88.70 (met on all) and sram_clk 97.07 to 115.96 MHz. Seed 1 of run 26 (`runs/pnr-26.md`, the same block RAM sites chosen by the placer within regions) met every clock, sram_clk 121.83 MHz, but that floorplan left two seeds unplaced |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's routes of seed 3 of commits b4b1caf and 800f361 gave run 27's wire length (313,539) and clocks to the hundredth of a MHz (CI dry runs) |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's routes of seed 3 of commits b4b1caf and 800f361 gave run 27's wire length (313,539) and clocks to the hundredth of a MHz (CI dry runs); `make release` on a clean checkout repeated run 27's four seeds with the same wire lengths and clocks (`runs/release-1.md`) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-27.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-27.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 724 local triplicated registers, 12,942 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-27.md`) |
@@ -262,7 +262,8 @@ Each item is either a missed target, a check not yet written or a weakness found
     d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
     start could end that pass's replay at the wrong word, and no test covers it.
 23. The figures of the status table come from the RTL of commit b839efe (runs 24 and 27, seu-9,
-    full-6, coverage-6, netlist-6) or from the model (detect-6); each run was made once. Run 25
+    full-6, coverage-6, netlist-6) or from the model (detect-6). `make release` on a clean checkout of
+    commit bac8b7b repeated each of them with identical figures (`runs/release-1.md`). Run 25
     (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and the status links' increments,
     lowered sram_clk on every routed seed and was reverted, so its two assertions
     (`runs/assertions-2.md`) are not in the design. Run 29's counter reset copies were reverted too.

@@ -522,6 +522,14 @@ threshold removes that pass from the candidates, and the search reports no
 detection. Samples changed ahead of the SECDED encoder stay in the capture and
 are not removed by a rerun, although their effect is negligible.
 
+A third case is a fault of the present rule. An upset that lifts a pass which
+is above threshold on its own (a noise pass, or a second pass of the same
+signal) over the strongest pass makes it the first candidate. Its rerun
+differs, its third run equals the rerun, and the candidate is confirmed with
+the rerun's values, so the search reports that pass and not the strongest one
+(``runs/seu-10.md``). A candidate confirmed with its rerun's values must be
+ranked again among the remaining candidates to remove this case.
+
 Single-upset campaign
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -96,7 +96,7 @@ CI figures only; `make docs` was rerun on them.
 | RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commit b839efe and the CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | not met in every case | whole 200-satellite campaign at 22 dB-Hz: largest error 1.097 samples, 2 of 192 reports more than one sample off, mean error 0.015 and -0.029 sample for f_h at or below -100 Hz and from 100 Hz (`runs/detect-6.md`); 1.242 samples at f_h = 14 Hz at 45 dB-Hz in a reduced campaign (`runs/detect-5.md`) |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit b839efe: 56 runs, 0 failed, 12,666 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-9.md`). CI's sample passes (CI dry run) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit b839efe: 56 runs, 0 failed, 12,666 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-9.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report six times through the confirmation fault of known issue 28 (`runs/seu-10.md`) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091) |
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-6.md`, commit 5946091) |
@@ -162,8 +162,11 @@ Each item is either a missed target, a check not yet written or a weakness found
    every such register bit and every protected RAM word flipped it passed with no failed run on commit
    b839efe (`runs/seu-9.md`: 12,666 register bits and 61,080 RAM words); the protected bits left out are
    the control block, the SRAM address, control and I/O-cell registers and the front-end input cells.
-   The datapath sample does not reach the lanes, which are not opened to VPI, and some bits of
-   `replica_source.phase` have no counterpart name in the simulator's hierarchy.
+   `make release` repeated it without `--with-copies` and failed, as expected, on the 41 of 65 runs
+   that hold flips of single copies (`runs/release-1.md`). The datapath sample (`make seu-datapath`)
+   now has a testbench of its own that reaches the lanes, accumulators, transforms and NCOs by
+   hierarchical name; 200 bits changed the report in seven runs, one a listed case and six the fault of
+   known issue 28 (`runs/seu-10.md`).
 4. The SRAM I/O-cell registers and the fabric registers that load the address and control I/O cells
    are single copies in the class `io_register`, with the effect of one upset bounded in
    `doc/protection.rst` (at most two capture words). The campaign flips them like triplicated
@@ -227,7 +230,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     the ECC counters are then one off (`doc/protection.rst`). The campaign saw the counts change for
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
-    `runs/seu-9.md`).
+    `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
 16. CI took 23 min 28 s on this machine (CI dry run of commit 800f361), against its aim of twenty
     (17 min 52 s for commit 7f1af17), most of it the static placement and routing of the committed seed
     in `make pack-ci`, which ran beside the scenarios and the upset sample.
@@ -287,3 +290,11 @@ Each item is either a missed target, a check not yet written or a weakness found
     three flip-flops stay in the netlist with no load.
 27. The record of coverage run 5 (`runs/coverage-5.md`, commit 2eae5ef) was removed by the revert in
     commit 900a3cd and is kept only in the history (commit 9568887).
+28. A datapath upset can change the reported detection (`runs/seu-10.md`). An upset that lifts a pass
+    which is above threshold on its own over the strongest pass makes it the first candidate, and
+    confirmation then confirms it with its rerun's clean values, so the search reports that pass's
+    delay and bin instead of the strongest pass. Six of 200 datapath flips did this in the shortened
+    search, where every noise pass is above threshold. At full length it needs a noise pass above
+    threshold (at most 1e-3 of searches) or a second pass of the same signal above threshold. Ranking
+    a candidate confirmed with its rerun's values again among the remaining candidates would remove
+    the case; the control block and the model were not changed (`doc/protection.rst`).

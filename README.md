@@ -220,7 +220,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     netlist placed differently and missed corr_clk on every routed seed (`runs/pnr-22.md`), so commit
     7f1af17 restores the written-out forms. Runs 23 and 24 changed the netlist without them, so the
     folds are still only in the history. Also repeated: the SRAM subsystem's fetch and each side's ECC counters, the
-    Makefile's Verilator testbench rules (one flag each), the testbench's probes of the two SRAM sides,
+    Makefile's Verilator testbench rules (one flag each) and its netlist and target rules of the upset campaign and the datapath sample, the testbench's probes of the two SRAM sides,
     the FIFO testbench's flip tasks of the write and read sides, which name different registers in each
     copy, the FIFO reset testbench's clocks, traffic and random streams against the FIFO testbench's,
     and the FIFO's write and read sides' delayed clear and flag selection (`duplicates`).

@@ -79,15 +79,16 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 800f361 with an empty `HOME` and
-`CI=true`: it passed in 23 min 28 s on this machine, with the twenty-three
-scenarios, the FIFO unit tests, the scrub engine test, the upset sample (seed
-1233267452, 36 register flips agreeing again within 256 clocks and 360 RAM
-words), M1, M2, M3 and M5 caught, and seed 3 routed and packed (corr_clk 86.39
-and sram_clk 110.16 MHz, allowed to fail, the wire length and figures of run
-27). An earlier dry run of commit b4b1caf, the last commit to change code, gave
-the same figures in 23 min 58 s. The commits after 800f361 change the README's
-CI figures only; `make docs` was rerun on them.
+run is `.ci/run` on a fresh clone of commit db11a86 with an empty `HOME` and
+`CI=true`: it passed in 25 min 40 s on this machine while the datapath upset
+sample ran beside it, with the twenty-three scenarios under the bound link send
+assertion, the FIFO unit tests, the scrub engine test with its separate write
+address, the upset sample (seed 1676184936, 36 register flips agreeing again
+within 256 clocks and 360 RAM words), M1, M2, M3 and M5 caught, and seed 3
+routed and packed (corr_clk 86.39 and sram_clk 110.16 MHz, allowed to fail, the
+wire length and figures of run 27). An earlier dry run of commit 6d068f3 passed
+in 30 min 31 s beside the release runs. The commits after db11a86 change
+`runs/`, `doc/protection.rst` and the README only; `make docs` was rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -231,9 +232,10 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 23 min 28 s on this machine (CI dry run of commit 800f361), against its aim of twenty
-    (17 min 52 s for commit 7f1af17), most of it the static placement and routing of the committed seed
-    in `make pack-ci`, which ran beside the scenarios and the upset sample.
+16. CI took 25 min 40 s on this machine (CI dry run of commit db11a86, beside a 10-job upset campaign)
+    and 23 min 28 s alone (commit 800f361), against its aim of twenty (17 min 52 s for commit 7f1af17),
+    most of it the static placement and routing of the committed seed in `make pack-ci`, which runs
+    beside the scenarios and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
     margin left in the worst case (the handshake a clock early and the Gray bits a clock late); a copy
     two clocks late is not covered (`doc/clocks_resets.rst`). The FIFO tests assume the crossing

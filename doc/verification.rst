@@ -20,7 +20,7 @@ assertion in ``tb/link_send_check.sv``, bound to ``cdc_handshake`` in every
 Verilator build of the top-level testbench, therefore fails the run when
 ``src_send`` is high while ``src_busy`` is high and ``src_rst`` is low. Each
 run prints the number of sends checked on each link and fails when no send
-was checked. Icarus cannot compile ``bind``, and the netlist has no
+was checked, except a run of the upset campaign that only looks up names. Icarus cannot compile ``bind``, and the netlist has no
 ``cdc_handshake`` to bind to, so the four-state run and the netlist smoke test
 go without this check.
 

@@ -61,13 +61,14 @@ Release runs are outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make release` | unit tests, Murphi models, detection campaign, coverage, flow-script tests, the four-state run, the default watchdog timeout, the netlist smoke test, the whole upset campaign, the full-length runs and `make pnr-release` |
+| `make release` | unit tests, Murphi models, detection campaign, coverage, flow-script tests, the four-state run, the default watchdog timeout, the netlist smoke test, the whole upset campaign, the datapath upset sample, the full-length runs and `make pnr-release` |
 | `make pnr-release` | place and route of the committed seed and seeds 1, 2 and 4 side by side with no allow-fail option, each with its summary, crossing check and triplication check, reported in one table; passes when the committed seed and one other meet every check |
 | `make pnr SEED=n` | place and route of one seed (committed seed 3) with its summary, crossing check and triplication check, failing on a missed clock |
 | `make ooc TOP=module FREQ=mhz` | synthesis, placement and routing of one module alone, with fabric stand-ins for the I/O cells |
 | `make pack` | place and route of the committed seed and `ecppack` |
 | `make picture` | the placement picture of the committed seed |
-| `make seu` | the whole single-upset campaign, twelve runs side by side |
+| `make seu` | the whole single-upset campaign of the protected bits, twelve runs side by side |
+| `make seu-datapath` | 200 datapath bits (`SEU_DATAPATH`) drawn across the lanes, accumulators, transforms, NCOs and the rest, each flipped in a run of its own, reported and not judged |
 | `make full-length` | a whole capture and whole passes at full length (`make -j3`, about 2 hours) |
 | `make detect` | noise-only statistics and the 200-satellite detection campaign at full size |
 | `make model` | the Murphi models of the SRAM controller (needs the Debian package `rumur`) |
@@ -167,7 +168,11 @@ Each item is either a missed target, a check not yet written or a weakness found
    that hold flips of single copies (`runs/release-1.md`). The datapath sample (`make seu-datapath`)
    now has a testbench of its own that reaches the lanes, accumulators, transforms and NCOs by
    hierarchical name; 200 bits changed the report in seven runs, one a listed case and six the fault of
-   known issue 28 (`runs/seu-10.md`).
+   known issue 28 (`runs/seu-10.md`). The protected-bit count of 16,159 includes 96 bits of the control
+   block's `read_group` that do not exist, because yosys widens its 5 words to 8 in the netlist that
+   names the registers, and the testbench reports 16,063 flips of them (`runs/release-1.md`); the
+   count check passes because both sides come from that netlist. `controller.owner` is listed under its
+   port name `port_b.owner`.
 4. The SRAM I/O-cell registers and the fabric registers that load the address and control I/O cells
    are single copies in the class `io_register`, with the effect of one upset bounded in
    `doc/protection.rst` (at most two capture words). The campaign flips them like triplicated

@@ -11,7 +11,7 @@ Broken copies of the engine, each built with the bench before and after the chan
 |---|---|---|
 | written-since flag set by a write to the read address | passed on all three seeds | failed, 6,273 to 6,528 errors |
 | `same_word_written` compares the read address | passed on all three seeds | failed, 37,439 to 38,854 errors |
-| the scrub read's discard compares the read address | not run | failed, 1,151 to 1,213 errors |
+| `same_word` compares the read address in a clock with a write | not run | failed, 1,151 to 1,213 errors |
 
 ```
 scrubber WAIT_FOR_IDLE=0: error at clock 84 (seed 1): scrub read of word 7, expected word 8

@@ -123,6 +123,8 @@ module control
     CONFIRM_SELECT_DECIDE,
     CONFIRM_START,
     CONFIRM_CHECK,
+    CONFIRM_HELD,
+    CONFIRM_HELD_REPORT,
     REPORT_FINISH,
     ABORT_CORR,
     ABORT_SRAM,
@@ -255,6 +257,9 @@ module control
   logic reporting;
   logic rerun_above;
   logic [8:0] rerun_entry;
+  logic held_valid;
+  logic [3:0] held_slot;
+  logic [8:0] held_entry;
 
   logic [31:0] carrier_word, code_rate;
   logic [24:0] block_start;
@@ -279,6 +284,12 @@ module control
   logic [3:0] pick_slot;
   logic pick_valid;
   logic [3:0] scan_index;
+
+  // at the run limit only the held candidate can still be picked
+  logic run_limit, slot_eligible;
+
+  assign run_limit = confirm_runs == 5'(CONFIRM_RUNS);
+  assign slot_eligible = (held_valid && scan_index == held_slot) || (!candidate_tried[scan_index] && !run_limit);
 
   // shift-add multiplier, product = preset +/- operand * factor
   logic signed [48:0] operand;
@@ -848,6 +859,7 @@ module control
               map_clear_owed <= 1'b1;
               candidate_count <= '0;
               confirm_runs <= '0;
+              held_valid <= 1'b0;
               search_hypothesis <= '0;
               search_window <= window_first;
               windows_left <= window_count;
@@ -1222,9 +1234,11 @@ module control
                   rerun <= result;
                   rerun_above <= product_negative && !result.error;
                   rerun_entry <= pass_entry;
-                  if (confirm_runs == 5'(CONFIRM_RUNS)) begin
+                  if (run_limit) begin
                     result_time_limit <= 1'b1;
-                    state <= REPORT_FINISH;
+                    scan_index <= '0;
+                    pick_valid <= 1'b0;
+                    state <= CONFIRM_SELECT;
                   end else begin
                     run_mode <= RUN_THIRD;
                     pass_entry <= CONFIRM_ENTRY + 9'(confirm_runs);
@@ -1238,18 +1252,10 @@ module control
             endcase
           end
 
-        // third run: agreement with the rerun needs the rerun above threshold
+        // third run equal to the rerun: the candidate is held with the rerun's values and ranked again,
+        // because an upset original may have put it ahead of a better pass that was never tried
         CONFIRM_CHECK:
-          if (result_same_rerun && rerun_above) begin
-            result_peak <= rerun.peak;
-            result_floor <= rerun.floor;
-            result_cell <= rerun.peak_cell;
-            result_bin <= rerun.bin;
-            result_pass <= rerun_entry;
-            result_detected <= 1'b1;
-            reporting <= 1'b1;
-            state <= PARAM_CARRIER;
-          end else if (result_same_slot) begin
+          if (result_same_slot) begin
             result_peak <= slot.peak;
             result_floor <= slot.floor;
             result_cell <= slot.peak_cell;
@@ -1259,7 +1265,15 @@ module control
             reporting <= 1'b1;
             state <= PARAM_CARRIER;
           end else begin
-            result_upset <= 1'b1;
+            // pick holds the third run, equal here to the rerun
+            if (result_same_rerun && rerun_above) begin
+              candidates[pick_slot] <= pick;
+              held_valid <= 1'b1;
+              held_slot <= pick_slot;
+              held_entry <= rerun_entry;
+            end else begin
+              result_upset <= 1'b1;
+            end
             scan_index <= '0;
             pick_valid <= 1'b0;
             state <= CONFIRM_SELECT;
@@ -1338,19 +1352,18 @@ module control
           state <= SEARCH_NEXT;
         end
 
-        // confirmation: best untried candidate, ties to the lower pass index
+        // confirmation: best untried or held candidate, ties to the lower pass index
         CONFIRM_SELECT:
           if (abort_request) begin
             state <= ABORT_RESET;
           end else if (scan_index == candidate_count) begin
-            if (!pick_valid || confirm_runs == 5'(CONFIRM_RUNS)) begin
-              // a candidate left untried at the run limit also sets the time limit bit
-              if (pick_valid)
-                result_time_limit <= 1'b1;
+            if (!pick_valid) begin
               state <= REPORT_FINISH;
             end else begin
               slot_index <= pick_slot;
-              state <= CONFIRM_START;
+              pass_hypothesis <= pick.hypothesis;
+              pass_window <= pick.window;
+              state <= held_valid && pick_slot == held_slot ? CONFIRM_HELD : CONFIRM_START;
             end
           end else begin
             slot_index <= scan_index;
@@ -1360,9 +1373,12 @@ module control
         CONFIRM_READ:
           state <= CONFIRM_EXAMINE;
 
-        CONFIRM_EXAMINE:
-          if (candidate_tried[scan_index] || !pick_valid) begin
-            if (!candidate_tried[scan_index]) begin
+        // a candidate left untried at the run limit also sets the time limit bit
+        CONFIRM_EXAMINE: begin
+          if (!candidate_tried[scan_index] && run_limit)
+            result_time_limit <= 1'b1;
+          if (!slot_eligible || !pick_valid) begin
+            if (slot_eligible) begin
               pick <= slot;
               pick_slot <= scan_index;
               pick_valid <= 1'b1;
@@ -1373,6 +1389,7 @@ module control
             compare_return <= CONFIRM_SELECT_DECIDE;
             state <= COMPARE_FIRST;
           end
+        end
 
         CONFIRM_SELECT_DECIDE: begin
           if ((!product_negative && !product_zero) || (product_zero && slot_order < pick_order)) begin
@@ -1387,13 +1404,27 @@ module control
         CONFIRM_START: begin
           candidate_tried[pick_slot] <= 1'b1;
           result_tried <= result_tried + 8'd1;
-          pass_hypothesis <= pick.hypothesis;
-          pass_window <= pick.window;
           pass_entry <= CONFIRM_ENTRY + 9'(confirm_runs);
           confirm_runs <= confirm_runs + 5'd1;
           run_mode <= RUN_RERUN;
           attempt <= 1'b0;
           state <= ATTEMPT_START;
+        end
+
+        // the held candidate is reported with its rerun's values and entry, once slot and window_base
+        // have followed the pick
+        CONFIRM_HELD:
+          state <= CONFIRM_HELD_REPORT;
+
+        CONFIRM_HELD_REPORT: begin
+          result_peak <= slot.peak;
+          result_floor <= slot.floor;
+          result_cell <= slot.peak_cell;
+          result_bin <= slot.bin;
+          result_pass <= held_entry;
+          result_detected <= 1'b1;
+          reporting <= 1'b1;
+          state <= PARAM_CARRIER;
         end
 
         REPORT_FINISH: begin

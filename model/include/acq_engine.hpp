@@ -3,6 +3,7 @@
 
 #include <array>
 #include <cstdint>
+#include <functional>
 #include <vector>
 
 #include "acq_pass.hpp"
@@ -64,6 +65,28 @@ struct MapEntry {
 };
 
 uint32_t map_word(const MapEntry& entry, int word);
+
+struct Candidate {
+    int hypothesis = 0;
+    int window = 0;
+    int entry = 0;
+    MapEntry values;
+};
+
+struct Confirmation {
+    int tried = 0;
+    int runs = 0;
+    bool upset = false;
+    bool out_of_time = false;
+    bool confirmed = false;
+    Candidate report;
+};
+
+bool ranks_above(const Candidate& a, const Candidate& b);
+
+// ranked is in descending ratio, and run makes one confirmation run of a candidate's pass
+Confirmation confirm(const std::vector<Candidate>& ranked, uint32_t threshold,
+                     const std::function<Candidate(const Candidate&)>& run);
 
 class Engine {
 public:

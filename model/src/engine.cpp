@@ -301,6 +301,66 @@ int Engine::run_pass(int hypothesis, int window, int entry)
     return result.error ? -2 : 0;
 }
 
+bool ranks_above(const Candidate& a, const Candidate& b)
+{
+    return ranks_before(a.values.peak, a.values.floor, pass_index(a.hypothesis, a.window), b.values.peak,
+                        b.values.floor, pass_index(b.hypothesis, b.window));
+}
+
+Confirmation confirm(const std::vector<Candidate>& ranked, uint32_t threshold,
+                     const std::function<Candidate(const Candidate&)>& run)
+{
+    Confirmation outcome;
+    Candidate held;
+    bool holding = false;
+
+    for (const Candidate& candidate : ranked) {
+        if (outcome.runs >= kMaxConfirmationRuns) {
+            outcome.out_of_time = true;
+            break;
+        }
+        if (holding && ranks_above(held, candidate))
+            break;
+
+        ++outcome.tried;
+        Candidate second = run(candidate);
+        ++outcome.runs;
+        if (same_run(second.values, candidate.values)) {
+            outcome.confirmed = true;
+            outcome.report = candidate;
+            return outcome;
+        }
+        if (outcome.runs >= kMaxConfirmationRuns) {
+            outcome.out_of_time = true;
+            break;
+        }
+
+        Candidate third = run(candidate);
+        ++outcome.runs;
+        if (same_run(third.values, candidate.values)) {
+            outcome.confirmed = true;
+            outcome.report = candidate;
+            return outcome;
+        }
+
+        // held with the rerun's values and ranked again against the untried candidates, because an
+        // upset original may have put it ahead of a better pass
+        const MapEntry& rerun = second.values;
+        if (same_run(third.values, rerun) && above_threshold(rerun.peak, rerun.floor, threshold)) {
+            held = second;
+            holding = true;
+        } else {
+            outcome.upset = true;
+        }
+    }
+
+    if (holding) {
+        outcome.confirmed = true;
+        outcome.report = held;
+    }
+    return outcome;
+}
+
 int Engine::search()
 {
     if (!capture_valid_)
@@ -339,91 +399,43 @@ int Engine::search()
         record(jobs[job], results[job]);
 
     // candidates in descending peak to floor ratio
-    std::vector<PassJob> candidates;
+    std::vector<Candidate> candidates;
     for (const PassJob& job : jobs) {
         const MapEntry& entry = map_[job.entry];
         if (entry.valid && !entry.error && above_threshold(entry.peak, entry.floor, threshold_))
-            candidates.push_back(job);
+            candidates.push_back(Candidate{job.hypothesis, job.window, job.entry, entry});
     }
-    std::sort(candidates.begin(), candidates.end(), [&](const PassJob& a, const PassJob& b) {
-        const MapEntry& first = map_[a.entry];
-        const MapEntry& second = map_[b.entry];
-        return ranks_before(first.peak, first.floor, a.entry, second.peak, second.floor, b.entry);
+    std::sort(candidates.begin(), candidates.end(), ranks_above);
+
+    int next_entry = kSearchPasses;
+    Confirmation outcome = confirm(candidates, threshold_, [&](const Candidate& candidate) {
+        PassJob copy{candidate.hypothesis, candidate.window, next_entry++};
+        record(copy, execute(copy, code));
+        return Candidate{candidate.hypothesis, candidate.window, copy.entry, map_[copy.entry]};
     });
 
-    int runs = 0;
-    int next_entry = kSearchPasses;
-    int tried = 0;
-    bool upset = false;
-    bool out_of_time = false;
-    const MapEntry* confirmed = nullptr;
-    int confirmed_entry = 0;
-    PassJob confirmed_job{0, 0, 0};
-
-    auto rerun = [&](const PassJob& job) {
-        PassJob copy{job.hypothesis, job.window, next_entry++};
-        record(copy, execute(copy, code));
-        ++runs;
-        return copy.entry;
-    };
-
-    for (const PassJob& candidate : candidates) {
-        if (runs >= kMaxConfirmationRuns) {
-            out_of_time = true;
-            break;
-        }
-        ++tried;
-        const MapEntry& original = map_[candidate.entry];
-        int second = rerun(candidate);
-        if (same_run(map_[second], original)) {
-            confirmed = &original;
-            confirmed_entry = candidate.entry;
-            confirmed_job = candidate;
-            break;
-        }
-        if (runs >= kMaxConfirmationRuns) {
-            out_of_time = true;
-            break;
-        }
-        int third = rerun(candidate);
-        const MapEntry& second_entry = map_[second];
-        if (same_run(map_[third], second_entry) &&
-            above_threshold(second_entry.peak, second_entry.floor, threshold_)) {
-            confirmed = &second_entry;
-            confirmed_entry = second;
-            confirmed_job = candidate;
-            break;
-        }
-        if (same_run(map_[third], original)) {
-            confirmed = &original;
-            confirmed_entry = candidate.entry;
-            confirmed_job = candidate;
-            break;
-        }
-        upset = true;
-    }
-
     result_.fill(0);
-    uint32_t status = 1u | (confirmed ? 2u : 0) | (upset ? 4u : 0) | (out_of_time ? 8u : 0) |
-                      (static_cast<uint32_t>(std::min(tried, 255)) << 8);
+    uint32_t status = 1u | (outcome.confirmed ? 2u : 0) | (outcome.upset ? 4u : 0) |
+                      (outcome.out_of_time ? 8u : 0) | (static_cast<uint32_t>(std::min(outcome.tried, 255)) << 8);
     result_[kResultStatusSlot] = status;
-    if (confirmed) {
-        PassParameters pass = pass_parameters(satellite(), confirmed_job.hypothesis, confirmed_job.window);
+    if (outcome.confirmed) {
+        const Candidate& report = outcome.report;
+        PassParameters pass = pass_parameters(satellite(), report.hypothesis, report.window);
         result_[kResultDelaySlot] =
-            static_cast<uint32_t>(reported_delay(pass.base, pass.midpoint, confirmed->cell, confirmed->bin));
-        result_[kResultFrequencySlot] = static_cast<uint32_t>(reported_frequency(pass.f_h, confirmed->bin));
-        result_[kResultPeakSlot] = confirmed->peak;
-        result_[kResultFloorLowSlot] = static_cast<uint32_t>(confirmed->floor & 0xFFFFFFFFu);
-        result_[kResultFloorHighSlot] = static_cast<uint32_t>((confirmed->floor >> 32) & 0xFFFF);
-        result_[kResultCellSlot] = static_cast<uint32_t>(confirmed->cell) |
-                                   (static_cast<uint32_t>(confirmed->bin) << 8) |
-                                   (static_cast<uint32_t>(confirmed_job.hypothesis) << 16) |
-                                   (static_cast<uint32_t>(confirmed_job.window) << 18);
-        result_[kResultPassSlot] = static_cast<uint32_t>(confirmed_entry);
+            static_cast<uint32_t>(reported_delay(pass.base, pass.midpoint, report.values.cell, report.values.bin));
+        result_[kResultFrequencySlot] = static_cast<uint32_t>(reported_frequency(pass.f_h, report.values.bin));
+        result_[kResultPeakSlot] = report.values.peak;
+        result_[kResultFloorLowSlot] = static_cast<uint32_t>(report.values.floor & 0xFFFFFFFFu);
+        result_[kResultFloorHighSlot] = static_cast<uint32_t>((report.values.floor >> 32) & 0xFFFF);
+        result_[kResultCellSlot] = static_cast<uint32_t>(report.values.cell) |
+                                   (static_cast<uint32_t>(report.values.bin) << 8) |
+                                   (static_cast<uint32_t>(report.hypothesis) << 16) |
+                                   (static_cast<uint32_t>(report.window) << 18);
+        result_[kResultPassSlot] = static_cast<uint32_t>(report.entry);
     }
 
     search_done_ = true;
-    detected_ = confirmed != nullptr;
+    detected_ = outcome.confirmed;
     irq_status_ |= 0x1;
     if (pass_errors_ > 0)
         irq_status_ |= 0x8;

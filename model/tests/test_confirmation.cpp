@@ -216,3 +216,187 @@ TEST(search_without_candidates)
     signal.noise_seed = 23;
     check_search(satellite, signal, 10, 2, 0x2, 0);
 }
+
+namespace {
+
+// candidates are passes 0, 1, 2 and so on in rank order, and each run of a pass takes the next planted
+// values of that pass, or its original values once they run out
+struct PlantedRuns {
+    std::vector<acq::Candidate> ranked;
+    std::vector<std::vector<acq::MapEntry>> runs;
+    std::vector<int> made;
+    std::vector<int> order;
+    int next_entry = 336;
+
+    explicit PlantedRuns(const std::vector<std::pair<uint32_t, uint64_t>>& originals)
+    {
+        for (size_t index = 0; index < originals.size(); ++index) {
+            acq::Candidate candidate;
+            candidate.window = int(index);
+            candidate.entry = int(index);
+            candidate.values = values(originals[index].first, originals[index].second);
+            ranked.push_back(candidate);
+        }
+        runs.resize(ranked.size());
+        made.assign(ranked.size(), 0);
+        for (size_t index = 1; index < ranked.size(); ++index)
+            CHECK(acq::ranks_above(ranked[index - 1], ranked[index]));
+    }
+
+    static acq::MapEntry values(uint32_t peak, uint64_t floor)
+    {
+        acq::MapEntry entry;
+        entry.peak = peak;
+        entry.floor = floor;
+        entry.cell = int(peak % 244);
+        entry.bin = int(floor % 40);
+        entry.valid = true;
+        return entry;
+    }
+
+    void plant(int pass, uint32_t peak, uint64_t floor) { runs[pass].push_back(values(peak, floor)); }
+
+    acq::Confirmation confirm(uint32_t threshold)
+    {
+        return acq::confirm(ranked, threshold, [this](const acq::Candidate& candidate) {
+            int pass = candidate.window;
+            acq::Candidate run = candidate;
+            run.entry = next_entry++;
+            run.values = made[pass] < int(runs[pass].size()) ? runs[pass][made[pass]] : ranked[pass].values;
+            ++made[pass];
+            order.push_back(pass);
+            return run;
+        });
+    }
+};
+
+void check_report(const acq::Confirmation& outcome, int pass, int entry, uint32_t peak, uint64_t floor)
+{
+    CHECK(outcome.confirmed);
+    CHECK_EQUAL(outcome.report.window, pass);
+    CHECK_EQUAL(outcome.report.entry, entry);
+    CHECK_EQUAL(outcome.report.values.peak, peak);
+    CHECK_EQUAL(outcome.report.values.floor, floor);
+}
+
+}
+
+TEST(confirmation_outcomes_without_a_held_candidate)
+{
+    // rerun equal
+    PlantedRuns equal({{900, 1000}, {800, 1000}});
+    acq::Confirmation outcome = equal.confirm(0);
+    check_report(outcome, 0, 0, 900, 1000);
+    CHECK(outcome.tried == 1 && outcome.runs == 1 && !outcome.upset && !outcome.out_of_time);
+
+    // third run equal to the original
+    PlantedRuns original({{900, 1000}, {800, 1000}});
+    original.plant(0, 950, 1000);
+    outcome = original.confirm(0);
+    check_report(outcome, 0, 0, 900, 1000);
+    CHECK(outcome.tried == 1 && outcome.runs == 2 && !outcome.upset);
+
+    // three different runs, then the next candidate
+    PlantedRuns upset({{900, 1000}, {800, 1000}});
+    upset.plant(0, 950, 1000);
+    upset.plant(0, 960, 1000);
+    outcome = upset.confirm(0);
+    check_report(outcome, 1, 1, 800, 1000);
+    CHECK(outcome.tried == 2 && outcome.runs == 3 && outcome.upset);
+
+    // third run equal to a rerun below threshold
+    PlantedRuns below({{900, 1000}, {800, 1000}});
+    below.plant(0, 600, 4000000);
+    below.plant(0, 600, 4000000);
+    outcome = below.confirm(0x1AB0);
+    check_report(outcome, 1, 1, 800, 1000);
+    CHECK(outcome.tried == 2 && outcome.upset);
+}
+
+TEST(confirmation_held_candidate_ranked_again)
+{
+    // held and still first: reported at once with the rerun's values and entry
+    PlantedRuns first({{900, 1000}, {800, 1000}});
+    first.plant(0, 850, 1000);
+    first.plant(0, 850, 1000);
+    acq::Confirmation outcome = first.confirm(0);
+    check_report(outcome, 0, 336, 850, 1000);
+    CHECK(outcome.tried == 1 && outcome.runs == 2 && !outcome.upset && !outcome.out_of_time);
+    CHECK_EQUAL(first.made[1], 0);
+
+    // equal ratios after the hold go to the lower pass index, which is the held one here
+    PlantedRuns tie({{900, 1000}, {800, 1000}});
+    tie.plant(0, 1600, 2000);
+    tie.plant(0, 1600, 2000);
+    outcome = tie.confirm(0);
+    check_report(outcome, 0, 336, 1600, 2000);
+
+    // outranked by a candidate that then confirms: that candidate is reported
+    PlantedRuns outranked({{900, 1000}, {800, 1000}, {700, 1000}});
+    outranked.plant(0, 750, 1000);
+    outranked.plant(0, 750, 1000);
+    outcome = outranked.confirm(0);
+    check_report(outcome, 1, 1, 800, 1000);
+    CHECK(outcome.tried == 2 && outcome.runs == 3 && !outcome.upset);
+    CHECK(outranked.order == std::vector<int>({0, 0, 1}));
+
+    // the outranking candidate is an upset: the held one comes back ahead of the third candidate
+    PlantedRuns returns({{900, 1000}, {800, 1000}, {700, 1000}});
+    returns.plant(0, 750, 1000);
+    returns.plant(0, 750, 1000);
+    returns.plant(1, 810, 1000);
+    returns.plant(1, 820, 1000);
+    outcome = returns.confirm(0);
+    check_report(outcome, 0, 336, 750, 1000);
+    CHECK(outcome.tried == 2 && outcome.runs == 4 && outcome.upset && !outcome.out_of_time);
+    CHECK_EQUAL(returns.made[2], 0);
+
+    // no untried candidate left
+    PlantedRuns last({{900, 1000}, {800, 1000}});
+    last.plant(0, 100, 1000);
+    last.plant(0, 100, 1000);
+    last.plant(1, 810, 1000);
+    last.plant(1, 820, 1000);
+    outcome = last.confirm(0);
+    check_report(outcome, 0, 336, 100, 1000);
+    CHECK(outcome.tried == 2 && outcome.upset);
+
+    // a later hold replaces the earlier one, which stays tried although it ranks higher
+    PlantedRuns replaced({{900, 1000}, {800, 1000}});
+    replaced.plant(0, 700, 1000);
+    replaced.plant(0, 700, 1000);
+    replaced.plant(1, 600, 1000);
+    replaced.plant(1, 600, 1000);
+    outcome = replaced.confirm(0);
+    check_report(outcome, 1, 338, 600, 1000);
+    CHECK(outcome.tried == 2 && outcome.runs == 4 && !outcome.upset);
+}
+
+TEST(confirmation_held_candidate_at_the_run_limit)
+{
+    // a hold first, seven upsets, and a ninth rerun that differs at the limit
+    std::vector<std::pair<uint32_t, uint64_t>> originals;
+    for (int index = 0; index < 10; ++index)
+        originals.push_back({uint32_t(900 - 10 * index), 1000});
+    PlantedRuns limit(originals);
+    limit.plant(0, 500, 1000);
+    limit.plant(0, 500, 1000);
+    for (int index = 1; index < 9; ++index) {
+        limit.plant(index, 999, 1000);
+        limit.plant(index, 998, 1000);
+    }
+    acq::Confirmation outcome = limit.confirm(0);
+    check_report(outcome, 0, 336, 500, 1000);
+    CHECK_EQUAL(outcome.runs, acq::kMaxConfirmationRuns);
+    CHECK(outcome.tried == 9 && outcome.upset && outcome.out_of_time);
+    CHECK(limit.made[8] == 1 && limit.made[9] == 0);
+
+    // without the hold nothing is confirmed
+    limit = PlantedRuns(originals);
+    for (int index = 0; index < 9; ++index) {
+        limit.plant(index, 999, 1000);
+        limit.plant(index, 998, 1000);
+    }
+    outcome = limit.confirm(0);
+    CHECK(!outcome.confirmed && outcome.tried == 9 && outcome.upset && outcome.out_of_time);
+}

@@ -121,54 +121,68 @@ Confirmation
 The candidates are the passes above threshold, ranked by their ratio of peak
 to floor in descending order. Ratios are compared exactly by
 cross-multiplication, and equal ratios go to the lower pass index. The control
-block keeps the 9 best, because each candidate that fails uses two runs and no
-more than 9 can be tried within the 17 confirmation runs.
+block keeps the 9 best, because each candidate that is not confirmed uses two
+runs and no more than 9 can be tried within the 17 confirmation runs.
 
-Each candidate in turn is run again with its hypothesis and window, and each
-confirmation run is written to the next free map entry from 336 up. Two runs
-are equal when they give the same cell, bin, peak and floor. The floor is
-compared because an upset that lowers the floor of a noise pass raises its
+The best candidate not yet tried is run again with its hypothesis and window,
+and each confirmation run is written to the next free map entry from 336 up.
+Two runs are equal when they give the same cell, bin, peak and floor. The floor
+is compared because an upset that lowers the floor of a noise pass raises its
 ratio above threshold while a clean rerun repeats its cell, bin and peak.
 
 =======================  ==================================  =====================================
 Rerun                    Third run                           Outcome
 =======================  ==================================  =====================================
 equal to the original    not made                            confirmed with the original values
-different                equal to the rerun, and the rerun   confirmed with the rerun's values
-                         is above threshold
 different                equal to the original               confirmed with the original values
+different                equal to the rerun, and the rerun   held with the rerun's values
+                         is above threshold
 different                any other result                    upset, the next candidate is tried
 =======================  ==================================  =====================================
 
-Confirmation stops at the first confirmed candidate, when the candidates run
-out, or after 17 confirmation runs. A rejected candidate takes a rerun and a
-third run, so a search makes at most 17 confirmation runs, the reruns and third
-runs of eight rejected candidates and the rerun of a ninth. When that rerun
-differs from the original, no third run is made and the ninth candidate is not
-confirmed. A confirmation run that ends in error is equal to no other run.
+A confirmed candidate is reported at once. A held candidate takes the rerun's
+peak, floor, cell and bin in place of its own, keeps its hypothesis, window
+and pass index, and is ranked again with the candidates not yet tried. If it
+ranks first, it is reported with the rerun's values and no further run is
+made. Otherwise the better candidate is tried as usual. When that one is
+confirmed it is reported, and when it is rejected as upset the held candidate
+stays in the ranking. Holding a candidate does not set the upset bit. Only one
+candidate is held at a time, so a later one that is held replaces the earlier,
+which is not tried again.
+
+Confirmation ends when a candidate is confirmed, when the held candidate ranks
+first, when no candidate is left untried, or after 17 confirmation runs. A
+held or rejected candidate takes a rerun and a third run, so a search makes at
+most 17 confirmation runs, the reruns and third runs of eight such candidates
+and the rerun of a ninth. When that rerun differs from the original, no third
+run is made and the ninth candidate is neither confirmed nor held. A
+confirmation run that ends in error is equal to no other run. When
+confirmation ends with a candidate held, that candidate is reported.
 
 The sequencer counts confirmation runs and does not time the search. The run
 limit keeps the longest search of 336 passes within 35 s (Search time below).
-When the limit ends confirmation with a candidate left, the search reports
-nothing confirmed, with the upset bit and bit 3 (time or run limit) of
-``RESULT_STATUS`` set and nine candidates tried, and ``SEARCH_PROGRESS``
-counts the passes and the 17 runs.
+When the limit ends confirmation, bit 3 (time or run limit) of
+``RESULT_STATUS`` is set, also when a held candidate is reported. Without a
+held candidate the search reports nothing confirmed, with the upset bit and
+bit 3 set and nine candidates tried, and ``SEARCH_PROGRESS`` counts the passes
+and the 17 runs.
 
 Report
 ------
 
-When a candidate is confirmed, ``RESULT_STATUS`` shows valid and detected, and
-the result registers hold the confirmed values. The reported delay is referred
-from the pass midpoint back to the PPS sample, and the reported frequency is
-the bin's centre, both as defined in :doc:`datapath`. ``RESULT_PASS`` gives the
-map entry whose values are reported, which is the original pass or, when
-confirmed with the rerun's values, the rerun's entry. ``RESULT_CELL`` gives the
-cell, bin, hypothesis and window.
+When a candidate is confirmed or a held candidate is reported,
+``RESULT_STATUS`` shows valid and detected, and the result registers hold the
+reported values. The reported delay is referred from the pass midpoint back to
+the PPS sample, and the reported frequency is the bin's centre, both as
+defined in :doc:`datapath`. ``RESULT_PASS`` gives the map entry whose values
+are reported, which is the original pass or, for a held candidate, the entry
+of its rerun. ``RESULT_CELL`` gives the cell, bin, hypothesis and window.
 
-When no candidate is confirmed, ``RESULT_STATUS`` shows valid with detected
-clear and the other result registers read 0. In both cases ``RESULT_STATUS``
-gives the number of candidates tried and sets the upset bit when a candidate
-was rejected as upset. The search done interrupt is then raised.
+When no candidate is confirmed or held, ``RESULT_STATUS`` shows valid with
+detected clear and the other result registers read 0. In both cases
+``RESULT_STATUS`` gives the number of candidates tried, each counted once when
+its rerun is made, and sets the upset bit when a candidate was rejected as
+upset. The search done interrupt is then raised.
 
 Search time
 -----------

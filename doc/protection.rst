@@ -499,36 +499,42 @@ SRAM controller read data           flip one bit of a word on its way to the dec
 
 A covered upset can still show in the report's bookkeeping, while the
 detection, cell, delay, peak and floor stay those of a run without it. A
-false candidate adds the confirmation run that rejects it to
-``SEARCH_PROGRESS``, and ``RESULT_PASS`` can then name a confirmation entry
-that holds the same values as the original pass. A pass that an upset stops
-is ended by its time limit and sets ``RESULT_STATUS`` bit 3.
+false candidate adds the confirmation runs that reject it or hold it to
+``SEARCH_PROGRESS`` and one to the candidates tried, and ``RESULT_PASS`` can
+then name a confirmation entry that holds the same values as the original
+pass. A pass that an upset stops is ended by its time limit and sets
+``RESULT_STATUS`` bit 3.
 
 Confirmation covers these cases for the following reasons. An upset changes one
 run of a candidate at most, and runs without an upset repeat each other
 exactly, since they replay the same capture with the same parameters. An upset
 in the original pass of a real signal makes the rerun differ, and the third run
-then equals the rerun, which is above threshold. An upset in the rerun makes
-the third run equal the original. An upset that raises a noise cell to a false
-peak makes the rerun differ, and the rerun is not above threshold, so the
-candidate is marked upset and the next one is tried. A real signal in another
-pass is therefore still found.
+then equals the rerun, which is above threshold. The candidate is held with
+these clean values and ranked again, and it is reported when it still ranks
+first. An upset in the rerun makes the third run equal the original. An upset
+that raises a noise cell to a false peak makes the rerun differ, and the rerun
+is not above threshold, so the candidate is marked upset and the next one is
+tried. A real signal in another pass is therefore still found.
+
+An upset can also lift a pass that is above threshold on its own (a noise
+pass, or a second pass of the same signal) over the strongest pass. The lifted
+pass is then the first candidate, its rerun differs and its third run equals
+the rerun. It is held with its clean values, which rank below the strongest
+pass, so the strongest pass is tried next and is confirmed with clean runs.
+The report is that of a search without the upset, with two more confirmation
+runs and one more candidate tried. The datapath sample found this case
+(``runs/seu-10.md``) under the earlier rule, which confirmed the lifted pass
+with its rerun's values and reported it.
 
 An upset that lowers the floor of a noise pass is rejected the same way,
 because the floor is part of the equality of two runs (:doc:`pass_structure`).
 
-Two cases are not covered. An upset that lowers the true peak of a pass below
-threshold removes that pass from the candidates, and the search reports no
-detection. Samples changed ahead of the SECDED encoder stay in the capture and
-are not removed by a rerun, although their effect is negligible.
-
-A third case is a fault of the present rule. An upset that lifts a pass which
-is above threshold on its own (a noise pass, or a second pass of the same
-signal) over the strongest pass makes it the first candidate. Its rerun
-differs, its third run equals the rerun, and the candidate is confirmed with
-the rerun's values, so the search reports that pass and not the strongest one
-(``runs/seu-10.md``). A candidate confirmed with its rerun's values must be
-ranked again among the remaining candidates to remove this case.
+Two cases are not covered. An upset that lowers the ratio of the strongest
+pass below threshold, or below that of another pass above threshold, moves it
+out of first place. The search then reports no detection or the other pass,
+whose clean runs confirm it. Samples changed ahead of the SECDED encoder stay
+in the capture and are not removed by a rerun, although their effect is
+negligible.
 
 Single-upset campaign
 ~~~~~~~~~~~~~~~~~~~~~

@@ -2132,23 +2132,60 @@ module tb_top #(
     endfunction
 
     // the outcome of one search worked through the confirmation table
+    localparam int KEPT_CANDIDATES = 9;
     run_values_t expected_runs [int];
     int expected_candidates [$];
     int expected_order [$];
     int expected_tried;
     bit expected_upset;
+    bit expected_limit;
     int expected_entry;
     int expected_pass;
     int expected_confirmations;
+    int expected_held;
+    int expected_held_entry;
+    int expected_held_list [$];
+    bit candidate_tried [int];
+    bit selection_done;
 
-    function automatic void work_out_confirmation(int unsigned threshold);
+    // best of the untried kept candidates and the held one, -1 when none is left
+    function automatic int next_candidate();
+      int pick;
+      int pick_entry;
+      pick = -1;
+      pick_entry = -1;
+      foreach (expected_candidates[index]) begin
+        int candidate;
+        int entry;
+        if (index >= KEPT_CANDIDATES)
+          break;
+        candidate = expected_candidates[index];
+        entry = candidate == expected_held ? expected_held_entry : candidate;
+        if (candidate_tried.exists(candidate) && candidate != expected_held)
+          continue;
+        if (pick < 0 || ranks_before(expected_runs[entry], candidate, expected_runs[pick_entry], pick)) begin
+          pick = candidate;
+          pick_entry = entry;
+        end
+      end
+      return pick;
+    endfunction
+
+    function automatic void work_out_confirmation(int unsigned threshold, bit limited = 1);
+      int run_limit;
       expected_runs.delete();
       expected_candidates.delete();
       expected_order.delete();
+      expected_held_list.delete();
+      candidate_tried.delete();
       expected_tried = 0;
       expected_upset = 0;
+      expected_limit = 0;
       expected_entry = -1;
       expected_pass = -1;
+      expected_held = -1;
+      expected_held_entry = -1;
+      run_limit = limited ? integer_setting("confirm_runs") : 512 - 336;
 
       // candidates above threshold in descending ratio, ties to the lower entry
       foreach (search_entries[index]) begin
@@ -2165,37 +2202,66 @@ module tb_top #(
         expected_candidates.insert(position, entry);
       end
 
-      // counted in a class member, because Verilator 5.046 loses a local's updates made in this loop
+      // counted in class members, because Verilator 5.046 loses a local's updates made in this loop
       expected_confirmations = 0;
-      for (int index = 0; index < expected_candidates.size() && expected_entry < 0; index++) begin
+      selection_done = 0;
+      while (!selection_done) begin
         int candidate;
         int rerun_entry;
         run_values_t original;
         run_values_t rerun;
         run_values_t third;
-        candidate = expected_candidates[index];
-        original = expected_runs[candidate];
-        expected_tried++;
-        expected_order.push_back(candidate);
-        rerun_entry = 336 + expected_confirmations;
-        rerun = planted(model_runs[candidate], rerun_entry);
-        expected_runs[rerun_entry] = rerun;
-        expected_confirmations++;
-        if (same_run(rerun, original)) begin
-          expected_entry = candidate;
+        candidate = next_candidate();
+
+        // nothing left, the held candidate first, or no run left for the next candidate
+        if (candidate < 0) begin
+          selection_done = 1;
+        end else if (candidate == expected_held) begin
+          expected_entry = expected_held_entry;
+          expected_pass = expected_held;
+          selection_done = 1;
+        end else if (expected_confirmations == run_limit) begin
+          expected_limit = 1;
+          selection_done = 1;
         end else begin
-          third = planted(model_runs[candidate], rerun_entry + 1);
-          expected_runs[rerun_entry + 1] = third;
+          original = expected_runs[candidate];
+          candidate_tried[candidate] = 1;
+          expected_tried++;
+          expected_order.push_back(candidate);
+          rerun_entry = 336 + expected_confirmations;
+          rerun = planted(model_runs[candidate], rerun_entry);
+          expected_runs[rerun_entry] = rerun;
           expected_confirmations++;
-          if (same_run(third, rerun) && above_threshold(rerun, threshold))
-            expected_entry = rerun_entry;
-          else if (same_run(third, original))
+          if (same_run(rerun, original)) begin
             expected_entry = candidate;
-          else
-            expected_upset = 1;
+            expected_pass = candidate;
+            selection_done = 1;
+          end else if (expected_confirmations == run_limit) begin
+            expected_limit = 1;
+            selection_done = 1;
+          end else begin
+            third = planted(model_runs[candidate], rerun_entry + 1);
+            expected_runs[rerun_entry + 1] = third;
+            expected_confirmations++;
+            if (same_run(third, original)) begin
+              expected_entry = candidate;
+              expected_pass = candidate;
+              selection_done = 1;
+            end else if (same_run(third, rerun) && above_threshold(rerun, threshold)) begin
+              expected_held = candidate;
+              expected_held_entry = rerun_entry;
+              expected_held_list.push_back(candidate);
+            end else begin
+              expected_upset = 1;
+            end
+          end
         end
-        if (expected_entry >= 0)
-          expected_pass = candidate;
+      end
+
+      // confirmation stopped with a candidate held
+      if (expected_entry < 0 && expected_held >= 0) begin
+        expected_entry = expected_held_entry;
+        expected_pass = expected_held;
       end
     endfunction
 
@@ -2247,10 +2313,18 @@ module tb_top #(
       logic [31:0] data;
       logic [31:0] expected;
       run_values_t values;
+      string held;
+      string stop;
       work_out_confirmation(threshold);
-      note($sformatf("%s: candidates %s, tried %s in %0d runs, reported entry %0d", label,
-                     entry_list(expected_candidates), entry_list(expected_order), expected_confirmations,
-                     expected_entry));
+      held = "none";
+      if (expected_held_list.size() > 0)
+        held = entry_list(expected_held_list);
+      stop = "";
+      if (expected_limit)
+        stop = " at the run limit";
+      note($sformatf("%s: candidates %s, tried %s in %0d runs, held %s, reported entry %0d%s", label,
+                     entry_list(expected_candidates), entry_list(expected_order), expected_confirmations, held,
+                     expected_entry, stop));
       reg_write(THRESHOLD, threshold);
       upsets_applied = 0;
       run_search(label, finished);
@@ -2259,7 +2333,7 @@ module tb_top #(
       check_value($sformatf("%s: upsets planted", label), upsets_applied, planned_upsets());
 
       // report
-      expected = {16'h0, 8'(expected_tried), 5'h0, expected_upset, expected_entry >= 0, 1'b1};
+      expected = {16'h0, 8'(expected_tried), 4'h0, expected_limit, expected_upset, expected_entry >= 0, 1'b1};
       expect_register($sformatf("%s: RESULT_STATUS", label), RESULT_STATUS, expected);
       if (expected_entry >= 0) begin
         values = expected_runs[expected_entry];
@@ -2296,6 +2370,9 @@ module tb_top #(
       end
       check_value($sformatf("%s: map words of %0d confirmation runs of passes %s differing", label,
                             expected_confirmations, entry_list(expected_order)), mismatches, 0);
+      reg_read(RESULT_MAP + 4 * (336 + expected_confirmations) + 2, data);
+      check(!data[31], $sformatf("%s: no confirmation run in map entry %0d (0x%08h)", label,
+                                 336 + expected_confirmations, data));
 
       reg_read(STATUS, data);
       check(data[STATUS_SEARCH_DONE] && data[STATUS_DETECTED] == (expected_entry >= 0),
@@ -2416,12 +2493,15 @@ module tb_top #(
       clear_upsets();
       for (int entry = 336; entry < 336 + runs; entry++)
         upset_peak_add[entry] = entry % 2 == 0 ? 4096 : 8192;
-      work_out_confirmation(threshold);
+      work_out_confirmation(threshold, 0);
       require(expected_candidates.size() > (runs + 1) / 2,
               $sformatf("%0d candidates, more than the runs can try", expected_candidates.size()));
       require(expected_order.size() > (runs - 1) / 2 && expected_entry == expected_order[(runs - 1) / 2] &&
               expected_confirmations == runs + 1,
               "worked out without the run limit as the ninth candidate confirmed by its third run");
+      work_out_confirmation(threshold);
+      require(expected_order.size() == (runs + 1) / 2 && expected_entry < 0 && expected_upset && expected_limit &&
+              expected_confirmations == runs, "worked out as nine tried and nothing confirmed at the run limit");
       note($sformatf("run limit: candidates %s", entry_list(expected_candidates)));
 
       upsets_applied = 0;

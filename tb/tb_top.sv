@@ -2441,6 +2441,8 @@ module tb_top #(
       upset_peak_add[best] = 4096;
       confirmation_case("upset original", threshold);
       require(expected_entry == 336, "upset original: worked out as confirmed with the rerun's values");
+      require(expected_held_list.size() == 1 && expected_held_list[0] == best && expected_tried == 1 &&
+              expected_confirmations == 2, "upset original: worked out as held and first again, with no third try");
       check_truth("upset original");
 
       // the rerun is upset, and the third run agrees with the original
@@ -2476,6 +2478,27 @@ module tb_top #(
       confirmation_case("upset sole candidate", high_threshold);
       require(expected_order.size() == 1 && expected_upset && expected_entry < 0,
               "upset sole candidate: worked out as rejected with no candidate left");
+
+      // a second pass above threshold on its own lifted over the best, whose clean reruns hold it
+      upset_peak_add[second] = int'(model_runs[best].peak);
+      work_out_confirmation(threshold);
+      require(expected_order.size() == 2 && expected_order[0] == second && expected_order[1] == best &&
+              expected_held_list.size() == 1 && expected_held_list[0] == second && !expected_upset &&
+              !expected_limit && expected_entry == best && expected_confirmations == 3,
+              "upset second pass lifted: worked out as held, then the best confirmed by its rerun");
+      confirmation_case("upset second pass lifted", threshold);
+      check_truth("upset second pass lifted");
+
+      // the same, with the best rejected, so the held pass is reported with its rerun's values
+      upset_peak_add[second] = int'(model_runs[best].peak);
+      upset_peak_add[338] = 4096;
+      upset_peak_add[339] = 8192;
+      work_out_confirmation(threshold);
+      require(expected_order.size() == 2 && expected_order[0] == second && expected_order[1] == best &&
+              expected_held_list.size() == 1 && expected_upset && !expected_limit && expected_entry == 336 &&
+              expected_pass == second && expected_confirmations == 4,
+              "held candidate reported after a rejection: worked out as the held pass reported from entry 336");
+      confirmation_case("held candidate reported after a rejection", threshold);
     endtask
 
 

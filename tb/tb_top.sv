@@ -2506,6 +2506,7 @@ module tb_top #(
     task automatic scenario_confirm_limit();
       int unsigned threshold;
       int runs;
+      int last;
       int passes;
       int mismatches;
       bit finished;
@@ -2554,7 +2555,21 @@ module tb_top #(
             $sformatf("run limit: STATUS done and not detected (0x%0h)", data));
       reg_read(IRQ_STATUS, data);
       check(data == 32'h1 && irq_a, $sformatf("run limit: search done interrupt only (IRQ_STATUS 0x%0h)", data));
+      reg_write(IRQ_STATUS, 32'hF);
       clear_upsets();
+
+      // the ninth candidate lifted first and held, the others rejected, and the last rerun differs at the limit
+      work_out_confirmation(threshold);
+      last = expected_candidates[(runs - 1) / 2];
+      upset_peak_add[last] = int'(model_runs[expected_candidates[0]].peak);
+      for (int entry = 338; entry < 336 + runs; entry++)
+        upset_peak_add[entry] = entry % 2 == 0 ? 4096 : 8192;
+      work_out_confirmation(threshold);
+      require(expected_order.size() == (runs + 1) / 2 && expected_order[0] == last && expected_held_list.size() == 1 &&
+              expected_upset && expected_limit && expected_entry == 336 && expected_pass == last &&
+              expected_confirmations == runs,
+              "held at the run limit: worked out as the lifted pass held and reported after the limit");
+      confirmation_case("held at the run limit", threshold);
     endtask
 
 `ifndef NETLIST_SIM

@@ -175,7 +175,10 @@ capture_abort       A host abort while idle, armed, in mid-capture and after com
 confirm_upset       Upsets written into the pass result before its map write give each outcome of   exists
                     the confirmation table of :doc:`pass_structure`: the rerun's values confirmed,
                     the original's confirmed, a lifted noise pass rejected (R3), two candidates
-                    upset so the third confirms, a floor-only upset (R18) and no confirmation.
+                    upset so the third confirms, a floor-only upset (R18) and no confirmation. A
+                    second pass lifted over the best is held with its rerun's values and the best
+                    is then confirmed, and when the best is rejected the held pass is reported
+                    from map entry 336 after four runs.
 reset_release       An access in the first cycle after each reset that the testbench times itself   exists
                     (board reset, front-end clock loss, PLL lock loss) is taken whole or refused
                     with a status, never lost.
@@ -203,10 +206,13 @@ rerun_upset         Bit 29 of an accumulator cell is flipped in the confirmation
                     candidate is confirmed with the original's values after three runs (T5).
 sync_skew           search_short with one random copy of the PPS synchronizer and of each board     exists
                     reset synchronizer taking its edge a clock late equals the model (T2).
-confirm_limit       With one block a pass, ten passes above threshold and every confirmation run     exists
+confirm_limit       With one block a pass, ten passes above threshold and every confirmation run    exists
                     upset, the nine best candidates are tried in 17 runs. The search then reports
                     nothing confirmed with the upset and run limit bits, nine candidates tried and
-                    the passes and 17 runs counted, and map entry 353 stays empty.
+                    the passes and 17 runs counted, and map entry 353 stays empty. With the ninth
+                    candidate lifted to the top and its own runs clean, it is held, seven
+                    candidates are rejected, the rerun of the eighth differs at the limit, and the
+                    held candidate is reported from map entry 336 with the run limit bit.
 sram_scrub          On captures of 301 words, a single flip in each SRAM is corrected in the        exists
                     array and counted once, and a double flip is left and counted once a walk.
                     No word beyond the capture is read, and two scrub reads of one word are the

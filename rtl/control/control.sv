@@ -1363,7 +1363,10 @@ module control
               slot_index <= pick_slot;
               pass_hypothesis <= pick.hypothesis;
               pass_window <= pick.window;
-              state <= held_valid && pick_slot == held_slot ? CONFIRM_HELD : CONFIRM_START;
+              if (held_valid && pick_slot == held_slot)
+                state <= CONFIRM_HELD;
+              else
+                state <= CONFIRM_START;
             end
           end else begin
             slot_index <= scan_index;

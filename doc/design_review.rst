@@ -5,7 +5,8 @@ The plan was worked through on concrete cases before design work (rates,
 buffer depths, clock crossings, resources and pins), and every fault that could
 be shown on such a case was fixed in the plan. R1 to R12 come from the first
 reading and R13 to R17 from a second reading of the plan. R18 records a later
-change to the confirmation rule with its failing case. T1 to T5 come from a
+change to the confirmation rule with its failing case, and R19 a fault of that
+rule found by the datapath upset sample. T1 to T5 come from a
 reading of the change that lets a triplicated register keep its clock enable
 and be refreshed from the vote.
 
@@ -135,9 +136,9 @@ and be refreshed from the vote.
      - An accumulator upset in the rerun of a real satellite's pass makes the
        two runs disagree, and the real detection is discarded.
      - high
-     - A third run confirms with the rerun's values when it equals the rerun
-       and the rerun is above threshold, or with the original values when it
-       equals the original.
+     - A third run equal to the rerun, with the rerun above threshold, holds
+       the candidate with the rerun's values (R19), and a third run equal to
+       the original confirms it with the original values.
      - confirm_upset
    * - R15
      - An asynchronous reset asserted during a write releases the address,
@@ -173,6 +174,26 @@ and be refreshed from the vote.
      - model unit tests (search_ranks_candidates_by_ratio checks the floor of
        entry 336), confirm_upset (a floor-only upset), ``make seu``
        (fails while the control block is one copy, runs/seu-1.md)
+   * - R19
+     - An upset lifts a pass that is above threshold on its own over the
+       strongest pass. Its rerun differs, its third run equals the rerun, and
+       the pass is confirmed with the rerun's values, so the strongest pass is
+       never tried and the wrong pass is reported (runs/seu-10.md).
+     - high
+     - A candidate whose third run equals its rerun is held with the rerun's
+       values and ranked again with the candidates not yet tried, and is
+       reported only when it ranks first or confirmation ends
+       (:doc:`pass_structure`). This departs from the plan, which stops at
+       the first candidate confirmed by any two agreeing runs. A reading of
+       the changed rule against the plan alone found no single upset that it
+       reports worse than the plan's rule. It left two points open: a second
+       held candidate replaces the first even when the first ranks higher,
+       which needs two upsets, and holding a candidate sets no status bit.
+     - confirm_upset (upset second pass lifted, held candidate reported after
+       a rejection), confirm_limit (held at the run limit), model unit tests
+       (confirmation_held_candidate_ranked_again,
+       confirmation_held_candidate_at_the_run_limit), ``make seu-datapath``
+       (runs/seu-11.md)
    * - T1
      - A counter that loads its own value plus one keeps an upset until the
        pass ends, and a refresh that wins over the count in its clock makes

@@ -173,12 +173,12 @@ capture_abort       A host abort while idle, armed, in mid-capture and after com
                     capture command with the abort bit, each give the capture status of
                     :doc:`interface`. A capture and search after them equal the model.
 confirm_upset       Upsets written into the pass result before its map write give each outcome of   exists
-                    the confirmation table of :doc:`pass_structure`: the rerun's values confirmed,
-                    the original's confirmed, a lifted noise pass rejected (R3), two candidates
-                    upset so the third confirms, a floor-only upset (R18) and no confirmation. A
-                    second pass lifted over the best is held with its rerun's values and the best
-                    is then confirmed, and when the best is rejected the held pass is reported
-                    from map entry 336 after four runs.
+                    the confirmation table of :doc:`pass_structure`: the rerun's values held and
+                    reported, the original's confirmed, a lifted noise pass rejected (R3), two
+                    candidates upset so the third confirms, a floor-only upset (R18) and no
+                    confirmation. A second pass lifted over the best is held with its rerun's
+                    values and the best is then confirmed (R19), and when the best is rejected
+                    the held pass is reported from map entry 336 after four runs.
 reset_release       An access in the first cycle after each reset that the testbench times itself   exists
                     (board reset, front-end clock loss, PLL lock loss) is taken whole or refused
                     with a status, never lost.

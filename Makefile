@@ -22,7 +22,7 @@ MODEL_TESTS = $(wildcard model/tests/*.cpp)
 all: ci
 
 # synthesis and the placement come first, so the long route runs beside the simulations
-ci: synth pack-ci lint docs model-test constraints flow-test sim scrubber-test fourstate fifo-test seu-classes seu-sample mutants
+ci: synth pack-ci lint docs model-test constraints flow-test sim scrubber-test stop-test fourstate fifo-test seu-classes seu-sample mutants
 
 test: ci
 
@@ -121,6 +121,30 @@ scrubber-test: $(BUILD)/scrubber/Vtb_scrubber
 	    grep -q '^scrubber: passed' $(BUILD)/scrubber/seed$$seed.txt || status=1; \
 	    if [ $$status -ne 0 ]; then exit 1; fi; \
 	done
+
+# sram subsystem alone, with commands timed to the sram_clk cycle, one run a row
+
+.PHONY: stop-test
+
+STOP_SOURCES = rtl/acq_pkg.sv rtl/common/voted_register.sv rtl/common/reset_copies.sv rtl/common/secded_syndrome.sv \
+    rtl/ecp5/io_out_reg.sv rtl/ecp5/io_bidir.sv rtl/ecp5/io_clock_out.sv rtl/io/sram_controller.sv rtl/io/sram_side.sv \
+    rtl/io/sram_subsystem.sv
+STOP_BENCH = tb/tb_pkg.sv tb/sram_model.sv tb/sram_stop/sram_stop_monitors.sv tb/sram_stop/tb_sram_stop.sv
+STOP_ROWS ?= sram_stop_scrub_landing sram_stop_pass sram_stop_held_capture sram_capture_after_stop
+
+$(BUILD)/stop/Vtb_sram_stop: $(STOP_SOURCES) $(STOP_BENCH)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
+	    --top-module tb_sram_stop -CFLAGS -O2 -Mdir $(dir $@) $^ > $(dir $@)build.txt 2>&1 \
+	    || (tail -40 $(dir $@)build.txt; exit 1)
+
+stop-test: $(BUILD)/stop/Vtb_sram_stop
+	@status=0; for row in $(STOP_ROWS); do \
+	    timeout 120 $< +row=$$row > $(BUILD)/stop/$$row.txt 2>&1 || status=1; \
+	    grep -E '^(FAIL|sram_stop )' $(BUILD)/stop/$$row.txt; \
+	    grep -q "^sram_stop $$row: " $(BUILD)/stop/$$row.txt || tail -20 $(BUILD)/stop/$$row.txt; \
+	    grep -q "^sram_stop $$row: passed" $(BUILD)/stop/$$row.txt || status=1; \
+	done; exit $$status
 
 # single-upset campaign: the testbench flips registers through VPI, named from a netlist that keeps them
 # and is built with the testbench's parameters,

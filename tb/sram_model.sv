@@ -43,6 +43,12 @@ module sram_model (
   logic        drive_valid = 0;
   logic [35:0] drive_data = '0;
 
+  // a read sampled on the edge at which a write to its address lands returns the new word, as a
+  // part that forwards its pending write does; cleared, it returns the old word
+  bit          forward_landing = 1;
+  logic        first_old_valid = 0, second_old_valid = 0;
+  logic [35:0] first_old_word = '0, second_old_word = '0;
+
   assign dq = (drive_valid && !oe_n) ? drive_data : 'z;
 
   // traffic counters, cleared by the testbench
@@ -88,9 +94,15 @@ module sram_model (
     logic [35:0] sampled;
     logic read_now;
     logic [35:0] read_word;
+    logic landing;
+    logic [20:0] landing_address;
+    logic [35:0] landing_old;
 
     // late write from two edges back
     sampled = dq;
+    landing = second_stage.valid && second_stage.write;
+    landing_address = second_stage.address;
+    landing_old = memory[second_stage.address];
     if (second_stage.valid && second_stage.write) begin
       memory[second_stage.address] = merge_bytes(memory[second_stage.address], sampled,
                                                  second_stage.byte_enable_n);
@@ -100,7 +112,7 @@ module sram_model (
     end
 
     read_now = second_stage.valid && !second_stage.write;
-    read_word = memory[second_stage.address];
+    read_word = second_old_valid ? second_old_word : memory[second_stage.address];
     if (read_now) begin
       read_count++;
       if (int'(second_stage.address) > highest_read)
@@ -118,6 +130,11 @@ module sram_model (
     burst_address = issued.address;
     second_stage = first_stage;
     first_stage = issued;
+    second_old_valid = first_old_valid;
+    second_old_word = first_old_word;
+    first_old_valid = !forward_landing && issued.valid && !issued.write && landing &&
+                      issued.address == landing_address;
+    first_old_word = landing_old;
 
     // output pipeline, as seen at the FPGA; the delays stretch with a slowed sram_clk so that the
     // read data keeps its place in the cycle

@@ -122,7 +122,7 @@ scrubber-test: $(BUILD)/scrubber/Vtb_scrubber
 	    if [ $$status -ne 0 ]; then exit 1; fi; \
 	done
 
-# sram subsystem alone, with commands timed to the sram_clk cycle, one run a row
+# sram subsystem alone, with commands and resets timed to the sram_clk cycle, one run a row
 
 .PHONY: stop-test
 
@@ -130,7 +130,8 @@ STOP_SOURCES = rtl/acq_pkg.sv rtl/common/voted_register.sv rtl/common/reset_copi
     rtl/ecp5/io_out_reg.sv rtl/ecp5/io_bidir.sv rtl/ecp5/io_clock_out.sv rtl/io/sram_controller.sv rtl/io/sram_side.sv \
     rtl/io/sram_subsystem.sv
 STOP_BENCH = tb/tb_pkg.sv tb/sram_model.sv tb/sram_stop/sram_stop_monitors.sv tb/sram_stop/tb_sram_stop.sv
-STOP_ROWS ?= sram_stop_scrub_landing sram_stop_pass sram_stop_held_capture sram_capture_after_stop
+STOP_ROWS ?= sram_stop_scrub_landing sram_stop_pass sram_stop_held_capture sram_capture_after_stop \
+    sram_scrub_after_capture_end sram_scrub_vs_capture_start sram_scrub_read_cancel sram_reset_held_write
 
 $(BUILD)/stop/Vtb_sram_stop: $(STOP_SOURCES) $(STOP_BENCH)
 	@mkdir -p $(dir $@)

@@ -118,7 +118,8 @@ endmodule
 
 // the write side of one replay fifo and a reader that takes a word a cycle while draining; the
 // level follows the reads four cycles late, as the read pointer crosses into sram_clk, and reads 0
-// in reset, where a write is dropped
+// in reset, where a write is dropped. Words are compared after correction, because a replay word
+// keeps its check bits through the fifo.
 module replay_fifo_model #(
   parameter string NAME = "A"
 ) (
@@ -140,6 +141,7 @@ module replay_fifo_model #(
   int          popped = 0;
   int          popped_late [4];
   int          dropped = 0;
+  int          corrected = 0;
   int          errors = 0;
   bit          draining = 1;
 
@@ -148,6 +150,17 @@ module replay_fifo_model #(
     for (int i = 0; i < 4; i++)
       popped_late[i] = 0;
   end
+
+  function automatic logic [35:0] correct(logic [35:0] word);
+    logic [5:0] syndrome;
+    syndrome = '0;
+    for (int p = 1; p < 36; p++)
+      if (word[p])
+        syndrome ^= 6'(p);
+    if (^word && syndrome < 36)
+      word[syndrome] = !word[syndrome];
+    return word;
+  endfunction
 
   always @(posedge clk) begin
     if (write && in_reset) begin
@@ -165,10 +178,12 @@ module replay_fifo_model #(
         errors++;
         $display("replay fifo %s: [cycle %0d] word 0x%09h beyond the %0d words of the pass", NAME, cycle, data,
                  expected.size());
-      end else if (data != expected[received]) begin
+      end else if (correct(data) != expected[received]) begin
         errors++;
         $display("replay fifo %s: [cycle %0d] word %0d is 0x%09h, expected 0x%09h", NAME, cycle, received, data,
                  expected[received]);
+      end else if (data != expected[received]) begin
+        corrected++;
       end
       received++;
     end

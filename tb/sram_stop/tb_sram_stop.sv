@@ -110,6 +110,10 @@ module tb_sram_stop;
   longint busy_cycles [$];
   longint left_a [$];
   longint left_b [$];
+  longint scrub_returns_a [$];
+  longint slot_a [$];
+  longint slot_b [$];
+  longint reset_cycles [$];
   logic   complete_before = 1'b0;
 
   always @(negedge clk) begin
@@ -122,7 +126,22 @@ module tb_sram_stop;
       left_a.push_back(cycle);
     if (dut.side_b.read_valid)
       left_b.push_back(cycle);
+    if (dut.side_a.read_scrub)
+      scrub_returns_a.push_back(cycle);
+    if (dut.side_a.slot_valid)
+      slot_a.push_back(cycle);
+    if (dut.side_b.slot_valid)
+      slot_b.push_back(cycle);
+    if (dut.rst)
+      reset_cycles.push_back(cycle);
   end
+
+  function automatic longint first_event(ref longint events [$], input longint from);
+    foreach (events[i])
+      if (events[i] >= from)
+        return events[i];
+    return -1;
+  endfunction
 
   function automatic int events_between(ref longint events [$], input longint from, input longint to);
     int total;
@@ -224,6 +243,33 @@ module tb_sram_stop;
     check(wrong == 0, $sformatf("%s: %0d of %0d words in place", what, words - wrong, words));
   endfunction
 
+  // a cycle relative to s for messages
+  function automatic string after(longint at, longint s);
+    if (at < 0)
+      return "never";
+    return $sformatf("s %s %0d", at < s ? "-" : "+", at < s ? s - at : at - s);
+  endfunction
+
+  // changes of one sram word, seen at the rising edge that ends the cycle of the landing
+  int     watch_side = -1;
+  int     watch_address = 0;
+  logic [35:0] watch_before;
+  longint watch_changes [$];
+
+  always @(posedge clk)
+    if (watch_side >= 0) begin
+      if (stored(watch_side, watch_address) != watch_before)
+        watch_changes.push_back(cycle);
+      watch_before = stored(watch_side, watch_address);
+    end
+
+  function automatic void watch(int side, int address);
+    watch_side = side;
+    watch_address = address;
+    watch_before = stored(side, address);
+    watch_changes.delete();
+  endfunction
+
   function automatic longint first_grant(int side, int kind, int address, longint from);
     return side == 0 ? monitor_a.first(kind, address, from) : monitor_b.first(kind, address, from);
   endfunction
@@ -277,8 +323,15 @@ module tb_sram_stop;
     end
   endfunction
 
+  // the capture fifo is one reset unit with sram_clk, so a reset empties it
+  function automatic void flush_capture();
+    capture_queue.delete();
+    capture_ids.delete();
+  endfunction
+
   task automatic reset_domain(int cycles);
     reset_source = 1'b1;
+    flush_capture();
     repeat (cycles) @(negedge clk);
     reset_source = 1'b0;
     repeat (4) @(negedge clk);
@@ -391,20 +444,20 @@ module tb_sram_stop;
     wait_until(stop_arrival, "stop");
     send_stop(stop_arrival);
     s = stop_arrival + 1;
-    wait_until(s + 80, "end of the scrub");
+    wait_until(s + 450, "end of the stopped capture's words");
 
     write_at = first_grant(0, CAPTURE_WRITE, address, arrival);
-    check(write_at == s + delay, $sformatf("%s: capture write to word %0d granted in s + %0d", what, address,
-                                           write_at - s));
+    check(write_at == s + delay, $sformatf("%s: capture write to word %0d granted in %s", what, address,
+                                           after(write_at, s)));
     scrub_at = first_grant(0, SCRUB_READ, NONE, arrival);
     check(scrub_at == write_at + 2 && monitor_a.address_of(SCRUB_READ, arrival) == address,
-          $sformatf("%s: first scrub read granted in s + %0d to word %0d", what, scrub_at - s,
+          $sformatf("%s: first scrub read granted in %s to word %0d", what, after(scrub_at, s),
                     monitor_a.address_of(SCRUB_READ, arrival)));
     check(grants(CAPTURE_WRITE, s + 3, cycle) == 0, $sformatf("%s: capture writes granted after s + 2", what));
 
     written_back = monitor_a.count(SCRUB_WRITE, s, cycle);
-    note($sformatf("%s: word %0d written in s + %0d, scrub read in s + %0d, %0d write-backs, stop acting in %0d", what,
-                   address, write_at - s, scrub_at - s, written_back, s));
+    note($sformatf("%s: word %0d written in %s, scrub read in %s, %0d write-backs, stop acting in %0d", what,
+                   address, after(write_at, s), after(scrub_at, s), written_back, s));
     if (forward) begin
       check(stored(0, address) == capture_word(new_generation, 2 * address) && written_back == 0,
             $sformatf("%s: word %0d holds the capture word, %0d write-backs", what, address, written_back));
@@ -465,7 +518,7 @@ module tb_sram_stop;
     s = stop_arrival + 1;
     wait_until(s + 30, "end of the stop");
 
-    check(monitor_a.count(REPLAY_READ, s - 6, s + 1) >= 3 && monitor_b.count(REPLAY_READ, s - 6, s + 1) >= 3,
+    check(monitor_a.count(REPLAY_READ, s - 6, s + 1) == 4 && monitor_b.count(REPLAY_READ, s - 6, s + 1) == 4,
           $sformatf("%s: replay reads every other cycle up to the stop", what));
     if (phase == 0)
       check(events_between(left_a, s, s) == 1, $sformatf("%s: a word leaves sram A in s", what));
@@ -473,9 +526,9 @@ module tb_sram_stop;
       check(events_between(left_a, s - 1, s - 1) == 1 && events_between(left_a, s + 1, s + 1) == 1,
             $sformatf("%s: words leave sram A in s - 1 and s + 1", what));
 
-    note($sformatf("%s: stop acting in %0d, last replay reads in s + %0d and s + %0d, last fifo writes in s + %0d and s + %0d",
-                   what, s, monitor_a.last(REPLAY_READ, arrival, cycle) - s, monitor_b.last(REPLAY_READ, arrival, cycle) - s,
-                   fifo_a.write_cycles[$] - s, fifo_b.write_cycles[$] - s));
+    note($sformatf("%s: stop acting in %0d, last replay reads in %s and %s, last fifo writes in %s and %s", what, s,
+                   after(monitor_a.last(REPLAY_READ, arrival, cycle), s), after(monitor_b.last(REPLAY_READ, arrival, cycle), s),
+                   after(fifo_a.write_cycles[$], s), after(fifo_b.write_cycles[$], s)));
     check(grants(REPLAY_READ, s + 2, cycle) == 0,
           $sformatf("%s: %0d replay reads granted after s + 1", what, grants(REPLAY_READ, s + 2, cycle)));
     check(fifo_a.writes_between(s + 1, s + 1) == events_between(left_a, s, s) &&
@@ -595,10 +648,10 @@ module tb_sram_stop;
     wait_complete(next_arrival, 40 * 128 + 2000, done);
     check(first_grant(index % 2, CAPTURE_WRITE, index / 2, arrival) == s + delay &&
           last_capture_write(arrival, next_arrival + 1) == s + delay,
-          $sformatf("%s: stopped capture's last write granted in s + %0d", what,
-                    last_capture_write(arrival, next_arrival + 1) - s));
+          $sformatf("%s: stopped capture's last write granted in %s", what,
+                    after(last_capture_write(arrival, next_arrival + 1), s)));
     written = grants(CAPTURE_WRITE, next_arrival + 2, done);
-    note($sformatf("%s: stop acting in %0d, command in s + %0d, complete in %0d", what, s, next_arrival - s, done));
+    note($sformatf("%s: stop acting in %0d, command in %s, complete in %0d", what, s, after(next_arrival, s), done));
     last = last_capture_write(next_arrival + 2, done);
     check(written == 64 && done == last + 7,
           $sformatf("%s: complete in cycle %0d after %0d writes, the last in %0d", what, done, written, last));
@@ -619,6 +672,262 @@ module tb_sram_stop;
     capture_after_stop(2, 11, generation);
   endtask
 
+  // scrub rows
+
+  // the walk held at the last capture address of a side while a capture with an upset old word
+  // there runs at the full fifo rate
+  task automatic scrub_after_capture_end(int words, inout int generation);
+    int side, last_address, corrected_before;
+    longint walked, arrival, done, last, first_a, first_b;
+    string what;
+
+    side = (words - 1) % 2;
+    last_address = (words - 1) / 2;
+    what = $sformatf("capture of %0d words ending on sram %s", words, side == 0 ? "A" : "B");
+    wait_grant(side, SCRUB_READ, last_address - 1, cycle - 2, 64 * 40, walked);
+    if (side == 0)
+      sram_a.flip(last_address, 36'(1) << 21);
+    else
+      sram_b.flip(last_address, 36'(1) << 21);
+    corrected_before = int'(side == 0 ? ecc_a_corrected : ecc_b_corrected);
+
+    start_capture(generation + 1, words, arrival);
+    wait_complete(arrival, 40 * words + 2000, done);
+    last = last_capture_write(arrival, done);
+    wait_until(done + 200, "scrub after the capture");
+    first_a = first_grant(0, SCRUB_READ, NONE, arrival);
+    first_b = first_grant(1, SCRUB_READ, NONE, arrival);
+    note($sformatf("%s: last write in %0d, first scrub reads in c + %0d and c + %0d", what, last, first_a - last,
+                   first_b - last));
+    check(first_grant(side, CAPTURE_WRITE, last_address, arrival) == last, $sformatf("%s: last write to the last address", what));
+    check(first_a >= last + 11 && monitor_a.address_of(SCRUB_READ, arrival) == 0,
+          $sformatf("%s: first scrub read of sram A in c + %0d to word %0d", what, first_a - last,
+                    monitor_a.address_of(SCRUB_READ, arrival)));
+    check(first_b >= last + 11 && monitor_b.address_of(SCRUB_READ, arrival) == 0,
+          $sformatf("%s: first scrub read of sram B in c + %0d to word %0d", what, first_b - last,
+                    monitor_b.address_of(SCRUB_READ, arrival)));
+    check(int'(side == 0 ? ecc_a_corrected : ecc_b_corrected) == corrected_before,
+          $sformatf("%s: the upset old word is never read", what));
+    set_image(generation + 1, words);
+    check_array(words, what);
+    full_pass(words, {what, ", pass"});
+    generation++;
+  endtask
+
+  task automatic row_scrub_after_capture_end();
+    int generation;
+    generation = 1;
+    full_capture(generation, 63, "first capture");
+    scrub_after_capture_end(63, generation);
+    full_capture(generation + 1, 64, "second capture");
+    generation++;
+    scrub_after_capture_end(64, generation);
+  endtask
+
+  // a capture begun so that the scrub read of word 0 of sram A, upset, is granted in its cycle
+  // 1 or 2, and the capture write to word 0 lands between the read and its write-back
+  task automatic scrub_vs_capture(int capture_cycle, int last_address, inout int generation);
+    int corrected_before;
+    longint before_last, walked, predicted, arrival, begin_cycle, scrub_at, write_at, done;
+    string what;
+
+    what = $sformatf("scrub read in capture cycle %0d", capture_cycle);
+    wait_grant(0, SCRUB_READ, last_address - 1, cycle - 2, 64 * 40, before_last);
+    wait_grant(0, SCRUB_READ, last_address, before_last, 200, walked);
+    check(walked - before_last == 64, $sformatf("%s: scrub reads %0d cycles apart", what, walked - before_last));
+    predicted = walked + 64;
+    sram_a.flip(0, 36'(1) << 9);
+    corrected_before = int'(ecc_a_corrected);
+
+    // the capture's first cycle b follows the command by three cycles
+    wait_until(predicted - capture_cycle - 2, "capture command");
+    start_capture(generation + 1, 2 * last_address + 2, arrival);
+    begin_cycle = arrival + 3;
+    wait_complete(arrival, 40 * 128 + 2000, done);
+    wait_until(done + 20, "end of the scrub entry");
+
+    scrub_at = first_grant(0, SCRUB_READ, NONE, arrival);
+    write_at = first_grant(0, CAPTURE_WRITE, 0, arrival);
+    note($sformatf("%s: capture from %0d, scrub read of word %0d in b + %0d, capture write in b + %0d", what,
+                   begin_cycle, monitor_a.address_of(SCRUB_READ, arrival), scrub_at - begin_cycle, write_at - begin_cycle));
+    check(scrub_at == begin_cycle + capture_cycle - 1 && monitor_a.address_of(SCRUB_READ, arrival) == 0,
+          $sformatf("%s: scrub read of word 0 in b + %0d", what, scrub_at - begin_cycle));
+    check(write_at > scrub_at && write_at < scrub_at + 10, $sformatf("%s: capture write to word 0 between the read and its write-back", what));
+    check(int'(ecc_a_corrected) == corrected_before + 1, $sformatf("%s: the scrub read counts the flip", what));
+    check(monitor_a.count(SCRUB_WRITE, arrival, cycle) == 0, $sformatf("%s: write-back dropped", what));
+    check(grants(SCRUB_READ, begin_cycle + 2, done) == 0, $sformatf("%s: no scrub read from the capture's third cycle", what));
+    set_image(generation + 1, 2 * last_address + 2);
+    check_array(2 * last_address + 2, what);
+    full_pass(2 * last_address + 2, {what, ", pass"});
+    generation++;
+  endtask
+
+  task automatic row_scrub_vs_capture_start();
+    int generation;
+    generation = 1;
+    full_capture(generation, 32, "first capture");
+    scrub_vs_capture(1, 15, generation);
+    scrub_vs_capture(2, 15, generation);
+  endtask
+
+  // a corr_clk reset alone, its replay fifo reset rising a few cycles after a scrub read of sram A
+  // granted between replay reads
+  task automatic scrub_read_cancel(bit upset, int delay, int words);
+    int corrected_before, replay_corrected, address;
+    longint seen, pass_arrival, scrub_at, reset_at, write_back, next_read;
+    string what;
+
+    if (upset)
+      what = $sformatf("corr_clk reset %0d cycles after a scrub read of an upset word", delay);
+    else
+      what = $sformatf("corr_clk reset %0d cycles after a scrub read of a clean word", delay);
+    wait_grant(0, SCRUB_READ, NONE, cycle - 2, 200, seen);
+    address = monitor_a.address_of(SCRUB_READ, seen) + 1;
+    if (address >= words / 2)
+      give_up("the walk is at the end of its range");
+    if (upset)
+      sram_a.flip(address, 36'(1) << 30);
+    corrected_before = int'(ecc_a_corrected);
+    replay_corrected = fifo_a.corrected;
+
+    fifo_a.open_pass();
+    fifo_b.open_pass();
+    for (int i = 0; i < words; i++)
+      if (i % 2 == 0)
+        fifo_a.expect_word(image[0][i / 2]);
+      else
+        fifo_b.expect_word(image[1][i / 2]);
+    send_replay(words, pass_arrival);
+
+    // the grant itself, since the pins show it two cycles late
+    scrub_at = -1;
+    repeat (200) begin
+      if (dut.side_a.controller.scrub_read_grant && dut.side_a.scrub_address == 21'(address)) begin
+        scrub_at = cycle;
+        break;
+      end
+      @(negedge clk);
+    end
+    if (scrub_at < 0)
+      give_up($sformatf("%s: no scrub read of word %0d in the pass", what, address));
+    reset_at = scrub_at + delay;
+    wait_until(reset_at, "replay fifo reset");
+    replay_a_in_reset = 1'b1;
+    replay_b_in_reset = 1'b1;
+    repeat (6) @(negedge clk);
+    replay_a_in_reset = 1'b0;
+    replay_b_in_reset = 1'b0;
+    wait_until(scrub_at + 100, "end of the scrub entry");
+
+    check(first_grant(0, SCRUB_READ, address, pass_arrival) == scrub_at &&
+          monitor_a.count(REPLAY_READ, scrub_at - 3, scrub_at + 1) >= 2,
+          $sformatf("%s: scrub read granted between replay reads", what));
+    check(events_between(scrub_returns_a, scrub_at + 7, scrub_at + 7) == 1,
+          $sformatf("%s: scrub data returned to the scrub engine in cycle %0d", what, first_event(scrub_returns_a, scrub_at)));
+    check(events_between(left_a, scrub_at + 7, scrub_at + 7) == 0 && fifo_a.writes_between(reset_at, cycle) == 0 &&
+          fifo_b.writes_between(reset_at, cycle) == 0, $sformatf("%s: no word enters the replay fifo after the reset", what));
+    write_back = first_grant(0, SCRUB_WRITE, address, scrub_at);
+    next_read = first_grant(0, SCRUB_READ, NONE, scrub_at + 1);
+    note($sformatf("%s: scrub read of word %0d in %0d, write-back in %0d, next scrub read of word %0d in %0d", what, address,
+                   scrub_at, write_back, monitor_a.address_of(SCRUB_READ, scrub_at + 1), next_read));
+    // the pass has read the upset word before the scrub, and counts it once more
+    replay_corrected = fifo_a.corrected - replay_corrected;
+    if (upset) begin
+      check(write_back == scrub_at + 10 && stored(0, address) == image[0][address],
+            $sformatf("%s: word %0d corrected and written back", what, address));
+      check(replay_corrected == 1 && int'(ecc_a_corrected) == corrected_before + 2,
+            $sformatf("%s: %0d corrections counted, %0d of them on the pass", what,
+                      int'(ecc_a_corrected) - corrected_before, replay_corrected));
+    end else begin
+      check(write_back < 0 && int'(ecc_a_corrected) == corrected_before && replay_corrected == 0,
+            $sformatf("%s: no write-back and no correction", what));
+    end
+    check(monitor_a.address_of(SCRUB_READ, scrub_at + 1) == address + 1, $sformatf("%s: the walk goes on to the next word", what));
+    check(events_between(busy_cycles, reset_at + 1, cycle) == 0, $sformatf("%s: pass aborted", what));
+    full_pass(words, {what, ", next pass"});
+  endtask
+
+  task automatic row_scrub_read_cancel();
+    full_capture(1, 256, "capture");
+    scrub_read_cancel(1'b1, 1, 256);
+    scrub_read_cancel(1'b0, 1, 256);
+    scrub_read_cancel(1'b1, 4, 256);
+    scrub_read_cancel(1'b0, 4, 256);
+  endtask
+
+  // an sram_clk reset first asserted in cycle w + offset for a write granted in w, a capture write
+  // or a scrub write-back, and a capture command in the first cycle after the reset
+  task automatic reset_held_write(bit write_back, int offset, inout int generation);
+    int address, side;
+    longint seen, scrub_at, read_at, arrival, granted, source_at, released, next_arrival, first_slot, first_write, done;
+    logic [35:0] held_word;
+    string what;
+
+    what = $sformatf("sram_clk reset in w + %0d of a %s", offset, write_back ? "scrub write-back" : "capture write");
+    if (write_back) begin
+      side = 0;
+      wait_grant(0, SCRUB_READ, NONE, cycle - 2, 200, seen);
+      address = monitor_a.address_of(SCRUB_READ, seen) + 1;
+      if (address >= 32)
+        give_up("the walk is at the end of its range");
+      sram_a.flip(address, 36'(1) << 3);
+      held_word = image[0][address];
+      wait_grant(0, SCRUB_READ, address, seen + 1, 200, scrub_at);
+      granted = scrub_at + 10;
+    end else begin
+      side = 1;
+      address = 10;
+      held_word = capture_word(generation + 1, 2 * address + 1);
+      start_capture(generation + 1, 64, arrival);
+      wait_capture_read(2 * address + 1, 2000, read_at);
+      granted = read_at + 6;
+    end
+    watch(side, address);
+    source_at = granted + offset - 2;
+    wait_until(source_at, "sram_clk reset");
+    reset_source = 1'b1;
+    flush_capture();
+    repeat (3) @(negedge clk);
+    reset_source = 1'b0;
+    released = source_at + 5;
+    wait_until(released, "capture command");
+    send_capture(64, next_arrival);
+    repeat (2) @(negedge clk);
+    load_capture(generation + 2, 64);
+
+    check(first_grant(side, write_back ? SCRUB_WRITE : CAPTURE_WRITE, address, granted - 20) == granted,
+          $sformatf("%s: write to word %0d granted in %0d", what, address, granted));
+    check(first_event(reset_cycles, granted) == granted + offset && events_between(reset_cycles, granted, cycle) == 3 &&
+          next_arrival == granted + offset + 3, $sformatf("%s: reset in w + %0d to w + %0d, command in the next cycle", what,
+                                                        first_event(reset_cycles, granted) - granted, offset + 2));
+    check(stored(side, address) == held_word && watch_changes.size() == 1 && watch_changes[0] == granted + 4,
+          $sformatf("%s: the held write lands with its address and data in w + %0d", what,
+                    watch_changes.size() > 0 ? watch_changes[0] - granted : -1));
+    watch_side = -1;
+    check(!capture_complete && events_between(complete_rises, granted, next_arrival + 1) == 0,
+          $sformatf("%s: capture-valid clear after the reset", what));
+
+    wait_complete(next_arrival, 40 * 64 + 2000, done);
+    first_slot = first_event(slot_a, next_arrival);
+    first_write = first_grant(0, CAPTURE_WRITE, NONE, next_arrival);
+    check(first_write == first_slot && first_write == next_arrival + 3 + 7,
+          $sformatf("%s: first write of the next capture in b + %0d, its word in the slot in b + %0d", what,
+                    first_write - next_arrival - 3, first_slot - next_arrival - 3));
+    set_image(generation + 2, 64);
+    check_array(64, {what, ", next capture"});
+    generation += 2;
+  endtask
+
+  task automatic row_reset_held_write();
+    int generation;
+    generation = 1;
+    full_capture(generation, 64, "first capture");
+    for (int offset = 1; offset <= 4; offset++) begin
+      reset_held_write(1'b0, offset, generation);
+      reset_held_write(1'b1, offset, generation);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("row=%s", row))
       give_up("no +row given");
@@ -632,6 +941,10 @@ module tb_sram_stop;
       "sram_stop_pass": row_stop_pass();
       "sram_stop_held_capture": row_stop_held_capture();
       "sram_capture_after_stop": row_capture_after_stop();
+      "sram_scrub_after_capture_end": row_scrub_after_capture_end();
+      "sram_scrub_vs_capture_start": row_scrub_vs_capture_start();
+      "sram_scrub_read_cancel": row_scrub_read_cancel();
+      "sram_reset_held_write": row_reset_held_write();
       default: give_up($sformatf("unknown row %s", row));
     endcase
 

@@ -429,7 +429,9 @@ The counterexamples below were found while the models were built, and each decid
 Directed tests
 --------------
 
-Each counterexample, and each fault case above, becomes a directed test of the top-level testbench. The scenario ``sram_directed`` runs the rows that need no SRAM scrubbing. The scrub rows, the stop rows and the scrub write-back half of ``sram_reset_held_write`` are not run yet. The stop rows need a stop timed to the cycle, which only a testbench that drives the controller's command inputs can give. The capture after a pass abort is run after a host abort, because the control block refuses a capture while a search runs and one SPI frame takes 22 us, and the held write is reset by a PLL lock loss, which resets corr_clk as well, because a host reset cannot be timed to a few cycles.
+Each counterexample, and each fault case above, becomes a directed test. The scenario ``sram_directed`` of the top-level testbench runs the rows that need no SRAM scrubbing. The capture after a pass abort is run there after a host abort, because the control block refuses a capture while a search runs and one SPI frame takes 22 us, and the held write is reset by a PLL lock loss, which resets corr_clk as well, because a host reset cannot be timed to a few cycles.
+
+The stop rows need a stop timed to the sram_clk cycle, and the scrub rows a capture, stop or reset timed against one scrub read, which commands sent over the command link cannot give. These rows, and ``sram_reset_held_write`` with both of its writes, are run by the testbench of ``sram_subsystem`` alone (``make stop-test``, see :doc:`verification`), which drives the command inputs, the sram_clk reset and the replay FIFOs' in-reset levels in chosen cycles. The table after the rows gives where each row runs and its result on the RTL of this revision.
 
 .. list-table::
    :header-rows: 1
@@ -476,3 +478,24 @@ Each counterexample, and each fault case above, becomes a directed test of the t
    * - ``sram_capture_after_stop``
      - Stop a capture in the cycle after a word reaches its slot, and send the next capture command three cycles after the stop.
      - The new capture counts only its own words and completes with every word in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run by
+     - Result
+   * - ``sram_replay_abort_in_flight``, ``sram_replay_credit_pass_end``, ``sram_replay_credit_limit``, ``sram_pass_command_in_fifo_reset``, ``sram_capture_after_pass_abort``
+     - ``sram_directed``
+     - that of ``sram_directed``
+   * - ``sram_reset_held_write``
+     - ``sram_directed`` (capture write, lock-loss reset) and ``make stop-test`` (capture write and scrub write-back, reset in each of the 4 cycles)
+     - passes in ``make stop-test``, where no read is in flight at the reset, so the discarding of reads in flight is checked only by ``sram_scrub``
+   * - ``sram_stop_scrub_landing``, ``sram_stop_pass``, ``sram_stop_held_capture``, ``sram_capture_after_stop``
+     - ``make stop-test``
+     - passes
+   * - ``sram_scrub_after_capture_end``, ``sram_scrub_vs_capture_start``, ``sram_scrub_read_cancel``
+     - ``make stop-test``
+     - passes
+
+In ``sram_stop_scrub_landing`` the scrub read of word a returns the capture word from an SRAM model that forwards its pending write, so nothing is written back, and the old word from a model that does not, whose corrected form is then written back over the capture word. Both runs are made for each of s + 1 and s + 2.

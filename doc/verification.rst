@@ -43,6 +43,9 @@ constraint check    ``make               the constraint file differs from the on
 testbench           ``make sim``         any scenario below fails                              exists
 scrub engine        ``make               a rule of the on-chip scrub engine is broken in its   exists
                     scrubber-test``      unit test (Scrub engine unit test below)
+SRAM subsystem      ``make stop-test``   a stop, scrub or reset row of the SRAM directed       exists
+                                         tests fails in the unit test of ``sram_subsystem``
+                                         (SRAM subsystem unit test below)
 synthesis           ``make synth``       yosys fails, or the netlist's ports disagree with     exists
                                          the pin table
 four-state run      ``make fourstate``   an output of :doc:`interface` is unknown after        exists
@@ -133,6 +136,150 @@ the previous read or within 2 clocks of a write-back that waited. At the
 smallest interval a discarded read therefore costs a whole slot, and a
 write-back that waits delays the walk by whole intervals rather than by the
 clocks waited.
+
+SRAM subsystem unit test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make stop-test`` runs ``sram_subsystem`` alone in Verilator, with the SRAM
+models of the top-level testbench on its pins, and runs each row below in its
+own process (``Vtb_sram_stop +row=<name>``). The bench drives the command
+inputs, the sram_clk reset source and the in-reset levels of the two replay
+FIFOs in chosen cycles, so a stop, command or reset can be aimed at one cycle
+of a capture, a pass or a scrub read-modify-write. Cycle s is the cycle after
+the stop arrives, as in :doc:`sram_protocol`.
+
+The capture FIFO is modelled on its read side, one word a read held at the
+output until the next read, and is emptied by an sram_clk reset. A capture's
+words are loaded three cycles after its command, because the control block
+arms the front end only after the command has arrived. Each word is a SECDED
+codeword of a capture generation and the word's index, the first one with its
+first-word flag. Each replay FIFO is modelled on its write side, with a reader
+that takes a word a cycle and a level that follows the reads four cycles late,
+as the read pointer crosses into sram_clk.
+
+Grants are dated from the SRAM pins. An access at the pins in cycle n was
+granted in cycle n - 2, and the controller's grant of that cycle tells a
+capture write from a scrub write-back and a replay read from a scrub read. A
+word's landing is dated from the SRAM model's array at the rising edge that
+ends its cycle. The SRAM model's ``forward_landing`` flag, set by default,
+makes a read sampled on the edge at which a write to its word lands return the
+new word. Cleared, it returns the old word.
+
+==============================  ===========================================================================
+Row                             Runs and checks
+==============================  ===========================================================================
+sram_stop_scrub_landing         A capture starts as the walk of SRAM A reaches an upset word a, and stops
+                                with the capture write to a granted in s + 1, and in a second run in
+                                s + 2, each with the SRAM forwarding and not. The scrub read of a is
+                                granted two cycles after that write, no capture write follows s + 2,
+                                word a holds the capture word (forwarding, no write-back, no correction
+                                counted) or the corrected old word (one write-back, one correction),
+                                every word holds the old or the stopped capture's codeword, capture
+                                complete stays clear for 450 cycles, and the next capture completes
+                                with every word.
+sram_stop_pass                  A pass of 256 words is stopped with its replay reads granted every
+                                other cycle, timed so that a word leaves each side in s, and in a
+                                second run in s - 1 and s + 1. No replay read follows s + 1, a word
+                                enters each FIFO in s + 1 exactly when one left its side in s, none
+                                enters later, the replay engine is idle from s + 1, and after an
+                                sram_clk reset and a replay FIFO reset the next pass delivers every
+                                word in order.
+sram_stop_held_capture          A capture command is held behind a running pass, the replay FIFOs enter
+                                reset two cycles later, and the stop acts in the next cycle, where the
+                                engine has stopped and the capture begins. The capture runs on its 40
+                                words and waits for more for 1,500 cycles, with capture complete clear,
+                                no scrub read is granted from s + 3 until the next capture command's
+                                capture completes, and that capture holds all of its 128 words.
+sram_capture_after_stop         A capture is stopped with its last write granted in s + 1 or s + 2, on
+                                each SRAM, and the next capture command arrives three cycles after the
+                                stop, behind the stopped capture's words in the FIFO. The new capture
+                                completes 7 cycles after its 64th write, counts 64 words and holds
+                                them.
+sram_scrub_after_capture_end    A capture at the full FIFO rate ends on the last word of SRAM A (63
+                                words) and of SRAM B (64 words), with the walk held at that word and
+                                its old word upset. The first scrub read of each SRAM is granted from
+                                c + 11 and reads word 0, the upset old word is never read, the array
+                                holds the capture and a pass returns it.
+sram_scrub_vs_capture_start     A capture begins so that the scrub read of word 0 of SRAM A, upset, is
+                                granted in its first and in its second cycle. The capture write to
+                                word 0 is granted between the read and its write-back, the read counts
+                                the flip, the write-back is dropped, and word 0 holds the capture.
+sram_scrub_read_cancel          A replay FIFO reset alone rises 1 or 4 cycles after a scrub read
+                                granted between replay reads, of an upset and of a clean word. The
+                                read's data return with ``read_scrub`` 7 cycles after its grant, no
+                                word enters a replay FIFO after the reset, the upset word is written
+                                back 10 cycles after its read and counted once more than the pass
+                                counted it, the walk goes on to the next word, and the next pass
+                                delivers every word.
+sram_reset_held_write           The sram_clk reset is first asserted in each of the 4 cycles after the
+                                grant of a capture write and of a scrub write-back, for 3 cycles, and a
+                                capture command arrives in the first cycle after it. The held write
+                                lands with its own data 4 cycles after its grant, capture complete is
+                                clear in the first cycle after the reset, and the new capture's first write is granted in the cycle in
+                                which its word reaches the slot, 7 cycles after the capture begins.
+==============================  ===========================================================================
+
+Every row begins with a complete capture, so that the array holds codewords
+and the walk has a range. Each row ends with a line of the form
+``sram_stop <row>: passed, 49 checks`` and exits non-zero on any failure. An
+expected event that does not come within its bound, a stimulus cycle that has
+already passed, an access at the pins without its grant, a replay FIFO
+overflow, a replay word beyond the pass or one that differs after correction
+from the next word in address order, an assertion of the RTL and a run past
+20 ms of simulated time each fail the row. No read is in flight at the reset
+of ``sram_reset_held_write``, so the discarding of reads in flight is left to
+the top-level scenario ``sram_scrub``.
+
+Each check was seen to fail on copies of the RTL with one fault each, built in
+place of the committed files and not kept. The faults and the rows that failed
+on them are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Rows that fail
+   * - stop never registered
+     - sram_stop_scrub_landing, sram_stop_pass, sram_stop_held_capture
+   * - stop does not halt the pass
+     - sram_stop_pass
+   * - halt leaves the side's reads requested
+     - sram_stop_pass, sram_stop_held_capture, sram_scrub_read_cancel
+   * - halt also masks the word that left in s
+     - sram_stop_pass
+   * - stop wins over a capture begin
+     - sram_stop_held_capture
+   * - stop already withholds the take of s - 1
+     - sram_stop_scrub_landing, sram_capture_after_stop
+   * - counts of words written cleared a cycle early
+     - sram_capture_after_stop
+   * - capture complete at the last grant
+     - every row
+   * - capture complete not held off by a begin
+     - every row
+   * - capture complete kept through an sram_clk reset
+     - sram_reset_held_write
+   * - replay reads every third cycle
+     - sram_stop_pass, sram_scrub_read_cancel
+   * - scrub read waits a cycle longer after the slot enable
+     - sram_stop_scrub_landing
+   * - scrub reads during a capture, with the assertion on them removed
+     - sram_stop_scrub_landing, sram_stop_held_capture, sram_scrub_after_capture_end, sram_scrub_vs_capture_start
+   * - capture write to the entry's word not seen
+     - sram_scrub_vs_capture_start
+   * - write-back after every scrub read
+     - sram_stop_scrub_landing, sram_scrub_after_capture_end, sram_scrub_vs_capture_start, sram_scrub_read_cancel
+   * - corrected bit one position off
+     - sram_stop_scrub_landing, sram_scrub_read_cancel, sram_reset_held_write
+   * - cancel clears the scrub reads too
+     - sram_scrub_read_cancel
+   * - write stages reset with the domain
+     - sram_reset_held_write
+
+Some checks failed on none of these faults: the replay FIFOs found empty after
+the resets of ``sram_stop_pass`` and the end of its next pass, most of the
+stimulus checks that confirm an event came in its aimed cycle, and the clean
+word's lack of a write-back in ``sram_scrub_read_cancel``.
 
 Testbench scenarios
 -------------------

@@ -891,6 +891,8 @@ module tb_sram_stop;
     reset_source = 1'b0;
     released = source_at + 5;
     wait_until(released, "capture command");
+    check(!capture_complete && events_between(complete_rises, granted, cycle) == 0,
+          $sformatf("%s: capture complete clear in the first cycle after the reset", what));
     send_capture(64, next_arrival);
     repeat (2) @(negedge clk);
     load_capture(generation + 2, 64);
@@ -904,8 +906,6 @@ module tb_sram_stop;
           $sformatf("%s: the held write lands with its address and data in w + %0d", what,
                     watch_changes.size() > 0 ? watch_changes[0] - granted : -1));
     watch_side = -1;
-    check(!capture_complete && events_between(complete_rises, granted, next_arrival + 1) == 0,
-          $sformatf("%s: capture-valid clear after the reset", what));
 
     wait_complete(next_arrival, 40 * 64 + 2000, done);
     first_slot = first_event(slot_a, next_arrival);

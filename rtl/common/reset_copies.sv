@@ -1,7 +1,8 @@
 module reset_copies (
   input  logic clk,
   input  logic reset_in,
-  output logic rst
+  output logic rst,
+  output logic rst_next
 );
 
   // two stages of three registered copies of the synchronized reset. Every unit's first stage
@@ -41,5 +42,8 @@ module reset_copies (
     copy_c <= early;
 
   assign rst = (copy_a & copy_b) | (copy_b & copy_c) | (copy_a & copy_c);
+
+  // every copy loads early, so this is the value of rst in the next clock
+  assign rst_next = early;
 
 endmodule

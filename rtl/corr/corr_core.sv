@@ -36,11 +36,11 @@ module corr_core (
   logic rst, back_rst;
   logic [acq_pkg::QUADRANTS-1:0] quadrant_rst;
 
-  reset_copies completion_reset_copies (.clk, .reset_in(reset_source), .rst);
-  reset_copies back_reset_copies (.clk, .reset_in(reset_source), .rst(back_rst));
+  reset_copies completion_reset_copies (.clk, .reset_in(reset_source), .rst, .rst_next());
+  reset_copies back_reset_copies (.clk, .reset_in(reset_source), .rst(back_rst), .rst_next());
 
   for (genvar quadrant = 0; quadrant < QUADRANTS; quadrant++) begin : quadrant_reset_copies
-    reset_copies copies (.clk, .reset_in(reset_source), .rst(quadrant_rst[quadrant]));
+    reset_copies copies (.clk, .reset_in(reset_source), .rst(quadrant_rst[quadrant]), .rst_next());
   end
 
   logic stream_done, front_error;

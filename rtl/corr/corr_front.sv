@@ -32,8 +32,8 @@ module corr_front (
   // the domain reset, registered in three copies here and beside the replay merge
   logic rst, merge_rst;
 
-  reset_copies control_reset_copies (.clk, .reset_in(reset_source), .rst);
-  reset_copies merge_reset_copies (.clk, .reset_in(reset_source), .rst(merge_rst));
+  reset_copies control_reset_copies (.clk, .reset_in(reset_source), .rst, .rst_next());
+  reset_copies merge_reset_copies (.clk, .reset_in(reset_source), .rst(merge_rst), .rst_next());
 
   // lead clocks fill the replica delay line before t = 0
   localparam int LEAD_CLOCKS = (acq_pkg::REPLICA_TAPS - acq_pkg::SAMPLES_PER_CLOCK + 3) / acq_pkg::SAMPLES_PER_CLOCK;

@@ -53,17 +53,17 @@ module clock_reset (
   reset_sync sram_board_reset (.clk(sram_clk), .reset_in({3{board_reset}}), .rst(sram_board_rst));
   reset_sync sram_request_reset (.clk(sram_clk), .reset_in(sram_request), .rst(sram_request_rst));
   assign sram_reset_source = sram_board_rst | sram_request_rst;
-  reset_copies sram_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(sram_rst));
+  reset_copies sram_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(sram_rst), .rst_next());
 
   reset_sync corr_board_reset (.clk(corr_clk), .reset_in({3{board_reset}}), .rst(corr_board_rst));
   reset_sync corr_request_reset (.clk(corr_clk), .reset_in(corr_request), .rst(corr_request_rst));
   assign corr_reset_source = corr_board_rst | corr_request_rst;
-  reset_copies corr_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(corr_rst));
+  reset_copies corr_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(corr_rst), .rst_next());
 
   reset_sync fe_board_reset (.clk(fe_clk), .reset_in({3{~reset_n}}), .rst(fe_board_rst));
   reset_sync fe_request_reset (.clk(fe_clk), .reset_in(fe_request), .rst(fe_request_rst));
   assign fe_reset_source = fe_board_rst | fe_request_rst;
-  reset_copies fe_reset_copies (.clk(fe_clk), .reset_in(fe_reset_source), .rst(fe_rst));
+  reset_copies fe_reset_copies (.clk(fe_clk), .reset_in(fe_reset_source), .rst(fe_rst), .rst_next());
 
   // counters that only a control-domain reset clears
   assign sram_counter_rst = sram_board_rst;

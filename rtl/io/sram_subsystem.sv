@@ -47,25 +47,25 @@ module sram_subsystem (
   // each side
   logic rst, count_rst, side_a_rst, side_b_rst;
 
-  reset_copies shared_reset_copies (.clk, .reset_in(reset_source), .rst);
-  reset_copies count_reset_copies (.clk, .reset_in(reset_source), .rst(count_rst));
-  reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst));
-  reset_copies side_b_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_rst));
+  reset_copies shared_reset_copies (.clk, .reset_in(reset_source), .rst, .rst_next());
+  reset_copies count_reset_copies (.clk, .reset_in(reset_source), .rst(count_rst), .rst_next());
+  reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst), .rst_next());
+  reset_copies side_b_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_rst), .rst_next());
 
   // each side's replay reads and scrub engine have copies of their own, because their resets reach
   // every bit of the read address and count and of the walk
   logic side_a_replay_rst, side_b_replay_rst, side_a_scrub_rst, side_b_scrub_rst;
 
-  reset_copies side_a_replay_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_replay_rst));
-  reset_copies side_b_replay_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_replay_rst));
-  reset_copies side_a_scrub_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_scrub_rst));
-  reset_copies side_b_scrub_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_scrub_rst));
+  reset_copies side_a_replay_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_replay_rst), .rst_next());
+  reset_copies side_b_replay_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_replay_rst), .rst_next());
+  reset_copies side_a_scrub_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_scrub_rst), .rst_next());
+  reset_copies side_b_scrub_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_scrub_rst), .rst_next());
 
   // the word ranges of each side have their own copies, because their resets reach every bit
   logic range_rst [2];
 
   for (genvar side = 0; side < 2; side++) begin : range
-    reset_copies range_reset_copies (.clk, .reset_in(reset_source), .rst(range_rst[side]));
+    reset_copies range_reset_copies (.clk, .reset_in(reset_source), .rst(range_rst[side]), .rst_next());
   end
 
   // commands, registered once more so that the link's votes and the operation's decode stay off

@@ -55,17 +55,24 @@ module acq_core
 
   // domain resets, registered in three copies beside each unit that they reset, so that the route
   // from the synchronizers ends at flip-flops; all leave the source on the same edge
-  logic fe_rst, sram_rst, corr_rst;
+  logic fe_rst, sram_rst, corr_rst, sram_rst_next, corr_rst_next;
   logic capture_read_rst, replay_a_write_rst, replay_b_write_rst, replay_a_read_rst, replay_b_read_rst;
 
-  reset_copies fe_reset_copies (.clk(fe_clk), .reset_in(fe_reset_source), .rst(fe_rst));
-  reset_copies sram_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(sram_rst));
-  reset_copies corr_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(corr_rst));
-  reset_copies capture_read_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(capture_read_rst));
-  reset_copies replay_a_write_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(replay_a_write_rst));
-  reset_copies replay_b_write_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(replay_b_write_rst));
-  reset_copies replay_a_read_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_a_read_rst));
-  reset_copies replay_b_read_reset_copies (.clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_b_read_rst));
+  reset_copies fe_reset_copies (.clk(fe_clk), .reset_in(fe_reset_source), .rst(fe_rst), .rst_next());
+  reset_copies sram_reset_copies (
+    .clk(sram_clk), .reset_in(sram_reset_source), .rst(sram_rst), .rst_next(sram_rst_next));
+  reset_copies corr_reset_copies (
+    .clk(corr_clk), .reset_in(corr_reset_source), .rst(corr_rst), .rst_next(corr_rst_next));
+  reset_copies capture_read_reset_copies (
+    .clk(sram_clk), .reset_in(sram_reset_source), .rst(capture_read_rst), .rst_next());
+  reset_copies replay_a_write_reset_copies (
+    .clk(sram_clk), .reset_in(sram_reset_source), .rst(replay_a_write_rst), .rst_next());
+  reset_copies replay_b_write_reset_copies (
+    .clk(sram_clk), .reset_in(sram_reset_source), .rst(replay_b_write_rst), .rst_next());
+  reset_copies replay_a_read_reset_copies (
+    .clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_a_read_rst), .rst_next());
+  reset_copies replay_b_read_reset_copies (
+    .clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_b_read_rst), .rst_next());
 
   // control
   logic pll_locked_sync;
@@ -187,7 +194,7 @@ module acq_core
 
   // the sram counters survive a reset of their own domain, so their increments are too
   snapshot_link #(.LEVEL_BITS(26), .COUNTERS(4)) sram_status_link (
-    .src_clk(sram_clk), .src_rst(sram_rst), .counter_rst(sram_counter_rst),
+    .src_clk(sram_clk), .src_rst(sram_rst), .src_rst_next(sram_rst_next), .counter_rst(sram_counter_rst),
     .levels({sram_echo, capture_complete, capture_count}),
     .totals({ecc_a_corrected, ecc_a_uncorrectable, ecc_b_corrected, ecc_b_uncorrectable}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(sram_status_valid), .dst_data(sram_status));
@@ -250,7 +257,7 @@ module acq_core
 
   // the corr counters survive a reset of their own domain like the sram ones
   snapshot_link #(.LEVEL_BITS(3), .COUNTERS(4)) corr_status_link (
-    .src_clk(corr_clk), .src_rst(corr_rst), .counter_rst(corr_counter_rst),
+    .src_clk(corr_clk), .src_rst(corr_rst), .src_rst_next(corr_rst_next), .counter_rst(corr_counter_rst),
     .levels({corr_echo, code_ready}),
     .totals({ecc_code_corrected, ecc_code_uncorrectable, ecc_map_corrected, ecc_map_uncorrectable}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(corr_status_valid), .dst_data(corr_status));

@@ -4,6 +4,7 @@ module snapshot_link #(
 ) (
   input  logic src_clk,
   input  logic src_rst,
+  input  logic src_rst_next,
   input  logic counter_rst,
   input  logic [LEVEL_BITS-1:0] levels,
   input  logic [16*COUNTERS-1:0] totals,
@@ -15,8 +16,8 @@ module snapshot_link #(
 
   logic [2:0] send_copies;
   logic [2:0][16*COUNTERS-1:0] sent_copies;
-  logic send_voted, busy, send_next;
-  logic [16*COUNTERS-1:0] sent_voted, sent_next, increments;
+  logic send_voted, busy, send_next, load_next;
+  logic [16*COUNTERS-1:0] sent_voted, increments;
 
   assign send_voted = (send_copies[0] & send_copies[1]) | (send_copies[1] & send_copies[2])
                     | (send_copies[0] & send_copies[2]);
@@ -33,15 +34,22 @@ module snapshot_link #(
   // with the reset, so the handshake loads exactly when send is set outside the reset. Leaving
   // busy out keeps the synchronized acknowledge off the select of the counts.
   assign send_next = !src_rst && !busy && !send_voted;
-  assign sent_next = counter_rst ? '0 : (send_voted && !src_rst) ? totals : sent_voted;
+
+  // the load of the counts is registered a clock ahead from the next send and the next reset, one
+  // copy for each copy of the counts, so that no vote stands in front of their select
+  assign load_next = send_next && !src_rst_next;
 
   for (genvar copy = 0; copy < 3; copy++) begin : snapshot_copy
+    // verilator lint_off PROCASSINIT
+    logic load = 1'b0;
+    // verilator lint_on PROCASSINIT
     logic send;
     logic [16*COUNTERS-1:0] sent;
 
     (* keep *) always_ff @(posedge src_clk) begin
       send <= send_next;
-      sent <= sent_next;
+      load <= load_next;
+      sent <= counter_rst ? '0 : load ? totals : sent_voted;
     end
 
     assign send_copies[copy] = send;

@@ -166,9 +166,16 @@ module sram_controller (
     .pin(sram_dq)
   );
 
-  io_out_reg #(.WIDTH(1)) output_enable_out (
-    .clk, .d(~(read_stage[2] | read_stage[3] | scrub_stage[2] | scrub_stage[3])), .pin(sram_oe_n)
-  );
+  // the output enable is formed a clock ahead from the next read and scrub stages and loads the
+  // output cell from a plain register, so that the route to the pin starts at a flip-flop and not at
+  // the votes of the stage registers, which stay beside the controller
+  logic output_enable_n;
+
+  (* keep *) always_ff @(posedge clk)
+    output_enable_n <= ~((!(rst || read_cancel) && (read_stage[1] | read_stage[2]))
+                         | (!rst && (scrub_stage[1] | scrub_stage[2])));
+
+  io_out_reg #(.WIDTH(1)) output_enable_out (.clk, .d(output_enable_n), .pin(sram_oe_n));
 
   always_ff @(posedge clk)
     read_data <= dq_in;

@@ -236,11 +236,11 @@ and each pad, which the address setup margin of 1.59 ns in the SRAM I/O budget
 (:doc:`clocks_resets`) cannot take, so these registers are not protected and
 the effect of one upset is bounded instead. The fabric registers that load
 the address and control I/O cells (``issue_address``, ``issue_ce_n``,
-``issue_we_n`` and ``issue_bw_n``) are single copies in the same class, and an
-upset in one of them has the effect listed below for its pin. Built as voted
-copies, they were placed beside the pins, 55 to 75 columns from the request
-logic that loads them, and sram_clk fell to 83 to 88 MHz (``runs/ooc-4.md``,
-``runs/pnr-18.md``). The write and read stages that load the data-pin enables
+``issue_we_n``, ``issue_bw_n`` and ``output_enable_n``) are single copies in
+the same class, and an upset in one of them has the effect listed below for
+its pin. Built as voted copies, they were placed beside the pins, 55 to 75
+columns from the request logic that loads them, and sram_clk fell to 83 to 88
+MHz (``runs/ooc-4.md``, ``runs/pnr-18.md``). The write and read stages that load the data-pin enables
 and follow the reads are triplicated, and their vote stands in front of the
 I/O-cell register, where the I/O budget does not see it.
 
@@ -263,7 +263,9 @@ address, during a scrub write-back     one word is overwritten by another valid 
 ``sram_ce_n``, ``sram_we_n`` or one    one write or read is dropped, so one word keeps an
 ``sram_bw_n`` bit                      older value, or one replay word of one pass is
                                        wrong
-write data or one output enable        one bit of one word is wrong and is corrected by
+``sram_oe_n``                          one read returns an undriven bus, so one replay
+                                       word of one pass or one scrub read is wrong
+write data or one data-pin enable      one bit of one word is wrong and is corrected by
                                        SECDED
 =====================================  ==================================================
 
@@ -351,8 +353,8 @@ Module                 Source side                                 Destination s
                                                                    echo (``port_copy``)
 ``event_link``         pending flag, send strobe, held event
                        (``event_copy``)
-``snapshot_link``      send strobe, counts already sent
-                       (``snapshot_copy``)
+``snapshot_link``      send strobe, count load, counts already
+                       sent (``snapshot_copy``)
 =====================  ==========================================  ==========================================
 
 The request, the acknowledge and the taken flag cross as three copies, each

@@ -147,6 +147,8 @@ Every signal between a side and the shared logic leaves a flip-flop and reaches 
 
 Each side's issue register takes its address and data from the capture slot, the replay read engine or the scrub engine. The select signals do not come from the voted request registers. Each group of pins (address bits 0 to 6, 7 to 13 and 14 to 20, and each byte lane of 9 data pins) has its own registered copy of them, loaded from the same next value as the voted registers, and the replay read address reaches the issue register from a plain copy of the voted address loaded the same way. The first write-data stage has one copy per byte lane, which drives the output enables of that lane's pins. The voted registers therefore stay together in the side, and only the plain copies are drawn towards the pins. A copy that is upset is loaded again in the next cycle, so at most one request can take a wrong address or data from it.
 
+The SRAM output enable is low in cycles c + 4 and c + 5 of a read. Its output cell loads a plain register (``output_enable_n``), which takes the same level a cycle ahead from the next values of the read and scrub stages, cleared like them by a reset or a cancel. The route to the pin therefore starts at a flip-flop, and the stage registers stay beside the controller.
+
 The registers that receive a vote from the other part have no reset of their own, because they follow reset registers of the sending part. The domain reset itself reaches the flip-flops of both sides from the domain's reset vote. The copies of a voted register carry ``keep``, so synthesis folds the reset into their data logic (up to three LUT levels in the sides) instead of the flip-flops' reset input.
 
 A side grants a replay read at most every other cycle. Its address and read count step in the cycle after each grant, to values formed in the cycle before, and the counts of words taken and written in the shared logic step the same way, since words are taken 6 cycles apart. Each half of a counter has its own registered copy of the controls that step or clear it, so that no vote drives a whole counter. The read count runs from the pass length less one down to -1, and the counts of words still to take and still to write run down the same way, so a sign bit ends each of them without a wide comparison.

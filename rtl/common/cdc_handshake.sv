@@ -1,9 +1,11 @@
 module cdc_handshake #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit SEND_AHEAD = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
   input  logic             src_send,
+  input  logic             src_send_next,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_busy,
   output logic             src_dropped,
@@ -30,7 +32,7 @@ module cdc_handshake #(
   // source side
   logic src_request, src_check, src_acknowledge, src_taken, src_load, src_take;
   logic src_request_next, src_check_next, src_dropped_next;
-  logic [WIDTH-1:0] src_payload, src_payload_next;
+  logic [WIDTH-1:0] src_payload;
 
   assign src_request = vote_bit(request_copies);
   assign src_check = vote_bit(check_copies);
@@ -50,7 +52,6 @@ module cdc_handshake #(
   // nothing takes, since the destination takes it only on a rising request. This keeps the
   // synchronized acknowledge off the select of every payload bit.
   assign src_take = src_send && !src_request;
-  assign src_payload_next = src_take ? src_data : src_payload;
 
   // destination side, every copy loading from the voted synchronizer outputs
   logic dst_requested, dst_seen, dst_acknowledge, dst_taken, dst_arrival, dst_delivery;
@@ -79,14 +80,29 @@ module cdc_handshake #(
     // verilator lint_off PROCASSINIT
     logic request = 1'b0;
     // verilator lint_on PROCASSINIT
-    logic check, dropped;
+    logic check, dropped, take;
     logic [WIDTH-1:0] payload;
+
+    // with SEND_AHEAD the sender gives the next value of its send, and each copy registers its
+    // take a clock ahead, so that no vote stands in front of the select of the payload
+    if (SEND_AHEAD) begin : ahead
+      // verilator lint_off PROCASSINIT
+      logic take_ahead = 1'b0;
+      // verilator lint_on PROCASSINIT
+
+      (* keep *) always_ff @(posedge src_clk)
+        take_ahead <= src_send_next && !src_request_next;
+
+      assign take = take_ahead;
+    end else begin : plain
+      assign take = src_take;
+    end
 
     (* keep *) always_ff @(posedge src_clk) begin
       request <= src_request_next;
       check <= src_check_next;
       dropped <= src_dropped_next;
-      payload <= src_payload_next;
+      payload <= take ? src_data : src_payload;
     end
 
     sync_bit acknowledge_sync (.clk(src_clk), .d(acknowledge_copies[copy]), .q(acknowledge_src_copies[copy]));

@@ -130,7 +130,8 @@ module acq_core
   logic capture_write, capture_full, capture_in_reset;
 
   cdc_handshake #(.WIDTH($bits(fe_command_t))) fe_command_link (
-    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_send(fe_command_send), .src_data(fe_command),
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_send(fe_command_send), .src_send_next(1'b0),
+    .src_data(fe_command),
     .src_busy(fe_command_busy), .src_dropped(fe_command_dropped),
     .dst_clk(fe_clk), .dst_rst(fe_rst | capture_in_reset), .dst_valid(arm), .dst_data(fe_received));
 
@@ -235,7 +236,8 @@ module acq_core
     .tag_echo(corr_echo));
 
   cdc_handshake #(.WIDTH($bits(map_request_t))) map_request_link (
-    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_send(map_request_send), .src_data(map_request),
+    .src_clk(ctrl_clk), .src_rst(ctrl_rst), .src_send(map_request_send), .src_send_next(1'b0),
+    .src_data(map_request),
     .src_busy(map_request_busy), .src_dropped(map_request_dropped),
     .dst_clk(corr_clk), .dst_rst(corr_rst), .dst_valid(map_read), .dst_data(map_received));
 

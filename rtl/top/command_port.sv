@@ -19,7 +19,7 @@ module command_port #(
   logic [WIDTH-1:0] received;
 
   cdc_handshake #(.WIDTH(WIDTH)) link (
-    .src_clk(src_clk), .src_rst(src_rst), .src_send(src_send), .src_data(src_data),
+    .src_clk(src_clk), .src_rst(src_rst), .src_send(src_send), .src_send_next(1'b0), .src_data(src_data),
     .src_busy(src_busy), .src_dropped(src_dropped),
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(arrived), .dst_data(received));
 

@@ -46,7 +46,7 @@ module event_link #(
   end
 
   cdc_handshake #(.WIDTH(WIDTH)) link (
-    .src_clk(src_clk), .src_rst(src_rst), .src_send(send_voted), .src_data(payload_voted),
+    .src_clk(src_clk), .src_rst(src_rst), .src_send(send_voted), .src_send_next(1'b0), .src_data(payload_voted),
     .src_busy(busy), .src_dropped(),
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(dst_valid), .dst_data(dst_data));
 

@@ -56,8 +56,9 @@ module snapshot_link #(
     assign sent_copies[copy] = sent;
   end
 
-  cdc_handshake #(.WIDTH(LEVEL_BITS + 16 * COUNTERS)) link (
-    .src_clk(src_clk), .src_rst(src_rst), .src_send(send_voted), .src_data({levels, increments}),
+  cdc_handshake #(.WIDTH(LEVEL_BITS + 16 * COUNTERS), .SEND_AHEAD(1'b1)) link (
+    .src_clk(src_clk), .src_rst(src_rst), .src_send(send_voted), .src_send_next(send_next),
+    .src_data({levels, increments}),
     .src_busy(busy), .src_dropped(),
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(dst_valid), .dst_data(dst_data));
 

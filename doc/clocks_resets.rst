@@ -206,7 +206,9 @@ within the unit. Every flip-flop of a domain still enters and leaves reset on
 the same clock edge, two clocks after the synchronizer output.
 The vote of the first stage is the reset of the next clock (``rst_next``).
 The two status links register the load of their counts a clock ahead from it,
-so that no reset vote stands in front of the select of the counts.
+so that no reset vote stands in front of the select of the counts. Their
+handshakes likewise take the payload with a select registered a clock ahead
+from the next send (``SEND_AHEAD``).
 
 A host or front-end clock loss request reaches its domain in three copies
 (``domain_reset_copies``). Each copy is registered in ctrl_clk and drives its

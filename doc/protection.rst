@@ -347,8 +347,9 @@ because both need a selection in front of each copy.
 Module                 Source side                                 Destination side
 =====================  ==========================================  ==========================================
 ``cdc_handshake``      request, completion check, dropped flag,    request synchronizer and the registered
-                       payload, acknowledge and taken              request, acknowledge, taken flag, received
-                       synchronizers (``source_copy``)             data (``destination_copy``)
+                       payload, payload take with ``SEND_AHEAD``,  request, acknowledge, taken flag, received
+                       acknowledge and taken synchronizers         data (``destination_copy``)
+                       (``source_copy``)
 ``command_port``                                                   registered valid, delivery delay, tag
                                                                    echo (``port_copy``)
 ``event_link``         pending flag, send strobe, held event

@@ -80,40 +80,42 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit db11a86 with an empty `HOME` and
-`CI=true`: it passed in 25 min 40 s on this machine while the datapath upset
-sample ran beside it, with the twenty-three scenarios under the bound link send
-assertion, the FIFO unit tests, the scrub engine test with its separate write
-address, the upset sample (seed 1676184936, 36 register flips agreeing again
-within 256 clocks and 360 RAM words), M1, M2, M3 and M5 caught, and seed 3
-routed and packed (corr_clk 86.39 and sram_clk 110.16 MHz, allowed to fail, the
-wire length and figures of run 27). An earlier dry run of commit 6d068f3 passed
-in 30 min 31 s beside the release runs. The commits after db11a86 change
-`runs/`, `doc/protection.rst` and the README only; `make docs` was rerun on them.
+run is `.ci/run` on a fresh clone of commit b2c2cef with an empty `HOME` and
+`CI=true`: it passed in 29 min 58 s on this machine, with the twenty-three
+scenarios under the bound link send assertion, the SRAM subsystem unit test
+(`make stop-test`), the FIFO and scrub engine unit tests, the upset sample
+(seed 1350101704, 36 register flips agreeing again within 256 clocks and 360
+RAM words), M2, M3, M5 and M7 caught, and seed 3 routed and packed with the
+figures of run 33 to the hundredth of a MHz (corr_clk 81.54 and sram_clk 103.52
+MHz, allowed to fail). The dry run of commit 3fb005c before it failed on the
+planted fault M1, whose line the status link change had rewritten; commit
+b2c2cef marks it stale and draws M7. The commits after b2c2cef change the README
+only, and `make docs` was rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d; repeated by `runs/detect-6.md` on commit 5946091) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d; repeated by `runs/detect-6.md`) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commit b839efe and the CI dry run) |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commit 2047c0b and the CI dry run) |
+| SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | not met in every case | whole 200-satellite campaign at 22 dB-Hz: largest error 1.097 samples, 2 of 192 reports more than one sample off, mean error 0.015 and -0.029 sample for f_h at or below -100 Hz and from 100 Hz (`runs/detect-6.md`); 1.242 samples at f_h = 14 Hz at 45 dB-Hz in a reduced campaign (`runs/detect-5.md`) |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit b839efe: 56 runs, 0 failed, 12,666 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-9.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report six times through the confirmation fault of known issue 28 (`runs/seu-10.md`) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit b839efe: 56 runs, 0 failed, 12,666 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-9.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, after the held candidate removed the confirmation fault that changed it six more times in `runs/seu-10.md` (`runs/seu-11.md`) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091) |
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-6.md`, commit 5946091) |
-| whole design placed and routed | met | all four release seeds routed (`runs/pnr-27.md`, the netlist of commit b839efe with the FIFO block RAMs bound at commit b4b1caf); CI routes seed 3 (CI dry run) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 27 (`runs/pnr-27.md`, commit b4b1caf): committed seed 3 corr_clk 86.39 (met) and sram_clk 110.16 MHz (fails), ctrl_clk 68.75, fe_clk 104.20 MHz; seeds 1, 2 and 4 corr_clk 75.34 to 88.70 (met on all) and sram_clk 97.07 to 115.96 MHz. Seed 1 of run 26 (`runs/pnr-26.md`, the same block RAM sites chosen by the placer within regions) met every clock, sram_clk 121.83 MHz, but that floorplan left two seeds unplaced |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's routes of seed 3 of commits b4b1caf and 800f361 gave run 27's wire length (313,539) and clocks to the hundredth of a MHz (CI dry runs); `make release` on a clean checkout repeated run 27's four seeds with the same wire lengths and clocks (`runs/release-1.md`) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-27.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-27.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 724 local triplicated registers, 12,942 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-27.md`) |
+| whole design placed and routed | met | all four release seeds routed (`runs/pnr-33.md`, commit 3fb005c); CI routes seed 3 (CI dry run) |
+| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 33 (`runs/pnr-33.md`, commit 3fb005c, the RTL of this revision): corr_clk 77.48 to 84.11 MHz (met on all four seeds), sram_clk 103.52 to 117.76 MHz (fails on all four, committed seed 3 at 103.52), ctrl_clk and fe_clk met. Run 32 (`runs/pnr-32.md`, commit 879965c, the same RTL without the held candidate) met every clock on seeds 3, 1 and 4 (sram_clk 120.38, 120.79 and 127.57 MHz) and missed on seed 2 |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit b2c2cef gave run 33's clocks to the hundredth of a MHz (CI dry run), and `make release` on a clean checkout repeated run 27's four seeds with the same wire lengths and clocks (`runs/release-1.md`) |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-33.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-33.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 730 local triplicated registers, 12,960 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-33.md`) |
 | SRAM controller arbitration model-checked | met for the models | `make model` on commit 790fa78: the message model 411,033 states, the pipeline model 1,630,972 states and its stop configuration 551,431 states, all passing within 5 minutes each (`runs/model-1.md`); the stop configuration found three command orders, one accepted and two ruled out by the command timing (known issues 24 and 25); the larger configurations pass by hand (`runs/model-1.md`); planted faults fail as listed in `doc/sram_protocol.rst` |
 | 90 % line coverage | met | 96.8 % of RTL lines over the twenty-three scenarios (`runs/coverage-6.md`, commit 5946091) |
 | netlist smoke test | met | search_short, 31 checks pass on the netlist of commit b839efe, the one placed in runs 24 to 27 (`runs/netlist-6.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
-| CI plants bugs and catches them | met | M1, M2, M3 and M5 caught, M4 equivalent (`tests/mutants.csv`, CI dry run) |
+| CI plants bugs and catches them | met | M2, M3, M5 and M7 caught, M4 equivalent; M1's line was rewritten by the status link change and M1 is marked stale, and M6 drew a nonblocking assignment and is marked invalid (`tests/mutants.csv`, CI dry run) |
 | CI packs the whole design | met | `make pack-ci` in `make ci` (CI dry run) |
 | 280 lanes | not started | |
 
@@ -121,35 +123,25 @@ in 30 min 31 s beside the release runs. The commits after db11a86 change
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk is missed on every seed. In run 27 (`runs/pnr-27.md`, commit b4b1caf) it reaches 97.07 to
-   115.96 MHz (110.16 on the committed seed 3) against 120, while corr_clk is met on all four seeds
-   (75.34 to 88.70 MHz). Binding the three FIFO block RAMs to row 46 beside the SRAM logic raised
-   sram_clk on every seed by 2.7 to 12.7 MHz over run 24; seed 1 of run 26, where the placer chose
-   those sites within regions, met every clock at 121.83 MHz but is not reproduced once the sites are
-   bound (`runs/pnr-26.md`). The worst paths left are one to seven LUT levels with 7.4 to 9.2 ns of
-   routing: the SRAM status link's send strobe and sent counts, spread over 60 rows between the SRAM
-   logic and the control region; side B's output-enable register, 70 columns from its pin; and the
-   capture FIFO's read enable behind the FIFO's in-reset and empty votes. In run 27's placement of seed
-   3 the status link's sent counts and the SRAM ECC counters sit at rows 55 to 93, near the board
-   reset's synchronizer and vote at row 86, whose output (`sram_counter_rst`) reaches them with no
-   registered copy of its own. Three further attempts in this series missed: registering the replay
-   FIFOs' in-reset levels and the links' increments lowered sram_clk on every seed (`runs/pnr-25.md`),
-   a region for the status link never left the static placer's legalisation (`runs/pnr-28.md`), and
-   reset copies for the counters moved the worst path of three seeds to side B's output enable, 72 to 80
-   columns from its pin, with sram_clk no higher and the committed seed 4.5 MHz lower
-   (`runs/pnr-29.md`); the first and third were reverted. Earlier attempts, each recorded in runs/:
-   reset copies beside each unit (run 9), registered scrub and FIFO flags (runs 10 and 11), requests
-   formed ahead (runs 13 to 16), copies of the links and unit registers, which cost sram_clk (runs 16
-   and 19), staged commands beside each unit (run 20), voted SRAM issue registers (run 18, taken out),
-   router2's timing-driven rip-up (117.41 MHz on one seed of run 16's netlist, but it never ends on
-   most seeds, `runs/pnr-17.md`), regions for each SRAM side beside its pins, which never finished the
-   static placer's legalisation (`runs/pnr-21.md`), and the depth work of runs 23 and 24. Run 30
-   (`runs/pnr-30.md`) bound replay B's block RAM beside side B's pins, and in a second variant the
-   capture block RAM mid-chip as well: side B's logic stayed on the left, the replay FIFO's write-side
-   flags crossed back to the shared logic, sram_clk reached 98.15 to 112.25 MHz and corr_clk failed on
-   three of the eight placements, so run 27's floorplan is kept. The SRAM
-   subsystem reaches 127.50 to 145.45 MHz out of context against the 160 MHz aim (`runs/ooc-6.md`). The
-   release criterion is not met, and CI routes with `--timing-allow-fail`.
+1. sram_clk is missed on every seed of the present RTL. In run 33 (`runs/pnr-33.md`, commit 3fb005c) it
+   reaches 103.52 to 117.76 MHz (103.52 on the committed seed 3) against 120, while corr_clk, ctrl_clk
+   and fe_clk are met on all four seeds. Run 32 (`runs/pnr-32.md`, commit 879965c) registered the load
+   of the status links' counts and payload a clock ahead and formed side B's output enable a clock
+   ahead (run 31, `runs/pnr-31.md`, had only the counts and the output enable and met no seed); it met
+   every clock on seeds 3, 1 and 4 (sram_clk 120.38, 120.79 and 127.57 MHz, margins of 0.38 and 0.79
+   MHz on the first two) and missed sram_clk and corr_clk on seed 2. The held candidate of the
+   confirmation rule, merged after it, moved every placement, and run 33 met sram_clk on no seed. Its
+   worst path on three seeds is the board reset synchronizer's vote or'ed with the request reset into
+   `sram_reset_source`, one net that reaches the first stage of every sram_clk reset copy unit;
+   registering it in copies first is the next change and was not made. Earlier attempts, each
+   recorded in runs/: reset copies beside each unit (run 9), registered scrub and FIFO flags (runs 10
+   and 11), requests formed ahead (runs 13 to 16), copies of the links and unit registers (runs 16 and
+   19), voted SRAM issue registers (run 18), router2's timing-driven rip-up (`runs/pnr-17.md`),
+   staged commands (run 20), regions for each SRAM side (`runs/pnr-21.md`), the depth work of runs 23
+   and 24, block RAM sites bound beside the SRAM logic (runs 26 and 27), registered FIFO in-reset
+   levels (run 25, reverted), a region for the status link (run 28), counter reset copies (run 29,
+   reverted) and replay B's block RAM beside its pins (run 30). The release criterion is not met, and
+   CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
@@ -167,8 +159,9 @@ Each item is either a missed target, a check not yet written or a weakness found
    `make release` repeated it without `--with-copies` and failed, as expected, on the 41 of 65 runs
    that hold flips of single copies (`runs/release-1.md`). The datapath sample (`make seu-datapath`)
    now has a testbench of its own that reaches the lanes, accumulators, transforms and NCOs by
-   hierarchical name; 200 bits changed the report in seven runs, one a listed case and six the fault of
-   known issue 28 (`runs/seu-10.md`). The protected-bit count of 16,159 includes 96 bits of the control
+   hierarchical name; 200 bits changed the report in seven runs, one a listed case and six a fault of
+   the confirmation rule (`runs/seu-10.md`), and with the held candidate in one run, the listed case
+   (`runs/seu-11.md`, the same seed). The protected-bit count of 16,159 includes 96 bits of the control
    block's `read_group` that do not exist, because yosys widens its 5 words to 8 in the netlist that
    names the registers, and the testbench reports 16,063 flips of them (`runs/release-1.md`); the
    count check passes because both sides come from that netlist. `controller.owner` is listed under its
@@ -201,7 +194,8 @@ Each item is either a missed target, a check not yet written or a weakness found
    the sites are those that seed 1 chose in run 26, not derived otherwise.
 9. A capture write that drops an SRAM scrub write-back cannot be produced at the top level, because the
    first capture write always comes after the write-back of a read granted in the capture's first two
-   cycles; only the Murphi models check the drop (`doc/verification.rst`). The pipeline model now
+   cycles; the unit test of the SRAM subsystem produces it (`sram_scrub_vs_capture_start`,
+   `runs/sram-stop-1.md`), and the Murphi models check it. The pipeline model now
    follows the RTL's registered commands, finished flag and scrub requests (commit 879ab23), but still
    leaves out the scrub pacing and the walk, so it lets a scrub read be granted two cycles earlier than
    the RTL does (from c + 9 after a capture instead of c + 11). The message model is unchanged since
@@ -237,8 +231,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 25 min 40 s on this machine (CI dry run of commit db11a86, beside a 10-job upset campaign)
-    and 23 min 28 s alone (commit 800f361), against its aim of twenty (17 min 52 s for commit 7f1af17),
+16. CI took 29 min 58 s on this machine alone (CI dry run of commit b2c2cef) against its aim of twenty,
     most of it the static placement and routing of the committed seed in `make pack-ci`, which runs
     beside the scenarios and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
@@ -282,7 +275,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     word would be written back over the capture word. `doc/sram_protocol.rst` (Stop) accepts this,
     because a stopped capture never sets capture-valid and the next complete capture rewrites its range,
     but it is an exception to the rule that a scrub write-back never overtakes a functional write. The
-    testbench's SRAM model forwards its pending write, so no top-level test can show the write-back.
+    testbench's SRAM model forwards its pending write, so no top-level test can show the write-back;
+    `sram_stop_scrub_landing` in `make stop-test` shows both outcomes, with the forwarding cleared in
+    one run (`runs/sram-stop-1.md`).
     The capture-write register's comparison with the walk position of the cycle before, once listed here,
     cannot differ from the read's address, because the write-to-read gap keeps every capture write out of
     the cycle before a scrub read grant (pipeline model with the stop, `runs/model-1.md`).
@@ -291,17 +286,21 @@ Each item is either a missed target, a check not yet written or a weakness found
     acts in the cycle in which a held capture command begins is lost, and a capture command within two
     cycles after a stop completes one word short. The command link takes more than ten sram_clk cycles a
     command and the sequencer sends a capture only while no search runs, which rules out both, but
-    this is argued from the control block, not proven, and no test drives the SRAM subsystem's command
-    inputs to the cycle. The stop rows of the directed tests are specified but not written.
+    this is argued from the control block, not proven. The unit test of the SRAM subsystem
+    (`make stop-test`) drives the command inputs to the cycle and runs the four stop rows, which pass,
+    the first order among them as the specified precedence of the begin; the second order is not run.
+    Some of its checks were not seen to fail on any broken copy (`runs/sram-stop-1.md`).
 26. Each SRAM side's `capture_register` (`capture_seen`) is read only by a simulation assertion, so its
     three flip-flops stay in the netlist with no load.
 27. The record of coverage run 5 (`runs/coverage-5.md`, commit 2eae5ef) was removed by the revert in
     commit 900a3cd and is kept only in the history (commit 9568887).
-28. A datapath upset can change the reported detection (`runs/seu-10.md`). An upset that lifts a pass
-    which is above threshold on its own over the strongest pass makes it the first candidate, and
-    confirmation then confirms it with its rerun's clean values, so the search reports that pass's
-    delay and bin instead of the strongest pass. Six of 200 datapath flips did this in the shortened
-    search, where every noise pass is above threshold. At full length it needs a noise pass above
-    threshold (at most 1e-3 of searches) or a second pass of the same signal above threshold. Ranking
-    a candidate confirmed with its rerun's values again among the remaining candidates would remove
-    the case; the control block and the model were not changed (`doc/protection.rst`).
+28. The held candidate (`doc/pass_structure.rst`, Confirmation, design review R19) removes the fault of
+    `runs/seu-10.md`, in which an upset lifting a pass over the strongest pass made the search report
+    it. A reading of the changed rule against the plan alone left two points open: a second held
+    candidate replaces the first even when the first ranks higher (two upsets), and holding a
+    candidate sets no status bit, so the host sees it only as one more candidate tried. An upset that
+    lowers the strongest pass below another pass above threshold still changes the report
+    (`doc/protection.rst`). The figures of detection, coverage, the netlist smoke test, the full-length
+    runs and the whole upset campaign come from the RTL of commit b839efe and the model before this
+    change and were not rerun on the RTL of runs 32 and 33; runs without an upset take the same path
+    through confirmation.

@@ -1,7 +1,8 @@
 # SRAM subsystem unit test, run 1: the stop and scrub rows of the directed tests
 
-`make stop-test` on commit ef58597 (the RTL of main a4f2c30 with the held candidate in the control
-block, so the SRAM subsystem is that of commit b839efe). The bench (`tb/sram_stop/`) drives
+`make stop-test` on commit ef58597, whose SRAM subsystem is that of commit b839efe, repeated with
+the same lines in the CI dry run of commit b2c2cef, whose controllers form the output enable a clock
+ahead (`runs/pnr-32.md`). The bench (`tb/sram_stop/`) drives
 `sram_subsystem`'s command inputs, the sram_clk reset source and the replay FIFOs' in-reset levels
 in chosen cycles, which the top-level testbench cannot do through the command link. The eight rows
 take about 0.1 s together after a 55 to 100 s build.

@@ -89,8 +89,8 @@ RAM words), M2, M3, M5 and M7 caught, and seed 3 routed and packed with the
 figures of run 33 to the hundredth of a MHz (corr_clk 81.54 and sram_clk 103.52
 MHz, allowed to fail). The dry run of commit 3fb005c before it failed on the
 planted fault M1, whose line the status link change had rewritten; commit
-b2c2cef marks it stale and draws M7. The commits after b2c2cef change the README
-only, and `make docs` was rerun on them.
+b2c2cef marks it stale and draws M7. The commits after b2c2cef change the README and
+`runs/sram-stop-1.md` only, and `make docs` was rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|

@@ -35,7 +35,8 @@ make ci
 runs Verilator lint, a parse of the specification, the model's unit tests and
 self-check, the constraint check, the tests of the place-and-route report
 scripts, the twenty-three testbench scenarios, the unit test of the on-chip
-scrub engine (`make scrubber-test`), the four-state Icarus run,
+scrub engine (`make scrubber-test`), the unit test of the SRAM subsystem's
+stop and scrub rows (`make stop-test`), the four-state Icarus run,
 the asynchronous FIFO's own testbench in Icarus (`make fifo-test`),
 synthesis of the whole design with a check of its ports against the pin table,
 the protection class check of every flip-flop of the synthesized netlist

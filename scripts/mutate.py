@@ -31,6 +31,29 @@ def code_part(line):
     return line.split("//", 1)[0]
 
 
+# the target of a nonblocking assignment: a name with selects, or a concatenation, that starts a
+# statement, after the start of the line, begin, else, a case label, a semicolon or the closing
+# parenthesis of a condition; the <= after it is no operator
+TARGET = re.compile(r"(?:[A-Za-z_][\w.]*(?:\s*\[[^\]]*\])*|\{[^{}]*\})\s*$")
+STATEMENT_START = re.compile(r"(?:^|\bbegin|\belse|[;:)])\s*$")
+
+
+def is_assignment(code, position):
+    before = code[:position]
+    target = TARGET.search(before)
+    return target is not None and STATEMENT_START.search(before[:target.start()]) is not None
+
+
+def operator_position(code, old):
+    """The position of the first operator old in code, leaving out the <= of an assignment."""
+    position = code.find(old)
+    while position >= 0 and old == "<=" and is_assignment(code, position):
+        position = code.find(old, position + len(old))
+    if position < 0 or (old == " < " and "<=" in code):
+        return None
+    return position
+
+
 def apply(operator, lines, index):
     """Returns the mutated copy of lines, or None where the operator does not apply."""
     line = lines[index]
@@ -39,8 +62,8 @@ def apply(operator, lines, index):
     result = list(lines)
     if operator in SWAPS:
         for old, new in SWAPS[operator]:
-            if old in code and not (old == " < " and "<=" in code):
-                position = code.index(old)
+            position = operator_position(code, old)
+            if position is not None:
                 result[index] = code[:position] + new + code[position + len(old):] + comment
                 return result
         return None
@@ -202,7 +225,17 @@ def main():
     running.add_argument("--build", default="build/mutants")
     running.add_argument("--jobs", type=int, default=3)
     running.add_argument("--timeout", type=int, default=3600)
+    applying = commands.add_parser("apply", help="print one line with the operator applied")
+    applying.add_argument("--operator", required=True, choices=OPERATORS)
+    applying.add_argument("line")
     arguments = parser.parse_args()
+    if arguments.command == "apply":
+        mutated = apply(arguments.operator, [arguments.line + "\n"], 0)
+        if mutated is None:
+            print(f"mutate: {arguments.operator} does not apply")
+            return 1
+        print(mutated[0], end="")
+        return 0
     for name in getattr(arguments, "operators", "").split(",") if arguments.command == "draw" else []:
         if name not in OPERATORS:
             sys.exit(f"mutate: unknown operator {name}")

@@ -55,5 +55,11 @@ check fail "0 of 1 other placements pass" $summary $cases/summary_pass $cases/su
 check fail "committed placement FAILS" $summary $cases/summary_slow $cases/summary_pass
 check fail "not run" $summary $cases/summary_pass $cases/summary_hold
 
+mutate="python3 scripts/mutate.py apply --operator relational"
+check fail "does not apply" $mutate "      sent <= counter_rst ? '0 : load ? totals : sent_voted;"
+check fail "does not apply" $mutate "    else if (ready) count[3:0] <= count[3:0] + 1'b1;"
+check pass "" $mutate "  assign credit = level <= CREDIT_LEVEL;"
+check pass "" $mutate "      late <= level <= CREDIT_LEVEL;"
+
 echo "$failures failures"
 [ $failures -eq 0 ]

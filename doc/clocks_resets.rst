@@ -101,8 +101,9 @@ before the command is never mistaken for its answer. Snapshots are sent again
 whenever their handshake is free. Counters travel in them as increments since
 the previous snapshot, so the totals kept in the control block survive a reset
 of the counting domain. The counters and the record of what has been sent are
-cleared only by the domain's board reset (``sram_counter_rst``,
-``corr_counter_rst``), which follows ``reset_n`` and PLL lock loss, so a count
+cleared only by the domain's board reset (``sram_counter_source``,
+``corr_counter_source``, each registered in reset copies beside its counters
+like the domain reset below), which follows ``reset_n`` and PLL lock loss, so a count
 made shortly before a host or pass-recovery reset of its domain is sent after
 it. The pass report carries the tag and the map entry of its pass, and both
 must match.
@@ -190,20 +191,26 @@ Resets
 Each domain has one reset, asserted and released synchronously in that domain
 by ``reset_sync``. It runs three synchronizer chains and votes them two of
 three, and it powers up in reset. In the fe_clk, sram_clk and corr_clk domains
-the synchronized reset is then registered in two stages of three copies
-(``reset_copies``), each stage voted, so that each reset net leaves flip-flops
-through one LUT and still no single flip-flop can reset the domain. There is
-one such unit beside each unit of the domain, all loaded from the same voted
-synchronizer output: each FIFO side, the SRAM subsystem's shared logic, its
+the union of the board and request synchronizer outputs is first registered
+in three source copies (``source_copy``), all loaded from the voted
+synchronizer outputs, and then in two stages of three copies
+(``reset_copies``), each stage voted, so that each reset net leaves
+flip-flops through at most one LUT and still no single flip-flop can reset the
+domain. There is one such unit beside each unit of the domain, all loaded from
+the same three source copies: each FIFO side, the SRAM subsystem's shared logic, its
 word counts, each side's word ranges and each SRAM side's controller, replay
 reads and scrub engine, the correlator front and its replay merge, each
-lane quadrant, the back end, the pass completion and the domain's links. The
-first stage's copies share that one source net across the die, so the placer
-pulls them toward its middle; the second stage takes one short net from the
-first stage's vote and is placed beside its unit. The long route from the
-synchronizers then ends at the first stage, and each unit's reset net stays
-within the unit. Every flip-flop of a domain still enters and leaves reset on
-the same clock edge, two clocks after the synchronizer output.
+lane quadrant, the back end, the result map, the pass completion and the
+domain's links. Each
+source copy drives one first-stage copy of every unit (source copy 0 the
+``chain_a`` copies, and so on), so each net across the die runs from one
+flip-flop to flip-flops with no LUT between; the second stage takes one short
+net from the first stage's vote and is placed beside its unit, so each unit's
+reset net stays within the unit. Every flip-flop of a domain still enters and
+leaves reset on the same clock edge, three clocks after the synchronizer
+output. The counters that only a board reset clears take their reset the same
+way, from three counter source copies loaded from the board synchronizer's vote,
+so they leave reset on the same edge as the rest of their domain.
 The vote of the first stage is the reset of the next clock (``rst_next``).
 The two status links register the load of their counts a clock ahead from it,
 so that no reset vote stands in front of the select of the counts. Their

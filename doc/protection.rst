@@ -304,8 +304,10 @@ These are:
   reported to ctrl_clk and the ECC counters of both SRAMs,
 * the configuration registers held in each domain,
 * the reset synchronizers, three chains per domain voted two of three, the
-  domain reset requests, one copy into each chain, and the three registered
-  copies of each domain reset beside each unit that it resets,
+  domain reset requests, one copy into each chain, the three registered
+  source copies of each domain reset and of each counter reset
+  (``resets.source_copy``), and the three registered copies of each domain
+  reset beside each unit that it resets,
 * the ``pll_locked`` synchronizer, three chains voted two of three
   (``voted_sync``).
 * both ends of the eight links between the control block and the other

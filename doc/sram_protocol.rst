@@ -446,7 +446,7 @@ The stop rows need a stop timed to the sram_clk cycle, and the scrub rows a capt
      - No word of the aborted pass enters the FIFO. The next pass delivers every word from address 0 in order, and the FIFO never overflows.
    * - ``sram_replay_credit_pass_end``
      - Stall the corr_clk side of the replay FIFO so that the last two words of a pass are still in the FIFO after the replay engine has gone idle, then release it and start the next pass.
-     - The write-side level falls by one for each word taken. The next pass fills the FIFO to 510 words and never overflows it.
+     - The write-side level falls by one for each word taken. The next pass fills the FIFO past ``CREDIT_LEVEL``, to at most 510 words, and never overflows it. How many of the reads that the last level at ``CREDIT_LEVEL`` allows are granted depends on the phase of the reader's last take against the requests of every other cycle and on scrub reads, so a stalled FIFO ends between 505 and 510 words.
    * - ``sram_scrub_after_capture_end``
      - Plant a single-bit error in the old word at the last capture address, write the last capture words at the full capture FIFO rate, and arrange for the scrub address to be the last capture address when the capture ends.
      - The first scrub read is granted no earlier than cycle c + 11 for a last capture write granted in cycle c, and it reads word 0. The array holds the capture, and a replay returns it.

@@ -3191,9 +3191,13 @@ module tb_top #(
       wait_us(setting["stall_after_us"]);
       stall_reader = 1;
       wait_us(setting["stall_us"]);
-      check(probe_a.max_level == 510 && probe_b.max_level == 510,
-            $sformatf("%s: with the reader stalled both replay fifos fill to 510 words (A %0d, B %0d)", label,
-                      probe_a.max_level, probe_b.max_level));
+      // the specification bounds the words plus reads in flight by 510 (checked with max_total). How many
+      // of the last requests that a level of CREDIT_LEVEL (504) allows are granted depends on the phase of
+      // the reader's last take against the every-other-cycle requests and on scrub reads, so the fill ends
+      // between 505 and 510: a stalled FIFO must pass the credit level and stay within the bound
+      check(probe_a.max_level >= 505 && probe_a.max_level <= 510 && probe_b.max_level >= 505 && probe_b.max_level <= 510,
+            $sformatf("%s: with the reader stalled both replay fifos fill past the credit level to at most 510 words (A %0d, B %0d)",
+                      label, probe_a.max_level, probe_b.max_level));
       stall_reader = 0;
     endtask
 

@@ -1,7 +1,8 @@
 module corr_back (
   input  logic clk,
   input  logic rst,
-  input  logic counter_rst,
+  input  logic map_rst,
+  input  logic [2:0] counter_source,
   input  logic pass_start,
   input  logic [7:0] blocks,
   input  logic [8:0] map_entry,
@@ -368,10 +369,13 @@ module corr_back (
 
   assign map_write = state == STORE;
 
+  // the result map has reset copies of its own, because the back end's reset reaches the
+  // transforms and the accumulators across the die and the map's reset stands in front of its
+  // RAM port selects
   result_map results (
     .clk(clk),
-    .rst(rst),
-    .counter_rst(counter_rst),
+    .rst(map_rst),
+    .counter_source(counter_source),
     .clear(map_clear),
     .write(map_write),
     .write_entry(pass_entry),

@@ -3,7 +3,7 @@ module result_map #(
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic counter_rst,
+  input  logic [2:0] counter_source,
   input  logic clear,
   input  logic write,
   input  logic [8:0] write_entry,
@@ -331,6 +331,11 @@ module result_map #(
   voted_register #(.WIDTH(1)) host_uncorrectable_register (
     .clk, .rst, .d(check && uncorrectable), .q(host_uncorrectable)
   );
+
+  // the ECC counters, which only a board reset clears, have reset copies of their own
+  logic counter_rst;
+
+  reset_copies counter_reset_copies (.clk, .reset_in(counter_source), .rst(counter_rst), .rst_next());
 
   voted_register #(.WIDTH(16)) corrected_count_register (
     .clk, .rst(counter_rst), .d(count_up(corrected_count, {host_corrected, scrub_corrected})), .q(corrected_count)

@@ -12,6 +12,7 @@ module async_fifo #(
   output logic                  wr_in_reset,
   input  logic                  rd_clk,
   input  logic                  rd_rst,
+  input  logic                  rd_rst_next,
   input  logic                  rd_en,
   output logic [WIDTH-1:0]      rd_data,
   output logic                  rd_empty,
@@ -227,9 +228,14 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] wr_gray_rd;
   logic rd_popped, rd_match, rd_match_popped, rd_match_ahead;
   (* keep *) logic rd_equal_kept, rd_equal_popped;
-  logic rd_empty_next;
+  logic rd_empty_next, rd_empty_ahead;
 
-  assign rd_empty = rd_in_reset | vote_bit(rd_empty_copies);
+  // the empty copies also take the next clock's in-reset level, from the reset of the next clock
+  // (rd_rst_next, the vote of the first stage of the read side's reset copies) and the next held
+  // level, so that the empty flag is one vote of registers with no reset or held vote in front of
+  // it; the read side's unit reads it through few LUT levels
+  assign rd_empty_ahead = rd_rst_next || rd_held_next || rd_empty_next;
+  assign rd_empty = vote_bit(rd_empty_copies);
   assign rd_pop = rd_en && !rd_empty;
 
   logic [DEPTH_LOG2:0] rd_gray, rd_gray_popped, rd_gray_ahead, rd_gray_next, rd_gray_popped_next;
@@ -331,9 +337,13 @@ module async_fifo #(
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy
     logic [DEPTH_LOG2:0] pointer, gray, gray_popped, gray_ahead, write_gray_meta, write_gray;
-    logic request, write_request_acknowledge, held, clear, cleared, empty;
+    logic request, write_request_acknowledge, held, clear, cleared;
     logic [DEPTH_LOG2:0] write_gray_voted;
     logic popped, match, match_popped, match_ahead;
+    // empty from power-up, as the reset of the side is
+    // verilator lint_off PROCASSINIT
+    logic empty = 1'b1;
+    // verilator lint_on PROCASSINIT
     (* keep *) logic [PAIRS-1:0] pairs, pairs_popped, pairs_ahead;
 
     assign pairs = pairs_equal(gray, write_gray_voted);
@@ -350,7 +360,7 @@ module async_fifo #(
       held <= rd_held_next;
       clear <= rd_clear_next;
       cleared <= rd_clear;
-      empty <= rd_empty_next;
+      empty <= rd_empty_ahead;
       popped <= rd_pop;
 
       // while the side is held, the cleared write pointer and a match
@@ -412,6 +422,24 @@ module async_fifo #(
       assert (wr_gray == to_gray(wr_pointer) && wr_gray_pushed == to_gray(wr_pointer + 1'b1)
               && wr_gray_ahead == to_gray(wr_pointer + TWO))
         else $error("write Gray copies differ from the pointer");
+  end
+
+  // rd_rst_next is the read side's reset of the next clock, and the empty flag is therefore the
+  // in-reset level or the empty flag of the clock before, as it was formed before the in-reset
+  // level was registered into the empty copies
+  // verilator lint_off PROCASSINIT
+  logic rd_clocked = 1'b0;
+  // verilator lint_on PROCASSINIT
+  logic rd_rst_next_seen, rd_empty_next_seen;
+
+  always_ff @(posedge rd_clk) begin
+    rd_clocked <= 1'b1;
+    rd_rst_next_seen <= rd_rst_next;
+    rd_empty_next_seen <= rd_empty_next;
+    if (rd_clocked) begin
+      assert (rd_rst == rd_rst_next_seen) else $error("rd_rst_next differs from the next clock's reset");
+      assert (rd_empty == (rd_in_reset || rd_empty_next_seen)) else $error("empty flag formed ahead differs");
+    end
   end
 
   always_ff @(posedge rd_clk) begin

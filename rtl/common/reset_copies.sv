@@ -1,14 +1,15 @@
 module reset_copies (
   input  logic clk,
-  input  logic reset_in,
+  input  logic [2:0] reset_in,
   output logic rst,
   output logic rst_next
 );
 
-  // two stages of three registered copies of the synchronized reset. Every unit's first stage
-  // shares one source net across the die, so the placer pulls it toward the middle; the second
-  // stage takes one short net from that vote and sits beside the unit, so the long route ends at a
-  // flip-flop and each unit's reset net stays within the unit
+  // two stages of three registered copies of the domain's reset source. The source is three
+  // registered copies, each driving its own first-stage copy of every unit, so that each long
+  // net across the die runs from one flip-flop to flip-flops with no LUT between. The second stage
+  // takes one short net from the first stage's vote and sits beside the unit, so each unit's reset
+  // net stays within the unit
   // verilator lint_off PROCASSINIT
   logic chain_a = 1'b1;
   logic chain_b = 1'b1;
@@ -21,13 +22,13 @@ module reset_copies (
 
   // first stage
   (* keep *) always_ff @(posedge clk)
-    chain_a <= reset_in;
+    chain_a <= reset_in[0];
 
   (* keep *) always_ff @(posedge clk)
-    chain_b <= reset_in;
+    chain_b <= reset_in[1];
 
   (* keep *) always_ff @(posedge clk)
-    chain_c <= reset_in;
+    chain_c <= reset_in[2];
 
   assign early = (chain_a & chain_b) | (chain_b & chain_c) | (chain_a & chain_c);
 

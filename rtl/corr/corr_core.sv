@@ -1,7 +1,7 @@
 module corr_core (
   input  logic clk,
-  input  logic reset_source,
-  input  logic counter_rst,
+  input  logic [2:0] reset_source,
+  input  logic [2:0] counter_source,
   input  logic [35:0] replay_a_data,
   input  logic replay_a_empty,
   output logic replay_a_read,
@@ -33,11 +33,12 @@ module corr_core (
   localparam int QUADRANT_LANES = acq_pkg::QUADRANT_LANES;
 
   // the domain reset, registered in three copies for each unit, so that each reset net stays local
-  logic rst, back_rst;
+  logic rst, back_rst, map_rst;
   logic [acq_pkg::QUADRANTS-1:0] quadrant_rst;
 
   reset_copies completion_reset_copies (.clk, .reset_in(reset_source), .rst, .rst_next());
   reset_copies back_reset_copies (.clk, .reset_in(reset_source), .rst(back_rst), .rst_next());
+  reset_copies map_reset_copies (.clk, .reset_in(reset_source), .rst(map_rst), .rst_next());
 
   for (genvar quadrant = 0; quadrant < QUADRANTS; quadrant++) begin : quadrant_reset_copies
     reset_copies copies (.clk, .reset_in(reset_source), .rst(quadrant_rst[quadrant]), .rst_next());
@@ -54,7 +55,7 @@ module corr_core (
   corr_front front (
     .clk,
     .reset_source,
-    .counter_rst,
+    .counter_source,
     .replay_a_data,
     .replay_a_empty,
     .replay_a_read,
@@ -111,7 +112,8 @@ module corr_core (
   corr_back back (
     .clk,
     .rst(back_rst),
-    .counter_rst,
+    .map_rst,
+    .counter_source,
     .pass_start,
     .blocks(pass_params.blocks),
     .map_entry(pass_params.map_entry),

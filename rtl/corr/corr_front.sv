@@ -1,7 +1,7 @@
 module corr_front (
   input  logic clk,
-  input  logic reset_source,
-  input  logic counter_rst,
+  input  logic [2:0] reset_source,
+  input  logic [2:0] counter_source,
   input  logic [35:0] replay_a_data,
   input  logic replay_a_empty,
   output logic replay_a_read,
@@ -34,6 +34,11 @@ module corr_front (
 
   reset_copies control_reset_copies (.clk, .reset_in(reset_source), .rst, .rst_next());
   reset_copies merge_reset_copies (.clk, .reset_in(reset_source), .rst(merge_rst), .rst_next());
+
+  // the code RAM's ECC counters, which only a board reset clears, have copies of their own
+  logic counter_rst;
+
+  reset_copies counter_reset_copies (.clk, .reset_in(counter_source), .rst(counter_rst), .rst_next());
 
   // lead clocks fill the replica delay line before t = 0
   localparam int LEAD_CLOCKS = (acq_pkg::REPLICA_TAPS - acq_pkg::SAMPLES_PER_CLOCK + 3) / acq_pkg::SAMPLES_PER_CLOCK;

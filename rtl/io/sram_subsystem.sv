@@ -1,7 +1,7 @@
 module sram_subsystem (
   input  logic        clk,
-  input  logic        reset_source,
-  input  logic        counter_rst,
+  input  logic [2:0]  reset_source,
+  input  logic [2:0]  counter_source,
   input  logic [35:0] capture_data,
   input  logic        capture_empty,
   output logic        capture_read_enable,
@@ -60,6 +60,11 @@ module sram_subsystem (
   reset_copies side_b_replay_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_replay_rst), .rst_next());
   reset_copies side_a_scrub_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_scrub_rst), .rst_next());
   reset_copies side_b_scrub_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_scrub_rst), .rst_next());
+
+  // the ECC counters, which only a board reset clears, have copies of their own
+  logic counter_rst;
+
+  reset_copies counter_reset_copies (.clk, .reset_in(counter_source), .rst(counter_rst), .rst_next());
 
   // the word ranges of each side have their own copies, because their resets reach every bit
   logic range_rst [2];
@@ -216,7 +221,7 @@ module sram_subsystem (
   logic [35:0] fetched;
   logic        fetch_flag;
   logic        target;
-  logic        capture_read, read_enable_next;
+  logic        read_enable_next;
 
   // the read enable is registered from the next values of what it reads, so
   // that the fifo's empty flag meets it inside the fifo alone
@@ -228,9 +233,19 @@ module sram_subsystem (
 
   assign target = next_word[0];
   assign target_next = !clear_word[0] && next_word[0];
-  assign capture_read = capture_read_enable && !capture_empty;
-  assign read_enable_next = capturing && !capture_held && !stop_seen && !finished && !untaken[22] &&
-                            (fetch[5] || (fetch[0] && !capture_read)) && !slot_busy_ahead[target_next];
+  // the fifo's empty flag is a vote of registers, and it meets the read enable and the fetch cycle
+  // in the last LUT: each is formed as a term that holds whatever the flag and a term that holds
+  // when the fifo is empty, and keep stops synthesis from moving the flag in front of them
+  (* keep *) logic enable_kept, enable_on_empty, fetch_wait_kept, fetch_wait_on_empty, fetch_read_kept;
+  logic enable_common;
+
+  assign enable_common = capturing && !capture_held && !stop_seen && !finished && !untaken[22] &&
+                         !slot_busy_ahead[target_next];
+  // a read is taken when the enable meets a fifo that is not empty; fetch cycle 0 without a read is
+  // fetch[0] without the enable, or fetch[0] with the enable and an empty fifo
+  assign enable_kept = enable_common && (fetch[5] || (fetch[0] && !capture_read_enable));
+  assign enable_on_empty = enable_common && fetch[0] && capture_read_enable;
+  assign read_enable_next = enable_kept || (enable_on_empty && capture_empty);
 
   voted_register #(.WIDTH(1)) read_enable_register (
     .clk, .rst, .d(read_enable_next), .q(capture_read_enable)
@@ -352,8 +367,11 @@ module sram_subsystem (
   assign first_seen_next = !capture_begin && (first_seen || take_fetched);
 
   // fetch cycle, one-hot, waiting in cycle 0 for a read
-  assign fetch_next[0] = fetch_restart || fetch[5] || (fetch[0] && !capture_read);
-  assign fetch_next[1] = !fetch_restart && fetch[0] && capture_read;
+  assign fetch_wait_kept = fetch_restart || fetch[5] || (fetch[0] && !capture_read_enable);
+  assign fetch_wait_on_empty = fetch[0] && capture_read_enable;
+  assign fetch_read_kept = !fetch_restart && fetch[0] && capture_read_enable;
+  assign fetch_next[0] = fetch_wait_kept || (fetch_wait_on_empty && capture_empty);
+  assign fetch_next[1] = fetch_read_kept && !capture_empty;
   assign fetch_next[5:2] = fetch_restart ? 4'd0 : fetch[4:1];
 
   // replay state, triplicated

@@ -6,13 +6,13 @@ module acq_core
   parameter int PASS_TIME_LIMIT = 5500000
 ) (
   input  logic fe_clk,
-  input  logic fe_reset_source,
+  input  logic [2:0] fe_reset_source,
   input  logic sram_clk,
-  input  logic sram_reset_source,
-  input  logic sram_counter_rst,
+  input  logic [2:0] sram_reset_source,
+  input  logic [2:0] sram_counter_source,
   input  logic corr_clk,
-  input  logic corr_reset_source,
-  input  logic corr_counter_rst,
+  input  logic [2:0] corr_reset_source,
+  input  logic [2:0] corr_counter_source,
   input  logic ctrl_clk,
   input  logic ctrl_rst,
   input  logic pll_locked,
@@ -57,6 +57,7 @@ module acq_core
   // from the synchronizers ends at flip-flops; all leave the source on the same edge
   logic fe_rst, sram_rst, corr_rst, sram_rst_next, corr_rst_next;
   logic capture_read_rst, replay_a_write_rst, replay_b_write_rst, replay_a_read_rst, replay_b_read_rst;
+  logic capture_read_rst_next, replay_a_read_rst_next, replay_b_read_rst_next;
 
   reset_copies fe_reset_copies (.clk(fe_clk), .reset_in(fe_reset_source), .rst(fe_rst), .rst_next());
   reset_copies sram_reset_copies (
@@ -64,15 +65,15 @@ module acq_core
   reset_copies corr_reset_copies (
     .clk(corr_clk), .reset_in(corr_reset_source), .rst(corr_rst), .rst_next(corr_rst_next));
   reset_copies capture_read_reset_copies (
-    .clk(sram_clk), .reset_in(sram_reset_source), .rst(capture_read_rst), .rst_next());
+    .clk(sram_clk), .reset_in(sram_reset_source), .rst(capture_read_rst), .rst_next(capture_read_rst_next));
   reset_copies replay_a_write_reset_copies (
     .clk(sram_clk), .reset_in(sram_reset_source), .rst(replay_a_write_rst), .rst_next());
   reset_copies replay_b_write_reset_copies (
     .clk(sram_clk), .reset_in(sram_reset_source), .rst(replay_b_write_rst), .rst_next());
   reset_copies replay_a_read_reset_copies (
-    .clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_a_read_rst), .rst_next());
+    .clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_a_read_rst), .rst_next(replay_a_read_rst_next));
   reset_copies replay_b_read_reset_copies (
-    .clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_b_read_rst), .rst_next());
+    .clk(corr_clk), .reset_in(corr_reset_source), .rst(replay_b_read_rst), .rst_next(replay_b_read_rst_next));
 
   // control
   logic pll_locked_sync;
@@ -150,7 +151,7 @@ module acq_core
   async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) capture_fifo (
     .wr_clk(fe_clk), .wr_rst(fe_rst), .wr_en(capture_write), .wr_data(capture_write_data),
     .wr_full(capture_full), .wr_level(), .wr_in_reset(capture_in_reset),
-    .rd_clk(sram_clk), .rd_rst(capture_read_rst), .rd_en(capture_read_enable), .rd_data(capture_read_data),
+    .rd_clk(sram_clk), .rd_rst(capture_read_rst), .rd_rst_next(capture_read_rst_next), .rd_en(capture_read_enable), .rd_data(capture_read_data),
     .rd_empty(capture_empty), .rd_in_reset());
 
   // sram side
@@ -172,7 +173,7 @@ module acq_core
     .tag_echo(sram_echo));
 
   sram_subsystem sram (
-    .clk(sram_clk), .reset_source(sram_reset_source), .counter_rst(sram_counter_rst),
+    .clk(sram_clk), .reset_source(sram_reset_source), .counter_source(sram_counter_source),
     .capture_data(capture_read_data), .capture_empty(capture_empty), .capture_read_enable,
     .replay_a_data(replay_a_write_data), .replay_a_write(replay_a_write),
     .replay_a_level(replay_a_level), .replay_a_in_reset(replay_a_write_reset),
@@ -195,7 +196,7 @@ module acq_core
 
   // the sram counters survive a reset of their own domain, so their increments are too
   snapshot_link #(.LEVEL_BITS(26), .COUNTERS(4)) sram_status_link (
-    .src_clk(sram_clk), .src_rst(sram_rst), .src_rst_next(sram_rst_next), .counter_rst(sram_counter_rst),
+    .src_clk(sram_clk), .src_rst(sram_rst), .src_rst_next(sram_rst_next), .counter_source(sram_counter_source),
     .levels({sram_echo, capture_complete, capture_count}),
     .totals({ecc_a_corrected, ecc_a_uncorrectable, ecc_b_corrected, ecc_b_uncorrectable}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(sram_status_valid), .dst_data(sram_status));
@@ -207,13 +208,13 @@ module acq_core
   async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) replay_a_fifo (
     .wr_clk(sram_clk), .wr_rst(replay_a_write_rst), .wr_en(replay_a_write), .wr_data(replay_a_write_data),
     .wr_full(), .wr_level(replay_a_level), .wr_in_reset(replay_a_write_reset),
-    .rd_clk(corr_clk), .rd_rst(replay_a_read_rst), .rd_en(replay_a_read), .rd_data(replay_a_read_data),
+    .rd_clk(corr_clk), .rd_rst(replay_a_read_rst), .rd_rst_next(replay_a_read_rst_next), .rd_en(replay_a_read), .rd_data(replay_a_read_data),
     .rd_empty(replay_a_empty), .rd_in_reset());
 
   async_fifo #(.WIDTH(WORD_BITS), .DEPTH_LOG2(9), .COPIES(3)) replay_b_fifo (
     .wr_clk(sram_clk), .wr_rst(replay_b_write_rst), .wr_en(replay_b_write), .wr_data(replay_b_write_data),
     .wr_full(), .wr_level(replay_b_level), .wr_in_reset(replay_b_write_reset),
-    .rd_clk(corr_clk), .rd_rst(replay_b_read_rst), .rd_en(replay_b_read), .rd_data(replay_b_read_data),
+    .rd_clk(corr_clk), .rd_rst(replay_b_read_rst), .rd_rst_next(replay_b_read_rst_next), .rd_en(replay_b_read), .rd_data(replay_b_read_data),
     .rd_empty(replay_b_empty), .rd_in_reset());
 
   // correlator side
@@ -242,7 +243,7 @@ module acq_core
     .dst_clk(corr_clk), .dst_rst(corr_rst), .dst_valid(map_read), .dst_data(map_received));
 
   corr_core correlator (
-    .clk(corr_clk), .reset_source(corr_reset_source), .counter_rst(corr_counter_rst),
+    .clk(corr_clk), .reset_source(corr_reset_source), .counter_source(corr_counter_source),
     .replay_a_data(replay_a_read_data), .replay_a_empty(replay_a_empty), .replay_a_read(replay_a_read),
     .replay_b_data(replay_b_read_data), .replay_b_empty(replay_b_empty), .replay_b_read(replay_b_read),
     .code_load(corr_command_valid && corr_received.operation == CORR_CODE_LOAD),
@@ -259,7 +260,7 @@ module acq_core
 
   // the corr counters survive a reset of their own domain like the sram ones
   snapshot_link #(.LEVEL_BITS(3), .COUNTERS(4)) corr_status_link (
-    .src_clk(corr_clk), .src_rst(corr_rst), .src_rst_next(corr_rst_next), .counter_rst(corr_counter_rst),
+    .src_clk(corr_clk), .src_rst(corr_rst), .src_rst_next(corr_rst_next), .counter_source(corr_counter_source),
     .levels({corr_echo, code_ready}),
     .totals({ecc_code_corrected, ecc_code_uncorrectable, ecc_map_corrected, ecc_map_uncorrectable}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(corr_status_valid), .dst_data(corr_status));

@@ -40,8 +40,9 @@ module acq_top #(
 
   // clocks and resets
   logic corr_clk, sram_clk, ctrl_clk, pll_locked;
-  logic fe_rst, sram_rst, corr_rst, ctrl_rst, sram_counter_rst, corr_counter_rst;
-  logic fe_reset_source, sram_reset_source, corr_reset_source;
+  logic fe_rst, sram_rst, corr_rst, ctrl_rst;
+  logic [2:0] sram_counter_source, corr_counter_source;
+  logic [2:0] fe_reset_source, sram_reset_source, corr_reset_source;
   logic [2:0][2:0] domain_reset_copies;
   logic [2:0] domain_in_reset;
   logic fe_clock_lost;
@@ -55,7 +56,7 @@ module acq_top #(
     .fe_rst(fe_rst), .sram_rst(sram_rst), .corr_rst(corr_rst), .ctrl_rst(ctrl_rst),
     .fe_reset_source(fe_reset_source), .sram_reset_source(sram_reset_source),
     .corr_reset_source(corr_reset_source),
-    .sram_counter_rst(sram_counter_rst), .corr_counter_rst(corr_counter_rst),
+    .sram_counter_source(sram_counter_source), .corr_counter_source(corr_counter_source),
     .domain_in_reset(domain_in_reset));
 
   // front-end samples in the input cells
@@ -66,8 +67,8 @@ module acq_top #(
 
   acq_core #(.WATCHDOG_TICK(WATCHDOG_TICK), .PASS_TIME_LIMIT(PASS_TIME_LIMIT)) core (
     .fe_clk(fe_clk), .fe_reset_source(fe_reset_source),
-    .sram_clk(sram_clk), .sram_reset_source(sram_reset_source), .sram_counter_rst(sram_counter_rst),
-    .corr_clk(corr_clk), .corr_reset_source(corr_reset_source), .corr_counter_rst(corr_counter_rst),
+    .sram_clk(sram_clk), .sram_reset_source(sram_reset_source), .sram_counter_source(sram_counter_source),
+    .corr_clk(corr_clk), .corr_reset_source(corr_reset_source), .corr_counter_source(corr_counter_source),
     .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst),
     .pll_locked(pll_locked), .domain_in_reset(domain_in_reset), .domain_reset_copies(domain_reset_copies),
     .fe_clock_lost(fe_clock_lost),

@@ -5,7 +5,7 @@ module snapshot_link #(
   input  logic src_clk,
   input  logic src_rst,
   input  logic src_rst_next,
-  input  logic counter_rst,
+  input  logic [2:0] counter_source,
   input  logic [LEVEL_BITS-1:0] levels,
   input  logic [16*COUNTERS-1:0] totals,
   input  logic dst_clk,
@@ -13,6 +13,11 @@ module snapshot_link #(
   output logic dst_valid,
   output logic [LEVEL_BITS+16*COUNTERS-1:0] dst_data
 );
+
+  // the counters' reset, registered in three copies beside the link like every domain reset
+  logic counter_rst;
+
+  reset_copies counter_reset_copies (.clk(src_clk), .reset_in(counter_source), .rst(counter_rst), .rst_next());
 
   logic [2:0] send_copies;
   logic [2:0][16*COUNTERS-1:0] sent_copies;

@@ -115,7 +115,12 @@ module fifo_bench #(
   logic wr_rst = 1;
   logic wr_en = 0;
   logic [WIDTH-1:0] wr_data = '0;
+  // the read side's reset is driven a clock ahead and registered, so that the FIFO gets the reset
+  // of the next clock as the design's reset copies give it
+  logic rd_rst_ahead = 1;
   logic rd_rst = 1;
+  always @(posedge rd_clk)
+    rd_rst <= rd_rst_ahead;
   logic rd_en = 0;
   wire wr_full, wr_in_reset, rd_empty, rd_in_reset;
   wire [DEPTH_LOG2:0] wr_level;
@@ -131,6 +136,7 @@ module fifo_bench #(
     .wr_in_reset(wr_in_reset),
     .rd_clk     (rd_clk),
     .rd_rst     (rd_rst),
+    .rd_rst_next(rd_rst_ahead),
     .rd_en      (rd_en),
     .rd_data    (rd_data),
     .rd_empty   (rd_empty),
@@ -412,13 +418,13 @@ module fifo_bench #(
   initial begin
     wait (seeded);
     repeat (10) @(posedge rd_clk);
-    rd_rst <= 0;
+    rd_rst_ahead <= 0;
     forever begin
       repeat (reset_gap(READ_RESETS, read_period)) @(posedge rd_clk);
-      rd_rst <= 1;
+      rd_rst_ahead <= 1;
       read_resets++;
       repeat (reset_length(READ_RESETS)) @(posedge rd_clk);
-      rd_rst <= 0;
+      rd_rst_ahead <= 0;
     end
   end
 
@@ -456,6 +462,7 @@ module fifo_bench #(
       .wr_in_reset(shadow_wr_in_reset),
       .rd_clk     (rd_clk),
       .rd_rst     (rd_rst),
+      .rd_rst_next(rd_rst_ahead),
       .rd_en      (rd_en),
       .rd_data    (shadow_rd_data),
       .rd_empty   (shadow_rd_empty),

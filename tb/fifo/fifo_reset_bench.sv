@@ -138,7 +138,12 @@ module fifo_reset_bench #(
   logic wr_rst = 1;
   logic wr_en = 0;
   logic [WIDTH-1:0] wr_data = '0;
+  // the read side's reset is driven a clock ahead and registered, so that the FIFO gets the reset
+  // of the next clock as the design's reset copies give it
+  logic rd_rst_ahead = 1;
   logic rd_rst = 1;
+  always @(posedge rd_clk)
+    rd_rst <= rd_rst_ahead;
   logic rd_en = 0;
   wire wr_full, wr_in_reset, rd_empty, rd_in_reset;
   wire [DEPTH_LOG2:0] wr_level;
@@ -154,6 +159,7 @@ module fifo_reset_bench #(
     .wr_in_reset(wr_in_reset),
     .rd_clk     (rd_clk),
     .rd_rst     (rd_rst),
+    .rd_rst_next(rd_rst_ahead),
     .rd_en      (rd_en),
     .rd_data    (rd_data),
     .rd_empty   (rd_empty),
@@ -574,7 +580,7 @@ module fifo_reset_bench #(
     wait (seeded);
     fork
       begin repeat (10) @(posedge wr_clk); wr_rst <= 0; end
-      begin repeat (10) @(posedge rd_clk); rd_rst <= 0; end
+      begin repeat (10) @(posedge rd_clk); rd_rst_ahead <= 0; end
     join
     wait_for_both_out();
 
@@ -610,7 +616,7 @@ module fifo_reset_bench #(
         wr_rst <= 1;
         write_resets++;
       end else begin
-        rd_rst <= 1;
+        rd_rst_ahead <= 1;
         read_resets++;
       end
       for (int i = 0; i < length; i++) begin
@@ -622,7 +628,7 @@ module fifo_reset_bench #(
       if (write_side)
         wr_rst <= 0;
       else
-        rd_rst <= 0;
+        rd_rst_ahead <= 0;
 
       if (window == 1) begin
         wait_for_both_in();

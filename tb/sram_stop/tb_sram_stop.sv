@@ -21,8 +21,8 @@ module tb_sram_stop;
     cycle <= cycle + 1;
 
   // commands and resets
-  logic        reset_source = 1'b1;
-  logic        counter_rst = 1'b1;
+  logic [2:0]  reset_source = '1;
+  logic [2:0]  counter_source = '1;
   logic        capture_start = 1'b0;
   logic [22:0] capture_words = '0;
   logic        replay_start = 1'b0;
@@ -70,7 +70,7 @@ module tb_sram_stop;
   wire  [35:0] sram_a_dq, sram_b_dq;
 
   sram_subsystem dut (
-    .clk, .reset_source, .counter_rst,
+    .clk, .reset_source, .counter_source,
     .capture_data, .capture_empty, .capture_read_enable,
     .replay_a_data, .replay_a_write, .replay_a_level, .replay_a_in_reset,
     .replay_b_data, .replay_b_write, .replay_b_level, .replay_b_in_reset,
@@ -330,10 +330,10 @@ module tb_sram_stop;
   endfunction
 
   task automatic reset_domain(int cycles);
-    reset_source = 1'b1;
+    reset_source = '1;
     flush_capture();
     repeat (cycles) @(negedge clk);
-    reset_source = 1'b0;
+    reset_source = '0;
     repeat (4) @(negedge clk);
   endtask
 
@@ -885,10 +885,10 @@ module tb_sram_stop;
     watch(side, address);
     source_at = granted + offset - 2;
     wait_until(source_at, "sram_clk reset");
-    reset_source = 1'b1;
+    reset_source = '1;
     flush_capture();
     repeat (3) @(negedge clk);
-    reset_source = 1'b0;
+    reset_source = '0;
     released = source_at + 5;
     wait_until(released, "capture command");
     check(!capture_complete && events_between(complete_rises, granted, cycle) == 0,
@@ -932,8 +932,8 @@ module tb_sram_stop;
     if (!$value$plusargs("row=%s", row))
       give_up("no +row given");
     repeat (10) @(negedge clk);
-    reset_source = 1'b0;
-    counter_rst = 1'b0;
+    reset_source = '0;
+    counter_source = '0;
     repeat (6) @(negedge clk);
 
     case (row)

@@ -559,6 +559,10 @@ gives each flip-flop and memory exactly one class by hierarchical pattern, in
 which ``*`` stays within one name component and ``**`` crosses components.
 ``scripts/seu_flops.py`` fails when a flip-flop or memory matches no pattern or
 two, and ``make seu-classes`` runs it on the synthesized netlist in CI.
+``[!c]`` matches one character other than ``c``: the links' pattern
+``core.*_link.[!c]**`` leaves out the links' counter reset copies
+(``counter_reset_copies``), which the pattern of every reset copy unit
+classes.
 
 ======================  ===================================================================
 Class                   Flipped as

@@ -45,8 +45,9 @@ seu-sample`), place and route with packing by `ecppack` (`make pack-ci`), and
 the planted-fault check. It needs yosys with `read_slang`, nextpnr-ecp5,
 ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
 
-`make pack-ci` routes the committed seed 3 with `--timing-allow-fail`, because
-the clock targets are a release check that is not met yet (see Known issues).
+`make pack-ci` routes the committed seed 3 with `--timing-allow-fail`: the clock
+targets are a release check (`make pnr-release`), which run 35 meets on all
+four seeds with little margin (Known issues 1).
 It places with `--placer static` on two threads, as `make pnr` and the release
 runs do, which repeats its placement from one netlist and seed
 (`runs/pnr-7.md`), so CI routes the placement that the release runs routed. The
@@ -81,23 +82,23 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit b2c2cef with an empty `HOME` and
-`CI=true`: it passed in 29 min 58 s on this machine, with the twenty-three
-scenarios under the bound link send assertion, the SRAM subsystem unit test
-(`make stop-test`), the FIFO and scrub engine unit tests, the upset sample
-(seed 1350101704, 36 register flips agreeing again within 256 clocks and 360
-RAM words), M2, M3, M5 and M7 caught, and seed 3 routed and packed with the
-figures of run 33 to the hundredth of a MHz (corr_clk 81.54 and sram_clk 103.52
-MHz, allowed to fail). The dry run of commit 3fb005c before it failed on the
-planted fault M1, whose line the status link change had rewritten; commit
-b2c2cef marks it stale and draws M7. The commits after b2c2cef change the README and
-`runs/sram-stop-1.md` only, and `make docs` was rerun on them.
+run is `.ci/run` on a fresh clone of commit f1f0a93 with an empty `HOME` and
+`CI=true`: it passed in 32 min 36 s on this machine, shared with the release runs
+of the same RTL, with the twenty-three scenarios under the bound link send
+assertion, the SRAM subsystem unit test (`make stop-test`), the FIFO and scrub
+engine unit tests, the upset sample (seed 1415394211, 36 register flips agreeing
+again within 256 clocks and 360 RAM words), M2, M3, M5 and M7 caught, and seed 3
+routed and packed with the figures of run 35 to the hundredth of a MHz (corr_clk
+88.42 and sram_clk 125.09 MHz). The dry run of commit 3ed1a8f before it stopped
+at `make seu-classes`: the status links' new counter reset copies matched two
+class patterns, and commit f1f0a93 narrows the links' pattern. The commits after
+f1f0a93 change the README and `runs/` only, and `make docs` was rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d; repeated by `runs/detect-6.md` on commit 5946091) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d; repeated by `runs/detect-6.md`) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commit 2047c0b and the CI dry run) |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on the RTL of commit 3ed1a8f and the CI dry run) |
 | SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | not met in every case | whole 200-satellite campaign at 22 dB-Hz: largest error 1.097 samples, 2 of 192 reports more than one sample off, mean error 0.015 and -0.029 sample for f_h at or below -100 Hz and from 100 Hz (`runs/detect-6.md`); 1.242 samples at f_h = 14 Hz at 45 dB-Hz in a reduced campaign (`runs/detect-5.md`) |
@@ -105,18 +106,18 @@ b2c2cef marks it stale and draws M7. The commits after b2c2cef change the README
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091) |
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-6.md`, commit 5946091) |
-| whole design placed and routed | met | all four release seeds routed (`runs/pnr-33.md`, commit 3fb005c); CI routes seed 3 (CI dry run) |
-| 75, 120, 50 and 40.92 MHz met on the full device | not met | run 33 (`runs/pnr-33.md`, commit 3fb005c, the RTL of this revision): corr_clk 77.48 to 84.11 MHz (met on all four seeds), sram_clk 103.52 to 117.76 MHz (fails on all four, committed seed 3 at 103.52), ctrl_clk and fe_clk met. Run 32 (`runs/pnr-32.md`, commit 879965c, the same RTL without the held candidate) met every clock on seeds 3, 1 and 4 (sram_clk 120.38, 120.79 and 127.57 MHz) and missed on seed 2 |
+| whole design placed and routed | met | all four release seeds routed, 53,362 LUT4 (63.8 %), 47,012 flip-flops, 108 DP16KD (`runs/pnr-35.md`); CI routes seed 3 (CI dry run) |
+| 75, 120, 50 and 40.92 MHz met on the full device | met on all four release seeds, with little margin | run 35 (`runs/pnr-35.md`, the RTL of commit 3ed1a8f, this revision's): sram_clk 125.09 (committed seed 3), 127.71, 121.57 and 121.08 MHz; corr_clk 88.42, 77.26, 83.93 and 77.10 MHz; ctrl_clk 67.27 to 74.21 and fe_clk 101.63 to 117.18 MHz. The out-of-context aim of a third above each clock is not met (Known issues 1) |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit b2c2cef gave run 33's clocks to the hundredth of a MHz (CI dry run), and `make release` on a clean checkout repeated run 27's four seeds with the same wire lengths and clocks (`runs/release-1.md`) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-33.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-33.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 730 local triplicated registers, 12,960 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-33.md`) |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-35.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-35.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 747 local triplicated registers, 13,011 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-35.md`) |
 | SRAM controller arbitration model-checked | met for the models | `make model` on commit 790fa78: the message model 411,033 states, the pipeline model 1,630,972 states and its stop configuration 551,431 states, all passing within 5 minutes each (`runs/model-1.md`); the stop configuration found three command orders, one accepted and two ruled out by the command timing (known issues 24 and 25); the larger configurations pass by hand (`runs/model-1.md`); planted faults fail as listed in `doc/sram_protocol.rst` |
 | 90 % line coverage | met | 96.8 % of RTL lines over the twenty-three scenarios (`runs/coverage-6.md`, commit 5946091) |
 | netlist smoke test | met | search_short, 31 checks pass on the netlist of commit b839efe, the one placed in runs 24 to 27 (`runs/netlist-6.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
-| CI plants bugs and catches them | met | M2, M3, M5 and M7 caught, M4 equivalent; M1's line was rewritten by the status link change and M1 is marked stale, and M6 drew a nonblocking assignment and is marked invalid (`tests/mutants.csv`, CI dry run) |
+| CI plants bugs and catches them | met | M2, M3, M5 and M7 caught, M4 equivalent; M1's line was rewritten by the status link change and M1 is marked stale, and M6 drew a nonblocking assignment and is marked invalid (`tests/mutants.csv`, CI dry run); since commit e1e7b54 the drawer leaves out the `<=` of an assignment, checked in `make flow-test` |
 | CI packs the whole design | met | `make pack-ci` in `make ci` (CI dry run) |
 | 280 lanes | not started | |
 
@@ -124,25 +125,26 @@ b2c2cef marks it stale and draws M7. The commits after b2c2cef change the README
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. sram_clk is missed on every seed of the present RTL. In run 33 (`runs/pnr-33.md`, commit 3fb005c) it
-   reaches 103.52 to 117.76 MHz (103.52 on the committed seed 3) against 120, while corr_clk, ctrl_clk
-   and fe_clk are met on all four seeds. Run 32 (`runs/pnr-32.md`, commit 879965c) registered the load
-   of the status links' counts and payload a clock ahead and formed side B's output enable a clock
-   ahead (run 31, `runs/pnr-31.md`, had only the counts and the output enable and met no seed); it met
-   every clock on seeds 3, 1 and 4 (sram_clk 120.38, 120.79 and 127.57 MHz, margins of 0.38 and 0.79
-   MHz on the first two) and missed sram_clk and corr_clk on seed 2. The held candidate of the
-   confirmation rule, merged after it, moved every placement, and run 33 met sram_clk on no seed. Its
-   worst path on three seeds is the board reset synchronizer's vote or'ed with the request reset into
-   `sram_reset_source`, one net that reaches the first stage of every sram_clk reset copy unit;
-   registering it in copies first is the next change and was not made. Earlier attempts, each
-   recorded in runs/: reset copies beside each unit (run 9), registered scrub and FIFO flags (runs 10
-   and 11), requests formed ahead (runs 13 to 16), copies of the links and unit registers (runs 16 and
-   19), voted SRAM issue registers (run 18), router2's timing-driven rip-up (`runs/pnr-17.md`),
-   staged commands (run 20), regions for each SRAM side (`runs/pnr-21.md`), the depth work of runs 23
-   and 24, block RAM sites bound beside the SRAM logic (runs 26 and 27), registered FIFO in-reset
-   levels (run 25, reverted), a region for the status link (run 28), counter reset copies (run 29,
-   reverted) and replay B's block RAM beside its pins (run 30). The release criterion is not met, and
-   CI routes with `--timing-allow-fail`.
+1. Every clock is met on all four release seeds of run 35 (`runs/pnr-35.md`, the RTL of commit
+   3ed1a8f), but with little margin: sram_clk 121.08 to 127.71 MHz (0.9 to 6.4 % above 120) and
+   corr_clk 77.10 to 88.42 MHz. The out-of-context aim of about a third above each clock is not met:
+   the SRAM subsystem reached 103.51 to 145.45 MHz at 160 MHz requested (`runs/ooc-6.md`) and
+   `corr_back` 91.92 to 98.39 MHz at 100 (`runs/ooc-5.md`), both on earlier RTL and not rerun on
+   this one. The worst sram_clk paths left are control paths of the SRAM subsystem with 3 to 6 LUTs
+   and 6.5 to 7 ns of routing (side B's scrub request against its capture slot, the word count's
+   reset vote, a replay FIFO's write-side in-reset level), so a change elsewhere can move the
+   placement and take the margin back, as the held candidate did in run 33 (`runs/pnr-33.md`, met
+   on no seed). Run 34 registered each domain's reset source in three copies and run 35 formed the
+   capture FIFO's empty flag ahead and gave the result map its own reset copies (`runs/pnr-34.md`,
+   `runs/pnr-35.md`). Earlier attempts, each recorded in runs/: reset copies beside each unit (run
+   9), registered scrub and FIFO flags (runs 10 and 11), requests formed ahead (runs 13 to 16),
+   copies of the links and unit registers (runs 16 and 19), voted SRAM issue registers (run 18),
+   router2's timing-driven rip-up (`runs/pnr-17.md`), staged commands (run 20), regions for each SRAM
+   side (`runs/pnr-21.md`), the depth work of runs 23 and 24, block RAM sites bound beside the SRAM
+   logic (runs 26 and 27), registered FIFO in-reset levels (run 25, reverted), a region for the
+   status link (run 28), counter reset copies (run 29, reverted), replay B's block RAM beside its
+   pins (run 30), and the status links' counts and payload and side B's output enable registered a
+   clock ahead (runs 31 and 32). CI routes with `--timing-allow-fail`.
 2. The control block is one copy. Three triplications have missed its size and clock: voted feedback on
    every register (`runs/tmr-1.md`), clock enables with a refresh from the vote every 128 clocks
    (`runs/tmr-2.md`), and the wide state kept in distributed RAM rewritten from the vote by a walk
@@ -224,7 +226,12 @@ Each item is either a missed target, a check not yet written or a weakness found
     Makefile's Verilator testbench rules (one flag each) and its netlist and target rules of the upset campaign and the datapath sample, the testbench's probes of the two SRAM sides,
     the FIFO testbench's flip tasks of the write and read sides, which name different registers in each
     copy, the FIFO reset testbench's clocks, traffic and random streams against the FIFO testbench's,
-    and the FIFO's write and read sides' delayed clear and flag selection (`duplicates`).
+    and the FIFO's write and read sides' delayed clear and flag selection (`duplicates`). Not folded
+    either: the SRAM stop bench's three command-strobe tasks (`send_capture`, `send_replay`,
+    `send_stop`, which drive different signals), same-shape lines in the model's confirmation unit
+    tests and the testbench's worked-out confirmation (`duplicates --change --base a4f2c30`), and the
+    power-up blocks of the reset source copies against those of the FIFO and the command port
+    (`duplicates --change --base 0e033ff`).
 15. A flip of a scrub engine's state, word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;
@@ -232,9 +239,10 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 29 min 58 s on this machine alone (CI dry run of commit b2c2cef) against its aim of twenty,
-    most of it the static placement and routing of the committed seed in `make pack-ci`, which runs
-    beside the scenarios and the upset sample.
+16. CI took 29 min 58 s on this machine alone (CI dry run of commit b2c2cef) and 32 min 36 s beside
+    the release runs (CI dry run of commit f1f0a93) against its aim of twenty, most of it the static
+    placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
+    and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
     margin left in the worst case (the handshake a clock early and the Gray bits a clock late); a copy
     two clocks late is not covered (`doc/clocks_resets.rst`). The FIFO tests assume the crossing
@@ -256,10 +264,12 @@ Each item is either a missed target, a check not yet written or a weakness found
 20. The SRAM subsystem registers its capture, replay and stop commands once more (commit 4e5bf51), so each
     acts a cycle later. The command port's tag echo still follows the capture count into the status,
     but with no cycle to spare; only the scenarios check it.
-21. Four sram_clk registers keep 6 or 7 LUT levels in the full netlist (the capture read enable, the
-    fetch counter, the replay state), two of them the capture FIFO's in-reset and empty votes outside
-    the separately mapped SRAM subsystem, and corr_clk keeps cones of 7 and 8 levels in the peak search,
-    the replica source, the replay merge's held word and the pass timer (`runs/ooc-5.md`, `runs/ooc-6.md`).
+21. One sram_clk register keeps 6 LUT levels in the full netlist (the replay state,
+    `sram.replaying_register`), and the capture read enable and fetch counter, which had 7 with the
+    capture FIFO's in-reset and empty votes in front, have 5 since the FIFO forms its empty flag
+    ahead (`make depth` on the netlist of run 35). corr_clk keeps cones of 7 and 8 levels in the peak
+    search, the replica source, the replay merge's held word and the pass timer (`runs/ooc-5.md`,
+    `runs/ooc-6.md`), and 8.0 in the result map's port entry on the netlist of run 35.
 22. `doc/protection_classes.csv` classes the replay merge's bookkeeping copies as datapath through
     `merge.**`, while `doc/protection.rst` lists them as triplicated, so the campaign flips them only as
     datapath bits. The merge's registered word-count tests (`capture_one`, `capture_none`, commit
@@ -305,3 +315,11 @@ Each item is either a missed target, a check not yet written or a weakness found
     runs and the whole upset campaign come from the RTL of commit b839efe and the model before this
     change and were not rerun on the RTL of runs 32 and 33; runs without an upset take the same path
     through confirmation.
+29. The sram_directed stall checks wanted a stalled replay FIFO at exactly 510 words. After run 34
+    moved the reset by one clock, side B reached 509: 5 reads followed the last level at
+    `CREDIT_LEVEL` instead of 6, depending on the phase of the reader's last take against the
+    every-other-cycle requests (`runs/pnr-34.md`). The specification's bound is the words in the
+    FIFO plus the reads in flight at most 510, which a separate check keeps. The stall checks now
+    want the fill past `CREDIT_LEVEL` and at most 510, and the expected outcome of
+    `sram_replay_credit_pass_end` in `doc/sram_protocol.rst` says the same; an exact fill to the bound
+    is no longer checked. The changed check fails with `CREDIT_LEVEL` one higher and 12 lower.

@@ -359,7 +359,12 @@ or full early and never clears either of them early. While a side is held, its
 registered vote reads 0, its comparisons read empty on the read side and not
 full on the write side, and the first comparisons after the reset are formed
 from the pointer of the clock in which the side leaves. The read side
-therefore reports empty for its first three clocks out of reset.
+therefore reports empty for its first three clocks out of reset. Each empty
+copy registers the next clock's in-reset level with the comparison, from the
+read side's reset of the next clock (``rd_rst_next``, the first-stage vote of
+its reset copies) and the next held level, so that the empty flag is one vote
+of registers; a simulation assertion checks that it equals the in-reset level
+or'ed with the flag formed in the clock before.
 
 ``wr_level`` is the write pointer less the read pointer converted from the
 registered vote, in two clocks (each half of the Gray value on its own first,

@@ -102,19 +102,19 @@ f1f0a93 change the README and `runs/` only, and `make docs` was rerun on them.
 | SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | not met in every case | whole 200-satellite campaign at 22 dB-Hz: largest error 1.097 samples, 2 of 192 reports more than one sample off, mean error 0.015 and -0.029 sample for f_h at or below -100 Hz and from 100 Hz (`runs/detect-6.md`); 1.242 samples at f_h = 14 Hz at 45 dB-Hz in a reduced campaign (`runs/detect-5.md`) |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on commit b839efe: 56 runs, 0 failed, 12,666 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-9.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, after the held candidate removed the confirmation fault that changed it six more times in `runs/seu-10.md` (`runs/seu-11.md`) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit 3ed1a8f: 32 runs, 0 failed, 12,729 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-12.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, with the same outcome in every group as on the RTL of run 33 (`runs/seu-12.md`, `runs/seu-11.md`) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091) |
-| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/full-6.md`, commit 5946091) |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091; the same pass figures on the RTL of commit 3ed1a8f in `runs/release-2.md`) |
+| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-2.md`, the RTL of commit 3ed1a8f; `runs/full-6.md` on commit 5946091) |
 | whole design placed and routed | met | all four release seeds routed, 53,362 LUT4 (63.8 %), 47,012 flip-flops, 108 DP16KD (`runs/pnr-35.md`); CI routes seed 3 (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | met on all four release seeds, with little margin | run 35 (`runs/pnr-35.md`, the RTL of commit 3ed1a8f, this revision's): sram_clk 125.09 (committed seed 3), 127.71, 121.57 and 121.08 MHz; corr_clk 88.42, 77.26, 83.93 and 77.10 MHz; ctrl_clk 67.27 to 74.21 and fe_clk 101.63 to 117.18 MHz. The out-of-context aim of a third above each clock is not met (Known issues 1) |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); CI's route of seed 3 of commit b2c2cef gave run 33's clocks to the hundredth of a MHz (CI dry run), and `make release` on a clean checkout repeated run 27's four seeds with the same wire lengths and clocks (`runs/release-1.md`) |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`), and CI's route of seed 3 of commit f1f0a93 gave run 35's clocks (CI dry run) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-35.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-35.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 747 local triplicated registers, 13,011 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-35.md`) |
 | SRAM controller arbitration model-checked | met for the models | `make model` on commit 790fa78: the message model 411,033 states, the pipeline model 1,630,972 states and its stop configuration 551,431 states, all passing within 5 minutes each (`runs/model-1.md`); the stop configuration found three command orders, one accepted and two ruled out by the command timing (known issues 24 and 25); the larger configurations pass by hand (`runs/model-1.md`); planted faults fail as listed in `doc/sram_protocol.rst` |
-| 90 % line coverage | met | 96.8 % of RTL lines over the twenty-three scenarios (`runs/coverage-6.md`, commit 5946091) |
-| netlist smoke test | met | search_short, 31 checks pass on the netlist of commit b839efe, the one placed in runs 24 to 27 (`runs/netlist-6.md`) |
+| 90 % line coverage | met | 96.9 % of RTL lines (2,689 of 2,776) over the twenty-three scenarios (`runs/release-2.md`, the RTL of commit 3ed1a8f) |
+| netlist smoke test | met | search_short, 31 checks pass on the synthesized netlist of the RTL of commit 3ed1a8f, the one placed in run 35 (`runs/release-2.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M2, M3, M5 and M7 caught, M4 equivalent; M1's line was rewritten by the status link change and M1 is marked stale, and M6 drew a nonblocking assignment and is marked invalid (`tests/mutants.csv`, CI dry run); since commit e1e7b54 the drawer leaves out the `<=` of an assignment, checked in `make flow-test` |
@@ -156,19 +156,21 @@ Each item is either a missed target, a check not yet written or a weakness found
    (`runs/seu-7.md`).
 3. The whole single-upset campaign of record flips only the registers whose three copies are built,
    because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
-   every such register bit and every protected RAM word flipped it passed with no failed run on commit
-   b839efe (`runs/seu-9.md`: 12,666 register bits and 61,080 RAM words); the protected bits left out are
-   the control block, the SRAM address, control and I/O-cell registers and the front-end input cells.
-   `make release` repeated it without `--with-copies` and failed, as expected, on the 41 of 65 runs
-   that hold flips of single copies (`runs/release-1.md`). The datapath sample (`make seu-datapath`)
-   now has a testbench of its own that reaches the lanes, accumulators, transforms and NCOs by
-   hierarchical name; 200 bits changed the report in seven runs, one a listed case and six a fault of
-   the confirmation rule (`runs/seu-10.md`), and with the held candidate in one run, the listed case
-   (`runs/seu-11.md`, the same seed). The protected-bit count of 16,159 includes 96 bits of the control
-   block's `read_group` that do not exist, because yosys widens its 5 words to 8 in the netlist that
-   names the registers, and the testbench reports 16,063 flips of them (`runs/release-1.md`); the
-   count check passes because both sides come from that netlist. `controller.owner` is listed under its
-   port name `port_b.owner`.
+   every such register bit and every protected RAM word flipped it passed with no failed run on the
+   RTL of commit 3ed1a8f (`runs/seu-12.md`: 12,729 register bits and 61,080 RAM words), as on commit
+   b839efe before (`runs/seu-9.md`); the protected bits left out are the control block, the SRAM
+   address, control and I/O-cell registers and the front-end input cells. `make release` runs it
+   without `--with-copies`, which fails, as expected, on the runs that hold flips of single copies (41
+   of 65 in `runs/release-1.md`; on the RTL of run 35 it was stopped after its first failures,
+   `runs/release-2.md`). The datapath sample (`make seu-datapath`) has a testbench of its own that
+   reaches the lanes, accumulators, transforms and NCOs by hierarchical name; 200 bits changed the
+   report in seven runs, one a listed case and six a fault of the confirmation rule
+   (`runs/seu-10.md`), and with the held candidate in one run, the listed case (`runs/seu-11.md` and
+   `runs/seu-12.md`, the same seed). The protected-bit count (16,238 on the RTL of run 35) includes 96
+   bits of the control block's `read_group` that do not exist, because yosys widens its 5 words to 8
+   in the netlist that names the registers, and the testbench does not find them
+   (`runs/release-1.md`, `runs/release-2.md`); the count check passes because both sides come from
+   that netlist. `controller.owner` is listed under its port name `port_b.owner`.
 4. The SRAM I/O-cell registers and the fabric registers that load the address and control I/O cells
    are single copies in the class `io_register`, with the effect of one upset bounded in
    `doc/protection.rst` (at most two capture words). The campaign flips them like triplicated
@@ -275,12 +277,15 @@ Each item is either a missed target, a check not yet written or a weakness found
     datapath bits. The merge's registered word-count tests (`capture_one`, `capture_none`, commit
     d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
     start could end that pass's replay at the wrong word, and no test covers it.
-23. The figures of the status table come from the RTL of commit b839efe (runs 24 and 27, seu-9,
-    full-6, coverage-6, netlist-6) or from the model (detect-6). `make release` on a clean checkout of
-    commit bac8b7b repeated each of them with identical figures (`runs/release-1.md`). Run 25
-    (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and the status links' increments,
-    lowered sram_clk on every routed seed and was reverted, so its two assertions
-    (`runs/assertions-2.md`) are not in the design. Run 29's counter reset copies were reverted too.
+23. The figures of the status table come from the RTL of commit 3ed1a8f (runs 35, seu-12, ooc-7 and
+    release-2, where `make release` on a clean checkout of that commit made them), from the model
+    (detect-6, repeated in release-2), or from the earlier runs that the table names: the pass and
+    capture figures of `runs/full-6.md`, which release-2 repeated, and the Murphi models
+    (`runs/model-1.md`). Run 25 (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and
+    the status links' increments, lowered sram_clk on every routed seed and was reverted, so its two
+    assertions (`runs/assertions-2.md`) are not in the design. Run 29's counter reset copies were
+    reverted too; run 34's counter source copies differ from them in driving reset copy units beside
+    the counters from three registered sources.
 24. After a stop, a scrub read can be granted two cycles after a capture write to its word and sample
     the word as the write lands. If the SRAM returned the old word with a flipped bit, the corrected old
     word would be written back over the capture word. `doc/sram_protocol.rst` (Stop) accepts this,
@@ -311,9 +316,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     candidate replaces the first even when the first ranks higher (two upsets), and holding a
     candidate sets no status bit, so the host sees it only as one more candidate tried. An upset that
     lowers the strongest pass below another pass above threshold still changes the report
-    (`doc/protection.rst`). The figures of detection, coverage, the netlist smoke test, the full-length
-    runs and the whole upset campaign come from the RTL of commit b839efe and the model before this
-    change and were not rerun on the RTL of runs 32 and 33; runs without an upset take the same path
+    (`doc/protection.rst`). Coverage, the netlist smoke test, the full-length runs and the whole upset
+    campaign were rerun on the RTL of run 35, which holds this rule (`runs/release-2.md`,
+    `runs/seu-12.md`); detection is the model's, whose runs without an upset take the same path
     through confirmation.
 29. The sram_directed stall checks wanted a stalled replay FIFO at exactly 510 words. After run 34
     moved the reset by one clock, side B reached 509: 5 reads followed the last level at

@@ -33,3 +33,22 @@ issues 2 to 4 of the README).
 stopped after its first runs: as in `runs/release-1.md` every run that holds a flip of a single copy
 fails (here first on `core.controller.read_group` bits that the simulation does not have, known issue
 3). It was not run to its end on this RTL.
+
+## Datapath sample
+
+`make seu-datapath BUILD=... SEU_JOBS=5 SEU_SEED=1788253685` in the same build folder, the seed of
+runs 10 and 11. The datapath netlist has the same 1,541,367 bits as run 11, so the same 200 bits were
+drawn at the same times, and each group's outcome equals run 11's:
+
+```
+seu: datapath group    flipped   no change    map only bookkeeping      report  irq or ecc  no results      failed
+seu: datapath lanes             50          17          21          12           0           0           0           0
+seu: datapath accumulators      40          19           5          16           0           0           0           0
+seu: datapath transforms        40          24           7           9           0           0           0           0
+seu: datapath ncos              30          13          11           4           0           2           0           0
+seu: datapath other             40          35           3           1           1           0           0           0
+seu: seed 1788253685, 200 datapath flips, 0 not made or not finished
+```
+
+The one report change is the listed capture-sample case (`core.capture.packed_samples` bit 12, the
+floor of five passes), as in run 11.

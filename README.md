@@ -82,17 +82,18 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit f1f0a93 with an empty `HOME` and
-`CI=true`: it passed in 32 min 36 s on this machine, shared with the release runs
-of the same RTL, with the twenty-three scenarios under the bound link send
-assertion, the SRAM subsystem unit test (`make stop-test`), the FIFO and scrub
-engine unit tests, the upset sample (seed 1415394211, 36 register flips agreeing
-again within 256 clocks and 360 RAM words), M2, M3, M5 and M7 caught, and seed 3
-routed and packed with the figures of run 35 to the hundredth of a MHz (corr_clk
-88.42 and sram_clk 125.09 MHz). The dry run of commit 3ed1a8f before it stopped
-at `make seu-classes`: the status links' new counter reset copies matched two
-class patterns, and commit f1f0a93 narrows the links' pattern. The commits after
-f1f0a93 change the README and `runs/` only, and `make docs` was rerun on them.
+run is `.ci/run` on a fresh clone of commit 95c0e48 with an empty `HOME` and
+`CI=true`: it passed in 26 min 33 s on this machine alone, with the
+twenty-three scenarios under the bound link send assertion, the SRAM subsystem
+unit test (`make stop-test`), the FIFO and scrub engine unit tests, the upset
+sample (seed 1084514705, 36 register flips agreeing again within 256 clocks and
+360 RAM words), M2, M3, M5 and M7 caught, and seed 3 routed and packed with the
+figures of run 35 to the hundredth of a MHz (corr_clk 88.42 and sram_clk 125.09
+MHz). The dry run of commit 3ed1a8f before it stopped at `make seu-classes`:
+the status links' new counter reset copies matched two class patterns, and
+commit f1f0a93 narrows the links' pattern (the dry run of f1f0a93 passed in 32
+min 36 s beside the release runs). The commits after 95c0e48 change the README
+only, and `make docs` was rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -241,7 +242,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 29 min 58 s on this machine alone (CI dry run of commit b2c2cef) and 32 min 36 s beside
+16. CI took 26 min 33 s on this machine alone (CI dry run of commit 95c0e48) and 32 min 36 s beside
     the release runs (CI dry run of commit f1f0a93) against its aim of twenty, most of it the static
     placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
     and the upset sample.

@@ -148,18 +148,29 @@ pattern ``NH_PATTERN`` (bit ``i`` is secondary chip ``i``) and prior index
 
 ``R = 2^31 + ((f_h * 28402230 + 2^23) >>> 24)``
 
-``K(t) = floor((t - B) * R / 2^32)`` (unreduced chip count)
+``K(t) = floor(((t - B) * R + 2^30) / 2^32)`` (unreduced chip count)
 
 ``p(t) = floor(K(t) / 10230)``, ``k(t) = K(t) - 10230 p(t)``
 
 ``r0(t) = g(k(t)) XOR NH_PATTERN[(n_p + p(t)) mod 20]``
 
 Lane ``j`` (0 to 255) uses ``r_j(t) = r0(t - j)``, the replica delayed by
-``j`` samples, so lane ``j`` tests delay ``B + j`` and its code period 0 starts
-there with secondary index ``n_p``. Delays are never reduced modulo the code
-period. The RTL runs the NCO from a start phase ``(t0 - B) * R`` computed
-exactly in 64 bits at an earlier ``t0`` so that the 259-bit delay line is full
-when ``t = 0`` arrives. Replica bit 0 stands for +1.
+``j`` samples. Its code period 0 starts at sample ``B + j`` with secondary
+index ``n_p``, and lane ``j`` tests delay ``B + j - 1/2``. Delays are never
+reduced modulo the code period. The RTL runs the NCO from a start phase
+``(t0 - B) * R + 2^30`` computed exactly in 64 bits at an earlier ``t0`` so
+that the 259-bit delay line is full when ``t = 0`` arrives. Replica bit 0
+stands for +1.
+
+The quarter chip of start phase (``2^30``) centres every lane on the same
+delay at every Doppler. Near ``f_h = 0`` the chip edges stay on or near sample
+instants for the whole pass, and each chip takes the two samples that follow
+its edge, so the sampled chip is centred half a sample before the chip it
+stands for. At larger ``|f_h|`` the stretch sweeps the edges across the sample
+grid, once for every 43 Hz over a pass, and the sampled chips are centred on
+the continuous replica on average. The quarter chip moves the continuous
+replica by half a sample and leaves the samples at ``f_h = 0`` unchanged, so
+both cases test ``B + j - 1/2``.
 
 Lanes and segments
 ------------------
@@ -261,10 +272,14 @@ Reported code phase
 -------------------
 
 The report gives the delay from the PPS sample to the start of the signal's
-code period that carries secondary index ``n_p``, the code phase being
-referred from the pass midpoint back to ``t = 0``:
+code period that carries secondary index ``n_p``, in units of 1/16 sample, the
+code phase being referred from the pass midpoint back to ``t = 0``:
 
-``delay = B + c + (((t_mid - B - c)(2b - 39) * 10835 + 2^39) >>> 40)``
+``delay = 16 (B + c) - 8 + (((t_mid - B - c)(2b - 39) * 10835 + 2^35) >>> 36)``
 
-for the reported pass's ``B``, ``t_mid``, cell ``c`` and bin ``b``. The
+for the reported pass's ``B``, ``t_mid``, cell ``c`` and bin ``b``. The ``- 8``
+is the half sample of the lanes' start phase (Replica). The referral is kept
+to 1/16 sample because a report rounded to whole samples adds up to half a
+sample of its own to the half-sample error of the cell grid, and the detection
+campaign then found reports 1.1 samples off (``runs/detect-6.md``). The
 reported frequency is ``2 f_h + 25 (2b - 39)`` in units of 0.5 Hz.

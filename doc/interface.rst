@@ -132,7 +132,8 @@ Address          Name                      Access  Reset           Fields
 0x0020           ``RESULT_STATUS``         RO      0               [0] valid, [1] detected, [2] upset seen,
                                                                    [3] time or run limit, [15:8] candidates
                                                                    tried
-0x0021           ``RESULT_DELAY``          RO      0               signed samples, reported code phase
+0x0021           ``RESULT_DELAY``          RO      0               signed, units of 1/16 sample, reported
+                                                                   code phase
 0x0022           ``RESULT_FREQUENCY``      RO      0               signed, units of 0.5 Hz
 0x0023           ``RESULT_PEAK``           RO      0               peak of the reported cell
 0x0024           ``RESULT_FLOOR_LOW``      RO      0               floor [31:0]

@@ -25,7 +25,7 @@ delays centred on the prediction, ``PRED_DELAY - 10,230`` to
 ``PRED_DELAY + 10,229``. The prediction must therefore be good to half a code
 period (about 150 km in range).
 
-In window ``w`` lane ``j`` tests delay ``B + j``, ``B`` being the window base.
+In window ``w`` lane ``j`` tests delay ``B + j - 1/2``, ``B`` being the window base.
 Lanes 6 to 249 are the complete cells of the window, and the 84 windows of 244
 complete cells (20,496 delays) are centred on the search range with 18 spare
 delays at each end. The spares are needed because a signal is caught in the
@@ -225,26 +225,3 @@ and is treated in the same way.
 The candidates, the confirmation state and the search position are held in the
 control block, and the result map keeps its contents through the corr_clk
 reset, so the recovery loses nothing but the pass it repeats.
-
-Known issues
-------------
-
-The code NCO's phase is 0 at ``t = B`` (:doc:`datapath`), so at ``f_h = 0``
-every chip edge of lane ``j`` falls on a sample instant ``B + j + 2k`` and chip
-``k`` takes the two samples that follow it. The sampled chip is then centred
-half a sample before the chip it stands for. A small positive ``f_h`` keeps the
-edges just before those instants and a small negative one moves them just
-after, which takes the next two samples, so the peak moves by half a sample
-either way with the sign of ``f_h``. The stretch carries the edges across the
-sample grid once for every 43 Hz of ``|f_h|`` over a pass, so above about
-100 Hz the offset averages out over the blocks.
-
-A constant change of the start phase moves the chips of every lane by the same
-fraction of a sample in every pass. Half a sample (a quarter chip) puts the
-edges between samples at ``f_h = 0`` and removes the dependence on the sign,
-but it moves the lanes to delays ``B + j - 1/2`` for every hypothesis, so the
-reported delay, an integer, gains a constant half-sample error everywhere
-instead. The phase reference is therefore kept. Near ``f_h = 0`` the offset
-adds to the half-sample grid error and the referral error of the bin, and a
-report can then lie more than one sample from the truth, which the detection
-campaign counts as a miss (``runs/detect-5.md``).

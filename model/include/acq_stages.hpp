@@ -16,6 +16,8 @@ constexpr int kBlockClocks = 51150;
 constexpr int kCodeLength = 10230;
 constexpr int kPeriodSamples = 20460;
 constexpr int kSecondaryLength = 20;
+// a quarter chip, so every lane tests B + j - 1/2 at every Doppler
+constexpr int64_t kStartPhase = int64_t(1) << 30;
 constexpr int kSamplesPerWord = 7;
 constexpr int kFullCaptureWords = 4194304;
 constexpr int kFirstCompleteCell = 6;
@@ -162,6 +164,7 @@ PassParameters pass_parameters(const Satellite& satellite, int hypothesis, int w
 int pass_index(int hypothesis, int window);
 int64_t pass_end_sample(const PassParameters& pass);
 
+// units of 1/16 sample
 int64_t reported_delay(int64_t base, int64_t midpoint, int cell, int bin);
 int reported_frequency(int f_h, int bin);
 

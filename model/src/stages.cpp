@@ -148,7 +148,7 @@ uint32_t code_rate_word(int f_h)
 
 int64_t chip_count(int64_t t, int64_t base, uint32_t rate_word)
 {
-    return ((t - base) * static_cast<int64_t>(rate_word)) >> 32;
+    return ((t - base) * static_cast<int64_t>(rate_word) + kStartPhase) >> 32;
 }
 
 int replica_bit(int64_t t, int64_t base, uint32_t rate_word, const std::vector<uint8_t>& code,
@@ -306,8 +306,8 @@ int64_t pass_end_sample(const PassParameters& pass)
 
 int64_t reported_delay(int64_t base, int64_t midpoint, int cell, int bin)
 {
-    int64_t correction = ((midpoint - base - cell) * (2 * bin - 39) * 10835 + (int64_t(1) << 39)) >> 40;
-    return base + cell + correction;
+    int64_t correction = ((midpoint - base - cell) * (2 * bin - 39) * 10835 + (int64_t(1) << 35)) >> 36;
+    return 16 * (base + cell) - 8 + correction;
 }
 
 int reported_frequency(int f_h, int bin) { return 2 * f_h + 25 * (2 * bin - 39); }

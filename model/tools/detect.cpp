@@ -31,7 +31,7 @@ struct PassOutcome {
     PassResult result;
     bool above = false;
     bool correct = false;
-    int64_t delay = 0;
+    double delay = 0;
     double frequency = 0;
     double lane = 0;
     int bin = 0;
@@ -87,7 +87,8 @@ double midpoint_lane(const PassParameters& pass, const SignalSettings& signal)
     double signal_rate = 0.5 * (1.0 + signal.doppler_hz / kCarrierFrequency);
     double replica_rate = pass.rate_word / 4294967296.0;
     double midpoint = static_cast<double>(pass.midpoint);
-    return midpoint - static_cast<double>(pass.base) - (midpoint - signal.delay) * signal_rate / replica_rate;
+    double start_phase = kStartPhase / 4294967296.0;
+    return midpoint - static_cast<double>(pass.base) + (start_phase - (midpoint - signal.delay) * signal_rate) / replica_rate;
 }
 
 CaseOutcome run_case(const Truth& truth, int words, int requant, uint32_t threshold)
@@ -145,9 +146,9 @@ CaseOutcome run_case(const Truth& truth, int words, int requant, uint32_t thresh
             double mean = static_cast<double>(peak.floor) / kCompleteCells;
             pass.above = above_threshold(peak.peak, peak.floor, threshold);
             pass.peak_ratio = peak.peak / mean;
-            pass.delay = reported_delay(setup.pass.base, setup.pass.midpoint, peak.cell, peak.bin);
+            pass.delay = reported_delay(setup.pass.base, setup.pass.midpoint, peak.cell, peak.bin) / 16.0;
             pass.frequency = 0.5 * reported_frequency(setup.pass.f_h, peak.bin);
-            pass.correct = std::fabs(static_cast<double>(pass.delay) - signal.delay) <= 1.0 &&
+            pass.correct = std::fabs(pass.delay - signal.delay) <= 1.0 &&
                            std::fabs(pass.frequency - signal.doppler_hz) <= 37.5;
             int cell = static_cast<int>(std::lround(pass.lane));
             if (cell >= 0 && cell < kLanes && pass.bin >= 0 && pass.bin < kBins)
@@ -268,7 +269,7 @@ int main(int argc, char** argv)
     int located = 0;
     for (const CaseOutcome& outcome : outcomes) {
         for (const PassOutcome& pass : outcome.passes) {
-            double delay_error = static_cast<double>(pass.delay) - outcome.truth.signal.delay;
+            double delay_error = pass.delay - outcome.truth.signal.delay;
             double frequency_error = pass.frequency - outcome.truth.signal.doppler_hz;
             if (!pass.above || std::fabs(delay_error) > 3.0 || std::fabs(frequency_error) > 100.0)
                 continue;
@@ -321,7 +322,7 @@ int main(int argc, char** argv)
         if (outcome.reported < 0)
             continue;
         const PassOutcome& pass = outcome.passes[outcome.reported];
-        double delay_error = static_cast<double>(pass.delay) - outcome.truth.signal.delay;
+        double delay_error = pass.delay - outcome.truth.signal.delay;
         double frequency_error = pass.frequency - outcome.truth.signal.doppler_hz;
         if (std::fabs(delay_error) > 3.0 || std::fabs(frequency_error) > 37.5) {
             ++wrong_cell;
@@ -411,13 +412,13 @@ int main(int argc, char** argv)
         for (int index = 0; index < count; ++index) {
             const CaseOutcome& outcome = outcomes[index];
             for (const PassOutcome& pass : outcome.passes) {
-                std::fprintf(file, "%d,%.3f,%.2f,%lld,%d,%d,%u,%d,%d,%d,%.3f,%d,%.4f,%.4f,%d,%d,%lld,%.1f,%.1f\n", index,
+                std::fprintf(file, "%d,%.3f,%.2f,%lld,%d,%d,%u,%d,%d,%d,%.3f,%d,%.4f,%.4f,%d,%d,%.4f,%.1f,%.1f\n", index,
                              outcome.truth.signal.delay, outcome.truth.signal.doppler_hz,
                              static_cast<long long>(outcome.truth.satellite.pred_delay),
                              outcome.truth.satellite.doppler, outcome.truth.satellite.pred_nh_index,
                              outcome.truth.satellite.g2_init, outcome.detected, pass.hypothesis, pass.window, pass.lane,
                              pass.bin, pass.cell_ratio, pass.peak_ratio, pass.above, pass.correct,
-                             static_cast<long long>(pass.delay), pass.frequency, outcome.seconds);
+                             pass.delay, pass.frequency, outcome.seconds);
             }
         }
         std::fclose(file);

@@ -1107,7 +1107,7 @@ module control
           if (engine_idle) begin
             operand <= 49'(signed'(product[41:0]));
             factor <= 32'(bin_magnitude);
-            product <= 82'sd549755813888;
+            product <= 82'sd34359738368;
             subtract <= bin_offset[6];
             launch <= 1'b1;
             state <= PARAM_DELAY;
@@ -1115,7 +1115,7 @@ module control
 
         PARAM_DELAY:
           if (engine_idle) begin
-            result_delay <= 32'(window_base) + 32'(result_cell) + 32'(product[81:40]);
+            result_delay <= ((32'(window_base) + 32'(result_cell)) << 4) - 32'd8 + 32'(product[81:36]);
             result_frequency <= (32'(centre_frequency) <<< 1) + (32'(bin_offset) <<< 4) + (32'(bin_offset) <<< 3)
                                 + 32'(bin_offset);
             state <= REPORT_FINISH;

@@ -31,7 +31,7 @@ module replica_generator #(
   state_t state;
   logic [5:0] count;
 
-  // start phase (t0 - B) R, t0 = -4 LEAD_CLOCKS
+  // start phase (t0 - B) R + 2^30, t0 = -4 LEAD_CLOCKS
   logic [63:0] product, multiplicand;
   logic [31:0] multiplier;
   logic signed [25:0] start_offset;
@@ -139,7 +139,7 @@ module replica_generator #(
     end else if (start) begin
       state <= MULTIPLY;
       count <= '0;
-      product <= '0;
+      product <= 64'd1 << 30;
       multiplicand <= 64'(start_offset);
       multiplier <= code_rate;
       stride <= 34'(code_rate) << 2;

@@ -115,7 +115,8 @@ and be refreshed from the vote.
      - medium
      - The budget is the probability of detection averaged over random cases,
        measured by the model.
-     - ``make detect`` (runs detect-4 and false-alarm-4)
+     - ``make detect`` (runs detect-4 and false-alarm-4, on the model of
+       commit 472c2d7 runs detect-7 and false-alarm-5)
    * - R12
      - Timed from the PPS edge, the capture and 338 passes left 1.4 ms of
        overhead a pass against the 5.6 ms assumed.

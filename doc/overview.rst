@@ -226,22 +226,25 @@ worst observed spread of block means to cover the floor estimate.
 =================================  ==============================================
 Run                                Result
 =================================  ==============================================
-``runs/false-alarm-4.md``          8.5e-4 a search at ``THRESHOLD`` 0x1AB0
+``runs/false-alarm-5.md``          8.7e-4 a search at ``THRESHOLD`` 0x1AB0
                                    (1.668). The smallest threshold meeting 1e-3
-                                   is 0x1AA5.
-``runs/detect-4.md``, all 200      95.0 % detected, Clopper-Pearson 95 % interval
+                                   is 0x1AA6.
+``runs/detect-7.md``, all 200      95.0 % detected, Clopper-Pearson 95 % interval
 satellites at 22 dB-Hz             91.0 to 97.6 %
-truth 0.3 to 0.5 sample from a     88 % detected
+truth 0.3 to 0.5 sample from a     92.9 % detected
 lane
-truth 0.3 to 0.4 bin from a bin    87.5 % detected
+truth 0.4 to 0.5 sample from a     90.6 % detected
+lane
+truth 0.3 to 0.4 bin from a bin    92.5 % detected
 centre
 =================================  ==============================================
 
 Both runs are at full size with the reset values of ``THRESHOLD`` and
 ``REQUANT_THRESHOLD``. Against the ideal ratio of 2.585 between the true cell and the floor mean, the
 true cell lost 2.43 dB of signal on average. Truth between lanes or between
-bins falls below 90 % on its own, and only the average over random cases is
-specified.
+bins is detected less often than truth on a lane or a bin centre, and only the
+average over random cases is specified. Every detected satellite of run 7 is
+reported within 0.91 sample of its true code phase.
 
 Three choices of the datapath were measured on their own:
 

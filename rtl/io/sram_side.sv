@@ -171,11 +171,11 @@ module sram_side (
   // ecc check of replay and scrub reads, counted alike
   // a replay word goes on with its check bits, a scrub word is corrected here
   logic [5:0] syndrome;
-  logic       parity, syndrome_high, replay_checked, scrub_checked, checked, single;
+  logic       parity, syndrome_high, syndrome_zero, replay_checked, scrub_checked, checked, single;
   logic       read_scrub;
 
-  // a syndrome of 36 or more names no bit, and is registered as a flag so
-  // that the scrub walk's decision takes one level after it
+  // a syndrome of 36 or more names no bit, and it and a zero syndrome are
+  // registered as flags so that the decisions after them take one level
   always_ff @(posedge clk) begin
     logic [5:0] sum;
     sum = '0;
@@ -185,6 +185,7 @@ module sram_side (
     syndrome <= sum;
     parity <= ^read_data;
     syndrome_high <= sum[5] & (sum[4] | sum[3] | sum[2]);
+    syndrome_zero <= sum == '0;
   end
 
   assign single = parity & ~syndrome_high;
@@ -202,7 +203,7 @@ module sram_side (
 
   voted_register #(.WIDTH(1)) corrected_register (.clk, .rst, .d(checked & single), .q(corrected));
   voted_register #(.WIDTH(1)) uncorrectable_register (
-    .clk, .rst, .d(checked & (parity ? syndrome_high : syndrome != '0)), .q(uncorrectable)
+    .clk, .rst, .d(checked & (parity ? syndrome_high : !syndrome_zero)), .q(uncorrectable)
   );
 
   // background scrub

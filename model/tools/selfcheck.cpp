@@ -417,12 +417,12 @@ void check_engine()
     int32_t reported = static_cast<int32_t>(acq_model_read_reg(reg::kResultDelay));
     int32_t frequency = static_cast<int32_t>(acq_model_read_reg(reg::kResultFrequency));
     uint32_t cell = acq_model_read_reg(reg::kResultCell);
-    std::printf("search status %#x delay %d frequency %.1f Hz cell %#x pass %u progress %#x ecc %#x %#x\n", status,
-                reported, frequency / 2.0, cell, acq_model_read_reg(reg::kResultPass),
+    std::printf("search status %#x delay %.4f frequency %.1f Hz cell %#x pass %u progress %#x ecc %#x %#x\n", status,
+                reported / 16.0, frequency / 2.0, cell, acq_model_read_reg(reg::kResultPass),
                 acq_model_read_reg(reg::kSearchProgress), acq_model_read_reg(reg::kEccSramA),
                 acq_model_read_reg(reg::kEccSramB));
     check((status & 3) == 3 && ((status >> 8) & 0xFF) == 1, "search detects and confirms");
-    check(std::fabs(reported - delay) <= 1.0, "reported delay within one sample");
+    check(std::fabs(reported / 16.0 - delay) <= 1.0, "reported delay within one sample");
     check(std::fabs(frequency / 2.0 - true_doppler) <= 37.5, "reported frequency within one bin");
     check(((cell >> 16) & 3) == 3 && ((cell >> 18) & 0x7F) == 43, "reported hypothesis and window");
     check(acq_model_read_reg(reg::kSearchProgress) == 3, "passes done");

@@ -187,7 +187,8 @@ uint32_t code_rate_word(int f_h)
 
 int64_t chip_count(int64_t t, int64_t base, uint32_t rate_word)
 {
-    return int64_t(floor_div128(__int128(t - base) * rate_word, __int128(1) << 32));
+    __int128 phase = __int128(t - base) * rate_word + (__int128(1) << 30);
+    return int64_t(floor_div128(phase, __int128(1) << 32));
 }
 
 int replica_bit(int64_t t, int64_t base, uint32_t rate_word, const std::vector<uint8_t>& chips, uint32_t nh_pattern,
@@ -265,8 +266,8 @@ Pass pass(int doppler, int64_t pred_delay, int nh_index, int blocks, int hypothe
 
 int64_t reported_delay(int64_t base, int64_t midpoint, int cell, int bin)
 {
-    __int128 numerator = __int128(midpoint - base - cell) * (2 * bin - 39) * 10835 + (__int128(1) << 39);
-    return base + cell + int64_t(floor_div128(numerator, __int128(1) << 40));
+    __int128 numerator = __int128(midpoint - base - cell) * (2 * bin - 39) * 10835 + (__int128(1) << 35);
+    return 16 * (base + cell) - 8 + int64_t(floor_div128(numerator, __int128(1) << 36));
 }
 
 int reported_frequency(int f_h, int bin) { return 2 * f_h + 25 * (2 * bin - 39); }

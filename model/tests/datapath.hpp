@@ -85,6 +85,7 @@ struct Pass {
 
 int hypothesis_offset(int hypothesis);
 Pass pass(int doppler, int64_t pred_delay, int nh_index, int blocks, int hypothesis, int window);
+// units of 1/16 sample
 int64_t reported_delay(int64_t base, int64_t midpoint, int cell, int bin);
 int reported_frequency(int f_h, int bin);
 bool above_threshold(uint64_t peak, uint64_t floor, uint64_t threshold);

@@ -112,7 +112,8 @@ Truth locate(const Satellite& satellite, double delay, double doppler_hz)
     for (int window = 0; window < 84; ++window) {
         datapath::Pass parameters = pass(satellite, truth.hypothesis, window);
         double offset = doppler_hz - parameters.f_h;
-        double cell = delay - parameters.base - offset / datapath::kCarrier * (parameters.midpoint - delay);
+        // lane j tests delay B + j - 1/2
+        double cell = delay - parameters.base + 0.5 - offset / datapath::kCarrier * (parameters.midpoint - delay);
         double inside = std::min(cell - 6, 249 - cell);
         if (inside > margin) {
             margin = inside;

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cmath>
 
 #include "acq_engine.hpp"
@@ -50,9 +51,18 @@ Report search_truth(const scenario::Satellite& satellite, const scenario::Signal
         datapath::reported_delay(parameters.base, parameters.midpoint, report.entry.cell, report.entry.bin);
     CHECK_MESSAGE(report.delay == from_entry, what << ": RESULT_DELAY " << report.delay << ", map entry gives "
                                                    << from_entry);
-    CHECK_MESSAGE(std::fabs(report.delay - signal.delay) <= 1.0,
-                  what << ": delay " << report.delay << ", true " << signal.delay << " (cell " << report.entry.cell
-                       << ", expected near " << truth.cell << ")");
+    // within half a sample of cell grid, 1/32 of rounding and the referral's error for the bin found, plus the
+    // offset of the sampled chips from the stretched replica, which a two-block pass sweeps too little to average
+    int64_t pass_end = parameters.first_sample + int64_t(datapath::kBlockSamples) * parameters.blocks;
+    double interval = double(parameters.midpoint - parameters.base - report.entry.cell);
+    double sweep = std::fabs(parameters.f_h) / datapath::kCarrier *
+                   std::max(std::fabs(double(parameters.first_sample - parameters.base - report.entry.cell)),
+                            std::fabs(double(pass_end - parameters.base - report.entry.cell)));
+    double referral = std::fabs(report.entry.bin - truth.bin) * 25.0 / datapath::kCarrier * std::fabs(interval);
+    double bound = 0.5 + 1.0 / 32 + referral + std::min(0.5, sweep);
+    CHECK_MESSAGE(std::fabs(report.delay / 16.0 - signal.delay) <= bound,
+                  what << ": delay " << report.delay / 16.0 << ", true " << signal.delay << ", bound " << bound
+                       << " (cell " << report.entry.cell << ", expected near " << truth.cell << ")");
 
     int true_bin = std::max(0, std::min(39, int(std::floor(truth.bin + 0.5))));
     CHECK_MESSAGE(std::abs(report.entry.bin - true_bin) <= 1,

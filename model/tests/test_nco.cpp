@@ -151,20 +151,23 @@ TEST(code_chip_count_long_interval)
         uint32_t word = acq::code_rate_word(f_h);
         long double exact_word = 2147483648.0L * (1.0L + f_h / 1268.52e6L);
         for (int64_t base : bases) {
+            // code period 0 starts at B at every Doppler
+            CHECK_MESSAGE(acq::chip_count(base, base, word) == 0 && acq::chip_count(base - 1, base, word) == -1,
+                          "B " << base << " f_h " << f_h);
+
             std::vector<int64_t> times = sample_times();
             for (int64_t offset : {-256LL, -255LL, -1LL, 0LL, 1LL, 20460LL})
                 times.push_back(base + offset);
             times.push_back(29360128 + 10254);
             for (int64_t t : times) {
                 int64_t count = acq::chip_count(t, base, word);
-                __int128 product = __int128(t - base) * word;
+                __int128 phase = __int128(t - base) * word + (__int128(1) << 30);
                 CHECK_MESSAGE(count == datapath::chip_count(t, base, word), "t " << t << " B " << base);
-                CHECK_MESSAGE(__int128(count) * 4294967296LL <= product &&
-                                  product < __int128(count + 1) * 4294967296LL,
+                CHECK_MESSAGE(__int128(count) * 4294967296LL <= phase && phase < __int128(count + 1) * 4294967296LL,
                               "t " << t << " B " << base << " f_h " << f_h);
 
-                // against the stretched chip rate, within the rate word's rounding over t - B samples
-                long double chips = (t - base) * 0.5L * (1.0L + f_h / 1268.52e6L);
+                // against the stretched chip rate from a quarter chip, within the rate word's rounding over t - B
+                long double chips = 0.25L + (t - base) * 0.5L * (1.0L + f_h / 1268.52e6L);
                 long double bound = 1.0L + std::fabs((long double)(t - base)) *
                                                std::fabs(word - exact_word) / 4294967296.0L;
                 CHECK_MESSAGE(std::fabs(count - chips) <= bound, "t " << t << " B " << base << " f_h " << f_h);

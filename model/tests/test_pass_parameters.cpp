@@ -113,8 +113,8 @@ TEST(pass_windows_fit_full_capture)
 
 TEST(reported_delay_and_frequency)
 {
-    const double exact_constant = 1099511627776.0 * 12.5 / 1268.52e6;
-    const double constant_error = std::fabs(10835.0 - exact_constant) / 1099511627776.0;
+    const double exact_constant = 68719476736.0 * 16 * 12.5 / 1268.52e6;
+    const double constant_error = std::fabs(10835.0 - exact_constant) / 68719476736.0;
     CHECK(std::fabs(10835.0 - exact_constant) < 0.5);
 
     std::mt19937 random(72);
@@ -129,9 +129,9 @@ TEST(reported_delay_and_frequency)
         CHECK_MESSAGE(delay == datapath::reported_delay(base, midpoint, cell, bin),
                       "B " << base << " t_mid " << midpoint << " c " << cell << " b " << bin);
 
-        // midpoint offset moved back by the bin's code Doppler
+        // lane centre B + c - 1/2 moved back by the bin's code Doppler, in 1/16 sample
         double interval = double(midpoint - base - cell);
-        double expected = double(base + cell) + (bin - 19.5) * 25.0 / 1268.52e6 * interval;
+        double expected = 16 * (double(base + cell) - 0.5 + (bin - 19.5) * 25.0 / 1268.52e6 * interval);
         double bound = 0.5 + std::fabs(interval * (2 * bin - 39)) * constant_error + 1e-9;
         CHECK_MESSAGE(std::fabs(delay - expected) <= bound,
                       "B " << base << " t_mid " << midpoint << " c " << cell << " b " << bin << ": " << delay);

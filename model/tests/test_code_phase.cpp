@@ -161,3 +161,50 @@ TEST(code_phase_highest_delay_lower_bin)
 
     search_truth(satellite(-300, 50000, 0), signal(-300 - 1500 - 480, 50000 + 10229, 0, 17), "highest delay", 83);
 }
+
+TEST(code_phase_sample_fractions)
+{
+    // half a sample of cell grid, and one register unit for the referral's rounding (1/32) and for what the chip
+    // edges' sweep leaves unaveraged at 3,500 Hz over 16 blocks (9 samples, at most 1/72)
+    const double bound = 0.5 + 1.0 / 16;
+
+    struct Hypothesis {
+        int doppler;
+        int hypothesis;
+    };
+    const Hypothesis centres[] = {{500, 1}, {2000, 3}, {-2000, 0}};
+    for (const Hypothesis& centre : centres) {
+        int f_h = centre.doppler + datapath::hypothesis_offset(centre.hypothesis);
+
+        // centres of bins 20 and 30, so the bin is exact and the referral near zero or about a third of a sample
+        for (int bin : {20, 30}) {
+            for (double fraction : {0.0, 0.25, 0.5, 0.75}) {
+                scenario::Satellite prior = satellite(centre.doppler, 3000, 6);
+                prior.blocks = 16;
+                scenario::Signal truth = signal(f_h + (bin - 19.5) * 25, 4321 + fraction, 6, 19);
+                // strong but not noise-free, because without noise the 2-bit samples no longer follow the signal
+                // linearly and every block magnitude of the peak saturates
+                truth.cn0_dbhz = 50;
+                scenario::Truth where = scenario::locate(prior, truth.delay, truth.doppler_hz);
+                if (!CHECK_EQUAL(where.hypothesis, centre.hypothesis))
+                    continue;
+
+                int words = scenario::words_for(prior, {{where.hypothesis, where.window}});
+                if (!CHECK(scenario::load(prior, truth, words)))
+                    continue;
+                scenario::write_search(where.window, 1, 1 << where.hypothesis);
+                CHECK_EQUAL(acq_model_search(), 0);
+
+                uint32_t status = acq_model_read_reg(acq::reg::kResultStatus);
+                scenario::Entry entry = scenario::read_entry(84 * where.hypothesis + where.window);
+                double delay = scenario::signed_register(acq::reg::kResultDelay) / 16.0;
+                CHECK_MESSAGE((status & 3) == 3 && entry.bin == bin,
+                              "f_h " << f_h << " delay " << truth.delay << ": RESULT_STATUS " << status << " bin "
+                                     << entry.bin);
+                CHECK_MESSAGE(std::fabs(delay - truth.delay) <= bound,
+                              "f_h " << f_h << " bin " << bin << ": reported " << delay << ", true " << truth.delay
+                                     << " (cell " << entry.cell << ", expected near " << where.cell << ")");
+            }
+        }
+    }
+}

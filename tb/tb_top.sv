@@ -1105,6 +1105,7 @@ module tb_top #(
     // the reported cell must sit on the synthesized satellite
     task automatic check_truth(string label);
       real delay;
+      real reported;
       real doppler;
       logic [31:0] data;
       if (setting["truth_tolerance"] < 0)
@@ -1113,9 +1114,10 @@ module tb_top #(
       check(data[0] && data[1], $sformatf("%s: satellite detected (RESULT_STATUS 0x%0h)", label, data));
       reg_read(RESULT_DELAY, data);
       delay = setting["truth_delay"];
-      check(real'($signed(data)) >= delay - setting["truth_tolerance"] &&
-            real'($signed(data)) <= delay + setting["truth_tolerance"],
-            $sformatf("%s: RESULT_DELAY %0d at the satellite's delay %0.2f", label, $signed(data), delay));
+      reported = real'($signed(data)) / 16.0;
+      check(reported >= delay - setting["truth_tolerance"] && reported <= delay + setting["truth_tolerance"],
+            $sformatf("%s: RESULT_DELAY %0d (%0.4f samples) at the satellite's delay %0.2f", label, $signed(data),
+                      reported, delay));
       if (synth_value("doppler_hz", doppler)) begin
         reg_read(RESULT_FREQUENCY, data);
         check(real'($signed(data)) >= 2.0 * doppler - 50.0 && real'($signed(data)) <= 2.0 * doppler + 50.0,

@@ -97,22 +97,22 @@ only, and `make docs` was rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
-| 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-4.md`, commit 412729d; repeated by `runs/detect-6.md` on commit 5946091) |
-| at most 1e-3 false alarms a search | met in the model | bound 8.5e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-4.md`, commit 412729d; repeated by `runs/detect-6.md`) |
+| 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-7.md`, the model of commit 472c2d7; the same rate in `runs/detect-4.md` and `runs/detect-6.md` on earlier models) |
+| at most 1e-3 false alarms a search | met in the model | bound 8.7e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-5.md`, the model of commit 472c2d7; 8.5e-4 in `runs/false-alarm-4.md` on commit 412729d) |
 | RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on the RTL of commit 3ed1a8f and the CI dry run) |
 | SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
-| code phase exact to one sample | not met in every case | whole 200-satellite campaign at 22 dB-Hz: largest error 1.097 samples, 2 of 192 reports more than one sample off, mean error 0.015 and -0.029 sample for f_h at or below -100 Hz and from 100 Hz (`runs/detect-6.md`); 1.242 samples at f_h = 14 Hz at 45 dB-Hz in a reduced campaign (`runs/detect-5.md`) |
+| code phase exact to one sample | met in the model | whole 200-satellite campaign at 22 dB-Hz: every detected satellite reported within 0.907 sample, 0 of 190 reports more than one sample off, mean error 0.030 and -0.004 sample for f_h at or below -100 Hz and from 100 Hz; 0.576 sample at most in the reduced campaign near f_h = 0 at 45 dB-Hz (`runs/detect-7.md`, the model of commit 472c2d7, `RESULT_DELAY` in 1/16 sample). The RTL's report is bit-exact with the model in the twenty-three scenarios, 0.19 to 0.44 sample from the synthesized delay (`make sim` on commit dc8d466). Known issues 7 |
 | every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit 3ed1a8f: 32 runs, 0 failed, 12,729 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-12.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, with the same outcome in every group as on the RTL of run 33 (`runs/seu-12.md`, `runs/seu-11.md`) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091; the same pass figures on the RTL of commit 3ed1a8f in `runs/release-2.md`) |
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-2.md`, the RTL of commit 3ed1a8f; `runs/full-6.md` on commit 5946091) |
-| whole design placed and routed | met | all four release seeds routed, 53,362 LUT4 (63.8 %), 47,012 flip-flops, 108 DP16KD (`runs/pnr-35.md`); CI routes seed 3 (CI dry run) |
-| 75, 120, 50 and 40.92 MHz met on the full device | met on all four release seeds, with little margin | run 35 (`runs/pnr-35.md`, the RTL of commit 3ed1a8f, this revision's): sram_clk 125.09 (committed seed 3), 127.71, 121.57 and 121.08 MHz; corr_clk 88.42, 77.26, 83.93 and 77.10 MHz; ctrl_clk 67.27 to 74.21 and fe_clk 101.63 to 117.18 MHz. The out-of-context aim of a third above each clock is not met (Known issues 1) |
+| whole design placed and routed | met | all four release seeds routed, 53,392 LUT4 (63.8 %), 47,014 flip-flops, 108 DP16KD (`runs/pnr-37.md`, the RTL of commit dc8d466); CI routes seed 3 (CI dry run) |
+| 75, 120, 50 and 40.92 MHz met on the full device | met on the committed seed and two of three others, with little margin | run 37 (`runs/pnr-37.md`, the RTL of commit dc8d466, this revision's): committed seed 3 sram_clk 129.82 and corr_clk 75.18 MHz, seed 1 122.07 and 89.33, seed 4 135.67 and 82.49; seed 2 misses sram_clk at 117.98 MHz; ctrl_clk 66.87 to 71.55 and fe_clk 96.32 to 104.18 MHz. Run 35 met all four seeds on the RTL before the code-phase change. The out-of-context aim of a third above each clock is not met (Known issues 1) |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`), and CI's route of seed 3 of commit f1f0a93 gave run 35's clocks (CI dry run) |
-| hold met | met on all four seeds | no hold violation reported (`runs/pnr-35.md`) |
-| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-35.md`) |
-| triplicated copies kept apart and placed in their regions | met for what is triplicated | 747 local triplicated registers, 13,011 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-35.md`) |
+| hold met | met on all four seeds | no hold violation reported (`runs/pnr-37.md`) |
+| every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-37.md`) |
+| triplicated copies kept apart and placed in their regions | met for what is triplicated | 747 local triplicated registers, 13,011 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-37.md`) |
 | SRAM controller arbitration model-checked | met for the models | `make model` on commit 790fa78: the message model 411,033 states, the pipeline model 1,630,972 states and its stop configuration 551,431 states, all passing within 5 minutes each (`runs/model-1.md`); the stop configuration found three command orders, one accepted and two ruled out by the command timing (known issues 24 and 25); the larger configurations pass by hand (`runs/model-1.md`); planted faults fail as listed in `doc/sram_protocol.rst` |
 | 90 % line coverage | met | 96.9 % of RTL lines (2,689 of 2,776) over the twenty-three scenarios (`runs/release-2.md`, the RTL of commit 3ed1a8f) |
 | netlist smoke test | met | search_short, 31 checks pass on the synthesized netlist of the RTL of commit 3ed1a8f, the one placed in run 35 (`runs/release-2.md`) |
@@ -126,16 +126,21 @@ only, and `make docs` was rerun on them.
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. Every clock is met on all four release seeds of run 35 (`runs/pnr-35.md`, the RTL of commit
-   3ed1a8f), but with little margin: sram_clk 121.08 to 127.71 MHz (0.9 to 6.4 % above 120) and
-   corr_clk 77.10 to 88.42 MHz. The out-of-context aim of about a third above each clock is not met:
-   the SRAM subsystem reached 103.51 to 145.45 MHz at 160 MHz requested (`runs/ooc-6.md`) and
-   `corr_back` 91.92 to 98.39 MHz at 100 (`runs/ooc-5.md`), both on earlier RTL and not rerun on
-   this one. The worst sram_clk paths left are control paths of the SRAM subsystem with 3 to 6 LUTs
-   and 6.5 to 7 ns of routing (side B's scrub request against its capture slot, the word count's
-   reset vote, a replay FIFO's write-side in-reset level), so a change elsewhere can move the
-   placement and take the margin back, as the held candidate did in run 33 (`runs/pnr-33.md`, met
-   on no seed). Run 34 registered each domain's reset source in three copies and run 35 formed the
+1. Every clock is met on the committed seed 3 and on seeds 1 and 4 of run 37 (`runs/pnr-37.md`, the RTL
+   of commit dc8d466), so `make pnr-release` passes, but with little margin: sram_clk 129.82, 122.07
+   and 135.67 MHz and corr_clk 75.18, 89.33 and 82.49 MHz. The committed seed meets corr_clk by 0.2 %,
+   and seed 2 misses sram_clk at 117.98 MHz. Run 35 met every clock on all four seeds on the RTL before
+   the code-phase change (`runs/pnr-35.md`), and run 36, with that change alone, on two
+   (`runs/pnr-36.md`). The out-of-context aim of about a third above each clock is not met: the SRAM
+   subsystem reached 141.44 to 147.34 MHz at 160 MHz requested (`runs/ooc-7.md`, the RTL of commit
+   3ed1a8f) and `corr_back` 91.92 to 98.39 MHz at 100 (`runs/ooc-5.md`, earlier RTL, not rerun on
+   this one). The worst paths left are control paths with 3 to 6 LUTs whose routing takes 6.5 to
+   12 ns: side B's scrub request against its capture slot into the SRAM issue registers, the fetched
+   capture word into its parity tree, and on the committed seed the corr_clk reset vote into the
+   command link's staged copies across 42 columns. A change elsewhere moves the placement and can take
+   the margin back, as the code-phase change did in run 36 and the held candidate in run 33
+   (`runs/pnr-33.md`, met on no seed). Run 37 registered each SRAM side's zero syndrome.
+   Run 34 registered each domain's reset source in three copies and run 35 formed the
    capture FIFO's empty flag ahead and gave the result map its own reset copies (`runs/pnr-34.md`,
    `runs/pnr-35.md`). Earlier attempts, each recorded in runs/: reset copies beside each unit (run
    9), registered scrub and FIFO flags (runs 10 and 11), requests formed ahead (runs 13 to 16),
@@ -184,12 +189,20 @@ Each item is either a missed target, a check not yet written or a weakness found
    and its confirmation runs is not simulated, and its 35 s is arithmetic from the measured pass time
    and overhead (`runs/full-6.md`, 0.258 to 0.270 ms simulated a wall second, so a whole search would
    take about 36 hours).
-7. A replica chip edge falls on a sample instant at f_h = 0, so near zero Doppler a report can lie more
-   than one sample off (1.242 samples at f_h = 14 Hz in `runs/detect-5.md`). A quarter-chip start phase
-   removes the edge coincidence but moves every lane by half a sample and lowers detection (39 to 35 of
-   40), so the phase reference is kept. The whole 200-satellite campaign with the code-phase report
-   (`runs/detect-6.md`) shows no offset by the sign of f_h, but 2 of its 192 reports lie 1.0 to 1.1
-   samples off, both with f_h at or below -100 Hz.
+7. `RESULT_DELAY` is in units of 1/16 sample since commit 472c2d7 (whole samples before), and the code
+   NCO starts a quarter chip late, so every lane tests delay `B + j - 1/2` at every Doppler
+   (`doc/datapath.rst`, Replica and Reported code phase). A host written for whole samples must divide
+   the register by 16. With whole-sample reports, 2 of 192 reports lay 1.0 to 1.1 samples off
+   (`runs/detect-6.md`) and one near `f_h = 0` 1.242 samples off (`runs/detect-5.md`); in
+   `runs/detect-7.md` none lies more than 0.907 sample off. The campaigns hold only five satellites
+   with `|f_h|` below 100 Hz, too few to bound the error there on their own; the unit test
+   `code_phase_sample_fractions` checks `f_h = 0` exactly and 3,500 Hz either side at four sample
+   fractions (within 0.5625 sample; on a scratch copy of the model with the old definitions 3 of its 24
+   cases were 0.75 sample off). The code-phase unit tests of
+   two-block passes bound each case's error by 0.72 to 1.03 samples, because two blocks sweep the chip
+   edges too little to average them; the errors seen are 0.06 to 0.56 sample. The one-sample bound is
+   measured in the model; the RTL's reports are checked bit-exact against it, and within one sample of
+   the synthesized delay, in the scenarios only.
 8. No placer keeps every cell inside its region on its own; `scripts/floorplan.py` moves strays back
    before routing (`runs/pnr-7.md`). Heap cannot legalise the control block's region or the lane
    regions, so the repeatable static placer is used everywhere (`runs/pnr-8.md`). The floorplan of the lanes and the back end

@@ -44,7 +44,7 @@ A region file whose only block RAM region holds no block RAM site (column 5 of r
 placement as it should: `ValueError: no free DP16KD bel for core.capture_fifo.memory.0.0 in its
 region` (`make pnr` with `RAM_REGIONS` pointing at that file).
 
-The picture of this run was replaced by that of run 35 (`pnr-35-placement.png`), so that one placement picture is kept.
+The picture of this run was replaced by that of run 35, and that by run 37's (`pnr-37-placement.png`), so that one placement picture is kept.
 
 The picture (`make picture`, seed 3) shows the SRAM sides and shared logic across the top left, with
 the FIFOs, the replay merge and the control block below them.

@@ -46,7 +46,7 @@ LUT4 (63.8 %), 47,012 flip-flops (56.2 %), 108 DP16KD (51.9 %), 24 MULT18X18D, 1
 The committed placement passes, 3 of 3 other placements pass.
 ```
 
-![placement of seed 3](pnr-35-placement.png)
+The placement picture of this run was replaced by that of run 37 (`runs/pnr-37-placement.png`).
 
 ## Outcome
 

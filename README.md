@@ -46,8 +46,8 @@ the planted-fault check. It needs yosys with `read_slang`, nextpnr-ecp5,
 ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
 
 `make pack-ci` routes the committed seed 3 with `--timing-allow-fail`: the clock
-targets are a release check (`make pnr-release`), which run 35 meets on all
-four seeds with little margin (Known issues 1).
+targets are a release check (`make pnr-release`), which run 37 meets on the
+committed seed and two of three others with little margin (Known issues 1).
 It places with `--placer static` on two threads, as `make pnr` and the release
 runs do, which repeats its placement from one netlist and seed
 (`runs/pnr-7.md`), so CI routes the placement that the release runs routed. The
@@ -82,40 +82,37 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 95c0e48 with an empty `HOME` and
-`CI=true`: it passed in 26 min 33 s on this machine alone, with the
-twenty-three scenarios under the bound link send assertion, the SRAM subsystem
-unit test (`make stop-test`), the FIFO and scrub engine unit tests, the upset
-sample (seed 1084514705, 36 register flips agreeing again within 256 clocks and
-360 RAM words), M2, M3, M5 and M7 caught, and seed 3 routed and packed with the
-figures of run 35 to the hundredth of a MHz (corr_clk 88.42 and sram_clk 125.09
-MHz). The dry run of commit 3ed1a8f before it stopped at `make seu-classes`:
-the status links' new counter reset copies matched two class patterns, and
-commit f1f0a93 narrows the links' pattern (the dry run of f1f0a93 passed in 32
-min 36 s beside the release runs). The commits after 95c0e48 change the README
-only, and `make docs` was rerun on them.
+run is `.ci/run` on a fresh clone of commit 8999455 with an empty `HOME` and
+`CI=true`: it passed in 39 min 38 s on a machine shared with the full-length
+runs and the netlist smoke test, with the twenty-three scenarios under the
+bound link send assertion, the SRAM subsystem unit test, the FIFO and scrub
+engine unit tests, the upset sample (seed 214147677, 36 register flips
+agreeing again within 256 clocks and 360 RAM words), M2, M3, M5 and M7 caught,
+and seed 3 routed and packed with the figures of run 37 to the hundredth of a
+MHz (corr_clk 75.18 and sram_clk 129.82 MHz). The commits after 8999455 change
+the README and run records only, and `make docs` was rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-7.md`, the model of commit 472c2d7; the same rate in `runs/detect-4.md` and `runs/detect-6.md` on earlier models) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.7e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-5.md`, the model of commit 472c2d7; 8.5e-4 in `runs/false-alarm-4.md` on commit 412729d) |
-| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on the RTL of commit 3ed1a8f and the CI dry run) |
+| RTL bit-exact with the model | met on short runs | twenty-three testbench scenarios, 0 failed (`make sim` on commit dc8d466 and the CI dry run) |
 | SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | met in the model | whole 200-satellite campaign at 22 dB-Hz: every detected satellite reported within 0.907 sample, 0 of 190 reports more than one sample off, mean error 0.030 and -0.004 sample for f_h at or below -100 Hz and from 100 Hz; 0.576 sample at most in the reduced campaign near f_h = 0 at 45 dB-Hz (`runs/detect-7.md`, the model of commit 472c2d7, `RESULT_DELAY` in 1/16 sample). The RTL's report is bit-exact with the model in the twenty-three scenarios, 0.19 to 0.44 sample from the synthesized delay (`make sim` on commit dc8d466). Known issues 7 |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit 3ed1a8f: 32 runs, 0 failed, 12,729 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-12.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, with the same outcome in every group as on the RTL of run 33 (`runs/seu-12.md`, `runs/seu-11.md`) |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit dc8d466: 32 runs, 0 failed, 12,729 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-13.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, on the RTL of commit 3ed1a8f (`runs/seu-12.md`); it was not rerun on the code-phase RTL |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091; the same pass figures on the RTL of commit 3ed1a8f in `runs/release-2.md`) |
-| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-2.md`, the RTL of commit 3ed1a8f; `runs/full-6.md` on commit 5946091) |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091; the same pass figures on the RTL of commit dc8d466 in `runs/release-3.md`) |
+| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-3.md`, the RTL of commit dc8d466; `runs/release-2.md` and `runs/full-6.md` on earlier RTL) |
 | whole design placed and routed | met | all four release seeds routed, 53,392 LUT4 (63.8 %), 47,014 flip-flops, 108 DP16KD (`runs/pnr-37.md`, the RTL of commit dc8d466); CI routes seed 3 (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | met on the committed seed and two of three others, with little margin | run 37 (`runs/pnr-37.md`, the RTL of commit dc8d466, this revision's): committed seed 3 sram_clk 129.82 and corr_clk 75.18 MHz, seed 1 122.07 and 89.33, seed 4 135.67 and 82.49; seed 2 misses sram_clk at 117.98 MHz; ctrl_clk 66.87 to 71.55 and fe_clk 96.32 to 104.18 MHz. Run 35 met all four seeds on the RTL before the code-phase change. The out-of-context aim of a third above each clock is not met (Known issues 1) |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`), and CI's route of seed 3 of commit f1f0a93 gave run 35's clocks (CI dry run) |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`), and CI's route of seed 3 of commit f1f0a93 gave run 35's clocks (CI dry run); CI's route of seed 3 of commit 8999455 gave run 37's four clocks to the hundredth of a MHz (CI dry run) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-37.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-37.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 747 local triplicated registers, 13,011 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-37.md`) |
 | SRAM controller arbitration model-checked | met for the models | `make model` on commit 790fa78: the message model 411,033 states, the pipeline model 1,630,972 states and its stop configuration 551,431 states, all passing within 5 minutes each (`runs/model-1.md`); the stop configuration found three command orders, one accepted and two ruled out by the command timing (known issues 24 and 25); the larger configurations pass by hand (`runs/model-1.md`); planted faults fail as listed in `doc/sram_protocol.rst` |
-| 90 % line coverage | met | 96.9 % of RTL lines (2,689 of 2,776) over the twenty-three scenarios (`runs/release-2.md`, the RTL of commit 3ed1a8f) |
-| netlist smoke test | met | search_short, 31 checks pass on the synthesized netlist of the RTL of commit 3ed1a8f, the one placed in run 35 (`runs/release-2.md`) |
+| 90 % line coverage | met | 96.9 % of RTL lines (2,690 of 2,777) over the twenty-three scenarios (`runs/release-3.md`, the RTL of commit dc8d466) |
+| netlist smoke test | met | search_short, 31 checks pass on the synthesized netlist of the RTL of commit dc8d466, the one placed in run 37 (`runs/release-3.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M2, M3, M5 and M7 caught, M4 equivalent; M1's line was rewritten by the status link change and M1 is marked stale, and M6 drew a nonblocking assignment and is marked invalid (`tests/mutants.csv`, CI dry run); since commit e1e7b54 the drawer leaves out the `<=` of an assignment, checked in `make flow-test` |
@@ -131,10 +128,10 @@ Each item is either a missed target, a check not yet written or a weakness found
    and 135.67 MHz and corr_clk 75.18, 89.33 and 82.49 MHz. The committed seed meets corr_clk by 0.2 %,
    and seed 2 misses sram_clk at 117.98 MHz. Run 35 met every clock on all four seeds on the RTL before
    the code-phase change (`runs/pnr-35.md`), and run 36, with that change alone, on two
-   (`runs/pnr-36.md`). The out-of-context aim of about a third above each clock is not met: the SRAM
-   subsystem reached 141.44 to 147.34 MHz at 160 MHz requested (`runs/ooc-7.md`, the RTL of commit
-   3ed1a8f) and `corr_back` 91.92 to 98.39 MHz at 100 (`runs/ooc-5.md`, earlier RTL, not rerun on
-   this one). The worst paths left are control paths with 3 to 6 LUTs whose routing takes 6.5 to
+   (`runs/pnr-36.md`). The out-of-context aim of about a third above each clock is met by every
+   corr_clk unit (`corr_back` 101.19 to 105.61 MHz at 100) and by the control block on every seed
+   run, but not by the SRAM subsystem (137.06 to 152.91 MHz at 160) or an SRAM side (153.35 to 172.09
+   MHz, two of three seeds below 160) (`runs/ooc-8.md`, the RTL of commit dc8d466). The worst paths left are control paths with 3 to 6 LUTs whose routing takes 6.5 to
    12 ns: side B's scrub request against its capture slot into the SRAM issue registers, the fetched
    capture word into its parity tree, and on the committed seed the corr_clk reset vote into the
    command link's staged copies across 42 columns. A change elsewhere moves the placement and can take
@@ -163,8 +160,8 @@ Each item is either a missed target, a check not yet written or a weakness found
 3. The whole single-upset campaign of record flips only the registers whose three copies are built,
    because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
    every such register bit and every protected RAM word flipped it passed with no failed run on the
-   RTL of commit 3ed1a8f (`runs/seu-12.md`: 12,729 register bits and 61,080 RAM words), as on commit
-   b839efe before (`runs/seu-9.md`); the protected bits left out are the control block, the SRAM
+   RTL of commit dc8d466 (`runs/seu-13.md`: 12,729 register bits and 61,080 RAM words), as on commits
+   3ed1a8f and b839efe before (`runs/seu-12.md`, `runs/seu-9.md`); the protected bits left out are the control block, the SRAM
    address, control and I/O-cell registers and the front-end input cells. `make release` runs it
    without `--with-copies`, which fails, as expected, on the runs that hold flips of single copies (41
    of 65 in `runs/release-1.md`; on the RTL of run 35 it was stopped after its first failures,
@@ -255,8 +252,8 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 26 min 33 s on this machine alone (CI dry run of commit 95c0e48) and 32 min 36 s beside
-    the release runs (CI dry run of commit f1f0a93) against its aim of twenty, most of it the static
+16. CI took 26 min 33 s on this machine alone (CI dry run of commit 95c0e48) and 39 min 38 s beside
+    the full-length runs and the netlist smoke test (CI dry run of commit 8999455) against its aim of twenty, most of it the static
     placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
     and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
@@ -291,11 +288,12 @@ Each item is either a missed target, a check not yet written or a weakness found
     datapath bits. The merge's registered word-count tests (`capture_one`, `capture_none`, commit
     d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
     start could end that pass's replay at the wrong word, and no test covers it.
-23. The figures of the status table come from the RTL of commit 3ed1a8f (runs 35, seu-12, ooc-7 and
-    release-2, where `make release` on a clean checkout of that commit made them), from the model
-    (detect-6, repeated in release-2), or from the earlier runs that the table names: the pass and
-    capture figures of `runs/full-6.md`, which release-2 repeated, and the Murphi models
-    (`runs/model-1.md`). Run 25 (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and
+23. The figures of the status table come from the RTL of commit dc8d466 (run 37, placed from a
+    working tree of commit 0ed1c9a with the same RTL and repeated by the CI dry run, and runs seu-13,
+    ooc-8 and release-3, made on a clean checkout of dc8d466), from the model of commit 472c2d7 (detect-7
+    and false-alarm-5), or from the earlier runs that the table names: the datapath upset sample of
+    `runs/seu-12.md` (commit 3ed1a8f), the 35 s arithmetic of `runs/full-6.md`, whose pass figures
+    release-3 repeated, and the Murphi models (`runs/model-1.md`). Run 25 (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and
     the status links' increments, lowered sram_clk on every routed seed and was reverted, so its two
     assertions (`runs/assertions-2.md`) are not in the design. Run 29's counter reset copies were
     reverted too; run 34's counter source copies differ from them in driving reset copy units beside
@@ -332,7 +330,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     lowers the strongest pass below another pass above threshold still changes the report
     (`doc/protection.rst`). Coverage, the netlist smoke test, the full-length runs and the whole upset
     campaign were rerun on the RTL of run 35, which holds this rule (`runs/release-2.md`,
-    `runs/seu-12.md`); detection is the model's, whose runs without an upset take the same path
+    `runs/seu-12.md`), and on that of run 37 (`runs/release-3.md`, `runs/seu-13.md`); detection is the model's, whose runs without an upset take the same path
     through confirmation.
 29. The sram_directed stall checks wanted a stalled replay FIFO at exactly 510 words. After run 34
     moved the reset by one clock, side B reached 509: 5 reads followed the last level at

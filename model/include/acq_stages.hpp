@@ -94,6 +94,7 @@ Wiped wipe(int x_in_phase, int x_quadrature, int index);
 
 // replica
 uint32_t code_rate_word(int f_h);
+int64_t replica_phase(int64_t t, int64_t base, uint32_t rate_word);
 int64_t chip_count(int64_t t, int64_t base, uint32_t rate_word);
 int replica_bit(int64_t t, int64_t base, uint32_t rate_word, const std::vector<uint8_t>& code,
                 uint32_t nh_pattern, int nh_index);

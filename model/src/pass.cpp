@@ -78,7 +78,7 @@ void fill_replica_masks(const PassSetup& setup, int64_t first, int count, int16_
     int64_t start = first - (kLanes - 1);
     int total = count + kLanes - 1;
 
-    int64_t accumulator = (start - pass.base) * static_cast<int64_t>(pass.rate_word) + kStartPhase;
+    int64_t accumulator = replica_phase(start, pass.base, pass.rate_word);
     int64_t chips = accumulator >> 32;
     uint64_t fraction = static_cast<uint64_t>(accumulator) & 0xFFFFFFFFu;
     int64_t period = floor_divide(chips, kCodeLength);

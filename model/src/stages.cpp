@@ -146,10 +146,13 @@ uint32_t code_rate_word(int f_h)
     return static_cast<uint32_t>((int64_t(1) << 31) + offset);
 }
 
-int64_t chip_count(int64_t t, int64_t base, uint32_t rate_word)
+// unreduced code NCO phase in units of 2^-32 chip
+int64_t replica_phase(int64_t t, int64_t base, uint32_t rate_word)
 {
-    return ((t - base) * static_cast<int64_t>(rate_word) + kStartPhase) >> 32;
+    return (t - base) * static_cast<int64_t>(rate_word) + kStartPhase;
 }
+
+int64_t chip_count(int64_t t, int64_t base, uint32_t rate_word) { return replica_phase(t, base, rate_word) >> 32; }
 
 int replica_bit(int64_t t, int64_t base, uint32_t rate_word, const std::vector<uint8_t>& code,
                 uint32_t nh_pattern, int nh_index)

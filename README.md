@@ -82,15 +82,17 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 8999455 with an empty `HOME` and
-`CI=true`: it passed in 39 min 38 s on a machine shared with the full-length
-runs and the netlist smoke test, with the twenty-three scenarios under the
-bound link send assertion, the SRAM subsystem unit test, the FIFO and scrub
-engine unit tests, the upset sample (seed 214147677, 36 register flips
-agreeing again within 256 clocks and 360 RAM words), M2, M3, M5 and M7 caught,
-and seed 3 routed and packed with the figures of run 37 to the hundredth of a
-MHz (corr_clk 75.18 and sram_clk 129.82 MHz). The commits after 8999455 change
-the README and run records only, and `make docs` was rerun on them.
+run is `.ci/run` on a fresh clone of commit 06531f5 with an empty `HOME` and
+`CI=true`: it passed in 27 min 6 s on this machine alone, with the
+twenty-three scenarios under the bound link send assertion, the SRAM subsystem
+unit test, the FIFO and scrub engine unit tests, the upset sample (seed
+285928006, 36 register flips agreeing again within 256 clocks and 360 RAM
+words), M2, M3, M5 and M7 caught, and seed 3 routed and packed with the figures
+of run 37 to the hundredth of a MHz (corr_clk 75.18 and sram_clk 129.82 MHz).
+The dry run of commit 8999455 before it passed in 39 min 38 s beside the
+full-length runs. Commit 06531f5 changes the model's code NCO phase into one
+function with no value changed, and the commits after it change the README
+only, with `make docs` rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -106,7 +108,7 @@ the README and run records only, and `make docs` was rerun on them.
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-3.md`, the RTL of commit dc8d466; `runs/release-2.md` and `runs/full-6.md` on earlier RTL) |
 | whole design placed and routed | met | all four release seeds routed, 53,392 LUT4 (63.8 %), 47,014 flip-flops, 108 DP16KD (`runs/pnr-37.md`, the RTL of commit dc8d466); CI routes seed 3 (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | met on the committed seed and two of three others, with little margin | run 37 (`runs/pnr-37.md`, the RTL of commit dc8d466, this revision's): committed seed 3 sram_clk 129.82 and corr_clk 75.18 MHz, seed 1 122.07 and 89.33, seed 4 135.67 and 82.49; seed 2 misses sram_clk at 117.98 MHz; ctrl_clk 66.87 to 71.55 and fe_clk 96.32 to 104.18 MHz. Run 35 met all four seeds on the RTL before the code-phase change. The out-of-context aim of a third above each clock is not met (Known issues 1) |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`), and CI's route of seed 3 of commit f1f0a93 gave run 35's clocks (CI dry run); CI's route of seed 3 of commit 8999455 gave run 37's four clocks to the hundredth of a MHz (CI dry run) |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`), and CI's route of seed 3 of commit f1f0a93 gave run 35's clocks (CI dry run); CI's routes of seed 3 of commits 8999455 and 06531f5 gave run 37's four clocks to the hundredth of a MHz (CI dry run) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-37.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,034 crossings, 0 failures (`runs/pnr-37.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 747 local triplicated registers, 13,011 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-37.md`) |
@@ -252,7 +254,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 26 min 33 s on this machine alone (CI dry run of commit 95c0e48) and 39 min 38 s beside
+16. CI took 27 min 6 s on this machine alone (CI dry run of commit 06531f5) and 39 min 38 s beside
     the full-length runs and the netlist smoke test (CI dry run of commit 8999455) against its aim of twenty, most of it the static
     placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
     and the upset sample.

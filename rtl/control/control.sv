@@ -244,7 +244,7 @@ module control
   logic [TIMER_BITS-1:0] timer;
   logic [5:0] hold_count;
   logic [2:0] reset_request;
-  logic [1:0] sram_tag, corr_tag;
+  logic [1:0] sram_tag, corr_tag, capture_tag;
   logic [1:0] sram_operation, corr_operation;
 
   logic map_clear_owed;
@@ -784,6 +784,7 @@ module control
       reset_request <= '0;
       sram_tag <= '0;
       corr_tag <= '0;
+      capture_tag <= '0;
       sram_operation <= SRAM_CAPTURE;
       corr_operation <= CORR_CODE_LOAD;
       launch <= 1'b0;
@@ -879,6 +880,7 @@ module control
           end else if (!sram_pending) begin
             sram_operation <= SRAM_CAPTURE;
             sram_tag <= next_tag(sram_tag);
+            capture_tag <= next_tag(sram_tag);
             sram_start <= 1'b1;
             state <= CAPTURE_SRAM;
           end
@@ -944,11 +946,17 @@ module control
           state <= CAPTURE_SETTLE;
         end
 
+        // a reset of the sram_clk domain is answered by a snapshot sent in the reset, whose reset
+        // tag is that of the capture or of a stop that arrived before the reset
         CAPTURE_SETTLE:
           if (sram_status_valid && sram_status.tag == sram_tag && !sram_pending && !sram_start) begin
             capture_count <= sram_status.capture_count;
             state <= CAPTURE_END;
-          end else if (timer == '0 || sram_lost) begin
+          end else if (sram_status_valid && sram_status.reset_tag != '0
+                       && (sram_status.reset_tag == capture_tag || sram_status.reset_tag == sram_tag)) begin
+            capture_count <= sram_status.capture_count;
+            state <= CAPTURE_END;
+          end else if (timer == '0) begin
             state <= CAPTURE_END;
           end
 

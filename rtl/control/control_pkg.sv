@@ -27,6 +27,7 @@ package control_pkg;
   // sram_clk snapshot, counters as increments since the previous snapshot
   typedef struct packed {
     logic [1:0] tag;
+    logic [1:0] reset_tag;
     logic capture_complete;
     logic [22:0] capture_count;
     logic [15:0] ecc_a_corrected;

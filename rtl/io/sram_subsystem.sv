@@ -18,7 +18,10 @@ module sram_subsystem (
   input  logic        replay_start,
   input  logic [22:0] replay_words,
   input  logic        stop,
+  input  logic        command_seen,
+  input  logic [1:0]  command_tag,
   output logic [22:0] capture_count,
+  output logic [1:0]  reset_echo,
   output logic        capture_complete,
   output logic        replay_busy,
   output logic [15:0] ecc_a_corrected,
@@ -43,12 +46,10 @@ module sram_subsystem (
   output logic [3:0]  sram_b_bw_n
 );
 
-  // the domain reset, registered in three copies for the shared logic, its word counts and
-  // each side
+  // the domain reset, registered in three copies for the shared logic and each side
   logic rst, count_rst, side_a_rst, side_b_rst;
 
   reset_copies shared_reset_copies (.clk, .reset_in(reset_source), .rst, .rst_next());
-  reset_copies count_reset_copies (.clk, .reset_in(reset_source), .rst(count_rst), .rst_next());
   reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst), .rst_next());
   reset_copies side_b_reset_copies (.clk, .reset_in(reset_source), .rst(side_b_rst), .rst_next());
 
@@ -65,6 +66,10 @@ module sram_subsystem (
   logic counter_rst;
 
   reset_copies counter_reset_copies (.clk, .reset_in(counter_source), .rst(counter_rst), .rst_next());
+
+  // the word counts keep their values through a domain reset, so that CAPTURE_COUNT still gives
+  // the words written when a reset ends the capture; a capture start reloads them
+  reset_copies count_reset_copies (.clk, .reset_in(counter_source), .rst(count_rst), .rst_next());
 
   // the word ranges of each side have their own copies, because their resets reach every bit
   logic range_rst [2];
@@ -214,6 +219,33 @@ module sram_subsystem (
     .clk, .rst(1'b0), .d(count_partial - unwritten_held), .q(capture_count)
   );
 
+  // reset echo: the tag of the last command, given once the domain has been in reset for four
+  // clocks, when the last write granted before the reset has reached capture_count. A snapshot
+  // that carries it therefore carries the final count. A command clears it, and no command
+  // arrives while the domain is in reset.
+  logic [1:0] last_tag;
+  logic [3:0] reset_age;
+
+  voted_register #(.WIDTH(2)) last_tag_register (
+    .clk, .rst(count_rst), .d(command_seen ? command_tag : last_tag), .q(last_tag)
+  );
+  voted_register #(.WIDTH(4)) reset_age_register (.clk, .rst(1'b0), .d({reset_age[2:0], rst}), .q(reset_age));
+  voted_register #(.WIDTH(2)) reset_echo_register (
+    .clk, .rst(count_rst), .d(command_seen ? 2'd0 : (rst && reset_age[3] ? last_tag : reset_echo)), .q(reset_echo)
+  );
+
+`ifdef VERILATOR
+  logic [22:0] count_before;
+  logic [1:0]  echo_before;
+
+  always_ff @(posedge clk) begin
+    count_before <= capture_count;
+    echo_before <= reset_echo;
+    if (!count_rst && echo_before != '0 && reset_echo != '0)
+      assert (capture_count == count_before) else $error("capture count moved after the reset echo");
+  end
+`endif
+
   // capture fifo reads, one word every six cycles
   // words ahead of the first-word flag are left from an earlier capture and
   // are dropped
@@ -321,8 +353,9 @@ module sram_subsystem (
   voted_register #(.WIDTH(1)) slot_enable_register (.clk, .rst, .d(capturing), .q(slot_enable));
 
   for (genvar side = 0; side < 2; side++) begin : slot
-    voted_register #(.WIDTH(1)) granted_register (.clk, .rst, .d(granted[side]), .q(granted_seen[side]));
-    voted_register #(.WIDTH(1)) granted_high_register (.clk, .rst, .d(granted[side]), .q(granted_high[side]));
+    // no reset here: a write issued in the clock before the reset is counted after it
+    voted_register #(.WIDTH(1)) granted_register (.clk, .rst(1'b0), .d(granted[side]), .q(granted_seen[side]));
+    voted_register #(.WIDTH(1)) granted_high_register (.clk, .rst(1'b0), .d(granted[side]), .q(granted_high[side]));
 
     voted_register #(.WIDTH(1)) load_register (.clk, .rst, .d(take_fetched && target == side), .q(slot_load[side]));
     voted_register #(.WIDTH(1)) busy_register (

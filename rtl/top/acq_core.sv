@@ -157,7 +157,7 @@ module acq_core
   // sram side
   logic sram_command_valid;
   sram_command_t sram_received;
-  logic [1:0] sram_echo;
+  logic [1:0] sram_echo, sram_reset_echo;
   logic [22:0] capture_count;
   logic capture_complete;
   logic [15:0] ecc_a_corrected, ecc_a_uncorrectable, ecc_b_corrected, ecc_b_uncorrectable;
@@ -184,7 +184,8 @@ module acq_core
     .replay_start(sram_command_valid && sram_received.operation == SRAM_REPLAY),
     .replay_words(sram_received.words),
     .stop(sram_command_valid && sram_received.operation == SRAM_STOP),
-    .capture_count(capture_count), .capture_complete(capture_complete), .replay_busy(),
+    .command_seen(sram_command_valid), .command_tag(sram_received.tag),
+    .capture_count(capture_count), .reset_echo(sram_reset_echo), .capture_complete(capture_complete), .replay_busy(),
     .ecc_a_corrected(ecc_a_corrected), .ecc_a_uncorrectable(ecc_a_uncorrectable),
     .ecc_b_corrected(ecc_b_corrected), .ecc_b_uncorrectable(ecc_b_uncorrectable),
     .sram_a_clk(sram_a_clk), .sram_a_addr(sram_a_addr), .sram_a_dq(sram_a_dq), .sram_a_ce_n(sram_a_ce_n),
@@ -194,10 +195,11 @@ module acq_core
     .sram_b_we_n(sram_b_we_n), .sram_b_adv_ld_n(sram_b_adv_ld_n), .sram_b_oe_n(sram_b_oe_n),
     .sram_b_bw_n(sram_b_bw_n));
 
-  // the sram counters survive a reset of their own domain, so their increments are too
-  snapshot_link #(.LEVEL_BITS(26), .COUNTERS(4)) sram_status_link (
+  // the sram counters survive a reset of their own domain, so their increments are too, and the
+  // link goes on sending in that reset to report the words a capture wrote
+  snapshot_link #(.LEVEL_BITS(28), .COUNTERS(4), .SEND_IN_RESET(1'b1)) sram_status_link (
     .src_clk(sram_clk), .src_rst(sram_rst), .src_rst_next(sram_rst_next), .counter_source(sram_counter_source),
-    .levels({sram_echo, capture_complete, capture_count}),
+    .levels({sram_echo, sram_reset_echo, capture_complete, capture_count}),
     .totals({ecc_a_corrected, ecc_a_uncorrectable, ecc_b_corrected, ecc_b_uncorrectable}),
     .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(sram_status_valid), .dst_data(sram_status));
 

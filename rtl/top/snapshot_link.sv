@@ -1,6 +1,7 @@
 module snapshot_link #(
   parameter int LEVEL_BITS = 8,
-  parameter int COUNTERS = 1
+  parameter int COUNTERS = 1,
+  parameter bit SEND_IN_RESET = 1'b0
 ) (
   input  logic src_clk,
   input  logic src_rst,
@@ -15,9 +16,18 @@ module snapshot_link #(
 );
 
   // the counters' reset, registered in three copies beside the link like every domain reset
-  logic counter_rst;
+  logic counter_rst, counter_rst_next;
 
-  reset_copies counter_reset_copies (.clk(src_clk), .reset_in(counter_source), .rst(counter_rst), .rst_next());
+  reset_copies counter_reset_copies (
+    .clk(src_clk), .reset_in(counter_source), .rst(counter_rst), .rst_next(counter_rst_next)
+  );
+
+  // a link that sends in reset takes the counters' reset, so its snapshots go on through a reset of
+  // its domain
+  logic link_rst, link_rst_next;
+
+  assign link_rst = SEND_IN_RESET ? counter_rst : src_rst;
+  assign link_rst_next = SEND_IN_RESET ? counter_rst_next : src_rst_next;
 
   logic [2:0] send_copies;
   logic [2:0][16*COUNTERS-1:0] sent_copies;
@@ -38,11 +48,11 @@ module snapshot_link #(
   // a snapshot is sent only in a clock after busy was low, and busy can have risen since only
   // with the reset, so the handshake loads exactly when send is set outside the reset. Leaving
   // busy out keeps the synchronized acknowledge off the select of the counts.
-  assign send_next = !src_rst && !busy && !send_voted;
+  assign send_next = !link_rst && !busy && !send_voted;
 
   // the load of the counts is registered a clock ahead from the next send and the next reset, one
   // copy for each copy of the counts, so that no vote stands in front of their select
-  assign load_next = send_next && !src_rst_next;
+  assign load_next = send_next && !link_rst_next;
 
   for (genvar copy = 0; copy < 3; copy++) begin : snapshot_copy
     // verilator lint_off PROCASSINIT
@@ -62,7 +72,7 @@ module snapshot_link #(
   end
 
   cdc_handshake #(.WIDTH(LEVEL_BITS + 16 * COUNTERS), .SEND_AHEAD(1'b1)) link (
-    .src_clk(src_clk), .src_rst(src_rst), .src_send(send_voted), .src_send_next(send_next),
+    .src_clk(src_clk), .src_rst(link_rst), .src_send(send_voted), .src_send_next(send_next),
     .src_data({levels, increments}),
     .src_busy(busy), .src_dropped(),
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(dst_valid), .dst_data(dst_data));

@@ -52,6 +52,12 @@ module clock_reset (
   reset_sync ctrl_board_reset (.clk(ctrl_clk), .reset_in({3{~reset_n}}), .rst(ctrl_rst));
 
   reset_sync sram_board_reset (.clk(sram_clk), .reset_in({3{board_reset}}), .rst(sram_board_rst));
+
+  // the sram counters and word counts keep running through a lock loss, as the control block does,
+  // so that a capture ended by the loss still reports the words it wrote
+  logic sram_counter_rst;
+
+  reset_sync sram_counter_reset (.clk(sram_clk), .reset_in({3{~reset_n}}), .rst(sram_counter_rst));
   reset_sync sram_request_reset (.clk(sram_clk), .reset_in(sram_request), .rst(sram_request_rst));
   reset_copies sram_reset_copies (.clk(sram_clk), .reset_in(sram_reset_source), .rst(sram_rst), .rst_next());
 
@@ -82,7 +88,7 @@ module clock_reset (
 
     (* keep *) always_ff @(posedge sram_clk) begin
       sram <= sram_board_rst | sram_request_rst;
-      sram_counter <= sram_board_rst;
+      sram_counter <= sram_counter_rst;
     end
 
     (* keep *) always_ff @(posedge corr_clk) begin

@@ -39,8 +39,8 @@ ctrl_clk              fe_clk               capture arm with word count and      
                                            requantization threshold (31 bits)              held
 ctrl_clk              sram_clk             tag, capture, replay or stop, word count        ``command_port``            16.7 ns
                                            (27 bits)
-sram_clk              ctrl_clk             status snapshot: tag echo, capture count and    ``snapshot_link``           40.0 ns
-                                           completion, ECC increments (90 bits)
+sram_clk              ctrl_clk             status snapshot: tag echo, reset tag, capture   ``snapshot_link``           40.0 ns
+                                           count and completion, ECC increments (92 bits)
 ctrl_clk              corr_clk             tag, code load, pass start or pass abort,       ``command_port``, pass      26.7 ns
                                            G2 start state, pass parameters (205 bits)      parameters held during
                                                                                            the pass
@@ -101,11 +101,23 @@ before the command is never mistaken for its answer. Snapshots are sent again
 whenever their handshake is free. Counters travel in them as increments since
 the previous snapshot, so the totals kept in the control block survive a reset
 of the counting domain. The counters and the record of what has been sent are
-cleared only by the domain's board reset (``sram_counter_source``,
+cleared only by the domain's counter reset (``sram_counter_source``,
 ``corr_counter_source``, each registered in reset copies beside its counters
-like the domain reset below), which follows ``reset_n`` and PLL lock loss, so a count
-made shortly before a host or pass-recovery reset of its domain is sent after
-it. The pass report carries the tag and the map entry of its pass, and both
+like the domain reset below), so a count made shortly before a host or
+pass-recovery reset of its domain is sent after it. The corr_clk counter reset
+follows ``reset_n`` and PLL lock loss. The sram_clk counter reset follows
+``reset_n`` alone, as the control block does, so the SRAM counters keep running
+through a lock loss.
+
+The SRAM status link takes the counter reset in place of the domain reset, so it
+goes on sending while the sram_clk domain is in reset. The capture's counts of
+words written take the counter reset too and are reloaded by each capture
+command, so they hold the words written through the reset. From the fourth
+clock of a domain reset its snapshots carry a reset tag, the tag of the last
+command that arrived before the reset. By then the last write granted before
+the reset has reached the capture count, so a snapshot with a reset tag carries
+the final count. The reset tag is 0 until the first domain reset and is cleared
+by the next command. The pass report carries the tag and the map entry of its pass, and both
 must match.
 
 Triplicated signals cross as three separately synchronized copies and are voted
@@ -197,8 +209,8 @@ synchronizer outputs, and then in two stages of three copies
 (``reset_copies``), each stage voted, so that each reset net leaves
 flip-flops through at most one LUT and still no single flip-flop can reset the
 domain. There is one such unit beside each unit of the domain, all loaded from
-the same three source copies: each FIFO side, the SRAM subsystem's shared logic, its
-word counts, each side's word ranges and each SRAM side's controller, replay
+the same three source copies: each FIFO side, the SRAM subsystem's shared logic,
+each side's word ranges and each SRAM side's controller, replay
 reads and scrub engine, the correlator front and its replay merge, each
 lane quadrant, the back end, the result map, the pass completion and the
 domain's links. Each
@@ -268,7 +280,12 @@ ctrl_clk    Reset by ``reset_n`` only, which resets every domain.      Every reg
 ==========  =========================================================  ========================================
 
 ``CAPTURE_COUNT`` gives the words written to the SRAMs when a capture ends
-early.
+early. When a reset of the sram_clk domain ends it, from ``DOMAIN_RESET`` bit 1
+or a PLL lock loss, the control block takes the count from the first snapshot
+whose reset tag is that of the capture command or of a stop that arrived before
+the reset. A capture whose sram_clk has stopped gets no such snapshot. It ends
+after ``SETTLE_TIME`` (4,096 ctrl_clk cycles, 81.9 us) with the count of the
+last snapshot before the reset, which can leave out the last words written.
 
 An SRAM write that has started finishes before its controller is reset. The
 late-write data of a cycle already issued is driven on the SRAM's second

@@ -241,6 +241,7 @@ module control
   logic code_loaded;
   logic attempt;
   logic capture_aborted;
+  logic capture_delivered;
   logic [TIMER_BITS-1:0] timer;
   logic [5:0] hold_count;
   logic [2:0] reset_request;
@@ -779,6 +780,7 @@ module control
       code_loaded <= 1'b0;
       attempt <= 1'b0;
       capture_aborted <= 1'b0;
+      capture_delivered <= 1'b0;
       timer <= '0;
       hold_count <= '0;
       reset_request <= '0;
@@ -834,6 +836,7 @@ module control
               capture_irregular <= 1'b0;
               capture_count <= '0;
               capture_aborted <= 1'b0;
+              capture_delivered <= 1'b0;
               timer <= TIMER_BITS'(SETTLE_TIME);
               state <= CAPTURE_SRAM_SEND;
             end else if (command_search && !command_capture && capture_valid
@@ -887,6 +890,7 @@ module control
 
         CAPTURE_SRAM:
           if (sram_delivered) begin
+            capture_delivered <= 1'b1;
             timer <= TIMER_BITS'(SETTLE_TIME);
             state <= CAPTURE_ARM_SEND;
           end else if (sram_lost || timer == '0) begin
@@ -947,14 +951,17 @@ module control
         end
 
         // a reset of the sram_clk domain is answered by a snapshot sent in the reset, whose reset
-        // tag is that of the capture or of a stop that arrived before the reset
+        // tag is that of the capture or of a stop that arrived before the reset. The word counts
+        // outlive a reset, so a capture command that never arrived keeps its count of 0.
         CAPTURE_SETTLE:
           if (sram_status_valid && sram_status.tag == sram_tag && !sram_pending && !sram_start) begin
-            capture_count <= sram_status.capture_count;
+            if (capture_delivered)
+              capture_count <= sram_status.capture_count;
             state <= CAPTURE_END;
           end else if (sram_status_valid && sram_status.reset_tag != '0
                        && (sram_status.reset_tag == capture_tag || sram_status.reset_tag == sram_tag)) begin
-            capture_count <= sram_status.capture_count;
+            if (capture_delivered)
+              capture_count <= sram_status.capture_count;
             state <= CAPTURE_END;
           end else if (timer == '0) begin
             state <= CAPTURE_END;

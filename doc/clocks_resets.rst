@@ -89,8 +89,9 @@ Gray or synchronizer input fed by more than one register, or a synchronizer
 copy fed from a register of another copy, fails the check.
 nextpnr-ecp5 treats the four clocks as unrelated, because the PLL outputs have
 no common driver in its analysis. It therefore times none of these paths, and
-the script is their only bound. On the routes of seeds 1 and 3 it lists 677
-crossings, all marked and within their bounds (``runs/pnr-6.md``).
+the script is their only bound. The number of crossings that it lists on the
+release routes, and its result, are given in the status table of
+``README.md``.
 
 Every command to the sram_clk and corr_clk domains carries a 2-bit tag, which
 counts 1, 2, 3 and repeats. The receiving domain echoes the tag of the last
@@ -295,11 +296,13 @@ SRAM pins                      A started write finishes, then ``ce_n`` stays hig
 
 A capture command whose handshake is dropped because the fe_clk or sram_clk
 domain is in reset ends the capture at once with ``CAPTURE_STATUS`` bit 4 (bit
-3 when the front-end clock is lost) and a count of 0. A pass start or code load
-dropped because the corr_clk domain is in reset fails the pass at once, and the
-pass is recovered as after an expired time limit (:doc:`pass_structure`). A
-command sent after its domain has left reset is accepted, and one whose request
-meets the reset is dropped as above.
+3 when the front-end clock is lost) and a count of 0. A pass sends no command
+while the sram_clk or corr_clk domain is in reset, and waits for it within its
+time limit. A command that a reset drops during its transfer fails the pass at
+once, and the pass is recovered as after an expired time limit
+(:doc:`pass_structure`, Pass time limit). A command sent after its domain has
+left reset is accepted, and one whose request meets the reset is dropped as
+above.
 
 Asynchronous FIFOs
 ------------------

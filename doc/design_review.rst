@@ -123,8 +123,8 @@ and be refreshed from the vote.
      - medium
      - The 35 s limit applies to each satellite's search from its search
        command to its interrupt, and the overhead is capped at 1 ms a pass.
-     - full-length runs (``make full-length``, runs/full-1.md), 2.6 us
-       between passes, and confirm_limit for the run limit
+     - full-length runs (``make full-length``, overhead between passes in
+       the status table of ``README.md``), and confirm_limit for the run limit
    * - R13
      - A port A computer that fails before it starts the watchdog locks the
        spare out for good, and after a failover a failed port B computer can

@@ -58,9 +58,13 @@ Byte    MOSI                    MISO
 The command is 0x57 for a write and 0x52 for a read. The CRC is CRC-8 with
 polynomial 0x07, initial value 0xFF, no reflection and no final XOR. A frame
 whose CRC is wrong, or whose command is neither value, changes nothing, returns
-status bit 0 set and read data 0, and is counted in the port's CRC errors. A
-frame of any other length changes nothing and is counted in the port's frame
-errors.
+status bit 0 set and read data 0, and is counted in the port's CRC errors.
+
+Every ``cs_n`` low period is a frame, apart from one that began before the
+control domain left reset (:doc:`clocks_resets`, Ports during reset). A frame
+of another length changes nothing and is counted in the port's frame errors. It
+is also counted as a CRC error when its bytes 0 to 7 arrived with a wrong CRC or
+command.
 
 A read is performed when byte 7 has been checked, and its data are returned in
 bytes 9 to 12 of the same frame. A write takes effect at the end of a good
@@ -87,7 +91,9 @@ Port ownership
 
 Port A owns the engine after reset. Only the owner's writes take effect and
 only the owner's reads return data. A frame from the other port changes
-nothing, and its status has bit 1 clear and bit 2 set, with read data 0.
+nothing, and its status has bit 1 clear and bit 2 set, with read data 0. CRC
+and frame errors are counted on both ports, owner or not, and a CRC error sets
+status bit 0 beside bit 2.
 
 The watchdog runs from reset. The owner must write the key 0x5AFED06E to
 ``WATCHDOG_KEY`` at least once every ``WATCHDOG_TIMEOUT`` milliseconds. When
@@ -95,13 +101,16 @@ the watchdog expires, ownership passes to the other port, ``FAILOVER`` is set
 in ``IRQ_STATUS``, and the watchdog restarts. Ownership passes back the same
 way, so a computer that is working gains control within one timeout whichever
 port it uses and whatever state the other port is in. The timeout cannot be
-disabled, and a write of 0 to ``WATCHDOG_TIMEOUT`` is ignored.
+disabled, and a write of 0 to ``WATCHDOG_TIMEOUT`` is ignored. A new timeout
+counts from the last restart, so a value below the time since then expires at
+the next millisecond.
 
 Registers
 ---------
 
 Addresses are word addresses. Reserved bits read 0 and ignore writes.
-Unmapped addresses read 0 with status bit 3 set.
+Unmapped addresses read 0 with status bit 3 set. ``COMMAND`` and
+``WATCHDOG_KEY`` read 0.
 
 ===============  ========================  ======  ==============  ==========================================
 Address          Name                      Access  Reset           Fields
@@ -124,7 +133,8 @@ Address          Name                      Access  Reset           Fields
 0x0015           ``THRESHOLD``             RW      0x1AB0          [15:0] detection ratio, unsigned Q4.12
 0x0016           ``REQUANT_THRESHOLD``     RW      95              [7:0] 2-bit magnitude threshold
 0x0018           ``CAPTURE_WORDS``         RW      0x400000        [22:0] words to capture and replay,
-                                                                   1 to 0x400000
+                                                                   1 to 0x400000, a search replays the
+                                                                   count written before its command
 0x0019           ``BLOCKS_PER_PASS``       RW      142             [7:0] blocks in a pass, 1 to 255
 0x001A           ``WINDOW_FIRST``          RW      0               [6:0] first window searched
 0x001B           ``WINDOW_COUNT``          RW      84              [6:0] windows searched
@@ -142,7 +152,9 @@ Address          Name                      Access  Reset           Fields
                                                                    [17:16] hypothesis, [24:18] window,
                                                                    [31:25] 0
 0x0027           ``RESULT_PASS``           RO      0               [8:0] map entry of the reported values
-0x0028           ``SEARCH_PROGRESS``       RO      0               [8:0] passes done, [24:16] pass errors
+0x0028           ``SEARCH_PROGRESS``       RO      0               [8:0] passes and confirmation runs
+                                                                   finished, failed ones included,
+                                                                   [24:16] pass errors
 0x0030           ``CAPTURE_STATUS``        RO      0               see below
 0x0031           ``CAPTURE_COUNT``         RO      0               [22:0] words written to SRAM
 0x0040           ``ECC_SRAM_A``            RO      0               [15:0] corrected, [31:16] uncorrectable
@@ -223,7 +235,8 @@ During a capture it resets the fe_clk domain and stops the SRAM side, and
 ``CAPTURE_STATUS`` then reads done with no cause bit. During a search it sends
 a pass abort and a stop if a pass is running, and then resets the sram_clk and
 corr_clk domains, which empties the replay FIFOs. ``RESULT_STATUS`` bit 0 stays
-clear. An abort raises no interrupt.
+clear, and an aborted search leaves the result registers as they stood. An
+abort raises no interrupt.
 
 The owner's interrupt pin is high while a bit of ``IRQ_STATUS`` is set whose
 ``IRQ_ENABLE`` bit is set, and the other port's pin is low.
@@ -251,7 +264,8 @@ result map returns the word five corr_clk cycles after the request reaches
 that domain, or six when a pass writes the map in the same cycle, so the
 crossings and the map together take well under one SPI byte. When the
 read cannot start, because the corr_clk domain is in reset or an earlier map
-read is still in progress, it returns 0 with status bit 3 set. A read whose
+read is still in progress, it returns 0 with status bit 3 set, except before
+a search's code load has finished (below). A read whose
 data have not arrived by the last rising SCK edge of byte 8 returns 0 with
 status bit 3 clear.
 
@@ -260,8 +274,8 @@ reads 0 (valid clear) until its pass writes it, and the entry of a pass that
 fails twice stays clear. The clear takes 512 corr_clk cycles (6.8 us) and runs
 alongside the longer code load that precedes the first pass. Until that code
 load has finished, a read of ``RESULT_MAP`` returns 0 with status bit 3 clear
-and does not reach the map, and a corr_clk reset makes the search clear the map
-again. A search aborted in that time leaves map reads at 0 until a later search
+and does not reach the map, also while the corr_clk domain is in reset, and a
+corr_clk reset makes the search clear the map again. A search aborted in that time leaves map reads at 0 until a later search
 has cleared the map. At any other time the entries keep their contents through a
 corr_clk reset.
 

@@ -145,59 +145,20 @@ across the device from its pins.
 Resources
 ---------
 
-Synthesis of the whole design (yosys ``synth_ecp5 -nowidelut``) gives the
-cells below. The control block is a single copy in these figures, because its
-triplication is not yet built.
+The cell counts of the whole design after placement and routing, and its
+share of the device, are given with their run record in the status table of
+``README.md``. Each transform keeps its bin store in eighteen 4096 x 4 block
+RAMs, so that no group select gathers the banks, which takes 72 block RAMs
+where five 512 x 72 banks took 40 (``runs/pnr-6.md``). The requirements' unit
+table (54,700 LUTs, 126 block RAMs and 88 multipliers) lists estimates, and the
+design neither pads nor cuts its units toward them.
 
-===================  ========
-Cell                 Count
-===================  ========
-LUT4                 27,541
-CCU2C (two LUT4)     8,925
-flip-flops           40,544
-DP16KD               108
-MULT18X18D           24
-TRELLIS_DPR16X4      41
-===================  ========
-
-This is about 45.4k LUT4 equivalents against the 54,700 LUTs estimated in the
-requirements, 108 block RAMs against 126, and 24 multipliers against 88
-(synthesis of commit 6b947ab). Each transform keeps its bin store in eighteen
-4096 x 4 block RAMs, so that no group select gathers the banks, which takes 72
-block RAMs where five 512 x 72 banks took 40 (``runs/pnr-6.md``). After
-placement and routing on the committed seed the design uses 56 % of the
-device's LUTs and 51 % of its block RAMs (``runs/pnr-8.md``). The
-requirements' unit table lists estimates, and the design neither pads nor cuts
-its units toward them.
-
-Each unit placed and routed alone by nextpnr-ecp5 for speed grade 7 gives the
-figures below.
-
-===================  ===================================  ===============  ==========
-Unit                 Cells                                Fmax (MHz)       Clock (MHz)
-===================  ===================================  ===============  ==========
-``lane_quadrant``    7,169 LUT4 with carry, 5,795 FF      126.9            75
-``corr_front``       2,159 LUT4, 2 DP16KD                 127.9            75
-``corr_back``        4,871 LUT4, 944 CCU2C, 70 DP16KD,    108.4 (heap      75
-                     24 MULT18X18D                        placer)
-``block_transform``                                       134.6            75
-``nc_accumulator``                                        149.1            75
-``control``          3,410 LUT4, 400 CCU2C, 26            68.9 and 79.4    50
-                     TRELLIS_DPR16X4                      (two seeds)
-``sram_subsystem``   1,363 LUT4, 232 CCU2C                166.0 to 182.8   120
-                                                          (four seeds,
-                                                          no I/O cells)
-``capture_unit``                                          137.9            40.92
-===================  ===================================  ===============  ==========
-
-The ``block_transform`` figure is from its earlier bin store of five grouped
-banks. The control and SRAM figures are recorded in ``runs/ooc-1.md``, and the
-later figures of the SRAM sides and of the pipelined corr_clk units (corr_front
-121.2 and 125.3 MHz, lane_quadrant 117.7 and 121.3 MHz, seeds 1 and 2) in
-``runs/ooc-2.md`` and ``runs/ooc-3.md``. The SRAM
-subsystem's run replaces its I/O cells by fabric registers, because the
-out-of-context flow does not take them, so only the whole-design route shows
-the distance to the pins.
+Each unit can also be placed and routed alone by nextpnr-ecp5 for speed grade
+7 (``make ooc``), with an aim of about a third above its clock. The figures of
+the present RTL against that aim are given in the known issues of
+``README.md``. The SRAM subsystem's run replaces its I/O cells by fabric
+registers, because the out-of-context flow does not take them, so only the
+whole-design route shows the distance to the pins.
 
 Detection budget
 ----------------

@@ -124,8 +124,9 @@ cross-multiplication, and equal ratios go to the lower pass index. The control
 block keeps the 9 best, because each candidate that is not confirmed uses two
 runs and no more than 9 can be tried within the 17 confirmation runs.
 
-The best candidate not yet tried is run again with its hypothesis and window,
-and each confirmation run is written to the next free map entry from 336 up.
+The best candidate not yet tried is run again with its hypothesis and window.
+Each confirmation run takes the next entry from 336 up, also one that fails
+twice, whose entry stays clear.
 Two runs are equal when they give the same cell, bin, peak and floor. The floor
 is compared because an upset that lowers the floor of a noise pass raises its
 ratio above threshold while a clean rerun repeats its cell, bin and peak.
@@ -187,24 +188,22 @@ upset. The search done interrupt is then raised.
 Search time
 -----------
 
-The 35 s limit runs from the search command to the search done interrupt. The
-full-length simulation (``runs/full-1.md``) gives the figures below, each at
-its nominal clock.
+The 35 s limit runs from the search command to the search done interrupt. A
+search takes the steps below.
 
-=================================  ======================  ==========================================
-Step                               Time                    Content
-=================================  ======================  ==========================================
-Search command to the first pass   0.139 ms                result map clear, code load, pass
-                                                           parameters
-Pass                               97.867 ms               7,340,032 clocks of replay at 300 Msps
-End of a pass to the next start    0.0026 ms               the last block ends at least 25,583 clocks
-                                                           before the replay, so the result is ready
-                                                           at its end
-Last run to the interrupt          0.003 ms                candidate selection and the report
-=================================  ======================  ==========================================
+=================================  ==============================================================
+Step                               Content
+=================================  ==============================================================
+Search command to the first pass   result map clear, code load, pass parameters
+Pass                               7,340,032 clocks of replay at 300 Msps (97.867 ms)
+End of a pass to the next start    the last block ends at least 25,583 clocks before the replay,
+                                   so the result is ready at its end
+Last run to the interrupt          candidate selection and the report
+=================================  ==============================================================
 
-The totals are given with the derived figures of :doc:`overview`. With all 17
-confirmation runs a search ends 0.45 s before the limit.
+The times of these steps measured in the full-length runs are given in the
+status table of ``README.md``, and the search time that follows from them is
+derived in :doc:`overview`.
 
 Each pass that expires (Pass time limit) adds 110 ms and a code load, and its
 repeat is not counted as a confirmation run. The search with all 17 runs
@@ -219,8 +218,17 @@ start, code load included. On expiry the sequencer sets the time-limit bit of
 ``RESULT_STATUS``, resets the sram_clk and corr_clk domains, loads the code
 again and repeats the pass once. If the repeat also expires, the pass is
 counted in ``SEARCH_PROGRESS`` as a pass error and the search goes on with the
-next pass. A pass whose command is dropped by a domain in reset fails at once
-and is treated in the same way.
+next pass.
+
+A pass sends no command while the sram_clk or corr_clk domain is in reset, and
+waits for it within its time limit. A command that a reset drops during its
+transfer fails the pass at once, and the pass is treated as after an expiry.
+With ``DOMAIN_RESET`` bit 1 or 2 held from before a search command, each pass
+therefore waits out its limit twice (220 ms) and is then counted as a pass
+error. A domain released in time lets the pass run normally. The replay takes
+97.87 ms of the 110 ms, so a release within about 12 ms of the pass start
+leaves time for the code load and the replay of the first attempt, and a later
+one leaves it for the repeat.
 
 The candidates, the confirmation state and the search position are held in the
 control block, and the result map keeps its contents through the corr_clk

@@ -193,7 +193,7 @@ The level is the FIFO's own write pointer less the read pointer crossing from co
 Scrub read-modify-write
 -----------------------
 
-Each side has its own scrub engine, which walks the words of its SRAM that hold the capture, in address order, with one read-modify-write at a time. SRAM A is walked over words 0 to ceil(N / 2) - 1 and SRAM B over words 0 to floor(N / 2) - 1 for a capture of N words, so both walk the capture in its own word order side by side. After the last word the walk returns to word 0. Words beyond the capture are never read, because they may hold data that are not codewords.
+Each side has its own scrub engine, which walks the words of its SRAM that hold the capture, in address order, with one read-modify-write at a time. SRAM A is walked over words 0 to ceil(N / 2) - 1 and SRAM B over words 0 to floor(N / 2) - 1 for a range of N words, so both walk the range in its own word order side by side. After the last word the walk returns to word 0. Words beyond the range are never read, because they may hold data that are not codewords.
 
 .. list-table::
    :header-rows: 1

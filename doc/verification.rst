@@ -34,7 +34,7 @@ Check               Target               Fails when                             
 ==================  ===================  ====================================================  ================
 lint                ``make lint``        Verilator lint of the whole design reports a          exists
                                          warning of a class not waived in the Makefile
-model unit tests    ``make model-test``  one of the 58 unit tests finds a stage of the model   exists
+model unit tests    ``make model-test``  one of the unit tests finds a stage of the model       exists
                                          differing from a value worked out from the
                                          specification, or the model's self-check fails
 constraint check    ``make               the constraint file differs from the one generated    exists
@@ -397,47 +397,50 @@ A release needs the runs below from a clean checkout, outside CI. Each run that
 decides something, failed ones too, is recorded in ``runs/`` with the tools'
 figures.
 
-==============================  ==================================================================  ===================
-Run                             Passes when                                                         Status
-==============================  ==================================================================  ===================
-full-length simulation          A full capture and full passes in Verilator show the replay rate    passes
-                                of 300 Msps and at most 1 ms of overhead a pass                     (runs/full-6.md)
+==============================  ==================================================================
+Run                             Passes when
+==============================  ==================================================================
+full-length simulation          A full capture and full passes in Verilator show the replay rate
+                                of 300 Msps and at most 1 ms of overhead a pass
                                 (``make -j3 full-length``, Full-length runs below).
-place and route                 nextpnr meets every clock, setup and hold, on the committed seed    fails, sram_clk at
-                                and on at least one of three others, all four reported, with no     97 to 116 MHz
-                                allow-fail or allow-unconstrained option (``make pnr-release``).    (runs/pnr-27.md)
-crossing check                  ``scripts/check_crossings.py`` finds every crossing of the routed   passes on seeds 1
-                                design marked and within its bound (:doc:`clocks_resets`), run by   to 4
-                                ``make pnr``.                                                       (runs/pnr-27.md)
-triplication check              ``scripts/check_triplication.py`` finds the three copies of each    passes on seeds 1
-                                triplicated register by name, none merged in the netlist, and       to 4, control block
-                                each copy of a triplicated instance placed inside its own region    one copy
-                                of ``constraints/regions.csv``, run by ``make pnr``.                (runs/pnr-27.md)
-single-upset campaign           On a shortened capture and search, each protected register bit      exists, fails on
-                                and one bit of each protected RAM word, flipped once each at a      the current RTL
+place and route                 nextpnr meets every clock, setup and hold, on the committed seed
+                                and on at least one of three others, all four reported, with no
+                                allow-fail or allow-unconstrained option (``make pnr-release``).
+crossing check                  ``scripts/check_crossings.py`` finds every crossing of the routed
+                                design marked and within its bound (:doc:`clocks_resets`), run by
+                                ``make pnr``.
+triplication check              ``scripts/check_triplication.py`` finds the three copies of each
+                                triplicated register by name, none merged in the netlist, and
+                                each copy of a triplicated instance placed inside its own region
+                                of ``constraints/regions.csv``, run by ``make pnr``.
+single-upset campaign           On a shortened capture and search, each protected register bit
+                                and one bit of each protected RAM word, flipped once each at a
                                 random time, leave the results unchanged, and the copies of each
                                 flipped register agree again within the bound (``make seu``,
-                                :doc:`protection`, ``runs/seu-9.md``).
-detection campaign              The model detects at least 90 % of satellites at 22 dB-Hz, and      exists, passes
-                                the bound on false alarms is at most 1e-3 per search                (:doc:`overview`)
+                                :doc:`protection`).
+detection campaign              The model detects at least 90 % of satellites at 22 dB-Hz, and
+                                the bound on false alarms is at most 1e-3 per search
                                 (``make detect``).
-protocol models                 The Murphi models of the SRAM controller find no error, each        exists, passes
+protocol models                 The Murphi models of the SRAM controller find no error, each
                                 within five minutes (``make model``).
-coverage                        The testbench covers at least 90 % of the RTL's lines               exists, passes
+coverage                        The testbench covers at least 90 % of the RTL's lines
                                 (``make coverage``).
-netlist smoke test              search_short passes on the synthesized netlist                      passes on the
-                                (``make netlist-sim``).                                             netlist of commit
-                                                                                                    b839efe
-four-state run                  A short Icarus run shows no unknown control output from 10 us       exists, passes, also
-                                after ``reset_n`` is released (``make fourstate``).                 in CI
-SRAM I/O budget                 Setup and hold margins of both SRAM interfaces are positive with    exists, passes
+netlist smoke test              search_short passes on the synthesized netlist
+                                (``make netlist-sim``).
+four-state run                  A short Icarus run shows no unknown control output from 10 us
+                                after ``reset_n`` is released (``make fourstate``), also in CI.
+SRAM I/O budget                 Setup and hold margins of both SRAM interfaces are positive with
                                 every assumed figure marked (:doc:`clocks_resets`).
-bitstream                       ``ecppack`` packs the routed design.                                exists
-==============================  ==================================================================  ===================
+SPI budget                      The MISO margin at 5 MHz is positive with every assumed figure
+                                marked (:doc:`clocks_resets`).
+bitstream                       ``ecppack`` packs the routed design.
+==============================  ==================================================================
 
-In the last coverage run the twenty-three scenarios covered 96.8 % of the
-RTL's lines (2,651 of 2,738, ``runs/coverage-6.md``). The state counts and check times of the Murphi models are
-given in :doc:`sram_protocol`.
+The outcome of these runs on the present RTL, with their figures and the
+records in ``runs/`` that hold them, is given in the status table of
+``README.md``. The margins of the two budgets are given with their derivation in
+:doc:`clocks_resets`, and the state counts and check times of the Murphi models
+in :doc:`sram_protocol`.
 
 Full-length runs
 ~~~~~~~~~~~~~~~~
@@ -535,6 +538,6 @@ plain TRELLIS_IO is given as well. The netlist keeps the default
 for, so only scenarios that do not depend on them apply.
 
 With four build jobs, synthesis takes about 6 minutes and the Verilator build
-of the netlist 27 minutes. On the netlist, search_short passes all 30 checks in
-68 minutes and capture_short passes its 14 checks in 7 minutes, so the smoke
-test is a release run and capture_short is the quick choice. The four-state run takes under 4 minutes for 500 us.
+of the netlist 27 minutes. On the netlist, search_short runs for over an hour
+and capture_short for about 7 minutes, so the smoke test is a release run and
+capture_short is the quick choice. The four-state run takes under 4 minutes for 500 us.

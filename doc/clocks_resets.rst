@@ -186,6 +186,78 @@ changes 3.3 ns after the falling edge of sram_clk, address and data pins change
 3.5 ns after its rising edge, and read data are valid 4.9 ns after the SRAM
 clock edge and held until 2.8 ns after the next one.
 
+SPI budget
+----------
+
+Each SPI port samples ``sck``, ``cs_n`` and ``mosi`` in ctrl_clk through
+two-stage synchronizers in the fabric (``sync_bit``), and finds the edges of
+SCK and ``cs_n`` by comparing the second stage with a register after it.
+``miso`` leaves from a fabric flip-flop, not from an I/O cell register (the
+synthesized netlist drives the pin from a ``TRELLIS_FF``). That flip-flop
+loads the next bit in the cycle that finds a falling SCK edge, and loads 0 in
+the cycle that finds a rising ``cs_n`` edge. The host-facing limits that follow
+are given in :doc:`interface` (SPI frame).
+
+Device figures are from the speed-grade-7 Trellis timing database of the
+installed tools. The routes between the pins and the fabric flip-flops depend
+on the placement and are assumed, as are the board and host figures.
+
+==============================================  ================  ===========
+Figure                                          Value (ns)        Source
+==============================================  ================  ===========
+ctrl_clk period ``Tc``                          20.0              50 MHz
+LVCMOS33 input buffer                           0.956 to 1.055    device
+LVCMOS33 output buffer                          1.903 to 2.433    device
+fabric flip-flop clock to output                0.378 to 0.460    device
+fabric flip-flop setup and hold                 0 and 0.269       device
+route from an input buffer to its first         0.5 to 3.0        assumed
+synchronizer stage
+route from the ``miso`` flip-flop to its        0.5 to 3.0        assumed
+output buffer
+ctrl_clk skew between two fabric flip-flops     0.2               assumed
+board flight, each way                          0.3 to 0.8        assumed
+host setup time on ``miso``                     5.0               assumed
+==============================================  ================  ===========
+
+A change at an input pin reaches the first stage after the input buffer and
+its route. The first ctrl_clk edge after it takes it, or the next edge when the
+change falls within the hold time, so the first stage sees it up to one period
+and the hold time later. The second stage and the edge register add two
+periods. The ``miso`` delay after a falling SCK edge is therefore the input
+path, up to one period and the hold time, two periods, the clock skew, the
+clock to output, the output route and the output buffer. The longest sum is
+``Tc`` + 0.269 + 2 ``Tc`` + 1.055 + 3.0 + 0.2 + 0.460 + 3.0 + 2.433 and the
+shortest is 2 ``Tc`` + 0.956 + 0.5 + 0.378 + 0.5 + 1.903 - 0.2. The delay from a
+rising ``cs_n`` edge to ``miso`` low takes the same path.
+
+A mode 0 host samples ``miso`` on the next rising SCK edge, so the SCK low time
+must cover the longest ``miso`` delay, the board flight both ways and the
+host's setup time. That is 77.0 ns in all.
+
+Every level that the port must see, and every order of two changes on different
+pins, needs a ctrl_clk edge between them at the first stages. A level on one
+pin must therefore last ``Tc`` plus the setup and hold time, which sets the
+shortest ``cs_n`` high time between frames. Two changes on different pins must
+lie ``Tc`` apart plus the setup and hold time and the spread of the two input
+paths (1.055 + 3.0 - 0.956 - 0.5). This sets the ``mosi`` hold after a rising
+SCK edge, the time from a falling ``cs_n`` edge to the first rising SCK edge
+and the time from the last rising SCK edge to the rising ``cs_n`` edge. When
+``cs_n`` falls and SCK rises between the same two samples, the port takes the
+start of the frame and loses the first bit. ``mosi`` is sampled in the cycle of
+the first sample that sees SCK high, which can follow the rising edge at once,
+so its setup is the spread of the two input paths.
+
+==========================================  =============================
+Half period of SCK                          Margin at 5 MHz (ns)
+==========================================  =============================
+low (``miso`` at the host)                  23.0
+high (``mosi`` hold)                        77.1
+==========================================  =============================
+
+The ``miso`` path alone would allow SCK up to 6.49 MHz with equal halves. The
+interface keeps 5 MHz, so that ctrl_clk samples each SCK phase at least five
+times.
+
 Resets
 ------
 
@@ -290,9 +362,23 @@ SPI ports                      Nothing is accepted. A frame is taken only from a
 ``async_fifo`` read side       ``rd_in_reset`` is set and the FIFO reads as empty.
 ``cdc_handshake``              A pending request is withdrawn and ``src_dropped`` pulses. Nothing is
                                delivered twice.
-result map read                The read returns 0 with status bit 3 set.
+result map read                The read returns 0 with status bit 3 set, or with bit 3 clear before a
+                               search's code load has finished (:doc:`interface`, Result map).
 SRAM pins                      A started write finishes, then ``ce_n`` stays high.
 =============================  ============================================================================
+
+The control domain leaves reset at the third ctrl_clk edge that samples
+``reset_n`` high, because ``reset_sync`` has three stages and its vote resets
+the control block directly. That is 40 to 60 ns after the rising edge of
+``reset_n``. A port serves a frame only when its synchronized ``cs_n`` is
+still high in the first cycle out of reset, that is when ``cs_n`` was sampled
+high at the second edge that samples ``reset_n`` high, 20 to 40 ns after the
+rising edge. With 5 ns for the hold time of the first stages and the different
+routes of the two pins, a frame whose ``cs_n`` falls 45 ns or more after the
+rising edge of ``reset_n`` is served, which includes the first cycle after the
+reset. A frame whose ``cs_n`` falls less than 15 ns after that edge, or before
+it, is ignored to its end, and one in between is either served or ignored
+whole.
 
 A capture command whose handshake is dropped because the fe_clk or sram_clk
 domain is in reset ends the capture at once with ``CAPTURE_STATUS`` bit 4 (bit
@@ -425,7 +511,9 @@ The monitor also sums the steps of the count over each 10 us window (500
 ctrl_clk cycles), in which 409.2 fe_clk cycles are expected. A window is
 regular when it counts 408 to 411 cycles. A second set of windows runs half a
 window later, so a gap shorter than 5 us lies wholly inside one window. A
-window in which the clock was lost is not judged. An irregular window during a
-capture marks the capture irregular (``CAPTURE_STATUS`` bit 5 and ``STATUS``
-bit 6). This catches gaps too short to be declared a loss, which would
-otherwise shift every later sample of the capture.
+window in which the clock was lost is not judged. A window that closes before a
+loss is declared is judged, so a capture ended by a loss can also show bit 5.
+An irregular window during a capture marks the capture irregular
+(``CAPTURE_STATUS`` bit 5 and ``STATUS`` bit 6). This catches gaps too short to
+be declared a loss, which would otherwise shift every later sample of the
+capture.

@@ -42,6 +42,28 @@ sampled on the rising edge, MSB first) with SCK at most 5 MHz. A frame is
 exactly 14 bytes with ``cs_n`` low throughout. MISO is driven low while
 ``cs_n`` is high.
 
+The port samples its pins in ctrl_clk, so the host must keep to the limits
+below at the pins. They are derived in :doc:`clocks_resets` (SPI budget).
+
+============================================  ===============================================
+Quantity                                      Limit
+============================================  ===============================================
+SCK frequency                                 at most 5 MHz
+SCK high time                                 at least 22.9 ns
+SCK low time                                  at least the longest MISO delay below, the
+                                              board flight both ways and the host's setup
+MOSI setup and hold at a rising SCK edge      at least 2.6 ns and 22.9 ns
+falling ``cs_n`` to the first rising SCK      at least 22.9 ns
+edge, and last rising SCK edge to rising
+``cs_n``
+``cs_n`` high time between frames             at least 20.3 ns
+MISO change after a falling SCK edge          44.0 to 70.4 ns
+MISO low after a rising ``cs_n`` edge         44.0 to 70.4 ns
+============================================  ===============================================
+
+A shorter ``cs_n`` high time can be missed by the port, which then joins the
+two frames into one frame of another length, and both are lost.
+
 ======  ======================  =================================
 Byte    MOSI                    MISO
 ======  ======================  =================================
@@ -219,10 +241,57 @@ capture or search runs. ``DOMAIN_RESET``, ``IRQ_ENABLE`` and
 ``WATCHDOG_TIMEOUT`` can be written at any time.
 
 A capture clears capture-valid, ``CAPTURE_STATUS`` and ``CAPTURE_COUNT``.
-``CAPTURE_STATUS[1:0]`` reads armed until the first word reaches the SRAMs and
-done once the capture has ended. The end of a capture raises the capture done
-interrupt, and a capture that did not complete raises the error interrupt as
-well.
+``CAPTURE_STATUS[1:0]`` reads armed from the command until the first word
+reaches the SRAMs and done once the capture has ended. The end of a capture
+raises the capture done interrupt, and a capture that did not complete raises
+the error interrupt as well. ``CAPTURE_STATUS`` and ``CAPTURE_COUNT`` are final
+once ``CAPTURE_STATUS[1:0]`` reads done.
+
+The front end is armed later than ``CAPTURE_STATUS`` shows. The control block
+passes the capture command to the sram_clk domain by a four-phase handshake,
+and only when that has completed does it send the arm to the fe_clk domain.
+There the arm becomes valid one fe_clk edge after the request has passed its
+synchronizer, and a PPS edge is taken when its first sample in fe_clk falls on
+that edge or a later one. From the rising ``cs_n`` edge of the command to the
+last fe_clk edge before that one, this path takes at most 19 ctrl_clk, 8
+sram_clk and 2 fe_clk periods (496 ns), counting one period of synchronizer
+uncertainty at each crossing, and at least 16, 6 and 1 periods (394 ns). A PPS
+edge 0.5 us or more after the rising ``cs_n`` edge therefore starts the
+capture. An earlier edge can be missed, and the capture then starts at the next
+PPS edge.
+
+A capture that ends early, once the front end is armed, reads done after the
+times below. Each of these ends takes the same last steps. The sequencer
+requests an fe_clk reset, holds the request for 32 ctrl_clk periods and stops
+the SRAM side, whose answer arrives within the hold, and ``CAPTURE_STATUS``
+reads done 33 periods after the request. The interrupt pin follows 2 ctrl_clk
+periods after that.
+
+==========================  ============================  ====================  ================
+Cause                       Measured from                 ``CAPTURE_STATUS``    Interrupt pin
+                                                          reads done
+==========================  ============================  ====================  ================
+abort                       rising ``cs_n`` edge of the   0.76 to 0.78 us       none
+                            frame
+``DOMAIN_RESET`` bit 0      rising ``cs_n`` edge of the   0.97 to 1.03 us       1.01 to 1.07 us
+                            frame
+front-end clock loss        last fe_clk edge              2.74 to 2.76 us       2.78 to 2.80 us
+==========================  ============================  ====================  ================
+
+The frame end is found 2 to 3 ctrl_clk periods after the rising ``cs_n`` edge.
+An abort reaches the request 3 periods later, so it reads done 38 to 39
+periods after the edge. A ``DOMAIN_RESET`` write takes 3 periods to the
+register of the reset request, then 7 fe_clk periods through the domain's
+reset synchronizer (3 stages), its source copy, its two stages of reset copies
+and the register of its in-reset level, with up to one period of uncertainty.
+The level crosses back through 2 ctrl_clk stages with up to one period of
+uncertainty, and the sequencer takes it and makes the request in 2 more. That
+gives 41 to 43 ctrl_clk and 6 to 7 fe_clk periods in all. A clock loss is
+declared after the Gray count of fe_clk cycles has passed its 2 synchronizer
+stages, with up to one period of uncertainty, and then stayed unchanged for
+100 ctrl_clk periods. The loss is registered in the next period, and the
+sequencer takes it and makes the request in 2 more, which gives 137 to 138
+periods.
 
 A search clears the result registers, ``SEARCH_PROGRESS`` and ``STATUS`` bits 3
 and 4. Its end sets ``RESULT_STATUS`` bit 0 and raises the search done

@@ -262,8 +262,10 @@ PPS edge.
 
 A capture that ends early, once the front end is armed, reads done after the
 times below. Each of these ends takes the same last steps. The sequencer
-requests an fe_clk reset, holds the request for 32 ctrl_clk periods and stops
-the SRAM side, whose answer arrives within the hold, and ``CAPTURE_STATUS``
+requests an fe_clk reset and holds the request for 32 ctrl_clk periods. It
+stops the SRAM side, or, when the sram_clk domain is in reset, takes the
+snapshot that this domain sends in its reset with the capture's tag and the
+words written. Either answer arrives within the hold, and ``CAPTURE_STATUS``
 reads done 33 periods after the request. The interrupt pin follows 2 ctrl_clk
 periods after that.
 
@@ -275,23 +277,25 @@ abort                       rising ``cs_n`` edge of the   0.76 to 0.78 us       
                             frame
 ``DOMAIN_RESET`` bit 0      rising ``cs_n`` edge of the   0.97 to 1.03 us       1.01 to 1.07 us
                             frame
+``DOMAIN_RESET`` bit 1      rising ``cs_n`` edge of the   0.87 to 0.92 us       0.91 to 0.96 us
+                            frame
 front-end clock loss        last fe_clk edge              2.74 to 2.76 us       2.78 to 2.80 us
 ==========================  ============================  ====================  ================
 
 The frame end is found 2 to 3 ctrl_clk periods after the rising ``cs_n`` edge.
-An abort reaches the request 3 periods later, so it reads done 38 to 39
-periods after the edge. A ``DOMAIN_RESET`` write takes 3 periods to the
-register of the reset request, then 7 fe_clk periods through the domain's
-reset synchronizer (3 stages), its source copy, its two stages of reset copies
-and the register of its in-reset level, with up to one period of uncertainty.
-The level crosses back through 2 ctrl_clk stages with up to one period of
-uncertainty, and the sequencer takes it and makes the request in 2 more. That
-gives 41 to 43 ctrl_clk and 6 to 7 fe_clk periods in all. A clock loss is
-declared after the Gray count of fe_clk cycles has passed its 2 synchronizer
-stages, with up to one period of uncertainty, and then stayed unchanged for
-100 ctrl_clk periods. The loss is registered in the next period, and the
-sequencer takes it and makes the request in 2 more, which gives 137 to 138
-periods.
+An abort reaches the request 3 periods later, so it reads done 38 to 39 periods
+after the edge. A ``DOMAIN_RESET`` write takes 3 periods to the register of the
+reset request. The fe_clk domain (bit 0) or the sram_clk domain (bit 1) then
+takes 6 to 7 periods of its own clock through its reset synchronizer (3 stages,
+with up to one period of uncertainty), its source copy, its two stages of reset
+copies and the register of its in-reset level. The level crosses back through 2
+ctrl_clk stages with up to one period of uncertainty, and the sequencer takes
+it and makes the request in 2 more. That gives 41 to 43 ctrl_clk periods and 6
+to 7 periods of the reset domain's clock. A clock loss is declared after the
+Gray count of fe_clk cycles has passed its 2 synchronizer stages, with up to
+one period of uncertainty, and then stayed unchanged for 100 ctrl_clk periods.
+The loss is registered in the next period, and the sequencer takes it and makes
+the request in 2 more, which gives 137 to 138 periods.
 
 A search clears the result registers, ``SEARCH_PROGRESS`` and ``STATUS`` bits 3
 and 4. Its end sets ``RESULT_STATUS`` bit 0 and raises the search done

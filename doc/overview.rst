@@ -153,12 +153,12 @@ where five 512 x 72 banks took 40 (``runs/pnr-6.md``). The requirements' unit
 table (54,700 LUTs, 126 block RAMs and 88 multipliers) lists estimates, and the
 design neither pads nor cuts its units toward them.
 
-Each unit can also be placed and routed alone by nextpnr-ecp5 for speed grade
-7 (``make ooc``), with an aim of about a third above its clock. The figures of
-the present RTL against that aim are given in the known issues of
-``README.md``. The SRAM subsystem's run replaces its I/O cells by fabric
-registers, because the out-of-context flow does not take them, so only the
-whole-design route shows the distance to the pins.
+Each unit can also be placed and routed alone by nextpnr-ecp5 for speed grade 7
+(``make ooc``), with an aim of about a third above its clock. ``README.md``
+lists the figures of the present RTL against that aim with the targets not met.
+The SRAM subsystem's run replaces its I/O cells by fabric registers, because
+the out-of-context flow does not take them, so only the whole-design route
+shows the distance to the pins.
 
 Detection budget
 ----------------

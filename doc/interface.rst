@@ -42,6 +42,28 @@ sampled on the rising edge, MSB first) with SCK at most 5 MHz. A frame is
 exactly 14 bytes with ``cs_n`` low throughout. MISO is driven low while
 ``cs_n`` is high.
 
+The port samples its pins in ctrl_clk, so the host must keep to the limits
+below at the pins. They are derived in :doc:`clocks_resets` (SPI budget).
+
+============================================  ===============================================
+Quantity                                      Limit
+============================================  ===============================================
+SCK frequency                                 at most 5 MHz
+SCK high time                                 at least 22.9 ns
+SCK low time                                  at least the longest MISO delay below, the
+                                              board flight both ways and the host's setup
+MOSI setup and hold at a rising SCK edge      at least 2.6 ns and 22.9 ns
+falling ``cs_n`` to the first rising SCK      at least 22.9 ns
+edge, and last rising SCK edge to rising
+``cs_n``
+``cs_n`` high time between frames             at least 20.3 ns
+MISO change after a falling SCK edge          44.0 to 70.4 ns
+MISO low after a rising ``cs_n`` edge         44.0 to 70.4 ns
+============================================  ===============================================
+
+A shorter ``cs_n`` high time can be missed by the port, which then joins the
+two frames into one frame of another length, and both are lost.
+
 ======  ======================  =================================
 Byte    MOSI                    MISO
 ======  ======================  =================================
@@ -58,9 +80,13 @@ Byte    MOSI                    MISO
 The command is 0x57 for a write and 0x52 for a read. The CRC is CRC-8 with
 polynomial 0x07, initial value 0xFF, no reflection and no final XOR. A frame
 whose CRC is wrong, or whose command is neither value, changes nothing, returns
-status bit 0 set and read data 0, and is counted in the port's CRC errors. A
-frame of any other length changes nothing and is counted in the port's frame
-errors.
+status bit 0 set and read data 0, and is counted in the port's CRC errors.
+
+Every ``cs_n`` low period is a frame, apart from one that began before the
+control domain left reset (:doc:`clocks_resets`, Ports during reset). A frame
+of another length changes nothing and is counted in the port's frame errors. It
+is also counted as a CRC error when its bytes 0 to 7 arrived with a wrong CRC or
+command.
 
 A read is performed when byte 7 has been checked, and its data are returned in
 bytes 9 to 12 of the same frame. A write takes effect at the end of a good
@@ -87,7 +113,9 @@ Port ownership
 
 Port A owns the engine after reset. Only the owner's writes take effect and
 only the owner's reads return data. A frame from the other port changes
-nothing, and its status has bit 1 clear and bit 2 set, with read data 0.
+nothing, and its status has bit 1 clear and bit 2 set, with read data 0. CRC
+and frame errors are counted on both ports, owner or not, and a CRC error sets
+status bit 0 beside bit 2.
 
 The watchdog runs from reset. The owner must write the key 0x5AFED06E to
 ``WATCHDOG_KEY`` at least once every ``WATCHDOG_TIMEOUT`` milliseconds. When
@@ -95,13 +123,16 @@ the watchdog expires, ownership passes to the other port, ``FAILOVER`` is set
 in ``IRQ_STATUS``, and the watchdog restarts. Ownership passes back the same
 way, so a computer that is working gains control within one timeout whichever
 port it uses and whatever state the other port is in. The timeout cannot be
-disabled, and a write of 0 to ``WATCHDOG_TIMEOUT`` is ignored.
+disabled, and a write of 0 to ``WATCHDOG_TIMEOUT`` is ignored. A new timeout
+counts from the last restart, so a value below the time since then expires at
+the next millisecond.
 
 Registers
 ---------
 
 Addresses are word addresses. Reserved bits read 0 and ignore writes.
-Unmapped addresses read 0 with status bit 3 set.
+Unmapped addresses read 0 with status bit 3 set. ``COMMAND`` and
+``WATCHDOG_KEY`` read 0.
 
 ===============  ========================  ======  ==============  ==========================================
 Address          Name                      Access  Reset           Fields
@@ -124,7 +155,8 @@ Address          Name                      Access  Reset           Fields
 0x0015           ``THRESHOLD``             RW      0x1AB0          [15:0] detection ratio, unsigned Q4.12
 0x0016           ``REQUANT_THRESHOLD``     RW      95              [7:0] 2-bit magnitude threshold
 0x0018           ``CAPTURE_WORDS``         RW      0x400000        [22:0] words to capture and replay,
-                                                                   1 to 0x400000
+                                                                   1 to 0x400000, a search replays the
+                                                                   count written before its command
 0x0019           ``BLOCKS_PER_PASS``       RW      142             [7:0] blocks in a pass, 1 to 255
 0x001A           ``WINDOW_FIRST``          RW      0               [6:0] first window searched
 0x001B           ``WINDOW_COUNT``          RW      84              [6:0] windows searched
@@ -142,7 +174,9 @@ Address          Name                      Access  Reset           Fields
                                                                    [17:16] hypothesis, [24:18] window,
                                                                    [31:25] 0
 0x0027           ``RESULT_PASS``           RO      0               [8:0] map entry of the reported values
-0x0028           ``SEARCH_PROGRESS``       RO      0               [8:0] passes done, [24:16] pass errors
+0x0028           ``SEARCH_PROGRESS``       RO      0               [8:0] passes and confirmation runs
+                                                                   finished, failed ones included,
+                                                                   [24:16] pass errors
 0x0030           ``CAPTURE_STATUS``        RO      0               see below
 0x0031           ``CAPTURE_COUNT``         RO      0               [22:0] words written to SRAM
 0x0040           ``ECC_SRAM_A``            RO      0               [15:0] corrected, [31:16] uncorrectable
@@ -207,10 +241,61 @@ capture or search runs. ``DOMAIN_RESET``, ``IRQ_ENABLE`` and
 ``WATCHDOG_TIMEOUT`` can be written at any time.
 
 A capture clears capture-valid, ``CAPTURE_STATUS`` and ``CAPTURE_COUNT``.
-``CAPTURE_STATUS[1:0]`` reads armed until the first word reaches the SRAMs and
-done once the capture has ended. The end of a capture raises the capture done
-interrupt, and a capture that did not complete raises the error interrupt as
-well.
+``CAPTURE_STATUS[1:0]`` reads armed from the command until the first word
+reaches the SRAMs and done once the capture has ended. The end of a capture
+raises the capture done interrupt, and a capture that did not complete raises
+the error interrupt as well. ``CAPTURE_STATUS`` and ``CAPTURE_COUNT`` are final
+once ``CAPTURE_STATUS[1:0]`` reads done.
+
+The front end is armed later than ``CAPTURE_STATUS`` shows. The control block
+passes the capture command to the sram_clk domain by a four-phase handshake,
+and only when that has completed does it send the arm to the fe_clk domain.
+There the arm becomes valid one fe_clk edge after the request has passed its
+synchronizer, and a PPS edge is taken when its first sample in fe_clk falls on
+that edge or a later one. From the rising ``cs_n`` edge of the command to the
+last fe_clk edge before that one, this path takes at most 19 ctrl_clk, 8
+sram_clk and 2 fe_clk periods (496 ns), counting one period of synchronizer
+uncertainty at each crossing, and at least 16, 6 and 1 periods (394 ns). A PPS
+edge 0.5 us or more after the rising ``cs_n`` edge therefore starts the
+capture. An earlier edge can be missed, and the capture then starts at the next
+PPS edge.
+
+A capture that ends early, once the front end is armed, reads done after the
+times below. Each of these ends takes the same last steps. The sequencer
+requests an fe_clk reset and holds the request for 32 ctrl_clk periods. It
+stops the SRAM side, or, when the sram_clk domain is in reset, takes the
+snapshot that this domain sends in its reset with the capture's tag and the
+words written. Either answer arrives within the hold, and ``CAPTURE_STATUS``
+reads done 33 periods after the request. The interrupt pin follows 2 ctrl_clk
+periods after that.
+
+==========================  ============================  ====================  ================
+Cause                       Measured from                 ``CAPTURE_STATUS``    Interrupt pin
+                                                          reads done
+==========================  ============================  ====================  ================
+abort                       rising ``cs_n`` edge of the   0.76 to 0.78 us       none
+                            frame
+``DOMAIN_RESET`` bit 0      rising ``cs_n`` edge of the   0.97 to 1.03 us       1.01 to 1.07 us
+                            frame
+``DOMAIN_RESET`` bit 1      rising ``cs_n`` edge of the   0.87 to 0.92 us       0.91 to 0.96 us
+                            frame
+front-end clock loss        last fe_clk edge              2.74 to 2.76 us       2.78 to 2.80 us
+==========================  ============================  ====================  ================
+
+The frame end is found 2 to 3 ctrl_clk periods after the rising ``cs_n`` edge.
+An abort reaches the request 3 periods later, so it reads done 38 to 39 periods
+after the edge. A ``DOMAIN_RESET`` write takes 3 periods to the register of the
+reset request. The fe_clk domain (bit 0) or the sram_clk domain (bit 1) then
+takes 6 to 7 periods of its own clock through its reset synchronizer (3 stages,
+with up to one period of uncertainty), its source copy, its two stages of reset
+copies and the register of its in-reset level. The level crosses back through 2
+ctrl_clk stages with up to one period of uncertainty, and the sequencer takes
+it and makes the request in 2 more. That gives 41 to 43 ctrl_clk periods and 6
+to 7 periods of the reset domain's clock. A clock loss is declared after the
+Gray count of fe_clk cycles has passed its 2 synchronizer stages, with up to
+one period of uncertainty, and then stayed unchanged for 100 ctrl_clk periods.
+The loss is registered in the next period, and the sequencer takes it and makes
+the request in 2 more, which gives 137 to 138 periods.
 
 A search clears the result registers, ``SEARCH_PROGRESS`` and ``STATUS`` bits 3
 and 4. Its end sets ``RESULT_STATUS`` bit 0 and raises the search done
@@ -223,7 +308,8 @@ During a capture it resets the fe_clk domain and stops the SRAM side, and
 ``CAPTURE_STATUS`` then reads done with no cause bit. During a search it sends
 a pass abort and a stop if a pass is running, and then resets the sram_clk and
 corr_clk domains, which empties the replay FIFOs. ``RESULT_STATUS`` bit 0 stays
-clear. An abort raises no interrupt.
+clear, and an aborted search leaves the result registers as they stood. An
+abort raises no interrupt.
 
 The owner's interrupt pin is high while a bit of ``IRQ_STATUS`` is set whose
 ``IRQ_ENABLE`` bit is set, and the other port's pin is low.
@@ -251,7 +337,8 @@ result map returns the word five corr_clk cycles after the request reaches
 that domain, or six when a pass writes the map in the same cycle, so the
 crossings and the map together take well under one SPI byte. When the
 read cannot start, because the corr_clk domain is in reset or an earlier map
-read is still in progress, it returns 0 with status bit 3 set. A read whose
+read is still in progress, it returns 0 with status bit 3 set, except before
+a search's code load has finished (below). A read whose
 data have not arrived by the last rising SCK edge of byte 8 returns 0 with
 status bit 3 clear.
 
@@ -260,8 +347,8 @@ reads 0 (valid clear) until its pass writes it, and the entry of a pass that
 fails twice stays clear. The clear takes 512 corr_clk cycles (6.8 us) and runs
 alongside the longer code load that precedes the first pass. Until that code
 load has finished, a read of ``RESULT_MAP`` returns 0 with status bit 3 clear
-and does not reach the map, and a corr_clk reset makes the search clear the map
-again. A search aborted in that time leaves map reads at 0 until a later search
+and does not reach the map, also while the corr_clk domain is in reset, and a
+corr_clk reset makes the search clear the map again. A search aborted in that time leaves map reads at 0 until a later search
 has cleared the map. At any other time the entries keep their contents through a
 corr_clk reset.
 

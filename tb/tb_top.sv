@@ -241,6 +241,10 @@ module tb_top #(
     setting["collision_pps_lead_edges"] = 64;
     setting["scrub_reset_trials"] = 12;
     setting["scrub_ahead_words"] = 7000;
+    setting["count_trials"] = 6;
+    setting["count_step_ns"] = 57;
+    setting["count_reset_after_us"] = 24;
+    setting["count_pps_samples"] = 300;
   endfunction
 
   function automatic bit parse_number(string text, output real value);
@@ -763,6 +767,34 @@ module tb_top #(
     .capturing    (dut.core.sram.capturing),
     .pass_start   (dut.core.sram.starting)
   );
+
+  // port A frame edges, the capture write grants and the sram_clk reset, dated for the reset sweep
+  realtime select_fall_time = 0;
+  realtime select_rise_time = 0;
+  longint  select_rise_edge = 0;
+  realtime irq_rise_time = 0;
+  realtime last_write_grant_time = 0;
+  realtime sram_reset_time = 0;
+  bit      sram_reset_before = 0;
+
+  always @(negedge spi_a_cs_n)
+    select_fall_time = $realtime;
+
+  always @(posedge spi_a_cs_n) begin
+    select_rise_time = $realtime;
+    select_rise_edge = front_end.edge_count;
+  end
+
+  always @(posedge irq_a)
+    irq_rise_time = $realtime;
+
+  always @(posedge dut.sram_clk) begin
+    if (dut.core.sram.side_a.controller.write_grant || dut.core.sram.side_b.controller.write_grant)
+      last_write_grant_time = $realtime;
+    if (dut.resets.sram_rst && !sram_reset_before)
+      sram_reset_time = $realtime;
+    sram_reset_before = dut.resets.sram_rst;
+  end
 
   // code RAM words under watch, with the reads and write-backs of the scrub port while a word is upset
   localparam int CODE_RAM_WORDS = 320;
@@ -3515,6 +3547,105 @@ module tb_top #(
                                               offsets_text()));
     endtask
 
+    // CAPTURE_COUNT after an sram_clk reset swept across the capture write grants
+
+    task automatic reset_count_trial(int trial, real offset_ns, output bit counted, output real grant_lead_ns);
+      logic [31:0] capture_status;
+      logic [31:0] count;
+      logic [31:0] interrupts;
+      realtime command_end;
+      realtime reset_end;
+      real frame_ns;
+      real lead_ns;
+      real done_us;
+      real waited_us;
+      int seen;
+      int words;
+      string label;
+      label = $sformatf("reset count trial %0d", trial);
+      words = int'(configured_register(CAPTURE_WORDS, 32'h400000));
+      scramble_capture(words);
+      sram_a.clear_counts();
+      sram_b.clear_counts();
+      reg_write(IRQ_STATUS, 32'hF);
+
+      // the command frame starts on an fe_clk edge, so that the pps and the writes keep their place
+      @(posedge fe_clk);
+      reg_write(COMMAND, COMMAND_CAPTURE);
+      command_end = select_rise_time;
+      frame_ns = select_rise_time - select_fall_time;
+      front_end.pps_edge = select_rise_edge + longint'(setting["count_pps_samples"]);
+      capture_pps_edge = front_end.pps_edge;
+
+      // the reset frame ends the chosen time after the command frame
+      lead_ns = command_end + setting["count_reset_after_us"] * MICROSECOND + offset_ns - frame_ns - $realtime;
+      require(lead_ns >= 0.0, $sformatf("%s: reset frame can end %0.3f us after the command frame", label,
+                                        setting["count_reset_after_us"] + offset_ns / MICROSECOND));
+      if (lead_ns > 0.0)
+        #(lead_ns);
+      reg_write(DOMAIN_RESET, 32'h2);
+      reset_end = select_rise_time;
+
+      wait_irq(owner_port, 200, waited_us);
+      done_us = irq_rise_time > reset_end ? (irq_rise_time - reset_end) / MICROSECOND : -1.0;
+      reg_write(DOMAIN_RESET, 32'h0);
+      reg_read(CAPTURE_STATUS, capture_status);
+      reg_read(CAPTURE_COUNT, count);
+      reg_read(IRQ_STATUS, interrupts);
+      seen = int'(sram_a.write_count + sram_b.write_count);
+
+      note($sformatf("%s: reset frame %0.3f us after the command frame, %0d writes seen, CAPTURE_COUNT %0d, CAPTURE_STATUS 0x%0h, done %0.3f us after the reset frame",
+                     label, (reset_end - command_end) / MICROSECOND, seen, count, capture_status, done_us));
+      note($sformatf("%s: last write grant edge %0.1f ns and sram_clk reset %0.1f ns from the reset frame's cs_n edge",
+                     label, last_write_grant_time - reset_end, sram_reset_time - reset_end));
+
+      check(waited_us >= 0.0 && done_us >= 0.0 && interrupts[1],
+            $sformatf("%s: capture done interrupt after the reset frame (IRQ_STATUS 0x%0h)", label, interrupts));
+      check(seen > 0 && seen < words, $sformatf("%s: the reset lands in mid-capture (%0d of %0d words)", label, seen,
+                                                words));
+      check_value($sformatf("%s: CAPTURE_STATUS", label), capture_status, 32'h13);
+      check_value($sformatf("%s: CAPTURE_COUNT against the %0d writes seen at the SRAMs", label, seen), count, seen);
+      check(sram_a.write_count == (seen + 1) / 2 && sram_b.write_count == seen / 2 &&
+            sram_a.highest_written == int'(sram_a.write_count) - 1 &&
+            sram_b.highest_written == int'(sram_b.write_count) - 1,
+            $sformatf("%s: one write an address, in order (A %0d up to %0d, B %0d up to %0d)", label,
+                      sram_a.write_count, sram_a.highest_written, sram_b.write_count, sram_b.highest_written));
+      check_value($sformatf("%s: words written differing from the model", label), compare_capture(0, seen), 0);
+      counted = count == seen;
+      grant_lead_ns = sram_reset_time - last_write_grant_time;
+
+      wait_us(5);
+      reg_write(IRQ_STATUS, 32'hF);
+    endtask
+
+    task automatic scenario_sram_reset_count();
+      int trials;
+      int counted_trials;
+      real closest_ns;
+      power_up(0);
+      configure();
+      build_signal();
+      trials = integer_setting("count_trials");
+      counted_trials = 0;
+      closest_ns = 1.0e9;
+      for (int trial = 0; trial < trials; trial++) begin
+        bit counted;
+        real grant_lead_ns;
+        reset_count_trial(trial, real'(trial) * setting["count_step_ns"], counted, grant_lead_ns);
+        counted_trials += int'(counted);
+        if (grant_lead_ns > 0.0 && grant_lead_ns < closest_ns)
+          closest_ns = grant_lead_ns;
+      end
+
+      // a sweep that never brings a grant close to the reset proves nothing
+      check(closest_ns <= 10.0 * 1000.0 / 120.0,
+            $sformatf("reset count: a write granted within 10 sram_clk cycles before the reset (closest %0.1f ns)",
+                      closest_ns));
+      check(trials > 0 && counted_trials == trials,
+            $sformatf("reset count: CAPTURE_COUNT equals the writes seen in %0d of %0d trials", counted_trials,
+                      trials));
+    endtask
+
     // sram scrubbing
 
     function automatic int scrub_walk_clocks(int side);
@@ -4470,6 +4601,7 @@ module tb_top #(
       "map_clear_reset": runner.scenario_map_clear_reset();
       "corr_counter_reset": runner.scenario_corr_counter_reset();
       "sram_directed": runner.scenario_sram_directed();
+      "sram_reset_count": runner.scenario_sram_reset_count();
       "sram_scrub": runner.scenario_sram_scrub();
       "sram_scrub_pass": runner.scenario_sram_scrub_pass();
       "rerun_upset": runner.scenario_rerun_upset();

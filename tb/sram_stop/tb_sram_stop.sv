@@ -75,7 +75,8 @@ module tb_sram_stop;
     .replay_a_data, .replay_a_write, .replay_a_level, .replay_a_in_reset,
     .replay_b_data, .replay_b_write, .replay_b_level, .replay_b_in_reset,
     .capture_start, .capture_words, .replay_start, .replay_words, .stop,
-    .capture_count, .capture_complete, .replay_busy,
+    .command_seen(1'b0), .command_tag(2'd0),
+    .capture_count, .reset_echo(), .capture_complete, .replay_busy,
     .ecc_a_corrected, .ecc_a_uncorrectable, .ecc_b_corrected, .ecc_b_uncorrectable,
     .sram_a_clk, .sram_a_addr, .sram_a_dq, .sram_a_ce_n, .sram_a_we_n, .sram_a_adv_ld_n, .sram_a_oe_n, .sram_a_bw_n,
     .sram_b_clk, .sram_b_addr, .sram_b_dq, .sram_b_ce_n, .sram_b_we_n, .sram_b_adv_ld_n, .sram_b_oe_n, .sram_b_bw_n

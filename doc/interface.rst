@@ -191,8 +191,9 @@ Address          Name                      Access  Reset           Fields
 Counters saturate at their all-ones value and are cleared by a reset of the
 control domain only. The ECC counters keep every count through a reset of the
 domain that counts them, whether from ``DOMAIN_RESET``, a failed pass or an
-abort. Counts made shortly before a PLL lock loss can be lost, because lock
-loss also clears the ECC counters in the sram_clk and corr_clk domains.
+abort. Counts of the code RAM and the result map made shortly before a PLL
+lock loss can be lost, because lock loss also clears the ECC counters in the
+corr_clk domain. The SRAM counters keep running through a lock loss.
 
 ``STATUS``:
 

@@ -220,11 +220,14 @@ Each item is either a missed target, a check not yet written or a weakness found
    commit 8431fbd and has no stop. The pipeline model has the stop in a configuration of its own
    (commit f7e56f8, `runs/model-1.md`), but a stop together with a reset runs only by hand (14,584,903
    states, 1,475 s), as do the larger configurations (`runs/model-1.md`) and the passing settle fault.
-10. ECC counts made shortly before a PLL lock loss can be lost, because lock loss clears the counters as a
-    board reset does (`doc/interface.rst`).
+10. Code RAM and result map ECC counts made shortly before a PLL lock loss can be lost, because lock loss
+    clears the corr_clk counters as a board reset does (`doc/interface.rst`).
 11. ctrl_clk comes from the same PLL as the other clocks and keeps running while the PLL is unlocked, so
     the control block's timing is not guaranteed during a lock loss; it is not reset then, to keep the
-    capture status readable.
+    capture status readable. The SRAM ECC counters, the capture's word counts and the SRAM status link
+    likewise keep running through a lock loss, so that a capture ended by it reports the words written
+    (`doc/clocks_resets.rst`, Clock crossings and Resets), and their values made while the PLL is
+    unlocked rest on the same clock.
 12. The lanes cost about 112 LUT4s each and the control block about 4.2k LUT4 equivalents
     (`runs/ooc-1.md`), against the requirements' estimates of 90 and 1.6k. The estimates are not
     targets; the design is neither padded nor cut toward them.

@@ -112,8 +112,8 @@ through a lock loss.
 
 The SRAM status link takes the counter reset in place of the domain reset, so it
 goes on sending while the sram_clk domain is in reset. The capture's counts of
-words written take the counter reset too and are reloaded by each capture
-command, so they hold the words written through the reset. From the fourth
+words written have no reset and are reloaded by each capture command, so they
+hold the words written through the reset. From the fourth
 clock of a domain reset its snapshots carry a reset tag, the tag of the last
 command that arrived before the reset. By then the last write granted before
 the reset has reached the capture count, so a snapshot with a reset tag carries

@@ -47,7 +47,7 @@ module sram_subsystem (
 );
 
   // the domain reset, registered in three copies for the shared logic and each side
-  logic rst, count_rst, side_a_rst, side_b_rst;
+  logic rst, side_a_rst, side_b_rst;
 
   reset_copies shared_reset_copies (.clk, .reset_in(reset_source), .rst, .rst_next());
   reset_copies side_a_reset_copies (.clk, .reset_in(reset_source), .rst(side_a_rst), .rst_next());
@@ -66,10 +66,6 @@ module sram_subsystem (
   logic counter_rst;
 
   reset_copies counter_reset_copies (.clk, .reset_in(counter_source), .rst(counter_rst), .rst_next());
-
-  // the word counts keep their values through a domain reset, so that CAPTURE_COUNT still gives
-  // the words written when a reset ends the capture; a capture start reloads them
-  reset_copies count_reset_copies (.clk, .reset_in(counter_source), .rst(count_rst), .rst_next());
 
   // the word ranges of each side have their own copies, because their resets reach every bit
   logic range_rst [2];
@@ -137,9 +133,11 @@ module sram_subsystem (
   );
 
   // words still to take and, for each side, to write, counting down to -1 so
-  // that a sign bit ends each without a wide comparison
+  // that a sign bit ends each without a wide comparison. The counts have no reset: each capture
+  // command reloads them, and they keep the words written through a domain reset, so that
+  // CAPTURE_COUNT still gives them when a reset ends the capture.
   voted_register #(.WIDTH(23), .RESET_VALUE('1)) untaken_register (
-    .clk, .rst(count_rst), .d(untaken_next), .q(untaken)
+    .clk, .rst(1'b0), .d(untaken_next), .q(untaken)
   );
   voted_register #(.WIDTH(23)) untaken_step_register (.clk, .rst(1'b0), .d(untaken - 1'b1), .q(untaken_step));
 
@@ -179,15 +177,15 @@ module sram_subsystem (
   logic [22:0] capture_limit;
 
   voted_register #(.WIDTH(23)) capture_limit_register (
-    .clk, .rst(count_rst), .d(load_limit ? capture_words : capture_limit), .q(capture_limit)
+    .clk, .rst(1'b0), .d(load_limit ? capture_words : capture_limit), .q(capture_limit)
   );
 
   for (genvar side = 0; side < 2; side++) begin : count
     voted_register #(.WIDTH(1)) clear_written_register (
-      .clk, .rst(count_rst), .d(capture_start_seen), .q(clear_written[side])
+      .clk, .rst(1'b0), .d(capture_start_seen), .q(clear_written[side])
     );
     voted_register #(.WIDTH(23), .RESET_VALUE('1)) unwritten_register (
-      .clk, .rst(count_rst), .d(unwritten_next[side]), .q(unwritten[side])
+      .clk, .rst(1'b0), .d(unwritten_next[side]), .q(unwritten[side])
     );
     voted_register #(.WIDTH(23)) unwritten_step_register (
       .clk, .rst(1'b0), .d(unwritten[side] - 1'b1), .q(unwritten_step[side])
@@ -227,11 +225,11 @@ module sram_subsystem (
   logic [3:0] reset_age;
 
   voted_register #(.WIDTH(2)) last_tag_register (
-    .clk, .rst(count_rst), .d(command_seen ? command_tag : last_tag), .q(last_tag)
+    .clk, .rst(1'b0), .d(command_seen ? command_tag : last_tag), .q(last_tag)
   );
   voted_register #(.WIDTH(4)) reset_age_register (.clk, .rst(1'b0), .d({reset_age[2:0], rst}), .q(reset_age));
   voted_register #(.WIDTH(2)) reset_echo_register (
-    .clk, .rst(count_rst), .d(command_seen ? 2'd0 : (rst && reset_age[3] ? last_tag : reset_echo)), .q(reset_echo)
+    .clk, .rst(1'b0), .d(command_seen ? 2'd0 : (rst && reset_age[3] ? last_tag : reset_echo)), .q(reset_echo)
   );
 
 `ifdef VERILATOR
@@ -241,7 +239,7 @@ module sram_subsystem (
   always_ff @(posedge clk) begin
     count_before <= capture_count;
     echo_before <= reset_echo;
-    if (!count_rst && echo_before != '0 && reset_echo != '0)
+    if (!counter_rst && echo_before != '0 && reset_echo != '0)
       assert (capture_count == count_before) else $error("capture count moved after the reset echo");
   end
 `endif

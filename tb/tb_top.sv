@@ -245,6 +245,10 @@ module tb_top #(
     setting["count_step_ns"] = 57;
     setting["count_reset_after_us"] = 24;
     setting["count_pps_samples"] = 300;
+    setting["count_done_min_us"] = 0.87;
+    setting["count_done_max_us"] = 0.92;
+    setting["count_irq_min_us"] = 0.91;
+    setting["count_irq_max_us"] = 0.96;
   endfunction
 
   function automatic bit parse_number(string text, output real value);
@@ -787,6 +791,21 @@ module tb_top #(
 
   always @(posedge irq_a)
     irq_rise_time = $realtime;
+
+  // The register that a CAPTURE_STATUS read returns is dated here, since a read frame resolves no better
+  // than a byte. It is sampled on the falling ctrl_clk edge, clear of the edge that loads it.
+  realtime ctrl_rise_time = 0;
+  realtime capture_done_time = 0;
+  bit      capture_done_before = 0;
+
+  always @(posedge dut.ctrl_clk)
+    ctrl_rise_time = $realtime;
+
+  always @(negedge dut.ctrl_clk) begin
+    if (dut.core.controller.capture_state == 2'd3 && !capture_done_before)
+      capture_done_time = ctrl_rise_time;
+    capture_done_before = dut.core.controller.capture_state == 2'd3;
+  end
 
   always @(posedge dut.sram_clk) begin
     if (dut.core.sram.side_a.controller.write_grant || dut.core.sram.side_b.controller.write_grant)
@@ -3558,6 +3577,7 @@ module tb_top #(
       real frame_ns;
       real lead_ns;
       real done_us;
+      real status_us;
       real waited_us;
       int seen;
       int words;
@@ -3588,16 +3608,25 @@ module tb_top #(
 
       wait_irq(owner_port, 200, waited_us);
       done_us = irq_rise_time > reset_end ? (irq_rise_time - reset_end) / MICROSECOND : -1.0;
+      status_us = capture_done_time > reset_end ? (capture_done_time - reset_end) / MICROSECOND : -1.0;
       reg_write(DOMAIN_RESET, 32'h0);
       reg_read(CAPTURE_STATUS, capture_status);
       reg_read(CAPTURE_COUNT, count);
       reg_read(IRQ_STATUS, interrupts);
       seen = int'(sram_a.write_count + sram_b.write_count);
 
-      note($sformatf("%s: reset frame %0.3f us after the command frame, %0d writes seen, CAPTURE_COUNT %0d, CAPTURE_STATUS 0x%0h, done %0.3f us after the reset frame",
+      note($sformatf("%s: reset frame %0.3f us after the command frame, %0d writes seen, CAPTURE_COUNT %0d, CAPTURE_STATUS 0x%0h, irq_a %0.3f us after the reset frame",
                      label, (reset_end - command_end) / MICROSECOND, seen, count, capture_status, done_us));
       note($sformatf("%s: last write grant edge %0.1f ns and sram_clk reset %0.1f ns from the reset frame's cs_n edge",
                      label, last_write_grant_time - reset_end, sram_reset_time - reset_end));
+
+      // early end by DOMAIN_RESET bit 1, interface Commands
+      check(status_us >= setting["count_done_min_us"] && status_us <= setting["count_done_max_us"],
+            $sformatf("%s: CAPTURE_STATUS done %0.4f us after the reset frame's cs_n edge (%0.3f to %0.3f us)", label,
+                      status_us, setting["count_done_min_us"], setting["count_done_max_us"]));
+      check(done_us >= setting["count_irq_min_us"] && done_us <= setting["count_irq_max_us"],
+            $sformatf("%s: irq_a high %0.4f us after the reset frame's cs_n edge (%0.3f to %0.3f us)", label,
+                      done_us, setting["count_irq_min_us"], setting["count_irq_max_us"]));
 
       check(waited_us >= 0.0 && done_us >= 0.0 && interrupts[1],
             $sformatf("%s: capture done interrupt after the reset frame (IRQ_STATUS 0x%0h)", label, interrupts));

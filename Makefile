@@ -76,7 +76,7 @@ TB_INCLUDES = $(wildcard tb/seu/*.svh)
 SCENARIOS ?= capture_short search_short r1_boundary stalls ecc spi_errors fe_clock_loss resets drift watchdog \
     capture_abort confirm_upset reset_release sram_directed scrub_code scrub_map map_clear_reset \
     corr_counter_reset rerun_upset sync_skew \
-    confirm_limit sram_scrub sram_scrub_pass sram_reset_count
+    confirm_limit sram_scrub sram_scrub_pass sram_reset_count spi_timing
 VERILATOR_FLAGS = --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet-stats --timescale 1ns/1fs \
     --top-module tb_top -CFLAGS -O2 +incdir+tb
 

@@ -63,6 +63,90 @@ module spi_host (
     end
   end
 
+  // frames with each edge at its own time (ns)
+
+  // mosi carries each bit only from setup_time before its rising sck edge to hold_time after it. In
+  // between it shows the inverse of the bit before and then of the bit after, so a sample outside the
+  // window takes a wrong bit.
+  real high_time = 100.0;
+  real period = 200.0;
+  real setup_time = 100.0;
+  real hold_time = 100.0;
+  real lead_time = 100.0;
+  real lag_time = 100.0;
+  bit  sck_high_at_end = 0;
+
+  logic [7:0] shaped_sent [32];
+  logic [7:0] shaped_received [32];
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  function automatic logic shaped_bit(int index);
+    return shaped_sent[index / 8][7 - index % 8];
+  endfunction
+
+  // one cs_n low period of the given bytes, returning when cs_n and sck are back at rest
+  task automatic shaped_transfer(input int bytes);
+    realtime start;
+    int bits;
+    bits = 8 * bytes;
+    start = $realtime;
+    mosi = !shaped_bit(0);
+    cs_n = 0;
+    fork
+      begin
+        for (int index = 0; index < bits; index++) begin
+          realtime rise;
+          rise = start + lead_time + index * period;
+          wait_until(rise);
+          shaped_received[index / 8][7 - index % 8] = miso;
+          sck = 1;
+          if (index < bits - 1 || !sck_high_at_end) begin
+            wait_until(rise + high_time);
+            sck = 0;
+          end
+        end
+      end
+
+      begin
+        for (int index = 0; index < bits; index++) begin
+          realtime rise;
+          rise = start + lead_time + index * period;
+          wait_until(rise - setup_time);
+          mosi = shaped_bit(index);
+          wait_until(rise + hold_time);
+          mosi = !shaped_bit(index);
+          if (index < bits - 1) begin
+            wait_until(rise + 0.5 * (hold_time + period - setup_time));
+            mosi = !shaped_bit(index + 1);
+          end
+        end
+      end
+
+      begin
+        wait_until(start + lead_time + (bits - 1) * period + lag_time);
+        cs_n = 1;
+      end
+    join
+
+    // sck kept high over the rising cs_n edge falls lead_time later, so the port sees cs_n first
+    if (sck_high_at_end) begin
+      #(lead_time);
+      sck = 0;
+    end
+    mosi = 0;
+  endtask
+
+  // the response of a whole shaped frame, as decode() takes it
+  function automatic void shaped_decode();
+    for (int index = 0; index < 16; index++)
+      received[index] = shaped_received[index];
+    decode();
+  endfunction
+
   // extra_bits clocks a partial byte after the whole ones
   task automatic transfer(input int bytes, input int extra_bits = 0);
     request_bytes = bytes;

@@ -249,6 +249,17 @@ module tb_top #(
     setting["count_done_max_us"] = 0.92;
     setting["count_irq_min_us"] = 0.91;
     setting["count_irq_max_us"] = 0.96;
+    setting["spi_phases"] = 8;
+    setting["spi_period_ns"] = 201.25;
+    setting["spi_high_ns"] = 22.9;
+    setting["spi_setup_ns"] = 2.6;
+    setting["spi_hold_ns"] = 22.9;
+    setting["spi_lead_ns"] = 22.9;
+    setting["spi_lag_ns"] = 22.9;
+    setting["spi_gap_ns"] = 20.3;
+    setting["spi_merged_gap_ns"] = 0;
+    setting["spi_miso_min_ns"] = 40;
+    setting["spi_miso_max_ns"] = 60;
   endfunction
 
   function automatic bit parse_number(string text, output real value);
@@ -596,6 +607,51 @@ module tb_top #(
       wait_us(1);
     end
   end
+
+  // each miso change at port A dated from the falling sck or rising cs_n edge before it
+  realtime miso_cause_time = 0;
+  int      miso_cause = 0;
+  bit      miso_watch = 0;
+  int      miso_changes [2] = '{0, 0};
+  int      miso_outside [2] = '{0, 0};
+  int      miso_not_low = 0;
+  real     miso_delay_min [2] = '{1.0e9, 1.0e9};
+  real     miso_delay_max [2] = '{0.0, 0.0};
+
+  always @(negedge spi_a_sck)
+    if (!spi_a_cs_n) begin
+      miso_cause_time = $realtime;
+      miso_cause = 0;
+    end
+
+  always @(posedge spi_a_cs_n) begin
+    miso_cause_time = $realtime;
+    miso_cause = 1;
+  end
+
+  always @(spi_a_miso)
+    if (miso_watch) begin
+      real delay;
+      delay = $realtime - miso_cause_time;
+      miso_changes[miso_cause]++;
+      if (delay < miso_delay_min[miso_cause])
+        miso_delay_min[miso_cause] = delay;
+      if (delay > miso_delay_max[miso_cause])
+        miso_delay_max[miso_cause] = delay;
+      if (delay < setting["spi_miso_min_ns"] - 0.001 || delay > setting["spi_miso_max_ns"] + 0.001) begin
+        miso_outside[miso_cause]++;
+        if (miso_outside[0] + miso_outside[1] <= 5)
+          note($sformatf("miso changed %0.3f ns after a %s", delay,
+                         miso_cause == 0 ? "falling sck edge" : "rising cs_n edge"));
+      end
+    end
+
+  always @(posedge spi_a_cs_n)
+    if (miso_watch) begin
+      #(setting["spi_miso_max_ns"] + 0.001);
+      if (spi_a_cs_n && spi_a_miso !== 1'b0)
+        miso_not_low++;
+    end
 
   // the netlist has no hierarchy to probe, so these runs need the RTL
 `ifndef NETLIST_SIM
@@ -3675,6 +3731,143 @@ module tb_top #(
                       trials));
     endtask
 
+    // port A frames at the host limits of the SPI frame table
+
+    // The testbench pins have no pad, route or board delay, so the input spread and the device setup and
+    // hold are absent, and miso is judged against the part of its budget in ctrl_clk periods. That part is
+    // 2 to 3 periods, the third being the synchronizer's uncertainty.
+
+    function automatic void shaped_frame_bytes(int offset, logic [7:0] command, int address, logic [31:0] data);
+      host_a.build(command, address, data);
+      for (int index = 0; index < 14; index++)
+        host_a.shaped_sent[offset + index] = host_a.sent[index];
+    endfunction
+
+    // a value whose read response ends in a 1, so that miso must fall after the rising cs_n edge
+    function automatic logic [31:0] value_ending_high(logic [31:0] mask);
+      logic [7:0] response [16];
+      logic [31:0] value;
+      value = next_random() & mask;
+      forever begin
+        response[0] = 8'h02;
+        response[1] = value[31:24];
+        response[2] = value[23:16];
+        response[3] = value[15:8];
+        response[4] = value[7:0];
+        if (crc8(response, 5) & 8'h01)
+          return value;
+        value = (value + 1) & mask;
+      end
+    endfunction
+
+    int early_first_bits = 0;
+
+    // A frame that starts the shortest cs_n high time and lead after another takes its first miso bit
+    // 43.2 ns after the rising cs_n edge, before miso has to be low (44.0 to 70.4 ns at the pins, 40 to
+    // 60 ns here), so that bit is counted and left out of the response check.
+    task automatic shaped_write(string label, int address, logic [31:0] data, bit early_first_bit = 0);
+      host_a.sck_high_at_end = 0;
+      shaped_frame_bytes(0, 8'h57, address, data);
+      host_a.shaped_transfer(14);
+      if (early_first_bit) begin
+        early_first_bits += int'(host_a.shaped_received[0][7]);
+        host_a.shaped_received[0][7] = 1'b0;
+      end
+      host_a.shaped_decode();
+      check(host_a.last_miso_ok && host_a.last_status == 8'h02,
+            $sformatf("%s: write of 0x%04h answered with status 0x02 (0x%02h, response crc good %0d)", label,
+                      address, host_a.last_status, host_a.last_miso_ok));
+    endtask
+
+    task automatic shaped_read(string label, int address, logic [31:0] expected);
+      host_a.sck_high_at_end = 1;
+      shaped_frame_bytes(0, 8'h52, address, 0);
+      host_a.shaped_transfer(14);
+      host_a.shaped_decode();
+      check(host_a.last_miso_ok && host_a.last_status == 8'h02 && host_a.last_data == expected,
+            $sformatf("%s: read of 0x%04h returns 0x%0h (0x%0h, status 0x%02h, response crc good %0d)", label,
+                      address, expected, host_a.last_data, host_a.last_status, host_a.last_miso_ok));
+      host_a.sck_high_at_end = 0;
+    endtask
+
+    task automatic scenario_spi_timing();
+      logic [31:0] errors;
+      int phases;
+      power_up(0);
+      host_a.period = setting["spi_period_ns"];
+      host_a.high_time = setting["spi_high_ns"];
+      host_a.setup_time = setting["spi_setup_ns"];
+      host_a.hold_time = setting["spi_hold_ns"];
+      host_a.lead_time = setting["spi_lead_ns"];
+      host_a.lag_time = setting["spi_lag_ns"];
+      note($sformatf("sck %0.3f MHz, high %0.1f ns, low %0.2f ns, mosi setup %0.1f and hold %0.1f ns, cs_n lead %0.1f and lag %0.1f ns, gap %0.1f ns",
+                     1000.0 / host_a.period, host_a.high_time, host_a.period - host_a.high_time,
+                     host_a.setup_time, host_a.hold_time, host_a.lead_time, host_a.lag_time,
+                     setting["spi_gap_ns"]));
+      miso_watch = 1;
+
+      // Each round starts at its own phase of ctrl_clk, which the PLL stand-in keeps locked to osc_clk.
+      // The bit period is not a whole number of ctrl_clk periods, so the edges of one frame walk through
+      // every phase as well.
+      phases = integer_setting("spi_phases");
+      for (int phase = 0; phase < phases; phase++) begin
+        logic [31:0] delay_value;
+        logic [31:0] pattern_value;
+        string label;
+        label = $sformatf("phase %0d", phase);
+        delay_value = value_ending_high(32'hFFFFFF);
+        pattern_value = value_ending_high(32'hFFFFF);
+        @(posedge osc_clk);
+        #(0.37 + 20.0 * real'(phase) / real'(phases));
+
+        // two frames at the shortest cs_n high time
+        shaped_write(label, PRED_DELAY, delay_value);
+        #(setting["spi_gap_ns"]);
+        shaped_write(label, NH_PATTERN, pattern_value, 1);
+        wait_us(1);
+        shaped_read($sformatf("%s, first of two frames %0.1f ns apart", label, setting["spi_gap_ns"]), PRED_DELAY,
+                    delay_value);
+        wait_us(1);
+        shaped_read($sformatf("%s, second of two frames %0.1f ns apart", label, setting["spi_gap_ns"]), NH_PATTERN,
+                    pattern_value);
+        wait_us(1);
+
+        // the same two writes with cs_n kept low between them
+        if (setting["spi_merged_gap_ns"] > 0.0) begin
+          shaped_frame_bytes(0, 8'h57, PRED_DELAY, ~delay_value);
+          host_a.shaped_transfer(14);
+          #(setting["spi_merged_gap_ns"]);
+          shaped_frame_bytes(0, 8'h57, NH_PATTERN, ~pattern_value);
+          host_a.shaped_transfer(14);
+        end else begin
+          shaped_frame_bytes(0, 8'h57, PRED_DELAY, ~delay_value);
+          shaped_frame_bytes(14, 8'h57, NH_PATTERN, ~pattern_value);
+          host_a.shaped_transfer(28);
+        end
+        wait_us(1);
+        shaped_read($sformatf("%s, merged frames lost", label), PRED_DELAY, delay_value);
+        wait_us(1);
+        shaped_read($sformatf("%s, merged frames lost", label), NH_PATTERN, pattern_value);
+        wait_us(1);
+        reg_read(SPI_ERRORS, errors);
+        check_value($sformatf("%s: SPI_ERRORS with one frame error for each merged pair so far", label), errors,
+                    32'((phase + 1) << 8));
+        wait_us(1);
+      end
+      miso_watch = 0;
+      note($sformatf("the second frame of a pair took a first miso bit of 1 in %0d of %0d pairs", early_first_bits,
+                     phases));
+
+      check(miso_changes[0] > 0 && miso_outside[0] == 0,
+            $sformatf("miso changes %0.1f to %0.1f ns after a falling sck edge: %0d changes, %0.3f to %0.3f ns, %0d outside",
+                      setting["spi_miso_min_ns"], setting["spi_miso_max_ns"], miso_changes[0], miso_delay_min[0],
+                      miso_delay_max[0], miso_outside[0]));
+      check(miso_changes[1] >= 4 * phases && miso_outside[1] == 0 && miso_not_low == 0,
+            $sformatf("miso low %0.1f to %0.1f ns after a rising cs_n edge: %0d falls, %0.3f to %0.3f ns, %0d outside, %0d still high",
+                      setting["spi_miso_min_ns"], setting["spi_miso_max_ns"], miso_changes[1], miso_delay_min[1],
+                      miso_delay_max[1], miso_outside[1], miso_not_low));
+    endtask
+
     // sram scrubbing
 
     function automatic int scrub_walk_clocks(int side);
@@ -4631,6 +4824,7 @@ module tb_top #(
       "corr_counter_reset": runner.scenario_corr_counter_reset();
       "sram_directed": runner.scenario_sram_directed();
       "sram_reset_count": runner.scenario_sram_reset_count();
+      "spi_timing": runner.scenario_spi_timing();
       "sram_scrub": runner.scenario_sram_scrub();
       "sram_scrub_pass": runner.scenario_sram_scrub_pass();
       "rerun_upset": runner.scenario_rerun_upset();

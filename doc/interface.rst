@@ -62,7 +62,12 @@ MISO low after a rising ``cs_n`` edge         44.0 to 70.4 ns
 ============================================  ===============================================
 
 A shorter ``cs_n`` high time can be missed by the port, which then joins the
-two frames into one frame of another length, and both are lost.
+two frames into one frame of another length, and both are lost. The first MISO
+bit of a frame reads 0 only when the host samples it after the MISO low delay
+of the previous frame's rising ``cs_n`` edge. With the shortest ``cs_n`` high
+time and lead it can still carry the previous frame's last bit, so a host that
+checks byte 0 must leave 77 ns, the SCK low time of the budget, from a rising
+``cs_n`` edge to the first rising SCK edge of the next frame.
 
 ======  ======================  =================================
 Byte    MOSI                    MISO

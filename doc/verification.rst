@@ -335,6 +335,17 @@ sram_directed       The directed tests of :doc:`sram_protocol` that need no SRAM
                     credit at the limit and at the end of a pass, a pass abort with reads in
                     flight, a pass command meeting a replay FIFO reset, a capture after a host
                     abort and a capture write held across a lock-loss reset.
+sram_reset_count    A ``DOMAIN_RESET`` of sram_clk swept in 57 ns steps across the grant of a       exists
+                    capture write ends each of six captures with ``CAPTURE_STATUS`` 0x13 and a
+                    ``CAPTURE_COUNT`` equal to the writes seen at the SRAM models, each at its own
+                    address and equal to the model. The capture reads done and raises its
+                    interrupt within the times of :doc:`interface` (Commands).
+spi_timing          Frames at the shortest SCK high time, ``mosi`` setup and hold, ``cs_n`` lead,   exists
+                    lag and high time of :doc:`interface` (SPI frame), less the pad and route
+                    terms that the testbench pins lack, in eight ctrl_clk phases, are taken and
+                    read back, two frames with no ``cs_n`` high time are both lost with one frame
+                    error, and every ``miso`` change follows its SCK or ``cs_n`` edge by 40 to
+                    60 ns.
 scrub_code          A single flip in a code RAM word is corrected by the scrubber and counted       exists
                     once, a double flip is counted on every walk and left, and a search after
                     them equals the model.

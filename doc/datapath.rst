@@ -13,11 +13,12 @@ Sample numbering
 
 Front-end input samples are numbered ``n`` and decimated samples ``t``. The PPS
 input sample (``n = 0``) is the I and Q pair registered in the input cells on
-the first ``fe_clk`` rising edge at which the PPS pin is sampled high, the pin
-having been sampled low on the edge before. The PPS sample is ``t = 0``, the
-decimated sample centred on ``n = 0``. Every pipeline delay in the capture path
-is compensated so that capture word 0 starts with ``t = 0``. Delays, code
-phases and block starts are all counted in decimated samples from ``t = 0``.
+the falling edge of ``fe_clk`` that follows the first rising edge at which the
+PPS pin is sampled high, the pin having been sampled low on the rising edge
+before. The PPS sample is ``t = 0``, the decimated sample centred on ``n = 0``.
+Every pipeline delay in the capture path is compensated so that capture word 0
+starts with ``t = 0``. Delays, code phases and block starts are all counted in
+decimated samples from ``t = 0``.
 
 Front end, decimation and requantization
 ----------------------------------------

@@ -32,23 +32,26 @@ module front_end_model (
     return noise[5:0];
   endfunction
 
-  // pins change on the falling edge, half a period ahead of the edge that samples them
+  // I and Q change a clock-to-output delay after the rising edge and are sampled on the falling
+  // edge. PPS changes on the falling edge, half a period ahead of the rising edge that samples it.
+  localparam real CLOCK_TO_OUTPUT = 3.0;
+
   initial begin
     logic [5:0] code;
     fe_clk = 0;
     pps = 0;
-    code = code_for(1);
-    {fe_i, fe_q} = code;
+    {fe_i, fe_q} = '0;
     forever begin
       if (!fe_running)
         wait (fe_running);
       #(half_period(PERIOD, fe_ppm, 1.0));
       fe_clk = 1;
       edge_count++;
-      #(half_period(PERIOD, fe_ppm, 1.0));
-      fe_clk = 0;
-      code = code_for(edge_count + 1);
+      #(CLOCK_TO_OUTPUT);
+      code = code_for(edge_count);
       {fe_i, fe_q} = code;
+      #(half_period(PERIOD, fe_ppm, 1.0) - CLOCK_TO_OUTPUT);
+      fe_clk = 0;
       pps = (edge_count + 1 >= pps_edge) && (edge_count + 1 < pps_edge + pps_width);
     end
   end

@@ -6,13 +6,10 @@ module io_in_reg #(
   output logic [WIDTH-1:0] q
 );
 
-`ifdef SYNTHESIS
-  for (genvar i = 0; i < WIDTH; i++) begin : bit_cell
-    IFS1P3BX register (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(pin[i]), .Q(q[i]));
-  end
-`else
-  always_ff @(posedge clk)
+  // sampled on the falling edge, half a period from the rising edge on which the front end launches
+  // the attributes keep the register in the I/O cell, whose own clock inverter takes the edge
+  (* syn_useioff, ioff_dir = "input" *)
+  always_ff @(negedge clk)
     q <= pin;
-`endif
 
 endmodule

@@ -6,7 +6,7 @@ module io_in_reg #(
   output logic [WIDTH-1:0] q
 );
 
-  always_ff @(posedge clk)
+  always_ff @(negedge clk)
     q <= pin;
 
 endmodule

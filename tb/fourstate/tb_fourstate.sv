@@ -44,10 +44,10 @@ module tb_fourstate;
   always #20.0 osc_clk = ~osc_clk;
   always #(500.0 / 40.92) fe_clk = ~fe_clk;
 
-  // front-end codes from a shift register, changed on the falling edge
+  // front-end codes from a shift register, changed on the rising edge and sampled on the falling edge
   logic [15:0] noise = 16'hACE1;
 
-  always @(negedge fe_clk)
+  always @(posedge fe_clk)
     noise <= {noise[14:0], noise[15] ^ noise[13] ^ noise[12] ^ noise[10]};
 
   assign {fe_i, fe_q} = noise[5:0];

@@ -298,10 +298,11 @@ FLOORPLAN ?=
 $(PNR_DIR)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floorplan.py \
     $(wildcard $(REGIONS)) $(RAM_REGIONS) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
-	@rm -f $(dir $@)routed.json $(dir $@)report.json
-	FLOORPLAN="$(wildcard $(REGIONS)) $(RAM_REGIONS) $(FLOORPLAN)" timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< \
+	@rm -f $(dir $@)routed.json $(dir $@)report.json $(dir $@)fe_routes.json
+	FLOORPLAN="$(wildcard $(REGIONS)) $(RAM_REGIONS) $(FLOORPLAN)" FE_ROUTES=$(dir $@)fe_routes.json \
+	    timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $< \
 	    --lpf constraints/acq.lpf --textcfg $@ --seed $(SEED) $(PLACEMENT) --threads $(PNR_THREADS) \
-	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py $(ROUTING) \
+	    --pre-place scripts/floorplan.py --pre-route scripts/floorplan.py --post-route scripts/fe_routes.py $(ROUTING) \
 	    --report $(dir $@)report.json --detailed-timing-report --write $(dir $@)routed.json $(PNR_FLAGS) \
 	    -l $(dir $@)nextpnr.log > $(dir $@)stdout.txt
 
@@ -316,6 +317,8 @@ pnr: synth
 	@python3 scripts/check_triplication.py $(BUILD)/synth/acq.json $(PNR_DIR)/routed.json $(REGIONS) \
 	    > $(PNR_DIR)/triplication.txt 2>&1; echo $$? > $(PNR_DIR)/triplication.status; \
 	    grep -E '^(Triplicated|FAIL|error)' $(PNR_DIR)/triplication.txt
+	@python3 scripts/check_fe_budget.py $(PNR_DIR) constraints/fe_budget.csv > $(PNR_DIR)/fe_budget.txt 2>&1; \
+	    echo $$? > $(PNR_DIR)/fe_budget.status; grep -E '^(Front-end|FAIL|error)' $(PNR_DIR)/fe_budget.txt
 	@cat $(PNR_DIR)/*.status | awk '{ failed += $$1 != 0 } END { exit failed > 0 }'
 
 picture: $(PNR_DIR)/acq.config

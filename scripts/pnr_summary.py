@@ -161,7 +161,7 @@ def release(routed_dirs):
         except OSError:
             row["log"] = None
         row["checks"] = {name: check_status(routed_dir, name)
-                         for name in ("nextpnr", "summary", "crossings", "triplication")}
+                         for name in ("nextpnr", "summary", "crossings", "triplication", "fe_budget")}
         rows.append(row)
 
     def verdict(status):
@@ -169,7 +169,7 @@ def release(routed_dirs):
 
     clocks_seen.sort()
     header = ["Placement", "Routed"] + [f"{clock} (MHz)" for clock in clocks_seen] + \
-        ["Hold", "Crossings", "Triplication", "Result"]
+        ["Hold", "Crossings", "Triplication", "Front-end inputs", "Result"]
     print("| " + " | ".join(header) + " |")
     print("|" + "---|" * len(header))
     passed = []
@@ -192,7 +192,7 @@ def release(routed_dirs):
         result = all(status == 0 for status in checks.values()) and routed == "yes"
         passed.append(result)
         fields = [row["dir"], routed] + cells + [hold, verdict(checks["crossings"]), verdict(checks["triplication"]),
-                                                 "pass" if result else "FAIL"]
+                                                 verdict(checks["fe_budget"]), "pass" if result else "FAIL"]
         print("| " + " | ".join(fields) + " |")
     print()
     committed, others = passed[0], sum(passed[1:])

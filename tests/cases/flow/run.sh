@@ -54,6 +54,17 @@ check pass "" $summary $cases/summary_pass $cases/summary_slow $cases/summary_pa
 check fail "0 of 1 other placements pass" $summary $cases/summary_pass $cases/summary_slow
 check fail "committed placement FAILS" $summary $cases/summary_slow $cases/summary_pass
 check fail "not run" $summary $cases/summary_pass $cases/summary_hold
+rm -rf "$build/summary_fe_fail" && cp -r $cases/summary_pass "$build/summary_fe_fail" && echo 1 > "$build/summary_fe_fail/fe_budget.status"
+check fail "| FAIL | FAIL |" $summary $cases/summary_pass "$build/summary_fe_fail"
+
+budget="python3 scripts/check_fe_budget.py"
+check pass "" $budget $cases/fe_falling constraints/fe_budget.csv
+check fail "hold margin" $budget $cases/fe_rising constraints/fe_budget.csv
+check fail "not in the input register of its I/O cell" $budget $cases/fe_fabric constraints/fe_budget.csv
+check fail "has no arrival in the timing report" $budget $cases/fe_no_arrival constraints/fe_budget.csv
+check fail "failure: KeyError" $budget $cases/fe_hook_error constraints/fe_budget.csv
+check fail "has no clock_network" $budget $cases/fe_falling $cases/fe_budget_incomplete.csv
+check fail "cannot read" $budget $cases/absent constraints/fe_budget.csv
 
 mutate="python3 scripts/mutate.py apply --operator relational"
 check fail "does not apply" $mutate "      sent <= counter_rst ? '0 : load ? totals : sent_voted;"

@@ -185,6 +185,117 @@ changes 3.3 ns after the falling edge of sram_clk, address and data pins change
 3.5 ns after its rising edge, and read data are valid 4.9 ns after the SRAM
 clock edge and held until 2.8 ns after the next one.
 
+Front-end input budget
+----------------------
+
+The front end launches I and Q on the rising edge of its clock and sends that
+clock with them as fe_clk. fe_clk enters on a PCLK pin and reaches its
+registers through its input buffer, a DCC and the global clock network.
+``fe_i`` and ``fe_q`` are registered in the input registers of their own I/O
+cells on the falling edge of fe_clk, through the cell's clock inverter
+(``CLKIMUX`` = ``INV``), and ``capture_unit`` takes them into the fabric on the
+next rising edge. Each sample is thus taken half a period from the edges on
+which the front end changes its outputs, and the front end must launch on the
+rising edge of fe_clk.
+
+Rising-edge capture does not work with a front end that changes its outputs
+soon after its edge. The clock reaches the input registers later than the data
+by its network delay, so the old sample would have to stay at the pin for that
+delay and the hold time after the edge. A shorter clock to output captures the
+next sample, or a mix of the bits of two samples, and SECDED does not see it
+because the words are encoded after the capture.
+
+Device figures are from the speed-grade-7 Trellis timing database of the
+installed tools, and routed figures are from the route of seed 3 in
+``runs/fe-budget-1.md``. Front-end and board figures are assumed.
+
+=============================================  ================  ===========
+Figure                                         Value (ns)        Source
+=============================================  ================  ===========
+fe_clk period ``T``                            24.438            40.92 MHz
+fe_clk high time ``TH`` (45 to 55 % of ``T``)  10.997 to 13.441  assumed
+front-end clock to output ``tCO``              1.0 to 6.0        assumed
+data to clock length mismatch                  -0.20 to 0.20     assumed
+LVCMOS18 input buffer                          1.228 to 1.352    device
+input register setup and hold                  0.378 and 0.285   device
+data route, input buffer to input register     0.05              routed
+clock route, input buffer to input register    0.35              routed
+clock network delay ``N``                      0 to 4.0          assumed
+input register to first fabric register        2.16 to 3.24      routed
+clock skew, input register to fabric register  0.20              assumed
+=============================================  ================  ===========
+
+The database holds no delay for the wires of the I/O cells and of the clock
+network. nextpnr gives each of their pips a default of 0.05 ns (seven on the
+clock route through the DCC, one on each data route), binds the clock branches
+without pips and treats the global network as ideal in its own timing. The
+delay of the DCC, spines and branches is therefore the assumed ``N``. The
+routed figure of the path into the fabric includes nextpnr's 0.50 ns clock to
+output of the input register, and the database gives the slice register no
+setup time.
+
+Times are taken from the rising edge of fe_clk at its pin. A sample reaches
+its input register at ``D``, the clock to output with the mismatch, the input
+buffer and the data route. The register clock follows the pin by ``C``, the
+input buffer, the clock route and ``N``. The setup margin is ``TH,min + Cmin -
+Dmax`` less the setup time. The hold margin is ``T + Dmin - TH,max - Cmax`` less
+the hold time, because the next sample leaves the front end one period after
+the captured one. From the input register to the first fabric register the path
+has the low time of fe_clk less the skew. For rising-edge capture the margins
+would be ``T + Cmin - Dmax`` and ``Dmin - Cmax``, less the setup and hold
+times.
+
+===========================================  ==========  =========
+Path                                         Setup (ns)  Hold (ns)
+===========================================  ==========  =========
+I and Q at the input register                4.60        7.09
+input register to first fabric register      7.56        \-
+I and Q at the input register, rising edge   18.04       -3.91
+===========================================  ==========  =========
+
+The hold margin into the fabric is not computed. It exceeds the high time less
+the skew (10.8 ns), because the fabric register's previous edge lies half a
+period before the launching edge. Rising-edge capture would need a clock to
+output of at least ``N`` + 0.91 ns.
+
+The board and the front end must hold the assumed figures. With the others as
+tabled, any clock to output from -6.0 to 10.5 ns after the front end's rising
+edge keeps both margins positive, and the hold margin stays positive for a
+clock network delay up to 11 ns. fe_clk must keep a high time of 45 to 55 %,
+and fe_clk, I and Q must be routed together with their lengths matched to
+0.20 ns.
+
+``scripts/check_fe_budget.py`` computes these margins for every input register
+of a routed run, and ``make pnr`` and the release runs report it for each seed
+(``fe_budget.txt``). It takes the assumed figures from
+``constraints/fe_budget.csv``, the device figures from the installed database,
+the arrivals from nextpnr's timing report and the routes from
+``fe_routes.json``, which ``scripts/fe_routes.py`` writes from nextpnr after
+routing. It fails when a margin is negative, when a figure cannot be read, when
+a front-end pin is not registered in the input register of its I/O cell, or
+when the registers do not share one edge. nextpnr times the path from the input
+register into the fabric against the whole period, because its analysis does
+not see the I/O cell's clock inverter, so the check bounds it by the low time.
+
+PPS is not registered in an I/O cell. The pin feeds three two-stage
+synchronizers in the fabric on the rising edge of fe_clk, voted ahead of one
+edge detect (:doc:`protection`). The design assumes no timing relation between
+PPS and fe_clk. An edge that arrives within the setup and hold window of a
+first stage is taken on that rising edge or the next, and the vote follows the
+second copy to take it. The rising edge that the vote marks defines the PPS
+sample, and the fixed latency of the synchronizers and the edge detect is
+compensated as stated in :doc:`datapath` (Sample numbering). The reported code
+phase is therefore exact against the PPS sample. The PPS sample itself lies 0
+to 1 input sample (24.4 ns, half a decimated sample) after the PPS edge at the
+pin, moved by the difference between the PPS route (3.03 ns from the input
+buffer on seed 3) and the clock route to the first stages. That part is not
+compensated and adds to any delay that a host refers to the PPS edge. The
+sync_skew scenario takes the edge a clock late in one copy
+(:doc:`verification`).
+
+The testbench's front-end model changes I and Q 3.0 ns after the rising edge of
+fe_clk and PPS on the falling edge.
+
 Resets
 ------
 

@@ -1,5 +1,5 @@
 BUILD ?= build
-SEED ?= 3
+SEED ?= 1
 JOBS ?= 8
 CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra

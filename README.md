@@ -34,7 +34,7 @@ make ci
 `.ci/run` installs what is missing and runs this command with four jobs. It
 runs Verilator lint, a parse of the specification, the model's unit tests and
 self-check, the constraint check, the tests of the place-and-route report
-scripts, the twenty-three testbench scenarios, the unit test of the on-chip
+scripts, the twenty-five testbench scenarios, the unit test of the on-chip
 scrub engine (`make scrubber-test`), the unit test of the SRAM subsystem's
 stop and scrub rows (`make stop-test`), the four-state Icarus run,
 the asynchronous FIFO's own testbench in Icarus (`make fifo-test`),
@@ -64,8 +64,8 @@ Release runs are outside CI:
 | Command | What it runs |
 |---|---|
 | `make release` | unit tests, Murphi models, detection campaign, coverage, flow-script tests, the four-state run, the default watchdog timeout, the netlist smoke test, the whole upset campaign, the datapath upset sample, the full-length runs and `make pnr-release` |
-| `make pnr-release` | place and route of the committed seed and seeds 1, 2 and 4 side by side with no allow-fail option, each with its summary, crossing check and triplication check, reported in one table; passes when the committed seed and one other meet every check |
-| `make pnr SEED=n` | place and route of one seed (committed seed 3) with its summary, crossing check and triplication check, failing on a missed clock |
+| `make pnr-release` | place and route of the committed seed and seeds 1, 2 and 4 side by side with no allow-fail option, each with its summary, crossing check, triplication check and front-end input budget check, reported in one table; passes when the committed seed and one other meet every check |
+| `make pnr SEED=n` | place and route of one seed (committed seed 3) with its summary, crossing check, triplication check and front-end input budget check, failing on a missed clock or a failed check |
 | `make ooc TOP=module FREQ=mhz` | synthesis, placement and routing of one module alone, with fabric stand-ins for the I/O cells |
 | `make pack` | place and route of the committed seed and `ecppack` |
 | `make picture` | the placement picture of the committed seed |

@@ -27,7 +27,7 @@ Hold, the crossing check (2,034 crossings, 0 failures) and the triplication chec
 triplicated registers, 13,011 flip-flops) pass on all four seeds. Utilization: 53,392 LUT4 (63.8 %),
 47,014 flip-flops (56.2 %), 108 DP16KD (51.9 %), 24 MULT18X18D, 152 I/O.
 
-The placement picture of this run is kept in `runs/pnr-39-placement.png` (seed 1) since run 39.
+The placement picture of seed 3 was replaced by that of run 39 and is kept in the history (commit 8999455).
 
 ## Outcome
 

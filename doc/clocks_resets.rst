@@ -220,7 +220,8 @@ because the words are encoded after the capture.
 
 Device figures are from the speed-grade-7 Trellis timing database of the
 installed tools, and routed figures are from the route of seed 3 in
-``runs/fe-budget-1.md``. Front-end and board figures are assumed.
+``runs/fe-budget-1.md``. The check below repeats the margins for every seed of
+a release run. Front-end and board figures are assumed.
 
 =============================================  ================  ===========
 Figure                                         Value (ns)        Source

@@ -510,8 +510,11 @@ it, is ignored to its end, and one in between is either served or ignored
 whole.
 
 A capture command whose handshake is dropped because the fe_clk or sram_clk
-domain is in reset ends the capture at once with ``CAPTURE_STATUS`` bit 4 (bit
-3 when the front-end clock is lost) and a count of 0. A pass sends no command
+domain is in reset ends the capture with ``CAPTURE_STATUS`` bit 4 (bit 3 when
+the front-end clock is lost) and a count of 0. It ends as soon as the stop that
+follows is answered, or after ``SETTLE_TIME`` (81.9 us) while the sram_clk
+domain stays in reset, because no command of the capture reached that domain
+to be echoed in its reset tag. A pass sends no command
 while the sram_clk or corr_clk domain is in reset, and waits for it within its
 time limit. A command that a reset drops during its transfer fails the pass at
 once, and the pass is recovered as after an expired time limit

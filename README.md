@@ -125,19 +125,22 @@ only, with `make docs` rerun on them.
 
 Each item is either a missed target, a check not yet written or a weakness found by reasoning.
 
-1. Every clock is met on the committed seed 3 and on seeds 1 and 4 of run 37 (`runs/pnr-37.md`, the RTL
-   of commit dc8d466), so `make pnr-release` passes, but with little margin: sram_clk 129.82, 122.07
-   and 135.67 MHz and corr_clk 75.18, 89.33 and 82.49 MHz. The committed seed meets corr_clk by 0.2 %,
-   and seed 2 misses sram_clk at 117.98 MHz. Run 35 met every clock on all four seeds on the RTL before
-   the code-phase change (`runs/pnr-35.md`), and run 36, with that change alone, on two
-   (`runs/pnr-36.md`). The out-of-context aim of about a third above each clock is met by every
-   corr_clk unit (`corr_back` 101.19 to 105.61 MHz at 100) and by the control block on every seed
-   run, but not by the SRAM subsystem (137.06 to 152.91 MHz at 160) or an SRAM side (153.35 to 172.09
-   MHz, two of three seeds below 160) (`runs/ooc-8.md`, the RTL of commit dc8d466). The worst paths left are control paths with 3 to 6 LUTs whose routing takes 6.5 to
-   12 ns: side B's scrub request against its capture slot into the SRAM issue registers, the fetched
-   capture word into its parity tree, and on the committed seed the corr_clk reset vote into the
-   command link's staged copies across 42 columns. A change elsewhere moves the placement and can take
-   the margin back, as the code-phase change did in run 36 and the held candidate in run 33
+1. Every clock is met on the committed seed 1 and on seeds 2 and 4 of run 39 (`runs/pnr-39.md`, the RTL
+   of commit 557225a), so `make pnr-release` passes, with little margin: sram_clk 128.55, 127.29 and
+   126.01 MHz and corr_clk 91.38, 84.86 and 80.19 MHz. Seed 3, the committed seed until run 39, misses
+   sram_clk at 119.15 MHz on the replay state (known issue 21), and seed 1 was made the committed seed
+   after that run because it meets every clock with the largest least margin. Run 38, with the word
+   counts on the counter reset, met every clock on seed 2 only (`runs/pnr-38.md`), and run 37 on seeds
+   3, 1 and 4 of the RTL before this revision (`runs/pnr-37.md`). The out-of-context aim of about a
+   third above each clock is met by every corr_clk unit (`corr_back` 101.19 to 105.61 MHz at 100) and
+   by the control block on every seed run, but not by the SRAM subsystem (137.06 to 152.91 MHz at 160)
+   or an SRAM side (153.35 to 172.09 MHz, two of three seeds below 160) (`runs/ooc-8.md`, the RTL of
+   commit dc8d466; the out-of-context runs were not repeated on the RTL of run 39). The worst paths
+   left are control paths with 3 to 6 LUTs whose routing takes 6.5 to 12 ns: the replay state behind
+   the replay FIFOs' in-reset votes, side B's write enable into its output cell, side B's scrub
+   request against its capture slot, the fetched capture word into its parity tree, and corr_clk reset
+   votes into distant enables. A change elsewhere moves the placement and can take the margin back, as
+   the code-phase change did in run 36, the word count reset in run 38 and the held candidate in run 33
    (`runs/pnr-33.md`, met on no seed). Run 37 registered each SRAM side's zero syndrome.
    Run 34 registered each domain's reset source in three copies and run 35 formed the
    capture FIFO's empty flag ahead and gave the result map its own reset copies (`runs/pnr-34.md`,
@@ -249,7 +252,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     `send_stop`, which drive different signals), same-shape lines in the model's confirmation unit
     tests and the testbench's worked-out confirmation (`duplicates --change --base a4f2c30`), and the
     power-up blocks of the reset source copies against those of the FIFO and the command port
-    (`duplicates --change --base 0e033ff`).
+    (`duplicates --change --base 0e033ff`), and the nextpnr container helpers `members` and `entries`
+    of `scripts/fe_routes.py` against `scripts/floorplan.py`, each run as a script of its own by
+    nextpnr (`duplicates --change --base 7a36f97`).
 15. A flip of a scrub engine's state, word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;
@@ -283,7 +288,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     acts a cycle later. The command port's tag echo still follows the capture count into the status,
     but with no cycle to spare; only the scenarios check it.
 21. One sram_clk register keeps 6 LUT levels in the full netlist (the replay state,
-    `sram.replaying_register`), and the capture read enable and fetch counter, which had 7 with the
+    `sram.replaying_register`, the path on which seed 3 of run 39 misses sram_clk), and the capture read enable and fetch counter, which had 7 with the
     capture FIFO's in-reset and empty votes in front, have 5 since the FIFO forms its empty flag
     ahead (`make depth` on the netlist of run 35). corr_clk keeps cones of 7 and 8 levels in the peak
     search, the replica source, the replay merge's held word and the pass timer (`runs/ooc-5.md`,
@@ -345,3 +350,24 @@ Each item is either a missed target, a check not yet written or a weakness found
     want the fill past `CREDIT_LEVEL` and at most 510, and the expected outcome of
     `sram_replay_credit_pass_end` in `doc/sram_protocol.rst` says the same; an exact fill to the bound
     is no longer checked. The changed check fails with `CREDIT_LEVEL` one higher and 12 lower.
+30. The front-end input budget (`doc/clocks_resets.rst`) takes the delay of the clock network from
+    fe_clk's DCC to the input cells as an assumed 0 to 4.0 ns, because the Trellis database holds no
+    delay for the clock network and I/O cell wires and nextpnr gives each of their pips a default of
+    0.05 ns. The front end's clock to output, the fe_clk duty cycle and the board's length mismatch are
+    assumed too, since no front-end part is named. nextpnr times the half-period path from the
+    falling-edge input registers into the fabric against the whole period, because its analysis does
+    not see the I/O cell's clock inverter; `scripts/check_fe_budget.py` bounds it by the low time
+    instead and does not compute its hold margin. The PPS sample lies 0 to 1 input sample after the
+    PPS edge at the pin, and that part is not compensated in the reported code phase.
+31. The SPI budget (`doc/clocks_resets.rst`) assumes the routes between the SPI pins and their fabric
+    flip-flops (0.5 to 3.0 ns each) and the host's setup time, because no check reads them from a
+    routed run; `miso` leaves from a fabric flip-flop, not an I/O cell register. The `spi_timing`
+    scenario checks the ctrl_clk part of each limit, since the testbench pins have no pad or route
+    delay, and only port A; a `cs_n` gap 0.5 ns short of the limit was not seen to fail in 16 ctrl_clk
+    phases, because the window that misses a level is that narrow.
+32. A capture ended by a reset of the sram_clk domain takes its count from a status snapshot sent in
+    the reset. If sram_clk has stopped, none comes, and the capture ends after `SETTLE_TIME` (81.9 us)
+    with the count of the last snapshot before the reset, which can leave out the last words written.
+    A capture command dropped by an sram_clk domain held in reset likewise ends only after
+    `SETTLE_TIME`. `sram_reset_count` covers six reset phases 57 ns apart in one capture setting, and
+    only in the RTL simulation, because it dates the grants by hierarchical name.

@@ -6,7 +6,8 @@ buffer depths, clock crossings, resources and pins), and every fault that could
 be shown on such a case was fixed in the plan. R1 to R12 come from the first
 reading and R13 to R17 from a second reading of the plan. R18 records a later
 change to the confirmation rule with its failing case, and R19 a fault of that
-rule found by the datapath upset sample. T1 to T5 come from a
+rule found by the datapath upset sample. R20 and R21 record faults found in the
+finished design by a reading of its reset rules and its pins. T1 to T5 come from a
 reading of the change that lets a triplicated register keep its clock enable
 and be refreshed from the vote.
 
@@ -195,6 +196,31 @@ and be refreshed from the vote.
        (confirmation_held_candidate_ranked_again,
        confirmation_held_candidate_at_the_run_limit), ``make seu-datapath``
        (runs/seu-11.md)
+   * - R20
+     - A host resets the sram_clk domain during a capture while a write is
+       granted. The word counts and their grant registers take the domain
+       reset, and no snapshot follows, so ``CAPTURE_COUNT`` misses the writes
+       granted after the last snapshot (one word short in 2 of 6 phases) and
+       the capture reads done only after ``SETTLE_TIME``.
+     - medium
+     - The word counts keep their values through the reset, the SRAM status
+       link sends in the reset with a reset tag once the last grant has been
+       counted, and the control block takes that snapshot
+       (:doc:`clocks_resets`, Clock crossings and Resets).
+     - sram_reset_count
+   * - R21
+     - A front end that changes I and Q soon after its rising edge breaks the
+       hold time of rising-edge input registers, whose clock arrives through
+       the global network, and the capture takes the next sample or a mix of
+       two. The SPI pins have no stated limits, and a frame with no ``cs_n``
+       high time merges with the next.
+     - high
+     - The input registers sample on the falling edge in their I/O cells.
+       The front-end and SPI budgets give every figure and margin, with the
+       assumed ones marked (:doc:`clocks_resets`), and :doc:`interface` gives
+       the host's SPI limits.
+     - ``make pnr`` (front-end budget check on each seed), spi_timing,
+       capture_short (fails with rising-edge registers)
    * - T1
      - A counter that loads its own value plus one keeps an upset until the
        pass ends, and a refresh that wins over the count in its clock makes

@@ -65,8 +65,8 @@ planted bugs        ``make mutants``     a bug planted in a copy of the design, 
 ==================  ===================  ====================================================  ================
 
 ``make pack-ci`` routes the committed seed with ``--timing-allow-fail`` and
-packs it, because the clock targets are a release check that is not yet met
-(``runs/pnr-8.md``). It places with the static placer on two threads, as
+packs it, because the clock targets are a release check (``make
+pnr-release``), whose outcome the status table of ``README.md`` gives. It places with the static placer on two threads, as
 ``make pnr`` and ``make pnr-release`` do, which repeats its placement from the
 same netlist and seed (``runs/pnr-7.md``), so CI routes the placement that the
 release runs routed. Every run routes with router2. Its timing-driven rip-up

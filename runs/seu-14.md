@@ -23,8 +23,9 @@ seu: seed 1556787392, 32 runs, 0 failed, 12768 register flips, 12768 agreed agai
 ```
 
 Every run's report, map and interrupts equalled the golden run's. The campaign's shortened capture
-and search hold no sram_clk domain reset during a capture, so the flips of the reset tag registers
-were checked for agreement and for an unchanged result, not in the reset that they serve. The single
+and search contain no capture ended by an sram_clk reset (`tb/seu/seu_scenario.svh`), so the flips of
+the reset tag registers were checked for agreement and an unchanged result, not in the reset that
+they serve; that use rests on `sram_reset_count`. The single
 copies (the control block, the SRAM address, control and I/O-cell registers and the front-end input
 cells) were left out, as in run 13, and `make seu` without `--with-copies` was not run. The datapath
 sample (`make seu-datapath`) was not run on this RTL; its last figures are those of run 12 on

@@ -103,7 +103,7 @@ only, with `make docs` rerun on them.
 | SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | met in the model | whole 200-satellite campaign at 22 dB-Hz: every detected satellite reported within 0.907 sample, 0 of 190 reports more than one sample off, mean error 0.030 and -0.004 sample for f_h at or below -100 Hz and from 100 Hz; 0.576 sample at most in the reduced campaign near f_h = 0 at 45 dB-Hz (`runs/detect-7.md`, the model of commit 472c2d7, `RESULT_DELAY` in 1/16 sample). The RTL's report is bit-exact with the model in the scenarios, 0.19 to 0.44 sample from the synthesized delay (`make sim` on commit dc8d466; the scenarios pass bit-exact on commit 557225a). Known issues 7 |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit dc8d466: 32 runs, 0 failed, 12,729 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-13.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, on the RTL of commit 3ed1a8f (`runs/seu-12.md`); it was not rerun on the code-phase RTL |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit 557225a: 32 runs, 0 failed, 12,768 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-14.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, on the RTL of commit 3ed1a8f (`runs/seu-12.md`); it was not rerun on the code-phase RTL |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091; the same pass figures on the RTL of commit dc8d466 in `runs/release-3.md`) |
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-3.md`, the RTL of commit dc8d466; `runs/release-2.md` and `runs/full-6.md` on earlier RTL) |
@@ -167,8 +167,8 @@ Each item is either a missed target, a check not yet written or a weakness found
 3. The whole single-upset campaign of record flips only the registers whose three copies are built,
    because every run that holds a flip of a single copy fails (known issue 2, `runs/seu-4.md`). With
    every such register bit and every protected RAM word flipped it passed with no failed run on the
-   RTL of commit dc8d466 (`runs/seu-13.md`: 12,729 register bits and 61,080 RAM words), as on commits
-   3ed1a8f and b839efe before (`runs/seu-12.md`, `runs/seu-9.md`); the protected bits left out are the control block, the SRAM
+   RTL of commit 557225a (`runs/seu-14.md`: 12,768 register bits and 61,080 RAM words), as on commits
+   dc8d466, 3ed1a8f and b839efe before (`runs/seu-13.md`, `runs/seu-12.md`, `runs/seu-9.md`); the protected bits left out are the control block, the SRAM
    address, control and I/O-cell registers and the front-end input cells. `make release` runs it
    without `--with-copies`, which fails, as expected, on the runs that hold flips of single copies (41
    of 65 in `runs/release-1.md`; on the RTL of run 35 it was stopped after its first failures,

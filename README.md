@@ -82,17 +82,16 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 06531f5 with an empty `HOME` and
-`CI=true`: it passed in 27 min 6 s on this machine alone, with the
-twenty-three scenarios under the bound link send assertion, the SRAM subsystem
-unit test, the FIFO and scrub engine unit tests, the upset sample (seed
-285928006, 36 register flips agreeing again within 256 clocks and 360 RAM
-words), M2, M3, M5 and M7 caught, and seed 3 routed and packed with the figures
-of run 37 to the hundredth of a MHz (corr_clk 75.18 and sram_clk 129.82 MHz).
-The dry run of commit 8999455 before it passed in 39 min 38 s beside the
-full-length runs. Commit 06531f5 changes the model's code NCO phase into one
-function with no value changed, and the commits after it change the README
-only, with `make docs` rerun on them.
+run is `.ci/run` on a fresh clone of commit 4873039 with an empty `HOME` and
+`CI=true`: it passed in 29 min 22 s on this machine beside the upset campaign,
+coverage, the full-length runs and the netlist build, with the twenty-five
+scenarios under the bound link send assertion, the SRAM subsystem unit test,
+the FIFO and scrub engine unit tests, the upset sample (seed 2089902573, 36
+register flips agreeing again within 256 clocks and 360 RAM words), M2, M3, M5
+and M7 caught, and the committed seed 1 routed and packed with the figures of
+run 39 to the hundredth of a MHz (corr_clk 91.38, ctrl_clk 73.48, sram_clk
+128.55 and fe_clk 103.80 MHz). The commits after 4873039 change documents,
+run records and the README only, with `make docs` rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -109,13 +108,13 @@ only, with `make docs` rerun on them.
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-3.md`, the RTL of commit dc8d466; `runs/release-2.md` and `runs/full-6.md` on earlier RTL) |
 | whole design placed and routed | met | all four release seeds routed, 53,454 LUT4 (63.9 %), 47,056 flip-flops, 108 DP16KD (`runs/pnr-39.md`, the RTL of commit 557225a); CI routes the committed seed 1 (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | met on the committed seed and two of three others, with little margin | run 39 (`runs/pnr-39.md`, the RTL of commit 557225a, this revision's): committed seed 1 sram_clk 128.55 and corr_clk 91.38 MHz, seed 2 127.29 and 84.86, seed 4 126.01 and 80.19; seed 3 misses sram_clk at 119.15 MHz; ctrl_clk 62.44 to 73.48 and fe_clk 103.80 to 114.82 MHz. The committed seed became 1 after this run (seed 3 before). The out-of-context aim of a third above each clock is not met (Known issues 1) |
-| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`), and CI's route of seed 3 of commit f1f0a93 gave run 35's clocks (CI dry run); CI's routes of seed 3 of commits 8999455 and 06531f5 gave run 37's four clocks to the hundredth of a MHz (CI dry run) |
+| repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`); CI's routes of seed 3 repeated runs 35 and 37, and CI's route of the committed seed 1 of commit 4873039 gave run 39's four clocks to the hundredth of a MHz (CI dry run) |
 | hold met | met on all four seeds | no hold violation reported (`runs/pnr-39.md`) |
 | every crossing listed, synchronized and bounded in the routed delays | met on all four seeds | 2,040 crossings, 0 failures (`runs/pnr-39.md`) |
 | triplicated copies kept apart and placed in their regions | met for what is triplicated | 749 local triplicated registers, 13,050 flip-flops in all copies, none merged; the control block has one copy in one region (`runs/pnr-39.md`) |
 | each external interface has a timing budget, its assumed figures marked | met, with assumed routes and clock network | SRAM I/O, front-end input and SPI budgets in `doc/clocks_resets.rst`, every margin positive. The front-end inputs are sampled on the falling edge of fe_clk in their I/O cells, and `make pnr` checks their margins on each routed seed: setup 4.595 ns and hold 7.088 ns on all four seeds of run 39 (`runs/pnr-39.md`, `runs/fe-budget-1.md`); before, rising-edge capture had -3.91 ns of hold. SPI margins at 5 MHz 23.0 ns (SCK low) and 77.1 ns (SCK high), derived; `spi_timing` checks the ctrl_clk part of each host limit (`make sim` on commit 557225a). Known issues 30 and 31 |
 | SRAM controller arbitration model-checked | met for the models | `make model` on commit 790fa78: the message model 411,033 states, the pipeline model 1,630,972 states and its stop configuration 551,431 states, all passing within 5 minutes each (`runs/model-1.md`); the stop configuration found three command orders, one accepted and two ruled out by the command timing (known issues 24 and 25); the larger configurations pass by hand (`runs/model-1.md`); planted faults fail as listed in `doc/sram_protocol.rst` |
-| 90 % line coverage | met | 96.9 % of RTL lines (2,690 of 2,777) over the twenty-three scenarios (`runs/release-3.md`, the RTL of commit dc8d466) |
+| 90 % line coverage | met | 96.9 % of RTL lines (2,706 of 2,794) over the twenty-five scenarios (`runs/release-4.md`, the RTL of commit 557225a) |
 | netlist smoke test | met | search_short, 31 checks pass on the synthesized netlist of the RTL of commit dc8d466, the one placed in run 37 (`runs/release-3.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
@@ -264,8 +263,8 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 27 min 6 s on this machine alone (CI dry run of commit 06531f5) and 39 min 38 s beside
-    the full-length runs and the netlist smoke test (CI dry run of commit 8999455) against its aim of twenty, most of it the static
+16. CI took 29 min 22 s beside the release runs (CI dry run of commit 4873039), and 27 min 6 s on this
+    machine alone on commit 06531f5, against its aim of twenty, most of it the static
     placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
     and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of

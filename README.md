@@ -65,7 +65,7 @@ Release runs are outside CI:
 |---|---|
 | `make release` | unit tests, Murphi models, detection campaign, coverage, flow-script tests, the four-state run, the default watchdog timeout, the netlist smoke test, the whole upset campaign, the datapath upset sample, the full-length runs and `make pnr-release` |
 | `make pnr-release` | place and route of the committed seed and seeds 1, 2 and 4 side by side with no allow-fail option, each with its summary, crossing check, triplication check and front-end input budget check, reported in one table; passes when the committed seed and one other meet every check |
-| `make pnr SEED=n` | place and route of one seed (committed seed 3) with its summary, crossing check, triplication check and front-end input budget check, failing on a missed clock or a failed check |
+| `make pnr SEED=n` | place and route of one seed (committed seed 1) with its summary, crossing check, triplication check and front-end input budget check, failing on a missed clock or a failed check |
 | `make ooc TOP=module FREQ=mhz` | synthesis, placement and routing of one module alone, with fabric stand-ins for the I/O cells |
 | `make pack` | place and route of the committed seed and `ecppack` |
 | `make picture` | the placement picture of the committed seed |
@@ -102,10 +102,10 @@ run records and the README only, with `make docs` rerun on them.
 | SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | met in the model | whole 200-satellite campaign at 22 dB-Hz: every detected satellite reported within 0.907 sample, 0 of 190 reports more than one sample off, mean error 0.030 and -0.004 sample for f_h at or below -100 Hz and from 100 Hz; 0.576 sample at most in the reduced campaign near f_h = 0 at 45 dB-Hz (`runs/detect-7.md`, the model of commit 472c2d7, `RESULT_DELAY` in 1/16 sample). The RTL's report is bit-exact with the model in the scenarios, 0.19 to 0.44 sample from the synthesized delay (`make sim` on commit dc8d466; the scenarios pass bit-exact on commit 557225a). Known issues 7 |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit 557225a: 32 runs, 0 failed, 12,768 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-14.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, on the RTL of commit 3ed1a8f (`runs/seu-12.md`); it was not rerun on the code-phase RTL |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit 557225a: 32 runs, 0 failed, 12,768 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-14.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, on the RTL of commit 3ed1a8f (`runs/seu-12.md`); it was not rerun since |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
-| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091; the same pass figures on the RTL of commit dc8d466 in `runs/release-3.md`) |
-| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-3.md`, the RTL of commit dc8d466; `runs/release-2.md` and `runs/full-6.md` on earlier RTL) |
+| 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091; the same pass figures on the RTL of commit 557225a in `runs/release-4.md`) |
+| whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-4.md`, the RTL of commit 557225a; `runs/release-3.md` and `runs/full-6.md` on earlier RTL) |
 | whole design placed and routed | met | all four release seeds routed, 53,454 LUT4 (63.9 %), 47,056 flip-flops, 108 DP16KD (`runs/pnr-39.md`, the RTL of commit 557225a); CI routes the committed seed 1 (CI dry run) |
 | 75, 120, 50 and 40.92 MHz met on the full device | met on the committed seed and two of three others, with little margin | run 39 (`runs/pnr-39.md`, the RTL of commit 557225a, this revision's): committed seed 1 sram_clk 128.55 and corr_clk 91.38 MHz, seed 2 127.29 and 84.86, seed 4 126.01 and 80.19; seed 3 misses sram_clk at 119.15 MHz; ctrl_clk 62.44 to 73.48 and fe_clk 103.80 to 114.82 MHz. The committed seed became 1 after this run (seed 3 before). The out-of-context aim of a third above each clock is not met (Known issues 1) |
 | repeatable committed seed | met | `--placer static`, used by `make pnr`, the release runs and CI, gave identical logs in two runs of one seed through placement and router iteration 8 (`runs/pnr-7.md`); `make release` on a clean clone of commit 3ed1a8f repeated run 35's four seeds with the same wire lengths and clocks to the hundredth of a MHz (`runs/release-2.md`); CI's routes of seed 3 repeated runs 35 and 37, and CI's route of the committed seed 1 of commit 4873039 gave run 39's four clocks to the hundredth of a MHz (CI dry run) |
@@ -115,7 +115,7 @@ run records and the README only, with `make docs` rerun on them.
 | each external interface has a timing budget, its assumed figures marked | met, with assumed routes and clock network | SRAM I/O, front-end input and SPI budgets in `doc/clocks_resets.rst`, every margin positive. The front-end inputs are sampled on the falling edge of fe_clk in their I/O cells, and `make pnr` checks their margins on each routed seed: setup 4.595 ns and hold 7.088 ns on all four seeds of run 39 (`runs/pnr-39.md`, `runs/fe-budget-1.md`); before, rising-edge capture had -3.91 ns of hold. SPI margins at 5 MHz 23.0 ns (SCK low) and 77.1 ns (SCK high), derived; `spi_timing` checks the ctrl_clk part of each host limit (`make sim` on commit 557225a). Known issues 30 and 31 |
 | SRAM controller arbitration model-checked | met for the models | `make model` on commit 790fa78: the message model 411,033 states, the pipeline model 1,630,972 states and its stop configuration 551,431 states, all passing within 5 minutes each (`runs/model-1.md`); the stop configuration found three command orders, one accepted and two ruled out by the command timing (known issues 24 and 25); the larger configurations pass by hand (`runs/model-1.md`); planted faults fail as listed in `doc/sram_protocol.rst` |
 | 90 % line coverage | met | 96.9 % of RTL lines (2,706 of 2,794) over the twenty-five scenarios (`runs/release-4.md`, the RTL of commit 557225a) |
-| netlist smoke test | met | search_short, 31 checks pass on the synthesized netlist of the RTL of commit dc8d466, the one placed in run 37 (`runs/release-3.md`) |
+| netlist smoke test | met | search_short, 31 checks pass on the synthesized netlist of the RTL of commit 557225a, the one placed in run 39 (`runs/release-4.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
 | CI plants bugs and catches them | met | M2, M3, M5 and M7 caught, M4 equivalent; M1's line was rewritten by the status link change and M1 is marked stale, and M6 drew a nonblocking assignment and is marked invalid (`tests/mutants.csv`, CI dry run); since commit e1e7b54 the drawer leaves out the `<=` of an assignment, checked in `make flow-test` |
@@ -299,12 +299,13 @@ Each item is either a missed target, a check not yet written or a weakness found
     datapath bits. The merge's registered word-count tests (`capture_one`, `capture_none`, commit
     d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
     start could end that pass's replay at the wrong word, and no test covers it.
-23. The figures of the status table come from the RTL of commit dc8d466 (run 37, placed from a
-    working tree of commit 0ed1c9a with the same RTL and repeated by the CI dry run, and runs seu-13,
-    ooc-8 and release-3, made on a clean checkout of dc8d466), from the model of commit 472c2d7 (detect-7
-    and false-alarm-5), or from the earlier runs that the table names: the datapath upset sample of
-    `runs/seu-12.md` (commit 3ed1a8f), the 35 s arithmetic of `runs/full-6.md`, whose pass figures
-    release-3 repeated, and the Murphi models (`runs/model-1.md`). Run 25 (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and
+23. The figures of the status table come from the RTL of commit 557225a (run 39 and runs seu-14 and
+    release-4, made on working trees of that commit, and the CI dry run of commit 4873039, whose RTL
+    is the same), from the model of commit 472c2d7 (detect-7 and false-alarm-5), or from the earlier
+    runs that the table names: the out-of-context runs of `runs/ooc-8.md` (commit dc8d466), the
+    datapath upset sample of `runs/seu-12.md` (commit 3ed1a8f), the 35 s arithmetic of
+    `runs/full-6.md`, whose pass figures release-4 repeated, and the Murphi models
+    (`runs/model-1.md`). Run 25 (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and
     the status links' increments, lowered sram_clk on every routed seed and was reverted, so its two
     assertions (`runs/assertions-2.md`) are not in the design. Run 29's counter reset copies were
     reverted too; run 34's counter source copies differ from them in driving reset copy units beside
@@ -341,7 +342,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     lowers the strongest pass below another pass above threshold still changes the report
     (`doc/protection.rst`). Coverage, the netlist smoke test, the full-length runs and the whole upset
     campaign were rerun on the RTL of run 35, which holds this rule (`runs/release-2.md`,
-    `runs/seu-12.md`), and on that of run 37 (`runs/release-3.md`, `runs/seu-13.md`); detection is the model's, whose runs without an upset take the same path
+    `runs/seu-12.md`), and on those of runs 37 and 39 (`runs/release-3.md`, `runs/seu-13.md`, `runs/release-4.md`, `runs/seu-14.md`); detection is the model's, whose runs without an upset take the same path
     through confirmation.
 29. The sram_directed stall checks wanted a stalled replay FIFO at exactly 510 words. After run 34
     moved the reset by one clock, side B reached 509: 5 reads followed the last level at

@@ -118,7 +118,7 @@ run records and the README only, with `make docs` rerun on them.
 | netlist smoke test | met | search_short, 31 checks pass on the synthesized netlist of the RTL of commit 557225a, the one placed in run 39 (`runs/release-4.md`) |
 | no unknown control output after reset (Icarus) | met | `make fourstate` (CI dry run) |
 | every port has its pin and I/O standard | met | 152 pins from `constraints/pins.csv`, checked by `make constraints` and against the netlist (CI dry run, 157 checks) |
-| CI plants bugs and catches them | met | M2, M3, M5 and M7 caught, M4 equivalent; M1's line was rewritten by the status link change and M1 is marked stale, and M6 drew a nonblocking assignment and is marked invalid (`tests/mutants.csv`, CI dry run); since commit e1e7b54 the drawer leaves out the `<=` of an assignment, checked in `make flow-test` |
+| CI plants bugs and catches them | met | M2, M3, M5 and M7 caught (M7's row follows its line of `snapshot_link`, rewritten for the link's reset in commit 36ea92e), M4 equivalent; M1's line was rewritten by the status link change and M1 is marked stale, and M6 drew a nonblocking assignment and is marked invalid (`tests/mutants.csv`, CI dry run); since commit e1e7b54 the drawer leaves out the `<=` of an assignment, checked in `make flow-test` |
 | CI packs the whole design | met | `make pack-ci` in `make ci` (CI dry run) |
 | 280 lanes | not started | |
 

@@ -82,16 +82,16 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 4873039 with an empty `HOME` and
-`CI=true`: it passed in 29 min 22 s on this machine beside the upset campaign,
-coverage, the full-length runs and the netlist build, with the twenty-five
-scenarios under the bound link send assertion, the SRAM subsystem unit test,
-the FIFO and scrub engine unit tests, the upset sample (seed 2089902573, 36
-register flips agreeing again within 256 clocks and 360 RAM words), M2, M3, M5
-and M7 caught, and the committed seed 1 routed and packed with the figures of
-run 39 to the hundredth of a MHz (corr_clk 91.38, ctrl_clk 73.48, sram_clk
-128.55 and fe_clk 103.80 MHz). The commits after 4873039 change documents,
-run records and the README only, with `make docs` rerun on them.
+run is `.ci/run` on a fresh clone of commit 34ede3a with an empty `HOME` and
+`CI=true`: it passed in 23 min 38 s on this machine alone, with the
+twenty-five scenarios under the bound link send assertion, the SRAM subsystem
+unit test, the FIFO and scrub engine unit tests, the upset sample (seed
+1262846461, 36 register flips agreeing again within 256 clocks and 360 RAM
+words), M2, M3, M5 and M7 caught, and the committed seed 1 routed and packed
+with the figures of run 39 to the hundredth of a MHz (corr_clk 91.38, ctrl_clk
+73.48, sram_clk 128.55 and fe_clk 103.80 MHz). The dry run of commit 4873039,
+with the same RTL, passed in 29 min 22 s beside the release runs. The commits
+after 34ede3a change the README only, with `make docs` rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -263,8 +263,8 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 29 min 22 s beside the release runs (CI dry run of commit 4873039), and 27 min 6 s on this
-    machine alone on commit 06531f5, against its aim of twenty, most of it the static
+16. CI took 23 min 38 s on this machine alone (CI dry run of commit 34ede3a) and 29 min 22 s beside
+    the release runs (CI dry run of commit 4873039), against its aim of twenty, most of it the static
     placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
     and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of

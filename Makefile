@@ -295,8 +295,8 @@ RAM_REGIONS ?= constraints/ram_regions.csv
 FLOORPLAN ?=
 
 # the placer keeps its placement from one netlist and seed, and keeps the cells of each region inside it
-$(PNR_DIR)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floorplan.py \
-    $(wildcard $(REGIONS)) $(RAM_REGIONS) $(FLOORPLAN)
+$(PNR_DIR)/acq.config: $(BUILD)/synth/acq.json constraints/acq.lpf scripts/floorplan.py scripts/fe_routes.py \
+    scripts/nextpnr_containers.py $(wildcard $(REGIONS)) $(RAM_REGIONS) $(FLOORPLAN)
 	@mkdir -p $(dir $@)
 	@rm -f $(dir $@)routed.json $(dir $@)report.json $(dir $@)fe_routes.json
 	FLOORPLAN="$(wildcard $(REGIONS)) $(RAM_REGIONS) $(FLOORPLAN)" FE_ROUTES=$(dir $@)fe_routes.json \

@@ -1,25 +1,15 @@
 import json
 import os
+import sys
 import traceback
+
+# nextpnr runs this file from the checkout's root, so the helpers beside it are found through its path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from nextpnr_containers import entries, members
 
 CLOCK_PORT = "fe_clk"
 DATA_PORTS = ("fe_i", "fe_q")
 REGISTER_TYPES = ("IOLOGIC", "SIOLOGIC", "TRELLIS_FF")
-
-
-def members(container):
-    # the containers of this nextpnr give an iterator without __iter__, so it is stepped by hand
-    iterator = container.__iter__()
-    while True:
-        try:
-            yield next(iterator)
-        except StopIteration:
-            return
-
-
-def entries(mapping):
-    for entry in members(mapping):
-        yield str(entry.first), entry.second
 
 
 def port_of(name):

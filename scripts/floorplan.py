@@ -1,26 +1,16 @@
 import csv
 import os
+import sys
+
+# nextpnr runs this file from the checkout's root, so the helpers beside it are found through its path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from nextpnr_containers import entries, members
 
 MOVABLE = {"TRELLIS_FF", "TRELLIS_COMB"}
 # cells at a pin are placed by the pin constraints and stay out of the regions
 PINNED = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC"}
 # hard blocks of a region are bound to a site before placement
 LOCKED = {"DP16KD", "MULT18X18D", "ALU54B"}
-
-
-def members(container):
-    # the containers of this nextpnr give an iterator without __iter__, so it is stepped by hand
-    iterator = container.__iter__()
-    while True:
-        try:
-            yield next(iterator)
-        except StopIteration:
-            return
-
-
-def entries(mapping):
-    for entry in members(mapping):
-        yield str(entry.first), entry.second
 
 
 rows = []

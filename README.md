@@ -253,9 +253,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     `send_stop`, which drive different signals), same-shape lines in the model's confirmation unit
     tests and the testbench's worked-out confirmation (`duplicates --change --base a4f2c30`), and the
     power-up blocks of the reset source copies against those of the FIFO and the command port
-    (`duplicates --change --base 0e033ff`), and the nextpnr container helpers `members` and `entries`
-    of `scripts/fe_routes.py` against `scripts/floorplan.py`, each run as a script of its own by
-    nextpnr (`duplicates --change --base 7a36f97`).
+    (`duplicates --change --base 0e033ff`).
 15. A flip of a scrub engine's state, word, syndrome or parity register (classed datapath) can make the engine
     count a decode that no upset caused, or write a word back with one bit flipped, which the next read
     or scrub corrects, and a flip of an SRAM controller's read data register is counted as a correction;

@@ -5,11 +5,11 @@ Scenario `sram_reset_count` (`make sim-sram_reset_count`): six captures of 150 w
 phase of a capture write's grant. Each trial compares `CAPTURE_COUNT` with the writes seen at the
 SRAM models.
 
-| RTL | Trials counted | Time from the reset frame to done | Outcome |
+| RTL | Trials counted | Time from the reset frame's rising cs_n edge | Outcome |
 |---|---|---|---|
 | commit 7a36f97 | 4 of 6 (trials 3 and 4 one word short) | 82.2 us (`SETTLE_TIME`) | fails |
-| commit 36ea92e (counts kept, reset tag) | 6 of 6 | 0.88 to 0.90 us | passes |
-| commit 557225a (run 39) | 6 of 6 | 0.88 to 0.90 us, interrupt 0.92 to 0.94 us | passes |
+| commit 36ea92e (counts kept, reset tag) | 6 of 6 | interrupt 0.920 to 0.938 us | passes |
+| commit 557225a (run 39) | 6 of 6 | done 0.881 to 0.898 us, interrupt 0.921 to 0.938 us | passes |
 
 ```
 tb: FAIL reset count trial 3: CAPTURE_COUNT against the 49 writes seen at the SRAMs (0x30, expected 0x31)

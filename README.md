@@ -82,23 +82,25 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit 34ede3a with an empty `HOME` and
-`CI=true`: it passed in 23 min 38 s on this machine alone, with the
+run is `.ci/run` on a fresh clone of commit e3297f6 with an empty `HOME` and
+`CI=true`: it passed in 25 min 35 s on this machine alone, with the
 twenty-five scenarios under the bound link send assertion, the SRAM subsystem
 unit test, the FIFO and scrub engine unit tests, the upset sample (seed
-1262846461, 36 register flips agreeing again within 256 clocks and 360 RAM
+1203292012, 36 register flips agreeing again within 256 clocks and 360 RAM
 words), M2, M3, M5 and M7 caught, and the committed seed 1 routed and packed
 with the figures of run 39 to the hundredth of a MHz (corr_clk 91.38, ctrl_clk
-73.48, sram_clk 128.55 and fe_clk 103.80 MHz). The dry run of commit 4873039,
-with the same RTL, passed in 29 min 22 s beside the release runs. The commits
-after 34ede3a change the README only, with `make docs` rerun on them.
+73.48, sram_clk 128.55 and fe_clk 103.80 MHz). Commit e3297f6 moves the
+nextpnr scripts' container helpers into one module, with the same RTL as run
+39. The dry runs of commits 34ede3a (23 min 38 s alone) and 4873039 (29 min
+22 s beside the release runs) passed before it. The commits after e3297f6
+change the README and run records only, with `make docs` rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
 | 90 % of satellites detected at 22 dB-Hz | met in the model | 95.0 % of 200, Clopper-Pearson 91.0 to 97.6 % (`runs/detect-7.md`, the model of commit 472c2d7; the same rate in `runs/detect-4.md` and `runs/detect-6.md` on earlier models) |
 | at most 1e-3 false alarms a search | met in the model | bound 8.7e-4 at THRESHOLD 0x1AB0 (`runs/false-alarm-5.md`, the model of commit 472c2d7; 8.5e-4 in `runs/false-alarm-4.md` on commit 412729d) |
 | RTL bit-exact with the model | met on short runs | twenty-five testbench scenarios, 0 failed (`make sim` on commit 557225a and the CI dry run) |
-| `CAPTURE_COUNT` gives the words written when a capture ends early | met in the scenarios | an sram_clk reset swept in 57 ns steps across a capture write's grant: `CAPTURE_COUNT` equals the writes seen at the SRAM models in 6 of 6 trials, and the capture reads done 0.88 to 0.90 us after the reset frame (`sram_reset_count`, `make sim` on commit 557225a); on the RTL of commit 7a36f97 it read one word short in 2 of 6 trials and ended after 82.2 us. Known issues 32 |
+| `CAPTURE_COUNT` gives the words written when a capture ends early | met in the scenarios | an sram_clk reset swept in 57 ns steps across a capture write's grant: `CAPTURE_COUNT` equals the writes seen at the SRAM models in 6 of 6 trials, and the capture reads done 0.881 to 0.898 us after the reset frame (`sram_reset_count`, `runs/capture-count-1.md`, the RTL of commit 557225a); on the RTL of commit 7a36f97 it read one word short in 2 of 6 trials and ended after 82.2 us. Known issues 32 |
 | SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | met in the model | whole 200-satellite campaign at 22 dB-Hz: every detected satellite reported within 0.907 sample, 0 of 190 reports more than one sample off, mean error 0.030 and -0.004 sample for f_h at or below -100 Hz and from 100 Hz; 0.576 sample at most in the reduced campaign near f_h = 0 at 45 dB-Hz (`runs/detect-7.md`, the model of commit 472c2d7, `RESULT_DELAY` in 1/16 sample). The RTL's report is bit-exact with the model in the scenarios, 0.19 to 0.44 sample from the synthesized delay (`make sim` on commit dc8d466; the scenarios pass bit-exact on commit 557225a). Known issues 7 |
@@ -261,8 +263,9 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 23 min 38 s on this machine alone (CI dry run of commit 34ede3a) and 29 min 22 s beside
-    the release runs (CI dry run of commit 4873039), against its aim of twenty, most of it the static
+16. CI took 25 min 35 s and 23 min 38 s on this machine alone (CI dry runs of commits e3297f6 and
+    34ede3a) and 29 min 22 s beside the release runs (commit 4873039), against its aim of twenty,
+    most of it the static
     placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
     and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of

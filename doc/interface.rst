@@ -285,7 +285,7 @@ abort                       rising ``cs_n`` edge of the   0.76 to 0.78 us       
                             frame
 ``DOMAIN_RESET`` bit 1      rising ``cs_n`` edge of the   0.87 to 0.92 us       0.91 to 0.96 us
                             frame
-front-end clock loss        last fe_clk edge              2.74 to 2.76 us       2.78 to 2.80 us
+front-end clock loss        last rising fe_clk edge       2.74 to 2.76 us       2.78 to 2.80 us
 ==========================  ============================  ====================  ================
 
 The frame end is found 2 to 3 ctrl_clk periods after the rising ``cs_n`` edge.

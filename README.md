@@ -93,7 +93,8 @@ with the figures of run 39 to the hundredth of a MHz (corr_clk 91.38, ctrl_clk
 nextpnr scripts' container helpers into one module, with the same RTL as run
 39. The dry runs of commits 34ede3a (23 min 38 s alone) and 4873039 (29 min
 22 s beside the release runs) passed before it. The commits after e3297f6
-change the README and run records only, with `make docs` rerun on them.
+change the README, run records and one cell of the early-end table in
+`doc/interface.rst` (Commands) only, with `make docs` rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|

@@ -82,19 +82,20 @@ Release runs are outside CI:
 ## Status
 
 Figures name the run record in `runs/` or the commit they come from. The CI dry
-run is `.ci/run` on a fresh clone of commit e3297f6 with an empty `HOME` and
-`CI=true`: it passed in 25 min 35 s on this machine alone, with the
-twenty-five scenarios under the bound link send assertion, the SRAM subsystem
-unit test, the FIFO and scrub engine unit tests, the upset sample (seed
-1203292012, 36 register flips agreeing again within 256 clocks and 360 RAM
-words), M2, M3, M5 and M7 caught, and the committed seed 1 routed and packed
-with the figures of run 39 to the hundredth of a MHz (corr_clk 91.38, ctrl_clk
-73.48, sram_clk 128.55 and fe_clk 103.80 MHz). Commit e3297f6 moves the
-nextpnr scripts' container helpers into one module, with the same RTL as run
-39. The dry runs of commits 34ede3a (23 min 38 s alone) and 4873039 (29 min
-22 s beside the release runs) passed before it. The commits after e3297f6
-change the README, run records and one cell of the early-end table in
-`doc/interface.rst` (Commands) only, with `make docs` rerun on them.
+run is `.ci/run` on a fresh clone of commit 595d38e with an empty `HOME` and
+`CI=true`: it passed in 22 min 23 s on this machine beside the datapath upset
+sample (`runs/seu-15.md`), with the twenty-five scenarios under the bound link
+send assertion, the SRAM subsystem unit test, the FIFO and scrub engine unit
+tests, the upset sample (seed 1582084190, 36 register flips agreeing again
+within 256 clocks and 360 RAM words), M2, M3, M5 and M7 caught, and the
+committed seed 1 routed and packed with the figures of run 39 to the hundredth
+of a MHz (corr_clk 91.38, ctrl_clk 73.48, sram_clk 128.55 and fe_clk 103.80
+MHz). Commit 595d38e has the RTL of run 39 (commit 557225a); the commits
+between them move the nextpnr scripts' container helpers into one module and
+change documents and run records. The dry runs of commits e3297f6 (25 min 35 s
+alone), 34ede3a (23 min 38 s alone) and 4873039 (29 min 22 s beside the
+release runs) passed before it. The commits after 595d38e change the README
+and run records only, with `make docs` rerun on them.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|
@@ -105,7 +106,7 @@ change the README, run records and one cell of the early-end table in
 | SRAM subsystem unit test of the stop and scrub rows | met | the four stop rows, the three scrub rows and `sram_reset_held_write` of `doc/sram_protocol.rst` pass in `make stop-test`, 251 checks; 18 broken copies of the subsystem each fail at least one row (`runs/sram-stop-1.md`, CI dry run) |
 | unit tests of the asynchronous FIFO and the on-chip scrub engine | met | `make fifo-test` (seven FIFOs, seed 1, and the one-sided reset test with one synchronizer copy a clock late or early, seeds 1 to 3) and `make scrubber-test` (seeds 1 to 3, the functional read and write addresses drawn apart since commit 0b5039a) pass (CI dry run); each fails on broken copies of its unit, and the FIFO benches fail with the crossing lag and reset behaviour of the FIFO before commit e8f82ab |
 | code phase exact to one sample | met in the model | whole 200-satellite campaign at 22 dB-Hz: every detected satellite reported within 0.907 sample, 0 of 190 reports more than one sample off, mean error 0.030 and -0.004 sample for f_h at or below -100 Hz and from 100 Hz; 0.576 sample at most in the reduced campaign near f_h = 0 at 45 dB-Hz (`runs/detect-7.md`, the model of commit 472c2d7, `RESULT_DELAY` in 1/16 sample). The RTL's report is bit-exact with the model in the scenarios, 0.19 to 0.44 sample from the synthesized delay (`make sim` on commit dc8d466; the scenarios pass bit-exact on commit 557225a). Known issues 7 |
-| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit 557225a: 32 runs, 0 failed, 12,768 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-14.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, on the RTL of commit 3ed1a8f (`runs/seu-12.md`); it was not rerun since |
+| every single upset in protected state masked | not met | SRAMs, code RAM and result map scrubbed; FIFO pointers and flags, PPS, reset and lock synchronizers, reset requests, the reset sources and their copies beside each unit, SRAM and corr_clk sequencing, the eight control links and the corr_back pass state triplicated; control block one copy. Whole campaign of every register bit with three copies built on the RTL of commit 557225a: 32 runs, 0 failed, 12,768 register bits all agreeing again within 256 clocks, 61,080 RAM words; the control block, SRAM I/O registers and front-end input cells are single copies (`runs/seu-14.md`). CI's sample passes (CI dry run). The datapath sample of 200 bits changed the report once, in a listed case, on the RTL of commit 557225a (`runs/seu-15.md`, as in `runs/seu-12.md` on commit 3ed1a8f) |
 | SRAM scrub walk of the whole capture | met | 1.118 s by arithmetic (`doc/sram_protocol.rst`); 80.53 us for a 301-word capture measured in `sram_scrub`, equal to its arithmetic |
 | 35 s a satellite | met by measured figures, not bounded by a timer | pass 97.8671 ms, 300.000 Msps, 4,194,304 reads a pass, 2.6 to 2.9 us between passes; 336 passes and 17 confirmation runs take 34.55 s (`runs/full-6.md`, the RTL of run 24 at commit 5946091; the same pass figures on the RTL of commit 557225a in `runs/release-4.md`) |
 | whole capture at full length | met | 4,194,304 words, last write 1.435002 s after the PPS edge, 0 words differing from the model, and its search pass (`runs/release-4.md`, the RTL of commit 557225a; `runs/release-3.md` and `runs/full-6.md` on earlier RTL) |
@@ -177,8 +178,8 @@ Each item is either a missed target, a check not yet written or a weakness found
    `runs/release-2.md`). The datapath sample (`make seu-datapath`) has a testbench of its own that
    reaches the lanes, accumulators, transforms and NCOs by hierarchical name; 200 bits changed the
    report in seven runs, one a listed case and six a fault of the confirmation rule
-   (`runs/seu-10.md`), and with the held candidate in one run, the listed case (`runs/seu-11.md` and
-   `runs/seu-12.md`, the same seed). The protected-bit count (16,238 on the RTL of run 35) includes 96
+   (`runs/seu-10.md`), and with the held candidate in one run, the listed case (`runs/seu-11.md`,
+   `runs/seu-12.md` and, on the RTL of commit 557225a, `runs/seu-15.md`, the same seed). The protected-bit count (16,238 on the RTL of run 35) includes 96
    bits of the control block's `read_group` that do not exist, because yosys widens its 5 words to 8
    in the netlist that names the registers, and the testbench does not find them
    (`runs/release-1.md`, `runs/release-2.md`); the count check passes because both sides come from
@@ -302,10 +303,10 @@ Each item is either a missed target, a check not yet written or a weakness found
     d0fcd31) are single copies in the same class, loaded every clock; a flip in the clock before a pass
     start could end that pass's replay at the wrong word, and no test covers it.
 23. The figures of the status table come from the RTL of commit 557225a (run 39 and runs seu-14 and
-    release-4, made on working trees of that commit, and the CI dry run of commit 4873039, whose RTL
-    is the same), from the model of commit 472c2d7 (detect-7 and false-alarm-5), or from the earlier
-    runs that the table names: the out-of-context runs of `runs/ooc-8.md` (commit dc8d466), the
-    datapath upset sample of `runs/seu-12.md` (commit 3ed1a8f), the 35 s arithmetic of
+    release-4, made on working trees of that commit, and the datapath upset sample seu-15 and the CI
+    dry run, made on fresh clones of commit 595d38e, whose RTL is the same), from the model of commit
+    472c2d7 (detect-7 and false-alarm-5), or from the earlier runs that the table names: the
+    out-of-context runs of `runs/ooc-8.md` (commit dc8d466), the 35 s arithmetic of
     `runs/full-6.md`, whose pass figures release-4 repeated, and the Murphi models
     (`runs/model-1.md`). Run 25 (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and
     the status links' increments, lowered sram_clk on every routed seed and was reverted, so its two

@@ -2,7 +2,7 @@
 
 `make seu-datapath BUILD=... SEU_JOBS=8 SEU_SEED=1788253685` on a fresh clone of commit 595d38e, whose
 RTL and testbench are those of commit 557225a (run 39, `runs/pnr-39.md`), with the seed of runs 10
-to 12. 52 min 28 s from the model build to the last run, on a machine shared for its first 22
+to 12. 52 min 28 s from the model build to the last run, on a machine shared for about its first 20
 minutes with a CI dry run. The golden run took 126 s.
 
 Against run 12 (commit 3ed1a8f) the RTL has the reset tag of the SRAM subsystem, word counts

@@ -137,10 +137,12 @@ Each item is either a missed target, a check not yet written or a weakness found
    after that run because it meets every clock with the largest least margin. Run 38, with the word
    counts on the counter reset, met every clock on seed 2 only (`runs/pnr-38.md`), and run 37 on seeds
    3, 1 and 4 of the RTL before this revision (`runs/pnr-37.md`). The out-of-context aim of about a
-   third above each clock is met by every corr_clk unit (`corr_back` 101.19 to 105.61 MHz at 100) and
-   by the control block on every seed run, but not by the SRAM subsystem (137.06 to 152.91 MHz at 160)
-   or an SRAM side (153.35 to 172.09 MHz, two of three seeds below 160) (`runs/ooc-8.md`, the RTL of
-   commit dc8d466; the out-of-context runs were not repeated on the RTL of run 39). The worst paths
+   third above each clock is met by every corr_clk unit (`corr_back` 101.19 to 105.61 MHz at 100,
+   `runs/ooc-8.md`, on commit dc8d466, whose corr_clk units are those of run 39) and by the control
+   block on every seed run (77.91 and 78.76 MHz at 67, `runs/ooc-9.md`, the RTL of run 39), but not by
+   the SRAM subsystem (129.13 to 151.75 MHz at 160, `runs/ooc-9.md`; 137.06 to 152.91 MHz on commit
+   dc8d466, `runs/ooc-8.md`) or an SRAM side (153.35 to 172.09 MHz, two of three seeds below 160,
+   `runs/ooc-8.md`, whose `sram_side` is that of run 39). The worst paths
    left are control paths with 3 to 6 LUTs whose routing takes 6.5 to 12 ns: the replay state behind
    the replay FIFOs' in-reset votes, side B's write enable into its output cell, side B's scrub
    request against its capture slot, the fetched capture word into its parity tree, and corr_clk reset
@@ -306,7 +308,8 @@ Each item is either a missed target, a check not yet written or a weakness found
     release-4, made on working trees of that commit, and the datapath upset sample seu-15 and the CI
     dry run, made on fresh clones of commit 595d38e, whose RTL is the same), from the model of commit
     472c2d7 (detect-7 and false-alarm-5), or from the earlier runs that the table names: the
-    out-of-context runs of `runs/ooc-8.md` (commit dc8d466), the 35 s arithmetic of
+    out-of-context runs of `runs/ooc-8.md` (commit dc8d466; the SRAM subsystem and the control block
+    again in `runs/ooc-9.md` on the RTL of commit 557225a), the 35 s arithmetic of
     `runs/full-6.md`, whose pass figures release-4 repeated, and the Murphi models
     (`runs/model-1.md`). Run 25 (`runs/pnr-25.md`) registered the replay FIFOs' in-reset levels and
     the status links' increments, lowered sram_clk on every routed seed and was reverted, so its two

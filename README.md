@@ -95,7 +95,10 @@ between them move the nextpnr scripts' container helpers into one module and
 change documents and run records. The dry runs of commits e3297f6 (25 min 35 s
 alone), 34ede3a (23 min 38 s alone) and 4873039 (29 min 22 s beside the
 release runs) passed before it. The commits after 595d38e change the README
-and run records only, with `make docs` rerun on them.
+and run records only; the dry run of commit 7327e82, the last of them to
+change a run record, passed in 21 min 9 s alone with the same clocks, scenarios
+and mutants (upset sample seed 975916634, 36 flips agreeing again), and
+`make docs` was rerun on the README commits after it.
 
 | Requirement or target | Status | Figure and source |
 |---|---|---|

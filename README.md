@@ -270,10 +270,10 @@ Each item is either a missed target, a check not yet written or a weakness found
     flips of the code RAM and result map scrubbers' flags and of SRAM B's read data (`runs/seu-3.md`,
     `runs/seu-4.md`, `runs/seu-5.md`), and for the code RAM scrubber's state (`runs/seu-8.md`,
     `runs/seu-9.md`) and the code RAM's read decoder flags in `replica_source` (`runs/seu-10.md`).
-16. CI took 25 min 35 s and 23 min 38 s on this machine alone (CI dry runs of commits e3297f6 and
-    34ede3a) and 29 min 22 s beside the release runs (commit 4873039), against its aim of twenty,
-    most of it the static
-    placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
+16. CI took 21 min 9 s, 25 min 35 s and 23 min 38 s on this machine alone (CI dry runs of commits
+    7327e82, e3297f6 and 34ede3a), 22 min 23 s beside the datapath upset sample (commit 595d38e) and
+    29 min 22 s beside the release runs (commit 4873039), against its aim of twenty, most of it the
+    static placement and routing of the committed seed in `make pack-ci`, which runs beside the scenarios
     and the upset sample.
 17. A one-sided FIFO reset is safe for any synchronizer copy a clock early or late, with no clock of
     margin left in the worst case (the handshake a clock early and the Gray bits a clock late); a copy
@@ -309,7 +309,7 @@ Each item is either a missed target, a check not yet written or a weakness found
     start could end that pass's replay at the wrong word, and no test covers it.
 23. The figures of the status table come from the RTL of commit 557225a (run 39 and runs seu-14 and
     release-4, made on working trees of that commit, and the datapath upset sample seu-15 and the CI
-    dry run, made on fresh clones of commit 595d38e, whose RTL is the same), from the model of commit
+    dry runs, made on fresh clones of commits 595d38e and 7327e82, whose RTL is the same), from the model of commit
     472c2d7 (detect-7 and false-alarm-5), or from the earlier runs that the table names: the
     out-of-context runs of `runs/ooc-8.md` (commit dc8d466; the SRAM subsystem and the control block
     again in `runs/ooc-9.md` on the RTL of commit 557225a), the 35 s arithmetic of

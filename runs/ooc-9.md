@@ -12,8 +12,8 @@ unchanged and keep their ooc-8 figures.
 | `sram_subsystem` | 160 | 129.13 | 136.44 | 151.75 | 138.75 | 137.06, 152.91, 148.26, 138.75 |
 | `control` | 67 | 78.76 | 77.91 | | | 80.72, 78.86 |
 
-Both units: 5,078 flip-flops and 3,596 LUT4 for the SRAM subsystem, 2,089 and 4,534 for the control
-block. The control block keeps its third above ctrl_clk on both seeds. The SRAM subsystem still does
+Sizes: 5,078 flip-flops and 3,596 TRELLIS_COMB cells for the SRAM subsystem, 2,089 and 4,534 for
+the control block. The control block keeps its third above ctrl_clk on both seeds. The SRAM subsystem still does
 not reach 160 MHz on any seed, so the aim stays unmet for it (README known issues). The worst paths
 (the route report of each log):
 

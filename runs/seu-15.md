@@ -5,11 +5,12 @@ RTL and testbench are those of commit 557225a (run 39, `runs/pnr-39.md`), with t
 to 12. 52 min 28 s from the model build to the last run, on a machine shared for about its first 20
 minutes with a CI dry run. The golden run took 126 s.
 
-Against run 12 (commit 3ed1a8f) the RTL has the reset tag of the SRAM subsystem, word counts
-without reset, the SRAM status link sending through the domain reset and the front-end input
-registers on the falling edge. The netlist that names the datapath bits has 1,541,369 bits, two
-more than in runs 11 and 12, so the bits drawn are not known to be run 12's; the run did not compare
-them bit by bit (run 12 kept no list of its flips).
+Against run 12 (commit 3ed1a8f) the RTL has the code phase in 1/16 sample with a quarter-chip
+replica start phase (472c2d7), each SRAM side's registered zero syndrome (0ed1c9a), the reset tag of
+the SRAM subsystem, word counts without reset, the SRAM status link sending through the domain reset
+and the front-end input registers on the falling edge. The netlist that names the datapath bits has
+1,541,369 bits, two more than in runs 11 and 12, so the bits drawn are not known to be run 12's; the
+run did not compare them bit by bit (run 12's record lists only its report change).
 
 ```
 seu: 0 protected register bits, 0 protected RAM words, 1541369 datapath bits
@@ -27,7 +28,7 @@ seu: seed 1788253685, 200 datapath flips, 0 not made or not finished
 | all | 200 | 113 | 44 | 40 | 1 | 2 | 0 | 0 |
 
 The one report change is the listed capture-sample case, a sample changed ahead of the SECDED
-encoder (`doc/protection.rst`, Confirmation), here in another bit than in runs 11 and 12:
+encoder (`doc/protection.rst`, Datapath upsets), here in another bit than in runs 11 and 12:
 
 ```
 seu: datapath191 other core.capture.packed_samples bit 6 at 18062.8 us: changed map 168, map 169, map 336, map 84, map 85, RESULT_FLOOR_LOW
